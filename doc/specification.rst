@@ -1,0 +1,264 @@
+quandary-chest specification
+============================
+
+The estimator block ``chest_core`` takes one pilot symbol a slot from 32
+antennas, forms least-squares estimates for four layers, turns the antenna
+dimension into 32 beams, cleans each beam in the delay domain against a
+threshold set from the group's noise estimate, and interpolates the eight
+strongest beams of each layer to every subcarrier. It is written as the ASIC
+block that runs at 200 MHz. The prototype on the LFE5U-85F-7 (CABGA554)
+carries it unchanged at 50 MHz behind wrappers, with the two LVDS links, the
+RGMII host port, trace capture to SDR SDRAM and its own clocking.
+
+Both targets have exactly 100,000 core cycles a slot (0.5 ms at 200 MHz, 2 ms
+at 50 MHz), so the block is cycle-identical in both. Everything seen at the
+pins and registers is in the interface specification. This document covers
+the design behind it.
+
+Slot and schedule
+-----------------
+
+A slot is 3,072 subcarriers from 32 antennas, 98,304 complex samples of
+16-bit I and Q. Samples arrive subcarrier by subcarrier, the 32 antennas of
+one subcarrier together, so sample ``i`` of a slot is antenna ``i mod 32`` of
+subcarrier ``i div 32``. The core takes one sample a cycle with no gap between
+slots, which is 98.3 % of the slot budget. Every later stage runs well below
+its own limit, so the input sets the rate.
+
+The pilots are a 4-comb. Layer ``l`` owns subcarriers ``4m + l``, so each
+layer has 768 pilot subcarriers a slot. A group is 16 resource blocks, 192
+subcarriers and 48 pilots per layer, and a slot has 16 groups.
+
+.. list-table:: Schedule figures
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - Input cycles per slot
+     - 98,304 of 100,000
+   * - Input cycles per group
+     - 48 × 128 = 6,144
+   * - Beam transforms per layer and group
+     - 48 of 32 points
+   * - Delay transforms per engine and group
+     - 64 of 64 points, 4,096 cycles
+   * - Transforms back per engine and group
+     - 16 of 64 points, 1,024 cycles
+   * - Filter products per layer and group
+     - 192 × 8 × 8 = 12,288 complex, 4,096 cycles on three complex multipliers
+   * - Output words per group
+     - 8 header words and 3,072 data words of 64 bits
+
+Fixed-point arithmetic
+----------------------
+
+All arithmetic is two's complement. The bit-exact model (``model/``) and the
+RTL implement exactly the steps below, and every shift, width and constant
+lives once in ``rtl/core/chest_pkg.sv``, which the model reads. Two helper
+operations appear throughout. ``rnd(x, s)`` adds ``2^(s-1)`` and shifts right
+arithmetically by ``s`` (nothing when ``s`` is 0). ``sat(x, w)`` clamps to the
+range of a ``w``-bit signed word and counts one saturation event for its stage
+when it clamps. Complex operations apply them to I and Q separately.
+
+Least squares
+~~~~~~~~~~~~~
+
+For a sample ``y`` of subcarrier ``k`` and the host's pilot entry ``p[k]``
+(16-bit I and Q, scale 2^15)::
+
+    h = sat(rnd(y * conj(p[k]), LS_SHIFT), LS_W)
+
+The least-squares stream carries ``h`` in input order, one value a cycle. It
+goes both to the beam transform of layer ``k mod 4`` and to trace capture.
+
+Transforms
+~~~~~~~~~~
+
+The three transforms share one algorithm, a radix-2² decimation-in-frequency
+pipeline with natural-order input. A transform of ``N`` points has
+``log2(N)`` butterfly stages. Stage ``s`` splits a sub-transform of length
+``L`` into halves, adds and subtracts them, then applies
+``rnd(., SHIFT[s])`` and ``sat(., INT_W)``. The shift vectors are
+``BX_SHIFT``, ``IFFT_SHIFT`` and ``FFT_SHIFT``.
+
+Stages go in pairs. For a sub-transform of length ``L`` with index
+``n = (L/2) n1 + (L/4) n2 + n3``:
+
+1. Stage ``2p`` combines over ``n1`` to give ``k1``.
+2. Outputs with ``k1 = 1`` and ``n2 = 1`` are rotated by ``-j`` (forward) or
+   ``+j`` (inverse). The rotation is exact apart from saturating the negation
+   of the most negative value.
+3. Stage ``2p+1`` combines over ``n2`` to give ``k2``.
+4. Each output is multiplied by the twiddle ``W_L^(n3 (k1 + 2 k2))``, where
+   ``W_L = exp(-2πj/L)`` forward and ``exp(+2πj/L)`` inverse, unless the
+   exponent is 0. The data word is first saturated to ``TWIN_W`` bits. With
+   ``θ`` the angle of the twiddle, the twiddle word is
+   ``round(2^TW_FRAC cos θ) + j round(2^TW_FRAC sin θ)`` with rounding half
+   to even. The product is exact and then
+   ``sat(rnd(., TW_FRAC), INT_W)``.
+5. The ``L/4`` sub-transforms over ``n3`` follow, and output index
+   ``k = k1 + 2 k2 + 4 k3``.
+
+A 32-point transform ends with one radix-2 stage that has no twiddle. The
+``TWIN_W`` limit lets the three-product complex multiplier add two data words
+and still fit the 18-bit multiplier port. The exact product does not depend on
+how the multiplier forms it, so the three-product form gives the same bits as
+four products.
+
+Beam transform
+~~~~~~~~~~~~~~
+
+For each pilot subcarrier of layer ``l``, the 32 antenna values
+(sign-extended to ``INT_W``) go through the forward 32-point transform with
+``BX_SHIFT``. Beam ``b`` is output bin ``b``.
+
+Delay-domain engine
+~~~~~~~~~~~~~~~~~~~
+
+A vector is one beam of one layer over the 48 pilots of a group. Its taps are
+the inverse 64-point transform (``IFFT_SHIFT``) of the 48 values followed by
+16 zeros. The power of tap ``x`` is::
+
+    pwr(x) = sat_u(rnd(xI^2 + xQ^2, PWR_SHIFT), PWR_W)
+
+where ``sat_u`` clamps to the unsigned range. For each vector the engine sums
+``pwr`` over all 64 taps (the vector power) and over the noise window, taps
+``NW_START`` to ``NW_START + NW_LEN - 1`` (the window sum). Both sums are
+``SUM_W`` bits unsigned and cannot overflow.
+
+After the threshold ``T`` of the group arrives, the engine takes the vectors
+of the selected beams, zeroes every tap with ``pwr(x) < T`` and runs the
+forward 64-point transform (``FFT_SHIFT``). Points 0 to 47 are the cleaned
+pilot values of that beam.
+
+Noise estimate, threshold and selection
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``noise_select`` collects the 128 vector powers and window sums of a group
+(four layers by 32 beams). With ``S`` the sum of the ``NOISE_Q`` smallest
+window sums::
+
+    noise = sat_u(rnd(S * NOISE_CORR, NOISE_SHIFT), PWR_W)
+    T     = sat_u(rnd(noise * thr_factor, THR_FRAC), PWR_W)
+    class = number of host bounds b[0..2] with noise > b[i]
+
+``thr_factor`` is a host register (16 bits, 8 fractional). For each layer the
+eight beams with the largest vector power are selected, the lower beam index
+winning a tie, and they are listed in ascending beam index. Rank ``r`` of a
+layer is the ``r``-th selected beam in that list.
+
+Frequency filter
+~~~~~~~~~~~~~~~~
+
+For layer ``l``, rank ``r`` and subcarrier ``n`` of the group (0 to 191), with
+``Y`` the 48 cleaned pilot values of that beam::
+
+    j  = floor((n - l) / 4)          phase p = (n - l) mod 4
+    m0 = min(max(j - 3, 0), 40)      edge  e = j - m0 + 1   (0 to 8)
+    acc = sum over t = 0..7 of c[class][p][e][t] * sat(Y[m0 + t], TWIN_W)
+    z  = sat(rnd(acc, FF_SHIFT), OUT_W)
+
+The coefficients are complex, ``COEF_W`` bits I and Q with ``COEF_FRAC``
+fractional bits, so the table covers paths anywhere in the delay span and not
+only a span symmetric about zero. The table address is
+``((class * 4 + p) * 9 + e) * 8 + t`` (1,152 entries). ``acc`` is exact.
+
+Saturation counts
+~~~~~~~~~~~~~~~~~
+
+Each stage counts its saturation events in a 16-bit counter that sticks at its
+maximum, reset at each slot start and copied into a status register at the
+slot trailer. The stages are least squares, beam transform, delay transform,
+transform back and filter.
+
+Units and streams
+-----------------
+
+Units pass data with ``valid`` and ``ready`` through registered skid buffers,
+and a transfer happens on a cycle where both are high. Every stream carries
+the slot number, the group and the drop flag of its data beside it, so no unit
+needs to count the schedule of another. Each unit stops as a whole on its own
+enable, which is its clock gate in the ASIC.
+
+.. list-table:: Streams inside chest_core
+   :header-rows: 1
+
+   * - Stream
+     - From, to
+     - Payload
+     - Order
+   * - ``in``
+     - pins side, ``ls_sep``
+     - ``data[31:0]`` = Q, I; ``sof``, ``drop``, ``slot[15:0]``
+     - input order
+   * - ``ls`` (one per layer)
+     - ``ls_sep``, ``beam_xform``
+     - 16-bit I and Q, ``pilot[9:0]`` (0 to 767), ``antenna[4:0]``, ``drop``, ``slot``
+     - input order
+   * - ``bx`` (one per layer)
+     - ``beam_xform``, ``delay_engine``
+     - ``data[35:0]`` = Q, I of 18 bits; ``beam[4:0]``, ``pilot[5:0]`` (0 to 47), ``group[3:0]``, ``slot``, ``drop``, ``last``
+     - pilot ascending, beams in any order, ``last`` on the final beam of pilot 47
+   * - ``vec`` (one per engine)
+     - ``delay_engine``, ``noise_select``
+     - ``layer[1:0]``, ``beam[4:0]``, ``group``, ``power[39:0]``, ``window[39:0]``, ``slot``, ``drop``, ``last``
+     - any order, ``last`` on the 64th vector of the group
+   * - ``thr`` (one per engine)
+     - ``noise_select``, ``delay_engine``
+     - ``group``, ``threshold[31:0]``, ``mask[1:0][31:0]`` (selected beams of the engine's two layers)
+     - one per group
+   * - ``info``
+     - ``noise_select``, ``freq_filter`` and ``out_format``
+     - ``group``, ``slot``, ``drop``, ``noise[31:0]``, ``threshold[31:0]``, ``class[1:0]``, ``beams[3:0][7:0][4:0]`` (ascending per layer)
+     - one per group
+   * - ``dd`` (one per layer)
+     - ``delay_engine``, ``freq_filter``
+     - ``data[35:0]``, ``rank[2:0]``, ``pilot[5:0]``, ``group``, ``slot``, ``drop``, ``last``
+     - rank ascending, pilots in any order, ``last`` on the final value of rank 7
+   * - ``ff`` (one per layer)
+     - ``freq_filter``, ``out_format``
+     - ``data[63:0]``: ranks ``2i`` (low) and ``2i+1`` (high), 16-bit I and Q each, Q in the upper half; ``group``, ``slot``, ``drop``, ``last``
+     - subcarrier ascending, then ``i``
+   * - ``out``
+     - ``out_format``, pins side
+     - ``data[63:0]``, ``sos``, ``eos``
+     - see the output stream in the interface specification
+
+The engine of layers 0 and 1 is engine 0, and that of layers 2 and 3 is
+engine 1. ``noise_select`` sits on the divided clock. In the prototype it runs
+on ``core_clk`` with an enable every fourth cycle, and its ports are driven
+and sampled on that phase with the same handshake. The divider runs through
+stalls, so the handshake and not the phase count carries the data.
+
+A dropped slot keeps its schedule. The slot assembler fills the rest of the
+slot with zero samples that carry the drop flag, every unit passes the flag
+along, and ``out_format`` sends no group whose data carried it, nor any later
+group of that slot, and marks the slot trailer.
+
+Memories, clock gates and the divider
+-------------------------------------
+
+``chest_core`` reaches memory only through two wrappers with the ports of the
+ASIC macros. Both read one cycle after the address is registered, and enables
+are active low.
+
+.. list-table:: Memory wrappers
+   :header-rows: 1
+
+   * - Wrapper
+     - Ports
+     - Prototype form
+   * - ``chest_ram_1r1w #(DEPTH, WIDTH)``
+     - ``clk``, ``wen_n``, ``waddr``, ``wdata``, ``ren_n``, ``raddr``, ``rdata``
+     - PDPW16KD or DP16KD, distributed RAM below 64 words
+   * - ``chest_ram_1rw #(DEPTH, WIDTH)``
+     - ``clk``, ``cen_n``, ``wen_n``, ``addr``, ``wdata``, ``rdata``
+     - DP16KD, distributed RAM below 64 words
+
+A read and a write of one address in one cycle never happen in the design,
+and the wrapper asserts it in simulation. The clock gate cell
+``chest_clkgate`` (``clk``, ``en``, ``test_en``, ``gclk``) passes the clock in
+the prototype, and each gated register also takes the enable in RTL, so both
+forms behave alike. The divider cell ``chest_clkdiv4`` (``clk``, ``rst_n``,
+``phase_en``) gives one enable pulse every fourth cycle in the prototype and
+the divided clock in the ASIC.

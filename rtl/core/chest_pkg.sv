@@ -1,0 +1,65 @@
+// Sizes, word formats and fixed-point settings of chest_core
+//
+// model/params.py reads the localparams of this file, so the bit-exact model
+// and the RTL always use the same shifts. Keep each on one line as
+// "localparam <type> NAME = <value>;".
+package chest_pkg;
+
+  // slot geometry
+  localparam int N_ANT = 32;
+  localparam int N_LAYER = 4;
+  localparam int N_SC = 3072;
+  localparam int N_GROUP = 16;
+  localparam int SC_PER_GROUP = 192;
+  localparam int PILOTS_PER_GROUP = 48;
+  localparam int N_BEAM = 32;
+  localparam int N_TAP = 64;
+  localparam int N_SEL = 8;
+  localparam int SLOT_CYCLES = 100000;
+  localparam int SAMPLES_PER_SLOT = 98304;
+
+  // word widths
+  localparam int IN_W = 16;
+  localparam int LS_W = 16;
+  localparam int INT_W = 18;
+  localparam int TWIN_W = 17;
+  localparam int TW_FRAC = 15;
+  localparam int OUT_W = 16;
+  localparam int COEF_W = 17;
+  localparam int COEF_FRAC = 15;
+  localparam int PWR_W = 32;
+  localparam int SUM_W = 40;
+
+  // least squares
+  localparam int LS_SHIFT = 15;
+
+  // butterfly scaling, bit s set halves the output of butterfly stage s
+  localparam logic [4:0] BX_SHIFT = 5'b10101;
+  localparam logic [5:0] IFFT_SHIFT = 6'b101010;
+  localparam logic [5:0] FFT_SHIFT = 6'b010101;
+
+  // tap power and noise window
+  localparam int PWR_SHIFT = 4;
+  localparam int NW_START = 46;
+  localparam int NW_LEN = 12;
+
+  // noise estimate from the NOISE_Q smallest window sums of a group
+  localparam int NOISE_Q = 32;
+  localparam int NOISE_CORR = 4096;
+  localparam int NOISE_SHIFT = 20;
+  localparam int THR_FRAC = 8;
+
+  // noise classes and filter table
+  localparam int N_CLASS = 4;
+  localparam int N_PHASE = 4;
+  localparam int N_EDGE = 9;
+  localparam int N_FTAP = 8;
+  localparam int FF_SHIFT = 15;
+  localparam int COEF_ENTRIES = 1152;
+
+  // output stream word types
+  localparam logic [15:0] TYPE_SLOT_HEAD = 16'h5A01;
+  localparam logic [15:0] TYPE_GROUP_HEAD = 16'h5A02;
+  localparam logic [15:0] TYPE_SLOT_TRAIL = 16'h5A03;
+
+endpackage
