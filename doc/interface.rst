@@ -86,3 +86,147 @@ CRC word, so a slot is 768 blocks.
 The CRC word holds in bits 31:0 the CRC-32 (IEEE 802.3, reflected, initial
 value and final XOR all ones) of the header and payload words taken as bytes,
 least significant byte first, and bits 63:32 are zero.
+
+Idle and training words
+~~~~~~~~~~~~~~~~~~~~~~~
+
+An idle word has ``1D`` in its top byte, bit 0 set when the sender asks for
+resync, and zero elsewhere. While the receiver asks for training, every data
+pair and the frame pair send ``1000`` in every word (data word
+``8888888888888888``), so each pair carries its own word marker.
+
+Credit messages
+~~~~~~~~~~~~~~~
+
+The receiving end of each link sends credit messages on its credit pair at
+25 Mb/s (40 ns a bit), back to back, so a new message starts every 920 ns. The
+line idles high. A message is a start bit of 0, seventeen data bits sent least
+significant first, a CRC-4 over those data bits (polynomial x^4 + x + 1,
+initial value zero, sent least significant first) and a stop bit of 1.
+
+.. list-table:: Credit message data bits
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 11:0
+     - blocks freed in the current epoch, modulo 4,096
+   * - 15:12
+     - epoch
+   * - 16
+     - training request
+
+The sender keeps block ``n`` of an epoch back until
+``(n - freed) mod 4096`` is below the capacity, which is 8 blocks on the input
+link and 16 blocks on the output link.
+
+Output link
+-----------
+
+Eight data pairs carry one 32-bit word every 8 ns with the same bit order,
+frame patterns, idle and training words (top byte ``1D`` of the 32-bit word
+for idle, ``88888888`` for training) as the input link. A block is a header
+word, 256 payload words and a CRC word (CRC-32 as on the input link, over the
+header and payload words, least significant byte first). The payload carries
+the output stream as 32-bit words, low half of each 64-bit word first. The
+last block of a slot is padded with zero words.
+
+.. list-table:: Output block header word
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 31:28
+     - epoch
+   * - 27:16
+     - sequence number within the epoch, modulo 4,096
+   * - 15
+     - first block of a slot
+   * - 14
+     - last block of a slot
+   * - 13:8
+     - zero
+   * - 7:0
+     - payload words used, minus one
+
+Top-level ports
+---------------
+
+Differential ports are named by their true pin, and the complement pin
+follows from the I/O standard.
+
+.. list-table:: Top-level ports of proto_top
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Bank
+     - Function
+   * - ``ref_clk``
+     - in
+     - 1
+     - 25 MHz reference on the PLL input
+   * - ``sys_rst_n``
+     - in
+     - 4
+     - board reset, active low
+   * - ``lvds_in_clk``
+     - in
+     - 6
+     - input link forwarded clock, 250 MHz, on PCLKT6_0
+   * - ``lvds_in_frame``
+     - in
+     - 6
+     - input link frame pair
+   * - ``lvds_in_data[15:0]``
+     - in
+     - 6
+     - input link data pairs
+   * - ``lvds_in_credit``
+     - out
+     - 6
+     - input link credit messages, on an A/B pair
+   * - ``lvds_out_clk``
+     - out
+     - 3
+     - output link forwarded clock, 250 MHz
+   * - ``lvds_out_frame``
+     - out
+     - 3
+     - output link frame pair
+   * - ``lvds_out_data[7:0]``
+     - out
+     - 3
+     - output link data pairs
+   * - ``lvds_out_credit``
+     - in
+     - 3
+     - output link credit messages
+   * - ``rgmii_rxc``, ``rgmii_rx_ctl``, ``rgmii_rxd[3:0]``
+     - in
+     - 1
+     - RGMII receive group, RXC on a PCLK pin
+   * - ``rgmii_txc``, ``rgmii_tx_ctl``, ``rgmii_txd[3:0]``
+     - out
+     - 4
+     - RGMII transmit group
+   * - ``mdc``, ``mdio``, ``phy_rst_n``
+     - out, inout, out
+     - 4
+     - PHY management and reset
+   * - ``sdram_clk``, ``sdram_cke``, ``sdram_cs_n``, ``sdram_ras_n``, ``sdram_cas_n``, ``sdram_we_n``
+     - out
+     - 0
+     - SDRAM clock and commands
+   * - ``sdram_ba[1:0]``, ``sdram_a[12:0]``, ``sdram_dqm[3:0]``
+     - out
+     - 0
+     - SDRAM bank, address and masks
+   * - ``sdram_dq[31:0]``
+     - inout
+     - 0, 1
+     - SDRAM data
+   * - ``led[3:0]``
+     - out
+     - 4
+     - status LEDs
