@@ -1,0 +1,112 @@
+# quandary-chest build and test
+
+SHELL := /bin/bash
+PYTHON ?= python3
+STAGE := $(PYTHON) flow/stage.py
+FLOW := build/flow
+
+DEVICE := --85k --package CABGA554 --speed 7
+LPF := constraints/proto_top.lpf
+TOP := proto_top
+
+# Packages first, because Verilator reads files in order.
+RTL_PKG := $(shell find rtl -name '*_pkg.sv' | sort)
+RTL := $(RTL_PKG) $(filter-out $(RTL_PKG),$(shell find rtl -name '*.sv' -o -name '*.v' | sort))
+ECP5_CELLS := $(shell yosys-config --datdir 2>/dev/null)/ecp5/cells_bb.v
+
+SEED ?= $(shell cat flow/seed)
+SEEDS := $(SEED) 2 3 4
+
+.PHONY: all help lint pins model pytest sim-short sim-release synth pack ooc pnr \
+	pnr-seeds bit release mutation test clean
+all: test
+
+help:
+	@echo "lint pins pytest sim-short synth pack mutation test  (CI)"
+	@echo "model ooc UNIT=name pnr SEED=n pnr-seeds bit release  (full size)"
+
+-include tests/tests.mk
+
+# lint
+lint:
+	verilator --lint-only -Wno-MULTITOP -Wno-PINMISSING $(RTL) -v $(ECP5_CELLS)
+
+pins:
+	$(PYTHON) flow/pinplan.py check $(LPF)
+
+# model
+model:
+	$(MAKE) -C formal
+	$(PYTHON) -m model.report
+
+pytest:
+	$(PYTHON) -m pytest -q model
+
+# The testbenches hang off tests/tests.mk, which must define both targets.
+ifeq ($(wildcard tests/tests.mk),)
+sim-short sim-release:
+	@echo "$@: tests/tests.mk is missing"; exit 1
+endif
+
+# synthesis
+synth:
+	$(STAGE) synth --tool yosys --in rtl flow/synth.tcl -- \
+	  env TOP=$(TOP) RTL="$(RTL)" yosys -q -l {out}/yosys.log -c flow/synth.tcl
+	$(PYTHON) flow/utilization.py $(FLOW)/synth/last/stat.json --top $(TOP)
+
+pack: synth
+	$(STAGE) pack --tool nextpnr-ecp5 --in $(FLOW)/synth/last/$(TOP).json $(LPF) -- \
+	  nextpnr-ecp5 $(DEVICE) --json $(FLOW)/synth/last/$(TOP).json --lpf $(LPF) \
+	  --pack-only --report {out}/report.json -l {out}/nextpnr.log
+	$(PYTHON) flow/utilization.py --nextpnr $(FLOW)/pack/last/report.json
+
+# Out-of-context timing of one unit, a third above its clock. The default
+# suits the core_clk units, and a 125 MHz unit needs FREQ=166.7.
+FREQ ?= 66.7
+ooc:
+	@test -n "$(UNIT)" || { echo "ooc: give UNIT=<module>"; exit 1; }
+	$(STAGE) synth-$(UNIT) --tool yosys --in rtl flow/synth.tcl -- \
+	  env TOP=$(UNIT) RTL="$(RTL)" yosys -q -l {out}/yosys.log -c flow/synth.tcl
+	$(STAGE) ooc-$(UNIT) --tool nextpnr-ecp5 --in $(FLOW)/synth-$(UNIT)/last/$(UNIT).json -- \
+	  nextpnr-ecp5 $(DEVICE) --json $(FLOW)/synth-$(UNIT)/last/$(UNIT).json --out-of-context \
+	  --freq $(FREQ) --placer static --report {out}/report.json -l {out}/nextpnr.log
+	$(PYTHON) flow/timing.py $(FLOW)/ooc-$(UNIT)/last
+
+# place and route
+pnr: synth
+	$(STAGE) pnr-$(SEED) --tool nextpnr-ecp5 --in $(FLOW)/synth/last/$(TOP).json $(LPF) flow/pnr.sh -- \
+	  bash flow/pnr.sh $(FLOW)/synth/last/$(TOP).json $(LPF) $(SEED) {out}
+	$(PYTHON) flow/timing.py $(FLOW)/pnr-$(SEED)/last
+
+# nextpnr uses one core, so the seeds run side by side.
+pnr-seeds: synth
+	$(MAKE) -k -j4 $(addprefix pnr-seed-,$(SEEDS)) || true
+	$(PYTHON) flow/timing.py --seeds $(SEEDS) --committed $(SEED)
+
+pnr-seed-%:
+	$(MAKE) --no-print-directory pnr SEED=$*
+
+bit: pnr
+	$(STAGE) bit --tool ecppack --in $(FLOW)/pnr-$(SEED)/last/$(TOP).config -- \
+	  ecppack --compress $(FLOW)/pnr-$(SEED)/last/$(TOP).config {out}/$(TOP).bit
+
+mutation:
+	$(PYTHON) tests/mutation/run.py
+
+# CI runs every check and closes with the counts.
+CHECKS := lint pins pytest sim-short synth pack mutation
+test:
+	@passed=0; failed=0; failures=""; \
+	for check in $(CHECKS); do \
+	  echo "=== $$check"; \
+	  if $(MAKE) --no-print-directory $$check; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); failures="$$failures $$check"; fi; \
+	done; \
+	echo "=== failed:$${failures:- none}"; \
+	echo "checks: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+release: test model sim-release pnr-seeds bit
+
+clean:
+	rm -rf $(FLOW)
