@@ -9,9 +9,10 @@ DEVICE := --85k --package CABGA554 --speed 7
 LPF := constraints/proto_top.lpf
 TOP := proto_top
 
-# Packages first, because Verilator reads files in order.
-RTL_PKG := $(shell find rtl -name '*_pkg.sv' | sort)
-RTL := $(RTL_PKG) $(filter-out $(RTL_PKG),$(shell find rtl -name '*.sv' -o -name '*.v' | sort))
+# Packages go first, because Verilator reads files in order. rtl/sim holds
+# simulation models of vendor cells, which synthesis must never see.
+RTL_ALL := $(shell find rtl -path rtl/sim -prune -o \( -name '*.sv' -o -name '*.v' \) -print | sort)
+RTL := $(filter %_pkg.sv,$(RTL_ALL)) $(filter-out %_pkg.sv,$(RTL_ALL))
 ECP5_CELLS := $(shell yosys-config --datdir 2>/dev/null)/ecp5/cells_bb.v
 
 SEED ?= $(shell cat flow/seed)
@@ -50,7 +51,7 @@ endif
 
 # synthesis
 synth:
-	$(STAGE) synth --tool yosys --in rtl flow/synth.tcl -- \
+	$(STAGE) synth --tool yosys --in $(RTL) flow/synth.tcl -- \
 	  env TOP=$(TOP) RTL="$(RTL)" yosys -q -l {out}/yosys.log -c flow/synth.tcl
 	$(PYTHON) flow/utilization.py $(FLOW)/synth/last/stat.json --top $(TOP)
 
@@ -65,7 +66,7 @@ pack: synth
 FREQ ?= 66.7
 ooc:
 	@test -n "$(UNIT)" || { echo "ooc: give UNIT=<module>"; exit 1; }
-	$(STAGE) synth-$(UNIT) --tool yosys --in rtl flow/synth.tcl -- \
+	$(STAGE) synth-$(UNIT) --tool yosys --in $(RTL) flow/synth.tcl -- \
 	  env TOP=$(UNIT) RTL="$(RTL)" yosys -q -l {out}/yosys.log -c flow/synth.tcl
 	$(STAGE) ooc-$(UNIT) --tool nextpnr-ecp5 --in $(FLOW)/synth-$(UNIT)/last/$(UNIT).json -- \
 	  nextpnr-ecp5 $(DEVICE) --json $(FLOW)/synth-$(UNIT)/last/$(UNIT).json --out-of-context \
@@ -74,8 +75,8 @@ ooc:
 
 # place and route
 pnr: synth
-	$(STAGE) pnr-$(SEED) --tool nextpnr-ecp5 --in $(FLOW)/synth/last/$(TOP).json $(LPF) flow/pnr.sh -- \
-	  bash flow/pnr.sh $(FLOW)/synth/last/$(TOP).json $(LPF) $(SEED) {out}
+	$(STAGE) pnr-$(SEED) --tool nextpnr-ecp5 --in $(FLOW)/synth/last/$(TOP).json $(LPF) flow/pnr.sh \
+	  flow/placement.py -- bash flow/pnr.sh $(FLOW)/synth/last/$(TOP).json $(LPF) $(SEED) {out} || true
 	$(PYTHON) flow/timing.py $(FLOW)/pnr-$(SEED)/last
 
 # nextpnr uses one core, so the seeds run side by side.

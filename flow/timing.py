@@ -1,0 +1,122 @@
+#!/usr/bin/env python3
+"""Per-clock timing of a nextpnr run, or of a set of seeds."""
+
+import argparse
+import json
+import re
+import sys
+from pathlib import Path
+
+FLOW = Path(__file__).resolve().parent.parent / "build" / "flow"
+
+FMAX = re.compile(r"Max frequency for clock '(.+)': ([\d.]+) MHz \((PASS|FAIL) at ([\d.]+) MHz\)")
+# nextpnr checks a clock without a constraint at its default of 12 MHz, and
+# no clock of this design runs that slowly.
+DEFAULT_TARGET = 12.0
+HOLD = re.compile(r"(\d+) Hold/min time violations")
+HOLD_CLOCK = re.compile(r"Hold/min time violation for (?:clock|path) '(.+)'")
+
+
+def clock_name(net):
+    return net.replace("$glbnet$", "").replace("$TRELLIS_IO_IN", "")
+
+
+def read_run(run):
+    run = Path(run)
+    log_path = run / "nextpnr.log"
+    if not log_path.exists():
+        sys.exit(f"timing: {log_path} is missing")
+    log = log_path.read_text(errors="replace")
+
+    # The last report of each clock is the one after routing.
+    clocks = {}
+    for match in FMAX.finditer(log):
+        net, achieved, verdict, target = match.groups()
+        clocks[net] = {"achieved": float(achieved), "target": float(target), "pass": verdict == "PASS"}
+    if not clocks:
+        sys.exit(f"timing: no clock results in {log_path}")
+
+    for clock in clocks.values():
+        clock["constrained"] = clock["target"] != DEFAULT_TARGET
+        clock["hold"] = 0
+        clock["slack"] = 1000 / clock["target"] - 1000 / clock["achieved"]
+
+    hold_total = sum(int(m.group(1)) for m in HOLD.finditer(log))
+    for match in HOLD_CLOCK.finditer(log):
+        for net in clocks:
+            if clock_name(net) in match.group(1):
+                clocks[net]["hold"] += 1
+
+    paths = []
+    report = run / "report.json"
+    if report.exists():
+        for path in json.loads(report.read_text()).get("critical_paths", []):
+            steps = path.get("path", [])
+            if steps:
+                delay = sum(step["delay"] for step in steps)
+                paths.append((path["from"], path["to"], delay, steps[0]["from"]["cell"], steps[-1]["to"]["cell"]))
+
+    finished = (run / "ok").exists()
+    return clocks, hold_total, paths, finished
+
+
+def report_run(run):
+    clocks, hold_total, paths, finished = read_run(run)
+    lines = ["| Clock | Target MHz | Fmax MHz | Setup slack ns | Hold violations | Result |",
+             "|---|---|---|---|---|---|"]
+    failed = not finished
+    for net in sorted(clocks):
+        clock = clocks[net]
+        ok = clock["pass"] and clock["constrained"] and clock["hold"] == 0
+        failed |= not ok
+        verdict = "met" if ok else ("unconstrained" if not clock["constrained"] else "FAILED")
+        lines.append(f"| {clock_name(net)} | {clock['target']:.2f} | {clock['achieved']:.2f} | "
+                     f"{clock['slack']:.2f} | {clock['hold']} | {verdict} |")
+    lines.append("")
+    lines.append(f"Hold violations in all: {hold_total}. nextpnr finished {'cleanly' if finished else 'with an error'}.")
+    lines.append("")
+    lines.append("| From | To | Delay ns | Start | End |")
+    lines.append("|---|---|---|---|---|")
+    for start_clock, end_clock, delay, start, end in paths:
+        lines.append(f"| {start_clock} | {end_clock} | {delay:.2f} | {start} | {end} |")
+    failed |= hold_total > 0
+    text = "\n".join(lines)
+    print(text)
+    (Path(run) / "timing.md").write_text(text + "\n")
+    return 1 if failed else 0
+
+
+def report_seeds(seeds, committed):
+    met = {}
+    lines = ["| Seed | Worst setup slack ns | Hold violations | Result |", "|---|---|---|---|"]
+    for seed in seeds:
+        run = FLOW / f"pnr-{seed}" / "last"
+        clocks, hold_total, _, finished = read_run(run)
+        worst = min(clock["slack"] for clock in clocks.values())
+        met[seed] = finished and hold_total == 0 and all(c["pass"] and c["constrained"] for c in clocks.values())
+        lines.append(f"| {seed} | {worst:.2f} | {hold_total} | {'met' if met[seed] else 'FAILED'} |")
+    text = "\n".join(lines)
+    print(text)
+    (FLOW / "seeds.md").write_text(text + "\n")
+    others = [seed for seed in seeds if seed != committed and met[seed]]
+    if not met[committed] or not others:
+        print(f"timing: the committed seed {committed} and one other must meet every clock")
+        return 1
+    return 0
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("run", nargs="?")
+    parser.add_argument("--seeds", nargs="*")
+    parser.add_argument("--committed")
+    args = parser.parse_args()
+    if args.seeds:
+        return report_seeds(args.seeds, args.committed)
+    if not args.run:
+        parser.error("give a run folder or --seeds")
+    return report_run(args.run)
+
+
+if __name__ == "__main__":
+    sys.exit(main())
