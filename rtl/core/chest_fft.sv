@@ -1,0 +1,342 @@
+// Radix-2^2 single-path delay-feedback transform
+//
+// One sample a step goes in, natural order, and results leave in bit-reversed
+// order with their bin on out_index. Each butterfly stage finds its place in a
+// frame by counting the valid samples that reach it, so empty steps between
+// frames are harmless. With drain high and no input, the transform pushes empty
+// steps at a frame boundary until every result has left.
+module chest_fft
+  import chest_pkg::*;
+#(
+  parameter int N = 64,
+  parameter bit INVERSE = 1'b0,
+  parameter logic [5:0] SHIFT = 6'b0,
+  parameter int TAG_W = 1
+) (
+  input  logic                 clk,
+  input  logic                 rst_n,
+  input  logic                 en,
+  input  logic                 drain,
+  input  logic                 in_valid,
+  input  logic [2*INT_W-1:0]   in_data,
+  input  logic [TAG_W-1:0]     in_tag,
+  output logic                 out_valid,
+  output logic [2*INT_W-1:0]   out_data,
+  output logic [$clog2(N)-1:0] out_index,
+  output logic [TAG_W-1:0]     out_tag,
+  output logic                 busy,
+  output logic [5:0]           sat_events
+);
+
+  localparam int STAGES = $clog2(N);
+  localparam int LOG_N = STAGES;
+
+  typedef logic signed [INT_W-1:0] word_t;
+
+  // clamp to INT_W, flag in the top bit
+  function automatic logic [INT_W:0] clamp(input logic signed [INT_W+1:0] value);
+    if (value > (2 ** (INT_W - 1)) - 1) return {1'b1, 1'b0, {(INT_W - 1){1'b1}}};
+    if (value < -(2 ** (INT_W - 1))) return {1'b1, 1'b1, {(INT_W - 1){1'b0}}};
+    return {1'b0, value[INT_W-1:0]};
+  endfunction
+
+  // clamp to TWIN_W ahead of the multiplier
+  function automatic logic [TWIN_W:0] clamp_twin(input word_t value);
+    if (value > (2 ** (TWIN_W - 1)) - 1) return {1'b1, 1'b0, {(TWIN_W - 1){1'b1}}};
+    if (value < -(2 ** (TWIN_W - 1))) return {1'b1, 1'b1, {(TWIN_W - 1){1'b0}}};
+    return {1'b0, value[TWIN_W-1:0]};
+  endfunction
+
+  // Twiddle word of exponent e for an L-point stage, rounded half to even.
+  function automatic int round_even(input real value);
+    real below;
+    int whole;
+    below = $floor(value);
+    whole = int'(below);
+    if (value - below > 0.5) return whole + 1;
+    if (value - below < 0.5) return whole;
+    return (whole % 2 == 0) ? whole : whole + 1;
+  endfunction
+
+  function automatic int twiddle_re(input int length, input int exponent);
+    real angle;
+    angle = 2.0 * 3.14159265358979323846 * exponent / length;
+    return round_even($cos(angle) * (2.0 ** TW_FRAC));
+  endfunction
+
+  function automatic int twiddle_im(input int length, input int exponent);
+    real angle;
+    angle = 2.0 * 3.14159265358979323846 * exponent / length;
+    return INVERSE ? round_even($sin(angle) * (2.0 ** TW_FRAC))
+                   : -round_even($sin(angle) * (2.0 ** TW_FRAC));
+  endfunction
+
+  // twiddle table of one stage, indexed by place in its block of 4 * spacing
+  typedef struct packed {
+    logic skip;
+    logic signed [TWIN_W-1:0] c;
+    logic signed [TWIN_W:0] d_minus_c;
+    logic signed [TWIN_W:0] c_plus_d;
+  } entry_t;
+
+  localparam int ENTRY_W = $bits(entry_t);
+
+  function automatic logic [N*ENTRY_W-1:0] make_table(input int spacing);
+    logic [N*ENTRY_W-1:0] table_bits;
+    entry_t entry;
+    int quarter, exponent, re, im;
+    table_bits = '0;
+    for (int place = 0; place < 4 * spacing; place++) begin
+      quarter = place / spacing;
+      exponent = (place % spacing) * ((quarter == 1) ? 2 : (quarter == 2) ? 1 : (quarter == 3) ? 3 : 0);
+      re = twiddle_re(4 * spacing, exponent);
+      im = twiddle_im(4 * spacing, exponent);
+      entry.skip = (exponent == 0);
+      entry.c = TWIN_W'(re);
+      entry.d_minus_c = (TWIN_W+1)'(im - re);
+      entry.c_plus_d = (TWIN_W+1)'(re + im);
+      table_bits[place*ENTRY_W +: ENTRY_W] = entry;
+    end
+    return table_bits;
+  endfunction
+
+  // pipeline step
+  logic step;
+  logic [LOG_N-1:0] in_position;
+  assign step = en && (in_valid || (drain && busy && in_position == '0));
+
+  // stage links, index s is the input of stage s
+  word_t link_i [STAGES+1];
+  word_t link_q [STAGES+1];
+  logic  link_v [STAGES+1];
+  logic [3:0] stage_events [STAGES];
+
+  assign link_i[0] = word_t'(in_data[INT_W-1:0]);
+  assign link_q[0] = word_t'(in_data[2*INT_W-1:INT_W]);
+  assign link_v[0] = in_valid;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) in_position <= '0;
+    else if (step && in_valid) in_position <= in_position + 1'b1;
+
+  for (genvar s = 0; s < STAGES; s++) begin : g_stage
+    localparam int DIST = N >> (s + 1);
+    localparam int PW = $clog2(2 * DIST);
+    localparam bit ROTATE = (s % 2 == 0) && (s + 1 < STAGES);
+    localparam bit TWIDDLE = (s % 2 == 1) && (DIST > 1);
+
+    logic [PW-1:0] position;
+    logic [PW-1:0] out_position;
+    word_t delay_i [DIST];
+    word_t delay_q [DIST];
+    logic [DIST-1:0] delay_v;
+    word_t head_i, head_q;
+    logic head_v;
+    logic second;
+    logic [INT_W:0] sum_i, sum_q, diff_i, diff_q;
+    logic [INT_W:0] turn_i, turn_q;
+    logic turn;
+    word_t bf_i, bf_q;
+    logic bf_v;
+    logic [3:0] events;
+
+    assign head_i = delay_i[DIST-1];
+    assign head_q = delay_q[DIST-1];
+    assign head_v = delay_v[DIST-1];
+    assign second = link_v[s] && position[PW-1];
+
+    // butterfly with rnd and sat
+    if (SHIFT[s]) begin : g_half
+      assign sum_i  = clamp((INT_W+2)'((head_i + link_i[s] + 1) >>> 1));
+      assign sum_q  = clamp((INT_W+2)'((head_q + link_q[s] + 1) >>> 1));
+      assign diff_i = clamp((INT_W+2)'((head_i - link_i[s] + 1) >>> 1));
+      assign diff_q = clamp((INT_W+2)'((head_q - link_q[s] + 1) >>> 1));
+    end else begin : g_full
+      assign sum_i  = clamp((INT_W+2)'(head_i + link_i[s]));
+      assign sum_q  = clamp((INT_W+2)'(head_q + link_q[s]));
+      assign diff_i = clamp((INT_W+2)'(head_i - link_i[s]));
+      assign diff_q = clamp((INT_W+2)'(head_q - link_q[s]));
+    end
+
+    // -j forward or +j inverse on the k1 = 1, n2 = 1 quarter
+    if (ROTATE) begin : g_rotate
+      assign turn = !second && head_v && out_position[PW-1] && out_position[PW-2];
+    end else begin : g_no_rotate
+      assign turn = 1'b0;
+    end
+    assign turn_i = INVERSE ? clamp(-(INT_W+2)'(head_q)) : {1'b0, head_q};
+    assign turn_q = INVERSE ? {1'b0, head_i} : clamp(-(INT_W+2)'(head_i));
+
+    always_comb begin
+      events = '0;
+      if (second) events = 4'(sum_i[INT_W]) + 4'(sum_q[INT_W]) + 4'(diff_i[INT_W])
+                           + 4'(diff_q[INT_W]);
+      else if (turn) events = 4'(turn_i[INT_W]) + 4'(turn_q[INT_W]);
+    end
+
+    always_ff @(posedge clk) begin
+      if (step) begin
+        delay_i[0] <= second ? word_t'(diff_i[INT_W-1:0]) : link_i[s];
+        delay_q[0] <= second ? word_t'(diff_q[INT_W-1:0]) : link_q[s];
+        for (int k = 1; k < DIST; k++) begin
+          delay_i[k] <= delay_i[k-1];
+          delay_q[k] <= delay_q[k-1];
+        end
+        if (second) begin
+          bf_i <= word_t'(sum_i[INT_W-1:0]);
+          bf_q <= word_t'(sum_q[INT_W-1:0]);
+        end else if (turn) begin
+          bf_i <= word_t'(turn_i[INT_W-1:0]);
+          bf_q <= word_t'(turn_q[INT_W-1:0]);
+        end else begin
+          bf_i <= head_i;
+          bf_q <= head_q;
+        end
+      end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        delay_v <= '0;
+        bf_v <= 1'b0;
+        position <= '0;
+        out_position <= '0;
+      end else if (step) begin
+        delay_v <= DIST'({delay_v, link_v[s]});
+        bf_v <= second || head_v;
+        if (link_v[s]) position <= position + 1'b1;
+        if (second || head_v) out_position <= out_position + 1'b1;
+      end
+    end
+
+    // twiddle multiply, three products
+    if (TWIDDLE) begin : g_twiddle
+      localparam int LENGTH = 4 * DIST;
+      localparam int TP = $clog2(LENGTH);
+
+      localparam logic [N*ENTRY_W-1:0] TABLE = make_table(DIST);
+
+      logic [TP-1:0] place;
+      entry_t entry, tw;
+      logic signed [TWIN_W-1:0] a, b;
+      logic signed [TWIN_W:0] a_plus_b;
+      word_t pass_i, pass_q, pass2_i, pass2_q;
+      logic skip2, valid1, valid2, valid3;
+      logic signed [2*TWIN_W+1:0] k1, k2, k3;
+      logic signed [2*TWIN_W+3:0] prod_re, prod_im;
+      logic [INT_W:0] res_i, res_q;
+      word_t out_i, out_q;
+
+      assign entry = TABLE[place*ENTRY_W +: ENTRY_W];
+
+      logic [TWIN_W:0] a_twin, b_twin;
+      assign a_twin = clamp_twin(bf_i);
+      assign b_twin = clamp_twin(bf_q);
+
+      assign prod_re = (2*TWIN_W+4)'(k1) - (2*TWIN_W+4)'(k3) + (1 <<< (TW_FRAC - 1));
+      assign prod_im = (2*TWIN_W+4)'(k1) + (2*TWIN_W+4)'(k2) + (1 <<< (TW_FRAC - 1));
+      assign res_i = clamp((INT_W+2)'(prod_re >>> TW_FRAC));
+      assign res_q = clamp((INT_W+2)'(prod_im >>> TW_FRAC));
+
+      always_ff @(posedge clk) begin
+        if (step) begin
+          a <= a_twin[TWIN_W-1:0];
+          b <= b_twin[TWIN_W-1:0];
+          a_plus_b <= (TWIN_W+1)'(signed'(a_twin[TWIN_W-1:0])) + (TWIN_W+1)'(signed'(b_twin[TWIN_W-1:0]));
+          tw <= entry;
+          pass_i <= bf_i;
+          pass_q <= bf_q;
+
+          k1 <= tw.c * a_plus_b;
+          k2 <= a * tw.d_minus_c;
+          k3 <= b * tw.c_plus_d;
+          pass2_i <= pass_i;
+          pass2_q <= pass_q;
+          skip2 <= tw.skip;
+
+          out_i <= skip2 ? pass2_i : word_t'(res_i[INT_W-1:0]);
+          out_q <= skip2 ? pass2_q : word_t'(res_q[INT_W-1:0]);
+        end
+      end
+
+      always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          place <= '0;
+          valid1 <= 1'b0;
+          valid2 <= 1'b0;
+          valid3 <= 1'b0;
+        end else if (step) begin
+          if (bf_v) place <= place + 1'b1;
+          valid1 <= bf_v;
+          valid2 <= valid1;
+          valid3 <= valid2;
+        end
+      end
+
+      assign link_i[s+1] = out_i;
+      assign link_q[s+1] = out_q;
+      assign link_v[s+1] = valid3;
+      assign stage_events[s] = events
+          + ((bf_v && !entry.skip) ? 4'(a_twin[TWIN_W]) + 4'(b_twin[TWIN_W]) : 4'd0)
+          + ((valid2 && !skip2) ? 4'(res_i[INT_W]) + 4'(res_q[INT_W]) : 4'd0);
+    end else begin : g_plain
+      assign link_i[s+1] = bf_i;
+      assign link_q[s+1] = bf_q;
+      assign link_v[s+1] = bf_v;
+      assign stage_events[s] = events;
+    end
+  end
+
+  // frame tags, at most two frames are in flight
+  localparam int TAG_DEPTH = 4;
+  logic [TAG_W-1:0] tag_store [TAG_DEPTH];
+  logic [1:0] tag_write, tag_read;
+  logic [LOG_N-1:0] out_position;
+  logic [$clog2(3*N)-1:0] held;
+  logic [5:0] events_total;
+  logic last_out;
+
+  assign last_out = link_v[STAGES] && out_position == LOG_N'(N - 1);
+  assign busy = held != '0;
+
+  always_comb begin
+    events_total = '0;
+    for (int s = 0; s < STAGES; s++) events_total += 6'(stage_events[s]);
+  end
+
+  always_ff @(posedge clk) begin
+    if (step && in_valid && in_position == '0) tag_store[tag_write] <= in_tag;
+    if (step) begin
+      out_data <= {link_q[STAGES], link_i[STAGES]};
+      out_tag <= tag_store[tag_read];
+      out_index <= {<<{out_position}};
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tag_write <= '0;
+      tag_read <= '0;
+      out_position <= '0;
+      held <= '0;
+      out_valid <= 1'b0;
+      sat_events <= '0;
+    end else if (en) begin
+      out_valid <= step && link_v[STAGES];
+      sat_events <= step ? events_total : '0;
+      if (step) begin
+        if (in_valid && in_position == '0) tag_write <= tag_write + 1'b1;
+        if (last_out) tag_read <= tag_read + 1'b1;
+        if (link_v[STAGES]) out_position <= out_position + 1'b1;
+        held <= held + $bits(held)'(in_valid) - $bits(held)'(link_v[STAGES]);
+      end
+    end
+  end
+
+`ifndef SYNTHESIS
+  tag_room: assert property (@(posedge clk)
+      step && in_valid && in_position == '0 |-> 2'(tag_write - tag_read) != 2'd3)
+    else $error("chest_fft: tag store overflow");
+`endif
+
+endmodule
