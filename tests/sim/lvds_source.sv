@@ -1,0 +1,263 @@
+`timescale 1ps/1ps
+// Far-end sender of an LVDS link: block framing, credit, skew, drift and faults
+module lvds_source #(
+  parameter int PAIRS = 16,
+  parameter int PAYLOAD_WORDS = 64,
+  parameter bit INPUT_FORMAT = 1,
+  parameter int CAPACITY = 8
+) (
+  output logic clk_pin,
+  output logic frame_pin,
+  output logic [PAIRS-1:0] data_pins,
+  input  logic credit_pin
+);
+  import tb_pkg::*;
+
+  localparam int W = 4 * PAIRS;
+  localparam int UNITS = W / 32;
+
+  // line settings, changed by the testbench before or during a run
+  real bit_ps = 2000.0;
+  int clock_offset_ps = 1000;
+  int skew_ps [PAIRS];
+  real slot_period_ps = 2.0e9;
+  bit enabled = 0;
+
+  // faults
+  int clock_gap_bits = 0;
+  int flip_pair = -1;
+  bit frame_stuck = 0;
+  bit frame_stuck_value = 0;
+
+  // slots queued for sending, 32-bit units in wire order
+  logic [31:0] units[$];
+  int slot_first[$];
+  int slot_length[$];
+  int slot_number[$];
+
+  // what happened to each slot
+  realtime slot_start_time[$];
+  bit slot_abandoned[$];
+
+  // last good credit message
+  bit message_seen = 0;
+  logic [3:0] far_epoch = '0;
+  logic [11:0] freed = '0;
+  bit training_request = 1;
+  int messages = 0;
+  int message_errors = 0;
+
+  // sender state
+  bit noted = 0;
+  bit waiting_epoch = 1;
+  logic [3:0] noted_epoch;
+  logic [3:0] epoch = '0;
+  int block_count = 0;
+  int slot_index = 0;
+  int unit_index = 0;
+  int block_word = -1;
+  int block_used = 0;
+  logic [31:0] crc;
+  realtime first_slot_time = 0;
+  int blocks_sent = 0;
+  int training_words = 0;
+  int resync_words = 0;
+
+  initial foreach (skew_ps[d]) skew_ps[d] = 0;
+
+  task automatic add_slot(int number, ref logic [31:0] slot_units[$]);
+    slot_first.push_back(units.size());
+    slot_length.push_back(slot_units.size());
+    slot_number.push_back(number);
+    foreach (slot_units[i]) units.push_back(slot_units[i]);
+  endtask
+
+  function automatic int slots_done();
+    return slot_index;
+  endfunction
+
+  // A sender leaving reset notes the epoch and asks for resync.
+  function automatic void reset_sender();
+    noted = 0;
+    waiting_epoch = 1;
+    abandon_slot();
+  endfunction
+
+  function automatic void abandon_slot();
+    block_word = -1;
+    if (unit_index != 0) begin
+      slot_abandoned[slot_index] = 1;
+      slot_index++;
+      unit_index = 0;
+    end
+  endfunction
+
+  // Blocks of the slot in progress
+  function automatic logic [W-1:0] payload_word();
+    logic [W-1:0] word = '0;
+    int base = slot_first[slot_index] + unit_index;
+    for (int u = 0; u < UNITS; u++)
+      if (unit_index + u < slot_length[slot_index]) word[32*u +: 32] = units[base + u];
+    return word;
+  endfunction
+
+  function automatic logic [W-1:0] header_word();
+    int remaining = (slot_length[slot_index] - unit_index + UNITS - 1) / UNITS;
+    block_used = remaining < PAYLOAD_WORDS ? remaining : PAYLOAD_WORDS;
+    if (INPUT_FORMAT)
+      return W'({8'hB5, epoch, 16'(block_count), 16'(slot_number[slot_index]),
+                 10'(unit_index / (UNITS * PAYLOAD_WORDS)), 10'd0});
+    return W'({epoch, 12'(block_count), unit_index == 0, remaining <= PAYLOAD_WORDS,
+               6'd0, 8'(block_used - 1)});
+  endfunction
+
+  function automatic bit block_allowed();
+    if (slot_index >= slot_number.size()) return 0;
+    if (unit_index == 0 && slot_index > 0 && $realtime < first_slot_time + slot_index * slot_period_ps)
+      return 0;
+    return int'(12'(block_count - int'(freed))) < CAPACITY;
+  endfunction
+
+  function automatic void next_word(output logic [W-1:0] word, output logic [3:0] frame);
+    logic [W-1:0] idle = W'(64'h1D) << (W - 8);
+    word = idle;
+    frame = FRAME_IDLE;
+    if (!message_seen || !enabled) return;
+
+    if (!noted) begin
+      noted_epoch = far_epoch;
+      noted = 1;
+    end
+
+    if (training_request) begin
+      word = {PAIRS{4'b1000}};
+      frame = FRAME_TRAINING;
+      training_words++;
+      block_word = -1;
+      return;
+    end
+
+    if (waiting_epoch) begin
+      if (far_epoch == noted_epoch) begin
+        word = idle | 1;
+        resync_words++;
+        return;
+      end
+      waiting_epoch = 0;
+      epoch = far_epoch;
+      block_count = 0;
+      abandon_slot();
+    end else if (far_epoch != epoch) begin
+      epoch = far_epoch;
+      block_count = 0;
+      abandon_slot();
+    end
+
+    if (block_word >= 0 && block_word < PAYLOAD_WORDS) begin
+      word = block_word < block_used ? payload_word() : '0;
+      if (block_word < block_used) unit_index += UNITS;
+      crc = crc32_word(crc, 64'(word), W / 8);
+      frame = FRAME_PAYLOAD;
+      block_word++;
+    end else if (block_word == PAYLOAD_WORDS) begin
+      word = W'(~crc);
+      frame = FRAME_PAYLOAD;
+      block_word = -1;
+      blocks_sent++;
+      if (unit_index >= slot_length[slot_index]) begin
+        slot_index++;
+        unit_index = 0;
+      end
+    end else if (block_allowed()) begin
+      if (unit_index == 0) begin
+        if (slot_index == 0) first_slot_time = $realtime;
+        slot_start_time.push_back($realtime);
+        slot_abandoned.push_back(0);
+      end
+      word = header_word();
+      crc = crc32_word(32'hFFFFFFFF, 64'(word), W / 8);
+      frame = FRAME_HEADER;
+      block_count++;
+      block_word = 0;
+    end
+  endfunction
+
+  // Serializer: one process per pin so that each gets its own skew
+  logic [PAIRS-1:0] line_bits;
+  logic line_frame;
+  logic line_clock = 0;
+  event bit_start;
+
+  for (genvar d = 0; d < PAIRS; d++) begin : pair
+    always begin
+      logic value;
+      @(bit_start);
+      value = line_bits[d];
+      #(skew_ps[d]);
+      data_pins[d] = value;
+    end
+  end
+
+  always begin
+    logic value;
+    @(bit_start);
+    value = line_frame;
+    #(skew_ps[0]);
+    frame_pin = value;
+  end
+
+  always begin
+    logic value;
+    @(bit_start);
+    value = line_clock;
+    #(clock_offset_ps);
+    clk_pin = value;
+  end
+
+  initial begin
+    realtime start;
+    longint k;
+    logic [W-1:0] word;
+    logic [3:0] frame;
+    clk_pin = 0;
+    frame_pin = 0;
+    data_pins = '0;
+    start = $realtime;
+    for (k = 0; ; k++) begin
+      if (k % 4 == 0) next_word(word, frame);
+      for (int d = 0; d < PAIRS; d++) line_bits[d] = word[4 * d + int'(k % 4)];
+      line_frame = frame_stuck ? frame_stuck_value : frame[2'(k % 4)];
+      if (flip_pair >= 0) begin
+        line_bits[flip_pair] = !line_bits[flip_pair];
+        flip_pair = -1;
+      end
+      if (clock_gap_bits > 0) clock_gap_bits--;
+      else line_clock = !line_clock;
+      -> bit_start;
+      #(longint'(start + (k + 1) * bit_ps) - longint'($realtime));
+    end
+  end
+
+  // Credit messages, 40 ns a bit, sampled mid-bit
+  always begin
+    logic [21:0] bits;
+    @(negedge credit_pin);
+    #20000;
+    if (credit_pin == 0) begin
+      for (int i = 0; i < 22; i++) begin
+        #40000;
+        bits[i] = credit_pin;
+      end
+      if (bits[21] == 1 && bits[20:17] == crc4(bits[16:0])) begin
+        freed = bits[11:0];
+        far_epoch = bits[15:12];
+        training_request = bits[16];
+        message_seen = 1;
+        messages++;
+      end else begin
+        message_errors++;
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,132 @@
+#!/usr/bin/env python3
+"""Build a Verilator testbench, run it and judge it by its closing line."""
+
+import argparse
+import os
+import re
+import shutil
+import subprocess
+import sys
+import time
+
+ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
+BUILD = os.path.join(ROOT, "build", "tb")
+CLOSING = re.compile(r"^(?:\w+: )?(\d+) passed, (\d+) failed(?:, \d+ skipped)?$")
+SPEED = re.compile(r"\$finish at (\S+); walltime ([\d.]+) s")
+LOOP = re.compile(r"^threshold loop worst (\d+) cycles")
+
+# Lint categories that the models and testbenches use on purpose
+VERILATOR_FLAGS = ["--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style",
+                   "-Wno-ZERODLY", "-Wno-MULTITOP", "-j", "8", "-O2", "--x-assign", "unique",
+                   "--x-initial", "unique"]
+
+
+def fail(message):
+    print(f"run_tb: {message}")
+    print("0 passed, 1 failed")
+    sys.exit(1)
+
+
+def build(args):
+    if shutil.which("verilator") is None:
+        fail("verilator is not on PATH")
+    for path in args.sources:
+        if not os.path.exists(path):
+            fail(f"missing source {path}")
+    objdir = os.path.join(BUILD, "obj", args.name)
+    os.makedirs(objdir, exist_ok=True)
+    command = ["verilator", *VERILATOR_FLAGS, "-Mdir", objdir, "--top-module", args.top,
+               "-o", "tb", "-Itests/sim", "-Irtl/core"]
+    command += [f"-D{define}" for define in args.define]
+    command += args.vflags.split() + args.sources
+    log = os.path.join(BUILD, "logs", f"{args.name}.build.log")
+    os.makedirs(os.path.dirname(log), exist_ok=True)
+    with open(log, "w") as out:
+        result = subprocess.run(command, cwd=ROOT, stdout=out, stderr=subprocess.STDOUT)
+    if result.returncode != 0:
+        with open(log) as text:
+            errors = [line.rstrip() for line in text if "%Error" in line]
+        print("\n".join(errors[:20]))
+        fail(f"build of {args.name} failed, see {log}")
+
+
+def run(args):
+    binary = os.path.join(BUILD, "obj", args.name, "tb")
+    if not os.path.exists(binary):
+        fail(f"no binary {binary}")
+    label = args.label or args.name
+    log = os.path.join(BUILD, "logs", f"{label}.log")
+    os.makedirs(os.path.dirname(log), exist_ok=True)
+    command = [binary, *args.plusargs.split(), f"+verilator+seed+{args.seed}"]
+    start = time.time()
+    try:
+        result = subprocess.run(command, cwd=ROOT, capture_output=True, text=True,
+                                timeout=args.timeout)
+        output = result.stdout + result.stderr
+        code = result.returncode
+    except subprocess.TimeoutExpired as expired:
+        output = (expired.stdout or b"").decode(errors="replace") if isinstance(expired.stdout, bytes) \
+            else (expired.stdout or "")
+        output += f"\nrun_tb: time-out after {args.timeout} s\n"
+        code = -1
+    wall = time.time() - start
+    with open(log, "w") as out:
+        out.write(output)
+
+    lines = output.splitlines()
+    for line in lines:
+        if line.startswith(("FAIL", "%Error", "%Fatal", "[")) or LOOP.match(line) or "speed" in line:
+            print(f"  {line}")
+    counts = [CLOSING.match(line.strip()) for line in lines]
+    counts = [match for match in counts if match]
+    speed = SPEED.search(output)
+    if speed:
+        print(f"  {label}: simulated {speed.group(1)} in {speed.group(2)} s")
+    problems = []
+    if code != 0:
+        problems.append(f"exit code {code}")
+    if not counts:
+        problems.append("no closing count")
+    elif int(counts[-1].group(2)) != 0 or int(counts[-1].group(1)) == 0:
+        problems.append(f"closing count {counts[-1].group(0)}")
+    if args.need_loop and not any(LOOP.match(line) for line in lines):
+        problems.append("no threshold loop figure")
+    for pattern in args.expect:
+        if not re.search(pattern, output, re.MULTILINE):
+            problems.append(f"expected output missing: {pattern}")
+    if problems:
+        print(f"{label}: FAILED ({'; '.join(problems)}), log {log}, {wall:.1f} s")
+        return 1
+    print(f"{label}: {counts[-1].group(0)}, {wall:.1f} s")
+    return 0
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--name", required=True, help="testbench build name")
+    parser.add_argument("--top", help="top module, needed to build")
+    parser.add_argument("--label", help="log name of this run")
+    parser.add_argument("--define", action="append", default=[])
+    parser.add_argument("--vflags", default="")
+    parser.add_argument("--plusargs", default="")
+    parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--timeout", type=float, default=600)
+    parser.add_argument("--build-only", action="store_true")
+    parser.add_argument("--run-only", action="store_true")
+    parser.add_argument("--need-loop", action="store_true",
+                        help="fail unless the run prints the threshold loop figure")
+    parser.add_argument("--expect", action="append", default=[],
+                        help="regular expression that the output must contain")
+    parser.add_argument("sources", nargs="*")
+    args = parser.parse_args()
+    if not args.run_only:
+        if not args.top:
+            fail("--top is needed to build")
+        build(args)
+    if args.build_only:
+        return 0
+    return run(args)
+
+
+if __name__ == "__main__":
+    sys.exit(main())
