@@ -35,18 +35,18 @@ package chest_pkg;
 
   // butterfly scaling, bit s set halves the output of butterfly stage s
   localparam logic [4:0] BX_SHIFT = 5'b10101;
-  localparam logic [5:0] IFFT_SHIFT = 6'b101010;
-  localparam logic [5:0] FFT_SHIFT = 6'b010101;
+  localparam logic [5:0] IFFT_SHIFT = 6'b011011;
+  localparam logic [5:0] FFT_SHIFT = 6'b000101;
 
   // tap power and noise window
-  localparam int PWR_SHIFT = 4;
+  localparam int PWR_SHIFT = 3;
   localparam int NW_START = 46;
   localparam int NW_LEN = 12;
 
   // noise estimate from the NOISE_Q smallest window sums of a group
-  localparam int NOISE_Q = 32;
-  localparam int NOISE_CORR = 4096;
-  localparam int NOISE_SHIFT = 20;
+  localparam int NOISE_Q = 16;
+  localparam int NOISE_CORR = 40265;
+  localparam int NOISE_SHIFT = 22;
   localparam int THR_FRAC = 8;
 
   // noise classes and filter table
@@ -54,7 +54,7 @@ package chest_pkg;
   localparam int N_PHASE = 4;
   localparam int N_EDGE = 9;
   localparam int N_FTAP = 8;
-  localparam int FF_SHIFT = 15;
+  localparam int FF_SHIFT = 16;
   localparam int COEF_ENTRIES = 1152;
 
   // output stream word types
