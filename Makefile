@@ -41,7 +41,7 @@ model:
 	$(PYTHON) -m model.report
 
 pytest:
-	$(PYTHON) -m pytest -q model
+	$(PYTHON) -m pytest -q tests/model
 
 # The testbenches hang off tests/tests.mk, which must define both targets.
 ifeq ($(wildcard tests/tests.mk),)

@@ -1,0 +1,166 @@
+Build flow
+==========
+
+The image is built with Yosys (``read_slang`` and ``synth_ecp5``),
+nextpnr-ecp5 and ecppack for the LFE5U-85F, speed grade 7, in the CABGA554
+package. Every step is a make target in the top ``Makefile``, and every
+result can be rebuilt from the committed files with ``make release``. Bulky
+outputs go to ``build/flow/``, which is never committed.
+
+Stages
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Tool and settings
+     - Result in ``build/flow/``
+   * - ``lint``
+     - ``verilator --lint-only`` over every file under ``rtl/`` except
+       ``rtl/sim/``, with the Yosys ECP5 cell black boxes as a library.
+       Default warnings are fatal. ``MULTITOP`` is off because every unit is
+       linted whether or not the top instantiates it yet, and ``PINMISSING``
+       is off for the unused pins of vendor cells.
+     - none
+   * - ``pins``
+     - ``flow/pinplan.py check`` on the LPF (see the pin and bank plan)
+     - none
+   * - ``pytest``
+     - ``python3 -m pytest tests/model``
+     - none
+   * - ``sim-short``, ``sim-release``
+     - defined in ``tests/tests.mk``
+     - ``build/tb/``
+   * - ``synth``
+     - ``flow/synth.tcl``: ``read_slang --best-effort-hierarchy``,
+       ``synth_ecp5 -noflatten -nowidelut``, ``stat``, ``check -assert``
+     - ``synth/<hash>/``: netlist, ``stat.json``, ``units.md``
+   * - ``pack``
+     - ``nextpnr-ecp5 --pack-only`` with the LPF, then a check that no
+       resource is over the device
+     - ``pack/<hash>/``: ``report.json``
+   * - ``ooc UNIT=name``
+     - Synthesis with the unit as top, then ``nextpnr-ecp5
+       --out-of-context --placer static --freq 66.7``
+     - ``synth-<unit>/``, ``ooc-<unit>/``
+   * - ``pnr SEED=n``
+     - ``flow/pnr.sh``: ``nextpnr-ecp5 --placer static --seed n`` with the
+       LPF, routed netlist, textual configuration, report and placement
+       picture, then ``flow/timing.py``
+     - ``pnr-<n>/<hash>/``: ``timing.md``, ``placement.png``
+   * - ``pnr-seeds``
+     - ``pnr`` for the committed seed (``flow/seed``) and seeds 2 to 4,
+       four at a time
+     - ``seeds.md``
+   * - ``bit``
+     - ``ecppack --compress`` of the committed seed's configuration
+     - ``bit/<hash>/proto_top.bit``
+
+Synthesis keeps the hierarchy of the units so that ``flow/utilization.py``
+can report LUTs, flip-flops, distributed RAM, EBR and multipliers per unit.
+Every unit registers its ports, so little is lost by not optimizing across
+them. We count a LUT as one ``LUT4`` or half a ``CCU2C``. ``-nowidelut``
+keeps the wide multiplexers out of the PFU muxes, which made a 45,000-LUT
+design easier to route. Each copy of a unit is synthesized as its own module
+(``read_slang`` names them ``ls_sep$proto_top.u_core...``), so the copies are
+counted separately and then added up per module.
+
+The static placer was quicker than the default simulated-annealing placer on
+a design of this size and used less wire, so ``pnr`` uses it. nextpnr uses one
+core, so ``pnr-seeds`` runs the four seeds side by side.
+
+Timing closure
+--------------
+
+``flow/timing.py`` reads the last Fmax line of each clock in the nextpnr log
+(the one after routing) and fails the run when any of these is true:
+
+- a clock misses its target,
+- a clock has the target of 12 MHz, which is what nextpnr checks a clock
+  without a constraint against,
+- nextpnr reports a hold (min-delay) violation,
+- nextpnr ended with an error, for example a ``FREQUENCY NET`` on a net that
+  does not exist.
+
+We never pass ``--timing-allow-fail`` or ``--lpf-allow-unconstrained``. The
+external clocks have ``FREQUENCY PORT`` lines in the LPF, and nextpnr derives
+the PLL, edge clock and divided clock targets from them. nextpnr does not
+honour false paths, so clock crossings are checked as ordinary paths between
+related clocks, and the crossing logic must meet them.
+
+nextpnr prints hold violations only when there are some, and never prints a
+worst hold slack. The run records therefore give the number of hold
+violations per clock, which must be zero, and no hold slack figure.
+
+A release needs ``pnr-seeds`` to meet every clock on the committed seed and
+on at least one of the other three. All four are reported in ``seeds.md``.
+
+Cache
+-----
+
+``flow/stage.py`` runs each stage in ``build/flow/<stage>/<hash>/``, where the
+hash covers the stage name, the command line, the version of each tool it
+calls and the content of every input file. A stage whose folder already has
+its ``ok`` marker is not run again, so file dates never matter and switching
+branches back and forth reuses earlier results. ``build/flow/<stage>/last``
+points at the latest run of a stage, failed or not, and its ``log`` holds the
+tool output. ``make clean`` removes ``build/flow``.
+
+Testbench hook
+--------------
+
+``tests/tests.mk`` is included when it exists. It must define the targets
+``sim-short`` (unit and short top-level testbenches, run by CI) and
+``sim-release`` (full-length runs and the release checks of the
+testbenches). Without it ``make lint`` still works, and ``sim-short`` fails.
+
+CI
+--
+
+``.ci/run`` installs make and pytest, checks that Verilator, Icarus, Yosys,
+nextpnr-ecp5, ecppack and the Trellis database are present, and runs
+``make test``. That runs ``lint``, ``pins``, ``pytest``, ``sim-short``,
+``synth``, ``pack`` and ``mutation`` one after another, carries on past a
+failure, and ends with a line such as ``checks: 7 passed, 0 failed``. It aims
+at 20 minutes. Full place and route is not part of CI.
+
+Planted bugs
+------------
+
+``tests/mutation/mutants.tsv`` lists the mutants (id, file, line, operator,
+original line, mutated line, the make target that must fail, and a status).
+``tests/mutation/draw.py --seed S --count N --check TARGET FILE...`` adds rows
+by drawing lines at random and picking one of the operators that applies to
+each line:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Files
+     - Operators
+   * - SystemVerilog
+     - ``invert-condition``, ``swap-operator``, ``off-by-one``,
+       ``drop-statement``
+   * - LPF
+     - ``io-type``, ``frequency``, ``remove-pin``, ``move-pin``
+
+A drawn SystemVerilog mutant that Verilator cannot elaborate does not build
+and is drawn again. Rows are only ever added. A row leaves the table when its
+line is gone (``draw.py --prune``), and a mutant shown to be equivalent stays
+with the status ``equivalent: reason`` while another is drawn.
+
+``make mutation`` (``tests/mutation/run.py``) first runs each named check on a
+clean copy of the tracked files, which must pass. It then applies each mutant
+to its own copy under ``build/flow/mutation/`` and runs its check there. It
+fails when a mutant survives, when fewer than three mutants are caught, or
+when no mutant in the constraints or flow scripts is caught. A mutant whose
+line has moved is found by its text, and one whose line is gone is reported
+and not counted.
+
+Run records
+-----------
+
+Each place-and-route run that decided something has a folder under ``runs/``
+with a short record (``README.md``), report excerpts and the placement
+picture. Logs, netlists and bitstreams stay in ``build/``.
