@@ -19,7 +19,7 @@ SEED ?= $(shell cat flow/seed)
 SEEDS := $(SEED) 2 3 4
 
 .PHONY: all help lint pins model pytest sim-short sim-release synth pack ooc pnr \
-	pnr-seeds bit release mutation test clean
+	pnr-seeds bit release clean-tree mutation test clean
 all: test
 
 help:
@@ -107,7 +107,11 @@ test:
 	echo "checks: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-release: test model sim-release pnr-seeds bit
+# A release is built from committed files only.
+release: clean-tree test model sim-release pnr-seeds bit
+
+clean-tree:
+	@test -z "$$(git status --porcelain)" || { git status --short; echo "release: commit or remove these first"; exit 1; }
 
 clean:
 	rm -rf $(FLOW)
