@@ -68,8 +68,22 @@ def run_both(slot, setup, slot_number=0):
     return exact, approx
 
 
+def _peak(values):
+    return max(int(np.abs(value).max()) for value in values)
+
+
+def peaks(exact, samples):
+    """Largest I or Q magnitude at the output of each stage."""
+    groups = exact["groups"]
+    return dict(input=_peak(samples), ls=_peak(exact["ls"]),
+                bx=max(_peak(layer) for layer in exact["bx"]),
+                ifft=max(info["tap_peak"] for info in groups),
+                fft=max(_peak(part) for info in groups for part in info["cleaned"]),
+                ff=max(_peak(part) for info in groups for part in info["filtered"]))
+
+
 def evaluate_slot(slot, setup):
-    """(float errors, bit-exact errors, saturation counts) of one slot."""
+    """Float errors, bit-exact errors, saturation counts and peaks of one slot."""
     P = setup.P
     exact, approx = run_both(slot, setup)
     float_errors = estimate_error(approx["groups"], slot.truth, P, lambda value: value)
@@ -78,21 +92,22 @@ def evaluate_slot(slot, setup):
     exact_errors.noise_ratios = [info["noise"] / slot.noise_tap_power for info in exact["groups"]]
     float_errors.noise_ratios = [info["noise"] / slot.noise_tap_power for info in approx["groups"]]
     counts = dict(exact["raw_counts"], input=slot.clipped)
-    return float_errors, exact_errors, counts
+    return float_errors, exact_errors, counts, peaks(exact, slot.samples)
 
 
 def evaluate_point(profile, snr_db, setup, slots=channels.SLOTS_PER_POINT, paths=None):
     float_total, exact_total = Errors(), Errors()
-    counts = {}
+    counts, largest = {}, {}
     for slot_index in range(slots):
         slot = channels.make_slot(profile, snr_db, channels.slot_seed(profile, snr_db, slot_index),
                                   setup.P, setup.pilots, paths=paths)
-        float_errors, exact_errors, slot_counts = evaluate_slot(slot, setup)
+        float_errors, exact_errors, slot_counts, slot_peaks = evaluate_slot(slot, setup)
         float_total.add(float_errors)
         exact_total.add(exact_errors)
         for stage, count in slot_counts.items():
             counts[stage] = counts.get(stage, 0) + count
-    return float_total, exact_total, counts
+            largest[stage] = max(largest.get(stage, 0), slot_peaks[stage])
+    return float_total, exact_total, counts, largest
 
 
 def crosstalk(setup, paths, noise_floor_snr_db=30, seed=5):

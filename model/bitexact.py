@@ -328,7 +328,8 @@ def run_slot(samples, pilots, coef, thr_factor, bounds, P, slot=0, drop_from_sam
 
         groups.append(dict(power=vector_power, window=window, noise=noise,
                            threshold=threshold_value, noise_class=group_class,
-                           beams=beams, cleaned=cleaned, filtered=filtered))
+                           beams=beams, cleaned=cleaned, filtered=filtered,
+                           tap_peak=int(max(np.abs(taps[0]).max(), np.abs(taps[1]).max()))))
 
         if group < first_drop:
             for layer in range(P.N_LAYER):

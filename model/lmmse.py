@@ -5,8 +5,9 @@ import numpy as np
 from . import channels
 from .bitexact import filter_address
 
-# filter input SNR assumed per noise class, and the input SNRs between classes
-DESIGN_SNR_DB = (40.0, 30.0, 20.0, 10.0)
+# Filter input SNR assumed per class: the class centre input SNR plus about
+# 18 dB of beam and threshold gain on the strong beams.
+DESIGN_SNR_DB = (45.0, 35.0, 25.0, 15.0)
 CLASS_BOUNDS_SNR_DB = (22.5, 12.5, 2.5)
 THR_FACTOR = 4.0
 

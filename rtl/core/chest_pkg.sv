@@ -35,8 +35,8 @@ package chest_pkg;
 
   // butterfly scaling, bit s set halves the output of butterfly stage s
   localparam logic [4:0] BX_SHIFT = 5'b10101;
-  localparam logic [5:0] IFFT_SHIFT = 6'b011011;
-  localparam logic [5:0] FFT_SHIFT = 6'b000101;
+  localparam logic [5:0] IFFT_SHIFT = 6'b011111;
+  localparam logic [5:0] FFT_SHIFT = 6'b000001;
 
   // tap power and noise window
   localparam int PWR_SHIFT = 3;
@@ -54,7 +54,7 @@ package chest_pkg;
   localparam int N_PHASE = 4;
   localparam int N_EDGE = 9;
   localparam int N_FTAP = 8;
-  localparam int FF_SHIFT = 16;
+  localparam int FF_SHIFT = 17;
   localparam int COEF_ENTRIES = 1152;
 
   // output stream word types

@@ -1,0 +1,217 @@
+"""Accuracy report of the models over the channel set, written to runs/model-accuracy.md."""
+
+import argparse
+import math
+import os
+import subprocess
+import sys
+from multiprocessing import Pool
+from pathlib import Path
+
+import numpy as np
+
+from . import accuracy, channels, lmmse, params
+
+ROOT = Path(__file__).resolve().parent.parent
+REPORT = ROOT / "runs" / "model-accuracy.md"
+MAX_DIFF_DB = 0.5
+FLOOR_NMSE_DB = -24.0
+GAIN_DB = 4.0
+BIAS_LOW_DB = -0.5
+BIAS_MARGIN_DB = 0.5
+LEAK_OFFSET_DB = 29.0
+CROSSTALK_PATHS = (channels.Path(2.0e-6, 0.0, 0.0),
+                   channels.Path(channels.MAX_DELAY - 0.1e-6, -3.0, 0.05))
+
+
+def nmse_limit_db(snr_db):
+    """Float NMSE must beat the per-antenna LS error by GAIN_DB, down to the edge floor."""
+    return max(-snr_db - GAIN_DB, FLOOR_NMSE_DB)
+
+
+def bias_bounds_db(snr_db):
+    """Noise estimate bias bounds: estimator spread plus leakage SNR - 28 dB below the noise."""
+    leak = 10 * math.log10(1 + 10 ** ((snr_db - LEAK_OFFSET_DB) / 10))
+    return BIAS_LOW_DB, BIAS_MARGIN_DB + leak
+
+
+def _point(job):
+    values, profile, snr_db, slots = job
+    P = params.Params(values)
+    setup = accuracy.Setup.default(P)
+    float_errors, exact_errors, counts, peaks = accuracy.evaluate_point(
+        profile, snr_db, setup, slots=slots)
+    return dict(profile=profile, snr=snr_db, float=float_errors.nmse_db(),
+                exact=exact_errors.nmse_db(), bias=exact_errors.bias_db(),
+                float_bias=float_errors.bias_db(), counts=counts, peaks=peaks)
+
+
+def _crosstalk(values):
+    P = params.Params(values)
+    return accuracy.crosstalk(accuracy.Setup.default(P), CROSSTALK_PATHS)
+
+
+def commit_id():
+    try:
+        head = subprocess.run(["git", "rev-parse", "--short=12", "HEAD"], cwd=ROOT, check=True,
+                              capture_output=True, text=True).stdout.strip()
+        dirty = subprocess.run(["git", "status", "--porcelain", "--", "model", "rtl/core/chest_pkg.sv"],
+                               cwd=ROOT, check=True, capture_output=True, text=True).stdout.strip()
+    except (OSError, subprocess.CalledProcessError):
+        return "unknown (git failed)"
+    return head + (" with uncommitted changes to the model or package" if dirty else "")
+
+
+def run(P, profiles, snrs, slots, jobs):
+    work = [(P.values, profile, snr, slots) for profile in profiles for snr in snrs]
+    with Pool(jobs) as pool:
+        crosstalk_job = pool.apply_async(_crosstalk, (P.values,))
+        points = pool.map(_point, work)
+        crosstalk = crosstalk_job.get()
+    return points, crosstalk
+
+
+def judge(points, crosstalk):
+    """Mark each point and return the list of misses."""
+    misses = []
+    for point in points:
+        reasons = []
+        values = (point["float"], point["exact"], point["bias"])
+        if not all(math.isfinite(value) for value in values):
+            reasons.append("not a number")
+        else:
+            point["diff"] = point["exact"] - point["float"]
+            if abs(point["diff"]) > MAX_DIFF_DB:
+                reasons.append(f"bit-exact differs by {point['diff']:+.2f} dB")
+            if point["float"] > nmse_limit_db(point["snr"]):
+                reasons.append(f"float NMSE above {nmse_limit_db(point['snr']):.1f} dB")
+            low, high = bias_bounds_db(point["snr"])
+            if not low <= point["bias"] <= high:
+                reasons.append(f"noise bias {point['bias']:+.2f} dB outside {low:+.1f} to {high:+.1f}")
+        saturated = {stage: count for stage, count in point["counts"].items() if count}
+        if saturated:
+            reasons.append(f"saturation {saturated}")
+        point["reasons"] = reasons
+        misses += [f"{point['profile']} {point['snr']} dB: {reason}" for reason in reasons]
+
+    leaks, floor = crosstalk
+    for name, leak in leaks.items():
+        if not leak < floor:
+            misses.append(f"crosstalk ({name}) {leak:.3g} not below the noise floor {floor:.3g}")
+    return misses
+
+
+def _db(value):
+    return "none (exactly zero)" if value == 0 else f"{10 * math.log10(value):.1f}"
+
+
+def render(P, points, crosstalk, misses, slots):
+    lines = ["Written by `python3 -m model.report`. Do not edit by hand.", "",
+             "# Model accuracy", "",
+             f"Run at commit {commit_id()}, {slots} slots per point, "
+             f"maximum supported path delay {channels.MAX_DELAY * 1e6:.2f} us.", ""]
+
+    lines += ["## NMSE", "",
+              "NMSE of the eight output beams per layer against the true beams they name, "
+              f"over every subcarrier. The float limit is the larger of -(SNR + {GAIN_DB:.0f} dB) and "
+              f"{FLOOR_NMSE_DB:.0f} dB.", "",
+              "| Profile | SNR (dB) | Float (dB) | Bit-exact (dB) | Difference (dB) | Float limit (dB) | Result |",
+              "|---|---|---|---|---|---|---|"]
+    for point in points:
+        verdict = "pass" if not point["reasons"] else "MISS: " + "; ".join(point["reasons"])
+        diff = point.get("diff", float("nan"))
+        lines.append(f"| {point['profile']} | {point['snr']} | {point['float']:.2f} | "
+                     f"{point['exact']:.2f} | {diff:+.2f} | {nmse_limit_db(point['snr']):.1f} | {verdict} |")
+
+    lines += ["", "## Noise estimate bias", "",
+              "Mean bit-exact noise estimate over the true tap noise power, per group, "
+              f"in dB. The bound allows {BIAS_MARGIN_DB} dB of estimator error plus the leakage "
+              f"of the strongest path, taken as SNR - {LEAK_OFFSET_DB:.0f} dB against the noise "
+              "in the vectors that the estimator uses.", "",
+              "| SNR (dB) | Lowest (dB) | Highest (dB) | Worst profile | Bound (dB) | Result |",
+              "|---|---|---|---|---|---|"]
+    for snr in sorted({point["snr"] for point in points}):
+        row = [point for point in points if point["snr"] == snr]
+        worst = max(row, key=lambda point: abs(point["bias"]))
+        low, high = bias_bounds_db(snr)
+        inside = all(low <= point["bias"] <= high for point in row)
+        lines.append(f"| {snr} | {min(p['bias'] for p in row):+.2f} | {max(p['bias'] for p in row):+.2f} | "
+                     f"{worst['profile']} | {low:+.1f} to {high:+.1f} | {'pass' if inside else 'MISS'} |")
+
+    leaks, floor = crosstalk
+    lines += ["", "## Crosstalk", "",
+              "Layer 0 alone carries a path at 2.0 us and one at "
+              f"{CROSSTALK_PATHS[1].delay * 1e6:.1f} us with no noise. The table gives the mean "
+              "output power of layers 1 to 3 against the output noise power per sample of "
+              "the same channel at 30 dB SNR.", "",
+              "| Model | Crosstalk power (dB LSB^2) | Noise floor at 30 dB (dB LSB^2) | Result |",
+              "|---|---|---|---|"]
+    for name, leak in leaks.items():
+        lines.append(f"| {name} | {_db(leak)} | {_db(floor)} | {'pass' if leak < floor else 'MISS'} |")
+
+    stages = ["input", "ls", "bx", "ifft", "fft", "ff"]
+    strongest = max(points, key=lambda point: (point["profile"] == "single", point["snr"]))
+    lines += ["", "## Saturation and headroom", "",
+              f"The strongest input of the set is profile {strongest['profile']} at "
+              f"{strongest['snr']} dB, with one path on the beam and tap grid. Peaks are the largest "
+              "I or Q magnitude seen at the stage output, against its full scale.", "",
+              "| Stage | Saturations, strongest point | Saturations, whole set | Peak, strongest point | Full scale |",
+              "|---|---|---|---|---|"]
+    widths = {"input": P.IN_W, "ls": P.LS_W, "bx": P.INT_W, "ifft": P.INT_W, "fft": P.INT_W,
+              "ff": P.OUT_W}
+    for stage in stages:
+        total = sum(point["counts"][stage] for point in points)
+        lines.append(f"| {stage} | {strongest['counts'][stage]} | {total} | "
+                     f"{strongest['peaks'][stage]} | {(1 << (widths[stage] - 1)) - 1} |")
+
+    lines += ["", "## Result", ""]
+    if misses:
+        lines.append(f"{len(misses)} misses:")
+        lines.append("")
+        lines += [f"- {miss}" for miss in misses]
+    else:
+        lines.append("Every point passes.")
+    return "\n".join(lines) + "\n"
+
+
+def parse_overrides(items):
+    overrides = {}
+    for item in items:
+        name, _, value = item.partition("=")
+        if not value:
+            raise SystemExit(f"--set wants NAME=VALUE, got {item!r}")
+        overrides[name] = int(value, 0)
+    return overrides
+
+
+def main(argv=None):
+    parser = argparse.ArgumentParser(prog="python3 -m model.report")
+    parser.add_argument("--out", type=Path, default=REPORT)
+    parser.add_argument("--slots", type=int, default=channels.SLOTS_PER_POINT)
+    parser.add_argument("--profiles", default=",".join(channels.PROFILES))
+    parser.add_argument("--snrs", default=",".join(str(snr) for snr in channels.SNRS_DB))
+    parser.add_argument("--jobs", type=int, default=os.cpu_count())
+    parser.add_argument("--set", action="append", default=[], metavar="NAME=VALUE",
+                        help="override a package value, to see the check fail")
+    args = parser.parse_args(argv)
+
+    P = params.load(**parse_overrides(args.set))
+    profiles = args.profiles.split(",")
+    unknown = [profile for profile in profiles if profile not in channels.PROFILES]
+    if unknown:
+        raise SystemExit(f"unknown profile {unknown}")
+    snrs = [int(snr) for snr in args.snrs.split(",")]
+
+    points, crosstalk = run(P, profiles, snrs, args.slots, args.jobs)
+    misses = judge(points, crosstalk)
+    text = render(P, points, crosstalk, misses, args.slots)
+    args.out.parent.mkdir(parents=True, exist_ok=True)
+    args.out.write_text(text)
+    print(f"wrote {args.out}: {len(points)} points, {len(misses)} misses")
+    for miss in misses:
+        print("MISS", miss)
+    return 1 if misses else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
