@@ -145,18 +145,16 @@ module chest_fft
     assign head_v = delay_v[DIST-1];
     assign second = link_v[s] && position[PW-1];
 
-    // butterfly with rnd and sat
-    if (SHIFT[s]) begin : g_half
-      assign sum_i  = clamp((INT_W+2)'((head_i + link_i[s] + 1) >>> 1));
-      assign sum_q  = clamp((INT_W+2)'((head_q + link_q[s] + 1) >>> 1));
-      assign diff_i = clamp((INT_W+2)'((head_i - link_i[s] + 1) >>> 1));
-      assign diff_q = clamp((INT_W+2)'((head_q - link_q[s] + 1) >>> 1));
-    end else begin : g_full
-      assign sum_i  = clamp((INT_W+2)'(head_i + link_i[s]));
-      assign sum_q  = clamp((INT_W+2)'(head_q + link_q[s]));
-      assign diff_i = clamp((INT_W+2)'(head_i - link_i[s]));
-      assign diff_q = clamp((INT_W+2)'(head_q - link_q[s]));
-    end
+    // butterfly, rnd by SHIFT[s] and sat
+    logic signed [INT_W+1:0] wide_sum_i, wide_sum_q, wide_diff_i, wide_diff_q;
+    assign wide_sum_i = (INT_W+2)'(head_i) + (INT_W+2)'(link_i[s]) + (INT_W+2)'(SHIFT[s]);
+    assign wide_sum_q = (INT_W+2)'(head_q) + (INT_W+2)'(link_q[s]) + (INT_W+2)'(SHIFT[s]);
+    assign wide_diff_i = (INT_W+2)'(head_i) - (INT_W+2)'(link_i[s]) + (INT_W+2)'(SHIFT[s]);
+    assign wide_diff_q = (INT_W+2)'(head_q) - (INT_W+2)'(link_q[s]) + (INT_W+2)'(SHIFT[s]);
+    assign sum_i = clamp(wide_sum_i >>> SHIFT[s]);
+    assign sum_q = clamp(wide_sum_q >>> SHIFT[s]);
+    assign diff_i = clamp(wide_diff_i >>> SHIFT[s]);
+    assign diff_q = clamp(wide_diff_q >>> SHIFT[s]);
 
     // -j forward or +j inverse on the k1 = 1, n2 = 1 quarter
     if (ROTATE) begin : g_rotate

@@ -1,0 +1,603 @@
+// Delay-domain threshold engine for two layers
+//
+// The beams of both layers are written into a double-buffered corner turn, and
+// each of the group's 64 vectors (48 pilots and 16 zeros) goes through the IFFT.
+// Tap powers give every vector's power and noise-window sum for noise_select,
+// while the taps wait in a double-buffered tap buffer. When the group's
+// threshold and beam masks return, the 16 selected vectors are cleaned against
+// the threshold and transformed back, and points 0 to 47 leave on the dd stream
+// of their layer.
+// Status outputs that a unit does not need are left open.
+/* verilator lint_off PINCONNECTEMPTY */
+module delay_engine
+  import chest_pkg::*;
+  import de_pkg::*;
+#(
+  parameter bit ENGINE = 1'b0
+) (
+  input  logic                   clk,
+  input  logic                   rst_n,
+  input  logic                   phase_en,
+
+  input  logic [1:0]             bx_valid,
+  output logic [1:0]             bx_ready,
+  input  logic [1:0][2*INT_W-1:0] bx_data,
+  input  logic [1:0][4:0]        bx_beam,
+  input  logic [1:0][5:0]        bx_pilot,
+  input  logic [1:0][3:0]        bx_group,
+  input  logic [1:0][15:0]       bx_slot,
+  input  logic [1:0]             bx_drop,
+  input  logic [1:0]             bx_last,
+
+  output logic                   vec_valid,
+  input  logic                   vec_ready,
+  output logic [1:0]             vec_layer,
+  output logic [4:0]             vec_beam,
+  output logic [3:0]             vec_group,
+  output logic [SUM_W-1:0]       vec_power,
+  output logic [SUM_W-1:0]       vec_window,
+  output logic [15:0]            vec_slot,
+  output logic                   vec_drop,
+  output logic                   vec_last,
+
+  input  logic                   thr_valid,
+  output logic                   thr_ready,
+  input  logic [3:0]             thr_group,
+  input  logic [PWR_W-1:0]       thr_threshold,
+  input  logic [1:0][N_BEAM-1:0] thr_mask,
+
+  output logic [1:0]             dd_valid,
+  input  logic [1:0]             dd_ready,
+  output logic [1:0][2*INT_W-1:0] dd_data,
+  output logic [1:0][2:0]        dd_rank,
+  output logic [1:0][5:0]        dd_pilot,
+  output logic [1:0][3:0]        dd_group,
+  output logic [1:0][15:0]       dd_slot,
+  output logic [1:0]             dd_drop,
+  output logic [1:0]             dd_last,
+
+  output logic [5:0]             ifft_sat_events,
+  output logic [5:0]             back_sat_events
+);
+
+  localparam int LOOP_LIMIT = 2048;
+  localparam int CT_DEPTH = 2 * N_BEAM * PILOTS_PER_GROUP;
+  localparam int CT_AW = $clog2(CT_DEPTH);
+  localparam int WORD_W = 2 * INT_W;
+  localparam int SQUARE_W = 2 * INT_W;
+
+  typedef struct packed {
+    logic [WORD_W-1:0] data;
+    logic [4:0] beam;
+    logic [5:0] pilot;
+    logic [3:0] group;
+    logic [15:0] slot;
+    logic drop;
+    logic last;
+  } beat_t;
+
+  typedef struct packed {
+    logic [WORD_W-1:0] data;
+    logic [2:0] rank;
+    logic [5:0] pilot;
+    logic [3:0] group;
+    logic [15:0] slot;
+    logic drop;
+    logic last;
+  } dd_t;
+
+  typedef struct packed {
+    logic [3:0] group;
+    logic [15:0] slot;
+    logic drop;
+  } meta_t;
+
+  typedef struct packed {
+    logic bank;
+    meta_t meta;
+    logic [5:0] vector;
+  } ifft_tag_t;
+
+  typedef struct packed {
+    logic layer;
+    logic [2:0] rank;
+    logic final_vector;
+    meta_t meta;
+  } back_tag_t;
+
+  // power of one tap, with its saturation flag on top
+  function automatic logic [PWR_W:0] tap_power(input logic [SQUARE_W-1:0] square_i,
+                                               input logic [SQUARE_W-1:0] square_q);
+    logic [SQUARE_W+1:0] total;
+    total = ((SQUARE_W+2)'(square_i) + (SQUARE_W+2)'(square_q) + (1 << (PWR_SHIFT - 1)))
+            >> PWR_SHIFT;
+    if (total > (SQUARE_W+2)'({PWR_W{1'b1}})) return {1'b1, {PWR_W{1'b1}}};
+    return {1'b0, PWR_W'(total)};
+  endfunction
+
+  // Unit enable
+  //
+  // The enable is registered from the room left in the output FIFOs, and each
+  // FIFO keeps one place for the write that can land in the cycle after the
+  // enable falls. Three copies split the fan-out between the corner-turn
+  // writers, the IFFT side and the transform back.
+  logic vec_room;
+  logic [1:0] dd_room;
+  logic enable_next;
+  (* keep *) logic en_write;
+  (* keep *) logic en_ifft;
+  (* keep *) logic en_back;
+  logic clk_write, clk_ifft, clk_back;
+
+  assign enable_next = vec_room && dd_room[0] && dd_room[1];
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      en_write <= 1'b0;
+      en_ifft <= 1'b0;
+      en_back <= 1'b0;
+    end else begin
+      en_write <= enable_next;
+      en_ifft <= enable_next;
+      en_back <= enable_next;
+    end
+
+  chest_clkgate u_gate_write (.clk, .en(en_write), .test_en(1'b0), .gclk(clk_write));
+  chest_clkgate u_gate_ifft (.clk, .en(en_ifft), .test_en(1'b0), .gclk(clk_ifft));
+  chest_clkgate u_gate_back (.clk, .en(en_back), .test_en(1'b0), .gclk(clk_back));
+
+  // Corner turn writers
+  beat_t beat [2];
+  logic [1:0] beat_valid, beat_take;
+  logic [1:0] write_bank, write_first;
+  logic [1:0][1:0] ct_full;
+  meta_t ct_meta [2][2];
+  logic [1:0] read_done;
+  logic read_bank;
+  logic [WORD_W-1:0] ct_rdata [2];
+  logic ct_ren_n;
+  logic [CT_AW-1:0] ct_raddr;
+
+  for (genvar l = 0; l < 2; l++) begin : g_layer_in
+    logic [CT_AW-1:0] waddr;
+
+    de_fifo #(.WIDTH($bits(beat_t)), .DEPTH(4)) u_bx_fifo (
+      .clk, .rst_n,
+      .push(bx_valid[l] && bx_ready[l]),
+      .push_data({bx_data[l], bx_beam[l], bx_pilot[l], bx_group[l], bx_slot[l], bx_drop[l],
+                  bx_last[l]}),
+      .pop(beat_take[l]),
+      .head_valid(beat_valid[l]),
+      .head_data(beat[l]),
+      .room(bx_ready[l]),
+      .room_next()
+    );
+
+    assign beat_take[l] = en_write && beat_valid[l] && !ct_full[l][write_bank[l]];
+    assign waddr = (write_bank[l] ? CT_AW'(CT_DEPTH / 2) : '0)
+                   + CT_AW'(beat[l].beam * PILOTS_PER_GROUP) + CT_AW'(beat[l].pilot);
+
+    chest_ram_1r1w #(.DEPTH(CT_DEPTH), .WIDTH(WORD_W)) u_corner (
+      .clk(clk_write),
+      .wen_n(!beat_take[l]),
+      .waddr,
+      .wdata(beat[l].data),
+      .ren_n(ct_ren_n),
+      .raddr(ct_raddr),
+      .rdata(ct_rdata[l])
+    );
+
+    always_ff @(posedge clk_write or negedge rst_n)
+      if (!rst_n) begin
+        write_bank[l] <= 1'b0;
+        write_first[l] <= 1'b1;
+        ct_full[l] <= '0;
+      end else if (en_write) begin
+        if (beat_take[l]) begin
+          write_first[l] <= beat[l].last;
+          if (beat[l].last) begin
+            ct_full[l][write_bank[l]] <= 1'b1;
+            write_bank[l] <= !write_bank[l];
+          end
+        end
+        if (read_done[l]) ct_full[l][read_bank] <= 1'b0;
+      end
+
+    always_ff @(posedge clk_write)
+      if (beat_take[l]) begin
+        ct_meta[l][write_bank[l]].group <= beat[l].group;
+        ct_meta[l][write_bank[l]].slot <= beat[l].slot;
+        ct_meta[l][write_bank[l]].drop <= beat[l].drop
+            || (!write_first[l] && ct_meta[l][write_bank[l]].drop);
+      end
+  end
+
+  // Corner turn reader, 48 pilots and 16 zeros per vector
+  localparam logic [1:0] TAP_FREE = 2'd0;
+  localparam logic [1:0] TAP_FILLING = 2'd1;
+  localparam logic [1:0] TAP_FULL = 2'd2;
+
+  logic [1:0][1:0] tap_state;
+  logic tap_fill_bank, read_tap_bank;
+  logic reading, read_start;
+  logic [5:0] read_vector, read_point;
+  meta_t read_meta;
+  logic feed_valid, feed_zero, feed_layer;
+  ifft_tag_t feed_tag;
+  logic back_done;
+  logic back_bank;
+
+  assign read_start = !reading && ct_full[0][read_bank] && ct_full[1][read_bank]
+                      && tap_state[tap_fill_bank] == TAP_FREE;
+  assign ct_ren_n = !(en_ifft && reading && read_point < 6'(PILOTS_PER_GROUP));
+  assign ct_raddr = (read_bank ? CT_AW'(CT_DEPTH / 2) : '0)
+                    + CT_AW'(read_vector[4:0] * PILOTS_PER_GROUP) + CT_AW'(read_point);
+  assign read_done = {2{en_ifft && reading && read_vector == 6'd63 && read_point == 6'd63}};
+
+  always_ff @(posedge clk_ifft or negedge rst_n)
+    if (!rst_n) begin
+      reading <= 1'b0;
+      read_bank <= 1'b0;
+      read_vector <= '0;
+      read_point <= '0;
+      feed_valid <= 1'b0;
+    end else if (en_ifft) begin
+      feed_valid <= reading;
+      if (read_start) reading <= 1'b1;
+      if (reading) begin
+        read_point <= read_point + 1'b1;
+        if (read_point == 6'd63) read_vector <= read_vector + 1'b1;
+        if (read_done[0]) begin
+          reading <= 1'b0;
+          read_bank <= !read_bank;
+        end
+      end
+    end
+
+  always_ff @(posedge clk_ifft)
+    if (en_ifft) begin
+      if (read_start) begin
+        read_tap_bank <= tap_fill_bank;
+        read_meta.group <= ct_meta[0][read_bank].group;
+        read_meta.slot <= ct_meta[0][read_bank].slot;
+        read_meta.drop <= ct_meta[0][read_bank].drop || ct_meta[1][read_bank].drop;
+      end
+      feed_zero <= read_point >= 6'(PILOTS_PER_GROUP);
+      feed_layer <= read_vector[5];
+      feed_tag <= '{bank: read_tap_bank, meta: read_meta, vector: read_vector};
+    end
+
+  // IFFT
+  logic tap_valid;
+  logic [WORD_W-1:0] tap_data;
+  logic [5:0] tap_index;
+  ifft_tag_t tap_tag;
+  logic [5:0] ifft_events;
+  logic [5:0] tap_count;
+  logic group_out;
+
+  chest_fft #(.N(N_TAP), .INVERSE(1'b1), .SHIFT(IFFT_SHIFT), .TAG_W($bits(ifft_tag_t))) u_ifft (
+    .clk(clk_ifft), .rst_n,
+    .en(en_ifft),
+    .drain(1'b1),
+    .in_valid(feed_valid),
+    .in_data(feed_zero ? '0 : ct_rdata[feed_layer]),
+    .in_tag(feed_tag),
+    .out_valid(tap_valid),
+    .out_data(tap_data),
+    .out_index(tap_index),
+    .out_tag(tap_tag),
+    .busy(),
+    .sat_events(ifft_events)
+  );
+
+  // the last tap of a group leaves the IFFT
+  assign group_out = en_ifft && tap_valid && tap_tag.vector == 6'd63 && tap_count == 6'd63;
+
+  // Tap buffer, 4,096 taps a bank
+  logic [WORD_W-1:0] tap_rdata;
+  logic tap_ren_n;
+  logic [12:0] tap_raddr;
+  meta_t tap_meta [2];
+
+  chest_ram_1r1w #(.DEPTH(2 * N_BEAM * 2 * N_TAP), .WIDTH(WORD_W)) u_taps (
+    .clk(clk_ifft),
+    .wen_n(!(en_ifft && tap_valid)),
+    .waddr({tap_tag.bank, tap_tag.vector, tap_index}),
+    .wdata(tap_data),
+    .ren_n(tap_ren_n),
+    .raddr(tap_raddr),
+    .rdata(tap_rdata)
+  );
+
+  always_ff @(posedge clk_ifft or negedge rst_n)
+    if (!rst_n) begin
+      tap_state <= '0;
+      tap_fill_bank <= 1'b0;
+      tap_count <= '0;
+    end else if (en_ifft) begin
+      if (tap_valid) tap_count <= tap_count + 1'b1;
+      if (read_start) begin
+        tap_state[tap_fill_bank] <= TAP_FILLING;
+        tap_fill_bank <= !tap_fill_bank;
+      end
+      if (group_out) tap_state[tap_tag.bank] <= TAP_FULL;
+      if (back_done) tap_state[back_bank] <= TAP_FREE;
+    end
+
+  always_ff @(posedge clk_ifft)
+    if (group_out) tap_meta[tap_tag.bank] <= tap_tag.meta;
+
+  // Tap power and vector sums
+  logic power_valid1, power_valid2;
+  logic [SQUARE_W-1:0] square_i, square_q;
+  logic [5:0] power_index1, power_index2;
+  logic [5:0] power_vector1, power_vector2;
+  meta_t power_meta1, power_meta2;
+  logic [PWR_W:0] power_flagged;
+  logic [PWR_W-1:0] power;
+  logic power_sat;
+  logic [SUM_W-1:0] power_sum, window_sum, power_total, window_total;
+  logic in_window;
+  vec_t vec_record;
+  logic vec_push;
+  logic [5:0] sum_count;
+
+  assign power_flagged = tap_power(square_i, square_q);
+  assign in_window = power_index2 >= 6'(NW_START) && power_index2 < 6'(NW_START + NW_LEN);
+  assign power_total = power_sum + SUM_W'(power);
+  assign window_total = window_sum + (in_window ? SUM_W'(power) : '0);
+  assign vec_push = en_ifft && power_valid2 && sum_count == 6'd63;
+  assign vec_record = '{layer: {ENGINE, power_vector2[5]}, beam: power_vector2[4:0],
+                        group: power_meta2.group, power: power_total, window: window_total,
+                        slot: power_meta2.slot, drop: power_meta2.drop,
+                        last: power_vector2 == 6'd63};
+
+  always_ff @(posedge clk_ifft) begin
+    if (en_ifft) begin
+      square_i <= SQUARE_W'($signed(tap_data[INT_W-1:0]) * $signed(tap_data[INT_W-1:0]));
+      square_q <= SQUARE_W'($signed(tap_data[WORD_W-1:INT_W]) * $signed(tap_data[WORD_W-1:INT_W]));
+      power_index1 <= tap_index;
+      power_vector1 <= tap_tag.vector;
+      power_meta1 <= tap_tag.meta;
+      power <= power_flagged[PWR_W-1:0];
+      power_index2 <= power_index1;
+      power_vector2 <= power_vector1;
+      power_meta2 <= power_meta1;
+    end
+  end
+
+  always_ff @(posedge clk_ifft or negedge rst_n)
+    if (!rst_n) begin
+      power_valid1 <= 1'b0;
+      power_valid2 <= 1'b0;
+      power_sat <= 1'b0;
+      sum_count <= '0;
+      power_sum <= '0;
+      window_sum <= '0;
+      ifft_sat_events <= '0;
+    end else if (en_ifft) begin
+      if (power_valid2) begin
+        power_sum <= (sum_count == 6'd63) ? '0 : power_total;
+        window_sum <= (sum_count == 6'd63) ? '0 : window_total;
+      end
+      power_valid1 <= tap_valid;
+      power_valid2 <= power_valid1;
+      power_sat <= power_valid1 && power_flagged[PWR_W];
+      if (power_valid2) sum_count <= sum_count + 1'b1;
+      ifft_sat_events <= ifft_events + 6'(power_sat);
+    end else begin
+      ifft_sat_events <= '0;
+    end
+
+  de_fifo #(.WIDTH($bits(vec_t)), .DEPTH(4)) u_vec_fifo (
+    .clk, .rst_n,
+    .push(vec_push),
+    .push_data(vec_record),
+    .pop(vec_ready && phase_en),
+    .head_valid(vec_valid),
+    .head_data({vec_layer, vec_beam, vec_group, vec_power, vec_window, vec_slot, vec_drop,
+                vec_last}),
+    .room(),
+    .room_next(vec_room)
+  );
+
+  // Threshold and masks, taken on the noise_select phase
+  thr_t thr_head;
+  logic thr_head_valid, thr_take;
+
+  de_fifo #(.WIDTH($bits(thr_t)), .DEPTH(2)) u_thr_fifo (
+    .clk, .rst_n,
+    .push(thr_valid && thr_ready && phase_en),
+    .push_data({thr_group, thr_threshold, thr_mask}),
+    .pop(thr_take),
+    .head_valid(thr_head_valid),
+    .head_data(thr_head),
+    .room(thr_ready),
+    .room_next()
+  );
+
+  // Transform back of the selected vectors
+  logic back_active, back_start, back_advance;
+  logic [2*N_BEAM-1:0] back_left, back_pool;
+  logic [5:0] back_vector, back_point, back_next;
+  logic [PWR_W-1:0] back_threshold;
+  logic [1:0][2:0] back_rank;
+  back_tag_t back_tag0, back_tag1, back_tag2, back_tag3, back_tag4;
+  logic back_valid1, back_valid2, back_valid3, back_valid4;
+  logic [WORD_W-1:0] back_data2, back_data3, back_data4;
+  logic [SQUARE_W-1:0] back_square_i, back_square_q;
+  // The back side does not count saturations again.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [PWR_W:0] back_power_flagged;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [PWR_W-1:0] back_power;
+  logic [5:0] back_pilot_count;
+
+  assign back_start = !back_active && thr_head_valid && tap_state[back_bank] == TAP_FULL;
+  assign back_advance = back_active && back_point == 6'd63;
+  assign thr_take = en_back && back_start;
+  assign back_done = en_back && ((back_start && thr_head.mask == '0)
+                                 || (back_advance && back_left == '0));
+  assign tap_ren_n = !(en_back && back_active);
+  assign tap_raddr = {back_bank, back_vector, back_point};
+  assign back_power_flagged = tap_power(back_square_i, back_square_q);
+
+  // lowest selected vector still to do
+  assign back_pool = back_active ? back_left : thr_head.mask;
+
+  always_comb begin
+    back_next = '0;
+    for (int v = 2 * N_BEAM - 1; v >= 0; v--)
+      if (back_pool[v]) back_next = 6'(v);
+  end
+
+  assign back_tag0 = '{layer: back_vector[5], rank: back_rank[back_vector[5]],
+                       final_vector: back_vector[5] ? back_left[63:32] == '0
+                                                    : back_left[31:0] == '0,
+                       meta: tap_meta[back_bank]};
+
+  always_ff @(posedge clk_back or negedge rst_n)
+    if (!rst_n) begin
+      back_active <= 1'b0;
+      back_bank <= 1'b0;
+      back_left <= '0;
+      back_vector <= '0;
+      back_point <= '0;
+      back_rank <= '0;
+      back_valid1 <= 1'b0;
+      back_valid2 <= 1'b0;
+      back_valid3 <= 1'b0;
+      back_valid4 <= 1'b0;
+    end else if (en_back) begin
+      back_valid1 <= back_active;
+      back_valid2 <= back_valid1;
+      back_valid3 <= back_valid2;
+      back_valid4 <= back_valid3;
+      if (back_active) back_point <= back_point + 1'b1;
+      if (back_start && thr_head.mask != '0) begin
+        back_active <= 1'b1;
+        back_rank <= '0;
+      end
+      if ((back_start && thr_head.mask != '0) || (back_advance && back_left != '0)) begin
+        back_vector <= back_next;
+        back_left <= back_pool & (back_pool - 1'b1);
+      end
+      if (back_advance && back_left != '0) back_rank[back_vector[5]] <= back_rank[back_vector[5]] + 1'b1;
+      if (back_done) begin
+        back_active <= 1'b0;
+        back_bank <= !back_bank;
+      end
+    end
+
+  always_ff @(posedge clk_back)
+    if (en_back) begin
+      if (back_start) back_threshold <= thr_head.threshold;
+      back_tag1 <= back_tag0;
+      back_tag2 <= back_tag1;
+      back_data2 <= tap_rdata;
+      back_square_i <= SQUARE_W'($signed(tap_rdata[INT_W-1:0]) * $signed(tap_rdata[INT_W-1:0]));
+      back_square_q <= SQUARE_W'($signed(tap_rdata[WORD_W-1:INT_W])
+                                 * $signed(tap_rdata[WORD_W-1:INT_W]));
+      back_tag3 <= back_tag2;
+      back_data3 <= back_data2;
+      back_power <= back_power_flagged[PWR_W-1:0];
+      back_tag4 <= back_tag3;
+      back_data4 <= (back_power < back_threshold) ? '0 : back_data3;
+    end
+
+  logic out_valid;
+  logic [WORD_W-1:0] out_data;
+  logic [5:0] out_index;
+  back_tag_t out_tag;
+  logic keep_point;
+  dd_t dd_record;
+
+  chest_fft #(.N(N_TAP), .INVERSE(1'b0), .SHIFT(FFT_SHIFT), .TAG_W($bits(back_tag_t))) u_fft (
+    .clk(clk_back), .rst_n,
+    .en(en_back),
+    .drain(1'b1),
+    .in_valid(back_valid4),
+    .in_data(back_data4),
+    .in_tag(back_tag4),
+    .out_valid,
+    .out_data,
+    .out_index,
+    .out_tag,
+    .busy(),
+    .sat_events(back_sat_events)
+  );
+
+  assign keep_point = en_back && out_valid && out_index < 6'(PILOTS_PER_GROUP);
+  assign dd_record = '{data: out_data, rank: out_tag.rank, pilot: out_index,
+                       group: out_tag.meta.group, slot: out_tag.meta.slot,
+                       drop: out_tag.meta.drop,
+                       last: out_tag.final_vector && back_pilot_count == 6'(PILOTS_PER_GROUP - 1)};
+
+  always_ff @(posedge clk_back or negedge rst_n)
+    if (!rst_n) back_pilot_count <= '0;
+    else if (keep_point)
+      back_pilot_count <= (back_pilot_count == 6'(PILOTS_PER_GROUP - 1)) ? '0
+                          : back_pilot_count + 1'b1;
+
+  for (genvar l = 0; l < 2; l++) begin : g_layer_out
+    de_fifo #(.WIDTH($bits(dd_t)), .DEPTH(4)) u_dd_fifo (
+      .clk, .rst_n,
+      .push(keep_point && out_tag.layer == l),
+      .push_data(dd_record),
+      .pop(dd_ready[l]),
+      .head_valid(dd_valid[l]),
+      .head_data({dd_data[l], dd_rank[l], dd_pilot[l], dd_group[l], dd_slot[l], dd_drop[l],
+                  dd_last[l]}),
+      .room(),
+      .room_next(dd_room[l])
+    );
+  end
+
+`ifndef SYNTHESIS
+  // Threshold loop
+  //
+  // Counted in core cycles from the last tap of a group leaving the IFFT to
+  // the group's threshold arriving here. Testbenches read worst_loop.
+  longint unsigned cycle;
+  longint unsigned loop_start [16];
+  logic [15:0] loop_open;
+  int unsigned worst_loop;
+
+  always @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      cycle <= 0;
+      loop_open <= '0;
+      worst_loop <= 0;
+    end else begin
+      cycle <= cycle + 1;
+      for (int g = 0; g < 16; g++)
+        if (loop_open[g] && cycle - loop_start[g] == longint'(LOOP_LIMIT) + 1)
+          $error("delay_engine %0d: no threshold for group %0d within %0d cycles", ENGINE, g,
+                 LOOP_LIMIT);
+      if (group_out) begin
+        loop_start[tap_tag.meta.group] <= cycle;
+        loop_open[tap_tag.meta.group] <= 1'b1;
+      end
+      if (thr_valid && thr_ready && phase_en) begin
+        loop_threshold: assert (loop_open[thr_group])
+          else $error("delay_engine %0d: threshold for group %0d before its taps", ENGINE, thr_group);
+        loop_deadline: assert (cycle - loop_start[thr_group] <= longint'(LOOP_LIMIT))
+          else $error("delay_engine %0d: threshold loop of group %0d took %0d cycles", ENGINE,
+                      thr_group, cycle - loop_start[thr_group]);
+        if (loop_open[thr_group] && cycle - loop_start[thr_group] > longint'(worst_loop))
+          worst_loop <= int'(cycle - loop_start[thr_group]);
+        loop_open[thr_group] <= 1'b0;
+      end
+    end
+
+  back_group: assert property (@(posedge clk) thr_take |-> thr_head.group == tap_meta[back_bank].group)
+    else $error("delay_engine %0d: threshold of group %0d on the taps of group %0d", ENGINE,
+                thr_head.group, tap_meta[back_bank].group);
+
+  final
+    if (worst_loop != 0)
+      $display("delay_engine %0d: worst threshold loop %0d cycles", ENGINE, worst_loop);
+`endif
+
+endmodule

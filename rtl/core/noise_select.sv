@@ -1,0 +1,289 @@
+// Noise estimate, threshold and beam selection
+//
+// We take the 128 vector records of a group from both engines, one a step, and
+// keep two kinds of insertion list: the NOISE_Q smallest window sums with their
+// running sum, and the eight strongest beams of each layer. Once both engines
+// have sent their last record, noise, threshold and class are worked out in a
+// few steps, each engine gets its thr record, and the info record follows after
+// the masks have been scanned into ascending beam lists. Everything here steps
+// on the phase enable of chest_clkdiv4, which is the divided clock in silicon.
+// Status outputs that a unit does not need are left open.
+/* verilator lint_off PINCONNECTEMPTY */
+module noise_select
+  import chest_pkg::*;
+  import de_pkg::*;
+(
+  input  logic                          clk,
+  input  logic                          rst_n,
+  input  logic                          phase_en,
+
+  input  logic [15:0]                   thr_factor,
+  input  logic [2:0][PWR_W-1:0]         class_bound,
+
+  input  logic [1:0]                    vec_valid,
+  output logic [1:0]                    vec_ready,
+  input  logic [1:0][1:0]               vec_layer,
+  input  logic [1:0][4:0]               vec_beam,
+  input  logic [1:0][3:0]               vec_group,
+  input  logic [1:0][SUM_W-1:0]         vec_power,
+  input  logic [1:0][SUM_W-1:0]         vec_window,
+  input  logic [1:0][15:0]              vec_slot,
+  input  logic [1:0]                    vec_drop,
+  input  logic [1:0]                    vec_last,
+
+  output logic [1:0]                    thr_valid,
+  input  logic [1:0]                    thr_ready,
+  output logic [1:0][3:0]               thr_group,
+  output logic [1:0][PWR_W-1:0]         thr_threshold,
+  output logic [1:0][1:0][N_BEAM-1:0]   thr_mask,
+
+  output logic                          info_valid,
+  input  logic                          info_ready,
+  output logic [3:0]                    info_group,
+  output logic [15:0]                   info_slot,
+  output logic                          info_drop,
+  output logic [PWR_W-1:0]              info_noise,
+  output logic [PWR_W-1:0]              info_threshold,
+  output logic [1:0]                    info_class,
+  output logic [N_LAYER-1:0][N_SEL-1:0][4:0] info_beams
+);
+
+  localparam int NOISE_SUM_W = SUM_W + $clog2(NOISE_Q);
+  localparam int KEY_W = SUM_W + 5;
+
+  typedef struct packed {
+    logic [3:0] group;
+    logic [15:0] slot;
+    logic drop;
+    logic [PWR_W-1:0] noise;
+    logic [PWR_W-1:0] threshold;
+    logic [1:0] noise_class;
+    logic [N_LAYER-1:0][N_SEL-1:0][4:0] beams;
+  } info_t;
+
+  typedef enum logic [2:0] {
+    COLLECT, NOISE, SCALE, THRESHOLD, SEND, SCAN, INFO
+  } state_t;
+
+  // Unit enable, changed only on the phase
+  logic [1:0] thr_room;
+  logic info_room;
+  logic unit_en, step;
+  logic clk_unit;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) unit_en <= 1'b0;
+    else if (phase_en) unit_en <= thr_room[0] && thr_room[1] && info_room;
+
+  assign step = phase_en && unit_en;
+
+  chest_clkgate u_gate (.clk, .en(step), .test_en(1'b0), .gclk(clk_unit));
+
+  // Input registers, one per engine
+  vec_t record [2];
+  logic [1:0] record_valid, record_take, engine_done;
+  logic pick;
+  state_t state;
+
+  for (genvar e = 0; e < 2; e++) begin : g_engine_in
+    de_fifo #(.WIDTH($bits(vec_t)), .DEPTH(2)) u_vec_fifo (
+      .clk, .rst_n,
+      .push(vec_valid[e] && vec_ready[e] && phase_en),
+      .push_data({vec_layer[e], vec_beam[e], vec_group[e], vec_power[e], vec_window[e],
+                  vec_slot[e], vec_drop[e], vec_last[e]}),
+      .pop(record_take[e]),
+      .head_valid(record_valid[e]),
+      .head_data(record[e]),
+      .room(vec_ready[e]),
+      .room_next()
+    );
+  end
+
+  // One record a step, engine 0 first. An engine that has sent its last
+  // record waits until the group is finished.
+  logic [1:0] open;
+  vec_t current;
+  logic take;
+
+  assign open = record_valid & ~engine_done;
+  assign pick = !open[0];
+  assign take = step && state == COLLECT && open != '0;
+  assign record_take = {take && pick, take && !pick};
+  assign current = record[pick];
+
+  // Smallest window sums, ascending
+  logic [SUM_W-1:0] low_sum [NOISE_Q];
+  logic [NOISE_Q-1:0] low_used, low_below;
+  logic [NOISE_SUM_W-1:0] noise_total;
+
+  for (genvar i = 0; i < NOISE_Q; i++) begin : g_low
+    assign low_below[i] = !low_used[i] || current.window < low_sum[i];
+  end
+
+  // Strongest vector powers per layer, descending, lower beam first on a tie
+  logic [KEY_W-1:0] top_key [N_LAYER][N_SEL];
+  logic [N_SEL-1:0] top_used [N_LAYER];
+  logic [N_SEL-1:0] top_above [N_LAYER];
+  logic [KEY_W-1:0] current_key;
+
+  assign current_key = {current.power, ~current.beam};
+
+  for (genvar l = 0; l < N_LAYER; l++) begin : g_top_layer
+    for (genvar i = 0; i < N_SEL; i++) begin : g_top
+      assign top_above[l][i] = !top_used[l][i] || current_key > top_key[l][i];
+    end
+  end
+
+  // Group meta
+  logic [3:0] group;
+  logic [15:0] slot;
+  logic drop, first;
+
+  // Finishing steps
+  logic [NOISE_SUM_W+$clog2(NOISE_CORR+1):0] noise_product;
+  logic [PWR_W-1:0] noise, threshold;
+  logic [PWR_W+16:0] threshold_product;
+  logic [1:0] noise_class;
+  logic [N_LAYER-1:0][N_BEAM-1:0] mask;
+  logic [4:0] scan_beam;
+  logic [N_LAYER-1:0][2:0] scan_rank;
+  logic [N_LAYER-1:0][N_SEL-1:0][4:0] beams;
+  logic [N_BEAM-1:0] layer_mask [N_LAYER];
+
+  always_comb
+    for (int l = 0; l < N_LAYER; l++) begin
+      layer_mask[l] = '0;
+      for (int i = 0; i < N_SEL; i++)
+        if (top_used[l][i]) layer_mask[l][top_key[l][i][4:0] ^ 5'h1f] = 1'b1;
+    end
+
+  always_ff @(posedge clk_unit or negedge rst_n)
+    if (!rst_n) begin
+      state <= COLLECT;
+      engine_done <= '0;
+      low_used <= '0;
+      noise_total <= '0;
+      for (int l = 0; l < N_LAYER; l++) top_used[l] <= '0;
+      first <= 1'b1;
+    end else if (step) begin
+      case (state)
+        COLLECT: begin
+          if (take) begin
+            engine_done[pick] <= current.last;
+            first <= 1'b0;
+
+            if (low_below[NOISE_Q-1]) begin
+              low_used <= {low_used[NOISE_Q-2:0], 1'b1};
+              noise_total <= noise_total + NOISE_SUM_W'(current.window)
+                             - (low_used[NOISE_Q-1] ? NOISE_SUM_W'(low_sum[NOISE_Q-1]) : '0);
+            end
+
+            if (top_above[current.layer][N_SEL-1])
+              top_used[current.layer] <= {top_used[current.layer][N_SEL-2:0], 1'b1};
+          end
+          if (engine_done == 2'b11) state <= NOISE;
+        end
+        NOISE: state <= SCALE;
+        SCALE: state <= THRESHOLD;
+        THRESHOLD: state <= SEND;
+        SEND: begin
+          state <= SCAN;
+          engine_done <= '0;
+          low_used <= '0;
+          noise_total <= '0;
+          for (int l = 0; l < N_LAYER; l++) top_used[l] <= '0;
+          first <= 1'b1;
+        end
+        SCAN: if (scan_beam == 5'd31) state <= INFO;
+        INFO: state <= COLLECT;
+        default: state <= COLLECT;
+      endcase
+    end
+
+  // list contents, shifted up behind the insert point
+  always_ff @(posedge clk_unit)
+    if (take) begin
+      if (low_below[0]) low_sum[0] <= current.window;
+      for (int i = 1; i < NOISE_Q; i++)
+        if (low_below[i]) low_sum[i] <= low_below[i-1] ? low_sum[i-1] : current.window;
+
+      if (top_above[current.layer][0]) top_key[current.layer][0] <= current_key;
+      for (int i = 1; i < N_SEL; i++)
+        if (top_above[current.layer][i])
+          top_key[current.layer][i] <= top_above[current.layer][i-1]
+                                       ? top_key[current.layer][i-1] : current_key;
+      group <= current.group;
+      slot <= current.slot;
+      drop <= current.drop || (!first && drop);
+    end
+
+  // Noise, threshold and class
+  always_ff @(posedge clk_unit)
+    if (step) begin
+      case (state)
+        NOISE: begin
+          noise_product <= $bits(noise_product)'(noise_total) * $bits(noise_product)'(NOISE_CORR)
+                           + $bits(noise_product)'(1 << (NOISE_SHIFT - 1));
+          for (int l = 0; l < N_LAYER; l++) mask[l] <= layer_mask[l];
+        end
+        SCALE: begin
+          noise <= ((noise_product >> NOISE_SHIFT) > $bits(noise_product)'({PWR_W{1'b1}}))
+                   ? '1 : PWR_W'(noise_product >> NOISE_SHIFT);
+        end
+        THRESHOLD: begin
+          threshold_product <= $bits(threshold_product)'(noise) * $bits(threshold_product)'(thr_factor)
+                               + $bits(threshold_product)'(1 << (THR_FRAC - 1));
+          noise_class <= 2'(noise > class_bound[0]) + 2'(noise > class_bound[1])
+                         + 2'(noise > class_bound[2]);
+        end
+        SEND: begin
+          threshold <= ((threshold_product >> THR_FRAC) > $bits(threshold_product)'({PWR_W{1'b1}}))
+                       ? '1 : PWR_W'(threshold_product >> THR_FRAC);
+          scan_beam <= '0;
+          scan_rank <= '0;
+        end
+        SCAN: begin
+          scan_beam <= scan_beam + 1'b1;
+          for (int l = 0; l < N_LAYER; l++)
+            if (mask[l][scan_beam]) begin
+              beams[l][scan_rank[l]] <= scan_beam;
+              scan_rank[l] <= scan_rank[l] + 1'b1;
+            end
+        end
+        default: ;
+      endcase
+    end
+
+  // Outputs
+  logic [1:0] thr_push;
+  logic info_push;
+
+  assign thr_push = {2{step && state == SCAN && scan_beam == '0}};
+  assign info_push = step && state == INFO;
+
+  for (genvar e = 0; e < 2; e++) begin : g_engine_out
+    de_fifo #(.WIDTH($bits(thr_t)), .DEPTH(2)) u_thr_fifo (
+      .clk, .rst_n,
+      .push(thr_push[e]),
+      .push_data({group, threshold, mask[2*e+1], mask[2*e]}),
+      .pop(thr_ready[e] && phase_en),
+      .head_valid(thr_valid[e]),
+      .head_data({thr_group[e], thr_threshold[e], thr_mask[e]}),
+      .room(),
+      .room_next(thr_room[e])
+    );
+  end
+
+  de_fifo #(.WIDTH($bits(info_t)), .DEPTH(2)) u_info_fifo (
+    .clk, .rst_n,
+    .push(info_push),
+    .push_data({group, slot, drop, noise, threshold, noise_class, beams}),
+    .pop(info_ready && phase_en),
+    .head_valid(info_valid),
+    .head_data({info_group, info_slot, info_drop, info_noise, info_threshold, info_class,
+                info_beams}),
+    .room(),
+    .room_next(info_room)
+  );
+
+endmodule
