@@ -12,13 +12,13 @@ CLASS_BOUNDS_SNR_DB = (22.5, 12.5, 2.5)
 THR_FACTOR = 4.0
 
 
-def correlation(lag, max_delay):
-    """Frequency correlation at a lag in subcarriers, uniform delay profile on [0, max_delay]."""
-    x = np.asarray(lag, dtype=float) * channels.SUBCARRIER_SPACING * max_delay
-    return np.exp(-1j * np.pi * x) * np.sinc(x)
+def correlation(lag, span, start=0.0):
+    """Frequency correlation at a lag in subcarriers, uniform delay profile on [start, start + span]."""
+    lag = np.asarray(lag, dtype=float) * channels.SUBCARRIER_SPACING
+    return np.exp(-2j * np.pi * lag * (start + span / 2)) * np.sinc(lag * span)
 
 
-def coefficients(phase, edge, design_snr_db, max_delay, taps=8, limit=None):
+def coefficients(phase, edge, design_snr_db, max_delay, taps=8, limit=None, start=0.0):
     """Complex weights of taps 0..7 that estimate the subcarrier at (phase, edge).
 
     Extrapolation past the group edge wants large weights at a high design SNR.
@@ -26,8 +26,8 @@ def coefficients(phase, edge, design_snr_db, max_delay, taps=8, limit=None):
     that position alone, so the noise gain stays bounded.
     """
     offsets = np.arange(taps)
-    signal = correlation(4 * (offsets[:, None] - offsets[None, :]), max_delay)
-    cross = correlation(4 * (edge - 1 - offsets) + phase, max_delay)
+    signal = correlation(4 * (offsets[:, None] - offsets[None, :]), max_delay - start, start)
+    cross = correlation(4 * (edge - 1 - offsets) + phase, max_delay - start, start)
     while True:
         covariance = signal + np.eye(taps) * 10 ** (-design_snr_db / 10)
         weights = np.linalg.solve(covariance.T, cross)

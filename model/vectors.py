@@ -1,0 +1,129 @@
+"""Testbench stimulus and expected words from the bit-exact model."""
+
+import argparse
+import sys
+from pathlib import Path
+
+import numpy as np
+
+from . import bitexact, channels, lmmse, params
+
+
+def _hex_lines(values, digits):
+    return "".join(f"{int(value):0{digits}x}\n" for value in values)
+
+
+def _words32(re, im):
+    return (np.asarray(bitexact.sample_word(re, im)).ravel() & 0xFFFFFFFF)
+
+
+def _rows(columns):
+    """Decimal table from equal-length integer columns."""
+    stacked = np.column_stack([np.asarray(column, dtype=np.int64).ravel() for column in columns])
+    return "".join(" ".join(map(str, row)) + "\n" for row in stacked.tolist())
+
+
+def make_slots(args, P, pilots):
+    """Input samples of every slot, with the dropped tail zeroed."""
+    slots = []
+    for slot in range(args.slots):
+        data = channels.make_slot(args.profile, args.snr, [args.seed, slot], P, pilots)
+        re, im = (part.reshape(-1).copy() for part in data.samples)
+        if slot == args.drop_slot:
+            re[args.drop_from_sample:] = 0
+            im[args.drop_from_sample:] = 0
+        slots.append((re.reshape(P.N_SC, P.N_ANT), im.reshape(P.N_SC, P.N_ANT)))
+    return slots
+
+
+def write(args):
+    P = params.load()
+    out = Path(args.out)
+    out.mkdir(parents=True, exist_ok=True)
+    pilots = channels.make_pilots(args.seed, P)
+    coef = lmmse.integer_table(P)
+    thr_factor = lmmse.thr_factor_register(P)
+    bounds = lmmse.class_bounds(P)
+
+    config = dict(slots=args.slots, profile=args.profile, snr=args.snr, seed=args.seed,
+                  thr_factor=thr_factor, bound0=bounds[0], bound1=bounds[1], bound2=bounds[2],
+                  drop_slot=args.drop_slot, drop_from_sample=args.drop_from_sample)
+    (out / "config.txt").write_text("".join(f"{name} {value}\n" for name, value in config.items()))
+    (out / "pilots.hex").write_text(_hex_lines(_words32(*pilots), 8))
+    mask = (1 << P.COEF_W) - 1
+    (out / "coef.hex").write_text(_hex_lines(((coef[1] & mask) << P.COEF_W) | (coef[0] & mask), 9))
+
+    files = {name: [] for name in ("input", "ls", "bx", "vec", "thr", "dd", "ff", "output")}
+    for slot, samples in enumerate(make_slots(args, P, pilots)):
+        drop_from = args.drop_from_sample if slot == args.drop_slot else None
+        result = bitexact.run_slot(samples, pilots, coef, thr_factor, bounds, P,
+                                   slot=slot, drop_from_sample=drop_from)
+        files["input"].append(_hex_lines(_words32(*samples), 8))
+        files["output"].append(_hex_lines(result["words"], 16))
+        if args.small:
+            continue
+        files["ls"].append(_hex_lines(_words32(*result["ls"]), 8))
+        stage_rows(files, slot, result, P)
+
+    for name, parts in files.items():
+        suffix = "hex" if name in ("input", "ls", "output") else "txt"
+        if parts:
+            (out / f"{name}.{suffix}").write_text("".join(parts))
+    return out
+
+
+def stage_rows(files, slot, result, P):
+    pilot, beam = np.meshgrid(np.arange(P.N_SC // P.N_LAYER), np.arange(P.N_BEAM), indexing="ij")
+    for layer, (re, im) in enumerate(result["bx"]):
+        files["bx"].append(_rows([np.full(pilot.size, slot), np.full(pilot.size, layer),
+                                  pilot, beam, re, im]))
+
+    for group, info in enumerate(result["groups"]):
+        layer, beam = np.meshgrid(np.arange(P.N_LAYER), np.arange(P.N_BEAM), indexing="ij")
+        files["vec"].append(_rows([np.full(layer.size, slot), np.full(layer.size, group),
+                                   layer, beam, info["power"], info["window"]]))
+        masks = " ".join(f"{bitexact.beam_mask(beams):08x}" for beams in info["beams"])
+        files["thr"].append(f"{slot} {group} {info['noise']} {info['threshold']} "
+                            f"{info['noise_class']} {masks}\n")
+        for layer in range(P.N_LAYER):
+            rank, pilot_index = np.meshgrid(np.arange(P.N_SEL), np.arange(P.PILOTS_PER_GROUP),
+                                            indexing="ij")
+            re, im = info["cleaned"][layer]
+            files["dd"].append(_rows([np.full(rank.size, slot), np.full(rank.size, group),
+                                      np.full(rank.size, layer), rank, pilot_index, re, im]))
+            subcarrier, rank = np.meshgrid(np.arange(P.SC_PER_GROUP), np.arange(P.N_SEL),
+                                           indexing="ij")
+            re, im = info["filtered"][layer]
+            files["ff"].append(_rows([np.full(rank.size, slot), np.full(rank.size, group),
+                                      np.full(rank.size, layer), subcarrier, rank, re, im]))
+
+
+def main(argv=None):
+    parser = argparse.ArgumentParser(prog="python3 -m model.vectors")
+    parser.add_argument("--out", required=True)
+    parser.add_argument("--slots", type=int, required=True)
+    parser.add_argument("--profile", default="medium", choices=sorted(channels.PROFILES))
+    parser.add_argument("--snr", type=int, default=20)
+    parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--drop-slot", type=int, default=-1)
+    parser.add_argument("--drop-from-sample", type=int, default=-1)
+    parser.add_argument("--small", action="store_true",
+                        help="write only config, pilots, coef, input and output")
+    args = parser.parse_args(argv)
+
+    P = params.load()
+    if args.slots < 1:
+        parser.error("--slots must be at least 1")
+    if (args.drop_slot < 0) != (args.drop_from_sample < 0):
+        parser.error("--drop-slot and --drop-from-sample go together")
+    if args.drop_slot >= args.slots:
+        parser.error("--drop-slot is beyond the last slot")
+    if args.drop_from_sample >= P.SAMPLES_PER_SLOT:
+        parser.error(f"--drop-from-sample must be below {P.SAMPLES_PER_SLOT}")
+    out = write(args)
+    print(f"wrote {out}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,57 @@
+import subprocess
+import sys
+from pathlib import Path
+
+import numpy as np
+import pytest
+
+from model import lmmse, report
+
+ROOT = Path(__file__).resolve().parents[2]
+
+
+def _report(tmp_path, *options):
+    out = tmp_path / "accuracy.md"
+    status = report.main(["--out", str(out), "--profiles", "single,edge", "--snrs", "30",
+                          "--slots", "1", "--jobs", "4", *options])
+    return status, out.read_text()
+
+
+def test_report_passes_on_the_package(tmp_path):
+    status, text = _report(tmp_path)
+    assert status == 0
+    assert "Every point passes." in text and "MISS" not in text
+    assert text.splitlines()[0].startswith("Written by `python3 -m model.report`")
+
+
+def test_report_fails_on_a_wrong_shift(tmp_path):
+    # without shifts the delay transform saturates at every strong tap
+    status, text = _report(tmp_path, "--set", "IFFT_SHIFT=0")
+    assert status == 1
+    assert "bit-exact differs" in text and "saturation" in text
+
+
+def test_report_fails_on_a_wrong_filter(tmp_path, monkeypatch):
+    # a conjugated table interpolates every path at minus its delay
+    table = lmmse.table
+    monkeypatch.setattr(lmmse, "table", lambda P, **options: np.conj(table(P, **options)))
+    status, text = _report(tmp_path)
+    assert status == 1
+    assert "float NMSE above" in text
+
+
+def test_report_fails_on_a_wrong_noise_correction(tmp_path):
+    status, text = _report(tmp_path, "--set", "NOISE_CORR=20000")
+    assert status == 1
+    assert "noise bias" in text
+
+
+def test_report_rejects_an_unknown_parameter(tmp_path):
+    with pytest.raises(Exception):
+        _report(tmp_path, "--set", "NO_SUCH=1")
+
+
+def test_report_command_exits_nonzero_on_a_miss(tmp_path):
+    command = [sys.executable, "-m", "model.report", "--out", str(tmp_path / "bad.md"),
+               "--profiles", "single", "--snrs", "30", "--slots", "1", "--set", "IFFT_SHIFT=0"]
+    assert subprocess.run(command, cwd=ROOT, capture_output=True).returncode == 1
