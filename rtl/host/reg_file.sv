@@ -1,0 +1,192 @@
+// Host register file on core_clk, the only slave of the register bus.
+//
+// Each bus request is answered one cycle later with data and a status. The
+// two table windows are write-only and pass each write straight to the
+// estimator's table port, and they refuse writes while the estimator runs.
+// A coefficient entry takes two words, I at the even address and Q at the
+// odd one, and the odd write commits the entry.
+module reg_file
+  import host_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst_n,
+
+  // register bus
+  input  logic        bus_valid,
+  input  logic        bus_write,
+  input  logic [15:0] bus_addr,
+  input  logic [31:0] bus_wdata,
+  output logic        bus_ack,
+  output logic [31:0] bus_rdata,
+  output bus_status_t bus_status,
+
+  // estimator controls and tables
+  output logic        run,
+  output logic [15:0] thr_factor,
+  output logic [31:0] noise_bound [3],
+  output logic        table_we,
+  output logic        table_sel,
+  output logic [11:0] table_addr,
+  output logic [33:0] table_wdata,
+
+  // estimator status
+  input  logic        core_busy,
+  input  logic [15:0] core_status,
+  input  logic [15:0] sat_count [5],
+  input  logic [15:0] loop_worst,
+
+  // links, already on core_clk
+  input  logic [31:0] link_in_status,
+  input  logic [31:0] link_in_count [3],
+  input  logic [31:0] link_out_status,
+  input  logic [31:0] link_out_count [3],
+
+  // domain resets
+  output logic [N_SOFT_RESETS-1:0] soft_reset,
+  input  logic [N_SOFT_RESETS:0]   domain_status,
+
+  // trace
+  output logic        trace_arm,
+  output logic [1:0]  trace_kind,
+  output logic [5:0]  trace_post,
+  output logic [31:0] trace_value,
+  input  logic [31:0] trace_status,
+  input  logic [31:0] trace_trigger,
+
+  input  logic [N_ERROR_COUNTERS-1:0] error_event
+);
+
+  localparam int RESET_HOLD = 16;
+
+  logic [31:0] error_count [N_ERROR_COUNTERS];
+  logic [4:0]  reset_timer;
+  logic [16:0] coef_i;
+  logic [11:0] table_offset;
+  logic        in_pilots, in_coefs, tables_locked;
+
+  // both windows start on a 4K boundary
+  assign table_offset  = bus_addr[11:0];
+  assign in_pilots     = bus_addr >= PILOT_BASE && bus_addr < PILOT_BASE + 16'd3072;
+  assign in_coefs      = bus_addr >= COEF_BASE && bus_addr < COEF_BASE + 16'd2304;
+  assign tables_locked = run || core_busy;
+
+  // error counters wrap and are never cleared
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int i = 0; i < N_ERROR_COUNTERS; i++) error_count[i] <= '0;
+    end else begin
+      for (int i = 0; i < N_ERROR_COUNTERS; i++)
+        if (error_event[i]) error_count[i] <= error_count[i] + 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bus_ack     <= 1'b0;
+      bus_rdata   <= '0;
+      bus_status  <= BUS_OK;
+      run         <= 1'b0;
+      thr_factor  <= 16'h0100;
+      noise_bound <= '{default: '0};
+      table_we    <= 1'b0;
+      table_sel   <= 1'b0;
+      table_addr  <= '0;
+      table_wdata <= '0;
+      coef_i      <= '0;
+      soft_reset  <= '0;
+      reset_timer <= '0;
+      trace_arm   <= 1'b0;
+      trace_kind  <= '0;
+      trace_post  <= '0;
+      trace_value <= '0;
+    end else begin
+      bus_ack    <= bus_valid;
+      bus_rdata  <= '0;
+      bus_status <= BUS_OK;
+      table_we   <= 1'b0;
+      trace_arm  <= 1'b0;
+
+      // soft resets are held for a fixed time, then released together
+      if (reset_timer != 0) reset_timer <= reset_timer - 1'b1;
+      else                  soft_reset  <= '0;
+
+      if (bus_valid && bus_write) begin
+        if (in_pilots || in_coefs) begin
+          if (tables_locked) begin
+            bus_status <= BUS_REFUSED;
+          end else if (in_pilots) begin
+            table_we    <= 1'b1;
+            table_sel   <= 1'b0;
+            table_addr  <= table_offset;
+            table_wdata <= {2'b00, bus_wdata};
+          end else if (!table_offset[0]) begin
+            coef_i <= bus_wdata[16:0];
+          end else begin
+            table_we    <= 1'b1;
+            table_sel   <= 1'b1;
+            table_addr  <= {1'b0, table_offset[11:1]};
+            table_wdata <= {bus_wdata[16:0], coef_i};
+          end
+        end else begin
+          case (bus_addr)
+            REG_CONTROL: begin
+              run <= bus_wdata[0];
+              if (bus_wdata[16]) trace_arm <= 1'b1;
+              if (bus_wdata[8 +: N_SOFT_RESETS] != 0) begin
+                soft_reset  <= bus_wdata[8 +: N_SOFT_RESETS];
+                reset_timer <= 5'(RESET_HOLD - 1);
+              end
+            end
+            REG_THR_FACTOR:       thr_factor     <= bus_wdata[15:0];
+            REG_NOISE_BOUND0:     noise_bound[0] <= bus_wdata;
+            REG_NOISE_BOUND0 + 1: noise_bound[1] <= bus_wdata;
+            REG_NOISE_BOUND0 + 2: noise_bound[2] <= bus_wdata;
+            REG_TRACE_CONTROL: begin
+              trace_kind <= bus_wdata[1:0];
+              trace_post <= bus_wdata[13:8];
+            end
+            REG_TRACE_VALUE:      trace_value    <= bus_wdata;
+            default:              bus_status     <= BUS_ADDRESS;
+          endcase
+        end
+      end
+
+      if (bus_valid && !bus_write) begin
+        case (bus_addr)
+          REG_ID:               bus_rdata <= ID_VALUE;
+          REG_CONTROL:          bus_rdata <= {31'd0, run};
+          REG_STATUS:           bus_rdata <= {10'd0, domain_status, core_status};
+          REG_THR_FACTOR:       bus_rdata <= {16'd0, thr_factor};
+          REG_NOISE_BOUND0:     bus_rdata <= noise_bound[0];
+          REG_NOISE_BOUND0 + 1: bus_rdata <= noise_bound[1];
+          REG_NOISE_BOUND0 + 2: bus_rdata <= noise_bound[2];
+          REG_SAT_LS:           bus_rdata <= {16'd0, sat_count[0]};
+          REG_SAT_LS + 1:       bus_rdata <= {16'd0, sat_count[1]};
+          REG_SAT_LS + 2:       bus_rdata <= {16'd0, sat_count[2]};
+          REG_SAT_LS + 3:       bus_rdata <= {16'd0, sat_count[3]};
+          REG_SAT_LS + 4:       bus_rdata <= {16'd0, sat_count[4]};
+          REG_LOOP_WORST:       bus_rdata <= {16'd0, loop_worst};
+          REG_LINK_IN:          bus_rdata <= link_in_status;
+          REG_LINK_IN + 1:      bus_rdata <= link_in_count[0];
+          REG_LINK_IN + 2:      bus_rdata <= link_in_count[1];
+          REG_LINK_IN + 3:      bus_rdata <= link_in_count[2];
+          REG_LINK_OUT:         bus_rdata <= link_out_status;
+          REG_LINK_OUT + 1:     bus_rdata <= link_out_count[0];
+          REG_LINK_OUT + 2:     bus_rdata <= link_out_count[1];
+          REG_LINK_OUT + 3:     bus_rdata <= link_out_count[2];
+          REG_TRACE_CONTROL:    bus_rdata <= {18'd0, trace_post, 6'd0, trace_kind};
+          REG_TRACE_VALUE:      bus_rdata <= trace_value;
+          REG_TRACE_STATUS:     bus_rdata <= trace_status;
+          REG_TRACE_TRIGGER:    bus_rdata <= trace_trigger;
+          default: begin
+            if (bus_addr >= REG_ERRORS && bus_addr < REG_ERRORS + 16'(N_ERROR_COUNTERS))
+              bus_rdata <= error_count[bus_addr[2:0]];
+            else
+              bus_status <= BUS_ADDRESS;
+          end
+        endcase
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,298 @@
+// SDR SDRAM controller for trace capture and host access.
+//
+// Every access is one word with burst length 1, so a WRITE or READ can be
+// issued every cycle while its row is open. One row is open at a time and is
+// closed only for another row, a refresh or a read-to-write turnaround. The
+// trace port has priority over the host port. All pins leave through I/O-cell
+// registers and the clock leaves inverted, so the SDRAM samples in the middle
+// of each command. Read data is taken from the input register READ_LATENCY
+// cycles after the READ leaves the controller's own command register.
+module sdram_ctrl
+  import host_pkg::*;
+#(
+  parameter int INIT_CYCLES = 12500,
+  parameter int REFRESH_CYCLES = 937,
+  parameter int ROW_W = 12,
+  parameter int COL_W = 9,
+  parameter int T_RCD = 3,
+  parameter int T_RP = 3,
+  parameter int T_RFC = 9,
+  parameter int T_RAS = 6,
+  parameter int T_WR = 2,
+  parameter int T_MRD = 2,
+  parameter int CAS_LATENCY = 3,
+  parameter int READ_LATENCY = 6
+) (
+  input  logic                    clk,
+  input  logic                    rst_n,
+  output logic                    ready,
+
+  // trace port, writes only
+  input  logic                    trace_valid,
+  output logic                    trace_ready,
+  input  logic [SDRAM_ADDR_W-1:0] trace_addr,
+  input  logic [31:0]             trace_data,
+
+  // host port, one word per request, every request answered in order
+  input  logic                    host_valid,
+  output logic                    host_ready,
+  input  logic                    host_write,
+  input  logic [SDRAM_ADDR_W-1:0] host_addr,
+  input  logic [31:0]             host_wdata,
+  input  logic [3:0]              host_tag,
+  output logic                    host_rsp_valid,
+  output logic [3:0]              host_rsp_tag,
+  output logic [31:0]             host_rsp_data,
+
+  // pins
+  output logic                    sdram_clk,
+  output logic                    sdram_cke,
+  output logic                    sdram_cs_n,
+  output logic                    sdram_ras_n,
+  output logic                    sdram_cas_n,
+  output logic                    sdram_we_n,
+  output logic [1:0]              sdram_ba,
+  output logic [12:0]             sdram_a,
+  output logic [3:0]              sdram_dqm,
+  output logic [31:0]             sdram_dq_o,
+  output logic                    sdram_dq_oe,
+  input  logic [31:0]             sdram_dq_i
+);
+
+  typedef enum logic [2:0] {
+    POWER_UP,
+    INIT,
+    WAIT,
+    IDLE,
+    OPEN
+  } state_t;
+
+  typedef enum logic [3:0] {
+    CMD_MRS       = 4'b0000,
+    CMD_REFRESH   = 4'b0001,
+    CMD_PRECHARGE = 4'b0010,
+    CMD_ACTIVE    = 4'b0011,
+    CMD_WRITE     = 4'b0100,
+    CMD_READ      = 4'b0101,
+    CMD_NOP       = 4'b0111
+  } command_t;
+
+  // burst length 1, sequential, CAS latency from the parameter
+  localparam logic [12:0] MODE = 13'(CAS_LATENCY << 4);
+  localparam logic [12:0] ALL_BANKS = 13'h0400;
+
+  state_t           state, after_wait;
+  logic [15:0]      count;
+  logic [1:0]       init_step;
+  logic [15:0]      refresh_count;
+  logic             refresh_due;
+  logic [1:0]       open_bank;
+  logic [ROW_W-1:0] open_row;
+  logic [3:0]       since_active, since_write, since_read;
+
+  logic [3:0]       cmd;
+  logic [1:0]       ba;
+  logic [12:0]      addr;
+  logic [31:0]      dq_out, dq_capture, dq_unused;
+  logic             dq_drive, dq_drive_late;
+  logic             cke;
+
+  logic [READ_LATENCY:0] pipe_valid, pipe_read;
+  logic [3:0]            pipe_tag [READ_LATENCY+1];
+
+  // request selection
+  logic                    use_trace, req_valid, req_write;
+  logic [SDRAM_ADDR_W-1:0] req_addr;
+  logic [1:0]              req_bank;
+  logic [ROW_W-1:0]        req_row;
+  logic [COL_W-1:0]        req_col;
+  logic                    row_hit, issue, can_close;
+
+  assign use_trace = trace_valid;
+  assign req_valid = trace_valid || host_valid;
+  assign req_write = use_trace || host_write;
+  assign req_addr  = use_trace ? trace_addr : host_addr;
+  assign req_col   = req_addr[COL_W-1:0];
+  assign req_row   = req_addr[COL_W +: ROW_W];
+  assign req_bank  = req_addr[COL_W + ROW_W +: 2];
+  assign row_hit   = req_bank == open_bank && req_row == open_row;
+
+  // A write waits one spare cycle after the read data has gone, because
+  // the SDRAM keeps driving for tOH and the board delays its data further.
+  assign issue = state == OPEN && !refresh_due && req_valid && row_hit
+               && (!req_write || since_read > 4'(CAS_LATENCY + 1));
+  assign can_close = since_active >= 4'(T_RAS) && since_write >= 4'(T_WR)
+                   && since_read >= 4'(CAS_LATENCY);
+  assign trace_ready = issue && use_trace;
+  assign host_ready  = issue && !use_trace;
+  assign ready       = state == IDLE || state == OPEN;
+
+  function automatic logic [3:0] bump(input logic [3:0] value);
+    return value == 4'hF ? value : value + 1'b1;
+  endfunction
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state         <= POWER_UP;
+      after_wait    <= POWER_UP;
+      count         <= '0;
+      init_step     <= '0;
+      refresh_count <= '0;
+      refresh_due   <= 1'b0;
+      open_bank     <= '0;
+      open_row      <= '0;
+      since_active  <= '1;
+      since_write   <= '1;
+      since_read    <= '1;
+      cke           <= 1'b0;
+      cmd           <= CMD_NOP;
+      ba            <= '0;
+      addr          <= '0;
+      dq_out        <= '0;
+      dq_drive      <= 1'b0;
+    end else begin
+      cmd          <= CMD_NOP;
+      dq_drive     <= 1'b0;
+      since_active <= bump(since_active);
+      since_write  <= bump(since_write);
+      since_read   <= bump(since_read);
+
+      // refresh on a fixed period, whatever the delay of the last one
+      if (refresh_count == 16'(REFRESH_CYCLES - 1)) begin
+        refresh_count <= '0;
+        refresh_due   <= 1'b1;
+      end else begin
+        refresh_count <= refresh_count + 1'b1;
+      end
+
+      // a wait of T cycles between commands loads T - 2
+      case (state)
+        // CKE rises halfway, so NOPs are seen for the second half
+        POWER_UP: begin
+          count <= count + 1'b1;
+          if (count == 16'(INIT_CYCLES / 2)) cke <= 1'b1;
+          if (count == 16'(INIT_CYCLES - 1)) begin
+            cmd        <= CMD_PRECHARGE;
+            addr       <= ALL_BANKS;
+            count      <= 16'(T_RP - 2);
+            after_wait <= INIT;
+            state      <= WAIT;
+          end
+        end
+
+        INIT: begin
+          init_step <= init_step + 1'b1;
+          state     <= WAIT;
+          if (init_step == 2'd2) begin
+            cmd        <= CMD_MRS;
+            addr       <= MODE;
+            count      <= 16'(T_MRD - 2);
+            after_wait <= IDLE;
+          end else begin
+            cmd        <= CMD_REFRESH;
+            count      <= 16'(T_RFC - 2);
+            after_wait <= INIT;
+          end
+        end
+
+        WAIT: begin
+          count <= count - 1'b1;
+          if (count == 0) state <= after_wait;
+        end
+
+        IDLE: begin
+          if (refresh_due) begin
+            cmd         <= CMD_REFRESH;
+            refresh_due <= 1'b0;
+            count       <= 16'(T_RFC - 2);
+            after_wait  <= IDLE;
+            state       <= WAIT;
+          end else if (req_valid) begin
+            cmd          <= CMD_ACTIVE;
+            ba           <= req_bank;
+            addr         <= 13'(req_row);
+            open_bank    <= req_bank;
+            open_row     <= req_row;
+            since_active <= '0;
+            count        <= 16'(T_RCD - 2);
+            after_wait   <= OPEN;
+            state        <= WAIT;
+          end
+        end
+
+        OPEN: begin
+          if (issue) begin
+            cmd      <= req_write ? CMD_WRITE : CMD_READ;
+            ba       <= req_bank;
+            addr     <= 13'(req_col);
+            dq_out   <= use_trace ? trace_data : host_wdata;
+            dq_drive <= req_write;
+            if (req_write) since_write <= '0;
+            else           since_read  <= '0;
+          end else if ((refresh_due || (req_valid && !row_hit)) && can_close) begin
+            cmd        <= CMD_PRECHARGE;
+            addr       <= ALL_BANKS;
+            count      <= 16'(T_RP - 2);
+            after_wait <= IDLE;
+            state      <= WAIT;
+          end
+        end
+
+        default: state <= POWER_UP;
+      endcase
+    end
+  end
+
+  // host answers, writes too, so that they come back in order. Stage k
+  // holds a request k cycles after its command register was loaded.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pipe_valid     <= '0;
+      pipe_read      <= '0;
+      pipe_tag       <= '{default: '0};
+      host_rsp_valid <= 1'b0;
+      host_rsp_tag   <= '0;
+      host_rsp_data  <= '0;
+    end else begin
+      pipe_valid  <= {pipe_valid[READ_LATENCY-1:0], host_ready};
+      pipe_read   <= {pipe_read[READ_LATENCY-1:0], host_ready && !host_write};
+      pipe_tag[0] <= host_tag;
+      for (int i = 1; i <= READ_LATENCY; i++) pipe_tag[i] <= pipe_tag[i-1];
+
+      host_rsp_valid <= pipe_valid[READ_LATENCY];
+      host_rsp_tag   <= pipe_tag[READ_LATENCY];
+      host_rsp_data  <= pipe_read[READ_LATENCY] ? dq_capture : 32'd0;
+    end
+  end
+
+  // I/O-cell registers
+  ODDRX1F u_clk (.D0(1'b0), .D1(1'b1), .SCLK(clk), .RST(1'b0), .Q(sdram_clk));
+  ODDRX1F u_cke (.D0(cke), .D1(cke), .SCLK(clk), .RST(1'b0), .Q(sdram_cke));
+  ODDRX1F u_cs (.D0(cmd[3]), .D1(cmd[3]), .SCLK(clk), .RST(1'b0), .Q(sdram_cs_n));
+  ODDRX1F u_ras (.D0(cmd[2]), .D1(cmd[2]), .SCLK(clk), .RST(1'b0), .Q(sdram_ras_n));
+  ODDRX1F u_cas (.D0(cmd[1]), .D1(cmd[1]), .SCLK(clk), .RST(1'b0), .Q(sdram_cas_n));
+  ODDRX1F u_we (.D0(cmd[0]), .D1(cmd[0]), .SCLK(clk), .RST(1'b0), .Q(sdram_we_n));
+
+  for (genvar i = 0; i < 2; i++) begin : g_ba
+    ODDRX1F u_oddr (.D0(ba[i]), .D1(ba[i]), .SCLK(clk), .RST(1'b0), .Q(sdram_ba[i]));
+  end
+
+  for (genvar i = 0; i < 13; i++) begin : g_addr
+    ODDRX1F u_oddr (.D0(addr[i]), .D1(addr[i]), .SCLK(clk), .RST(1'b0), .Q(sdram_a[i]));
+  end
+
+  for (genvar i = 0; i < 32; i++) begin : g_dq
+    ODDRX1F u_oddr (.D0(dq_out[i]), .D1(dq_out[i]), .SCLK(clk), .RST(1'b0), .Q(sdram_dq_o[i]));
+    IDDRX1F u_iddr (.D(sdram_dq_i[i]), .SCLK(clk), .RST(1'b0), .Q0(dq_capture[i]), .Q1(dq_unused[i]));
+  end
+
+  assign sdram_dqm = 4'b0000;
+
+  // the enable follows the output cells one cycle late like the data
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) dq_drive_late <= 1'b0;
+    else        dq_drive_late <= dq_drive;
+
+  assign sdram_dq_oe = dq_drive_late;
+
+endmodule

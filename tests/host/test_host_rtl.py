@@ -1,0 +1,219 @@
+"""host_top from the RGMII pins: registers, tables, errors, SDRAM and trace."""
+
+import os
+import subprocess
+import sys
+
+import pytest
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import hostframes as hf  # noqa: E402
+
+ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
+OUT = os.path.join(ROOT, "build", "host", "tb")
+SOURCES = [
+    "tests/sim/tb_pkg.sv", "rtl/lib/crc_pkg.sv", "rtl/host/host_pkg.sv",
+    "rtl/lib/reset_sync.sv", "rtl/lib/sync_bits.sv", "rtl/lib/dual_clock_ram.sv",
+    "rtl/lib/async_fifo_ctrl.sv", "rtl/lib/async_fifo.sv",
+    "rtl/sim/IDDRX1F.sv", "rtl/sim/ODDRX1F.sv",
+    "rtl/host/rgmii_rx.sv", "rtl/host/rgmii_tx.sv", "rtl/host/mac_rx.sv", "rtl/host/mac_tx.sv",
+    "rtl/host/host_cmd.sv", "rtl/host/reg_file.sv", "rtl/host/sdram_ctrl.sv",
+    "rtl/host/trace_capture.sv", "rtl/host/host_top.sv",
+    "tests/sim/sdram_model.sv", "tests/host/tb_host.sv",
+]
+
+RX_CYCLES_PER_SLOT = 250000   # 2 ms at 125 MHz
+
+
+class Script:
+    """Stimulus lines and what each sequence number must answer."""
+
+    def __init__(self):
+        self.lines = []
+        self.expect = {}
+        self.silent = []
+        self.sequence = 0
+
+    def send(self, commands, check=None):
+        """One frame, then idle for about as long as the port takes to run it."""
+        sequence = self.sequence
+        self.sequence += 1
+        self.lines += hf.rgmii_lines([hf.command_frame(sequence, commands)])
+        self.expect[sequence] = check or (lambda response: None)
+        core_cycles = sum(c.count * (40 if c.opcode in (hf.SDRAM_WRITE, hf.SDRAM_READ) else 8)
+                          for c in commands)
+        self.wait(core_cycles * 5 // 2 + 1000)
+        return sequence
+
+    def send_raw(self, frame, error_at=None):
+        wire = bytes([0x55] * 7 + [0xD5]) + frame
+        self.lines += [f"{'E' if i == error_at else 'D'} {b:02x}" for i, b in enumerate(wire)]
+        self.lines.append("W c")
+
+    def wait(self, cycles):
+        self.lines.append(f"W {cycles:x}")
+
+
+def statuses(response):
+    return [hf.STATUS[r.status] for r in response.results]
+
+
+def build_script():
+    s = Script()
+    checks = {}
+
+    # registers
+    def regs(response):
+        r = response.results
+        assert statuses(response) == ["ok"] * 6
+        assert r[0].data == [hf.ID_VALUE]
+        assert r[2].data == [0x0180]
+        assert r[4].data == [7, 8, 9]
+        assert r[5].data == [11, 12, 13, 14, 15, 1234]
+    s.send([hf.reg_read(hf.REG_ID), hf.reg_write(hf.REG_THR_FACTOR, 0x0180),
+            hf.reg_read(hf.REG_THR_FACTOR), hf.reg_write(hf.REG_NOISE_BOUND, [7, 8, 9]),
+            hf.reg_read(hf.REG_NOISE_BOUND, 3), hf.reg_read(hf.REG_SAT, 6)], regs)
+
+    # unmapped and write-only addresses
+    def address(response):
+        assert statuses(response) == ["address", "address", "address", "ok"]
+        assert response.results[0].done == 0 and response.results[1].done == 0
+        assert response.results[2].done == 1 and response.results[2].data == [0]
+    s.send([hf.reg_read(0x0500), hf.reg_read(hf.PILOT_BASE), hf.reg_read(hf.REG_TRACE_TRIGGER, 2),
+            hf.reg_write(hf.REG_TRACE_VALUE, 0)], address)
+
+    # full pilot table and part of the coefficient table while stopped
+    pilots = [((3 * k) & 0xFFFF, (0x8000 + k) & 0xFFFF) for k in range(3072)]
+    coefs = [((5 * k - 70000) & 0x1FFFF, (k * 77) & 0x1FFFF) for k in range(1152)]
+    for frame in hf.pilot_frames(pilots, s.sequence) + hf.coefficient_frames(coefs, s.sequence + 100):
+        sequence, commands = hf.parse_command(frame)
+        s.sequence = sequence
+        s.send(commands, lambda response: statuses(response) == ["ok"] or
+               pytest.fail(f"table load {response.sequence}: {statuses(response)}"))
+    checks["pilots"] = pilots
+    checks["coefs"] = coefs
+
+    # bad frames: FCS, RX_ER, runt, unknown opcode, command past the payload,
+    # another EtherType; none is answered
+    good = hf.command_frame(900, [hf.reg_read(hf.REG_ID)])
+    s.send_raw(good[:-1] + bytes([good[-1] ^ 1]))
+    s.send_raw(good, error_at=30)
+    s.send_raw(good[:40] + hf.fcs(good[:40]))
+    bad_opcode = hf.ethernet(hf.BOARD_MAC, hf.HOST_MAC, bytes.fromhex("0384430109000001 00000000"))
+    s.send_raw(bad_opcode)
+    past_end = hf.ethernet(hf.BOARD_MAC, hf.HOST_MAC, bytes.fromhex("0385430101000100 00000000"))
+    s.send_raw(past_end)
+    other = good[:12] + b"\x08\x00" + good[14:-4]
+    s.send_raw(other + hf.fcs(other))
+
+    # SDRAM round trip and the answer to a resent frame
+    pattern = [(0x1234_0000 + 0x0101 * k) & 0xFFFFFFFF for k in range(40)]
+    base = 0x7F_FFF0 - 40
+    def sdram(response):
+        assert statuses(response) == ["ok", "ok", "address"]
+        assert response.results[1].data == pattern
+        assert response.results[2].done == 10
+    sdram_commands = [hf.sdram_write(base, pattern), hf.sdram_read(base, 40), hf.sdram_read(0x7F_FFF6, 20)]
+    s.send(sdram_commands, sdram)
+    s.send(sdram_commands, sdram)
+
+    # an answer that would not fit
+    def no_room(response):
+        assert statuses(response) == ["ok", "no_room", "ok"]
+        assert len(response.results[0].data) == 300
+    s.send([hf.sdram_read(0, 300), hf.sdram_read(0, 80), hf.reg_read(hf.REG_ID)], no_room)
+
+    # run, then a refused table write; trace with the immediate trigger
+    def refused(response):
+        assert statuses(response) == ["ok", "refused", "ok"]
+    s.send([hf.reg_write(hf.REG_CONTROL, 1), hf.reg_write(hf.PILOT_BASE, [1, 2]),
+            hf.reg_write(hf.REG_TRACE_CONTROL, (1 << 8) | 3)], refused)
+    s.send([hf.reg_write(hf.REG_CONTROL, 1 | (1 << 16))])
+    s.wait(RX_CYCLES_PER_SLOT // 2)
+    def busy(response):
+        assert statuses(response) == ["ok", "refused"]
+        assert response.results[0].data[0] & 7 in (1, 2, 3)
+    s.send([hf.reg_read(hf.REG_TRACE_STATUS), hf.sdram_read(0, 4)], busy)
+    s.wait(RX_CYCLES_PER_SLOT * 3)
+
+    def stopped(response):
+        assert statuses(response) == ["ok"] * 6
+        status, trigger = response.results[0].data[0], response.results[1].data[0]
+        assert status & 0xF == 5, f"trace status {status:#x}"
+        assert (status >> 8) & 0x7F == 2 and (status >> 16) & 0x3F == 1
+        assert trigger >> 31 == 1 and (trigger >> 16) & 0x3F == 0
+        first_slot = trigger & 0xFFFF
+        for result, ring, word in ((response.results[2], 0, 0), (response.results[3], 0, 98300),
+                                   (response.results[4], 1, 0), (response.results[5], 1, 98300)):
+            expect = [((first_slot + ring) << 17) | (word + k) for k in range(4)]
+            assert result.data == expect, f"ring slot {ring} word {word}"
+    s.send([hf.reg_read(hf.REG_TRACE_STATUS), hf.reg_read(hf.REG_TRACE_TRIGGER),
+            hf.sdram_read(hf.trace_slot_address(0), 4), hf.sdram_read(hf.trace_slot_address(0, 98300), 4),
+            hf.sdram_read(hf.trace_slot_address(1), 4), hf.sdram_read(hf.trace_slot_address(1, 98300), 4)],
+           stopped)
+
+    # error counters: FCS twice (FCS, RX_ER), length twice (runt, past the end),
+    # opcode once, refused once
+    def counters(response):
+        assert statuses(response) == ["ok"]
+        fcs_errors, length, opcode, lost, refused_count, good_frames, dropped = response.results[0].data
+        assert (fcs_errors, length, opcode, lost, refused_count, dropped) == (2, 2, 1, 0, 1, 0)
+        assert good_frames >= 10
+    s.send([hf.reg_read(hf.REG_ERRORS, 7)], counters)
+
+    # an RGMII domain reset in mid-frame, then a frame at once
+    cut = hf.rgmii_lines([hf.command_frame(950, [hf.reg_read(hf.REG_ID)])])
+    s.lines += cut[:40] + ["R 3"] + cut[40:]
+    s.send([hf.reg_read(hf.REG_ID)], lambda r: r.results[0].data == [hf.ID_VALUE] or pytest.fail("after reset"))
+    return s, checks
+
+
+@pytest.fixture(scope="module")
+def run():
+    os.makedirs(OUT, exist_ok=True)
+    script, checks = build_script()
+    stim = os.path.join(OUT, "stim.txt")
+    with open(stim, "w") as out:
+        out.write("\n".join(script.lines) + "\n")
+    tx = os.path.join(OUT, "tx.txt")
+    tables = os.path.join(OUT, "tables.txt")
+    for path in (tx, tables):
+        if os.path.exists(path):
+            os.remove(path)
+    command = [sys.executable, "tests/sim/run_tb.py", "--name", "host", "--top", "tb_host",
+               "--plusargs", f"+stim={stim} +tx={tx} +tables={tables}", "--timeout", "1200",
+               *SOURCES]
+    result = subprocess.run(command, cwd=ROOT, capture_output=True, text=True)
+    print(result.stdout)
+    assert result.returncode == 0, result.stdout + result.stderr
+    with open(tx) as text:
+        frames = [bytes.fromhex(line.strip()) for line in text if line.strip()]
+    with open(tables) as text:
+        table_writes = [line.split() for line in text if line.strip()]
+    return script, checks, frames, table_writes
+
+
+def test_every_frame_answered_once(run):
+    script, _, frames, _ = run
+    answered = {}
+    for frame in frames:
+        assert frame[:8] == bytes([0x55] * 7 + [0xD5]), "preamble"
+        response = hf.parse_response(frame[8:])
+        assert response.destination == hf.HOST_MAC and response.source == hf.BOARD_MAC
+        answered.setdefault(response.sequence, []).append(response)
+    assert 900 not in answered and 950 not in answered
+    assert sorted(answered) == sorted(script.expect)
+    for sequence, check in script.expect.items():
+        for response in answered[sequence]:
+            check(response)
+
+
+def test_tables_reach_the_estimator(run):
+    _, checks, _, table_writes = run
+    pilots = {int(a, 16): int(d, 16) for sel, a, d in table_writes if sel == "0"}
+    coefs = {int(a, 16): int(d, 16) for sel, a, d in table_writes if sel == "1"}
+    assert len(pilots) == 3072 and len(coefs) == 1152
+    for k, (i, q) in enumerate(checks["pilots"]):
+        assert pilots[k] == (q << 16) | i
+    for k, (i, q) in enumerate(checks["coefs"]):
+        assert coefs[k] == (q << 17) | i
