@@ -1,10 +1,4 @@
-"""Bit-exact model of chest_core.
-
-Every function here is one step of the fixed-point arithmetic, on int64 arrays,
-so a unit testbench can feed a step the same integers as its RTL unit and
-compare the result word for word. Complex values are pairs (re, im) of equal
-shape. Saturations are counted in a dict keyed by stage name.
-"""
+"""Bit-exact model of chest_core, one function per step, complex values as (re, im) int64 pairs."""
 
 import numpy as np
 
