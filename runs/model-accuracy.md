@@ -2,7 +2,7 @@ Written by `python3 -m model.report`. Do not edit by hand.
 
 # Model accuracy
 
-Run at commit 4f3b8b9ca713 with uncommitted changes to the model or package, 3 slots per point, maximum supported path delay 5.00 us.
+Run at commit 680320804adc, 3 slots per point, maximum supported path delay 5.00 us.
 
 ## NMSE
 
