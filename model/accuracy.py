@@ -118,7 +118,7 @@ def crosstalk(setup, paths, noise_floor_snr_db=30, seed=5):
     """
     P = setup.P
     sines = (channels.LAYER_SINES[0], None, None, None)
-    quiet = channels.make_slot("crosstalk", 300, [seed], P, setup.pilots, paths=paths,
+    quiet = channels.make_slot("crosstalk", None, [seed], P, setup.pilots, paths=paths,
                                layer_sines=sines)
     exact, approx = run_both(quiet, setup)
     leaks = {}

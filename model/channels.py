@@ -92,7 +92,10 @@ def noise_tap_power(noise_power, P):
 
 
 def make_slot(profile, snr_db, seed, P, pilots, paths=None, layer_sines=LAYER_SINES):
-    """One slot of 16-bit input samples and its true beam-domain channel in output units."""
+    """One slot of 16-bit input samples and its true beam-domain channel in output units.
+
+    An SNR of None gives a slot without noise.
+    """
     rng = np.random.default_rng(seed)
     paths = PROFILES[profile] if paths is None else paths
     powers = 10 ** (np.array([path.power_db for path in paths]) / 10)
@@ -100,9 +103,12 @@ def make_slot(profile, snr_db, seed, P, pilots, paths=None, layer_sines=LAYER_SI
              + 1j * rng.standard_normal((len(layer_sines), len(paths)))) * np.sqrt(powers / 2)
     response = channel(paths, gains, layer_sines, P)
 
-    snr = 10 ** (snr_db / 10)
-    signal_amplitude = INPUT_RMS * np.sqrt(snr / (1 + snr))
-    noise_power = INPUT_RMS ** 2 / (1 + snr)
+    if snr_db is None:
+        signal_amplitude, noise_power = INPUT_RMS, 0.0
+    else:
+        snr = 10 ** (snr_db / 10)
+        signal_amplitude = INPUT_RMS * np.sqrt(snr / (1 + snr))
+        noise_power = INPUT_RMS ** 2 / (1 + snr)
 
     # every subcarrier carries the pilot of the layer that owns it
     pilot = pilots[0] + 1j * pilots[1]
