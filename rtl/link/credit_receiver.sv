@@ -1,0 +1,132 @@
+// Credit message receiver of the output link
+//
+// The credit pair is brought in through a two-flop synchronizer and sampled
+// five times per 40 ns bit. A falling edge after a high level starts a
+// message, and each bit is the majority of its middle three samples. A message
+// whose stop bit or CRC-4 is wrong is dropped and counted.
+module credit_receiver (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        credit_pin,
+
+  output logic        message_valid,
+  output logic [11:0] message_freed,
+  output logic [3:0]  message_epoch,
+  output logic        message_train,
+  output logic        message_error
+);
+
+  localparam int DATA_BITS = 17;
+  localparam int CRC_BITS = 4;
+  localparam logic [2:0] LAST_SAMPLE = 3'd4;
+  localparam logic [4:0] LAST_DATA_BIT = 5'(DATA_BITS);
+  localparam logic [4:0] STOP_BIT = 5'(DATA_BITS + CRC_BITS + 1);
+
+  logic line;
+
+  sync_bits #(.WIDTH(1), .RESET_VALUE(1'b1)) u_sync (
+    .clk, .rst_n, .d(credit_pin), .q(line)
+  );
+
+  // bit timing
+  logic       busy;
+  logic       armed;
+  logic       hunting;
+  logic       failed_last;
+  logic [2:0] sample_index;
+  logic [4:0] bit_index;
+  logic [1:0] ones;
+  logic       bit_value;
+  logic       bit_done;
+
+  // Samples 1 to 3 of a bit lie 8 to 32 ns after its start, whatever the
+  // 8 ns phase of the detected edge, so each keeps 8 ns from either boundary.
+  assign bit_done  = busy && sample_index == 3'd3;
+  assign bit_value = (ones + line) >= 2'd2;
+
+  // message contents
+  logic [DATA_BITS-1:0] data;
+  logic [CRC_BITS-1:0]  crc_received;
+  logic [CRC_BITS-1:0]  crc_computed;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      busy          <= 1'b0;
+      armed         <= 1'b0;
+      hunting       <= 1'b0;
+      failed_last   <= 1'b0;
+      sample_index  <= '0;
+      bit_index     <= '0;
+      ones          <= '0;
+      data          <= '0;
+      crc_received  <= '0;
+      crc_computed  <= '0;
+      message_valid <= 1'b0;
+      message_error <= 1'b0;
+      message_freed <= '0;
+      message_epoch <= '0;
+      message_train <= 1'b0;
+    end else begin
+      message_valid <= 1'b0;
+      message_error <= 1'b0;
+
+      // Messages come back to back, so a receiver that starts on a wrong edge
+      // could stay there for good. After two bad messages in a row we pass
+      // over one more falling edge than before, which walks through every
+      // edge of a message. One bad message alone is taken as a bit error.
+      if (!busy) begin
+        armed <= line;
+        if (armed && !line && hunting) begin
+          hunting <= 1'b0;
+        end else if (armed && !line) begin
+          busy         <= 1'b1;
+          sample_index <= 3'd1;
+          bit_index    <= '0;
+          ones         <= '0;
+          crc_computed <= '0;
+        end
+      end else begin
+        sample_index <= (sample_index == LAST_SAMPLE) ? 3'd0 : sample_index + 3'd1;
+        if (sample_index == 3'd0) ones <= '0;
+        else if (!bit_done)       ones <= ones + line;
+
+        if (bit_done) begin
+          bit_index <= bit_index + 5'd1;
+
+          // start bit
+          if (bit_index == 5'd0 && bit_value) begin
+            busy  <= 1'b0;
+            armed <= 1'b0;
+          end
+
+          // data bits, least significant first
+          if (bit_index >= 5'd1 && bit_index <= LAST_DATA_BIT) begin
+            data         <= {bit_value, data[DATA_BITS-1:1]};
+            crc_computed <= crc_pkg::crc4_bit(crc_computed, bit_value);
+          end
+
+          if (bit_index > LAST_DATA_BIT && bit_index < STOP_BIT)
+            crc_received <= {bit_value, crc_received[CRC_BITS-1:1]};
+
+          // stop bit
+          if (bit_index == STOP_BIT) begin
+            busy  <= 1'b0;
+            armed <= bit_value;
+            if (bit_value && crc_received == crc_computed) begin
+              message_valid <= 1'b1;
+              message_freed <= data[11:0];
+              message_epoch <= data[15:12];
+              message_train <= data[16];
+              failed_last   <= 1'b0;
+            end else begin
+              message_error <= 1'b1;
+              failed_last   <= 1'b1;
+              hunting       <= failed_last;
+            end
+          end
+        end
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,256 @@
+// Output link framer: blocks from the store onto the link words, under credit
+//
+// Between blocks the framer sends idle words and decides what comes next. A
+// block goes out as header, 256 payload words and CRC-32 when its sender mode
+// is running, the last credit message is fresh and names the current epoch,
+// and (n - freed) mod 4096 is below the capacity. Training words replace
+// everything while the far end asks for them. Blocks whose slot start was
+// never sent (after an epoch change in mid-slot or our own reset) are dropped
+// from the store without credit, and every slot left unfinished is reported.
+module egress_framer #(
+  parameter int SLOT_BITS = 2,
+  parameter int CAPACITY = 16,
+  parameter int FRESH_CYCLES = 230,
+  parameter int STALE_CYCLES = 460
+) (
+  input  logic                 clk,
+  input  logic                 rst_n,
+
+  // block store, read side
+  input  logic                 store_run,
+  input  logic                 store_avail,
+  input  logic [SLOT_BITS-1:0] store_slot,
+  input  logic [9:0]           store_descriptor,
+  output logic                 store_pop,
+  output logic                 ram_read,
+  output logic [SLOT_BITS+6:0] ram_address,
+  input  logic [63:0]          ram_data,
+
+  // last credit message
+  input  logic                 message_valid,
+  input  logic [11:0]          message_freed,
+  input  logic [3:0]           message_epoch,
+  input  logic                 message_train,
+
+  // link word and its frame pattern, bit 0 first
+  output logic [31:0]          tx_word,
+  output logic [3:0]           tx_frame,
+
+  // status
+  output logic                 running,
+  output logic                 training,
+  output logic [3:0]           epoch,
+  output logic                 slot_cut
+);
+
+  typedef enum logic [1:0] {NOTE, RESYNC, RUN} mode_t;
+  typedef enum logic [2:0] {IDLE, TRAIN, HEADER, PAYLOAD, CHECK} kind_t;
+
+  localparam logic [3:0] FRAME_HEADER   = 4'b1110;
+  localparam logic [3:0] FRAME_PAYLOAD  = 4'b1010;
+  localparam logic [3:0] FRAME_IDLE     = 4'b1100;
+  localparam logic [3:0] FRAME_TRAINING = 4'b1000;
+  localparam logic [31:0] TRAINING_WORD = 32'h8888_8888;
+  localparam logic [7:0] IDLE_TAG = 8'h1D;
+  localparam int AGE_W = $clog2(STALE_CYCLES + 1);
+  localparam logic [AGE_W-1:0] AGE_FRESH = AGE_W'(FRESH_CYCLES);
+  localparam logic [AGE_W-1:0] AGE_STALE = AGE_W'(STALE_CYCLES);
+
+  function automatic logic [31:0] crc32_word(input logic [31:0] crc, input logic [31:0] word);
+    logic [31:0] next = crc ^ word;
+    for (int i = 0; i < 32; i++) next = (next >> 1) ^ (next[0] ? 32'hEDB8_8320 : 32'h0);
+    return next;
+  endfunction
+
+  // last credit message and its age
+  logic             have_message;
+  logic [11:0]      latest_freed;
+  logic [3:0]       latest_epoch;
+  logic             latest_train;
+  logic [AGE_W-1:0] age;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      have_message <= 1'b0;
+      latest_freed <= '0;
+      latest_epoch <= '0;
+      latest_train <= 1'b0;
+      age          <= AGE_STALE;
+    end else if (message_valid) begin
+      have_message <= 1'b1;
+      latest_freed <= message_freed;
+      latest_epoch <= message_epoch;
+      latest_train <= message_train;
+      age          <= '0;
+    end else if (age != AGE_STALE) begin
+      age <= age + 1'b1;
+    end
+  end
+
+  // nothing moves in the store until the first cycle out of reset
+  logic active;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) active <= 1'b0;
+    else        active <= 1'b1;
+
+  // sender decisions, taken between blocks
+  mode_t      mode;
+  logic [11:0] block_count;
+  logic       in_slot;
+  logic       new_epoch;
+  logic       stale;
+  logic       has_credit;
+  logic       orphan;
+  logic       start;
+  logic [9:0] head;
+  logic [11:0] outstanding;
+
+  assign head        = store_descriptor;
+  assign new_epoch   = have_message && latest_epoch != epoch && !latest_train;
+  assign stale       = age == AGE_STALE;
+  assign outstanding = block_count - latest_freed;
+  assign has_credit  = latest_epoch == epoch && outstanding < 12'(CAPACITY);
+  assign orphan      = active && store_avail && !in_slot && !head[9];
+
+  // The kind of the word in tx_word says what is loaded next. Decisions are
+  // taken while it is an idle, training or CRC word.
+  kind_t       kind;
+  logic [7:0]  loaded;
+  logic [7:0]  next_index;
+  logic [31:0] next_payload;
+  logic [31:0] crc;
+  logic [31:0] crc_next;
+  logic        in_block;
+  logic        abort;
+  logic        decide;
+  logic        last_payload;
+  logic        cut;
+  logic        cut_pending;
+  logic        skipping;
+
+  assign in_block     = kind == HEADER || kind == PAYLOAD;
+  assign abort        = in_block && (latest_train || !store_run);
+  assign decide       = !in_block || abort;
+  assign last_payload = kind == PAYLOAD && loaded == 8'd255;
+
+  assign start = active && !in_block && mode == RUN && !new_epoch && !stale && !latest_train &&
+                 age < AGE_FRESH && has_credit && store_avail && !orphan;
+
+  assign crc_next  = crc32_word(kind == HEADER ? 32'hFFFF_FFFF : crc, tx_word);
+  assign store_pop = (!in_block && orphan) || (last_payload && !abort);
+
+  // Payload words come from the store 64 bits at a time, low half first. The
+  // read of the next 64-bit word is issued while its predecessor's high half
+  // is loaded.
+  assign next_index   = kind == HEADER ? 8'd0 : loaded + 8'd1;
+  assign next_payload = next_index > head[7:0] ? 32'd0 :
+                        next_index[0] ? ram_data[63:32] : ram_data[31:0];
+  assign ram_read     = start || (kind == PAYLOAD && !loaded[0]);
+  assign ram_address  = {store_slot, start ? 7'd0 : loaded[7:1] + 7'd1};
+
+  // A slot is cut by a store restart, or by a new or stale epoch between its
+  // blocks. A run of orphans with no cut before it is reported once.
+  assign cut = in_slot && (!store_run || (!in_block && mode == RUN && (new_epoch || stale)));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mode        <= NOTE;
+      epoch       <= '0;
+      block_count <= '0;
+      in_slot     <= 1'b0;
+      cut_pending <= 1'b0;
+      skipping    <= 1'b0;
+      slot_cut    <= 1'b0;
+      kind        <= IDLE;
+      loaded      <= '0;
+      crc         <= '0;
+      tx_word     <= {IDLE_TAG, 24'd0};
+    end else begin
+      slot_cut <= 1'b0;
+      crc      <= crc_next;
+
+      // A store restart in mid-block leaves the far end with a broken block,
+      // which it takes as a fault. Waiting for its new epoch keeps the next
+      // slot from being cut by that epoch change.
+      if (in_block && !store_run) begin
+        block_count <= '0;
+        mode        <= mode == NOTE ? NOTE : RESYNC;
+      end else if (!in_block) begin
+        case (mode)
+          NOTE:
+            if (have_message) begin
+              epoch <= latest_epoch;
+              mode  <= RESYNC;
+            end
+          RESYNC:
+            if (new_epoch && !stale) begin
+              epoch       <= latest_epoch;
+              block_count <= '0;
+              mode        <= RUN;
+            end
+          default:
+            if (new_epoch) begin
+              epoch       <= latest_epoch;
+              block_count <= '0;
+            end else if (stale) begin
+              block_count <= '0;
+              mode        <= RESYNC;
+            end
+        endcase
+      end
+
+      // slot tracking and drop report
+      if (cut) begin
+        in_slot     <= 1'b0;
+        cut_pending <= 1'b1;
+        slot_cut    <= 1'b1;
+      end else if (!in_block && orphan) begin
+        skipping <= 1'b1;
+        if (!skipping && !cut_pending) slot_cut <= 1'b1;
+      end else if (start && head[9]) begin
+        in_slot     <= 1'b1;
+        skipping    <= 1'b0;
+        cut_pending <= 1'b0;
+        if (in_slot) slot_cut <= 1'b1;
+      end else if (last_payload && !abort && head[8]) begin
+        in_slot <= 1'b0;
+      end
+
+      // next link word
+      if (decide) begin
+        if (start) begin
+          kind    <= HEADER;
+          tx_word <= {epoch, block_count, head[9:8], 6'd0, head[7:0]};
+        end else if (have_message && latest_train) begin
+          kind    <= TRAIN;
+          tx_word <= TRAINING_WORD;
+        end else begin
+          kind    <= IDLE;
+          tx_word <= {IDLE_TAG, 23'd0, mode == RESYNC};
+        end
+      end else if (last_payload) begin
+        kind        <= CHECK;
+        tx_word     <= ~crc_next;
+        block_count <= block_count + 12'd1;
+      end else begin
+        kind    <= PAYLOAD;
+        loaded  <= next_index;
+        tx_word <= next_payload;
+      end
+    end
+  end
+
+  always_comb begin
+    case (kind)
+      HEADER:          tx_frame = FRAME_HEADER;
+      PAYLOAD, CHECK:  tx_frame = FRAME_PAYLOAD;
+      TRAIN:           tx_frame = FRAME_TRAINING;
+      default:         tx_frame = FRAME_IDLE;
+    endcase
+  end
+
+  assign running  = mode == RUN;
+  assign training = kind == TRAIN;
+
+endmodule

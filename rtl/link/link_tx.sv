@@ -1,0 +1,178 @@
+// Output link: core output stream to the bank 3 LVDS pins, under credit
+//
+// The packer fills 256-word blocks of a four-block store on core_clk, and the
+// framer sends each whole block on link_tx_clk when the far end has credit
+// for it. The store is a dual-clock RAM under Gray pointers, so a block is
+// visible to the framer only after all its words and its descriptor are
+// written. Its pointers take only the board and lock reset, so whole blocks
+// outlive a reset of either side alone. Ten ODDRX2F cells put out the link
+// words on the 250 MHz edge clock.
+module link_tx #(
+  parameter int CAPACITY = 16,
+  parameter int FRESH_CYCLES = 230,
+  parameter int STALE_CYCLES = 460
+) (
+  // core output stream
+  input  logic        core_clk,
+  input  logic        core_rst_n,
+  input  logic        store_rst_n,
+  input  logic        out_valid,
+  output logic        out_ready,
+  input  logic [63:0] out_data,
+  input  logic        out_sos,
+  input  logic        out_eos,
+
+  // status on core_clk
+  output logic        tx_running,
+  output logic        tx_training,
+  output logic [3:0]  tx_epoch,
+  output logic [7:0]  tx_slots_cut,
+  output logic [7:0]  tx_credit_errors,
+
+  // link clocks
+  input  logic        link_tx_clk,
+  input  logic        link_tx_eclk,
+  input  logic        link_tx_rst_n,
+  input  logic        link_tx_gear_rst,
+
+  // pins
+  output logic        lvds_out_clk,
+  output logic        lvds_out_frame,
+  output logic [7:0]  lvds_out_data,
+  input  logic        lvds_out_credit
+);
+
+  localparam int SLOT_BITS = 2;
+  localparam int SLOTS = 2 ** SLOT_BITS;
+
+  // block store
+  logic                 wr_run, wr_free, push;
+  logic [SLOT_BITS-1:0] wr_slot;
+  logic                 rd_run, rd_avail, pop;
+  logic [SLOT_BITS-1:0] rd_slot;
+  logic                 ram_write, ram_read;
+  logic [SLOT_BITS+6:0] ram_write_address, ram_read_address;
+  logic [63:0]          ram_write_data, ram_read_data;
+  logic                 descriptor_write;
+  logic [9:0]           descriptor_in;
+  logic [9:0]           descriptors [SLOTS];
+
+  async_fifo_ctrl #(.ADDR_W(SLOT_BITS)) u_store_ctrl (
+    .wr_clk(core_clk), .wr_rst_n(store_rst_n), .wr_push(push), .wr_ready(wr_free),
+    .wr_index(wr_slot), .wr_run,
+    .rd_clk(link_tx_clk), .rd_rst_n(store_rst_n), .rd_pop(pop), .rd_avail,
+    .rd_index(rd_slot), .rd_run
+  );
+
+  dual_clock_ram #(.WIDTH(64), .ADDR_W(SLOT_BITS + 7)) u_store_ram (
+    .wr_clk(core_clk), .wr_en(ram_write), .wr_addr(ram_write_address), .wr_data(ram_write_data),
+    .rd_clk(link_tx_clk), .rd_en(ram_read), .rd_addr(ram_read_address), .rd_data(ram_read_data)
+  );
+
+  // Descriptors are written on core_clk and read on link_tx_clk. A slot is
+  // read only after its pushed pointer has crossed, like the RAM words.
+  always_ff @(posedge core_clk)
+    if (descriptor_write) descriptors[wr_slot] <= descriptor_in;
+
+  egress_packer #(.SLOT_BITS(SLOT_BITS)) u_packer (
+    .clk(core_clk), .rst_n(core_rst_n),
+    .in_valid(out_valid), .in_ready(out_ready), .in_data(out_data), .in_sos(out_sos),
+    .in_eos(out_eos),
+    .store_run(wr_run), .store_free(wr_free), .store_slot(wr_slot), .store_push(push),
+    .ram_write, .ram_address(ram_write_address), .ram_data(ram_write_data),
+    .descriptor_write, .descriptor(descriptor_in)
+  );
+
+  // credit messages
+  logic        message_valid, message_train, message_error;
+  logic [11:0] message_freed;
+  logic [3:0]  message_epoch;
+
+  credit_receiver u_credit (
+    .clk(link_tx_clk), .rst_n(link_tx_rst_n), .credit_pin(lvds_out_credit),
+    .message_valid, .message_freed, .message_epoch, .message_train, .message_error
+  );
+
+  // framing
+  logic [31:0] tx_word;
+  logic [3:0]  tx_frame;
+  logic        running, training, slot_cut;
+  logic [3:0]  epoch;
+
+  egress_framer #(
+    .SLOT_BITS(SLOT_BITS), .CAPACITY(CAPACITY), .FRESH_CYCLES(FRESH_CYCLES),
+    .STALE_CYCLES(STALE_CYCLES)
+  ) u_framer (
+    .clk(link_tx_clk), .rst_n(link_tx_rst_n),
+    .store_run(rd_run), .store_avail(rd_avail), .store_slot(rd_slot),
+    .store_descriptor(descriptors[rd_slot]), .store_pop(pop),
+    .ram_read, .ram_address(ram_read_address), .ram_data(ram_read_data),
+    .message_valid, .message_freed, .message_epoch, .message_train,
+    .tx_word, .tx_frame, .running, .training, .epoch, .slot_cut
+  );
+
+  // serializer, one register stage ahead of the I/O cells
+  logic [3:0] pin_bits [10];
+
+  always_ff @(posedge link_tx_clk) begin
+    for (int pair = 0; pair < 8; pair++) pin_bits[pair] <= tx_word[4*pair +: 4];
+    pin_bits[8] <= tx_frame;
+    pin_bits[9] <= 4'b0101;
+  end
+
+  logic [9:0] pins;
+
+  for (genvar pair = 0; pair < 10; pair++) begin : g_oddr
+    ODDRX2F u_oddr (
+      .SCLK(link_tx_clk), .ECLK(link_tx_eclk), .RST(link_tx_gear_rst),
+      .D0(pin_bits[pair][0]), .D1(pin_bits[pair][1]), .D2(pin_bits[pair][2]),
+      .D3(pin_bits[pair][3]), .Q(pins[pair])
+    );
+  end
+
+  assign lvds_out_data  = pins[7:0];
+  assign lvds_out_frame = pins[8];
+  assign lvds_out_clk   = pins[9];
+
+  // status counters, Gray-coded across to core_clk
+  logic [7:0] cut_count, error_count;
+  logic [7:0] cut_gray, error_gray;
+
+  // The counters keep counting through a reset of link_tx_clk alone.
+  logic status_rst_n;
+
+  reset_sync u_status_rst (.clk(link_tx_clk), .rst_n_in(store_rst_n), .rst_n(status_rst_n));
+
+  always_ff @(posedge link_tx_clk or negedge status_rst_n) begin
+    if (!status_rst_n) begin
+      cut_count   <= '0;
+      error_count <= '0;
+      cut_gray    <= '0;
+      error_gray  <= '0;
+    end else begin
+      cut_count   <= cut_count + 8'(slot_cut);
+      error_count <= error_count + 8'(message_error);
+      cut_gray    <= cut_count ^ (cut_count >> 1);
+      error_gray  <= error_count ^ (error_count >> 1);
+    end
+  end
+
+  logic [7:0] cut_gray_core, error_gray_core;
+
+  sync_bits #(.WIDTH(22)) u_status_sync (
+    .clk(core_clk), .rst_n(core_rst_n),
+    .d({running, training, epoch, cut_gray, error_gray}),
+    .q({tx_running, tx_training, tx_epoch, cut_gray_core, error_gray_core})
+  );
+
+  function automatic logic [7:0] gray_to_binary(input logic [7:0] gray);
+    logic [7:0] binary;
+    binary[7] = gray[7];
+    for (int i = 6; i >= 0; i--) binary[i] = binary[i+1] ^ gray[i];
+    return binary;
+  endfunction
+
+  assign tx_slots_cut     = gray_to_binary(cut_gray_core);
+  assign tx_credit_errors = gray_to_binary(error_gray_core);
+
+endmodule
