@@ -2,7 +2,7 @@ Written by `python3 -m model.report`. Do not edit by hand.
 
 # Model accuracy
 
-Run at commit 680320804adc, 3 slots per point, maximum supported path delay 5.00 us.
+Run at commit d9260cf6a7c4, 3 slots per point, maximum supported path delay 5.00 us.
 
 ## NMSE
 
