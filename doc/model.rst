@@ -252,8 +252,8 @@ leaves 7 dB above the edge floor. A conjugated table fails this limit at 30 dB
 (``tests/model/test_report.py``).
 
 The crosstalk case puts a path at 2.0 µs and one at 4.9 µs on layer 0 alone,
-with no noise. The output power of layers 1 to 3 must stay below the output
-noise power per sample of the same channel at 30 dB SNR. With comb pilots no
+with no noise. The output power of layers 1 to 3 must stay below the mean
+error power per output sample of layer 0 for the same channel at 30 dB SNR. With comb pilots no
 step mixes layers, so any leak points to a wrong layer index or pilot offset.
 
 Testbench files
@@ -304,7 +304,7 @@ NMSE runs from about -7.4 dB (``edge`` at -5 dB) to -34.9 dB (``single`` at
 the edge floor. Crosstalk is exactly zero in both models, and no stage
 saturates.
 
-Run ``python3 -m pytest tests/model`` for the tests (about 25 s) and
+Run ``python3 -m pytest tests/model`` for the tests (about 30 s) and
 ``python3 -m model.report`` for the report (about 15 s on 15 cores).
 
 Known weaknesses

@@ -142,8 +142,8 @@ def render(P, points, crosstalk, misses, slots):
     lines += ["", "## Crosstalk", "",
               "Layer 0 alone carries a path at 2.0 us and one at "
               f"{CROSSTALK_PATHS[1].delay * 1e6:.1f} us with no noise. The table gives the mean "
-              "output power of layers 1 to 3 against the output noise power per sample of "
-              "the same channel at 30 dB SNR.", "",
+              "output power of layers 1 to 3 against the mean error power per output sample "
+              "of layer 0 for the same channel at 30 dB SNR.", "",
               "| Model | Crosstalk power (dB LSB^2) | Noise floor at 30 dB (dB LSB^2) | Result |",
               "|---|---|---|---|"]
     for name, leak in leaks.items():

@@ -36,3 +36,17 @@ def test_threshold_keeps_taps_equal_to_it(P):
     kept = bitexact.clean_taps(taps, power, int(power[0, 2]), P, bitexact.new_counts())
     dropped = bitexact.clean_taps(taps, power, int(power[0, 2]) + 1, P, bitexact.new_counts())
     assert not np.array_equal(kept[0], dropped[0])
+
+
+def test_path_delay_maps_to_its_tap(P, setup):
+    from model import channels
+
+    path = (channels.Path(channels.MAX_DELAY, 0.0, 0.0),)
+    slot = channels.make_slot("limit", None, [8], P, setup.pilots, paths=path)
+    ls = bitexact.least_squares(slot.samples, setup.pilots, P, bitexact.new_counts())
+    beams = bitexact.beam_transform(ls, 0, P, bitexact.new_counts())
+    vector = (beams[0][:48, 22][None], beams[1][:48, 22][None])
+    power = bitexact.tap_power(bitexact.delay_taps(vector, P, bitexact.new_counts()), P)[0]
+    assert np.argmax(power) in (38, 39)
+    window = power[P.NW_START:P.NW_START + P.NW_LEN]
+    assert window.max() < power.max() * 10 ** (-2.4)
