@@ -2,7 +2,7 @@ Written by `python3 -m model.report`. Do not edit by hand.
 
 # Model accuracy
 
-Run at commit d9260cf6a7c4, 3 slots per point, maximum supported path delay 5.00 us.
+Run at commit 70feb67a0ec3, 3 slots per point, maximum supported path delay 5.00 us.
 
 ## NMSE
 
@@ -68,7 +68,7 @@ Mean bit-exact noise estimate over the true tap noise power, per group, in dB. T
 
 ## Crosstalk
 
-Layer 0 alone carries a path at 2.0 us and one at 4.9 us with no noise. The table gives the mean output power of layers 1 to 3 against the output noise power per sample of the same channel at 30 dB SNR.
+Layer 0 alone carries a path at 2.0 us and one at 4.9 us with no noise. The table gives the mean output power of layers 1 to 3 against the mean error power per output sample of layer 0 for the same channel at 30 dB SNR.
 
 | Model | Crosstalk power (dB LSB^2) | Noise floor at 30 dB (dB LSB^2) | Result |
 |---|---|---|---|
