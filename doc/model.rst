@@ -169,8 +169,8 @@ The design SNR per class is 45, 35, 25 and 15 dB. That is the class centre
 input SNR plus about 18 dB, from roughly 12 dB of array gain on a strong beam
 and 6 dB from zeroing the noise taps. Positions ``e`` = 0 and 8 extrapolate
 past the last pilot of the group. There, a high design SNR wants weights above
-the ``COEF_W`` range (up to 7.1 in magnitude at 45 dB), so the generator lowers the SNR
-of that position alone in 1 dB steps until every weight fits. The generator
+the ``COEF_W`` range (up to 7.1 in magnitude at 45 dB). The generator then
+lowers the SNR of that position alone in 1 dB steps until every weight fits. The generator
 never clips a weight. These edge subcarriers are about 2 % of the total, and
 even without noise their NMSE is only -13 dB to -16 dB against -43 dB inside
 the group. That sets a floor near -31 dB on the NMSE at high SNR.
@@ -181,10 +181,10 @@ the group. That sets a floor near -31 dB on the NMSE at high SNR.
 Fixed-point settings
 --------------------
 
-We size every stage for the largest input of the set: one path exactly on the
-beam and tap grid at the nominal level, |h| = 5,827 at every antenna. The noise
-floor at 30 dB SNR (130 LSB RMS per component at the input) sets the other
-end.
+We size every stage for the largest input of the set, which is one path
+exactly on the beam and tap grid at the nominal level (a magnitude of 5,827 at
+every antenna). The noise floor at 30 dB SNR (130 LSB RMS per component at the
+input) sets the other end.
 
 .. list-table:: Settings and headroom at the largest input
    :header-rows: 1
@@ -218,8 +218,8 @@ The IFFT has the least headroom, so it takes the most shifts. Five of its six
 stages halve, and the unshifted last stage leaves no intermediate value above
 the final one. The transform back has one shift, in its first stage. Its input
 is a few strong taps, which grow only when the last stages add them up. The
-output is 2^-5 of the coherent beam sum, so even an input 8 dB above nominal
-fits everywhere except the taps.
+output is 2^-5 of the coherent beam sum. An input up to about 11 dB above
+nominal therefore fits in every stage.
 
 At 30 dB SNR the tap noise is 130 × √32 / 8 × √48 / 32 ≈ 20 LSB RMS per
 component, and a noise tap has a power of about 100 LSB after ``PWR_SHIFT``.
@@ -246,15 +246,17 @@ the following holds:
 * a value is not a number
 
 The float limit keeps a wrong filter from hiding behind the 0.5 dB check.
-Eight of 32 beams already take the least-squares noise down by 6 dB, and
-we allow 2 dB of that for beams that carry little energy. The -24 dB floor
-leaves 7 dB above the edge floor. A conjugated table fails this limit at 30 dB
+The beam transform alone takes the least-squares error down by about 6 dB,
+because the eight beams we keep hold a quarter of the noise and nearly all of
+the signal. We ask for 4 dB of that, which leaves 2 dB for beams that carry
+little energy. The -24 dB floor sits 7 dB above the edge floor. A conjugated table fails this limit at 30 dB
 (``tests/model/test_report.py``).
 
 The crosstalk case puts a path at 2.0 µs and one at 4.9 µs on layer 0 alone,
 with no noise. The output power of layers 1 to 3 must stay below the mean
-error power per output sample of layer 0 for the same channel at 30 dB SNR. With comb pilots no
-step mixes layers, so any leak points to a wrong layer index or pilot offset.
+error power per output sample of layer 0 for the same channel at 30 dB SNR.
+With comb pilots no step mixes layers, and any leak points to a wrong layer
+index or pilot offset.
 
 Testbench files
 ---------------
