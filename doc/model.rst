@@ -83,12 +83,12 @@ The estimator takes the mean of the ``NOISE_Q`` = 16 smallest of the 128
 window sums of a group and corrects it for the bias of that order statistic.
 The correction cannot come from a chi-square table, because zero padding 48
 points to 64 correlates neighbouring taps. ``lmmse.noise_correction`` draws
-4,000 noise-only groups through the same transform and gives a factor of
+20,000 noise-only groups through the same transform and gives a factor of
 1.843, so::
 
     NOISE_CORR = round(1.843 / (16 × 12) × 2^22) = 40,265
 
-A test checks the package value against this derivation to 1 %.
+A test repeats this derivation and compares it with the package value.
 
 Signal leakage is what biases the estimate at high SNR. A single path puts its
 strongest tap 10 log10(32 × 48) = 31.9 dB above the per-tap noise plus the

@@ -76,7 +76,7 @@ def thr_factor_register(P, factor=THR_FACTOR):
     return int(round(factor * (1 << P.THR_FRAC)))
 
 
-def noise_correction(P, groups=4000, seed=11):
+def noise_correction(P, groups=20000, seed=11):
     """Mean window sum over the mean of the NOISE_Q smallest, for noise alone.
 
     The window taps of one vector are correlated because 48 points are padded

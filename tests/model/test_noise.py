@@ -26,7 +26,7 @@ def test_bias_bound_at_every_snr(setup, snr_db):
 
 
 def test_noise_correction_register_matches_derivation(P):
-    assert abs(P.NOISE_CORR / report.lmmse.noise_corr_register(P) - 1) < 0.01
+    assert P.NOISE_CORR == report.lmmse.noise_corr_register(P)
 
 
 def test_crosstalk_below_noise_floor(setup):
