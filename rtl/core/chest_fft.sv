@@ -218,8 +218,8 @@ module chest_fft
       entry_t entry, tw;
       logic signed [TWIN_W-1:0] a, b;
       logic signed [TWIN_W:0] a_plus_b;
-      word_t pass_i, pass_q, pass2_i, pass2_q;
-      logic skip2, valid1, valid2, valid3;
+      word_t pass_i, pass_q, pass2_i, pass2_q, pass3_i, pass3_q;
+      logic skip2, skip3, valid1, valid2, valid3, valid4;
       logic signed [2*TWIN_W+1:0] k1, k2, k3;
       logic signed [2*TWIN_W+3:0] prod_re, prod_im;
       logic [INT_W:0] res_i, res_q;
@@ -231,8 +231,6 @@ module chest_fft
       assign a_twin = clamp_twin(bf_i);
       assign b_twin = clamp_twin(bf_q);
 
-      assign prod_re = (2*TWIN_W+4)'(k1) - (2*TWIN_W+4)'(k3) + (1 <<< (TW_FRAC - 1));
-      assign prod_im = (2*TWIN_W+4)'(k1) + (2*TWIN_W+4)'(k2) + (1 <<< (TW_FRAC - 1));
       assign res_i = clamp((INT_W+2)'(prod_re >>> TW_FRAC));
       assign res_q = clamp((INT_W+2)'(prod_im >>> TW_FRAC));
 
@@ -252,8 +250,14 @@ module chest_fft
           pass2_q <= pass_q;
           skip2 <= tw.skip;
 
-          out_i <= skip2 ? pass2_i : word_t'(res_i[INT_W-1:0]);
-          out_q <= skip2 ? pass2_q : word_t'(res_q[INT_W-1:0]);
+          prod_re <= (2*TWIN_W+4)'(k1) - (2*TWIN_W+4)'(k3) + (1 <<< (TW_FRAC - 1));
+          prod_im <= (2*TWIN_W+4)'(k1) + (2*TWIN_W+4)'(k2) + (1 <<< (TW_FRAC - 1));
+          pass3_i <= pass2_i;
+          pass3_q <= pass2_q;
+          skip3 <= skip2;
+
+          out_i <= skip3 ? pass3_i : word_t'(res_i[INT_W-1:0]);
+          out_q <= skip3 ? pass3_q : word_t'(res_q[INT_W-1:0]);
         end
       end
 
@@ -263,20 +267,22 @@ module chest_fft
           valid1 <= 1'b0;
           valid2 <= 1'b0;
           valid3 <= 1'b0;
+          valid4 <= 1'b0;
         end else if (step) begin
           if (bf_v) place <= place + 1'b1;
           valid1 <= bf_v;
           valid2 <= valid1;
           valid3 <= valid2;
+          valid4 <= valid3;
         end
       end
 
       assign link_i[s+1] = out_i;
       assign link_q[s+1] = out_q;
-      assign link_v[s+1] = valid3;
+      assign link_v[s+1] = valid4;
       assign stage_events[s] = events
           + ((bf_v && !entry.skip) ? 4'(a_twin[TWIN_W]) + 4'(b_twin[TWIN_W]) : 4'd0)
-          + ((valid2 && !skip2) ? 4'(res_i[INT_W]) + 4'(res_q[INT_W]) : 4'd0);
+          + ((valid3 && !skip3) ? 4'(res_i[INT_W]) + 4'(res_q[INT_W]) : 4'd0);
     end else begin : g_plain
       assign link_i[s+1] = bf_i;
       assign link_q[s+1] = bf_q;
@@ -297,9 +303,19 @@ module chest_fft
   assign last_out = link_v[STAGES] && out_position == LOG_N'(N - 1);
   assign busy = held != '0;
 
+  // Events are registered per stage before the sum, to keep the adder tree
+  // off the datapath. They are taken on every enabled cycle, not only on
+  // steps, so the last ones still come out when the transform goes idle.
+  logic [3:0] stage_events_q [STAGES];
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) stage_events_q <= '{default: '0};
+    else if (en)
+      for (int s = 0; s < STAGES; s++) stage_events_q[s] <= step ? stage_events[s] : '0;
+
   always_comb begin
     events_total = '0;
-    for (int s = 0; s < STAGES; s++) events_total += 6'(stage_events[s]);
+    for (int s = 0; s < STAGES; s++) events_total += 6'(stage_events_q[s]);
   end
 
   always_ff @(posedge clk) begin
@@ -321,7 +337,7 @@ module chest_fft
       sat_events <= '0;
     end else if (en) begin
       out_valid <= step && link_v[STAGES];
-      sat_events <= step ? events_total : '0;
+      sat_events <= events_total;
       if (step) begin
         if (in_valid && in_position == '0) tag_write <= tag_write + 1'b1;
         if (last_out) tag_read <= tag_read + 1'b1;

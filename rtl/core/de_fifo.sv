@@ -16,7 +16,7 @@ module de_fifo #(
 
   localparam int PW = $clog2(DEPTH);
 
-  logic [WIDTH-1:0] store [DEPTH];
+  logic [DEPTH-1:0][WIDTH-1:0] store;
   logic [PW-1:0] write_ptr, read_ptr;
   logic [PW:0] count, count_next;
   logic take;

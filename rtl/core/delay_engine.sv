@@ -66,6 +66,10 @@ module delay_engine
   localparam int WORD_W = 2 * INT_W;
   localparam int SQUARE_W = 2 * INT_W;
 
+  if (PILOTS_PER_GROUP != 48) begin : g_pilots_check
+    $error("delay_engine: vector_base assumes 48 pilots a group");
+  end
+
   typedef struct packed {
     logic [WORD_W-1:0] data;
     logic [4:0] beam;
@@ -113,6 +117,12 @@ module delay_engine
             >> PWR_SHIFT;
     if (total > (SQUARE_W+2)'({PWR_W{1'b1}})) return {1'b1, {PWR_W{1'b1}}};
     return {1'b0, PWR_W'(total)};
+  endfunction
+
+  // Start of a vector in a corner-turn bank. We write 48 as 32 + 16 because
+  // yosys would spend a MULT18X18D on the constant product.
+  function automatic logic [CT_AW-1:0] vector_base(input logic [4:0] beam);
+    return (CT_AW'(beam) << 5) + (CT_AW'(beam) << 4);
   endfunction
 
   // Unit enable
@@ -175,7 +185,7 @@ module delay_engine
 
     assign beat_take[l] = en_write && beat_valid[l] && !ct_full[l][write_bank[l]];
     assign waddr = (write_bank[l] ? CT_AW'(CT_DEPTH / 2) : '0)
-                   + CT_AW'(beat[l].beam * PILOTS_PER_GROUP) + CT_AW'(beat[l].pilot);
+                   + vector_base(beat[l].beam) + CT_AW'(beat[l].pilot);
 
     chest_ram_1r1w #(.DEPTH(CT_DEPTH), .WIDTH(WORD_W)) u_corner (
       .clk(clk_write),
@@ -224,6 +234,9 @@ module delay_engine
   meta_t read_meta;
   logic feed_valid, feed_zero, feed_layer;
   ifft_tag_t feed_tag;
+  logic ifft_in_valid;
+  logic [WORD_W-1:0] ifft_in_data;
+  ifft_tag_t ifft_in_tag;
   logic back_done;
   logic back_bank;
 
@@ -231,7 +244,7 @@ module delay_engine
                       && tap_state[tap_fill_bank] == TAP_FREE;
   assign ct_ren_n = !(en_ifft && reading && read_point < 6'(PILOTS_PER_GROUP));
   assign ct_raddr = (read_bank ? CT_AW'(CT_DEPTH / 2) : '0)
-                    + CT_AW'(read_vector[4:0] * PILOTS_PER_GROUP) + CT_AW'(read_point);
+                    + vector_base(read_vector[4:0]) + CT_AW'(read_point);
   assign read_done = {2{en_ifft && reading && read_vector == 6'd63 && read_point == 6'd63}};
 
   always_ff @(posedge clk_ifft or negedge rst_n)
@@ -241,8 +254,10 @@ module delay_engine
       read_vector <= '0;
       read_point <= '0;
       feed_valid <= 1'b0;
+      ifft_in_valid <= 1'b0;
     end else if (en_ifft) begin
       feed_valid <= reading;
+      ifft_in_valid <= feed_valid;
       if (read_start) reading <= 1'b1;
       if (reading) begin
         read_point <= read_point + 1'b1;
@@ -265,6 +280,10 @@ module delay_engine
       feed_zero <= read_point >= 6'(PILOTS_PER_GROUP);
       feed_layer <= read_vector[5];
       feed_tag <= '{bank: read_tap_bank, meta: read_meta, vector: read_vector};
+
+      // The EBR clock-to-out is long, so the read data gets its own register.
+      ifft_in_data <= feed_zero ? '0 : ct_rdata[feed_layer];
+      ifft_in_tag <= feed_tag;
     end
 
   // IFFT
@@ -280,9 +299,9 @@ module delay_engine
     .clk(clk_ifft), .rst_n,
     .en(en_ifft),
     .drain(1'b1),
-    .in_valid(feed_valid),
-    .in_data(feed_zero ? '0 : ct_rdata[feed_layer]),
-    .in_tag(feed_tag),
+    .in_valid(ifft_in_valid),
+    .in_data(ifft_in_data),
+    .in_tag(ifft_in_tag),
     .out_valid(tap_valid),
     .out_data(tap_data),
     .out_index(tap_index),
@@ -423,9 +442,9 @@ module delay_engine
   logic [5:0] back_vector, back_point, back_next;
   logic [PWR_W-1:0] back_threshold;
   logic [1:0][2:0] back_rank;
-  back_tag_t back_tag0, back_tag1, back_tag2, back_tag3, back_tag4;
-  logic back_valid1, back_valid2, back_valid3, back_valid4;
-  logic [WORD_W-1:0] back_data2, back_data3, back_data4;
+  back_tag_t back_tag0, back_tag1, back_tag2, back_tag3, back_tag4, back_tag5;
+  logic back_valid1, back_valid2, back_valid3, back_valid4, back_valid5;
+  logic [WORD_W-1:0] back_data2, back_data3, back_data4, back_data5;
   logic [SQUARE_W-1:0] back_square_i, back_square_q;
   // The back side does not count saturations again.
   /* verilator lint_off UNUSEDSIGNAL */
@@ -469,11 +488,13 @@ module delay_engine
       back_valid2 <= 1'b0;
       back_valid3 <= 1'b0;
       back_valid4 <= 1'b0;
+      back_valid5 <= 1'b0;
     end else if (en_back) begin
       back_valid1 <= back_active;
       back_valid2 <= back_valid1;
       back_valid3 <= back_valid2;
       back_valid4 <= back_valid3;
+      back_valid5 <= back_valid4;
       if (back_active) back_point <= back_point + 1'b1;
       if (back_start && thr_head.mask != '0) begin
         back_active <= 1'b1;
@@ -494,16 +515,22 @@ module delay_engine
     if (en_back) begin
       if (back_start) back_threshold <= thr_head.threshold;
       back_tag1 <= back_tag0;
+
       back_tag2 <= back_tag1;
       back_data2 <= tap_rdata;
-      back_square_i <= SQUARE_W'($signed(tap_rdata[INT_W-1:0]) * $signed(tap_rdata[INT_W-1:0]));
-      back_square_q <= SQUARE_W'($signed(tap_rdata[WORD_W-1:INT_W])
-                                 * $signed(tap_rdata[WORD_W-1:INT_W]));
+
       back_tag3 <= back_tag2;
       back_data3 <= back_data2;
-      back_power <= back_power_flagged[PWR_W-1:0];
+      back_square_i <= SQUARE_W'($signed(back_data2[INT_W-1:0]) * $signed(back_data2[INT_W-1:0]));
+      back_square_q <= SQUARE_W'($signed(back_data2[WORD_W-1:INT_W])
+                                 * $signed(back_data2[WORD_W-1:INT_W]));
+
       back_tag4 <= back_tag3;
-      back_data4 <= (back_power < back_threshold) ? '0 : back_data3;
+      back_data4 <= back_data3;
+      back_power <= back_power_flagged[PWR_W-1:0];
+
+      back_tag5 <= back_tag4;
+      back_data5 <= (back_power < back_threshold) ? '0 : back_data4;
     end
 
   logic out_valid;
@@ -517,9 +544,9 @@ module delay_engine
     .clk(clk_back), .rst_n,
     .en(en_back),
     .drain(1'b1),
-    .in_valid(back_valid4),
-    .in_data(back_data4),
-    .in_tag(back_tag4),
+    .in_valid(back_valid5),
+    .in_data(back_data5),
+    .in_tag(back_tag5),
     .out_valid,
     .out_data,
     .out_index,

@@ -112,7 +112,7 @@ module noise_select
   assign current = record[pick];
 
   // Smallest window sums, ascending
-  logic [SUM_W-1:0] low_sum [NOISE_Q];
+  logic [NOISE_Q-1:0][SUM_W-1:0] low_sum;
   logic [NOISE_Q-1:0] low_used, low_below;
   logic [NOISE_SUM_W-1:0] noise_total;
 
@@ -121,16 +121,40 @@ module noise_select
   end
 
   // Strongest vector powers per layer, descending, lower beam first on a tie
-  logic [KEY_W-1:0] top_key [N_LAYER][N_SEL];
-  logic [N_SEL-1:0] top_used [N_LAYER];
-  logic [N_SEL-1:0] top_above [N_LAYER];
   logic [KEY_W-1:0] current_key;
+  logic [N_LAYER-1:0][N_SEL-1:0][KEY_W-1:0] top_key;
+  logic [N_LAYER-1:0][N_SEL-1:0] top_used;
+  logic [N_LAYER-1:0][N_BEAM-1:0] layer_mask;
+  logic clear_lists;
 
   assign current_key = {current.power, ~current.beam};
 
   for (genvar l = 0; l < N_LAYER; l++) begin : g_top_layer
+    logic [N_SEL-1:0] above;
+    logic insert;
+
     for (genvar i = 0; i < N_SEL; i++) begin : g_top
-      assign top_above[l][i] = !top_used[l][i] || current_key > top_key[l][i];
+      assign above[i] = !top_used[l][i] || current_key > top_key[l][i];
+    end
+
+    assign insert = take && current.layer == l && above[N_SEL-1];
+
+    always_ff @(posedge clk_unit or negedge rst_n)
+      if (!rst_n) top_used[l] <= '0;
+      else if (clear_lists) top_used[l] <= '0;
+      else if (insert) top_used[l] <= {top_used[l][N_SEL-2:0], 1'b1};
+
+    always_ff @(posedge clk_unit)
+      if (insert) begin
+        if (above[0]) top_key[l][0] <= current_key;
+        for (int i = 1; i < N_SEL; i++)
+          if (above[i]) top_key[l][i] <= above[i-1] ? top_key[l][i-1] : current_key;
+      end
+
+    always_comb begin
+      layer_mask[l] = '0;
+      for (int i = 0; i < N_SEL; i++)
+        if (top_used[l][i]) layer_mask[l][~top_key[l][i][4:0]] = 1'b1;
     end
   end
 
@@ -148,14 +172,6 @@ module noise_select
   logic [4:0] scan_beam;
   logic [N_LAYER-1:0][2:0] scan_rank;
   logic [N_LAYER-1:0][N_SEL-1:0][4:0] beams;
-  logic [N_BEAM-1:0] layer_mask [N_LAYER];
-
-  always_comb
-    for (int l = 0; l < N_LAYER; l++) begin
-      layer_mask[l] = '0;
-      for (int i = 0; i < N_SEL; i++)
-        if (top_used[l][i]) layer_mask[l][top_key[l][i][4:0] ^ 5'h1f] = 1'b1;
-    end
 
   always_ff @(posedge clk_unit or negedge rst_n)
     if (!rst_n) begin
@@ -163,7 +179,6 @@ module noise_select
       engine_done <= '0;
       low_used <= '0;
       noise_total <= '0;
-      for (int l = 0; l < N_LAYER; l++) top_used[l] <= '0;
       first <= 1'b1;
     end else if (step) begin
       case (state)
@@ -177,9 +192,6 @@ module noise_select
               noise_total <= noise_total + NOISE_SUM_W'(current.window)
                              - (low_used[NOISE_Q-1] ? NOISE_SUM_W'(low_sum[NOISE_Q-1]) : '0);
             end
-
-            if (top_above[current.layer][N_SEL-1])
-              top_used[current.layer] <= {top_used[current.layer][N_SEL-2:0], 1'b1};
           end
           if (engine_done == 2'b11) state <= NOISE;
         end
@@ -191,7 +203,6 @@ module noise_select
           engine_done <= '0;
           low_used <= '0;
           noise_total <= '0;
-          for (int l = 0; l < N_LAYER; l++) top_used[l] <= '0;
           first <= 1'b1;
         end
         SCAN: if (scan_beam == 5'd31) state <= INFO;
@@ -207,11 +218,6 @@ module noise_select
       for (int i = 1; i < NOISE_Q; i++)
         if (low_below[i]) low_sum[i] <= low_below[i-1] ? low_sum[i-1] : current.window;
 
-      if (top_above[current.layer][0]) top_key[current.layer][0] <= current_key;
-      for (int i = 1; i < N_SEL; i++)
-        if (top_above[current.layer][i])
-          top_key[current.layer][i] <= top_above[current.layer][i-1]
-                                       ? top_key[current.layer][i-1] : current_key;
       group <= current.group;
       slot <= current.slot;
       drop <= current.drop || (!first && drop);
@@ -224,7 +230,7 @@ module noise_select
         NOISE: begin
           noise_product <= $bits(noise_product)'(noise_total) * $bits(noise_product)'(NOISE_CORR)
                            + $bits(noise_product)'(1 << (NOISE_SHIFT - 1));
-          for (int l = 0; l < N_LAYER; l++) mask[l] <= layer_mask[l];
+          mask <= layer_mask;
         end
         SCALE: begin
           noise <= ((noise_product >> NOISE_SHIFT) > $bits(noise_product)'({PWR_W{1'b1}}))
@@ -246,13 +252,16 @@ module noise_select
           scan_beam <= scan_beam + 1'b1;
           for (int l = 0; l < N_LAYER; l++)
             if (mask[l][scan_beam]) begin
-              beams[l][scan_rank[l]] <= scan_beam;
+              for (int r = 0; r < N_SEL; r++)
+                if (scan_rank[l] == 3'(r)) beams[l][r] <= scan_beam;
               scan_rank[l] <= scan_rank[l] + 1'b1;
             end
         end
         default: ;
       endcase
     end
+
+  assign clear_lists = step && state == SEND;
 
   // Outputs
   logic [1:0] thr_push;
