@@ -230,6 +230,57 @@ on ``core_clk`` with an enable every fourth cycle, and its ports are driven
 and sampled on that phase with the same handshake. The divider runs through
 stalls, so the handshake and not the phase count carries the data.
 
+Because ``noise_select`` samples on the phase, a transfer on ``vec`` or
+``thr`` happens on a cycle where ``valid``, ``ready`` and ``phase_en`` are all
+high, and ``delay_engine`` takes ``phase_en`` for that reason. The units of
+the delay domain have these ports beside their streams.
+
+.. list-table:: Further ports of the delay-domain units
+   :header-rows: 1
+
+   * - Unit
+     - Port
+     - Use
+   * - ``delay_engine``, ``noise_select``
+     - ``phase_en``
+     - pulse of ``chest_clkdiv4``, qualifies ``vec`` and ``thr`` transfers
+   * - ``delay_engine``
+     - ``ifft_sat_events[5:0]``, ``back_sat_events[5:0]``
+     - saturation events of the delay transform (with tap power) and of the
+       transform back, counted in the cycle they are reported
+   * - ``noise_select``
+     - ``thr_factor[15:0]``, ``class_bound[2:0][31:0]``
+     - host registers, held while the estimator runs
+
+Streams that a unit sends to two places (``bx`` and ``dd`` of an engine's two
+layers, ``thr`` to both engines) are separate ports indexed by the local layer
+or the engine, with ``mask[0]`` for the engine's lower layer. A ``dd`` stream
+sets ``last`` on the final point of the highest selected beam of its layer,
+which is rank 7 when eight beams are selected. ``noise_select`` takes one
+``vec`` record a phase, engine 0 first, and holds an engine that has sent its
+``last`` record until the group is finished. It sends ``thr`` to both engines
+before the ``info`` record.
+
+The threshold of a group must reach its engine at most 2,048 core cycles after
+the last tap of the group leaves the IFFT, which is when the first tap of the
+next group can leave it. ``delay_engine`` asserts this in simulation
+(``loop_deadline``) and keeps the worst figure in ``worst_loop`` for the
+testbench. With the divider at its normal phase the loop takes about 40 to 100
+cycles in our smoke runs, so the margin is large.
+
+Every unit stops as a whole. Its enable is registered from the room left in
+its output FIFOs, and each FIFO keeps one place for the word that can still
+arrive in the cycle after the enable falls. The enable of a delay engine is
+registered three times, for the corner-turn writers, the IFFT side and the
+transform back, to split its fan-out.
+
+The shared transform ``chest_fft`` runs one step for every enabled cycle with
+``in_valid`` high. Its stages find their place in a frame by counting the
+valid samples that reach them, so a caller may leave gaps anywhere, and with
+``drain`` high the transform adds empty steps between frames until ``busy``
+falls. ``out_valid`` is high for one enabled cycle per result, with the bin in
+``out_index`` and the tag of the first sample of its frame in ``out_tag``.
+
 A dropped slot keeps its schedule. The slot assembler fills the rest of the
 slot with zero samples that carry the drop flag, every unit passes the flag
 along, and ``out_format`` sends no group whose data carried it, nor any later
