@@ -220,16 +220,16 @@ def beam_mask(beams):
 
 # frequency filter
 
-def filter_address(noise_class_value, phase, edge, tap):
-    return ((noise_class_value * 4 + phase) * 9 + edge) * 8 + tap
+def filter_address(noise_class_value, phase, edge, tap, P):
+    return ((noise_class_value * P.N_PHASE + phase) * P.N_EDGE + edge) * P.N_FTAP + tap
 
 
 def filter_positions(layer, P):
     """For subcarriers 0..191 of a group: first pilot m0, phase p and edge e."""
     n = np.arange(P.SC_PER_GROUP)
-    j = (n - layer) // 4
-    phase = (n - layer) % 4
-    first = np.clip(j - 3, 0, P.PILOTS_PER_GROUP - P.N_FTAP)
+    j = (n - layer) // P.N_LAYER
+    phase = (n - layer) % P.N_LAYER
+    first = np.clip(j - (P.N_FTAP // 2 - 1), 0, P.PILOTS_PER_GROUP - P.N_FTAP)
     return first, phase, j - first + 1
 
 
@@ -237,7 +237,7 @@ def frequency_filter(cleaned, layer, noise_class_value, coef, P, counts):
     """cleaned (rank, 48) of one layer -> (subcarrier 0..191, rank) output samples."""
     first, phase, edge = filter_positions(layer, P)
     taps = np.arange(P.N_FTAP)
-    address = filter_address(noise_class_value, phase[:, None], edge[:, None], taps)
+    address = filter_address(noise_class_value, phase[:, None], edge[:, None], taps, P)
     c_re, c_im = coef[0][address], coef[1][address]
     data = csat(cleaned, P.TWIN_W, counts, "ff")
     picked = first[:, None] + taps

@@ -4,8 +4,12 @@ from dataclasses import dataclass
 
 import numpy as np
 
+from .params import read_package
+
+_PACKAGE = read_package()
 SUBCARRIER_SPACING = 30e3
-TAP_SPACING = 1.0 / (4 * SUBCARRIER_SPACING * 64)
+PILOT_SPACING = _PACKAGE["N_LAYER"] * SUBCARRIER_SPACING
+TAP_SPACING = 1.0 / (PILOT_SPACING * _PACKAGE["N_TAP"])
 MAX_DELAY = 5.0e-6
 
 # Mean complex input power sits 15 dB below a full-scale sine (RMS 5,827 of
@@ -80,15 +84,15 @@ class Slot:
 def output_gain(P):
     """Scale from the LS value of an antenna to an output sample, for a coherent beam."""
     from .floating import scale
-    return (scale(P.BX_SHIFT, 5) * P.N_TAP * scale(P.IFFT_SHIFT, 6) * scale(P.FFT_SHIFT, 6)
-            * 2.0 ** (P.COEF_FRAC - P.FF_SHIFT))
+    return (scale(P.BX_SHIFT, P.N_BEAM) * P.N_TAP * scale(P.IFFT_SHIFT, P.N_TAP)
+            * scale(P.FFT_SHIFT, P.N_TAP) * 2.0 ** (P.COEF_FRAC - P.FF_SHIFT))
 
 
 def noise_tap_power(noise_power, P):
     """Expected tap power (pwr units) of input noise of the given complex power."""
     from .floating import scale
-    return (noise_power * P.N_ANT * scale(P.BX_SHIFT, 5) ** 2 * P.PILOTS_PER_GROUP
-            * scale(P.IFFT_SHIFT, 6) ** 2 / 2.0 ** P.PWR_SHIFT)
+    return (noise_power * P.N_ANT * scale(P.BX_SHIFT, P.N_BEAM) ** 2 * P.PILOTS_PER_GROUP
+            * scale(P.IFFT_SHIFT, P.N_TAP) ** 2 / 2.0 ** P.PWR_SHIFT)
 
 
 def make_slot(profile, snr_db, seed, P, pilots, paths=None, layer_sines=LAYER_SINES):

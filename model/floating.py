@@ -5,7 +5,8 @@ import numpy as np
 from .bitexact import filter_positions, filter_address
 
 
-def scale(shift_word, stages):
+def scale(shift_word, points):
+    stages = points.bit_length() - 1
     return 2.0 ** -bin(shift_word & ((1 << stages) - 1)).count("1")
 
 
@@ -14,11 +15,11 @@ def least_squares(samples, pilots, P):
 
 
 def beam_transform(ls, layer, P):
-    return np.fft.fft(ls[layer::P.N_LAYER, :], axis=-1) * scale(P.BX_SHIFT, 5)
+    return np.fft.fft(ls[layer::P.N_LAYER, :], axis=-1) * scale(P.BX_SHIFT, P.N_BEAM)
 
 
 def delay_taps(vectors, P):
-    return np.fft.ifft(vectors, n=P.N_TAP, axis=-1) * P.N_TAP * scale(P.IFFT_SHIFT, 6)
+    return np.fft.ifft(vectors, n=P.N_TAP, axis=-1) * P.N_TAP * scale(P.IFFT_SHIFT, P.N_TAP)
 
 
 def tap_power(taps, P):
@@ -30,7 +31,7 @@ def vector_sums(power, P):
 
 
 def clean_taps(taps, power, threshold, P):
-    back = np.fft.fft(np.where(power >= threshold, taps, 0), axis=-1) * scale(P.FFT_SHIFT, 6)
+    back = np.fft.fft(np.where(power >= threshold, taps, 0), axis=-1) * scale(P.FFT_SHIFT, P.N_TAP)
     return back[..., :P.PILOTS_PER_GROUP]
 
 
@@ -55,7 +56,7 @@ def frequency_filter(cleaned, layer, noise_class_value, coef, P):
     """cleaned (rank, 48) -> (subcarrier, rank); coef is the complex table scaled to 1.0."""
     first, phase, edge = filter_positions(layer, P)
     taps = np.arange(P.N_FTAP)
-    weights = coef[filter_address(noise_class_value, phase[:, None], edge[:, None], taps)]
+    weights = coef[filter_address(noise_class_value, phase[:, None], edge[:, None], taps, P)]
     picked = cleaned[:, first[:, None] + taps]
     gain = 2.0 ** (P.COEF_FRAC - P.FF_SHIFT)
     return ((weights * picked).sum(axis=-1) * gain).T

@@ -18,18 +18,19 @@ def correlation(lag, span, start=0.0):
     return np.exp(-2j * np.pi * lag * (start + span / 2)) * np.sinc(lag * span)
 
 
-def coefficients(phase, edge, design_snr_db, max_delay, taps=8, limit=None, start=0.0):
-    """Complex weights of taps 0..7 that estimate the subcarrier at (phase, edge).
+def coefficients(phase, edge, design_snr_db, max_delay, P, limit=None, start=0.0):
+    """Complex weights of the filter taps that estimate the subcarrier at (phase, edge).
 
     Extrapolation past the group edge wants large weights at a high design SNR.
     Where a weight would pass the limit, the SNR is lowered in 1 dB steps for
     that position alone, so the noise gain stays bounded.
     """
-    offsets = np.arange(taps)
-    signal = correlation(4 * (offsets[:, None] - offsets[None, :]), max_delay - start, start)
-    cross = correlation(4 * (edge - 1 - offsets) + phase, max_delay - start, start)
+    offsets = np.arange(P.N_FTAP)
+    spacing = P.N_LAYER
+    signal = correlation(spacing * (offsets[:, None] - offsets[None, :]), max_delay - start, start)
+    cross = correlation(spacing * (edge - 1 - offsets) + phase, max_delay - start, start)
     while True:
-        covariance = signal + np.eye(taps) * 10 ** (-design_snr_db / 10)
+        covariance = signal + np.eye(P.N_FTAP) * 10 ** (-design_snr_db / 10)
         weights = np.linalg.solve(covariance.T, cross)
         biggest = max(np.abs(weights.real).max(), np.abs(weights.imag).max())
         if limit is None or biggest <= limit:
@@ -44,9 +45,9 @@ def table(P, max_delay=channels.MAX_DELAY, design_snr_db=DESIGN_SNR_DB):
     for noise_class in range(P.N_CLASS):
         for phase in range(P.N_PHASE):
             for edge in range(P.N_EDGE):
-                address = filter_address(noise_class, phase, edge, np.arange(P.N_FTAP))
+                address = filter_address(noise_class, phase, edge, np.arange(P.N_FTAP), P)
                 weights[address] = coefficients(phase, edge, design_snr_db[noise_class],
-                                                 max_delay, P.N_FTAP, limit)
+                                                 max_delay, P, limit)
     return weights
 
 

@@ -6,10 +6,10 @@ DF = channels.SUBCARRIER_SPACING
 
 
 def test_table_address_and_positions(P):
-    assert bitexact.filter_address(0, 0, 0, 0) == 0
-    assert bitexact.filter_address(3, 3, 8, 7) == P.COEF_ENTRIES - 1
-    assert bitexact.filter_address(1, 2, 4, 5) == ((1 * 4 + 2) * 9 + 4) * 8 + 5
-    addresses = {bitexact.filter_address(c, p, e, t) for c in range(4) for p in range(4)
+    assert bitexact.filter_address(0, 0, 0, 0, P) == 0
+    assert bitexact.filter_address(3, 3, 8, 7, P) == P.COEF_ENTRIES - 1
+    assert bitexact.filter_address(1, 2, 4, 5, P) == ((1 * 4 + 2) * 9 + 4) * 8 + 5
+    addresses = {bitexact.filter_address(c, p, e, t, P) for c in range(4) for p in range(4)
                  for e in range(9) for t in range(8)}
     assert addresses == set(range(P.COEF_ENTRIES))
 
@@ -26,16 +26,16 @@ def _interpolate(weights, delay, phase, edge):
     return (weights * pilots).sum(), target
 
 
-def test_path_at_7_5_us_keeps_its_sign_midway():
+def test_path_at_7_5_us_keeps_its_sign_midway(P):
     # A table designed for a span that reaches 7.5 us puts the path there, while a
     # real table of the same width sees it at -0.83 us and flips the sign.
     span = 7.8e-6
-    weights = lmmse.coefficients(2, 4, 35.0, span)
+    weights = lmmse.coefficients(2, 4, 35.0, span, P)
     value, target = _interpolate(weights, 7.5e-6, 2, 4)
     assert abs(np.angle(value / target)) < np.radians(5)
     assert abs(value - target) < 0.2
 
-    real = lmmse.coefficients(2, 4, 35.0, span / 2, start=-span / 2)
+    real = lmmse.coefficients(2, 4, 35.0, span / 2, P, start=-span / 2)
     assert np.abs(real.imag).max() < 1e-9
     value, target = _interpolate(real, 7.5e-6, 2, 4)
     assert abs(np.angle(value / target)) > np.radians(170)
@@ -45,7 +45,7 @@ def test_default_table_interpolates_the_upper_half(P):
     weights = lmmse.table(P)
     for delay in (0.3e-6, 4.2e-6, channels.MAX_DELAY):
         for phase in range(4):
-            address = bitexact.filter_address(0, phase, 4, np.arange(8))
+            address = bitexact.filter_address(0, phase, 4, np.arange(8), P)
             value, target = _interpolate(weights[address], delay, phase, 4)
             assert abs(value - target) < 0.05, (delay, phase)
 
