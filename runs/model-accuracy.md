@@ -2,7 +2,7 @@ Written by `python3 -m model.report`. Do not edit by hand.
 
 # Model accuracy
 
-Run at commit 70feb67a0ec3, 3 slots per point, maximum supported path delay 5.00 us.
+Run at commit 6b512b149339, 3 slots per point, maximum supported path delay 5.00 us.
 
 ## NMSE
 
