@@ -70,7 +70,7 @@ ooc:
 	  env TOP=$(UNIT) RTL="$(RTL)" yosys -q -l {out}/yosys.log -c flow/synth.tcl
 	$(STAGE) ooc-$(UNIT) --tool nextpnr-ecp5 --in $(FLOW)/synth-$(UNIT)/last/$(UNIT).json -- \
 	  nextpnr-ecp5 $(DEVICE) --json $(FLOW)/synth-$(UNIT)/last/$(UNIT).json --out-of-context \
-	  --freq $(FREQ) --placer static --report {out}/report.json -l {out}/nextpnr.log
+	  --freq $(FREQ) --placer static --report {out}/report.json -l {out}/nextpnr.log || true
 	$(PYTHON) flow/timing.py $(FLOW)/ooc-$(UNIT)/last
 
 # place and route

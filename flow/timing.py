@@ -9,7 +9,6 @@ from pathlib import Path
 
 FLOW = Path(__file__).resolve().parent.parent / "build" / "flow"
 
-FMAX = re.compile(r"Max frequency for clock '(.+)': ([\d.]+) MHz \((PASS|FAIL) at ([\d.]+) MHz\)")
 # nextpnr checks a clock without a constraint at its default of 12 MHz, and
 # no clock of this design runs that slowly.
 DEFAULT_TARGET = 12.0
@@ -18,28 +17,26 @@ HOLD_CLOCK = re.compile(r"Hold/min time violation for (?:clock|path) '(.+)'")
 
 
 def clock_name(net):
-    return net.replace("$glbnet$", "").replace("$TRELLIS_IO_IN", "")
+    return net.replace("$glbnet$", "").replace("$TRELLIS_IO_IN", "").replace("posedge ", "")
 
 
 def read_run(run):
     run = Path(run)
-    log_path = run / "nextpnr.log"
-    if not log_path.exists():
-        sys.exit(f"timing: {log_path} is missing")
+    log_path, report_path = run / "nextpnr.log", run / "report.json"
+    if not log_path.exists() or not report_path.exists():
+        sys.exit(f"timing: {run} has no nextpnr log or report")
     log = log_path.read_text(errors="replace")
+    report = json.loads(report_path.read_text())
 
-    # The last report of each clock is the one after routing.
+    # The report holds the figures after routing.
     clocks = {}
-    for match in FMAX.finditer(log):
-        net, achieved, verdict, target = match.groups()
-        clocks[net] = {"achieved": float(achieved), "target": float(target), "pass": verdict == "PASS"}
+    for net, figures in report.get("fmax", {}).items():
+        achieved, target = figures["achieved"], figures["constraint"]
+        clocks[net] = {"achieved": achieved, "target": target, "pass": achieved >= target,
+                       "constrained": target != DEFAULT_TARGET, "hold": 0,
+                       "slack": 1000 / target - 1000 / achieved}
     if not clocks:
-        sys.exit(f"timing: no clock results in {log_path}")
-
-    for clock in clocks.values():
-        clock["constrained"] = clock["target"] != DEFAULT_TARGET
-        clock["hold"] = 0
-        clock["slack"] = 1000 / clock["target"] - 1000 / clock["achieved"]
+        sys.exit(f"timing: no clock results in {report_path}")
 
     hold_total = sum(int(m.group(1)) for m in HOLD.finditer(log))
     for match in HOLD_CLOCK.finditer(log):
@@ -48,13 +45,11 @@ def read_run(run):
                 clocks[net]["hold"] += 1
 
     paths = []
-    report = run / "report.json"
-    if report.exists():
-        for path in json.loads(report.read_text()).get("critical_paths", []):
-            steps = path.get("path", [])
-            if steps:
-                delay = sum(step["delay"] for step in steps)
-                paths.append((path["from"], path["to"], delay, steps[0]["from"]["cell"], steps[-1]["to"]["cell"]))
+    for path in report.get("critical_paths", []):
+        steps = path.get("path", [])
+        if steps:
+            delay = sum(step["delay"] for step in steps)
+            paths.append((path["from"], path["to"], delay, steps[0]["from"]["cell"], steps[-1]["to"]["cell"]))
 
     finished = (run / "ok").exists()
     return clocks, hold_total, paths, finished
@@ -75,10 +70,14 @@ def report_run(run):
     lines.append("")
     lines.append(f"Hold violations in all: {hold_total}. nextpnr finished {'cleanly' if finished else 'with an error'}.")
     lines.append("")
-    lines.append("| From | To | Delay ns | Start | End |")
-    lines.append("|---|---|---|---|---|")
+    # Crossings are only reported, because nextpnr does not time them. The
+    # period of the faster clock is the bound for a Gray-coded pointer.
+    periods = {clock_name(net): 1000 / clock["target"] for net, clock in clocks.items()}
+    lines += ["| From | To | Delay ns | Faster period ns | Start | End |", "|---|---|---|---|---|---|"]
     for start_clock, end_clock, delay, start, end in paths:
-        lines.append(f"| {start_clock} | {end_clock} | {delay:.2f} | {start} | {end} |")
+        bound = min(periods.get(clock_name(start_clock), 1e9), periods.get(clock_name(end_clock), 1e9))
+        shown = f"{bound:.2f}" if bound < 1e9 else ""
+        lines.append(f"| {clock_name(start_clock)} | {clock_name(end_clock)} | {delay:.2f} | {shown} | {start} | {end} |")
     failed |= hold_total > 0
     text = "\n".join(lines)
     print(text)
