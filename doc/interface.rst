@@ -118,7 +118,10 @@ initial value zero, sent least significant first) and a stop bit of 1.
 
 The sender keeps block ``n`` of an epoch back until
 ``(n - freed) mod 4096`` is below the capacity, which is 8 blocks on the input
-link and 16 blocks on the output link.
+link and 16 blocks on the output link. The training request is set while the
+receiver is not aligned and also from a fault until the new epoch is
+announced, and the sender then sends only the training pattern. The rules of
+both ends for epochs, faults and resync are in the link protocol note.
 
 Output link
 -----------
