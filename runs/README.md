@@ -1,0 +1,10 @@
+Place-and-route records
+=======================
+
+Each folder holds the record of one run that decided something, with report
+excerpts and the placement picture. The tools' full output stays in
+``build/flow/`` and is rebuilt with the make target named in each record.
+
+| Run | Design | Result |
+|---|---|---|
+| 01-host-and-output-link | proto_top with clock_reset, link_tx and host_top | link_tx_clk missed by 0.02 ns |
