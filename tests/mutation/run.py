@@ -1,7 +1,6 @@
 #!/usr/bin/env python3
 """Apply each mutant of mutants.tsv to a copy of the tree and make sure its check fails."""
 
-import csv
 import os
 import shutil
 import subprocess
@@ -9,9 +8,8 @@ import sys
 from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
-ROOT = Path(__file__).resolve().parents[2]
-TABLE = Path(__file__).with_name("mutants.tsv")
-TSV = {"delimiter": "\t", "quoting": csv.QUOTE_NONE, "escapechar": "\\", "quotechar": None}
+from draw import ROOT, TABLE, read_table
+
 WORK = ROOT / "build" / "flow" / "mutation"
 TIMEOUT = 900
 MINIMUM_LIVE = 3
@@ -71,12 +69,10 @@ def mutant(row):
 
 
 def main():
-    try:
-        with open(TABLE, newline="") as handle:
-            rows = list(csv.DictReader(handle, **TSV))
-    except OSError as error:
-        print(f"mutation: cannot read {TABLE}: {error}")
+    if not TABLE.exists():
+        print(f"mutation: {TABLE} is missing")
         return 1
+    rows = read_table()
     live = [row for row in rows if not row["status"].startswith("equivalent")]
     WORK.mkdir(parents=True, exist_ok=True)
     workers = max(1, min(8, (os.cpu_count() or 2) // 2))
