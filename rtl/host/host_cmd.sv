@@ -95,6 +95,7 @@ module host_cmd
   logic [7:0]  opcode, status;
   logic [15:0] word_count, words_done;
   logic [31:0] address;
+  logic [31:0] fetched;
   logic [3:0]  tag;
   logic [15:0] timer;
   logic [3:0]  finish_step;
@@ -106,9 +107,9 @@ module host_cmd
 
   assign is_write      = opcode == OP_REG_WRITE || opcode == OP_SDRAM_WRITE;
   assign is_sdram      = opcode == OP_SDRAM_WRITE || opcode == OP_SDRAM_READ;
-  assign valid_opcode  = rx_data[31:24] inside {OP_REG_WRITE, OP_REG_READ, OP_SDRAM_WRITE, OP_SDRAM_READ};
-  assign command_words = 17'd2 + ((rx_data[31:24] == OP_REG_WRITE || rx_data[31:24] == OP_SDRAM_WRITE)
-                                  ? {1'b0, rx_data[15:0]} : 17'd0);
+  assign valid_opcode  = fetched[31:24] inside {OP_REG_WRITE, OP_REG_READ, OP_SDRAM_WRITE, OP_SDRAM_READ};
+  assign command_words = 17'd2 + ((fetched[31:24] == OP_REG_WRITE || fetched[31:24] == OP_SDRAM_WRITE)
+                                  ? {1'b0, fetched[15:0]} : 17'd0);
   assign response_need = write_pos + 17'd2 + (is_write ? 17'd0 : {1'b0, word_count})
                        + {8'd0, command_count - command_index - 8'd1, 1'b0};
   assign word_address  = address + {16'd0, words_done};
@@ -148,6 +149,7 @@ module host_cmd
       word_count      <= '0;
       words_done      <= '0;
       address         <= '0;
+      fetched         <= '0;
       tag             <= '0;
       timer           <= '0;
       finish_step     <= '0;
@@ -175,13 +177,17 @@ module host_cmd
           state       <= FETCH;
         end
 
-        // the store answers two cycles after the read is registered
+        // the store answers two cycles after the read is registered, and its
+        // slow block RAM output is registered before any decoding
         FETCH:      state <= FETCH_WAIT;
-        FETCH_WAIT: state <= after_fetch;
+        FETCH_WAIT: begin
+          fetched <= rx_data;
+          state   <= after_fetch;
+        end
 
         // first pass: frame header and command list
         HEAD0: begin
-          frame_len   <= rx_data[26:16];
+          frame_len   <= fetched[26:16];
           rx_re       <= 1'b1;
           rx_addr     <= 9'd2;
           after_fetch <= HEAD2;
@@ -189,7 +195,7 @@ module host_cmd
         end
 
         HEAD2: begin
-          src_high    <= rx_data;
+          src_high    <= fetched;
           rx_re       <= 1'b1;
           rx_addr     <= 9'd3;
           after_fetch <= HEAD3;
@@ -197,7 +203,7 @@ module host_cmd
         end
 
         HEAD3: begin
-          src_low       <= rx_data[31:16];
+          src_low       <= fetched[31:16];
           payload_words <= {8'd0, payload_limit};
           rx_re         <= 1'b1;
           rx_addr       <= 9'd4;
@@ -206,11 +212,11 @@ module host_cmd
         end
 
         HEAD4: begin
-          sequence_number <= rx_data[31:16];
-          command_count   <= rx_data[7:0];
+          sequence_number <= fetched[31:16];
+          command_count   <= fetched[7:0];
           command_index   <= '0;
           read_pos        <= 17'd1;
-          if (rx_data[15:8] != KIND_COMMAND || rx_data[7:0] == 0) begin
+          if (fetched[15:8] != KIND_COMMAND || fetched[7:0] == 0) begin
             opcode_error <= 1'b1;
             state        <= DROP;
           end else begin
@@ -228,7 +234,7 @@ module host_cmd
           end else if (!valid_opcode) begin
             opcode_error <= 1'b1;
             state        <= DROP;
-          end else if (rx_data[15:0] == 0 || read_pos + command_words > payload_words) begin
+          end else if (fetched[15:0] == 0 || read_pos + command_words > payload_words) begin
             length_error <= 1'b1;
             state        <= DROP;
           end else if (command_index + 1'b1 == command_count) begin
@@ -274,8 +280,8 @@ module host_cmd
         end
 
         CMD_HEAD: begin
-          opcode      <= rx_data[31:24];
-          word_count  <= rx_data[15:0];
+          opcode      <= fetched[31:24];
+          word_count  <= fetched[15:0];
           rx_re       <= 1'b1;
           rx_addr     <= 9'(17'd5 + read_pos);
           after_fetch <= CMD_ADDR;
@@ -283,7 +289,7 @@ module host_cmd
         end
 
         CMD_ADDR: begin
-          address    <= rx_data;
+          address    <= fetched;
           words_done <= '0;
           status     <= ST_OK;
           header_pos <= write_pos;
@@ -322,7 +328,7 @@ module host_cmd
               state  <= CMD_END;
             end else begin
               sdram_req_valid <= 1'b1;
-              sdram_req_data  <= {tag, is_write, word_address[SDRAM_ADDR_W-1:0], rx_data};
+              sdram_req_data  <= {tag, is_write, word_address[SDRAM_ADDR_W-1:0], fetched};
               state           <= REQ_WAIT;
             end
           end else begin
@@ -333,7 +339,7 @@ module host_cmd
               bus_valid <= 1'b1;
               bus_write <= is_write;
               bus_addr  <= word_address[15:0];
-              bus_wdata <= rx_data;
+              bus_wdata <= fetched;
               state     <= BUS_WAIT;
             end
           end

@@ -221,6 +221,8 @@ module host_top
   );
 
   // host access FIFOs, core_clk to sdram_clk and back
+  logic        req_out_valid, req_out_ready;
+  logic [59:0] req_out;
   logic        host_valid, host_ready, host_rsp_valid;
   logic [59:0] host_req;
   logic [3:0]  host_rsp_tag;
@@ -231,7 +233,13 @@ module host_top
     .wr_clk(core_clk), .wr_rst_n(core_rst_n),
     .wr_valid(req_valid), .wr_ready(req_ready), .wr_data(req_data),
     .rd_clk(sdram_clk), .rd_rst_n(sdram_rst_n),
-    .rd_valid(host_valid), .rd_ready(host_ready), .rd_data(host_req)
+    .rd_valid(req_out_valid), .rd_ready(req_out_ready), .rd_data(req_out)
+  );
+
+  chest_skid #(.WIDTH(60)) u_req_skid (
+    .clk(sdram_clk), .rst_n(sdram_rst_n),
+    .in_valid(req_out_valid), .in_ready(req_out_ready), .in_data(req_out),
+    .out_valid(host_valid), .out_ready(host_ready), .out_data(host_req)
   );
 
   async_fifo #(.WIDTH(36), .ADDR_W(2)) u_rsp_fifo (
@@ -257,7 +265,7 @@ module host_top
     .write_addr(trace_addr), .write_data(trace_data)
   );
 
-  // only one host request is ever in flight, so the answer FIFO has room
+  // Only one host request is ever in flight, so the answer FIFO has room.
   sdram_ctrl #(.INIT_CYCLES(SDRAM_INIT_CYCLES)) u_sdram (
     .clk(sdram_clk), .rst_n(sdram_rst_n), .ready(sdram_ready),
     .trace_valid, .trace_ready, .trace_addr, .trace_data,

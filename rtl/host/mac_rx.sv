@@ -43,11 +43,13 @@ module mac_rx
   logic [15:0] head_bytes;
   logic        have_slot, ours, errored, too_long;
 
-  logic [10:0] position;
-  logic        frame_end;
-  logic [10:0] frame_bytes;
+  // byte position in the store, two ahead of count
+  logic [1:0]             lane;
+  logic [SLOT_WORD_W-1:0] word_index;
+  logic                   past_head;
+  logic                   frame_end;
+  logic [10:0]            frame_bytes;
 
-  assign position    = count + 11'd2;
   assign frame_end   = state == DATA && !rx_dv;
   assign frame_bytes = count;
 
@@ -62,6 +64,9 @@ module mac_rx
       ours                <= 1'b0;
       errored             <= 1'b0;
       too_long            <= 1'b0;
+      lane                <= '0;
+      word_index          <= '0;
+      past_head           <= 1'b0;
       slot_push           <= 1'b0;
       store_we            <= 1'b0;
       store_addr          <= '0;
@@ -85,7 +90,10 @@ module mac_rx
           ours      <= 1'b0;
           errored   <= 1'b0;
           too_long  <= 1'b0;
-          have_slot <= slot_ready;
+          lane       <= 2'd2;
+          word_index <= '0;
+          past_head  <= 1'b0;
+          have_slot  <= slot_ready;
           if (!rx_dv)                   state <= IDLE;
           else if (rx_er)               state <= WAIT_IDLE;
           else if (rx_data == 8'hD5)    state <= DATA;
@@ -102,12 +110,18 @@ module mac_rx
             if (count == 11'(MAX_FRAME_BYTES)) too_long <= 1'b1;
             else count <= count + 1'b1;
 
+            lane <= lane + 1'b1;
+            if (lane == 2'd3) begin
+              word_index <= word_index + 1'b1;
+              past_head  <= 1'b1;
+            end
+
             if (count == 11'd13) ours <= {word[7:0], rx_data} == ETHERTYPE;
             if (count == 11'd1) head_bytes <= {word[7:0], rx_data};
 
-            if (position[1:0] == 2'd3 && position[10:2] != 0 && !too_long) begin
+            if (lane == 2'd3 && past_head && !too_long) begin
               store_we   <= have_slot;
-              store_addr <= position[10:2];
+              store_addr <= word_index;
               store_data <= {word[23:0], rx_data};
             end
           end
@@ -117,8 +131,8 @@ module mac_rx
         // length, but write it anyway so that no stale byte stays in range
         WRITE_TAIL: begin
           store_we   <= have_slot;
-          store_addr <= position[10:2];
-          store_data <= word << {~position[1:0], 3'b000};
+          store_addr <= word_index;
+          store_data <= word << {~lane, 3'b000};
           state      <= WRITE_HEAD;
 
           if (!ours) begin

@@ -33,17 +33,14 @@ module mac_tx
   state_t      state;
   logic [3:0]  step;
   logic [10:0] position;
-  logic [10:0] data_end;
-  logic [10:0] frame_end;
+  logic [10:0] data_left;
+  logic [10:0] bytes_left;
   logic [31:0] word;
   logic [31:0] crc;
   logic [7:0]  byte_out;
 
   // bytes past the stored length are padding
-  always_comb begin
-    byte_out = word[{~position[1:0], 3'b000} +: 8];
-    if (position >= data_end) byte_out = 8'h00;
-  end
+  assign byte_out = data_left != 0 ? word[{~position[1:0], 3'b000} +: 8] : 8'h00;
 
   assign tx_er    = 1'b0;
   assign slot_pop = state == GAP && step == 4'(GAP_BYTES - 1);
@@ -53,8 +50,8 @@ module mac_tx
       state      <= IDLE;
       step       <= '0;
       position   <= '0;
-      data_end   <= '0;
-      frame_end  <= '0;
+      data_left  <= '0;
+      bytes_left <= '0;
       word       <= '0;
       crc        <= '1;
       store_re   <= 1'b0;
@@ -84,9 +81,10 @@ module mac_tx
           // the length word arrives one cycle after the read
           if (step == 4'd1) begin
             word      <= store_data;
-            data_end  <= store_data[26:16] + 11'd2;
-            frame_end <= store_data[26:16] < 11'd60 ? 11'd62 : store_data[26:16] + 11'd2;
+            data_left  <= store_data[26:16];
+            bytes_left <= store_data[26:16];
           end
+          if (step == 4'd2 && bytes_left < 11'd60) bytes_left <= 11'd60;
 
           if (step == 4'd2) begin
             store_re   <= 1'b1;
@@ -100,9 +98,11 @@ module mac_tx
         end
 
         DATA: begin
-          tx_data  <= byte_out;
-          crc      <= crc32_byte(crc, byte_out);
-          position <= position + 1'b1;
+          tx_data    <= byte_out;
+          crc        <= crc32_byte(crc, byte_out);
+          position   <= position + 1'b1;
+          bytes_left <= bytes_left - 1'b1;
+          if (data_left != 0) data_left <= data_left - 1'b1;
 
           // the next word is read three bytes ahead of its use
           if (position[1:0] == 2'd1) begin
@@ -111,7 +111,7 @@ module mac_tx
           end
           if (position[1:0] == 2'd3) word <= store_data;
 
-          if (position + 1'b1 == frame_end) begin
+          if (bytes_left == 11'd1) begin
             step  <= '0;
             state <= FCS;
           end

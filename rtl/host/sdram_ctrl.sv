@@ -100,31 +100,41 @@ module sdram_ctrl
   logic [READ_LATENCY:0] pipe_valid, pipe_read;
   logic [3:0]            pipe_tag [READ_LATENCY+1];
 
-  // request selection
-  logic                    use_trace, req_valid, req_write;
+  // Requests pass a skid buffer and then one register. The row hit is worked
+  // out between them, so the issue decision is only a few flops wide.
+  logic                    req_valid, req_write, req_from_trace, req_hit;
   logic [SDRAM_ADDR_W-1:0] req_addr;
+  logic [31:0]             req_data;
+  logic [3:0]              req_tag;
   logic [1:0]              req_bank;
   logic [ROW_W-1:0]        req_row;
-  logic [COL_W-1:0]        req_col;
-  logic                    row_hit, issue, can_close;
+  logic                    row_open, write_ok, issue, take, can_close;
 
-  assign use_trace = trace_valid;
-  assign req_valid = trace_valid || host_valid;
-  assign req_write = use_trace || host_write;
-  assign req_addr  = use_trace ? trace_addr : host_addr;
-  assign req_col   = req_addr[COL_W-1:0];
-  assign req_row   = req_addr[COL_W +: ROW_W];
-  assign req_bank  = req_addr[COL_W + ROW_W +: 2];
-  assign row_hit   = req_bank == open_bank && req_row == open_row;
+  logic                    in_ready, first_valid, first_write, first_from_trace;
+  logic [SDRAM_ADDR_W-1:0] first_addr;
+  logic [31:0]             first_data;
+  logic [3:0]              first_tag;
 
-  // A write waits one spare cycle after the read data has gone, because
-  // the SDRAM keeps driving for tOH and the board delays its data further.
-  assign issue = state == OPEN && !refresh_due && req_valid && row_hit
-               && (!req_write || since_read > 4'(CAS_LATENCY + 1));
+  assign req_bank = req_addr[COL_W + ROW_W +: 2];
+  assign req_row  = req_addr[COL_W +: ROW_W];
+
+  assign issue = state == OPEN && !refresh_due && req_valid && req_hit
+               && (!req_write || write_ok);
+  assign take  = !req_valid || issue;
   assign can_close = since_active >= 4'(T_RAS) && since_write >= 4'(T_WR)
                    && since_read >= 4'(CAS_LATENCY);
-  assign trace_ready = issue && use_trace;
-  assign host_ready  = issue && !use_trace;
+
+  assign trace_ready = in_ready && trace_valid;
+  assign host_ready  = in_ready && !trace_valid;
+
+  chest_skid #(.WIDTH(SDRAM_ADDR_W + 38)) u_first (
+    .clk, .rst_n,
+    .in_valid(trace_valid || host_valid), .in_ready,
+    .in_data(trace_valid ? {1'b1, 1'b1, trace_addr, trace_data, 4'd0}
+                         : {host_write, 1'b0, host_addr, host_wdata, host_tag}),
+    .out_valid(first_valid), .out_ready(take),
+    .out_data({first_write, first_from_trace, first_addr, first_data, first_tag})
+  );
   assign ready       = state == IDLE || state == OPEN;
 
   function automatic logic [3:0] bump(input logic [3:0] value);
@@ -150,12 +160,36 @@ module sdram_ctrl
       addr          <= '0;
       dq_out        <= '0;
       dq_drive      <= 1'b0;
+      req_valid      <= 1'b0;
+      req_write      <= 1'b0;
+      req_from_trace <= 1'b0;
+      req_hit        <= 1'b0;
+      req_addr       <= '0;
+      req_data       <= '0;
+      req_tag        <= '0;
+      row_open       <= 1'b0;
+      write_ok       <= 1'b1;
     end else begin
       cmd          <= CMD_NOP;
       dq_drive     <= 1'b0;
       since_active <= bump(since_active);
       since_write  <= bump(since_write);
       since_read   <= bump(since_read);
+      write_ok     <= since_read >= 4'(CAS_LATENCY + 1);
+
+      // A write waits one spare cycle after the read data has gone, because
+      // the SDRAM keeps driving for tOH and the board delays its data further.
+      if (take) begin
+        req_valid      <= first_valid;
+        req_write      <= first_write;
+        req_from_trace <= first_from_trace;
+        req_addr       <= first_addr;
+        req_data       <= first_data;
+        req_tag        <= first_tag;
+        req_hit        <= row_open && state == OPEN
+                          && first_addr[COL_W + ROW_W +: 2] == open_bank
+                          && first_addr[COL_W +: ROW_W] == open_row;
+      end
 
       // refresh on a fixed period, whatever the delay of the last one
       if (refresh_count == 16'(REFRESH_CYCLES - 1)) begin
@@ -208,6 +242,8 @@ module sdram_ctrl
             after_wait  <= IDLE;
             state       <= WAIT;
           end else if (req_valid) begin
+            row_open     <= 1'b1;
+            req_hit      <= 1'b1;
             cmd          <= CMD_ACTIVE;
             ba           <= req_bank;
             addr         <= 13'(req_row);
@@ -224,12 +260,18 @@ module sdram_ctrl
           if (issue) begin
             cmd      <= req_write ? CMD_WRITE : CMD_READ;
             ba       <= req_bank;
-            addr     <= 13'(req_col);
-            dq_out   <= use_trace ? trace_data : host_wdata;
+            addr     <= 13'(req_addr[COL_W-1:0]);
+            dq_out   <= req_data;
             dq_drive <= req_write;
-            if (req_write) since_write <= '0;
-            else           since_read  <= '0;
-          end else if ((refresh_due || (req_valid && !row_hit)) && can_close) begin
+            if (req_write) begin
+              since_write <= '0;
+            end else begin
+              since_read <= '0;
+              write_ok   <= 1'b0;
+            end
+          end else if ((refresh_due || (req_valid && !req_hit)) && can_close) begin
+            row_open   <= 1'b0;
+            req_hit    <= 1'b0;
             cmd        <= CMD_PRECHARGE;
             addr       <= ALL_BANKS;
             count      <= 16'(T_RP - 2);
@@ -254,9 +296,9 @@ module sdram_ctrl
       host_rsp_tag   <= '0;
       host_rsp_data  <= '0;
     end else begin
-      pipe_valid  <= {pipe_valid[READ_LATENCY-1:0], host_ready};
-      pipe_read   <= {pipe_read[READ_LATENCY-1:0], host_ready && !host_write};
-      pipe_tag[0] <= host_tag;
+      pipe_valid  <= {pipe_valid[READ_LATENCY-1:0], issue && !req_from_trace};
+      pipe_read   <= {pipe_read[READ_LATENCY-1:0], issue && !req_from_trace && !req_write};
+      pipe_tag[0] <= req_tag;
       for (int i = 1; i <= READ_LATENCY; i++) pipe_tag[i] <= pipe_tag[i-1];
 
       host_rsp_valid <= pipe_valid[READ_LATENCY];

@@ -204,13 +204,22 @@ module trace_capture
     .clk(core_clk), .rst_n(core_rst_n), .d(writer_running), .q(running_seen)
   );
 
-  // SDRAM side writer
+  // SDRAM side writer, behind a skid buffer because the FIFO output comes
+  // straight from block RAM
+  logic                    word_valid, word_ready;
+  logic [33:0]             word;
   logic [SDRAM_ADDR_W-1:0] next_addr;
 
-  assign write_valid = out_valid && out_data[33:32] != LAST;
-  assign write_addr  = out_data[33:32] == FIRST ? '0 : next_addr;
-  assign write_data  = out_data[31:0];
-  assign out_ready   = write_ready || (out_valid && out_data[33:32] == LAST);
+  chest_skid #(.WIDTH(34)) u_skid (
+    .clk(sdram_clk), .rst_n(sdram_rst_n),
+    .in_valid(out_valid), .in_ready(out_ready), .in_data(out_data),
+    .out_valid(word_valid), .out_ready(word_ready), .out_data(word)
+  );
+
+  assign write_valid = word_valid && word[33:32] != LAST;
+  assign write_addr  = word[33:32] == FIRST ? '0 : next_addr;
+  assign write_data  = word[31:0];
+  assign word_ready  = write_ready || (word_valid && word[33:32] == LAST);
 
   always_ff @(posedge sdram_clk or negedge sdram_rst_n) begin
     if (!sdram_rst_n) begin
@@ -221,7 +230,7 @@ module trace_capture
       writer_running <= 1'b1;
       if (write_valid && write_ready)
         next_addr <= write_addr == SDRAM_ADDR_W'(RING_WORDS - 1) ? '0 : write_addr + 1'b1;
-      if (out_valid && out_data[33:32] == LAST) done_toggle <= !done_toggle;
+      if (word_valid && word[33:32] == LAST) done_toggle <= !done_toggle;
     end
   end
 
