@@ -226,6 +226,22 @@ component, and a noise tap has a power of about 100 LSB after ``PWR_SHIFT``.
 Each rounding adds 0.3 LSB RMS, more than 30 dB below that, which is why the
 bit-exact NMSE tracks the floating-point one to within 0.01 dB.
 
+The level can also be moved away from the AGC target with
+``python3 -m model.report --backoff DB --out FILE``, which leaves the host
+registers at their defaults. We ran it at three other levels.
+
+.. list-table:: Input level against the AGC target of 15 dB below full scale
+   :header-rows: 1
+
+   * - Level below full scale
+     - Result
+   * - 9 dB
+     - The input words clip on noise peaks at 5 dB SNR and below (1 to 37 a point), and least squares saturates on those samples. No later stage saturates, and the largest NMSE difference is 0.01 dB.
+   * - 21 dB
+     - Every point passes, largest difference 0.04 dB.
+   * - 30 dB
+     - Every point passes, largest difference 0.31 dB (``single`` at 30 dB SNR).
+
 The model counts a saturation event for each I or Q value that a ``sat`` or
 ``sat_u`` clamps. Tap power belongs to the delay transform stage, and the
 filter input clamp to ``TWIN_W`` belongs to the filter stage. The noise and
@@ -323,6 +339,7 @@ Known weaknesses
   -31 dB.
 * The float limit is set from this estimator's own behaviour and the LS
   error. No independent reference estimator has been run.
-* Not modelled: paths before 0 µs (timing error), Doppler within a slot, AGC
-  error, and inputs hotter than nominal. The set has no case that saturates,
-  so the saturation paths are covered only by the unit tests.
+* Not modelled: paths before 0 µs (timing error) and Doppler within a slot.
+  The committed report runs at the AGC target only, and the level runs above
+  are not repeated by any test. Within the set nothing saturates, so the
+  saturation paths are covered only by the unit tests and the 9 dB run.

@@ -95,12 +95,13 @@ def evaluate_slot(slot, setup):
     return float_errors, exact_errors, counts, peaks(exact, slot.samples)
 
 
-def evaluate_point(profile, snr_db, setup, slots=channels.SLOTS_PER_POINT, paths=None):
+def evaluate_point(profile, snr_db, setup, slots=channels.SLOTS_PER_POINT, paths=None,
+                   input_rms=channels.INPUT_RMS):
     float_total, exact_total = Errors(), Errors()
     counts, largest = {}, {}
     for slot_index in range(slots):
         slot = channels.make_slot(profile, snr_db, channels.slot_seed(profile, snr_db, slot_index),
-                                  setup.P, setup.pilots, paths=paths)
+                                  setup.P, setup.pilots, paths=paths, input_rms=input_rms)
         float_errors, exact_errors, slot_counts, slot_peaks = evaluate_slot(slot, setup)
         float_total.add(float_errors)
         exact_total.add(exact_errors)

@@ -95,10 +95,12 @@ def noise_tap_power(noise_power, P):
             * scale(P.IFFT_SHIFT, P.N_TAP) ** 2 / 2.0 ** P.PWR_SHIFT)
 
 
-def make_slot(profile, snr_db, seed, P, pilots, paths=None, layer_sines=LAYER_SINES):
+def make_slot(profile, snr_db, seed, P, pilots, paths=None, layer_sines=LAYER_SINES,
+              input_rms=INPUT_RMS):
     """One slot of 16-bit input samples and its true beam-domain channel in output units.
 
-    An SNR of None gives a slot without noise.
+    An SNR of None gives a slot without noise. input_rms moves the level away
+    from the AGC target, while the host registers stay at their defaults.
     """
     rng = np.random.default_rng(seed)
     paths = PROFILES[profile] if paths is None else paths
@@ -108,11 +110,11 @@ def make_slot(profile, snr_db, seed, P, pilots, paths=None, layer_sines=LAYER_SI
     response = channel(paths, gains, layer_sines, P)
 
     if snr_db is None:
-        signal_amplitude, noise_power = INPUT_RMS, 0.0
+        signal_amplitude, noise_power = input_rms, 0.0
     else:
         snr = 10 ** (snr_db / 10)
-        signal_amplitude = INPUT_RMS * np.sqrt(snr / (1 + snr))
-        noise_power = INPUT_RMS ** 2 / (1 + snr)
+        signal_amplitude = input_rms * np.sqrt(snr / (1 + snr))
+        noise_power = input_rms ** 2 / (1 + snr)
 
     # every subcarrier carries the pilot of the layer that owns it
     pilot = pilots[0] + 1j * pilots[1]

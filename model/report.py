@@ -36,11 +36,11 @@ def bias_bounds_db(snr_db):
 
 
 def _point(job):
-    values, profile, snr_db, slots = job
+    values, profile, snr_db, slots, input_rms = job
     P = params.Params(values)
     setup = accuracy.Setup.default(P)
     float_errors, exact_errors, counts, peaks = accuracy.evaluate_point(
-        profile, snr_db, setup, slots=slots)
+        profile, snr_db, setup, slots=slots, input_rms=input_rms)
     return dict(profile=profile, snr=snr_db, float=float_errors.nmse_db(),
                 exact=exact_errors.nmse_db(), bias=exact_errors.bias_db(),
                 float_bias=float_errors.bias_db(), counts=counts, peaks=peaks)
@@ -62,8 +62,9 @@ def commit_id():
     return head + (" with uncommitted changes to the model or package" if dirty else "")
 
 
-def run(P, profiles, snrs, slots, jobs):
-    work = [(P.values, profile, snr, slots) for profile in profiles for snr in snrs]
+def run(P, profiles, snrs, slots, jobs, backoff_db=channels.INPUT_BACKOFF_DB):
+    input_rms = 32768.0 * 10 ** (-backoff_db / 20)
+    work = [(P.values, profile, snr, slots, input_rms) for profile in profiles for snr in snrs]
     with Pool(jobs) as pool:
         crosstalk_job = pool.apply_async(_crosstalk, (P.values,))
         points = pool.map(_point, work)
@@ -105,11 +106,12 @@ def _db(value):
     return "none (exactly zero)" if value == 0 else f"{10 * math.log10(value):.1f}"
 
 
-def render(P, points, crosstalk, misses, slots):
+def render(P, points, crosstalk, misses, slots, backoff_db):
     lines = ["Written by `python3 -m model.report`. Do not edit by hand.", "",
              "# Model accuracy", "",
              f"Run at commit {commit_id()}, {slots} slots per point, "
-             f"maximum supported path delay {channels.MAX_DELAY * 1e6:.2f} us.", ""]
+             f"maximum supported path delay {channels.MAX_DELAY * 1e6:.2f} us, "
+             f"mean input power {backoff_db:g} dB below full scale.", ""]
 
     lines += ["## NMSE", "",
               "NMSE of the eight output beams per layer against the true beams they name, "
@@ -191,6 +193,8 @@ def main(argv=None):
     parser.add_argument("--profiles", default=",".join(channels.PROFILES))
     parser.add_argument("--snrs", default=",".join(str(snr) for snr in channels.SNRS_DB))
     parser.add_argument("--jobs", type=int, default=os.cpu_count())
+    parser.add_argument("--backoff", type=float, default=channels.INPUT_BACKOFF_DB,
+                        help="input level in dB below full scale, host registers unchanged")
     parser.add_argument("--set", action="append", default=[], metavar="NAME=VALUE",
                         help="override a package value, to see the check fail")
     args = parser.parse_args(argv)
@@ -202,9 +206,9 @@ def main(argv=None):
         raise SystemExit(f"unknown profile {unknown}")
     snrs = [int(snr) for snr in args.snrs.split(",")]
 
-    points, crosstalk = run(P, profiles, snrs, args.slots, args.jobs)
+    points, crosstalk = run(P, profiles, snrs, args.slots, args.jobs, args.backoff)
     misses = judge(points, crosstalk)
-    text = render(P, points, crosstalk, misses, args.slots)
+    text = render(P, points, crosstalk, misses, args.slots, args.backoff)
     args.out.parent.mkdir(parents=True, exist_ok=True)
     args.out.write_text(text)
     print(f"wrote {args.out}: {len(points)} points, {len(misses)} misses")
