@@ -33,18 +33,19 @@ module chest_fft
 
   typedef logic signed [INT_W-1:0] word_t;
 
-  // clamp to INT_W, flag in the top bit
+  // Clamp to INT_W, flag in the top bit. The value is in range when its top
+  // three bits agree, which costs one LUT where a compare costs a carry chain.
   function automatic logic [INT_W:0] clamp(input logic signed [INT_W+1:0] value);
-    if (value > (2 ** (INT_W - 1)) - 1) return {1'b1, 1'b0, {(INT_W - 1){1'b1}}};
-    if (value < -(2 ** (INT_W - 1))) return {1'b1, 1'b1, {(INT_W - 1){1'b0}}};
-    return {1'b0, value[INT_W-1:0]};
+    if (value[INT_W+1:INT_W-1] == '0 || value[INT_W+1:INT_W-1] == '1)
+      return {1'b0, value[INT_W-1:0]};
+    return {1'b1, value[INT_W+1], {(INT_W - 1){!value[INT_W+1]}}};
   endfunction
 
   // clamp to TWIN_W ahead of the multiplier
   function automatic logic [TWIN_W:0] clamp_twin(input word_t value);
-    if (value > (2 ** (TWIN_W - 1)) - 1) return {1'b1, 1'b0, {(TWIN_W - 1){1'b1}}};
-    if (value < -(2 ** (TWIN_W - 1))) return {1'b1, 1'b1, {(TWIN_W - 1){1'b0}}};
-    return {1'b0, value[TWIN_W-1:0]};
+    if (value[INT_W-1:TWIN_W-1] == '0 || value[INT_W-1:TWIN_W-1] == '1)
+      return {1'b0, value[TWIN_W-1:0]};
+    return {1'b1, value[INT_W-1], {(TWIN_W - 1){!value[INT_W-1]}}};
   endfunction
 
   // Twiddle word of exponent e for an L-point stage, rounded half to even.
