@@ -233,3 +233,277 @@ follows from the I/O standard.
      - out
      - 4
      - status LEDs
+
+Host frames
+-----------
+
+The host port is 1000BASE-T RGMII and takes Ethernet II frames of EtherType
+``88B5``. Any destination address is accepted. Responses go to the source
+address of the command with source address ``02:51:43:48:45:01``. Every field
+is big-endian and the payload is a list of 32-bit words. A command frame
+carries a header word and one or more commands. A good command frame gets
+exactly one response frame, which repeats the header with kind ``52`` and
+carries one result per command in the same order.
+
+.. list-table:: Payload header word
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 31:16
+     - sequence number, chosen by the host and repeated in the response
+   * - 15:8
+     - kind, ``43`` for a command, ``52`` for a response
+   * - 7:0
+     - number of commands, 1 to 255
+
+.. list-table:: Command and result words
+   :header-rows: 1
+
+   * - Word
+     - Command
+     - Result
+   * - 0
+     - 31:24 opcode, 23:16 zero, 15:0 word count n (1 or more)
+     - 31:24 opcode, 23:16 status, 15:0 words done
+   * - 1
+     - first word address
+     - first word address, repeated
+   * - 2 onwards
+     - n data words for a write, none for a read
+     - one data word per word done for a read, none for a write
+
+.. list-table:: Opcodes
+   :header-rows: 1
+
+   * - Opcode
+     - Command
+     - Address space
+   * - ``01``
+     - register write, n words at address, address + 1, ...
+     - register words, 16 bits
+   * - ``02``
+     - register read
+     - register words
+   * - ``03``
+     - SDRAM write
+     - 32-bit SDRAM words, 0 to 8,388,607
+   * - ``04``
+     - SDRAM read
+     - SDRAM words
+
+Commands run strictly in frame order, one word at a time, and a command stops
+at its first word that fails. Its result then gives the status of that word
+and the number of words done before it. The remaining commands of the frame
+still run. Every command is idempotent, so the host may resend a frame whose
+response it did not get. A resent frame runs again and is answered again.
+
+.. list-table:: Result status
+   :header-rows: 1
+
+   * - Status
+     - Meaning
+   * - ``00``
+     - ok, all n words done
+   * - ``01``
+     - refused: a table write while the estimator runs, or an SDRAM command
+       while a trace capture is armed, running or being flushed
+   * - ``02``
+     - address: no such register, a read of a table window, a write of a
+       read-only register, or an address past the end of its space
+   * - ``03``
+     - no room: the read data would make the response payload longer than
+       1,500 bytes, counting two words for each later command. No word is done.
+   * - ``04``
+     - not ready: the SDRAM is in reset or in its power-up sequence, or did
+       not answer within 1,023 ``core_clk`` cycles
+
+The port drops a frame without any response, and counts it, when:
+
+* the FCS is wrong or RX_ER was asserted in the frame (FCS counter)
+* the frame is shorter than 64 bytes or longer than 1,518 bytes, a command
+  does not fit in the payload, or a count is zero (length counter)
+* the kind is not ``43``, the command count is zero or an opcode is unknown
+  (opcode counter)
+* all four slots of the command store are full (lost counter)
+
+A dropped frame has no effect. Frames of any other EtherType are ignored and
+not counted. The host must keep at most four command frames unanswered.
+
+Example. Sequence number 1, a read of the ID register and a write of
+``0180`` to ``thr_factor``, from host address ``02:00:00:00:AA:01``::
+
+    02 51 43 48 45 01  02 00 00 00 aa 01  88 b5
+    00 01 43 02
+    02 00 00 01  00 00 00 00
+    01 00 00 01  00 00 00 03  00 00 01 80
+    00 (22 bytes of padding)
+    60 81 3b 4e
+
+Its response is::
+
+    02 00 00 00 aa 01  02 51 43 48 45 01  88 b5
+    00 01 52 02
+    02 00 00 01  00 00 00 00  43 48 00 01
+    01 00 00 01  00 00 00 03
+    00 (22 bytes of padding)
+    e0 15 b2 98
+
+Trace memory
+~~~~~~~~~~~~
+
+The trace ring occupies SDRAM words 0 to 6,291,455. Ring slot k holds the
+98,304 least-squares values of one slot at words k × 98,304 onwards, in
+stream order, each with I in bits 15:0 and Q in bits 31:16. SDRAM commands
+are refused from the arm of a capture until it has stopped (trace states 1
+to 4), so a read never sees a ring that is still being written. Words above
+the ring are free for the host.
+
+Registers
+---------
+
+Registers are 32-bit words at 16-bit word addresses. Bits not listed read as
+zero and are ignored on write. The register bus has a single master, the
+command interpreter, which runs one word at a time in frame order, so a read
+and a write never meet on one address in one cycle. A read that follows a
+write of the same register, in the same frame or a later one, returns the
+written value. Counters and status fields change on their own between reads.
+
+.. list-table:: Register map
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Content
+   * - ``0000``
+     - ID
+     - read
+     - ``43480001``
+   * - ``0001``
+     - control
+     - read, write
+     - 0 ``run``. 8 to 12 soft reset of estimator, input link, output link,
+       RGMII receive, SDRAM (write 1, reads 0). 16 trace arm (write 1, reads 0).
+   * - ``0002``
+     - status
+     - read
+     - 15:0 estimator status. 16 to 20 the domain of soft reset bit 8 to 12 is
+       in reset. 21 SDRAM ready.
+   * - ``0003``
+     - ``thr_factor``
+     - read, write
+     - 15:0, 8 fractional bits, reset value ``0100``
+   * - ``0004`` to ``0006``
+     - noise bounds 0 to 2
+     - read, write
+     - 31:0
+   * - ``0008`` to ``000C``
+     - saturation counts
+     - read
+     - 15:0, least squares, beam transform, delay transform, transform back,
+       filter
+   * - ``000D``
+     - loop worst
+     - read
+     - 15:0 threshold-loop worst figure in core cycles
+   * - ``0010``
+     - input link status
+     - read
+     - 31:0 as given by the input link
+   * - ``0011`` to ``0013``
+     - input link counters
+     - read
+     - CRC errors, frame pattern errors, dropped slots
+   * - ``0018``
+     - output link status
+     - read
+     - 31:0 as given by the output link
+   * - ``0019`` to ``001B``
+     - output link counters
+     - read
+     - blocks sent, credit message errors, resyncs
+   * - ``0020``
+     - trace control
+     - read, write
+     - 1:0 trigger kind (0 slot number, 1 beam selection, 2 threshold,
+       3 immediate). 13:8 post-trigger slots, 0 to 63.
+   * - ``0021``
+     - trace value
+     - read, write
+     - 15:0 slot number, or 9:8 layer and 4:0 beam, or 31:0 threshold
+   * - ``0022``
+     - trace status
+     - read
+     - 2:0 state. 3 lost. 14:8 slots written, 0 to 64. 21:16 stop position.
+   * - ``0023``
+     - trace trigger
+     - read
+     - 15:0 trigger slot number. 21:16 its ring slot. 31 triggered.
+   * - ``0030`` to ``0036``
+     - error counters
+     - read
+     - FCS errors, length errors, opcode errors, lost frames, refused table
+       writes, good command frames, responses dropped
+   * - ``1000`` to ``1BFF``
+     - pilot table
+     - write
+     - entry ``a - 1000``: 15:0 I, 31:16 Q
+   * - ``2000`` to ``28FF``
+     - filter table
+     - write
+     - entry ``(a - 2000) / 2``: I in 16:0 at even addresses, Q in 16:0 at odd
+       addresses. The odd write stores the entry with the last I written.
+
+Error counters are 32 bits, wrap, and are cleared only by the board reset.
+A response is dropped, and counted, when no response slot frees within
+65,535 ``core_clk`` cycles, and then the command frame has not run.
+
+The soft reset bits hold their domain in reset for 16 ``core_clk`` cycles.
+The estimator's reset leaves the registers as they are. A write of the table
+windows is refused with status ``01`` while ``run`` is set or the estimator
+is busy, and nothing reaches the table.
+
+Trace capture
+~~~~~~~~~~~~~
+
+.. list-table:: Trace states
+   :header-rows: 1
+
+   * - State
+     - Name
+     - Meaning
+   * - 0
+     - idle
+     - after reset, or after a capture was lost
+   * - 1
+     - armed
+     - waiting for the next slot start
+   * - 2
+     - capturing
+     - writing slots into the ring, waiting for the trigger
+   * - 3
+     - post-trigger
+     - writing the post-trigger slots
+   * - 4
+     - flushing
+     - the last words are on their way to the SDRAM
+   * - 5
+     - stopped
+     - the ring is complete and may be read
+
+An arm is taken in any state and starts over at ring slot 0, clearing the
+lost flag, the slot count and the triggered bit. The trigger slot is the slot
+whose values are being written when the trigger event arrives:
+
+* slot number: the slot whose first value carries that slot number
+* beam selection: a group's selection lists the beam for the layer
+* threshold: a group's threshold is equal to or above the value
+* immediate: the first slot of the capture
+
+After the trigger slot, the capture writes the post-trigger number of slots
+and stops at the next slot start. The stop position is the ring slot of the
+last slot written, so the trigger slot sits post-trigger slots before it,
+modulo 64, and the ring holds min(slots written, 64) slots ending there. The
+lost flag is set if a value found the trace FIFO full, and a reset of the
+SDRAM domain during a capture sets it and returns the state to idle.

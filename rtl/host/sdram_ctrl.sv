@@ -135,7 +135,6 @@ module sdram_ctrl
     .out_valid(first_valid), .out_ready(take),
     .out_data({first_write, first_from_trace, first_addr, first_data, first_tag})
   );
-  assign ready       = state == IDLE || state == OPEN;
 
   function automatic logic [3:0] bump(input logic [3:0] value);
     return value == 4'hF ? value : value + 1'b1;
@@ -155,6 +154,7 @@ module sdram_ctrl
       since_write   <= '1;
       since_read    <= '1;
       cke           <= 1'b0;
+      ready         <= 1'b0;
       cmd           <= CMD_NOP;
       ba            <= '0;
       addr          <= '0;
@@ -235,6 +235,7 @@ module sdram_ctrl
         end
 
         IDLE: begin
+          ready <= 1'b1;
           if (refresh_due) begin
             cmd         <= CMD_REFRESH;
             refresh_due <= 1'b0;

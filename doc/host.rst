@@ -1,0 +1,335 @@
+Host port, registers and trace
+==============================
+
+The host reaches the prototype through a 1000BASE-T PHY on the RGMII pins. It
+sends Ethernet frames of EtherType 0x88B5, each holding a list of register and
+SDRAM commands, and gets one response frame back for every good command
+frame. The byte layout, the register map and every outcome that a test can
+see are in the interface specification ("Host frames" and "Registers"). This
+note explains how ``host_top`` in ``rtl/host/`` produces them.
+
+Data flow
+---------
+
+A command frame passes these blocks in order:
+
+1. ``rgmii_rx`` takes RXD and RX_CTL through IDDRX1F cells on
+   ``rgmii_rx_clk`` (RXC on a PCLK pin, the PHY delays RXC by 2 ns in its
+   internal-delay mode, an assumed board setting). It gives one byte a cycle.
+2. ``mac_rx`` finds preamble and SFD, checks the FCS, the EtherType and the
+   length, and writes the frame into a free slot of the command frame store.
+   The slot is handed on only when the frame is good.
+3. ``host_cmd`` on ``core_clk`` walks the frame twice. The first pass checks
+   the kind byte, every opcode and that the command list fits the payload.
+   The second pass runs the commands and builds the response in a slot of the
+   response frame store.
+4. ``mac_tx`` on ``sdram_clk`` sends the response with preamble, padding and
+   FCS, and ``rgmii_tx`` puts it on the pins through ODDRX1F cells. TXC leaves
+   edge-aligned with the data and the PHY adds its own delay.
+
+Register commands go over the register bus to ``reg_file``, which is its only
+slave. SDRAM commands cross to ``sdram_clk`` one word at a time through the
+host access FIFOs and come back with a 4-bit tag, so that an answer to a
+request that timed out is recognised and thrown away.
+
+The two frame stores are a ``dual_clock_ram`` of 2,048 words each, cut into
+four slots of 512 words, with an ``async_fifo_ctrl`` whose index names the
+slot. Word 0 of a slot holds the frame length and is written last. The
+Ethernet header starts two bytes into the slot, so the payload starts at word
+4 and every command word is a whole RAM word.
+
+Throughput
+~~~~~~~~~~
+
+One command word takes about eight ``core_clk`` cycles on the register bus
+and about 30 cycles as an SDRAM access, because every SDRAM word crosses the
+clock boundary twice. A full frame of 370 register writes therefore takes
+about 60 µs and a frame of 370 SDRAM reads about 220 µs, against 12 µs on the
+wire. The store takes four frames, so the host must keep at most four frames
+unanswered. A fifth frame finds no free slot and is counted as lost. The whole
+trace ring (6,291,456 words) reads back in about 17,000 frames, which takes
+roughly 4 s.
+
+Clock crossings
+---------------
+
+.. list-table:: Crossings of the host port
+   :header-rows: 1
+
+   * - From, to
+     - Signal
+     - Method
+   * - ``rgmii_rx_clk``, ``core_clk``
+     - command frames
+     - frame store with Gray slot pointers (``async_fifo_ctrl``)
+   * - ``rgmii_rx_clk``, ``core_clk``
+     - FCS, length and lost-frame events
+     - one toggle each through ``sync_bits``, at most one edge per 672 ns
+   * - ``core_clk``, ``sdram_clk``
+     - response frames
+     - frame store with Gray slot pointers
+   * - ``core_clk``, ``sdram_clk``
+     - SDRAM requests (tag, write, address, data)
+     - ``async_fifo``, 4 deep, then a skid buffer
+   * - ``sdram_clk``, ``core_clk``
+     - SDRAM answers (tag, data)
+     - ``async_fifo``, 4 deep
+   * - ``core_clk``, ``sdram_clk``
+     - trace words with two marker bits
+     - ``async_fifo``, 512 deep, then a skid buffer
+   * - ``sdram_clk``, ``core_clk``
+     - trace done toggle, writer running, SDRAM ready
+     - ``sync_bits`` (the done toggle through four stages, see below)
+   * - every domain, ``core_clk``
+     - domain resets for the status register
+     - ``sync_bits``
+
+Resets
+------
+
+Each of the three domains of the host port has its own reset, asserted
+asynchronously and released on its own clock. The frame stores and FIFOs use
+the joint reset of the shared library, so a reset of either side empties them
+and both sides refuse transfers until both resets are gone. The outcomes are
+these:
+
+* A reset of ``rgmii_rx_clk`` in mid-frame loses that frame. ``mac_rx`` then
+  waits for a gap before it looks for a preamble, so the tail of the frame is
+  never taken for a new one.
+* A reset of ``sdram_clk`` ends any SDRAM command in progress with status
+  ``not_ready`` (``host_cmd`` waits 1,023 cycles), drops the response frames
+  that were not yet sent, aborts a capture (the trace goes back to idle with
+  its lost flag) and restarts the SDRAM power-up sequence. Commands that
+  arrive before the SDRAM is ready again are answered ``not_ready``.
+* The host logic on ``core_clk`` is reset only with the board. The soft reset
+  bits of the control register hold the chosen domain in reset for 16
+  ``core_clk`` cycles. The response to that write is still sent, because it
+  waits in the store until ``sdram_clk`` is back.
+
+Register bus
+------------
+
+The bus has one master, ``host_cmd``, with one request in flight. A request
+is a one-cycle strobe with write, address and data, and ``reg_file`` answers
+in the next cycle with data and a status (ok, refused, address). The tables
+are write-only windows onto the estimator's table port. A pilot word goes to
+the port at once. A coefficient entry is 34 bits, so the I word is held and
+the Q word writes both. While ``run`` is set or the estimator reports itself
+busy, every table write is refused and counted.
+
+SDRAM
+-----
+
+We assume a common 256 Mb ×32 part organised as 4 banks of 4,096 rows of 512
+columns, with 3.3 V LVTTL I/O and a speed grade good for 143 MHz at CAS
+latency 3. That part has a 12-bit row, so ``sdram_a[12]`` is driven low. A
+part with 8,192 rows of 256 columns fits the same pins if ``ROW_W`` and
+``COL_W`` of ``sdram_ctrl`` are changed to 13 and 8. A word address maps as
+bank = bits 22:21, row = bits 20:9 and column = bits 8:0.
+
+.. list-table:: Assumed SDRAM timing and the values used at 8 ns
+   :header-rows: 1
+
+   * - Figure
+     - Assumed value
+     - Cycles used
+   * - tRCD
+     - 18 ns
+     - 3
+   * - tRP
+     - 18 ns
+     - 3
+   * - tRAS (min)
+     - 42 ns
+     - 6
+   * - tRC
+     - 60 ns
+     - 9 (tRAS + tRP)
+   * - tRFC
+     - 66 ns
+     - 9
+   * - tWR
+     - 2 clocks
+     - 2
+   * - tMRD
+     - 2 clocks
+     - 2
+   * - CAS latency
+     - 3
+     - 3
+   * - tAC (CL 3), tOH
+     - 5.4 ns, 2.5 ns
+     - read capture budget below
+   * - Refresh
+     - 4,096 rows in 64 ms, every 15.6 µs on average
+     - every 937 cycles (7.5 µs)
+   * - Power-up wait
+     - 100 µs
+     - 12,500
+
+``sdram_ctrl`` uses burst length 1, so a READ or WRITE can go out every cycle
+while its row is open. One row is open at a time, and it is closed only for
+another row or for a refresh. A write after a read
+waits until CAS latency plus two cycles have passed, so the read data has left
+the bus. Refresh comes on a fixed period of 937 cycles. This is half the
+interval the part needs, so a part that wants 8,192 refreshes in 64 ms works
+too. Requests pass a skid buffer and a request register, and the row hit is
+worked out between them, so the issue decision depends on a few flops only.
+The trace port has priority over the host port.
+
+Bandwidth
+~~~~~~~~~
+
+The trace needs one 32-bit word per ``core_clk`` cycle during the 98,304
+samples of a slot, which is 1.6 Gb/s at peak and 1.57 Gb/s averaged over the
+slot. The SDRAM moves one word per 8 ns, 4.0 Gb/s. For the sequential writes
+of a capture we lose:
+
+* 8 cycles per 512-word row (tWR, PRECHARGE, tRP, ACTIVE, tRCD), 1.5 %
+* up to 17 cycles per refresh (closing the row, tRP, tRFC, reopening), 1.8 %
+
+That leaves about 3.87 Gb/s, well above the 2.8 Gb/s that the plan counts as
+usable and 2.4 times the need. Host accesses are refused during a capture, so
+they never share this bandwidth.
+
+Trace FIFO depth
+~~~~~~~~~~~~~~~~
+
+The longest time the writer can stall is a refresh that falls due just as a
+row ends: 2 cycles of tWR, 3 of tRP, 9 of tRFC, 3 of tRCD, an ACTIVE and the
+three-register request path, about 21 ``sdram_clk`` cycles or 170 ns. With
+the Gray pointer crossing (about 3 cycles on each side) the FIFO must absorb
+some 250 ns of input, which is 13 words at 50 MHz. The FIFO is 512 words deep
+because that is one DP16KD (512 × 36) anyway, so it holds 40 times the worst
+stall. Once the stall ends the writer drains 2.5 times faster than the stream
+fills it.
+
+Pin timing
+~~~~~~~~~~
+
+Every SDRAM pin leaves through an ODDRX1F with both data inputs tied together,
+which makes it an I/O-cell register. The DQ output enable comes from a fabric
+flop one cycle behind the write, in step with the cells. The clock leaves through an ODDRX1F
+with D0 = 0 and D1 = 1, so the SDRAM sees its rising edge 4 ns after our
+launching edge and samples commands, addresses and write data in the middle
+of their 8 ns window. Read data is captured by an IDDRX1F on the rising edge
+of ``sdram_clk``, that is with the inverted forwarded clock and no
+phase-shifted PLL output. The controller takes the data
+``READ_LATENCY`` = 6 cycles after loading the READ into its command
+register, which is the fourth rising edge after the READ leaves the pins.
+
+.. list-table:: Read capture budget, times from the edge that launches the READ
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - SDRAM clock edge that takes the READ
+     - 4 ns + d
+   * - Data valid at our pin from
+     - 4 + d + 16 + tAC + 0.5 = 25.9 + d ns
+   * - Data held at our pin until
+     - 4 + d + 24 + tOH + 0.5 = 31.0 + d ns
+   * - Capture edge
+     - 32 ns
+   * - Input register setup and hold (assumed)
+     - 1.0 ns, 0.5 ns
+   * - Window for d
+     - 1.5 ns to 5.1 ns
+
+Here d is the delay from our clock to the SDRAM clock pin (output register,
+buffer and trace), and 0.5 ns is the assumed board flight of the data back.
+With d = 3 ns, which the simulation model uses, the setup margin is 2.1 ns
+and the hold margin is 1.5 ns. The command setup at the SDRAM is about 4 ns
+minus the skew between the clock and command outputs, which leave through
+identical cells, against 1.5 ns needed. None of these figures has been
+measured on a board.
+
+Trace capture
+-------------
+
+``trace_capture`` watches the least-squares stream, one 32-bit value (Q in
+the upper half) per transfer exactly as the beam transform receives it. Once
+armed, it starts at the next slot start and writes whole slots into a ring of
+64 slots. Ring slot k holds words k × 98,304 to k × 98,304 + 98,303 of the
+SDRAM, 25,165,824 bytes in all. The trigger picks the slot that ends the
+ring, and the capture goes on for the host-set number of slots after the
+trigger slot, then stops at a slot start. The stop is reported only after
+the writer has handed the last word to the controller. Its request path keeps
+order, so any host read that follows sees that word. The writer reports this
+by answering a closing marker with a toggle. The core side takes that toggle two cycles late
+and checks that the writer is still running, so a toggle caused by a reset
+of ``sdram_clk`` is never taken for the end of a capture.
+
+For example, with the immediate trigger and one post-trigger slot, an arm
+written during slot 100 starts the capture at slot 101. The trigger slot is
+101 in ring slot 0, slot 102 goes to ring slot 1, and the capture stops at
+the start of slot 103. The status then shows two slots written and stop
+position 1.
+
+Beam and threshold events come about two groups after the least-squares data
+they describe, so their trigger slot is the slot being written when the event
+arrives. That slot and the ones before it are already in the ring.
+
+Verification
+------------
+
+``tests/host/test_host_rtl.py`` builds ``tb_host`` with Verilator and drives
+``host_top`` from its RGMII pins with frames made by
+``tests/host/hostframes.py``. An estimator stand-in produces the
+least-squares stream while ``run`` is set, and ``tests/sim/sdram_model.sv``
+checks every command against the timing table above. The test checks
+register reads and writes, unmapped and write-only addresses, a full pilot
+table and a full coefficient table arriving at the table port, five kinds of
+bad frame (FCS, RX_ER, runt, unknown opcode, command past the payload) plus
+a frame of another EtherType, the error counters, a 40-word SDRAM round trip
+near the top of memory with a resent frame, a response that would not fit,
+a refused table write while running, a refused SDRAM read during capture, a
+two-slot capture with the immediate trigger read back at both ends of both
+ring slots, and a reset of ``rgmii_rx_clk`` in mid-frame followed at once by a
+good frame. It runs in about 15 s::
+
+    python3 -m pytest -q tests/host
+
+The SDRAM model was shown to catch a fault by setting ``T_RCD`` of
+``sdram_ctrl`` to 2, which it reported on every ACTIVE.
+
+Not yet covered by a test: the slot-number, beam and threshold triggers,
+a capture that wraps the ring, a reset of ``sdram_clk`` or ``core_clk`` in
+mid-traffic, the four-slot limit of the frame store, and the soft reset bits.
+
+Out-of-context timing
+---------------------
+
+``rgmii_rx_clk`` and ``sdram_clk`` were timed with ``host_top`` alone in
+nextpnr-ecp5 ``--out-of-context`` at 167 MHz, a third above 125 MHz. Out of
+context the DDR cells cannot be placed, so ``tests/host/ooc_io_cells.sv``
+stands in for them with fabric flops. The run is::
+
+    yosys -p "read_slang <host files> tests/host/ooc_io_cells.sv --top host_top;
+              synth_ecp5 -top host_top -nowidelut; write_json host_top.json"
+    nextpnr-ecp5 --85k --package CABGA554 --speed 7 --json host_top.json \
+        --out-of-context --freq 167
+
+.. list-table:: Out-of-context results, seed 1
+   :header-rows: 1
+
+   * - Clock
+     - Needed
+     - Fmax
+   * - ``rgmii_rx_clk``
+     - 167 MHz
+     - 185.6 MHz
+   * - ``sdram_clk``
+     - 167 MHz
+     - 145.2 MHz, not met
+   * - ``core_clk``
+     - 50 MHz
+     - 82.6 MHz
+
+The ``sdram_clk`` figure is bound by the block RAM reads of the response
+store and the trace FIFO. ``dual_clock_ram`` maps to DP16KD without its
+output register, whose clock-to-output is 5.05 ns, so even a flop right
+behind it closes at about 160 MHz. Enabling the DP16KD output register would
+lift this, at one more cycle of read latency. At 125 MHz the path has 1.1 ns
+of slack. The host logic alone uses 2,638 LUT4, 421 CCU2C, 24 DPR16X4, 2,289
+flops and 9 DP16KD (four for each frame store and one for the trace FIFO).
