@@ -2,7 +2,7 @@ Written by `python3 -m model.report`. Do not edit by hand.
 
 # Model accuracy
 
-Run at commit 6b512b149339, 3 slots per point, maximum supported path delay 5.00 us.
+Run at commit f3e9b520af6c, 3 slots per point, maximum supported path delay 5.00 us, mean input power 15 dB below full scale.
 
 ## NMSE
 
