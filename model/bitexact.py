@@ -122,11 +122,11 @@ def _dif(value, shifts, inverse, P, counts, stage):
             if k1 + 2 * k2 == 0 or quarter == 1:
                 continue
             word = twiddle_word(sign * 2 * np.pi * n3 * (k1 + 2 * k2) / length, P.TW_FRAC)
-            re, im = parts[k1][k2]
-            data = csat((re[..., 1:], im[..., 1:]), P.TWIN_W, counts, stage)
+            part_re, part_im = parts[k1][k2]
+            data = csat((part_re[..., 1:], part_im[..., 1:]), P.TWIN_W, counts, stage)
             turned = csat(cround(cmul(data, word), P.TW_FRAC), P.INT_W, counts, stage)
-            parts[k1][k2] = (np.concatenate([re[..., :1], turned[0]], axis=-1),
-                             np.concatenate([im[..., :1], turned[1]], axis=-1))
+            parts[k1][k2] = (np.concatenate([part_re[..., :1], turned[0]], axis=-1),
+                             np.concatenate([part_im[..., :1], turned[1]], axis=-1))
 
     # sub-transforms over n3, output index k1 + 2 k2 + 4 k3
     out_re = np.empty(batch + (quarter, 2, 2), dtype=np.int64)
