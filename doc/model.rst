@@ -118,7 +118,9 @@ input noise to tap power::
     bound_i = round(P_in × gain / (1 + 10^(SNR_i / 10)))
 
 With ``P_in`` = 5,827² this gives the defaults below. Class 0 is the lowest
-noise.
+noise. Every group of the set lands in the class its SNR falls in: -5 and 0 dB
+in class 3, 5 and 10 dB in class 2, 15 and 20 dB in class 1, 25 and 30 dB in
+class 0.
 
 .. list-table:: Register defaults that verification needs
    :header-rows: 1
@@ -258,6 +260,8 @@ the following holds:
 * the bit-exact NMSE is more than 0.5 dB from the floating-point NMSE
 * the floating-point NMSE is above max(-(SNR + 4 dB), -24 dB)
 * the noise estimate bias is outside the bound above
+* a group lands in another noise class than its SNR (checked at the AGC
+  target only)
 * any stage, or the input, saturates anywhere in the set
 * a value is not a number
 

@@ -29,11 +29,13 @@ class Errors:
     error: float = 0.0
     energy: float = 0.0
     noise_ratios: list = field(default_factory=list)
+    classes: list = field(default_factory=list)
 
     def add(self, other):
         self.error += other.error
         self.energy += other.energy
         self.noise_ratios += other.noise_ratios
+        self.classes += other.classes
 
     def nmse_db(self):
         if self.energy <= 0:
@@ -90,6 +92,7 @@ def evaluate_slot(slot, setup):
     exact_errors = estimate_error(exact["groups"], slot.truth, P,
                                   lambda value: value[0] + 1j * value[1])
     exact_errors.noise_ratios = [info["noise"] / slot.noise_tap_power for info in exact["groups"]]
+    exact_errors.classes = [info["noise_class"] for info in exact["groups"]]
     float_errors.noise_ratios = [info["noise"] / slot.noise_tap_power for info in approx["groups"]]
     counts = dict(exact["raw_counts"], input=slot.clipped)
     return float_errors, exact_errors, counts, peaks(exact, slot.samples)

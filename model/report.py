@@ -43,7 +43,8 @@ def _point(job):
         profile, snr_db, setup, slots=slots, input_rms=input_rms)
     return dict(profile=profile, snr=snr_db, float=float_errors.nmse_db(),
                 exact=exact_errors.nmse_db(), bias=exact_errors.bias_db(),
-                float_bias=float_errors.bias_db(), counts=counts, peaks=peaks)
+                float_bias=float_errors.bias_db(), counts=counts, peaks=peaks,
+                classes=sorted(set(exact_errors.classes)))
 
 
 def _crosstalk(values):
@@ -72,11 +73,21 @@ def run(P, profiles, snrs, slots, jobs, backoff_db=channels.INPUT_BACKOFF_DB):
     return points, crosstalk
 
 
-def judge(points, crosstalk):
-    """Mark each point and return the list of misses."""
+def expected_class(snr_db):
+    return sum(1 for bound_db in lmmse.CLASS_BOUNDS_SNR_DB if snr_db < bound_db)
+
+
+def judge(points, crosstalk, at_target=True):
+    """Mark each point and return the list of misses.
+
+    Away from the AGC target the host bounds no longer match the SNR, so the
+    noise class is judged only at the target level.
+    """
     misses = []
     for point in points:
         reasons = []
+        if at_target and point["classes"] != [expected_class(point["snr"])]:
+            reasons.append(f"noise class {point['classes']}, expected {expected_class(point['snr'])}")
         values = (point["float"], point["exact"], point["bias"])
         if not all(math.isfinite(value) for value in values):
             reasons.append("not a number")
@@ -116,14 +127,17 @@ def render(P, points, crosstalk, misses, slots, backoff_db):
     lines += ["## NMSE", "",
               "NMSE of the eight output beams per layer against the true beams they name, "
               f"over every subcarrier. The float limit is the larger of -(SNR + {GAIN_DB:.0f} dB) and "
-              f"{FLOOR_NMSE_DB:.0f} dB.", "",
-              "| Profile | SNR (dB) | Float (dB) | Bit-exact (dB) | Difference (dB) | Float limit (dB) | Result |",
-              "|---|---|---|---|---|---|---|"]
+              f"{FLOOR_NMSE_DB:.0f} dB. Class lists the noise classes of the bit-exact groups, "
+              "which must all be the class that the SNR falls in.", "",
+              "| Profile | SNR (dB) | Float (dB) | Bit-exact (dB) | Difference (dB) | Float limit (dB) | Class | Result |",
+              "|---|---|---|---|---|---|---|---|"]
     for point in points:
         verdict = "pass" if not point["reasons"] else "MISS: " + "; ".join(point["reasons"])
         diff = point.get("diff", float("nan"))
+        classes = ",".join(str(value) for value in point["classes"])
         lines.append(f"| {point['profile']} | {point['snr']} | {point['float']:.2f} | "
-                     f"{point['exact']:.2f} | {diff:+.2f} | {nmse_limit_db(point['snr']):.1f} | {verdict} |")
+                     f"{point['exact']:.2f} | {diff:+.2f} | {nmse_limit_db(point['snr']):.1f} | "
+                     f"{classes} | {verdict} |")
 
     lines += ["", "## Noise estimate bias", "",
               "Mean bit-exact noise estimate over the true tap noise power, per group, "
@@ -207,7 +221,7 @@ def main(argv=None):
     snrs = [int(snr) for snr in args.snrs.split(",")]
 
     points, crosstalk = run(P, profiles, snrs, args.slots, args.jobs, args.backoff)
-    misses = judge(points, crosstalk)
+    misses = judge(points, crosstalk, at_target=args.backoff == channels.INPUT_BACKOFF_DB)
     text = render(P, points, crosstalk, misses, args.slots, args.backoff)
     args.out.parent.mkdir(parents=True, exist_ok=True)
     args.out.write_text(text)

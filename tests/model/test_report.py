@@ -55,3 +55,14 @@ def test_report_command_exits_nonzero_on_a_miss(tmp_path):
     command = [sys.executable, "-m", "model.report", "--out", str(tmp_path / "bad.md"),
                "--profiles", "single", "--snrs", "30", "--slots", "1", "--set", "IFFT_SHIFT=0"]
     assert subprocess.run(command, cwd=ROOT, capture_output=True).returncode == 1
+
+
+def test_judge_flags_a_wrong_noise_class():
+    point = dict(profile="edge", snr=30, float=-30.0, exact=-30.0, bias=1.0, classes=[1],
+                 counts={"input": 0, "ls": 0})
+    crosstalk = ({"bit-exact": 0.0}, 1.0)
+    misses = report.judge([point], crosstalk)
+    assert misses == ["edge 30 dB: noise class [1], expected 0"]
+    assert report.judge([dict(point, classes=[0])], crosstalk) == []
+    assert [report.expected_class(snr) for snr in (-5, 0, 5, 10, 15, 20, 25, 30)] == \
+        [3, 3, 2, 2, 1, 1, 0, 0]
