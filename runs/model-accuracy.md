@@ -2,54 +2,54 @@ Written by `python3 -m model.report`. Do not edit by hand.
 
 # Model accuracy
 
-Run at commit f3e9b520af6c, 3 slots per point, maximum supported path delay 5.00 us, mean input power 15 dB below full scale.
+Run at commit 42415701da7f, 3 slots per point, maximum supported path delay 5.00 us, mean input power 15 dB below full scale.
 
 ## NMSE
 
-NMSE of the eight output beams per layer against the true beams they name, over every subcarrier. The float limit is the larger of -(SNR + 4 dB) and -24 dB.
+NMSE of the eight output beams per layer against the true beams they name, over every subcarrier. The float limit is the larger of -(SNR + 4 dB) and -24 dB. Class lists the noise classes of the bit-exact groups, which must all be the class that the SNR falls in.
 
-| Profile | SNR (dB) | Float (dB) | Bit-exact (dB) | Difference (dB) | Float limit (dB) | Result |
-|---|---|---|---|---|---|---|
-| single | -5 | -9.18 | -9.18 | +0.00 | 1.0 | pass |
-| single | 0 | -13.18 | -13.19 | -0.00 | -4.0 | pass |
-| single | 5 | -16.53 | -16.53 | -0.00 | -9.0 | pass |
-| single | 10 | -20.46 | -20.46 | +0.00 | -14.0 | pass |
-| single | 15 | -23.96 | -23.96 | +0.00 | -19.0 | pass |
-| single | 20 | -27.75 | -27.74 | +0.01 | -24.0 | pass |
-| single | 25 | -31.22 | -31.22 | +0.00 | -24.0 | pass |
-| single | 30 | -34.92 | -34.91 | +0.01 | -24.0 | pass |
-| short | -5 | -8.45 | -8.45 | +0.00 | 1.0 | pass |
-| short | 0 | -11.87 | -11.87 | +0.00 | -4.0 | pass |
-| short | 5 | -15.48 | -15.48 | +0.00 | -9.0 | pass |
-| short | 10 | -18.54 | -18.55 | -0.00 | -14.0 | pass |
-| short | 15 | -21.84 | -21.84 | +0.00 | -19.0 | pass |
-| short | 20 | -25.06 | -25.06 | +0.01 | -24.0 | pass |
-| short | 25 | -27.85 | -27.85 | +0.00 | -24.0 | pass |
-| short | 30 | -30.02 | -30.02 | +0.00 | -24.0 | pass |
-| medium | -5 | -7.63 | -7.63 | -0.00 | 1.0 | pass |
-| medium | 0 | -10.89 | -10.89 | +0.00 | -4.0 | pass |
-| medium | 5 | -14.38 | -14.38 | -0.00 | -9.0 | pass |
-| medium | 10 | -17.83 | -17.83 | +0.00 | -14.0 | pass |
-| medium | 15 | -21.15 | -21.15 | +0.00 | -19.0 | pass |
-| medium | 20 | -24.88 | -24.88 | -0.00 | -24.0 | pass |
-| medium | 25 | -28.28 | -28.27 | +0.00 | -24.0 | pass |
-| medium | 30 | -30.63 | -30.63 | +0.00 | -24.0 | pass |
-| long | -5 | -7.67 | -7.67 | -0.00 | 1.0 | pass |
-| long | 0 | -10.97 | -10.97 | +0.00 | -4.0 | pass |
-| long | 5 | -14.17 | -14.17 | +0.00 | -9.0 | pass |
-| long | 10 | -17.27 | -17.27 | -0.00 | -14.0 | pass |
-| long | 15 | -20.87 | -20.87 | -0.00 | -19.0 | pass |
-| long | 20 | -24.77 | -24.77 | +0.00 | -24.0 | pass |
-| long | 25 | -28.49 | -28.49 | -0.00 | -24.0 | pass |
-| long | 30 | -31.49 | -31.49 | +0.00 | -24.0 | pass |
-| edge | -5 | -7.43 | -7.43 | +0.00 | 1.0 | pass |
-| edge | 0 | -10.54 | -10.54 | -0.00 | -4.0 | pass |
-| edge | 5 | -14.01 | -14.01 | -0.00 | -9.0 | pass |
-| edge | 10 | -17.38 | -17.38 | -0.00 | -14.0 | pass |
-| edge | 15 | -20.99 | -20.99 | -0.00 | -19.0 | pass |
-| edge | 20 | -24.73 | -24.73 | +0.00 | -24.0 | pass |
-| edge | 25 | -27.59 | -27.59 | -0.00 | -24.0 | pass |
-| edge | 30 | -30.46 | -30.45 | +0.01 | -24.0 | pass |
+| Profile | SNR (dB) | Float (dB) | Bit-exact (dB) | Difference (dB) | Float limit (dB) | Class | Result |
+|---|---|---|---|---|---|---|---|
+| single | -5 | -9.18 | -9.18 | +0.00 | 1.0 | 3 | pass |
+| single | 0 | -13.18 | -13.19 | -0.00 | -4.0 | 3 | pass |
+| single | 5 | -16.53 | -16.53 | -0.00 | -9.0 | 2 | pass |
+| single | 10 | -20.46 | -20.46 | +0.00 | -14.0 | 2 | pass |
+| single | 15 | -23.96 | -23.96 | +0.00 | -19.0 | 1 | pass |
+| single | 20 | -27.75 | -27.74 | +0.01 | -24.0 | 1 | pass |
+| single | 25 | -31.22 | -31.22 | +0.00 | -24.0 | 0 | pass |
+| single | 30 | -34.92 | -34.91 | +0.01 | -24.0 | 0 | pass |
+| short | -5 | -8.45 | -8.45 | +0.00 | 1.0 | 3 | pass |
+| short | 0 | -11.87 | -11.87 | +0.00 | -4.0 | 3 | pass |
+| short | 5 | -15.48 | -15.48 | +0.00 | -9.0 | 2 | pass |
+| short | 10 | -18.54 | -18.55 | -0.00 | -14.0 | 2 | pass |
+| short | 15 | -21.84 | -21.84 | +0.00 | -19.0 | 1 | pass |
+| short | 20 | -25.06 | -25.06 | +0.01 | -24.0 | 1 | pass |
+| short | 25 | -27.85 | -27.85 | +0.00 | -24.0 | 0 | pass |
+| short | 30 | -30.02 | -30.02 | +0.00 | -24.0 | 0 | pass |
+| medium | -5 | -7.63 | -7.63 | -0.00 | 1.0 | 3 | pass |
+| medium | 0 | -10.89 | -10.89 | +0.00 | -4.0 | 3 | pass |
+| medium | 5 | -14.38 | -14.38 | -0.00 | -9.0 | 2 | pass |
+| medium | 10 | -17.83 | -17.83 | +0.00 | -14.0 | 2 | pass |
+| medium | 15 | -21.15 | -21.15 | +0.00 | -19.0 | 1 | pass |
+| medium | 20 | -24.88 | -24.88 | -0.00 | -24.0 | 1 | pass |
+| medium | 25 | -28.28 | -28.27 | +0.00 | -24.0 | 0 | pass |
+| medium | 30 | -30.63 | -30.63 | +0.00 | -24.0 | 0 | pass |
+| long | -5 | -7.67 | -7.67 | -0.00 | 1.0 | 3 | pass |
+| long | 0 | -10.97 | -10.97 | +0.00 | -4.0 | 3 | pass |
+| long | 5 | -14.17 | -14.17 | +0.00 | -9.0 | 2 | pass |
+| long | 10 | -17.27 | -17.27 | -0.00 | -14.0 | 2 | pass |
+| long | 15 | -20.87 | -20.87 | -0.00 | -19.0 | 1 | pass |
+| long | 20 | -24.77 | -24.77 | +0.00 | -24.0 | 1 | pass |
+| long | 25 | -28.49 | -28.49 | -0.00 | -24.0 | 0 | pass |
+| long | 30 | -31.49 | -31.49 | +0.00 | -24.0 | 0 | pass |
+| edge | -5 | -7.43 | -7.43 | +0.00 | 1.0 | 3 | pass |
+| edge | 0 | -10.54 | -10.54 | -0.00 | -4.0 | 3 | pass |
+| edge | 5 | -14.01 | -14.01 | -0.00 | -9.0 | 2 | pass |
+| edge | 10 | -17.38 | -17.38 | -0.00 | -14.0 | 2 | pass |
+| edge | 15 | -20.99 | -20.99 | -0.00 | -19.0 | 1 | pass |
+| edge | 20 | -24.73 | -24.73 | +0.00 | -24.0 | 1 | pass |
+| edge | 25 | -27.59 | -27.59 | -0.00 | -24.0 | 0 | pass |
+| edge | 30 | -30.46 | -30.45 | +0.01 | -24.0 | 0 | pass |
 
 ## Noise estimate bias
 
