@@ -103,8 +103,10 @@ these:
   arrive before the SDRAM is ready again are answered ``not_ready``.
 * The host logic on ``core_clk`` is reset only with the board. The soft reset
   bits of the control register hold the chosen domain in reset for 16
-  ``core_clk`` cycles. The response to that write is still sent, because it
-  waits in the store until ``sdram_clk`` is back.
+  ``core_clk`` cycles. The response path runs on ``sdram_clk``, so a frame
+  that resets the SDRAM domain normally loses its own response, together
+  with any response not yet sent. The host reads the status register
+  afterwards to see the domain back.
 
 Register bus
 ------------
@@ -277,25 +279,37 @@ Verification
 ``host_top`` from its RGMII pins with frames made by
 ``tests/host/hostframes.py``. An estimator stand-in produces the
 least-squares stream while ``run`` is set, and ``tests/sim/sdram_model.sv``
-checks every command against the timing table above. The test checks
-register reads and writes, unmapped and write-only addresses, a full pilot
-table and a full coefficient table arriving at the table port, five kinds of
-bad frame (FCS, RX_ER, runt, unknown opcode, command past the payload) plus
-a frame of another EtherType, the error counters, a 40-word SDRAM round trip
-near the top of memory with a resent frame, a response that would not fit,
-a refused table write while running, a refused SDRAM read during capture, a
-two-slot capture with the immediate trigger read back at both ends of both
-ring slots, and a reset of ``rgmii_rx_clk`` in mid-frame followed at once by a
-good frame. It runs in about 15 s::
+checks every command against the timing table above. One run of about 35 ms
+of simulated time (30 s) covers:
+
+* register reads and writes, unmapped and write-only addresses
+* a full pilot table and a full coefficient table arriving at the table port
+* five kinds of bad frame (FCS, RX_ER, runt, unknown opcode, command past the
+  payload) and a frame of another EtherType, none of them answered, and the
+  error counters
+* a 40-word SDRAM round trip near the top of memory, with a resent frame, and
+  a response that would not fit
+* a refused table write while running and a refused SDRAM read during capture
+* captures with the immediate, slot-number, beam and threshold triggers, read
+  back at both ends of their ring slots
+* a reset of ``rgmii_rx_clk`` in mid-frame followed at once by a good frame
+* a reset of ``sdram_clk`` in mid-capture followed at once by an SDRAM read
+  (answered ``not_ready``, the trace idle with its lost flag) and the SDRAM
+  power-up sequence again
+* the SDRAM soft reset bit, after which SDRAM writes and reads work
+* six slow frames back to back, of which two are lost and answered on resend
+
+The tests run with::
 
     python3 -m pytest -q tests/host
 
 The SDRAM model was shown to catch a fault by setting ``T_RCD`` of
 ``sdram_ctrl`` to 2, which it reported on every ACTIVE.
 
-Not yet covered by a test: the slot-number, beam and threshold triggers,
-a capture that wraps the ring, a reset of ``sdram_clk`` or ``core_clk`` in
-mid-traffic, the four-slot limit of the frame store, and the soft reset bits.
+Not covered by a test yet: a capture that wraps the ring (it needs 130 ms of
+simulated time), post-trigger counts above 1, the soft reset bits of the
+other domains, and a reset of ``core_clk``, which only the board reset
+gives.
 
 Out-of-context timing
 ---------------------

@@ -460,7 +460,9 @@ A response is dropped, and counted, when no response slot frees within
 65,535 ``core_clk`` cycles, and then the command frame has not run.
 
 The soft reset bits hold their domain in reset for 16 ``core_clk`` cycles.
-The estimator's reset leaves the registers as they are. A write of the table
+The estimator's reset leaves the registers as they are. A reset of the SDRAM
+domain empties the response store, so the frame that asks for it gets no
+response unless its later commands outlast the reset. A write of the table
 windows is refused with status ``01`` while ``run`` is set or the estimator
 is busy, and nothing reaches the table.
 

@@ -48,6 +48,8 @@ module tb_host;
   assign sdram_dq = sdram_dq_oe ? sdram_dq_o : 'z;
 
   // estimator stand-in
+  int unsigned slot_cycle = 0;
+  logic [15:0] slot_number = 16'd100;
   logic        run, table_we, table_sel;
   logic [15:0] thr_factor;
   logic [31:0] noise_bound [3];
@@ -71,7 +73,7 @@ module tb_host;
     .sdram_clk_pin, .sdram_cke, .sdram_cs_n, .sdram_ras_n, .sdram_cas_n, .sdram_we_n,
     .sdram_ba, .sdram_a, .sdram_dqm, .sdram_dq_o, .sdram_dq_oe, .sdram_dq_i(sdram_dq),
     .run, .thr_factor, .noise_bound, .table_we, .table_sel, .table_addr, .table_wdata,
-    .core_busy(1'b0), .core_status({15'd0, run}), .sat_count, .loop_worst(16'd1234),
+    .core_busy(1'b0), .core_status(slot_number), .sat_count, .loop_worst(16'd1234),
     .ls_valid, .ls_data, .ls_sof, .ls_slot,
     .info_valid, .info_threshold, .info_beams,
     .link_in_status(32'h1), .link_in_count(link_count),
@@ -85,10 +87,8 @@ module tb_host;
   );
 
   // Least-squares stream while run is set: 98,304 values a slot, value
-  // {slot, index}, and one info event a group with threshold {slot, group}.
-  int unsigned slot_cycle = 0;
-  logic [15:0] slot_number = 16'd100;
-
+  // {slot, index}. One info event a group, whose threshold has bit 31 set in
+  // every third slot and whose beams shift by one each slot.
   always_ff @(posedge core_clk) begin
     ls_valid   <= 1'b0;
     ls_sof     <= 1'b0;
@@ -103,10 +103,10 @@ module tb_host;
       end
       if (slot_cycle % 6144 == 6143) begin
         info_valid     <= 1'b1;
-        info_threshold <= {slot_number, 16'(slot_cycle / 6144)};
+        info_threshold <= {slot_number % 3 == 2, slot_number[14:0], 16'(slot_cycle / 6144)};
         for (int layer = 0; layer < 4; layer++)
           for (int rank = 0; rank < 8; rank++)
-            info_beams[layer][rank] <= 5'(rank * 4 + layer);
+            info_beams[layer][rank] <= 5'(rank * 4 + layer + slot_number);
       end
       if (slot_cycle == SLOT_CYCLES - 1) slot_number <= slot_number + 1'b1;
     end

@@ -23,6 +23,7 @@ SOURCES = [
 ]
 
 RX_CYCLES_PER_SLOT = 250000   # 2 ms at 125 MHz
+START_CYCLES = 500            # SDRAM power-up in the testbench, in 8 ns cycles
 
 
 class Script:
@@ -52,6 +53,14 @@ class Script:
 
     def wait(self, cycles):
         self.lines.append(f"W {cycles:x}")
+
+    def now(self):
+        """RGMII cycles from the start of the testbench to the end of the script."""
+        total = START_CYCLES
+        for line in self.lines:
+            kind, value = line.split()
+            total += int(value, 16) if kind == "W" else 40 if kind == "R" else 1
+        return total
 
 
 def statuses(response):
@@ -128,6 +137,7 @@ def build_script():
         assert statuses(response) == ["ok", "refused", "ok"]
     s.send([hf.reg_write(hf.REG_CONTROL, 1), hf.reg_write(hf.PILOT_BASE, [1, 2]),
             hf.reg_write(hf.REG_TRACE_CONTROL, (1 << 8) | 3)], refused)
+    run_start = s.now() - 1000 + 200
     s.send([hf.reg_write(hf.REG_CONTROL, 1 | (1 << 16))])
     s.wait(RX_CYCLES_PER_SLOT // 2)
     def busy(response):
@@ -160,12 +170,107 @@ def build_script():
         assert (fcs_errors, length, opcode, lost, refused_count, dropped) == (2, 2, 1, 0, 1, 0)
         assert good_frames >= 10
     s.send([hf.reg_read(hf.REG_ERRORS, 7)], counters)
+    checks["run_start"] = run_start
 
     # an RGMII domain reset in mid-frame, then a frame at once
     cut = hf.rgmii_lines([hf.command_frame(950, [hf.reg_read(hf.REG_ID)])])
     s.lines += cut[:40] + ["R 3"] + cut[40:]
     s.send([hf.reg_read(hf.REG_ID)], lambda r: r.results[0].data == [hf.ID_VALUE] or pytest.fail("after reset"))
+
+    triggered_captures(s, run_start)
+    resets_and_limits(s)
     return s, checks
+
+
+def trigger_check(first, trigger, stop_ring):
+    """Check of a capture from slot first whose trigger slot is trigger, no post slots."""
+    ring = trigger - first
+    def check(response):
+        assert statuses(response) == ["ok"] * 4
+        status, info = response.results[0].data[0], response.results[1].data[0]
+        assert status & 0xF == 5, f"trace status {status:#x}"
+        assert (status >> 16) & 0x3F == stop_ring == ring
+        assert (status >> 8) & 0x7F == ring + 1
+        assert info == (1 << 31) | (ring << 16) | trigger, f"trigger {info:#x}"
+        assert response.results[2].data == [(trigger << 17) | k for k in range(2)]
+        assert response.results[3].data == [(first << 17) | 98303]
+    return check
+
+
+def triggered_captures(s, run_start):
+    """Slot-number, beam and threshold triggers, each with no post-trigger slot."""
+    def slot_now():
+        return 100 + (s.now() - run_start) // RX_CYCLES_PER_SLOT
+
+    def arm(kind, value, slots_ahead=False):
+        # arm in the middle of a slot, far from either boundary
+        phase = (s.now() - run_start) % RX_CYCLES_PER_SLOT
+        if not RX_CYCLES_PER_SLOT // 4 < phase < RX_CYCLES_PER_SLOT // 2:
+            s.wait((RX_CYCLES_PER_SLOT * 3 // 8 - phase) % RX_CYCLES_PER_SLOT)
+        current = slot_now()
+        if slots_ahead:
+            value += current
+        s.send([hf.reg_write(hf.REG_TRACE_CONTROL, kind), hf.reg_write(hf.REG_TRACE_VALUE, value),
+                hf.reg_write(hf.REG_CONTROL, 1 | (1 << 16))])
+        return current + 1
+
+    def read_back(first, trigger):
+        ring = trigger - first
+        s.wait((trigger + 1 - slot_now()) * RX_CYCLES_PER_SLOT)
+        s.send([hf.reg_read(hf.REG_TRACE_STATUS), hf.reg_read(hf.REG_TRACE_TRIGGER),
+                hf.sdram_read(hf.trace_slot_address(ring), 2),
+                hf.sdram_read(hf.trace_slot_address(0, 98303), 1)],
+               trigger_check(first, trigger, ring))
+
+    first = arm(0, 2, slots_ahead=True)
+    read_back(first, first + 1)
+
+    # beams shift by one a slot, so layer 1 lists beam 6 in slots 1 mod 4
+    first = arm(1, (1 << 8) | 6)
+    read_back(first, next(t for t in range(first, first + 4) if t % 4 == 1))
+
+    # bit 31 of the threshold is set in slots 2 mod 3
+    first = arm(2, 0x8000_0005)
+    read_back(first, next(t for t in range(first, first + 3) if t % 3 == 2))
+
+
+def resets_and_limits(s):
+    """SDRAM reset in mid-capture, a soft reset, and the four-slot store."""
+    s.send([hf.reg_write(hf.REG_TRACE_CONTROL, (3 << 8) | 3), hf.reg_write(hf.REG_CONTROL, 1 | (1 << 16))])
+    s.wait(RX_CYCLES_PER_SLOT * 3 // 2)
+    s.lines.append("R 4")
+    def during_power_up(response):
+        assert statuses(response) == ["not_ready", "ok"]
+        assert not (response.results[1].data[0] >> 21) & 1, "SDRAM ready during power-up"
+    s.send([hf.sdram_read(0, 1), hf.reg_read(hf.REG_STATUS)], during_power_up)
+    s.wait(5000)
+    def after_power_up(response):
+        assert statuses(response) == ["ok"] * 3
+        assert response.results[0].data[0] & 0xF == 8, "trace idle and lost"
+        assert (response.results[1].data[0] >> 21) & 1, "SDRAM ready"
+    s.send([hf.reg_read(hf.REG_TRACE_STATUS), hf.reg_read(hf.REG_STATUS), hf.sdram_read(0, 1)],
+           after_power_up)
+
+    # soft reset of the SDRAM domain by its control bit, which loses the answer
+    s.lines += hf.rgmii_lines([hf.command_frame(990, [hf.reg_write(hf.REG_CONTROL, 1 | (1 << 12))])])
+    s.wait(5000)
+    s.send([hf.sdram_write(0x700000, [5, 6]), hf.sdram_read(0x700000, 2)],
+           lambda r: r.results[1].data == [5, 6] or pytest.fail("after soft reset"))
+
+    # six slow frames back to back: four fit the store, two are lost and resent
+    frames = [[hf.sdram_read(0x700000, 200)] for _ in range(6)]
+    sequences = [s.sequence + k for k in range(6)]
+    for sequence, commands in zip(sequences, frames):
+        s.lines += hf.rgmii_lines([hf.command_frame(sequence, commands)])
+        s.expect[sequence] = lambda r: statuses(r) == ["ok"] or pytest.fail("slow frame")
+    s.sequence += 6
+    s.wait(6 * 200 * 40 * 5 // 2)
+    def lost(response):
+        assert response.results[0].data[3] == 2, f"lost frames {response.results[0].data[3]}"
+    s.send([hf.reg_read(hf.REG_ERRORS, 7)], lost)
+    for sequence, commands in zip(sequences[4:], frames[4:]):
+        s.lines += hf.rgmii_lines([hf.command_frame(sequence, commands)])
+    s.wait(2 * 200 * 40 * 5 // 2)
 
 
 @pytest.fixture(scope="module")
@@ -201,7 +306,7 @@ def test_every_frame_answered_once(run):
         response = hf.parse_response(frame[8:])
         assert response.destination == hf.HOST_MAC and response.source == hf.BOARD_MAC
         answered.setdefault(response.sequence, []).append(response)
-    assert 900 not in answered and 950 not in answered
+    assert 900 not in answered and 950 not in answered and 990 not in answered
     assert sorted(answered) == sorted(script.expect)
     for sequence, check in script.expect.items():
         for response in answered[sequence]:

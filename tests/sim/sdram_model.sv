@@ -119,9 +119,16 @@ module sdram_model #(
     command = {cs_n, ras_n, cas_n, we_n};
     bank    = ba;
 
-    // commands are ignored while CKE is low at power-up
-    if (!cke && mode_set) fail("CKE low, power-down is not used");
-    if (!cke) command = 4'b0111;
+    // CKE low means the controller is in reset. Commands are ignored, and
+    // once CKE is back the whole power-up sequence must follow again. The
+    // refresh gap of a restart is not checked, because it is within the
+    // retention time when refresh runs at twice the needed rate.
+    if (!cke) begin
+      command        = 4'b0111;
+      mode_set       = 1'b0;
+      precharged_all = 1'b0;
+      refresh_count  = 0;
+    end
 
     if (command[3] == 1'b0 && command != 4'b0111) begin
       if ($realtime < INIT_TIME) fail("command before the power-up wait");
