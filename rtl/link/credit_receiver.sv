@@ -2,7 +2,9 @@
 //
 // The credit pair is brought in through a two-flop synchronizer and sampled
 // five times per 40 ns bit. A falling edge after a high level starts a
-// message, and each bit is the majority of its middle three samples. A message
+// message, and each bit is the majority of its middle three samples. Once a
+// message has passed, starts are taken only where the 920 ns message period
+// puts them, so bit errors and glitches cannot move the framing. A message
 // whose stop bit or CRC-4 is wrong is dropped and counted.
 module credit_receiver (
   input  logic        clk,
@@ -22,6 +24,11 @@ module credit_receiver (
   localparam logic [4:0] LAST_DATA_BIT = 5'(DATA_BITS);
   localparam logic [4:0] STOP_BIT = 5'(DATA_BITS + CRC_BITS + 1);
 
+  // 23 bits of 5 samples, and the window of a period-locked start
+  localparam logic [6:0] LAST_PHASE = 7'd114;
+  localparam logic [6:0] WINDOW = 7'd2;
+  localparam logic [2:0] MISS_LIMIT = 3'd4;
+
   logic line;
 
   sync_bits #(.WIDTH(1), .RESET_VALUE(1'b1)) u_sync (
@@ -31,8 +38,6 @@ module credit_receiver (
   // bit timing
   logic       busy;
   logic       armed;
-  logic       hunting;
-  logic       failed_last;
   logic [2:0] sample_index;
   logic [4:0] bit_index;
   logic [1:0] ones;
@@ -44,17 +49,37 @@ module credit_receiver (
   assign bit_done  = busy && sample_index == 3'd3;
   assign bit_value = (ones + line) >= 2'd2;
 
+  // message framing
+  logic       locked;
+  logic       hunting;
+  logic       failed_last;
+  logic [6:0] phase;
+  logic [2:0] missed;
+  logic       in_window;
+  logic       edge_seen;
+  logic       take_edge;
+
+  assign in_window = phase <= WINDOW || phase >= LAST_PHASE + 7'd1 - WINDOW;
+  assign edge_seen = !busy && armed && !line;
+  assign take_edge = edge_seen && (locked ? in_window : !hunting);
+
   // message contents
   logic [DATA_BITS-1:0] data;
   logic [CRC_BITS-1:0]  crc_received;
   logic [CRC_BITS-1:0]  crc_computed;
+  logic                 message_good;
+
+  assign message_good = bit_value && crc_received == crc_computed;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       busy          <= 1'b0;
       armed         <= 1'b0;
+      locked        <= 1'b0;
       hunting       <= 1'b0;
       failed_last   <= 1'b0;
+      phase         <= '0;
+      missed        <= '0;
       sample_index  <= '0;
       bit_index     <= '0;
       ones          <= '0;
@@ -69,17 +94,23 @@ module credit_receiver (
     end else begin
       message_valid <= 1'b0;
       message_error <= 1'b0;
+      phase         <= phase == LAST_PHASE ? '0 : phase + 7'd1;
 
-      // Messages come back to back, so a receiver that starts on a wrong edge
-      // could stay there for good. After two bad messages in a row we pass
-      // over one more falling edge than before, which walks through every
-      // edge of a message. One bad message alone is taken as a bit error.
+      // A locked receiver that sees no start in a window counts a miss, and
+      // after four misses it searches for the framing again.
+      if (locked && !busy && phase == WINDOW + 7'd1) begin
+        missed <= missed + 3'd1;
+        if (missed == MISS_LIMIT - 3'd1) locked <= 1'b0;
+      end
+
+      // While searching, two bad messages in a row pass over one more falling
+      // edge than before, which walks through every edge of a message.
       if (!busy) begin
         armed <= line;
-        if (armed && !line && hunting) begin
-          hunting <= 1'b0;
-        end else if (armed && !line) begin
+        if (edge_seen && !locked && hunting) hunting <= 1'b0;
+        if (take_edge) begin
           busy         <= 1'b1;
+          phase        <= 7'd1;
           sample_index <= 3'd1;
           bit_index    <= '0;
           ones         <= '0;
@@ -110,18 +141,23 @@ module credit_receiver (
 
           // stop bit
           if (bit_index == STOP_BIT) begin
-            busy  <= 1'b0;
-            armed <= bit_value;
-            if (bit_value && crc_received == crc_computed) begin
+            busy        <= 1'b0;
+            armed       <= bit_value;
+            failed_last <= !message_good;
+            if (message_good) begin
               message_valid <= 1'b1;
               message_freed <= data[11:0];
               message_epoch <= data[15:12];
               message_train <= data[16];
-              failed_last   <= 1'b0;
+              locked        <= 1'b1;
+              missed        <= '0;
             end else begin
               message_error <= 1'b1;
-              failed_last   <= 1'b1;
-              hunting       <= failed_last;
+              hunting       <= !locked && failed_last;
+              if (locked) begin
+                missed <= missed + 3'd1;
+                if (missed == MISS_LIMIT - 3'd1) locked <= 1'b0;
+              end
             end
           end
         end

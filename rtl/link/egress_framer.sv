@@ -10,8 +10,8 @@
 module egress_framer #(
   parameter int SLOT_BITS = 2,
   parameter int CAPACITY = 16,
-  parameter int FRESH_CYCLES = 230,
-  parameter int STALE_CYCLES = 460
+  parameter int FRESH_CYCLES = 1150,
+  parameter int STALE_CYCLES = 1380
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
@@ -22,7 +22,6 @@ module egress_framer #(
   input  logic [SLOT_BITS-1:0] store_slot,
   input  logic [9:0]           store_descriptor,
   output logic                 store_pop,
-  output logic                 ram_read,
   output logic [SLOT_BITS+6:0] ram_address,
   input  logic [63:0]          ram_data,
 
@@ -56,11 +55,25 @@ module egress_framer #(
   localparam logic [AGE_W-1:0] AGE_FRESH = AGE_W'(FRESH_CYCLES);
   localparam logic [AGE_W-1:0] AGE_STALE = AGE_W'(STALE_CYCLES);
 
-  function automatic logic [31:0] crc32_word(input logic [31:0] crc, input logic [31:0] word);
-    logic [31:0] next = crc ^ word;
-    for (int i = 0; i < 32; i++) next = (next >> 1) ^ (next[0] ? 32'hEDB8_8320 : 32'h0);
-    return next;
+  // CRC-32 over whole words as parity matrices. Row j lists the bits of
+  // {data, state} whose parity is bit j of the next state, so each bit is one
+  // balanced XOR tree instead of unrolled shift steps.
+  function automatic logic [31:0][95:0] crc32_rows(input int data_bits);
+    logic [95:0] state [32];
+    logic [95:0] feedback;
+    logic [31:0][95:0] rows;
+    for (int j = 0; j < 32; j++) state[j] = 96'd1 << j;
+    for (int i = 0; i < data_bits; i++) begin
+      feedback = state[0] ^ (96'd1 << (32 + i));
+      for (int j = 0; j < 31; j++) state[j] = state[j+1] ^ (crc_pkg::CRC32_POLY[j] ? feedback : 96'd0);
+      state[31] = crc_pkg::CRC32_POLY[31] ? feedback : 96'd0;
+    end
+    for (int j = 0; j < 32; j++) rows[j] = state[j];
+    return rows;
   endfunction
+
+  localparam logic [31:0][95:0] CRC_WORD = crc32_rows(32);
+  localparam logic [31:0][95:0] CRC_PAIR = crc32_rows(64);
 
   // last credit message and its age
   logic             have_message;
@@ -106,18 +119,48 @@ module egress_framer #(
   logic [9:0] head;
   logic [11:0] outstanding;
 
-  assign head        = store_descriptor;
   assign new_epoch   = have_message && latest_epoch != epoch && !latest_train;
-  assign stale       = age == AGE_STALE;
   assign outstanding = block_count - latest_freed;
-  assign has_credit  = latest_epoch == epoch && outstanding < 12'(CAPACITY);
-  assign orphan      = active && store_avail && !in_slot && !head[9];
+
+  // Credit and freshness are registered to keep the subtract off the word
+  // path. A block never starts in the cycle after the count moves (the CRC
+  // word), so has_credit is never older than the count it compares. Its other
+  // inputs only grow the credit or block the start through new_epoch.
+  logic fresh;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      has_credit <= 1'b0;
+      fresh      <= 1'b0;
+      stale      <= 1'b1;
+    end else begin
+      has_credit <= latest_epoch == epoch && outstanding < 12'(CAPACITY);
+      fresh      <= age < AGE_FRESH;
+      stale      <= age == AGE_STALE;
+    end
+  end
+  // The head descriptor is registered, so it is one cycle behind the store
+  // after a pop. Nothing is decided in that cycle (settled low).
+  logic settled;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head    <= '0;
+      settled <= 1'b0;
+    end else begin
+      head    <= store_descriptor;
+      settled <= !store_pop;
+    end
+  end
+
+  assign orphan      = active && settled && store_avail && !in_slot && !head[9];
 
   // The kind of the word in tx_word says what is loaded next. Decisions are
   // taken while it is an idle, training or CRC word.
   kind_t       kind;
   logic [7:0]  loaded;
-  logic [7:0]  next_index;
+  logic [7:0]  upcoming;
+  logic        blank;
   logic [31:0] next_payload;
   logic [31:0] crc;
   logic [31:0] crc_next;
@@ -128,26 +171,55 @@ module egress_framer #(
   logic        cut;
   logic        cut_pending;
   logic        skipping;
+  logic [6:0]  read_index;
+  logic        primed;
 
   assign in_block     = kind == HEADER || kind == PAYLOAD;
   assign abort        = in_block && (latest_train || !store_run);
   assign decide       = !in_block || abort;
   assign last_payload = kind == PAYLOAD && loaded == 8'd255;
 
-  assign start = active && !in_block && mode == RUN && !new_epoch && !stale && !latest_train &&
-                 age < AGE_FRESH && has_credit && store_avail && !orphan;
+  assign start = active && (kind == IDLE || kind == TRAIN) && mode == RUN && !new_epoch && !stale &&
+                 !latest_train && fresh && has_credit && store_avail && settled && !orphan && primed;
 
-  assign crc_next  = crc32_word(kind == HEADER ? 32'hFFFF_FFFF : crc, tx_word);
+  // The CRC runs one 64-bit store word at a time in two registered steps:
+  // the data term of a word is taken from a copy of ram_data, and the state
+  // is advanced on the odd cycles. The last step goes straight into the CRC
+  // word, so the block still ends without a gap.
+  logic [63:0] pair_data;
+  logic [31:0] crc_header;
+  logic [31:0] pair_term;
+  logic [31:0] pair_term_q;
+  logic        pair_used_q;
+  logic        pair_step;
+
+  for (genvar j = 0; j < 32; j++) begin : g_crc
+    assign crc_header[j] = ^({32'd0, tx_word, 32'hFFFF_FFFF} & CRC_WORD[j]);
+    assign pair_term[j]  = ^({pair_data, 32'd0} & CRC_PAIR[j]);
+    assign crc_next[j]   = ^({64'd0, crc} & CRC_PAIR[j]) ^ (pair_used_q & pair_term_q[j]);
+  end
+
+  // pair_data holds store word loaded/2 while a payload word is in tx_word
+  assign pair_step = kind == PAYLOAD && loaded[0];
+
+  always_ff @(posedge clk) begin
+    pair_data   <= ram_data;
+    pair_term_q <= pair_term;
+    pair_used_q <= loaded[7:1] <= head[7:1];
+  end
   assign store_pop = (!in_block && orphan) || (last_payload && !abort);
 
-  // Payload words come from the store 64 bits at a time, low half first. The
-  // read of the next 64-bit word is issued while its predecessor's high half
-  // is loaded.
-  assign next_index   = kind == HEADER ? 8'd0 : loaded + 8'd1;
-  assign next_payload = next_index > head[7:0] ? 32'd0 :
-                        next_index[0] ? ram_data[63:32] : ram_data[31:0];
-  assign ram_read     = start || (kind == PAYLOAD && !loaded[0]);
-  assign ram_address  = {store_slot, start ? 7'd0 : loaded[7:1] + 7'd1};
+  // Payload words come from the store 64 bits at a time, low half first, two
+  // cycles after their address. Between blocks word 0 of the head is read, so
+  // a block can start once that read was taken with the head already in the
+  // store (primed). Words past the used count go out as zero.
+  assign read_index   = kind == HEADER ? 7'd1 : in_block ? 7'((loaded + 8'd3) >> 1) : 7'd0;
+  assign ram_address  = {store_slot, read_index};
+  assign next_payload = blank ? 32'd0 : upcoming[0] ? ram_data[63:32] : ram_data[31:0];
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) primed <= 1'b0;
+    else        primed <= !in_block && store_avail && !store_pop;
 
   // A slot is cut by a store restart, or by a new or stale epoch between its
   // blocks. A run of orphans with no cut before it is reported once.
@@ -164,11 +236,14 @@ module egress_framer #(
       slot_cut    <= 1'b0;
       kind        <= IDLE;
       loaded      <= '0;
+      upcoming    <= '0;
+      blank       <= 1'b0;
       crc         <= '0;
       tx_word     <= {IDLE_TAG, 24'd0};
     end else begin
       slot_cut <= 1'b0;
-      crc      <= crc_next;
+      if (kind == HEADER) crc <= crc_header;
+      else if (pair_step) crc <= crc_next;
 
       // A store restart in mid-block leaves the far end with a broken block,
       // which it takes as a fault. Waiting for its new epoch keeps the next
@@ -220,8 +295,10 @@ module egress_framer #(
       // next link word
       if (decide) begin
         if (start) begin
-          kind    <= HEADER;
-          tx_word <= {epoch, block_count, head[9:8], 6'd0, head[7:0]};
+          kind     <= HEADER;
+          tx_word  <= {epoch, block_count, head[9:8], 6'd0, head[7:0]};
+          upcoming <= '0;
+          blank    <= 1'b0;
         end else if (have_message && latest_train) begin
           kind    <= TRAIN;
           tx_word <= TRAINING_WORD;
@@ -234,9 +311,11 @@ module egress_framer #(
         tx_word     <= ~crc_next;
         block_count <= block_count + 12'd1;
       end else begin
-        kind    <= PAYLOAD;
-        loaded  <= next_index;
-        tx_word <= next_payload;
+        kind     <= PAYLOAD;
+        loaded   <= upcoming;
+        upcoming <= upcoming + 8'd1;
+        blank    <= blank || upcoming == head[7:0];
+        tx_word  <= next_payload;
       end
     end
   end

@@ -9,8 +9,8 @@
 // words on the 250 MHz edge clock.
 module link_tx #(
   parameter int CAPACITY = 16,
-  parameter int FRESH_CYCLES = 230,
-  parameter int STALE_CYCLES = 460
+  parameter int FRESH_CYCLES = 1150,
+  parameter int STALE_CYCLES = 1380
 ) (
   // core output stream
   input  logic        core_clk,
@@ -50,7 +50,7 @@ module link_tx #(
   logic [SLOT_BITS-1:0] wr_slot;
   logic                 rd_run, rd_avail, pop;
   logic [SLOT_BITS-1:0] rd_slot;
-  logic                 ram_write, ram_read;
+  logic                 ram_write;
   logic [SLOT_BITS+6:0] ram_write_address, ram_read_address;
   logic [63:0]          ram_write_data, ram_read_data;
   logic                 descriptor_write;
@@ -64,9 +64,9 @@ module link_tx #(
     .rd_index(rd_slot), .rd_run
   );
 
-  dual_clock_ram #(.WIDTH(64), .ADDR_W(SLOT_BITS + 7)) u_store_ram (
+  egress_store_ram u_store_ram (
     .wr_clk(core_clk), .wr_en(ram_write), .wr_addr(ram_write_address), .wr_data(ram_write_data),
-    .rd_clk(link_tx_clk), .rd_en(ram_read), .rd_addr(ram_read_address), .rd_data(ram_read_data)
+    .rd_clk(link_tx_clk), .rd_addr(ram_read_address), .rd_data(ram_read_data)
   );
 
   // Descriptors are written on core_clk and read on link_tx_clk. A slot is
@@ -106,7 +106,7 @@ module link_tx #(
     .clk(link_tx_clk), .rst_n(link_tx_rst_n),
     .store_run(rd_run), .store_avail(rd_avail), .store_slot(rd_slot),
     .store_descriptor(descriptors[rd_slot]), .store_pop(pop),
-    .ram_read, .ram_address(ram_read_address), .ram_data(ram_read_data),
+    .ram_address(ram_read_address), .ram_data(ram_read_data),
     .message_valid, .message_freed, .message_epoch, .message_train,
     .tx_word, .tx_frame, .running, .training, .epoch, .slot_cut
   );
