@@ -259,7 +259,7 @@ sets ``last`` on the final point of the highest selected beam of its layer,
 which is rank 7 when eight beams are selected. ``noise_select`` takes one
 ``vec`` record a phase, engine 0 first, and holds an engine that has sent its
 ``last`` record until the group is finished. It sends ``thr`` to both engines
-before the ``info`` record.
+and the ``info`` record in the same phase.
 
 The threshold of a group must reach its engine at most 2,048 core cycles after
 the last tap of the group leaves the IFFT, which is when the first tap of the

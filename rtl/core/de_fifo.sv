@@ -21,7 +21,8 @@ module de_fifo #(
   logic [PW:0] count, count_next;
   logic take;
 
-  // a pop of an empty FIFO is ignored
+  // A pop of an empty FIFO is ignored. room is low in reset, so the port
+  // refuses transfers until the first edge after reset ends.
   assign take = pop && head_valid;
   assign count_next = count + (PW+1)'(push) - (PW+1)'(take);
   assign head_data = store[read_ptr];
@@ -35,7 +36,7 @@ module de_fifo #(
       read_ptr <= '0;
       count <= '0;
       head_valid <= 1'b0;
-      room <= 1'b1;
+      room <= 1'b0;
     end else begin
       if (push) write_ptr <= (write_ptr == PW'(DEPTH - 1)) ? '0 : write_ptr + 1'b1;
       if (take) read_ptr <= (read_ptr == PW'(DEPTH - 1)) ? '0 : read_ptr + 1'b1;

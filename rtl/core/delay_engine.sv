@@ -451,6 +451,7 @@ module delay_engine
   logic [PWR_W:0] back_power_flagged;
   /* verilator lint_on UNUSEDSIGNAL */
   logic [PWR_W-1:0] back_power;
+  logic [PWR_W:0] below_threshold;
   logic [5:0] back_pilot_count;
 
   assign back_start = !back_active && thr_head_valid && tap_state[back_bank] == TAP_FULL;
@@ -461,6 +462,9 @@ module delay_engine
   assign tap_ren_n = !(en_back && back_active);
   assign tap_raddr = {back_bank, back_vector, back_point};
   assign back_power_flagged = tap_power(back_square_i, back_square_q);
+
+  // the borrow maps onto one carry chain, a plain "<" does not
+  assign below_threshold = {1'b0, back_power} - {1'b0, back_threshold};
 
   // lowest selected vector still to do
   assign back_pool = back_active ? back_left : thr_head.mask;
@@ -530,7 +534,7 @@ module delay_engine
       back_power <= back_power_flagged[PWR_W-1:0];
 
       back_tag5 <= back_tag4;
-      back_data5 <= (back_power < back_threshold) ? '0 : back_data4;
+      back_data5 <= below_threshold[PWR_W] ? '0 : back_data4;
     end
 
   logic out_valid;

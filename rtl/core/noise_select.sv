@@ -3,10 +3,11 @@
 // We take the 128 vector records of a group from both engines, one a step, and
 // keep two kinds of insertion list: the NOISE_Q smallest window sums with their
 // running sum, and the eight strongest beams of each layer. Once both engines
-// have sent their last record, noise, threshold and class are worked out in a
-// few steps, each engine gets its thr record, and the info record follows after
-// the masks have been scanned into ascending beam lists. Everything here steps
-// on the phase enable of chest_clkdiv4, which is the divided clock in silicon.
+// have sent their last record, noise, threshold and class take three steps, a
+// scan over the 32 beams turns the lists into masks and ascending beam lists,
+// and then both thr records and the info record leave together. Everything
+// here steps on the phase enable of chest_clkdiv4, the divided clock in
+// silicon.
 // Status outputs that a unit does not need are left open.
 /* verilator lint_off PINCONNECTEMPTY */
 module noise_select
@@ -62,7 +63,7 @@ module noise_select
   } info_t;
 
   typedef enum logic [2:0] {
-    COLLECT, NOISE, SCALE, THRESHOLD, SEND, SCAN, INFO
+    COLLECT, NOISE, SCALE, THRESHOLD, SCAN, SEND
   } state_t;
 
   // Unit enable, changed only on the phase
@@ -116,15 +117,20 @@ module noise_select
   logic [NOISE_Q-1:0] low_used, low_below;
   logic [NOISE_SUM_W-1:0] noise_total;
 
+  // Compares are written as the borrow of a subtraction, which yosys maps
+  // onto one carry chain. A plain "<" came out at about twice the LUTs.
   for (genvar i = 0; i < NOISE_Q; i++) begin : g_low
-    assign low_below[i] = !low_used[i] || current.window < low_sum[i];
+    logic [SUM_W:0] difference;
+    assign difference = {1'b0, current.window} - {1'b0, low_sum[i]};
+    assign low_below[i] = !low_used[i] || difference[SUM_W];
   end
 
   // Strongest vector powers per layer, descending, lower beam first on a tie
   logic [KEY_W-1:0] current_key;
   logic [N_LAYER-1:0][N_SEL-1:0][KEY_W-1:0] top_key;
   logic [N_LAYER-1:0][N_SEL-1:0] top_used;
-  logic [N_LAYER-1:0][N_BEAM-1:0] layer_mask;
+  logic [N_LAYER-1:0] scan_hit;
+  logic [4:0] scan_beam;
   logic clear_lists;
 
   assign current_key = {current.power, ~current.beam};
@@ -134,7 +140,9 @@ module noise_select
     logic insert;
 
     for (genvar i = 0; i < N_SEL; i++) begin : g_top
-      assign above[i] = !top_used[l][i] || current_key > top_key[l][i];
+      logic [KEY_W:0] difference;
+      assign difference = {1'b0, top_key[l][i]} - {1'b0, current_key};
+      assign above[i] = !top_used[l][i] || difference[KEY_W];
     end
 
     assign insert = take && current.layer == l && above[N_SEL-1];
@@ -151,10 +159,11 @@ module noise_select
           if (above[i]) top_key[l][i] <= above[i-1] ? top_key[l][i-1] : current_key;
       end
 
+    // is the beam under scan in the list
     always_comb begin
-      layer_mask[l] = '0;
+      scan_hit[l] = 1'b0;
       for (int i = 0; i < N_SEL; i++)
-        if (top_used[l][i]) layer_mask[l][~top_key[l][i][4:0]] = 1'b1;
+        if (top_used[l][i] && ~top_key[l][i][4:0] == scan_beam) scan_hit[l] = 1'b1;
     end
   end
 
@@ -169,7 +178,6 @@ module noise_select
   logic [PWR_W+16:0] threshold_product;
   logic [1:0] noise_class;
   logic [N_LAYER-1:0][N_BEAM-1:0] mask;
-  logic [4:0] scan_beam;
   logic [N_LAYER-1:0][2:0] scan_rank;
   logic [N_LAYER-1:0][N_SEL-1:0][4:0] beams;
 
@@ -197,16 +205,15 @@ module noise_select
         end
         NOISE: state <= SCALE;
         SCALE: state <= THRESHOLD;
-        THRESHOLD: state <= SEND;
+        THRESHOLD: state <= SCAN;
+        SCAN: if (scan_beam == 5'd31) state <= SEND;
         SEND: begin
-          state <= SCAN;
+          state <= COLLECT;
           engine_done <= '0;
           low_used <= '0;
           noise_total <= '0;
           first <= 1'b1;
         end
-        SCAN: if (scan_beam == 5'd31) state <= INFO;
-        INFO: state <= COLLECT;
         default: state <= COLLECT;
       endcase
     end
@@ -230,7 +237,6 @@ module noise_select
         NOISE: begin
           noise_product <= $bits(noise_product)'(noise_total) * $bits(noise_product)'(NOISE_CORR)
                            + $bits(noise_product)'(1 << (NOISE_SHIFT - 1));
-          mask <= layer_mask;
         end
         SCALE: begin
           noise <= ((noise_product >> NOISE_SHIFT) > $bits(noise_product)'({PWR_W{1'b1}}))
@@ -241,21 +247,21 @@ module noise_select
                                + $bits(threshold_product)'(1 << (THR_FRAC - 1));
           noise_class <= 2'(noise > class_bound[0]) + 2'(noise > class_bound[1])
                          + 2'(noise > class_bound[2]);
-        end
-        SEND: begin
-          threshold <= ((threshold_product >> THR_FRAC) > $bits(threshold_product)'({PWR_W{1'b1}}))
-                       ? '1 : PWR_W'(threshold_product >> THR_FRAC);
           scan_beam <= '0;
           scan_rank <= '0;
         end
         SCAN: begin
+          threshold <= ((threshold_product >> THR_FRAC) > $bits(threshold_product)'({PWR_W{1'b1}}))
+                       ? '1 : PWR_W'(threshold_product >> THR_FRAC);
           scan_beam <= scan_beam + 1'b1;
-          for (int l = 0; l < N_LAYER; l++)
-            if (mask[l][scan_beam]) begin
+          for (int l = 0; l < N_LAYER; l++) begin
+            mask[l] <= {scan_hit[l], mask[l][N_BEAM-1:1]};
+            if (scan_hit[l]) begin
               for (int r = 0; r < N_SEL; r++)
                 if (scan_rank[l] == 3'(r)) beams[l][r] <= scan_beam;
               scan_rank[l] <= scan_rank[l] + 1'b1;
             end
+          end
         end
         default: ;
       endcase
@@ -267,8 +273,8 @@ module noise_select
   logic [1:0] thr_push;
   logic info_push;
 
-  assign thr_push = {2{step && state == SCAN && scan_beam == '0}};
-  assign info_push = step && state == INFO;
+  assign thr_push = {2{step && state == SEND}};
+  assign info_push = step && state == SEND;
 
   for (genvar e = 0; e < 2; e++) begin : g_engine_out
     de_fifo #(.WIDTH($bits(thr_t)), .DEPTH(2)) u_thr_fifo (
