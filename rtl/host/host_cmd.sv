@@ -107,7 +107,8 @@ module host_cmd
 
   assign is_write      = opcode == OP_REG_WRITE || opcode == OP_SDRAM_WRITE;
   assign is_sdram      = opcode == OP_SDRAM_WRITE || opcode == OP_SDRAM_READ;
-  assign valid_opcode  = fetched[31:24] inside {OP_REG_WRITE, OP_REG_READ, OP_SDRAM_WRITE, OP_SDRAM_READ};
+  assign valid_opcode  = fetched[31:24] == OP_REG_WRITE || fetched[31:24] == OP_REG_READ
+                       || fetched[31:24] == OP_SDRAM_WRITE || fetched[31:24] == OP_SDRAM_READ;
   assign command_words = 17'd2 + ((fetched[31:24] == OP_REG_WRITE || fetched[31:24] == OP_SDRAM_WRITE)
                                   ? {1'b0, fetched[15:0]} : 17'd0);
   assign response_need = write_pos + 17'd2 + (is_write ? 17'd0 : {1'b0, word_count})

@@ -68,7 +68,7 @@ package host_pkg;
     logic [31:0] c;
     c = crc ^ {24'h0, data};
     for (int i = 0; i < 8; i++)
-      c = c[0] ? (c >> 1) ^ crc_pkg::CRC32_POLY : c >> 1;
+      c = c[0] ? (c >> 1) ^ 32'hEDB88320 : c >> 1;
     return c;
   endfunction
 

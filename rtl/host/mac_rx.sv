@@ -82,7 +82,10 @@ module mac_rx
         // a reset may end in mid-frame, so wait for the gap first
         WAIT_IDLE: if (!rx_dv) state <= IDLE;
 
-        IDLE: if (rx_dv) state <= (rx_data == 8'h55 && !rx_er) ? PREAMBLE : WAIT_IDLE;
+        IDLE: if (rx_dv) begin
+          if (rx_data == 8'h55 && !rx_er) state <= PREAMBLE;
+          else                            state <= WAIT_IDLE;
+        end
 
         PREAMBLE: begin
           count     <= '0;

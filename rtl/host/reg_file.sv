@@ -87,7 +87,7 @@ module reg_file
       bus_status  <= BUS_OK;
       run         <= 1'b0;
       thr_factor  <= 16'h0100;
-      noise_bound <= '{default: '0};
+      for (int i = 0; i < 3; i++) noise_bound[i] <= '0;
       table_we    <= 1'b0;
       table_sel   <= 1'b0;
       table_addr  <= '0;

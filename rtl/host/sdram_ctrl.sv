@@ -292,7 +292,7 @@ module sdram_ctrl
     if (!rst_n) begin
       pipe_valid     <= '0;
       pipe_read      <= '0;
-      pipe_tag       <= '{default: '0};
+      for (int i = 0; i <= READ_LATENCY; i++) pipe_tag[i] <= '0;
       host_rsp_valid <= 1'b0;
       host_rsp_tag   <= '0;
       host_rsp_data  <= '0;

@@ -71,13 +71,16 @@ module trace_capture
   logic        done_toggle, done_seen, done_seen_last, writer_running, running_seen;
 
   // trigger events
-  logic beam_hit, event_hit, start_hit;
+  logic       beam_hit, event_hit, start_hit;
+  logic [7:0] rank_hit [4];
 
-  always_comb begin
-    beam_hit = 1'b0;
-    for (int rank = 0; rank < N_RANK; rank++)
-      if (info_beams[value[9:8]][rank] == value[4:0]) beam_hit = 1'b1;
+  for (genvar layer = 0; layer < 4; layer++) begin : g_layer
+    for (genvar rank = 0; rank < N_RANK; rank++) begin : g_rank
+      assign rank_hit[layer][rank] = info_beams[layer][rank] == value[4:0];
+    end
   end
+
+  assign beam_hit = rank_hit[value[9:8]] != 0;
 
   assign start_hit = kind == KIND_IMMEDIATE || (kind == KIND_SLOT && ls_slot == value[15:0]);
   always_comb begin

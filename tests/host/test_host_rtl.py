@@ -12,7 +12,7 @@ import hostframes as hf  # noqa: E402
 ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
 OUT = os.path.join(ROOT, "build", "host", "tb")
 SOURCES = [
-    "tests/sim/tb_pkg.sv", "rtl/lib/crc_pkg.sv", "rtl/host/host_pkg.sv",
+    "tests/sim/tb_pkg.sv", "rtl/host/host_pkg.sv",
     "rtl/lib/reset_sync.sv", "rtl/lib/sync_bits.sv", "rtl/lib/dual_clock_ram.sv",
     "rtl/lib/async_fifo_ctrl.sv", "rtl/lib/async_fifo.sv",
     "rtl/sim/IDDRX1F.sv", "rtl/sim/ODDRX1F.sv",
