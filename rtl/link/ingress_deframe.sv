@@ -1,0 +1,216 @@
+// Block check on link_rx_clk: frame patterns, CRC, epoch and sequence
+//
+// Each block is written into the block store as it arrives and committed
+// only when its CRC word matches, it belongs to the epoch we last learned
+// from the core side, and its sequence number is the next one expected.
+// Faults block further stores until the core answers with a new epoch token,
+// and each kind of fault flips its own toggle towards the core.
+module ingress_deframe
+  import crc_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst_n,
+
+  input  logic        aligned_in,
+  input  logic [63:0] data_in,
+  input  logic [3:0]  frame_in,
+  output logic        frame_error,
+
+  input  logic        token_sync,
+  input  logic [3:0]  epoch_sync,
+  output logic        token_ack,
+  output logic        blocked,
+  output logic        running,
+
+  input  logic        wr_space,
+  output logic        wr_word_en,
+  output logic [5:0]  wr_word_addr,
+  output logic [63:0] wr_word_data,
+  output logic        wr_commit,
+  output logic [29:0] wr_desc,
+
+  output logic        crc_toggle,
+  output logic        frame_toggle,
+  output logic        gap_toggle,
+  output logic        overflow_toggle,
+  output logic        resync_toggle
+);
+
+  localparam logic [3:0] PAT_HEADER  = 4'b1110;
+  localparam logic [3:0] PAT_PAYLOAD = 4'b1010;
+  localparam logic [3:0] PAT_IDLE    = 4'b1100;
+  localparam logic [3:0] PAT_TRAIN   = 4'b1000;
+
+  logic        in_block, room;
+  logic [6:0]  count;
+  logic [31:0] crc;
+  logic [63:10] header;
+  logic [3:0]  epoch;
+  logic [15:0] expect_seq;
+  logic        need_learn;
+  logic [1:0]  learn_wait;
+  logic [5:0]  resync_holdoff;
+  logic        frame_reported;
+  logic        seq_ok;
+
+  // header fields
+  logic [3:0]  hdr_epoch;
+  logic [15:0] hdr_seq, hdr_slot;
+  logic [9:0]  hdr_index;
+
+  assign hdr_epoch = header[55:52];
+  assign hdr_seq   = header[51:36];
+  assign hdr_slot  = header[35:20];
+  assign hdr_index = header[19:10];
+
+  // input stage, words classified on the way in
+  logic        aligned;
+  logic [63:0] data;
+  logic        is_header, is_payload, is_idle, is_train;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      aligned    <= 1'b0;
+      data       <= '0;
+      is_header  <= 1'b0;
+      is_payload <= 1'b0;
+      is_idle    <= 1'b0;
+      is_train   <= 1'b0;
+    end else begin
+      aligned    <= aligned_in;
+      data       <= data_in;
+      is_header  <= frame_in == PAT_HEADER;
+      is_payload <= frame_in == PAT_PAYLOAD;
+      is_idle    <= frame_in == PAT_IDLE;
+      is_train   <= frame_in == PAT_TRAIN;
+    end
+  end
+
+  // one CRC network for header and payload
+  logic [31:0] crc_next;
+
+  assign crc_next = crc32_word(in_block ? crc : '1, data);
+
+  // word checks
+  logic crc_word, crc_ok, pattern_bad;
+
+  assign crc_word    = in_block && count == 7'd64;
+  assign crc_ok      = data[31:0] == ~crc && data[63:32] == '0 && header[63:56] == 8'hB5;
+  assign pattern_bad = aligned && (in_block ? !is_payload : !(is_header || is_idle || is_train));
+
+  // payload straight into the store while the block arrives
+  assign wr_word_en   = aligned && in_block && is_payload && !crc_word && room;
+  assign wr_word_addr = count[5:0];
+  assign wr_word_data = data;
+  assign wr_desc      = {hdr_epoch, hdr_slot, hdr_index};
+  assign frame_error  = pattern_bad;
+
+  // expected sequence number after this cycle
+  logic [15:0] expect_seq_next;
+  logic        learn;
+
+  logic        accept, commit;
+
+  assign learn           = (need_learn || token_sync != token_ack) && learn_wait == 2'd2;
+  assign accept          = crc_word && crc_ok && !blocked && !learn && hdr_epoch == epoch;
+  assign commit          = accept && room && seq_ok;
+  assign expect_seq_next = learn ? '0 : commit ? expect_seq + 1'b1 : expect_seq;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      in_block        <= 1'b0;
+      room            <= 1'b0;
+      count           <= '0;
+      crc             <= '1;
+      header          <= '0;
+      epoch           <= '0;
+      expect_seq      <= '0;
+      blocked         <= 1'b1;
+      need_learn      <= 1'b1;
+      learn_wait      <= '0;
+      token_ack       <= 1'b0;
+      running         <= 1'b0;
+      wr_commit       <= 1'b0;
+      resync_holdoff  <= '0;
+      frame_reported  <= 1'b0;
+      seq_ok          <= 1'b0;
+      crc_toggle      <= 1'b0;
+      frame_toggle    <= 1'b0;
+      gap_toggle      <= 1'b0;
+      overflow_toggle <= 1'b0;
+      resync_toggle   <= 1'b0;
+    end else begin
+      running   <= 1'b1;
+      wr_commit <= 1'b0;
+
+      // The header stays put for the whole block, so the sequence compare
+      // is registered. It is taken against the expected value being written
+      // this cycle, which keeps it exact right after a learn or a commit.
+      seq_ok <= hdr_seq == expect_seq_next;
+
+      // new epoch token from the core side, epoch taken two cycles after
+      // the token so that both have settled
+      if (need_learn || token_sync != token_ack) begin
+        learn_wait <= learn_wait + 1'b1;
+        if (learn) begin
+          learn_wait <= '0;
+          need_learn <= 1'b0;
+          token_ack  <= token_sync;
+          epoch      <= epoch_sync;
+          expect_seq <= '0;
+          blocked    <= 1'b0;
+        end
+      end
+
+      // blocks
+      if (!aligned || pattern_bad) begin
+        in_block <= 1'b0;
+      end else if (!in_block && is_header) begin
+        in_block <= 1'b1;
+        room     <= wr_space;
+        count    <= '0;
+        header   <= data[63:10];
+        crc      <= crc_next;
+      end else if (in_block && !crc_word) begin
+        count <= count + 1'b1;
+        crc   <= crc_next;
+      end else if (crc_word) begin
+        in_block <= 1'b0;
+        if (!crc_ok) begin
+          crc_toggle <= !crc_toggle;
+          blocked    <= 1'b1;
+        end else if (accept && !room) begin
+          overflow_toggle <= !overflow_toggle;
+          blocked         <= 1'b1;
+        end else if (accept && !seq_ok) begin
+          gap_toggle <= !gap_toggle;
+          blocked    <= 1'b1;
+        end
+      end
+
+      if (commit) begin
+        wr_commit  <= 1'b1;
+        expect_seq <= expect_seq + 1'b1;
+      end
+
+      // one frame error event per aligned period, because the pattern
+      // stays bad for a few words until the aligned state has cleared
+      if (!aligned) frame_reported <= 1'b0;
+      if (pattern_bad) begin
+        blocked <= 1'b1;
+        if (!frame_reported) begin
+          frame_toggle   <= !frame_toggle;
+          frame_reported <= 1'b1;
+        end
+      end
+
+      // resync requests arrive in every idle word, so pass one per 64 cycles
+      if (resync_holdoff != 0) resync_holdoff <= resync_holdoff + 1'b1;
+      if (aligned && !in_block && is_idle && data[63:56] == 8'h1D && data[0] && resync_holdoff == 0) begin
+        resync_toggle  <= !resync_toggle;
+        resync_holdoff <= 6'd1;
+      end
+    end
+  end
+
+endmodule

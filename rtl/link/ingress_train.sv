@@ -1,0 +1,161 @@
+// Deskew sequencer for the input pairs
+//
+// A scan loads every delay line to tap 0 and steps all of them together
+// through the 128 taps, with an eye check of CHECK_WORDS words at each tap.
+// Each lane then steps alone to its own centre, the centres are checked once
+// more, and each lane's word select is set from its marker against the frame
+// pair's. Any failure waits a little and scans again.
+module ingress_train #(
+  parameter int LANES = 17,
+  parameter int CHECK_WORDS = 16,
+  parameter int SETTLE = 8,
+  parameter int PAUSE = 256
+) (
+  input  logic                  clk,
+  input  logic                  rst_n,
+  input  logic                  retrain,
+
+  input  logic [LANES-1:0]      lane_good,
+  input  logic [LANES-1:0][1:0] lane_slip,
+  input  logic [LANES-1:0]      lane_edge_found,
+
+  output logic                  delay_load,
+  output logic                  delay_step,
+  output logic                  to_target,
+  output logic                  check_clear,
+  output logic                  check_sample,
+  output logic                  check_done,
+  output logic                  scanning,
+  output logic                  scan_done,
+  output logic [LANES-1:0][3:0] select,
+  output logic                  aligned,
+  output logic                  failed
+);
+
+  localparam int FRAME = LANES - 1;
+
+  typedef enum logic [2:0] {
+    S_LOAD, S_SETTLE, S_CHECK, S_NEXT, S_CENTRE, S_ALIGNED, S_PAUSE
+  } state_t;
+
+  state_t     state;
+  logic [8:0] count;
+  logic [6:0] scan_tap;
+
+  // relative word offset of each lane against the frame pair
+  logic [LANES-1:0]      offset_bad;
+  logic [LANES-1:0][3:0] select_next;
+
+  always_comb begin
+    for (int i = 0; i < LANES; i++) begin
+      logic [1:0] diff;
+      diff = lane_slip[i] - lane_slip[FRAME];
+      offset_bad[i] = diff == 2'd2;
+      unique case (diff)
+        2'd1:    select_next[i] = 4'd5 + {2'b00, lane_slip[FRAME]};
+        2'd3:    select_next[i] = 4'd3 + {2'b00, lane_slip[FRAME]};
+        default: select_next[i] = 4'd4 + {2'b00, lane_slip[FRAME]};
+      endcase
+    end
+  end
+
+  assign check_clear  = state == S_CHECK && count == 0;
+  assign check_sample = state == S_CHECK && count != 0;
+  assign check_done   = state == S_CHECK && count == 9'(CHECK_WORDS - 1);
+  assign aligned      = state == S_ALIGNED;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state      <= S_PAUSE;
+      count      <= '0;
+      scan_tap   <= '0;
+      scanning   <= 1'b1;
+      delay_load <= 1'b0;
+      delay_step <= 1'b0;
+      to_target  <= 1'b0;
+      scan_done  <= 1'b0;
+      failed     <= 1'b0;
+      select     <= {LANES{4'd4}};
+    end else begin
+      delay_load <= 1'b0;
+      delay_step <= 1'b0;
+      scan_done  <= 1'b0;
+      failed     <= 1'b0;
+      count      <= count + 1'b1;
+
+      unique case (state)
+        S_LOAD: begin
+          delay_load <= 1'b1;
+          scan_tap   <= '0;
+          if (count == 3) begin
+            if (scanning) state <= S_SETTLE;
+            else          state <= S_CENTRE;
+            count <= '0;
+          end
+        end
+
+        S_SETTLE:
+          if (count == 9'(SETTLE)) begin
+            state <= S_CHECK;
+            count <= '0;
+          end
+
+        S_CHECK:
+          if (check_done) begin
+            state <= S_NEXT;
+            count <= '0;
+          end
+
+        // lane results arrive two cycles after check_done
+        S_NEXT: if (count == 9'd2) begin
+          count <= '0;
+          if (scanning && scan_tap != 7'd127) begin
+            delay_step <= 1'b1;
+            scan_tap   <= scan_tap + 1'b1;
+            state      <= S_SETTLE;
+          end else if (scanning) begin
+            scan_done <= 1'b1;
+            if (&lane_edge_found) begin
+              scanning   <= 1'b0;
+              to_target  <= 1'b1;
+              state      <= S_LOAD;
+            end else begin
+              failed <= 1'b1;
+              state  <= S_PAUSE;
+            end
+          end else if (&lane_good && !(|offset_bad)) begin
+            select <= select_next;
+            state  <= S_ALIGNED;
+          end else begin
+            failed <= 1'b1;
+            state  <= S_PAUSE;
+          end
+        end
+
+        // after the load, one step pulse every other cycle until each lane
+        // has reached its own target
+        S_CENTRE:
+          if (count == 9'd256) begin
+            state <= S_SETTLE;
+            count <= '0;
+          end else begin
+            delay_step <= !count[0];
+          end
+
+        S_ALIGNED: begin
+          count <= '0;
+          if (retrain) state <= S_PAUSE;
+        end
+
+        S_PAUSE:
+          if (count == 9'(PAUSE)) begin
+            scanning  <= 1'b1;
+            to_target <= 1'b0;
+            state     <= S_LOAD;
+            count     <= '0;
+          end
+      endcase
+    end
+  end
+
+endmodule
