@@ -40,8 +40,10 @@ model:
 	$(MAKE) -C formal
 	$(PYTHON) -m model.report
 
+# every pytest suite under tests/, the model first
+PYTEST_DIRS := tests/model $(filter-out tests/model/,$(sort $(dir $(wildcard tests/*/test_*.py))))
 pytest:
-	$(PYTHON) -m pytest -q tests/model
+	$(PYTHON) -m pytest -q $(PYTEST_DIRS)
 
 # The testbenches hang off tests/tests.mk, which must define both targets.
 ifeq ($(wildcard tests/tests.mk),)

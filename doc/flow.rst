@@ -27,7 +27,8 @@ Stages
      - ``flow/pinplan.py check`` on the LPF (see the pin and bank plan)
      - none
    * - ``pytest``
-     - ``python3 -m pytest tests/model``
+     - ``python3 -m pytest`` over ``tests/model`` and every other folder
+       under ``tests/`` that holds ``test_*.py`` files
      - none
    * - ``sim-short``, ``sim-release``
      - defined in ``tests/tests.mk``
