@@ -410,17 +410,25 @@ module freq_filter
       if (phase_ok[k]) result_events += 4'(clamped[k][0]) + 4'(clamped[k][1]);
   end
 
-  assign running_next = 17'(running_count) + 17'(result_ready ? result_events : 4'd0)
-                      + 17'((result_ready && done_round.first_round && done_step.phase == 2'd0)
-                            ? done_round.in_events : 10'd0);
+  // counted one cycle after the results, to keep the rounding off this path
+  logic [10:0] count_add;
+  logic        count_close;
+
+  assign running_next = 17'(running_count) + 17'(count_add);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      count_add <= '0;
+      count_close <= 1'b0;
       running_count <= '0;
       sat_count <= '0;
     end else if (en) begin
-      if (result_ready && done_round.last_round && done_step.phase == 2'd3
-          && done_round.group == 4'(N_GROUP - 1)) begin
+      count_add <= 11'(result_ready ? result_events : 4'd0)
+                 + 11'((result_ready && done_round.first_round && done_step.phase == 2'd0)
+                       ? done_round.in_events : 10'd0);
+      count_close <= result_ready && done_round.last_round && done_step.phase == 2'd3
+                     && done_round.group == 4'(N_GROUP - 1);
+      if (count_close) begin
         running_count <= '0;
         sat_count <= running_next[16] ? 16'hFFFF : running_next[15:0];
       end else begin

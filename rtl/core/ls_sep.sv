@@ -69,59 +69,51 @@ module ls_sep
     end
   end
 
-  // stage 1, table read
-  logic                 valid1;
-  logic [1:0]           layer1;
-  logic [9:0]           pilot1;
-  logic [4:0]           antenna1;
-  logic                 sof1, drop1, end1;
-  logic [15:0]          slot1;
-  logic [2*IN_W-1:0]    data1;
+  // tags beside the arithmetic: 1 table read, 2 operands, 3 products
+  typedef struct packed {
+    logic [1:0]  layer;
+    logic [9:0]  pilot;
+    logic [4:0]  antenna;
+    logic        sof;
+    logic        drop;
+    logic        last;
+    logic [15:0] slot;
+  } tag_t;
+
+  tag_t              tag1, tag2, tag3;
+  logic              valid1, valid2, valid3;
+  logic [2*IN_W-1:0] data1, data2;
 
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) valid1 <= 1'b0;
-    else if (en) valid1 <= take;
-  end
-
-  always_ff @(posedge clk) begin
-    if (en) begin
-      {pilot1, layer1, antenna1} <= take_index;
-      sof1 <= in_sof;
-      drop1 <= in_drop;
-      end1 <= take_index == INDEX_W'(SAMPLES_PER_SLOT - 1);
-      slot1 <= in_slot;
-      data1 <= in_data;
+    if (!rst_n) begin
+      valid1 <= 1'b0;
+      valid2 <= 1'b0;
+      valid3 <= 1'b0;
+    end else if (en) begin
+      valid1 <= take;
+      valid2 <= valid1;
+      valid3 <= valid2;
     end
   end
 
-  // stage 2 tags
-  logic              valid2;
-  logic [1:0]        layer2;
-  logic [9:0]        pilot2;
-  logic [4:0]        antenna2;
-  logic              sof2, drop2, end2;
-  logic [15:0]       slot2;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) valid2 <= 1'b0;
-    else if (en) valid2 <= valid1;
-  end
-
   always_ff @(posedge clk) begin
     if (en) begin
-      layer2 <= layer1;
-      pilot2 <= pilot1;
-      antenna2 <= antenna1;
-      sof2 <= sof1;
-      drop2 <= drop1;
-      end2 <= end1;
-      slot2 <= slot1;
+      {tag1.pilot, tag1.layer, tag1.antenna} <= take_index;
+      tag1.sof <= in_sof;
+      tag1.drop <= in_drop;
+      tag1.last <= take_index == INDEX_W'(SAMPLES_PER_SLOT - 1);
+      tag1.slot <= in_slot;
+      data1 <= in_data;
 
-      ls_pilot <= pilot2;
-      ls_antenna <= antenna2;
-      ls_sof <= sof2;
-      ls_drop <= drop2;
-      ls_slot <= slot2;
+      tag2 <= tag1;
+      data2 <= data1;
+      tag3 <= tag2;
+
+      ls_pilot <= tag3.pilot;
+      ls_antenna <= tag3.antenna;
+      ls_sof <= tag3.sof;
+      ls_drop <= tag3.drop;
+      ls_slot <= tag3.slot;
     end
   end
 
@@ -129,7 +121,8 @@ module ls_sep
   logic [N_LAYER-1:0][1:0] lane_events;
 
   for (genvar l = 0; l < N_LAYER; l++) begin : g_layer
-    logic [2*IN_W-1:0] pilot_word;
+    logic [2*IN_W-1:0] pilot_word, pilot2;
+    product_t          ii, qq, qi, iq;
     product_t          real_part, imag_part;
     logic [LS_W-1:0]   h_i, h_q;
 
@@ -141,7 +134,7 @@ module ls_sep
       .wen_n(!(pilot_we && pilot_addr[1:0] == 2'(l))),
       .waddr(pilot_addr[11:2]),
       .wdata(pilot_data),
-      .ren_n(!(en && take && take_index[6:5] == 2'(l))),
+      .ren_n(!(take && take_index[6:5] == 2'(l))),
       .raddr(take_index[16:7]),
       .rdata(pilot_word)
     );
@@ -149,12 +142,16 @@ module ls_sep
     // y times conj(p), exact
     always_ff @(posedge clk) begin
       if (en) begin
-        real_part <= product_t'(sample_t'(data1[IN_W-1:0]) * sample_t'(pilot_word[IN_W-1:0]))
-                   + product_t'(sample_t'(data1[2*IN_W-1:IN_W]) * sample_t'(pilot_word[2*IN_W-1:IN_W]));
-        imag_part <= product_t'(sample_t'(data1[2*IN_W-1:IN_W]) * sample_t'(pilot_word[IN_W-1:0]))
-                   - product_t'(sample_t'(data1[IN_W-1:0]) * sample_t'(pilot_word[2*IN_W-1:IN_W]));
+        pilot2 <= pilot_word;
+        ii <= product_t'(sample_t'(data2[IN_W-1:0]) * sample_t'(pilot2[IN_W-1:0]));
+        qq <= product_t'(sample_t'(data2[2*IN_W-1:IN_W]) * sample_t'(pilot2[2*IN_W-1:IN_W]));
+        qi <= product_t'(sample_t'(data2[2*IN_W-1:IN_W]) * sample_t'(pilot2[IN_W-1:0]));
+        iq <= product_t'(sample_t'(data2[IN_W-1:0]) * sample_t'(pilot2[2*IN_W-1:IN_W]));
       end
     end
+
+    assign real_part = ii + qq;
+    assign imag_part = qi - iq;
 
     ls_round #(.IN_W(PROD_W), .SHIFT(LS_SHIFT), .OUT_W(LS_W)) u_round_i (
       .value(real_part), .result(h_i), .clamped(lane_events[l][0]));
@@ -163,7 +160,7 @@ module ls_sep
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) ls_valid[l] <= 1'b0;
-      else if (en) ls_valid[l] <= valid2 && layer2 == 2'(l);
+      else if (en) ls_valid[l] <= valid3 && tag3.layer == 2'(l);
     end
 
     always_ff @(posedge clk) begin
@@ -171,21 +168,25 @@ module ls_sep
     end
   end
 
-  // saturation count of the slot
+  // saturation count of the slot, one stage behind the output
   logic [15:0] running;
   logic [1:0]  clamps, events;
+  logic        events_last;
   logic [16:0] running_next;
 
-  assign clamps = lane_events[layer2];
-  assign events = valid2 ? 2'(clamps[0]) + 2'(clamps[1]) : 2'd0;
+  assign clamps = lane_events[tag3.layer];
   assign running_next = 17'(running) + 17'(events);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      events <= '0;
+      events_last <= 1'b0;
       running <= '0;
       sat_count <= '0;
-    end else if (en && valid2) begin
-      if (end2) begin
+    end else if (en) begin
+      events <= valid3 ? 2'(clamps[0]) + 2'(clamps[1]) : 2'd0;
+      events_last <= valid3 && tag3.last;
+      if (events_last) begin
         running <= '0;
         sat_count <= running_next[16] ? 16'hFFFF : running_next[15:0];
       end else begin
