@@ -313,3 +313,239 @@ the prototype, and each gated register also takes the enable in RTL, so both
 forms behave alike. The divider cell ``chest_clkdiv4`` (``clk``, ``rst_n``,
 ``phase_en``) gives one enable pulse every fourth cycle in the prototype and
 the divided clock in the ASIC.
+
+chest_core ports
+----------------
+
+``chest_core`` runs on one clock, ``clk`` (``core_clk``), with the active-low
+``rst_n`` asserted asynchronously and released synchronously outside the
+block. Every port below is sampled or driven on ``clk``. Streams transfer on a
+cycle where ``valid`` and ``ready`` are both high. The observe port and the
+event outputs have no ``ready`` and show one transfer per cycle in which their
+``valid`` is high.
+
+.. list-table:: Ports of chest_core
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Function
+   * - ``clk``, ``rst_n``
+     - in
+     - core clock and its reset
+   * - ``run``
+     - in
+     - host register, starts slots while high
+   * - ``thr_factor[15:0]``
+     - in
+     - host register, threshold factor (8 fractional bits)
+   * - ``class_bound[2:0][31:0]``
+     - in
+     - host registers, the three noise class bounds
+   * - ``tbl_we``, ``tbl_select``, ``tbl_addr[11:0]``, ``tbl_data[33:0]``
+     - in
+     - table write, ``tbl_select`` 0 for the pilot table and 1 for the filter table
+   * - ``tbl_error``
+     - out
+     - high for one cycle after a refused table write
+   * - ``busy``
+     - out
+     - ``run`` is high or a started slot has not left ``out_format``
+   * - ``in_valid``, ``in_ready``, ``in_data[31:0]``, ``in_sof``, ``in_drop``, ``in_slot[15:0]``
+     - in, out, in
+     - core input stream (``in`` in the stream table)
+   * - ``out_valid``, ``out_ready``, ``out_data[63:0]``, ``out_sos``, ``out_eos``
+     - out, in, out
+     - core output stream, ``out_sos`` on the slot header and ``out_eos`` on the trailer
+   * - ``obs_valid``, ``obs_data[31:0]``, ``obs_sof``, ``obs_drop``, ``obs_slot[15:0]``
+     - out
+     - least-squares stream for trace, Q in bits 31:16
+   * - ``evt_slot_valid``, ``evt_slot[15:0]``
+     - out
+     - slot start, with the first least-squares value of the slot
+   * - ``evt_group_valid``, ``evt_group[3:0]``, ``evt_group_slot[15:0]``
+     - out
+     - one per group, when ``noise_select`` hands out the group's info record
+   * - ``evt_mask[3:0][31:0]``, ``evt_threshold[31:0]``, ``evt_noise[31:0]``
+     - out
+     - selected beams of each layer as masks, threshold and noise of that group
+   * - ``sat_count[4:0][15:0]``
+     - out
+     - saturation counts of the last finished slot (see below)
+   * - ``slots_in[31:0]``, ``slots_out[31:0]``, ``slots_dropped[31:0]``
+     - out
+     - slots started, trailers sent and trailers with the drop flag, from reset
+
+Starting, stopping and the tables
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A slot starts when ``ls_sep`` takes a sample with ``in_sof`` while ``run`` is
+high. A started slot always runs to its 98,304th sample, even if ``run`` falls
+on the way, so a slot is never cut in half inside the block. Samples that
+arrive outside a slot, and a whole slot whose ``in_sof`` comes while ``run`` is
+low, are taken and thrown away, so the input link never hangs on a stopped
+core. A ``in_sof`` in the middle of a slot starts a new slot. The slot
+assembler never does this.
+
+A table write is refused while ``busy`` is high, and ``tbl_error`` rises in the
+next cycle. To reload the tables the host clears ``run`` and waits for
+``busy`` to fall, which happens when the trailer of the last started slot
+leaves ``out_format``. The host keeps ``thr_factor`` and ``class_bound`` stable
+while ``busy`` is high for the same reason.
+
+.. list-table:: Table addresses
+   :header-rows: 1
+
+   * - Table
+     - ``tbl_addr``
+     - ``tbl_data``
+   * - pilot (``tbl_select`` 0)
+     - subcarrier ``k`` (0 to 3,071)
+     - bits 31:16 Q and 15:0 I of ``p[k]``
+   * - filter (``tbl_select`` 1)
+     - ``((class * 4 + p) * 9 + e) * 8 + t``, bits 10:0
+     - bits 33:17 Q and 16:0 I of the coefficient
+
+Each ``ls_sep`` copy keeps its own 768 pilots (copy ``k mod 4``, entry
+``k div 4``), so the pilot table is four 768-word RAMs. A filter table write
+goes to all four ``freq_filter`` copies.
+
+Trace taps and status
+~~~~~~~~~~~~~~~~~~~~~
+
+The four ``ls_sep`` copies step together on one enable, so their results leave
+in input order and ``obs_*`` carries them without a reorder buffer. Trace
+capture must take a value in every cycle that ``obs_valid`` is high, at most
+one a cycle. It cannot stall the estimator.
+
+``sat_count`` holds the counts of the stages in this order: 0 least squares,
+1 beam transform, 2 delay transform with tap power, 3 transform back, 4 filter.
+Our units count their own events and close the count when the last value of
+the slot passes their counting stage, which is a few cycles after it passes
+their rounding. The engine counts are summed in ``chest_core`` from the
+engines' event outputs and closed at the last vector of group 15 (delay
+transform) and at the last ``dd`` word of group 15 on both layers (transform
+back). The copies of a stage are added and stick at 65,535. All five are copied
+into ``sat_count`` when the trailer of the slot leaves ``out_format``, so
+``sat_count`` changes once per slot together with ``slots_out``. The engine
+counts follow time and not the slot tag, so an event of the next slot that
+happens before the last vector of the current slot is counted with the
+current slot. With the schedule at full rate the IFFT of a new slot starts
+after that point, and we have not seen it happen.
+
+Unit enables and boundaries
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``ls_sep``, every ``beam_xform``, every ``freq_filter`` and ``out_format`` run
+on their own ``chest_clkgate``. The enable of a unit is the room in the
+buffers it writes, taken straight from their flops: the four ``ls`` skids for
+``ls_sep`` (one enable for the four copies), the ``bx`` skid for a beam
+transform, the filter output FIFO for a filter and the output skid for
+``out_format``. Each register of a unit takes the same enable in RTL. While
+the enable is low, the unit holds every register, including its output
+``valid``, so an output transfers on a cycle where the unit's ``valid`` and
+its enable are both high. The gate of ``ls_sep`` and of the filters is also
+opened by a table write, because the tables sit behind those gates.
+
+Every boundary that one of these units writes or reads goes through a
+``chest_skid``, with one exception. A filter writes into ``ff_fifo``, 32 words
+in distributed RAM with a ``chest_skid`` at its output, on the ungated clock.
+``out_format`` takes four words of one layer and then serves the other three,
+while a filter sends a window of 16 words in one burst. With a two-word skid a
+filter would stop for most of each burst, and its 4,288 cycles a group would
+grow past the 6,144 of the group period. We measured this before adding the
+FIFO, when the input stalled in 44 % of the cycles with the output link free.
+
+The ``info`` record from ``noise_select`` goes to the four filters and to
+``out_format`` through one skid each, and moves only when all five have room
+and ``phase_en`` is high, like every port of ``noise_select``.
+
+Frequency filter schedule
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The filter keeps two banks of 8 ranks by 48 pilots (saturated to ``TWIN_W`` on
+the way in, which is where the input saturations are counted) and filters one
+bank while the next group fills the other. It walks the windows ``jj = j + 1``
+from 0 to 48 and the ranks 0 to 7 as blocks. A round gives one block to each
+of the three lanes. Each lane first loads its eight pilots ``m0`` to ``m0 + 7``
+into a 16-word window RAM, and then all lanes run the four phases by eight taps
+in step, so one coefficient read per cycle serves the three lanes. A lane
+takes the next block only if it has the same edge ``e`` as the first lane of
+the round, so a round never needs two coefficients. Results wait in a reorder
+buffer of two windows and leave in the order of the ``ff`` stream. Outputs that
+fall outside the group (phases of window ``jj`` = 0 below ``4 - l`` and of
+``jj`` = 48 above ``3 - l``) are computed and dropped, and layer 0 skips window
+0, which has no subcarrier of the group.
+
+For example, for layers 1 to 3 the edge windows 0 to 3 take three rounds each
+(rounds 0 to 11). Round 12 starts window 4 (``m0`` = 0, ``e`` = 4), and round
+14 takes ranks 6 and 7 of window 4 and rank 0 of window 5 (``m0`` = 1), all
+with edge 4.
+
+.. list-table:: Filter cycles per group, with the enable high
+   :header-rows: 1
+
+   * - Layers
+     - Rounds
+     - Cycles
+   * - 0
+     - 131
+     - 4,192
+   * - 1 to 3
+     - 134
+     - 4,288
+
+This is 192 cycles above the 4,096 of the schedule table, because the edge
+windows get a round of their own and the phases outside the group are
+computed. It stays within the group period of 6,144 cycles. The buffer holds
+two windows, and a window leaves in 16 enabled cycles, while the next result
+for the same half comes at least two rounds later. A simulation assertion
+(``reorder_free``) checks this.
+
+``out_format`` decides about a group once its info record and the first word
+of all four ``ff`` streams are in view. The group is dropped if any of them
+carries ``drop`` (the filter ORs ``drop`` over the whole group and its info
+record), or if an earlier group of the slot was dropped. A new slot begins at
+group 0, or at any group whose slot number differs from the current one.
+
+Unit figures
+~~~~~~~~~~~~
+
+Each unit alone, through ``read_slang`` and ``synth_ecp5``, then
+``nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --freq 67``
+(seed 1). LUT is the ``TRELLIS_COMB`` count of nextpnr, which includes carry
+cells and distributed RAM.
+
+.. list-table:: Out-of-context results per copy
+   :header-rows: 1
+
+   * - Unit
+     - Fmax MHz
+     - LUT
+     - FF
+     - EBR
+     - MULT18X18D
+   * - ``ls_sep`` (all four copies)
+     - 91.6
+     - 1,161
+     - 1,211
+     - 8
+     - 16
+   * - ``beam_xform``
+     - 124.6
+     - 2,582
+     - 2,273
+     - 0
+     - 6
+   * - ``freq_filter``
+     - 87.8
+     - 2,819
+     - 1,951
+     - 5
+     - 9
+   * - ``out_format``
+     - 185.0
+     - 562
+     - 116
+     - 0
+     - 0
