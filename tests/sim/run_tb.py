@@ -38,6 +38,7 @@ def build(args):
     command = ["verilator", *VERILATOR_FLAGS, "-Mdir", objdir, "--top-module", args.top,
                "-o", "tb", "-Itests/sim", "-Irtl/core"]
     command += [f"-D{define}" for define in args.define]
+    command += [f"-G{param}" for param in args.param]
     command += args.vflags.split() + args.sources
     log = os.path.join(BUILD, "logs", f"{args.name}.build.log")
     os.makedirs(os.path.dirname(log), exist_ok=True)
@@ -107,6 +108,7 @@ def main():
     parser.add_argument("--top", help="top module, needed to build")
     parser.add_argument("--label", help="log name of this run")
     parser.add_argument("--define", action="append", default=[])
+    parser.add_argument("--param", action="append", default=[], help="top parameter NAME=VALUE")
     parser.add_argument("--vflags", default="")
     parser.add_argument("--plusargs", default="")
     parser.add_argument("--seed", type=int, default=1)
