@@ -134,23 +134,23 @@ module delay_engine
   logic vec_room;
   logic [1:0] dd_room;
   logic enable_next;
-  (* keep *) logic en_write;
-  (* keep *) logic en_ifft;
-  (* keep *) logic en_back;
+  logic en_write, en_ifft, en_back;
   logic clk_write, clk_ifft, clk_back;
 
   assign enable_next = vec_room && dd_room[0] && dd_room[1];
 
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
-      en_write <= 1'b0;
-      en_ifft <= 1'b0;
-      en_back <= 1'b0;
-    end else begin
-      en_write <= enable_next;
-      en_ifft <= enable_next;
-      en_back <= enable_next;
-    end
+  // keep on the process stops yosys from merging the copies
+  (* keep *) always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) en_write <= 1'b0;
+    else en_write <= enable_next;
+
+  (* keep *) always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) en_ifft <= 1'b0;
+    else en_ifft <= enable_next;
+
+  (* keep *) always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) en_back <= 1'b0;
+    else en_back <= enable_next;
 
   chest_clkgate u_gate_write (.clk, .en(en_write), .test_en(1'b0), .gclk(clk_write));
   chest_clkgate u_gate_ifft (.clk, .en(en_ifft), .test_en(1'b0), .gclk(clk_ifft));
