@@ -63,17 +63,21 @@ module chest_core
   logic [3:0] in_flight;
   logic       slot_begin, slot_end;
   logic       tbl_accept, pilot_we, coef_we;
+  logic       live;
 
-  assign busy = run || in_flight != '0;
+  // busy is also high in reset, so a table write is never taken there
+  assign busy = run || in_flight != '0 || !live;
   assign tbl_accept = tbl_we && !busy;
   assign pilot_we = tbl_accept && !tbl_select;
   assign coef_we = tbl_accept && tbl_select;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      live <= 1'b0;
       in_flight <= '0;
       tbl_error <= 1'b0;
     end else begin
+      live <= 1'b1;
       in_flight <= in_flight + 4'(slot_begin) - 4'(slot_end);
       tbl_error <= tbl_we && busy;
     end

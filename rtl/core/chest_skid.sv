@@ -18,28 +18,33 @@ module chest_skid #(
   logic             spare_valid;
   logic [WIDTH-1:0] spare_data;
   logic             load_out;
+  logic             live;
 
   // in_ready and out_valid come straight from flops, so neither side sees a
-  // combinational path through the buffer
-  assign in_ready = !spare_valid;
-  assign load_out = out_ready || !out_valid;
+  // combinational path through the buffer. live keeps in_ready low in reset
+  // and in the first cycle after it, so no transfer is taken in reset.
+  assign in_ready = live && !spare_valid;
+  assign load_out = live && (out_ready || !out_valid);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      live        <= 1'b0;
       out_valid   <= 1'b0;
       spare_valid <= 1'b0;
     end else if (load_out) begin
-      out_valid   <= spare_valid || in_valid;
+      live        <= 1'b1;
+      out_valid   <= spare_valid || (in_valid && in_ready);
       spare_valid <= 1'b0;
-    end else if (in_valid && !spare_valid) begin
-      spare_valid <= 1'b1;
+    end else begin
+      live        <= 1'b1;
+      if (in_valid && in_ready) spare_valid <= 1'b1;
     end
   end
 
   always_ff @(posedge clk) begin
     if (load_out)
       out_data <= spare_valid ? spare_data : in_data;
-    if (!load_out && in_valid && !spare_valid)
+    if (!load_out && in_valid && in_ready)
       spare_data <= in_data;
   end
 

@@ -56,7 +56,7 @@ module ff_fifo #(
       stored <= '0;
       held <= '0;
       arrive <= 1'b0;
-      in_ready <= 1'b1;
+      in_ready <= 1'b0;
     end else begin
       if (push) write_ptr <= write_ptr + 1'b1;
       if (read) read_ptr <= read_ptr + 1'b1;
