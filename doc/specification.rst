@@ -265,8 +265,10 @@ The threshold of a group must reach its engine at most 2,048 core cycles after
 the last tap of the group leaves the IFFT, which is when the first tap of the
 next group can leave it. ``delay_engine`` asserts this in simulation
 (``loop_deadline``) and keeps the worst figure in ``worst_loop`` for the
-testbench. With the divider at its normal phase the loop takes about 40 to 100
-cycles in our smoke runs, so the margin is large.
+testbench. Most of the loop is the 32-step beam scan of ``noise_select``
+(128 core cycles). With the divider at its normal phase and random stalls on
+every port, the worst loop in our smoke runs was 206 cycles. With the phase
+slowed to one pulse in 256 cycles the assertion fires, as it should.
 
 Every unit stops as a whole. Its enable is registered from the room left in
 its output FIFOs, and each FIFO keeps one place for the word that can still
