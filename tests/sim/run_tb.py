@@ -18,7 +18,7 @@ LOOP = re.compile(r"^threshold loop worst (\d+) cycles")
 # Lint categories that the models and testbenches use on purpose
 VERILATOR_FLAGS = ["--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style",
                    "-Wno-ZERODLY", "-Wno-MULTITOP", "-j", "8", "-O2", "--x-assign", "unique",
-                   "--x-initial", "unique"]
+                   "--x-initial", "unique", "--assert"]
 
 
 def fail(message):
@@ -83,6 +83,8 @@ def run(args):
     speed = SPEED.search(output)
     if speed:
         print(f"  {label}: simulated {speed.group(1)} in {speed.group(2)} s")
+    if args.expect_fail:
+        return judge_expected_failure(args, label, output, code, log, wall)
     problems = []
     if code != 0:
         problems.append(f"exit code {code}")
@@ -102,6 +104,19 @@ def run(args):
     return 0
 
 
+def judge_expected_failure(args, label, output, code, log, wall):
+    """A run that must be stopped by a design assertion passes only if it was."""
+    fired = re.search(args.expect_fail, output, re.MULTILINE)
+    if code > 0 and fired:
+        print(f"  expected failure seen: {fired.group(0)}")
+        print(f"{label}: 1 passed, 0 failed, {wall:.1f} s")
+        return 0
+    print(f"{label}: FAILED (exit code {code}, assertion {'seen' if fired else 'not seen'}), "
+          f"log {log}")
+    print("0 passed, 1 failed")
+    return 1
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--name", required=True, help="testbench build name")
@@ -119,6 +134,7 @@ def main():
                         help="fail unless the run prints the threshold loop figure")
     parser.add_argument("--expect", action="append", default=[],
                         help="regular expression that the output must contain")
+    parser.add_argument("--expect-fail", help="regular expression of the assertion that must stop the run")
     parser.add_argument("sources", nargs="*")
     args = parser.parse_args()
     if not args.run_only:

@@ -1,0 +1,112 @@
+`timescale 1ns/1ps
+// Readers of the model's stage files (bx, vec, thr, dd) and their record keys
+package tb_vectors;
+  import tb_pkg::*;
+
+  typedef struct {
+    int slot;
+    int pilot;
+    int beam;
+    int re;
+    int im;
+  } bx_t;
+
+  typedef struct {
+    longint power;
+    longint window;
+  } sums_t;
+
+  typedef struct {
+    int slot;
+    int group;
+    longint noise;
+    longint threshold;
+    int noise_class;
+    logic [3:0][31:0] mask;
+  } thr_t;
+
+  function automatic longint vec_key(int slot, int group, int layer, int beam);
+    return ((longint'(slot) * 16 + group) * 4 + layer) * 32 + beam;
+  endfunction
+
+  function automatic longint dd_key(int slot, int group, int layer, int rank, int pilot);
+    return (((longint'(slot) * 16 + group) * 4 + layer) * 8 + rank) * 48 + pilot;
+  endfunction
+
+  function automatic int open_case(string path);
+    int fd = $fopen(path, "r");
+    if (fd == 0) abort_test({"cannot open ", path});
+    return fd;
+  endfunction
+
+  function automatic logic [35:0] word36(int re, int im);
+    return {18'(im), 18'(re)};
+  endfunction
+
+  // config.txt holds "name value" lines
+  function automatic longint config_value(string path, string name);
+    int fd = open_case(path);
+    string line, key;
+    longint value;
+    while ($fgets(line, fd) > 0)
+      if ($sscanf(line, "%s %d", key, value) == 2 && key == name) begin
+        $fclose(fd);
+        return value;
+      end
+    $fclose(fd);
+    abort_test({"no ", name, " in ", path});
+    return 0;
+  endfunction
+
+  // bx rows are "slot layer pilot beam I Q", pilot 0 to 767 of the slot
+  function automatic void read_bx(string path, ref bx_t lanes[4][$]);
+    int fd = open_case(path);
+    int slot, layer, pilot, beam, re, im;
+    while ($fscanf(fd, "%d %d %d %d %d %d", slot, layer, pilot, beam, re, im) == 6)
+      lanes[layer].push_back('{slot, pilot, beam, re, im});
+    $fclose(fd);
+    if (lanes[0].size() == 0) abort_test({"no rows in ", path});
+  endfunction
+
+  // vec rows are "slot group layer beam power window"
+  function automatic void read_vec(string path, ref sums_t sums[longint]);
+    int fd = open_case(path);
+    int slot, group, layer, beam;
+    longint power, window;
+    while ($fscanf(fd, "%d %d %d %d %d %d", slot, group, layer, beam, power, window) == 6)
+      sums[vec_key(slot, group, layer, beam)] = '{power, window};
+    $fclose(fd);
+    if (sums.num() == 0) abort_test({"no rows in ", path});
+  endfunction
+
+  // thr rows are "slot group noise threshold class mask0 mask1 mask2 mask3"
+  function automatic void read_thr(string path, ref thr_t groups[$]);
+    int fd = open_case(path);
+    thr_t row;
+    while ($fscanf(fd, "%d %d %d %d %d %h %h %h %h", row.slot, row.group, row.noise, row.threshold,
+                   row.noise_class, row.mask[0], row.mask[1], row.mask[2], row.mask[3]) == 9)
+      groups.push_back(row);
+    $fclose(fd);
+    if (groups.size() == 0) abort_test({"no rows in ", path});
+  endfunction
+
+  // dd rows are "slot group layer rank pilot I Q"
+  function automatic void read_dd(string path, ref logic [35:0] points[longint]);
+    int fd = open_case(path);
+    int slot, group, layer, rank, pilot, re, im;
+    while ($fscanf(fd, "%d %d %d %d %d %d %d", slot, group, layer, rank, pilot, re, im) == 7)
+      points[dd_key(slot, group, layer, rank, pilot)] = word36(re, im);
+    $fclose(fd);
+    if (points.num() == 0) abort_test({"no rows in ", path});
+  endfunction
+
+  // beams of a mask in ascending order, as the info record lists them
+  function automatic logic [7:0][4:0] mask_beams(logic [31:0] mask);
+    logic [7:0][4:0] beams = '0;
+    int rank = 0;
+    for (int beam = 0; beam < 32; beam++)
+      if (mask[beam] && rank < 8) beams[rank++] = 5'(beam);
+    return beams;
+  endfunction
+
+endpackage
