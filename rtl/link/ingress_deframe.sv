@@ -1,9 +1,10 @@
 // Block check on link_rx_clk: frame patterns, CRC, epoch and sequence
 //
 // Each block is written into the block store as it arrives and committed
-// only when its CRC word matches, it belongs to the epoch we last learned
-// from the core side, and its sequence number is the next one expected.
-// Faults block further stores until the core answers with a new epoch token,
+// only when its CRC word matches, the link side is open, the block belongs
+// to the epoch of the last restart and its sequence number is the next one
+// expected. A restart from the core side aborts any block in progress and
+// closes the link side until the core opens it again. A fault closes it too,
 // and each kind of fault flips its own toggle towards the core.
 module ingress_deframe
   import crc_pkg::*;
@@ -18,8 +19,9 @@ module ingress_deframe
 
   input  logic        token_sync,
   input  logic [3:0]  epoch_sync,
+  input  logic        open_sync,
   output logic        token_ack,
-  output logic        blocked,
+  output logic        open,
   output logic        running,
 
   input  logic        wr_space,
@@ -40,28 +42,6 @@ module ingress_deframe
   localparam logic [3:0] PAT_PAYLOAD = 4'b1010;
   localparam logic [3:0] PAT_IDLE    = 4'b1100;
   localparam logic [3:0] PAT_TRAIN   = 4'b1000;
-
-  logic        in_block, room;
-  logic [6:0]  count;
-  logic [31:0] crc;
-  logic [63:10] header;
-  logic [3:0]  epoch;
-  logic [15:0] expect_seq;
-  logic        need_learn;
-  logic [1:0]  learn_wait;
-  logic [5:0]  resync_holdoff;
-  logic        frame_reported;
-  logic        seq_ok;
-
-  // header fields
-  logic [3:0]  hdr_epoch;
-  logic [15:0] hdr_seq, hdr_slot;
-  logic [9:0]  hdr_index;
-
-  assign hdr_epoch = header[55:52];
-  assign hdr_seq   = header[51:36];
-  assign hdr_slot  = header[35:20];
-  assign hdr_index = header[19:10];
 
   // input stage, words classified on the way in
   logic        aligned;
@@ -86,8 +66,20 @@ module ingress_deframe
     end
   end
 
-  // one CRC network for header and payload
-  logic [31:0] crc_next;
+  // block state and header fields
+  logic         in_block, room;
+  logic [6:0]   count;
+  logic [31:0]  crc, crc_next;
+  logic [63:10] header;
+  logic [3:0]   epoch, hdr_epoch;
+  logic [15:0]  expect_seq, hdr_seq, hdr_slot;
+  logic [9:0]   hdr_index;
+  logic         blocked;
+
+  assign hdr_epoch = header[55:52];
+  assign hdr_seq   = header[51:36];
+  assign hdr_slot  = header[35:20];
+  assign hdr_index = header[19:10];
 
   assign crc_next = crc32_word(in_block ? crc : '1, data);
 
@@ -97,24 +89,32 @@ module ingress_deframe
   assign crc_word    = in_block && count == 7'd64;
   assign crc_ok      = data[31:0] == ~crc && data[63:32] == '0 && header[63:56] == 8'hB5;
   assign pattern_bad = aligned && (in_block ? !is_payload : !(is_header || is_idle || is_train));
+  assign frame_error = pattern_bad;
 
-  // payload straight into the store while the block arrives
+  // Restart and open from the core side. The epoch is taken two cycles after
+  // the token so that all synchronized bits have settled, and an open is
+  // taken only while no restart is in progress, because the open level can
+  // lag the token that cancels it by a cycle.
+  logic       need_learn, restart, open_now;
+  logic [1:0] learn_wait;
+
+  assign restart  = (need_learn || token_sync != token_ack) && learn_wait == 2'd2;
+  assign open_now = open_sync && !open && !need_learn && token_sync == token_ack && learn_wait == 2'd0;
+
+  // commit decision
+  logic seq_ok, accept, commit;
+
+  assign accept          = crc_word && crc_ok && open && !blocked && !restart && hdr_epoch == epoch;
+  assign commit          = accept && room && seq_ok;
+
+  // store writes
   assign wr_word_en   = aligned && in_block && is_payload && !crc_word && room;
   assign wr_word_addr = count[5:0];
   assign wr_word_data = data;
   assign wr_desc      = {hdr_epoch, hdr_slot, hdr_index};
-  assign frame_error  = pattern_bad;
 
-  // expected sequence number after this cycle
-  logic [15:0] expect_seq_next;
-  logic        learn;
-
-  logic        accept, commit;
-
-  assign learn           = (need_learn || token_sync != token_ack) && learn_wait == 2'd2;
-  assign accept          = crc_word && crc_ok && !blocked && !learn && hdr_epoch == epoch;
-  assign commit          = accept && room && seq_ok;
-  assign expect_seq_next = learn ? '0 : commit ? expect_seq + 1'b1 : expect_seq;
+  logic [5:0] resync_holdoff;
+  logic       frame_reported;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -125,15 +125,16 @@ module ingress_deframe
       header          <= '0;
       epoch           <= '0;
       expect_seq      <= '0;
-      blocked         <= 1'b1;
+      seq_ok          <= 1'b0;
       need_learn      <= 1'b1;
       learn_wait      <= '0;
       token_ack       <= 1'b0;
+      open            <= 1'b0;
+      blocked         <= 1'b1;
       running         <= 1'b0;
       wr_commit       <= 1'b0;
       resync_holdoff  <= '0;
       frame_reported  <= 1'b0;
-      seq_ok          <= 1'b0;
       crc_toggle      <= 1'b0;
       frame_toggle    <= 1'b0;
       gap_toggle      <= 1'b0;
@@ -143,24 +144,10 @@ module ingress_deframe
       running   <= 1'b1;
       wr_commit <= 1'b0;
 
-      // The header stays put for the whole block, so the sequence compare
-      // is registered. It is taken against the expected value being written
-      // this cycle, which keeps it exact right after a learn or a commit.
-      seq_ok <= hdr_seq == expect_seq_next;
-
-      // new epoch token from the core side, epoch taken two cycles after
-      // the token so that both have settled
-      if (need_learn || token_sync != token_ack) begin
-        learn_wait <= learn_wait + 1'b1;
-        if (learn) begin
-          learn_wait <= '0;
-          need_learn <= 1'b0;
-          token_ack  <= token_sync;
-          epoch      <= epoch_sync;
-          expect_seq <= '0;
-          blocked    <= 1'b0;
-        end
-      end
+      // The sequence compare is registered. The expected value changes only
+      // at a commit or a restart, and a restart aborts the block, so the next
+      // CRC word is always more than a block away from either.
+      seq_ok <= hdr_seq == expect_seq;
 
       // blocks
       if (!aligned || pattern_bad) begin
@@ -191,6 +178,23 @@ module ingress_deframe
       if (commit) begin
         wr_commit  <= 1'b1;
         expect_seq <= expect_seq + 1'b1;
+      end
+
+      // restart closes and aborts the block in progress, open reopens
+      if (need_learn || token_sync != token_ack) begin
+        learn_wait <= learn_wait + 1'b1;
+      end
+      if (restart) begin
+        learn_wait <= '0;
+        need_learn <= 1'b0;
+        token_ack  <= token_sync;
+        epoch      <= epoch_sync;
+        expect_seq <= '0;
+        open       <= 1'b0;
+        blocked    <= 1'b0;
+        in_block   <= 1'b0;
+      end else if (open_now) begin
+        open <= 1'b1;
       end
 
       // one frame error event per aligned period, because the pattern

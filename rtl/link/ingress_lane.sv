@@ -131,8 +131,10 @@ module ingress_lane #(
     end
   end
 
-  // edge tracking during a scan, positions kept at twice the tap
-  logic       seen_good, last_good, in_edge, second_found;
+  // Edge tracking during a scan, positions kept at twice the tap. It runs a
+  // cycle after the check from the registered result, to keep the adders
+  // off the compare path.
+  logic       tracked, seen_good, last_good, in_edge, second_found;
   logic [1:0] last_slip;
   logic [6:0] edge_start;
   logic [7:0] first_edge_x2, second_edge_x2;
@@ -142,10 +144,10 @@ module ingress_lane #(
   always_comb begin
     edge_now = 1'b0;
     edge_x2  = '0;
-    if (steady && in_edge) begin
+    if (good && in_edge) begin
       edge_now = 1'b1;
       edge_x2  = {1'b0, edge_start} + {1'b0, tap} - 8'd1;
-    end else if (steady && seen_good && last_good && slip_now != last_slip) begin
+    end else if (good && seen_good && last_good && slip != last_slip) begin
       edge_now = 1'b1;
       edge_x2  = {tap, 1'b0} - 8'd1;
     end
@@ -153,6 +155,7 @@ module ingress_lane #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      tracked        <= 1'b0;
       seen_good      <= 1'b0;
       last_good      <= 1'b0;
       last_slip      <= '0;
@@ -162,30 +165,33 @@ module ingress_lane #(
       second_found   <= 1'b0;
       first_edge_x2  <= '0;
       second_edge_x2 <= '0;
-    end else if (delay_load && scanning) begin
-      seen_good    <= 1'b0;
-      last_good    <= 1'b0;
-      in_edge      <= 1'b0;
-      edge_found   <= 1'b0;
-      second_found <= 1'b0;
-    end else if (check_done && scanning) begin
-      last_good <= steady;
-      last_slip <= slip_now;
-      if (!steady) begin
-        if (seen_good && last_good) begin
-          in_edge    <= 1'b1;
-          edge_start <= tap;
+    end else begin
+      tracked <= check_done && scanning;
+      if (delay_load && scanning) begin
+        seen_good    <= 1'b0;
+        last_good    <= 1'b0;
+        in_edge      <= 1'b0;
+        edge_found   <= 1'b0;
+        second_found <= 1'b0;
+      end else if (tracked) begin
+        last_good <= good;
+        last_slip <= slip;
+        if (!good) begin
+          if (seen_good && last_good) begin
+            in_edge    <= 1'b1;
+            edge_start <= tap;
+          end
+        end else begin
+          seen_good <= 1'b1;
+          in_edge   <= 1'b0;
         end
-      end else begin
-        seen_good <= 1'b1;
-        in_edge   <= 1'b0;
-      end
-      if (edge_now && !edge_found) begin
-        edge_found    <= 1'b1;
-        first_edge_x2 <= edge_x2;
-      end else if (edge_now && !second_found) begin
-        second_found   <= 1'b1;
-        second_edge_x2 <= edge_x2;
+        if (edge_now && !edge_found) begin
+          edge_found    <= 1'b1;
+          first_edge_x2 <= edge_x2;
+        end else if (edge_now && !second_found) begin
+          second_found   <= 1'b1;
+          second_edge_x2 <= edge_x2;
+        end
       end
     end
   end

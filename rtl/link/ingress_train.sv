@@ -42,9 +42,11 @@ module ingress_train #(
   logic [8:0] count;
   logic [6:0] scan_tap;
 
-  // relative word offset of each lane against the frame pair
+  // Relative word offset of each lane against the frame pair. The lane
+  // summaries are registered, so the decision reads them a cycle late.
   logic [LANES-1:0]      offset_bad;
-  logic [LANES-1:0][3:0] select_next;
+  logic [LANES-1:0][3:0] select_next, select_ready;
+  logic                  all_good, all_edges, any_offset_bad;
 
   always_comb begin
     for (int i = 0; i < LANES; i++) begin
@@ -56,6 +58,20 @@ module ingress_train #(
         2'd3:    select_next[i] = 4'd3 + {2'b00, lane_slip[FRAME]};
         default: select_next[i] = 4'd4 + {2'b00, lane_slip[FRAME]};
       endcase
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      all_good       <= 1'b0;
+      all_edges      <= 1'b0;
+      any_offset_bad <= 1'b0;
+      select_ready   <= {LANES{4'd4}};
+    end else begin
+      all_good       <= &lane_good;
+      all_edges      <= &lane_edge_found;
+      any_offset_bad <= |offset_bad;
+      select_ready   <= select_next;
     end
   end
 
@@ -106,8 +122,9 @@ module ingress_train #(
             count <= '0;
           end
 
-        // lane results arrive two cycles after check_done
-        S_NEXT: if (count == 9'd2) begin
+        // lane results, edges included, and their summaries settle four
+        // cycles after check_done
+        S_NEXT: if (count == 9'd4) begin
           count <= '0;
           if (scanning && scan_tap != 7'd127) begin
             delay_step <= 1'b1;
@@ -115,7 +132,7 @@ module ingress_train #(
             state      <= S_SETTLE;
           end else if (scanning) begin
             scan_done <= 1'b1;
-            if (&lane_edge_found) begin
+            if (all_edges) begin
               scanning   <= 1'b0;
               to_target  <= 1'b1;
               state      <= S_LOAD;
@@ -123,8 +140,8 @@ module ingress_train #(
               failed <= 1'b1;
               state  <= S_PAUSE;
             end
-          end else if (&lane_good && !(|offset_bad)) begin
-            select <= select_next;
+          end else if (all_good && !any_offset_bad) begin
+            select <= select_ready;
             state  <= S_ALIGNED;
           end else begin
             failed <= 1'b1;

@@ -112,16 +112,16 @@ module link_rx #(
     end
   end
 
-  // core to link: epoch token
-  logic       token, token_rx, token_ack;
+  // core to link: restart token with its epoch, and open
+  logic       token, token_rx, token_ack, open, open_rx, open_ack;
   logic [3:0] epoch, epoch_rx;
 
-  sync_bits #(.WIDTH(5)) u_token_rx (
-    .clk(link_rx_clk), .rst_n(rx_rst_n), .d({token, epoch}), .q({token_rx, epoch_rx})
+  sync_bits #(.WIDTH(6)) u_token_rx (
+    .clk(link_rx_clk), .rst_n(rx_rst_n), .d({open, token, epoch}), .q({open_rx, token_rx, epoch_rx})
   );
 
   // block check
-  logic        blocked, running;
+  logic        running;
   logic        wr_space, wr_word_en, wr_commit;
   logic [5:0]  wr_word_addr;
   logic [63:0] wr_word_data;
@@ -131,13 +131,14 @@ module link_rx #(
   ingress_deframe u_deframe (
     .clk(link_rx_clk), .rst_n(rx_rst_n),
     .aligned_in(aligned_words), .data_in(lane_word[LANES-2:0]), .frame_in(lane_word[LANES-1]), .frame_error,
-    .token_sync(token_rx), .epoch_sync(epoch_rx), .token_ack, .blocked, .running,
+    .token_sync(token_rx), .epoch_sync(epoch_rx), .open_sync(open_rx), .token_ack, .open(open_ack),
+    .running,
     .wr_space, .wr_word_en, .wr_word_addr, .wr_word_data, .wr_commit, .wr_desc,
     .crc_toggle, .frame_toggle, .gap_toggle, .overflow_toggle, .resync_toggle
   );
 
   // block store
-  logic        rd_avail, rd_word_en, rd_pop;
+  logic        rd_avail, rd_run, rd_word_en, rd_pop;
   logic [29:0] rd_desc;
   logic [5:0]  rd_word_addr;
   logic [63:0] rd_word_data;
@@ -146,19 +147,19 @@ module link_rx #(
   ingress_block_fifo u_store (
     .wr_clk(link_rx_clk), .wr_rst_n(rx_rst_n), .wr_space, .wr_run(),
     .wr_word_en, .wr_word_addr, .wr_word_data, .wr_commit, .wr_desc,
-    .rd_clk(core_clk), .rd_rst_n(core_rst_n), .rd_avail, .rd_run(), .rd_desc,
+    .rd_clk(core_clk), .rd_rst_n(core_rst_n), .rd_avail, .rd_run, .rd_desc,
     .rd_word_en, .rd_word_addr, .rd_word_data, .rd_pop
   );
   /* verilator lint_on PINCONNECTEMPTY */
 
   // link to core: status levels
-  logic aligned_core, blocked_core, running_core, ack_core, retrain_ack_core;
+  logic aligned_core, running_core, ack_core, open_ack_core, retrain_ack_core;
   logic activity_core;
 
   sync_bits #(.WIDTH(5)) u_status_core (
     .clk(core_clk), .rst_n(core_rst_n),
-    .d({aligned, blocked, running, token_ack, retrain_ack_rx}),
-    .q({aligned_core, blocked_core, running_core, ack_core, retrain_ack_core})
+    .d({aligned, running, token_ack, open_ack, retrain_ack_rx}),
+    .q({aligned_core, running_core, ack_core, open_ack_core, retrain_ack_core})
   );
 
   sync_bits u_activity_core (.clk(core_clk), .rst_n(por_rst_n), .d(activity_count[2]), .q(activity_core));
@@ -193,17 +194,17 @@ module link_rx #(
     .clk(core_clk), .rst_n(por_rst_n), .activity(activity_core), .hold_n, .lost(clock_lost)
   );
 
-  // epoch and credit
+  // epoch and credit, a resync request from the far end counts as a fault
   logic [3:0] announced;
-  logic       pending, advance, freed, fault, link_ready;
+  logic       pending, freed, fault, link_ready;
 
-  assign fault      = |toggled[3:0] || (running_last && !running_core);
-  assign link_ready = running_core && aligned_core && !blocked_core && !rd_avail;
+  assign fault      = |toggled[4:0] || (running_last && !running_core);
+  assign link_ready = running_core && aligned_core && !rd_avail;
 
   credit_sender u_credit (
     .clk(core_clk), .rst_n(core_rst_n), .por_rst_n,
-    .fault, .resync(toggled[4]), .link_ready, .aligned(aligned_core), .token_ack(ack_core), .freed,
-    .token, .epoch, .announced, .pending, .advance, .credit(lvds_in_credit)
+    .fault, .link_ready, .aligned(aligned_core), .token_ack(ack_core), .open_ack(open_ack_core), .freed,
+    .token, .epoch, .open, .announced, .pending, .credit(lvds_in_credit)
   );
 
   // slots
@@ -211,8 +212,8 @@ module link_rx #(
 
   slot_assembler #(.SAMPLES_PER_SLOT(SAMPLES_PER_SLOT)) u_assembler (
     .clk(core_clk), .rst_n(core_rst_n),
-    .rd_avail, .rd_desc, .rd_word_en, .rd_word_addr, .rd_word_data, .rd_pop,
-    .announced, .pending, .drop(advance),
+    .rd_avail, .rd_run, .rd_desc, .rd_word_en, .rd_word_addr, .rd_word_data, .rd_pop,
+    .announced, .pending, .drop(fault),
     .in_valid, .in_ready, .in_data, .in_sof, .in_drop, .in_slot,
     .freed, .slot_dropped
   );

@@ -13,6 +13,7 @@ module slot_assembler #(
   input  logic        rst_n,
 
   input  logic        rd_avail,
+  input  logic        rd_run,
   input  logic [29:0] rd_desc,
   output logic        rd_word_en,
   output logic [5:0]  rd_word_addr,
@@ -63,10 +64,15 @@ module slot_assembler #(
     .out_valid(in_valid), .out_ready(in_ready), .out_data({in_sof, in_drop, in_slot, in_data})
   );
 
-  logic emit, block_end, slot_end, start, take_block, discard;
+  // The store's read side drops into reset at once when the link domain
+  // resets, which is earlier than the fault arrives, so a stream in progress
+  // stops on rd_run as well.
+  logic emit, block_end, slot_end, start, take_block, discard, lost;
+
+  assign lost = drop || (!rd_run && state == S_STREAM);
 
   always_comb begin
-    out_valid = ((state == S_STREAM && active && loaded) || state == S_FILL) && !drop;
+    out_valid = ((state == S_STREAM && active && loaded) || state == S_FILL) && !lost;
     out_sof   = sample_count == 0;
     out_drop  = state == S_FILL;
     out_data  = state == S_FILL ? '0 : half ? rd_word_data[63:32] : rd_word_data[31:0];
@@ -84,7 +90,7 @@ module slot_assembler #(
     rd_word_en   = take_block || start || (emit && state == S_STREAM && half && word != 7'd64);
     rd_word_addr = (take_block || start) ? 6'd0 : word[5:0];
     rd_pop       = block_end || discard ||
-                   (drop && state == S_STREAM && active);
+                   (lost && state == S_STREAM && active);
     freed        = (block_end && !pending) || (discard && head_current);
   end
 
@@ -134,7 +140,7 @@ module slot_assembler #(
       end
 
       // a drop, or a block that does not follow, turns the slot into fill
-      if (state == S_STREAM && (drop || (!active && rd_avail && !head_next))) begin
+      if (state == S_STREAM && (lost || (!active && rd_avail && !head_next))) begin
         state        <= S_FILL;
         active       <= 1'b0;
         loaded       <= 1'b0;
