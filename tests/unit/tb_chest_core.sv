@@ -1,0 +1,184 @@
+`timescale 1ns/1ps
+// chest_core from input.hex to output.hex, with input gaps, output stalls,
+// the trace tap against ls.hex and a table write refused while running
+module tb_chest_core;
+  import chest_pkg::*;
+  import tb_pkg::*;
+  import tb_vectors::*;
+
+  logic clk = 0;
+  logic rst_n = 0;
+  always #10 clk = !clk;
+
+  logic run = 0;
+  logic [15:0] thr_factor;
+  logic [2:0][PWR_W-1:0] class_bound;
+  logic tbl_we = 0;
+  logic tbl_select = 0;
+  logic [11:0] tbl_addr = '0;
+  logic [2*COEF_W-1:0] tbl_data = '0;
+  logic tbl_error, busy;
+  logic in_valid = 0;
+  logic in_ready;
+  logic [2*IN_W-1:0] in_data = '0;
+  logic in_sof = 0;
+  logic in_drop = 0;
+  logic [15:0] in_slot = '0;
+  logic out_valid;
+  logic out_ready = 0;
+  logic [63:0] out_data;
+  logic out_sos, out_eos;
+  logic obs_valid;
+  logic [2*LS_W-1:0] obs_data;
+  logic obs_sof, obs_drop;
+  logic [15:0] obs_slot;
+  logic evt_slot_valid;
+  logic [15:0] evt_slot;
+  logic evt_group_valid;
+  logic [3:0] evt_group;
+  logic [15:0] evt_group_slot;
+  logic [N_LAYER-1:0][N_BEAM-1:0] evt_mask;
+  logic [PWR_W-1:0] evt_threshold, evt_noise;
+  logic [4:0][15:0] sat_count;
+  logic [31:0] slots_in, slots_out, slots_dropped;
+
+  chest_core dut (.*);
+
+  string cases = plusarg_string("cases", "build/tb/cases/unit2");
+  int stall = plusarg_int("stall", 20);
+  int gap = plusarg_int("gap", 2);
+  logic [63:0] inputs [$];
+  logic [63:0] expected [$];
+  logic [63:0] trace [$];
+  logic [63:0] pilots [$];
+  logic [63:0] coefs [$];
+  int slots;
+  int drop_slot;
+  int drop_from;
+  longint cycle = 0;
+  always @(posedge clk) cycle <= cycle + 1;
+
+  // Drive and sample 1 ns before the rising edge, where the flops have settled.
+  task automatic sample_point();
+    @(negedge clk);
+    #9;
+  endtask
+
+  task automatic table_write(bit select, int address, logic [63:0] value);
+    tbl_we = 1;
+    tbl_select = select;
+    tbl_addr = 12'(address);
+    tbl_data = (2*COEF_W)'(value);
+    sample_point();
+    tbl_we = 0;
+  endtask
+
+  // output stream
+  int received = 0;
+  int out_errors = 0;
+  int flag_errors = 0;
+  initial begin
+    forever begin
+      sample_point();
+      out_ready = !chance(stall);
+      if (out_valid && out_ready) begin
+        automatic logic [63:0] want = received < expected.size() ? expected[received] : 'x;
+        if (out_data !== want) begin
+          if (out_errors < 10) $display("output word %0d: %h, expected %h", received, out_data, want);
+          out_errors++;
+        end
+        if (out_sos != (out_data[63:48] == TYPE_SLOT_HEAD) || out_eos != (out_data[63:48] == TYPE_SLOT_TRAIL))
+          flag_errors++;
+        received++;
+      end
+    end
+  end
+
+  // trace tap, one value in every cycle that obs_valid is high
+  int traced = 0;
+  int trace_errors = 0;
+  always @(posedge clk)
+    if (rst_n && obs_valid) begin
+      if (traced < trace.size() && obs_data !== trace[traced][31:0]) begin
+        if (trace_errors < 10) $display("trace value %0d: %h, expected %h", traced, obs_data, trace[traced][31:0]);
+        trace_errors++;
+      end
+      traced++;
+    end
+
+  // refused table writes
+  int refused = 0;
+  always @(posedge clk) if (tbl_error) refused++;
+
+  initial begin
+    int limit;
+    int loop;
+    read_hex({cases, "/input.hex"}, inputs);
+    read_hex({cases, "/output.hex"}, expected);
+    read_hex({cases, "/ls.hex"}, trace);
+    read_hex({cases, "/pilots.hex"}, pilots);
+    read_hex({cases, "/coef.hex"}, coefs);
+    for (int b = 0; b < 3; b++)
+      class_bound[b] = PWR_W'(config_value({cases, "/config.txt"}, $sformatf("bound%0d", b)));
+    thr_factor = 16'(config_value({cases, "/config.txt"}, "thr_factor"));
+    drop_slot = int'(config_value({cases, "/config.txt"}, "drop_slot"));
+    drop_from = int'(config_value({cases, "/config.txt"}, "drop_from_sample"));
+    slots = inputs.size() / SAMPLES_PER_SLOT;
+    if (slots * SAMPLES_PER_SLOT != inputs.size() || pilots.size() != N_SC || coefs.size() != COEF_ENTRIES)
+      abort_test("vector files have the wrong size");
+
+    repeat (5) @(posedge clk);
+    rst_n = 1;
+    sample_point();
+
+    // tables while stopped
+    foreach (pilots[k]) table_write(0, k, pilots[k]);
+    foreach (coefs[a]) table_write(1, a, coefs[a]);
+    check(refused == 0, "table writes refused while stopped");
+    run = 1;
+
+    // slots back to back; one table write while running must be refused
+    foreach (inputs[i]) begin
+      automatic int slot = i / SAMPLES_PER_SLOT;
+      automatic int sample = i % SAMPLES_PER_SLOT;
+      in_valid = 0;
+      while (chance(gap)) sample_point();
+      if (i == SAMPLES_PER_SLOT / 2) begin
+        table_write(0, 5, ~pilots[5]);
+        sample_point();
+        check(refused == 1, "table write while running was not refused");
+      end
+      in_valid = 1;
+      in_data = inputs[i][31:0];
+      in_sof = sample == 0;
+      in_slot = 16'(slot);
+      in_drop = slot == drop_slot && sample >= drop_from;
+      while (!in_ready) sample_point();
+      sample_point();
+    end
+    in_valid = 0;
+    run = 0;
+
+    limit = 300000;
+    for (int c = 0; c < limit && (received < expected.size() || busy); c++) @(posedge clk);
+    repeat (10) @(posedge clk);
+
+    loop = dut.g_engine[0].u_de.worst_loop;
+    if (dut.g_engine[1].u_de.worst_loop > loop) loop = dut.g_engine[1].u_de.worst_loop;
+    $display("threshold loop worst %0d cycles", loop);
+    $display("%0d slots, %0d output words of %0d, %0d trace values, %0d cycles", slots, received,
+             expected.size(), traced, cycle);
+    $display("saturations of the last slot: %0d %0d %0d %0d %0d", sat_count[0], sat_count[1],
+             sat_count[2], sat_count[3], sat_count[4]);
+    check(received == expected.size(), "output word count");
+    check(out_errors == 0, $sformatf("%0d output words differ from the model", out_errors));
+    check(flag_errors == 0, $sformatf("%0d words with wrong sos or eos", flag_errors));
+    check(traced == trace.size() && trace_errors == 0,
+          $sformatf("trace: %0d values, %0d differ", traced, trace_errors));
+    check(slots_in == 32'(slots) && slots_out == 32'(slots) && slots_dropped == 32'(drop_slot >= 0),
+          $sformatf("slot counters in %0d out %0d dropped %0d", slots_in, slots_out, slots_dropped));
+    check(!busy, "busy after the last trailer");
+    finish_test();
+  end
+
+endmodule
