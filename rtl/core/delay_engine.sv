@@ -7,6 +7,7 @@
 // threshold and beam masks return, the 16 selected vectors are cleaned against
 // the threshold and transformed back, and points 0 to 47 leave on the dd stream
 // of their layer.
+
 // Status outputs that a unit does not need are left open.
 /* verilator lint_off PINCONNECTEMPTY */
 module delay_engine
@@ -453,8 +454,12 @@ module delay_engine
   logic [PWR_W-1:0] back_power;
   logic [PWR_W:0] below_threshold;
   logic [5:0] back_pilot_count;
+  logic [5:0] back_events;
 
-  assign back_start = !back_active && thr_head_valid && tap_state[back_bank] == TAP_FULL;
+  // A new threshold waits until the last compare of the previous group is
+  // done, because back_threshold is shared by the whole pipeline.
+  assign back_start = !back_active && thr_head_valid && tap_state[back_bank] == TAP_FULL
+                      && !(back_valid1 || back_valid2 || back_valid3 || back_valid4);
   assign back_advance = back_active && back_point == 6'd63;
   assign thr_take = en_back && back_start;
   assign back_done = en_back && ((back_start && thr_head.mask == '0)
@@ -556,8 +561,13 @@ module delay_engine
     .out_index,
     .out_tag,
     .busy(),
-    .sat_events(back_sat_events)
+    .sat_events(back_events)
   );
+
+  // reported once, in an enabled cycle, as on the IFFT side
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) back_sat_events <= '0;
+    else back_sat_events <= en_back ? back_events : '0;
 
   assign keep_point = en_back && out_valid && out_index < 6'(PILOTS_PER_GROUP);
   assign dd_record = '{data: out_data, rank: out_tag.rank, pilot: out_index,
