@@ -29,7 +29,6 @@ module chest_fft
 );
 
   localparam int STAGES = $clog2(N);
-  localparam int LOG_N = STAGES;
 
   typedef logic signed [INT_W-1:0] word_t;
 
@@ -48,7 +47,7 @@ module chest_fft
     return {1'b1, value[INT_W-1], {(TWIN_W - 1){!value[INT_W-1]}}};
   endfunction
 
-  // Twiddle word of exponent e for an L-point stage, rounded half to even.
+  // twiddle words, rounded half to even
   function automatic int round_even(input real value);
     real below;
     int whole;
@@ -103,7 +102,7 @@ module chest_fft
 
   // pipeline step
   logic step;
-  logic [LOG_N-1:0] in_position;
+  logic [STAGES-1:0] in_position;
   assign step = en && (in_valid || (drain && busy && in_position == '0));
 
   // stage links, index s is the input of stage s
@@ -121,16 +120,16 @@ module chest_fft
     else if (step && in_valid) in_position <= in_position + 1'b1;
 
   for (genvar s = 0; s < STAGES; s++) begin : g_stage
-    localparam int DIST = N >> (s + 1);
-    localparam int PW = $clog2(2 * DIST);
+    localparam int DELAY = N >> (s + 1);
+    localparam int POSITION_W = $clog2(2 * DELAY);
     localparam bit ROTATE = (s % 2 == 0) && (s + 1 < STAGES);
-    localparam bit TWIDDLE = (s % 2 == 1) && (DIST > 1);
+    localparam bit TWIDDLE = (s % 2 == 1) && (DELAY > 1);
 
-    logic [PW-1:0] position;
-    logic [PW-1:0] out_position;
-    word_t delay_i [DIST];
-    word_t delay_q [DIST];
-    logic [DIST-1:0] delay_v;
+    logic [POSITION_W-1:0] position;
+    logic [POSITION_W-1:0] out_position;
+    word_t delay_i [DELAY];
+    word_t delay_q [DELAY];
+    logic [DELAY-1:0] delay_v;
     word_t head_i, head_q;
     logic head_v;
     logic second;
@@ -141,10 +140,10 @@ module chest_fft
     logic bf_v;
     logic [3:0] events;
 
-    assign head_i = delay_i[DIST-1];
-    assign head_q = delay_q[DIST-1];
-    assign head_v = delay_v[DIST-1];
-    assign second = link_v[s] && position[PW-1];
+    assign head_i = delay_i[DELAY-1];
+    assign head_q = delay_q[DELAY-1];
+    assign head_v = delay_v[DELAY-1];
+    assign second = link_v[s] && position[POSITION_W-1];
 
     // butterfly, rnd by SHIFT[s] and sat
     logic signed [INT_W+1:0] wide_sum_i, wide_sum_q, wide_diff_i, wide_diff_q;
@@ -159,7 +158,7 @@ module chest_fft
 
     // -j forward or +j inverse on the k1 = 1, n2 = 1 quarter
     if (ROTATE) begin : g_rotate
-      assign turn = !second && head_v && out_position[PW-1] && out_position[PW-2];
+      assign turn = !second && head_v && out_position[POSITION_W-1] && out_position[POSITION_W-2];
     end else begin : g_no_rotate
       assign turn = 1'b0;
     end
@@ -177,7 +176,7 @@ module chest_fft
       if (step) begin
         delay_i[0] <= second ? word_t'(diff_i[INT_W-1:0]) : link_i[s];
         delay_q[0] <= second ? word_t'(diff_q[INT_W-1:0]) : link_q[s];
-        for (int k = 1; k < DIST; k++) begin
+        for (int k = 1; k < DELAY; k++) begin
           delay_i[k] <= delay_i[k-1];
           delay_q[k] <= delay_q[k-1];
         end
@@ -201,7 +200,7 @@ module chest_fft
         position <= '0;
         out_position <= '0;
       end else if (step) begin
-        delay_v <= DIST'({delay_v, link_v[s]});
+        delay_v <= DELAY'({delay_v, link_v[s]});
         bf_v <= second || head_v;
         if (link_v[s]) position <= position + 1'b1;
         if (second || head_v) out_position <= out_position + 1'b1;
@@ -210,12 +209,12 @@ module chest_fft
 
     // twiddle multiply, three products
     if (TWIDDLE) begin : g_twiddle
-      localparam int LENGTH = 4 * DIST;
-      localparam int TP = $clog2(LENGTH);
+      localparam int LENGTH = 4 * DELAY;
+      localparam int PLACE_W = $clog2(LENGTH);
 
-      localparam logic [N*ENTRY_W-1:0] TABLE = make_table(DIST);
+      localparam logic [N*ENTRY_W-1:0] TABLE = make_table(DELAY);
 
-      logic [TP-1:0] place;
+      logic [PLACE_W-1:0] place;
       entry_t entry, tw;
       logic signed [TWIN_W-1:0] a, b;
       logic signed [TWIN_W:0] a_plus_b;
@@ -296,12 +295,12 @@ module chest_fft
   localparam int TAG_DEPTH = 4;
   logic [TAG_W-1:0] tag_store [TAG_DEPTH];
   logic [1:0] tag_write, tag_read;
-  logic [LOG_N-1:0] out_position;
+  logic [STAGES-1:0] out_position;
   logic [$clog2(3*N)-1:0] held;
   logic [5:0] events_total;
   logic last_out;
 
-  assign last_out = link_v[STAGES] && out_position == LOG_N'(N - 1);
+  assign last_out = link_v[STAGES] && out_position == STAGES'(N - 1);
   assign busy = held != '0;
 
   // Events are registered per stage before the sum, to keep the adder tree

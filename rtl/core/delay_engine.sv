@@ -172,7 +172,7 @@ module delay_engine
   for (genvar l = 0; l < 2; l++) begin : g_layer_in
     logic [CT_AW-1:0] waddr;
 
-    de_fifo #(.WIDTH($bits(beat_t)), .DEPTH(4)) u_bx_fifo (
+    de_fifo #(.WIDTH($bits(beat_t)), .DEPTH(2)) u_bx_fifo (
       .clk, .rst_n,
       .push(bx_valid[l] && bx_ready[l]),
       .push_data({bx_data[l], bx_beam[l], bx_pilot[l], bx_group[l], bx_slot[l], bx_drop[l],
@@ -410,7 +410,7 @@ module delay_engine
       ifft_sat_events <= '0;
     end
 
-  de_fifo #(.WIDTH($bits(vec_t)), .DEPTH(4)) u_vec_fifo (
+  de_fifo #(.WIDTH($bits(vec_t)), .DEPTH(2)) u_vec_fifo (
     .clk, .rst_n,
     .push(vec_push),
     .push_data(vec_record),
