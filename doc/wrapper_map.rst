@@ -51,71 +51,82 @@ transfer on its ports, so ``delay_engine`` takes ``phase_en`` as well.
 Instances
 ---------
 
-The table lists every cell instance in ``rtl/core/`` at present. EBR counts
-are per instance, as yosys maps them, and the total covers every copy.
+The table lists every cell instance below ``chest_core`` at present, with its
+path from ``chest_core``. EBR counts are per instance, as yosys maps them, and
+the last column covers every copy.
 
 .. list-table::
    :header-rows: 1
 
-   * - Unit (copies)
-     - Instance
+   * - Instance
      - Cell, size
      - Prototype
      - EBR, all copies
-   * - ``ls_sep`` (1)
-     - ``g_layer[0..3].u_pilots``
+   * - ``u_ls.g_layer[0..3].u_pilots``
      - 1r1w, 768 × 32
      - 2 DP16KD
      - 8
-   * - ``delay_engine`` (2)
-     - ``g_layer_in[0..1].u_corner``
+   * - ``g_engine[0..1].u_de.g_layer_in[0..1].u_corner``
      - 1r1w, 3,072 × 36
      - 6 DP16KD
      - 24
-   * - ``delay_engine`` (2)
-     - ``u_taps``
+   * - ``g_engine[0..1].u_de.u_taps``
      - 1r1w, 8,192 × 36
      - 16 DP16KD
      - 32
-   * - ``delay_engine`` (2)
-     - ``u_gate_write``, ``u_gate_ifft``, ``u_gate_back``
-     - clock gate
-     - pass-through
-     -
-   * - ``noise_select`` (1)
-     - ``u_gate``
-     - clock gate
-     - pass-through
-     -
-   * - ``freq_filter`` (4)
-     - ``u_pilots``
+   * - ``g_filter[0..3].u_ff.u_pilots``
      - 1r1w, 1,024 × 34
      - 2 DP16KD
      - 8
-   * - ``freq_filter`` (4)
-     - ``u_coef``
+   * - ``g_filter[0..3].u_ff.u_coef``
      - 1r1w, 1,152 × 34
      - 3 DP16KD
      - 12
-   * - ``freq_filter`` (4)
-     - ``u_even``, ``u_odd``
+   * - ``g_filter[0..3].u_ff.u_even``, ``u_odd``
      - 1r1w, 32 × 32
      - 16 DPR16X4 each
      -
-   * - ``freq_filter`` (4)
-     - ``g_lane[0..2].u_lane.u_window``
+   * - ``g_filter[0..3].u_ff.g_lane[0..2].u_lane.u_window``
      - 1r1w, 16 × 34
      - 9 DPR16X4
+     -
+   * - ``g_filter[0..3].u_ff_fifo.u_store``
+     - 1r1w, 32 × 86
+     - 44 DPR16X4
+     -
+   * - ``u_ls_gate``
+     - clock gate of ``ls_sep``
+     - pass-through
+     -
+   * - ``g_beam[0..3].u_gate``
+     - clock gate of ``beam_xform``
+     - pass-through
+     -
+   * - ``g_engine[0..1].u_de.u_gate_write``, ``u_gate_ifft``, ``u_gate_back``
+     - clock gates of the corner-turn writers, the IFFT side and the
+       transform back
+     - pass-through
+     -
+   * - ``u_ns.u_gate``
+     - clock gate of ``noise_select``
+     - pass-through
+     -
+   * - ``g_filter[0..3].u_gate``
+     - clock gate of ``freq_filter``
+     - pass-through
+     -
+   * - ``u_of_gate``
+     - clock gate of ``out_format``
+     - pass-through
+     -
+   * - ``u_div``
+     - divider of ``noise_select``
+     - ``phase_en`` pulse
      -
 
 That is 84 EBR in all. The corner turn of an engine holds two banks of
 32 beams × 48 pilots for each of its two layers, and the tap buffer two banks
-of 64 vectors × 64 taps.
-
-The divider instance belongs in ``chest_core``, which is not written yet, and
-no ``chest_clkgate`` sits in ``ls_sep``, ``beam_xform``, ``freq_filter`` or
-``out_format`` so far. Those units use their enable on their registers
-directly. No unit uses ``chest_ram_1rw`` yet.
+of 64 vectors × 64 taps. No unit uses ``chest_ram_1rw`` yet.
 
 Registers that are not cells
 ----------------------------
