@@ -200,13 +200,21 @@ def interface_banks(errors):
     except OSError as error:
         errors.append(f"cannot read {INTERFACE}: {error}")
         return {}
-    table = text.split("Top-level ports of proto_top", 1)[-1]
+    if "Top-level ports of proto_top" not in text:
+        errors.append(f"no port table found in {INTERFACE}")
+        return {}
+    table = text.split("Top-level ports of proto_top", 1)[1].split(".. list-table::", 1)[0]
     banks = {}
     for names, _, bank in re.findall(r"\* - (.+)\n\s+- (.+)\n\s+- (.+)\n", table):
         if names.strip() == "Port":
             continue
+        try:
+            numbers = {int(b) for b in bank.split(",")}
+        except ValueError:
+            errors.append(f"port table of {INTERFACE.name}: bank {bank!r} is not a number")
+            continue
         for name in re.findall(r"``(\w+)", names):
-            banks[name] = {int(b) for b in bank.split(",")}
+            banks[name] = numbers
     if not banks:
         errors.append(f"no port table found in {INTERFACE}")
     return banks

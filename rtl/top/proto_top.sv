@@ -58,21 +58,112 @@ module proto_top (
     .link_tx_gear_rst, .pll_locked
   );
 
-  // input link idle until link_rx is integrated, credit line high
-  assign link_rx_clk    = 1'b0;
-  assign lvds_in_credit = 1'b1;
+  // input link
+  logic        in_valid, in_ready, in_sof, in_drop;
+  logic [31:0] in_data;
+  logic [15:0] in_slot;
+  logic        rx_aligned, rx_up;
+  logic [3:0]  rx_epoch;
+  logic [15:0] rx_crc_errors, rx_frame_errors, rx_seq_gaps, rx_overflows, rx_clock_losses;
+  logic [15:0] rx_dropped_slots;
 
-  // output link
+  /* verilator lint_off PINCONNECTEMPTY */
+  link_rx u_link_rx (
+    .lvds_in_clk, .lvds_in_frame, .lvds_in_data, .lvds_in_credit,
+    .core_clk, .core_rst_n, .por_rst_n(core_reg_rst_n), .link_rst_n(link_rx_rst_n), .link_rx_clk,
+    .in_valid, .in_ready, .in_data, .in_sof, .in_drop, .in_slot,
+    .stat_aligned(rx_aligned), .stat_up(rx_up), .stat_epoch(rx_epoch),
+    .stat_crc_errors(rx_crc_errors), .stat_frame_errors(rx_frame_errors),
+    .stat_seq_gaps(rx_seq_gaps), .stat_overflows(rx_overflows),
+    .stat_clock_losses(rx_clock_losses), .stat_dropped_slots(rx_dropped_slots),
+    .stat_delay(), .stat_select(), .stat_train_failures(),
+    .ctl_retrain_req(1'b0), .ctl_retrain_ack()
+  );
+  /* verilator lint_on PINCONNECTEMPTY */
+
+  // estimator
+  logic        run, table_we, table_sel, table_error, core_busy;
+  logic [15:0] thr_factor;
+  logic [31:0] noise_bound [3];
+  logic [11:0] table_addr;
+  logic [33:0] table_wdata;
   logic        out_valid, out_ready, out_sos, out_eos;
   logic [63:0] out_data;
+  logic        obs_valid, obs_sof;
+  logic [31:0] obs_data;
+  logic [15:0] obs_slot;
+  logic        group_valid;
+  logic [3:0][31:0] group_mask;
+  logic [31:0] group_threshold;
+  logic [4:0][15:0] sat_packed;
+
+  /* verilator lint_off PINCONNECTEMPTY */
+  chest_core u_core (
+    .clk(core_clk), .rst_n(core_rst_n),
+    .run, .thr_factor, .class_bound({noise_bound[2], noise_bound[1], noise_bound[0]}),
+    .tbl_we(table_we), .tbl_select(table_sel), .tbl_addr(table_addr), .tbl_data(table_wdata),
+    .tbl_error(table_error), .busy(core_busy),
+    .in_valid, .in_ready, .in_data, .in_sof, .in_drop, .in_slot,
+    .out_valid, .out_ready, .out_data, .out_sos, .out_eos,
+    .obs_valid, .obs_data, .obs_sof, .obs_drop(), .obs_slot,
+    .evt_slot_valid(), .evt_slot(), .evt_group_valid(group_valid), .evt_group(), .evt_group_slot(),
+    .evt_mask(group_mask), .evt_threshold(group_threshold), .evt_noise(),
+    .sat_count(sat_packed), .slots_in(), .slots_out(), .slots_dropped()
+  );
+  /* verilator lint_on PINCONNECTEMPTY */
+
+  // The trace trigger takes the selected beams as eight ascending indices per
+  // layer, and the core gives a mask. We scan the mask one beam a cycle, which
+  // takes 33 cycles of the 6,144 between groups and keeps this to a few LUTs.
+  logic             info_valid, scanning;
+  logic [31:0]      info_threshold;
+  logic [3:0][7:0][4:0] info_beams;
+  logic [3:0][31:0] scan_mask;
+  logic [3:0][3:0]  scan_rank;
+  logic [4:0]       scan_beam;
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      info_valid     <= 1'b0;
+      info_threshold <= '0;
+      info_beams     <= '0;
+      scanning       <= 1'b0;
+      scan_mask      <= '0;
+      scan_rank      <= '0;
+      scan_beam      <= '0;
+    end else begin
+      info_valid <= 1'b0;
+
+      if (group_valid && !scanning) begin
+        scanning       <= 1'b1;
+        scan_mask      <= group_mask;
+        scan_rank      <= '0;
+        scan_beam      <= '0;
+        info_threshold <= group_threshold;
+      end else if (scanning) begin
+        for (int layer = 0; layer < 4; layer++)
+          if (scan_mask[layer][scan_beam] && !scan_rank[layer][3]) begin
+            info_beams[layer][scan_rank[layer][2:0]] <= scan_beam;
+            scan_rank[layer] <= scan_rank[layer] + 4'd1;
+          end
+        scan_beam <= scan_beam + 5'd1;
+        if (scan_beam == 5'd31) begin
+          scanning   <= 1'b0;
+          info_valid <= 1'b1;
+        end
+      end
+    end
+  end
+
+  logic [15:0] sat_count [5];
+
+  always_comb
+    for (int stage = 0; stage < 5; stage++) sat_count[stage] = sat_packed[stage];
+
+  // output link
   logic        tx_running, tx_training;
   logic [3:0]  tx_epoch;
   logic [7:0]  tx_slots_cut, tx_credit_errors;
-
-  assign out_valid = 1'b0;
-  assign out_data  = '0;
-  assign out_sos   = 1'b0;
-  assign out_eos   = 1'b0;
 
   link_tx u_link_tx (
     .core_clk, .core_rst_n, .store_rst_n(core_reg_rst_n),
@@ -87,19 +178,18 @@ module proto_top (
   logic [31:0] link_in_count [3];
   logic [31:0] link_out_count [3];
 
-  assign link_in_status    = '0;
-  assign link_in_count     = '{default: '0};
-  assign link_out_status   = {24'd0, tx_epoch, 2'd0, tx_training, tx_running};
-  assign link_out_count[0] = {24'd0, tx_slots_cut};
+  // The output link keeps no block or resync counts, so those read zero.
+  assign link_in_status    = {rx_clock_losses[7:0], rx_overflows[7:0], rx_seq_gaps[7:0],
+                              rx_epoch, 2'd0, rx_up, rx_aligned};
+  assign link_in_count[0]  = {16'd0, rx_crc_errors};
+  assign link_in_count[1]  = {16'd0, rx_frame_errors};
+  assign link_in_count[2]  = {16'd0, rx_dropped_slots};
+  assign link_out_status   = {16'd0, tx_slots_cut, tx_epoch, 2'd0, tx_training, tx_running};
+  assign link_out_count[0] = '0;
   assign link_out_count[1] = {24'd0, tx_credit_errors};
   assign link_out_count[2] = '0;
 
   // host port, registers, trace and SDRAM
-  logic        run, table_we, table_sel;
-  logic [15:0] thr_factor;
-  logic [31:0] noise_bound [3];
-  logic [11:0] table_addr;
-  logic [33:0] table_wdata;
   logic [31:0] sdram_dq_o, sdram_dq_i;
   logic        sdram_dq_oe;
 
@@ -113,9 +203,9 @@ module proto_top (
     .sdram_clk_pin(sdram_clk), .sdram_cke, .sdram_cs_n, .sdram_ras_n, .sdram_cas_n, .sdram_we_n,
     .sdram_ba, .sdram_a, .sdram_dqm, .sdram_dq_o, .sdram_dq_oe, .sdram_dq_i,
     .run, .thr_factor, .noise_bound, .table_we, .table_sel, .table_addr, .table_wdata,
-    .core_busy(1'b0), .core_status('0), .sat_count('{default: '0}), .loop_worst('0),
-    .ls_valid(1'b0), .ls_data('0), .ls_sof(1'b0), .ls_slot('0),
-    .info_valid(1'b0), .info_threshold('0), .info_beams('0),
+    .core_busy, .core_status({14'd0, table_error, core_busy}), .sat_count, .loop_worst('0),
+    .ls_valid(obs_valid), .ls_data(obs_data), .ls_sof(obs_sof), .ls_slot(obs_slot),
+    .info_valid, .info_threshold, .info_beams,
     .link_in_status, .link_in_count, .link_out_status, .link_out_count
   );
 
@@ -128,6 +218,6 @@ module proto_top (
   assign mdio      = 1'bz;
   assign phy_rst_n = core_reg_rst_n;
 
-  assign led = {run, tx_running, 1'b0, pll_locked};
+  assign led = {core_busy, tx_running, rx_up, pll_locked};
 
 endmodule
