@@ -175,8 +175,10 @@ another row or for a refresh. A write after a read
 waits until CAS latency plus two cycles have passed, so the read data has left
 the bus. Refresh comes on a fixed period of 937 cycles. This is half the
 interval the part needs, so a part that wants 8,192 refreshes in 64 ms works
-too. Requests pass a skid buffer and a request register, and the row hit is
-worked out between them, so the issue decision depends on a few flops only.
+too. Requests pass a skid buffer and then wait in two slots that are filled
+in turn and issued in order. The row hit of a slot is worked out from the
+skid flops as the slot is filled, and no ready depends on the issue decision,
+so that decision drives only the command registers and the head pointer.
 The trace port has priority over the host port.
 
 Bandwidth
@@ -324,26 +326,42 @@ stands in for them with fabric flops. The run is::
     nextpnr-ecp5 --85k --package CABGA554 --speed 7 --json host_top.json \
         --out-of-context --freq 167
 
-.. list-table:: Out-of-context results, seed 1
+.. list-table:: Out-of-context Fmax in MHz, three seeds
    :header-rows: 1
 
    * - Clock
      - Needed
-     - Fmax
+     - Seed 1
+     - Seed 2
+     - Seed 3
    * - ``rgmii_rx_clk``
-     - 167 MHz
-     - 185.6 MHz
+     - 167
+     - 199.8
+     - 190.6
+     - 190.7
    * - ``sdram_clk``
-     - 167 MHz
-     - 145.2 MHz, not met
+     - 167
+     - 127.3
+     - 137.4
+     - 129.2
    * - ``core_clk``
-     - 50 MHz
-     - 82.6 MHz
+     - 50
+     - 86.4
+     - 82.2
+     - 80.2
 
-The ``sdram_clk`` figure is bound by the block RAM reads of the response
-store and the trace FIFO. ``dual_clock_ram`` maps to DP16KD without its
-output register, whose clock-to-output is 5.05 ns, so even a flop right
-behind it closes at about 160 MHz. Enabling the DP16KD output register would
-lift this, at one more cycle of read latency. At 125 MHz the path has 1.1 ns
-of slack. The host logic alone uses 2,638 LUT4, 421 CCU2C, 24 DPR16X4, 2,289
+``sdram_clk`` misses the 167 MHz target on every seed and meets 125 MHz on
+all three, with 0.15 ns to 0.7 ns to spare, which is thin. On seeds 2 and 3 the worst path
+is a block RAM read of the response store into ``mac_tx``.
+``dual_clock_ram`` maps to DP16KD without its output register, whose
+clock-to-output is 5.05 ns, so even a flop right behind it closes near
+160 MHz. Enabling the DP16KD output register would lift this, at one more
+cycle of read latency. On seed 1 the worst path is the SDRAM address
+register, fed by the issue and precharge decisions (8 LUT levels, 5.7 ns of
+it routing). Two rounds of pipelining took ``sdram_clk`` from 65 MHz to
+these figures. They are recorded here as a known miss.
+
+The host logic alone uses 2,754 LUT4, 423 CCU2C, 24 DPR16X4, 2,356
 flops and 9 DP16KD (four for each frame store and one for the trace FIFO).
+The plan allows 6 block RAMs for the host port and 8 for trace and SDRAM, so
+we are within the sum, with the frame stores over the host share.

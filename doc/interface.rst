@@ -410,19 +410,20 @@ written value. Counters and status fields change on their own between reads.
    * - ``0010``
      - input link status
      - read
-     - 31:0 as given by the input link
+     - 0 aligned. 1 up. 7:4 epoch. 15:8 sequence gaps, 23:16 FIFO overflows,
+       31:24 clock losses, each modulo 256.
    * - ``0011`` to ``0013``
      - input link counters
      - read
-     - CRC errors, frame pattern errors, dropped slots
+     - 15:0 CRC errors, frame pattern errors, dropped slots
    * - ``0018``
      - output link status
      - read
-     - 31:0 as given by the output link
+     - 0 running. 1 training. 7:4 epoch. 15:8 slots cut.
    * - ``0019`` to ``001B``
      - output link counters
      - read
-     - blocks sent, credit message errors, resyncs
+     - zero, 7:0 credit message errors, zero
    * - ``0020``
      - trace control
      - read, write

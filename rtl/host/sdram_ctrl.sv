@@ -100,29 +100,37 @@ module sdram_ctrl
   logic [READ_LATENCY:0] pipe_valid, pipe_read;
   logic [3:0]            pipe_tag [READ_LATENCY+1];
 
-  // Requests pass a skid buffer and then one register. The row hit is worked
-  // out between them, so the issue decision is only a few flops wide.
-  logic                    req_valid, req_write, req_from_trace, req_hit;
-  logic [SDRAM_ADDR_W-1:0] req_addr;
-  logic [31:0]             req_data;
-  logic [3:0]              req_tag;
-  logic [1:0]              req_bank;
-  logic [ROW_W-1:0]        req_row;
-  logic                    row_open, write_ok, issue, take, can_close;
-
+  // Requests pass a skid buffer and then wait in two slots, filled in turn
+  // while one is free and issued in order. The row hit of a slot is worked
+  // out from the skid flops as it is filled, and no ready depends on the
+  // issue decision, which drives only the command registers and the head.
   logic                    in_ready, first_valid, first_write, first_from_trace;
   logic [SDRAM_ADDR_W-1:0] first_addr;
   logic [31:0]             first_data;
   logic [3:0]              first_tag;
 
-  assign req_bank = req_addr[COL_W + ROW_W +: 2];
-  assign req_row  = req_addr[COL_W +: ROW_W];
+  logic [1:0]              slot_valid, slot_write, slot_from_trace, slot_hit;
+  logic [SDRAM_ADDR_W-1:0] slot_addr [2];
+  logic [31:0]             slot_data [2];
+  logic [3:0]              slot_tag [2];
+  logic                    head, fill, space, load;
 
-  assign issue = state == OPEN && !refresh_due && req_valid && req_hit
-               && (!req_write || write_ok);
-  assign take  = !req_valid || issue;
-  assign can_close = since_active >= 4'(T_RAS) && since_write >= 4'(T_WR)
-                   && since_read >= 4'(CAS_LATENCY);
+  logic                    req_valid, req_write, req_from_trace, req_hit;
+  logic [SDRAM_ADDR_W-1:0] req_addr;
+  logic [ROW_W+1:0]        other_row;
+  logic [1:0]              req_bank;
+  logic [ROW_W-1:0]        req_row;
+  logic                    row_open, is_open, write_ok, issue, can_close;
+  logic [1:0]              slot_ready;
+
+  assign req_valid      = slot_valid[head];
+  assign req_write      = slot_write[head];
+  assign req_from_trace = slot_from_trace[head];
+  assign req_hit        = slot_hit[head];
+  assign req_addr       = slot_addr[head];
+  assign other_row      = slot_addr[!head][COL_W +: ROW_W + 2];
+  assign req_bank       = req_addr[COL_W + ROW_W +: 2];
+  assign req_row        = req_addr[COL_W +: ROW_W];
 
   assign trace_ready = in_ready && trace_valid;
   assign host_ready  = in_ready && !trace_valid;
@@ -132,9 +140,20 @@ module sdram_ctrl
     .in_valid(trace_valid || host_valid), .in_ready,
     .in_data(trace_valid ? {1'b1, 1'b1, trace_addr, trace_data, 4'd0}
                          : {host_write, 1'b0, host_addr, host_wdata, host_tag}),
-    .out_valid(first_valid), .out_ready(take),
+    .out_valid(first_valid), .out_ready(space),
     .out_data({first_write, first_from_trace, first_addr, first_data, first_tag})
   );
+
+  assign space = !slot_valid[fill];
+  assign load  = space && first_valid;
+
+  for (genvar i = 0; i < 2; i++) begin : g_slot_ready
+    assign slot_ready[i] = slot_valid[i] && slot_hit[i] && (!slot_write[i] || write_ok);
+  end
+
+  assign issue = is_open && !refresh_due && slot_ready[head];
+  assign can_close = since_active >= 4'(T_RAS) && since_write >= 4'(T_WR)
+                   && since_read >= 4'(CAS_LATENCY);
 
   function automatic logic [3:0] bump(input logic [3:0] value);
     return value == 4'hF ? value : value + 1'b1;
@@ -160,14 +179,18 @@ module sdram_ctrl
       addr          <= '0;
       dq_out        <= '0;
       dq_drive      <= 1'b0;
-      req_valid      <= 1'b0;
-      req_write      <= 1'b0;
-      req_from_trace <= 1'b0;
-      req_hit        <= 1'b0;
-      req_addr       <= '0;
-      req_data       <= '0;
-      req_tag        <= '0;
-      row_open       <= 1'b0;
+      slot_valid      <= '0;
+      slot_write      <= '0;
+      slot_from_trace <= '0;
+      slot_hit        <= '0;
+      for (int i = 0; i < 2; i++) begin
+        slot_addr[i] <= '0;
+        slot_data[i] <= '0;
+        slot_tag[i]  <= '0;
+      end
+      head            <= 1'b0;
+      fill            <= 1'b0;
+      row_open        <= 1'b0;
       write_ok       <= 1'b1;
     end else begin
       cmd          <= CMD_NOP;
@@ -179,16 +202,17 @@ module sdram_ctrl
 
       // A write waits one spare cycle after the read data has gone, because
       // the SDRAM keeps driving for tOH and the board delays its data further.
-      if (take) begin
-        req_valid      <= first_valid;
-        req_write      <= first_write;
-        req_from_trace <= first_from_trace;
-        req_addr       <= first_addr;
-        req_data       <= first_data;
-        req_tag        <= first_tag;
-        req_hit        <= row_open && state == OPEN
-                          && first_addr[COL_W + ROW_W +: 2] == open_bank
-                          && first_addr[COL_W +: ROW_W] == open_row;
+      if (load) begin
+        slot_valid[fill]      <= 1'b1;
+        slot_write[fill]      <= first_write;
+        slot_from_trace[fill] <= first_from_trace;
+        slot_addr[fill]       <= first_addr;
+        slot_data[fill]       <= first_data;
+        slot_tag[fill]        <= first_tag;
+        slot_hit[fill]        <= row_open && is_open
+                                 && first_addr[COL_W + ROW_W +: 2] == open_bank
+                                 && first_addr[COL_W +: ROW_W] == open_row;
+        fill                  <= !fill;
       end
 
       // refresh on a fixed period, whatever the delay of the last one
@@ -231,7 +255,10 @@ module sdram_ctrl
 
         WAIT: begin
           count <= count - 1'b1;
-          if (count == 0) state <= after_wait;
+          if (count == 0) begin
+            state   <= after_wait;
+            is_open <= after_wait == OPEN;
+          end
         end
 
         IDLE: begin
@@ -243,8 +270,11 @@ module sdram_ctrl
             after_wait  <= IDLE;
             state       <= WAIT;
           end else if (req_valid) begin
-            row_open     <= 1'b1;
-            req_hit      <= 1'b1;
+            // the other slot, when already full, may want the same row
+            row_open         <= 1'b1;
+            slot_hit[head]   <= 1'b1;
+            slot_hit[!head]  <= slot_valid[!head]
+                                && other_row == req_addr[COL_W +: ROW_W + 2];
             cmd          <= CMD_ACTIVE;
             ba           <= req_bank;
             addr         <= 13'(req_row);
@@ -259,10 +289,12 @@ module sdram_ctrl
 
         OPEN: begin
           if (issue) begin
+            slot_valid[head] <= 1'b0;
+            head             <= !head;
             cmd      <= req_write ? CMD_WRITE : CMD_READ;
             ba       <= req_bank;
             addr     <= 13'(req_addr[COL_W-1:0]);
-            dq_out   <= req_data;
+            dq_out   <= slot_data[head];
             dq_drive <= req_write;
             if (req_write) begin
               since_write <= '0;
@@ -272,7 +304,8 @@ module sdram_ctrl
             end
           end else if ((refresh_due || (req_valid && !req_hit)) && can_close) begin
             row_open   <= 1'b0;
-            req_hit    <= 1'b0;
+            is_open    <= 1'b0;
+            slot_hit   <= '0;
             cmd        <= CMD_PRECHARGE;
             addr       <= ALL_BANKS;
             count      <= 16'(T_RP - 2);
@@ -299,7 +332,7 @@ module sdram_ctrl
     end else begin
       pipe_valid  <= {pipe_valid[READ_LATENCY-1:0], issue && !req_from_trace};
       pipe_read   <= {pipe_read[READ_LATENCY-1:0], issue && !req_from_trace && !req_write};
-      pipe_tag[0] <= req_tag;
+      pipe_tag[0] <= slot_tag[head];
       for (int i = 1; i <= READ_LATENCY; i++) pipe_tag[i] <= pipe_tag[i-1];
 
       host_rsp_valid <= pipe_valid[READ_LATENCY];
