@@ -95,6 +95,12 @@ clock pin of bank 1, with its control and data pins on the two neighbouring
 pairs. SDRAM outputs and the RGMII transmit group use ``SLEWRATE=FAST``. MDIO
 and the board reset have the internal pull-up.
 
+The LEDs show, from ``led[0]`` up: the PLL locked and the output gearboxes
+started, the input link up, the output link running, the estimator busy.
+MDC is held low and MDIO is never driven, because the PHY takes its
+internal-delay mode from its straps (an assumed board setting). The PHY leaves
+reset together with the register domain, once the clocks are up.
+
 nextpnr takes the bank VCCIO from the I/O types and skips the ``BANK`` lines
 of the LPF. It also accepts an LVDS output on a C/D pair and a 3.3 V type on a
 2.5 V bank without complaint, so the rules below are checked by our own
