@@ -270,9 +270,9 @@ testbench. Most of the loop is the 32-step beam scan of ``noise_select``
 every port, the worst loop in our smoke runs was 206 cycles. With the phase
 slowed to one pulse in 256 cycles the assertion fires, as it should.
 
-Every unit stops as a whole. Its enable is registered from the room left in
-its output FIFOs, and each FIFO keeps one place for the word that can still
-arrive in the cycle after the enable falls. The enable of a delay engine is
+Each delay-domain unit registers its enable from the room left in its output
+FIFOs, and each FIFO keeps one place for the word that can still arrive in
+the cycle after the enable falls. The enable of a delay engine is
 registered three times, for the corner-turn writers, the IFFT side and the
 transform back, to split its fan-out.
 

@@ -44,8 +44,7 @@ address in one cycle. The RAM cell asserts this in simulation
 
 A gated register keeps its enable in RTL (``if (en)``) behind the gate, so the
 pass-through gate of the prototype gives the same behaviour as the ASIC gate.
-The delay engines and ``noise_select`` clock their gated logic from ``gclk``.
-The divider pulse is also the enable of ``noise_select`` and qualifies every
+Every unit is clocked from the ``gclk`` of its gate. The divider pulse is also the enable of ``noise_select`` and qualifies every
 transfer on its ports, so ``delay_engine`` takes ``phase_en`` as well.
 
 Instances
