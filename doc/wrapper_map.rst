@@ -39,8 +39,8 @@ The prototype RAM picks its resource with a ``ram_style`` attribute set from
 Yosys maps the EBR cells onto DP16KD in 1,024 × 18 tiles and adds about 80
 flip-flops and 50 to 140 LUTs per instance for its read and write collision
 logic. That logic is never exercised, because no unit reads and writes one
-address in one cycle. The RAM cell asserts this in simulation
-(``same_address``).
+address in one cycle. The RAM cell checks this in simulation and reports an
+error if it happens.
 
 A gated register keeps its enable in RTL (``if (en)``) behind the gate, so the
 pass-through gate of the prototype gives the same behaviour as the ASIC gate.

@@ -309,7 +309,8 @@ module chest_fft
   logic [3:0] stage_events_q [STAGES];
 
   always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) stage_events_q <= '{default: '0};
+    if (!rst_n)
+      for (int s = 0; s < STAGES; s++) stage_events_q[s] <= '0;
     else if (en)
       for (int s = 0; s < STAGES; s++) stage_events_q[s] <= step ? stage_events[s] : '0;
 
@@ -323,7 +324,7 @@ module chest_fft
     if (step) begin
       out_data <= {link_q[STAGES], link_i[STAGES]};
       out_tag <= tag_store[tag_read];
-      out_index <= {<<{out_position}};
+      for (int b = 0; b < STAGES; b++) out_index[b] <= out_position[STAGES-1-b];
     end
   end
 
@@ -348,9 +349,9 @@ module chest_fft
   end
 
 `ifndef SYNTHESIS
-  tag_room: assert property (@(posedge clk)
-      step && in_valid && in_position == '0 |-> 2'(tag_write - tag_read) != 2'd3)
-    else $error("chest_fft: tag store overflow");
+  always @(posedge clk)
+    if (step && in_valid && in_position == '0 && 2'(tag_write - tag_read) == 2'd3)
+      $error("chest_fft: tag store overflow");
 `endif
 
 endmodule

@@ -48,8 +48,8 @@ module de_fifo #(
   assign room_next = count_next < (PW+1)'(DEPTH);
 
 `ifndef SYNTHESIS
-  no_overflow: assert property (@(posedge clk) !(push && !room && !take))
-    else $error("de_fifo: push into a full FIFO");
+  always @(posedge clk)
+    if (push && !room && !take) $error("de_fifo: push into a full FIFO");
 `endif
 
 endmodule

@@ -158,11 +158,12 @@ module delay_engine
   chest_clkgate u_gate_back (.clk, .en(en_back), .test_en(1'b0), .gclk(clk_back));
 
   // Corner turn writers
-  beat_t beat [2];
   logic [1:0] beat_valid, beat_take;
   logic [1:0] write_bank, write_first;
   logic [1:0][1:0] ct_full;
-  meta_t ct_meta [2][2];
+  logic [3:0] ct_group [2][2];
+  logic [15:0] ct_slot [2][2];
+  logic ct_drop [2][2];
   logic [1:0] read_done;
   logic read_bank;
   logic [WORD_W-1:0] ct_rdata [2];
@@ -171,6 +172,7 @@ module delay_engine
 
   for (genvar l = 0; l < 2; l++) begin : g_layer_in
     logic [CT_AW-1:0] waddr;
+    beat_t beat;
 
     de_fifo #(.WIDTH($bits(beat_t)), .DEPTH(2)) u_bx_fifo (
       .clk, .rst_n,
@@ -179,20 +181,20 @@ module delay_engine
                   bx_last[l]}),
       .pop(beat_take[l]),
       .head_valid(beat_valid[l]),
-      .head_data(beat[l]),
+      .head_data(beat),
       .room(bx_ready[l]),
       .room_next()
     );
 
     assign beat_take[l] = en_write && beat_valid[l] && !ct_full[l][write_bank[l]];
     assign waddr = (write_bank[l] ? CT_AW'(CT_DEPTH / 2) : '0)
-                   + vector_base(beat[l].beam) + CT_AW'(beat[l].pilot);
+                   + vector_base(beat.beam) + CT_AW'(beat.pilot);
 
     chest_ram_1r1w #(.DEPTH(CT_DEPTH), .WIDTH(WORD_W)) u_corner (
       .clk(clk_write),
       .wen_n(!beat_take[l]),
       .waddr,
-      .wdata(beat[l].data),
+      .wdata(beat.data),
       .ren_n(ct_ren_n),
       .raddr(ct_raddr),
       .rdata(ct_rdata[l])
@@ -205,8 +207,8 @@ module delay_engine
         ct_full[l] <= '0;
       end else if (en_write) begin
         if (beat_take[l]) begin
-          write_first[l] <= beat[l].last;
-          if (beat[l].last) begin
+          write_first[l] <= beat.last;
+          if (beat.last) begin
             ct_full[l][write_bank[l]] <= 1'b1;
             write_bank[l] <= !write_bank[l];
           end
@@ -216,10 +218,9 @@ module delay_engine
 
     always_ff @(posedge clk_write)
       if (beat_take[l]) begin
-        ct_meta[l][write_bank[l]].group <= beat[l].group;
-        ct_meta[l][write_bank[l]].slot <= beat[l].slot;
-        ct_meta[l][write_bank[l]].drop <= beat[l].drop
-            || (!write_first[l] && ct_meta[l][write_bank[l]].drop);
+        ct_group[l][write_bank[l]] <= beat.group;
+        ct_slot[l][write_bank[l]] <= beat.slot;
+        ct_drop[l][write_bank[l]] <= beat.drop || (!write_first[l] && ct_drop[l][write_bank[l]]);
       end
   end
 
@@ -274,13 +275,12 @@ module delay_engine
     if (en_ifft) begin
       if (read_start) begin
         read_tap_bank <= tap_fill_bank;
-        read_meta.group <= ct_meta[0][read_bank].group;
-        read_meta.slot <= ct_meta[0][read_bank].slot;
-        read_meta.drop <= ct_meta[0][read_bank].drop || ct_meta[1][read_bank].drop;
+        read_meta <= {ct_group[0][read_bank], ct_slot[0][read_bank],
+                      ct_drop[0][read_bank] || ct_drop[1][read_bank]};
       end
       feed_zero <= read_point >= 6'(PILOTS_PER_GROUP);
       feed_layer <= read_vector[5];
-      feed_tag <= '{bank: read_tap_bank, meta: read_meta, vector: read_vector};
+      feed_tag <= {read_tap_bank, read_meta, read_vector};
 
       // The EBR clock-to-out is long, so the read data gets its own register.
       ifft_in_data <= feed_zero ? '0 : ct_rdata[feed_layer];
@@ -368,10 +368,8 @@ module delay_engine
   assign power_total = power_sum + SUM_W'(power);
   assign window_total = window_sum + (in_window ? SUM_W'(power) : '0);
   assign vec_push = en_ifft && power_valid2 && sum_count == 6'd63;
-  assign vec_record = '{layer: {ENGINE, power_vector2[5]}, beam: power_vector2[4:0],
-                        group: power_meta2.group, power: power_total, window: window_total,
-                        slot: power_meta2.slot, drop: power_meta2.drop,
-                        last: power_vector2 == 6'd63};
+  assign vec_record = {ENGINE, power_vector2, power_meta2.group, power_total, window_total,
+                       power_meta2.slot, power_meta2.drop, power_vector2 == 6'd63};
 
   always_ff @(posedge clk_ifft) begin
     if (en_ifft) begin
@@ -480,10 +478,9 @@ module delay_engine
       if (back_pool[v]) back_next = 6'(v);
   end
 
-  assign back_tag0 = '{layer: back_vector[5], rank: back_rank[back_vector[5]],
-                       final_vector: back_vector[5] ? back_left[63:32] == '0
-                                                    : back_left[31:0] == '0,
-                       meta: tap_meta[back_bank]};
+  assign back_tag0 = {back_vector[5], back_rank[back_vector[5]],
+                      back_vector[5] ? back_left[63:32] == '0 : back_left[31:0] == '0,
+                      tap_meta[back_bank]};
 
   always_ff @(posedge clk_back or negedge rst_n)
     if (!rst_n) begin
@@ -570,10 +567,8 @@ module delay_engine
     else back_sat_events <= en_back ? back_events : '0;
 
   assign keep_point = en_back && out_valid && out_index < 6'(PILOTS_PER_GROUP);
-  assign dd_record = '{data: out_data, rank: out_tag.rank, pilot: out_index,
-                       group: out_tag.meta.group, slot: out_tag.meta.slot,
-                       drop: out_tag.meta.drop,
-                       last: out_tag.final_vector && back_pilot_count == 6'(PILOTS_PER_GROUP - 1)};
+  assign dd_record = {out_data, out_tag.rank, out_index, out_tag.meta,
+                      out_tag.final_vector && back_pilot_count == 6'(PILOTS_PER_GROUP - 1)};
 
   always_ff @(posedge clk_back or negedge rst_n)
     if (!rst_n) back_pilot_count <= '0;
@@ -581,24 +576,34 @@ module delay_engine
       back_pilot_count <= (back_pilot_count == 6'(PILOTS_PER_GROUP - 1)) ? '0
                           : back_pilot_count + 1'b1;
 
+  dd_t dd_head [2];
+
   for (genvar l = 0; l < 2; l++) begin : g_layer_out
+    // Icarus 13 rejects the genvar in these output connections, so we use a
+    // localparam copy of it.
+    localparam bit LOCAL_LAYER = 1'(l);
+
     de_fifo #(.WIDTH($bits(dd_t)), .DEPTH(4)) u_dd_fifo (
       .clk, .rst_n,
-      .push(keep_point && out_tag.layer == l),
+      .push(keep_point && out_tag.layer == LOCAL_LAYER),
       .push_data(dd_record),
-      .pop(dd_ready[l]),
-      .head_valid(dd_valid[l]),
-      .head_data({dd_data[l], dd_rank[l], dd_pilot[l], dd_group[l], dd_slot[l], dd_drop[l],
-                  dd_last[l]}),
+      .pop(dd_ready[LOCAL_LAYER]),
+      .head_valid(dd_valid[LOCAL_LAYER]),
+      .head_data(dd_head[LOCAL_LAYER]),
       .room(),
-      .room_next(dd_room[l])
+      .room_next(dd_room[LOCAL_LAYER])
     );
+
+    assign {dd_data[LOCAL_LAYER], dd_rank[LOCAL_LAYER], dd_pilot[LOCAL_LAYER],
+            dd_group[LOCAL_LAYER], dd_slot[LOCAL_LAYER], dd_drop[LOCAL_LAYER],
+            dd_last[LOCAL_LAYER]} = dd_head[LOCAL_LAYER];
   end
 
 `ifndef SYNTHESIS
   // Threshold loop
   //
-  // Counted in core cycles from the last tap of a group leaving the IFFT to
+  // The checks are plain ifs rather than assertions so that Icarus runs them
+  // too. Counted in core cycles from the last tap of a group leaving the IFFT to
   // the group's threshold arriving here. Testbenches read worst_loop.
   longint unsigned cycle;
   longint unsigned loop_start [16];
@@ -621,20 +626,27 @@ module delay_engine
         loop_open[tap_tag.meta.group] <= 1'b1;
       end
       if (thr_valid && thr_ready && phase_en) begin
-        loop_threshold: assert (loop_open[thr_group])
-          else $error("delay_engine %0d: threshold for group %0d before its taps", ENGINE, thr_group);
-        loop_deadline: assert (cycle - loop_start[thr_group] <= longint'(LOOP_LIMIT))
-          else $error("delay_engine %0d: threshold loop of group %0d took %0d cycles", ENGINE,
-                      thr_group, cycle - loop_start[thr_group]);
+        if (!loop_open[thr_group])
+          $error("delay_engine %0d: threshold for group %0d before its taps", ENGINE, thr_group);
+        else if (cycle - loop_start[thr_group] > longint'(LOOP_LIMIT))
+          $error("delay_engine %0d: threshold loop of group %0d took %0d cycles", ENGINE,
+                 thr_group, cycle - loop_start[thr_group]);
         if (loop_open[thr_group] && cycle - loop_start[thr_group] > longint'(worst_loop))
           worst_loop <= int'(cycle - loop_start[thr_group]);
         loop_open[thr_group] <= 1'b0;
       end
     end
 
-  back_group: assert property (@(posedge clk) thr_take |-> thr_head.group == tap_meta[back_bank].group)
-    else $error("delay_engine %0d: threshold of group %0d on the taps of group %0d", ENGINE,
-                thr_head.group, tap_meta[back_bank].group);
+  // only the group of the bank is checked
+  /* verilator lint_off UNUSEDSIGNAL */
+  meta_t back_meta;
+  /* verilator lint_on UNUSEDSIGNAL */
+  assign back_meta = tap_meta[back_bank];
+
+  always @(posedge clk)
+    if (thr_take && thr_head.group != back_meta.group)
+      $error("delay_engine %0d: threshold of group %0d on the taps of group %0d", ENGINE,
+             thr_head.group, back_meta.group);
 
   final
     if (worst_loop != 0)

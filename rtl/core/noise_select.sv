@@ -8,6 +8,7 @@
 // and then both thr records and the info record leave together. Everything
 // here steps on the phase enable of chest_clkdiv4, the divided clock in
 // silicon.
+
 // Status outputs that a unit does not need are left open.
 /* verilator lint_off PINCONNECTEMPTY */
 module noise_select
@@ -132,18 +133,24 @@ module noise_select
   logic [N_LAYER-1:0] scan_hit;
   logic [4:0] scan_beam;
   logic clear_lists;
+  logic [N_LAYER-1:0][N_BEAM-1:0] mask;
+  logic [N_LAYER-1:0][N_SEL-1:0][4:0] beams;
 
   assign current_key = {current.power, ~current.beam};
 
   for (genvar l = 0; l < N_LAYER; l++) begin : g_top_layer
-    logic [N_SEL-1:0] above;
+    logic [N_SEL-1:0] above, hit;
     logic insert;
 
+    // hit marks the entry that holds the beam under scan
     for (genvar i = 0; i < N_SEL; i++) begin : g_top
       logic [KEY_W:0] difference;
       assign difference = {1'b0, top_key[l][i]} - {1'b0, current_key};
       assign above[i] = !top_used[l][i] || difference[KEY_W];
+      assign hit[i] = top_used[l][i] && ~top_key[l][i][4:0] == scan_beam;
     end
+
+    assign scan_hit[l] = |hit;
 
     assign insert = take && current.layer == l && above[N_SEL-1];
 
@@ -159,12 +166,23 @@ module noise_select
           if (above[i]) top_key[l][i] <= above[i-1] ? top_key[l][i-1] : current_key;
       end
 
-    // is the beam under scan in the list
-    always_comb begin
-      scan_hit[l] = 1'b0;
-      for (int i = 0; i < N_SEL; i++)
-        if (top_used[l][i] && ~top_key[l][i][4:0] == scan_beam) scan_hit[l] = 1'b1;
-    end
+    // scan into the mask and the ascending beam list
+    logic [N_BEAM-1:0] layer_mask;
+    logic [N_SEL-1:0][4:0] layer_beams;
+    logic [2:0] rank;
+
+    always_ff @(posedge clk_unit)
+      if (step && state == THRESHOLD) rank <= '0;
+      else if (step && state == SCAN) begin
+        layer_mask <= {scan_hit[l], layer_mask[N_BEAM-1:1]};
+        if (scan_hit[l]) begin
+          layer_beams[rank] <= scan_beam;
+          rank <= rank + 1'b1;
+        end
+      end
+
+    assign mask[l] = layer_mask;
+    assign beams[l] = layer_beams;
   end
 
   // Group meta
@@ -177,9 +195,6 @@ module noise_select
   logic [PWR_W-1:0] noise, threshold;
   logic [PWR_W+16:0] threshold_product;
   logic [1:0] noise_class;
-  logic [N_LAYER-1:0][N_BEAM-1:0] mask;
-  logic [N_LAYER-1:0][2:0] scan_rank;
-  logic [N_LAYER-1:0][N_SEL-1:0][4:0] beams;
 
   always_ff @(posedge clk_unit or negedge rst_n)
     if (!rst_n) begin
@@ -248,20 +263,11 @@ module noise_select
           noise_class <= 2'(noise > class_bound[0]) + 2'(noise > class_bound[1])
                          + 2'(noise > class_bound[2]);
           scan_beam <= '0;
-          scan_rank <= '0;
         end
         SCAN: begin
           threshold <= ((threshold_product >> THR_FRAC) > $bits(threshold_product)'({PWR_W{1'b1}}))
                        ? '1 : PWR_W'(threshold_product >> THR_FRAC);
           scan_beam <= scan_beam + 1'b1;
-          for (int l = 0; l < N_LAYER; l++) begin
-            mask[l] <= {scan_hit[l], mask[l][N_BEAM-1:1]};
-            if (scan_hit[l]) begin
-              for (int r = 0; r < N_SEL; r++)
-                if (scan_rank[l] == 3'(r)) beams[l][r] <= scan_beam;
-              scan_rank[l] <= scan_rank[l] + 1'b1;
-            end
-          end
         end
         default: ;
       endcase

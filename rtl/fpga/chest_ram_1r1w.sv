@@ -22,8 +22,9 @@ module chest_ram_1r1w #(
   end
 
 `ifndef SYNTHESIS
-  same_address: assert property (@(posedge clk) !(!wen_n && !ren_n && waddr == raddr))
-    else $error("chest_ram_1r1w: read and write of address %0d in one cycle", waddr);
+  always @(posedge clk)
+    if (!wen_n && !ren_n && waddr == raddr)
+      $error("chest_ram_1r1w: read and write of address %0d in one cycle", waddr);
 `endif
 
 endmodule
