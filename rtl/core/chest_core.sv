@@ -57,7 +57,6 @@ module chest_core
   output logic [31:0]                   slots_dropped
 );
 
-  // ---------------------------------------------------------------
   // table writes, refused while a slot is in flight
 
   logic [3:0] in_flight;
@@ -83,7 +82,6 @@ module chest_core
     end
   end
 
-  // ---------------------------------------------------------------
   // input and ls_sep
 
   localparam int IN_REC_W = 2 * IN_W + 2 + 16;
@@ -156,7 +154,6 @@ module chest_core
   assign evt_slot_valid = obs_valid && ls_sof;
   assign evt_slot = ls_slot;
 
-  // ---------------------------------------------------------------
   // beam transforms
 
   localparam int LS_REC_W = 2 * LS_W + 10 + 5 + 1 + 16;
@@ -233,7 +230,6 @@ module chest_core
     );
   end
 
-  // ---------------------------------------------------------------
   // delay engines and noise_select on the divided clock
 
   logic phase_en;
@@ -365,7 +361,6 @@ module chest_core
       for (int r = 0; r < N_SEL; r++) evt_mask[l][info_beams[l][r]] = 1'b1;
   end
 
-  // ---------------------------------------------------------------
   // frequency filters
 
   localparam int DD_REC_W = 2 * INT_W + 3 + 6 + 4 + 16 + 2;
@@ -459,7 +454,6 @@ module chest_core
     );
   end
 
-  // ---------------------------------------------------------------
   // out_format
 
   localparam int OF_INFO_W = 4 + 16 + 1 + 2 * PWR_W + 2 + N_LAYER * N_SEL * 5;
@@ -528,7 +522,6 @@ module chest_core
 
   assign slot_end = trailer_sent && of_en;
 
-  // ---------------------------------------------------------------
   // status: saturation counts per stage and slot counters
 
   // Each engine stage is counted here and closed when that engine has passed

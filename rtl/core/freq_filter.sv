@@ -1,12 +1,10 @@
 // Frequency filter and interpolation of one layer
 //
 // A group of 8 ranks by 48 cleaned pilots is written into one of two banks
-// while the other bank is filtered. We walk the pilot windows j (jj = j + 1)
-// and ranks as blocks, three blocks to a round, one per lane. Each lane loads
-// its 8-pilot window and then runs the four phases by eight taps against one
-// coefficient stream shared by the lanes, so a round takes 32 cycles. Results
-// go to a small reorder buffer per window and leave in subcarrier order, two
-// ranks to a word.
+// while the other bank is filtered. We walk the pilot windows and ranks as
+// blocks, three to a round, and the three lanes then run four phases by eight
+// taps against one shared coefficient stream. Results wait in a reorder buffer
+// of two windows and leave in subcarrier order, two ranks to a word.
 module freq_filter
   import chest_pkg::*;
 #(
@@ -81,7 +79,6 @@ module freq_filter
     return 4'(jj - first_pilot(jj));
   endfunction
 
-  // -----------------------------------------------------------------
   // input banks
 
   logic [1:0]       bank_full, info_held;
@@ -158,7 +155,6 @@ module freq_filter
     .rdata(pilot_word)
   );
 
-  // -----------------------------------------------------------------
   // loader, fills the lane windows for the next round
 
   logic        loading, group_open, staged_full;
@@ -278,7 +274,6 @@ module freq_filter
     end
   end
 
-  // -----------------------------------------------------------------
   // compute, 4 phases by 8 taps per round
 
   localparam int DEPTH = 5;
@@ -380,7 +375,6 @@ module freq_filter
     );
   end
 
-  // -----------------------------------------------------------------
   // results, one lane per cycle into the reorder buffer
 
   step_t       done_step;
@@ -493,7 +487,6 @@ module freq_filter
     end
   end
 
-  // -----------------------------------------------------------------
   // emission of whole windows in subcarrier order
 
   window_t [1:0] queue;

@@ -1,11 +1,10 @@
 // Output stream formatter
 //
-// For each group we wait until the info word and the first word of all four
-// filter streams are in view, then decide whether the group goes out. A group
-// whose info or data carries drop, and every later group of that slot, is
-// read and thrown away. Sent groups get their four layer headers and then the
-// data, taking four words from each layer in turn. The slot header goes ahead
-// of group 0 and the trailer follows group 15.
+// We start a group once its info record and the first word of all four
+// filter streams are in view, and decide there whether it is sent. A group
+// whose info or data carries drop, and every later group of the slot, is read
+// and thrown away. A sent group gets its four layer headers and then four
+// words from each layer in turn, between the slot header and trailer.
 module out_format
   import chest_pkg::*;
 (
