@@ -10,6 +10,7 @@ module credit_receiver (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        credit_pin,
+  input  logic        reframe,
 
   output logic        message_valid,
   output logic [11:0] message_freed,
@@ -56,12 +57,15 @@ module credit_receiver (
   logic [6:0] phase;
   logic [2:0] missed;
   logic       in_window;
+  logic       window_next;
   logic       edge_seen;
   logic       take_edge;
 
-  assign in_window = phase <= WINDOW || phase >= LAST_PHASE + 7'd1 - WINDOW;
-  assign edge_seen = !busy && armed && !line;
-  assign take_edge = edge_seen && (locked ? in_window : !hunting);
+  // in_window is registered: it holds when the phase after this cycle lies
+  // within WINDOW of a message start
+  assign window_next = phase < WINDOW || phase >= LAST_PHASE - WINDOW;
+  assign edge_seen   = !busy && armed && !line;
+  assign take_edge   = edge_seen && (locked ? in_window : !hunting);
 
   // message contents
   logic [DATA_BITS-1:0] data;
@@ -79,6 +83,7 @@ module credit_receiver (
       hunting       <= 1'b0;
       failed_last   <= 1'b0;
       phase         <= '0;
+      in_window     <= 1'b0;
       missed        <= '0;
       sample_index  <= '0;
       bit_index     <= '0;
@@ -95,6 +100,7 @@ module credit_receiver (
       message_valid <= 1'b0;
       message_error <= 1'b0;
       phase         <= phase == LAST_PHASE ? '0 : phase + 7'd1;
+      in_window     <= take_edge || window_next;
 
       // A locked receiver that sees no start in a window counts a miss, and
       // after four misses it searches for the framing again.
@@ -161,6 +167,15 @@ module credit_receiver (
             end
           end
         end
+      end
+
+      // The sender asks for a new search when the messages lead nowhere.
+      // This comes last, so it overrides a message ending in the same cycle.
+      if (reframe) begin
+        locked  <= 1'b0;
+        hunting <= 1'b1;
+        busy    <= 1'b0;
+        armed   <= 1'b0;
       end
     end
   end

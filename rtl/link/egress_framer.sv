@@ -10,8 +10,8 @@
 module egress_framer #(
   parameter int SLOT_BITS = 2,
   parameter int CAPACITY = 16,
-  parameter int FRESH_CYCLES = 1150,
-  parameter int STALE_CYCLES = 1380
+  parameter int FRESH_CYCLES = 240,
+  parameter int REFRAME_CYCLES = 4096
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
@@ -30,6 +30,7 @@ module egress_framer #(
   input  logic [11:0]          message_freed,
   input  logic [3:0]           message_epoch,
   input  logic                 message_train,
+  output logic                 reframe,
 
   // link word and its frame pattern, bit 0 first
   output logic [31:0]          tx_word,
@@ -39,7 +40,9 @@ module egress_framer #(
   output logic                 running,
   output logic                 training,
   output logic [3:0]           epoch,
-  output logic                 slot_cut
+  output logic                 slot_cut,
+  output logic                 block_sent,
+  output logic                 resync_asked
 );
 
   typedef enum logic [1:0] {NOTE, RESYNC, RUN} mode_t;
@@ -51,9 +54,8 @@ module egress_framer #(
   localparam logic [3:0] FRAME_TRAINING = 4'b1000;
   localparam logic [31:0] TRAINING_WORD = 32'h8888_8888;
   localparam logic [7:0] IDLE_TAG = 8'h1D;
-  localparam int AGE_W = $clog2(STALE_CYCLES + 1);
-  localparam logic [AGE_W-1:0] AGE_FRESH = AGE_W'(FRESH_CYCLES);
-  localparam logic [AGE_W-1:0] AGE_STALE = AGE_W'(STALE_CYCLES);
+  localparam int AGE_W = $clog2(FRESH_CYCLES + 1);
+  localparam logic [AGE_W-1:0] AGE_STALE = AGE_W'(FRESH_CYCLES);
 
   // CRC-32 over whole words as parity matrices. Row j lists the bits of
   // {data, state} whose parity is bit j of the next state, so each bit is one
@@ -126,32 +128,35 @@ module egress_framer #(
   // path. A block never starts in the cycle after the count moves (the CRC
   // word), so has_credit is never older than the count it compares. Its other
   // inputs only grow the credit or block the start through new_epoch.
-  logic fresh;
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       has_credit <= 1'b0;
-      fresh      <= 1'b0;
       stale      <= 1'b1;
     end else begin
       has_credit <= latest_epoch == epoch && outstanding < 12'(CAPACITY);
-      fresh      <= age < AGE_FRESH;
       stale      <= age == AGE_STALE;
     end
   end
-  // The head descriptor is registered, so it is one cycle behind the store
-  // after a pop. Nothing is decided in that cycle (settled low).
+  // Pops are registered on their way to the store, and the head descriptor
+  // on its way back, so the head is stale for two cycles after a pop is
+  // decided. Nothing is decided in those cycles (settled low).
+  logic pop;
+  logic popped;
   logic settled;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      head    <= '0;
-      settled <= 1'b0;
+      head      <= '0;
+      store_pop <= 1'b0;
+      popped    <= 1'b0;
     end else begin
-      head    <= store_descriptor;
-      settled <= !store_pop;
+      head      <= store_descriptor;
+      store_pop <= pop;
+      popped    <= store_pop;
     end
   end
+
+  assign settled = !store_pop && !popped;
 
   assign orphan      = active && settled && store_avail && !in_slot && !head[9];
 
@@ -180,7 +185,7 @@ module egress_framer #(
   assign last_payload = kind == PAYLOAD && loaded == 8'd255;
 
   assign start = active && (kind == IDLE || kind == TRAIN) && mode == RUN && !new_epoch && !stale &&
-                 !latest_train && fresh && has_credit && store_avail && settled && !orphan && primed;
+                 !latest_train && has_credit && store_avail && settled && !orphan && primed;
 
   // The CRC runs one 64-bit store word at a time in two registered steps:
   // the data term of a word is taken from a copy of ram_data, and the state
@@ -207,7 +212,7 @@ module egress_framer #(
     pair_term_q <= pair_term;
     pair_used_q <= loaded[7:1] <= head[7:1];
   end
-  assign store_pop = (!in_block && orphan) || (last_payload && !abort);
+  assign pop = (!in_block && orphan) || (last_payload && !abort);
 
   // Payload words come from the store 64 bits at a time, low half first, two
   // cycles after their address. Between blocks word 0 of the head is read, so
@@ -234,6 +239,7 @@ module egress_framer #(
       cut_pending <= 1'b0;
       skipping    <= 1'b0;
       slot_cut    <= 1'b0;
+      block_sent  <= 1'b0;
       kind        <= IDLE;
       loaded      <= '0;
       upcoming    <= '0;
@@ -241,7 +247,8 @@ module egress_framer #(
       crc         <= '0;
       tx_word     <= {IDLE_TAG, 24'd0};
     end else begin
-      slot_cut <= 1'b0;
+      slot_cut   <= 1'b0;
+      block_sent <= last_payload && !abort;
       if (kind == HEADER) crc <= crc_header;
       else if (pair_step) crc <= crc_next;
 
@@ -303,8 +310,11 @@ module egress_framer #(
           kind    <= TRAIN;
           tx_word <= TRAINING_WORD;
         end else begin
+          // The request is held back once the far end asks for training or
+          // names a new epoch, because it has then taken the request, and
+          // one more seen after that would cost it a second epoch.
           kind    <= IDLE;
-          tx_word <= {IDLE_TAG, 23'd0, mode == RESYNC};
+          tx_word <= {IDLE_TAG, 23'd0, mode == RESYNC && !latest_train && !new_epoch};
         end
       end else if (last_payload) begin
         kind        <= CHECK;
@@ -329,7 +339,26 @@ module egress_framer #(
     endcase
   end
 
-  assign running  = mode == RUN;
+  // Credit messages come back to back with nothing to mark their start, so
+  // a message of constant contents can also decode at a wrong bit offset. A
+  // sender that waits in resync that long without a new epoch asks the
+  // credit receiver to search for the framing again.
+  localparam int WAIT_W = $clog2(REFRAME_CYCLES);
+
+  logic [WAIT_W-1:0] waited;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      waited  <= '0;
+      reframe <= 1'b0;
+    end else begin
+      reframe <= mode == RESYNC && waited == '1;
+      waited  <= mode == RESYNC ? waited + 1'b1 : '0;
+    end
+  end
+
+  assign running      = mode == RUN;
+  assign resync_asked = mode == RESYNC;
   assign training = kind == TRAIN;
 
 endmodule

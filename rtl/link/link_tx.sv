@@ -9,8 +9,7 @@
 // words on the 250 MHz edge clock.
 module link_tx #(
   parameter int CAPACITY = 16,
-  parameter int FRESH_CYCLES = 1150,
-  parameter int STALE_CYCLES = 1380
+  parameter int FRESH_CYCLES = 240
 ) (
   // core output stream
   input  logic        core_clk,
@@ -28,6 +27,8 @@ module link_tx #(
   output logic [3:0]  tx_epoch,
   output logic [7:0]  tx_slots_cut,
   output logic [7:0]  tx_credit_errors,
+  output logic [31:0] tx_resyncs,
+  output logic [31:0] tx_blocks_sent,
 
   // link clocks
   input  logic        link_tx_clk,
@@ -84,31 +85,30 @@ module link_tx #(
   );
 
   // credit messages
-  logic        message_valid, message_train, message_error;
+  logic        message_valid, message_train, message_error, reframe;
   logic [11:0] message_freed;
   logic [3:0]  message_epoch;
 
   credit_receiver u_credit (
-    .clk(link_tx_clk), .rst_n(link_tx_rst_n), .credit_pin(lvds_out_credit),
+    .clk(link_tx_clk), .rst_n(link_tx_rst_n), .credit_pin(lvds_out_credit), .reframe,
     .message_valid, .message_freed, .message_epoch, .message_train, .message_error
   );
 
   // framing
   logic [31:0] tx_word;
   logic [3:0]  tx_frame;
-  logic        running, training, slot_cut;
+  logic        running, training, slot_cut, block_sent, resync_asked;
   logic [3:0]  epoch;
 
   egress_framer #(
-    .SLOT_BITS(SLOT_BITS), .CAPACITY(CAPACITY), .FRESH_CYCLES(FRESH_CYCLES),
-    .STALE_CYCLES(STALE_CYCLES)
+    .SLOT_BITS(SLOT_BITS), .CAPACITY(CAPACITY), .FRESH_CYCLES(FRESH_CYCLES)
   ) u_framer (
     .clk(link_tx_clk), .rst_n(link_tx_rst_n),
     .store_run(rd_run), .store_avail(rd_avail), .store_slot(rd_slot),
     .store_descriptor(descriptors[rd_slot]), .store_pop(pop),
     .ram_address(ram_read_address), .ram_data(ram_read_data),
-    .message_valid, .message_freed, .message_epoch, .message_train,
-    .tx_word, .tx_frame, .running, .training, .epoch, .slot_cut
+    .message_valid, .message_freed, .message_epoch, .message_train, .reframe,
+    .tx_word, .tx_frame, .running, .training, .epoch, .slot_cut, .block_sent, .resync_asked
   );
 
   // serializer, one register stage ahead of the I/O cells
@@ -134,45 +134,55 @@ module link_tx #(
   assign lvds_out_frame = pins[8];
   assign lvds_out_clk   = pins[9];
 
-  // status counters, Gray-coded across to core_clk
-  logic [7:0] cut_count, error_count;
-  logic [7:0] cut_gray, error_gray;
+  // Status counters. Each event toggles a flop on link_tx_clk, and the
+  // counters run on core_clk from the synchronized toggles. Events of one kind
+  // are at least 115 link_tx_clk cycles apart (one credit message), far more
+  // than the five a toggle needs to cross. The counters take only the board
+  // and lock reset, so they count through a reset of either domain alone.
+  localparam int COUNTERS = 4;
 
-  // The counters keep counting through a reset of link_tx_clk alone.
+  logic [COUNTERS-1:0] events, toggles, toggles_core, toggles_seen;
+  logic [COUNTERS-1:0][31:0] counts;
+  logic resync_seen;
   logic status_rst_n;
+
+  assign events = {resync_asked && !resync_seen, block_sent, message_error, slot_cut};
 
   reset_sync u_status_rst (.clk(link_tx_clk), .rst_n_in(store_rst_n), .rst_n(status_rst_n));
 
   always_ff @(posedge link_tx_clk or negedge status_rst_n) begin
     if (!status_rst_n) begin
-      cut_count   <= '0;
-      error_count <= '0;
-      cut_gray    <= '0;
-      error_gray  <= '0;
+      resync_seen <= 1'b0;
+      toggles     <= '0;
     end else begin
-      cut_count   <= cut_count + 8'(slot_cut);
-      error_count <= error_count + 8'(message_error);
-      cut_gray    <= cut_count ^ (cut_count >> 1);
-      error_gray  <= error_count ^ (error_count >> 1);
+      resync_seen <= resync_asked;
+      toggles     <= toggles ^ events;
     end
   end
 
-  logic [7:0] cut_gray_core, error_gray_core;
-
-  sync_bits #(.WIDTH(22)) u_status_sync (
-    .clk(core_clk), .rst_n(core_rst_n),
-    .d({running, training, epoch, cut_gray, error_gray}),
-    .q({tx_running, tx_training, tx_epoch, cut_gray_core, error_gray_core})
+  sync_bits #(.WIDTH(COUNTERS)) u_event_sync (
+    .clk(core_clk), .rst_n(store_rst_n), .d(toggles), .q(toggles_core)
   );
 
-  function automatic logic [7:0] gray_to_binary(input logic [7:0] gray);
-    logic [7:0] binary;
-    binary[7] = gray[7];
-    for (int i = 6; i >= 0; i--) binary[i] = binary[i+1] ^ gray[i];
-    return binary;
-  endfunction
+  always_ff @(posedge core_clk or negedge store_rst_n) begin
+    if (!store_rst_n) begin
+      toggles_seen <= '0;
+      counts       <= '0;
+    end else begin
+      toggles_seen <= toggles_core;
+      for (int i = 0; i < COUNTERS; i++)
+        if (toggles_core[i] != toggles_seen[i]) counts[i] <= counts[i] + 32'd1;
+    end
+  end
 
-  assign tx_slots_cut     = gray_to_binary(cut_gray_core);
-  assign tx_credit_errors = gray_to_binary(error_gray_core);
+  assign tx_slots_cut     = counts[0][7:0];
+  assign tx_credit_errors = counts[1][7:0];
+  assign tx_blocks_sent   = counts[2];
+  assign tx_resyncs       = counts[3];
+
+  sync_bits #(.WIDTH(6)) u_status_sync (
+    .clk(core_clk), .rst_n(core_rst_n), .d({running, training, epoch}),
+    .q({tx_running, tx_training, tx_epoch})
+  );
 
 endmodule
