@@ -36,13 +36,23 @@ package crc_pkg;
   localparam logic [32*64-1:0] CRC32_DATA_MASKS = crc32_data_masks();
 
   // The serial loop gives a chain of dependent XORs that synthesis does not
-  // rebalance, so each bit is a flat XOR of fixed state and data bits.
+  // rebalance, so each bit is a flat XOR of fixed state and data bits. The
+  // two parts can be taken in different cycles, since they only meet in a
+  // final XOR.
+  function automatic logic [31:0] crc32_state_part(input logic [31:0] crc);
+    logic [31:0] part;
+    for (int j = 0; j < 32; j++) part[j] = ^(crc & CRC32_STATE_MASKS[32 * j +: 32]);
+    return part;
+  endfunction
+
+  function automatic logic [31:0] crc32_data_part(input logic [63:0] data);
+    logic [31:0] part;
+    for (int j = 0; j < 32; j++) part[j] = ^(data & CRC32_DATA_MASKS[64 * j +: 64]);
+    return part;
+  endfunction
+
   function automatic logic [31:0] crc32_word(input logic [31:0] crc, input logic [63:0] data);
-    logic [31:0] next;
-    for (int j = 0; j < 32; j++) begin
-      next[j] = ^(crc & CRC32_STATE_MASKS[32 * j +: 32]) ^ ^(data & CRC32_DATA_MASKS[64 * j +: 64]);
-    end
-    return next;
+    return crc32_state_part(crc) ^ crc32_data_part(data);
   endfunction
 
   // CRC-4, x^4 + x + 1, one bit at a time in wire order

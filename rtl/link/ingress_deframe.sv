@@ -46,7 +46,8 @@ module ingress_deframe
   // input stage, words classified on the way in
   logic        aligned;
   logic [63:0] data;
-  logic        is_header, is_payload, is_idle, is_train;
+  logic        is_header, is_payload, is_idle, is_train, upper_zero;
+  logic [31:0] data_part;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -56,6 +57,8 @@ module ingress_deframe
       is_payload <= 1'b0;
       is_idle    <= 1'b0;
       is_train   <= 1'b0;
+      upper_zero <= 1'b0;
+      data_part  <= '0;
     end else begin
       aligned    <= aligned_in;
       data       <= data_in;
@@ -63,6 +66,8 @@ module ingress_deframe
       is_payload <= frame_in == PAT_PAYLOAD;
       is_idle    <= frame_in == PAT_IDLE;
       is_train   <= frame_in == PAT_TRAIN;
+      upper_zero <= data_in[63:32] == '0;
+      data_part  <= crc32_data_part(data_in);
     end
   end
 
@@ -81,13 +86,13 @@ module ingress_deframe
   assign hdr_slot  = header[35:20];
   assign hdr_index = header[19:10];
 
-  assign crc_next = crc32_word(in_block ? crc : '1, data);
+  // the data half of the CRC step is taken in the input stage
+  assign crc_next = (in_block ? crc32_state_part(crc) : crc32_state_part('1)) ^ data_part;
 
   // word checks
-  logic crc_word, crc_ok, pattern_bad;
+  logic crc_word, pattern_bad;
 
   assign crc_word    = in_block && count == 7'd64;
-  assign crc_ok      = data[31:0] == ~crc && data[63:32] == '0 && header[63:56] == 8'hB5;
   assign pattern_bad = aligned && (in_block ? !is_payload : !(is_header || is_idle || is_train));
   assign frame_error = pattern_bad;
 
@@ -101,17 +106,22 @@ module ingress_deframe
   assign restart  = (need_learn || token_sync != token_ack) && learn_wait == 2'd2;
   assign open_now = open_sync && !open && !need_learn && token_sync == token_ack && learn_wait == 2'd0;
 
-  // commit decision
-  logic seq_ok, accept, commit;
+  // The commit decision is taken in the cycle after the CRC word, from
+  // what the CRC word cycle registered, because a new header may already
+  // replace the old one in that cycle.
+  logic        seq_ok, checked, crc_ok, eligible, room_at_check, seq_at_check;
+  logic        accept, commit;
+  logic [29:0] desc;
 
-  assign accept          = crc_word && crc_ok && open && !blocked && !restart && hdr_epoch == epoch;
-  assign commit          = accept && room && seq_ok;
+  assign accept = checked && crc_ok && eligible && !restart;
+  assign commit = accept && room_at_check && seq_at_check;
 
   // store writes
   assign wr_word_en   = aligned && in_block && is_payload && !crc_word && room;
   assign wr_word_addr = count[5:0];
   assign wr_word_data = data;
-  assign wr_desc      = {hdr_epoch, hdr_slot, hdr_index};
+  assign wr_commit    = commit;
+  assign wr_desc      = desc;
 
   logic [5:0] resync_holdoff;
   logic       frame_reported;
@@ -132,7 +142,12 @@ module ingress_deframe
       open            <= 1'b0;
       blocked         <= 1'b1;
       running         <= 1'b0;
-      wr_commit       <= 1'b0;
+      checked         <= 1'b0;
+      crc_ok          <= 1'b0;
+      eligible        <= 1'b0;
+      room_at_check   <= 1'b0;
+      seq_at_check    <= 1'b0;
+      desc            <= '0;
       resync_holdoff  <= '0;
       frame_reported  <= 1'b0;
       crc_toggle      <= 1'b0;
@@ -141,8 +156,7 @@ module ingress_deframe
       overflow_toggle <= 1'b0;
       resync_toggle   <= 1'b0;
     end else begin
-      running   <= 1'b1;
-      wr_commit <= 1'b0;
+      running <= 1'b1;
 
       // The sequence compare is registered. The expected value changes only
       // at a commit or a restart, and a restart aborts the block, so the next
@@ -163,22 +177,27 @@ module ingress_deframe
         crc   <= crc_next;
       end else if (crc_word) begin
         in_block <= 1'b0;
-        if (!crc_ok) begin
-          crc_toggle <= !crc_toggle;
-          blocked    <= 1'b1;
-        end else if (accept && !room) begin
-          overflow_toggle <= !overflow_toggle;
-          blocked         <= 1'b1;
-        end else if (accept && !seq_ok) begin
-          gap_toggle <= !gap_toggle;
-          blocked    <= 1'b1;
-        end
       end
 
-      if (commit) begin
-        wr_commit  <= 1'b1;
-        expect_seq <= expect_seq + 1'b1;
+      checked       <= crc_word && aligned && !pattern_bad;
+      crc_ok        <= data[31:0] == ~crc && upper_zero && header[63:56] == 8'hB5;
+      eligible      <= open && !blocked && !restart && hdr_epoch == epoch;
+      room_at_check <= room;
+      seq_at_check  <= seq_ok;
+      desc          <= {hdr_epoch, hdr_slot, hdr_index};
+
+      if (checked && !crc_ok) begin
+        crc_toggle <= !crc_toggle;
+        blocked    <= 1'b1;
+      end else if (accept && !room_at_check) begin
+        overflow_toggle <= !overflow_toggle;
+        blocked         <= 1'b1;
+      end else if (accept && !seq_at_check) begin
+        gap_toggle <= !gap_toggle;
+        blocked    <= 1'b1;
       end
+
+      if (commit) expect_seq <= expect_seq + 1'b1;
 
       // restart closes and aborts the block in progress, open reopens
       if (need_learn || token_sync != token_ack) begin

@@ -131,15 +131,15 @@ module ingress_lane #(
     end
   end
 
-  // Edge tracking during a scan, positions kept at twice the tap. It runs a
-  // cycle after the check from the registered result, to keep the adders
-  // off the compare path.
-  logic       tracked, seen_good, last_good, in_edge, second_found;
+  // Edge tracking during a scan, positions kept at twice the tap. It runs
+  // from the registered check result, and a found edge is registered once
+  // more before it is filed, to keep the adders off the compare path.
+  logic       tracked, filing, seen_good, last_good, in_edge, second_found;
   logic [1:0] last_slip;
   logic [6:0] edge_start;
   logic [7:0] first_edge_x2, second_edge_x2;
-  logic [7:0] edge_x2;
-  logic       edge_now;
+  logic [7:0] edge_x2, edge_x2_q;
+  logic       edge_now, edge_q;
 
   always_comb begin
     edge_now = 1'b0;
@@ -156,41 +156,49 @@ module ingress_lane #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       tracked        <= 1'b0;
+      filing         <= 1'b0;
       seen_good      <= 1'b0;
       last_good      <= 1'b0;
       last_slip      <= '0;
       in_edge        <= 1'b0;
       edge_start     <= '0;
+      edge_q         <= 1'b0;
+      edge_x2_q      <= '0;
       edge_found     <= 1'b0;
       second_found   <= 1'b0;
       first_edge_x2  <= '0;
       second_edge_x2 <= '0;
     end else begin
-      tracked <= check_done && scanning;
+      tracked   <= check_done && scanning;
+      filing    <= tracked;
+      edge_q    <= edge_now;
+      edge_x2_q <= edge_x2;
       if (delay_load && scanning) begin
         seen_good    <= 1'b0;
         last_good    <= 1'b0;
         in_edge      <= 1'b0;
         edge_found   <= 1'b0;
         second_found <= 1'b0;
-      end else if (tracked) begin
-        last_good <= good;
-        last_slip <= slip;
-        if (!good) begin
-          if (seen_good && last_good) begin
-            in_edge    <= 1'b1;
-            edge_start <= tap;
+      end else begin
+        if (tracked) begin
+          last_good <= good;
+          last_slip <= slip;
+          if (!good) begin
+            if (seen_good && last_good) begin
+              in_edge    <= 1'b1;
+              edge_start <= tap;
+            end
+          end else begin
+            seen_good <= 1'b1;
+            in_edge   <= 1'b0;
           end
-        end else begin
-          seen_good <= 1'b1;
-          in_edge   <= 1'b0;
         end
-        if (edge_now && !edge_found) begin
+        if (filing && edge_q && !edge_found) begin
           edge_found    <= 1'b1;
-          first_edge_x2 <= edge_x2;
-        end else if (edge_now && !second_found) begin
+          first_edge_x2 <= edge_x2_q;
+        end else if (filing && edge_q && !second_found) begin
           second_found   <= 1'b1;
-          second_edge_x2 <= edge_x2;
+          second_edge_x2 <= edge_x2_q;
         end
       end
     end

@@ -44,7 +44,7 @@ module ingress_train #(
 
   // Relative word offset of each lane against the frame pair. The lane
   // summaries are registered, so the decision reads them a cycle late.
-  logic [LANES-1:0]      offset_bad;
+  logic [LANES-1:0]      offset_bad, offset_bad_q, good_q, edges_q;
   logic [LANES-1:0][3:0] select_next, select_ready;
   logic                  all_good, all_edges, any_offset_bad;
 
@@ -61,16 +61,23 @@ module ingress_train #(
     end
   end
 
+  // two register stages, because the lanes sit far apart in the bank
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      offset_bad_q   <= '0;
+      good_q         <= '0;
+      edges_q        <= '0;
       all_good       <= 1'b0;
       all_edges      <= 1'b0;
       any_offset_bad <= 1'b0;
       select_ready   <= {LANES{4'd4}};
     end else begin
-      all_good       <= &lane_good;
-      all_edges      <= &lane_edge_found;
-      any_offset_bad <= |offset_bad;
+      offset_bad_q   <= offset_bad;
+      good_q         <= lane_good;
+      edges_q        <= lane_edge_found;
+      all_good       <= &good_q;
+      all_edges      <= &edges_q;
+      any_offset_bad <= |offset_bad_q;
       select_ready   <= select_next;
     end
   end
@@ -122,9 +129,9 @@ module ingress_train #(
             count <= '0;
           end
 
-        // lane results, edges included, and their summaries settle four
+        // lane results, edges included, and their summaries settle six
         // cycles after check_done
-        S_NEXT: if (count == 9'd4) begin
+        S_NEXT: if (count == 9'd6) begin
           count <= '0;
           if (scanning && scan_tap != 7'd127) begin
             delay_step <= 1'b1;
