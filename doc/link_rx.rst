@@ -1,0 +1,424 @@
+Input link receiver
+===================
+
+``link_rx`` takes the input link from the bank 6 pins to the ``in`` stream of
+``chest_core``. The forwarded clock ``lvds_in_clk`` (250 MHz) enters on
+PCLKT6_0 and drives the bank 6 edge clock through ECLKSYNCB. CLKDIVF divides
+it by two to give ``link_rx_clk`` (125 MHz). Each of the 16 data pairs and the
+frame pair goes through its own DELAYF and IDDRX2F, so every ``link_rx_clk``
+cycle brings four bits a pair, one 64-bit data word and one 4-bit frame
+pattern. The word formats are in the interface specification (Input link)
+and the epoch rules in Link flow control and recovery (Faults and epochs).
+
+On ``link_rx_clk`` we train the pairs, check frame patterns and blocks, and
+write each block into an eight-block store. On ``core_clk`` we read the store,
+rebuild slots for the core, count freed blocks and send credit messages back
+on ``lvds_in_credit``. A clock monitor on ``core_clk`` holds the link domain in
+reset while its clock is missing.
+
+.. list-table:: Units
+   :header-rows: 1
+
+   * - Unit
+     - Clock
+     - Work
+   * - ``ingress_lane`` (17)
+     - ``link_rx_clk``
+     - DELAYF, IDDRX2F, eye check and edge search, word select
+   * - ``ingress_train``
+     - ``link_rx_clk``
+     - scan, centring and word alignment sequence
+   * - ``ingress_deframe``
+     - ``link_rx_clk``
+     - frame patterns, CRC-32, epoch and sequence check, store writes, restart and open
+   * - ``ingress_block_fifo``
+     - both
+     - eight blocks of 64 payload words, descriptors, Gray block pointers
+   * - ``ingress_clock_monitor``
+     - ``core_clk``
+     - clock loss and the link domain hold
+   * - ``credit_sender``
+     - ``core_clk``
+     - epoch, restart and open requests, credit messages
+   * - ``slot_assembler``
+     - ``core_clk``
+     - slots from blocks, zero fill after a drop, freed blocks
+
+Ports
+-----
+
+.. list-table:: Ports of link_rx
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Clock
+     - Function
+   * - ``lvds_in_clk``, ``lvds_in_frame``, ``lvds_in_data[15:0]``
+     - in
+     - pins
+     - forwarded clock, frame pair, data pairs
+   * - ``lvds_in_credit``
+     - out
+     - ``core_clk``
+     - credit messages
+   * - ``core_clk``, ``core_rst_n``
+     - in
+     - 
+     - core clock and its domain reset
+   * - ``por_rst_n``
+     - in
+     - ``core_clk``
+     - power-on reset, clears the epoch registers, counters and clock monitor
+   * - ``link_rst_n``
+     - in
+     - any
+     - reset request for the link domain, asserted asynchronously
+   * - ``link_rx_clk``
+     - out
+     - 
+     - divided link clock, for constraints
+   * - ``in_valid``, ``in_ready``, ``in_data[31:0]``, ``in_sof``, ``in_drop``, ``in_slot[15:0]``
+     - out, in, out
+     - ``core_clk``
+     - core input stream as in the specification
+   * - ``stat_*``, ``ctl_retrain_req``, ``ctl_retrain_ack``
+     - out, in, out
+     - ``core_clk``
+     - status and control, below
+
+.. list-table:: Status and control
+   :header-rows: 1
+
+   * - Signal
+     - Meaning
+   * - ``stat_aligned``
+     - all pairs trained and word aligned
+   * - ``stat_up``
+     - aligned and the current epoch announced
+   * - ``stat_epoch[3:0]``
+     - last announced epoch
+   * - ``stat_crc_errors``, ``stat_frame_errors``, ``stat_seq_gaps``, ``stat_overflows``
+     - blocks failing their CRC, frame pattern errors (one per aligned period), sequence gaps, blocks arriving with the store full
+   * - ``stat_clock_losses``, ``stat_dropped_slots``, ``stat_train_failures``
+     - clock losses, slots cut by a drop, training attempts that failed
+   * - ``stat_delay[16:0][6:0]``, ``stat_select[16:0][3:0]``
+     - DELAYF tap and word select of each pair (frame pair last), valid while ``stat_aligned`` is high
+   * - ``ctl_retrain_req``, ``ctl_retrain_ack``
+     - four-phase handshake. Raising the request retrains the link once. The request must stay high until the acknowledge rises and low until it falls.
+
+Counters are 16 bits, stick at their maximum and are cleared only by
+``por_rst_n``, so they survive a reset of either domain.
+
+Training
+--------
+
+The receiver asks for training by setting the training request bit in its
+credit messages. It does so while the link is not aligned and while a new
+epoch is pending. The far end then sends ``1000`` on every pair in every word,
+so each pair carries its own word marker. Training runs in three steps.
+
+1. Scan. All 17 DELAYF cells are loaded to tap 0 and stepped together through
+   their 128 taps. At each tap, after 8 cycles to settle, each lane checks 16
+   words. A tap is good when all 16 words are the same single-bit pattern. A
+   change from good to bad and back, or a change of the marker position
+   between two good taps, is an edge. Bad taps seen before the first good tap
+   are ignored, because that edge may be cut by tap 0.
+2. Centring. Each lane places its eye centre half a bit from its first edge,
+   before the edge if that is at tap 0 or later, otherwise after it. Half a
+   bit is measured from the first two edges when the scan saw two, and is
+   taken as 40 taps otherwise. The delay lines are loaded again and each lane
+   steps alone to its centre, and the 16-word check is repeated there.
+3. Word alignment. The marker position gives each lane a slip ``k`` of 0 to
+   3 bits. Each lane picks its word from its last three gearbox words, at bit
+   ``4 + k_frame + o``, where the offset ``o`` against the frame pair is
+   ``k - k_frame`` taken modulo 4 into -1, 0 or +1. A difference of 2 is not
+   possible with our range and skew, so it fails the training.
+
+Any failure waits 256 cycles and scans again. A tap takes 32 cycles (settling,
+the check, and the lane results passing through two register stages), so a
+full training takes about 4,650 ``link_rx_clk`` cycles (37 µs).
+
+For example, with the frame pair at slip 3 and a data pair at slip 0, the
+difference is 1 modulo 4, so the data pair is one bit late and reads its word
+at bit 8, the start of the newest gearbox word. The frame pair reads at bit 7.
+
+Deskew range
+------------
+
+A bit lasts 2 ns at 500 Mb/s. DELAYF has 128 taps. The nominal step is 25 ps,
+which gives 3.175 ns over the 127 steps, and we assume no step below 20 ps
+(2.54 ns). The scan must reach the end of its first complete edge, and the
+centre must lie within the range:
+
+- The first edge that the scan does not cut at tap 0 ends by one bit plus one
+  edge width after tap 0, 2.0 + 0.3 = 2.3 ns, which is below 2.54 ns. The edge
+  width is the 300 ps setup and hold window of the budget below.
+- The centre is half a bit from that edge and the lower delay is preferred,
+  so it lies below one bit plus half an edge, 2.15 ns.
+
+The board skew between pairs is up to 1 ns, an assumed figure. Each lane's
+centre lies within one bit, so two lanes differ by less than 1 ns of skew
+plus 2 ns of delay. That is less than 1.5 bits, so the offset ``o`` above is
+never ±2 and the modulo-4 marker is enough to align the words.
+
+Blocks, epochs and credit
+-------------------------
+
+``ingress_deframe`` registers the words, classifies the frame pattern and
+computes the data half of the CRC-32 step. A header starts a block. Its 64
+payload words are written into the free store slot while they arrive, and
+the CRC-32 is updated one word a cycle. In the cycle after the CRC word the
+block is committed when the CRC matches, the header carries ``B5``, the link
+side is open and not blocked, the epoch is the one of the last restart and
+the sequence number is the next expected. The checks are registered in the
+CRC word cycle, because the next header may arrive in the cycle after it. A block of an
+older epoch is dropped silently. A CRC error, a sequence gap, a full store or
+a frame pattern error closes the link side (blocked) and flips that fault's
+toggle towards the core. An idle word with the resync bit flips the resync
+toggle, at most once per 64 cycles. A frame pattern error also clears the
+aligned state and starts training.
+
+``credit_sender`` follows Link flow control and recovery. A fault, a resync, a
+drop of the link domain's running flag or leaving ``core_clk`` reset moves to
+the next epoch, or restarts the current one if it was never announced. The
+restart request (a toggle with the epoch beside it) is sent only when the
+previous request has been acknowledged. Once the link side has acknowledged
+the restart, is aligned and the store is empty for 4 cycles running, the core
+raises open. When the link side acknowledges the open, the epoch is announced
+with a freed count of zero and the training request clears. An announced
+epoch is held until one whole message has carried it, and a fault in that
+time moves the epoch when the hold ends.
+
+Credit messages follow each other without a gap, 23 bits of 2 ``core_clk``
+cycles (920 ns). The CRC-4 is computed bit by bit in wire order over the 17
+data bits, with the register shifted up and the feedback ``crc[3] ^ bit``
+XORed into bits 1 and 0 (``crc4_bit`` in ``rtl/lib/crc_pkg.sv``). Bit 0 of the
+result is sent first. For example, data bits ``0x10000`` (a training request
+with epoch 0 and nothing freed) give the CRC ``0x3``. Because there is no idle
+gap, a receiver that loses framing must hunt bit by bit with the start bit,
+stop bit and CRC. One that waits for the next falling edge after a failed
+message can lock onto a data edge for good when the message content does not
+change.
+
+Slots and drops
+---------------
+
+``slot_assembler`` starts a slot at a block of index 0 of the announced
+epoch, then expects the following block indices with the same slot number.
+It sends one sample a cycle, the lower half of each payload word first, and
+pops the block after its last sample. Popping a block of the announced epoch
+while no epoch is pending frees one credit. Blocks of an older epoch, and any
+block while an epoch is pending, are popped without credit.
+
+A fault, a block out of place, or the store's read side dropping into reset
+ends the good part of the slot. The rest of the slot goes out as zero samples
+with ``in_drop`` set, up to 98,304 samples, and the next slot starts at the
+next block of index 0. A slot takes 129 cycles a block (one cycle to reach
+the next block), 99,072 of the 100,000 cycles of a slot.
+
+Clock loss and resets
+---------------------
+
+A three-bit counter on ``link_rx_clk`` runs on the power-on reset, so it keeps
+counting while the link domain is held. Its top bit changes every 4 cycles
+(32 ns) and is synchronized into ``core_clk``. No change for 50 ``core_clk``
+cycles (1 µs) is a clock loss. The monitor then holds the link domain in
+reset and releases it after 256 changes in a row with no gap above 8 cycles,
+which is 1,024 ``link_rx_clk`` cycles (8.2 µs).
+
+Every domain has its own reset, asserted asynchronously and released by
+``reset_sync``. The link domain reset is ``link_rst_n`` and the monitor's hold
+combined. The store's two sides restart only when both resets are gone,
+because ``async_fifo_ctrl`` resets both sides on either reset. A side in reset
+shows no space and no block. The slot assembler's ``in_valid`` comes from
+``chest_skid`` and is low in reset.
+
+.. list-table:: Reset of one domain alone
+   :header-rows: 1
+
+   * - Reset
+     - Effect
+   * - link domain (``link_rst_n`` or clock loss)
+     - store cleared, slot dropped, new epoch after retraining
+   * - ``core_clk`` domain
+     - store cleared, credit line idles high during the reset, new epoch on leaving it (the epoch registers survive)
+   * - far end
+     - the far end's resync requests are faults, so a new epoch is announced
+
+Clock crossings
+---------------
+
+.. list-table:: Crossings
+   :header-rows: 1
+
+   * - From, to
+     - Signals
+     - Method
+   * - ``link_rx_clk`` to ``core_clk``
+     - block payload and descriptors
+     - eight-block store, Gray block pointers through ``sync_bits``. A descriptor is written in the cycle of its push and read without a clock after the pointer has crossed.
+   * - ``link_rx_clk`` to ``core_clk``
+     - aligned, running, restart and open acknowledges, retrain acknowledge
+     - ``sync_bits``, two stages
+   * - ``link_rx_clk`` to ``core_clk``
+     - CRC, frame, gap, overflow, resync and training-failure toggles
+     - ``sync_bits``, three stages, so a link reset shows as not running before its toggles clear. Each toggle changes at most once per block (528 ns).
+   * - ``link_rx_clk`` to ``core_clk``
+     - per-pair tap and select
+     - ``sync_bits``, static while aligned
+   * - ``link_rx_clk`` to ``core_clk``
+     - clock activity
+     - top bit of a free-running counter, ``sync_bits``
+   * - ``core_clk`` to ``link_rx_clk``
+     - restart token, epoch, open
+     - ``sync_bits``. The epoch is taken two cycles after the token, and the core holds it until acknowledged. Open is taken only with no restart in progress.
+   * - ``core_clk`` to ``link_rx_clk``
+     - retrain request
+     - ``sync_bits``, four-phase handshake
+   * - ``core_clk`` to ``link_rx_clk``
+     - link domain reset
+     - ``reset_sync``, asserted asynchronously
+
+Store depth
+-----------
+
+The store holds 8 blocks of 64 payload words (32 kbit, two DP16KD), which is
+the input link capacity of the interface specification. It must cover the
+credit round trip while the core drains it. A freed block reaches the far end
+after at most one message period of waiting, one message (920 ns each) and
+its decoding, about 1.9 µs. The next block then needs 66 words (528 ns) on
+the wire and a few cycles in the deframer, about 2.5 µs in all. The core
+drains one block in 129 cycles, 2.58 µs at 50 MHz. One block of credit in
+flight would therefore almost keep the core busy, and two blocks always do.
+Eight blocks leave six blocks of margin, so the core never waits for the link
+in a clean run, and the store is full in steady state.
+
+Input timing budget
+-------------------
+
+The DELAYF search places each pair at the centre of its own eye, so static
+skew between the clock and each pair does not enter the budget. What remains
+is what changes after training or is not seen during the 16-word checks.
+Figures marked (a) are assumed.
+
+.. list-table:: Budget per bit at the IDDRX2F, in ps
+   :header-rows: 1
+
+   * - Item
+     - ps
+   * - Bit time at 500 Mb/s
+     - 2,000
+   * - IDDRX2F setup and hold window (a)
+     - 300
+   * - Far-end data jitter and intersymbol interference, peak to peak (a)
+     - 400
+   * - Forwarded clock jitter, peak to peak (a)
+     - 100
+   * - Centre placement, half a DELAYF step and the edge rounding
+     - 40
+   * - Drift of DELAYF and board after training, voltage and temperature (a)
+     - 200
+   * - Remaining margin, split evenly either side of the centre
+     - 960
+
+The DELAYF step is uncompensated, so a large temperature change shifts the
+centre. A host retrain recentres the pairs. No slot is lost if the far end
+sends again the block that the training pattern cut, otherwise the sequence
+gap drops the slot.
+
+Simulation models
+-----------------
+
+``rtl/sim/`` holds our own models of the four I/O and clock cells, named and
+ported like the cells. They are used only in simulation, and synthesis takes
+the cells from the Yosys ECP5 library.
+
+.. list-table:: Models
+   :header-rows: 1
+
+   * - Model
+     - Behaviour
+   * - ``DELAYF``
+     - 128 settings of ``STEP_PS`` (25 ps nominal (a)) above ``DEL_VALUE``, a step on each falling edge of ``MOVE``, ``DIRECTION`` low adds delay, ``LOADN`` low reloads ``DEL_VALUE``, ``CFLAG`` at either end, transport delay
+   * - ``IDDRX2F``
+     - samples on both ``ECLK`` edges, a random bit when ``D`` changed within 150 ps (a) before or after the edge, four samples a word with ``Q0`` the earliest, ``Q`` changing where ``SCLK`` falls, ``ALIGNWD`` drops one sample (a)
+   * - ``ECLKSYNCB``
+     - ``STOP`` taken on a falling edge of ``ECLKI``
+   * - ``CLKDIVF``
+     - ``DIV "2.0"`` only, ``RST`` holds the output low, ``ALIGNWD`` skips one toggle (a)
+
+The 128 taps and the 25 ps nominal step are the figures of the ECP5 and
+ECP5-5G High-Speed I/O Interface technical note and of the vendor's
+simulation library. The silicon step varies with process, voltage and
+temperature.
+
+Verification and timing
+-----------------------
+
+A development testbench drives ``link_rx`` from a behavioural far end. The far
+end serializes 64-bit words with a random skew of 0 to 1 ns per pair, decodes
+the credit messages by hunting, follows the sender rules of Link flow control
+and recovery and sends short slots of 4 blocks. A checker on the ``in`` stream
+compares every sample with the value the far end sent, checks the drop flag
+and slot lengths, and holds ``in_ready`` low one cycle in ten. The testbench
+is not part of the repository. It was run in Icarus with these events in
+order: bring-up, a payload bit error, a frame pattern error, the clock
+stopped for 5 µs, a link domain reset, a ``core_clk`` reset, a far-end reset
+and a host retrain, each in mid-slot and followed by three good slots.
+
+.. list-table:: Testbench results
+   :header-rows: 1
+
+   * - Run
+     - Result
+   * - Verilator, short slots, clock phases 0.3, 0.6, 0.9 and 1.5 ns, four seeds
+     - pass, 25 good and 5 dropped slots each. Phases 0.3 and 0.9 ns put some pairs one bit apart (selects 4 and 5).
+   * - Icarus, short slots, clock phases 0.3, 0.9 and 1.5 ns
+     - pass
+   * - Verilator, full 768-block slots, bring-up, clock lost for 50 µs, far-end reset, host retrain
+     - pass. The first good slot starts 46 µs after power-on release and 1.40 ms (0.70 slot periods) after the clock returns.
+   * - Icarus, clock phase 1.4 ns, before ``rd_run`` stopped the slot assembler
+     - one wrong sample after a link domain reset, fixed
+   * - Verilator, a bug planted in the word select (offset -1 read as 0)
+     - fail, no good slot within 400 µs
+
+Bring-up takes 8.2 µs of clock hold, 37 µs of training and about 0.3 µs for
+the restart, open and announcement.
+
+For the timing of ``link_rx_clk`` alone, ``link_rx`` was synthesized with
+fabric stand-ins for the I/O cells (a wire for DELAYF, four flops for
+IDDRX2F) and placed and routed by nextpnr-ecp5 with ``--out-of-context`` and a
+167 MHz target. Out of context, both clocks are ports and the lanes are not
+held near their pins, so the figures below are a guide for the fabric logic
+only.
+
+.. list-table:: Out-of-context timing of link_rx_clk (target 167 MHz)
+   :header-rows: 1
+
+   * - Version
+     - Fmax
+     - Critical path
+   * - CRC-32 as a serial loop
+     - 54 MHz
+     - 14 levels of dependent XORs that synthesis did not rebalance
+   * - CRC-32 as flat parity masks
+     - 140 MHz
+     - sequencer strobes fanning out to 17 lanes
+   * - strobes, input words and training summaries registered, CRC data half in the input stage, commit a cycle after the CRC word
+     - 145 to 152 MHz over seeds 1 to 4
+     - training state to the 68 select enables, and lane edge tracking, each about 5 ns of routing
+
+We stopped at about 150 MHz, 20 % above the 125 MHz that ``link_rx_clk``
+needs. The remaining paths are mostly routing between lanes placed far apart,
+which the pin placement of bank 6 will shorten. ``core_clk`` logic reaches
+about 120 MHz against its 50 MHz. The synthesis gives 2,933 LUT4, 594 CCU2C,
+2,547 flip-flops, 2 DP16KD and 8 DPR16X4, above the requirements' estimate of
+2,600 LUTs for the ingress. Most of it is the 17 lane eye searches and the
+status synchronizers.
+
+Not run yet: the top-level place and route with the real I/O cells and the
+pin plan, and a seed sweep of the full-size slot run. The ECLKSYNCB and
+CLKDIVF start-up sequence is not used (``STOP`` and ``RST`` are tied low),
+since one edge clock serves all pairs and the word boundary is found in
+fabric.
