@@ -68,7 +68,7 @@ module host_top
 
   // receive side on rgmii_rx_clk
   logic [7:0]             rx_byte;
-  logic                   rx_dv, rx_er;
+  logic                   rx_dv, rx_er, rx_preamble, rx_sfd;
   logic                   rx_slot_ready, rx_slot_push, rx_store_we;
   logic [SLOT_ADDR_W-1:0] rx_write_slot, rx_read_slot;
   logic [SLOT_WORD_W-1:0] rx_store_addr, rx_read_addr;
@@ -78,12 +78,12 @@ module host_top
 
   rgmii_rx u_rgmii_rx (
     .clk(rgmii_rx_clk), .rgmii_rxd, .rgmii_rx_ctl,
-    .rx_data(rx_byte), .rx_dv, .rx_er
+    .rx_data(rx_byte), .rx_dv, .rx_er, .rx_preamble, .rx_sfd
   );
 
   mac_rx u_mac_rx (
     .clk(rgmii_rx_clk), .rst_n(rgmii_rx_rst_n),
-    .rx_data(rx_byte), .rx_dv, .rx_er,
+    .rx_data(rx_byte), .rx_dv, .rx_er, .rx_preamble, .rx_sfd,
     .slot_ready(rx_slot_ready), .slot_push(rx_slot_push),
     .store_we(rx_store_we), .store_addr(rx_store_addr), .store_data(rx_store_data),
     .fcs_error_toggle(rx_error_toggle[0]),

@@ -14,6 +14,8 @@ module mac_rx
   input  logic [7:0]             rx_data,
   input  logic                   rx_dv,
   input  logic                   rx_er,
+  input  logic                   rx_preamble,
+  input  logic                   rx_sfd,
 
   input  logic                   slot_ready,
   output logic                   slot_push,
@@ -41,7 +43,7 @@ module mac_rx
   logic [31:0] crc;
   logic [31:0] word;
   logic [15:0] head_bytes;
-  logic        have_slot, ours, errored, too_long;
+  logic        have_slot, ours, errored, too_long, crc_good, runt;
 
   // byte position in the store, two ahead of count
   logic [1:0]             lane;
@@ -64,6 +66,8 @@ module mac_rx
       ours                <= 1'b0;
       errored             <= 1'b0;
       too_long            <= 1'b0;
+      crc_good            <= 1'b0;
+      runt                <= 1'b0;
       lane                <= '0;
       word_index          <= '0;
       past_head           <= 1'b0;
@@ -78,12 +82,16 @@ module mac_rx
       slot_push <= 1'b0;
       store_we  <= 1'b0;
 
+      // checks of the finished frame, one cycle behind the byte counters
+      crc_good <= crc == CRC_RESIDUE;
+      runt     <= frame_bytes < 11'(MIN_FRAME_BYTES);
+
       case (state)
         // a reset may end in mid-frame, so wait for the gap first
         WAIT_IDLE: if (!rx_dv) state <= IDLE;
 
         IDLE: if (rx_dv) begin
-          if (rx_data == 8'h55 && !rx_er) state <= PREAMBLE;
+          if (rx_preamble && !rx_er) state <= PREAMBLE;
           else                            state <= WAIT_IDLE;
         end
 
@@ -99,8 +107,8 @@ module mac_rx
           have_slot  <= slot_ready;
           if (!rx_dv)                   state <= IDLE;
           else if (rx_er)               state <= WAIT_IDLE;
-          else if (rx_data == 8'hD5)    state <= DATA;
-          else if (rx_data != 8'h55)    state <= WAIT_IDLE;
+          else if (rx_sfd)              state <= DATA;
+          else if (!rx_preamble)        state <= WAIT_IDLE;
         end
 
         DATA: begin
@@ -140,10 +148,10 @@ module mac_rx
 
           if (!ours) begin
             state <= WAIT_IDLE;
-          end else if (errored || crc != CRC_RESIDUE) begin
+          end else if (errored || !crc_good) begin
             fcs_error_toggle <= !fcs_error_toggle;
             state            <= WAIT_IDLE;
-          end else if (too_long || frame_bytes < 11'(MIN_FRAME_BYTES)) begin
+          end else if (too_long || runt) begin
             length_error_toggle <= !length_error_toggle;
             state               <= WAIT_IDLE;
           end else if (!have_slot) begin

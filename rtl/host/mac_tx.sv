@@ -38,9 +38,10 @@ module mac_tx
   logic [31:0] word;
   logic [31:0] crc;
   logic [7:0]  byte_out;
+  logic        has_data;
 
   // bytes past the stored length are padding
-  assign byte_out = data_left != 0 ? word[{~position[1:0], 3'b000} +: 8] : 8'h00;
+  assign byte_out = has_data ? word[{~position[1:0], 3'b000} +: 8] : 8'h00;
 
   assign tx_er    = 1'b0;
   assign slot_pop = state == GAP && step == 4'(GAP_BYTES - 1);
@@ -51,6 +52,7 @@ module mac_tx
       step       <= '0;
       position   <= '0;
       data_left  <= '0;
+      has_data   <= 1'b0;
       bytes_left <= '0;
       word       <= '0;
       crc        <= '1;
@@ -82,6 +84,7 @@ module mac_tx
           if (step == 4'd1) begin
             word      <= store_data;
             data_left  <= store_data[26:16];
+            has_data   <= 1'b1;
             bytes_left <= store_data[26:16];
           end
           if (step == 4'd2 && bytes_left < 11'd60) bytes_left <= 11'd60;
@@ -102,7 +105,8 @@ module mac_tx
           crc        <= crc32_byte(crc, byte_out);
           position   <= position + 1'b1;
           bytes_left <= bytes_left - 1'b1;
-          if (data_left != 0) data_left <= data_left - 1'b1;
+          data_left  <= data_left - 1'b1;
+          if (data_left == 11'd1) has_data <= 1'b0;
 
           // the next word is read three bytes ahead of its use
           if (position[1:0] == 2'd1) begin

@@ -5,7 +5,9 @@ module rgmii_rx (
   input  logic       rgmii_rx_ctl,
   output logic [7:0] rx_data,
   output logic       rx_dv,
-  output logic       rx_er
+  output logic       rx_er,
+  output logic       rx_preamble,
+  output logic       rx_sfd
 );
 
   logic [3:0] rise_nibble, fall_nibble;
@@ -23,11 +25,14 @@ module rgmii_rx (
     .Q0(ctl_rise), .Q1(ctl_fall)
   );
 
-  // RX_CTL carries DV on the rising edge and DV xor ER on the falling edge
+  // RX_CTL carries DV on the rising edge and DV xor ER on the falling edge.
+  // The preamble and SFD bytes are recognised here to keep the MAC shallow.
   always_ff @(posedge clk) begin
-    rx_data <= {fall_nibble, rise_nibble};
-    rx_dv   <= ctl_rise;
-    rx_er   <= ctl_rise ^ ctl_fall;
+    rx_data     <= {fall_nibble, rise_nibble};
+    rx_dv       <= ctl_rise;
+    rx_er       <= ctl_rise ^ ctl_fall;
+    rx_preamble <= {fall_nibble, rise_nibble} == 8'h55;
+    rx_sfd      <= {fall_nibble, rise_nibble} == 8'hD5;
   end
 
 endmodule

@@ -122,6 +122,7 @@ module sdram_ctrl
   logic [ROW_W-1:0]        req_row;
   logic                    row_open, is_open, write_ok, issue, can_close;
   logic [1:0]              slot_ready;
+  logic                    ras_ok, write_done, read_done;
 
   assign req_valid      = slot_valid[head];
   assign req_write      = slot_write[head];
@@ -152,8 +153,7 @@ module sdram_ctrl
   end
 
   assign issue = is_open && !refresh_due && slot_ready[head];
-  assign can_close = since_active >= 4'(T_RAS) && since_write >= 4'(T_WR)
-                   && since_read >= 4'(CAS_LATENCY);
+  assign can_close = ras_ok && write_done && read_done;
 
   function automatic logic [3:0] bump(input logic [3:0] value);
     return value == 4'hF ? value : value + 1'b1;
@@ -196,9 +196,20 @@ module sdram_ctrl
       cmd          <= CMD_NOP;
       dq_drive     <= 1'b0;
       since_active <= bump(since_active);
+
+      // Bank, address and data follow the head slot in every cycle and only
+      // matter when a command goes with them, so they need no enable.
+      ba     <= req_bank;
+      addr   <= 13'(req_addr[COL_W-1:0]);
+      dq_out <= slot_data[head];
       since_write  <= bump(since_write);
       since_read   <= bump(since_read);
       write_ok     <= since_read >= 4'(CAS_LATENCY + 1);
+
+      // the precharge limits, one cycle ahead of the counters
+      ras_ok     <= since_active >= 4'(T_RAS - 1);
+      write_done <= since_write >= 4'(T_WR - 1);
+      read_done  <= since_read >= 4'(CAS_LATENCY - 1);
 
       // A write waits one spare cycle after the read data has gone, because
       // the SDRAM keeps driving for tOH and the board delays its data further.
@@ -276,11 +287,11 @@ module sdram_ctrl
             slot_hit[!head]  <= slot_valid[!head]
                                 && other_row == req_addr[COL_W +: ROW_W + 2];
             cmd          <= CMD_ACTIVE;
-            ba           <= req_bank;
             addr         <= 13'(req_row);
             open_bank    <= req_bank;
             open_row     <= req_row;
             since_active <= '0;
+            ras_ok       <= 1'b0;
             count        <= 16'(T_RCD - 2);
             after_wait   <= OPEN;
             state        <= WAIT;
@@ -292,22 +303,21 @@ module sdram_ctrl
             slot_valid[head] <= 1'b0;
             head             <= !head;
             cmd      <= req_write ? CMD_WRITE : CMD_READ;
-            ba       <= req_bank;
-            addr     <= 13'(req_addr[COL_W-1:0]);
-            dq_out   <= slot_data[head];
             dq_drive <= req_write;
             if (req_write) begin
               since_write <= '0;
+              write_done  <= 1'b0;
             end else begin
               since_read <= '0;
               write_ok   <= 1'b0;
+              read_done  <= 1'b0;
             end
           end else if ((refresh_due || (req_valid && !req_hit)) && can_close) begin
             row_open   <= 1'b0;
             is_open    <= 1'b0;
             slot_hit   <= '0;
             cmd        <= CMD_PRECHARGE;
-            addr       <= ALL_BANKS;
+            addr[10]   <= 1'b1;
             count      <= 16'(T_RP - 2);
             after_wait <= IDLE;
             state      <= WAIT;
