@@ -336,32 +336,33 @@ stands in for them with fabric flops. The run is::
      - Seed 3
    * - ``rgmii_rx_clk``
      - 167
-     - 199.8
-     - 190.6
-     - 190.7
+     - 213.7
+     - 235.5
+     - 230.8
    * - ``sdram_clk``
      - 167
-     - 127.3
-     - 137.4
-     - 129.2
+     - 134.2
+     - 141.3
+     - 140.0
    * - ``core_clk``
      - 50
-     - 86.4
-     - 82.2
-     - 80.2
+     - 83.2
+     - 81.4
+     - 85.1
 
 ``sdram_clk`` misses the 167 MHz target on every seed and meets 125 MHz on
-all three, with 0.15 ns to 0.7 ns to spare, which is thin. On seeds 2 and 3 the worst path
-is a block RAM read of the response store into ``mac_tx``.
+all three, with 0.5 ns to 0.9 ns to spare. On every seed the worst path is
+a block RAM read of the response store into ``mac_tx``.
 ``dual_clock_ram`` maps to DP16KD without its output register, whose
 clock-to-output is 5.05 ns, so even a flop right behind it closes near
-160 MHz. Enabling the DP16KD output register would lift this, at one more
-cycle of read latency. On seed 1 the worst path is the SDRAM address
-register, fed by the issue and precharge decisions (8 LUT levels, 5.7 ns of
-it routing). Two rounds of pipelining took ``sdram_clk`` from 65 MHz to
-these figures. They are recorded here as a known miss.
+150 MHz once routing is added. Enabling the DP16KD output register would
+lift this, at one more cycle of read latency. The trace FIFO read is the
+next path of the same kind. Before these figures, the first run gave
+65 MHz, and the request path, the precharge decision and the power-up
+counter were pipelined or cut down in turn until only the block RAM reads
+were left. This is recorded as a known miss.
 
-The host logic alone uses 2,754 LUT4, 423 CCU2C, 24 DPR16X4, 2,356
-flops and 9 DP16KD (four for each frame store and one for the trace FIFO).
-The plan allows 6 block RAMs for the host port and 8 for trace and SDRAM, so
-we are within the sum, with the frame stores over the host share.
+The host logic alone uses 2,746 LUT4, 415 CCU2C, 24 DPR16X4, 2,369 flops
+and 9 DP16KD (four for each frame store and one for the trace FIFO). The
+plan allows 6 block RAMs for the host port and 8 for trace and SDRAM, so we
+are within the sum, with the frame stores over the host share.

@@ -82,7 +82,9 @@ module sdram_ctrl
   localparam logic [12:0] ALL_BANKS = 13'h0400;
 
   state_t           state, after_wait;
-  logic [15:0]      count;
+  logic [15:0]      power_count;
+  logic             power_done;
+  logic [3:0]       count;
   logic [1:0]       init_step;
   logic [15:0]      refresh_count;
   logic             refresh_due;
@@ -163,6 +165,8 @@ module sdram_ctrl
     if (!rst_n) begin
       state         <= POWER_UP;
       after_wait    <= POWER_UP;
+      power_count   <= '0;
+      power_done    <= 1'b0;
       count         <= '0;
       init_step     <= '0;
       refresh_count <= '0;
@@ -238,12 +242,13 @@ module sdram_ctrl
       case (state)
         // CKE rises halfway, so NOPs are seen for the second half
         POWER_UP: begin
-          count <= count + 1'b1;
-          if (count == 16'(INIT_CYCLES / 2)) cke <= 1'b1;
-          if (count == 16'(INIT_CYCLES - 1)) begin
+          power_count <= power_count + 1'b1;
+          power_done  <= power_count == 16'(INIT_CYCLES - 2);
+          if (power_count == 16'(INIT_CYCLES / 2)) cke <= 1'b1;
+          if (power_done) begin
             cmd        <= CMD_PRECHARGE;
             addr       <= ALL_BANKS;
-            count      <= 16'(T_RP - 2);
+            count      <= 4'(T_RP - 2);
             after_wait <= INIT;
             state      <= WAIT;
           end
@@ -255,11 +260,11 @@ module sdram_ctrl
           if (init_step == 2'd2) begin
             cmd        <= CMD_MRS;
             addr       <= MODE;
-            count      <= 16'(T_MRD - 2);
+            count      <= 4'(T_MRD - 2);
             after_wait <= IDLE;
           end else begin
             cmd        <= CMD_REFRESH;
-            count      <= 16'(T_RFC - 2);
+            count      <= 4'(T_RFC - 2);
             after_wait <= INIT;
           end
         end
@@ -277,7 +282,7 @@ module sdram_ctrl
           if (refresh_due) begin
             cmd         <= CMD_REFRESH;
             refresh_due <= 1'b0;
-            count       <= 16'(T_RFC - 2);
+            count       <= 4'(T_RFC - 2);
             after_wait  <= IDLE;
             state       <= WAIT;
           end else if (req_valid) begin
@@ -292,7 +297,7 @@ module sdram_ctrl
             open_row     <= req_row;
             since_active <= '0;
             ras_ok       <= 1'b0;
-            count        <= 16'(T_RCD - 2);
+            count        <= 4'(T_RCD - 2);
             after_wait   <= OPEN;
             state        <= WAIT;
           end
@@ -318,7 +323,7 @@ module sdram_ctrl
             slot_hit   <= '0;
             cmd        <= CMD_PRECHARGE;
             addr[10]   <= 1'b1;
-            count      <= 16'(T_RP - 2);
+            count      <= 4'(T_RP - 2);
             after_wait <= IDLE;
             state      <= WAIT;
           end
