@@ -20,11 +20,15 @@ def clock_name(net):
     return net.replace("$glbnet$", "").replace("$TRELLIS_IO_IN", "").replace("posedge ", "")
 
 
+class NoResult(Exception):
+    pass
+
+
 def read_run(run):
     run = Path(run)
     log_path, report_path = run / "nextpnr.log", run / "report.json"
     if not log_path.exists() or not report_path.exists():
-        sys.exit(f"timing: {run} has no nextpnr log or report")
+        raise NoResult(f"{run} has no nextpnr log or report, the run stopped early")
     log = log_path.read_text(errors="replace")
     report = json.loads(report_path.read_text())
 
@@ -36,7 +40,7 @@ def read_run(run):
                        "constrained": target != DEFAULT_TARGET, "hold": 0,
                        "slack": 1000 / target - 1000 / achieved}
     if not clocks:
-        sys.exit(f"timing: no clock results in {report_path}")
+        raise NoResult(f"no clock results in {report_path}")
 
     hold_total = sum(int(m.group(1)) for m in HOLD.finditer(log))
     for match in HOLD_CLOCK.finditer(log):
@@ -56,7 +60,11 @@ def read_run(run):
 
 
 def report_run(run):
-    clocks, hold_total, paths, finished = read_run(run)
+    try:
+        clocks, hold_total, paths, finished = read_run(run)
+    except NoResult as error:
+        print(f"timing: {error}")
+        return 1
     lines = ["| Clock | Target MHz | Fmax MHz | Setup slack ns | Hold violations | Result |",
              "|---|---|---|---|---|---|"]
     failed = not finished
@@ -90,7 +98,12 @@ def report_seeds(seeds, committed):
     lines = ["| Seed | Worst setup slack ns | Hold violations | Result |", "|---|---|---|---|"]
     for seed in seeds:
         run = FLOW / f"pnr-{seed}" / "last"
-        clocks, hold_total, _, finished = read_run(run)
+        try:
+            clocks, hold_total, _, finished = read_run(run)
+        except NoResult as error:
+            met[seed] = False
+            lines.append(f"| {seed} | | | FAILED: {error} |")
+            continue
         worst = min(clock["slack"] for clock in clocks.values())
         met[seed] = finished and hold_total == 0 and all(c["pass"] and c["constrained"] for c in clocks.values())
         lines.append(f"| {seed} | {worst:.2f} | {hold_total} | {'met' if met[seed] else 'FAILED'} |")
