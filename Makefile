@@ -16,7 +16,7 @@ RTL := $(filter %_pkg.sv,$(RTL_ALL)) $(filter-out %_pkg.sv,$(RTL_ALL))
 ECP5_CELLS := $(shell yosys-config --datdir 2>/dev/null)/ecp5/cells_bb.v
 
 SEED ?= $(shell cat flow/seed)
-SEEDS := $(SEED) 2 3 4
+SEEDS := $(SEED) $(wordlist 1,3,$(filter-out $(SEED),1 2 3 4))
 
 .PHONY: all help lint pins model pytest sim-short sim-release synth pack ooc pnr \
 	pnr-seeds bit release clean-tree mutation test clean
@@ -53,12 +53,12 @@ endif
 
 # synthesis
 synth:
-	$(STAGE) synth --tool yosys --in $(RTL) flow/synth.tcl -- \
+	@$(STAGE) synth --tool yosys --in $(RTL) flow/synth.tcl -- \
 	  env TOP=$(TOP) RTL="$(RTL)" yosys -q -l {out}/yosys.log -c flow/synth.tcl
 	$(PYTHON) flow/utilization.py $(FLOW)/synth/last/stat.json --top $(TOP)
 
 pack: synth
-	$(STAGE) pack --tool nextpnr-ecp5 --in $(FLOW)/synth/last/$(TOP).json $(LPF) -- \
+	@$(STAGE) pack --tool nextpnr-ecp5 --in $(FLOW)/synth/last/$(TOP).json $(LPF) -- \
 	  nextpnr-ecp5 $(DEVICE) --json $(FLOW)/synth/last/$(TOP).json --lpf $(LPF) \
 	  --pack-only --report {out}/report.json -l {out}/nextpnr.log
 	$(PYTHON) flow/utilization.py --nextpnr $(FLOW)/pack/last/report.json
@@ -68,16 +68,16 @@ pack: synth
 FREQ ?= 66.7
 ooc:
 	@test -n "$(UNIT)" || { echo "ooc: give UNIT=<module>"; exit 1; }
-	$(STAGE) synth-$(UNIT) --tool yosys --in $(RTL) flow/synth.tcl -- \
+	@$(STAGE) synth-$(UNIT) --tool yosys --in $(RTL) flow/synth.tcl -- \
 	  env TOP=$(UNIT) RTL="$(RTL)" yosys -q -l {out}/yosys.log -c flow/synth.tcl
-	$(STAGE) ooc-$(UNIT) --tool nextpnr-ecp5 --in $(FLOW)/synth-$(UNIT)/last/$(UNIT).json -- \
+	@$(STAGE) ooc-$(UNIT) --tool nextpnr-ecp5 --in $(FLOW)/synth-$(UNIT)/last/$(UNIT).json -- \
 	  nextpnr-ecp5 $(DEVICE) --json $(FLOW)/synth-$(UNIT)/last/$(UNIT).json --out-of-context \
 	  --freq $(FREQ) --placer static --report {out}/report.json -l {out}/nextpnr.log || true
 	$(PYTHON) flow/timing.py $(FLOW)/ooc-$(UNIT)/last
 
 # place and route
 pnr: synth
-	$(STAGE) pnr-$(SEED) --tool nextpnr-ecp5 --in $(FLOW)/synth/last/$(TOP).json $(LPF) flow/pnr.sh \
+	@$(STAGE) pnr-$(SEED) --tool nextpnr-ecp5 --in $(FLOW)/synth/last/$(TOP).json $(LPF) flow/pnr.sh \
 	  flow/placement.py -- bash flow/pnr.sh $(FLOW)/synth/last/$(TOP).json $(LPF) $(SEED) {out} || true
 	$(PYTHON) flow/timing.py $(FLOW)/pnr-$(SEED)/last
 
@@ -90,7 +90,7 @@ pnr-seed-%:
 	$(MAKE) --no-print-directory pnr SEED=$*
 
 bit: pnr
-	$(STAGE) bit --tool ecppack --in $(FLOW)/pnr-$(SEED)/last/$(TOP).config -- \
+	@$(STAGE) bit --tool ecppack --in $(FLOW)/pnr-$(SEED)/last/$(TOP).config -- \
 	  ecppack --compress $(FLOW)/pnr-$(SEED)/last/$(TOP).config {out}/$(TOP).bit
 
 mutation:
