@@ -3,10 +3,9 @@
 // A received frame is walked twice. The first pass checks the payload kind,
 // every opcode and that the command list fits the payload, and drops the
 // whole frame on any fault. The second pass runs the commands one word at a
-// time on the register bus or the SDRAM access FIFOs and builds the response
-// in a slot of the transmit frame store, which is reserved before the first
-// command runs. One request is in flight at a time, so commands take effect
-// strictly in frame order.
+// time, with one request in flight, on the register bus or the SDRAM access
+// FIFOs. It builds the response in a slot of the transmit frame store that
+// is reserved before the first command runs.
 module host_cmd
   import host_pkg::*;
 #(

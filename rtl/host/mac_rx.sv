@@ -4,7 +4,7 @@
 // receive frame store, two bytes offset so that the payload starts on word 4.
 // The FCS is checked over the whole frame and the slot is handed on only when
 // the frame is good. The first word of the slot is written last and carries
-// the frame length without FCS. Dropped frames toggle one of three event bits.
+// the frame length without FCS.
 module mac_rx
   import host_pkg::*;
 (

@@ -1,12 +1,12 @@
 // SDR SDRAM controller for trace capture and host access.
 //
-// Every access is one word with burst length 1, so a WRITE or READ can be
-// issued every cycle while its row is open. One row is open at a time and is
-// closed only for another row, a refresh or a read-to-write turnaround. The
-// trace port has priority over the host port. All pins leave through I/O-cell
-// registers and the clock leaves inverted, so the SDRAM samples in the middle
-// of each command. Read data is taken from the input register READ_LATENCY
-// cycles after the READ leaves the controller's own command register.
+// Every access is one word with burst length 1, so a WRITE or READ can go out
+// every cycle while its row is open, and one row stays open until another row
+// or a refresh needs the bank. The trace port has priority over the host port.
+// All pins leave through I/O-cell registers and the clock leaves inverted, so
+// the SDRAM samples in the middle of each command. Read data is taken from
+// the input register READ_LATENCY cycles after the READ is loaded into the
+// command register.
 module sdram_ctrl
   import host_pkg::*;
 #(
@@ -200,23 +200,25 @@ module sdram_ctrl
       cmd          <= CMD_NOP;
       dq_drive     <= 1'b0;
       since_active <= bump(since_active);
+      since_write  <= bump(since_write);
+      since_read   <= bump(since_read);
 
       // Bank, address and data follow the head slot in every cycle and only
       // matter when a command goes with them, so they need no enable.
       ba     <= req_bank;
       addr   <= 13'(req_addr[COL_W-1:0]);
       dq_out <= slot_data[head];
-      since_write  <= bump(since_write);
-      since_read   <= bump(since_read);
-      write_ok     <= since_read >= 4'(CAS_LATENCY + 1);
+
+      // A write waits one spare cycle after the read data has gone, because
+      // the SDRAM keeps driving for tOH and the board delays its data further.
+      write_ok <= since_read >= 4'(CAS_LATENCY + 1);
 
       // the precharge limits, one cycle ahead of the counters
       ras_ok     <= since_active >= 4'(T_RAS - 1);
       write_done <= since_write >= 4'(T_WR - 1);
       read_done  <= since_read >= 4'(CAS_LATENCY - 1);
 
-      // A write waits one spare cycle after the read data has gone, because
-      // the SDRAM keeps driving for tOH and the board delays its data further.
+      // fill a free slot
       if (load) begin
         slot_valid[fill]      <= 1'b1;
         slot_write[fill]      <= first_write;

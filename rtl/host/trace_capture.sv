@@ -4,8 +4,9 @@
 // into a ring of 64 slots, ring slot k at word k * 98,304. The trigger ends
 // the ring after a host-set number of further slots. The words cross to
 // sdram_clk in a FIFO with two marker bits, one that puts the writer back to
-// word 0 and one that closes the capture, which the writer answers with a
-// toggle so that the stop is reported only when every word is in the SDRAM.
+// word 0 and one that closes the capture. The writer answers the closing
+// marker with a toggle, so the stop is reported only after every word has
+// gone to the SDRAM controller.
 module trace_capture
   import host_pkg::*;
 (
