@@ -121,36 +121,47 @@ module egress_framer #(
   logic [9:0] head;
   logic [11:0] outstanding;
 
-  assign new_epoch   = have_message && latest_epoch != epoch && !latest_train;
   assign outstanding = block_count - latest_freed;
 
-  // Credit and freshness are registered to keep the subtract off the word
-  // path. A block never starts in the cycle after the count moves (the CRC
-  // word), so has_credit is never older than the count it compares. Its other
-  // inputs only grow the credit or block the start through new_epoch.
+  // Credit, freshness and the epoch compare are registered to keep them off
+  // the word path, so each acts a cycle after the message that changed it.
+  // That is the same as the message arriving a cycle later. A block never
+  // starts in the cycle after the count moves (the CRC word), so has_credit
+  // is never older than the count it compares, and new_epoch is cleared in
+  // the cycle an epoch is taken.
+  logic taken;
+  logic message_seen;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      has_credit <= 1'b0;
-      stale      <= 1'b1;
+      has_credit   <= 1'b0;
+      stale        <= 1'b1;
+      new_epoch    <= 1'b0;
+      message_seen <= 1'b0;
     end else begin
-      has_credit <= latest_epoch == epoch && outstanding < 12'(CAPACITY);
-      stale      <= age == AGE_STALE;
+      has_credit   <= latest_epoch == epoch && outstanding < 12'(CAPACITY);
+      stale        <= age == AGE_STALE;
+      new_epoch    <= have_message && latest_epoch != epoch && !latest_train && !taken;
+      message_seen <= message_valid;
     end
   end
   // Pops are registered on their way to the store, and the head descriptor
-  // on its way back, so the head is stale for two cycles after a pop is
-  // decided. Nothing is decided in those cycles (settled low).
+  // and fill flag on their way back, so they are stale for two cycles after
+  // a pop is decided. Nothing is decided in those cycles (settled low).
   logic pop;
   logic popped;
   logic settled;
+  logic avail;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       head      <= '0;
+      avail     <= 1'b0;
       store_pop <= 1'b0;
       popped    <= 1'b0;
     end else begin
       head      <= store_descriptor;
+      avail     <= store_avail;
       store_pop <= pop;
       popped    <= store_pop;
     end
@@ -158,7 +169,7 @@ module egress_framer #(
 
   assign settled = !store_pop && !popped;
 
-  assign orphan      = active && settled && store_avail && !in_slot && !head[9];
+  assign orphan      = active && settled && avail && !in_slot && !head[9];
 
   // The kind of the word in tx_word says what is loaded next. Decisions are
   // taken while it is an idle, training or CRC word.
@@ -185,7 +196,7 @@ module egress_framer #(
   assign last_payload = kind == PAYLOAD && loaded == 8'd255;
 
   assign start = active && (kind == IDLE || kind == TRAIN) && mode == RUN && !new_epoch && !stale &&
-                 !latest_train && has_credit && store_avail && settled && !orphan && primed;
+                 !latest_train && has_credit && avail && settled && !orphan && primed;
 
   // The CRC runs one 64-bit store word at a time in two registered steps:
   // the data term of a word is taken from a copy of ram_data, and the state
@@ -228,6 +239,9 @@ module egress_framer #(
 
   // A slot is cut by a store restart, or by a new or stale epoch between its
   // blocks. A run of orphans with no cut before it is reported once.
+  assign taken = !in_block && (mode == NOTE ? have_message :
+                               new_epoch && (mode == RUN || !stale));
+
   assign cut = in_slot && (!store_run || (!in_block && mode == RUN && (new_epoch || stale)));
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -311,10 +325,11 @@ module egress_framer #(
           tx_word <= TRAINING_WORD;
         end else begin
           // The request is held back once the far end asks for training or
-          // names a new epoch, because it has then taken the request, and
-          // one more seen after that would cost it a second epoch.
+          // names a new epoch, and in the cycle after any message, because
+          // the far end has then taken the request, and one more seen after
+          // that would cost it a second epoch.
           kind    <= IDLE;
-          tx_word <= {IDLE_TAG, 23'd0, mode == RESYNC && !latest_train && !new_epoch};
+          tx_word <= {IDLE_TAG, 23'd0, mode == RESYNC && !latest_train && !new_epoch && !message_seen};
         end
       end else if (last_payload) begin
         kind        <= CHECK;
