@@ -292,8 +292,9 @@ of simulated time (30 s) covers:
 * a 40-word SDRAM round trip near the top of memory, with a resent frame, and
   a response that would not fit
 * a refused table write while running and a refused SDRAM read during capture
-* captures with the immediate, slot-number, beam and threshold triggers, read
-  back at both ends of their ring slots
+* captures with the immediate, slot-number, beam and threshold triggers and
+  post-trigger counts of 0, 1 and 2, read back at both ends of their ring
+  slots
 * a reset of ``rgmii_rx_clk`` in mid-frame followed at once by a good frame
 * a reset of ``sdram_clk`` in mid-capture followed at once by an SDRAM read
   (answered ``not_ready``, the trace idle with its lost flag) and the SDRAM
@@ -309,9 +310,8 @@ The SDRAM model was shown to catch a fault by setting ``T_RCD`` of
 ``sdram_ctrl`` to 2, which it reported on every ACTIVE.
 
 Not covered by a test yet: a capture that wraps the ring (it needs 130 ms of
-simulated time), post-trigger counts above 1, the soft reset bits of the
-other domains, and a reset of ``core_clk``, which only the board reset
-gives.
+simulated time), the soft reset bits of the other domains, and a reset of
+``core_clk``, which only the board reset gives.
 
 Out-of-context timing
 ---------------------

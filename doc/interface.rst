@@ -99,26 +99,33 @@ Credit messages
 ~~~~~~~~~~~~~~~
 
 The receiving end of each link sends credit messages on its credit pair at
-25 Mb/s (40 ns a bit), back to back, so a new message starts every 920 ns. The
-line idles high. A message is a start bit of 0, seventeen data bits sent least
-significant first, a CRC-4 over those data bits (polynomial x^4 + x + 1,
-initial value zero, sent least significant first) and a stop bit of 1.
+25 Mb/s (40 ns a bit), back to back, so a new message starts every 960 ns.
+The line idles high. A message is a sync of four zero bits followed by five
+groups of three bits, each group followed by a one. The fifteen group bits
+are the eleven data bits, least significant first, and a CRC-4 over them
+(polynomial x^4 + x + 1, initial value zero, sent least significant first).
+Four zeros in a row can only occur at a sync, because the body never holds
+more than three, so a decoder that hunts for them always finds the true
+message boundary. A group not followed by a one ends the message as bad, and
+the decoder hunts again.
 
 .. list-table:: Credit message data bits
    :header-rows: 1
 
    * - Bits
      - Field
-   * - 11:0
-     - blocks freed in the current epoch, modulo 4,096
-   * - 15:12
+   * - 5:0
+     - blocks freed in the current epoch, modulo 64
+   * - 9:6
      - epoch
-   * - 16
+   * - 10
      - training request
 
 The sender keeps block ``n`` of an epoch back until
-``(n - freed) mod 4096`` is below the capacity, which is 8 blocks on the input
-link and 16 blocks on the output link. The training request is set while the
+``(n - freed) mod 64`` is below the capacity, which is 8 blocks on the input
+link and 16 blocks on the output link. The capacity is below half the count
+range, so the difference never wraps. A block counts as freed once its last
+word has left the receiver's block FIFO. The training request is set while the
 receiver is not aligned and also from a fault until the new epoch is
 announced, and the sender then sends only the training pattern. The rules of
 both ends for epochs, faults and resync are in the link protocol note.
@@ -297,6 +304,9 @@ at its first word that fails. Its result then gives the status of that word
 and the number of words done before it. The remaining commands of the frame
 still run. Every command is idempotent, so the host may resend a frame whose
 response it did not get. A resent frame runs again and is answered again.
+The only exceptions are the action bits of the control register (soft resets
+and trace arm), which act again on every write that sets them. The host
+should read the status or trace status before it resends such a write.
 
 .. list-table:: Result status
    :header-rows: 1

@@ -13,19 +13,32 @@ in the interface specification.
 Normal operation
 ----------------
 
-The receiver sends a credit message every 920 ns. It carries the announced
-epoch, the count of blocks freed in that epoch (modulo 4,096) and the
-training request bit. The sender numbers the blocks of an epoch from 0 and
-keeps block ``n`` back until ``(n - freed) mod 4096`` is below the capacity
-(8 blocks on the input link, 16 on the output link). The compare is modular,
-so the counts may wrap freely. A literal compare of ``n`` against
-``freed + capacity`` holds the sender for good once the sum wraps, which on
-the input link is near slot 85 of a clean run with 16-bit counts.
+The receiver sends a credit message every 960 ns. It carries the announced
+epoch, the count of blocks freed in that epoch (modulo 64) and the training
+request bit. The sender numbers the blocks of an epoch from 0 and keeps block
+``n`` back until ``(n - freed) mod 64`` is below the capacity (8 blocks on the
+input link, 16 on the output link). The compare is modular, so the counts may
+wrap freely. A literal compare of ``n`` against ``freed + capacity`` holds the
+sender for good once the sum wraps, which with 16-bit counts on the input
+link is near slot 85 of a clean run, and with our 6-bit count within the
+first slot.
+
+Each message starts with four zero bits, which the coded body can never
+contain, so the decoder finds the message boundary from any starting phase.
+An earlier framing with one start and one stop bit could be read at a false
+offset that also passed its CRC, and because the content stays the same while
+nothing is freed, the false reading repeated. In 11,006 of the 65,536
+contents the false reading requested training, which held the link for
+good.
 
 The receiver checks each block at its header (epoch, sequence number, frame
 pattern) and at its CRC word, and only then commits it to the block FIFO.
-The core side takes blocks from the FIFO, and each block it takes in the
-announced epoch counts as freed.
+The core side takes blocks from the FIFO, and a block of the announced epoch
+counts as freed once its last word has left the FIFO. Counting it at its
+first word would let the sender's next block overwrite words that were not
+read yet, because the round trip can be as short as 1 µs while the core
+reads a block in 2.56 µs. A write to a full FIFO is a fault, so a credit
+message corrupted past its CRC-4 costs a slot and never passes bad data.
 
 Faults and epochs
 -----------------
@@ -34,6 +47,12 @@ A CRC error, a sequence gap, a frame pattern error, a lost clock, a resync
 request from the sender and a reset of the receiver's own core domain are
 all faults. On a fault the receiver drops the rest of the slot and starts a
 new epoch in four steps:
+
+A reset of the link clock domain alone, by a lost clock or by the host,
+returns every link-side register to its reset value, the restart token
+included, and the core side treats it as a fault. The mismatched token then
+reads as an outstanding restart request, so the link side closes and
+reopens through the same steps.
 
 1. The core side moves to the next epoch, unless the current one was never
    announced, in which case it restarts it. It sets the training request bit
@@ -72,24 +91,32 @@ The sender follows these rules:
   for credit, reports the drop and starts its next slot as block 0 of the new
   epoch. Keeping the old count instead would hold the sender for good,
   because block 300 is never within the capacity of a freed count of 0.
-- It starts a block only within two message periods (1.84 µs) of the last
-  valid credit message that named its epoch. Past that, it drops the rest of
-  its slot and asks for resync. This bounds how stale the sender's epoch can
-  be, so an epoch value can never meet an older use of itself.
-- After its own reset it notes the epoch of the first valid message, sends
-  resync requests in its idle words and sends no block until a message names
-  another epoch.
+- It starts a block only within three message periods (2.88 µs) of the last
+  valid credit message that named its epoch, so one lost message costs
+  nothing. Past that limit its epoch has expired. It drops the rest of its
+  slot and acts as after its own reset, with its expired epoch noted.
+- After its own reset or an expiry it sends resync requests in every idle
+  word, sends no block until a message names an epoch other than the noted
+  one, and then counts from 0. A message that names the noted epoch does not
+  make it fresh again. This matters when the receiver powers up while the far
+  end still holds epoch 0 of an earlier run: the far end has expired long
+  before, so it waits for the epoch after 0 instead of trusting a freed count
+  of 0 against its old block count.
 
 Recovery time
 -------------
 
 The longest recovery follows a lost input clock. The link domain is held in
-reset until the clock has been stable for 1,024 cycles (8.2 µs), training
-takes up to the DELAYF search of the link receiver, and the new epoch is then
-announced within one credit message (0.92 µs). The sender starts the next
-slot at its next slot boundary, at most one slot period (2 ms) later. The
-first good slot is therefore delivered within two slot periods of the clock's
-return, inside the four that the requirements allow.
+reset until the clock has been stable for 1,024 cycles (8.2 µs). Training
+then takes the DELAYF search of the link receiver (``T_train``, given in the
+input link note), and the announcement reaches the sender within two message
+periods (1.92 µs), one waiting for the next message to start and one sending
+it. The sender starts its next slot at its next slot boundary, at most one
+slot period (2 ms) later, and the core takes the slot's 98,304 samples in
+1,966 µs. The first good slot therefore starts within
+``8.2 + T_train + 1.92 + 2,000`` µs of the clock's return and is complete
+about 2 ms later, inside the four slot periods that the requirements allow
+for any ``T_train`` below 4 ms.
 
 Models
 ------
@@ -118,15 +145,21 @@ each rule, which must fail.
        its acknowledge, and any word sequence at the input
      - no block committed under one restart delivered after the next
 
-The message model uses 2 blocks a slot, a capacity of 2, counts modulo 6,
-four epochs, two blocks and two credit messages in flight. Its four epochs
-stand for the sixteen of the links. It assumes that a block or a credit
-message sees at most two and one epoch changes in flight. This holds because
-every announced epoch lasts at least one credit message (920 ns) and flight
-is shorter than that. It leaves out the slot assembler's zero fill, the data
-inside blocks, CRC-4 failures that pass as valid messages, and timing beyond
-the order of events. The pipeline model leaves out the core's credit
-accounting.
+The message model uses 2 blocks a slot, a capacity of 2, counts modulo 4,
+three epochs, two blocks and two credit messages in flight. Its three epochs
+stand for the sixteen of the links. It assumes that a block sees at most two
+epoch changes between the sender's last valid message and the block check,
+and a credit message at most one in flight. This holds because every
+announced epoch lasts at least one credit message (960 ns), flight is shorter
+than that, and the sender's epoch expires after three message periods. Time
+is otherwise only the order of events, so the model stands in for the expiry
+timer by expiring the sender at its second epoch change without a message.
+Faults can happen in any order until they stop for good, and the liveness
+property asks that a whole slot can then still be delivered. A second start
+state powers the receiver up while the far end waits with an expired epoch 0.
+It leaves out the slot assembler's zero fill, the data inside blocks, the
+bit-level framing of credit messages, and CRC-4 failures that pass as valid
+messages. The pipeline model leaves out the core's credit accounting.
 
 .. list-table:: Known-bad variants and what catches them
    :header-rows: 1

@@ -182,27 +182,28 @@ def build_script():
     return s, checks
 
 
-def trigger_check(first, trigger, stop_ring):
-    """Check of a capture from slot first whose trigger slot is trigger, no post slots."""
+def trigger_check(first, trigger, post):
+    """Check of a capture from slot first with its trigger slot and post-trigger count."""
     ring = trigger - first
     def check(response):
-        assert statuses(response) == ["ok"] * 4
+        assert statuses(response) == ["ok"] * 5
         status, info = response.results[0].data[0], response.results[1].data[0]
         assert status & 0xF == 5, f"trace status {status:#x}"
-        assert (status >> 16) & 0x3F == stop_ring == ring
-        assert (status >> 8) & 0x7F == ring + 1
+        assert (status >> 16) & 0x3F == ring + post
+        assert (status >> 8) & 0x7F == ring + post + 1
         assert info == (1 << 31) | (ring << 16) | trigger, f"trigger {info:#x}"
         assert response.results[2].data == [(trigger << 17) | k for k in range(2)]
         assert response.results[3].data == [(first << 17) | 98303]
+        assert response.results[4].data == [((trigger + post) << 17) | 98303]
     return check
 
 
 def triggered_captures(s, run_start):
-    """Slot-number, beam and threshold triggers, each with no post-trigger slot."""
+    """Slot-number trigger with two post-trigger slots, beam and threshold triggers with none."""
     def slot_now():
         return 100 + (s.now() - run_start) // RX_CYCLES_PER_SLOT
 
-    def arm(kind, value, slots_ahead=False):
+    def arm(kind, value, slots_ahead=False, post=0):
         # arm in the middle of a slot, far from either boundary
         phase = (s.now() - run_start) % RX_CYCLES_PER_SLOT
         if not RX_CYCLES_PER_SLOT // 4 < phase < RX_CYCLES_PER_SLOT // 2:
@@ -210,20 +211,21 @@ def triggered_captures(s, run_start):
         current = slot_now()
         if slots_ahead:
             value += current
-        s.send([hf.reg_write(hf.REG_TRACE_CONTROL, kind), hf.reg_write(hf.REG_TRACE_VALUE, value),
+        s.send([hf.reg_write(hf.REG_TRACE_CONTROL, kind | (post << 8)), hf.reg_write(hf.REG_TRACE_VALUE, value),
                 hf.reg_write(hf.REG_CONTROL, 1 | (1 << 16))])
         return current + 1
 
-    def read_back(first, trigger):
+    def read_back(first, trigger, post=0):
         ring = trigger - first
-        s.wait((trigger + 1 - slot_now()) * RX_CYCLES_PER_SLOT)
+        s.wait((trigger + post + 1 - slot_now()) * RX_CYCLES_PER_SLOT)
         s.send([hf.reg_read(hf.REG_TRACE_STATUS), hf.reg_read(hf.REG_TRACE_TRIGGER),
                 hf.sdram_read(hf.trace_slot_address(ring), 2),
-                hf.sdram_read(hf.trace_slot_address(0, 98303), 1)],
-               trigger_check(first, trigger, ring))
+                hf.sdram_read(hf.trace_slot_address(0, 98303), 1),
+                hf.sdram_read(hf.trace_slot_address(ring + post, 98303), 1)],
+               trigger_check(first, trigger, post))
 
-    first = arm(0, 2, slots_ahead=True)
-    read_back(first, first + 1)
+    first = arm(0, 2, slots_ahead=True, post=2)
+    read_back(first, first + 1, post=2)
 
     # beams shift by one a slot, so layer 1 lists beam 6 in slots 1 mod 4
     first = arm(1, (1 << 8) | 6)

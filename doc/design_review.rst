@@ -1,0 +1,94 @@
+Design review
+=============
+
+The plan was reviewed before any design work by reviewers who had no part in
+it and were given only the requirements and the plan. Each finding below was
+shown with a failing case, and the plan was fixed before the RTL was written.
+A second reading of the plan found cases C1 to C5. The last column names the
+test or run that shows the fix. A test marked open does not exist yet or
+does not pass yet, and the known issues of the README list it.
+
+.. list-table:: Findings
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - R1
+     - Layers separated by summing four adjacent subcarriers under cover codes leak into each other once paths have delay. One path at 2 µs leaks about −7 dB into the other three layers and passes the threshold as false taps. Both models leak alike, so the bit-exact check cannot see it.
+     - high
+     - 4-comb pilots, layer ``l`` on subcarriers ``4m + l``, so ``ls_sep`` separates layers by frequency with no sum.
+     - ``tests/model/test_noise.py::test_crosstalk_below_noise_floor`` (one path at 2 µs and one at the delay limit); crosstalk column of ``runs/model-accuracy.md``
+   * - R2
+     - A 32-bit output packer falls behind, because a group is 6,144 samples plus headers in 6,144 cycles and the filters burst two samples a cycle. Nothing upstream could stall, so a held output link or a reset of ``link_tx_clk`` lost samples without a flag.
+     - high
+     - 64-bit core output, valid and ready with skid buffers through every unit, each unit stopping on its own enable, back-pressure reaching the input FIFO and its credit.
+     - top-level scenarios ``credit_withheld`` and ``reset_link_tx``; the 1,000-slot run
+   * - R3
+     - The band edge leaks a strong path into the noise window about 36 dB below its peak, so a plain average reads 11 to 17 dB high at 30 dB SNR, real weak taps are zeroed and the noise class sticks.
+     - medium
+     - Mean of the 16 smallest window sums with a bias correction, noise window clear of the longest supported path.
+     - ``tests/model/test_noise.py::test_bias_bound_at_every_snr``; bias table of ``runs/model-accuracy.md``
+   * - R4
+     - DELAYF only adds delay, so with 1 ns of skew a pair often centres on the neighbouring bit, lands a bit off the frame pair's word boundary, and every block fails its CRC.
+     - high
+     - Word marker on every pair in the training pattern, bit slip of 0 to 3 per pair, DELAYF needs to cover one bit time only.
+     - top-level scenario ``skew`` (per-pair skew over the full 1 ns)
+   * - R5
+     - The threshold was due before the next group's IFFT starts, but the last tap of a group leaves the IFFT after the IFFT ends, so the budget was negative.
+     - low
+     - Deadline of 2,048 core cycles from the last tap of group ``g`` leaving the IFFT to the threshold at the engine. Sums latched per group.
+     - assertion in ``delay_engine`` in every simulation, worst figure printed; unit test that a slowed ``noise_select`` trips it
+   * - R6
+     - After a lost input clock the receiver announced a new epoch at once, the sender spent its credit into the dead link, and nothing counted as a fault afterwards.
+     - high
+     - New epoch announced only once the link is out of reset and aligned, training requested until then.
+     - ``formal/link_credit.m`` bad variant 2; scenario ``clock_lost_50us``
+   * - R7
+     - A reset of one end alone restarted its credit in the same epoch, so a receiver reset deadlocked the sender and a sender reset could overrun the buffer.
+     - high
+     - Epoch cleared only at power-on, advanced by the receiver on leaving reset. A sender leaving reset asks for resync and waits for a new epoch.
+     - ``formal/link_credit.m`` bad variant 3; scenarios ``link_rx_reset_alone``, ``source_reset_alone``, ``core_reset_mid_block``
+   * - R8
+     - With the literal compare ``n < freed + capacity`` the sender holds for good once the sum wraps, near slot 85 of a clean run with 16-bit counts.
+     - medium
+     - Modular compare ``(n − freed) mod 2^k < capacity`` with wide enough counts.
+     - ``formal/link_credit.m`` bad variant 1; the 1,000-slot run wraps the 12-bit count many times
+   * - R9
+     - Tap power needs four squares a cycle during the IFFTs and the threshold compare two more, with no multipliers in the plan.
+     - medium
+     - 16 multipliers per engine, three-product complex multipliers and four squarers, and a multiplier map per unit.
+     - synthesis utilization per unit in ``runs/``
+   * - R10
+     - The trace was budgeted at 32 bits a value for 18-bit I and Q and four values a cycle, so it could not be compared with the model.
+     - medium
+     - With comb pilots the least-squares stream is 16-bit I and Q, one value a cycle, exactly what ``beam_xform`` receives.
+     - top-level test: trace read back over the host port against the model's ``ls.hex``
+   * - C1
+     - Pilots of one layer are 120 kHz apart, so a path at 7.5 µs gives the pilot samples of one at −0.83 µs. Real coefficients treat it as the conjugate case, and midway between pilots the estimate has the wrong sign. Both models share the filter, so the 0.5 dB check passes.
+     - high
+     - Complex LMMSE coefficients designed for delays from 0 to the supported limit, three complex multipliers per filter. The floating-point NMSE has a limit of its own.
+     - ``tests/model/test_filter.py::test_path_at_7_5_us_keeps_its_sign_midway``, ``test_report_fails_on_a_wrong_filter``
+   * - C2
+     - The 64 taps cover exactly 8.33 µs, and a path at 8.0 µs leaves no tap for a noise window clear of the wrap-around, so the threshold follows signal power.
+     - high
+     - Maximum supported path delay of 5.0 µs and a noise window on taps 46 to 57. The channel set stops at that limit.
+     - ``tests/model/test_noise.py::test_noise_estimate_with_a_path_at_the_limit``
+   * - C3
+     - The frame pair marked headers only, so a stuck frame pair looked like payload. The source spent its credit, no header arrived, nothing counted as a fault, and both ends waited for good.
+     - high
+     - Distinct, non-constant frame patterns for header, payload and idle words. Any other pattern, a stuck level included, is a frame pattern error that drops the slot and starts a new epoch.
+     - ``formal/link_credit.m`` bad variant 6; scenario ``frame_stuck_1ms``
+   * - C4
+     - After a mid-slot epoch change the sender may restart its count only at its next slot start, so block 300 waits for credit that a freed count of 0 never gives.
+     - high
+     - On an epoch change the sender discards the rest of the slot without credit, reports the drop and starts its next slot at count 0, on both links.
+     - ``formal/link_credit.m`` bad variant 5; scenario ``far_end_reset_mid_slot``
+   * - C5
+     - A forwarded clock gap of 101 edge-clock cycles shifts the word boundary by two bits without reaching the 1 µs loss limit. The link was aligned, so the new epoch was announced without training and every later block failed.
+     - high
+     - A frame pattern error clears the aligned state, so the receiver trains before it announces the next epoch.
+     - ``formal/link_credit.m`` bad variant 4; scenarios ``clock_gap_odd`` and ``clock_gap_even``
