@@ -29,6 +29,8 @@ module chest_fft
 );
 
   localparam int STAGES = $clog2(N);
+  localparam int TW_W = TW_FRAC + 2;
+  localparam int PRODUCT_W = TW_W + TWIN_W + 2;
 
   typedef logic signed [INT_W-1:0] word_t;
 
@@ -74,9 +76,8 @@ module chest_fft
   // twiddle table of one stage, indexed by place in its block of 4 * spacing
   typedef struct packed {
     logic skip;
-    logic signed [TWIN_W-1:0] c;
-    logic signed [TWIN_W:0] d_minus_c;
-    logic signed [TWIN_W:0] c_plus_d;
+    logic signed [TW_W-1:0] c;
+    logic signed [TW_W-1:0] d;
   } entry_t;
 
   localparam int ENTRY_W = $bits(entry_t);
@@ -84,17 +85,14 @@ module chest_fft
   function automatic logic [N*ENTRY_W-1:0] make_table(input int spacing);
     logic [N*ENTRY_W-1:0] table_bits;
     entry_t entry;
-    int quarter, exponent, re, im;
+    int quarter, exponent;
     table_bits = '0;
     for (int place = 0; place < 4 * spacing; place++) begin
       quarter = place / spacing;
       exponent = (place % spacing) * ((quarter == 1) ? 2 : (quarter == 2) ? 1 : (quarter == 3) ? 3 : 0);
-      re = twiddle_re(4 * spacing, exponent);
-      im = twiddle_im(4 * spacing, exponent);
       entry.skip = (exponent == 0);
-      entry.c = TWIN_W'(re);
-      entry.d_minus_c = (TWIN_W+1)'(im - re);
-      entry.c_plus_d = (TWIN_W+1)'(re + im);
+      entry.c = TW_W'(twiddle_re(4 * spacing, exponent));
+      entry.d = TW_W'(twiddle_im(4 * spacing, exponent));
       table_bits[place*ENTRY_W +: ENTRY_W] = entry;
     end
     return table_bits;
@@ -215,13 +213,16 @@ module chest_fft
       localparam logic [N*ENTRY_W-1:0] TABLE = make_table(DELAY);
 
       logic [PLACE_W-1:0] place;
-      entry_t entry, tw;
+      entry_t entry;
+      logic skip1;
+      logic signed [TW_W-1:0] c;
+      logic signed [TW_W:0] d_minus_c, c_plus_d;
       logic signed [TWIN_W-1:0] a, b;
       logic signed [TWIN_W:0] a_plus_b;
       word_t pass_i, pass_q, pass2_i, pass2_q, pass3_i, pass3_q;
       logic skip2, skip3, valid1, valid2, valid3, valid4;
-      logic signed [2*TWIN_W+1:0] k1, k2, k3;
-      logic signed [2*TWIN_W+3:0] prod_re, prod_im;
+      logic signed [PRODUCT_W-1:0] k1, k2, k3;
+      logic signed [PRODUCT_W+1:0] prod_re, prod_im;
       logic [INT_W:0] res_i, res_q;
       word_t out_i, out_q;
 
@@ -239,19 +240,22 @@ module chest_fft
           a <= a_twin[TWIN_W-1:0];
           b <= b_twin[TWIN_W-1:0];
           a_plus_b <= (TWIN_W+1)'(signed'(a_twin[TWIN_W-1:0])) + (TWIN_W+1)'(signed'(b_twin[TWIN_W-1:0]));
-          tw <= entry;
+          skip1 <= entry.skip;
+          c <= entry.c;
+          d_minus_c <= (TW_W+1)'(entry.d) - (TW_W+1)'(entry.c);
+          c_plus_d <= (TW_W+1)'(entry.c) + (TW_W+1)'(entry.d);
           pass_i <= bf_i;
           pass_q <= bf_q;
 
-          k1 <= tw.c * a_plus_b;
-          k2 <= a * tw.d_minus_c;
-          k3 <= b * tw.c_plus_d;
+          k1 <= c * a_plus_b;
+          k2 <= a * d_minus_c;
+          k3 <= b * c_plus_d;
           pass2_i <= pass_i;
           pass2_q <= pass_q;
-          skip2 <= tw.skip;
+          skip2 <= skip1;
 
-          prod_re <= (2*TWIN_W+4)'(k1) - (2*TWIN_W+4)'(k3) + (1 <<< (TW_FRAC - 1));
-          prod_im <= (2*TWIN_W+4)'(k1) + (2*TWIN_W+4)'(k2) + (1 <<< (TW_FRAC - 1));
+          prod_re <= (PRODUCT_W+2)'(k1) - (PRODUCT_W+2)'(k3) + (1 <<< (TW_FRAC - 1));
+          prod_im <= (PRODUCT_W+2)'(k1) + (PRODUCT_W+2)'(k2) + (1 <<< (TW_FRAC - 1));
           pass3_i <= pass2_i;
           pass3_q <= pass2_q;
           skip3 <= skip2;
