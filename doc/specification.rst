@@ -267,8 +267,8 @@ next group can leave it. ``delay_engine`` asserts this in simulation
 (``loop_deadline``) and keeps the worst figure in ``worst_loop`` for the
 testbench. Most of the loop is the 32-step beam scan of ``noise_select``
 (128 core cycles). With the divider at its normal phase and random stalls on
-every port, the worst loop seen was 209 cycles (``tb_delay_engine`` with both
-engines and ``noise_select`` over one slot of the channel set). With the phase
+every port, the worst loop seen was 228 cycles (``tb_chest_core`` over one
+slot of the channel set, with input gaps and output stalls). With the phase
 slowed to one pulse in 256 cycles the check fires and stops the run.
 
 Each delay-domain unit registers its enable from the room left in its output
