@@ -1,4 +1,4 @@
-// Small register FIFO for unit boundaries, head and flags from flops
+// Small register FIFO for unit boundaries, with its flags in flops
 module de_fifo #(
   parameter int WIDTH = 8,
   parameter int DEPTH = 4
