@@ -108,6 +108,46 @@ these:
   with any response not yet sent. The host reads the status register
   afterwards to see the domain back.
 
+RGMII pin timing
+----------------
+
+Both directions run at 125 MHz with two bits per pin per cycle, so each bit
+lasts 4 ns. The PHY works in its internal-delay mode (an assumed board
+setting), which shifts RXC by about 2 ns against the receive data and delays
+TXC inside the PHY by the same amount. On receive, RXC therefore arrives
+centred in the data eye, and the IDDRX1F cells clocked from the PCLK pin
+form the centred generic DDR input interface of the ECP5.
+
+.. list-table:: RGMII budgets, all figures assumed
+   :header-rows: 1
+
+   * - Item
+     - Setup
+     - Hold
+   * - Receive: data valid around RXC at our pins (RGMII with internal delay)
+     - 1.0 ns
+     - 1.0 ns
+   * - Receive: needed by the centred DDR input with a PCLK clock
+     - 0.5 ns
+     - 0.7 ns
+   * - Receive margin
+     - 0.5 ns
+     - 0.3 ns
+   * - Transmit: TXC delay inside the PHY, minus the skew between TXC and
+       TXD from identical ODDRX1F cells (1.5 ns to 2.5 ns, 0.3 ns)
+     - 1.2 ns
+     - 1.2 ns
+   * - Transmit: needed by the PHY
+     - 1.0 ns
+     - 0.8 ns
+   * - Transmit margin
+     - 0.2 ns
+     - 0.4 ns
+
+The receive figures for the ECP5 must still be checked against the speed
+grade 7 data, and none of the margins has been measured. If the board needs
+more, a DELAYG on each receive input is the place to add it.
+
 Register bus
 ------------
 
@@ -284,6 +324,8 @@ least-squares stream while ``run`` is set, and ``tests/sim/sdram_model.sv``
 checks every command against the timing table above. One run of about 35 ms
 of simulated time (30 s) covers:
 
+* the example frame of the interface specification, whose response must
+  match the documented bytes exactly
 * register reads and writes, unmapped and write-only addresses
 * a full pilot table and a full coefficient table arriving at the table port
 * five kinds of bad frame (FCS, RX_ER, runt, unknown opcode, command past the

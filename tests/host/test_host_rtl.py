@@ -8,6 +8,7 @@ import pytest
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import hostframes as hf  # noqa: E402
+from test_hostframes import EXAMPLE_COMMAND, EXAMPLE_RESPONSE  # noqa: E402
 
 ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
 OUT = os.path.join(ROOT, "build", "host", "tb")
@@ -70,6 +71,11 @@ def statuses(response):
 def build_script():
     s = Script()
     checks = {}
+
+    # the example of the interface specification, answered byte for byte
+    s.send_raw(EXAMPLE_COMMAND)
+    s.expect[1] = lambda response: None
+    s.sequence = 2
 
     # registers
     def regs(response):
@@ -309,6 +315,7 @@ def test_every_frame_answered_once(run):
         assert response.destination == hf.HOST_MAC and response.source == hf.BOARD_MAC
         answered.setdefault(response.sequence, []).append(response)
     assert 900 not in answered and 950 not in answered and 990 not in answered
+    assert bytes([0x55] * 7 + [0xD5]) + EXAMPLE_RESPONSE in frames
     assert sorted(answered) == sorted(script.expect)
     for sequence, check in script.expect.items():
         for response in answered[sequence]:
