@@ -249,12 +249,18 @@ decisions taken in the RTL.
   sampling), naming the current epoch, not requesting training, and with
   ``(n - freed) mod 4096`` below 16.
 - A message that is older than 240 cycles makes the sender go to resync.
+- Credit, freshness and the epoch compare act one cycle after the message
+  that changed them, which is the same as the message arriving a cycle
+  later. A block in flight when the far end changes its epoch arrives stale
+  there, so if it was the last block of its slot, only the far end knows that
+  the slot is incomplete.
 - While the last message requests training, every word is a training word,
   and a block in progress is abandoned. It stays at the head of the store and
   is sent again from its start if the epoch does not change.
 - The resync bit is held back once the far end requests training or names a
-  new epoch, because the far end has then taken the request, and one more
-  request seen after its new epoch would cost it a second epoch.
+  new epoch, and in the cycle after any message, because the far end has
+  then taken the request, and one more request seen after its new epoch
+  would cost it a second epoch.
 
 On an epoch change in mid-slot (between two blocks of one slot), the sender
 discards the rest of the current slot without needing credit, reports the
@@ -300,28 +306,32 @@ Results
      - link_tx_clk MHz
    * - ``make ooc UNIT=egress_framer FREQ=166.7``
      - 1
-     - 169.6
+     - 171.6
    * - ``make ooc UNIT=credit_receiver FREQ=166.7``
      - 1
      - 215.9
    * - ``link_tx`` without the ten I/O cells, with store RAM, ``core_clk`` at
        66.7 MHz, same synthesis settings as the flow
      - 1 to 4
-     - 158.4, 168.3, 164.1, 166.5
+     - 182.0, 173.2, 177.5, 168.8
 
 ``link_tx`` itself cannot run out of context, because nextpnr wants each
-ODDRX2F output on a top-level pin. The full link_tx_clk logic therefore met
-the target on one seed of four and missed it by up to 8.3 MHz on the others.
-It meets 125 MHz with at least 27 % to spare. The worst paths run from the
-start decision through the link word multiplexer (six LUT levels).
+ODDRX2F output on a top-level pin, so the last row used a copy with the I/O
+cells replaced by registers. It used 1,236 LUTs, 512 flip-flops, 6 LUTs of
+distributed RAM (the descriptors) and 2 block RAMs. The first version missed
+the target by up to 40 MHz. The block RAM output (5 ns without its output
+register), a CRC over one word a cycle from the link word register, status
+counters in the link_tx_clk domain and the start decision were the long
+paths, in that order, and each was moved as this note describes.
 
 ``clock_reset`` and ``link_tx`` were also placed and routed together on the
 committed pins (bank 3 pairs of the LPF, ``ref_clk`` on A24). nextpnr put the
 PLL at the upper right corner, promoted the edge clock to bank 3 ECLK0, and
-reported ``link_tx_clk`` at 158.2 and 162.3 MHz and ``core_clk`` at 185.6
-and 181.0 MHz (seeds 1 and 2), with the crossing delays of the clock and
-reset plan. The image packed. ``make ooc UNIT=egress_packer`` gave 247.6 MHz
-against its 66.7 MHz target.
+reported ``link_tx_clk`` at 174.3 and 173.7 MHz and ``core_clk`` at 200.9
+and 200.6 MHz (seeds 1 and 2) with no hold violation, and the crossing
+delays of the clock and reset plan. The image packed. The packer alone
+(``make ooc UNIT=egress_packer``) reached 247.6 MHz against its 66.7 MHz
+target.
 
 A development testbench (not in the repository) ran ``clock_reset`` and
 ``link_tx`` with the simulation models of ``rtl/sim`` against the far-end
@@ -330,16 +340,16 @@ with what the core side sent. It covered plain traffic with random gaps,
 credit withheld for 200 µs, ``link_tx_clk`` reset alone at three points of a
 slot, a credit line stuck high for 30 µs, a 1 µs glitch and 40 single-bit
 flips on the credit line, a far-end fault in mid-block, ``core_clk`` reset
-alone and a 5 µs loss of the reference clock. Every slot was delivered whole
-or counted in ``tx_slots_cut``, and the far end was never overrun. Two planted
-faults (a zero CRC seed and a credit compare of ``<=``) made it fail.
+alone and a 5 µs loss of the reference clock, with four random seeds. Every
+slot was delivered bit for bit, or lost and counted in ``tx_slots_cut``, or
+(after the far-end fault) lost in the race described under the sender rules.
+The far end was never overrun. Two planted faults (a zero CRC seed and a
+credit compare of ``<=``) made it fail with 12 and 2 failed checks. The
+top-level testbench and the netlist simulation were not run here.
 
 Known issues
 ------------
 
-- The full link_tx_clk logic misses the 166.7 MHz out-of-context target on
-  three seeds of four (best 168.3, worst 158.4 MHz). The next step is to
-  register the slow terms of the start decision a cycle early.
 - The credit message format has no marker of its start. A wrong lock with
   constant contents whose epoch differs from the noted one is taken as a new
   epoch, and the sender then runs in an epoch the far end does not know, with

@@ -33,12 +33,13 @@ module egress_packer #(
 
   logic [6:0] word_index;
   logic       block_first;
+  logic       active;
   logic       take;
   logic       close;
 
   // A new block needs a free slot, and a block in progress owns its slot.
-  // While the store restarts after a reset of either side, nothing is taken.
-  assign in_ready = store_run && (word_index != '0 || store_free);
+  // Nothing is taken in reset, nor while the store restarts.
+  assign in_ready = active && store_run && (word_index != '0 || store_free);
   assign take     = in_valid && in_ready;
   assign close    = take && (word_index == 7'd127 || in_eos);
 
@@ -50,6 +51,10 @@ module egress_packer #(
   assign descriptor_write = close;
   assign descriptor       = {word_index == '0 ? in_sos : block_first, in_eos, word_index, 1'b1};
   assign store_push       = close;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) active <= 1'b0;
+    else        active <= 1'b1;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
