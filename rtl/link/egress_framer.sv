@@ -57,25 +57,27 @@ module egress_framer #(
   localparam int AGE_W = $clog2(FRESH_CYCLES + 1);
   localparam logic [AGE_W-1:0] AGE_STALE = AGE_W'(FRESH_CYCLES);
 
-  // CRC-32 over whole words as parity matrices. Row j lists the bits of
-  // {data, state} whose parity is bit j of the next state, so each bit is one
-  // balanced XOR tree instead of unrolled shift steps.
-  function automatic logic [31:0][95:0] crc32_rows(input int data_bits);
+  // CRC-32 over whole words as parity matrices. Row j (bits 96j and up)
+  // lists the bits of {data, state} whose parity is bit j of the next state,
+  // so each bit is one balanced XOR tree instead of unrolled shift steps. The
+  // rows are kept in one flat vector for the simulators that take no packed
+  // array parameter.
+  function automatic logic [32*96-1:0] crc32_rows(input int data_bits);
     logic [95:0] state [32];
     logic [95:0] feedback;
-    logic [31:0][95:0] rows;
+    logic [32*96-1:0] rows;
     for (int j = 0; j < 32; j++) state[j] = 96'd1 << j;
     for (int i = 0; i < data_bits; i++) begin
       feedback = state[0] ^ (96'd1 << (32 + i));
       for (int j = 0; j < 31; j++) state[j] = state[j+1] ^ (crc_pkg::CRC32_POLY[j] ? feedback : 96'd0);
       state[31] = crc_pkg::CRC32_POLY[31] ? feedback : 96'd0;
     end
-    for (int j = 0; j < 32; j++) rows[j] = state[j];
+    for (int j = 0; j < 32; j++) rows[96*j +: 96] = state[j];
     return rows;
   endfunction
 
-  localparam logic [31:0][95:0] CRC_WORD = crc32_rows(32);
-  localparam logic [31:0][95:0] CRC_PAIR = crc32_rows(64);
+  localparam logic [32*96-1:0] CRC_WORD = crc32_rows(32);
+  localparam logic [32*96-1:0] CRC_PAIR = crc32_rows(64);
 
   // last credit message and its age
   logic             have_message;
@@ -210,9 +212,9 @@ module egress_framer #(
   logic        pair_step;
 
   for (genvar j = 0; j < 32; j++) begin : g_crc
-    assign crc_header[j] = ^({32'd0, tx_word, 32'hFFFF_FFFF} & CRC_WORD[j]);
-    assign pair_term[j]  = ^({pair_data, 32'd0} & CRC_PAIR[j]);
-    assign crc_next[j]   = ^({64'd0, crc} & CRC_PAIR[j]) ^ (pair_used_q & pair_term_q[j]);
+    assign crc_header[j] = ^({32'd0, tx_word, 32'hFFFF_FFFF} & CRC_WORD[96*j +: 96]);
+    assign pair_term[j]  = ^({pair_data, 32'd0} & CRC_PAIR[96*j +: 96]);
+    assign crc_next[j]   = ^({64'd0, crc} & CRC_PAIR[96*j +: 96]) ^ (pair_used_q & pair_term_q[j]);
   end
 
   // pair_data holds store word loaded/2 while a payload word is in tx_word
@@ -271,7 +273,7 @@ module egress_framer #(
       // slot from being cut by that epoch change.
       if (in_block && !store_run) begin
         block_count <= '0;
-        mode        <= mode == NOTE ? NOTE : RESYNC;
+        if (mode != NOTE) mode <= RESYNC;
       end else if (!in_block) begin
         case (mode)
           NOTE:
