@@ -306,18 +306,18 @@ Results
      - link_tx_clk MHz
    * - ``make ooc UNIT=egress_framer FREQ=166.7``
      - 1
-     - 171.6
+     - 167.3
    * - ``make ooc UNIT=credit_receiver FREQ=166.7``
      - 1
      - 215.9
    * - ``link_tx`` without the ten I/O cells, with store RAM, ``core_clk`` at
        66.7 MHz, same synthesis settings as the flow
      - 1 to 4
-     - 182.0, 173.2, 177.5, 168.8
+     - 174.5, 175.3, 159.3, 167.7
 
 ``link_tx`` itself cannot run out of context, because nextpnr wants each
 ODDRX2F output on a top-level pin, so the last row used a copy with the I/O
-cells replaced by registers. It used 1,236 LUTs, 512 flip-flops, 6 LUTs of
+cells replaced by registers. It used 1,240 LUTs, 512 flip-flops, 6 LUTs of
 distributed RAM (the descriptors) and 2 block RAMs. The first version missed
 the target by up to 40 MHz. The block RAM output (5 ns without its output
 register), a CRC over one word a cycle from the link word register, status
@@ -350,6 +350,9 @@ top-level testbench and the netlist simulation were not run here.
 Known issues
 ------------
 
+- The full link_tx_clk logic misses the 166.7 MHz out-of-context target on
+  one seed of four (159.3 MHz). Its worst path runs from the framer's state
+  through the start decision into the enables of the payload counters.
 - The credit message format has no marker of its start. A wrong lock with
   constant contents whose epoch differs from the noted one is taken as a new
   epoch, and the sender then runs in an epoch the far end does not know, with
