@@ -135,6 +135,8 @@ so each pair carries its own word marker. Training runs in three steps.
    ``k - k_frame`` taken modulo 4 into -1, 0 or +1. A difference of 2 is not
    possible with our range and skew, so it fails the training.
 
+A ``MOVE`` pulse is one ``link_rx_clk`` cycle (8 ns) high followed by at least
+one cycle low, and we assume that meets the cell's pulse rules (assumed).
 Any failure waits 256 cycles and scans again. A tap takes 32 cycles (settling,
 the check, and the lane results passing through two register stages), so a
 full training takes about 4,650 ``link_rx_clk`` cycles (37 µs).
@@ -374,8 +376,10 @@ and a host retrain, each in mid-slot and followed by three good slots.
      - Result
    * - Verilator, short slots, clock phases 0.3, 0.6, 0.9 and 1.5 ns, four seeds
      - pass, 25 good and 5 dropped slots each. Phases 0.3 and 0.9 ns put some pairs one bit apart (selects 4 and 5).
-   * - Icarus, short slots, clock phases 0.3, 0.9 and 1.5 ns
+   * - Verilator, short slots, six more seeds at random clock phases
      - pass
+   * - Icarus (four-state), short slots, clock phases 0.3, 0.9 and 1.5 ns
+     - pass. With phase 0.9 ns the outputs, the status and every accepted stream word were checked to hold no unknown bit once the resets were released.
    * - Verilator, full 768-block slots, bring-up, clock lost for 50 µs, far-end reset, host retrain
      - pass. The first good slot starts 46 µs after power-on release and 1.40 ms (0.70 slot periods) after the clock returns.
    * - Icarus, clock phase 1.4 ns, before ``rd_run`` stopped the slot assembler
