@@ -244,17 +244,17 @@ bounds:
      - Seed 1
      - Seed 2
    * - ``core_clk`` to ``link_tx_clk``
-     - 2.73 ns
-     - 2.45 ns
+     - 1.73 ns
+     - 2.60 ns
    * - ``link_tx_clk`` to ``core_clk``
+     - 1.05 ns
      - 1.09 ns
-     - 1.08 ns
    * - ``ref_clk`` to ``core_clk``
-     - 1.57 ns
-     - 1.95 ns
+     - 1.98 ns
+     - 1.73 ns
    * - ``ref_clk`` to ``link_tx_clk``
-     - 2.47 ns
-     - 2.45 ns
+     - 2.44 ns
+     - 2.62 ns
 
 The crossings of the whole design have not been checked yet. That needs a
 routed ``proto_top`` with every unit in it (``make pnr``).

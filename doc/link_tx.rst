@@ -306,29 +306,30 @@ Results
      - link_tx_clk MHz
    * - ``make ooc UNIT=egress_framer FREQ=166.7``
      - 1
-     - 167.3
+     - 184.2
    * - ``make ooc UNIT=credit_receiver FREQ=166.7``
      - 1
      - 215.9
    * - ``link_tx`` without the ten I/O cells, with store RAM, ``core_clk`` at
        66.7 MHz, same synthesis settings as the flow
      - 1 to 4
-     - 174.5, 175.3, 159.3, 167.7
+     - 186.2, 175.2, 175.4, 176.8
 
 ``link_tx`` itself cannot run out of context, because nextpnr wants each
 ODDRX2F output on a top-level pin, so the last row used a copy with the I/O
-cells replaced by registers. It used 1,240 LUTs, 512 flip-flops, 6 LUTs of
+cells replaced by registers. It used 1,243 LUTs, 512 flip-flops, 6 LUTs of
 distributed RAM (the descriptors) and 2 block RAMs. The first version missed
 the target by up to 40 MHz. The block RAM output (5 ns without its output
 register), a CRC over one word a cycle from the link word register, status
-counters in the link_tx_clk domain and the start decision were the long
-paths, in that order, and each was moved as this note describes.
+counters in the link_tx_clk domain, and the start decision on the word
+multiplexer and on the payload counter enables were the long paths, in that
+order, and each was moved as this note describes.
 
 ``clock_reset`` and ``link_tx`` were also placed and routed together on the
 committed pins (bank 3 pairs of the LPF, ``ref_clk`` on A24). nextpnr put the
 PLL at the upper right corner, promoted the edge clock to bank 3 ECLK0, and
-reported ``link_tx_clk`` at 174.3 and 173.7 MHz and ``core_clk`` at 200.9
-and 200.6 MHz (seeds 1 and 2) with no hold violation, and the crossing
+reported ``link_tx_clk`` at 186.0 and 165.8 MHz and ``core_clk`` at 215.9
+and 195.3 MHz (seeds 1 and 2) with no hold violation, and the crossing
 delays of the clock and reset plan. The image packed. The packer alone
 (``make ooc UNIT=egress_packer``) reached 247.6 MHz against its 66.7 MHz
 target.
@@ -350,9 +351,6 @@ top-level testbench and the netlist simulation were not run here.
 Known issues
 ------------
 
-- The full link_tx_clk logic misses the 166.7 MHz out-of-context target on
-  one seed of four (159.3 MHz). Its worst path runs from the framer's state
-  through the start decision into the enables of the payload counters.
 - The credit message format has no marker of its start. A wrong lock with
   constant contents whose epoch differs from the noted one is taken as a new
   epoch, and the sender then runs in an epoch the far end does not know, with

@@ -316,12 +316,14 @@ module egress_framer #(
       end
 
       // next link word
+      // The payload counters are cleared in every decision cycle, not only
+      // when a block starts, to keep the start decision off their enables.
       if (decide) begin
+        upcoming <= '0;
+        blank    <= 1'b0;
         if (start) begin
-          kind     <= HEADER;
-          tx_word  <= {epoch, block_count, head[9:8], 6'd0, head[7:0]};
-          upcoming <= '0;
-          blank    <= 1'b0;
+          kind    <= HEADER;
+          tx_word <= {epoch, block_count, head[9:8], 6'd0, head[7:0]};
         end else if (have_message && latest_train) begin
           kind    <= TRAIN;
           tx_word <= TRAINING_WORD;
