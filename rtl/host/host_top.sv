@@ -186,7 +186,7 @@ module host_top
   );
 
   // response frame store, core_clk to sdram_clk
-  logic tx_avail, tx_pop, tx_re;
+  logic tx_avail, tx_pop;
 
   /* verilator lint_off PINCONNECTEMPTY */
   async_fifo_ctrl #(.ADDR_W(SLOT_ADDR_W)) u_tx_slots (
@@ -197,11 +197,15 @@ module host_top
   );
   /* verilator lint_on PINCONNECTEMPTY */
 
-  dual_clock_ram #(.WIDTH(32), .ADDR_W(STORE_ADDR_W)) u_tx_store (
-    .wr_clk(core_clk), .wr_en(tx_we),
-    .wr_addr({tx_write_slot, tx_addr}), .wr_data(tx_data),
-    .rd_clk(sdram_clk), .rd_en(tx_re),
-    .rd_addr({tx_read_slot, tx_read_addr}), .rd_data(tx_read_data)
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [3:0] tx_read_spare;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  frame_ram u_tx_store (
+    .wr_clk(core_clk), .wr_en(tx_we), .wr_slot(tx_write_slot), .wr_addr(tx_addr),
+    .wr_data({4'd0, tx_data}),
+    .rd_clk(sdram_clk), .rd_slot(tx_read_slot), .rd_addr(tx_read_addr),
+    .rd_data({tx_read_spare, tx_read_data})
   );
 
   // transmit side on sdram_clk
@@ -211,7 +215,7 @@ module host_top
   mac_tx u_mac_tx (
     .clk(sdram_clk), .rst_n(sdram_rst_n),
     .slot_avail(tx_avail), .slot_pop(tx_pop),
-    .store_re(tx_re), .store_addr(tx_read_addr), .store_data(tx_read_data),
+    .store_addr(tx_read_addr), .store_data(tx_read_data),
     .tx_data(tx_byte), .tx_en, .tx_er
   );
 

@@ -2,7 +2,8 @@
 //
 // It takes the oldest full slot of the transmit frame store, whose first word
 // holds the length, and sends preamble, the frame padded to 60 bytes, the FCS
-// and the inter-frame gap. The slot is popped after the gap.
+// and the inter-frame gap. The slot is popped after the gap. The store reads
+// in every cycle and gives the word two cycles after its address.
 module mac_tx
   import host_pkg::*;
 (
@@ -11,7 +12,6 @@ module mac_tx
 
   input  logic                   slot_avail,
   output logic                   slot_pop,
-  output logic                   store_re,
   output logic [SLOT_WORD_W-1:0] store_addr,
   input  logic [31:0]            store_data,
 
@@ -56,22 +56,17 @@ module mac_tx
       bytes_left <= '0;
       word       <= '0;
       crc        <= '1;
-      store_re   <= 1'b0;
       store_addr <= '0;
       tx_data    <= '0;
       tx_en      <= 1'b0;
     end else begin
-      store_re <= 1'b0;
 
       case (state)
         IDLE: begin
           tx_en  <= 1'b0;
           step   <= '0;
-          if (slot_avail) begin
-            store_re   <= 1'b1;
-            store_addr <= '0;
-            state      <= PREAMBLE;
-          end
+          store_addr <= '0;
+          if (slot_avail) state <= PREAMBLE;
         end
 
         PREAMBLE: begin
@@ -80,18 +75,16 @@ module mac_tx
           step    <= step + 1'b1;
           crc     <= '1;
 
-          // the length word arrives one cycle after the read
-          if (step == 4'd1) begin
-            word      <= store_data;
+          // the length word arrives two cycles after its address
+          if (step == 4'd2) begin
+            word       <= store_data;
             data_left  <= store_data[26:16];
             has_data   <= 1'b1;
             bytes_left <= store_data[26:16];
           end
-          if (step == 4'd2 && bytes_left < 11'd60) bytes_left <= 11'd60;
-
-          if (step == 4'd2) begin
-            store_re   <= 1'b1;
+          if (step == 4'd3) begin
             store_addr <= 9'd1;
+            if (bytes_left < 11'd60) bytes_left <= 11'd60;
           end
 
           if (step == 4'd7) begin
@@ -108,11 +101,8 @@ module mac_tx
           data_left  <= data_left - 1'b1;
           if (data_left == 11'd1) has_data <= 1'b0;
 
-          // the next word is read three bytes ahead of its use
-          if (position[1:0] == 2'd1) begin
-            store_re   <= 1'b1;
-            store_addr <= position[10:2] + 1'b1;
-          end
+          // the next word is addressed three bytes ahead of its use
+          if (position[1:0] == 2'd0) store_addr <= position[10:2] + 1'b1;
           if (position[1:0] == 2'd3) word <= store_data;
 
           if (bytes_left == 11'd1) begin

@@ -193,12 +193,64 @@ module trace_capture
   assign status       = {10'd0, stop_ring, 1'b0, slots_written, 4'd0, lost, 3'(state)};
   assign trigger_info = {triggered, 9'd0, trigger_ring, trigger_slot};
 
-  async_fifo #(.WIDTH(34), .ADDR_W(9)) u_fifo (
-    .wr_clk(core_clk), .wr_rst_n(core_rst_n),
-    .wr_valid(fifo_valid), .wr_ready(fifo_ready), .wr_data(fifo_data),
-    .rd_clk(sdram_clk), .rd_rst_n(sdram_rst_n),
-    .rd_valid(out_valid), .rd_ready(out_ready), .rd_data(out_data)
+  // trace FIFO: Gray pointers, block RAM with its output register
+  logic        fifo_push, fifo_pop, fifo_avail, fifo_read_run;
+  logic [8:0]  fifo_write_index, fifo_read_index;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [35:0] fifo_read_word;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign fifo_push = fifo_valid && fifo_ready;
+
+  /* verilator lint_off PINCONNECTEMPTY */
+  async_fifo_ctrl #(.ADDR_W(9)) u_fifo_ctrl (
+    .wr_clk(core_clk), .wr_rst_n(core_rst_n), .wr_push(fifo_push),
+    .wr_ready(fifo_ready), .wr_index(fifo_write_index), .wr_run(),
+    .rd_clk(sdram_clk), .rd_rst_n(sdram_rst_n), .rd_pop(fifo_pop),
+    .rd_avail(fifo_avail), .rd_index(fifo_read_index), .rd_run(fifo_read_run)
   );
+  /* verilator lint_on PINCONNECTEMPTY */
+
+  frame_ram #(.SLOTS(1)) u_fifo_ram (
+    .wr_clk(core_clk), .wr_en(fifo_push), .wr_slot(1'b0), .wr_addr(fifo_write_index),
+    .wr_data({2'd0, fifo_data}),
+    .rd_clk(sdram_clk), .rd_slot(1'b0), .rd_addr(fifo_read_index), .rd_data(fifo_read_word)
+  );
+
+  // Words come out two cycles after their pop, so pops are allowed only while
+  // the four-word queue behind the RAM has room for every word in flight.
+  logic [1:0]  in_flight;
+  logic [2:0]  queued;
+  logic [1:0]  queue_head, queue_tail;
+  logic [33:0] queue [4];
+  logic        queue_take;
+
+  assign fifo_pop   = fifo_avail && 3'(queued) + 3'(in_flight[0]) + 3'(in_flight[1]) < 3'd4;
+  assign out_valid  = queued != 0;
+  assign out_data   = queue[queue_head];
+  assign queue_take = out_valid && out_ready;
+
+  always_ff @(posedge sdram_clk or negedge sdram_rst_n) begin
+    if (!sdram_rst_n) begin
+      in_flight  <= '0;
+      queued     <= '0;
+      queue_head <= '0;
+      queue_tail <= '0;
+    end else if (!fifo_read_run) begin
+      in_flight  <= '0;
+      queued     <= '0;
+      queue_head <= '0;
+      queue_tail <= '0;
+    end else begin
+      in_flight <= {in_flight[0], fifo_pop};
+      if (in_flight[1]) queue_tail <= queue_tail + 1'b1;
+      if (queue_take)   queue_head <= queue_head + 1'b1;
+      queued <= queued + 3'(in_flight[1]) - 3'(queue_take);
+    end
+  end
+
+  always_ff @(posedge sdram_clk)
+    if (in_flight[1]) queue[queue_tail] <= fifo_read_word[33:0];
 
   sync_bits #(.STAGES(4)) u_done_sync (
     .clk(core_clk), .rst_n(core_rst_n), .d(done_toggle), .q(done_seen)
@@ -208,22 +260,13 @@ module trace_capture
     .clk(core_clk), .rst_n(core_rst_n), .d(writer_running), .q(running_seen)
   );
 
-  // SDRAM side writer, behind a skid buffer because the FIFO output comes
-  // straight from block RAM
-  logic                    word_valid, word_ready;
-  logic [33:0]             word;
+  // SDRAM side writer
   logic [SDRAM_ADDR_W-1:0] next_addr;
 
-  chest_skid #(.WIDTH(34)) u_skid (
-    .clk(sdram_clk), .rst_n(sdram_rst_n),
-    .in_valid(out_valid), .in_ready(out_ready), .in_data(out_data),
-    .out_valid(word_valid), .out_ready(word_ready), .out_data(word)
-  );
-
-  assign write_valid = word_valid && word[33:32] != LAST;
-  assign write_addr  = word[33:32] == FIRST ? '0 : next_addr;
-  assign write_data  = word[31:0];
-  assign word_ready  = write_ready || (word_valid && word[33:32] == LAST);
+  assign write_valid = out_valid && out_data[33:32] != LAST;
+  assign write_addr  = out_data[33:32] == FIRST ? '0 : next_addr;
+  assign write_data  = out_data[31:0];
+  assign out_ready   = write_ready || (out_valid && out_data[33:32] == LAST);
 
   always_ff @(posedge sdram_clk or negedge sdram_rst_n) begin
     if (!sdram_rst_n) begin
@@ -232,9 +275,13 @@ module trace_capture
       writer_running <= 1'b0;
     end else begin
       writer_running <= 1'b1;
-      if (write_valid && write_ready)
-        next_addr <= write_addr == SDRAM_ADDR_W'(RING_WORDS - 1) ? '0 : write_addr + 1'b1;
-      if (word_valid && word[33:32] == LAST) done_toggle <= !done_toggle;
+      // the increment works on the register alone, the marker only picks
+      if (write_valid && write_ready) begin
+        if (out_data[33:32] == FIRST)                            next_addr <= SDRAM_ADDR_W'(1);
+        else if (next_addr == SDRAM_ADDR_W'(RING_WORDS - 1))     next_addr <= '0;
+        else                                                     next_addr <= next_addr + 1'b1;
+      end
+      if (out_valid && out_data[33:32] == LAST) done_toggle <= !done_toggle;
     end
   end
 

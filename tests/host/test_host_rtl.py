@@ -16,10 +16,10 @@ SOURCES = [
     "tests/sim/tb_pkg.sv", "rtl/host/host_pkg.sv",
     "rtl/lib/reset_sync.sv", "rtl/lib/sync_bits.sv", "rtl/lib/dual_clock_ram.sv",
     "rtl/lib/async_fifo_ctrl.sv", "rtl/lib/async_fifo.sv",
-    "rtl/sim/IDDRX1F.sv", "rtl/sim/ODDRX1F.sv",
+    "rtl/sim/IDDRX1F.sv", "rtl/sim/ODDRX1F.sv", "rtl/sim/PDPW16KD.sv",
     "rtl/host/rgmii_rx.sv", "rtl/host/rgmii_tx.sv", "rtl/host/mac_rx.sv", "rtl/host/mac_tx.sv",
     "rtl/host/host_cmd.sv", "rtl/host/reg_file.sv", "rtl/host/sdram_ctrl.sv",
-    "rtl/core/chest_skid.sv", "rtl/host/trace_capture.sv", "rtl/host/host_top.sv",
+    "rtl/core/chest_skid.sv", "rtl/host/frame_ram.sv", "rtl/host/trace_capture.sv", "rtl/host/host_top.sv",
     "tests/sim/sdram_model.sv", "tests/host/tb_host.sv",
 ]
 
