@@ -174,8 +174,8 @@ the CRC-32 is updated one word a cycle. In the cycle after the CRC word the
 block is committed when the CRC matches, the header carries ``B5``, the link
 side is open and not blocked, the epoch is the one of the last restart and
 the sequence number is the next expected. The checks are registered in the
-CRC word cycle, because the next header may arrive in the cycle after it. A block of an
-older epoch is dropped silently. A CRC error, a sequence gap, a full store or
+CRC word cycle, because the next header may arrive in the cycle after it. A
+block of an older epoch is dropped silently. A CRC error, a sequence gap, a full store or
 a frame pattern error closes the link side (blocked) and flips that fault's
 toggle towards the core. An idle word with the resync bit flips the resync
 toggle, at most once per 64 cycles. A frame pattern error also clears the
@@ -380,8 +380,8 @@ and a host retrain, each in mid-slot and followed by three good slots.
      - pass
    * - Icarus (four-state), short slots, clock phases 0.3, 0.9 and 1.5 ns
      - pass. With phase 0.9 ns the outputs, the status and every accepted stream word were checked to hold no unknown bit once the resets were released.
-   * - Verilator, full 768-block slots, bring-up, clock lost for 50 µs, far-end reset, host retrain
-     - pass. The first good slot starts 46 µs after power-on release and 1.40 ms (0.70 slot periods) after the clock returns.
+   * - Verilator, full 768-block slots, bring-up, clock lost for 50 µs, far-end reset, host retrain, two seeds
+     - pass. The first good slot starts 46 to 48 µs after the resets are released and 1.41 ms (0.70 slot periods) after the clock returns. The host retrain lost no slot.
    * - Icarus, clock phase 1.4 ns, before ``rd_run`` stopped the slot assembler
      - one wrong sample after a link domain reset, fixed
    * - Verilator, a bug planted in the word select (offset -1 read as 0)
