@@ -32,11 +32,14 @@ slave. SDRAM commands cross to ``sdram_clk`` one word at a time through the
 host access FIFOs and come back with a 4-bit tag, so that an answer to a
 request that timed out is recognised and thrown away.
 
-The two frame stores are a ``dual_clock_ram`` of 2,048 words each, cut into
-four slots of 512 words, with an ``async_fifo_ctrl`` whose index names the
-slot. Word 0 of a slot holds the frame length and is written last. The
-Ethernet header starts two bytes into the slot, so the payload starts at word
-4 and every command word is a whole RAM word.
+Each frame store holds four slots of 512 words, with an ``async_fifo_ctrl``
+whose index names the slot. Word 0 of a slot holds the frame length and is
+written last. The Ethernet header starts two bytes into the slot, so the
+payload starts at word 4 and every command word is a whole RAM word. The
+command store is a ``dual_clock_ram`` (four DP16KD), read on ``core_clk``.
+The response store is ``frame_ram``, one PDPW16KD per slot with its output
+register on, because it is read on ``sdram_clk`` and the block RAM output
+without that register comes about 5 ns after the clock.
 
 Throughput
 ~~~~~~~~~~
@@ -76,7 +79,7 @@ Clock crossings
      - ``async_fifo``, 4 deep
    * - ``core_clk``, ``sdram_clk``
      - trace words with two marker bits
-     - ``async_fifo``, 512 deep, then a skid buffer
+     - ``async_fifo_ctrl`` on a 512-word ``frame_ram``, then a four-word queue
    * - ``sdram_clk``, ``core_clk``
      - trace done toggle, writer running, SDRAM ready
      - ``sync_bits`` (the done toggle through four stages, see below)
@@ -244,7 +247,7 @@ row ends: 2 cycles of tWR, 3 of tRP, 9 of tRFC, 3 of tRCD, an ACTIVE and the
 three-register request path, about 21 ``sdram_clk`` cycles or 170 ns. With
 the Gray pointer crossing (about 3 cycles on each side) the FIFO must absorb
 some 250 ns of input, which is 13 words at 50 MHz. The FIFO is 512 words deep
-because that is one DP16KD (512 × 36) anyway, so it holds 40 times the worst
+because that is one PDPW16KD (512 × 36) anyway, so it holds 40 times the worst
 stall. Once the stall ends the writer drains 2.5 times faster than the stream
 fills it.
 
@@ -361,12 +364,14 @@ Out-of-context timing
 ``rgmii_rx_clk`` and ``sdram_clk`` were timed with ``host_top`` alone in
 nextpnr-ecp5 ``--out-of-context`` at 167 MHz, a third above 125 MHz. Out of
 context the DDR cells cannot be placed, so ``tests/host/ooc_io_cells.sv``
-stands in for them with fabric flops. The run is::
+stands in for them with fabric flops, and the ECP5 cell library is read
+without its IDDRX1F and ODDRX1F. The run is::
 
-    yosys -p "read_slang <host files> tests/host/ooc_io_cells.sv --top host_top;
-              synth_ecp5 -top host_top -nowidelut; write_json host_top.json"
+    yosys -p "read_slang <host files> tests/host/ooc_io_cells.sv -v <cells>
+              --top host_top; synth_ecp5 -top host_top -nowidelut;
+              write_json host_top.json"
     nextpnr-ecp5 --85k --package CABGA554 --speed 7 --json host_top.json \
-        --out-of-context --freq 167
+        --out-of-context --freq 167 --seed <1, 2, 3>
 
 .. list-table:: Out-of-context Fmax in MHz, three seeds
    :header-rows: 1
@@ -378,33 +383,32 @@ stands in for them with fabric flops. The run is::
      - Seed 3
    * - ``rgmii_rx_clk``
      - 167
-     - 213.7
-     - 235.5
-     - 230.8
+     - 227.7
+     - 209.3
+     - 211.2
    * - ``sdram_clk``
      - 167
-     - 134.2
-     - 141.3
-     - 140.0
+     - 159.0
+     - 142.9
+     - 148.0
    * - ``core_clk``
      - 50
-     - 83.2
-     - 81.4
-     - 85.1
+     - 87.3
+     - 87.4
+     - 86.3
 
 ``sdram_clk`` misses the 167 MHz target on every seed and meets 125 MHz on
-all three, with 0.5 ns to 0.9 ns to spare. On every seed the worst path is
-a block RAM read of the response store into ``mac_tx``.
-``dual_clock_ram`` maps to DP16KD without its output register, whose
-clock-to-output is 5.05 ns, so even a flop right behind it closes near
-150 MHz once routing is added. Enabling the DP16KD output register would
-lift this, at one more cycle of read latency. The trace FIFO read is the
-next path of the same kind. Before these figures, the first run gave
-65 MHz, and the request path, the precharge decision and the power-up
-counter were pipelined or cut down in turn until only the block RAM reads
-were left. This is recorded as a known miss.
+all three, with 1.0 ns to 1.7 ns to spare. The worst paths are now control
+paths of five to eight LUT levels of which about 5 ns is routing: the trace
+queue into the request skid buffer, the ``mac_tx`` byte multiplexer, and the
+row-hit logic of the request slots. The first run gave 65 MHz. Since then
+the request path, the precharge decision and the power-up counter were
+pipelined or cut down, and the response store and the trace FIFO moved from
+``dual_clock_ram`` to PDPW16KD with output registers. This is recorded as a
+known miss with its best figures above.
 
-The host logic alone uses 2,746 LUT4, 415 CCU2C, 24 DPR16X4, 2,369 flops
-and 9 DP16KD (four for each frame store and one for the trace FIFO). The
-plan allows 6 block RAMs for the host port and 8 for trace and SDRAM, so we
-are within the sum, with the frame stores over the host share.
+The host logic alone uses 2,826 LUT4, 413 CCU2C, 33 DPR16X4, 2,310 flops,
+4 DP16KD (the command store) and 5 PDPW16KD (the response store and the
+trace FIFO). The plan allows 6 block RAMs for the host port and 8 for trace
+and SDRAM, so the 9 we use fit within the sum, with the frame stores over
+the host share.
