@@ -387,8 +387,8 @@ high. A started slot always runs to its 98,304th sample, even if ``run`` falls
 on the way, so a slot is never cut in half inside the block. Samples that
 arrive outside a slot, and a whole slot whose ``in_sof`` comes while ``run`` is
 low, are taken and thrown away, so the input link never hangs on a stopped
-core. A ``in_sof`` in the middle of a slot starts a new slot. The slot
-assembler never does this.
+core. An ``in_sof`` in the middle of a slot starts a new slot, which the slot
+assembler never does.
 
 A table write is refused while ``busy`` is high, and ``tbl_error`` rises in the
 next cycle. To reload the tables the host clears ``run`` and waits for
@@ -552,3 +552,25 @@ cells and distributed RAM.
      - 116
      - 0
      - 0
+
+Checks run
+~~~~~~~~~~
+
+Each unit and the whole block have been simulated in Verilator against
+``model/bitexact.py``, with random gaps on every input and random stalls on
+every output. ``ls_sep`` ran two slots with full-scale samples and pilots,
+``beam_xform`` one slot with the drop flag raised in the middle of a pilot,
+every ``freq_filter`` layer 16 groups with saturating inputs, and
+``out_format`` five slots with drops signalled by the info record and by the
+data. ``chest_core`` ran three slots of the medium profile at 20 dB SNR with
+one dropped slot, with the output free, with random stalls, with the output
+held for 10,000 cycles at a time, and with a reset in the middle of a slot
+followed by a clean slot. Two single-path slots at raised gain saturate every
+stage, and their five ``sat_count`` values matched the model in each slot, with
+and without stalls. All output words matched, and with the output free the
+input was never held back. These testbenches are development checks and are
+not part of the repository.
+
+Not run: Icarus cannot read the core RTL (struct patterns and concurrent
+assertions), so a four-state run needs the synthesized netlist. The whole
+block has not been placed and routed inside the prototype, only on its own.
