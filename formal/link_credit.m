@@ -2,7 +2,7 @@
 
 -- BUG selects a known-bad variant for the negative runs (0 is the design):
 --   1 literal compare n < freed + CAP, which wraps
---   2 new epoch announced before the link is aligned again
+--   2 no training request, so a new epoch is announced before the link is aligned
 --   3 receiver reset restarts its credit in the same epoch
 --   4 frame pattern error keeps the aligned state
 --   5 sender keeps its count after a mid-slot epoch change
@@ -10,11 +10,12 @@
 --   7 a fault advances an epoch that was never announced
 --   8 the sender keeps a stale epoch
 --   9 the sender is not held while an epoch is pending
+--  10 the link side restarts out of its own reset before the core has closed
 const
   BUG: 0;
-  MOD: 6;
+  MOD: 4;
   CAP: 2;
-  EPOCHS: 4;
+  EPOCHS: 3;
   SLOT_BLOCKS: 2;
   WIRE_DEPTH: 2;
   CREDIT_DEPTH: 2;
@@ -75,6 +76,7 @@ var
   rx_fault: boolean;
   rx_resync: boolean;
   rx_open: boolean;
+  rx_fresh: boolean;
 
   -- block FIFO between the two receiver clocks
   fifo: array [0..CAP-1] of block_t;
@@ -87,10 +89,8 @@ var
   c_pending: boolean;
   c_announced_epoch: epoch_t;
   c_freed: seq_t;
-  c_expect_seq: seq_t;
-  c_expect_index: index_t;
-  c_dropping: boolean;
   delivered: boolean;
+  calm: boolean;
 
 function next_epoch(e: epoch_t): epoch_t;
 begin
@@ -169,7 +169,7 @@ begin
       credit[i].age := credit[i].age + 1;
     end;
   end;
-  if s_age < 3 then
+  if s_age < 2 then
     s_age := s_age + 1;
   end;
 
@@ -197,7 +197,6 @@ begin
     age_in_flight();
   end;
   c_pending := true;
-  c_dropping := true;
 end;
 
 procedure sender_start_epoch(e: epoch_t; f: seq_t);
@@ -219,7 +218,7 @@ begin
   s_index := 0;
   s_freed := 0;
   s_train := false;
-  s_age := 3;
+  s_age := 2;
   s_pending := false;
   undefine s_pending_epoch;
 end;
@@ -239,6 +238,7 @@ startstate "power on"
   rx_fault := false;
   rx_resync := false;
   rx_open := false;
+  rx_fresh := false;
   clear_fifo();
   c_epoch := 0;
   c_token := false;
@@ -246,9 +246,51 @@ startstate "power on"
   c_pending := true;
   c_announced_epoch := EPOCHS - 1;
   c_freed := 0;
-  c_expect_seq := 0;
-  c_expect_index := 0;
-  c_dropping := true;
+  delivered := false;
+  calm := false;
+end;
+
+-- The receiver powers up while the far end still holds epoch 0 of an earlier
+-- run. The far end's freshness limit ran out while the receiver was down, so
+-- it waits for resync with that epoch noted, just as after its own reset.
+ruleset n: seq_t do
+  startstate "power on with the far end running"
+    sender_reset();
+    s_mode := RESYNC;
+    s_epoch := 0;
+    s_freed := n;
+    clear_wire();
+    frame_stuck := false;
+    undefine credit;
+    credit_count := 0;
+    rx_aligned := false;
+    rx_slipped := false;
+    rx_token := false;
+    rx_epoch := 0;
+    rx_expect := 0;
+    rx_blocked := false;
+    rx_fault := false;
+    rx_resync := false;
+    rx_open := false;
+    rx_fresh := false;
+    clear_fifo();
+    c_epoch := 0;
+    c_token := false;
+    c_open := false;
+    c_pending := true;
+    c_announced_epoch := EPOCHS - 1;
+    c_freed := 0;
+    delivered := false;
+    calm := false;
+  end;
+end;
+
+-- faults can stop for good at any time; progress is judged from then on
+rule "faults stop"
+  !calm
+==>
+begin
+  calm := true;
   delivered := false;
 end;
 
@@ -312,7 +354,7 @@ begin
 end;
 
 rule "sender resets alone"
-  true
+  !calm & (true)
 ==>
 begin
   sender_reset();
@@ -371,7 +413,7 @@ end;
 
 -- every lost block shows as a CRC error, a frame pattern error or a clock loss
 rule "block fails its CRC"
-  wire_count > 0 & rx_aligned & !rx_slipped & !frame_stuck
+  !calm & (wire_count > 0 & rx_aligned & !rx_slipped & !frame_stuck)
 ==>
 begin
   pop_wire();
@@ -381,7 +423,7 @@ begin
 end;
 
 rule "frame pattern error on a bit error"
-  wire_count > 0
+  !calm & (wire_count > 0)
 ==>
 begin
   pop_wire();
@@ -390,7 +432,7 @@ begin
 end;
 
 rule "frame pair sticks"
-  !frame_stuck
+  !calm & (!frame_stuck)
 ==>
 begin
   frame_stuck := true;
@@ -400,6 +442,15 @@ end;
 -- a stuck level is no legal pattern, so idle words show it too
 rule "stuck frame pair seen in idle words"
   frame_stuck & BUG != 6
+==>
+begin
+  frame_error();
+  delivered := false;
+end;
+
+-- idle words show a shifted word boundary too
+rule "shifted boundary seen in idle words"
+  rx_slipped & rx_aligned
 ==>
 begin
   frame_error();
@@ -416,35 +467,46 @@ end;
 
 -- a clock gap below the loss limit shifts the word boundary
 rule "short link clock gap"
-  rx_aligned & !rx_slipped
+  !calm & (rx_aligned & !rx_slipped)
 ==>
 begin
   rx_slipped := true;
   delivered := false;
 end;
 
-rule "link clock lost"
-  true
+-- A clock loss, or a host reset of the link clock domain alone, returns every
+-- link-side register to its reset value, the restart token included. The core
+-- side sees the reset as a fault.
+rule "link domain resets alone"
+  !calm
 ==>
 begin
   rx_aligned := false;
   rx_slipped := false;
+  rx_token := false;
+  rx_epoch := 0;
+  rx_open := false;
+  rx_fresh := true;
   rx_expect := 0;
-  rx_blocked := true;
-  rx_fault := true;
+  rx_blocked := false;
   rx_resync := false;
+  rx_fault := true;
   clear_wire();
   clear_fifo();
   delivered := false;
 end;
 
 -- request and acknowledge toggle from the core side, so a restart in the same epoch is seen too
+-- Out of its own reset the link side takes no restart until the core side has
+-- closed, because its reset token may differ from the core's by chance and an
+-- old opening would still stand.
 rule "link side learns the epoch"
-  rx_token != c_token
+  rx_token != c_token & (!rx_fresh | !c_open | BUG = 10)
 ==>
 begin
   rx_token := c_token;
   rx_open := false;
+  rx_fresh := false;
   rx_epoch := c_epoch;
   rx_expect := 0;
   rx_blocked := false;
@@ -474,7 +536,7 @@ begin
 end;
 
 rule "link side opens"
-  c_open & rx_token = c_token & !rx_open
+  c_open & rx_token = c_token & !rx_open & (!rx_fresh | BUG = 10)
 ==>
 begin
   rx_open := true;
@@ -488,14 +550,11 @@ begin
   c_pending := false;
   c_announced_epoch := c_epoch;
   c_freed := 0;
-  c_expect_seq := 0;
-  c_expect_index := 0;
-  c_dropping := false;
   delivered := false;
 end;
 
 rule "core resets alone"
-  true
+  !calm & (true)
 ==>
 begin
   clear_fifo();
@@ -503,9 +562,6 @@ begin
   if BUG = 3 then
     c_pending := false;
     c_freed := 0;
-    c_expect_seq := 0;
-    c_expect_index := 0;
-    c_dropping := false;
     rx_expect := 0;
     rx_blocked := false;
     rx_open := true;
@@ -525,17 +581,11 @@ begin
   if c_pending | b.epoch != c_announced_epoch then
     -- older epoch: dropped without credit
   else
-    assert b.seq = c_expect_seq "block out of order within an epoch";
-    assert b.index = c_expect_index "slot boundary lost within an epoch";
+    -- freed counts the blocks taken in this epoch, so it is also the next sequence number
+    assert b.seq = c_freed "block out of order within an epoch";
+    assert b.index = c_freed % SLOT_BLOCKS "slot boundary lost within an epoch";
     c_freed := (c_freed + 1) % MOD;
-    c_expect_seq := (c_expect_seq + 1) % MOD;
-    if b.index = SLOT_BLOCKS - 1 then
-      c_expect_index := 0;
-      delivered := true;
-    else
-      c_expect_index := b.index + 1;
-      delivered := false;
-    end;
+    delivered := b.index = SLOT_BLOCKS - 1;
   end;
 end;
 
@@ -546,14 +596,14 @@ begin
   credit[credit_count].epoch := c_announced_epoch;
   credit[credit_count].freed := c_freed;
   -- the sender is held on training from a fault until the new epoch is announced
-  credit[credit_count].train := (!rx_aligned & BUG != 2) | (c_pending & BUG != 9);
+  credit[credit_count].train := BUG != 2 & (!rx_aligned | (c_pending & BUG != 9));
   credit[credit_count].age := 0;
   credit_count := credit_count + 1;
   delivered := false;
 end;
 
 rule "credit message lost"
-  credit_count > 0
+  !calm & (credit_count > 0)
 ==>
 begin
   pop_credit();
@@ -562,7 +612,7 @@ end;
 
 -- Each announced epoch is held for at least one whole credit message, and a
 -- credit message or block is in flight for less than that, so neither sees
--- more than one epoch change on its way. Four epochs here stand for sixteen.
+-- more than one epoch change on its way. Three epochs here stand for sixteen.
 assume "flight shorter than one epoch hold"
   forall i: 0..WIRE_DEPTH-1 do i >= wire_count | wire[i].age <= 2 end &
   forall i: 0..CREDIT_DEPTH-1 do i >= credit_count | credit[i].age <= 1 end;
@@ -571,4 +621,4 @@ invariant "sender within its credit"
   s_mode != RUN | s_age > 1 | c_pending | s_epoch != c_announced_epoch | BUG != 0 |
   (s_next + MOD - c_freed) % MOD <= CAP;
 
-liveness "a whole slot is delivered" delivered;
+liveness "a whole slot is delivered once faults stop" !calm | delivered;

@@ -1,0 +1,8 @@
+# Murphi models of the link protocol, run outside CI
+
+PYTHON ?= python3
+LIMIT ?= 300
+
+.PHONY: all
+all:
+	$(PYTHON) run_models.py --limit $(LIMIT)
