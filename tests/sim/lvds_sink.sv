@@ -22,6 +22,8 @@ module lvds_sink #(
   real drain_ps = 0;
   realtime withhold_until = 0;
   int training_needed = 16;
+  bit in_reset = 0;
+  int trainings = 0;
   int sample_delay_ps = -1;
   bit verbose = 1;
 
@@ -51,7 +53,6 @@ module lvds_sink #(
   logic [11:0] freed = '0;
   int buffered = 0;
   int expected_sequence = 0;
-  realtime last_advance = 0;
 
   // block in progress
   bit in_block = 0;
@@ -76,7 +77,10 @@ module lvds_sink #(
     if (in_slot) lost_slots++;
     in_slot = 0;
     slot_units.delete();
-    if (!training_request) pending_epoch = epoch + 1;
+    if (!training_request) begin
+      pending_epoch = epoch + 1;
+      trainings++;
+    end
     training_request = 1;
     training_count = 0;
   endfunction
@@ -87,7 +91,6 @@ module lvds_sink #(
     freed = '0;
     buffered = 0;
     expected_sequence = 0;
-    last_advance = $realtime;
     if (in_slot) lost_slots++;
     in_slot = 0;
     slot_units.delete();
@@ -159,6 +162,7 @@ module lvds_sink #(
   // While training is requested only training words count, and nothing
   // else is a fault, because the far end answers a request about 1 us late.
   function automatic void take_word(logic [W-1:0] word, logic [3:0] frame);
+    if (in_reset) return;
     if (training_request) begin
       in_block = 0;
       if (frame == FRAME_TRAINING && word == {PAIRS{4'b1000}}) training_count++;
@@ -174,9 +178,9 @@ module lvds_sink #(
       FRAME_IDLE: begin
         if (in_block) fault("idle inside a block");
         else if (word[W-1 -: 8] != 8'h1D) fault("idle word");
-        else if (word[0] && $realtime - last_advance > 4.0e6) begin
+        else if (word[0]) begin
           resyncs++;
-          new_epoch(epoch + 1);
+          fault("resync request");
         end
       end
       FRAME_HEADER: begin
@@ -192,7 +196,7 @@ module lvds_sink #(
         end else begin
           in_block = 0;
           if (block_stale) stale_blocks++;
-          else if (word != W'(~crc)) begin
+          else if (word != W'(32'(~crc))) begin
             crc_errors++;
             fault("CRC");
           end else deliver_block();
@@ -246,6 +250,16 @@ module lvds_sink #(
     end
   end
 
+  // A receiver in reset sends no credit messages. Leaving reset is a fault,
+  // so the epoch advances after training.
+
+  task automatic reset_receiver(realtime duration);
+    in_reset = 1;
+    #(duration);
+    in_reset = 0;
+    fault("receiver reset");
+  endtask
+
   // Drain the buffer and free blocks, unless credit is withheld
   always begin
     #(drain_ps > 0 ? drain_ps : 8000.0);
@@ -265,6 +279,7 @@ module lvds_sink #(
     credit_pin = 1;
     #1000000;
     forever begin
+      while (in_reset) #40000;
       data = {training_request, epoch, freed};
       message_crc = crc4(data);
       credit_pin = 0;

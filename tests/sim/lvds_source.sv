@@ -41,6 +41,7 @@ module lvds_source #(
 
   // last good credit message
   bit message_seen = 0;
+  realtime message_time = 0;
   logic [3:0] far_epoch = '0;
   logic [11:0] freed = '0;
   bit training_request = 1;
@@ -62,6 +63,9 @@ module lvds_source #(
   int blocks_sent = 0;
   int training_words = 0;
   int resync_words = 0;
+  int resyncs = 0;
+  int trainings = 0;
+  bit in_reset = 0;
 
   initial foreach (skew_ps[d]) skew_ps[d] = 0;
 
@@ -76,12 +80,17 @@ module lvds_source #(
     return slot_index;
   endfunction
 
-  // A sender leaving reset notes the epoch and asks for resync.
-  function automatic void reset_sender();
+  // A sender leaving reset notes the epoch and asks for resync. While in
+  // reset it sends idle words only.
+  task automatic reset_sender(realtime duration);
+    in_reset = 1;
+    abandon_slot();
+    #(duration);
+    in_reset = 0;
     noted = 0;
     waiting_epoch = 1;
-    abandon_slot();
-  endfunction
+    resyncs++;
+  endtask
 
   function automatic void abandon_slot();
     block_word = -1;
@@ -112,7 +121,7 @@ module lvds_source #(
   endfunction
 
   function automatic bit block_allowed();
-    if (slot_index >= slot_number.size()) return 0;
+    if (!enabled || slot_index >= slot_number.size()) return 0;
     if (unit_index == 0 && slot_index > 0 && $realtime < first_slot_time + slot_index * slot_period_ps)
       return 0;
     return int'(12'(block_count - int'(freed))) < CAPACITY;
@@ -122,7 +131,7 @@ module lvds_source #(
     logic [W-1:0] idle = W'(64'h1D) << (W - 8);
     word = idle;
     frame = FRAME_IDLE;
-    if (!message_seen || !enabled) return;
+    if (!message_seen || in_reset) return;
 
     if (!noted) begin
       noted_epoch = far_epoch;
@@ -160,7 +169,7 @@ module lvds_source #(
       frame = FRAME_PAYLOAD;
       block_word++;
     end else if (block_word == PAYLOAD_WORDS) begin
-      word = W'(~crc);
+      word = W'(32'(~crc));
       frame = FRAME_PAYLOAD;
       block_word = -1;
       blocks_sent++;
@@ -169,6 +178,16 @@ module lvds_source #(
         unit_index = 0;
       end
     end else if (block_allowed()) begin
+      // A block starts only while the last message naming our epoch is
+      // fresh, otherwise the slot is dropped and a resync requested.
+      if ($realtime - message_time > 1840000.0) begin
+        abandon_slot();
+        noted = 0;
+        waiting_epoch = 1;
+        resyncs++;
+        word = idle | 1;
+        return;
+      end
       if (unit_index == 0) begin
         if (slot_index == 0) first_slot_time = $realtime;
         slot_start_time.push_back($realtime);
@@ -251,7 +270,9 @@ module lvds_source #(
       if (bits[21] == 1 && bits[20:17] == crc4(bits[16:0])) begin
         freed = bits[11:0];
         far_epoch = bits[15:12];
+        if (bits[16] && !training_request) trainings++;
         training_request = bits[16];
+        message_time = $realtime;
         message_seen = 1;
         messages++;
       end else begin

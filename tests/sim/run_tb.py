@@ -18,7 +18,7 @@ LOOP = re.compile(r"^threshold loop worst (\d+) cycles")
 # Lint categories that the models and testbenches use on purpose
 VERILATOR_FLAGS = ["--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style",
                    "-Wno-ZERODLY", "-Wno-MULTITOP", "-j", "8", "-O2", "--x-assign", "unique",
-                   "--x-initial", "unique", "--assert"]
+                   "--x-initial", "unique", "--assert", "--timescale", "1ns/1ps"]
 
 
 def fail(message):
@@ -52,13 +52,18 @@ def build(args):
 
 
 def run(args):
-    binary = os.path.join(BUILD, "obj", args.name, "tb")
+    binary = args.vvp or os.path.join(BUILD, "obj", args.name, "tb")
     if not os.path.exists(binary):
         fail(f"no binary {binary}")
     label = args.label or args.name
     log = os.path.join(BUILD, "logs", f"{label}.log")
     os.makedirs(os.path.dirname(log), exist_ok=True)
-    command = [binary, *args.plusargs.split(), f"+verilator+seed+{args.seed}"]
+    if args.vvp:
+        if shutil.which("vvp") is None:
+            fail("vvp is not on PATH")
+        command = ["vvp", "-n", binary, *args.plusargs.split()]
+    else:
+        command = [binary, *args.plusargs.split(), f"+verilator+seed+{args.seed}"]
     start = time.time()
     try:
         result = subprocess.run(command, cwd=ROOT, capture_output=True, text=True,
@@ -130,6 +135,7 @@ def main():
     parser.add_argument("--timeout", type=float, default=600)
     parser.add_argument("--build-only", action="store_true")
     parser.add_argument("--run-only", action="store_true")
+    parser.add_argument("--vvp", help="run this Icarus image with vvp instead of a Verilator binary")
     parser.add_argument("--need-loop", action="store_true",
                         help="fail unless the run prints the threshold loop figure")
     parser.add_argument("--expect", action="append", default=[],

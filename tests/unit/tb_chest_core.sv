@@ -1,6 +1,7 @@
 `timescale 1ns/1ps
 // chest_core from input.hex to output.hex, with input gaps, output stalls,
-// the trace tap against ls.hex and a table write refused while running
+// the trace tap against ls.hex and a table write refused while running. With
+// +slots=N the model slots repeat under new slot numbers, for long runs.
 module tb_chest_core;
   import chest_pkg::*;
   import tb_pkg::*;
@@ -53,6 +54,8 @@ module tb_chest_core;
   logic [63:0] pilots [$];
   logic [63:0] coefs [$];
   int slots;
+  int model_slots;
+  int model_words;
   int drop_slot;
   int drop_from;
   longint cycle = 0;
@@ -73,6 +76,16 @@ module tb_chest_core;
     tbl_we = 0;
   endtask
 
+  // Slot n carries model slot n mod K, so only the slot number fields differ.
+  function automatic logic [63:0] expected_word(int index);
+    int number = index / model_words;
+    logic [63:0] word;
+    if (number >= slots) return 'x;
+    word = expected[(number % model_slots) * model_words + index % model_words];
+    if (word[63:48] == TYPE_SLOT_HEAD || word[63:48] == TYPE_SLOT_TRAIL) word[47:32] = 16'(number);
+    return word;
+  endfunction
+
   // output stream
   int received = 0;
   int out_errors = 0;
@@ -82,7 +95,7 @@ module tb_chest_core;
       sample_point();
       out_ready = !chance(stall);
       if (out_valid && out_ready) begin
-        automatic logic [63:0] want = received < expected.size() ? expected[received] : 'x;
+        automatic logic [63:0] want = expected_word(received);
         if (out_data !== want) begin
           if (out_errors < 10) $display("output word %0d: %h, expected %h", received, out_data, want);
           out_errors++;
@@ -99,12 +112,16 @@ module tb_chest_core;
   int trace_errors = 0;
   always @(posedge clk)
     if (rst_n && obs_valid) begin
-      if (traced < trace.size() && obs_data !== trace[traced][31:0]) begin
+      if (obs_data !== trace[traced % trace.size()][31:0]) begin
         if (trace_errors < 10) $display("trace value %0d: %h, expected %h", traced, obs_data, trace[traced][31:0]);
         trace_errors++;
       end
       traced++;
     end
+
+  // cycles from one slot start to the next, at the input
+  longint slot_start = 0;
+  longint worst_period = 0;
 
   // refused table writes
   int refused = 0;
@@ -123,9 +140,14 @@ module tb_chest_core;
     thr_factor = 16'(config_value({cases, "/config.txt"}, "thr_factor"));
     drop_slot = int'(config_value({cases, "/config.txt"}, "drop_slot"));
     drop_from = int'(config_value({cases, "/config.txt"}, "drop_from_sample"));
-    slots = inputs.size() / SAMPLES_PER_SLOT;
-    if (slots * SAMPLES_PER_SLOT != inputs.size() || pilots.size() != N_SC || coefs.size() != COEF_ENTRIES)
+    model_slots = inputs.size() / SAMPLES_PER_SLOT;
+    model_words = expected.size() / model_slots;
+    slots = plusarg_int("slots", model_slots);
+    if (model_slots * SAMPLES_PER_SLOT != inputs.size() || pilots.size() != N_SC ||
+        coefs.size() != COEF_ENTRIES || trace.size() != inputs.size())
       abort_test("vector files have the wrong size");
+    if (drop_slot >= 0 && slots != model_slots) abort_test("a dropped slot cannot be repeated");
+    if (model_words * model_slots != expected.size()) abort_test("model slots differ in length");
 
     repeat (5) @(posedge clk);
     rst_n = 1;
@@ -138,9 +160,9 @@ module tb_chest_core;
     run = 1;
 
     // slots back to back; one table write while running must be refused
-    foreach (inputs[i]) begin
-      automatic int slot = i / SAMPLES_PER_SLOT;
-      automatic int sample = i % SAMPLES_PER_SLOT;
+    for (longint i = 0; i < longint'(slots) * SAMPLES_PER_SLOT; i++) begin
+      automatic int slot = int'(i / SAMPLES_PER_SLOT);
+      automatic int sample = int'(i % SAMPLES_PER_SLOT);
       in_valid = 0;
       while (chance(gap)) sample_point();
       if (i == SAMPLES_PER_SLOT / 2) begin
@@ -149,35 +171,43 @@ module tb_chest_core;
         check(refused == 1, "table write while running was not refused");
       end
       in_valid = 1;
-      in_data = inputs[i][31:0];
+      in_data = inputs[(slot % model_slots) * SAMPLES_PER_SLOT + sample][31:0];
       in_sof = sample == 0;
       in_slot = 16'(slot);
       in_drop = slot == drop_slot && sample >= drop_from;
       while (!in_ready) sample_point();
+      if (sample == 0) begin
+        if (slot > 0 && cycle - slot_start > worst_period) worst_period = cycle - slot_start;
+        slot_start = cycle;
+      end
       sample_point();
     end
     in_valid = 0;
     run = 0;
 
     limit = 300000;
-    for (int c = 0; c < limit && (received < expected.size() || busy); c++) @(posedge clk);
+    for (int c = 0; c < limit && (received < slots * model_words || busy); c++) @(posedge clk);
     repeat (10) @(posedge clk);
 
     loop = dut.g_engine[0].u_de.worst_loop;
     if (dut.g_engine[1].u_de.worst_loop > loop) loop = dut.g_engine[1].u_de.worst_loop;
     $display("threshold loop worst %0d cycles", loop);
     $display("%0d slots, %0d output words of %0d, %0d trace values, %0d cycles", slots, received,
-             expected.size(), traced, cycle);
+             slots * model_words, traced, cycle);
+    $display("slot period worst %0d cycles", worst_period);
     $display("saturations of the last slot: %0d %0d %0d %0d %0d", sat_count[0], sat_count[1],
              sat_count[2], sat_count[3], sat_count[4]);
-    check(received == expected.size(), "output word count");
+    check(received == slots * model_words, "output word count");
     check(out_errors == 0, $sformatf("%0d output words differ from the model", out_errors));
     check(flag_errors == 0, $sformatf("%0d words with wrong sos or eos", flag_errors));
-    check(traced == trace.size() && trace_errors == 0,
+    check(traced == slots * SAMPLES_PER_SLOT && trace_errors == 0,
           $sformatf("trace: %0d values, %0d differ", traced, trace_errors));
     check(slots_in == 32'(slots) && slots_out == 32'(slots) && slots_dropped == 32'(drop_slot >= 0),
           $sformatf("slot counters in %0d out %0d dropped %0d", slots_in, slots_out, slots_dropped));
     check(!busy, "busy after the last trailer");
+    if (plusarg_int("slot_budget", 0) > 0)
+      check(worst_period <= plusarg_int("slot_budget", 0),
+            $sformatf("a slot took %0d cycles at the input", worst_period));
     finish_test();
   end
 

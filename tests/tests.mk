@@ -1,0 +1,153 @@
+# Testbenches, included by the top Makefile
+#
+# sim-short runs in CI: unit testbenches, the short top-level runs, the
+# four-state run and the netlist smoke test. sim-release adds the long runs.
+
+TB := build/tb
+TB_CASES := $(TB)/cases
+TB_RUN := $(PYTHON) tests/sim/run_tb.py
+TB_MODEL := $(wildcard model/*.py) rtl/core/chest_pkg.sv
+
+TB_CORE_RTL := rtl/core/chest_pkg.sv rtl/core/de_pkg.sv \
+	$(filter-out %_pkg.sv,$(sort $(wildcard rtl/core/*.sv))) $(sort $(wildcard rtl/fpga/*.sv))
+TB_VECTORS := tests/sim/tb_pkg.sv tests/sim/tb_vectors.sv
+TB_LINK := tests/sim/tb_pkg.sv tests/sim/lvds_source.sv tests/sim/lvds_sink.sv
+TB_TOP_SRC := $(RTL) $(sort $(wildcard rtl/sim/*.sv)) $(TB_LINK) tests/sim/rgmii_phy.sv \
+	tests/sim/sdram_model.sv tests/top/tb_top.sv
+
+.PHONY: sim-short sim-release unit-tests top-short top-full core-full xcheck netlist-smoke \
+	tb-vectors $(TB_UNIT) $(TB_TOP_SHORT) $(TB_TOP_LINK)
+
+sim-short:
+	@failed=""; \
+	for target in unit-tests top-short xcheck netlist-smoke; do \
+	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
+	done; \
+	count=$$(echo $$failed | wc -w); \
+	echo "sim-short: $$((4 - count)) passed, $$count failed$${failed:+ (}$${failed# }$${failed:+)}"; \
+	test -z "$$failed"
+
+sim-release: sim-short core-full top-full
+
+# vectors from the bit-exact model
+$(TB_CASES)/unit2/vec.txt: $(TB_MODEL)
+	$(PYTHON) -m model.vectors --out $(@D) --slots 2
+
+$(TB_CASES)/unit_drop/vec.txt: $(TB_MODEL)
+	$(PYTHON) -m model.vectors --out $(@D) --slots 3 --drop-slot 1 --drop-from-sample 50000 --seed 2 --snr 5
+
+$(TB_CASES)/fft_%/out.hex: $(TB_MODEL) tests/unit/fft_vectors.py
+	$(PYTHON) tests/unit/fft_vectors.py --out $(@D) --transform $*
+
+$(TB_CASES)/top%/host.txt: $(TB_MODEL) tests/top/host_script.py tests/host/hostframes.py
+	$(PYTHON) -m model.vectors --out $(@D) --slots $* --small
+	$(PYTHON) tests/top/host_script.py --cases $(@D) --out $@
+
+tb-vectors: $(TB_CASES)/unit2/vec.txt $(TB_CASES)/unit_drop/vec.txt $(TB_CASES)/top3/host.txt \
+	$(addprefix $(TB_CASES)/fft_,$(addsuffix /out.hex,bx ifft fft))
+
+# unit testbenches
+TB_UNIT := tb-loopback tb-fft-bx tb-fft-ifft tb-fft-fft tb-engine0 tb-engine1 tb-domain \
+	tb-domain-slow tb-noise-select tb-core tb-core-drop
+TB_LOOP_ERROR := delay_engine \d: (no threshold for group \d+ within|threshold loop of group)
+
+unit-tests:
+	@$(MAKE) --no-print-directory tb-vectors
+	@failed=""; \
+	for target in $(TB_UNIT); do \
+	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
+	done; \
+	count=$$(echo $$failed | wc -w); \
+	echo "unit: $$(($(words $(TB_UNIT)) - count)) passed, $$count failed $$failed"; \
+	test -z "$$failed"
+
+tb-loopback:
+	$(TB_RUN) --name loopback --top tb_link_loopback $(TB_LINK) tests/sim/tb_link_loopback.sv
+
+tb-fft-bx tb-fft-ifft tb-fft-fft: tb-fft-%:
+	$(TB_RUN) --name fft_$* --top tb_chest_fft \
+	  --param TRANSFORM=$(if $(filter bx,$*),0,$(if $(filter ifft,$*),1,2)) \
+	  --plusargs "+cases=$(TB_CASES)/fft_$*" \
+	  rtl/core/chest_pkg.sv tests/sim/tb_pkg.sv rtl/core/chest_fft.sv tests/unit/tb_chest_fft.sv
+
+tb-engine0 tb-engine1: tb-engine%:
+	$(TB_RUN) --name engine$* --top tb_delay_engine --param ENGINE=$* --need-loop \
+	  --plusargs "+cases=$(TB_CASES)/unit2" $(TB_CORE_RTL) $(TB_VECTORS) tests/unit/tb_delay_engine.sv
+
+tb-domain:
+	$(TB_RUN) --name domain --top tb_delay_engine --param DOMAIN=1 --need-loop \
+	  --plusargs "+cases=$(TB_CASES)/unit2" $(TB_CORE_RTL) $(TB_VECTORS) tests/unit/tb_delay_engine.sv
+
+# noise_select slowed to one phase in 64 cycles; the engine's loop check must stop the run
+tb-domain-slow: tb-domain
+	$(TB_RUN) --name domain --run-only --label domain_slow \
+	  --plusargs "+cases=$(TB_CASES)/unit2 +phase_divide=64" --expect-fail '$(TB_LOOP_ERROR)'
+
+tb-noise-select:
+	$(TB_RUN) --name noise_select --top tb_noise_select --need-loop \
+	  --plusargs "+cases=$(TB_CASES)/unit2" $(TB_CORE_RTL) $(TB_VECTORS) tests/unit/tb_noise_select.sv
+
+tb-core:
+	$(TB_RUN) --name core --top tb_chest_core --need-loop \
+	  --plusargs "+cases=$(TB_CASES)/unit2 +slots=3" $(TB_CORE_RTL) $(TB_VECTORS) tests/unit/tb_chest_core.sv
+
+tb-core-drop: tb-core
+	$(TB_RUN) --name core --run-only --label core_drop --need-loop \
+	  --plusargs "+cases=$(TB_CASES)/unit_drop +stall=50"
+
+# 1,000 slots through chest_core at full rate, every slot within its 100,000 cycles
+core-full: $(TB_CASES)/unit2/vec.txt
+	$(TB_RUN) --name core --top tb_chest_core --label core_full --need-loop --timeout 7200 \
+	  --plusargs "+cases=$(TB_CASES)/unit2 +slots=1000 +gap=0 +stall=0 +slot_budget=100000" \
+	  $(TB_CORE_RTL) $(TB_VECTORS) tests/unit/tb_chest_core.sv
+
+# top level
+TB_TOP_SHORT := top-basic top-credit top-skew top-reset-core top-reset-link-tx top-reset-rgmii \
+	top-reset-sdram top-bit-error
+TB_TOP_LINK := $(addprefix top-link-,$(basename $(notdir $(wildcard tests/cases/link/*.txt))))
+
+$(TB)/obj/top/tb: $(TB_TOP_SRC)
+	$(TB_RUN) --build-only --name top --top tb_top --vflags=-Wno-PINMISSING $(TB_TOP_SRC)
+
+top-short: $(TB_CASES)/top3/host.txt $(TB)/obj/top/tb
+	@failed=""; \
+	for target in $(TB_TOP_SHORT) $(TB_TOP_LINK); do \
+	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
+	done; \
+	count=$$(echo $$failed | wc -w); \
+	echo "top: $$(($(words $(TB_TOP_SHORT) $(TB_TOP_LINK)) - count)) passed, $$count failed $$failed"; \
+	test -z "$$failed"
+
+$(TB_TOP_SHORT): top-%:
+	$(TB_RUN) --name top --run-only --label top_$* --need-loop --timeout 3000 \
+	  --plusargs "+cases=$(TB_CASES)/top3 +scenario=tests/top/scenarios/$*.txt"
+
+$(TB_TOP_LINK): top-link-%:
+	$(TB_RUN) --name top --run-only --label link_$* --need-loop --timeout 3000 \
+	  --plusargs "+cases=$(TB_CASES)/top3 +scenario=tests/cases/link/$*.txt"
+
+# 1,000 back-to-back slots at the pins, hours of simulation
+top-full: $(TB_CASES)/top3/host.txt $(TB)/obj/top/tb
+	$(TB_RUN) --name top --run-only --label top_full --need-loop --timeout 86400 \
+	  --plusargs "+cases=$(TB_CASES)/top3 +scenario=tests/top/scenarios/full.txt"
+
+# four-state run in Icarus, no unknown control output after reset
+xcheck:
+	@command -v iverilog >/dev/null || { echo "xcheck: iverilog is not on PATH"; echo "0 passed, 1 failed"; exit 1; }
+	mkdir -p $(TB)/xcheck
+	iverilog -g2012 -DSYNTHESIS -o $(TB)/xcheck/sim -s tb_xcheck $(RTL) $(sort $(wildcard rtl/sim/*.sv)) \
+	  tests/sim/sdram_model.sv tests/top/tb_xcheck.sv
+	$(TB_RUN) --name xcheck --run-only --vvp $(TB)/xcheck/sim --timeout 1200
+
+# the synthesized chest_core, one slot through tb_chest_core
+TB_NETLIST := $(TB)/netlist/chest_core.v
+$(TB_NETLIST): $(TB_CORE_RTL)
+	mkdir -p $(@D)
+	yosys -q -l $(@D)/yosys.log -p "read_slang $(TB_CORE_RTL) --top chest_core; \
+	  synth_ecp5 -top chest_core; write_verilog -noattr $@"
+
+netlist-smoke: $(TB_NETLIST) $(TB_CASES)/unit2/vec.txt
+	$(TB_RUN) --name netlist --top tb_chest_core --define NETLIST --timeout 3600 \
+	  --plusargs "+cases=$(TB_CASES)/unit2 +slots=1" --vflags="-Wno-fatal -Wno-PINMISSING" \
+	  rtl/core/chest_pkg.sv $(TB_VECTORS) $(shell yosys-config --datdir)/ecp5/cells_sim.v \
+	  $(TB_NETLIST) tests/unit/tb_chest_core.sv

@@ -1,0 +1,425 @@
+`timescale 1ps/1ps
+// proto_top at its pins against the bit-exact model, slot by slot. A
+// scenario file adds link faults, resets and stalls at given times.
+module tb_top;
+  import tb_pkg::*;
+
+  logic ref_clk = 0;
+  logic sys_rst_n = 0;
+  logic lvds_in_clk, lvds_in_frame, lvds_in_credit;
+  logic [15:0] lvds_in_data;
+  logic lvds_out_clk, lvds_out_frame, lvds_out_credit;
+  logic [7:0] lvds_out_data;
+  logic rgmii_rxc, rgmii_rx_ctl, rgmii_txc, rgmii_tx_ctl;
+  logic [3:0] rgmii_rxd, rgmii_txd;
+  logic mdc, phy_rst_n;
+  wire mdio;
+  logic sdram_clk, sdram_cke, sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n;
+  logic [1:0] sdram_ba;
+  logic [12:0] sdram_a;
+  logic [3:0] sdram_dqm;
+  wire [31:0] sdram_dq;
+  logic [3:0] led;
+
+  proto_top dut (.*);
+
+  // Credit lines that a scenario can cut. A cut line idles high.
+  logic source_credit, sink_credit;
+  bit cut_in_credit = 0;
+  bit cut_out_credit = 0;
+  assign source_credit = cut_in_credit ? 1'b1 : lvds_in_credit;
+  assign lvds_out_credit = cut_out_credit ? 1'b1 : sink_credit;
+
+  lvds_source #(.PAIRS(16), .PAYLOAD_WORDS(64), .INPUT_FORMAT(1), .CAPACITY(8)) source (
+    .clk_pin(lvds_in_clk), .frame_pin(lvds_in_frame), .data_pins(lvds_in_data),
+    .credit_pin(source_credit));
+  lvds_sink #(.PAIRS(8), .PAYLOAD_WORDS(256), .INPUT_FORMAT(0), .CAPACITY(16)) sink (
+    .clk_pin(lvds_out_clk), .frame_pin(lvds_out_frame), .data_pins(lvds_out_data),
+    .credit_pin(sink_credit));
+  rgmii_phy phy (.rxc(rgmii_rxc), .rx_ctl(rgmii_rx_ctl), .rxd(rgmii_rxd), .txc(rgmii_txc),
+                 .tx_ctl(rgmii_tx_ctl), .txd(rgmii_txd));
+  sdram_model sdram (.clk(sdram_clk), .cke(sdram_cke), .cs_n(sdram_cs_n), .ras_n(sdram_ras_n),
+                     .cas_n(sdram_cas_n), .we_n(sdram_we_n), .ba(sdram_ba), .a(sdram_a),
+                     .dqm(sdram_dqm), .dq(sdram_dq));
+
+  localparam realtime US = 1.0e6;
+  localparam realtime SLOT_PERIOD = 2000.0 * US;
+
+  // 25 MHz reference with its drift
+  real ref_ppm = plusarg_real("ref_ppm", 40.0);
+  initial begin
+    realtime start = $realtime;
+    real half = 20000.0 * (1.0 + ref_ppm * 1.0e-6);
+    for (longint k = 1; ; k++) begin
+      #(longint'(start + k * half) - longint'($realtime));
+      ref_clk = !ref_clk;
+    end
+  end
+
+  // expected output of each model slot
+  string cases = plusarg_string("cases", "build/tb/cases/top3");
+  logic [63:0] model_words [$];
+  int model_first [$];
+  int model_length [$];
+
+  function automatic void split_model();
+    int first = 0;
+    foreach (model_words[i]) begin
+      if (model_words[i][63:48] == 16'h5A01) first = i;
+      if (model_words[i][63:48] == 16'h5A03) begin
+        model_first.push_back(first);
+        model_length.push_back(i - first + 1);
+      end
+    end
+    if (model_first.size() == 0) abort_test("no slot in output.hex");
+  endfunction
+
+  // Slot n carries model slot n mod K, so only the slot number fields differ.
+  function automatic logic [63:0] expected_word(int number, int index);
+    logic [63:0] word = model_words[model_first[number % model_first.size()] + index];
+    if (word[63:48] == 16'h5A01 || word[63:48] == 16'h5A03) word[47:32] = 16'(number);
+    return word;
+  endfunction
+
+  // scenario
+  string link_name = "input";
+  realtime event_time [$];
+  string event_words [$][$];
+  string setting_words [$][$];
+  string expect_name [$];
+  int expect_value [$];
+  int slots = plusarg_int("slots", 3);
+  realtime last_event_end = 0;
+
+  function automatic void split(string line, ref string words[$]);
+    string word = "";
+    words.delete();
+    for (int i = 0; i < line.len(); i++) begin
+      if (line[i] == " " || line[i] == "\t" || line[i] == "\n" || line[i] == "\r") begin
+        if (word != "") words.push_back(word);
+        word = "";
+      end else word = {word, line[i]};
+    end
+    if (word != "") words.push_back(word);
+  endfunction
+
+  function automatic void read_scenario(string path);
+    int fd = $fopen(path, "r");
+    string line;
+    string words [$];
+    if (fd == 0) abort_test({"cannot open ", path});
+    while ($fgets(line, fd) > 0) begin
+      split(line, words);
+      if (words.size() == 0 || words[0][0] == "#") continue;
+      if (words[0] == "link" && words.size() == 2) link_name = words[1];
+      else if (words[0] == "slots" && words.size() == 2) slots = words[1].atoi();
+      else if (words[0] == "set" && words.size() >= 3) begin
+        words = words[1:$];
+        setting_words.push_back(words);
+      end
+      else if (words[0] == "at" && words.size() >= 3) begin
+        event_time.push_back(words[1].atoreal() * US);
+        words = words[2:$];
+        event_words.push_back(words);
+      end else if (words[0] == "expect" && words.size() >= 2) begin
+        expect_name.push_back(words[1]);
+        expect_value.push_back(words.size() > 2 ? words[2].atoi() : 0);
+      end else abort_test({"bad scenario line: ", line});
+    end
+    $fclose(fd);
+    if (link_name != "input" && link_name != "output") abort_test({"unknown link ", link_name});
+
+    // Enough slots to see the recovery, counted from the last event
+    foreach (expect_name[i])
+      if (expect_name[i] == "recovered_within_slots")
+        foreach (event_time[e])
+          if (slots < int'(event_time[e] / SLOT_PERIOD) + 2 + expect_value[i])
+            slots = int'(event_time[e] / SLOT_PERIOD) + 2 + expect_value[i];
+  endfunction
+
+  // Each domain reset forces the input of its reset synchronizer, so it is
+  // asserted at once and released on its own clock as in the design.
+`define TB_HOLD_RESET(path) begin force path = 0; #(duration); release path; end
+
+  task automatic reset_domain(string name, realtime duration);
+    case (name)
+      "core_clk": `TB_HOLD_RESET(dut.u_clocks.u_core_rst.rst_n_in)
+      "link_rx_clk": `TB_HOLD_RESET(dut.u_clocks.u_link_rx_rst.rst_n_in)
+      "link_tx_clk": `TB_HOLD_RESET(dut.u_clocks.u_link_tx_rst.rst_n_in)
+      "rgmii_rx_clk": `TB_HOLD_RESET(dut.u_clocks.u_rgmii_rx_rst.rst_n_in)
+      "sdram_clk": `TB_HOLD_RESET(dut.u_clocks.u_sdram_rst.rst_n_in)
+      default: abort_test({"unknown clock domain ", name});
+    endcase
+  endtask
+
+  // A host frame that starts in the first RXC cycle after the domain leaves
+  // reset, and a second one later. One of them must be answered.
+  int host_probes = 0;
+  int host_answers = 0;
+
+  task automatic probe_host(string domain);
+    int answered = phy.responses;
+    if (domain == "rgmii_rx_clk") wait (dut.rgmii_rx_rst_n);
+    else wait (dut.sdram_rst_n);
+    phy.play({cases, "/probe.txt"}, 0);
+    #(20.0 * US);
+    phy.play({cases, "/probe.txt"}, 0);
+    #(200.0 * US);
+    host_probes++;
+    if (phy.responses > answered && phy.last_read == 32'h43480001) host_answers++;
+    $display("%t: host answered %0d of 2 frames after the %s reset", $realtime, phy.responses - answered, domain);
+  endtask
+
+  task automatic apply(string words[$]);
+    string name = words[0];
+    realtime duration = words.size() > 1 ? words[$].atoreal() * US : 0;
+    bit input_link = link_name == "input";
+    $display("%t: %s", $realtime, name);
+    case (name)
+      "stop_clock": source.clock_gap_bits = int'(duration / 2000.0);
+      "clock_gap_cycles": begin
+        source.clock_gap_bits = 2 * words[1].atoi();
+        duration = 2 * words[1].atoi() * 2000.0;
+      end
+      "stick_frame": begin
+        source.frame_stuck_value = words[1].atoi() != 0;
+        source.frame_stuck = 1;
+        #(duration);
+        source.frame_stuck = 0;
+        duration = 0;
+      end
+      "drop_credit_messages": begin
+        if (input_link) cut_in_credit = 1;
+        else cut_out_credit = 1;
+        #(duration);
+        cut_in_credit = 0;
+        cut_out_credit = 0;
+        duration = 0;
+      end
+      "reset_domain": begin
+        reset_domain(words[1], duration);
+        duration = 0;
+        if (words[1] == "rgmii_rx_clk" || words[1] == "sdram_clk") probe_host(words[1]);
+      end
+      "reset_far_end": begin
+        if (input_link) source.reset_sender(duration);
+        else sink.reset_receiver(duration);
+        duration = 0;
+      end
+      "withhold_credit": sink.withhold_until = $realtime + duration;
+      "flip_bit": source.flip_pair = words[1].atoi();
+      "skew": foreach (source.skew_ps[d]) source.skew_ps[d] = d * words[1].atoi() / 15;
+      "clock_phase": source.clock_offset_ps = words[1].atoi();
+      "link_ppm": source.bit_ps = 2000.0 * (1.0 + words[1].atoreal() * 1.0e-6);
+      default: abort_test({"unknown scenario event ", name});
+    endcase
+    if ($realtime + duration > last_event_end) last_event_end = $realtime + duration;
+  endtask
+
+  // Output slots as they complete at the sink
+  typedef enum {GOOD, DROPPED, BAD} outcome_t;
+  outcome_t outcome [int];
+  int groups_sent [int];
+  int checked_slots = 0;
+  int word_errors = 0;
+  int last_number = -1;
+  int order_errors = 0;
+
+  function automatic void check_slot(int first, int length);
+    logic [63:0] word;
+    logic [63:0] trailer;
+    int number, words, sent;
+    bit dropped;
+    word = {sink.units[first + 1], sink.units[first]};
+    words = length / 2;
+    number = int'(word[47:32]);
+    trailer = {sink.units[first + length - 1], sink.units[first + length - 2]};
+    dropped = trailer[31];
+    sent = int'(trailer[30:26]);
+    if (word[63:48] != 16'h5A01 || trailer[63:48] != 16'h5A03 || length % 2 != 0) begin
+      $display("output slot %0d is not framed by a header and trailer", checked_slots);
+      outcome[number] = BAD;
+      return;
+    end
+    if (number <= last_number) order_errors++;
+    last_number = number;
+    groups_sent[number] = sent;
+    outcome[number] = dropped ? DROPPED : GOOD;
+    if (!dropped && words != model_length[number % model_first.size()]) outcome[number] = BAD;
+    if (dropped && words != 2 + sent * (8 + 3072)) outcome[number] = BAD;
+    for (int i = 0; i < words - 1; i++) begin
+      word = {sink.units[first + 2 * i + 1], sink.units[first + 2 * i]};
+      if (word !== expected_word(number, i)) begin
+        if (word_errors < 10)
+          $display("slot %0d word %0d: %h, expected %h", number, i, word, expected_word(number, i));
+        word_errors++;
+        outcome[number] = BAD;
+      end
+    end
+    if (!dropped && trailer !== expected_word(number, words - 1)) outcome[number] = BAD;
+    $display("%t: slot %0d %s, %0d groups", $realtime, number, outcome[number].name(), sent);
+  endfunction
+
+  initial begin
+    int first = 0;
+    forever begin
+      wait (sink.slot_length.size() > checked_slots);
+      check_slot(first, sink.slot_length[checked_slots]);
+      first += sink.slot_length[checked_slots];
+      checked_slots++;
+    end
+  end
+
+  // link state every 100 us with +trace_links
+  initial
+    if (plusarg_int("trace_links", 0)) forever begin
+      #(100.0 * US);
+      $display("%t: source epoch %0d/%0d train %0d msgs %0d blocks %0d slot %0d | rx up %0d aligned %0d epoch %0d crc %0d frame %0d | sink epoch %0d train %0d blocks %0d faults %0d | tx run %0d train %0d",
+               $realtime, source.epoch, source.far_epoch, source.training_request, source.messages,
+               source.blocks_sent, source.slot_index, dut.rx_up, dut.rx_aligned, dut.rx_epoch,
+               dut.rx_crc_errors, dut.rx_frame_errors, sink.epoch, sink.training_request, sink.blocks,
+               sink.faults, dut.tx_running, dut.tx_training);
+    end
+
+  initial
+    if (plusarg_int("trace_words", 0)) begin
+      wait (source.enabled);
+      repeat (plusarg_int("trace_words", 0)) begin
+        @(posedge dut.u_link_rx.u_deframe.clk);
+        if (dut.u_link_rx.u_deframe.aligned_in)
+          $display("%t: rx word %h frame %b error %b", $realtime, dut.u_link_rx.u_deframe.data_in,
+                   dut.u_link_rx.u_deframe.frame_in, dut.u_link_rx.u_deframe.frame_error);
+      end
+    end
+
+  event report_lanes;
+  for (genvar l = 0; l < 17; l++) begin : lane_report
+    always @(report_lanes)
+        $display("lane %0d: delay setting %0d, window violations %0d", l,
+                 dut.u_link_rx.g_lane[l].u_lane.u_delay.setting,
+                 dut.u_link_rx.g_lane[l].u_lane.u_gear.violations);
+  end
+
+  // Threshold loop figure from both engines
+  function automatic int loop_worst();
+    int worst = dut.u_core.g_engine[0].u_de.worst_loop;
+    if (dut.u_core.g_engine[1].u_de.worst_loop > worst) worst = dut.u_core.g_engine[1].u_de.worst_loop;
+    return worst;
+  endfunction
+
+  function automatic void judge();
+    int good = 0;
+    int dropped = 0;
+    int bad = 0;
+    int missing = 0;
+    int recovery = -1;
+    int first_recovered = -1;
+    for (int n = 0; n < slots; n++) begin
+      if (!outcome.exists(n)) missing++;
+      else if (outcome[n] == GOOD) good++;
+      else if (outcome[n] == DROPPED) dropped++;
+      else bad++;
+    end
+    $display("threshold loop worst %0d cycles", loop_worst());
+    $display("slots sent %0d: %0d good, %0d dropped, %0d missing, %0d bad; input link CRC %0d, frame %0d",
+             slots, good, dropped, missing, bad, dut.rx_crc_errors, dut.rx_frame_errors);
+    $display("sink: %0d blocks, %0d faults, %0d overruns; source: %0d trainings, %0d resyncs",
+             sink.blocks, sink.faults, sink.overruns, source.trainings, source.resyncs);
+    check(bad == 0, $sformatf("%0d output slots differ from the model", bad));
+    check(order_errors == 0, "output slots out of order");
+    check(sink.overruns == 0, "output link sender overran its credit");
+    check(phy.bad_responses == 0 && phy.failed_results == 0,
+          $sformatf("host: %0d bad responses, %0d failed results", phy.bad_responses, phy.failed_results));
+
+    // Every slot that starts after the recovery window must be good.
+    for (int n = 0; n < slots && n < source.slot_start_time.size(); n++)
+      if (source.slot_start_time[n] >= last_event_end && outcome.exists(n) && outcome[n] == GOOD) begin
+        first_recovered = n;
+        recovery = int'((source.slot_start_time[n] - last_event_end) / SLOT_PERIOD);
+        break;
+      end
+
+    if (expect_name.size() == 0) check(good == slots, $sformatf("%0d of %0d slots good", good, slots));
+    foreach (expect_name[i]) begin
+      int value = expect_value[i];
+      case (expect_name[i])
+        "drop_slot": check(dropped == value, $sformatf("%0d dropped slots, expected %0d", dropped, value));
+        "recovered_within_slots": begin
+          check(first_recovered >= 0 && recovery < value,
+                $sformatf("first good slot after the event is %0d, %0d slot periods late",
+                          first_recovered, recovery));
+          for (int n = first_recovered + 1; first_recovered >= 0 && n < slots; n++)
+            check(outcome.exists(n) && outcome[n] == GOOD, $sformatf("slot %0d after recovery", n));
+        end
+        "frame_errors_min": check(dut.rx_frame_errors >= 16'(value),
+                                  $sformatf("%0d frame errors", dut.rx_frame_errors));
+        "retrained": check((link_name == "input" ? source.trainings : sink.trainings) == value,
+                           $sformatf("retrained %0d times",
+                                     link_name == "input" ? source.trainings : sink.trainings));
+        "sender_resync": check((link_name == "input" ? source.resyncs : sink.resyncs) == value,
+                               $sformatf("sender asked for resync %0d times",
+                                         link_name == "input" ? source.resyncs : sink.resyncs));
+        "no_misorder", "no_overflow": check(1, "");
+        "all_good": check(good == slots, $sformatf("%0d of %0d slots good", good, slots));
+        "host_after_reset": check(host_probes > 0 && host_answers == host_probes,
+                                  $sformatf("host answered after %0d of %0d resets", host_answers, host_probes));
+        default: abort_test({"unknown scenario check ", expect_name[i]});
+      endcase
+    end
+  endfunction
+
+  initial begin
+    logic [63:0] inputs [$];
+    logic [31:0] slot [$];
+    string scenario = plusarg_string("scenario", "");
+    realtime start, limit;
+    int model_slots;
+
+    if (scenario != "") read_scenario(scenario);
+    read_hex({cases, "/input.hex"}, inputs);
+    read_hex({cases, "/output.hex"}, model_words);
+    split_model();
+    model_slots = inputs.size() / 98304;
+    if (model_slots != model_first.size()) abort_test("input.hex and output.hex differ in slots");
+    for (int n = 0; n < slots; n++) begin
+      slot.delete();
+      for (int i = 0; i < 98304; i++) slot.push_back(inputs[(n % model_slots) * 98304 + i][31:0]);
+      source.add_slot(n, slot);
+    end
+    inputs.delete();
+
+    foreach (setting_words[i]) apply(setting_words[i]);
+    #1000000;
+    sys_rst_n = 1;
+    wait (led[0]);
+    #(20.0 * US);
+    $display("%t: clocks locked", $realtime);
+    phy.play({cases, "/host.txt"}, 2000.0 * US);
+    $display("%t: host set-up done, %0d responses", $realtime, phy.responses);
+
+    start = $realtime;
+    source.enabled = 1;
+    foreach (event_time[i]) begin
+      automatic int index = i;
+      fork
+        begin
+          #(start + event_time[index] - $realtime);
+          apply(event_words[index]);
+        end
+      join_none
+    end
+
+    limit = start + (slots + 6) * SLOT_PERIOD;
+    while ($realtime < limit && !(source.slots_done() == slots && checked_slots > 0 &&
+                                  $realtime > source.slot_start_time[$] + 2.5 * SLOT_PERIOD))
+      #(10.0 * US);
+    if ($realtime >= limit) $display("time limit reached");
+    if (plusarg_int("trace_lanes", 0)) begin
+      -> report_lanes;
+      #1;
+    end
+    judge();
+    finish_test();
+  end
+
+endmodule
