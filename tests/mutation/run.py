@@ -32,7 +32,7 @@ def run_check(tree, check, log):
     env = {key: value for key, value in os.environ.items() if not key.startswith("MAKE")}
     try:
         with open(log, "w") as handle:
-            result = subprocess.run(["make", "--no-print-directory", "-C", str(tree), check],
+            result = subprocess.run(["make", "--no-print-directory", "-C", str(tree), *check.split()],
                                     stdout=handle, stderr=subprocess.STDOUT, timeout=TIMEOUT, env=env)
         return result.returncode
     except subprocess.TimeoutExpired:
@@ -47,10 +47,13 @@ def locate(row, lines):
     return matches[0] if len(matches) == 1 else None
 
 
-def baseline(check):
-    tree = WORK / f"clean-{check}"
+def baseline(numbered):
+    number, check = numbered
+    tree = WORK / f"clean-{number}"
     copy_tree(tree)
-    return check, run_check(tree, check, WORK / f"clean-{check}.log")
+    status = run_check(tree, check, WORK / f"clean-{number}.log")
+    shutil.rmtree(tree, ignore_errors=True)
+    return check, status
 
 
 def mutant(row):
@@ -79,10 +82,10 @@ def main():
 
     # Every check must pass on the clean tree, or a failure would prove nothing.
     with ThreadPoolExecutor(workers) as pool:
-        clean = list(pool.map(baseline, sorted({row["check"] for row in live})))
+        clean = list(pool.map(baseline, enumerate(sorted({row["check"] for row in live}))))
     broken = [check for check, status in clean if status != 0]
     for check in broken:
-        print(f"mutation: check {check} fails on the clean tree, see {WORK}/clean-{check}.log")
+        print(f"mutation: check '{check}' fails on the clean tree, see the clean-*.log files in {WORK}")
 
     with ThreadPoolExecutor(workers) as pool:
         results = list(pool.map(mutant, live))
