@@ -130,7 +130,10 @@ Planted bugs
 ------------
 
 ``tests/mutation/mutants.tsv`` lists the mutants (id, file, line, operator,
-original line, mutated line, the make target that must fail, and a status).
+original line, mutated line, the make targets that must fail, and a status).
+The targets are the fastest checks that cover the line: ``pins`` for the LPF,
+and the three ``chest_fft`` unit testbenches with their vector files for the
+transform, which compare every output word with the bit-exact model.
 ``tests/mutation/draw.py --seed S --count N --check TARGET FILE...`` adds rows
 by drawing lines at random and picking one of the operators that applies to
 each line:
