@@ -16,7 +16,7 @@ TB_TOP_SRC := $(RTL) $(sort $(wildcard rtl/sim/*.sv)) $(TB_LINK) tests/sim/rgmii
 	tests/sim/sdram_model.sv tests/top/tb_top.sv
 
 .PHONY: sim-short sim-release unit-tests top-short top-full core-full xcheck netlist-smoke \
-	tb-vectors $(TB_UNIT) $(TB_TOP_SHORT) $(TB_TOP_LINK)
+	top-scenarios tb-vectors $(TB_UNIT) $(TB_TOP_SCENARIOS) $(TB_TOP_LINK)
 
 sim-short:
 	@failed=""; \
@@ -24,10 +24,21 @@ sim-short:
 	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \
 	count=$$(echo $$failed | wc -w); \
-	echo "sim-short: $$((4 - count)) passed, $$count failed$${failed:+ (}$${failed# }$${failed:+)}"; \
+	echo "sim-short: $$((4 - count)) passed, $$count failed $$failed"; \
 	test -z "$$failed"
 
-sim-release: sim-short core-full top-full
+# Runs the targets side by side. Each run leaves a mark when it passes, and
+# the count of marks closes the list, so a run that never started fails too.
+TB_JOBS ?= 8
+TB_MARK = $(if $(TB_MARKS),&& touch $(TB_MARKS)/$@.pass)
+define tb_parallel
+	@rm -rf $(TB)/marks/$(1) && mkdir -p $(TB)/marks/$(1)
+	-@$(MAKE) --no-print-directory -k -j$(TB_JOBS) -Otarget $(2) TB_MARKS=$(abspath $(TB)/marks/$(1))
+	@passed=$$(ls $(TB)/marks/$(1) | grep -c '\.pass$$'); failed=$$(($(words $(2)) - passed)); \
+	echo "$(1): $$passed passed, $$failed failed"; test $$failed -eq 0
+endef
+
+sim-release: sim-short top-scenarios core-full top-full
 
 # vectors from the bit-exact model
 $(TB_CASES)/unit2/vec.txt: $(TB_MODEL)
@@ -51,49 +62,42 @@ TB_UNIT := tb-loopback tb-fft-bx tb-fft-ifft tb-fft-fft tb-engine0 tb-engine1 tb
 	tb-domain-slow tb-noise-select tb-core tb-core-drop
 TB_LOOP_ERROR := delay_engine \d: (no threshold for group \d+ within|threshold loop of group)
 
-unit-tests:
-	@$(MAKE) --no-print-directory tb-vectors
-	@failed=""; \
-	for target in $(TB_UNIT); do \
-	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
-	done; \
-	count=$$(echo $$failed | wc -w); \
-	echo "unit: $$(($(words $(TB_UNIT)) - count)) passed, $$count failed $$failed"; \
-	test -z "$$failed"
+unit-tests: tb-vectors
+	$(call tb_parallel,unit,$(TB_UNIT))
 
 tb-loopback:
-	$(TB_RUN) --name loopback --top tb_link_loopback $(TB_LINK) tests/sim/tb_link_loopback.sv
+	$(TB_RUN) --name loopback --top tb_link_loopback $(TB_LINK) tests/sim/tb_link_loopback.sv $(TB_MARK)
 
 tb-fft-bx tb-fft-ifft tb-fft-fft: tb-fft-%:
 	$(TB_RUN) --name fft_$* --top tb_chest_fft \
 	  --param TRANSFORM=$(if $(filter bx,$*),0,$(if $(filter ifft,$*),1,2)) \
 	  --plusargs "+cases=$(TB_CASES)/fft_$*" \
-	  rtl/core/chest_pkg.sv tests/sim/tb_pkg.sv rtl/core/chest_fft.sv tests/unit/tb_chest_fft.sv
+	  rtl/core/chest_pkg.sv tests/sim/tb_pkg.sv rtl/core/chest_fft.sv tests/unit/tb_chest_fft.sv $(TB_MARK)
 
 tb-engine0 tb-engine1: tb-engine%:
 	$(TB_RUN) --name engine$* --top tb_delay_engine --param ENGINE=$* --need-loop \
-	  --plusargs "+cases=$(TB_CASES)/unit2" $(TB_CORE_RTL) $(TB_VECTORS) tests/unit/tb_delay_engine.sv
+	  --plusargs "+cases=$(TB_CASES)/unit2" $(TB_CORE_RTL) $(TB_VECTORS) tests/unit/tb_delay_engine.sv $(TB_MARK)
 
 tb-domain:
 	$(TB_RUN) --name domain --top tb_delay_engine --param DOMAIN=1 --need-loop \
-	  --plusargs "+cases=$(TB_CASES)/unit2" $(TB_CORE_RTL) $(TB_VECTORS) tests/unit/tb_delay_engine.sv
+	  --plusargs "+cases=$(TB_CASES)/unit2" $(TB_CORE_RTL) $(TB_VECTORS) tests/unit/tb_delay_engine.sv $(TB_MARK)
 
 # noise_select slowed to one phase in 64 cycles; the engine's loop check must stop the run
 tb-domain-slow: tb-domain
 	$(TB_RUN) --name domain --run-only --label domain_slow \
-	  --plusargs "+cases=$(TB_CASES)/unit2 +phase_divide=64" --expect-fail '$(TB_LOOP_ERROR)'
+	  --plusargs "+cases=$(TB_CASES)/unit2 +phase_divide=64" --expect-fail '$(TB_LOOP_ERROR)' $(TB_MARK)
 
 tb-noise-select:
 	$(TB_RUN) --name noise_select --top tb_noise_select --need-loop \
-	  --plusargs "+cases=$(TB_CASES)/unit2" $(TB_CORE_RTL) $(TB_VECTORS) tests/unit/tb_noise_select.sv
+	  --plusargs "+cases=$(TB_CASES)/unit2" $(TB_CORE_RTL) $(TB_VECTORS) tests/unit/tb_noise_select.sv $(TB_MARK)
 
 tb-core:
 	$(TB_RUN) --name core --top tb_chest_core --need-loop \
-	  --plusargs "+cases=$(TB_CASES)/unit2 +slots=3" $(TB_CORE_RTL) $(TB_VECTORS) tests/unit/tb_chest_core.sv
+	  --plusargs "+cases=$(TB_CASES)/unit2 +slots=3" $(TB_CORE_RTL) $(TB_VECTORS) tests/unit/tb_chest_core.sv $(TB_MARK)
 
 tb-core-drop: tb-core
 	$(TB_RUN) --name core --run-only --label core_drop --need-loop \
-	  --plusargs "+cases=$(TB_CASES)/unit_drop +stall=50"
+	  --plusargs "+cases=$(TB_CASES)/unit_drop +stall=50" $(TB_MARK)
 
 # 1,000 slots through chest_core at full rate, every slot within its 100,000 cycles
 core-full: $(TB_CASES)/unit2/vec.txt
@@ -102,29 +106,27 @@ core-full: $(TB_CASES)/unit2/vec.txt
 	  $(TB_CORE_RTL) $(TB_VECTORS) tests/unit/tb_chest_core.sv
 
 # top level
-TB_TOP_SHORT := top-basic top-credit top-skew top-reset-core top-reset-link-tx top-reset-rgmii \
-	top-reset-sdram top-bit-error
+TB_TOP_SCENARIOS := $(addprefix top-,$(filter-out full,$(basename $(notdir \
+	$(wildcard tests/top/scenarios/*.txt)))))
+TB_TOP_CI := top-basic top-credit top-bit-error top-reset-link-tx top-link-clock_lost_50us
 TB_TOP_LINK := $(addprefix top-link-,$(basename $(notdir $(wildcard tests/cases/link/*.txt))))
 
 $(TB)/obj/top/tb: $(TB_TOP_SRC)
 	$(TB_RUN) --build-only --name top --top tb_top --vflags=-Wno-PINMISSING $(TB_TOP_SRC)
 
 top-short: $(TB_CASES)/top3/host.txt $(TB)/obj/top/tb
-	@failed=""; \
-	for target in $(TB_TOP_SHORT) $(TB_TOP_LINK); do \
-	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
-	done; \
-	count=$$(echo $$failed | wc -w); \
-	echo "top: $$(($(words $(TB_TOP_SHORT) $(TB_TOP_LINK)) - count)) passed, $$count failed $$failed"; \
-	test -z "$$failed"
+	$(call tb_parallel,top,$(TB_TOP_CI))
 
-$(TB_TOP_SHORT): top-%:
+top-scenarios: $(TB_CASES)/top3/host.txt $(TB)/obj/top/tb
+	$(call tb_parallel,scenarios,$(TB_TOP_SCENARIOS) $(TB_TOP_LINK))
+
+$(TB_TOP_SCENARIOS): top-%:
 	$(TB_RUN) --name top --run-only --label top_$* --need-loop --timeout 3000 \
-	  --plusargs "+cases=$(TB_CASES)/top3 +scenario=tests/top/scenarios/$*.txt"
+	  --plusargs "+cases=$(TB_CASES)/top3 +scenario=tests/top/scenarios/$*.txt" $(TB_MARK)
 
 $(TB_TOP_LINK): top-link-%:
 	$(TB_RUN) --name top --run-only --label link_$* --need-loop --timeout 3000 \
-	  --plusargs "+cases=$(TB_CASES)/top3 +scenario=tests/cases/link/$*.txt"
+	  --plusargs "+cases=$(TB_CASES)/top3 +scenario=tests/cases/link/$*.txt" $(TB_MARK)
 
 # 1,000 back-to-back slots at the pins, hours of simulation
 top-full: $(TB_CASES)/top3/host.txt $(TB)/obj/top/tb
@@ -148,6 +150,7 @@ $(TB_NETLIST): $(TB_CORE_RTL)
 
 netlist-smoke: $(TB_NETLIST) $(TB_CASES)/unit2/vec.txt
 	$(TB_RUN) --name netlist --top tb_chest_core --define NETLIST --timeout 3600 \
-	  --plusargs "+cases=$(TB_CASES)/unit2 +slots=1" --vflags="-Wno-fatal -Wno-PINMISSING" \
+	  --plusargs "+cases=$(TB_CASES)/unit2 +slots=1" \
+	  --vflags="-Wno-PINMISSING -I$(shell yosys-config --datdir)/ecp5" \
 	  rtl/core/chest_pkg.sv $(TB_VECTORS) $(shell yosys-config --datdir)/ecp5/cells_sim.v \
 	  $(TB_NETLIST) tests/unit/tb_chest_core.sv

@@ -18,7 +18,7 @@ module lvds_source #(
 
   // line settings, changed by the testbench before or during a run
   real bit_ps = 2000.0;
-  int clock_offset_ps = 1000;
+  int clock_offset_ps = 500;
   int skew_ps [PAIRS];
   real slot_period_ps = 2.0e9;
   bit enabled = 0;

@@ -410,8 +410,8 @@ module tb_top;
     end
 
     limit = start + (slots + 6) * SLOT_PERIOD;
-    while ($realtime < limit && !(source.slots_done() == slots && checked_slots > 0 &&
-                                  $realtime > source.slot_start_time[$] + 2.5 * SLOT_PERIOD))
+    while ($realtime < limit && outcome.num() < slots &&
+           !(source.slots_done() == slots && $realtime > source.slot_start_time[$] + 2.5 * SLOT_PERIOD))
       #(10.0 * US);
     if ($realtime >= limit) $display("time limit reached");
     if (plusarg_int("trace_lanes", 0)) begin

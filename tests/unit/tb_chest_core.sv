@@ -80,10 +80,22 @@ module tb_chest_core;
   function automatic logic [63:0] expected_word(int index);
     int number = index / model_words;
     logic [63:0] word;
+    if (slots <= model_slots) return index < expected.size() ? expected[index] : 'x;
     if (number >= slots) return 'x;
     word = expected[(number % model_slots) * model_words + index % model_words];
     if (word[63:48] == TYPE_SLOT_HEAD || word[63:48] == TYPE_SLOT_TRAIL) word[47:32] = 16'(number);
     return word;
+  endfunction
+
+  function automatic int total_words();
+    int trailers = 0;
+    if (slots > model_slots) return slots * model_words;
+    foreach (expected[i])
+      if (expected[i][63:48] == TYPE_SLOT_TRAIL) begin
+        trailers++;
+        if (trailers == slots) return i + 1;
+      end
+    return expected.size();
   endfunction
 
   // output stream
@@ -147,7 +159,8 @@ module tb_chest_core;
         coefs.size() != COEF_ENTRIES || trace.size() != inputs.size())
       abort_test("vector files have the wrong size");
     if (drop_slot >= 0 && slots != model_slots) abort_test("a dropped slot cannot be repeated");
-    if (model_words * model_slots != expected.size()) abort_test("model slots differ in length");
+    if (slots > model_slots && model_words * model_slots != expected.size())
+      abort_test("model slots differ in length, so they cannot repeat");
 
     repeat (5) @(posedge clk);
     rst_n = 1;
@@ -186,23 +199,26 @@ module tb_chest_core;
     run = 0;
 
     limit = 300000;
-    for (int c = 0; c < limit && (received < slots * model_words || busy); c++) @(posedge clk);
+    for (int c = 0; c < limit && (received < total_words() || busy); c++) @(posedge clk);
     repeat (10) @(posedge clk);
 
+`ifndef NETLIST
     loop = dut.g_engine[0].u_de.worst_loop;
     if (dut.g_engine[1].u_de.worst_loop > loop) loop = dut.g_engine[1].u_de.worst_loop;
     $display("threshold loop worst %0d cycles", loop);
+`endif
     $display("%0d slots, %0d output words of %0d, %0d trace values, %0d cycles", slots, received,
-             slots * model_words, traced, cycle);
+             total_words(), traced, cycle);
     $display("slot period worst %0d cycles", worst_period);
     $display("saturations of the last slot: %0d %0d %0d %0d %0d", sat_count[0], sat_count[1],
              sat_count[2], sat_count[3], sat_count[4]);
-    check(received == slots * model_words, "output word count");
+    check(received == total_words(), "output word count");
     check(out_errors == 0, $sformatf("%0d output words differ from the model", out_errors));
     check(flag_errors == 0, $sformatf("%0d words with wrong sos or eos", flag_errors));
     check(traced == slots * SAMPLES_PER_SLOT && trace_errors == 0,
           $sformatf("trace: %0d values, %0d differ", traced, trace_errors));
-    check(slots_in == 32'(slots) && slots_out == 32'(slots) && slots_dropped == 32'(drop_slot >= 0),
+    check(slots_in == 32'(slots) && slots_out == 32'(slots) &&
+          slots_dropped == 32'(drop_slot >= 0 && drop_slot < slots),
           $sformatf("slot counters in %0d out %0d dropped %0d", slots_in, slots_out, slots_dropped));
     check(!busy, "busy after the last trailer");
     if (plusarg_int("slot_budget", 0) > 0)

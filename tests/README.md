@@ -1,0 +1,95 @@
+# Testbenches
+
+The unit testbenches drive one RTL unit from the bit-exact model's vector
+files and compare every word. The top-level testbench drives `proto_top` at its
+pins through models of the far ends of both LVDS links, the RGMII PHY and the
+SDRAM, and compares the output link with the model slot by slot. Every run
+closes with a line `N passed, N failed` and exits non-zero on a failure, and
+`tests/sim/run_tb.py` fails a run that crashed, timed out, printed no closing
+line or, where asked, no threshold loop figure.
+
+## Layout
+
+| File | Contents |
+|---|---|
+| `sim/run_tb.py` | builds a testbench with Verilator (or runs an Icarus image) and judges the run |
+| `sim/tb_pkg.sv` | check counting, plusargs, link CRC-32 and CRC-4, hex file reader |
+| `sim/tb_vectors.sv` | readers of the model's `bx`, `vec`, `thr`, `dd` and `config` files |
+| `sim/lvds_source.sv` | far-end sender of a link: blocks, credit, training, resync, skew, drift, faults |
+| `sim/lvds_sink.sv` | far-end receiver of a link: deserializer, block checks, epochs, credit messages |
+| `sim/rgmii_phy.sv` | host side of the RGMII port: plays a frame script, checks the responses |
+| `sim/tb_link_loopback.sv` | the link models against each other, both formats |
+| `unit/tb_chest_fft.sv`, `unit/fft_vectors.py` | the shared transform against `model.bitexact.transform` |
+| `unit/tb_delay_engine.sv` | one engine with a scripted `noise_select`, or the whole delay domain |
+| `unit/tb_noise_select.sv` | `noise_select` from shuffled `vec` records |
+| `unit/tb_chest_core.sv` | `input.hex` in, `output.hex` and `ls.hex` out |
+| `top/tb_top.sv`, `top/host_script.py` | `proto_top` at its pins, scenario driven |
+| `top/scenarios/*.txt` | our own top-level scenarios |
+| `top/tb_xcheck.sv` | four-state run of `proto_top` in Icarus |
+
+## Targets
+
+| Target | Runs | In CI |
+|---|---|---|
+| `unit-tests` | loopback, three transforms, both engines, delay domain, slowed loop, `noise_select`, `chest_core` twice | yes |
+| `top-short` | basic, credit withheld, bit error, `link_tx_clk` reset, lost input clock | yes |
+| `xcheck` | Icarus, 5,000 core cycles after reset | yes |
+| `netlist-smoke` | `chest_core` synthesized with `synth_ecp5`, one slot through `tb_chest_core` | yes |
+| `top-scenarios` | every file of `top/scenarios/` and `cases/link/` | no |
+| `core-full` | 1,000 slots through `chest_core` at full rate | no |
+| `top-full` | 1,000 slots at the pins | no |
+
+`sim-short` is the CI set and `sim-release` adds the rest. The runs of a list
+go side by side (`TB_JOBS`, 8 by default), and logs land in `build/tb/logs/`.
+
+## How the checks work
+
+Vectors come from `python3 -m model.vectors` into `build/tb/cases/`. The unit
+testbenches drive and sample 1 ns before each rising edge, where all flop
+outputs have settled, and a ready that the testbench drives is set before the
+transfer is judged. Streams that may come in any order (`vec`, the beams of
+`bx`, the pilots of `dd`) are matched by key, and `last` must sit on the final
+record of its group.
+
+The threshold loop figure is read from `worst_loop` of both engines and
+printed as `threshold loop worst N cycles`. The noise_select testbench has no
+engine, so it prints its own figure from the last `vec` transfer to the `thr`
+transfer. `tb-domain-slow` runs the delay domain with the phase enable at one
+cycle in 64, and passes only if the engine's loop check stops the run.
+
+Long runs repeat the model slots under new slot numbers (`+slots=N`). Only the
+slot number fields of the header and trailer change, so the expected words are
+the model's words with those fields replaced.
+
+## Top-level testbench
+
+The source sends the input blocks as fast as credit allows, but a slot starts
+no earlier than one slot period (2 ms) after the previous one. The forwarded
+clock leads the data edges by 500 ps unless a scenario sets `clock_phase`.
+The sink samples half a bit after the last data transition it saw, frees
+blocks as they arrive and withholds credit on request. The host script loads
+both tables, sets the threshold factor and the bounds and then sets `run`,
+waiting for each response before the next frame. Scenario times count from
+the moment the source starts sending blocks, which is after the host script.
+
+A received slot passes when it equals the model. A slot whose trailer has the
+drop flag passes when its groups before the drop equal the model, so nothing
+is lost without a flag. The scenario format is the one of the link protocol
+note, with these additions:
+
+| Line | Meaning |
+|---|---|
+| `slots N` | slots sent (3 by default, more when a recovery must be seen) |
+| `set skew PS` | pairs skewed evenly from 0 to `PS`, applied before reset |
+| `set clock_phase PS` | forwarded clock edges `PS` after the data edges |
+| `set link_ppm X` | source bit clock off by `X` ppm |
+| `at T withhold_credit D` | the output sink frees nothing for `D` µs |
+| `at T flip_bit P` | one bit of data pair `P` inverted |
+| `expect all_good` | every slot equals the model |
+| `expect host_after_reset` | a host frame sent in the first RXC cycle after a `rgmii_rx_clk` or `sdram_clk` reset, or one 20 µs later, is answered |
+
+A domain reset forces the input of that domain's reset synchronizer, so it
+asserts at once and releases on the domain's own clock. `stop_clock` and
+`clock_gap_cycles` hold the forwarded clock while the data pairs go on, so
+bits are lost as they would be with a broken clock pair. The reference clock
+runs 40 ppm slow unless `+ref_ppm` says otherwise.
