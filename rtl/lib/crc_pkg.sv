@@ -61,4 +61,20 @@ package crc_pkg;
     return {crc[2:0], 1'b0} ^ {2'b00, feedback, feedback};
   endfunction
 
+  function automatic logic [3:0] crc4_data(input logic [10:0] data);
+    logic [3:0] crc = '0;
+    for (int i = 0; i < 11; i++) crc = crc4_bit(crc, data[i]);
+    return crc;
+  endfunction
+
+  // Credit message in wire order, bit 0 first: four zeros, then the data
+  // bits and the CRC-4 in five groups of three, each group followed by a one
+  function automatic logic [23:0] credit_message(input logic [10:0] data);
+    logic [14:0] body = {crc4_data(data), data};
+    logic [23:0] message = '0;
+    for (int group = 0; group < 5; group++)
+      message[4 + 4 * group +: 4] = {1'b1, body[3 * group +: 3]};
+    return message;
+  endfunction
+
 endpackage

@@ -1,7 +1,6 @@
 // Credit messages on the input link's credit pair, and the link epoch
 //
-// Messages go back to back at CYCLES_PER_BIT core cycles a bit: start bit,
-// freed count, announced epoch and training request, CRC-4 and stop bit.
+// Messages of 24 bits go back to back at CYCLES_PER_BIT core cycles a bit.
 // A fault moves to the next epoch, or restarts the current one if it was
 // never announced, and training is requested until the new epoch is
 // announced. The link side is restarted and then opened, one request at a
@@ -33,7 +32,7 @@ module credit_sender
   output logic       credit
 );
 
-  localparam int MSG_BITS = 23;
+  localparam int MSG_BITS = 24;
 
   // leaving reset counts as a fault
   logic live, live_seen;
@@ -49,23 +48,17 @@ module credit_sender
   end
 
   // message framing
-  logic [16:0]         fields;
-  logic [3:0]          check;
+  logic [10:0]         fields;
   logic [MSG_BITS-1:0] message;
   logic [4:0]          bit_index;
   logic [$clog2(CYCLES_PER_BIT+1)-1:0] bit_timer;
   logic                bit_end, message_start, message_end;
-  logic [11:0]         freed_count;
+  logic [5:0]          freed_count;
 
   assign fields        = {pending || !aligned, announced, freed_count};
   assign bit_end       = bit_timer == $bits(bit_timer)'(CYCLES_PER_BIT - 1);
   assign message_start = bit_end && bit_index == 0;
   assign message_end   = bit_end && bit_index == 5'(MSG_BITS - 1);
-
-  always_comb begin
-    check = '0;
-    for (int i = 0; i < 17; i++) check = crc4_bit(check, fields[i]);
-  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -78,7 +71,7 @@ module credit_sender
       if (bit_end) begin
         bit_timer <= '0;
         if (message_start) begin
-          message <= {1'b1, check, fields, 1'b0};
+          message <= credit_message(fields);
           credit  <= 1'b0;
         end else begin
           credit <= message[bit_index];
@@ -128,9 +121,12 @@ module credit_sender
       pending      <= 1'b1;
       need_restart <= 1'b1;
     end else if (live) begin
+      // The opening is withdrawn at once, because a link side fresh out of
+      // its own reset waits for that before it takes a restart.
       if (change) begin
         pending      <= 1'b1;
         need_restart <= 1'b1;
+        open         <= 1'b0;
         if (!pending) epoch <= epoch + 1'b1;
       end else if (need_restart && idle_request) begin
         token        <= !token;
@@ -161,5 +157,21 @@ module credit_sender
     else if (announce) freed_count <= '0;
     else if (freed)    freed_count <= freed_count + 1'b1;
   end
+
+`ifndef SYNTHESIS
+  // one restart request at a time
+  logic token_last, ack_last;
+
+  always @(posedge clk or negedge por_rst_n)
+    if (!por_rst_n) begin
+      token_last <= 1'b0;
+      ack_last   <= 1'b0;
+    end else begin
+      token_last <= token;
+      ack_last   <= token_ack;
+      if (token != token_last && ack_last != token_last)
+        $error("credit_sender: restart token toggled while the last request was unacknowledged");
+    end
+`endif
 
 endmodule

@@ -2,16 +2,16 @@
 //
 // Between blocks the framer sends idle words and decides what comes next. A
 // block goes out as header, 256 payload words and CRC-32 when its sender mode
-// is running, the last credit message is fresh and names the current epoch,
-// and (n - freed) mod 4096 is below the capacity. Training words replace
-// everything while the far end asks for them. Blocks whose slot start was
-// never sent (after an epoch change in mid-slot or our own reset) are dropped
-// from the store without credit, and every slot left unfinished is reported.
+// is running, the epoch was named by a credit message within the last three
+// message periods, and (n - freed) mod 64 is below the capacity. Training
+// words replace everything while the far end asks for them. Blocks whose slot
+// start was never sent (after an epoch change in mid-slot, an expired epoch or
+// our own reset) are dropped from the store without credit, and every slot
+// left unfinished is reported.
 module egress_framer #(
   parameter int SLOT_BITS = 2,
   parameter int CAPACITY = 16,
-  parameter int FRESH_CYCLES = 240,
-  parameter int REFRAME_CYCLES = 4096
+  parameter int FRESH_CYCLES = 360
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
@@ -27,10 +27,9 @@ module egress_framer #(
 
   // last credit message
   input  logic                 message_valid,
-  input  logic [11:0]          message_freed,
+  input  logic [5:0]           message_freed,
   input  logic [3:0]           message_epoch,
   input  logic                 message_train,
-  output logic                 reframe,
 
   // link word and its frame pattern, bit 0 first
   output logic [31:0]          tx_word,
@@ -54,8 +53,11 @@ module egress_framer #(
   localparam logic [3:0] FRAME_TRAINING = 4'b1000;
   localparam logic [31:0] TRAINING_WORD = 32'h8888_8888;
   localparam logic [7:0] IDLE_TAG = 8'h1D;
-  localparam int AGE_W = $clog2(FRESH_CYCLES + 1);
-  localparam logic [AGE_W-1:0] AGE_STALE = AGE_W'(FRESH_CYCLES);
+  // The ages start a cycle after the message and the flags taken from them
+  // are registered, so a limit two below FRESH_CYCLES keeps the last start
+  // within FRESH_CYCLES of the message.
+  localparam int AGE_W = $clog2(FRESH_CYCLES);
+  localparam logic [AGE_W-1:0] AGE_STALE = AGE_W'(FRESH_CYCLES - 2);
 
   // CRC-32 over whole words as parity matrices. Row j (bits 96j and up)
   // lists the bits of {data, state} whose parity is bit j of the next state,
@@ -81,7 +83,7 @@ module egress_framer #(
 
   // last credit message and its age
   logic             have_message;
-  logic [11:0]      latest_freed;
+  logic [5:0]       latest_freed;
   logic [3:0]       latest_epoch;
   logic             latest_train;
   logic [AGE_W-1:0] age;
@@ -104,6 +106,18 @@ module egress_framer #(
     end
   end
 
+  // Only a message that names our epoch keeps it alive. A newly taken epoch
+  // starts from the age of the message that named it.
+  logic             taken;
+  logic [AGE_W-1:0] epoch_age;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)                                      epoch_age <= AGE_STALE;
+    else if (message_valid && message_epoch == epoch) epoch_age <= '0;
+    else if (taken)                                  epoch_age <= age;
+    else if (epoch_age != AGE_STALE)                 epoch_age <= epoch_age + 1'b1;
+  end
+
   // nothing moves in the store until the first cycle out of reset
   logic active;
 
@@ -117,13 +131,14 @@ module egress_framer #(
   logic       in_slot;
   logic       new_epoch;
   logic       stale;
+  logic       expired;
   logic       has_credit;
   logic       orphan;
   logic       start;
   logic [9:0] head;
-  logic [11:0] outstanding;
+  logic [5:0] outstanding;
 
-  assign outstanding = block_count - latest_freed;
+  assign outstanding = block_count[5:0] - latest_freed;
 
   // Credit, freshness and the epoch compare are registered to keep them off
   // the word path, so each acts a cycle after the message that changed it.
@@ -131,18 +146,19 @@ module egress_framer #(
   // starts in the cycle after the count moves (the CRC word), so has_credit
   // is never older than the count it compares, and new_epoch is cleared in
   // the cycle an epoch is taken.
-  logic taken;
   logic message_seen;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       has_credit   <= 1'b0;
       stale        <= 1'b1;
+      expired      <= 1'b1;
       new_epoch    <= 1'b0;
       message_seen <= 1'b0;
     end else begin
-      has_credit   <= latest_epoch == epoch && outstanding < 12'(CAPACITY);
+      has_credit   <= latest_epoch == epoch && outstanding < 6'(CAPACITY);
       stale        <= age == AGE_STALE;
+      expired      <= epoch_age == AGE_STALE;
       new_epoch    <= have_message && latest_epoch != epoch && !latest_train && !taken;
       message_seen <= message_valid;
     end
@@ -197,7 +213,7 @@ module egress_framer #(
   assign decide       = !in_block || abort;
   assign last_payload = kind == PAYLOAD && loaded == 8'd255;
 
-  assign start = active && (kind == IDLE || kind == TRAIN) && mode == RUN && !new_epoch && !stale &&
+  assign start = active && (kind == IDLE || kind == TRAIN) && mode == RUN && !new_epoch && !expired &&
                  !latest_train && has_credit && avail && settled && !orphan && primed;
 
   // The CRC runs one 64-bit store word at a time in two registered steps:
@@ -239,12 +255,12 @@ module egress_framer #(
     if (!rst_n) primed <= 1'b0;
     else        primed <= !in_block && store_avail && !store_pop;
 
-  // A slot is cut by a store restart, or by a new or stale epoch between its
-  // blocks. A run of orphans with no cut before it is reported once.
+  // A slot is cut by a store restart, or by a new or expired epoch between
+  // its blocks. A run of orphans with no cut before it is reported once.
   assign taken = !in_block && (mode == NOTE ? have_message :
                                new_epoch && (mode == RUN || !stale));
 
-  assign cut = in_slot && (!store_run || (!in_block && mode == RUN && (new_epoch || stale)));
+  assign cut = in_slot && (!store_run || (!in_block && mode == RUN && (new_epoch || expired)));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -291,7 +307,7 @@ module egress_framer #(
             if (new_epoch) begin
               epoch       <= latest_epoch;
               block_count <= '0;
-            end else if (stale) begin
+            end else if (expired) begin
               block_count <= '0;
               mode        <= RESYNC;
             end
@@ -356,24 +372,6 @@ module egress_framer #(
       TRAIN:           tx_frame = FRAME_TRAINING;
       default:         tx_frame = FRAME_IDLE;
     endcase
-  end
-
-  // Credit messages come back to back with nothing to mark their start, so
-  // a message of constant contents can also decode at a wrong bit offset. A
-  // sender that waits in resync that long without a new epoch asks the
-  // credit receiver to search for the framing again.
-  localparam int WAIT_W = $clog2(REFRAME_CYCLES);
-
-  logic [WAIT_W-1:0] waited;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      waited  <= '0;
-      reframe <= 1'b0;
-    end else begin
-      reframe <= mode == RESYNC && waited == '1;
-      waited  <= mode == RESYNC ? waited + 1'b1 : '0;
-    end
   end
 
   assign running      = mode == RUN;

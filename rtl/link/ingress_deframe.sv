@@ -25,6 +25,7 @@ module ingress_deframe
   output logic        running,
 
   input  logic        wr_space,
+  input  logic        wr_run,
   output logic        wr_word_en,
   output logic [5:0]  wr_word_addr,
   output logic [63:0] wr_word_data,
@@ -99,11 +100,13 @@ module ingress_deframe
   // Restart and open from the core side. The epoch is taken two cycles after
   // the token so that all synchronized bits have settled, and an open is
   // taken only while no restart is in progress, because the open level can
-  // lag the token that cancels it by a cycle.
+  // lag the token that cancels it by a cycle. Out of our own reset we take
+  // no restart until the core has withdrawn its opening, because our reset
+  // token can match the core's by chance while an old opening still stands.
   logic       need_learn, restart, open_now;
   logic [1:0] learn_wait;
 
-  assign restart  = (need_learn || token_sync != token_ack) && learn_wait == 2'd2;
+  assign restart  = (need_learn ? !open_sync : token_sync != token_ack) && learn_wait == 2'd2;
   assign open_now = open_sync && !open && !need_learn && token_sync == token_ack && learn_wait == 2'd0;
 
   // The commit decision is taken in the cycle after the CRC word, from
@@ -156,7 +159,9 @@ module ingress_deframe
       overflow_toggle <= 1'b0;
       resync_toggle   <= 1'b0;
     end else begin
-      running <= 1'b1;
+      // Running stays low until the first restart, so the core side sees
+      // our reset even when it was too short to sample.
+      running <= !need_learn;
 
       // The sequence compare is registered. The expected value changes only
       // at a commit or a restart, and a restart aborts the block, so the next
@@ -200,7 +205,9 @@ module ingress_deframe
       if (commit) expect_seq <= expect_seq + 1'b1;
 
       // restart closes and aborts the block in progress, open reopens
-      if (need_learn || token_sync != token_ack) begin
+      if (need_learn && open_sync) begin
+        learn_wait <= '0;
+      end else if (need_learn || token_sync != token_ack) begin
         learn_wait <= learn_wait + 1'b1;
       end
       if (restart) begin
@@ -235,5 +242,20 @@ module ingress_deframe
       end
     end
   end
+
+`ifndef SYNTHESIS
+  // Credit is meant to keep the store from ever filling, so a block that
+  // finds it full stops the simulation even though the design survives it.
+  // A store held in reset by the core side is no overflow.
+  logic full, full_at_check;
+
+  always @(posedge clk) begin
+    if (!in_block && is_header) full <= wr_run && !wr_space;
+    full_at_check <= full;
+    if (rst_n && accept && !room_at_check && full_at_check)
+      $error("ingress_deframe: block %0d of epoch %0d arrived with the store full",
+             expect_seq, hdr_epoch);
+  end
+`endif
 
 endmodule

@@ -122,7 +122,7 @@ module link_rx #(
 
   // block check
   logic        running;
-  logic        wr_space, wr_word_en, wr_commit;
+  logic        wr_space, wr_run, wr_word_en, wr_commit;
   logic [5:0]  wr_word_addr;
   logic [63:0] wr_word_data;
   logic [29:0] wr_desc;
@@ -133,7 +133,7 @@ module link_rx #(
     .aligned_in(aligned_words), .data_in(lane_word[LANES-2:0]), .frame_in(lane_word[LANES-1]), .frame_error,
     .token_sync(token_rx), .epoch_sync(epoch_rx), .open_sync(open_rx), .token_ack, .open(open_ack),
     .running,
-    .wr_space, .wr_word_en, .wr_word_addr, .wr_word_data, .wr_commit, .wr_desc,
+    .wr_space, .wr_run, .wr_word_en, .wr_word_addr, .wr_word_data, .wr_commit, .wr_desc,
     .crc_toggle, .frame_toggle, .gap_toggle, .overflow_toggle, .resync_toggle
   );
 
@@ -143,14 +143,12 @@ module link_rx #(
   logic [5:0]  rd_word_addr;
   logic [63:0] rd_word_data;
 
-  /* verilator lint_off PINCONNECTEMPTY */
   ingress_block_fifo u_store (
-    .wr_clk(link_rx_clk), .wr_rst_n(rx_rst_n), .wr_space, .wr_run(),
+    .wr_clk(link_rx_clk), .wr_rst_n(rx_rst_n), .wr_space, .wr_run,
     .wr_word_en, .wr_word_addr, .wr_word_data, .wr_commit, .wr_desc,
     .rd_clk(core_clk), .rd_rst_n(core_rst_n), .rd_avail, .rd_run, .rd_desc,
     .rd_word_en, .rd_word_addr, .rd_word_data, .rd_pop
   );
-  /* verilator lint_on PINCONNECTEMPTY */
 
   // link to core: status levels
   logic aligned_core, running_core, ack_core, open_ack_core, retrain_ack_core;

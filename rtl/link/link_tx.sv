@@ -9,7 +9,7 @@
 // words on the 250 MHz edge clock.
 module link_tx #(
   parameter int CAPACITY = 16,
-  parameter int FRESH_CYCLES = 240
+  parameter int FRESH_CYCLES = 360
 ) (
   // core output stream
   input  logic        core_clk,
@@ -85,12 +85,12 @@ module link_tx #(
   );
 
   // credit messages
-  logic        message_valid, message_train, message_error, reframe;
-  logic [11:0] message_freed;
-  logic [3:0]  message_epoch;
+  logic       message_valid, message_train, message_error;
+  logic [5:0] message_freed;
+  logic [3:0] message_epoch;
 
   credit_receiver u_credit (
-    .clk(link_tx_clk), .rst_n(link_tx_rst_n), .credit_pin(lvds_out_credit), .reframe,
+    .clk(link_tx_clk), .rst_n(link_tx_rst_n), .credit_pin(lvds_out_credit),
     .message_valid, .message_freed, .message_epoch, .message_train, .message_error
   );
 
@@ -107,7 +107,7 @@ module link_tx #(
     .store_run(rd_run), .store_avail(rd_avail), .store_slot(rd_slot),
     .store_descriptor(descriptors[rd_slot]), .store_pop(pop),
     .ram_address(ram_read_address), .ram_data(ram_read_data),
-    .message_valid, .message_freed, .message_epoch, .message_train, .reframe,
+    .message_valid, .message_freed, .message_epoch, .message_train,
     .tx_word, .tx_frame, .running, .training, .epoch, .slot_cut, .block_sent, .resync_asked
   );
 
@@ -136,8 +136,9 @@ module link_tx #(
 
   // Status counters. Each event toggles a flop on link_tx_clk, and the
   // counters run on core_clk from the synchronized toggles. Events of one kind
-  // are at least 115 link_tx_clk cycles apart (one credit message), far more
-  // than the five a toggle needs to cross. The counters take only the board
+  // are at least 40 link_tx_clk cycles apart (a bad credit message ends no
+  // sooner than eight bits after its falling edge), far more than the five a
+  // toggle needs to cross. The counters take only the board
   // and lock reset, so they count through a reset of either domain alone.
   localparam int COUNTERS = 4;
 
