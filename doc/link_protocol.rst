@@ -146,7 +146,7 @@ each rule, which must fail.
      - no block committed under one restart delivered after the next
 
 The message model uses 2 blocks a slot, a capacity of 2, counts modulo 4,
-three epochs, two blocks and two credit messages in flight. Its three epochs
+three epochs, two blocks and one credit message in flight. Its three epochs
 stand for the sixteen of the links. It assumes that a block sees at most two
 epoch changes between the sender's last valid message and the block check,
 and a credit message at most one in flight. This holds because every
@@ -164,28 +164,48 @@ messages. The pipeline model leaves out the core's credit accounting.
 .. list-table:: Known-bad variants and what catches them
    :header-rows: 1
 
-   * - Variant
+   * - Model and variant
      - Caught by
-   * - literal compare ``n < freed + capacity``
+   * - credit 1: literal compare ``n < freed + capacity``
      - liveness
-   * - new epoch announced before the link is aligned again
+   * - credit 2: no training request, so a new epoch is announced before the link is aligned
      - liveness
-   * - receiver reset restarts its credit in the same epoch
+   * - credit 3: receiver reset restarts its credit in the same epoch
      - in-order assertion
-   * - frame pattern error keeps the aligned state
+   * - credit 4: frame pattern error keeps the aligned state
      - liveness
-   * - sender keeps its count after a mid-slot epoch change
-     - liveness
-   * - stuck frame pair not a fault
-     - liveness
-   * - sender keeps a stale epoch
-     - invariant or liveness
-   * - sender not held while an epoch is pending
-     - FIFO overflow assertion
-   * - a restart does not abort the block in progress (pipeline)
+   * - credit 5: sender keeps its count after a mid-slot epoch change
      - in-order assertion
-   * - core opens with blocks of the old epoch still queued (pipeline)
+   * - credit 6: stuck frame pair not a fault
+     - liveness
+   * - credit 7: a fault advances an epoch that was never announced
+     - liveness
+   * - credit 8: sender keeps an expired epoch
+     - liveness
+   * - credit 9: sender not held while an epoch is pending
+     - FIFO overflow or in-order assertion
+   * - credit 10: link side restarts out of its own reset before the core has closed
      - in-order assertion
+   * - pipeline 1: a restart does not abort the block in progress
+     - in-order assertion
+   * - pipeline 2: core opens with blocks of the old epoch still queued
+     - in-order assertion
+
+.. list-table:: Model runs (``make model``, 2 threads each, on a loaded 15-core machine)
+   :header-rows: 1
+
+   * - Run
+     - States
+     - Time
+   * - message model, design
+     - 4,853,988
+     - 122 s
+   * - message model, slowest bad variant (7)
+     - 11,538,336
+     - 203 s
+   * - pipeline model, design
+     - 40,434
+     - 1 s
 
 Counterexamples found while the models were written, and the rule each one
 added:
@@ -211,6 +231,9 @@ added:
    * - A sender that missed several epochs trusts an old epoch and holds for good.
      - sender freshness limit
      - ``credit_lost_5us``
+   * - A link-domain reset returns the link side's token to a value that differs from the core's, the link side takes it as a restart and reopens under the old opening, and the next block is out of order.
+     - link side takes no restart out of its own reset until the core has closed
+     - ``link_rx_reset_alone``
    * - Two restarts within one block leave the token unchanged, so a block checked under the old incarnation is committed.
      - a restart aborts the block in progress
      - ``core_reset_twice``

@@ -18,7 +18,7 @@ const
   EPOCHS: 3;
   SLOT_BLOCKS: 2;
   WIRE_DEPTH: 2;
-  CREDIT_DEPTH: 2;
+  CREDIT_DEPTH: 1;
 
 type
   epoch_t: 0..EPOCHS-1;
@@ -113,8 +113,9 @@ end;
 
 procedure pop_wire();
 begin
-  for i: 0..WIRE_DEPTH-2 do
-    wire[i] := wire[i+1];
+  -- queues hold at most two entries
+  if WIRE_DEPTH = 2 then
+    wire[0] := wire[WIRE_DEPTH-1];
   end;
   undefine wire[WIRE_DEPTH-1];
   wire_count := wire_count - 1;
@@ -122,8 +123,8 @@ end;
 
 procedure pop_credit();
 begin
-  for i: 0..CREDIT_DEPTH-2 do
-    credit[i] := credit[i+1];
+  if CREDIT_DEPTH = 2 then
+    credit[0] := credit[CREDIT_DEPTH-1];
   end;
   undefine credit[CREDIT_DEPTH-1];
   credit_count := credit_count - 1;

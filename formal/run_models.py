@@ -12,7 +12,9 @@ import time
 
 HERE = pathlib.Path(__file__).resolve().parent
 
-# model, variant, text the verdict must contain (variant 0 is the design)
+# model, variant, text the verdict must contain (variant 0 is the design); the
+# search runs on several threads, so a safety variant may trip either assertion
+SAFETY = ("block FIFO overflow", "block out of order within an epoch")
 RUNS = [
     ("link_credit", 0, "No error found."),
     ("link_credit", 1, 'liveness property "a whole slot is delivered once faults stop" violated'),
@@ -23,7 +25,7 @@ RUNS = [
     ("link_credit", 6, 'liveness property "a whole slot is delivered once faults stop" violated'),
     ("link_credit", 7, 'liveness property "a whole slot is delivered once faults stop" violated'),
     ("link_credit", 8, 'liveness property "a whole slot is delivered once faults stop" violated'),
-    ("link_credit", 9, "block FIFO overflow"),
+    ("link_credit", 9, SAFETY),
     ("link_credit", 10, "block out of order within an epoch"),
     ("link_rx_pipe", 0, "No error found."),
     ("link_rx_pipe", 1, "block out of order after a restart"),
@@ -60,7 +62,8 @@ def run_one(model, variant, expect, build, limit, threads):
     if variant == 0:
         ok = found and result.returncode == 0 and states is not None
     else:
-        ok = (not found) and result.returncode != 0 and expect in log
+        expected = expect if isinstance(expect, tuple) else (expect,)
+        ok = (not found) and result.returncode != 0 and any(text in log for text in expected)
     detail = f"{states.group(1)} states" if states else "no state count in the output"
     if not ok:
         verdict = re.search(r"Status:\s*\n\s*\n\s*(.*)", log)
