@@ -73,8 +73,9 @@ That is -10 dB at the edge of the main lobe (1.33 taps), -24 dB at 7 taps and
 never below -33.6 dB. The window is taps 46 to 57 (``NW_START`` 46,
 ``NW_LEN`` 12). It starts 7.6 taps after a path at the limit and ends 7 taps
 before the wrap-around of a path at 0 µs, so both sides reach it at -24 dB
-or less. A path at 8 µs would sit at tap 61.4, inside the window, which is why
-the set stops at 5 µs.
+or less. A path at 6 µs would sit at tap 46, inside the window, and one at
+8 µs (tap 61.4) would reach the window's upper taps through its near
+sidelobes at about -20 dB, which is why the set stops at 5 µs.
 
 Noise estimate
 --------------
@@ -84,9 +85,9 @@ window sums of a group and corrects it for the bias of that order statistic.
 The correction cannot come from a chi-square table, because zero padding 48
 points to 64 correlates neighbouring taps. ``lmmse.noise_correction`` draws
 20,000 noise-only groups through the same transform and gives a factor of
-1.843, so::
+1.8432, so::
 
-    NOISE_CORR = round(1.843 / (16 × 12) × 2^22) = 40,265
+    NOISE_CORR = round(1.8432 / (16 × 12) × 2^22) = 40,265
 
 A test repeats this derivation and compares it with the package value.
 
@@ -213,8 +214,8 @@ input) sets the other end.
      - 15 dB
    * - ``PWR_SHIFT``
      - 3
-     - 2 × 131,071² / 8 < 2^32
-     - never saturates
+     - 2 × 131,072² / 8 = 2^32
+     - saturates only with I and Q both at -131,072, which the IFFT headroom keeps out of reach
 
 The IFFT has the least headroom, so it takes the most shifts. Five of its six
 stages halve, and the unshifted last stage leaves no intermediate value above
