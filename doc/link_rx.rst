@@ -175,33 +175,44 @@ block is committed when the CRC matches, the header carries ``B5``, the link
 side is open and not blocked, the epoch is the one of the last restart and
 the sequence number is the next expected. The checks are registered in the
 CRC word cycle, because the next header may arrive in the cycle after it. A
-block of an older epoch is dropped silently. A CRC error, a sequence gap, a full store or
-a frame pattern error closes the link side (blocked) and flips that fault's
-toggle towards the core. An idle word with the resync bit flips the resync
+block of an older epoch is dropped silently. A CRC error, a sequence gap, a
+full store or a frame pattern error closes the link side (blocked) and flips
+that fault's toggle towards the core. Credit should never let a block find
+the store full, so in simulation that case also stops the run with an error
+(``ingress_deframe``), unless the store is held in reset by the core side. An idle word with the resync bit flips the resync
 toggle, at most once per 64 cycles. A frame pattern error also clears the
 aligned state and starts training.
 
 ``credit_sender`` follows Link flow control and recovery. A fault, a resync, a
 drop of the link domain's running flag or leaving ``core_clk`` reset moves to
-the next epoch, or restarts the current one if it was never announced. The
-restart request (a toggle with the epoch beside it) is sent only when the
-previous request has been acknowledged. Once the link side has acknowledged
-the restart, is aligned and the store is empty for 4 cycles running, the core
-raises open. When the link side acknowledges the open, the epoch is announced
-with a freed count of zero and the training request clears. An announced
-epoch is held until one whole message has carried it, and a fault in that
-time moves the epoch when the hold ends.
+the next epoch, or restarts the current one if it was never announced, and
+withdraws the opening in the same cycle. The restart request (a toggle with
+the epoch beside it) is sent only when the previous request has been
+acknowledged, and a simulation check in ``credit_sender`` stops the run if
+the token ever toggles with a request outstanding. Once the link side has
+acknowledged the restart, is aligned and the store is empty for 4 cycles
+running, the core raises open. When the link side acknowledges the open, the
+epoch is announced with a freed count of zero and the training request
+clears. An announced epoch is held until one whole message has carried it,
+and a fault in that time moves the epoch when the hold ends.
 
-Credit messages follow each other without a gap, 23 bits of 2 ``core_clk``
-cycles (920 ns). The CRC-4 is computed bit by bit in wire order over the 17
-data bits, with the register shifted up and the feedback ``crc[3] ^ bit``
-XORed into bits 1 and 0 (``crc4_bit`` in ``rtl/lib/crc_pkg.sv``). Bit 0 of the
-result is sent first. For example, data bits ``0x10000`` (a training request
-with epoch 0 and nothing freed) give the CRC ``0x3``. Because there is no idle
-gap, a receiver that loses framing must hunt bit by bit with the start bit,
-stop bit and CRC. One that waits for the next falling edge after a failed
-message can lock onto a data edge for good when the message content does not
-change.
+Credit messages follow each other without a gap, 24 bits of 2 ``core_clk``
+cycles (960 ns). A message is four zero bits and then the eleven data bits
+and the CRC-4 in five groups of three, each group followed by a one.
+``credit_message`` in ``rtl/lib/crc_pkg.sv`` builds the 24 bits from the data
+bits (freed count modulo 64 in 5:0, announced epoch in 9:6, training request
+in 10), and the sender shifts them out bit 0 first. The CRC-4 is computed bit
+by bit in wire order, with the register shifted up and the feedback
+``crc[3] ^ bit`` XORed into bits 1 and 0 (``crc4_bit``). Bit 0 of the result
+is sent first.
+
+For example, with 1,280 blocks freed in epoch 5 and no training request the
+data bits are ``0x140`` and the CRC is ``0x9``, so the wire carries
+``0000 0001 0001 1011 0011 0011`` (first bit on the left). The body never
+holds more than three zeros in a row, so the four zeros after a one are only
+found at a true message start. The earlier framing with a start and a stop
+bit read this content at offset 19 as a training request in epoch 5 with 4
+blocks freed, and held the link for good.
 
 Slots and drops
 ---------------
@@ -209,9 +220,12 @@ Slots and drops
 ``slot_assembler`` starts a slot at a block of index 0 of the announced
 epoch, then expects the following block indices with the same slot number.
 It sends one sample a cycle, the lower half of each payload word first, and
-pops the block after its last sample. Popping a block of the announced epoch
-while no epoch is pending frees one credit. Blocks of an older epoch, and any
-block while an epoch is pending, are popped without credit.
+pops the block in the cycle its last sample enters the output skid. Only that
+pop frees a credit, and only for a block of the announced epoch while no
+epoch is pending, so the far end cannot overwrite a block that the core is
+still reading. The round trip of a credit can be as short as about 1 µs,
+while the core takes 2.58 µs to read a block. Blocks of an older epoch, and
+any block while an epoch is pending, are popped without credit.
 
 A fault, a block out of place, or the store's read side dropping into reset
 ends the good part of the slot. The rest of the slot goes out as zero samples
@@ -231,7 +245,18 @@ which is 1,024 ``link_rx_clk`` cycles (8.2 µs).
 
 Every domain has its own reset, asserted asynchronously and released by
 ``reset_sync``. The link domain reset is ``link_rst_n`` and the monitor's hold
-combined. The store's two sides restart only when both resets are gone,
+combined.
+
+A reset of the link domain alone returns the restart token, the epoch and
+the open state of ``ingress_deframe`` to their reset values, while the core
+side may still have an epoch open. The token after the reset can then match
+the core's by chance, and the link side would reopen an epoch whose blocks it
+never checked. So after its own reset the link side takes no restart until
+the core has withdrawn its opening, and it keeps its running flag low until
+that first restart. The core side sees the running flag fall through its
+synchronizer, which is a fault, so it closes, moves to the next epoch and
+restarts the link side as after any other fault. Holding the flag low also
+means a reset too short for ``core_clk`` to sample is still seen. The store's two sides restart only when both resets are gone,
 because ``async_fifo_ctrl`` resets both sides on either reset. A side in reset
 shows no space and no block. The slot assembler's ``in_valid`` comes from
 ``chest_skid`` and is low in reset.
@@ -242,7 +267,7 @@ shows no space and no block. The slot assembler's ``in_valid`` comes from
    * - Reset
      - Effect
    * - link domain (``link_rst_n`` or clock loss)
-     - store cleared, slot dropped, new epoch after retraining
+     - store cleared, slot dropped, running flag low until the core has closed, new epoch after retraining
    * - ``core_clk`` domain
      - store cleared, credit line idles high during the reset, new epoch on leaving it (the epoch registers survive)
    * - far end
@@ -262,7 +287,7 @@ Clock crossings
      - eight-block store, Gray block pointers through ``sync_bits``. A descriptor is written in the cycle of its push and read without a clock after the pointer has crossed.
    * - ``link_rx_clk`` to ``core_clk``
      - aligned, running, restart and open acknowledges, retrain acknowledge
-     - ``sync_bits``, two stages
+     - ``sync_bits``, two stages. Running falls at a link domain reset and stays low until the first restart after it.
    * - ``link_rx_clk`` to ``core_clk``
      - CRC, frame, gap, overflow, resync and training-failure toggles
      - ``sync_bits``, three stages, so a link reset shows as not running before its toggles clear. Each toggle changes at most once per block (528 ns).
@@ -288,8 +313,8 @@ Store depth
 The store holds 8 blocks of 64 payload words (32 kbit, two DP16KD), which is
 the input link capacity of the interface specification. It must cover the
 credit round trip while the core drains it. A freed block reaches the far end
-after at most one message period of waiting, one message (920 ns each) and
-its decoding, about 1.9 µs. The next block then needs 66 words (528 ns) on
+after at most one message period of waiting, one message (960 ns each) and
+its decoding, about 2.0 µs. The next block then needs 66 words (528 ns) on
 the wire and a few cycles in the deframer, about 2.5 µs in all. The core
 drains one block in 129 cycles, 2.58 µs at 50 MHz. One block of credit in
 flight would therefore almost keep the core busy, and two blocks always do.
@@ -386,6 +411,30 @@ and a host retrain, each in mid-slot and followed by three good slots.
      - one wrong sample after a link domain reset, fixed
    * - Verilator, a bug planted in the word select (offset -1 read as 0)
      - fail, no good slot within 400 µs
+   * - Verilator, short slots, clock phases 0.3, 0.6, 0.9 and 1.5 ns, four seeds, with the 24-bit credit messages
+     - pass, 25 good and 5 dropped slots each, one bad credit message at the far end (cut by the ``core_clk`` reset)
+   * - Icarus, clock phase 0.9 ns, with the 24-bit credit messages
+     - pass, 25 good and 5 dropped slots, no unknown bit on the checked outputs once the resets were released
+
+The rows above the last two were run before the credit messages moved to the
+four-zero sync. For the last two the far end's decoder was rewritten for the
+new format, with the three-period expiry of its epoch. The full-slot run and
+the planted bug were not repeated.
+
+The credit framing has its own tests, run by ``tests/unit/run_credit.sh``.
+``credit_framing.py`` decodes every one of the 2,048 contents from each of
+the 24 bit offsets, and with one flipped bit anywhere in three messages, with
+a hunting decoder at bit level. It finds no wrong message and a lock within
+two messages, and the same search counts the 11,006 contents that the old
+framing read as a training request. ``tb_credit_sender`` runs
+``credit_sender`` through power-on, training, 150 freed blocks (the count
+wraps twice), a fault with the restart acknowledge held back for 300 cycles
+and a second fault meanwhile, a link domain reset and a ``core_clk`` reset,
+and decodes its line with ``credit_receiver``. Every decoded message matched
+the sender's state at the start of the message, and the token never toggled
+with a request outstanding. A planted bug that toggles without waiting for
+the acknowledge stops it with the check's error, and one that sends a 5-bit
+freed count fails 43 checks.
 
 Bring-up takes 8.2 µs of clock hold, 37 µs of training and about 0.3 µs for
 the restart, open and announcement.

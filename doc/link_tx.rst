@@ -97,13 +97,14 @@ Ports
    * - ``tx_slots_cut[7:0]``, ``tx_credit_errors[7:0]``
      - ``core_clk``
      - slots that were started or skipped and not finished, credit messages
-       with a bad start, stop or CRC-4
+       with a group not followed by a one or with a bad CRC-4
 
 The counters wrap and are cleared only by ``store_rst_n``, so they keep
 counting through a reset of either clock domain alone. Each event toggles a
 flop on ``link_tx_clk`` and the counter runs on ``core_clk`` from the
-synchronized toggle. Events of one kind are at least one credit message (115
-``link_tx_clk`` cycles) apart, far more than the five cycles a toggle needs
+synchronized toggle. Events of one kind are at least 40 ``link_tx_clk``
+cycles apart (a bad credit message ends no sooner than eight bits after the
+falling edge that started it), far more than the five cycles a toggle needs
 to be seen.
 
 Store depth
@@ -122,8 +123,8 @@ Two block slots would keep the core running while credit is there, one
 being filled and one being sent. We use four, so that the core can run three
 blocks (7.7 µs of output at full rate) ahead of the link when credit is late,
 for example after an epoch change. The far end holds 16 blocks (33 µs of link
-time), against a credit loop of at most 1.9 µs (a freed block is named by the
-next message, which starts within 0.92 µs and takes 0.92 µs). So credit never
+time), against a credit loop of about 2 µs (a freed block is named by the
+next message, which starts within 0.96 µs and takes 0.96 µs). So credit never
 holds the sender while the far end drains at link rate.
 
 When the far end withholds credit, the store fills, ``out_ready`` falls and
@@ -204,10 +205,15 @@ Credit receiver
 ---------------
 
 The credit pair passes a two-flop synchronizer and is sampled every 8 ns,
-five samples a 40 ns bit. A message starts at a falling edge after a high
-sample. From that sample on, each bit is the majority of its samples 1, 2
-and 3, and the message is taken when its stop bit is high and its CRC-4
-matches.
+five samples a 40 ns bit. A message is four zeros and then five groups of
+three bits, each followed by a one (see Credit messages in the interface
+specification). The body never holds four zeros in a row, so ``credit_receiver``
+hunts for a falling edge that is followed by four zero bits and takes the bit
+timing from that edge. Each bit is the majority of its samples 1, 2 and 3. A
+one during the sync sends the receiver back to hunting, with that one as the
+level before the next edge. A group that is not followed by a one ends the
+message as bad, and so does a wrong CRC-4 after the last group. Either way
+the receiver hunts again, and the error is counted.
 
 The first sample that shows a falling edge comes 0 to 8 ns after the edge,
 or up to 16 ns after it when the synchronizer resolves late. Samples 1 and 2
@@ -216,22 +222,12 @@ move by up to 8 ns (a fifth of a bit) from its nominal place before the
 majority can fail. A frequency error of 200 ppm between the two ends moves
 the last bit by 0.2 ns and does not count.
 
-Messages come back to back, so nothing but the start and stop bits marks
-where one begins. Once a message has passed, the receiver is locked to the
-920 ns message period and takes a start only within 16 ns of where the
-period puts it. A glitch or a bit error then costs at most the messages it
-hits. After four windows without a good message it searches again, taking
-the first falling edge, and after two bad messages in a row it passes over
-one more falling edge than before, which walks through all edges of a
-message.
-
-A message of constant contents can also decode at a wrong bit offset, with a
-CRC-4 that happens to match. This is how a far end that stays in training
-after our reset can look like an idle far end in some other epoch. The
-framer therefore asks the receiver to search again (``reframe``) when it has
-waited 4,096 cycles (33 µs) in resync without seeing a new epoch. This
-breaks the wrong lock, but a wrong lock whose epoch differs from the noted
-one is taken as a new epoch before the timer runs out (see known issues).
+A receiver that starts anywhere in the stream finds the next message start
+that follows a one, so it takes the first message that begins after it
+starts, or the one after that if it starts inside a sync. It therefore locks
+within two messages (1.92 µs) and never takes a message at a false offset. A
+bit error costs the message it hits and at most the next one, when it removes
+the one before a sync.
 
 Sender rules
 ------------
@@ -244,11 +240,21 @@ decisions taken in the RTL.
   its idle words and sends no block, until a message that does not request
   training names another epoch. It then starts counting blocks from 0 in
   that epoch (*run* mode).
-- A block starts only between blocks, in run mode, with the last message no
-  older than 240 cycles (1.92 µs, two message periods and ten cycles for the
-  sampling), naming the current epoch, not requesting training, and with
-  ``(n - freed) mod 4096`` below 16.
-- A message that is older than 240 cycles makes the sender go to resync.
+- A block starts only between blocks, in run mode, within 360 cycles
+  (2.88 µs, three message periods) of the last valid message that named the
+  current epoch, with the last message naming the current epoch and not
+  requesting training, and with ``(n - freed) mod 64`` below 16. Only the low
+  6 bits of the block count enter the compare, and the header still carries
+  the count modulo 4,096.
+- When 360 cycles pass with no message naming the current epoch, the epoch
+  has expired. The sender cuts the rest of its slot and goes to resync with
+  the expired epoch noted, as after its own reset. A message that names the
+  noted epoch does not bring it back, and the next epoch it runs in must be
+  another one. Messages that name another epoch while requesting training do
+  not keep the current epoch alive.
+- A message of another epoch that does not request training is taken in
+  resync only if it is younger than 360 cycles, and the new epoch starts with
+  the age of that message.
 - Credit, freshness and the epoch compare act one cycle after the message
   that changed them, which is the same as the message arriving a cycle
   later. A block in flight when the far end changes its epoch arrives stale
@@ -270,8 +276,7 @@ epoch. Such a block is an orphan: it is not the first block of a slot and no
 slot is in progress. Orphans are popped at up to one every three cycles,
 whatever the credit, so the core never waits for a far end that will not
 take them. The same rule removes the rest of a slot after a reset of
-``link_tx_clk`` alone, and after a resync that followed a stale credit
-message.
+``link_tx_clk`` alone, and after an expired epoch.
 
 ``tx_slots_cut`` counts every slot that was started or skipped and not
 finished. A slot cut in mid-slot counts once, and so does a run of orphans
@@ -306,24 +311,35 @@ Results
      - link_tx_clk MHz
    * - ``make ooc UNIT=egress_framer FREQ=166.7``
      - 1
-     - 184.2
+     - 177.7
    * - ``make ooc UNIT=credit_receiver FREQ=166.7``
      - 1
-     - 215.9
+     - 204.6
    * - ``link_tx`` without the ten I/O cells, with store RAM, ``core_clk`` at
        66.7 MHz, same synthesis settings as the flow
      - 1 to 4
-     - 186.2, 175.2, 175.4, 176.8
+     - 178.7, 184.8, 177.5, 178.1
 
 ``link_tx`` itself cannot run out of context, because nextpnr wants each
 ODDRX2F output on a top-level pin, so the last row used a copy with the I/O
-cells replaced by registers. It used 1,243 LUTs, 512 flip-flops, 6 LUTs of
-distributed RAM (the descriptors) and 2 block RAMs. The first version missed
-the target by up to 40 MHz. The block RAM output (5 ns without its output
-register), a CRC over one word a cycle from the link word register, status
-counters in the link_tx_clk domain, and the start decision on the word
-multiplexer and on the payload counter enables were the long paths, in that
-order, and each was moved as this note describes.
+cells replaced by registers. It used 1,254 LUTs, 475 flip-flops, 6 LUTs of
+distributed RAM (the descriptors) and 2 block RAMs. The figures are for the
+24-bit credit messages and the 6-bit freed count. With the earlier framing
+the same runs gave 184.2 MHz for the framer, 215.9 MHz for the receiver and
+175.2 to 186.2 MHz for ``link_tx``, so the new receiver is a little slower
+and the whole stays above the target on every seed. The critical path of the
+receiver runs from the body register through the CRC-4 compare into the
+message fields (4.9 ns).
+
+The first version of the framer missed the target by up to 40 MHz. The block
+RAM output (5 ns without its output register), a CRC over one word a cycle
+from the link word register, status counters in the link_tx_clk domain, and
+the start decision on the word multiplexer and on the payload counter
+enables were the long paths, in that order, and each was moved as this note
+describes.
+
+The placed run below was made before the change of the credit framing and
+was not repeated.
 
 ``clock_reset`` and ``link_tx`` were also placed and routed together on the
 committed pins (bank 3 pairs of the LPF, ``ref_clk`` on A24). nextpnr put the
@@ -335,8 +351,8 @@ delays of the clock and reset plan. The image packed. The packer alone
 target.
 
 A development testbench (not in the repository) ran ``clock_reset`` and
-``link_tx`` with the simulation models of ``rtl/sim`` against the far-end
-model of the top-level testbench, comparing every delivered slot bit for bit
+``link_tx`` with the simulation models of ``rtl/sim`` against a copy of the
+far-end model of the top-level testbench, comparing every delivered slot bit for bit
 with what the core side sent. It covered plain traffic with random gaps,
 credit withheld for 200 µs, ``link_tx_clk`` reset alone at three points of a
 slot, a credit line stuck high for 30 µs, a 1 µs glitch and 40 single-bit
@@ -345,18 +361,26 @@ alone and a 5 µs loss of the reference clock, with four random seeds. Every
 slot was delivered bit for bit, or lost and counted in ``tx_slots_cut``, or
 (after the far-end fault) lost in the race described under the sender rules.
 The far end was never overrun. Two planted faults (a zero CRC seed and a
-credit compare of ``<=``) made it fail with 12 and 2 failed checks. The
-top-level testbench and the netlist simulation were not run here.
+credit compare of ``<=``) made it fail with 12 and 2 failed checks.
+
+With the 24-bit credit messages, the copy of the far-end model sends the new
+format and the same testbench was run again with seeds 1 to 4. Every check
+passed with seeds 1 and 3 (16,359 and 16,554 checks). Seeds 2 and 4 each
+failed one check: the 5 µs loss of the reference clock cost three slots where
+the check allows two. The RTL from before the change fails seed 4 the same
+way, so this does not come from the change, but its cause has not been
+looked at yet. In the credit noise
+step, 21 to 28 single-bit flips gave as many bad messages and the far end was
+never overrun. The credit framing itself is checked at every bit phase by
+``tests/unit/run_credit.sh`` (see the input link note). The top-level
+testbench and the netlist simulation were not run here.
 
 Known issues
 ------------
 
-- The credit message format has no marker of its start. A wrong lock with
-  constant contents whose epoch differs from the noted one is taken as a new
-  epoch, and the sender then runs in an epoch the far end does not know, with
-  no credit, until the far end's contents change. A guaranteed idle gap
-  longer than a message, or a fixed start pattern, would remove this. The
-  interface owner has to decide.
+- The lock-loss step of the development testbench loses three slots with
+  seeds 2 and 4, one more than its limit, with the RTL before and after the
+  credit framing change.
 - The interface budget rests on assumed far-end figures.
 - The status counters ``tx_slots_cut`` and ``tx_credit_errors`` are 8 bits
   wide at the port, because ``proto_top`` packs them into status words.
