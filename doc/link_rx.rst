@@ -214,6 +214,16 @@ found at a true message start. The earlier framing with a start and a stop
 bit read this content at offset 19 as a training request in epoch 5 with 4
 blocks freed, and held the link for good.
 
+The far end of the input link is not ours, but it must keep the sender rules
+of Link flow control and recovery, and the far-end model of the testbench
+keeps them too. It compares the low 6 bits of its block count with the freed
+count against a capacity of 8. It starts a block only within 2.88 µs (three
+message periods) of the last valid message that named its epoch. After that
+limit, or after its own reset, it drops the rest of its slot, asks for
+resync in every idle word and waits for a message that names an epoch other
+than the one it noted, whatever the freed count of a message naming the
+noted epoch says.
+
 Slots and drops
 ---------------
 
