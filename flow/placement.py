@@ -20,12 +20,13 @@ EMPTY, OTHER = (245, 245, 245), (160, 160, 160)
 
 
 def unit_of(cell):
-    # proto_top children, and chest_core children one level further down
+    # proto_top children, and chest_core children one level further down, with
+    # the copies of a unit in one colour
     parts = cell.split(".")
     if len(parts) < 2:
         return "top"
     if len(parts) > 2 and "core" in parts[0]:
-        return parts[0] + "." + parts[1]
+        return parts[0] + "." + re.sub(r"\[\d+\]$", "", parts[1])
     return parts[0]
 
 
