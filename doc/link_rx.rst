@@ -471,13 +471,19 @@ only.
    * - strobes, input words and training summaries registered, CRC data half in the input stage, commit a cycle after the CRC word
      - 145 to 152 MHz over seeds 1 to 4
      - training state to the 68 select enables, and lane edge tracking, each about 5 ns of routing
+   * - the same with the 24-bit credit messages and the link domain reset rule
+     - 149 to 153 MHz over seeds 1 to 4
+     - unchanged
 
 We stopped at about 150 MHz, 20 % above the 125 MHz that ``link_rx_clk``
 needs. The remaining paths are mostly routing between lanes placed far apart,
 which the pin placement of bank 6 will shorten. ``core_clk`` logic reaches
-about 120 MHz against its 50 MHz. The synthesis gives 2,933 LUT4, 594 CCU2C,
-2,547 flip-flops, 2 DP16KD and 8 DPR16X4, above the requirements' estimate of
-2,600 LUTs for the ingress. Most of it is the 17 lane eye searches and the
+107 to 116 MHz against its 50 MHz (it was about 120 MHz before the credit
+change). Its longest path runs from the store's descriptor read to the start
+decision of the slot assembler, and ``credit_sender`` alone reaches 224.9 MHz
+(``make ooc UNIT=credit_sender``, seed 1). The synthesis of the final RTL
+gives 2,837 LUT4, 591 CCU2C, 2,772 flip-flops, 2 DP16KD and 8 DPR16X4, above
+the requirements' estimate of 2,600 LUTs for the ingress. Most of it is the 17 lane eye searches and the
 status synchronizers.
 
 Not run yet: the top-level place and route with the real I/O cells and the
