@@ -341,12 +341,24 @@ module chest_core
   );
 
   // The info record goes to all four filters and out_format at once. It
-  // moves only on the phase, like every port of noise_select.
+  // moves only on the phase, like every port of noise_select. We register the
+  // ready so that no path runs from the five skids into noise_select. A skid
+  // loses room only by a push, and pushes are four cycles apart, so room seen
+  // a cycle early still holds on the phase.
   logic [N_LAYER:0] info_room;
   logic             info_move;
 
-  assign info_ready = &info_room;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) info_ready <= 1'b0;
+    else info_ready <= &info_room;
+  end
+
   assign info_move = info_valid && info_ready && phase_en;
+
+`ifndef SYNTHESIS
+  info_fits: assert property (@(posedge clk) info_move |-> &info_room)
+    else $error("chest_core: info record moved into a full skid");
+`endif
 
   // group events for trace
   assign evt_group_valid = info_move;
