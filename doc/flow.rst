@@ -67,9 +67,13 @@ design easier to route. Each copy of a unit is synthesized as its own module
 (``read_slang`` names them ``ls_sep$proto_top.u_core...``), so the copies are
 counted separately and then added up per module.
 
-The static placer was quicker than the default simulated-annealing placer on
-a design of this size and used less wire, so ``pnr`` uses it. nextpnr uses one
-core, so ``pnr-seeds`` runs the four seeds side by side.
+The static placer was quicker than the default HeAP placer on a design of
+this size and left less wire, so ``pnr`` uses it. On the full design it
+never spread the RAM cells on two seeds of four (see the second run record),
+so ``flow/pnr.sh`` stops a run after 90 minutes (``PNR_TIMEOUT``) and it
+counts as failed. The committed seed in ``flow/seed`` is one on which it
+converges. nextpnr uses one core, so ``pnr-seeds`` runs the four seeds side
+by side.
 
 Timing closure
 --------------
@@ -86,9 +90,12 @@ Timing closure
 
 We never pass ``--timing-allow-fail`` or ``--lpf-allow-unconstrained``. The
 external clocks have ``FREQUENCY PORT`` lines in the LPF, and nextpnr derives
-the PLL, edge clock and divided clock targets from them. nextpnr does not
-honour false paths, so clock crossings are checked as ordinary paths between
-related clocks, and the crossing logic must meet them.
+the PLL, edge clock and divided clock targets from them. nextpnr reports the
+worst path between each pair of clocks but checks none of them against a
+target, and it has no working false path. ``timing.md`` therefore lists the
+routed delay of the worst path of every crossing beside the period of the
+faster clock, which bounds a Gray-coded pointer, and the crossing list of
+the clock plan is checked against these figures by hand.
 
 nextpnr prints hold violations only when there are some, and never prints a
 worst hold slack. The run records therefore give the number of hold
