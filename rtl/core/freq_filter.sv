@@ -91,7 +91,7 @@ module freq_filter
   logic             fill_bank, info_bank, read_bank;
   logic             dd_take, info_take;
   logic [TWIN_W:0]  clip_i, clip_q;
-  logic             bank_release;
+  logic             bank_release, release_bank;
 
   assign dd_ready = en && !bank_full[fill_bank];
   assign info_ready = en && !info_held[info_bank];
@@ -130,10 +130,10 @@ module freq_filter
         info_bank <= !info_bank;
       end
       if (bank_release) begin
-        bank_full[read_bank] <= 1'b0;
-        info_held[read_bank] <= 1'b0;
-        bank_drop[read_bank] <= 1'b0;
-        bank_events[read_bank] <= '0;
+        bank_full[release_bank] <= 1'b0;
+        info_held[release_bank] <= 1'b0;
+        bank_drop[release_bank] <= 1'b0;
+        bank_events[release_bank] <= '0;
       end
     end
   end
@@ -219,12 +219,35 @@ module freq_filter
   logic [1:0] window_lane;
   logic [3:0] window_waddr;
   logic       load_end;
+  logic       read_next, release_next;
+  logic [1:0] read_lane;
+  logic [3:0] read_waddr;
 
+  // The pilot read runs a cycle behind the loader counters, to keep the block
+  // arithmetic off the RAM address. The bank is released a cycle later for
+  // the same reason, after its last read.
   assign load_end = loading && load_lane == 2'(LANES - 1) && load_tap == 3'd7;
-  assign pilot_re = en && loading && blocks[load_lane].valid;
-  assign pilot_raddr = {read_bank, blocks[load_lane].rank,
-                        first_pilot(blocks[load_lane].jj) + 6'(load_tap)};
-  assign bank_release = en && load_end && plan.last_round;
+  assign pilot_re = en && read_next;
+  assign bank_release = en && release_next;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_next <= 1'b0;
+      release_next <= 1'b0;
+    end else if (en) begin
+      read_next <= loading && blocks[load_lane].valid;
+      release_next <= load_end && plan.last_round;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (en) begin
+      pilot_raddr <= {read_bank, blocks[load_lane].rank, first_pilot(blocks[load_lane].jj) + 6'(load_tap)};
+      read_lane <= load_lane;
+      read_waddr <= {load_half, load_tap};
+      release_bank <= read_bank;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -241,8 +264,8 @@ module freq_filter
       window_we <= 1'b0;
     end else if (en) begin
       window_we <= pilot_re;
-      window_lane <= load_lane;
-      window_waddr <= {load_half, load_tap};
+      window_lane <= read_lane;
+      window_waddr <= read_waddr;
 
       if (round_taken) staged_full <= 1'b0;
 
