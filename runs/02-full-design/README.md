@@ -91,7 +91,9 @@ tried HeAP (the default) on the same netlist and seeds, see the next run.
 
 ## Not checked
 
-No bitstream was packed, because no seed met every clock. The 250 MHz edge
+`make bit` stops because no seed met every clock. Run by hand,
+`ecppack --compress` packed the seed 2 configuration into a 1,553,259-byte
+image without complaint, so the packing step itself works on this design. The 250 MHz edge
 clocks have no fabric paths, so nextpnr gives no figure for them. The
 placement pictures were drawn afterwards from the routed netlists, because
 `flow/pnr.sh` was edited while these runs were going and bash stopped on the
