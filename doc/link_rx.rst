@@ -425,11 +425,13 @@ and a host retrain, each in mid-slot and followed by three good slots.
      - pass, 25 good and 5 dropped slots each, one bad credit message at the far end (cut by the ``core_clk`` reset)
    * - Icarus, clock phase 0.9 ns, with the 24-bit credit messages
      - pass, 25 good and 5 dropped slots, no unknown bit on the checked outputs once the resets were released
+   * - Verilator, full 768-block slots, bring-up, clock lost for 50 µs, far-end reset, host retrain, seeds 3 and 5, with the 24-bit credit messages
+     - pass. The first good slot starts 1.40 ms (0.70 slot periods) after the clock returns. With seed 5 the host retrain cost one slot by a sequence gap, which we have not looked into.
 
-The rows above the last two were run before the credit messages moved to the
-four-zero sync. For the last two the far end's decoder was rewritten for the
-new format, with the three-period expiry of its epoch. The full-slot run and
-the planted bug were not repeated.
+The rows above the last three were run before the credit messages moved to
+the four-zero sync. For the last three the far end's decoder was rewritten
+for the new format, with the three-period expiry of its epoch. The planted
+bug was not repeated.
 
 The credit framing has its own tests, run by ``tests/unit/run_credit.sh``.
 ``credit_framing.py`` decodes every one of the 2,048 contents from each of
