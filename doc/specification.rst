@@ -541,9 +541,9 @@ cells and distributed RAM.
      - 0
      - 6
    * - ``freq_filter``
-     - 87.8
-     - 2,819
-     - 1,951
+     - 92.2
+     - 2,718
+     - 1,969
      - 5
      - 9
    * - ``out_format``
