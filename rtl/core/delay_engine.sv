@@ -422,23 +422,78 @@ module delay_engine
 
   // Threshold and masks, taken on the noise_select phase
   thr_t thr_head;
-  logic thr_head_valid, thr_take;
+  logic thr_head_valid, thr_pop;
 
   de_fifo #(.WIDTH($bits(thr_t)), .DEPTH(2)) u_thr_fifo (
     .clk, .rst_n,
     .push(thr_valid && thr_ready && phase_en),
     .push_data({thr_group, thr_threshold, thr_mask}),
-    .pop(thr_take),
+    .pop(thr_pop),
     .head_valid(thr_head_valid),
     .head_data(thr_head),
     .room(thr_ready),
     .room_next()
   );
 
+  // Selected-vector search
+  //
+  // Both the incoming mask and the vectors left in a group go through the
+  // same two register stages: the lowest set bit of each 8-bit slice, then
+  // the lowest slice. A flat 64-bit priority search was about 24 LUTs deep.
+  typedef struct packed {
+    logic [7:0] any;
+    logic [7:0][2:0] low;
+    logic [7:0][7:0] slice;
+    logic [7:0][7:0] cleared;
+  } slices_t;
+
+  typedef struct packed {
+    logic any;
+    logic [5:0] first;
+    logic [2*N_BEAM-1:0] rest;
+  } search_t;
+
+  function automatic slices_t scan_slices(input logic [2*N_BEAM-1:0] mask);
+    slices_t result;
+    for (int k = 0; k < 8; k++) begin
+      result.slice[k] = mask[8*k +: 8];
+      result.cleared[k] = mask[8*k +: 8] & (mask[8*k +: 8] - 8'd1);
+      result.any[k] = mask[8*k +: 8] != '0;
+      result.low[k] = '0;
+      for (int b = 7; b >= 0; b--)
+        if (mask[8*k + b]) result.low[k] = 3'(b);
+    end
+    return result;
+  endfunction
+
+  // Slices below the lowest busy one are empty, so the rest mask keeps every
+  // slice that has a busy slice below it and clears one bit in the others.
+  function automatic search_t pick_slice(input slices_t slices);
+    search_t result;
+    logic [2:0] index;
+    logic below;
+    index = '0;
+    for (int k = 7; k >= 0; k--)
+      if (slices.any[k]) index = 3'(k);
+    result.any = slices.any != '0;
+    result.first = {index, slices.low[index]};
+    below = 1'b0;
+    for (int k = 0; k < 8; k++) begin
+      result.rest[8*k +: 8] = below ? slices.slice[k] : slices.cleared[k];
+      below = below || slices.any[k];
+    end
+    return result;
+  endfunction
+
   // Transform back of the selected vectors
   logic back_active, back_start, back_advance;
-  logic [2*N_BEAM-1:0] back_left, back_pool;
-  logic [5:0] back_vector, back_point, back_next;
+  logic [2*N_BEAM-1:0] back_left;
+  logic [5:0] back_vector, back_point;
+  logic thr_scan_valid, thr_pick_valid, thr_scan_load, thr_pick_load, thr_take;
+  slices_t thr_scan, left_scan;
+  search_t thr_pick, left_pick;
+  logic [3:0] thr_scan_group, thr_pick_group;
+  logic [PWR_W-1:0] thr_scan_threshold, thr_pick_threshold;
   logic [PWR_W-1:0] back_threshold;
   logic [1:0][2:0] back_rank;
   back_tag_t back_tag0, back_tag1, back_tag2, back_tag3, back_tag4, back_tag5;
@@ -456,12 +511,12 @@ module delay_engine
 
   // A new threshold waits until the last compare of the previous group is
   // done, because back_threshold is shared by the whole pipeline.
-  assign back_start = !back_active && thr_head_valid && tap_state[back_bank] == TAP_FULL
+  assign back_start = !back_active && thr_pick_valid && tap_state[back_bank] == TAP_FULL
                       && !(back_valid1 || back_valid2 || back_valid3 || back_valid4);
   assign back_advance = back_active && back_point == 6'd63;
   assign thr_take = en_back && back_start;
-  assign back_done = en_back && ((back_start && thr_head.mask == '0)
-                                 || (back_advance && back_left == '0));
+  assign back_done = en_back && ((back_start && !thr_pick.any)
+                                 || (back_advance && !left_pick.any));
   assign tap_ren_n = !(en_back && back_active);
   assign tap_raddr = {back_bank, back_vector, back_point};
   assign back_power_flagged = tap_power(back_square_i, back_square_q);
@@ -469,14 +524,38 @@ module delay_engine
   // the borrow maps onto one carry chain, a plain "<" does not
   assign below_threshold = {1'b0, back_power} - {1'b0, back_threshold};
 
-  // lowest selected vector still to do
-  assign back_pool = back_active ? back_left : thr_head.mask;
+  // threshold record, two stages behind the FIFO head
+  assign thr_pick_load = !thr_pick_valid || thr_take;
+  assign thr_scan_load = !thr_scan_valid || thr_pick_load;
+  assign thr_pop = en_back && thr_scan_load;
 
-  always_comb begin
-    back_next = '0;
-    for (int v = 2 * N_BEAM - 1; v >= 0; v--)
-      if (back_pool[v]) back_next = 6'(v);
-  end
+  always_ff @(posedge clk_back or negedge rst_n)
+    if (!rst_n) begin
+      thr_scan_valid <= 1'b0;
+      thr_pick_valid <= 1'b0;
+    end else if (en_back) begin
+      if (thr_scan_load) thr_scan_valid <= thr_head_valid;
+      if (thr_pick_load) thr_pick_valid <= thr_scan_valid;
+    end
+
+  always_ff @(posedge clk_back)
+    if (en_back) begin
+      if (thr_scan_load) begin
+        thr_scan <= scan_slices(thr_head.mask);
+        thr_scan_group <= thr_head.group;
+        thr_scan_threshold <= thr_head.threshold;
+      end
+      if (thr_pick_load) begin
+        thr_pick <= pick_slice(thr_scan);
+        thr_pick_group <= thr_scan_group;
+        thr_pick_threshold <= thr_scan_threshold;
+      end
+
+      // back_left changes once a vector, so its search has settled long
+      // before the vector ends
+      left_scan <= scan_slices(back_left);
+      left_pick <= pick_slice(left_scan);
+    end
 
   assign back_tag0 = {back_vector[5], back_rank[back_vector[5]],
                       back_vector[5] ? back_left[63:32] == '0 : back_left[31:0] == '0,
@@ -502,15 +581,17 @@ module delay_engine
       back_valid4 <= back_valid3;
       back_valid5 <= back_valid4;
       if (back_active) back_point <= back_point + 1'b1;
-      if (back_start && thr_head.mask != '0) begin
+      if (back_start && thr_pick.any) begin
         back_active <= 1'b1;
         back_rank <= '0;
+        back_vector <= thr_pick.first;
+        back_left <= thr_pick.rest;
       end
-      if ((back_start && thr_head.mask != '0) || (back_advance && back_left != '0)) begin
-        back_vector <= back_next;
-        back_left <= back_pool & (back_pool - 1'b1);
+      if (back_advance && left_pick.any) begin
+        back_vector <= left_pick.first;
+        back_left <= left_pick.rest;
+        back_rank[back_vector[5]] <= back_rank[back_vector[5]] + 1'b1;
       end
-      if (back_advance && back_left != '0) back_rank[back_vector[5]] <= back_rank[back_vector[5]] + 1'b1;
       if (back_done) begin
         back_active <= 1'b0;
         back_bank <= !back_bank;
@@ -519,7 +600,7 @@ module delay_engine
 
   always_ff @(posedge clk_back)
     if (en_back) begin
-      if (back_start) back_threshold <= thr_head.threshold;
+      if (back_start) back_threshold <= thr_pick_threshold;
       back_tag1 <= back_tag0;
 
       back_tag2 <= back_tag1;
@@ -644,9 +725,26 @@ module delay_engine
   assign back_meta = tap_meta[back_bank];
 
   always @(posedge clk)
-    if (thr_take && thr_head.group != back_meta.group)
+    if (thr_take && thr_pick_group != back_meta.group)
       $error("delay_engine %0d: threshold of group %0d on the taps of group %0d", ENGINE,
-             thr_head.group, back_meta.group);
+             thr_pick_group, back_meta.group);
+
+  // The left search is two stages behind back_left, which must not matter.
+  logic [5:0] left_lowest;
+
+  always_comb begin
+    left_lowest = '0;
+    for (int v = 2 * N_BEAM - 1; v >= 0; v--)
+      if (back_left[v]) left_lowest = 6'(v);
+  end
+
+  always @(posedge clk)
+    if (en_back && back_advance
+        && (left_pick.any != (back_left != '0)
+            || (left_pick.any && (left_pick.first != left_lowest
+                                  || left_pick.rest != (back_left & (back_left - 1'b1))))))
+      $error("delay_engine %0d: stale beam search at the end of vector %0d", ENGINE,
+             back_vector);
 
   final
     if (worst_loop != 0)
