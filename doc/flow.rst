@@ -131,7 +131,10 @@ nextpnr-ecp5, ecppack and the Trellis database are present, and runs
 ``make test``. That runs ``lint``, ``pins``, ``pytest``, ``sim-short``,
 ``synth``, ``pack`` and ``mutation`` one after another, carries on past a
 failure, and ends with a line such as ``checks: 7 passed, 0 failed``. It aims
-at 20 minutes. Full place and route is not part of CI.
+at 20 minutes. One run from a fresh clone took 31 minutes while four
+place-and-route runs and other simulations shared the machine, most of it in
+the top-level testbenches, with synthesis about 4 minutes and the planted-bug
+check about 1 minute. Full place and route is not part of CI.
 
 Planted bugs
 ------------
