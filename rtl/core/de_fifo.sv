@@ -16,30 +16,32 @@ module de_fifo #(
 
   localparam int PW = $clog2(DEPTH);
 
-  logic [DEPTH-1:0][WIDTH-1:0] store;
-  logic [PW-1:0] write_ptr, read_ptr;
-  logic [PW:0] count, count_next;
+  logic [DEPTH-1:0][WIDTH-1:0] store, shifted;
+  logic [PW:0] count, count_next, fill;
   logic take;
 
   // A pop of an empty FIFO is ignored. room is low in reset, so the port
   // refuses transfers until the first edge after reset ends.
   assign take = pop && head_valid;
   assign count_next = count + (PW+1)'(push) - (PW+1)'(take);
-  assign head_data = store[read_ptr];
+
+  // The entries shift down on a pop, so the head is always entry 0 and
+  // leaves straight from its flops instead of through a read mux.
+  assign fill = count - (PW+1)'(take);
+  assign head_data = store[0];
+  assign shifted = store >> WIDTH;
 
   always_ff @(posedge clk)
-    if (push) store[write_ptr] <= push_data;
+    for (int i = 0; i < DEPTH; i++)
+      if (push && fill == (PW+1)'(i)) store[i] <= push_data;
+      else if (take) store[i] <= shifted[i];
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      write_ptr <= '0;
-      read_ptr <= '0;
       count <= '0;
       head_valid <= 1'b0;
       room <= 1'b0;
     end else begin
-      if (push) write_ptr <= (write_ptr == PW'(DEPTH - 1)) ? '0 : write_ptr + 1'b1;
-      if (take) read_ptr <= (read_ptr == PW'(DEPTH - 1)) ? '0 : read_ptr + 1'b1;
       count <= count_next;
       head_valid <= count_next != '0;
       room <= count_next < (PW+1)'(DEPTH);

@@ -68,18 +68,35 @@ module noise_select
   } state_t;
 
   // Unit enable, changed only on the phase
+  //
+  // The step enable reaches every register of the unit. We keep one registered
+  // copy of unit_en for the control, the window list and each layer list, so
+  // that each step net drives a few hundred flops from close by. phase_en
+  // itself cannot be registered here without moving the step off the phase.
+  localparam int COPIES = N_LAYER + 2;
+  localparam int CONTROL = N_LAYER;
+  localparam int WINDOW = N_LAYER + 1;
+
   logic [1:0] thr_room;
   logic info_room;
-  logic unit_en, step;
+  logic [COPIES-1:0] unit_en, step;
   logic clk_unit;
 
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) unit_en <= 1'b0;
-    else if (phase_en) unit_en <= thr_room[0] && thr_room[1] && info_room;
+  // The copies load every cycle rather than on the phase, because yosys
+  // merges flops that share an enable even when they are marked keep.
+  logic unit_en_next;
 
-  assign step = phase_en && unit_en;
+  assign unit_en_next = phase_en ? thr_room[0] && thr_room[1] && info_room : unit_en[CONTROL];
 
-  chest_clkgate u_gate (.clk, .en(step), .test_en(1'b0), .gclk(clk_unit));
+  for (genvar c = 0; c < COPIES; c++) begin : g_enable
+    (* keep *) always_ff @(posedge clk or negedge rst_n)
+      if (!rst_n) unit_en[c] <= 1'b0;
+      else unit_en[c] <= unit_en_next;
+
+    assign step[c] = phase_en && unit_en[c];
+  end
+
+  chest_clkgate u_gate (.clk, .en(step[CONTROL]), .test_en(1'b0), .gclk(clk_unit));
 
   // Input registers, one per engine
   vec_t record [2];
@@ -105,12 +122,14 @@ module noise_select
   // record waits until the group is finished.
   logic [1:0] open;
   vec_t current;
-  logic take;
+  logic collecting;
+  logic [COPIES-1:0] take;
 
   assign open = record_valid & ~engine_done;
   assign pick = !open[0];
-  assign take = step && state == COLLECT && open != '0;
-  assign record_take = {take && pick, take && !pick};
+  assign collecting = state == COLLECT && open != '0;
+  assign take = step & {COPIES{collecting}};
+  assign record_take = {take[CONTROL] && pick, take[CONTROL] && !pick};
   assign current = record[pick];
 
   // Smallest window sums, ascending
@@ -132,7 +151,7 @@ module noise_select
   logic [N_LAYER-1:0][N_SEL-1:0] top_used;
   logic [N_LAYER-1:0] scan_hit;
   logic [4:0] scan_beam;
-  logic clear_lists;
+  logic [N_LAYER-1:0] clear_lists;
   logic [N_LAYER-1:0][N_BEAM-1:0] mask;
   logic [N_LAYER-1:0][N_SEL-1:0][4:0] beams;
 
@@ -152,11 +171,11 @@ module noise_select
 
     assign scan_hit[l] = |hit;
 
-    assign insert = take && current.layer == l && above[N_SEL-1];
+    assign insert = take[l] && current.layer == l && above[N_SEL-1];
 
     always_ff @(posedge clk_unit or negedge rst_n)
       if (!rst_n) top_used[l] <= '0;
-      else if (clear_lists) top_used[l] <= '0;
+      else if (clear_lists[l]) top_used[l] <= '0;
       else if (insert) top_used[l] <= {top_used[l][N_SEL-2:0], 1'b1};
 
     always_ff @(posedge clk_unit)
@@ -172,8 +191,8 @@ module noise_select
     logic [2:0] rank;
 
     always_ff @(posedge clk_unit)
-      if (step && state == THRESHOLD) rank <= '0;
-      else if (step && state == SCAN) begin
+      if (step[l] && state == THRESHOLD) rank <= '0;
+      else if (step[l] && state == SCAN) begin
         layer_mask <= {scan_hit[l], layer_mask[N_BEAM-1:1]};
         if (scan_hit[l]) begin
           layer_beams[rank] <= scan_beam;
@@ -203,10 +222,10 @@ module noise_select
       low_used <= '0;
       noise_total <= '0;
       first <= 1'b1;
-    end else if (step) begin
+    end else if (step[CONTROL]) begin
       case (state)
         COLLECT: begin
-          if (take) begin
+          if (take[CONTROL]) begin
             engine_done[pick] <= current.last;
             first <= 1'b0;
 
@@ -235,11 +254,14 @@ module noise_select
 
   // list contents, shifted up behind the insert point
   always_ff @(posedge clk_unit)
-    if (take) begin
+    if (take[WINDOW]) begin
       if (low_below[0]) low_sum[0] <= current.window;
       for (int i = 1; i < NOISE_Q; i++)
         if (low_below[i]) low_sum[i] <= low_below[i-1] ? low_sum[i-1] : current.window;
+    end
 
+  always_ff @(posedge clk_unit)
+    if (take[CONTROL]) begin
       group <= current.group;
       slot <= current.slot;
       drop <= current.drop || (!first && drop);
@@ -247,7 +269,7 @@ module noise_select
 
   // Noise, threshold and class
   always_ff @(posedge clk_unit)
-    if (step) begin
+    if (step[CONTROL]) begin
       case (state)
         NOISE: begin
           noise_product <= $bits(noise_product)'(noise_total) * $bits(noise_product)'(NOISE_CORR)
@@ -273,14 +295,14 @@ module noise_select
       endcase
     end
 
-  assign clear_lists = step && state == SEND;
+  assign clear_lists = step[N_LAYER-1:0] & {N_LAYER{state == SEND}};
 
   // Outputs
   logic [1:0] thr_push;
   logic info_push;
 
-  assign thr_push = {2{step && state == SEND}};
-  assign info_push = step && state == SEND;
+  assign thr_push = {2{step[CONTROL] && state == SEND}};
+  assign info_push = step[CONTROL] && state == SEND;
 
   for (genvar e = 0; e < 2; e++) begin : g_engine_out
     de_fifo #(.WIDTH($bits(thr_t)), .DEPTH(2)) u_thr_fifo (
