@@ -275,7 +275,19 @@ Each delay-domain unit registers its enable from the room left in its output
 FIFOs, and each FIFO keeps one place for the word that can still arrive in
 the cycle after the enable falls. The enable of a delay engine is
 registered three times, for the corner-turn writers, the IFFT side and the
-transform back, to split its fan-out.
+transform back, to split its fan-out. ``noise_select`` keeps six copies of its
+enable, one for each layer's beam list, one for the window list and one for
+the control and finishing steps, and each part steps on ``phase_en`` and its
+own copy. The copies are loaded in every cycle with the value the enable will
+have after the next phase, so they never differ.
+
+The ``thr`` record passes two register stages behind the engine's FIFO. The
+first finds the lowest selected vector in each eighth of the 64-bit mask and
+the second picks the lowest eighth, so the transform back starts two cycles
+after the record reaches the head of the FIFO. The same two stages run on
+the vectors still to do while a vector goes through, which leaves them 62
+cycles to settle, and ``delay_engine`` checks in simulation that their result
+is current at the end of every vector.
 
 The shared transform ``chest_fft`` runs one step for every enabled cycle with
 ``in_valid`` high. Its stages find their place in a frame by counting the
