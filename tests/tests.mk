@@ -152,5 +152,5 @@ netlist-smoke: $(TB_NETLIST) $(TB_CASES)/unit2/vec.txt
 	$(TB_RUN) --name netlist --top tb_chest_core --define NETLIST --timeout 3600 \
 	  --plusargs "+cases=$(TB_CASES)/unit2 +slots=1" \
 	  --vflags="-Wno-PINMISSING -I$(shell yosys-config --datdir)/ecp5" \
-	  rtl/core/chest_pkg.sv $(TB_VECTORS) $(shell yosys-config --datdir)/ecp5/cells_sim.v \
+	  rtl/core/chest_pkg.sv $(TB_VECTORS) $(shell yosys-config --datdir)/ecp5/cells_sim.v tests/sim/MULT18X18D.sv \
 	  $(TB_NETLIST) tests/unit/tb_chest_core.sv

@@ -155,7 +155,7 @@ module lvds_sink #(
       fault($sformatf("sequence %0d, expected %0d", number, expected_sequence));
       return;
     end
-    if (int'(12'(number - int'(freed))) >= CAPACITY) overruns++;
+    if (int'(6'(number - int'(freed))) >= CAPACITY) overruns++;
     expected_sequence++;
   endfunction
 
@@ -272,28 +272,27 @@ module lvds_sink #(
     end
   end
 
-  // Credit messages back to back, 40 ns a bit
+  // Credit messages back to back, 40 ns a bit: four zeros, then the data and
+  // CRC bits in groups of three, each group closed by a one
   initial begin
-    logic [16:0] data;
-    logic [3:0] message_crc;
+    logic [10:0] data;
+    logic [14:0] body;
     credit_pin = 1;
     #1000000;
     forever begin
       while (in_reset) #40000;
-      data = {training_request, epoch, freed};
-      message_crc = crc4(data);
+      data = {training_request, epoch, 6'(freed)};
+      body = {crc4(data), data};
       credit_pin = 0;
-      #40000;
-      for (int i = 0; i < 17; i++) begin
-        credit_pin = data[i];
+      #160000;
+      for (int g = 0; g < 5; g++) begin
+        for (int i = 0; i < 3; i++) begin
+          credit_pin = body[3 * g + i];
+          #40000;
+        end
+        credit_pin = 1;
         #40000;
       end
-      for (int i = 0; i < 4; i++) begin
-        credit_pin = message_crc[i];
-        #40000;
-      end
-      credit_pin = 1;
-      #40000;
     end
   end
 

@@ -124,7 +124,7 @@ module lvds_source #(
     if (!enabled || slot_index >= slot_number.size()) return 0;
     if (unit_index == 0 && slot_index > 0 && $realtime < first_slot_time + slot_index * slot_period_ps)
       return 0;
-    return int'(12'(block_count - int'(freed))) < CAPACITY;
+    return int'(6'(block_count - int'(freed))) < CAPACITY;
   endfunction
 
   function automatic void next_word(output logic [W-1:0] word, output logic [3:0] frame);
@@ -179,10 +179,12 @@ module lvds_source #(
       end
     end else if (block_allowed()) begin
       // A block starts only while the last message naming our epoch is
-      // fresh, otherwise the slot is dropped and a resync requested.
-      if ($realtime - message_time > 1840000.0) begin
+      // fresh. Past three message periods the epoch has expired, the slot is
+      // dropped and a resync requested as after a reset.
+      if ($realtime - message_time > 2880000.0) begin
         abandon_slot();
-        noted = 0;
+        noted = 1;
+        noted_epoch = epoch;
         waiting_epoch = 1;
         resyncs++;
         word = idle | 1;
@@ -257,27 +259,36 @@ module lvds_source #(
     end
   end
 
-  // Credit messages, 40 ns a bit, sampled mid-bit
+  // Credit messages, 40 ns a bit, sampled mid-bit. A message is a sync of
+  // four zeros and five groups of three bits, each group closed by a one.
   always begin
-    logic [21:0] bits;
+    logic [14:0] bits;
+    bit ok;
     @(negedge credit_pin);
     #20000;
-    if (credit_pin == 0) begin
-      for (int i = 0; i < 22; i++) begin
+    ok = 1;
+    for (int i = 0; i < 4 && ok; i++) begin
+      if (credit_pin != 0) ok = 0;
+      if (i < 3) #40000;
+    end
+    for (int g = 0; g < 5 && ok; g++) begin
+      for (int i = 0; i < 3; i++) begin
         #40000;
-        bits[i] = credit_pin;
+        bits[3 * g + i] = credit_pin;
       end
-      if (bits[21] == 1 && bits[20:17] == crc4(bits[16:0])) begin
-        freed = bits[11:0];
-        far_epoch = bits[15:12];
-        if (bits[16] && !training_request) trainings++;
-        training_request = bits[16];
-        message_time = $realtime;
-        message_seen = 1;
-        messages++;
-      end else begin
-        message_errors++;
-      end
+      #40000;
+      if (credit_pin != 1) ok = 0;
+    end
+    if (ok && bits[14:11] == crc4(bits[10:0])) begin
+      freed = 12'(bits[5:0]);
+      far_epoch = bits[9:6];
+      if (bits[10] && !training_request) trainings++;
+      training_request = bits[10];
+      message_seen = 1;
+      message_time = $realtime;
+      messages++;
+    end else if (ok) begin
+      message_errors++;
     end
   end
 

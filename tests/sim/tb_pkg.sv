@@ -69,9 +69,9 @@ package tb_pkg;
 
   // Credit message CRC-4, x^4 + x + 1 from zero. The data bits enter in wire
   // order (least significant first) and the register is shifted towards bit 3.
-  function automatic logic [3:0] crc4(logic [16:0] data);
+  function automatic logic [3:0] crc4(logic [10:0] data);
     logic [3:0] crc = '0;
-    for (int i = 0; i < 17; i++) begin
+    for (int i = 0; i < 11; i++) begin
       logic feedback = data[i] ^ crc[3];
       crc = {crc[2:0], 1'b0} ^ (feedback ? 4'b0011 : 4'b0000);
     end
