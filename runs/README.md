@@ -1,9 +1,8 @@
-Place-and-route records
-=======================
+# Place-and-route records
 
 Each folder holds the record of one run that decided something, with report
 excerpts and the placement picture. The tools' full output stays in
-``build/flow/`` and is rebuilt with the make target named in each record.
+`build/flow/` and is rebuilt with the make target named in each record.
 
 | Run | Design | Result |
 |---|---|---|
