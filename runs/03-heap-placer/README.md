@@ -51,7 +51,7 @@ those fixes more than on the placer.
 
 ## Not checked
 
-HeAP seeds 2 and 3 were still routing when this record was written, so the
+HeAP seeds 2 and 3 were stopped while still routing, after 90 minutes, so the
 comparison rests on two seeds of each placer.
 
 ![placement, HeAP seed 1](placement.png)
