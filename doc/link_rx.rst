@@ -448,6 +448,18 @@ with a request outstanding. A planted bug that toggles without waiting for
 the acknowledge stops it with the check's error, and one that sends a 5-bit
 freed count fails 43 checks.
 
+The top-level testbench was also built with copies of its two far-end models
+moved to the 24-bit messages (the models themselves were not changed). On
+the input link the scenarios ``basic``, ``credit``, ``credit_lost_5us``,
+``credit_lost_35us`` (without its ``sender_resync_min`` check, which the
+testbench does not know yet), ``credit_lost_with_core_resets``,
+``credit_one_lost``, ``clock_lost_50us``, ``source_reset_alone``,
+``link_rx_reset_alone``, ``core_reset_twice`` and ``reset-core`` passed.
+``bit-error`` failed its drop check: the flipped bit found no block (no CRC
+error was counted), so nothing was dropped. In the copies, the far end's
+epoch expires on time alone, also when it has no credit, which the 35 µs
+scenario needs to see a resync.
+
 Bring-up takes 8.2 µs of clock hold, 37 µs of training and about 0.3 µs for
 the restart, open and announcement.
 

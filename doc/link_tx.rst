@@ -372,8 +372,11 @@ way, so this does not come from the change, but its cause has not been
 looked at yet. In the credit noise
 step, 21 to 28 single-bit flips gave as many bad messages and the far end was
 never overrun. The credit framing itself is checked at every bit phase by
-``tests/unit/run_credit.sh`` (see the input link note). The top-level
-testbench and the netlist simulation were not run here.
+``tests/unit/run_credit.sh`` (see the input link note). With the same
+far-end copies, the top-level scenarios ``reset-link-tx`` passed and
+``far_end_reset_mid_slot`` failed its check of one dropped slot, because the
+far end counted the cut slot as missing instead. We have not found out yet
+which side is wrong. The netlist simulation was not run here.
 
 Known issues
 ------------
