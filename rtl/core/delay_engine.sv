@@ -236,6 +236,9 @@ module delay_engine
   meta_t read_meta;
   logic feed_valid, feed_zero, feed_layer;
   ifft_tag_t feed_tag;
+  logic word_valid, word_zero, word_layer;
+  ifft_tag_t word_tag;
+  logic [WORD_W-1:0] ct_word [2];
   logic ifft_in_valid;
   logic [WORD_W-1:0] ifft_in_data;
   ifft_tag_t ifft_in_tag;
@@ -256,10 +259,12 @@ module delay_engine
       read_vector <= '0;
       read_point <= '0;
       feed_valid <= 1'b0;
+      word_valid <= 1'b0;
       ifft_in_valid <= 1'b0;
     end else if (en_ifft) begin
       feed_valid <= reading;
-      ifft_in_valid <= feed_valid;
+      word_valid <= feed_valid;
+      ifft_in_valid <= word_valid;
       if (read_start) reading <= 1'b1;
       if (reading) begin
         read_point <= read_point + 1'b1;
@@ -282,9 +287,15 @@ module delay_engine
       feed_layer <= read_vector[5];
       feed_tag <= {read_tap_bank, read_meta, read_vector};
 
-      // The EBR clock-to-out is long, so the read data gets its own register.
-      ifft_in_data <= feed_zero ? '0 : ct_rdata[feed_layer];
-      ifft_in_tag <= feed_tag;
+      // The EBR clock-to-out and the tile mux of the wrapper are long, so
+      // each layer's read data gets its own register ahead of the layer mux.
+      ct_word <= ct_rdata;
+      word_zero <= feed_zero;
+      word_layer <= feed_layer;
+      word_tag <= feed_tag;
+
+      ifft_in_data <= word_zero ? '0 : ct_word[word_layer];
+      ifft_in_tag <= word_tag;
     end
 
   // IFFT
