@@ -6,7 +6,7 @@
 // All pins leave through I/O-cell registers and the clock leaves inverted, so
 // the SDRAM samples in the middle of each command. Read data is taken from
 // the input register READ_LATENCY cycles after the READ is loaded into the
-// command register.
+// pin stage, one cycle after the command register.
 module sdram_ctrl
   import host_pkg::*;
 #(
@@ -99,8 +99,17 @@ module sdram_ctrl
   logic             dq_drive, dq_drive_late;
   logic             cke;
 
-  logic [READ_LATENCY:0] pipe_valid, pipe_read;
-  logic [3:0]            pipe_tag [READ_LATENCY+1];
+  logic [3:0]       pin_cmd;
+  logic [1:0]       pin_ba;
+  logic [12:0]      pin_addr;
+  logic [31:0]      pin_dq;
+  logic             pin_drive, pin_cke;
+
+  // answers wait one cycle longer for the pin stage
+  localparam int RESPONSE_DELAY = READ_LATENCY + 1;
+
+  logic [RESPONSE_DELAY:0] pipe_valid, pipe_read;
+  logic [3:0]              pipe_tag [RESPONSE_DELAY+1];
 
   // Requests pass a skid buffer and then wait in two slots, filled in turn
   // while one is free and issued in order. The row hit of a slot is worked
@@ -342,40 +351,62 @@ module sdram_ctrl
     if (!rst_n) begin
       pipe_valid     <= '0;
       pipe_read      <= '0;
-      for (int i = 0; i <= READ_LATENCY; i++) pipe_tag[i] <= '0;
+      for (int i = 0; i <= RESPONSE_DELAY; i++) pipe_tag[i] <= '0;
       host_rsp_valid <= 1'b0;
       host_rsp_tag   <= '0;
       host_rsp_data  <= '0;
     end else begin
-      pipe_valid  <= {pipe_valid[READ_LATENCY-1:0], issue && !req_from_trace};
-      pipe_read   <= {pipe_read[READ_LATENCY-1:0], issue && !req_from_trace && !req_write};
+      pipe_valid  <= {pipe_valid[RESPONSE_DELAY-1:0], issue && !req_from_trace};
+      pipe_read   <= {pipe_read[RESPONSE_DELAY-1:0], issue && !req_from_trace && !req_write};
       pipe_tag[0] <= slot_tag[head];
-      for (int i = 1; i <= READ_LATENCY; i++) pipe_tag[i] <= pipe_tag[i-1];
+      for (int i = 1; i <= RESPONSE_DELAY; i++) pipe_tag[i] <= pipe_tag[i-1];
 
-      host_rsp_valid <= pipe_valid[READ_LATENCY];
-      host_rsp_tag   <= pipe_tag[READ_LATENCY];
-      host_rsp_data  <= pipe_read[READ_LATENCY] ? dq_capture : 32'd0;
+      host_rsp_valid <= pipe_valid[RESPONSE_DELAY];
+      host_rsp_tag   <= pipe_tag[RESPONSE_DELAY];
+      host_rsp_data  <= pipe_read[RESPONSE_DELAY] ? dq_capture : 32'd0;
+    end
+  end
+
+  // The SDRAM takes 57 pins along the whole top edge. Every pin signal gets
+  // one more flop here, which the placer can put next to its I/O cell, so the
+  // command logic stays compact and only these flops reach across the edge.
+  // All pins move by the same cycle, so the command spacing is unchanged.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pin_cmd   <= CMD_NOP;
+      pin_ba    <= '0;
+      pin_addr  <= '0;
+      pin_dq    <= '0;
+      pin_drive <= 1'b0;
+      pin_cke   <= 1'b0;
+    end else begin
+      pin_cmd   <= cmd;
+      pin_ba    <= ba;
+      pin_addr  <= addr;
+      pin_dq    <= dq_out;
+      pin_drive <= dq_drive;
+      pin_cke   <= cke;
     end
   end
 
   // I/O-cell registers
   ODDRX1F u_clk (.D0(1'b0), .D1(1'b1), .SCLK(clk), .RST(1'b0), .Q(sdram_clk));
-  ODDRX1F u_cke (.D0(cke), .D1(cke), .SCLK(clk), .RST(1'b0), .Q(sdram_cke));
-  ODDRX1F u_cs (.D0(cmd[3]), .D1(cmd[3]), .SCLK(clk), .RST(1'b0), .Q(sdram_cs_n));
-  ODDRX1F u_ras (.D0(cmd[2]), .D1(cmd[2]), .SCLK(clk), .RST(1'b0), .Q(sdram_ras_n));
-  ODDRX1F u_cas (.D0(cmd[1]), .D1(cmd[1]), .SCLK(clk), .RST(1'b0), .Q(sdram_cas_n));
-  ODDRX1F u_we (.D0(cmd[0]), .D1(cmd[0]), .SCLK(clk), .RST(1'b0), .Q(sdram_we_n));
+  ODDRX1F u_cke (.D0(pin_cke), .D1(pin_cke), .SCLK(clk), .RST(1'b0), .Q(sdram_cke));
+  ODDRX1F u_cs (.D0(pin_cmd[3]), .D1(pin_cmd[3]), .SCLK(clk), .RST(1'b0), .Q(sdram_cs_n));
+  ODDRX1F u_ras (.D0(pin_cmd[2]), .D1(pin_cmd[2]), .SCLK(clk), .RST(1'b0), .Q(sdram_ras_n));
+  ODDRX1F u_cas (.D0(pin_cmd[1]), .D1(pin_cmd[1]), .SCLK(clk), .RST(1'b0), .Q(sdram_cas_n));
+  ODDRX1F u_we (.D0(pin_cmd[0]), .D1(pin_cmd[0]), .SCLK(clk), .RST(1'b0), .Q(sdram_we_n));
 
   for (genvar i = 0; i < 2; i++) begin : g_ba
-    ODDRX1F u_oddr (.D0(ba[i]), .D1(ba[i]), .SCLK(clk), .RST(1'b0), .Q(sdram_ba[i]));
+    ODDRX1F u_oddr (.D0(pin_ba[i]), .D1(pin_ba[i]), .SCLK(clk), .RST(1'b0), .Q(sdram_ba[i]));
   end
 
   for (genvar i = 0; i < 13; i++) begin : g_addr
-    ODDRX1F u_oddr (.D0(addr[i]), .D1(addr[i]), .SCLK(clk), .RST(1'b0), .Q(sdram_a[i]));
+    ODDRX1F u_oddr (.D0(pin_addr[i]), .D1(pin_addr[i]), .SCLK(clk), .RST(1'b0), .Q(sdram_a[i]));
   end
 
   for (genvar i = 0; i < 32; i++) begin : g_dq
-    ODDRX1F u_oddr (.D0(dq_out[i]), .D1(dq_out[i]), .SCLK(clk), .RST(1'b0), .Q(sdram_dq_o[i]));
+    ODDRX1F u_oddr (.D0(pin_dq[i]), .D1(pin_dq[i]), .SCLK(clk), .RST(1'b0), .Q(sdram_dq_o[i]));
     IDDRX1F u_iddr (.D(sdram_dq_i[i]), .SCLK(clk), .RST(1'b0), .Q0(dq_capture[i]), .Q1(dq_unused[i]));
   end
 
@@ -384,7 +415,7 @@ module sdram_ctrl
   // the enable follows the output cells one cycle late like the data
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) dq_drive_late <= 1'b0;
-    else        dq_drive_late <= dq_drive;
+    else        dq_drive_late <= pin_drive;
 
   assign sdram_dq_oe = dq_drive_late;
 
