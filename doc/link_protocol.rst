@@ -48,12 +48,6 @@ request from the sender and a reset of the receiver's own core domain are
 all faults. On a fault the receiver drops the rest of the slot and starts a
 new epoch in four steps:
 
-A reset of the link clock domain alone, by a lost clock or by the host,
-returns every link-side register to its reset value, the restart token
-included, and the core side treats it as a fault. The mismatched token then
-reads as an outstanding restart request, so the link side closes and
-reopens through the same steps.
-
 1. The core side moves to the next epoch, unless the current one was never
    announced, in which case it restarts it. It sets the training request bit
    in its credit messages from now on, so the sender sends nothing but the
@@ -67,6 +61,14 @@ reopens through the same steps.
    side acknowledges the opening.
 4. Only then do the credit messages name the new epoch, with a freed count of
    zero and the training request cleared.
+
+A reset of the link clock domain alone, by a lost clock or by the host,
+returns every link-side register to its reset value, the restart token
+included, and the core side treats it as a fault. Out of its own reset the
+link side takes no restart request until the core side has withdrawn its
+opening, because its reset token may differ from the core's by chance while
+an old opening still stands. It then closes and reopens through the same
+steps.
 
 The epoch register and the last announced epoch survive a reset of the core
 domain and are cleared only at power-on. An announced epoch is held for at

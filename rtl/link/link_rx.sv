@@ -69,9 +69,16 @@ module link_rx #(
 
   assign pads = {lvds_in_frame, lvds_in_data};
 
+  // Each lane releases its reset through a synchronizer of its own, placed by
+  // the lane, because one synchronizer for all 17 lanes routed 7.7 ns across
+  // the die. Lanes may leave reset a cycle apart, which training absorbs.
   for (genvar l = 0; l < LANES; l++) begin : g_lane
+    logic lane_rst_n;
+
+    reset_sync u_lane_rst (.clk(link_rx_clk), .rst_n_in(link_rst_n && hold_n), .rst_n(lane_rst_n));
+
     ingress_lane u_lane (
-      .eclk, .clk(link_rx_clk), .rst_n(rx_rst_n), .pad(pads[l]),
+      .eclk, .clk(link_rx_clk), .rst_n(lane_rst_n), .pad(pads[l]),
       .delay_load_in(delay_load), .delay_step_in(delay_step), .to_target_in(to_target),
       .check_clear_in(check_clear), .check_sample_in(check_sample), .check_done_in(check_done),
       .scanning_in(scanning), .scan_done_in(scan_done),
