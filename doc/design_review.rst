@@ -92,3 +92,67 @@ does not pass yet, and the known issues of the README list it.
      - high
      - A frame pattern error clears the aligned state, so the receiver trains before it announces the next epoch.
      - ``formal/link_credit.m`` bad variant 4; scenarios ``clock_gap_odd`` and ``clock_gap_even``
+
+Review of the changed plan
+--------------------------
+
+The link rules settled by the models, the noise window, the complex filter
+and the arithmetic changed the plan, so the changed plan was reviewed the
+same way by a reviewer who had no part in it and read only the requirements,
+the specification, the interface specification, the link protocol note, the
+model note and the package constants.
+
+.. list-table:: Findings on the changed plan
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - V1
+     - Credit messages of one start bit, 21 bits and one stop bit, sent back to back, can be read at a false offset that passes the CRC-4. Their content stays the same while nothing is freed, so the false reading repeats, and in 11,006 of the 65,536 contents it requests training and holds the link for good (freed 1,280, epoch 5, training 0 read at offset 19 gives training 1, epoch 5, freed 4).
+     - high
+     - A sync of four zeros and stuffed ones after every three bits, which the body can never contain, and a decoder that hunts for the sync. The freed count is modulo 64.
+     - ``tests/unit/run_credit.sh`` (every bit phase, every content, one flipped bit anywhere; a non-hunting decoder must fail)
+   * - V2
+     - A sender whose epoch expired trusts the first message that names that epoch again, for example when the receiver powers up while the far end still holds epoch 0 at block 1,000, and is then held for good because ``1000 - 0`` is never within the capacity.
+     - medium
+     - An expired sender acts as after its own reset and waits for another epoch. The message model gained a start state for a receiver powering up against a running far end.
+     - ``formal/link_credit.m`` (start state and bad variant 8); scenario ``credit_lost_35us``
+   * - V3
+     - Neither the FIFO depth nor the freed point was given. Counting a block as freed at its first word lets the next block overwrite words not yet read, because the round trip can be about 1 µs while the core reads a block in 2.56 µs.
+     - medium
+     - A block counts as freed once its last word has left the FIFO, and a write into a full FIFO is a fault and a simulation assertion.
+     - assertion in ``ingress_block_fifo``; ``formal/link_credit.m`` overflow assertion
+   * - V4
+     - A reset of the receiver's link domain alone was not modelled. Its reset token could differ from the core's, be taken as a restart, and reopen the link side under the old opening.
+     - medium
+     - The link-domain reset is a fault on the core side, and out of its own reset the link side takes no restart until the core has withdrawn its opening.
+     - ``formal/link_credit.m`` bad variant 10; scenario ``link_rx_reset_alone``
+   * - V5
+     - A freshness limit of two message periods is met exactly by one lost message, so a single bit error on the credit pair could cut a slot.
+     - low
+     - Three message periods (2.88 µs).
+     - scenario ``credit_one_lost``
+   * - V6
+     - The recovery figure left out the wait for the next message and had no training time, so the claim of two slot periods was not shown.
+     - low
+     - The recovery time is derived with the training time as a term and held against the four slot periods of the requirements.
+     - scenario ``clock_lost_50us`` (first good slot 1.40 ms after the clock returns in the input-link testbench)
+   * - V7
+     - ``thr_factor`` had a reset value of 1.0 in the register map and a default of 4.0 in the model, and the noise bounds had no reset value.
+     - low
+     - One set of defaults, stated once in the register map.
+     - top-level tests load the registers from the model's ``config.txt``
+   * - V8
+     - Three figures of the model note did not reproduce (the correction factor to three digits, tap power said never to saturate, an 8 µs path said to sit inside the window).
+     - low
+     - Figures corrected.
+     - ``tests/model/test_noise.py::test_noise_correction_register_matches_derivation``
+   * - V9
+     - Several units exceed the requirements' estimates (beam transform, filters, delay engines, ``noise_select``), and the filter cannot meet its 8-multiplier share: two three-product lanes need 6,272 cycles a group against 6,144.
+     - low
+     - The estimates are not targets and nothing was cut. The filter takes 9 multipliers (three lanes, 4,288 cycles a group), and the arithmetic is recorded in the run records and the README.
+     - synthesis utilization per unit in ``runs/``
