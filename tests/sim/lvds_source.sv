@@ -248,7 +248,8 @@ module lvds_source #(
       if (k % 4 == 0) next_word(word, frame);
       for (int d = 0; d < PAIRS; d++) line_bits[d] = word[4 * d + int'(k % 4)];
       line_frame = frame_stuck ? frame_stuck_value : frame[2'(k % 4)];
-      if (flip_pair >= 0) begin
+      // An error goes into a payload word, where the block CRC must see it.
+      if (flip_pair >= 0 && frame == FRAME_PAYLOAD) begin
         line_bits[flip_pair] = !line_bits[flip_pair];
         flip_pair = -1;
       end

@@ -93,3 +93,34 @@ asserts at once and releases on the domain's own clock. `stop_clock` and
 `clock_gap_cycles` hold the forwarded clock while the data pairs go on, so
 bits are lost as they would be with a broken clock pair. The reference clock
 runs 40 ppm slow unless `+ref_ppm` says otherwise.
+
+## Results
+
+These runs were made on the RTL of this commit. Speeds are Verilator
+wall-clock figures on one core.
+
+| Run | Result | Simulated, wall time |
+|---|---|---|
+| `unit-tests` (11 runs) | all pass | 22 s for the list |
+| `core-full`, 1,000 slots at full rate | pass, worst slot 98,306 input cycles, loop worst 226 cycles | 2 s in 1,772 s (2.8 ms/s) |
+| `tb-domain-slow` | pass, the engine stops the run at group 0 | |
+| top `basic`, `credit`, `reset-rgmii` (3 slots) | pass, every slot bit-exact | 6 ms in about 190 s |
+| top `skew`, `reset-core` | pass | |
+| `cases/link/` `clock_lost_50us`, `clock_gap_odd`, `frame_stuck_1ms` | pass | 8 slots in about 410 s |
+| top `clock-centred` | fails, see below | |
+| `netlist-smoke` | fails, every trace value and output word is zero | 2 ms in 76 s |
+| `xcheck` | cannot run, Icarus rejects named struct patterns in `freq_filter.sv` | |
+
+The other scenarios of `top-scenarios` were not run on this commit.
+
+With the forwarded clock 1 ns after the data edges, the input link trains
+(data lanes at delay setting 73, frame lane at 5), but after about 2.6 µs of
+blocks lanes 2, 9, 14 and 15 deliver bit 3 of each word from the next word,
+so block 5 fails its CRC and every slot is dropped. With the clock 500 ps
+after the data the same run passes. We keep the failing scenario.
+
+The top-level testbench runs at about 55 to 70 µs of simulated time a second,
+so a scenario of eight slots takes 4 to 7 minutes and `top-full` about 8
+hours. Most of the time goes into evaluating the design at the many distinct
+time steps of the link cell models (per-pair DELAYF delays and IDDRX2F hold
+samples), which is why `core-full` carries the 1,000-slot rate check.
