@@ -1,7 +1,7 @@
 # Testbenches, included by the top Makefile
 #
-# sim-short runs in CI: unit testbenches, the short top-level runs, the
-# four-state run and the netlist smoke test. sim-release adds the long runs.
+# sim-short runs in CI: unit testbenches and the short top-level runs.
+# sim-release adds the four-state run, the netlist smoke test and the long runs.
 
 TB := build/tb
 TB_CASES := $(TB)/cases
@@ -20,11 +20,11 @@ TB_TOP_SRC := $(RTL) $(sort $(wildcard rtl/sim/*.sv)) $(TB_LINK) tests/sim/rgmii
 
 sim-short:
 	@failed=""; \
-	for target in unit-tests top-short xcheck netlist-smoke; do \
+	for target in unit-tests top-short; do \
 	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \
 	count=$$(echo $$failed | wc -w); \
-	echo "sim-short: $$((4 - count)) passed, $$count failed $$failed"; \
+	echo "sim-short: $$((2 - count)) passed, $$count failed $$failed"; \
 	test -z "$$failed"
 
 # Runs the targets side by side. Each run leaves a mark when it passes, and
@@ -38,7 +38,7 @@ define tb_parallel
 	echo "$(1): $$passed passed, $$failed failed"; test $$failed -eq 0
 endef
 
-sim-release: sim-short top-scenarios core-full top-full
+sim-release: sim-short xcheck netlist-smoke top-scenarios core-full top-full
 
 # vectors from the bit-exact model
 $(TB_CASES)/unit2/vec.txt: $(TB_MODEL)

@@ -33,8 +33,8 @@ line or, where asked, no threshold loop figure.
 |---|---|---|
 | `unit-tests` | loopback, three transforms, both engines, delay domain, slowed loop, `noise_select`, `chest_core` twice | yes |
 | `top-short` | basic, credit withheld, bit error, `link_tx_clk` reset, lost input clock | yes |
-| `xcheck` | Icarus, 5,000 core cycles after reset | yes |
-| `netlist-smoke` | `chest_core` synthesized with `synth_ecp5`, one slot through `tb_chest_core` | yes |
+| `xcheck` | Icarus, 5,000 core cycles after reset | no |
+| `netlist-smoke` | `chest_core` synthesized with `synth_ecp5`, one slot through `tb_chest_core` | no |
 | `top-scenarios` | every file of `top/scenarios/` and `cases/link/` | no |
 | `core-full` | 1,000 slots through `chest_core` at full rate | no |
 | `top-full` | 1,000 slots at the pins | no |
