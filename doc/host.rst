@@ -160,7 +160,21 @@ in the next cycle with data and a status (ok, refused, address). The tables
 are write-only windows onto the estimator's table port. A pilot word goes to
 the port at once. A coefficient entry is 34 bits, so the I word is held and
 the Q word writes both. While ``run`` is set or the estimator reports itself
-busy, every table write is refused and counted.
+busy, every table write is refused and counted. ``chest_core`` checks its own
+busy flag once more when the write reaches it, and a write it refuses there
+raises ``tbl_error`` for one cycle, which we count in the last error counter
+because the bus has already answered ok.
+
+The threshold factor and the noise bounds leave reset with the model's
+defaults, so a bit-exact run needs only the tables loaded. Their values are
+in the register map.
+
+The retrain bit of the control register starts the four-phase handshake of
+``link_rx`` (``ctl_retrain_req`` and ``ctl_retrain_ack``, both on
+``core_clk``). ``reg_file`` raises the request, drops it when the acknowledge
+arrives, and ignores further retrain writes until the acknowledge has fallen,
+so one write gives exactly one retrain. The status bit shows the handshake in
+progress.
 
 SDRAM
 -----
@@ -255,15 +269,23 @@ Pin timing
 ~~~~~~~~~~
 
 Every SDRAM pin leaves through an ODDRX1F with both data inputs tied together,
-which makes it an I/O-cell register. The DQ output enable comes from a fabric
-flop one cycle behind the write, in step with the cells. The clock leaves through an ODDRX1F
+which makes it an I/O-cell register. The SDRAM takes 57 of the 72 pins of the
+top edge, so in the full design the controller was pulled across the whole
+edge and ``sdram_clk`` fell to 84 to 97 MHz. We therefore put one fabric flop
+per pin (``pin_cmd``, ``pin_addr``, ``pin_dq`` and the rest) between the
+command registers and the I/O cells. Only these flops have to reach along the
+edge, and every pin moves by the same cycle, so the command spacing that the
+SDRAM model checks is unchanged. The DQ output enable comes from a fabric
+flop one cycle behind the pin stage, in step with the cells. The clock leaves through an ODDRX1F
 with D0 = 0 and D1 = 1, so the SDRAM sees its rising edge 4 ns after our
 launching edge and samples commands, addresses and write data in the middle
 of their 8 ns window. Read data is captured by an IDDRX1F on the rising edge
 of ``sdram_clk``, that is with the inverted forwarded clock and no
 phase-shifted PLL output. The controller takes the data
-``READ_LATENCY`` = 6 cycles after loading the READ into its command
-register, which is the fourth rising edge after the READ leaves the pins.
+``READ_LATENCY`` = 6 cycles after the READ is loaded into the pin stage
+(seven after its command register), which is the fourth rising edge after
+the READ leaves the pins. A host read therefore takes one cycle longer than
+before the pin stage, which the host port does not notice.
 
 .. list-table:: Read capture budget, times from the edge that launches the READ
    :header-rows: 1
@@ -406,6 +428,30 @@ the request path, the precharge decision and the power-up counter were
 pipelined or cut down, and the response store and the trace FIFO moved from
 ``dual_clock_ram`` to PDPW16KD with output registers. This is recorded as a
 known miss with its best figures above.
+
+The pin stage of ``sdram_ctrl`` was timed the same way with ``sdram_ctrl``
+alone (read with ``host_pkg`` and ``chest_skid``) on seeds 1 and 2.
+``make ooc UNIT=sdram_ctrl`` cannot give this figure, because it reads the
+real DDR cells and nextpnr stops in packing with "ODDRX1F 'u_we' Q output
+must be connected only to a top level output".
+
+.. list-table:: ``sdram_ctrl`` alone, out-of-context Fmax in MHz at 167 MHz
+   :header-rows: 1
+
+   * - Version
+     - Seed 1
+     - Seed 2
+   * - without the pin stage
+     - 197.4
+     - 196.0
+   * - with the pin stage
+     - 198.7
+     - 186.9
+
+Out of context the pins have no place, so these runs cannot show the spread
+along the top edge that the stage is for. They only show that the stage
+costs the controller nothing that matters. Only a full-design run can show
+the gain.
 
 The host logic alone uses 2,826 LUT4, 413 CCU2C, 33 DPR16X4, 2,310 flops,
 4 DP16KD (the command store) and 5 PDPW16KD (the response store and the

@@ -395,19 +395,20 @@ written value. Counters and status fields change on their own between reads.
      - read, write
      - 0 ``run``. 8 to 12 soft reset of estimator, input link, output link,
        RGMII receive, SDRAM (write 1, reads 0). 16 trace arm (write 1, reads 0).
+       17 retrain the input link (write 1, reads 0).
    * - ``0002``
      - status
      - read
-     - 15:0 estimator status. 16 to 20 the domain of soft reset bit 8 to 12 is
-       in reset. 21 SDRAM ready.
+     - 0 estimator busy. 16 to 20 the domain of soft reset bit 8 to 12 is
+       in reset. 21 SDRAM ready. 22 input link retrain in progress.
    * - ``0003``
      - ``thr_factor``
      - read, write
-     - 15:0, 8 fractional bits, reset value ``0100``
+     - 15:0, 8 fractional bits. Reset value 1024 (4.0).
    * - ``0004`` to ``0006``
      - noise bounds 0 to 2
      - read, write
-     - 31:0
+     - 31:0. Reset values 556, 5,296 and 35,805.
    * - ``0008`` to ``000C``
      - saturation counts
      - read
@@ -416,7 +417,7 @@ written value. Counters and status fields change on their own between reads.
    * - ``000D``
      - loop worst
      - read
-     - 15:0 threshold-loop worst figure in core cycles
+     - 15:0 threshold-loop worst figure in core cycles, zero on the board
    * - ``0010``
      - input link status
      - read
@@ -426,6 +427,10 @@ written value. Counters and status fields change on their own between reads.
      - input link counters
      - read
      - 15:0 CRC errors, frame pattern errors, dropped slots
+   * - ``0014``
+     - input link training
+     - read
+     - 15:0 failed training attempts
    * - ``0018``
      - output link status
      - read
@@ -433,7 +438,7 @@ written value. Counters and status fields change on their own between reads.
    * - ``0019`` to ``001B``
      - output link counters
      - read
-     - zero, 7:0 credit message errors, zero
+     - 31:0 blocks sent, 7:0 credit message errors, 31:0 resync requests
    * - ``0020``
      - trace control
      - read, write
@@ -451,11 +456,17 @@ written value. Counters and status fields change on their own between reads.
      - trace trigger
      - read
      - 15:0 trigger slot number. 21:16 its ring slot. 31 triggered.
-   * - ``0030`` to ``0036``
+   * - ``0030`` to ``0037``
      - error counters
      - read
      - FCS errors, length errors, opcode errors, lost frames, refused table
-       writes, good command frames, responses dropped
+       writes, good command frames, responses dropped, table writes lost in
+       the estimator
+   * - ``0040`` to ``0050``
+     - input pairs
+     - read
+     - one register per pair, data pairs 0 to 15, then the frame pair.
+       6:0 DELAYF tap, 11:8 word select.
    * - ``1000`` to ``1BFF``
      - pilot table
      - write
@@ -476,6 +487,26 @@ domain empties the response store, so the frame that asks for it gets no
 response unless its later commands outlast the reset. A write of the table
 windows is refused with status ``01`` while ``run`` is set or the estimator
 is busy, and nothing reaches the table.
+
+``chest_core`` checks its own busy flag again when the write arrives, one
+cycle after the register file did. A write refused there has already been
+answered ``00``, so it is counted at ``0037``. That counter should stay at
+zero, and the host can read it after loading the tables to make sure.
+
+The input link counters at ``0011`` to ``0014`` are 16 bits and stop at
+their maximum, and the 8-bit fields of ``0010`` are the low bits of the same
+kind of counter. The output link counters at ``0019`` and ``001B`` are 32
+bits and wrap. All of them are cleared only by the board reset. The pair
+registers at ``0040`` to ``0050`` hold the settings that training found and
+are valid while bit 0 of ``0010`` (aligned) is set.
+
+A write of control bit 17 raises the retrain request to the input link and
+holds it until the link acknowledges. Status bit 22 is set from that write
+until the acknowledge has fallen again, and a bit 17 written while it is set
+is ignored. While the input link clock is missing the request waits, and the
+retrain runs once the clock is back. For example, writing ``00020001``
+retrains the link and keeps ``run`` set, and bit 22 reads 1 until the
+handshake is over.
 
 Trace capture
 ~~~~~~~~~~~~~

@@ -43,19 +43,30 @@ package host_pkg;
   localparam logic [15:0] REG_SAT_LS = 16'h0008;
   localparam logic [15:0] REG_LOOP_WORST = 16'h000D;
   localparam logic [15:0] REG_LINK_IN = 16'h0010;
+  localparam logic [15:0] REG_LINK_TRAIN = 16'h0014;
   localparam logic [15:0] REG_LINK_OUT = 16'h0018;
   localparam logic [15:0] REG_TRACE_CONTROL = 16'h0020;
   localparam logic [15:0] REG_TRACE_VALUE = 16'h0021;
   localparam logic [15:0] REG_TRACE_STATUS = 16'h0022;
   localparam logic [15:0] REG_TRACE_TRIGGER = 16'h0023;
   localparam logic [15:0] REG_ERRORS = 16'h0030;
+  localparam logic [15:0] REG_LANES = 16'h0040;
   localparam logic [15:0] PILOT_BASE = 16'h1000;
   localparam logic [15:0] COEF_BASE = 16'h2000;
   localparam logic [31:0] ID_VALUE = 32'h4348_0001;
-  localparam int N_ERROR_COUNTERS = 7;
+  localparam int N_ERROR_COUNTERS = 8;
+
+  // input link pairs, the frame pair last
+  localparam int N_LANES = 17;
+
+  // estimator settings after reset, the model's defaults
+  localparam logic [15:0] THR_FACTOR_RESET = 16'd1024;
+  localparam logic [31:0] NOISE_BOUND_RESET [3] = '{32'd556, 32'd5296, 32'd35805};
 
   // soft reset bits of the control register, in this order from bit 8
   localparam int N_SOFT_RESETS = 5;
+  localparam int TRACE_ARM_BIT = 16;
+  localparam int RETRAIN_BIT = 17;
 
   // SDRAM: 8M words of 32 bits, the trace ring is 64 slots of 98,304 words
   localparam int SDRAM_ADDR_W = 23;

@@ -47,6 +47,7 @@ module host_top
   output logic [33:0] table_wdata,
   input  logic        core_busy,
   input  logic [15:0] core_status,
+  input  logic        core_table_error,
   input  logic [15:0] sat_count [5],
   input  logic [15:0] loop_worst,
 
@@ -63,7 +64,12 @@ module host_top
   input  logic [31:0] link_in_status,
   input  logic [31:0] link_in_count [3],
   input  logic [31:0] link_out_status,
-  input  logic [31:0] link_out_count [3]
+  input  logic [31:0] link_out_count [3],
+  input  logic [15:0] link_train_failures,
+  input  logic [N_LANES-1:0][6:0] lane_delay,
+  input  logic [N_LANES-1:0][3:0] lane_select,
+  output logic        link_retrain_req,
+  input  logic        link_retrain_ack
 );
 
   // receive side on rgmii_rx_clk
@@ -155,6 +161,7 @@ module host_top
   );
 
   assign error_event = {
+    core_table_error,
     frame_dropped,
     frame_done,
     write_refused,
@@ -179,6 +186,7 @@ module host_top
     .table_we, .table_sel, .table_addr, .table_wdata,
     .core_busy, .core_status, .sat_count, .loop_worst,
     .link_in_status, .link_in_count, .link_out_status, .link_out_count,
+    .link_train_failures, .lane_delay, .lane_select, .link_retrain_req, .link_retrain_ack,
     .soft_reset, .domain_status({sdram_running, ~domain_seen_rst_n}),
     .trace_arm, .trace_kind, .trace_post, .trace_value,
     .trace_status, .trace_trigger,

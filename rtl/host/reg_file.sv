@@ -4,7 +4,8 @@
 // two table windows are write-only and pass each write straight to the
 // estimator's table port, and they refuse writes while the estimator runs.
 // A coefficient entry takes two words, I at the even address and Q at the
-// odd one, and the odd write commits the entry.
+// odd one, and the odd write commits the entry. A retrain of the input link
+// runs as a four-phase handshake that the host starts with one write.
 module reg_file
   import host_pkg::*;
 (
@@ -40,6 +41,11 @@ module reg_file
   input  logic [31:0] link_in_count [3],
   input  logic [31:0] link_out_status,
   input  logic [31:0] link_out_count [3],
+  input  logic [15:0] link_train_failures,
+  input  logic [N_LANES-1:0][6:0] lane_delay,
+  input  logic [N_LANES-1:0][3:0] lane_select,
+  output logic        link_retrain_req,
+  input  logic        link_retrain_ack,
 
   // domain resets
   output logic [N_SOFT_RESETS-1:0] soft_reset,
@@ -63,12 +69,16 @@ module reg_file
   logic [16:0] coef_i;
   logic [11:0] table_offset;
   logic        in_pilots, in_coefs, tables_locked;
+  logic        retrain_pending;
+  logic [15:0] lane;
 
   // both windows start on a 4K boundary
   assign table_offset  = bus_addr[11:0];
   assign in_pilots     = bus_addr >= PILOT_BASE && bus_addr < PILOT_BASE + 16'd3072;
   assign in_coefs      = bus_addr >= COEF_BASE && bus_addr < COEF_BASE + 16'd2304;
   assign tables_locked = run || core_busy;
+  assign retrain_pending = link_retrain_req || link_retrain_ack;
+  assign lane          = bus_addr - REG_LANES;
 
   // error counters wrap and are never cleared
   always_ff @(posedge clk or negedge rst_n) begin
@@ -86,8 +96,8 @@ module reg_file
       bus_rdata   <= '0;
       bus_status  <= BUS_OK;
       run         <= 1'b0;
-      thr_factor  <= 16'h0100;
-      for (int i = 0; i < 3; i++) noise_bound[i] <= '0;
+      thr_factor  <= THR_FACTOR_RESET;
+      noise_bound <= NOISE_BOUND_RESET;
       table_we    <= 1'b0;
       table_sel   <= 1'b0;
       table_addr  <= '0;
@@ -99,6 +109,7 @@ module reg_file
       trace_kind  <= '0;
       trace_post  <= '0;
       trace_value <= '0;
+      link_retrain_req <= 1'b0;
     end else begin
       bus_ack    <= bus_valid;
       bus_rdata  <= '0;
@@ -109,6 +120,9 @@ module reg_file
       // soft resets are held for a fixed time, then released together
       if (reset_timer != 0) reset_timer <= reset_timer - 1'b1;
       else                  soft_reset  <= '0;
+
+      // retrain handshake
+      if (link_retrain_req && link_retrain_ack) link_retrain_req <= 1'b0;
 
       if (bus_valid && bus_write) begin
         if (in_pilots || in_coefs) begin
@@ -131,7 +145,8 @@ module reg_file
           case (bus_addr)
             REG_CONTROL: begin
               run <= bus_wdata[0];
-              if (bus_wdata[16]) trace_arm <= 1'b1;
+              if (bus_wdata[TRACE_ARM_BIT]) trace_arm <= 1'b1;
+              if (bus_wdata[RETRAIN_BIT] && !retrain_pending) link_retrain_req <= 1'b1;
               if (bus_wdata[8 +: N_SOFT_RESETS] != 0) begin
                 soft_reset  <= bus_wdata[8 +: N_SOFT_RESETS];
                 reset_timer <= 5'(RESET_HOLD - 1);
@@ -155,7 +170,7 @@ module reg_file
         case (bus_addr)
           REG_ID:               bus_rdata <= ID_VALUE;
           REG_CONTROL:          bus_rdata <= {31'd0, run};
-          REG_STATUS:           bus_rdata <= {10'd0, domain_status, core_status};
+          REG_STATUS:           bus_rdata <= {9'd0, retrain_pending, domain_status, core_status};
           REG_THR_FACTOR:       bus_rdata <= {16'd0, thr_factor};
           REG_NOISE_BOUND0:     bus_rdata <= noise_bound[0];
           REG_NOISE_BOUND0 + 1: bus_rdata <= noise_bound[1];
@@ -170,6 +185,7 @@ module reg_file
           REG_LINK_IN + 1:      bus_rdata <= link_in_count[0];
           REG_LINK_IN + 2:      bus_rdata <= link_in_count[1];
           REG_LINK_IN + 3:      bus_rdata <= link_in_count[2];
+          REG_LINK_TRAIN:       bus_rdata <= {16'd0, link_train_failures};
           REG_LINK_OUT:         bus_rdata <= link_out_status;
           REG_LINK_OUT + 1:     bus_rdata <= link_out_count[0];
           REG_LINK_OUT + 2:     bus_rdata <= link_out_count[1];
@@ -181,6 +197,8 @@ module reg_file
           default: begin
             if (bus_addr >= REG_ERRORS && bus_addr < REG_ERRORS + 16'(N_ERROR_COUNTERS))
               bus_rdata <= error_count[bus_addr[2:0]];
+            else if (bus_addr >= REG_LANES && bus_addr < REG_LANES + 16'(N_LANES))
+              bus_rdata <= {20'd0, lane_select[lane[4:0]], 1'b0, lane_delay[lane[4:0]]};
             else
               bus_status <= BUS_ADDRESS;
           end

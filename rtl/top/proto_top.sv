@@ -1,6 +1,6 @@
 // Top level of the LFE5U-85F prototype around chest_core.
 // Differential pairs appear as their true pin, and the I/O type in the LPF
-// adds the complement. Blocks not yet integrated have their outputs held idle.
+// adds the complement.
 module proto_top (
   input  logic        ref_clk,
   input  logic        sys_rst_n,
@@ -65,9 +65,11 @@ module proto_top (
   logic        rx_aligned, rx_up;
   logic [3:0]  rx_epoch;
   logic [15:0] rx_crc_errors, rx_frame_errors, rx_seq_gaps, rx_overflows, rx_clock_losses;
-  logic [15:0] rx_dropped_slots;
+  logic [15:0] rx_dropped_slots, rx_train_failures;
+  logic [16:0][6:0] lane_delay;
+  logic [16:0][3:0] lane_select;
+  logic        retrain_req, retrain_ack;
 
-  /* verilator lint_off PINCONNECTEMPTY */
   link_rx u_link_rx (
     .lvds_in_clk, .lvds_in_frame, .lvds_in_data, .lvds_in_credit,
     .core_clk, .core_rst_n, .por_rst_n(core_reg_rst_n), .link_rst_n(link_rx_rst_n), .link_rx_clk,
@@ -76,10 +78,9 @@ module proto_top (
     .stat_crc_errors(rx_crc_errors), .stat_frame_errors(rx_frame_errors),
     .stat_seq_gaps(rx_seq_gaps), .stat_overflows(rx_overflows),
     .stat_clock_losses(rx_clock_losses), .stat_dropped_slots(rx_dropped_slots),
-    .stat_delay(), .stat_select(), .stat_train_failures(),
-    .ctl_retrain_req(1'b0), .ctl_retrain_ack()
+    .stat_delay(lane_delay), .stat_select(lane_select), .stat_train_failures(rx_train_failures),
+    .ctl_retrain_req(retrain_req), .ctl_retrain_ack(retrain_ack)
   );
-  /* verilator lint_on PINCONNECTEMPTY */
 
   // estimator
   logic        run, table_we, table_sel, table_error, core_busy;
@@ -164,11 +165,13 @@ module proto_top (
   logic        tx_running, tx_training;
   logic [3:0]  tx_epoch;
   logic [7:0]  tx_slots_cut, tx_credit_errors;
+  logic [31:0] tx_resyncs, tx_blocks_sent;
 
   link_tx u_link_tx (
     .core_clk, .core_rst_n, .store_rst_n(core_reg_rst_n),
     .out_valid, .out_ready, .out_data, .out_sos, .out_eos,
     .tx_running, .tx_training, .tx_epoch, .tx_slots_cut, .tx_credit_errors,
+    .tx_resyncs, .tx_blocks_sent,
     .link_tx_clk, .link_tx_eclk, .link_tx_rst_n, .link_tx_gear_rst,
     .lvds_out_clk, .lvds_out_frame, .lvds_out_data, .lvds_out_credit
   );
@@ -178,18 +181,19 @@ module proto_top (
   logic [31:0] link_in_count [3];
   logic [31:0] link_out_count [3];
 
-  // The output link keeps no block or resync counts, so those read zero.
   assign link_in_status    = {rx_clock_losses[7:0], rx_overflows[7:0], rx_seq_gaps[7:0],
                               rx_epoch, 2'd0, rx_up, rx_aligned};
   assign link_in_count[0]  = {16'd0, rx_crc_errors};
   assign link_in_count[1]  = {16'd0, rx_frame_errors};
   assign link_in_count[2]  = {16'd0, rx_dropped_slots};
   assign link_out_status   = {16'd0, tx_slots_cut, tx_epoch, 2'd0, tx_training, tx_running};
-  assign link_out_count[0] = '0;
+  assign link_out_count[0] = tx_blocks_sent;
   assign link_out_count[1] = {24'd0, tx_credit_errors};
-  assign link_out_count[2] = '0;
+  assign link_out_count[2] = tx_resyncs;
 
-  // host port, registers, trace and SDRAM
+  // host port, registers, trace and SDRAM. chest_core has no port for the
+  // threshold-loop figure, which only the simulation check in delay_engine
+  // measures, so the loop worst register reads zero on the board.
   logic [31:0] sdram_dq_o, sdram_dq_i;
   logic        sdram_dq_oe;
 
@@ -203,10 +207,13 @@ module proto_top (
     .sdram_clk_pin(sdram_clk), .sdram_cke, .sdram_cs_n, .sdram_ras_n, .sdram_cas_n, .sdram_we_n,
     .sdram_ba, .sdram_a, .sdram_dqm, .sdram_dq_o, .sdram_dq_oe, .sdram_dq_i,
     .run, .thr_factor, .noise_bound, .table_we, .table_sel, .table_addr, .table_wdata,
-    .core_busy, .core_status({14'd0, table_error, core_busy}), .sat_count, .loop_worst('0),
+    .core_busy, .core_status({15'd0, core_busy}), .core_table_error(table_error),
+    .sat_count, .loop_worst('0),
     .ls_valid(obs_valid), .ls_data(obs_data), .ls_sof(obs_sof), .ls_slot(obs_slot),
     .info_valid, .info_threshold, .info_beams,
-    .link_in_status, .link_in_count, .link_out_status, .link_out_count
+    .link_in_status, .link_in_count, .link_out_status, .link_out_count,
+    .link_train_failures(rx_train_failures), .lane_delay, .lane_select,
+    .link_retrain_req(retrain_req), .link_retrain_ack(retrain_ack)
   );
 
   assign sdram_dq   = sdram_dq_oe ? sdram_dq_o : 'z;
