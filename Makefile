@@ -43,7 +43,7 @@ model:
 # every pytest suite under tests/, the model first
 PYTEST_DIRS := tests/model $(filter-out tests/model/,$(sort $(dir $(wildcard tests/*/test_*.py))))
 pytest:
-	$(PYTHON) -m pytest -q $(PYTEST_DIRS)
+	$(PYTHON) -m pytest -q tests/model tests/host $(filter-out tests/model tests/host/,$(PYTEST_DIRS))
 
 # The testbenches hang off tests/tests.mk, which must define both targets.
 ifeq ($(wildcard tests/tests.mk),)
