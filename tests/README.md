@@ -105,7 +105,7 @@ wall-clock figures on one core.
 | `core-full`, 1,000 slots at full rate | pass, worst slot 98,306 input cycles, loop worst 226 cycles | 2 s in 1,772 s (2.8 ms/s) |
 | `tb-domain-slow` | pass, the engine stops the run at group 0 | |
 | top `basic`, `credit`, `reset-rgmii` (3 slots) | pass, every slot bit-exact | 6 ms in about 190 s |
-| top `skew`, `reset-core` | pass | |
+| top `skew`, `reset-core`, `reset-link-tx`, `bit-error` | pass | |
 | `cases/link/` `clock_lost_50us`, `clock_gap_odd`, `frame_stuck_1ms` | pass | 8 slots in about 410 s |
 | top `clock-centred` | fails, see below | |
 | `netlist-smoke` | fails, every trace value and output word is zero | 2 ms in 76 s |
