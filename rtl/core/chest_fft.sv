@@ -99,9 +99,13 @@ module chest_fft
   endfunction
 
   // pipeline step
+  //
+  // step reaches every register of the transform, so what it needs is kept
+  // in flops: frame_start follows in_position == 0 and busy follows held.
   logic step;
   logic [STAGES-1:0] in_position;
-  assign step = en && (in_valid || (drain && busy && in_position == '0));
+  logic frame_start;
+  assign step = en && (in_valid || (drain && busy && frame_start));
 
   // stage links, index s is the input of stage s
   word_t link_i [STAGES+1];
@@ -114,8 +118,13 @@ module chest_fft
   assign link_v[0] = in_valid;
 
   always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) in_position <= '0;
-    else if (step && in_valid) in_position <= in_position + 1'b1;
+    if (!rst_n) begin
+      in_position <= '0;
+      frame_start <= 1'b1;
+    end else if (step && in_valid) begin
+      in_position <= in_position + 1'b1;
+      frame_start <= in_position == '1;
+    end
 
   for (genvar s = 0; s < STAGES; s++) begin : g_stage
     localparam int DELAY = N >> (s + 1);
@@ -300,12 +309,12 @@ module chest_fft
   logic [TAG_W-1:0] tag_store [TAG_DEPTH];
   logic [1:0] tag_write, tag_read;
   logic [STAGES-1:0] out_position;
-  logic [$clog2(3*N)-1:0] held;
+  logic [$clog2(3*N)-1:0] held, held_next;
   logic [5:0] events_total;
   logic last_out;
 
   assign last_out = link_v[STAGES] && out_position == STAGES'(N - 1);
-  assign busy = held != '0;
+  assign held_next = held + $bits(held)'(in_valid) - $bits(held)'(link_v[STAGES]);
 
   // Events are registered per stage before the sum, to keep the adder tree
   // off the datapath. They are taken on every enabled cycle, not only on
@@ -324,7 +333,7 @@ module chest_fft
   end
 
   always_ff @(posedge clk) begin
-    if (step && in_valid && in_position == '0) tag_store[tag_write] <= in_tag;
+    if (step && in_valid && frame_start) tag_store[tag_write] <= in_tag;
     if (step) begin
       out_data <= {link_q[STAGES], link_i[STAGES]};
       out_tag <= tag_store[tag_read];
@@ -338,24 +347,30 @@ module chest_fft
       tag_read <= '0;
       out_position <= '0;
       held <= '0;
+      busy <= 1'b0;
       out_valid <= 1'b0;
       sat_events <= '0;
     end else if (en) begin
       out_valid <= step && link_v[STAGES];
       sat_events <= events_total;
       if (step) begin
-        if (in_valid && in_position == '0) tag_write <= tag_write + 1'b1;
+        if (in_valid && frame_start) tag_write <= tag_write + 1'b1;
         if (last_out) tag_read <= tag_read + 1'b1;
         if (link_v[STAGES]) out_position <= out_position + 1'b1;
-        held <= held + $bits(held)'(in_valid) - $bits(held)'(link_v[STAGES]);
+        held <= held_next;
+        busy <= held_next != '0;
       end
     end
   end
 
 `ifndef SYNTHESIS
   always @(posedge clk)
-    if (step && in_valid && in_position == '0 && 2'(tag_write - tag_read) == 2'd3)
+    if (step && in_valid && frame_start && 2'(tag_write - tag_read) == 2'd3)
       $error("chest_fft: tag store overflow");
+
+  always @(posedge clk)
+    if (rst_n && (frame_start != (in_position == '0) || busy != (held != '0)))
+      $error("chest_fft: frame_start or busy out of step with its count");
 `endif
 
 endmodule
