@@ -339,6 +339,14 @@ Beam and threshold events come about two groups after the least-squares data
 they describe, so their trigger slot is the slot being written when the event
 arrives. That slot and the ones before it are already in the ring.
 
+The beam trigger takes each group's selection as eight ascending beam indices
+per layer (``info_beams``). ``chest_core`` gives a 32-bit mask per layer
+instead, so ``proto_top`` scans the mask one beam a cycle, 33 cycles of the
+6,144 between groups. Taking the mask straight into ``trace_capture`` would
+be simpler (the beam match becomes one bit select) and would save the scan
+flops, but the host testbench drives ``info_beams``, so we keep the scan
+until that testbench can drive a mask.
+
 Verification
 ------------
 

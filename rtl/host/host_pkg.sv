@@ -61,7 +61,7 @@ package host_pkg;
 
   // estimator settings after reset, the model's defaults
   localparam logic [15:0] THR_FACTOR_RESET = 16'd1024;
-  localparam logic [31:0] NOISE_BOUND_RESET [3] = '{32'd556, 32'd5296, 32'd35805};
+  localparam logic [95:0] NOISE_BOUND_RESET = {32'd35805, 32'd5296, 32'd556};
 
   // soft reset bits of the control register, in this order from bit 8
   localparam int N_SOFT_RESETS = 5;

@@ -97,7 +97,7 @@ module reg_file
       bus_status  <= BUS_OK;
       run         <= 1'b0;
       thr_factor  <= THR_FACTOR_RESET;
-      noise_bound <= NOISE_BOUND_RESET;
+      for (int i = 0; i < 3; i++) noise_bound[i] <= NOISE_BOUND_RESET[32*i +: 32];
       table_we    <= 1'b0;
       table_sel   <= 1'b0;
       table_addr  <= '0;
