@@ -417,7 +417,8 @@ written value. Counters and status fields change on their own between reads.
    * - ``000D``
      - loop worst
      - read
-     - 15:0 threshold-loop worst figure in core cycles, zero on the board
+     - 15:0 threshold-loop worst figure in core cycles. Reads zero in this
+       build, because ``chest_core`` has no port for it.
    * - ``0010``
      - input link status
      - read
