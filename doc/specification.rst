@@ -585,4 +585,7 @@ not part of the repository.
 
 Not run: Icarus cannot read the core RTL (struct patterns and concurrent
 assertions), so a four-state run needs the synthesized netlist. The whole
-block has not been placed and routed inside the prototype, only on its own.
+block has been placed on its own in the same way, but not yet routed. After
+placement nextpnr estimates 50 MHz, below the 67 MHz aim, although every unit
+meets it alone (``delay_engine`` 96.9 MHz, ``noise_select`` 86.9 MHz). The
+failing paths therefore run between units, and they are not yet identified.
