@@ -59,11 +59,14 @@ tb-vectors: $(TB_CASES)/unit2/vec.txt $(TB_CASES)/unit_drop/vec.txt $(TB_CASES)/
 
 # unit testbenches
 TB_UNIT := tb-loopback tb-fft-bx tb-fft-ifft tb-fft-fft tb-engine0 tb-engine1 tb-domain \
-	tb-domain-slow tb-noise-select tb-core tb-core-drop
+	tb-domain-slow tb-noise-select tb-core tb-core-drop tb-credit
 TB_LOOP_ERROR := delay_engine \d: (no threshold for group \d+ within|threshold loop of group)
 
 unit-tests: tb-vectors
 	$(call tb_parallel,unit,$(TB_UNIT))
+
+tb-credit:
+	sh tests/unit/run_credit.sh $(TB_MARK)
 
 tb-loopback:
 	$(TB_RUN) --name loopback --top tb_link_loopback $(TB_LINK) tests/sim/tb_link_loopback.sv $(TB_MARK)

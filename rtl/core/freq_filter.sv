@@ -183,7 +183,7 @@ module freq_filter
     open = 1'b1;
     for (int k = 0; k < LANES; k++) begin
       open = open && jj <= 6'(LAST_JJ) && edge_of(jj) == edge_of(pointer_jj);
-      blocks[k] = '{valid: open, jj: jj, rank: rank, parity: parity};
+      blocks[k] = {open, jj, rank, parity};
       if (open) begin
         if (rank == 3'd7) begin
           jj = jj + 1'b1;
@@ -335,7 +335,7 @@ module freq_filter
       end else if (step_count == 5'd31) begin
         running <= 1'b0;
       end
-      steps <= {steps[DEPTH-2:0], step_t'{running, select, step_count[4:3], step_count[2:0]}};
+      steps <= {steps[DEPTH-2:0], running, select, step_count[4:3], step_count[2:0]};
     end
   end
 
@@ -500,9 +500,8 @@ module freq_filter
   always_ff @(posedge clk) begin
     if (en && result_ready) begin
       for (int k = 0; k < LANES; k++) begin
-        held[k] <= '{jj: done_round.lane[k].jj, rank: done_round.lane[k].rank,
-                     parity: done_round.lane[k].parity, write: phase_ok[k],
-                     phase: done_step.phase, value: {result_q[k], result_i[k]}};
+        held[k] <= {done_round.lane[k].jj, done_round.lane[k].rank, done_round.lane[k].parity,
+                    phase_ok[k], done_step.phase, result_q[k], result_i[k]};
       end
       finished_group <= done_round.group;
       finished_slot <= done_round.slot;
@@ -556,8 +555,7 @@ module freq_filter
 
   always_ff @(posedge clk) begin
     if (en && push) begin
-      queue[queue_write] <= '{jj: writing.jj, parity: writing.parity, group: finished_group,
-                              slot: finished_slot, drop: finished_drop};
+      queue[queue_write] <= {writing.jj, writing.parity, finished_group, finished_slot, finished_drop};
     end
     if (emit) begin
       ff_group <= head.group;
