@@ -457,9 +457,32 @@ must be connected only to a top level output".
      - 186.9
 
 Out of context the pins have no place, so these runs cannot show the spread
-along the top edge that the stage is for. They only show that the stage
-costs the controller nothing that matters. Only a full-design run can show
-the gain.
+along the top edge that the stage is for. We therefore also placed
+``sdram_ctrl`` at its own pins from ``constraints/proto_top.lpf``, clocked at
+125 MHz from the ``ref_clk`` pin and fed by a pseudo-random request source,
+with the static placer. This wrapper and its LPF were written for the
+experiment and are not kept in the repository.
+
+.. list-table:: ``sdram_ctrl`` at its own pins, Fmax in MHz
+   :header-rows: 1
+
+   * - Version
+     - Seed 1
+     - Seed 2
+     - Seed 3
+   * - without the pin stage
+     - 188.2
+     - 178.4
+     - 189.6
+   * - with the pin stage
+     - 186.5
+     - 175.1
+     - 173.7
+
+Alone at its pins the controller is not pulled apart, so both versions meet
+125 MHz easily and the stage shows no gain here. The miss of 84 to 97 MHz
+came from the full design, where the rest of the logic competes for the top
+rows, and only a full-design run can show whether the stage cures it.
 
 The host logic alone uses 2,826 LUT4, 413 CCU2C, 33 DPR16X4, 2,310 flops,
 4 DP16KD (the command store) and 5 PDPW16KD (the response store and the
