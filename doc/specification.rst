@@ -45,7 +45,7 @@ subcarriers and 48 pilots per layer, and a slot has 16 groups.
    * - Transforms back per engine and group
      - 16 of 64 points, 1,024 cycles
    * - Filter products per layer and group
-     - 192 × 8 × 8 = 12,288 complex, 4,096 cycles on three complex multipliers
+     - 192 × 8 × 8 = 12,288 complex, 4,288 cycles on three complex multipliers (see the filter schedule)
    * - Output words per group
      - 8 header words and 3,072 data words of 64 bits
 
@@ -328,6 +328,106 @@ the prototype, and each gated register also takes the enable in RTL, so both
 forms behave alike. The divider cell ``chest_clkdiv4`` (``clk``, ``rst_n``,
 ``phase_en``) gives one enable pulse every fourth cycle in the prototype and
 the divided clock in the ASIC.
+
+Multiplier map
+--------------
+
+Every multiplier is one MULT18X18D. A complex product takes three of them,
+with the data-side sum at 18 bits (see the transforms).
+
+.. list-table:: Multipliers per unit
+   :header-rows: 1
+
+   * - Unit
+     - Copies
+     - Per copy
+     - Use
+     - Total
+   * - ``ls_sep``
+     - 4
+     - 4
+     - ``y × conj(p)`` as four real products
+     - 16
+   * - ``beam_xform``
+     - 4
+     - 6
+     - two three-product twiddle multipliers
+     - 24
+   * - ``delay_engine``
+     - 2
+     - 16
+     - 6 in the IFFT, 6 in the transform back, 2 for tap power at the IFFT output, 2 for the threshold compare
+     - 32
+   * - ``noise_select``
+     - 1
+     - 5
+     - ``S × NOISE_CORR`` (44 by 16 bits, three) and ``noise × thr_factor`` (32 by 16 bits, two)
+     - 5
+   * - ``freq_filter``
+     - 4
+     - 9
+     - three three-product complex multipliers
+     - 36
+   * - total
+     -
+     -
+     -
+     - 113 of 156
+
+The filter takes 9 multipliers where the requirements' table gives 8 per
+copy. Two three-product lanes would need 6,272 cycles a group, more than the
+6,144-cycle group period, so the third lane is needed, and 113 of the
+device's 156 multipliers leave room for it.
+
+Sizes and margins
+-----------------
+
+The corner turn of an engine holds one group of its two layers, 2 × 32
+beams × 48 pilots = 3,072 words of 36 bits, and is double-buffered, so
+6,144 words fill 12 EBR of 512 × 36. The tap buffer holds the 64 vectors of
+64 taps of a group, 4,096 words a bank, and two banks fill 16 EBR. Both
+engines take 56 EBR. The requirements' figure of 48 tap-buffer RAMs is an
+estimate, and the double-buffered engines need 32 for taps plus 24 for the
+corner turns.
+
+The IFFT of a group takes 64 × 64 = 4,096 cycles of the 6,144-cycle group
+period, so the first tap of group ``g+1`` leaves the IFFT 2,048 cycles after
+the last tap of group ``g``. That is the deadline of the threshold loop. The
+worst loop measured over 1,000 slots through ``chest_core`` is 226 cycles.
+
+On the input link a block is 66 words of 64 bits (header, 64 payload words,
+CRC) for 128 samples, and a slot is 768 blocks, 50,688 words or 405.5 µs of
+line time. At full real time (0.5 ms a slot) that is 6.49 Gb/s of the
+8 Gb/s line, and in the prototype a fifth of the line. The block FIFO holds
+8 blocks, which the core takes in 8 × 2.56 µs = 20.5 µs at 50 MHz and
+5.1 µs in silicon. The credit round trip is at most about 2.5 µs (up to
+0.96 µs to the next message, 0.96 µs to send it, 0.53 µs for a block and the
+pipelines), so credit never holds the source in steady state.
+
+On the output link a slot is 49,282 words of 64 bits, 98,564 words of
+32 bits or 386 blocks of 258 words, which take 796.7 µs of the 2 ms slot on
+the line and carry 1.573 Gb/s of estimates. The core bursts at 3.2 Gb/s
+against the line's 4.0 Gb/s, and the far end's 16 blocks of capacity cover
+33 µs against the same 2.5 µs round trip.
+
+Trace capture writes the least-squares stream, 32 bits a core cycle or
+1.6 Gb/s, into a ring of 64 slots of 393,216 bytes, 25,165,824 of the
+33,554,432 bytes. The usable SDRAM bandwidth after refresh and row changes
+and the FIFO depth that absorbs them are derived in the host port note.
+
+The core's input schedule has 98,304 input cycles in a slot of 100,000. The
+input link adds a one-cycle bubble per block, so a slot takes 99,072 cycles
+at the core input when blocks arrive back to back, 0.9 % inside the budget.
+
+Clocks, resets and crossings
+----------------------------
+
+The clock plan, what a reset of each clock domain alone does, and the list of
+every clock crossing with its synchronizer are in the clock and reset note.
+In every domain a reset is asserted asynchronously and released
+synchronously, and no port takes a transfer while the logic behind it is in
+reset. The link rules for resets of either end are in the link protocol
+note.
 
 chest_core ports
 ----------------
