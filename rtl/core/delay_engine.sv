@@ -464,36 +464,41 @@ module delay_engine
     logic [2*N_BEAM-1:0] rest;
   } search_t;
 
+  // Flat vectors inside, because Icarus takes no variable index into a
+  // member of a packed struct.
   function automatic slices_t scan_slices(input logic [2*N_BEAM-1:0] mask);
-    slices_t result;
+    logic [7:0]  any;
+    logic [23:0] low;
+    logic [63:0] slice, cleared;
     for (int k = 0; k < 8; k++) begin
-      result.slice[k] = mask[8*k +: 8];
-      result.cleared[k] = mask[8*k +: 8] & (mask[8*k +: 8] - 8'd1);
-      result.any[k] = mask[8*k +: 8] != '0;
-      result.low[k] = '0;
+      slice[8*k +: 8] = mask[8*k +: 8];
+      cleared[8*k +: 8] = mask[8*k +: 8] & (mask[8*k +: 8] - 8'd1);
+      any[k] = mask[8*k +: 8] != '0;
+      low[3*k +: 3] = '0;
       for (int b = 7; b >= 0; b--)
-        if (mask[8*k + b]) result.low[k] = 3'(b);
+        if (mask[8*k + b]) low[3*k +: 3] = 3'(b);
     end
-    return result;
+    return {any, low, slice, cleared};
   endfunction
 
   // Slices below the lowest busy one are empty, so the rest mask keeps every
   // slice that has a busy slice below it and clears one bit in the others.
   function automatic search_t pick_slice(input slices_t slices);
-    search_t result;
-    logic [2:0] index;
-    logic below;
+    logic [7:0]  any;
+    logic [23:0] low;
+    logic [63:0] slice, cleared, rest;
+    logic [2:0]  index;
+    logic        below;
+    {any, low, slice, cleared} = slices;
     index = '0;
     for (int k = 7; k >= 0; k--)
-      if (slices.any[k]) index = 3'(k);
-    result.any = slices.any != '0;
-    result.first = {index, slices.low[index]};
+      if (any[k]) index = 3'(k);
     below = 1'b0;
     for (int k = 0; k < 8; k++) begin
-      result.rest[8*k +: 8] = below ? slices.slice[k] : slices.cleared[k];
-      below = below || slices.any[k];
+      rest[8*k +: 8] = below ? slice[8*k +: 8] : cleared[8*k +: 8];
+      below = below || any[k];
     end
-    return result;
+    return {any != '0, index, low[3*index +: 3], rest};
   endfunction
 
   // Transform back of the selected vectors
