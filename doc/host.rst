@@ -483,6 +483,10 @@ Alone at its pins the controller is not pulled apart, so both versions meet
 125 MHz easily and the stage shows no gain here. The miss of 84 to 97 MHz
 came from the full design, where the rest of the logic competes for the top
 rows, and only a full-design run can show whether the stage cures it.
+One such run (static placer, seed 2, the working tree of that moment) was
+stopped in routing after 45 minutes. After placement nextpnr estimated
+``sdram_clk`` at 109.7 MHz, so the stage has not yet been shown to reach
+125 MHz in the full design, and the miss stays open.
 
 The host logic alone uses 2,826 LUT4, 413 CCU2C, 33 DPR16X4, 2,310 flops,
 4 DP16KD (the command store) and 5 PDPW16KD (the response store and the
