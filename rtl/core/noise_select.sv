@@ -64,7 +64,7 @@ module noise_select
   } info_t;
 
   typedef enum logic [2:0] {
-    COLLECT, NOISE, SCALE, THRESHOLD, SCAN, SEND
+    COLLECT, NOISE, MERGE, SCALE, THRESHOLD, SCAN, SEND
   } state_t;
 
   // Unit enable, changed only on the phase
@@ -211,6 +211,25 @@ module noise_select
 
   // Finishing steps
   logic [NOISE_SUM_W+$clog2(NOISE_CORR+1):0] noise_product;
+
+  // The noise product is formed from 17-bit slices of the sum, one
+  // multiplier each, and merged a step later. As one product its adder tree
+  // ran to 22 ns.
+  localparam int SLICE_W = 17;
+  localparam int SLICES = (NOISE_SUM_W + SLICE_W - 1) / SLICE_W;
+  localparam int PART_W = SLICE_W + $clog2(NOISE_CORR + 1);
+
+  logic [SLICES*SLICE_W-1:0] noise_padded;
+  logic [SLICES-1:0][PART_W-1:0] noise_part;
+  logic [$bits(noise_product)-1:0] noise_merged;
+
+  assign noise_padded = $bits(noise_padded)'(noise_total);
+
+  always_comb begin
+    noise_merged = $bits(noise_product)'(1 << (NOISE_SHIFT - 1));
+    for (int k = 0; k < SLICES; k++)
+      noise_merged = noise_merged + ($bits(noise_product)'(noise_part[k]) << (k * SLICE_W));
+  end
   logic [PWR_W-1:0] noise, threshold;
   logic [PWR_W+16:0] threshold_product;
   logic [1:0] noise_class;
@@ -237,7 +256,8 @@ module noise_select
           end
           if (engine_done == 2'b11) state <= NOISE;
         end
-        NOISE: state <= SCALE;
+        NOISE: state <= MERGE;
+        MERGE: state <= SCALE;
         SCALE: state <= THRESHOLD;
         THRESHOLD: state <= SCAN;
         SCAN: if (scan_beam == 5'd31) state <= SEND;
@@ -272,8 +292,11 @@ module noise_select
     if (step[CONTROL]) begin
       case (state)
         NOISE: begin
-          noise_product <= $bits(noise_product)'(noise_total) * $bits(noise_product)'(NOISE_CORR)
-                           + $bits(noise_product)'(1 << (NOISE_SHIFT - 1));
+          for (int k = 0; k < SLICES; k++)
+            noise_part[k] <= PART_W'(noise_padded[k*SLICE_W +: SLICE_W]) * PART_W'(NOISE_CORR);
+        end
+        MERGE: begin
+          noise_product <= noise_merged;
         end
         SCALE: begin
           noise <= ((noise_product >> NOISE_SHIFT) > $bits(noise_product)'({PWR_W{1'b1}}))
