@@ -9,3 +9,4 @@ excerpts and the placement picture. The tools' full output stays in
 | 01-host-and-output-link | proto_top with clock_reset, link_tx and host_top | link_tx_clk missed by 0.02 ns |
 | 02-full-design | whole prototype, static placer, seeds 1 to 4 | link_rx_clk missed on both routed seeds, core_clk on one, placer hung on two |
 | 03-heap-placer | whole prototype, HeAP placer, seeds 1 and 4 | converged, sdram_clk missed on both and core_clk on one, static placer kept |
+| 04-timing-fixes | whole prototype after the reset, beam search and SDRAM fixes, static seed 2 | every clock met on that seed, sdram_clk by 0.01 ns |
