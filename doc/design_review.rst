@@ -26,7 +26,7 @@ does not pass yet, and the known issues of the README list it.
      - A 32-bit output packer falls behind, because a group is 6,144 samples plus headers in 6,144 cycles and the filters burst two samples a cycle. Nothing upstream could stall, so a held output link or a reset of ``link_tx_clk`` lost samples without a flag.
      - high
      - 64-bit core output, valid and ready with skid buffers through every unit, each unit stopping on its own enable, back-pressure reaching the input FIFO and its credit.
-     - top-level scenarios ``credit_withheld`` and ``reset_link_tx``; the 1,000-slot run
+     - ``make top-credit`` (output credit withheld 200 µs in mid-group) and ``make top-reset-link-tx``, both in CI; ``make core-full`` (1,000 slots through ``chest_core``); the 1,000-slot run at the pins is open
    * - R3
      - The band edge leaks a strong path into the noise window about 36 dB below its peak, so a plain average reads 11 to 17 dB high at 30 dB SNR, real weak taps are zeroed and the noise class sticks.
      - medium
@@ -36,27 +36,27 @@ does not pass yet, and the known issues of the README list it.
      - DELAYF only adds delay, so with 1 ns of skew a pair often centres on the neighbouring bit, lands a bit off the frame pair's word boundary, and every block fails its CRC.
      - high
      - Word marker on every pair in the training pattern, bit slip of 0 to 3 per pair, DELAYF needs to cover one bit time only.
-     - top-level scenario ``skew`` (per-pair skew over the full 1 ns)
+     - ``make top-skew`` (per-pair skew spread over 1 ns) passes; ``make top-clock-centred`` (forwarded clock 1 ns after the data) is open, it fails
    * - R5
      - The threshold was due before the next group's IFFT starts, but the last tap of a group leaves the IFFT after the IFFT ends, so the budget was negative.
      - low
      - Deadline of 2,048 core cycles from the last tap of group ``g`` leaving the IFFT to the threshold at the engine. Sums latched per group.
-     - assertion in ``delay_engine`` in every simulation, worst figure printed; unit test that a slowed ``noise_select`` trips it
+     - assertion in ``delay_engine`` in every simulation, worst figure printed (226 cycles over 1,000 slots); ``make tb-domain-slow`` passes only if the assertion stops the run
    * - R6
      - After a lost input clock the receiver announced a new epoch at once, the sender spent its credit into the dead link, and nothing counted as a fault afterwards.
      - high
      - New epoch announced only once the link is out of reset and aligned, training requested until then.
-     - ``formal/link_credit.m`` bad variant 2; scenario ``clock_lost_50us``
+     - ``formal/link_credit.m`` bad variant 2; ``make top-link-clock_lost_50us`` in CI
    * - R7
      - A reset of one end alone restarted its credit in the same epoch, so a receiver reset deadlocked the sender and a sender reset could overrun the buffer.
      - high
      - Epoch cleared only at power-on, advanced by the receiver on leaving reset. A sender leaving reset asks for resync and waits for a new epoch.
-     - ``formal/link_credit.m`` bad variant 3; scenarios ``link_rx_reset_alone``, ``source_reset_alone``, ``core_reset_mid_block``
+     - ``formal/link_credit.m`` bad variant 3; ``make top-reset-core``; the scenarios ``link_rx_reset_alone``, ``source_reset_alone`` and ``core_reset_mid_block`` are open (not run on the final RTL)
    * - R8
      - With the literal compare ``n < freed + capacity`` the sender holds for good once the sum wraps, near slot 85 of a clean run with 16-bit counts.
      - medium
      - Modular compare ``(n − freed) mod 2^k < capacity`` with wide enough counts.
-     - ``formal/link_credit.m`` bad variant 1; the 1,000-slot run wraps the 12-bit count many times
+     - ``formal/link_credit.m`` bad variant 1; the 6-bit freed count wraps every 64 blocks, twelve times a slot, in every top-level run
    * - R9
      - Tap power needs four squares a cycle during the IFFTs and the threshold compare two more, with no multipliers in the plan.
      - medium
@@ -66,7 +66,7 @@ does not pass yet, and the known issues of the README list it.
      - The trace was budgeted at 32 bits a value for 18-bit I and Q and four values a cycle, so it could not be compared with the model.
      - medium
      - With comb pilots the least-squares stream is 16-bit I and Q, one value a cycle, exactly what ``beam_xform`` receives.
-     - top-level test: trace read back over the host port against the model's ``ls.hex``
+     - ``make tb-core`` compares the trace tap of ``chest_core`` with the model's ``ls.hex``; a capture read back over the host port at the top level is open
    * - C1
      - Pilots of one layer are 120 kHz apart, so a path at 7.5 µs gives the pilot samples of one at −0.83 µs. Real coefficients treat it as the conjugate case, and midway between pilots the estimate has the wrong sign. Both models share the filter, so the 0.5 dB check passes.
      - high
@@ -81,17 +81,17 @@ does not pass yet, and the known issues of the README list it.
      - The frame pair marked headers only, so a stuck frame pair looked like payload. The source spent its credit, no header arrived, nothing counted as a fault, and both ends waited for good.
      - high
      - Distinct, non-constant frame patterns for header, payload and idle words. Any other pattern, a stuck level included, is a frame pattern error that drops the slot and starts a new epoch.
-     - ``formal/link_credit.m`` bad variant 6; scenario ``frame_stuck_1ms``
+     - ``formal/link_credit.m`` bad variant 6; ``make top-link-frame_stuck_1ms``
    * - C4
      - After a mid-slot epoch change the sender may restart its count only at its next slot start, so block 300 waits for credit that a freed count of 0 never gives.
      - high
      - On an epoch change the sender discards the rest of the slot without credit, reports the drop and starts its next slot at count 0, on both links.
-     - ``formal/link_credit.m`` bad variant 5; scenario ``far_end_reset_mid_slot``
+     - ``formal/link_credit.m`` bad variant 5; ``make top-link-far_end_reset_mid_slot``
    * - C5
      - A forwarded clock gap of 101 edge-clock cycles shifts the word boundary by two bits without reaching the 1 µs loss limit. The link was aligned, so the new epoch was announced without training and every later block failed.
      - high
      - A frame pattern error clears the aligned state, so the receiver trains before it announces the next epoch.
-     - ``formal/link_credit.m`` bad variant 4; scenarios ``clock_gap_odd`` and ``clock_gap_even``
+     - ``formal/link_credit.m`` bad variant 4; ``make top-link-clock_gap_odd``; ``clock_gap_even`` is open (not run on the final RTL)
 
 Review of the changed plan
 --------------------------
@@ -115,32 +115,32 @@ model note and the package constants.
      - Credit messages of one start bit, 21 bits and one stop bit, sent back to back, can be read at a false offset that passes the CRC-4. Their content stays the same while nothing is freed, so the false reading repeats, and in 11,006 of the 65,536 contents it requests training and holds the link for good (freed 1,280, epoch 5, training 0 read at offset 19 gives training 1, epoch 5, freed 4).
      - high
      - A sync of four zeros and stuffed ones after every three bits, which the body can never contain, and a decoder that hunts for the sync. The freed count is modulo 64.
-     - ``tests/unit/run_credit.sh`` (every bit phase, every content, one flipped bit anywhere; a non-hunting decoder must fail)
+     - ``make tb-credit`` in CI (every bit phase, every content, one flipped bit anywhere; a non-hunting decoder must fail)
    * - V2
      - A sender whose epoch expired trusts the first message that names that epoch again, for example when the receiver powers up while the far end still holds epoch 0 at block 1,000, and is then held for good because ``1000 - 0`` is never within the capacity.
      - medium
      - An expired sender acts as after its own reset and waits for another epoch. The message model gained a start state for a receiver powering up against a running far end.
-     - ``formal/link_credit.m`` (start state and bad variant 8); scenario ``credit_lost_35us``
+     - ``formal/link_credit.m`` (start state and bad variant 8); scenario ``credit_lost_35us`` is open (not run)
    * - V3
      - Neither the FIFO depth nor the freed point was given. Counting a block as freed at its first word lets the next block overwrite words not yet read, because the round trip can be about 1 µs while the core reads a block in 2.56 µs.
      - medium
      - A block counts as freed once its last word has left the FIFO, and a write into a full FIFO is a fault and a simulation assertion.
-     - assertion in ``ingress_block_fifo``; ``formal/link_credit.m`` overflow assertion
+     - simulation check in ``ingress_deframe`` in every top-level run; ``formal/link_credit.m`` overflow assertion
    * - V4
      - A reset of the receiver's link domain alone was not modelled. Its reset token could differ from the core's, be taken as a restart, and reopen the link side under the old opening.
      - medium
      - The link-domain reset is a fault on the core side, and out of its own reset the link side takes no restart until the core has withdrawn its opening.
-     - ``formal/link_credit.m`` bad variant 10; scenario ``link_rx_reset_alone``
+     - ``formal/link_credit.m`` bad variant 10; scenario ``link_rx_reset_alone`` is open (not run)
    * - V5
      - A freshness limit of two message periods is met exactly by one lost message, so a single bit error on the credit pair could cut a slot.
      - low
      - Three message periods (2.88 µs).
-     - scenario ``credit_one_lost``
+     - scenario ``credit_one_lost`` is open (not run)
    * - V6
      - The recovery figure left out the wait for the next message and had no training time, so the claim of two slot periods was not shown.
      - low
      - The recovery time is derived with the training time as a term and held against the four slot periods of the requirements.
-     - scenario ``clock_lost_50us`` (first good slot 1.40 ms after the clock returns in the input-link testbench)
+     - ``make top-link-clock_lost_50us`` in CI
    * - V7
      - ``thr_factor`` had a reset value of 1.0 in the register map and a default of 4.0 in the model, and the noise bounds had no reset value.
      - low

@@ -359,6 +359,9 @@ module tb_top;
         "sender_resync": check((link_name == "input" ? source.resyncs : sink.resyncs) == value,
                                $sformatf("sender asked for resync %0d times",
                                          link_name == "input" ? source.resyncs : sink.resyncs));
+        "missing_slot": check(missing == value, $sformatf("%0d missing slots, expected %0d", missing, value));
+        "slots_cut": check(int'(dut.tx_slots_cut) == value,
+                           $sformatf("output link cut %0d slots, expected %0d", dut.tx_slots_cut, value));
         "no_misorder", "no_overflow": check(1, "");
         "all_good": check(good == slots, $sformatf("%0d of %0d slots good", good, slots));
         "host_after_reset": check(host_probes > 0 && host_answers == host_probes,
