@@ -177,19 +177,18 @@ module lvds_source #(
         slot_index++;
         unit_index = 0;
       end
+    end else if ($realtime - message_time > 2880000.0) begin
+      // Three message periods without a message naming our epoch: it has
+      // expired, whether or not a block is due, so the slot is dropped and a
+      // resync requested as after a reset.
+      abandon_slot();
+      noted = 1;
+      noted_epoch = epoch;
+      waiting_epoch = 1;
+      resyncs++;
+      word = idle | 1;
+      return;
     end else if (block_allowed()) begin
-      // A block starts only while the last message naming our epoch is
-      // fresh. Past three message periods the epoch has expired, the slot is
-      // dropped and a resync requested as after a reset.
-      if ($realtime - message_time > 2880000.0) begin
-        abandon_slot();
-        noted = 1;
-        noted_epoch = epoch;
-        waiting_epoch = 1;
-        resyncs++;
-        word = idle | 1;
-        return;
-      end
       if (unit_index == 0) begin
         if (slot_index == 0) first_slot_time = $realtime;
         slot_start_time.push_back($realtime);
@@ -286,7 +285,7 @@ module lvds_source #(
       if (bits[10] && !training_request) trainings++;
       training_request = bits[10];
       message_seen = 1;
-      message_time = $realtime;
+      if (bits[9:6] == epoch || waiting_epoch) message_time = $realtime;
       messages++;
     end else if (ok) begin
       message_errors++;
