@@ -111,7 +111,12 @@ wall-clock figures on one core.
 | `netlist-smoke` | fails, every trace value and output word is zero | 2 ms in 76 s |
 | `xcheck` | cannot run, Icarus rejects named struct patterns in `freq_filter.sv` | |
 
-The other scenarios of `top-scenarios` were not run on this commit.
+The other scenarios of `top-scenarios` were not run on this commit. On the
+RTL of commit `418c24e`, with the testbench of `450d919`, every top-level and
+link scenario was run: all pass but `clock-centred`. That includes the
+credit-loss, reset, clock-gap and far-end cases of the link protocol note,
+and `far_end_reset_mid_slot` judged by the output link's cut count and one
+missing slot.
 
 With the forwarded clock 1 ns after the data edges, the input link trains
 (data lanes at delay setting 73, frame lane at 5), but after about 2.6 µs of
