@@ -50,21 +50,70 @@ CI stops with a message if one is missing. `make model` needs `rumur`
 
 ## Status
 
-Figures below come from commit `COMMIT` unless a record names another.
+The RTL was last changed in commit `418c24e`, and the simulation figures
+below were run on that RTL unless a row names another commit.
+Place-and-route figures name their run record.
 
 | Target | State | Evidence |
 |---|---|---|
-| Bit-exact model within 0.5 dB of floating point at every noise level | met, 40 of 40 points, worst 0.01 dB | `runs/model-accuracy.md` (commit 42415701) |
+| Bit-exact model within 0.5 dB of floating point at every noise level | met, 40 of 40 points, worst 0.01 dB | `runs/model-accuracy.md` (commit `42415701`) |
 | Floating-point NMSE within its own limit | met at every point | `runs/model-accuracy.md` |
-| Link protocol model-checked, every known-bad variant caught | met | `make model`, `doc/link_protocol.rst` |
-| RTL bit-exact with the model | met in unit testbenches and through `chest_core` | `make sim-short` |
-| Full-size slots pin to pin, bit-exact | met for the CI scenarios | `make top-short` |
-| 1,000 consecutive slots, each within 100,000 core cycles | met through `chest_core` (worst slot 98,306 input cycles); not run at the pins | `make core-full` |
-| Every clock met on the full device, hold too, on the committed seed and one of three others | not met | `runs/` |
-| Every port with its pin and I/O standard | met | `make pins`, `doc/pins.rst` |
-| Bitstream packs | packs by hand from a routed seed; `make bit` waits for timing | `runs/02-full-design` |
+| Link protocol model-checked, every known-bad variant caught | met, 2 models and 12 bad variants, slowest run 203 s | `make model`, `doc/link_protocol.rst` |
+| RTL bit-exact with the model | met in the unit testbenches and through `chest_core` | `make sim-short` |
+| Full-size slots pin to pin, bit-exact, with stalls, errors, resets and drifting clocks | met in every top-level and link scenario but `clock-centred` | `make top-scenarios`, `tests/README.md` |
+| 1,000 consecutive slots, each within 100,000 core cycles | met through `chest_core` on the RTL of `def3afc` (worst slot 98,306 input cycles, loop 226 cycles); not run at the pins | `make core-full` |
+| Every clock met on the full device, hold too | met on static seed 2 of run 04; the release check on four seeds is not met | `runs/04-timing-fixes`, `runs/05-release-seeds` |
+| Every port with its pin and I/O standard | met, 108 pins | `make pins`, `doc/pins.rst` |
+| Bitstream packs | packs by hand from routed seeds; `make bit` stops until the release seeds pass | `runs/02-full-design` |
 | 90 % line coverage, netlist smoke test, four-state run | not met, see known issues | `tests/README.md` |
+| CI (`make test`) | passes in a fresh clone with an empty HOME in about 15 minutes | `.ci/run` |
 
 ## Known issues
 
-KNOWN_ISSUES
+Each entry is a missed target, a failing or unrun test, or a part not yet
+built, with its reason.
+
+1. **Timing closure is shown on one seed only.** Run 04 met every clock after
+   routing on static seed 2, `sdram_clk` by 0.01 ns, on a netlist from the
+   working tree of `b92828d`. The release check of four seeds on a committed
+   tree is in run 05 (see `runs/`). Until it passes, `make bit` and
+   `make release` are not met.
+2. **Out-of-context targets missed** (a third above the clock): the input
+   link's `link_rx_clk` logic reaches 149 to 153 MHz against 167 MHz, and the
+   whole `chest_core` placed as one block is estimated at 42 to 50 MHz
+   against 67 MHz. Every other unit meets its target alone. The static
+   placer does not converge on most seeds of the full design (runs 02 and
+   05), which the flow handles with a time limit only.
+3. **Top-level scenario `clock-centred` fails.** With the forwarded clock 1 ns
+   after the data edges the input link trains, but four lanes then take bit 3
+   of each word from the next word, and every slot is dropped. At 500 ps the
+   same run passes. The cause (the lane logic or the `IDDRX2F` model) is not
+   found.
+4. **The 1,000-slot run at the pins** (`make top-full`) was not run. It takes
+   8 to 10 hours at 55 to 70 µs a second. The 1,000-slot run through
+   `chest_core` passes.
+5. **Release checks not met:** line coverage is not measured, the smoke test
+   on the synthesized netlist gives all-zero outputs (cause not found), and
+   the four-state Icarus run does not elaborate, because Icarus rejects
+   constructs in `freq_filter`, `out_format`, `chest_core` and `proto_top`.
+   The input-link engineering testbench ran a four-state run of `link_rx`
+   alone, which passed.
+6. **Clock crossings** are listed with their synchronizers, but their routed
+   delays are only reported, not checked against a bound.
+7. **The threshold-loop figure** is measured in every simulation, but
+   `chest_core` has no port for it, so its register reads zero on the board.
+8. **Noise estimate bias** rises to +2.4 dB at 30 dB SNR, inside its stated
+   bound but from leakage through the rectangular band edges, which also
+   keeps every tap of a strong beam above the threshold at high SNR. The
+   floating-point NMSE limit is loose at low SNR (+1 dB at -5 dB).
+9. **Resources above the requirements' estimates**, not cut: 56,620 LUTs
+    against 52,000, mostly the delay engines and `noise_select`; the filters
+    take 36 multipliers against 32 (see the multiplier map of the
+    specification).
+10. **SDRAM row address:** the assumed 256 Mb ×32 part has 12 row bits, so
+    `sdram_a[12]` is driven low.
+11. **The later release** (per-beam delay spread in the header and a host-set
+    tap window) is not started.
+12. **Engineering testbenches** of the two links live only under `build/`;
+    the committed tests of the links are the credit-message unit tests, the
+    link loopback and the top-level scenarios.
