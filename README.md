@@ -62,7 +62,7 @@ Place-and-route figures name their run record.
 | RTL bit-exact with the model | met in the unit testbenches and through `chest_core` | `make sim-short` |
 | Full-size slots pin to pin, bit-exact, with stalls, errors, resets and drifting clocks | met in every top-level and link scenario but `clock-centred` | `make top-scenarios`, `tests/README.md` |
 | 1,000 consecutive slots, each within 100,000 core cycles | met through `chest_core` on the RTL of `def3afc` (worst slot 98,306 input cycles, loop 226 cycles); not run at the pins | `make core-full` |
-| Every clock met on the full device, hold too | met on static seed 2 of run 04; the release check on four seeds is not met | `runs/04-timing-fixes`, `runs/05-release-seeds` |
+| Every clock met on the full device, hold too | not met: the committed tree misses `sdram_clk` by 0.04 ns on seed 2 and three seeds did not place; an earlier netlist met every clock on seed 2; no hold violation in any run | `runs/05-release-seeds`, `runs/04-timing-fixes` |
 | Every port with its pin and I/O standard | met, 108 pins | `make pins`, `doc/pins.rst` |
 | Bitstream packs | packs by hand from routed seeds; `make bit` stops until the release seeds pass | `runs/02-full-design` |
 | 90 % line coverage, netlist smoke test, four-state run | not met, see known issues | `tests/README.md` |
@@ -73,11 +73,13 @@ Place-and-route figures name their run record.
 Each entry is a missed target, a failing or unrun test, or a part not yet
 built, with its reason.
 
-1. **Timing closure is shown on one seed only.** Run 04 met every clock after
-   routing on static seed 2, `sdram_clk` by 0.01 ns, on a netlist from the
-   working tree of `b92828d`. The release check of four seeds on a committed
-   tree is in run 05 (see `runs/`). Until it passes, `make bit` and
-   `make release` are not met.
+1. **Timing is not closed on the release seeds.** On the committed tree
+   (run 05) static seed 2 meets every clock but `sdram_clk`, which misses by
+   0.04 ns (124.41 MHz) on a reset path from the SDRAM domain's synchronizer
+   into the MAC transmitter. The fix is a synchronizer per block, as for the
+   input lanes. The static placer never converged on seeds 3, 5 and 6. Run 04
+   met every clock on seed 2 of an earlier netlist, `sdram_clk` by 0.01 ns.
+   `make bit` and `make release` are therefore not met.
 2. **Out-of-context targets missed** (a third above the clock): the input
    link's `link_rx_clk` logic reaches 149 to 153 MHz against 167 MHz, and the
    whole `chest_core` placed as one block is estimated at 42 to 50 MHz

@@ -10,3 +10,4 @@ excerpts and the placement picture. The tools' full output stays in
 | 02-full-design | whole prototype, static placer, seeds 1 to 4 | link_rx_clk missed on both routed seeds, core_clk on one, placer hung on two |
 | 03-heap-placer | whole prototype, HeAP placer, seeds 1 and 4 | converged, sdram_clk missed on both and core_clk on one, static placer kept |
 | 04-timing-fixes | whole prototype after the reset, beam search and SDRAM fixes, static seed 2 | every clock met on that seed, sdram_clk by 0.01 ns |
+| 05-release-seeds | committed tree with the split noise product, static seeds 2, 3, 5, 6 | seed 2 misses sdram_clk by 0.04 ns on a reset path, seeds 3, 5, 6 never converged |
