@@ -41,7 +41,7 @@ does not pass yet, and the known issues of the README list it.
      - The threshold was due before the next group's IFFT starts, but the last tap of a group leaves the IFFT after the IFFT ends, so the budget was negative.
      - low
      - Deadline of 2,048 core cycles from the last tap of group ``g`` leaving the IFFT to the threshold at the engine. Sums latched per group.
-     - assertion in ``delay_engine`` in every simulation, worst figure printed (226 cycles over 1,000 slots); ``make tb-domain-slow`` passes only if the assertion stops the run
+     - assertion in ``delay_engine`` in every simulation, worst figure printed (229 cycles over 1,000 slots); ``make tb-domain-slow`` passes only if the assertion stops the run
    * - R6
      - After a lost input clock the receiver announced a new epoch at once, the sender spent its credit into the dead link, and nothing counted as a fault afterwards.
      - high

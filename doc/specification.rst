@@ -393,7 +393,7 @@ corner turns.
 The IFFT of a group takes 64 × 64 = 4,096 cycles of the 6,144-cycle group
 period, so the first tap of group ``g+1`` leaves the IFFT 2,048 cycles after
 the last tap of group ``g``. That is the deadline of the threshold loop. The
-worst loop measured over 1,000 slots through ``chest_core`` is 226 cycles.
+worst loop measured over 1,000 slots through ``chest_core`` is 229 cycles.
 
 On the input link a block is 66 words of 64 bits (header, 64 payload words,
 CRC) for 128 samples, and a slot is 768 blocks, 50,688 words or 405.5 µs of

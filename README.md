@@ -61,7 +61,7 @@ Place-and-route figures name their run record.
 | Link protocol model-checked, every known-bad variant caught | met, 2 models and 12 bad variants, slowest run 203 s | `make model`, `doc/link_protocol.rst` |
 | RTL bit-exact with the model | met in the unit testbenches and through `chest_core` | `make sim-short` |
 | Full-size slots pin to pin, bit-exact, with stalls, errors, resets and drifting clocks | met in every top-level and link scenario but `clock-centred` | `make top-scenarios`, `tests/README.md` |
-| 1,000 consecutive slots, each within 100,000 core cycles | met through `chest_core` on the RTL of `def3afc` (worst slot 98,306 input cycles, loop 226 cycles); not run at the pins | `make core-full` |
+| 1,000 consecutive slots, each within 100,000 core cycles | met through `chest_core` (worst slot 98,306 cycles, threshold loop worst 229 of 2,048 cycles); not run at the pins | `make core-full` |
 | Every clock met on the full device, hold too | not met: the committed tree misses `sdram_clk` by 0.04 ns on seed 2 and three seeds did not place; an earlier netlist met every clock on seed 2; no hold violation in any run | `runs/05-release-seeds`, `runs/04-timing-fixes` |
 | Every port with its pin and I/O standard | met, 108 pins | `make pins`, `doc/pins.rst` |
 | Bitstream packs | packs by hand from routed seeds; `make bit` stops until the release seeds pass | `runs/02-full-design` |
