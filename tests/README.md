@@ -116,7 +116,8 @@ RTL of commit `418c24e`, with the testbench of `450d919`, every top-level and
 link scenario was run: all pass but `clock-centred`. That includes the
 credit-loss, reset, clock-gap and far-end cases of the link protocol note,
 and `far_end_reset_mid_slot` judged by the output link's cut count and one
-missing slot.
+missing slot. `core-full` passed again on that RTL: every slot within 98,306
+cycles, threshold loop worst 229 cycles, 2 s simulated in 653 s.
 
 With the forwarded clock 1 ns after the data edges, the input link trains
 (data lanes at delay setting 73, frame lane at 5), but after about 2.6 µs of
