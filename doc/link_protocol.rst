@@ -193,7 +193,7 @@ messages. The pipeline model leaves out the core's credit accounting.
    * - pipeline 2: core opens with blocks of the old epoch still queued
      - in-order assertion
 
-.. list-table:: Model runs (``make model``, 2 threads each, on a loaded 15-core machine)
+.. list-table:: Model runs (``make model``, 2 threads each, fourteen runs side by side on 15 cores)
    :header-rows: 1
 
    * - Run
@@ -201,13 +201,13 @@ messages. The pipeline model leaves out the core's credit accounting.
      - Time
    * - message model, design
      - 4,853,988
-     - 122 s
+     - 55 s
    * - message model, slowest bad variant (7)
      - 11,538,336
-     - 203 s
+     - 130 s
    * - pipeline model, design
      - 40,434
-     - 1 s
+     - under 1 s
 
 Counterexamples found while the models were written, and the rule each one
 added:

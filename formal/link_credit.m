@@ -224,7 +224,8 @@ begin
   undefine s_pending_epoch;
 end;
 
-startstate "power on"
+procedure power_on();
+begin
   sender_reset();
   clear_wire();
   frame_stuck := false;
@@ -251,38 +252,19 @@ startstate "power on"
   calm := false;
 end;
 
+startstate "power on"
+  power_on();
+end;
+
 -- The receiver powers up while the far end still holds epoch 0 of an earlier
 -- run. The far end's freshness limit ran out while the receiver was down, so
 -- it waits for resync with that epoch noted, just as after its own reset.
 ruleset n: seq_t do
   startstate "power on with the far end running"
-    sender_reset();
+    power_on();
     s_mode := RESYNC;
     s_epoch := 0;
     s_freed := n;
-    clear_wire();
-    frame_stuck := false;
-    undefine credit;
-    credit_count := 0;
-    rx_aligned := false;
-    rx_slipped := false;
-    rx_token := false;
-    rx_epoch := 0;
-    rx_expect := 0;
-    rx_blocked := false;
-    rx_fault := false;
-    rx_resync := false;
-    rx_open := false;
-    rx_fresh := false;
-    clear_fifo();
-    c_epoch := 0;
-    c_token := false;
-    c_open := false;
-    c_pending := true;
-    c_announced_epoch := EPOCHS - 1;
-    c_freed := 0;
-    delivered := false;
-    calm := false;
   end;
 end;
 

@@ -58,7 +58,7 @@ Place-and-route figures name their run record.
 |---|---|---|
 | Bit-exact model within 0.5 dB of floating point at every noise level | met, 40 of 40 points, worst 0.01 dB | `runs/model-accuracy.md` (commit `42415701`) |
 | Floating-point NMSE within its own limit | met at every point | `runs/model-accuracy.md` |
-| Link protocol model-checked, every known-bad variant caught | met, 2 models and 12 bad variants, slowest run 203 s | `make model`, `doc/link_protocol.rst` |
+| Link protocol model-checked, every known-bad variant caught | met, 2 models and 12 bad variants, slowest run 130 s | `make model`, `doc/link_protocol.rst` |
 | RTL bit-exact with the model | met in the unit testbenches and through `chest_core` | `make sim-short` |
 | Full-size slots pin to pin, bit-exact, with stalls, errors, resets and drifting clocks | met in every top-level and link scenario but `clock-centred` | `make top-scenarios`, `tests/README.md` |
 | 1,000 consecutive slots, each within 100,000 core cycles | met through `chest_core` (worst slot 98,306 cycles, threshold loop worst 229 of 2,048 cycles); not run at the pins | `make core-full` |
