@@ -3,7 +3,8 @@
 # sim-short runs in CI: unit testbenches and the short top-level runs.
 # sim-release adds the four-state run, the netlist smoke test and the long runs.
 
-TB := build/tb
+TB ?= build/tb
+export TB_DIR := $(TB)
 TB_CASES := $(TB)/cases
 TB_RUN := $(PYTHON) tests/sim/run_tb.py
 TB_MODEL := $(wildcard model/*.py) rtl/core/chest_pkg.sv
@@ -157,3 +158,6 @@ netlist-smoke: $(TB_NETLIST) $(TB_CASES)/unit2/vec.txt
 	  --vflags="-Wno-PINMISSING -I$(shell yosys-config --datdir)/ecp5" \
 	  rtl/core/chest_pkg.sv $(TB_VECTORS) $(shell yosys-config --datdir)/ecp5/cells_sim.v tests/sim/MULT18X18D.sv \
 	  $(TB_NETLIST) tests/unit/tb_chest_core.sv
+
+# further targets, one file a topic
+include $(sort $(wildcard tests/mk/*.mk))

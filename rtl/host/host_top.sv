@@ -193,6 +193,14 @@ module host_top
     .error_event
   );
 
+  // One reset synchronizer per block of the sdram_clk domain, so that each
+  // release net stays inside its block instead of crossing the device from
+  // one flop (a 0.04 ns miss on seed 2 of the routed design).
+  logic mac_rst_n, mem_rst_n, trace_rst_n;
+  reset_sync u_mac_rst   (.clk(sdram_clk), .rst_n_in(sdram_rst_n), .rst_n(mac_rst_n));
+  reset_sync u_mem_rst   (.clk(sdram_clk), .rst_n_in(sdram_rst_n), .rst_n(mem_rst_n));
+  reset_sync u_trace_rst (.clk(sdram_clk), .rst_n_in(sdram_rst_n), .rst_n(trace_rst_n));
+
   // response frame store, core_clk to sdram_clk
   logic tx_avail, tx_pop;
 
@@ -200,7 +208,7 @@ module host_top
   async_fifo_ctrl #(.ADDR_W(SLOT_ADDR_W)) u_tx_slots (
     .wr_clk(core_clk), .wr_rst_n(core_rst_n), .wr_push(tx_push),
     .wr_ready(tx_ready), .wr_index(tx_write_slot), .wr_run(),
-    .rd_clk(sdram_clk), .rd_rst_n(sdram_rst_n), .rd_pop(tx_pop),
+    .rd_clk(sdram_clk), .rd_rst_n(mac_rst_n), .rd_pop(tx_pop),
     .rd_avail(tx_avail), .rd_index(tx_read_slot), .rd_run()
   );
   /* verilator lint_on PINCONNECTEMPTY */
@@ -221,7 +229,7 @@ module host_top
   logic       tx_en, tx_er;
 
   mac_tx u_mac_tx (
-    .clk(sdram_clk), .rst_n(sdram_rst_n),
+    .clk(sdram_clk), .rst_n(mac_rst_n),
     .slot_avail(tx_avail), .slot_pop(tx_pop),
     .store_addr(tx_read_addr), .store_data(tx_read_data),
     .tx_data(tx_byte), .tx_en, .tx_er
@@ -244,18 +252,18 @@ module host_top
   async_fifo #(.WIDTH(60), .ADDR_W(2)) u_req_fifo (
     .wr_clk(core_clk), .wr_rst_n(core_rst_n),
     .wr_valid(req_valid), .wr_ready(req_ready), .wr_data(req_data),
-    .rd_clk(sdram_clk), .rd_rst_n(sdram_rst_n),
+    .rd_clk(sdram_clk), .rd_rst_n(mem_rst_n),
     .rd_valid(req_out_valid), .rd_ready(req_out_ready), .rd_data(req_out)
   );
 
   chest_skid #(.WIDTH(60)) u_req_skid (
-    .clk(sdram_clk), .rst_n(sdram_rst_n),
+    .clk(sdram_clk), .rst_n(mem_rst_n),
     .in_valid(req_out_valid), .in_ready(req_out_ready), .in_data(req_out),
     .out_valid(host_valid), .out_ready(host_ready), .out_data(host_req)
   );
 
   async_fifo #(.WIDTH(36), .ADDR_W(2)) u_rsp_fifo (
-    .wr_clk(sdram_clk), .wr_rst_n(sdram_rst_n),
+    .wr_clk(sdram_clk), .wr_rst_n(mem_rst_n),
     .wr_valid(host_rsp_valid), .wr_ready(rsp_fifo_ready), .wr_data({host_rsp_tag, host_rsp_data}),
     .rd_clk(core_clk), .rd_rst_n(core_rst_n),
     .rd_valid(rsp_valid), .rd_ready(rsp_ready), .rd_data(rsp_data)
@@ -272,14 +280,14 @@ module host_top
     .info_valid, .info_threshold, .info_beams,
     .arm(trace_arm), .kind(trace_kind), .post_slots(trace_post), .value(trace_value),
     .status(trace_status), .trigger_info(trace_trigger), .busy(trace_busy),
-    .sdram_clk, .sdram_rst_n,
+    .sdram_clk, .sdram_rst_n(trace_rst_n),
     .write_valid(trace_valid), .write_ready(trace_ready),
     .write_addr(trace_addr), .write_data(trace_data)
   );
 
   // Only one host request is ever in flight, so the answer FIFO has room.
   sdram_ctrl #(.INIT_CYCLES(SDRAM_INIT_CYCLES)) u_sdram (
-    .clk(sdram_clk), .rst_n(sdram_rst_n), .ready(sdram_ready),
+    .clk(sdram_clk), .rst_n(mem_rst_n), .ready(sdram_ready),
     .trace_valid, .trace_ready, .trace_addr, .trace_data,
     .host_valid(host_valid && rsp_fifo_ready), .host_ready,
     .host_write(host_req[55]), .host_addr(host_req[54:32]), .host_wdata(host_req[31:0]),

@@ -10,14 +10,14 @@ import sys
 import time
 
 ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
-BUILD = os.path.join(ROOT, "build", "tb")
+BUILD = os.path.join(ROOT, os.environ.get("TB_DIR", os.path.join("build", "tb")))
 CLOSING = re.compile(r"^(?:\w+: )?(\d+) passed, (\d+) failed(?:, \d+ skipped)?$")
 SPEED = re.compile(r"\$finish at (\S+); walltime ([\d.]+) s")
 LOOP = re.compile(r"^threshold loop worst (\d+) cycles")
 
 # Lint categories that the models and testbenches use on purpose
 VERILATOR_FLAGS = ["--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style",
-                   "-Wno-ZERODLY", "-Wno-MULTITOP", "-j", "8", "-O2", "--x-assign", "unique",
+                   "-Wno-ZERODLY", "-Wno-MULTITOP", "-j", os.environ.get("TB_BUILD_JOBS", "8"), "-O2", "--x-assign", "unique",
                    "--x-initial", "unique", "--assert", "--timescale", "1ns/1ps"]
 
 
