@@ -13,6 +13,7 @@ FLOW = Path(__file__).resolve().parent.parent / "build" / "flow"
 # no clock of this design runs that slowly.
 DEFAULT_TARGET = 12.0
 HOLD = re.compile(r"(\d+) Hold/min time violations")
+FMAX_LINE = re.compile(r"Max frequency for clock\s+'([^']+)'")
 HOLD_CLOCK = re.compile(r"Hold/min time violation for (?:clock|path) '(.+)'")
 
 
@@ -42,8 +43,27 @@ def read_run(run):
     if not clocks:
         raise NoResult(f"no clock results in {report_path}")
 
-    hold_total = sum(int(m.group(1)) for m in HOLD.finditer(log))
-    for match in HOLD_CLOCK.finditer(log):
+    # nextpnr prints its hold section only when a hold check fails, so the
+    # count is taken from the final timing report and that report must be
+    # there, with a frequency line for every clock of report.json.
+    routed = log.rfind("Routing complete.")
+    if routed < 0:
+        raise NoResult(f"{log_path} never finished routing, so no hold analysis ran")
+    final = log[routed:]
+    if "Program finished normally." not in final:
+        raise NoResult(f"{log_path} stops before the end of the timing report")
+    timed = set(FMAX_LINE.findall(final))
+    for net in clocks:
+        if net not in timed:
+            raise NoResult(f"{log_path} has no timing result after routing for {clock_name(net)}")
+    hold_total = sum(int(m.group(1)) for m in HOLD.finditer(final))
+    unparsed = [line for line in final.splitlines() if re.search(r"hold/min|hold violation|hold slack", line, re.I)
+                and not HOLD.search(line) and not HOLD_CLOCK.search(line)]
+    if unparsed:
+        raise NoResult(f"{log_path} has hold lines that the check cannot read: {unparsed[0]}")
+    if HOLD_CLOCK.search(final) and hold_total == 0:
+        raise NoResult(f"{log_path} lists hold violations without their count")
+    for match in HOLD_CLOCK.finditer(final):
         for net in clocks:
             if clock_name(net) in match.group(1):
                 clocks[net]["hold"] += 1
