@@ -39,7 +39,7 @@ def build(args):
                "-o", "tb", "-Itests/sim", "-Irtl/core"]
     command += [f"-D{define}" for define in args.define]
     command += [f"-G{param}" for param in args.param]
-    command += args.vflags.split() + args.sources
+    command += args.vflags.split() + os.environ.get("TB_VFLAGS", "").split() + args.sources
     log = os.path.join(BUILD, "logs", f"{args.name}.build.log")
     os.makedirs(os.path.dirname(log), exist_ok=True)
     with open(log, "w") as out:
@@ -64,6 +64,15 @@ def run(args):
         command = ["vvp", "-n", binary, *args.plusargs.split()]
     else:
         command = [binary, *args.plusargs.split(), f"+verilator+seed+{args.seed}"]
+        # A coverage build writes its data only when the run ends with $finish, so
+        # we remove the old file first and a crashed run leaves none behind.
+        coverage = os.environ.get("TB_COVERAGE_DIR")
+        if coverage:
+            data = os.path.join(ROOT, coverage, f"{label}.dat")
+            os.makedirs(os.path.dirname(data), exist_ok=True)
+            if os.path.exists(data):
+                os.remove(data)
+            command.append(f"+verilator+coverage+file+{data}")
     start = time.time()
     try:
         result = subprocess.run(command, cwd=ROOT, capture_output=True, text=True,

@@ -5,7 +5,8 @@ cd "$(dirname "$0")/../.."
 
 RUN="python3 tests/sim/run_tb.py"
 LIB="tests/sim/tb_pkg.sv rtl/lib/crc_pkg.sv rtl/lib/sync_bits.sv"
-MUTANT=build/tb/credit_nohunt
+TB_DIR=${TB_DIR:-build/tb}
+MUTANT=$TB_DIR/credit_nohunt
 failed=""
 
 python3 tests/unit/credit_framing.py || failed="$failed framing"
@@ -45,7 +46,7 @@ if $RUN --name credit_nohunt --top tb_credit_framing --build-only \
      $LIB $MUTANT/credit_receiver.sv tests/unit/tb_credit_framing.sv >/dev/null; then
   if $RUN --name credit_nohunt --run-only --plusargs "+contents=4"; then
     failed="$failed mutant_passed"
-  elif ! grep -q "no message within two messages" build/tb/logs/credit_nohunt.log; then
+  elif ! grep -q "no message within two messages" $TB_DIR/logs/credit_nohunt.log; then
     failed="$failed mutant_other_failure"
   else
     echo "credit_nohunt: failed as it must"

@@ -1,0 +1,44 @@
+# Line coverage of rtl/ with Verilator
+
+COV_TB ?= build/tb-cov
+COV_DATA := $(COV_TB)/coverage
+COV_ENV := TB_VFLAGS=--coverage-line TB_COVERAGE_DIR=$(COV_DATA) TB_DIR=$(COV_TB)
+COV_JOBS ?= 3
+
+.PHONY: coverage coverage-ci coverage-release coverage-directed coverage-check coverage-check-units
+
+# run labels of each set, as run_tb.py names their data files
+label_of = $(patsubst top_link-%,link_%,$(patsubst top-%,top_%,$(1)))
+COV_RUNS_UNIT := loopback fft_bx fft_ifft fft_fft engine0 engine1 domain noise_select core core_drop \
+	credit_framing credit_framing_2 credit_framing_3 credit_sender host
+COV_TOP_RELEASE := $(filter-out $(TB_TOP_CI),$(TB_TOP_SCENARIOS) $(TB_TOP_LINK))
+COV_RUNS_CI := $(COV_RUNS_UNIT) $(call label_of,$(TB_TOP_CI))
+COV_RUNS_RELEASE := $(call label_of,$(COV_TOP_RELEASE))
+
+# A failing testbench ends in $fatal, and Verilator then writes no data, so
+# these known misses are listed by the report and their lines go uncounted.
+COV_KNOWN_FAILURES := top_clock-centred
+
+# Each set first removes its own data, so a run that never started cannot
+# pass on an older file. Test failures are judged by the report.
+coverage-ci:
+	rm -f $(addprefix $(COV_DATA)/,$(addsuffix .dat,$(COV_RUNS_CI)))
+	-$(COV_ENV) $(MAKE) --no-print-directory sim-short TB=$(COV_TB) TB_JOBS=$(COV_JOBS)
+	-$(COV_ENV) $(PYTHON) -m pytest -q tests/host/test_host_rtl.py
+
+coverage-release:
+	rm -f $(addprefix $(COV_DATA)/,$(addsuffix .dat,$(COV_RUNS_RELEASE)))
+	-$(COV_ENV) $(MAKE) --no-print-directory -k -j$(COV_JOBS) $(COV_TOP_RELEASE) TB=$(COV_TB)
+
+COV_REPORT = $(PYTHON) tests/coverage/report.py --data $(COV_DATA) --logs $(COV_TB)/logs \
+	--known-failure "$(COV_KNOWN_FAILURES)" --out $(COV_TB)/report
+
+coverage-check:
+	$(COV_REPORT) --runs "$(COV_RUNS_CI) $(COV_RUNS_RELEASE)"
+
+# the same check without the unit testbenches, which must fail
+coverage-check-units:
+	$(COV_REPORT) --runs "$(filter-out $(COV_RUNS_UNIT),$(COV_RUNS_CI) $(COV_RUNS_RELEASE))"
+
+coverage: coverage-ci coverage-release
+	$(MAKE) --no-print-directory coverage-check
