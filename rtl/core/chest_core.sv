@@ -52,6 +52,7 @@ module chest_core
   output logic [PWR_W-1:0]              evt_noise,
 
   output logic [4:0][15:0]              sat_count,
+  output logic [15:0]                   loop_worst,
   output logic [31:0]                   slots_in,
   output logic [31:0]                   slots_out,
   output logic [31:0]                   slots_dropped
@@ -258,6 +259,7 @@ module chest_core
   logic [N_LAYER-1:0]                dd_drop, dd_last;
 
   logic [1:0][5:0]        ifft_events, back_events;
+  logic [1:0][15:0]       engine_loop_worst;
 
   for (genvar e = 0; e < 2; e++) begin : g_engine
     delay_engine #(.ENGINE(1'(e))) u_de (
@@ -297,8 +299,15 @@ module chest_core
       .dd_drop(dd_drop[2*e +: 2]),
       .dd_last(dd_last[2*e +: 2]),
       .ifft_sat_events(ifft_events[e]),
-      .back_sat_events(back_events[e])
+      .back_sat_events(back_events[e]),
+      .loop_worst(engine_loop_worst[e])
     );
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) loop_worst <= '0;
+    else if (engine_loop_worst[1] > engine_loop_worst[0]) loop_worst <= engine_loop_worst[1];
+    else loop_worst <= engine_loop_worst[0];
   end
 
   logic                                    info_valid, info_ready;
@@ -367,10 +376,15 @@ module chest_core
   assign evt_threshold = info_threshold;
   assign evt_noise = info_noise;
 
-  always_comb begin
-    evt_mask = '0;
-    for (int l = 0; l < N_LAYER; l++)
-      for (int r = 0; r < N_SEL; r++) evt_mask[l][info_beams[l][r]] = 1'b1;
+  for (genvar l = 0; l < N_LAYER; l++) begin : g_mask
+    logic [N_BEAM-1:0] mask;
+
+    always_comb begin
+      mask = '0;
+      for (int r = 0; r < N_SEL; r++) mask[info_beams[l][r]] = 1'b1;
+    end
+
+    assign evt_mask[l] = mask;
   end
 
   // frequency filters

@@ -58,7 +58,8 @@ module delay_engine
   output logic [1:0]             dd_last,
 
   output logic [5:0]             ifft_sat_events,
-  output logic [5:0]             back_sat_events
+  output logic [5:0]             back_sat_events,
+  output logic [15:0]            loop_worst
 );
 
   localparam int LOOP_LIMIT = 2048;
@@ -289,7 +290,8 @@ module delay_engine
 
       // The EBR clock-to-out and the tile mux of the wrapper are long, so
       // each layer's read data gets its own register ahead of the layer mux.
-      ct_word <= ct_rdata;
+      ct_word[0] <= ct_rdata[0];
+      ct_word[1] <= ct_rdata[1];
       word_zero <= feed_zero;
       word_layer <= feed_layer;
       word_tag <= feed_tag;
@@ -673,6 +675,50 @@ module delay_engine
       back_pilot_count <= (back_pilot_count == 6'(PILOTS_PER_GROUP - 1)) ? '0
                           : back_pilot_count + 1'b1;
 
+  // Threshold loop figure
+  //
+  // Core cycles from the last tap of a group leaving the IFFT to the group's
+  // threshold being taken, the worst since reset, sticking at 65,535. A loop
+  // holds its tap bank until the threshold comes, so at most two are open and
+  // they close in group order. Timer 0 holds the older loop.
+  logic [1:0]       timer_open, timer_open_next;
+  logic [1:0][15:0] timer_age, timer_age_next;
+  logic             timer_close;
+
+  assign timer_close = thr_valid && thr_ready && phase_en && timer_open[0];
+
+  always_comb begin
+    timer_open_next = timer_open;
+    timer_age_next[0] = timer_age[0] + 16'(timer_age[0] != 16'hFFFF);
+    timer_age_next[1] = timer_age[1] + 16'(timer_age[1] != 16'hFFFF);
+
+    if (timer_close) begin
+      timer_open_next = {1'b0, timer_open[1]};
+      timer_age_next[0] = timer_age_next[1];
+    end
+
+    if (group_out) begin
+      if (!timer_open_next[0]) begin
+        timer_open_next[0] = 1'b1;
+        timer_age_next[0] = 16'd1;
+      end else begin
+        timer_open_next[1] = 1'b1;
+        timer_age_next[1] = 16'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      timer_open <= '0;
+      timer_age <= '0;
+      loop_worst <= '0;
+    end else begin
+      timer_open <= timer_open_next;
+      timer_age <= timer_age_next;
+      if (timer_close && timer_age[0] > loop_worst) loop_worst <= timer_age[0];
+    end
+
   dd_t dd_head [2];
 
   for (genvar l = 0; l < 2; l++) begin : g_layer_out
@@ -733,6 +779,12 @@ module delay_engine
         loop_open[thr_group] <= 1'b0;
       end
     end
+
+  // the loop figure port against the figure above
+  always @(posedge clk)
+    if (rst_n && 32'(loop_worst) != (worst_loop > 65535 ? 65535 : worst_loop))
+      $error("delay_engine %0d: loop_worst reads %0d, the check measured %0d cycles", ENGINE,
+             loop_worst, worst_loop);
 
   // only the group of the bank is checked
   /* verilator lint_off UNUSEDSIGNAL */

@@ -413,18 +413,27 @@ module freq_filter
 
   assign done_step = steps[4];
   assign done_round = rounds[done_step.select];
+
+  // Icarus takes a variable index into an array of structs, but not into a
+  // struct member, so the lanes of the finished round get their own array.
+  block_t [LANES-1:0] done_lanes;
+
+  assign done_lanes = done_round.lane;
   assign result_ready = done_step.valid && done_step.tap == 3'd7;
 
   // subcarrier n = 4 jj - 4 + LAYER + phase must fall in the group
+  logic [LANES-1:0][1:0] lane_events;
+
+  for (genvar k = 0; k < LANES; k++) begin : g_result
+    logic [8:0] n;
+    assign n = 9'({done_lanes[k].jj, 2'b00}) + 9'(LAYER) + 9'(done_step.phase);
+    assign phase_ok[k] = done_lanes[k].valid && n >= 9'd4 && n < 9'(SC_PER_GROUP + 4);
+    assign lane_events[k] = phase_ok[k] ? 2'(clamped[k][0]) + 2'(clamped[k][1]) : 2'd0;
+  end
+
   always_comb begin
-    for (int k = 0; k < LANES; k++) begin
-      logic [8:0] n;
-      n = 9'({done_round.lane[k].jj, 2'b00}) + 9'(LAYER) + 9'(done_step.phase);
-      phase_ok[k] = done_round.lane[k].valid && n >= 9'd4 && n < 9'(SC_PER_GROUP + 4);
-    end
     result_events = '0;
-    for (int k = 0; k < LANES; k++)
-      if (phase_ok[k]) result_events += 4'(clamped[k][0]) + 4'(clamped[k][1]);
+    for (int k = 0; k < LANES; k++) result_events += 4'(lane_events[k]);
   end
 
   // counted one cycle after the results, to keep the rounding off this path
@@ -493,14 +502,14 @@ module freq_filter
     else if (en) begin
       if (write_valid) held_valid[write_lane] <= 1'b0;
       if (result_ready)
-        for (int k = 0; k < LANES; k++) held_valid[k] <= done_round.lane[k].valid;
+        for (int k = 0; k < LANES; k++) held_valid[k] <= done_lanes[k].valid;
     end
   end
 
   always_ff @(posedge clk) begin
     if (en && result_ready) begin
       for (int k = 0; k < LANES; k++) begin
-        held[k] <= {done_round.lane[k].jj, done_round.lane[k].rank, done_round.lane[k].parity,
+        held[k] <= {done_lanes[k].jj, done_lanes[k].rank, done_lanes[k].parity,
                     phase_ok[k], done_step.phase, result_q[k], result_i[k]};
       end
       finished_group <= done_round.group;

@@ -135,7 +135,8 @@ module out_format
           out_valid <= 1'b1;
           out_sos <= 1'b1;
           out_data <= {TYPE_SLOT_HEAD, slot, 32'd0};
-          state <= (info_drop || |ff_drop) ? DISCARD : LAYER_HEAD;
+          if (info_drop || |ff_drop) state <= DISCARD;
+          else state <= LAYER_HEAD;
         end
 
         LAYER_HEAD: begin
@@ -156,7 +157,8 @@ module out_format
           if (group_end) begin
             subcarrier <= '0;
             groups_sent <= groups_sent + 1'b1;
-            state <= (info_group == 4'(N_GROUP - 1)) ? TRAILER : WAIT_GROUP;
+            if (info_group == 4'(N_GROUP - 1)) state <= TRAILER;
+            else state <= WAIT_GROUP;
           end
         end
 
@@ -165,7 +167,8 @@ module out_format
           discarded <= discarded | (discard_take & ff_last);
           if (group_end) begin
             discarded <= '0;
-            state <= (info_group == 4'(N_GROUP - 1)) ? TRAILER : WAIT_GROUP;
+            if (info_group == 4'(N_GROUP - 1)) state <= TRAILER;
+            else state <= WAIT_GROUP;
           end
         end
 

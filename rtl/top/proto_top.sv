@@ -97,6 +97,7 @@ module proto_top (
   logic [3:0][31:0] group_mask;
   logic [31:0] group_threshold;
   logic [4:0][15:0] sat_packed;
+  logic [15:0] loop_worst;
 
   /* verilator lint_off PINCONNECTEMPTY */
   chest_core u_core (
@@ -109,7 +110,7 @@ module proto_top (
     .obs_valid, .obs_data, .obs_sof, .obs_drop(), .obs_slot,
     .evt_slot_valid(), .evt_slot(), .evt_group_valid(group_valid), .evt_group(), .evt_group_slot(),
     .evt_mask(group_mask), .evt_threshold(group_threshold), .evt_noise(),
-    .sat_count(sat_packed), .slots_in(), .slots_out(), .slots_dropped()
+    .sat_count(sat_packed), .loop_worst, .slots_in(), .slots_out(), .slots_dropped()
   );
   /* verilator lint_on PINCONNECTEMPTY */
 
@@ -120,17 +121,14 @@ module proto_top (
   logic [31:0]      info_threshold;
   logic [3:0][7:0][4:0] info_beams;
   logic [3:0][31:0] scan_mask;
-  logic [3:0][3:0]  scan_rank;
   logic [4:0]       scan_beam;
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       info_valid     <= 1'b0;
       info_threshold <= '0;
-      info_beams     <= '0;
       scanning       <= 1'b0;
       scan_mask      <= '0;
-      scan_rank      <= '0;
       scan_beam      <= '0;
     end else begin
       info_valid <= 1'b0;
@@ -138,15 +136,9 @@ module proto_top (
       if (group_valid && !scanning) begin
         scanning       <= 1'b1;
         scan_mask      <= group_mask;
-        scan_rank      <= '0;
         scan_beam      <= '0;
         info_threshold <= group_threshold;
       end else if (scanning) begin
-        for (int layer = 0; layer < 4; layer++)
-          if (scan_mask[layer][scan_beam] && !scan_rank[layer][3]) begin
-            info_beams[layer][scan_rank[layer][2:0]] <= scan_beam;
-            scan_rank[layer] <= scan_rank[layer] + 4'd1;
-          end
         scan_beam <= scan_beam + 5'd1;
         if (scan_beam == 5'd31) begin
           scanning   <= 1'b0;
@@ -154,6 +146,26 @@ module proto_top (
         end
       end
     end
+  end
+
+  // one rank counter and beam list per layer, so Icarus sees constant layer indices
+  for (genvar layer = 0; layer < 4; layer++) begin : g_scan
+    logic [3:0]      rank;
+    logic [7:0][4:0] beams;
+
+    always_ff @(posedge core_clk or negedge core_rst_n) begin
+      if (!core_rst_n) begin
+        rank  <= '0;
+        beams <= '0;
+      end else if (group_valid && !scanning) begin
+        rank <= '0;
+      end else if (scanning && scan_mask[layer][scan_beam] && !rank[3]) begin
+        beams[rank[2:0]] <= scan_beam;
+        rank <= rank + 4'd1;
+      end
+    end
+
+    assign info_beams[layer] = beams;
   end
 
   logic [15:0] sat_count [5];
@@ -191,9 +203,7 @@ module proto_top (
   assign link_out_count[1] = {24'd0, tx_credit_errors};
   assign link_out_count[2] = tx_resyncs;
 
-  // host port, registers, trace and SDRAM. chest_core has no port for the
-  // threshold-loop figure, which only the simulation check in delay_engine
-  // measures, so the loop worst register reads zero on the board.
+  // host port, registers, trace and SDRAM
   logic [31:0] sdram_dq_o, sdram_dq_i;
   logic        sdram_dq_oe;
 
@@ -208,7 +218,7 @@ module proto_top (
     .sdram_ba, .sdram_a, .sdram_dqm, .sdram_dq_o, .sdram_dq_oe, .sdram_dq_i,
     .run, .thr_factor, .noise_bound, .table_we, .table_sel, .table_addr, .table_wdata,
     .core_busy, .core_status({15'd0, core_busy}), .core_table_error(table_error),
-    .sat_count, .loop_worst('0),
+    .sat_count, .loop_worst,
     .ls_valid(obs_valid), .ls_data(obs_data), .ls_sof(obs_sof), .ls_slot(obs_slot),
     .info_valid, .info_threshold, .info_beams,
     .link_in_status, .link_in_count, .link_out_status, .link_out_count,

@@ -41,6 +41,7 @@ module tb_chest_core;
   logic [N_LAYER-1:0][N_BEAM-1:0] evt_mask;
   logic [PWR_W-1:0] evt_threshold, evt_noise;
   logic [4:0][15:0] sat_count;
+  logic [15:0] loop_worst;
   logic [31:0] slots_in, slots_out, slots_dropped;
 
   chest_core dut (.*);
@@ -206,6 +207,7 @@ module tb_chest_core;
     loop = dut.g_engine[0].u_de.worst_loop;
     if (dut.g_engine[1].u_de.worst_loop > loop) loop = dut.g_engine[1].u_de.worst_loop;
     $display("threshold loop worst %0d cycles", loop);
+    check(32'(loop_worst) == loop, $sformatf("loop_worst port reads %0d", loop_worst));
 `endif
     $display("%0d slots, %0d output words of %0d, %0d trace values, %0d cycles", slots, received,
              total_words(), traced, cycle);
