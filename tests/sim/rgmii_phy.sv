@@ -17,6 +17,9 @@ module rgmii_phy (
   int script_frames = 0;
   logic [31:0] last_read;
 
+  // Scripts and commands take turns on the receive pins
+  bit sending = 0;
+
   initial begin
     realtime start = $realtime;
     rxc = 0;
@@ -48,6 +51,8 @@ module rgmii_phy (
     byte kind;
     int value;
     if (fd == 0) abort_test({"cannot open ", path});
+    wait (!sending);
+    sending = 1;
     rxd = '0;
     rx_ctl = 0;
     while ($fgets(line, fd) > 0) begin
@@ -68,6 +73,69 @@ module rgmii_phy (
       endcase
     end
     $fclose(fd);
+    sending = 0;
+  endtask
+
+  // Command frames built here, numbered from 4000 so they never meet a
+  // script's sequence numbers
+  localparam logic [7:0] FRAME_HEAD [14] = '{8'h02, 8'h51, 8'h43, 8'h48, 8'h45, 8'h01,
+                                             8'h02, 8'h00, 8'h00, 8'h00, 8'haa, 8'h01, 8'h88, 8'hb5};
+  logic [15:0] next_number = 16'h4000;
+  int answered_number = -1;
+  logic [31:0] answer [$];
+
+  task automatic send_frame(logic [7:0] body[$]);
+    logic [31:0] crc = 32'hFFFFFFFF;
+    while (body.size() < 60) body.push_back(8'h00);
+    foreach (body[i]) crc = crc32_byte(crc, body[i]);
+    crc = ~crc;
+    for (int i = 0; i < 4; i++) body.push_back(crc[8*i +: 8]);
+    repeat (7) send_byte(8'h55, 1);
+    send_byte(8'hD5, 1);
+    foreach (body[i]) send_byte(body[i], 1);
+    repeat (12) send_byte(8'h00, 0);
+  endtask
+
+  // One frame of commands, waiting for its answer. The result words of the
+  // answer (opcode and status, address, read data) come back in results.
+  task automatic run_commands(int count, logic [31:0] words[$], output logic [31:0] results[$]);
+    logic [7:0] body[$];
+    logic [15:0] number;
+    realtime limit;
+    wait (!sending);
+    sending = 1;
+    number = next_number;
+    next_number++;
+    foreach (FRAME_HEAD[i]) body.push_back(FRAME_HEAD[i]);
+    words.push_front({number, 8'h43, 8'(count)});
+    foreach (words[i])
+      for (int b = 3; b >= 0; b--) body.push_back(words[i][8*b +: 8]);
+    rxd = '0;
+    rx_ctl = 0;
+    send_frame(body);
+    sending = 0;
+    limit = $realtime + 5.0e9;
+    while (answered_number != int'(number) && $realtime < limit) @(posedge rxc);
+    if (answered_number != int'(number)) abort_test($sformatf("host: no answer to frame %h", number));
+    results = answer;
+  endtask
+
+  task automatic write_registers(int address, logic [31:0] values[$]);
+    logic [31:0] results[$];
+    values.push_front(32'(address));
+    values.push_front(32'h0100_0000 | 32'(values.size() - 1));
+    run_commands(1, values, results);
+  endtask
+
+  // Read data only, shorter than count if the command stopped early
+  task automatic read_words(bit sdram, int address, int count, output logic [31:0] values[$]);
+    logic [31:0] results[$];
+    logic [31:0] words[$];
+    words.push_back({sdram ? 8'h04 : 8'h02, 8'h00, 16'(count)});
+    words.push_back(32'(address));
+    run_commands(1, words, results);
+    values.delete();
+    for (int i = 2; i < results.size(); i++) values.push_back(results[i]);
   endtask
 
   // Response frames: FCS, kind 52 and every result status ok
@@ -92,6 +160,7 @@ module rgmii_phy (
     end
     count = frame[start + 17];
     at = start + 18;
+    answer.delete();
     for (int c = 0; c < count; c++) begin
       logic [31:0] result = word_at(at);
       if (result[23:16] != 0) failed_results++;
@@ -101,6 +170,8 @@ module rgmii_phy (
         at += 4 * int'(result[15:0]);
       end
     end
+    for (int i = start + 18; i < at && i + 3 < frame.size(); i += 4) answer.push_back(word_at(i));
+    answered_number = int'(word_at(start + 14)[31:16]);
     responses++;
   endfunction
 

@@ -88,6 +88,7 @@ module tb_top;
   string setting_words [$][$];
   string expect_name [$];
   int expect_value [$];
+  int expect_second [$];
   int slots = plusarg_int("slots", 3);
   realtime last_event_end = 0;
 
@@ -124,6 +125,7 @@ module tb_top;
       end else if (words[0] == "expect" && words.size() >= 2) begin
         expect_name.push_back(words[1]);
         expect_value.push_back(words.size() > 2 ? words[2].atoi() : 0);
+        expect_second.push_back(words.size() > 3 ? words[3].atoi() : 0);
       end else abort_test({"bad scenario line: ", line});
     end
     $fclose(fd);
@@ -211,9 +213,132 @@ module tb_top;
       "skew": foreach (source.skew_ps[d]) source.skew_ps[d] = d * words[1].atoi() / 15;
       "clock_phase": source.clock_offset_ps = words[1].atoi();
       "link_ppm": source.bit_ps = 2000.0 * (1.0 + words[1].atoreal() * 1.0e-6);
+      "trace_arm": begin
+        trace_arm(words);
+        duration = 0;
+      end
+      "trace_read_words": begin
+        trace_read_words = words[1].atoi();
+        duration = 0;
+      end
       default: abort_test({"unknown scenario event ", name});
     endcase
     if ($realtime + duration > last_event_end) last_event_end = $realtime + duration;
+  endtask
+
+  // Trace capture and the loop figure over the host port
+  localparam int REG_CONTROL = 'h0001;
+  localparam int REG_LOOP_WORST = 'h000D;
+  localparam int REG_TRACE_CONTROL = 'h0020;
+  localparam int REG_TRACE_STATUS = 'h0022;
+  localparam int TRACE_SLOT_WORDS = 98304;
+  localparam int READ_CHUNK = 368;
+
+  int trace_post = -1;
+  int trace_read_words = TRACE_SLOT_WORDS;
+  logic [63:0] ls_words [$];
+
+  task automatic trace_arm(string words[$]);
+    int kind;
+    case (words[1])
+      "slot": kind = 0;
+      "beam": kind = 1;
+      "threshold": kind = 2;
+      "immediate": kind = 3;
+      default: abort_test({"unknown trigger kind ", words[1]});
+    endcase
+    if (words.size() != 4) abort_test("trace_arm needs kind, value and post-trigger slots");
+    trace_post = words[3].atoi();
+    phy.write_registers(REG_TRACE_CONTROL, {32'(kind | trace_post << 8), 32'(words[2].atoi())});
+    phy.write_registers(REG_CONTROL, {32'h0001_0001});
+  endtask
+
+  function automatic logic [31:0] ls_word(int number, int index);
+    int model_slots = ls_words.size() / TRACE_SLOT_WORDS;
+    return ls_words[(number % model_slots) * TRACE_SLOT_WORDS + index][31:0];
+  endfunction
+
+  // The capture must have stopped with the trigger and ring the scenario
+  // names, and every ring slot must hold the model's least-squares words.
+  task automatic check_trace(int first, int trigger);
+    logic [31:0] values [$];
+    logic [31:0] status, info;
+    int ring = trigger - first;
+    int stop = ring + trace_post;
+    int in_memory = 0;
+    int read = 0;
+    int differ = 0;
+    realtime limit = $realtime + 2.0 * SLOT_PERIOD;
+
+    if (trace_post < 0) abort_test("trace_capture without trace_arm");
+    read_hex({cases, "/ls.hex"}, ls_words);
+    if (ls_words.size() != model_first.size() * TRACE_SLOT_WORDS) abort_test("ls.hex and output.hex differ in slots");
+
+    do begin
+      phy.read_words(0, REG_TRACE_STATUS, 2, values);
+      if (values.size() != 2) abort_test("trace status not read");
+      if (values[0][2:0] != 5) #(50.0 * US);
+    end while (values[0][2:0] != 5 && $realtime < limit);
+    status = values[0];
+    info = values[1];
+    $display("%t: trace status %h, trigger %h", $realtime, status, info);
+    check(status[2:0] == 5, $sformatf("trace state %0d, not stopped", status[2:0]));
+    check(!status[3], "trace lost flag set");
+    check(int'(status[14:8]) == stop + 1, $sformatf("%0d slots written, expected %0d", status[14:8], stop + 1));
+    check(int'(status[21:16]) == stop, $sformatf("stop position %0d, expected %0d", status[21:16], stop));
+    check(info == {1'b1, 9'd0, 6'(ring), 16'(trigger)},
+          $sformatf("trigger register %h, expected slot %0d in ring slot %0d", info, trigger, ring));
+
+    // SDRAM contents, every word of the ring
+    for (int r = 0; r <= stop; r++)
+      for (int i = 0; i < TRACE_SLOT_WORDS; i++) begin
+        logic [31:0] word;
+        word = sdram.memory[r * TRACE_SLOT_WORDS + i];
+        in_memory++;
+        if (word !== ls_word(first + r, i)) begin
+          if (differ < 10)
+            $display("SDRAM ring slot %0d word %0d: %h, expected %h", r, i, word, ls_word(first + r, i));
+          differ++;
+        end
+      end
+    check(differ == 0, $sformatf("%0d of %0d ring words in the SDRAM differ from the model", differ, in_memory));
+
+    // The same words read back over the host port. A partial read takes the
+    // first and last halves of the count from each ring slot.
+    differ = 0;
+    for (int r = 0; r <= stop; r++) begin
+      int half = trace_read_words >= TRACE_SLOT_WORDS ? TRACE_SLOT_WORDS : trace_read_words / 2;
+      for (int part = 0; part < (half == TRACE_SLOT_WORDS ? 1 : 2); part++) begin
+        int from = part == 0 ? 0 : TRACE_SLOT_WORDS - half;
+        for (int i = from; i < from + half; i += READ_CHUNK) begin
+          int count = from + half - i < READ_CHUNK ? from + half - i : READ_CHUNK;
+          phy.read_words(1, r * TRACE_SLOT_WORDS + i, count, values);
+          check(values.size() == count, $sformatf("ring slot %0d word %0d: %0d of %0d words read",
+                                                  r, i, values.size(), count));
+          foreach (values[k]) begin
+            read++;
+            if (values[k] !== ls_word(first + r, i + k)) begin
+              if (differ < 10)
+                $display("host read ring slot %0d word %0d: %h, expected %h", r, i + k, values[k],
+                         ls_word(first + r, i + k));
+              differ++;
+            end
+          end
+        end
+      end
+    end
+    check(differ == 0, $sformatf("%0d of %0d ring words read over the host port differ", differ, read));
+    $display("%t: trace ring slots 0 to %0d hold slots %0d to %0d, %0d words checked in the SDRAM, %0d read over the host port",
+             $realtime, stop, first, first + stop, in_memory, read);
+  endtask
+
+  task automatic check_loop_register();
+    logic [31:0] values [$];
+    phy.read_words(0, REG_LOOP_WORST, 1, values);
+    if (values.size() != 1) abort_test("loop worst register not read");
+    $display("loop worst register %0d cycles", values[0][15:0]);
+    check(values[0][15:0] == 16'(loop_worst()),
+          $sformatf("loop worst register %0d, simulation %0d cycles", values[0][15:0], loop_worst()));
   endtask
 
   // Output slots as they complete at the sink
@@ -366,6 +491,7 @@ module tb_top;
         "all_good": check(good == slots, $sformatf("%0d of %0d slots good", good, slots));
         "host_after_reset": check(host_probes > 0 && host_answers == host_probes,
                                   $sformatf("host answered after %0d of %0d resets", host_answers, host_probes));
+        "trace_capture", "loop_register": ;
         default: abort_test({"unknown scenario check ", expect_name[i]});
       endcase
     end
@@ -420,6 +546,10 @@ module tb_top;
     if (plusarg_int("trace_lanes", 0)) begin
       -> report_lanes;
       #1;
+    end
+    foreach (expect_name[i]) begin
+      if (expect_name[i] == "trace_capture") check_trace(expect_value[i], expect_second[i]);
+      if (expect_name[i] == "loop_register") check_loop_register();
     end
     judge();
     finish_test();
