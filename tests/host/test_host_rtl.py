@@ -185,6 +185,7 @@ def build_script():
 
     triggered_captures(s, run_start)
     resets_and_limits(s)
+    ring_wrap(s, run_start)
     return s, checks
 
 
@@ -204,42 +205,71 @@ def trigger_check(first, trigger, post):
     return check
 
 
+def slot_now(s, run_start):
+    return 100 + (s.now() - run_start) // RX_CYCLES_PER_SLOT
+
+
+def arm(s, run_start, kind, value, slots_ahead=False, post=0):
+    """Arm in the middle of a slot, far from either boundary, and return the first slot."""
+    phase = (s.now() - run_start) % RX_CYCLES_PER_SLOT
+    if not RX_CYCLES_PER_SLOT // 4 < phase < RX_CYCLES_PER_SLOT // 2:
+        s.wait((RX_CYCLES_PER_SLOT * 3 // 8 - phase) % RX_CYCLES_PER_SLOT)
+    current = slot_now(s, run_start)
+    if slots_ahead:
+        value += current
+    s.send([hf.reg_write(hf.REG_TRACE_CONTROL, kind | (post << 8)), hf.reg_write(hf.REG_TRACE_VALUE, value),
+            hf.reg_write(hf.REG_CONTROL, 1 | (1 << 16))])
+    return current + 1
+
+
 def triggered_captures(s, run_start):
     """Slot-number trigger with two post-trigger slots, beam and threshold triggers with none."""
-    def slot_now():
-        return 100 + (s.now() - run_start) // RX_CYCLES_PER_SLOT
-
-    def arm(kind, value, slots_ahead=False, post=0):
-        # arm in the middle of a slot, far from either boundary
-        phase = (s.now() - run_start) % RX_CYCLES_PER_SLOT
-        if not RX_CYCLES_PER_SLOT // 4 < phase < RX_CYCLES_PER_SLOT // 2:
-            s.wait((RX_CYCLES_PER_SLOT * 3 // 8 - phase) % RX_CYCLES_PER_SLOT)
-        current = slot_now()
-        if slots_ahead:
-            value += current
-        s.send([hf.reg_write(hf.REG_TRACE_CONTROL, kind | (post << 8)), hf.reg_write(hf.REG_TRACE_VALUE, value),
-                hf.reg_write(hf.REG_CONTROL, 1 | (1 << 16))])
-        return current + 1
-
     def read_back(first, trigger, post=0):
         ring = trigger - first
-        s.wait((trigger + post + 1 - slot_now()) * RX_CYCLES_PER_SLOT)
+        s.wait((trigger + post + 1 - slot_now(s, run_start)) * RX_CYCLES_PER_SLOT)
         s.send([hf.reg_read(hf.REG_TRACE_STATUS), hf.reg_read(hf.REG_TRACE_TRIGGER),
                 hf.sdram_read(hf.trace_slot_address(ring), 2),
                 hf.sdram_read(hf.trace_slot_address(0, 98303), 1),
                 hf.sdram_read(hf.trace_slot_address(ring + post, 98303), 1)],
                trigger_check(first, trigger, post))
 
-    first = arm(0, 2, slots_ahead=True, post=2)
+    first = arm(s, run_start, 0, 2, slots_ahead=True, post=2)
     read_back(first, first + 1, post=2)
 
     # beams shift by one a slot, so layer 1 lists beam 6 in slots 1 mod 4
-    first = arm(1, (1 << 8) | 6)
+    first = arm(s, run_start, 1, (1 << 8) | 6)
     read_back(first, next(t for t in range(first, first + 4) if t % 4 == 1))
 
     # bit 31 of the threshold is set in slots 2 mod 3
-    first = arm(2, 0x8000_0005)
+    first = arm(s, run_start, 2, 0x8000_0005)
     read_back(first, next(t for t in range(first, first + 3) if t % 3 == 2))
+
+
+def ring_wrap(s, run_start):
+    """Seventy slots into the 64-slot ring: the trigger 66 slots in and three after it.
+
+    The wrap needs 140 ms of slots, which the top-level testbench would take
+    about 40 minutes to simulate, so it is shown here.
+    """
+    first = arm(s, run_start, 0, 67, slots_ahead=True, post=3)
+    last = first + 69
+    s.wait((last + 1 - slot_now(s, run_start)) * RX_CYCLES_PER_SLOT)
+
+    # ring slot r keeps the last of slots first + r, first + r + 64
+    reads = [(5, 0), (5, 98303), (6, 0), (6, 98303), (63, 98303), (0, 0), (2, 98303)]
+
+    def wrapped(response):
+        assert statuses(response) == ["ok"] * (2 + len(reads))
+        status, trigger = response.results[0].data[0], response.results[1].data[0]
+        assert status & 0xF == 5, f"trace status {status:#x}"
+        assert (status >> 8) & 0x7F == 64, f"slots written {(status >> 8) & 0x7F}"
+        assert (status >> 16) & 0x3F == 5, f"stop position {(status >> 16) & 0x3F}"
+        assert trigger == (1 << 31) | (2 << 16) | (first + 66), f"trigger {trigger:#x}"
+        for result, (ring, word) in zip(response.results[2:], reads):
+            slot = first + ring + (64 if ring <= 5 else 0)
+            assert result.data == [(slot << 17) | word], f"ring slot {ring} word {word}"
+    s.send([hf.reg_read(hf.REG_TRACE_STATUS), hf.reg_read(hf.REG_TRACE_TRIGGER)] +
+           [hf.sdram_read(hf.trace_slot_address(ring, word)) for ring, word in reads], wrapped)
 
 
 def resets_and_limits(s):
