@@ -9,54 +9,74 @@ divider, the gearbox start sequence and one reset generator per clock domain.
 Clock plan
 ----------
 
-.. list-table::
+The routed net is the name that the clock carries in the routed design. The
+crossing check finds each flip-flop's clock by following its clock pin back
+through the global and edge buffers to one of these nets.
+
+.. list-table:: Clock plan
    :header-rows: 1
 
    * - Clock
      - Frequency
      - Source
      - Pin or primitive
+     - Routed net
      - Contents
    * - ``ref_clk``
      - 25 MHz (board oscillator, assumed)
      - board
      - A24 (URC_GPLL1T_IN, bank 1)
+     - ``ref_clk``
      - PLL reference, lock filter and gearbox start sequence
    * - ``link_tx_eclk``
      - 250 MHz
      - PLL CLKOP
      - ECLKSYNCB, bank 3 edge clock ECLK0
+     - ``link_tx_eclk``
      - the ten ODDRX2F of the output link
    * - ``link_tx_clk``
      - 125 MHz
      - ``link_tx_eclk`` / 2
      - CLKDIVF, primary clock
+     - ``link_tx_clk``
      - output framer, credit receiver, ODDRX2F word side
    * - ``sdram_clk``
      - 125 MHz
      - PLL CLKOS
      - primary clock
-     - SDRAM controller, trace writer, MAC transmit
+     - ``sdram_clk_int``
+     - SDRAM controller and its I/O registers, trace writer, MAC transmit
    * - ``sdram_read_clk``
      - 125 MHz, 180° after ``sdram_clk``
      - PLL CLKOS3
-     - primary clock
-     - SDRAM read capture, if the SDRAM budget needs it
+     - none
+     - none
+     - nothing, the SDRAM read data is captured on ``sdram_clk`` (see the
+       interface budgets)
    * - ``core_clk``
      - 50 MHz
      - PLL CLKOS2
      - primary clock
+     - ``core_clk``
      - ``chest_core``, registers, host command logic, output packer, input
        slot assembler
+   * - ``link_rx_eclk``
+     - 250 MHz
+     - input link forwarded clock
+     - PCLKT6_0, ECLKSYNCB of bank 6
+     - ``u_link_rx.eclk``
+     - the 17 IDDRX2F of the input link
    * - ``link_rx_clk``
      - 125 MHz
-     - input link forwarded clock, 250 MHz
-     - PCLKT6_0, ECLKSYNCB and CLKDIVF of the input link
+     - ``link_rx_eclk`` / 2
+     - CLKDIVF of the input link, primary clock
+     - ``link_rx_clk``
      - deserializer, alignment, block check
    * - ``rgmii_rx_clk``
      - 125 MHz
      - PHY receive clock
-     - ``rgmii_rxc`` on a PCLK pin
+     - ``rgmii_rxc`` on PCLKT1_0
+     - ``rgmii_rxc``
      - MAC receive
 
 The PLL runs its VCO at 500 MHz: ``CLKI_DIV`` 1 and ``CLKFB_DIV`` 10 with
@@ -166,98 +186,312 @@ A loss of PLL lock resets every domain, the output link's block store too.
 Clock crossings
 ---------------
 
-Every crossing is listed here with its synchronizer and the bound that the
-routed delay must meet. nextpnr reports after routing the largest delay of
-all paths between each pair of clocks (``Max delay`` lines), and each figure
-must be below the smallest bound of that pair. The bounds keep the bits of a
-Gray pointer within one period of the faster clock of each other (4 ns for
-the 125 MHz domains), and keep data under a pointer settled before the
-pointer can be seen (8 ns, one ``link_tx_clk`` period, where the pointer
-takes at least two destination cycles to cross). Single-bit synchronizers only
-add latency, so their bound is the faster clock's period.
+Every signal that leaves one clock domain for another is listed in the table
+below, with the kind of synchronizer that carries it and the bound that its
+routed delay must meet. ``make crossings`` runs ``flow/crossings.py`` on the
+routed design of a place-and-route run. The script takes the clock of every
+clocked cell from its clock pin, follows each data, enable and reset pin back
+through logic to the flip-flops, RAMs and pins that launch it, and fails when
+a crossing is not in this table, when a row has no crossing in the design,
+when a crossing lacks the synchronizer of its kind, or when a routed figure
+is over its bound. The table is the input of the check, so its columns are
+fixed. A row may name several clocks in its first two columns, and an
+endpoint pattern is a cell name of the routed design in which ``*`` stands
+for any text.
 
-.. list-table::
+.. list-table:: Crossing kinds
    :header-rows: 1
 
-   * - From, to
+   * - Kind
+     - Structure the check requires
+     - Figure held against the bound
+   * - ``skew``
+     - a flip-flop straight into the first stage of a synchronizer, whose
+       output goes only to flip-flops of its own clock
+     - skew of one synchronizer's bits, latest arrival less earliest
+   * - ``sync``
+     - as for ``skew``
+     - delay plus setup of the worst bit
+   * - ``held``
+     - none, the data is held by a pointer or a handshake that crosses in
+       its own row
+     - delay plus setup of the worst pin
+   * - ``reset``
+     - the reset pin of a ``reset_sync`` chain
+     - skew of the release across the flip-flops of one chain
+   * - ``async``
+     - as for ``sync``, launched by a pin or the PLL lock output
+     - none
+   * - ``ram``
+     - a block RAM written on one clock and read on the other
+     - none, the words cross inside the RAM and the pointer after them has
+       its own row
+
+The bounds follow from the synchronizers:
+
+- A Gray pointer changes one bit per source cycle at most. With every bit
+  arriving within one source period of the others, the destination samples
+  either the old or the new pointer. The restart token of the input link
+  uses the same rule, because ``credit_sender`` sets the epoch and withdraws
+  the opening at least one ``core_clk`` cycle before it toggles the token.
+- A word behind a FIFO pointer is written no later than the edge that moves
+  the pointer. The pointer needs two destination edges in ``sync_bits``, and
+  the reader takes the word on the edge after that, so the word must arrive
+  within two destination cycles of the write.
+- A level or toggle into ``sync_bits`` is bounded by one destination cycle,
+  which keeps its latency within one cycle of the nominal two.
+- Both flip-flops of a ``reset_sync`` chain see the reset release. If the
+  second released more than one cycle after the first, it could come out of
+  reset on an edge where its input is already high. The release must
+  therefore reach the chain within one destination cycle.
+- The gearbox reset and the edge clock stop of the output link change while
+  the edge clock is stopped, and the start sequence holds each step for four
+  reference cycles (see Gearbox start).
+
+Delays are the routed delays of nextpnr at the slow corner and the cell
+delays of the Trellis timing database for speed grade 7 (clock to output,
+LUT and carry, RAM read, setup). Clock insertion delays are left out, because
+the clocks of a crossing have no fixed phase relation.
+
+.. list-table:: Clock crossings
+   :header-rows: 1
+
+   * - From
+     - To
      - Signals
-     - Synchronizer
-     - Routed delay bound
-   * - ``core_clk`` to ``link_tx_clk``
+     - Endpoints
+     - Kind
+     - Bound
+   * - ``core_clk``
+     - ``link_tx_clk``
      - output block store write pointer
-     - Gray pointer, ``sync_bits``
-     - 4 ns
-   * - ``core_clk`` to ``link_tx_clk``
-     - output block store words and descriptors
-     - written before the pointer moves, read after it has crossed
-     - 8 ns
-   * - ``link_tx_clk`` to ``core_clk``
+     - ``u_link_tx.u_store_ctrl.u_wr_to_rd.*``
+     - skew
+     - 1 source cycle
+   * - ``core_clk``
+     - ``link_tx_clk``
+     - output block store words
+     - ``u_link_tx.u_store_ram.*``
+     - ram
+     - none
+   * - ``core_clk``
+     - ``link_tx_clk``
+     - output block descriptors (distributed RAM read by the framer)
+     - ``u_link_tx.u_framer.*``
+     - held
+     - 2 destination cycles
+   * - ``link_tx_clk``
+     - ``core_clk``
      - output block store read pointer
-     - Gray pointer, ``sync_bits``
-     - 4 ns
-   * - ``link_tx_clk`` to ``core_clk``
-     - running, training, epoch
-     - ``sync_bits``, static levels between changes
-     - 8 ns
-   * - ``link_tx_clk`` to ``core_clk``
-     - cut, error, block and resync events
-     - toggles through ``sync_bits``
-     - 8 ns
-   * - ``lvds_out_credit`` pin to ``link_tx_clk``
-     - credit messages
-     - ``sync_bits``, oversampled five times a bit
-     - none (asynchronous input)
-   * - ``link_rx_clk`` to ``core_clk``
-     - input block store pointer, payload and descriptors, status toggles,
-       clock activity
-     - see the input link note
-     - 4 ns (pointer), 8 ns (others)
-   * - ``core_clk`` to ``link_rx_clk``
-     - restart token, epoch, open, retrain request
-     - see the input link note
-     - 8 ns
-   * - ``rgmii_rx_clk`` to ``core_clk``
+     - ``u_link_tx.u_store_ctrl.u_rd_to_wr.*``
+     - skew
+     - 1 source cycle
+   * - ``link_tx_clk``
+     - ``core_clk``
+     - running, training, epoch (levels)
+     - ``u_link_tx.u_status_sync.*``
+     - sync
+     - 1 destination cycle
+   * - ``link_tx_clk``
+     - ``core_clk``
+     - cut, error, block and resync events (toggles)
+     - ``u_link_tx.u_event_sync.*``
+     - sync
+     - 1 destination cycle
+   * - ``pin lvds_out_credit``
+     - ``link_tx_clk``
+     - output link credit messages, oversampled five times a bit
+     - ``u_link_tx.u_credit.u_sync.*``
+     - async
+     - none
+   * - ``link_rx_clk``
+     - ``core_clk``
+     - input block store write pointer
+     - ``u_link_rx.u_store.u_ctrl.u_wr_to_rd.*``
+     - skew
+     - 1 source cycle
+   * - ``link_rx_clk``
+     - ``core_clk``
+     - input block payload
+     - ``u_link_rx.u_store.u_payload.*``
+     - ram
+     - none
+   * - ``link_rx_clk``
+     - ``core_clk``
+     - input block descriptors (distributed RAM read without a clock by the
+       assembler, the credit counter and the store's read side)
+     - ``u_link_rx.u_assembler.*``, ``u_link_rx.u_credit.*``,
+       ``u_link_rx.u_store.u_ctrl.rd_*``, ``u_link_rx.u_store.u_payload.*``
+     - held
+     - 2 destination cycles
+   * - ``link_rx_clk``
+     - ``core_clk``
+     - aligned, up and the other status levels
+     - ``u_link_rx.u_status_core.*``
+     - sync
+     - 1 destination cycle
+   * - ``link_rx_clk``
+     - ``core_clk``
+     - DELAYF tap and word select of each pair (levels, valid while aligned)
+     - ``u_link_rx.u_lanes_core.*``
+     - sync
+     - 1 destination cycle
+   * - ``link_rx_clk``
+     - ``core_clk``
+     - training, resync, overflow, gap, frame and CRC events (toggles)
+     - ``u_link_rx.u_events_core.*``
+     - sync
+     - 1 destination cycle
+   * - ``link_rx_clk``
+     - ``core_clk``
+     - clock activity (bit 2 of a free-running count)
+     - ``u_link_rx.u_activity_core.*``
+     - sync
+     - 1 destination cycle
+   * - ``core_clk``
+     - ``link_rx_clk``
+     - input block store read pointer
+     - ``u_link_rx.u_store.u_ctrl.u_rd_to_wr.*``
+     - skew
+     - 1 source cycle
+   * - ``core_clk``
+     - ``link_rx_clk``
+     - restart token with its epoch, and open
+     - ``u_link_rx.u_token_rx.*``
+     - skew
+     - 1 source cycle
+   * - ``core_clk``
+     - ``link_rx_clk``
+     - retrain request (request and acknowledge)
+     - ``u_link_rx.u_retrain_req.*``
+     - sync
+     - 1 destination cycle
+   * - ``core_clk``
+     - ``link_rx_clk``
+     - clock-loss hold, core reset and register reset into the link domain
+       resets
+     - ``u_link_rx.u_rx_rst.*``, ``u_link_rx.g_lane*.u_lane_rst.*``,
+       ``u_link_rx.u_store.u_ctrl.u_wr_rst.*``
+     - reset
+     - 1 destination cycle
+   * - ``core_clk``
+     - ``link_rx_clk``
+     - register reset of the clock activity count
+     - ``u_link_rx.activity_count*``
+     - reset
+     - 1 destination cycle
+   * - ``rgmii_rx_clk``
+     - ``core_clk``
+     - command frame slot write pointer
+     - ``u_host.u_rx_slots.u_wr_to_rd.*``
+     - skew
+     - 1 source cycle
+   * - ``rgmii_rx_clk``
+     - ``core_clk``
      - command frame store
-     - ``async_fifo_ctrl`` and ``dual_clock_ram``
-     - 4 ns (pointer), 8 ns (data)
-   * - ``core_clk`` to ``sdram_clk``, and back
-     - trace FIFO, host access FIFOs, response frame store
-     - ``async_fifo`` or ``async_fifo_ctrl``, Gray pointers
-     - 4 ns (pointer), 8 ns (data)
-   * - ``ref_clk`` to every domain
-     - reset release (``pll_locked``, ``link_tx_gear_rst``)
-     - ``reset_sync`` in each domain, asynchronous assertion
-     - 8 ns
-   * - PLL ``LOCK`` to ``ref_clk``
-     - lock
-     - ``sync_bits``
-     - 40 ns
+     - ``u_host.u_rx_store.*``
+     - ram
+     - none
+   * - ``rgmii_rx_clk``
+     - ``core_clk``
+     - FCS, length and lost frame events (toggles)
+     - ``u_host.u_rx_error_sync.*``
+     - sync
+     - 1 destination cycle
+   * - ``core_clk``
+     - ``rgmii_rx_clk``
+     - command frame slot read pointer
+     - ``u_host.u_rx_slots.u_rd_to_wr.*``
+     - skew
+     - 1 source cycle
+   * - ``core_clk``
+     - ``sdram_clk``
+     - write pointers of the request FIFO, trace FIFO and response frame
+       slots, read pointer of the response FIFO
+     - ``u_host.u_req_fifo.u_ctrl.u_wr_to_rd.*``,
+       ``u_host.u_trace.u_fifo_ctrl.u_wr_to_rd.*``,
+       ``u_host.u_tx_slots.u_wr_to_rd.*``,
+       ``u_host.u_rsp_fifo.u_ctrl.u_rd_to_wr.*``
+     - skew
+     - 1 source cycle
+   * - ``core_clk``
+     - ``sdram_clk``
+     - host SDRAM requests (distributed RAM)
+     - ``u_host.u_req_fifo.u_ram.*``
+     - held
+     - 2 destination cycles
+   * - ``core_clk``
+     - ``sdram_clk``
+     - trace words and response frames
+     - ``u_host.u_trace.u_fifo_ram.*``, ``u_host.u_tx_store.*``
+     - ram
+     - none
+   * - ``sdram_clk``
+     - ``core_clk``
+     - read pointers of the request FIFO, trace FIFO and response frame
+       slots, write pointer of the response FIFO
+     - ``u_host.u_req_fifo.u_ctrl.u_rd_to_wr.*``,
+       ``u_host.u_trace.u_fifo_ctrl.u_rd_to_wr.*``,
+       ``u_host.u_tx_slots.u_rd_to_wr.*``,
+       ``u_host.u_rsp_fifo.u_ctrl.u_wr_to_rd.*``
+     - skew
+     - 1 source cycle
+   * - ``sdram_clk``
+     - ``core_clk``
+     - SDRAM answers (distributed RAM)
+     - ``u_host.u_rsp_fifo.u_ram.*``
+     - held
+     - 2 destination cycles
+   * - ``sdram_clk``
+     - ``core_clk``
+     - SDRAM ready and trace writer running (levels), trace done (toggle)
+     - ``u_host.u_sdram_ready_sync.*``, ``u_host.u_trace.u_running_sync.*``,
+       ``u_host.u_trace.u_done_sync.*``
+     - sync
+     - 1 destination cycle
+   * - ``link_rx_clk``, ``link_tx_clk``, ``rgmii_rx_clk``, ``sdram_clk``
+     - ``core_clk``
+     - domain in reset, for the status register
+     - ``u_host.u_domain_sync.*``
+     - sync
+     - 1 destination cycle
+   * - ``core_clk``, ``link_rx_clk``, ``link_tx_clk``, ``rgmii_rx_clk``,
+       ``sdram_clk``
+     - ``core_clk``, ``link_rx_clk``, ``link_tx_clk``, ``rgmii_rx_clk``,
+       ``sdram_clk``
+     - either side's reset into each side of an asynchronous FIFO
+     - ``*.u_wr_rst.*``, ``*.u_rd_rst.*``, ``u_link_tx.u_status_rst.*``
+     - reset
+     - 1 destination cycle
+   * - ``pin sys_rst_n``, ``PLL lock``, ``ref_clk``, ``core_clk``
+     - ``ref_clk``, ``core_clk``, ``link_rx_clk``, ``link_tx_clk``,
+       ``rgmii_rx_clk``, ``sdram_clk``
+     - board reset, PLL lock, gearbox start done and soft resets into the
+       domain resets
+     - ``u_clocks.u_*_rst.*``
+     - reset
+     - 1 destination cycle
+   * - ``PLL lock``
+     - ``ref_clk``
+     - lock into the lock filter
+     - ``u_clocks.u_lock_sync.*``
+     - async
+     - none
+   * - ``ref_clk``
+     - ``link_tx_eclk``, ``link_tx_clk``
+     - edge clock stop, divider and ODDRX2F resets of the gearbox start
+     - ``u_clocks.u_eclk``, ``u_clocks.u_div``, ``lvds_out_*$tr_io$IOL``
+     - held
+     - 4 source cycles
 
-A place and route of ``clock_reset`` and ``link_tx`` alone on the committed
-pins gave these figures for the output link's crossings, all inside their
-bounds:
+The clock activity count of the input link is cleared by the register reset
+straight from ``core_clk``, with no synchronizer on ``link_rx_clk``, so its
+row fails the check. Its release can leave the count at any value for one
+cycle, which the clock monitor tolerates, because it looks only for bit 2 to
+toggle. The fix is a ``reset_sync`` on ``link_rx_clk`` for the count.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Pair
-     - Seed 1
-     - Seed 2
-   * - ``core_clk`` to ``link_tx_clk``
-     - 1.73 ns
-     - 2.60 ns
-   * - ``link_tx_clk`` to ``core_clk``
-     - 1.05 ns
-     - 1.09 ns
-   * - ``ref_clk`` to ``core_clk``
-     - 1.98 ns
-     - 1.73 ns
-   * - ``ref_clk`` to ``link_tx_clk``
-     - 2.44 ns
-     - 2.62 ns
-
-The crossings of the whole design have not been checked yet. That needs a
-routed ``proto_top`` with every unit in it (``make pnr``).
+The run record of the crossing check (``runs/14-crossings``) holds the routed
+figures of every row for each routed design that was checked.
 
 Simulation models
 -----------------
