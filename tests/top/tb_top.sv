@@ -328,6 +328,9 @@ module tb_top;
       end
     end
     check(differ == 0, $sformatf("%0d of %0d ring words read over the host port differ", differ, read));
+    check(sdram.errors == 0, $sformatf("SDRAM model saw %0d timing errors", sdram.errors));
+    $display("SDRAM model: %0d writes, %0d reads, %0d refreshes, %0d timing errors", sdram.writes, sdram.reads,
+             sdram.refreshes, sdram.errors);
     $display("%t: trace ring slots 0 to %0d hold slots %0d to %0d, %0d words checked in the SDRAM, %0d read over the host port",
              $realtime, stop, first, first + stop, in_memory, read);
   endtask
