@@ -45,9 +45,20 @@ module DELAYF #(
 
   always @(setting) delay_ns = (DEL_MODE == "USER_DEFINED") ? setting * STEP_PS / 1000.0 : 0.0;
 
-  // transport delay, so every edge of A arrives even when the setting moves
-  /* verilator lint_off ZERODLY */
-  always @(A) Z <= #(delay_ns) A;
-  /* verilator lint_on ZERODLY */
+  // Transport delay. Each edge of A starts its own process with the value and
+  // delay of that moment, because the delay reaches 3.175 ns while a bit lasts
+  // 2 ns. Verilator runs a level-sensitive always as combinational logic and
+  // reads the right side of a delayed assignment late, so both forms lost or
+  // moved edges.
+  always @(posedge A or negedge A) begin
+    automatic logic value = A;
+    automatic real  delay = delay_ns;
+    fork
+      begin
+        #(delay);
+        Z = value;
+      end
+    join_none
+  end
 
 endmodule

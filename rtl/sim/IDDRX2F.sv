@@ -43,21 +43,24 @@ module IDDRX2F #(
     violations  = 0;
   end
 
-  always @(D) last_change = $realtime;
+  // Edge lists throughout, because Verilator treats a level-sensitive always
+  // as combinational logic and never ran the plain @(D) form.
+  always @(posedge D or negedge D) last_change = $realtime;
 
-  // sample, late by the hold time so a change inside the window is seen
-  always @(ECLK) begin
+  // Sample at the edge and judge the window 1 ps after it closes. A change
+  // of D exactly at the hold time then counts as a violation, instead of
+  // racing this process in the same time step.
+  always @(posedge ECLK or negedge ECLK) begin
     realtime edge_time;
     logic    sample;
     logic    word_end;
     edge_time = $realtime;
     word_end  = !ECLK && !SCLK;
-    #(HOLD_PS / 1000.0);
+    sample    = D;
+    #((HOLD_PS + 1.0) / 1000.0);
     if (last_change > edge_time - SETUP_PS / 1000.0) begin
       sample = 1'($urandom);
       violations++;
-    end else begin
-      sample = D;
     end
     if (RST) begin
       shift = '0;
