@@ -85,9 +85,16 @@ the other outputs divide the VCO by 4 (125 MHz) and 10 (50 MHz). The VCO
 lies inside the 400 to 800 MHz range of the ECP5 PLL. ``CLKOS3_CPHASE`` 2
 delays ``sdram_read_clk`` by two VCO periods (4 ns, 180°), and the
 parameters ``SDRAM_READ_CPHASE`` and ``SDRAM_READ_FPHASE`` move it in steps
-of 2 ns and 250 ps. The phase convention is that of the open ECP5 tools (a
+of 2 ns and 250 ps. Nothing uses ``sdram_read_clk`` at present, so
+nextpnr leaves CLKOS3 without a load. The phase convention is that of the open ECP5 tools (a
 phase of 0 is ``CPHASE`` 0). The analog settings are those that ``ecppll``
 gives for these frequencies.
+
+In the routed design of run 05 the edge clock cells sit at ECLKSYNC0 and
+CLKDIV0 of banks 3 and 6, and the six global clocks enter the network at
+the DCCs of the top edge (``core_clk``, ``sdram_clk``, ``rgmii_rx_clk``),
+the right edge (``ref_clk``, ``link_tx_clk``) and the left edge
+(``link_rx_clk``).
 
 nextpnr places the PLL at the upper right corner (``EHXPLL_UR``), next to the
 reference input on A24 and to bank 3, and routes CLKOP over the dedicated
@@ -137,6 +144,14 @@ own clock by ``reset_sync``. Each is held while any of these holds:
      - that domain
    * - ``link_rx_hold``
      - ``link_rx_clk``
+
+Some blocks take their domain reset through a ``reset_sync`` of their own,
+placed by the block, so that no reset net has to span a whole clock region.
+Every input lane and the input link's receive logic re-synchronize
+``link_rx_rst_n`` together with the clock monitor's hold, and the MAC
+transmitter, the SDRAM controller and the trace writer each re-synchronize
+``sdram_rst_n``. Either side of every asynchronous FIFO also has one, which
+takes the resets of both sides.
 
 ``core_reg_rst_n`` is a second reset on ``core_clk`` that takes only the
 board, lock and gearbox terms. The host logic, the output link's block store

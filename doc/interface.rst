@@ -417,8 +417,8 @@ written value. Counters and status fields change on their own between reads.
    * - ``000D``
      - loop worst
      - read
-     - 15:0 threshold-loop worst figure in core cycles. Reads zero in this
-       build, because ``chest_core`` has no port for it.
+     - 15:0 threshold-loop worst figure in core cycles, the larger of the
+       two delay engines' figures since the estimator's last reset
    * - ``0010``
      - input link status
      - read
@@ -552,3 +552,82 @@ last slot written, so the trigger slot sits post-trigger slots before it,
 modulo 64, and the ring holds min(slots written, 64) slots ending there. The
 lost flag is set if a value found the trace FIFO full, and a reset of the
 SDRAM domain during a capture sets it and returns the state to idle.
+
+Requests that meet
+------------------
+
+The register bus and the SDRAM host port each have one master, the command
+interpreter, with one request in flight. Requests can still meet the
+estimator, the trace capture and each other on the resources below. Each row
+gives the outcome, or says that the order is free.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Resource
+     - Requests that meet
+     - Outcome
+   * - any register
+     - a read and a write of one address
+     - never in one cycle. A read after a write returns the written value.
+   * - ``run`` (control bit 0)
+     - a write of the control register, a slot arriving
+     - ``run`` is taken at the first sample of each slot. A slot that
+       started with ``run`` set is finished whole, and a slot that starts
+       with it clear is discarded whole. Every write of the control
+       register writes ``run`` from bit 0, so a write of an action bit must
+       repeat the wanted ``run``.
+   * - ``thr_factor``, noise bounds
+     - a write while the estimator runs
+     - each group takes the values present at its threshold step in
+       ``noise_select``, so a write applies from the next group whose step
+       follows it, and one slot may mix old and new values. The three bounds
+       are three words, so a group whose step falls between them takes some
+       old and some new bounds. The threshold and noise class that a group
+       used are in its layer header. Write them while stopped for a clean
+       change.
+   * - pilot and filter tables
+     - a table write, a slot in flight
+     - refused (status ``01``) while ``run`` is set or a slot is still in
+       the estimator. After ``run`` is cleared, the estimator stays busy
+       until the last slot it took has left, up to one slot period, so the
+       host waits for status bit 0 to fall before it loads the tables.
+   * - filter table entry
+     - the even (I) and odd (Q) write of one entry
+     - the entry is stored at the odd write with the last I written, so an
+       I written for another entry in between is the one stored
+   * - soft reset bits
+     - two writes of soft reset bits within 16 ``core_clk`` cycles
+     - the second write replaces the set of domains held and starts the 16
+       cycles again. A domain that only the first write named is released
+       at once, after at least the few cycles between the two writes, which
+       is enough for its asynchronous reset to take effect.
+   * - trace capture
+     - an arm while a capture is armed, running or flushing
+     - the capture starts over at ring slot 0. Words of the earlier capture
+       that are already in the trace FIFO are still written at their own
+       addresses, so only the ring slots that ``slots written`` counts
+       belong to the new capture.
+   * - trace trigger
+     - a write of trace control or trace value during a capture
+     - the kind and value are compared with every event as they stand, so a
+       change applies from the next event. The post-trigger count is taken
+       when the trigger fires.
+   * - SDRAM
+     - host SDRAM commands and trace writes
+     - a host SDRAM command is refused (status ``01``) in trace states 1 to
+       4. The check is made once at the start of each command, and an arm
+       can only come from a later command, so no host word reaches the
+       SDRAM during a capture. In states 0 and 5 the trace writer is idle,
+       and the host has the SDRAM alone.
+   * - SDRAM answer
+     - a host word that waits more than 1,023 ``core_clk`` cycles
+     - the command ends with status ``04``, and a late answer is known by
+       its tag and dropped. A word that the controller had already taken
+       may still be carried out after later commands, so their order is
+       then free. The controller answers within a refresh time while it
+       runs, and a reset of the SDRAM domain, which is what causes the
+       time-out, empties both access FIFOs.
+   * - input link retrain
+     - a retrain request while one is in progress
+     - ignored while status bit 22 is set

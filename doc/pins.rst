@@ -134,6 +134,11 @@ fails on any of these:
 The planted-bug check keeps three LPF faults in its table (a wrong I/O type
 twice and a removed pin) to show that this check catches them.
 
+The routed design of run 05 (seed 2, stage ``d2e50fef5e92f1ce``) was read
+back against the package pin table of the Trellis database, and all 108 I/O
+cells sit on the sites of the LPF. The timing of the pins, with the I/O cell
+settings of each interface, is budgeted in the interface timing budgets.
+
 Pins
 ----
 

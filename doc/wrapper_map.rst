@@ -136,3 +136,26 @@ a 64-point transform and 31 words in a 32-point one. A line built on
 which the cell rule forbids, and lines this short are flip-flops in the ASIC
 too. The boundary FIFOs (``de_fifo``, two or four entries) are registers for
 the same reason.
+
+A few small arrays are plain registers in the RTL, because they are flip-flops
+in the ASIC as well. Yosys maps them onto distributed RAM in the prototype,
+which changes nothing at the ports, since each is written and read on one
+clock with a registered read.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Array
+     - Size
+     - Prototype
+   * - ``tag_store`` of ``chest_fft`` (in ``g_beam[0..3].u_bx``,
+       ``g_engine[0..1].u_de.u_ifft`` and ``u_fft``)
+     - 4 frame tags
+     - distributed RAM
+   * - ``tap_meta`` of ``delay_engine``
+     - 2 entries, one per tap buffer bank
+     - distributed RAM
+
+The figures above were taken from the RTL at commit ``afd94c3`` and from the
+routed design of run 05 (``build/flow/pnr-2``, stage ``d2e50fef5e92f1ce``),
+which has the same memories.
