@@ -505,6 +505,15 @@ row fails the check. Its release can leave the count at any value for one
 cycle, which the clock monitor tolerates, because it looks only for bit 2 to
 toggle. The fix is a ``reset_sync`` on ``link_rx_clk`` for the count.
 
+The training flag of the output link is decoded from the framer's word kind
+(``kind == TRAIN``) and goes into ``u_status_sync`` without a register, so
+its row fails too. A glitch of the decode while the kind changes can be
+sampled as one cycle of training in the status register (``0018`` bit 1).
+The fix is to register the flag on ``link_tx_clk`` in ``egress_framer``.
+The epoch beside it is a binary count of four bits taken as a level, so a
+read of ``0018`` in the cycle after a change can show a mix of the old and
+new epoch.
+
 The run record of the crossing check (``runs/14-crossings``) holds the routed
 figures of every row for each routed design that was checked.
 

@@ -26,16 +26,18 @@ class CheckError(Exception):
 
 def dump_delays(path):
     """Runs inside nextpnr: routed delay of every arc, keyed by driver."""
-    arcs = {}
-    for _, net in ctx.nets:  # noqa: F821
+    arcs, unrouted = {}, []
+    for name, net in ctx.nets:  # noqa: F821
         driver = net.driver
         if driver.cell is None:
             continue
+        if len(net.users) and not len(net.wires):
+            unrouted.append(name)
         users = []
         for user in net.users:
             users.append([user.cell.name, user.port, ctx.getNetinfoRouteDelay(net, user)])  # noqa: F821
         arcs.setdefault(driver.cell.name, {})[driver.port] = users
-    Path(path).write_text(json.dumps(arcs))
+    Path(path).write_text(json.dumps({"unrouted": unrouted, "arcs": arcs}))
 
 
 def routed_delays(run):
@@ -44,7 +46,11 @@ def routed_delays(run):
     stamp = f"{routed.stat().st_size} {routed.stat().st_mtime_ns}"
     stamp_file = run / "net_delays.stamp"
     if delays.exists() and stamp_file.exists() and stamp_file.read_text() == stamp:
-        return json.loads(delays.read_text())
+        cached = json.loads(delays.read_text())
+        if "arcs" in cached and not cached["unrouted"]:
+            return cached["arcs"]
+    for stale in (delays, stamp_file):
+        stale.unlink(missing_ok=True)
 
     # nextpnr restores placement and routing from its own JSON, and the
     # script only reads the routed delay of each arc.
@@ -57,8 +63,12 @@ def routed_delays(run):
         raise CheckError(f"cannot run nextpnr-ecp5: {error}")
     if result.returncode != 0 or not delays.exists():
         raise CheckError(f"nextpnr-ecp5 could not read the routed design {routed}:\n{result.stderr[-2000:]}")
+    dump = json.loads(delays.read_text())
+    if dump["unrouted"]:
+        raise CheckError(f"{len(dump['unrouted'])} nets of {routed} have no routing, "
+                         f"for example {dump['unrouted'][0]}")
     stamp_file.write_text(stamp)
-    return json.loads(delays.read_text())
+    return dump["arcs"]
 
 
 # crossing list

@@ -116,3 +116,13 @@ def test_project_list_reads():
 def test_tools_present():
     for tool in ("yosys", "nextpnr-ecp5"):
         assert shutil.which(tool), f"{tool} is not on PATH"
+
+
+def test_unrouted_design_stops(routed, tmp_path):
+    subprocess.run(["nextpnr-ecp5", "--85k", "--package", "CABGA554", "--speed", "7", "--seed", "1",
+                    "--json", str(routed / "netlist.json"), "--lpf", str(CASES / "two_clocks.lpf"),
+                    "--no-route", "--write", str(tmp_path / "routed.json"), "-l", str(tmp_path / "nextpnr.log")],
+                   check=True, stdout=subprocess.DEVNULL)
+    code, out = check(tmp_path, LIST, tmp_path)
+    assert code == 2
+    assert "have no routing" in out
