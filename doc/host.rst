@@ -121,35 +121,10 @@ TXC inside the PHY by the same amount. On receive, RXC therefore arrives
 centred in the data eye, and the IDDRX1F cells clocked from the PCLK pin
 form the centred generic DDR input interface of the ECP5.
 
-.. list-table:: RGMII budgets, all figures assumed
-   :header-rows: 1
-
-   * - Item
-     - Setup
-     - Hold
-   * - Receive: data valid around RXC at our pins (RGMII with internal delay)
-     - 1.0 ns
-     - 1.0 ns
-   * - Receive: needed by the centred DDR input with a PCLK clock
-     - 0.5 ns
-     - 0.7 ns
-   * - Receive margin
-     - 0.5 ns
-     - 0.3 ns
-   * - Transmit: TXC delay inside the PHY, minus the skew between TXC and
-       TXD from identical ODDRX1F cells (1.5 ns to 2.5 ns, 0.3 ns)
-     - 1.2 ns
-     - 1.2 ns
-   * - Transmit: needed by the PHY
-     - 1.0 ns
-     - 0.8 ns
-   * - Transmit margin
-     - 0.2 ns
-     - 0.4 ns
-
-The receive figures for the ECP5 must still be checked against the speed
-grade 7 data, and none of the margins has been measured. If the board needs
-more, a DELAYG on each receive input is the place to add it.
+The budget of both directions is in the interface timing budgets. It leaves
+0.5 ns of setup and 0.3 ns of hold on receive and 0.2 and 0.4 ns on
+transmit, all from assumed PHY and data sheet figures, and none of it has
+been measured.
 
 Register bus
 ------------
@@ -287,30 +262,10 @@ phase-shifted PLL output. The controller takes the data
 the READ leaves the pins. A host read therefore takes one cycle longer than
 before the pin stage, which the host port does not notice.
 
-.. list-table:: Read capture budget, times from the edge that launches the READ
-   :header-rows: 1
-
-   * - Item
-     - Value
-   * - SDRAM clock edge that takes the READ
-     - 4 ns + d
-   * - Data valid at our pin from
-     - 4 + d + 16 + tAC + 0.5 = 25.9 + d ns
-   * - Data held at our pin until
-     - 4 + d + 24 + tOH + 0.5 = 31.0 + d ns
-   * - Capture edge
-     - 32 ns
-   * - Input register setup and hold (assumed)
-     - 1.0 ns, 0.5 ns
-   * - Window for d
-     - 1.5 ns to 5.1 ns
-
-Here d is the delay from our clock to the SDRAM clock pin (output register,
-buffer and trace), and 0.5 ns is the assumed board flight of the data back.
-With d = 3 ns, which the simulation model uses, the setup margin is 2.1 ns
-and the hold margin is 1.5 ns. The command setup at the SDRAM is about 4 ns
-minus the skew between the clock and command outputs, which leave through
-identical cells, against 1.5 ns needed. None of these figures has been
+The read capture and command budgets are in the interface timing budgets,
+with the cell and buffer delays of the Trellis timing database. The read
+setup margin is 0.69 ns with 0.3 to 0.5 ns of assumed clock trace, the
+smallest margin of the four interfaces. None of these figures has been
 measured on a board.
 
 Trace capture

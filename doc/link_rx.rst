@@ -154,10 +154,10 @@ which gives 3.175 ns over the 127 steps, and we assume no step below 20 ps
 centre must lie within the range:
 
 - The first edge that the scan does not cut at tap 0 ends by one bit plus one
-  edge width after tap 0, 2.0 + 0.3 = 2.3 ns, which is below 2.54 ns. The edge
-  width is the 300 ps setup and hold window of the budget below.
+  edge width after tap 0, 2.0 + 0.42 = 2.42 ns, which is below 2.54 ns. The edge
+  width is the 420 ps setup and hold window of the IDDRX2F.
 - The centre is half a bit from that edge and the lower delay is preferred,
-  so it lies below one bit plus half an edge, 2.15 ns.
+  so it lies below one bit plus half an edge, 2.21 ns.
 
 The board skew between pairs is up to 1 ns, an assumed figure. Each lane's
 centre lies within one bit, so two lanes differ by less than 1 ns of skew
@@ -334,30 +334,10 @@ in a clean run, and the store is full in steady state.
 Input timing budget
 -------------------
 
-The DELAYF search places each pair at the centre of its own eye, so static
-skew between the clock and each pair does not enter the budget. What remains
-is what changes after training or is not seen during the 16-word checks.
-Figures marked (a) are assumed.
-
-.. list-table:: Budget per bit at the IDDRX2F, in ps
-   :header-rows: 1
-
-   * - Item
-     - ps
-   * - Bit time at 500 Mb/s
-     - 2,000
-   * - IDDRX2F setup and hold window (a)
-     - 300
-   * - Far-end data jitter and intersymbol interference, peak to peak (a)
-     - 400
-   * - Forwarded clock jitter, peak to peak (a)
-     - 100
-   * - Centre placement, half a DELAYF step and the edge rounding
-     - 40
-   * - Drift of DELAYF and board after training, voltage and temperature (a)
-     - 200
-   * - Remaining margin, split evenly either side of the centre
-     - 960
+The per-bit budget at the IDDRX2F and the 1 ns pair skew against the DELAYF
+range at every clock phase are in the interface timing budgets. The margin
+left per bit is 840 ps, with the IDDRX2F window of 420 ps taken from the
+Trellis timing database.
 
 The DELAYF step is uncompensated, so a large temperature change shifts the
 centre. A host retrain recentres the pairs. No slot is lost if the far end

@@ -165,41 +165,9 @@ Interface budget at the output pins
 -----------------------------------
 
 The far end centres each data and frame pair separately, so the budget is the
-eye of one pair against the forwarded clock. One bit is 2,000 ps.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Item
-     - ps
-     - Source
-   * - bit time at 500 Mb/s
-     - 2,000
-     - 
-   * - data invalid before and after the clock at our pins, 160 each
-     - -320
-     - vendor figure for an edge-aligned GDDRX2 output at the family's
-       maximum rate, assumed to hold at 500 Mb/s
-   * - PLL output jitter, peak to peak
-     - -100
-     - assumed
-   * - far end setup and hold window
-     - -400
-     - assumed
-   * - far end delay step, half a step each side
-     - -25
-     - assumed (25 ps taps)
-   * - margin left
-     - 1,155
-     - about 580 ps each side
-
-Board skew between pairs (assumed up to 1 ns, as on the input link) is taken
-by the far end's per-pair delay and bit slip and does not reduce the eye.
-The vendor figures are from "ECP5 and ECP5-5G High-Speed I/O Interface",
-section "DDR Clock to Out Constraints for Transmit Interfaces", which refers
-to the external switching characteristics of "ECP5 and ECP5-5G Family Data
-Sheet". Every assumed figure must be checked against the far end's own data
-before the link is qualified.
+eye of one pair against the forwarded clock. It is in the interface timing
+budgets and leaves 1,143 ps of the 2,000 ps bit. Every assumed figure there
+must be checked against the far end's own data before the link is qualified.
 
 Credit receiver
 ---------------
