@@ -94,8 +94,10 @@ the PLL, edge clock and divided clock targets from them. nextpnr reports the
 worst path between each pair of clocks but checks none of them against a
 target, and it has no working false path. ``timing.md`` therefore lists the
 routed delay of the worst path of every crossing beside the period of the
-faster clock, which bounds a Gray-coded pointer, and the crossing list of
-the clock plan is checked against these figures by hand.
+faster clock, which bounds a Gray-coded pointer. ``make crossings``
+(``flow/crossings.py``) then checks every crossing of the routed design
+against the crossing list of the clock plan, with its synchronizer and
+bound.
 
 nextpnr prints hold violations only when there are some, and never prints a
 worst hold slack. The run records therefore give the number of hold
