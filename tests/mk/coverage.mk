@@ -5,7 +5,8 @@ COV_DATA := $(COV_TB)/coverage
 COV_ENV := TB_VFLAGS=--coverage-line TB_COVERAGE_DIR=$(COV_DATA) TB_DIR=$(COV_TB)
 COV_JOBS ?= 3
 
-.PHONY: coverage coverage-ci coverage-release coverage-directed coverage-check coverage-check-units
+.PHONY: coverage coverage-ci coverage-release coverage-directed coverage-check coverage-check-units \
+	$(COV_DIRECTED)
 
 # run labels of each set, as run_tb.py names their data files
 label_of = $(patsubst top_link-%,link_%,$(patsubst top-%,top_%,$(1)))
@@ -14,6 +15,7 @@ COV_RUNS_UNIT := loopback fft_bx fft_ifft fft_fft engine0 engine1 domain noise_s
 COV_TOP_RELEASE := $(filter-out $(TB_TOP_CI),$(TB_TOP_SCENARIOS) $(TB_TOP_LINK))
 COV_RUNS_CI := $(COV_RUNS_UNIT) $(call label_of,$(TB_TOP_CI))
 COV_RUNS_RELEASE := $(call label_of,$(COV_TOP_RELEASE))
+COV_RUNS_DIRECTED := ls_round
 
 # A failing testbench ends in $fatal, and Verilator then writes no data, so
 # these known misses are listed by the report and their lines go uncounted.
@@ -30,15 +32,26 @@ coverage-release:
 	rm -f $(addprefix $(COV_DATA)/,$(addsuffix .dat,$(COV_RUNS_RELEASE)))
 	-$(COV_ENV) $(MAKE) --no-print-directory -k -j$(COV_JOBS) $(COV_TOP_RELEASE) TB=$(COV_TB)
 
+# directed tests of lines that the other sets leave unhit
+COV_DIRECTED := tb-ls-round
+
+tb-ls-round:
+	$(TB_RUN) --name ls_round --top tb_ls_round \
+	  rtl/core/chest_pkg.sv tests/sim/tb_pkg.sv rtl/core/ls_round.sv tests/unit/tb_ls_round.sv
+
+coverage-directed:
+	rm -f $(addprefix $(COV_DATA)/,$(addsuffix .dat,$(COV_RUNS_DIRECTED)))
+	-$(COV_ENV) $(MAKE) --no-print-directory -k -j$(COV_JOBS) $(COV_DIRECTED) TB=$(COV_TB)
+
 COV_REPORT = $(PYTHON) tests/coverage/report.py --data $(COV_DATA) --logs $(COV_TB)/logs \
 	--known-failure "$(COV_KNOWN_FAILURES)" --out $(COV_TB)/report
 
 coverage-check:
-	$(COV_REPORT) --runs "$(COV_RUNS_CI) $(COV_RUNS_RELEASE)"
+	$(COV_REPORT) --runs "$(COV_RUNS_CI) $(COV_RUNS_RELEASE) $(COV_RUNS_DIRECTED)"
 
 # the same check without the unit testbenches, which must fail
 coverage-check-units:
-	$(COV_REPORT) --runs "$(filter-out $(COV_RUNS_UNIT),$(COV_RUNS_CI) $(COV_RUNS_RELEASE))"
+	$(COV_REPORT) --runs "$(filter-out $(COV_RUNS_UNIT),$(COV_RUNS_CI) $(COV_RUNS_RELEASE) $(COV_RUNS_DIRECTED))"
 
-coverage: coverage-ci coverage-release
+coverage: coverage-ci coverage-release coverage-directed
 	$(MAKE) --no-print-directory coverage-check
