@@ -175,7 +175,8 @@ def main():
             if not counts:
                 # Verilator gives no points to a module that no run instantiates.
                 with open(os.path.join(ROOT, path), errors="replace") as text:
-                    code = re.sub(r"//.*|/\*.*?\*/", "", text.read(), flags=re.DOTALL)
+                    code = re.sub(r"/\*.*?\*/", "", text.read(), flags=re.DOTALL)
+                    code = re.sub(r"//.*", "", code)
                     if re.search(r"\balways\w*\b", code) and path not in exclusions:
                         problems.append(f"{path}: has processes but no line points in any run")
                 table.append(f"| `{path}` | 0 | 0 | {excluded} | no line points |")
