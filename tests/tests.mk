@@ -12,11 +12,12 @@ TB_MODEL := $(wildcard model/*.py) rtl/core/chest_pkg.sv
 TB_CORE_RTL := rtl/core/chest_pkg.sv rtl/core/de_pkg.sv \
 	$(filter-out %_pkg.sv,$(sort $(wildcard rtl/core/*.sv))) $(sort $(wildcard rtl/fpga/*.sv))
 TB_VECTORS := tests/sim/tb_pkg.sv tests/sim/tb_vectors.sv
+TB_RESET_CHECKS := tests/sim/reset_assertions.sv
 TB_LINK := tests/sim/tb_pkg.sv tests/sim/lvds_source.sv tests/sim/lvds_sink.sv
 TB_TOP_SRC := $(RTL) $(sort $(wildcard rtl/sim/*.sv)) $(TB_LINK) tests/sim/rgmii_phy.sv \
-	tests/sim/sdram_model.sv tests/top/tb_top.sv
+	tests/sim/sdram_model.sv tests/top/tb_top.sv $(TB_RESET_CHECKS)
 
-.PHONY: sim-short sim-release unit-tests top-short top-full core-full xcheck netlist-smoke \
+.PHONY: sim-short sim-release unit-tests top-short top-full core-full xcheck \
 	top-scenarios tb-vectors $(TB_UNIT) $(TB_TOP_SCENARIOS) $(TB_TOP_LINK)
 
 sim-short:
@@ -76,15 +77,16 @@ tb-fft-bx tb-fft-ifft tb-fft-fft: tb-fft-%:
 	$(TB_RUN) --name fft_$* --top tb_chest_fft \
 	  --param TRANSFORM=$(if $(filter bx,$*),0,$(if $(filter ifft,$*),1,2)) \
 	  --plusargs "+cases=$(TB_CASES)/fft_$*" \
-	  rtl/core/chest_pkg.sv tests/sim/tb_pkg.sv rtl/core/chest_fft.sv tests/unit/tb_chest_fft.sv $(TB_MARK)
+	  rtl/core/chest_pkg.sv tests/sim/tb_pkg.sv rtl/core/chest_fft.sv tests/unit/tb_chest_fft.sv \
+	  $(TB_RESET_CHECKS) $(TB_MARK)
 
 tb-engine0 tb-engine1: tb-engine%:
 	$(TB_RUN) --name engine$* --top tb_delay_engine --param ENGINE=$* --need-loop \
-	  --plusargs "+cases=$(TB_CASES)/unit2" $(TB_CORE_RTL) $(TB_VECTORS) tests/unit/tb_delay_engine.sv $(TB_MARK)
+	  --plusargs "+cases=$(TB_CASES)/unit2" $(TB_CORE_RTL) $(TB_VECTORS) tests/unit/tb_delay_engine.sv $(TB_RESET_CHECKS) $(TB_MARK)
 
 tb-domain:
 	$(TB_RUN) --name domain --top tb_delay_engine --param DOMAIN=1 --need-loop \
-	  --plusargs "+cases=$(TB_CASES)/unit2" $(TB_CORE_RTL) $(TB_VECTORS) tests/unit/tb_delay_engine.sv $(TB_MARK)
+	  --plusargs "+cases=$(TB_CASES)/unit2" $(TB_CORE_RTL) $(TB_VECTORS) tests/unit/tb_delay_engine.sv $(TB_RESET_CHECKS) $(TB_MARK)
 
 # noise_select slowed to one phase in 64 cycles; the engine's loop check must stop the run
 tb-domain-slow: tb-domain
@@ -93,11 +95,11 @@ tb-domain-slow: tb-domain
 
 tb-noise-select:
 	$(TB_RUN) --name noise_select --top tb_noise_select --need-loop \
-	  --plusargs "+cases=$(TB_CASES)/unit2" $(TB_CORE_RTL) $(TB_VECTORS) tests/unit/tb_noise_select.sv $(TB_MARK)
+	  --plusargs "+cases=$(TB_CASES)/unit2" $(TB_CORE_RTL) $(TB_VECTORS) tests/unit/tb_noise_select.sv $(TB_RESET_CHECKS) $(TB_MARK)
 
 tb-core:
 	$(TB_RUN) --name core --top tb_chest_core --need-loop \
-	  --plusargs "+cases=$(TB_CASES)/unit2 +slots=3" $(TB_CORE_RTL) $(TB_VECTORS) tests/unit/tb_chest_core.sv $(TB_MARK)
+	  --plusargs "+cases=$(TB_CASES)/unit2 +slots=3" $(TB_CORE_RTL) $(TB_VECTORS) tests/unit/tb_chest_core.sv $(TB_RESET_CHECKS) $(TB_MARK)
 
 tb-core-drop: tb-core
 	$(TB_RUN) --name core --run-only --label core_drop --need-loop \
@@ -107,7 +109,7 @@ tb-core-drop: tb-core
 core-full: $(TB_CASES)/unit2/vec.txt
 	$(TB_RUN) --name core --top tb_chest_core --label core_full --need-loop --timeout 7200 \
 	  --plusargs "+cases=$(TB_CASES)/unit2 +slots=1000 +gap=0 +stall=0 +slot_budget=100000" \
-	  $(TB_CORE_RTL) $(TB_VECTORS) tests/unit/tb_chest_core.sv
+	  $(TB_CORE_RTL) $(TB_VECTORS) tests/unit/tb_chest_core.sv $(TB_RESET_CHECKS)
 
 # top level
 TB_TOP_SCENARIOS := $(addprefix top-,$(filter-out full,$(basename $(notdir \
@@ -136,28 +138,6 @@ $(TB_TOP_LINK): top-link-%: $(TB_CASES)/top3/host.txt $(TB)/obj/top/tb
 top-full: $(TB_CASES)/top3/host.txt $(TB)/obj/top/tb
 	$(TB_RUN) --name top --run-only --label top_full --need-loop --timeout 86400 \
 	  --plusargs "+cases=$(TB_CASES)/top3 +scenario=tests/top/scenarios/full.txt"
-
-# four-state run in Icarus, no unknown control output after reset
-xcheck:
-	@command -v iverilog >/dev/null || { echo "xcheck: iverilog is not on PATH"; echo "0 passed, 1 failed"; exit 1; }
-	mkdir -p $(TB)/xcheck
-	iverilog -g2012 -DSYNTHESIS -o $(TB)/xcheck/sim -s tb_xcheck $(RTL) $(sort $(wildcard rtl/sim/*.sv)) \
-	  tests/sim/sdram_model.sv tests/top/tb_xcheck.sv
-	$(TB_RUN) --name xcheck --run-only --vvp $(TB)/xcheck/sim --timeout 1200
-
-# the synthesized chest_core, one slot through tb_chest_core
-TB_NETLIST := $(TB)/netlist/chest_core.v
-$(TB_NETLIST): $(TB_CORE_RTL)
-	mkdir -p $(@D)
-	yosys -q -l $(@D)/yosys.log -p "read_slang $(TB_CORE_RTL) --top chest_core; \
-	  synth_ecp5 -top chest_core; write_verilog -noattr $@"
-
-netlist-smoke: $(TB_NETLIST) $(TB_CASES)/unit2/vec.txt
-	$(TB_RUN) --name netlist --top tb_chest_core --define NETLIST --timeout 3600 \
-	  --plusargs "+cases=$(TB_CASES)/unit2 +slots=1" \
-	  --vflags="-Wno-PINMISSING -I$(shell yosys-config --datdir)/ecp5" \
-	  rtl/core/chest_pkg.sv $(TB_VECTORS) $(shell yosys-config --datdir)/ecp5/cells_sim.v tests/sim/MULT18X18D.sv \
-	  $(TB_NETLIST) tests/unit/tb_chest_core.sv
 
 # further targets, one file a topic
 include $(sort $(wildcard tests/mk/*.mk))

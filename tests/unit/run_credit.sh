@@ -4,7 +4,7 @@ set -u
 cd "$(dirname "$0")/../.."
 
 RUN="python3 tests/sim/run_tb.py"
-LIB="tests/sim/tb_pkg.sv rtl/lib/crc_pkg.sv rtl/lib/sync_bits.sv"
+LIB="tests/sim/tb_pkg.sv rtl/lib/crc_pkg.sv rtl/lib/sync_bits.sv tests/sim/reset_assertions.sv"
 TB_DIR=${TB_DIR:-build/tb}
 MUTANT=$TB_DIR/credit_nohunt
 failed=""
