@@ -1,5 +1,9 @@
 // Simulation model of the ECP5 IDDRX1F input DDR cell
-module IDDRX1F (
+module IDDRX1F #(
+  /* verilator lint_off UNUSEDPARAM */
+  parameter string GSR = "ENABLED"
+  /* verilator lint_on UNUSEDPARAM */
+) (
   input  logic D,
   input  logic SCLK,
   input  logic RST,

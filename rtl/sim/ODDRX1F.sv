@@ -1,5 +1,9 @@
 // Simulation model of the ECP5 ODDRX1F output DDR cell
-module ODDRX1F (
+module ODDRX1F #(
+  /* verilator lint_off UNUSEDPARAM */
+  parameter string GSR = "ENABLED"
+  /* verilator lint_on UNUSEDPARAM */
+) (
   input  logic D0,
   input  logic D1,
   input  logic SCLK,

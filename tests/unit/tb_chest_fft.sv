@@ -25,7 +25,11 @@ module tb_chest_fft #(
   logic busy;
   logic [5:0] sat_events;
 
+`ifdef NETLIST
+  chest_fft dut (.*);
+`else
   chest_fft #(.N(N), .INVERSE(INVERSE), .SHIFT(SHIFT), .TAG_W(TAG_W)) dut (.*);
+`endif
 
   always #10 clk = !clk;
 
