@@ -172,6 +172,171 @@ module tb_top;
     $display("%t: host answered %0d of 2 frames after the %s reset", $realtime, phy.responses - answered, domain);
   endtask
 
+  // First cycle after a domain reset. Each scenario holds the reset and then
+  // times its release so that a transfer waits at every port of the domain
+  // that a neighbour not in reset can drive. The ports are sampled at the
+  // first edge where the logic sees its reset high.
+  string first_domain = "";
+  string first_port [$];
+  bit first_presented [$];
+  bit first_taken [$];
+  bit first_expect_taken [$];
+  realtime first_release = 0;
+
+  function automatic void first_record(string port, bit presented, bit taken, bit expect_taken);
+    first_port.push_back(port);
+    first_presented.push_back(presented);
+    first_taken.push_back(taken);
+    first_expect_taken.push_back(expect_taken);
+    $display("%t: first cycle after the %s reset: %s presented %0d, taken %0d", $realtime,
+             first_domain, port, presented, taken);
+  endfunction
+
+  // A command frame of register reads, the 17 input pair registers over and
+  // over and then the ID register, so the register bus is busy for about
+  // 1,000 core cycles with short gaps.
+  task automatic send_register_reads();
+    logic [7:0] body [$];
+    logic [31:0] words [$];
+    logic [31:0] crc = 32'hFFFFFFFF;
+    int commands = 17;
+    words.push_back({16'h7100, 8'h43, 8'(commands)});
+    repeat (commands - 1) begin
+      words.push_back(32'h0200_0011);
+      words.push_back(32'h0000_0040);
+    end
+    words.push_back(32'h0200_0001);
+    words.push_back(32'h0000_0000);
+    body = '{8'h02, 8'h51, 8'h43, 8'h48, 8'h45, 8'h01, 8'h02, 8'h00, 8'h00, 8'h00, 8'haa, 8'h01,
+             8'h88, 8'hb5};
+    foreach (words[i])
+      for (int b = 3; b >= 0; b--) body.push_back(words[i][8*b +: 8]);
+    foreach (body[i]) crc = crc32_byte(crc, body[i]);
+    crc = ~crc;
+    for (int b = 0; b < 4; b++) body.push_back(crc[8*b +: 8]);
+    repeat (7) phy.send_byte(8'h55, 1);
+    phy.send_byte(8'hD5, 1);
+    foreach (body[i]) phy.send_byte(body[i], 1);
+    repeat (12) phy.send_byte(8'h00, 0);
+  endtask
+
+  // core_clk: a register read and the rest of an input block meet the first
+  // cycle. The reset starts with a block header on the input link, and the
+  // release is timed from the period of the register reads. The block must
+  // not be stored, because it belongs to the epoch that the reset ended.
+  int rx_commits = 0;
+
+  always @(posedge dut.link_rx_clk) if (dut.u_link_rx.wr_commit && dut.u_link_rx.wr_space) rx_commits++;
+
+  task automatic core_first_cycle(realtime duration);
+    int answered = phy.responses;
+    int commits;
+    bit presented;
+    int period = 0;
+    int since = -1;
+    fork
+      send_register_reads();
+    join_none
+    while (period == 0) begin
+      @(posedge dut.core_clk);
+      if (since >= 0) since++;
+      if (dut.u_host.bus_valid) begin
+        if (since > 0 && dut.u_host.u_cmd.words_done != 0) period = since;
+        since = 0;
+      end
+    end
+    if (period < 3) abort_test($sformatf("register reads every %0d cycles, too fast to align", period));
+    wait (source.block_word == 0);
+    force dut.u_clocks.u_core_rst.rst_n_in = 0;
+    #(duration);
+    do @(posedge dut.core_clk);
+    while (!(dut.u_host.bus_valid && dut.u_host.u_cmd.words_done + 16'd1 < dut.u_host.u_cmd.word_count));
+    repeat (period - 3) @(posedge dut.core_clk);
+    #1;
+    release dut.u_clocks.u_core_rst.rst_n_in;
+    first_release = $realtime;
+
+    @(posedge dut.core_rst_n);
+    @(posedge dut.core_clk);
+    first_domain = "core_clk";
+    first_record("register bus", dut.u_host.bus_valid, dut.u_host.bus_valid, 1);
+    presented = source.block_word >= 0;
+    commits = rx_commits;
+    #(1.0 * US);
+    first_record("input link block", presented, rx_commits > commits, 0);
+
+    #(200.0 * US);
+    host_probes++;
+    if (phy.responses > answered && phy.last_read == 32'h43480001) host_answers++;
+    $display("%t: host answered %0d frame after the core_clk reset", $realtime, phy.responses - answered);
+  endtask
+
+  // link_rx_clk: a reset too short for core_clk to act on, starting with a
+  // block header, so block words and the old epoch's opening are both still
+  // presented when the link side leaves reset.
+  task automatic link_rx_first_cycle(realtime duration);
+    wait (source.block_word == 0);
+    force dut.u_clocks.u_link_rx_rst.rst_n_in = 0;
+    #(duration);
+    release dut.u_clocks.u_link_rx_rst.rst_n_in;
+    first_release = $realtime;
+
+    @(posedge dut.u_link_rx.rx_rst_n);
+    @(posedge dut.link_rx_clk);
+    first_domain = "link_rx_clk";
+    first_record("block words", source.block_word >= 0, dut.u_link_rx.aligned_words, 0);
+    first_record("epoch opening", dut.u_link_rx.open, dut.u_link_rx.open_ack, 0);
+  endtask
+
+  // link_tx_clk: a whole block waits in the store, and the release is timed
+  // so that a credit message from the sink starts in the first cycle. The
+  // sink starts a message every 960 ns from 1 us.
+  realtime credit_fall = 0;
+  int tx_messages = 0;
+
+  always @(negedge lvds_out_credit) credit_fall = $realtime;
+  always @(posedge dut.link_tx_clk) if (dut.u_link_tx.message_valid) tx_messages++;
+
+  task automatic link_tx_first_cycle(realtime duration);
+    realtime period, message_start, last_edge;
+    int messages;
+    bit presented;
+    force dut.u_clocks.u_link_tx_rst.rst_n_in = 0;
+    #(duration);
+    wait (dut.u_link_tx.rd_avail);
+    @(posedge dut.link_tx_clk);
+    last_edge = $realtime;
+    @(posedge dut.link_tx_clk);
+    period = $realtime - last_edge;
+    message_start = 1.0 * US + $ceil(($realtime - 1.0 * US) / (0.96 * US)) * 0.96 * US;
+    forever begin
+      if (message_start - $realtime <= 2 * period) message_start += 0.96 * US;
+      else if (message_start - $realtime <= 3 * period) break;
+      @(posedge dut.link_tx_clk);
+    end
+    #1;
+    release dut.u_clocks.u_link_tx_rst.rst_n_in;
+    first_release = $realtime;
+
+    @(posedge dut.link_tx_rst_n);
+    @(posedge dut.link_tx_clk);
+    first_domain = "link_tx_clk";
+    first_record("output block", dut.u_link_tx.rd_avail, dut.u_link_tx.pop, 0);
+    messages = tx_messages;
+    presented = credit_fall > $realtime - period && credit_fall <= $realtime;
+    #(1.0 * US);
+    first_record("credit message", presented, tx_messages > messages, 1);
+  endtask
+
+  task automatic reset_first_cycle(string name, realtime duration);
+    case (name)
+      "core_clk": core_first_cycle(duration);
+      "link_rx_clk": link_rx_first_cycle(duration);
+      "link_tx_clk": link_tx_first_cycle(duration);
+      default: abort_test({"no first-cycle case for ", name});
+    endcase
+  endtask
+
   task automatic apply(string words[$]);
     string name = words[0];
     realtime duration = words.size() > 1 ? words[$].atoreal() * US : 0;
@@ -202,6 +367,10 @@ module tb_top;
         reset_domain(words[1], duration);
         duration = 0;
         if (words[1] == "rgmii_rx_clk" || words[1] == "sdram_clk") probe_host(words[1]);
+      end
+      "reset_first_cycle": begin
+        reset_first_cycle(words[1], duration);
+        duration = first_release - $realtime;
       end
       "reset_far_end": begin
         if (input_link) source.reset_sender(duration);
@@ -492,6 +661,16 @@ module tb_top;
                            $sformatf("output link cut %0d slots, expected %0d", dut.tx_slots_cut, value));
         "no_misorder", "no_overflow": check(1, "");
         "all_good": check(good == slots, $sformatf("%0d of %0d slots good", good, slots));
+        "first_cycle": begin
+          check(first_port.size() > 0, "no first-cycle record");
+          foreach (first_port[p]) begin
+            check(first_presented[p], $sformatf("%s: nothing presented in the first cycle after the %s reset",
+                                                first_port[p], first_domain));
+            check(first_taken[p] == first_expect_taken[p],
+                  $sformatf("%s: taken %0d in the first cycle after the %s reset, expected %0d",
+                            first_port[p], first_taken[p], first_domain, first_expect_taken[p]));
+          end
+        end
         "host_after_reset": check(host_probes > 0 && host_answers == host_probes,
                                   $sformatf("host answered after %0d of %0d resets", host_answers, host_probes));
         "trace_capture", "loop_register": ;
