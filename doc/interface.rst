@@ -418,7 +418,8 @@ written value. Counters and status fields change on their own between reads.
      - loop worst
      - read
      - 15:0 threshold-loop worst figure in core cycles, the larger of the
-       two delay engines' figures since the estimator's last reset
+       two delay engines' figures since the estimator's last reset. Sticks
+       at 65,535.
    * - ``0010``
      - input link status
      - read

@@ -265,11 +265,16 @@ The threshold of a group must reach its engine at most 2,048 core cycles after
 the last tap of the group leaves the IFFT, which is when the first tap of the
 next group can leave it. ``delay_engine`` asserts this in simulation
 (``loop_deadline``) and keeps the worst figure in ``worst_loop`` for the
-testbench. Most of the loop is the 32-step beam scan of ``noise_select``
-(128 core cycles). With the divider at its normal phase and random stalls on
-every port, the worst loop seen was 228 cycles (``tb_chest_core`` over one
-slot of the channel set, with input gaps and output stalls). With the phase
-slowed to one pulse in 256 cycles the check fires and stops the run.
+testbench. In hardware each engine times the same loop with two 16-bit
+counters, because a group holds its tap bank until its threshold arrives, so
+at most two loops are open and they close in order. ``chest_core`` gives the
+larger of the two engines' worst figures on ``loop_worst``, and the simulation
+checks in every cycle that each engine's counter equals ``worst_loop``. Most
+of the loop is the 32-step beam scan of ``noise_select`` (128 core cycles).
+With the divider at its normal phase and random stalls on every port, the
+worst loop seen was 228 cycles (``tb_chest_core`` over one slot of the channel
+set, with input gaps and output stalls). With the phase slowed to one pulse in
+256 cycles the check fires and stops the run.
 
 Each delay-domain unit registers its enable from the room left in its output
 FIFOs, and each FIFO keeps one place for the word that can still arrive in
@@ -487,6 +492,9 @@ event outputs have no ``ready`` and show one transfer per cycle in which their
    * - ``sat_count[4:0][15:0]``
      - out
      - saturation counts of the last finished slot (see below)
+   * - ``loop_worst[15:0]``
+     - out
+     - worst threshold loop since reset in ``clk`` cycles, both engines, sticks at 65,535
    * - ``slots_in[31:0]``, ``slots_out[31:0]``, ``slots_dropped[31:0]``
      - out
      - slots started, trailers sent and trailers with the drop flag, from reset

@@ -139,13 +139,5 @@ top-full: $(TB_CASES)/top3/host.txt $(TB)/obj/top/tb
 	$(TB_RUN) --name top --run-only --label top_full --need-loop --timeout 86400 \
 	  --plusargs "+cases=$(TB_CASES)/top3 +scenario=tests/top/scenarios/full.txt"
 
-# four-state run in Icarus, no unknown control output after reset
-xcheck:
-	@command -v iverilog >/dev/null || { echo "xcheck: iverilog is not on PATH"; echo "0 passed, 1 failed"; exit 1; }
-	mkdir -p $(TB)/xcheck
-	iverilog -g2012 -DSYNTHESIS -o $(TB)/xcheck/sim -s tb_xcheck $(RTL) $(sort $(wildcard rtl/sim/*.sv)) \
-	  tests/sim/sdram_model.sv tests/top/tb_xcheck.sv
-	$(TB_RUN) --name xcheck --run-only --vvp $(TB)/xcheck/sim --timeout 1200
-
 # further targets, one file a topic
 include $(sort $(wildcard tests/mk/*.mk))

@@ -50,6 +50,11 @@ module DELAYF #(
   // 2 ns. Verilator runs a level-sensitive always as combinational logic and
   // reads the right side of a delayed assignment late, so both forms lost or
   // moved edges.
+  // Icarus takes no automatic variable in a static process, and its
+  // intra-assignment delay already keeps every edge.
+`ifdef __ICARUS__
+  always @(A) Z <= #(delay_ns) A;
+`else
   always @(posedge A or negedge A) begin
     automatic logic value = A;
     automatic real  delay = delay_ns;
@@ -60,5 +65,6 @@ module DELAYF #(
       end
     join_none
   end
+`endif
 
 endmodule

@@ -69,12 +69,15 @@ module lvds_source #(
 
   initial foreach (skew_ps[d]) skew_ps[d] = 0;
 
+  // Icarus takes no ref argument, and the four-state run fills the queues itself.
+`ifndef __ICARUS__
   task automatic add_slot(int number, ref logic [31:0] slot_units[$]);
     slot_first.push_back(units.size());
     slot_length.push_back(slot_units.size());
     slot_number.push_back(number);
     foreach (slot_units[i]) units.push_back(slot_units[i]);
   endtask
+`endif
 
   function automatic int slots_done();
     return slot_index;
@@ -127,7 +130,7 @@ module lvds_source #(
     return int'(6'(block_count - int'(freed))) < CAPACITY;
   endfunction
 
-  function automatic void next_word(output logic [W-1:0] word, output logic [3:0] frame);
+  task automatic next_word(output logic [W-1:0] word, output logic [3:0] frame);
     logic [W-1:0] idle = W'(64'h1D) << (W - 8);
     word = idle;
     frame = FRAME_IDLE;
@@ -200,7 +203,7 @@ module lvds_source #(
       block_count++;
       block_word = 0;
     end
-  endfunction
+  endtask
 
   // Serializer: one process per pin so that each gets its own skew
   logic [PAIRS-1:0] line_bits;

@@ -85,6 +85,8 @@ package tb_pkg;
   localparam logic [3:0] FRAME_TRAINING = 4'b1000;
 
   // Hex files of one word a line. A missing or empty file ends the run.
+  // Icarus takes no ref argument, and the four-state run does without this.
+`ifndef __ICARUS__
   function automatic void read_hex(string path, ref logic [63:0] words[$]);
     int fd;
     logic [63:0] value;
@@ -94,5 +96,6 @@ package tb_pkg;
     $fclose(fd);
     if (words.size() == 0) abort_test({"no words in ", path});
   endfunction
+`endif
 
 endpackage
