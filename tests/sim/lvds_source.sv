@@ -249,7 +249,8 @@ module lvds_source #(
     for (k = 0; ; k++) begin
       if (k % 4 == 0) next_word(word, frame);
       for (int d = 0; d < PAIRS; d++) line_bits[d] = word[4 * d + int'(k % 4)];
-      line_frame = frame_stuck ? frame_stuck_value : frame[2'(k % 4)];
+      // A 2-bit cast of k % 4 stays signed, and Icarus reads index 2 as -2.
+      line_frame = frame_stuck ? frame_stuck_value : frame[int'(k % 4)];
       // An error goes into a payload word, where the block CRC must see it.
       if (flip_pair >= 0 && frame == FRAME_PAYLOAD) begin
         line_bits[flip_pair] = !line_bits[flip_pair];
