@@ -6,10 +6,16 @@
 // end of the range. The 25 ps step is the nominal figure and is assumed, since
 // the silicon step varies with process, voltage and temperature.
 `timescale 1ns/1ps
+
+// step of a whole build, so a testbench can try the ends of the assumed range
+`ifndef DELAYF_STEP_PS
+`define DELAYF_STEP_PS 25.0
+`endif
+
 module DELAYF #(
   parameter string DEL_MODE = "USER_DEFINED",
   parameter int    DEL_VALUE = 0,
-  parameter real   STEP_PS = 25.0
+  parameter real   STEP_PS = `DELAYF_STEP_PS
 ) (
   input  logic A,
   input  logic LOADN,

@@ -205,7 +205,9 @@ module lvds_source #(
     end
   endtask
 
-  // Serializer: one process per pin so that each gets its own skew
+  // Serializer: one process per pin so that each gets its own skew. A zero
+  // delay is skipped, because Verilator shows a change made after a run-time
+  // #0 to edge-triggered processes only at the next time step.
   logic [PAIRS-1:0] line_bits;
   logic line_frame;
   logic line_clock = 0;
@@ -216,7 +218,7 @@ module lvds_source #(
       logic value;
       @(bit_start);
       value = line_bits[d];
-      #(skew_ps[d]);
+      if (skew_ps[d] != 0) #(skew_ps[d]);
       data_pins[d] = value;
     end
   end
@@ -225,7 +227,7 @@ module lvds_source #(
     logic value;
     @(bit_start);
     value = line_frame;
-    #(skew_ps[0]);
+    if (skew_ps[0] != 0) #(skew_ps[0]);
     frame_pin = value;
   end
 
@@ -233,7 +235,7 @@ module lvds_source #(
     logic value;
     @(bit_start);
     value = line_clock;
-    #(clock_offset_ps);
+    if (clock_offset_ps != 0) #(clock_offset_ps);
     clk_pin = value;
   end
 
