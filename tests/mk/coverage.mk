@@ -5,8 +5,7 @@ COV_DATA := $(COV_TB)/coverage
 COV_ENV := TB_VFLAGS=--coverage-line TB_COVERAGE_DIR=$(COV_DATA) TB_DIR=$(COV_TB)
 COV_JOBS ?= 3
 
-.PHONY: coverage coverage-ci coverage-release coverage-directed coverage-check coverage-check-units \
-	$(COV_DIRECTED)
+.PHONY: coverage coverage-ci coverage-release coverage-directed coverage-check coverage-check-units
 
 # run labels of each set, as run_tb.py names their data files
 label_of = $(patsubst top_link-%,link_%,$(patsubst top-%,top_%,$(1)))
@@ -15,7 +14,7 @@ COV_RUNS_UNIT := loopback fft_bx fft_ifft fft_fft engine0 engine1 domain noise_s
 COV_TOP_RELEASE := $(filter-out $(TB_TOP_CI),$(TB_TOP_SCENARIOS) $(TB_TOP_LINK))
 COV_RUNS_CI := $(COV_RUNS_UNIT) $(call label_of,$(TB_TOP_CI))
 COV_RUNS_RELEASE := $(call label_of,$(COV_TOP_RELEASE))
-COV_RUNS_DIRECTED := ls_round
+COV_RUNS_DIRECTED := ls_round host_directed
 
 # A failing testbench ends in $fatal, and Verilator then writes no data, so
 # these known misses are listed by the report and their lines go uncounted.
@@ -33,11 +32,15 @@ coverage-release:
 	-$(COV_ENV) $(MAKE) --no-print-directory -k -j$(COV_JOBS) $(COV_TOP_RELEASE) TB=$(COV_TB)
 
 # directed tests of lines that the other sets leave unhit
-COV_DIRECTED := tb-ls-round
+COV_DIRECTED := tb-ls-round tb-host-directed
+.PHONY: $(COV_DIRECTED)
 
 tb-ls-round:
 	$(TB_RUN) --name ls_round --top tb_ls_round \
 	  rtl/core/chest_pkg.sv tests/sim/tb_pkg.sv rtl/core/ls_round.sv tests/unit/tb_ls_round.sv
+
+tb-host-directed:
+	$(PYTHON) tests/unit/host_directed.py
 
 coverage-directed:
 	rm -f $(addprefix $(COV_DATA)/,$(addsuffix .dat,$(COV_RUNS_DIRECTED)))

@@ -1,0 +1,138 @@
+#!/usr/bin/env python3
+"""Host port cases that the host suite leaves out: bad preambles, bad headers, far addresses, link registers."""
+
+import os
+import struct
+import subprocess
+import sys
+
+ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
+sys.path.insert(0, os.path.join(ROOT, "tests", "host"))
+import hostframes as hf  # noqa: E402
+from test_host_rtl import SOURCES  # noqa: E402
+
+BUILD = os.path.join(ROOT, os.environ.get("TB_DIR", os.path.join("build", "tb")))
+LABEL = "host_directed"
+
+# tb_host drives the link status and counter inputs with these constants
+LINK_IN_STATUS, LINK_OUT_STATUS, LINK_COUNTS = 0x1, 0x2, [0xA0, 0xA1, 0xA2]
+REG_LINK_TRAIN, REG_LANES, N_PAIRS = 0x0014, 0x0040, 17
+GAP = "W 200"
+
+
+def wire(frame, preamble=None):
+    return [f"D {b:02x}" for b in (preamble or bytes([0x55] * 7 + [0xD5])) + frame] + [GAP]
+
+
+def raw_payload(sequence, kind, count, words):
+    return struct.pack(">I", (sequence << 16) | (kind << 8) | count) + \
+        b"".join(struct.pack(">I", word) for word in words)
+
+
+def build():
+    """Stimulus lines, and the checks of each answered sequence number."""
+    lines, expect = [], {}
+
+    def send(sequence, commands, check):
+        lines.extend(wire(hf.command_frame(sequence, commands)) + ["W 2000"])
+        expect[sequence] = check
+
+    def statuses(response):
+        return [hf.STATUS[result.status] for result in response.results]
+
+    # preamble faults: carrier ends in the preamble, RX_ER in the preamble,
+    # and a carrier that opens with a byte other than 55; none is answered
+    probe = hf.command_frame(800, [hf.reg_read(hf.REG_ID)])
+    lines += [f"D {0x55:02x}"] * 4 + [GAP]
+    lines += [f"D {0x55:02x}"] * 3 + [f"E {0x55:02x}"] + [f"D {b:02x}" for b in bytes([0x55] * 3 + [0xD5]) + probe]
+    lines.append(GAP)
+    lines += wire(probe, preamble=bytes([0x5D] + [0x55] * 6 + [0xD5]))
+
+    # a good frame right after them is answered
+    send(1, [hf.reg_read(hf.REG_ID)],
+         lambda r: (statuses(r) == ["ok"] and r.results[0].data == [hf.ID_VALUE], "ID after preamble faults"))
+
+    # header faults, counted as opcode errors (two) and a length error (one)
+    read_id = [(hf.REG_READ << 24) | 1, hf.REG_ID]
+    lines += wire(hf.ethernet(hf.BOARD_MAC, hf.HOST_MAC, raw_payload(801, hf.KIND_RESPONSE, 1, read_id)))
+    lines += wire(hf.ethernet(hf.BOARD_MAC, hf.HOST_MAC, raw_payload(802, hf.KIND_COMMAND, 0, read_id)))
+    # six commands announced, five fit in the 46-byte payload of a minimum frame
+    short = raw_payload(803, hf.KIND_COMMAND, 6, read_id * 5) + bytes(2)
+    assert len(short) == hf.MIN_FRAME - 18
+    lines += wire(hf.ethernet(hf.BOARD_MAC, hf.HOST_MAC, short))
+
+    # register addresses past the 16-bit space
+    send(2, [hf.reg_read(0x10000), hf.reg_write(0x10000, 5), hf.reg_read(hf.REG_ID)],
+         lambda r: (statuses(r) == ["address", "address", "ok"] and r.results[0].done == 0
+                    and r.results[1].done == 0, "addresses past 0xFFFF"))
+
+    # link registers, read as tb_host drives them
+    def links(r):
+        ok = statuses(r) == ["ok"] * 4
+        data = [result.data for result in r.results]
+        ok = ok and data[0] == [LINK_IN_STATUS] + LINK_COUNTS and data[2] == [LINK_OUT_STATUS] + LINK_COUNTS
+        ok = ok and len(data[1]) == 1 and len(data[3]) == N_PAIRS
+        return ok, f"link registers {data}"
+    send(3, [hf.reg_read(hf.REG_LINK_IN, 4), hf.reg_read(REG_LINK_TRAIN), hf.reg_read(hf.REG_LINK_OUT, 4),
+             hf.reg_read(REG_LANES, N_PAIRS)], links)
+
+    # trace settings read back as written, unused bits as zero
+    send(4, [hf.reg_write(hf.REG_TRACE_CONTROL, 0xFFFF_EA02), hf.reg_write(hf.REG_TRACE_VALUE, 0x8765_4321),
+             hf.reg_read(hf.REG_TRACE_CONTROL), hf.reg_read(hf.REG_TRACE_VALUE)],
+         lambda r: (statuses(r) == ["ok"] * 4 and r.results[2].data == [0x2A02]
+                    and r.results[3].data == [0x8765_4321], f"trace settings {[x.data for x in r.results]}"))
+
+    # error counters from the board reset: length 1, opcode 2
+    send(5, [hf.reg_read(hf.REG_ERRORS + 1, 2)],
+         lambda r: (statuses(r) == ["ok"] and r.results[0].data == [1, 2],
+                    f"length and opcode counters {r.results[0].data}"))
+    return lines, expect
+
+
+def main():
+    out = os.path.join(BUILD, LABEL)
+    os.makedirs(out, exist_ok=True)
+    lines, expect = build()
+    stim, tx, tables = (os.path.join(out, name) for name in ("stim.txt", "tx.txt", "tables.txt"))
+    with open(stim, "w") as text:
+        text.write("\n".join(lines) + "\n")
+    if os.path.exists(tx):
+        os.remove(tx)
+    command = [sys.executable, "tests/sim/run_tb.py", "--name", LABEL, "--top", "tb_host",
+               "--plusargs", f"+stim={stim} +tx={tx} +tables={tables}", "--timeout", "1200", *SOURCES]
+    result = subprocess.run(command, cwd=ROOT, capture_output=True, text=True)
+    print(result.stdout, end="")
+
+    passed, failed = 0, []
+    if result.returncode != 0 or not os.path.exists(tx):
+        failed.append("testbench run failed")
+    else:
+        answered = {}
+        with open(tx) as text:
+            for line in text:
+                if line.strip():
+                    response = hf.parse_response(bytes.fromhex(line.strip())[8:])
+                    answered.setdefault(response.sequence, []).append(response)
+        if sorted(answered) != sorted(expect):
+            failed.append(f"answered {sorted(answered)}, expected {sorted(expect)}")
+        for sequence, check in expect.items():
+            for response in answered.get(sequence, []):
+                ok, what = check(response)
+                if ok:
+                    passed += 1
+                else:
+                    failed.append(f"sequence {sequence}: {what}")
+    for what in failed:
+        print(f"FAIL {what}")
+
+    # The run's log carries our closing count last, so a coverage report that
+    # reads it counts these checks too.
+    closing = f"{passed} passed, {len(failed)} failed"
+    with open(os.path.join(BUILD, "logs", f"{LABEL}.log"), "a") as log:
+        log.write(closing + "\n")
+    print(f"{LABEL}: {closing}")
+    return 1 if failed or passed == 0 else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
