@@ -53,11 +53,11 @@ def check_runs(args, runs, known):
     return data, misses, problems
 
 
-def merge(data, out):
+def merge(data, out, name="merged"):
     if shutil.which("verilator_coverage") is None:
         return None, ["verilator_coverage is not on PATH"]
-    info = os.path.join(out, "merged.info")
-    command = ["verilator_coverage", "--write", os.path.join(out, "merged.dat"),
+    info = os.path.join(out, f"{name}.info")
+    command = ["verilator_coverage", "--write", os.path.join(out, f"{name}.dat"),
                "--write-info", info, *data]
     result = subprocess.run(command, capture_output=True, text=True)
     if result.returncode != 0 or not os.path.exists(info):
@@ -135,7 +135,7 @@ def source_line(path, number):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--data", required=True, help="folder of the runs' .dat files")
+    parser.add_argument("--data", required=True, help="folder of the runs' .dat files, all of which set the lines counted")
     parser.add_argument("--logs", required=True, help="folder of the runs' logs")
     parser.add_argument("--runs", required=True, help="labels of the runs, separated by spaces")
     parser.add_argument("--known-failure", default="", help="labels of runs that fail on a known issue")
@@ -157,6 +157,13 @@ def main():
     else:
         info, merge_problems = merge(data, args.out)
         problems += merge_problems
+        # Every data file in the folder sets which lines count, so a set that
+        # leaves a run out also loses the lines that only that run built.
+        everything = sorted(os.path.join(args.data, name) for name in os.listdir(args.data)
+                            if name.endswith(".dat"))
+        universe, merge_problems = merge(everything, args.out, "universe") if info else (None, [])
+        problems += merge_problems
+        info = info if universe else None
 
     exclusions, exclusion_problems = read_exclusions(args.exclusions)
     problems += exclusion_problems
@@ -164,8 +171,10 @@ def main():
     if info:
         points, info_problems = read_info(info)
         problems += info_problems
+        every_point, info_problems = read_info(universe)
+        problems += info_problems
         for path in rtl_files():
-            counts = dict(points.get(path, {}))
+            counts = {line: points.get(path, {}).get(line, 0) for line in every_point.get(path, {})}
             excluded = 0
             for (first, last), reason in exclusions.get(path, []):
                 for line in [line for line in counts if first <= line <= last]:

@@ -5,7 +5,8 @@ COV_DATA := $(COV_TB)/coverage
 COV_ENV := TB_VFLAGS=--coverage-line TB_COVERAGE_DIR=$(COV_DATA) TB_DIR=$(COV_TB)
 COV_JOBS ?= 3
 
-.PHONY: coverage coverage-ci coverage-release coverage-directed coverage-check coverage-check-units
+.PHONY: coverage coverage-ci coverage-release coverage-directed coverage-check coverage-check-no-units \
+	coverage-check-no-top
 
 # run labels of each set, as run_tb.py names their data files
 label_of = $(patsubst top_link-%,link_%,$(patsubst top-%,top_%,$(1)))
@@ -47,14 +48,19 @@ coverage-directed:
 	-$(COV_ENV) $(MAKE) --no-print-directory -k -j$(COV_JOBS) $(COV_DIRECTED) TB=$(COV_TB)
 
 COV_REPORT = $(PYTHON) tests/coverage/report.py --data $(COV_DATA) --logs $(COV_TB)/logs \
-	--known-failure "$(COV_KNOWN_FAILURES)" --out $(COV_TB)/report
+	--known-failure "$(COV_KNOWN_FAILURES)"
+
+COV_RUNS := $(COV_RUNS_CI) $(COV_RUNS_RELEASE) $(COV_RUNS_DIRECTED)
 
 coverage-check:
-	$(COV_REPORT) --runs "$(COV_RUNS_CI) $(COV_RUNS_RELEASE) $(COV_RUNS_DIRECTED)"
+	$(COV_REPORT) --runs "$(COV_RUNS)" --out $(COV_TB)/report
 
-# the same check without the unit testbenches, which must fail
-coverage-check-units:
-	$(COV_REPORT) --runs "$(filter-out $(COV_RUNS_UNIT),$(COV_RUNS_CI) $(COV_RUNS_RELEASE) $(COV_RUNS_DIRECTED))"
+# the same data with a part of the set left out
+coverage-check-no-units:
+	$(COV_REPORT) --runs "$(filter-out $(COV_RUNS_UNIT),$(COV_RUNS))" --out $(COV_TB)/report-no-units
+
+coverage-check-no-top:
+	$(COV_REPORT) --runs "$(filter-out top_% link_%,$(COV_RUNS))" --out $(COV_TB)/report-no-top
 
 coverage: coverage-ci coverage-release coverage-directed
 	$(MAKE) --no-print-directory coverage-check
