@@ -36,7 +36,7 @@ $(NETLIST)/chest_core.v: synth
 	  rename chest_core\$$$(TOP).u_core chest_core; write_verilog -noattr $@"
 
 netlist-smoke: $(NETLIST)/chest_core.v $(TB_CASES)/unit2/vec.txt
-	$(TB_RUN) --name netlist_core --top tb_chest_core --define NETLIST --timeout 3600 \
+	$(TB_RUN) --name netlist_core --top tb_chest_core --define NETLIST --need-loop --timeout 3600 \
 	  --plusargs "+cases=$(TB_CASES)/unit2 +slots=1" $(NETLIST_VFLAGS) \
 	  rtl/core/chest_pkg.sv $(TB_VECTORS) $(NETLIST_CELLS) $(NETLIST)/chest_core.v tests/unit/tb_chest_core.sv
 
@@ -48,7 +48,7 @@ netlist-stub: $(NETLIST)/chest_core.v $(TB_CASES)/unit2/vec.txt
 	  rtl/core/chest_pkg.sv $(TB_VECTORS) $(NETLIST_LIBDIR)/cells_sim.v tests/sim/MULT18X18D.sv \
 	  $(NETLIST)/chest_core.v tests/unit/tb_chest_core.sv
 
-# proto_top from the bitstream's netlist, one full slot from the input pins to the output pins.
+# proto_top from the bitstream's netlist, two full slots from the input pins to the output pins.
 # simcells.v brings the tristate buffers of the SDRAM data pins.
 NETLIST_SIMCELLS := $(NETLIST_DATDIR)/simcells.v
 
@@ -57,7 +57,7 @@ $(NETLIST)/$(TOP).v: synth
 	yosys -q -p "read_json $(NETLIST_JSON); write_verilog -noattr $@"
 
 netlist-top: $(NETLIST)/$(TOP).v $(TB_CASES)/top3/host.txt
-	$(TB_RUN) --name netlist_top --top tb_top --define NETLIST --timeout 14400 \
-	  --plusargs "+cases=$(TB_CASES)/top3 +slots=1" $(NETLIST_VFLAGS) \
+	$(TB_RUN) --name netlist_top --top tb_top --define NETLIST --need-loop --timeout 14400 \
+	  --plusargs "+cases=$(TB_CASES)/top3 +slots=2" $(NETLIST_VFLAGS) \
 	  $(filter %_pkg.sv,$(RTL)) $(sort $(wildcard rtl/sim/*.sv)) $(NETLIST_CELLS) $(NETLIST_SIMCELLS) \
 	  $(TB_LINK) tests/sim/rgmii_phy.sv tests/sim/sdram_model.sv $(NETLIST)/$(TOP).v tests/top/tb_top.sv

@@ -229,6 +229,9 @@ module tb_top;
   always @(posedge dut.link_rx_clk) if (dut.u_link_rx.wr_commit && dut.u_link_rx.wr_space) rx_commits++;
 
   task automatic core_first_cycle(realtime duration);
+`ifdef NETLIST
+    abort_test("the core_clk first-cycle case reads host_cmd counters, which the netlist does not keep");
+`else
     int answered = phy.responses;
     int commits;
     bit presented;
@@ -269,6 +272,7 @@ module tb_top;
     host_probes++;
     if (phy.responses > answered && phy.last_read == 32'h43480001) host_answers++;
     $display("%t: host answered %0d frame after the core_clk reset", $realtime, phy.responses - answered);
+`endif
   endtask
 
   // link_rx_clk: a reset too short for core_clk to act on, starting with a
@@ -590,18 +594,25 @@ module tb_top;
     end
 
   event report_lanes;
+`ifndef NETLIST
   for (genvar l = 0; l < 17; l++) begin : lane_report
     always @(report_lanes)
         $display("lane %0d: delay setting %0d, window violations %0d", l,
                  dut.u_link_rx.g_lane[l].u_lane.u_delay.setting,
                  dut.u_link_rx.g_lane[l].u_lane.u_gear.violations);
   end
+`endif
 
-  // Threshold loop figure from both engines
+  // Threshold loop figure from both engines. The netlist keeps only the
+  // chest_core port that feeds the register.
   function automatic int loop_worst();
+`ifdef NETLIST
+    return int'(dut.u_core.loop_worst);
+`else
     int worst = dut.u_core.g_engine[0].u_de.worst_loop;
     if (dut.u_core.g_engine[1].u_de.worst_loop > worst) worst = dut.u_core.g_engine[1].u_de.worst_loop;
     return worst;
+`endif
   endfunction
 
   function automatic void judge();

@@ -208,6 +208,8 @@ module tb_chest_core;
     if (dut.g_engine[1].u_de.worst_loop > loop) loop = dut.g_engine[1].u_de.worst_loop;
     $display("threshold loop worst %0d cycles", loop);
     check(32'(loop_worst) == loop, $sformatf("loop_worst port reads %0d", loop_worst));
+`else
+    $display("threshold loop worst %0d cycles", loop_worst);
 `endif
     $display("%0d slots, %0d output words of %0d, %0d trace values, %0d cycles", slots, received,
              total_words(), traced, cycle);
