@@ -1,7 +1,7 @@
 # Testbenches, included by the top Makefile
 #
 # sim-short runs in CI: unit testbenches and the short top-level runs.
-# sim-release adds the four-state run, the netlist smoke test and the long runs.
+# sim-release adds the four-state run, the netlist runs and the long runs.
 
 TB ?= build/tb
 export TB_DIR := $(TB)
@@ -40,7 +40,7 @@ define tb_parallel
 	echo "$(1): $$passed passed, $$failed failed"; test $$failed -eq 0
 endef
 
-sim-release: sim-short xcheck netlist-smoke top-scenarios core-full top-full
+sim-release: sim-short xcheck netlist-fft netlist-smoke netlist-top top-scenarios core-full top-full
 
 # vectors from the bit-exact model
 $(TB_CASES)/unit2/vec.txt: $(TB_MODEL)
