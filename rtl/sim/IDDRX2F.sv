@@ -3,9 +3,10 @@
 // D is sampled on both edges of ECLK. A sample whose last change of D falls
 // inside the setup and hold window around its edge returns a random bit, so
 // deskew training sees a real eye. Four samples make a word, Q0 the earliest,
-// and the word changes in the middle of an SCLK period. The window figures
-// are assumed. A pulse on ALIGNWD drops one sample and moves the word
-// boundary by one bit, which is also assumed from the cell description.
+// and the word changes in the middle of an SCLK period. The window is the
+// IDDRX2F setup and hold of the Trellis timing database for speed grade 7,
+// as in the input link budget. A pulse on ALIGNWD drops one sample and moves
+// the word boundary by one bit, which is assumed from the cell description.
 `timescale 1ns/1ps
 /* verilator lint_off BLKSEQ */
 /* verilator lint_off SYNCASYNCNET */
@@ -13,8 +14,8 @@ module IDDRX2F #(
   /* verilator lint_off UNUSEDPARAM */
   parameter string GSR = "ENABLED",
   /* verilator lint_on UNUSEDPARAM */
-  parameter real   SETUP_PS = 150.0,
-  parameter real   HOLD_PS = 150.0
+  parameter real   SETUP_PS = 365.0,
+  parameter real   HOLD_PS = 55.0
 ) (
   input  logic D,
   input  logic SCLK,
