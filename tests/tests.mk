@@ -114,7 +114,8 @@ core-full: $(TB_CASES)/unit2/vec.txt
 # top level
 TB_TOP_SCENARIOS := $(addprefix top-,$(filter-out full,$(basename $(notdir \
 	$(wildcard tests/top/scenarios/*.txt)))))
-TB_TOP_CI := top-basic top-credit top-bit-error top-reset-link-tx top-link-clock_lost_50us
+TB_TOP_CI := top-basic top-credit top-bit-error top-reset-link-tx top-link-clock_lost_50us top-clock-centred \
+	top-link-phase_1250_skew
 TB_TOP_LINK := $(addprefix top-link-,$(basename $(notdir $(wildcard tests/cases/link/*.txt))))
 
 $(TB)/obj/top/tb: $(TB_TOP_SRC)
