@@ -1,7 +1,7 @@
 # Four-state run of proto_top in Icarus
 
 XCHECK := $(TB)/xcheck
-XCHECK_CYCLES ?= 60000
+XCHECK_CYCLES ?= 200000
 XCHECK_SRC := $(RTL) $(sort $(wildcard rtl/sim/*.sv)) $(TB_LINK) tests/sim/sdram_model.sv \
 	tests/top/tb_xcheck.sv
 XCHECK_ARGS := +cases=$(TB_CASES)/top3 +sweep=$(TB_CASES)/xcheck/sweep.txt
@@ -18,7 +18,7 @@ xcheck: $(TB_CASES)/top3/host.txt $(TB_CASES)/xcheck/sweep.txt
 	rm -f $(XCHECK)/sim
 	iverilog -g2012 -DSYNTHESIS -o $(XCHECK)/sim -s tb_xcheck $(XCHECK_SRC)
 	$(TB_RUN) --name xcheck --run-only --vvp $(XCHECK)/sim --timeout 10800 \
-	  --plusargs "$(XCHECK_ARGS) +cycles=$(XCHECK_CYCLES)"
+	  --plusargs "$(XCHECK_ARGS) +cycles=$(XCHECK_CYCLES) +slots_out=1"
 
 # The same run with the reset of chest_core's slot counter removed must fail.
 xcheck-planted: $(TB_CASES)/top3/host.txt $(TB_CASES)/xcheck/sweep.txt

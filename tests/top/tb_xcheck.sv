@@ -220,11 +220,13 @@ module tb_xcheck;
     string sweep;
     int cycles;
     int sweeps;
+    int slots_expected;
     realtime time_limit;
 
     cases = plusarg_string("cases", "build/tb/cases/top3");
     sweep = plusarg_string("sweep", "build/tb/cases/xcheck/sweep.txt");
     cycles = plusarg_int("cycles", 5000);
+    slots_expected = plusarg_int("slots_out", 0);
     sweeps = 0;
     // one model slot, straight into the source's queue
     fd = $fopen({cases, "/input.hex"}, "r");
@@ -274,8 +276,10 @@ module tb_xcheck;
              core_cycles, core_unknown, field_unknown, unit_unknown);
     $display("pins: %0d unknown, mdio driven %0d times; register bus: %0d responses in %0d sweeps, %0d unknown",
              pin_unknown, mdio_driven, bus_responses, sweeps, bus_unknown);
-    $display("traffic: %0d slots into chest_core, %0d out, %0d output blocks at the sink, %0d sink faults; SDRAM model %0d errors, %0d writes",
-             dut.u_core.slots_in, dut.u_core.slots_out, sink.blocks, sink.faults, sdram.errors, sdram.writes);
+    $display("traffic: %0d samples and %0d slots into chest_core, %0d slots out, %0d output blocks at the sink, %0d sink faults; SDRAM model %0d errors, %0d writes",
+             samples_in, dut.u_core.slots_in, dut.u_core.slots_out, sink.blocks, sink.faults, sdram.errors,
+             sdram.writes);
+    $display("threshold loop worst %0d cycles on loop_worst", dut.u_core.loop_worst);
     check(core_cycles >= cycles, "core cycles checked");
     check(core_unknown == 0, "unknown chest_core port");
     check(field_unknown == 0, "unknown chest_core field under its valid");
@@ -284,6 +288,9 @@ module tb_xcheck;
     check(mdio_driven == 0, "mdio driven");
     check(bus_responses > 0 && bus_unknown == 0, "unknown register bus response");
     check(dut.u_core.slots_in > 0, "no slot reached chest_core");
+    check(dut.u_core.slots_out >= slots_expected && sink.slot_length.size() >= slots_expected,
+          $sformatf("%0d slots out of chest_core and %0d at the sink, expected %0d",
+                    dut.u_core.slots_out, sink.slot_length.size(), slots_expected));
     check(sdram.errors == 0, "SDRAM command timing");
     finish_test();
   end
