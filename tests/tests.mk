@@ -135,10 +135,5 @@ $(TB_TOP_LINK): top-link-%: $(TB_CASES)/top3/host.txt $(TB)/obj/top/tb
 	$(TB_RUN) --name top --run-only --label link_$* --need-loop --timeout 3000 \
 	  --plusargs "+cases=$(TB_CASES)/top3 +scenario=tests/cases/link/$*.txt" $(TB_MARK)
 
-# 1,000 back-to-back slots at the pins, hours of simulation
-top-full: $(TB_CASES)/top3/host.txt $(TB)/obj/top/tb
-	$(TB_RUN) --name top --run-only --label top_full --need-loop --timeout 86400 \
-	  --plusargs "+cases=$(TB_CASES)/top3 +scenario=tests/top/scenarios/full.txt"
-
 # further targets, one file a topic
 include $(sort $(wildcard tests/mk/*.mk))

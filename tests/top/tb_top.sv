@@ -561,15 +561,60 @@ module tb_top;
     $display("%t: slot %0d %s, %0d groups", $realtime, number, outcome[number].name(), sent);
   endfunction
 
+  realtime output_times [$];
+
   initial begin
     int first = 0;
     forever begin
       wait (sink.slot_length.size() > checked_slots);
       check_slot(first, sink.slot_length[checked_slots]);
+      output_times.push_back($realtime);
       first += sink.slot_length[checked_slots];
       checked_slots++;
     end
   end
+
+  // Core input time of each slot, from its first sample to its last
+  int slot_samples = 0;
+  int slot_cycles = 0;
+  int slot_cycles_worst = 0;
+  int slots_timed = 0;
+
+`ifndef NETLIST
+  always @(posedge dut.core_clk) begin
+    if (slot_samples > 0) slot_cycles++;
+    if (dut.in_valid && dut.in_ready) begin
+      if (dut.in_sof) begin
+        slot_samples = 0;
+        slot_cycles = 1;
+      end
+      slot_samples++;
+      if (slot_samples == 98304) begin
+        slots_timed++;
+        if (slot_cycles > slot_cycles_worst) slot_cycles_worst = slot_cycles;
+        slot_samples = 0;
+      end
+    end
+  end
+`endif
+
+  function automatic void report_rates();
+    realtime span, gap, gap_worst;
+    if (slots_timed > 0) $display("core input slot time worst %0d cycles over %0d slots", slot_cycles_worst, slots_timed);
+    if (plusarg_int("slot_budget", 0) > 0)
+      check(slots_timed > 0 && slot_cycles_worst <= plusarg_int("slot_budget", 0),
+            $sformatf("core input slot time worst %0d cycles over %0d slots", slot_cycles_worst, slots_timed));
+    if (output_times.size() < 2) return;
+    span = output_times[$] - output_times[0];
+    gap_worst = 0;
+    for (int i = 1; i < output_times.size(); i++) begin
+      gap = output_times[i] - output_times[i - 1];
+      if (gap > gap_worst) gap_worst = gap;
+    end
+    $display("output %0d slots, one every %.4f ms, longest gap %.4f ms, %.2f Mb/s",
+             output_times.size(), span / (output_times.size() - 1) / 1.0e9, gap_worst / 1.0e9,
+             32.0e6 * (sink.units.size() - sink.slot_length[0]) / span);
+  endfunction
 
   // link state every 100 us with +trace_links
   initial
@@ -629,6 +674,7 @@ module tb_top;
       else bad++;
     end
     $display("threshold loop worst %0d cycles", loop_worst());
+    report_rates();
     $display("slots sent %0d: %0d good, %0d dropped, %0d missing, %0d bad; input link CRC %0d, frame %0d",
              slots, good, dropped, missing, bad, dut.rx_crc_errors, dut.rx_frame_errors);
     $display("sink: %0d blocks, %0d faults, %0d overruns; source: %0d trainings, %0d resyncs",
