@@ -234,8 +234,13 @@ def ebr_side(cell, port):
     return side.group(2)
 
 
+def ebr_mode(cell):
+    return (f"DP16KD:REGMODE_A={cell['parameters'].get('REGMODE_A', 'NOREG')},"
+            f"REGMODE_B={cell['parameters'].get('REGMODE_B', 'NOREG')}")
+
+
 def ebr_launch(timing, cell, side):
-    mode = f"DP16KD:REGMODE_A={cell['parameters'].get('REGMODE_A', 'NOREG')},REGMODE_B={cell['parameters'].get('REGMODE_B', 'NOREG')}"
+    mode = ebr_mode(cell)
     figures = [max(e["rising"] + e["falling"]) for e in timing["ebr"].get(mode, [])
                if e["type"] == "IOPath" and e["from_pin"] == f"CLK{side}"]
     if not figures:
@@ -247,6 +252,8 @@ def ebr_launch(timing, cell, side):
 
 EBR_SIDE = re.compile(r"(AD|DI|DO|CE|OCE|WE|RST|CS)([AB])\d*$")
 COMB_MODES = {"", "LOGIC", "CCU2"}
+UNCLOCKED = {"TRELLIS_IO", "TRELLIS_COMB", "TRELLIS_RAMW", "DCCA", "TRELLIS_ECLKBUF", "EHXPLLL",
+             "ECLKSYNCB", "CLKDIVF", "MULT18X18D"}
 
 
 class Design:
@@ -288,7 +295,7 @@ class Design:
         if bit is None:
             raise CheckError(f"{cell}.{port} has no clock")
         while bit in self.driver:
-            name, out = self.driver[bit]
+            name = self.driver[bit][0]
             kind = self.cells[name]["type"]
             if kind == "DCCA":
                 bit = self.bit(name, "CLKI")
@@ -319,6 +326,10 @@ class Design:
             return self.domain(cell, "ECLKO")
         if kind == "CLKDIVF" and port in ("RST", "ALIGNWD"):
             return self.domain(cell, "CLKI")
+        if kind == "MULT18X18D" and any(self.bit(cell, f"CLK{i}") is not None for i in range(4)):
+            raise CheckError(f"{cell}: registered multipliers are not modelled")
+        if kind not in UNCLOCKED:
+            raise CheckError(f"{cell}: cell type {kind} is not modelled")
         return None
 
 
@@ -412,10 +423,7 @@ class Timer:
         if kind == "TRELLIS_COMB":
             return self.timing["ram_setup"].get(re.sub(r"\d$", "", port))
         if kind == "DP16KD":
-            cell_info = self.design.cells[cell]
-            mode = (f"DP16KD:REGMODE_A={cell_info['parameters'].get('REGMODE_A', 'NOREG')},"
-                    f"REGMODE_B={cell_info['parameters'].get('REGMODE_B', 'NOREG')}")
-            figures = [max(e["setup"]) for e in self.timing["ebr"].get(mode, [])
+            figures = [max(e["setup"]) for e in self.timing["ebr"].get(ebr_mode(self.design.cells[cell]), [])
                        if e["type"] == "SetupHold" and e.get("pin") == port]
             return max(figures) if figures else None
         if kind == "IOLOGIC":
