@@ -209,8 +209,10 @@ clocked cell from its clock pin, follows each data, enable and reset pin back
 through logic to the flip-flops, RAMs and pins that launch it, and fails when
 a crossing is not in this table, when a row has no crossing in the design,
 when a crossing lacks the synchronizer of its kind, or when a routed figure
-is over its bound. The table is the input of the check, so its columns are
-fixed. A row may name several clocks in its first two columns, and an
+is over its bound (exit 1). It stops with exit 2 when it cannot read this
+table or the routed design, when nextpnr cannot reload the design or finds
+a net without routing, and when it meets a cell type or clock it does not
+know. The table is the input of the check, so its columns are fixed. A row may name several clocks in its first two columns, and an
 endpoint pattern is a cell name of the routed design in which ``*`` stands
 for any text.
 
