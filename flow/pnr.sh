@@ -3,17 +3,21 @@
 set -uo pipefail
 netlist=$1 lpf=$2 seed=$3 out=$4
 
-# The static placer was quicker than the default on this design and left less
-# wire, but on some seeds it never spreads the RAM cells and runs on for good,
-# so the run is cut off after PNR_TIMEOUT seconds and counts as failed.
-timeout "${PNR_TIMEOUT:-5400}" nextpnr-ecp5 --85k --package CABGA554 --speed 7 \
-  --json "$netlist" --lpf "$lpf" --seed "$seed" --placer static \
+# HeAP with parallel refinement places every seed we have tried. The static
+# placer stalled with 18.6 % of the block RAM overlapping on five seeds of
+# six, and router2 did not bring the overuse below 20,000 wires, so both are
+# left out (run 06). A run that does not finish in PNR_TIMEOUT seconds fails.
+timeout "${PNR_TIMEOUT:-9000}" nextpnr-ecp5 --85k --package CABGA554 --speed 7 \
+  --json "$netlist" --lpf "$lpf" --seed "$seed" \
+  --placer heap --parallel-refine --threads 2 --detailed-timing-report \
   --textcfg "$out/proto_top.config" --write "$out/routed.json" \
   --report "$out/report.json" -l "$out/nextpnr.log" >/dev/null
 status=$?
 
-# picture even when timing fails, so the record can show it
+# picture and placement tables even when timing fails, for the run record
 if [ -f "$out/routed.json" ]; then
   python3 flow/placement.py "$out/routed.json" "$out/placement.png" || status=1
+  python3 flow/floorplan.py "$out" > "$out/floorplan.md" || status=1
+  python3 flow/fanout.py "$out" > "$out/fanout.md" || status=1
 fi
 exit $status
