@@ -374,8 +374,18 @@ module egress_framer #(
     endcase
   end
 
-  assign running      = mode == RUN;
   assign resync_asked = mode == RESYNC;
-  assign training = kind == TRAIN;
+
+  // Running and training go to core_clk synchronizers, so they leave from
+  // flops rather than as decodes that can glitch.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      running  <= 1'b0;
+      training <= 1'b0;
+    end else begin
+      running  <= mode == RUN;
+      training <= kind == TRAIN;
+    end
+  end
 
 endmodule

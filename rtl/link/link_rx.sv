@@ -51,10 +51,15 @@ module link_rx #(
 
   // Clock activity runs on the power-on reset so it keeps toggling while the
   // link domain is held, which is what releases the hold.
+  // Its reset comes from core_clk, so it is released through a synchronizer
+  // of its own on link_rx_clk.
   logic [2:0] activity_count;
+  logic       activity_rst_n;
 
-  always_ff @(posedge link_rx_clk or negedge por_rst_n)
-    if (!por_rst_n) activity_count <= '0;
+  reset_sync u_activity_rst (.clk(link_rx_clk), .rst_n_in(por_rst_n), .rst_n(activity_rst_n));
+
+  always_ff @(posedge link_rx_clk or negedge activity_rst_n)
+    if (!activity_rst_n) activity_count <= '0;
     else            activity_count <= activity_count + 1'b1;
 
   // lanes, frame pair last
