@@ -48,10 +48,10 @@ about 30 minutes of routing.
 --parallel-refine --threads 2`) and router1, with nextpnr's detailed net
 timing in the report for the fan-out table. Parallel refinement took 24 to
 29 minutes against about 30 for annealing, for the same wire length. HeAP
-placed all four seeds, so the release seeds are run with it (run 07).
+placed all four seeds, so the release seeds are run with it (run 15).
 
 Placement estimates before routing, for comparison with the routed figures
-of run 07 (MHz):
+of run 15 (MHz):
 
 | Seed | core_clk | link_rx_clk | link_tx_clk | sdram_clk | rgmii_rxc |
 |---|---|---|---|---|---|
