@@ -109,8 +109,15 @@ test:
 	echo "checks: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# A release is built from committed files only.
-release: clean-tree test model sim-release pnr-seeds bit
+# A release is built from committed files only. After CI the long parts run
+# side by side, and every part runs even when another fails.
+release: clean-tree
+	@failed=""; \
+	$(MAKE) --no-print-directory test || failed="$$failed test"; \
+	$(MAKE) --no-print-directory -k -j4 model sim-long coverage pnr-seeds || failed="$$failed long-parts"; \
+	$(MAKE) --no-print-directory crossings-seeds || failed="$$failed crossings-seeds"; \
+	$(MAKE) --no-print-directory bit || failed="$$failed bit"; \
+	echo "release: failed:$${failed:- none}"; test -z "$$failed"
 
 clean-tree:
 	@test -z "$$(git status --porcelain)" || { git status --short; echo "release: commit or remove these first"; exit 1; }

@@ -17,7 +17,7 @@ TB_LINK := tests/sim/tb_pkg.sv tests/sim/lvds_source.sv tests/sim/lvds_sink.sv
 TB_TOP_SRC := $(RTL) $(sort $(wildcard rtl/sim/*.sv)) $(TB_LINK) tests/sim/rgmii_phy.sv \
 	tests/sim/sdram_model.sv tests/top/tb_top.sv $(TB_RESET_CHECKS)
 
-.PHONY: sim-short sim-release unit-tests top-short top-full core-full xcheck \
+.PHONY: sim-short sim-release sim-long unit-tests top-short top-full core-full xcheck \
 	top-scenarios tb-vectors $(TB_UNIT) $(TB_TOP_SCENARIOS) $(TB_TOP_LINK)
 
 sim-short:
@@ -40,7 +40,10 @@ define tb_parallel
 	echo "$(1): $$passed passed, $$failed failed"; test $$failed -eq 0
 endef
 
-sim-release: sim-short xcheck netlist-fft netlist-smoke netlist-top top-scenarios core-full top-full
+sim-release: sim-short sim-long
+
+# the release runs that CI leaves out
+sim-long: xcheck netlist-fft netlist-smoke netlist-top top-scenarios core-full top-full
 
 # vectors from the bit-exact model
 $(TB_CASES)/unit2/vec.txt: $(TB_MODEL)
