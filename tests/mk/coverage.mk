@@ -17,9 +17,10 @@ COV_RUNS_CI := $(COV_RUNS_UNIT) $(call label_of,$(TB_TOP_CI))
 COV_RUNS_RELEASE := $(call label_of,$(COV_TOP_RELEASE))
 COV_RUNS_DIRECTED := ls_round host_directed
 
-# A failing testbench ends in $fatal, and Verilator then writes no data, so
-# these known misses are listed by the report and their lines go uncounted.
-COV_KNOWN_FAILURES := top_clock-centred
+# A failing testbench ends in $fatal, after which Verilator writes no data.
+# Runs named here fail on a known issue, so the report lists them and counts
+# none of their lines. Any other failed run fails the check.
+COV_KNOWN_FAILURES ?=
 
 # Each set first removes its own data, so a run that never started cannot
 # pass on an older file. Test failures are judged by the report.

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Host port cases that the host suite leaves out: bad preambles, bad headers, far addresses, link registers."""
+"""Host port cases that the host suite leaves out: bad preambles and headers, bad addresses, link registers."""
 
 import os
 import struct
@@ -81,6 +81,12 @@ def build():
              hf.reg_read(hf.REG_TRACE_CONTROL), hf.reg_read(hf.REG_TRACE_VALUE)],
          lambda r: (statuses(r) == ["ok"] * 4 and r.results[2].data == [0x2A02]
                     and r.results[3].data == [0x8765_4321], f"trace settings {[x.data for x in r.results]}"))
+
+    # writes of a read-only and of an unmapped register
+    send(6, [hf.reg_write(hf.REG_ID, 0), hf.reg_write(0x0500, 1), hf.reg_read(hf.REG_ID)],
+         lambda r: (statuses(r) == ["address", "address", "ok"] and r.results[0].done == 0
+                    and r.results[1].done == 0 and r.results[2].data == [hf.ID_VALUE],
+                    f"read-only and unmapped writes {statuses(r)}"))
 
     # error counters from the board reset: length 1, opcode 2
     send(5, [hf.reg_read(hf.REG_ERRORS + 1, 2)],
