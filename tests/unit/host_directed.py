@@ -17,6 +17,7 @@ LABEL = "host_directed"
 # tb_host drives the link status and counter inputs with these constants
 LINK_IN_STATUS, LINK_OUT_STATUS, LINK_COUNTS = 0x1, 0x2, [0xA0, 0xA1, 0xA2]
 REG_LINK_TRAIN, REG_LANES, N_PAIRS = 0x0014, 0x0040, 17
+REG_RESPONSES_DROPPED, THR_FACTOR_RESET = 0x0036, 1024
 GAP = "W 200"
 
 
@@ -92,13 +93,32 @@ def build():
     send(5, [hf.reg_read(hf.REG_ERRORS + 1, 2)],
          lambda r: (statuses(r) == ["ok"] and r.results[0].data == [1, 2],
                     f"length and opcode counters {r.results[0].data}"))
-    return lines, expect
+
+    # An SDRAM domain reset held past 1,023 core cycles in the middle of a
+    # long read ends it with not_ready. Its response may be lost with the
+    # response store, so it is checked only if it arrives.
+    lines.extend(wire(hf.command_frame(7, [hf.sdram_read(0x700000, 300)])) + ["W 9c4"])
+    lines += ["R 4"] * 80 + ["W 1000"]
+    expect[7] = lambda r: (statuses(r) == ["not_ready"] and r.results[0].done < 300,
+                           f"read cut by the SDRAM reset {statuses(r)} {r.results[0].done}")
+    optional = {7}
+
+    # With the SDRAM domain in reset for longer than 65,535 core cycles no
+    # response slot frees, so the frame is dropped unrun and counted. The
+    # reset starts two idle cycles after the frame, before the command
+    # interpreter can take a slot.
+    lines.extend(wire(hf.command_frame(8, [hf.reg_write(hf.REG_THR_FACTOR, 0x0123)]))[:-1] + ["W 2"])
+    lines += ["R 4"] * 4300 + ["W 1000"]
+    send(9, [hf.reg_read(hf.REG_THR_FACTOR), hf.reg_read(REG_RESPONSES_DROPPED)],
+         lambda r: (statuses(r) == ["ok", "ok"] and r.results[0].data == [THR_FACTOR_RESET]
+                    and r.results[1].data == [1], f"after the dropped frame {[x.data for x in r.results]}"))
+    return lines, expect, optional
 
 
 def main():
     out = os.path.join(BUILD, LABEL)
     os.makedirs(out, exist_ok=True)
-    lines, expect = build()
+    lines, expect, optional = build()
     stim, tx, tables = (os.path.join(out, name) for name in ("stim.txt", "tx.txt", "tables.txt"))
     with open(stim, "w") as text:
         text.write("\n".join(lines) + "\n")
@@ -119,7 +139,7 @@ def main():
                 if line.strip():
                     response = hf.parse_response(bytes.fromhex(line.strip())[8:])
                     answered.setdefault(response.sequence, []).append(response)
-        if sorted(answered) != sorted(expect):
+        if set(answered) - set(expect) or set(expect) - set(answered) - optional:
             failed.append(f"answered {sorted(answered)}, expected {sorted(expect)}")
         for sequence, check in expect.items():
             for response in answered.get(sequence, []):
