@@ -63,5 +63,10 @@ coverage-check-no-units:
 coverage-check-no-top:
 	$(COV_REPORT) --runs "$(filter-out top_% link_%,$(COV_RUNS))" --out $(COV_TB)/report-no-top
 
-coverage: coverage-ci coverage-release coverage-directed
+# Every data file in the folder counts, so a whole measurement starts empty.
+coverage:
+	rm -rf $(COV_DATA)
+	$(MAKE) --no-print-directory coverage-ci
+	$(MAKE) --no-print-directory coverage-release
+	$(MAKE) --no-print-directory coverage-directed
 	$(MAKE) --no-print-directory coverage-check
