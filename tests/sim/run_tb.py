@@ -20,6 +20,12 @@ VERILATOR_FLAGS = ["--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-styl
                    "-Wno-ZERODLY", "-Wno-MULTITOP", "-j", os.environ.get("TB_BUILD_JOBS", "8"), "-O2", "--x-assign", "unique",
                    "--x-initial", "unique", "--assert", "--timescale", "1ns/1ps"]
 
+# Verilator compiles its C++ with -Os unless told otherwise. The top-level
+# testbench runs about 1.4 times faster at -O2, which decides the length of
+# the 1,000-slot run. Never -march=native, which gcc 12.2 miscompiles on some
+# hosts.
+CXX_OPT = os.environ.get("TB_CXX_OPT", "-O2")
+
 
 def fail(message):
     print(f"run_tb: {message}")
@@ -36,7 +42,7 @@ def build(args):
     objdir = os.path.join(BUILD, "obj", args.name)
     os.makedirs(objdir, exist_ok=True)
     command = ["verilator", *VERILATOR_FLAGS, "-Mdir", objdir, "--top-module", args.top,
-               "-o", "tb", "-Itests/sim", "-Irtl/core"]
+               "-o", "tb", "-Itests/sim", "-Irtl/core", "-MAKEFLAGS", f"OPT_FAST={CXX_OPT} OPT_GLOBAL={CXX_OPT}"]
     command += [f"-D{define}" for define in args.define]
     command += [f"-G{param}" for param in args.param]
     command += args.vflags.split() + os.environ.get("TB_VFLAGS", "").split() + args.sources
@@ -73,20 +79,21 @@ def run(args):
             if os.path.exists(data):
                 os.remove(data)
             command.append(f"+verilator+coverage+file+{data}")
+    # The log is written as the run goes, so a long run can be followed and
+    # one that is stopped keeps what it printed.
     start = time.time()
-    try:
-        result = subprocess.run(command, cwd=ROOT, capture_output=True, text=True,
-                                timeout=args.timeout)
-        output = result.stdout + result.stderr
-        code = result.returncode
-    except subprocess.TimeoutExpired as expired:
-        output = (expired.stdout or b"").decode(errors="replace") if isinstance(expired.stdout, bytes) \
-            else (expired.stdout or "")
-        output += f"\nrun_tb: time-out after {args.timeout} s\n"
-        code = -1
-    wall = time.time() - start
     with open(log, "w") as out:
-        out.write(output)
+        process = subprocess.Popen(command, cwd=ROOT, stdout=out, stderr=subprocess.STDOUT, text=True)
+        try:
+            code = process.wait(timeout=args.timeout)
+        except subprocess.TimeoutExpired:
+            process.kill()
+            process.wait()
+            out.write(f"\nrun_tb: time-out after {args.timeout} s\n")
+            code = -1
+    wall = time.time() - start
+    with open(log, errors="replace") as text:
+        output = text.read()
 
     lines = output.splitlines()
     for line in lines:
