@@ -205,43 +205,37 @@ module lvds_source #(
     end
   endtask
 
-  // Serializer: one process per pin so that each gets its own skew. A zero
-  // delay is skipped, because Verilator shows a change made after a run-time
-  // #0 to edge-triggered processes only at the next time step.
+  // Serializer. One process drives every pin and wakes once for each
+  // distinct offset in the bit, so pins that share a skew change in one time
+  // step. A pin at offset zero is driven without a delay, because a change
+  // made after a run-time #0 reaches edge-triggered processes only at the
+  // next time step under Verilator.
   logic [PAIRS-1:0] line_bits;
   logic line_frame;
   logic line_clock = 0;
-  event bit_start;
 
-  for (genvar d = 0; d < PAIRS; d++) begin : pair
-    always begin
-      logic value;
-      @(bit_start);
-      value = line_bits[d];
-      if (skew_ps[d] != 0) #(skew_ps[d]);
-      data_pins[d] = value;
+  // smallest pin offset above after, or -1
+  function automatic int next_offset(int after);
+    int next = -1;
+    for (int pin = 0; pin < PAIRS + 2; pin++) begin
+      int offset = pin < PAIRS ? skew_ps[pin] : pin == PAIRS ? skew_ps[0] : clock_offset_ps;
+      if (offset > after && (next < 0 || offset < next)) next = offset;
     end
-  end
+    return next;
+  endfunction
 
-  always begin
-    logic value;
-    @(bit_start);
-    value = line_frame;
-    if (skew_ps[0] != 0) #(skew_ps[0]);
-    frame_pin = value;
-  end
-
-  always begin
-    logic value;
-    @(bit_start);
-    value = line_clock;
-    if (clock_offset_ps != 0) #(clock_offset_ps);
-    clk_pin = value;
-  end
+  task automatic drive_pins(int offset);
+    for (int d = 0; d < PAIRS; d++)
+      if (skew_ps[d] == offset) data_pins[d] = line_bits[d];
+    if (skew_ps[0] == offset) frame_pin = line_frame;
+    if (clock_offset_ps == offset) clk_pin = line_clock;
+  endtask
 
   initial begin
     realtime start;
     longint k;
+    longint bit_time;
+    int offset;
     logic [W-1:0] word;
     logic [3:0] frame;
     clk_pin = 0;
@@ -260,7 +254,16 @@ module lvds_source #(
       end
       if (clock_gap_bits > 0) clock_gap_bits--;
       else line_clock = !line_clock;
-      -> bit_start;
+
+      // pins in order of offset
+      bit_time = longint'(start + k * bit_ps);
+      offset = next_offset(-1);
+      while (offset >= 0) begin
+        if (offset >= bit_ps) abort_test($sformatf("lvds_source: offset of %0d ps is not inside a bit", offset));
+        if (bit_time + offset > longint'($realtime)) #(bit_time + offset - longint'($realtime));
+        drive_pins(offset);
+        offset = next_offset(offset);
+      end
       #(longint'(start + (k + 1) * bit_ps) - longint'($realtime));
     end
   end
