@@ -29,63 +29,89 @@ module IDDRX2F #(
 );
 
   realtime    last_change;
+  realtime    sample_time;
+  realtime    skip_time;
   logic [3:0] shift;
   logic [3:0] word;
+  logic       sample;
+  logic       sample_word_end;
+  logic       pending;
+  logic       spoiled;
+  logic       eclk_seen;
   logic       skip;
   logic       align_seen;
   int         violations;
 
   initial begin
-    last_change = 0;
-    shift       = '0;
-    word        = '0;
-    skip        = 1'b0;
-    align_seen  = 1'b0;
-    violations  = 0;
+    last_change     = 0;
+    sample_time     = 0;
+    skip_time       = 0;
+    shift           = '0;
+    word            = '0;
+    sample          = 1'b0;
+    sample_word_end = 1'b0;
+    pending         = 1'b0;
+    spoiled         = 1'b0;
+    eclk_seen       = 1'b0;
+    skip            = 1'b0;
+    align_seen      = 1'b0;
+    violations      = 0;
   end
 
   // Edge lists throughout, because Verilator treats a level-sensitive always
-  // as combinational logic and never ran the plain @(D) form.
-  always @(posedge D or negedge D) last_change = $realtime;
+  // as combinational logic and never ran the plain @(D) form. A change of D
+  // up to and including the hold time spoils the sample that is waiting.
+  always @(posedge D or negedge D) begin
+    if (pending && $realtime <= sample_time + HOLD_PS / 1000.0) spoiled = 1'b1;
+    last_change = $realtime;
+  end
 
-  // Sample at the edge and judge the window 1 ps after it closes. A change
-  // of D exactly at the hold time then counts as a violation, instead of
-  // racing this process in the same time step.
-  always @(posedge ECLK or negedge ECLK) begin
-    realtime edge_time;
-    logic    sample;
-    logic    word_end;
-    edge_time = $realtime;
-    word_end  = !ECLK && !SCLK;
-    sample    = D;
-    #((HOLD_PS + 1.0) / 1000.0);
-    if (last_change > edge_time - SETUP_PS / 1000.0) begin
-      sample = 1'($urandom);
+  // A sample is judged at the next edge of ECLK, where its window has long
+  // closed, rather than by a delayed process 1 ps after the hold time. The
+  // words are the same, and each edge costs one time step less.
+  task automatic judge();
+    logic value = sample;
+    if (spoiled) begin
+      value = 1'($urandom);
       violations++;
     end
     if (RST) begin
       shift = '0;
       skip  = 1'b0;
-    end else if (skip) begin
+    end else if (skip && sample_time >= skip_time) begin
       skip = 1'b0;
     end else begin
-      shift = {sample, shift[3:1]};
+      shift = {value, shift[3:1]};
     end
-    if (word_end) word = shift;
+    if (sample_word_end) word = shift;
+    pending = 1'b0;
+  endtask
+
+  // Sample at each edge of ECLK. Q is updated where SCLK falls, away from
+  // the fabric's sampling edge, after the word of the last falling edge of
+  // ECLK has been judged.
+  always @(posedge ECLK or negedge ECLK or posedge RST) begin
+    if (ECLK !== eclk_seen) begin
+      eclk_seen = ECLK;
+      if (pending) judge();
+      sample_time     = $realtime;
+      sample          = D;
+      sample_word_end = !ECLK && !SCLK;
+      spoiled         = last_change > sample_time - SETUP_PS / 1000.0;
+      pending         = 1'b1;
+      if (RST)               {Q3, Q2, Q1, Q0} <= '0;
+      else if (ECLK && SCLK) {Q3, Q2, Q1, Q0} <= word;
+    end else if (RST) begin
+      {Q3, Q2, Q1, Q0} <= '0;
+    end
   end
 
   always @(posedge SCLK) begin
-    if (ALIGNWD && !align_seen) skip = 1'b1;
-    align_seen = ALIGNWD;
-  end
-
-  // update Q where SCLK falls, away from the fabric's sampling edge
-  always @(posedge ECLK or posedge RST) begin
-    if (RST) begin
-      {Q3, Q2, Q1, Q0} <= '0;
-    end else if (SCLK) begin
-      {Q3, Q2, Q1, Q0} <= word;
+    if (ALIGNWD && !align_seen) begin
+      skip      = 1'b1;
+      skip_time = $realtime;
     end
+    align_seen = ALIGNWD;
   end
 
 endmodule
