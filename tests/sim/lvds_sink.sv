@@ -211,32 +211,51 @@ module lvds_sink #(
 
   // Sample each bit half a bit time after the data transitions seen last,
   // because the far end may send its clock edge-aligned or centred. A fixed
-  // delay is used instead where the pairs are skewed on purpose.
+  // delay is used instead where the pairs are skewed on purpose. The bit is
+  // read back at the next clock edge from the recorded pin changes, so the
+  // sampling point needs no time step of its own. Reading the recorded values
+  // rather than the pins gives the same bit whichever runs first when a pin
+  // changes on the clock edge.
   realtime last_edge = 0;
   realtime transition_phase = 0;
+  realtime sample_time = 0;
+  bit sample_pending = 0;
+  bit pins_seen = 0;
+  logic [PAIRS:0] pins_now;
+  logic [PAIRS:0] pins_before;
+  realtime pin_change [PAIRS + 1];
   logic [3:0] history [PAIRS];
   logic [3:0] frame_history = '0;
   longint bit_count = 0;
   bit locked = 0;
   longint lock_offset = 0;
 
-  always @(clk_pin) last_edge = $realtime;
+  initial foreach (pin_change[d]) pin_change[d] = 0;
 
-  always @(data_pins or frame_pin) begin
+  // pin PAIRS is the frame pair
+  function automatic void note_change(int pin, logic value);
     realtime phase = $realtime - last_edge;
+    pins_before[pin] = pins_now[pin];
+    pins_now[pin] = value;
+    pin_change[pin] = $realtime;
     while (phase >= 2000) phase -= 2000;
     transition_phase = phase;
+  endfunction
+
+  for (genvar d = 0; d < PAIRS; d++) begin : pin
+    always @(posedge data_pins[d] or negedge data_pins[d]) note_change(d, data_pins[d]);
   end
 
-  always begin
-    realtime delay;
+  always @(posedge frame_pin or negedge frame_pin) note_change(PAIRS, frame_pin);
+
+  function automatic logic pin_at(int pin, realtime at);
+    return pin_change[pin] > at ? pins_before[pin] : pins_now[pin];
+  endfunction
+
+  task automatic take_bit();
     logic [W-1:0] word;
-    @(clk_pin);
-    delay = sample_delay_ps >= 0 ? sample_delay_ps : transition_phase + 1000;
-    if (delay >= 2000) delay -= 2000;
-    #(delay);
-    for (int d = 0; d < PAIRS; d++) history[d] = {data_pins[d], history[d][3:1]};
-    frame_history = {frame_pin, frame_history[3:1]};
+    for (int d = 0; d < PAIRS; d++) history[d] = {pin_at(d, sample_time), history[d][3:1]};
+    frame_history = {pin_at(PAIRS, sample_time), frame_history[3:1]};
     bit_count++;
     if (!locked && (frame_history == FRAME_HEADER || frame_history == FRAME_IDLE ||
                     frame_history == FRAME_TRAINING)) begin
@@ -248,6 +267,20 @@ module lvds_sink #(
       take_word(word, frame_history);
       if (training_request && frame_history != FRAME_TRAINING) locked = 0;
     end
+  endtask
+
+  always @(posedge clk_pin or negedge clk_pin) begin
+    realtime delay;
+    if (!pins_seen) begin
+      pins_now = {frame_pin, data_pins};
+      pins_seen = 1;
+    end
+    if (sample_pending) take_bit();
+    last_edge = $realtime;
+    delay = sample_delay_ps >= 0 ? sample_delay_ps : transition_phase + 1000;
+    if (delay >= 2000) delay -= 2000;
+    sample_time = $realtime + delay;
+    sample_pending = 1;
   end
 
   // A receiver in reset sends no credit messages. Leaving reset is a fault,
