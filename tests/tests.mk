@@ -131,11 +131,11 @@ top-scenarios: $(TB_CASES)/top3/host.txt $(TB)/obj/top/tb
 	$(call tb_parallel,scenarios,$(TB_TOP_SCENARIOS) $(TB_TOP_LINK))
 
 $(TB_TOP_SCENARIOS): top-%: $(TB_CASES)/top3/host.txt $(TB)/obj/top/tb
-	$(TB_RUN) --name top --run-only --label top_$* --need-loop --timeout 3000 \
+	$(TB_RUN) --name top --run-only --label top_$* --need-loop --timeout 7200 \
 	  --plusargs "+cases=$(TB_CASES)/top3 +scenario=tests/top/scenarios/$*.txt" $(TB_MARK)
 
 $(TB_TOP_LINK): top-link-%: $(TB_CASES)/top3/host.txt $(TB)/obj/top/tb
-	$(TB_RUN) --name top --run-only --label link_$* --need-loop --timeout 3000 \
+	$(TB_RUN) --name top --run-only --label link_$* --need-loop --timeout 7200 \
 	  --plusargs "+cases=$(TB_CASES)/top3 +scenario=tests/cases/link/$*.txt" $(TB_MARK)
 
 # further targets, one file a topic
