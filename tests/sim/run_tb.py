@@ -79,8 +79,10 @@ def run(args):
             if os.path.exists(data):
                 os.remove(data)
             command.append(f"+verilator+coverage+file+{data}")
-    # The log is written as the run goes, so a long run can be followed and
-    # one that is stopped keeps what it printed.
+    # The log is written as the run goes, line by line where stdbuf is there,
+    # so a long run can be followed and one that is stopped keeps what it printed.
+    if shutil.which("stdbuf"):
+        command = ["stdbuf", "-oL", *command]
     start = time.time()
     with open(log, "w") as out:
         process = subprocess.Popen(command, cwd=ROOT, stdout=out, stderr=subprocess.STDOUT, text=True)
