@@ -29,24 +29,20 @@ module tb_ls_round;
     return (value > upper) ? upper : (value < lower) ? lower : value;
   endfunction
 
-  task automatic check_ls(longint value);
+  function automatic void judge(string name, longint value, longint got, bit got_clamped, int shift, int width);
     bit clamped;
-    longint expected = sat(rnd(value, LS_SHIFT), LS_W, clamped);
-    ls_value = LS_IN_W'(value);
-    #1;
-    check(ls_result == LS_W'(expected) && ls_clamped == clamped,
-          $sformatf("ls %0d: got %0d clamped %0b, want %0d clamped %0b",
-                    value, $signed(ls_result), ls_clamped, expected, clamped));
-  endtask
+    longint expected = sat(rnd(value, shift), width, clamped);
+    check(got == expected && got_clamped == clamped,
+          $sformatf("%s %0d: got %0d clamped %0b, want %0d clamped %0b",
+                    name, value, got, got_clamped, expected, clamped));
+  endfunction
 
-  task automatic check_clip(longint value);
-    bit clamped;
-    longint expected = sat(value, TWIN_W, clamped);
-    clip_value = INT_W'(value);
+  task automatic apply(longint ls_in, longint clip_in);
+    ls_value = LS_IN_W'(ls_in);
+    clip_value = INT_W'(clip_in);
     #1;
-    check(clip_result == TWIN_W'(expected) && clip_clamped == clamped,
-          $sformatf("clip %0d: got %0d clamped %0b, want %0d clamped %0b",
-                    value, $signed(clip_result), clip_clamped, expected, clamped));
+    judge("ls", ls_in, longint'($signed(ls_result)), ls_clamped, LS_SHIFT, LS_W);
+    judge("clip", clip_in, longint'($signed(clip_result)), clip_clamped, 0, TWIN_W);
   endtask
 
   // Full-scale products of the least-squares stage, where y = p = -1 - 1j
@@ -61,14 +57,11 @@ module tb_ls_round;
   longint clip_edges[] = '{0, 1, -1, 65535, 65536, -65536, -65537, 131071, -131072};
 
   initial begin
-    foreach (ls_edges[i]) check_ls(ls_edges[i]);
-    foreach (clip_edges[i]) check_clip(clip_edges[i]);
+    foreach (ls_edges[i]) apply(ls_edges[i], 0);
+    foreach (clip_edges[i]) apply(0, clip_edges[i]);
 
     // random words over the whole input range
-    repeat (2000) begin
-      check_ls(longint'($signed(LS_IN_W'({$urandom, $urandom}))));
-      check_clip(longint'($signed(INT_W'($urandom))));
-    end
+    repeat (2000) apply(longint'($signed(LS_IN_W'({$urandom, $urandom}))), longint'($signed(INT_W'($urandom))));
 
     finish_test();
   end
