@@ -159,10 +159,27 @@ centre must lie within the range:
 - The centre is half a bit from that edge and the lower delay is preferred,
   so it lies below one bit plus half an edge, 2.21 ns.
 
-The board skew between pairs is up to 1 ns, an assumed figure. Each lane's
-centre lies within one bit, so two lanes differ by less than 1 ns of skew
-plus 2 ns of delay. That is less than 1.5 bits, so the offset ``o`` above is
-never ±2 and the modulo-4 marker is enough to align the words.
+The board skew between pairs is up to 1 ns, an assumed figure. One edge clock
+samples every pair, and the search puts each pair's data edges half a bit
+away from the sampling edges. The delay from pin to sample (skew plus DELAYF
+delay) of two pairs therefore differs by a whole number of bits. That delay
+lies between 0 and 1 + 2.21 = 3.21 ns, so two pairs differ by one bit at
+most, the offset ``o`` above is never ±2, and the modulo-4 marker is enough
+to align the words.
+
+For example, with the clock 1,250 ps after the data edges and the pairs
+skewed evenly over 1 ns (scenario ``phase_1250_skew``), pair 1 (66 ps of
+skew) centres at tap 1 and pair 2 (133 ps) at tap 78. Both sample at the same
+point of the bit, but pair 2 one bit later, so it reads its word one bit
+later than pair 1.
+
+When the scan sees only one complete edge, half a bit is taken as 40 taps,
+which is exact at the nominal 25 ps. With a step of 20 or 30 ps the centre
+then lies 40 × 5 = 200 ps from the middle of the eye. With 25 ps steps the
+scan sees two edges only when the first one ends below 1.2 ns, which is
+about 40 % of the phases. We have no figure of the step at speed grade 7, so the
+step stays an assumed figure, and ``make lanes-phase`` runs the phase sweep
+below with steps of 20, 25 and 30 ps.
 
 Blocks, epochs and credit
 -------------------------
@@ -357,9 +374,9 @@ the cells from the Yosys ECP5 library.
    * - Model
      - Behaviour
    * - ``DELAYF``
-     - 128 settings of ``STEP_PS`` (25 ps nominal (a)) above ``DEL_VALUE``, a step on each falling edge of ``MOVE``, ``DIRECTION`` low adds delay, ``LOADN`` low reloads ``DEL_VALUE``, ``CFLAG`` at either end, transport delay
+     - 128 settings of ``STEP_PS`` (25 ps nominal (a)) above ``DEL_VALUE``, a step on each falling edge of ``MOVE``, ``DIRECTION`` low adds delay, ``LOADN`` low reloads ``DEL_VALUE``, ``CFLAG`` at either end, transport delay with one process per edge of ``A``
    * - ``IDDRX2F``
-     - samples on both ``ECLK`` edges, a random bit when ``D`` changed within 150 ps (a) before or after the edge, four samples a word with ``Q0`` the earliest, ``Q`` changing where ``SCLK`` falls, ``ALIGNWD`` drops one sample (a)
+     - samples on both ``ECLK`` edges, a random bit when ``D`` changed in the 365 ps before or the 55 ps after the edge (the setup and hold of the Trellis database), four samples a word with ``Q0`` the earliest, ``Q`` changing where ``SCLK`` falls, ``ALIGNWD`` drops one sample (a)
    * - ``ECLKSYNCB``
      - ``STOP`` taken on a falling edge of ``ECLKI``
    * - ``CLKDIVF``
@@ -370,19 +387,61 @@ ECP5-5G High-Speed I/O Interface technical note and of the vendor's
 simulation library. The silicon step varies with process, voltage and
 temperature.
 
+The models are written for Verilator, which runs a level-sensitive
+``always`` as combinational logic and reads the right side of an
+intra-assignment delay when the delay ends. Every process of the models is
+therefore edge-triggered, and DELAYF forks one process per edge of ``A`` that
+holds the value and delay of that edge. In the first forms of the models the
+IDDRX2F window never fired, and DELAYF lost a one-bit pulse at delays above
+one bit (tap 80). A stimulus must also avoid a run-time ``#0``, because
+Verilator shows a change made after one to edge-triggered processes only at
+the next time step with any activity. ``lvds_source`` and
+``tb_ingress_lanes`` skip zero delays for that reason.
+
 Verification and timing
 -----------------------
 
-A development testbench drives ``link_rx`` from a behavioural far end. The far
-end serializes 64-bit words with a random skew of 0 to 1 ns per pair, decodes
-the credit messages by hunting, follows the sender rules of Link flow control
-and recovery and sends short slots of 4 blocks. A checker on the ``in`` stream
-compares every sample with the value the far end sent, checks the drop flag
-and slot lengths, and holds ``in_ready`` low one cycle in ten. The testbench
-is not part of the repository. It was run in Icarus with these events in
-order: bring-up, a payload bit error, a frame pattern error, the clock
-stopped for 5 µs, a link domain reset, a ``core_clk`` reset, a far-end reset
-and a host retrain, each in mid-slot and followed by three good slots.
+Two tests sweep the phase of the forwarded clock.
+``tests/unit/tb_ingress_lanes.sv`` runs ``link_rx`` with its core side idle.
+For every phase from 0 to 1,975 ps in 25 ps steps it trains three times,
+with no skew, with the pairs skewed evenly over 1 ns (frame pair earliest)
+and with a random skew of 0 to 1 ns per pair, and then sends 300 random
+words. A case passes when the link aligns within 160 µs, the scan of every
+pair crossed a setup and hold window, no pair sees a window violation at its
+centre, and every pair delivers the words with the frame pair's latency.
+``make lanes-phase`` builds it with DELAYF steps of 20, 25 and 30 ps.
+``make top-phase`` runs the phase sweep at the pins: ``clock-centred`` and
+the scenarios ``tests/cases/link/phase_*``, from 0 to 1,750 ps in 250 ps
+steps, each without skew and with the pairs skewed evenly over 1 ns, two
+slots each. It prints the trained delay of every pair. ``clock-centred`` and
+``phase_1250_skew`` are in the CI set.
+
+.. list-table:: Phase sweep results
+   :header-rows: 1
+
+   * - Run
+     - Result
+   * - ``make lanes-phase`` (240 cases at each of 20, 25 and 30 ps a step)
+     - pass, 12,480 checks at each step, 211 to 229 s a run (commit ``1597cbc``)
+   * - ``make top-phase`` (16 scenarios)
+     - pass, every slot bit-exact with no CRC or frame error, trained taps 0 to 79, 162 to 458 s a run (commit ``1597cbc``)
+   * - ``tb_ingress_lanes`` at 250 ps steps with the first forms of the DELAYF and IDDRX2F models
+     - fail, 408 checks (no pair saw a window in its scan)
+   * - ``tb_ingress_lanes`` at 250 ps steps with a bug planted in the word select (offset -1 read as 0)
+     - fail, 7 checks (pairs with every word wrong)
+
+The runs and their trained delays are in ``runs/08-clock-phase``.
+
+The development testbench below drives ``link_rx`` from a behavioural far end.
+The far end serializes 64-bit words with a random skew of 0 to 1 ns per pair,
+decodes the credit messages by hunting, follows the sender rules of Link flow
+control and recovery and sends short slots of 4 blocks. A checker on the
+``in`` stream compares every sample with the value the far end sent, checks
+the drop flag and slot lengths, and holds ``in_ready`` low one cycle in ten.
+The testbench is not part of the repository. It was run in Icarus with these
+events in order: bring-up, a payload bit error, a frame pattern error, the
+clock stopped for 5 µs, a link domain reset, a ``core_clk`` reset, a far-end
+reset and a host retrain, each in mid-slot and followed by three good slots.
 
 .. list-table:: Testbench results
    :header-rows: 1
@@ -408,10 +467,12 @@ and a host retrain, each in mid-slot and followed by three good slots.
    * - Verilator, full 768-block slots, bring-up, clock lost for 50 µs, far-end reset, host retrain, seeds 3 and 5, with the 24-bit credit messages
      - pass. The first good slot starts 1.40 ms (0.70 slot periods) after the clock returns. With seed 5 the host retrain cost one slot by a sequence gap, which we have not looked into.
 
-The rows above the last three were run before the credit messages moved to
-the four-zero sync. For the last three the far end's decoder was rewritten
-for the new format, with the three-period expiry of its epoch. The planted
-bug was not repeated.
+Every Verilator row above was run with the first forms of the cell models,
+whose setup and hold window never fired, so those rows show the logic but not
+the eye margin. The rows above the last three were run before the credit
+messages moved to the four-zero sync. For the last three the far end's decoder
+was rewritten for the new format, with the three-period expiry of its epoch.
+The planted bug was not repeated.
 
 The credit framing has its own tests, run by ``tests/unit/run_credit.sh``.
 ``credit_framing.py`` decodes every one of the 2,048 contents from each of
