@@ -130,9 +130,9 @@ pairs with every word wrong).
   When the scan sees one edge only, half a bit is taken as 40 taps, which is
   200 ps off centre at 20 or 30 ps a step. The input link budget still
   counts 40 ps for centre placement.
-- `lvds_sink` notes clock edges in `always @(clk_pin)` and `sdram_model`
-  delays its clock with `always @(clk) clk_seen <= #(CLK_DELAY) clk`. Both
-  are the forms that failed here and were not changed.
+- `sdram_model` delays its clock with `always @(clk) clk_seen <=
+  #(CLK_DELAY) clk`, the form that lost pulses in DELAYF. It holds only while
+  the delay stays below half a clock period, and was not changed.
 - The top-level sweep runs two slots a scenario, with no drift between
   training and traffic.
 - Only the CI set was run besides the sweeps: `make sim-short TB=build/tb
