@@ -14,7 +14,12 @@ NETLIST_FFT_bx := 0 $(call chest_pkg_value,N_BEAM) 0 $(call chest_pkg_value,BX_S
 NETLIST_FFT_ifft := 1 $(call chest_pkg_value,N_TAP) 1 $(call chest_pkg_value,IFFT_SHIFT)
 NETLIST_FFT_fft := 2 $(call chest_pkg_value,N_TAP) 0 $(call chest_pkg_value,FFT_SHIFT)
 
-.PHONY: netlist-fft netlist-smoke netlist-stub netlist-top $(NETLIST_FFT)
+.PHONY: netlist-dp16kd netlist-fft netlist-smoke netlist-stub netlist-top $(NETLIST_FFT)
+
+# the DP16KD model in each mode it covers, against plain arrays
+netlist-dp16kd:
+	$(TB_RUN) --name netlist_dp16kd --top netlist_dp16kd_check \
+	  tests/sim/tb_pkg.sv tests/sim/netlist_dp16kd.sv tests/sim/netlist_dp16kd_check.sv
 
 netlist-fft: $(NETLIST_FFT)
 
@@ -35,7 +40,7 @@ $(NETLIST)/chest_core.v: synth
 	yosys -q -p "read_json $(NETLIST_JSON); hierarchy -top chest_core\$$$(TOP).u_core; \
 	  rename chest_core\$$$(TOP).u_core chest_core; write_verilog -noattr $@"
 
-netlist-smoke: $(NETLIST)/chest_core.v $(TB_CASES)/unit2/vec.txt
+netlist-smoke: netlist-dp16kd $(NETLIST)/chest_core.v $(TB_CASES)/unit2/vec.txt
 	$(TB_RUN) --name netlist_core --top tb_chest_core --define NETLIST --need-loop --timeout 3600 \
 	  --plusargs "+cases=$(TB_CASES)/unit2 +slots=1" $(NETLIST_VFLAGS) \
 	  rtl/core/chest_pkg.sv $(TB_VECTORS) $(NETLIST_CELLS) $(NETLIST)/chest_core.v tests/unit/tb_chest_core.sv
@@ -56,7 +61,7 @@ $(NETLIST)/$(TOP).v: synth
 	mkdir -p $(@D)
 	yosys -q -p "read_json $(NETLIST_JSON); write_verilog -noattr $@"
 
-netlist-top: $(NETLIST)/$(TOP).v $(TB_CASES)/top3/host.txt
+netlist-top: netlist-dp16kd $(NETLIST)/$(TOP).v $(TB_CASES)/top3/host.txt
 	$(TB_RUN) --name netlist_top --top tb_top --define NETLIST --need-loop --timeout 14400 \
 	  --plusargs "+cases=$(TB_CASES)/top3 +slots=2" $(NETLIST_VFLAGS) \
 	  $(filter %_pkg.sv,$(RTL)) $(sort $(wildcard rtl/sim/*.sv)) $(NETLIST_CELLS) $(NETLIST_SIMCELLS) \
