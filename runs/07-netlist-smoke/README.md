@@ -52,14 +52,17 @@ it lacked:
 
 ## Results
 
-The netlists came from synthesis stage `777255ff82b40f14`, the RTL of commit
-`afd94c3` unchanged in the working tree, and the runs from commit
-`ff2c02f` with `TB=build/tb-netlist`. Build times were taken on a machine
-loaded well past its 15 cores by other runs.
+The `chest_core` and `proto_top` netlists came from synthesis stage
+`777255ff82b40f14`, the RTL of commit `afd94c3` unchanged in the working
+tree, and were run from commit `ff2c02f` with `TB=build/tb-netlist`.
+`netlist-fft` was run again from commit `de3f537` and `netlist-dp16kd` from
+`c994845`. Build times were taken on a machine loaded well past its 15 cores
+by other runs.
 
 | Run | Cell models | Result | Simulated | Wall time, build and run |
 |---|---|---|---|---|
-| `make netlist-fft` (bx, ifft, fft) | ours | each 3 passed, bit-exact | 70, 140, 140 µs | 3 min 20 s for the three |
+| `make netlist-dp16kd` | ours | 8 passed, 200,000 cycles a mode | 2 ms | 22 s build, 0.3 s run |
+| `make netlist-fft` (bx, ifft, fft) | ours | each 3 passed, bit-exact | 70, 140, 140 µs | 2 min 9 s for the three |
 | `make netlist-smoke` | ours | 8 passed, one slot bit-exact, trace bit-exact, loop worst 233 cycles | 2 ms | 27 min build, 68 s run |
 | `make netlist-stub` | yosys' stub | fails as it must: 49,280 of 49,282 output words and all 98,304 trace values differ, every sample word zero | 2 ms | 18 min build, 50 s run |
 | `make netlist-top` | ours | 5 passed, both slots bit-exact at the output pins, loop worst 228 cycles | 5 ms | 39 min build, 357 s run |
@@ -88,19 +91,31 @@ sink: 772 blocks, 0 faults, 0 overruns; source: 0 trainings, 0 resyncs
 - Verilator: $finish at 5ms; walltime 356.827 s; speed 15.129 us/s
 ```
 
+`netlist-dp16kd` drives each mode of the model (widths 18, 9, 4, 2, 1 and
+36, the three write modes, chip selects, the output register) with random
+reads and writes on both ports and compares every read with a plain array.
+Copies of the model with a fault planted in the write-through path or with
+the halves of the 36-bit read swapped failed it (about half and nearly all
+reads of the affected lanes differ). A copy that swaps the two 9-bit halves
+of a word passed, because a port that reads at the width it writes cannot
+see where a field sits in the word.
+
 The stub run used synthesis stage `5d0098986df88c60` (commit `5a05d23`,
 which changed only `rtl/link`), and its `chest_core` netlist is byte for
-byte the one of the passing run. The two bad-input runs show that each
-netlist check can fail: the stub run on the cause itself, and the changed
-model word on the output comparison at the pins.
+byte the one of the passing run. Each netlist target was seen to fail on a
+bad input: `netlist-smoke` on the cause itself (the stub run), `netlist-top`
+on one changed bit of the expected words, and `netlist-fft` on the vectors
+of another transform.
 
 ## Not checked
 
 The model follows the pin and address conventions that yosys' block RAM
 mapping assumes (9-bit data on `DI[8:0]`, the 9-bit address on `AD[13:3]`,
-the 36-bit word as two 18-bit halves). That the device agrees is taken from
-the cell description and is not tested here, so a mistake shared by the
-mapping and the model would not show.
+the 36-bit word as two 18-bit halves, and where a narrow field sits in an
+18-bit word). That the device agrees is taken from the cell description and
+is not tested here, so a mistake shared by the mapping and the model would
+not show. It would matter for initialized contents and for ports of
+different widths, neither of which the present netlist has.
 
 These are zero-delay runs of the synthesized netlist, before nextpnr packs
 and places it, with no timing. `GSR` and `PUR` are not modelled, and a read
