@@ -130,3 +130,142 @@ so a scenario of eight slots takes 4 to 7 minutes and `top-full` about 8
 hours. Most of the time goes into evaluating the design at the many distinct
 time steps of the link cell models (per-pair DELAYF delays and IDDRX2F hold
 samples), which is why `core-full` carries the 1,000-slot rate check.
+
+## Coverage
+
+We measure line coverage of `rtl/` less the simulation models of `rtl/sim/`
+with Verilator. `make coverage` rebuilds every testbench with
+`--coverage-line` in its own folder (`COV_TB`, `build/tb-cov` by default), so
+normal builds are never touched. `run_tb.py` adds the flags of `TB_VFLAGS` to
+its Verilator command, and with `TB_COVERAGE_DIR` set each run writes its own
+data file, named by its label. The runs come in three sets.
+
+| Set | Target | Runs |
+|---|---|---|
+| CI | `coverage-ci` | `sim-short` (the unit testbenches and `top-short`) and the host port testbench of `host/test_host_rtl.py` |
+| release | `coverage-release` | every other file of `top/scenarios/` but `full`, and every file of `cases/link/` |
+| directed | `coverage-directed` | `unit/tb_ls_round.sv` and `unit/host_directed.py` |
+
+`make coverage-check` merges the data with `verilator_coverage` and writes
+the per-file table, the unhit lines and the excluded lines to
+`build/tb-cov/report/`. A line counts when the lcov output of
+`verilator_coverage --write-info` has a `DA` record for it, which Verilator
+makes for every line that carries a line or branch point. The points of all
+instances and all runs are merged, and a line is hit when any of its points
+counted at least once. Continuous assignments carry no point, so a file of
+wiring alone, or a package whose functions only run at elaboration, has no
+line points. No `coverage_off` pragma is used. Every data file in the folder
+sets which lines count, so a run set that leaves a run out also loses the
+lines that only that run built, and `make coverage` starts from an empty
+folder.
+
+The check fails below 90 %. It also fails when a run of the set left no data
+file, ended without its closing count, timed out or failed its own checks,
+when `verilator_coverage` is missing, when a line of its input does not
+parse, and when a file with processes has no line points in any run. A
+failing testbench ends in `$fatal`, after which Verilator writes no data, so
+a failed run never adds lines. `COV_KNOWN_FAILURES` can name runs that fail
+on a known issue, and the report then lists them and counts none of their
+lines. It is empty, because `clock-centred` passes on the measured commit.
+
+### Exclusions
+
+| File | Lines | Reason |
+|---|---|---|
+| `core/chest_fft.sv` | `round_even` to `make_table` (30 points) | twiddle functions that Verilator runs at elaboration to fill the twiddle table, so no simulation step can reach them |
+| `link/egress_framer.sv` | `crc32_rows` (11 points) | CRC matrix function that Verilator runs at elaboration for its two parameters |
+| `fpga/chest_ram_1rw.sv` | whole file | no unit instantiates the single-port wrapper yet, so it has no line points |
+
+The exclusions live in `coverage/exclusions.txt`, each between two source
+lines named by their text, and the check fails if that text is not found.
+
+### Results
+
+File names in the table are below `rtl/`.
+
+Measured on commit `f63f328` from a clean export, with the two directed
+tests of `8ce3cf0` and the scenario `cov_core_reset_output` (run 10 has the
+commands and wall times). The RTL changed afterwards in `egress_framer.sv`
+and `link_rx.sv`, so line numbers are those of `f63f328`. All 63 runs passed:
+20 of the CI set, 41 release scenarios and link cases (`clock-centred` and
+`cov_core_reset_output` included) and the 2 directed tests. `make
+coverage-check` gives 99.0 %, 2,596 of 2,621 line points.
+
+| File | Line points | Hit | Excluded | Coverage |
+|---|---|---|---|---|
+| `core/beam_xform.sv` | 25 | 25 | 0 | 100.0 % |
+| `core/chest_core.sv` | 64 | 64 | 0 | 100.0 % |
+| `core/chest_fft.sv` | 123 | 121 | 30 | 98.4 % |
+| `core/chest_pkg.sv` | 0 | 0 | 0 | no line points |
+| `core/chest_skid.sv` | 17 | 17 | 0 | 100.0 % |
+| `core/de_fifo.sv` | 15 | 15 | 0 | 100.0 % |
+| `core/de_pkg.sv` | 0 | 0 | 0 | no line points |
+| `core/delay_engine.sv` | 271 | 268 | 0 | 98.9 % |
+| `core/ff_fifo.sv` | 15 | 15 | 0 | 100.0 % |
+| `core/ff_lane.sv` | 13 | 13 | 0 | 100.0 % |
+| `core/freq_filter.sv` | 204 | 204 | 0 | 100.0 % |
+| `core/ls_round.sv` | 7 | 7 | 0 | 100.0 % |
+| `core/ls_sep.sv` | 64 | 64 | 0 | 100.0 % |
+| `core/noise_select.sv` | 88 | 87 | 0 | 98.9 % |
+| `core/out_format.sv` | 83 | 82 | 0 | 98.8 % |
+| `fpga/chest_clkdiv4.sv` | 7 | 7 | 0 | 100.0 % |
+| `fpga/chest_clkgate.sv` | 0 | 0 | 0 | no line points |
+| `fpga/chest_ram_1r1w.sv` | 5 | 5 | 0 | 100.0 % |
+| `fpga/chest_ram_1rw.sv` | 0 | 0 | 0 | no line points |
+| `host/frame_ram.sv` | 3 | 3 | 0 | 100.0 % |
+| `host/host_cmd.sv` | 265 | 261 | 0 | 98.5 % |
+| `host/host_pkg.sv` | 0 | 0 | 0 | no line points |
+| `host/host_top.sv` | 3 | 3 | 0 | 100.0 % |
+| `host/mac_rx.sv` | 91 | 90 | 0 | 98.9 % |
+| `host/mac_tx.sv` | 60 | 59 | 0 | 98.3 % |
+| `host/reg_file.sv` | 103 | 103 | 0 | 100.0 % |
+| `host/rgmii_rx.sv` | 6 | 6 | 0 | 100.0 % |
+| `host/rgmii_tx.sv` | 0 | 0 | 0 | no line points |
+| `host/sdram_ctrl.sv` | 171 | 170 | 0 | 99.4 % |
+| `host/trace_capture.sv` | 102 | 102 | 0 | 100.0 % |
+| `lib/async_fifo.sv` | 4 | 4 | 0 | 100.0 % |
+| `lib/async_fifo_ctrl.sv` | 22 | 22 | 0 | 100.0 % |
+| `lib/crc_pkg.sv` | 0 | 0 | 0 | no line points |
+| `lib/dual_clock_ram.sv` | 4 | 4 | 0 | 100.0 % |
+| `lib/reset_sync.sv` | 3 | 3 | 0 | 100.0 % |
+| `lib/sync_bits.sv` | 6 | 6 | 0 | 100.0 % |
+| `link/credit_receiver.sv` | 49 | 49 | 0 | 100.0 % |
+| `link/credit_sender.sv` | 78 | 78 | 0 | 100.0 % |
+| `link/egress_framer.sv` | 140 | 134 | 11 | 95.7 % |
+| `link/egress_packer.sv` | 13 | 13 | 0 | 100.0 % |
+| `link/egress_store_ram.sv` | 0 | 0 | 0 | no line points |
+| `link/ingress_block_fifo.sv` | 2 | 2 | 0 | 100.0 % |
+| `link/ingress_clock_monitor.sv` | 22 | 22 | 0 | 100.0 % |
+| `link/ingress_deframe.sv` | 109 | 107 | 0 | 98.2 % |
+| `link/ingress_lane.sv` | 106 | 106 | 0 | 100.0 % |
+| `link/ingress_train.sv` | 96 | 93 | 0 | 96.9 % |
+| `link/link_rx.sv` | 29 | 29 | 0 | 100.0 % |
+| `link/link_tx.sv` | 21 | 21 | 0 | 100.0 % |
+| `link/slot_assembler.sv` | 55 | 55 | 0 | 100.0 % |
+| `top/clock_reset.sv` | 26 | 26 | 0 | 100.0 % |
+| `top/proto_top.sv` | 31 | 31 | 0 | 100.0 % |
+| all | 2621 | 2596 | 41 | 99.0 % |
+
+### Lines left unhit
+
+Each line below has its condition and why no run reaches it.
+
+| File | Lines | Condition, and why it is not reached |
+|---|---|---|
+| `core/chest_fft.sv` | 41, 48 | In-range `return` of `clamp` and `clamp_twin`, which runs on nearly every butterfly. Verilator 5.046 does not count an `if` branch that ends in `return` inside a function (in a small case of the same form called 101 times, the branch read 0 and its `else` 77). |
+| `core/delay_engine.sv` | 704-706 | The second loop timer, opened only when a group leaves the IFFT while the threshold of the group before is still due. That is a loop of over 6,144 cycles, and the loop deadline assertion stops any run at 2,048 (`tb-domain-slow` stops on it and writes no data). |
+| `core/noise_select.sv`, `core/out_format.sv`, `host/host_cmd.sv`, `host/mac_rx.sv`, `host/mac_tx.sv`, `host/sdram_ctrl.sv` | 271, 185, 453, 175, 129, 343 | `default` arm of a state case, for an encoding that the state register never holds. |
+| `host/host_cmd.sv` | 400-402 | Time-out of an SDRAM answer after its request was taken. The SDRAM reset of `host_directed` lands while a request waits to be taken (lines 375-378), and the window between a request being taken and its answer is a few cycles a word. |
+| `link/egress_framer.sv` | 290-292 | A restart of the output store while a block is on the line. No `core_clk` reset of `reset-core`, `reset_core_first` or `cov_core_reset_output` came during a block. |
+| `link/egress_framer.sv` | 307-309 | The far end names a new epoch while the sender is running between blocks and its own epoch has not expired. No run of the set produces this order, `far_end_reset_mid_slot` and the credit-loss cases included. |
+| `link/ingress_deframe.sv` | 201-202 | A block that passes its CRC with the wrong sequence number. The far-end source model never skips a whole block, and its faults show as CRC or frame pattern errors. |
+| `link/ingress_train.sv` | 153-155 | Training that found both edges on every lane but fails the final check at the chosen taps. Every run, the 15 phase cases included, passes that check. |
+
+### The check failing
+
+The same data without the top-level runs (`make coverage-check-no-top`,
+17 runs) gives 74.6 % with 665 lines unhit, and the check fails. Without the
+unit testbenches and the host port testbench (`make
+coverage-check-no-units`, 48 runs) it gives 96.8 %, which still passes,
+because the top-level runs build every file and reach most of the same
+lines.

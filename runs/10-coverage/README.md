@@ -37,8 +37,8 @@ has changed since the measured commit in `5a05d23` (`egress_framer.sv` and
 | directed (`tb_ls_round`, `host_directed`) | 2 | 4,056 and 7 checks pass | 22 s |
 | `cov_core_reset_output` | 1 | pass, 10 checks | 7 min 48 s |
 
-The planted-fault run of the credit tests and `tb-domain-slow` end in
-`$fatal` by design, so they write no data and are not in the set.
+The planted-fault run of the credit tests and `tb-domain-slow` stop on a
+failure by design, so they write no data and are not in the set.
 
 ## Results
 
