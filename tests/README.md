@@ -152,9 +152,11 @@ the per-file table, the unhit lines and the excluded lines to
 `verilator_coverage --write-info` has a `DA` record for it, which Verilator
 makes for every line that carries a line or branch point. The points of all
 instances and all runs are merged, and a line is hit when any of its points
-counted at least once. Continuous assignments carry no point, so a file of
-wiring alone, or a package whose functions only run at elaboration, has no
-line points. No `coverage_off` pragma is used. Every data file in the folder
+counted at least once. Continuous assignments carry no point, and Verilator
+gives none to the functions of a package, even those that run in simulation
+(`crc32_byte` of `host_pkg` runs on every host frame). Files of wiring alone
+and the four packages therefore have no line points, and the package
+functions are not measured. No `coverage_off` pragma is used. Every data file in the folder
 sets which lines count, so a run set that leaves a run out also loses the
 lines that only that run built, and `make coverage` starts from an empty
 folder.

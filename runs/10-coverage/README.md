@@ -101,7 +101,9 @@ reset as no overflow. We have not changed the RTL.
 ## Not checked
 
 Only line and branch points are counted. Toggle and expression coverage
-were not measured. The measured RTL is one commit behind the latest
+were not measured, and the functions of the four packages (the CRC functions
+of `crc_pkg` and `host_pkg` among them) have no points under Verilator, so
+they are outside the figure. The measured RTL is one commit behind the latest
 `egress_framer.sv` and `link_rx.sv`, and the whole set was not run again.
 The directed tests are in `tests/mk/coverage.mk` only and are not yet part
 of `unit-tests`. `top-full`, `core-full`, the netlist and the four-state runs
