@@ -55,8 +55,10 @@ it lacked:
 The `chest_core` and `proto_top` netlists came from synthesis stage
 `777255ff82b40f14`, the RTL of commit `afd94c3` unchanged in the working
 tree, and were run from commit `ff2c02f` with `TB=build/tb-netlist`.
-`netlist-fft` was run again from commit `de3f537` and `netlist-dp16kd` from
-`c994845`. Build times were taken on a machine loaded well past its 15 cores
+`netlist-fft` and `netlist-top` were run again from the working tree of
+commit `de3f537` on synthesis stage `5d0098986df88c60`, which holds the RTL
+of commit `5a05d23` (a change to `rtl/link` only) and the same `chest_core`
+netlist byte for byte. `netlist-dp16kd` was run from `c994845`. Build times were taken on a machine loaded well past its 15 cores
 by other runs.
 
 | Run | Cell models | Result | Simulated | Wall time, build and run |
@@ -66,6 +68,7 @@ by other runs.
 | `make netlist-smoke` | ours | 8 passed, one slot bit-exact, trace bit-exact, loop worst 233 cycles | 2 ms | 27 min build, 68 s run |
 | `make netlist-stub` | yosys' stub | fails as it must: 49,280 of 49,282 output words and all 98,304 trace values differ, every sample word zero | 2 ms | 18 min build, 50 s run |
 | `make netlist-top` | ours | 5 passed, both slots bit-exact at the output pins, loop worst 228 cycles | 5 ms | 39 min build, 357 s run |
+| `make netlist-top` again, RTL of `5a05d23` | ours | 5 passed, both slots bit-exact at the output pins, loop worst 228 cycles | 5 ms | 30 min build, 312 s run |
 | `netlist-top` binary against a model output with one bit changed | ours | fails, slot 0 bad, slot 1 good | 5 ms | 314 s |
 | `netlist-fft-ifft` binary against the vectors of the forward transform | ours | fails, 3,072 outputs differ | 140 µs | 0.2 s |
 
