@@ -65,7 +65,7 @@ by other runs.
 |---|---|---|---|---|
 | `make netlist-dp16kd` | ours | 8 passed, 200,000 cycles a mode | 2 ms | 22 s build, 0.3 s run |
 | `make netlist-fft` (bx, ifft, fft) | ours | each 3 passed, bit-exact | 70, 140, 140 µs | 2 min 9 s for the three |
-| `make netlist-smoke` | ours | 8 passed, one slot bit-exact, trace bit-exact, loop worst 233 cycles | 2 ms | 27 min build, 68 s run |
+| `make netlist-smoke` | ours | 8 passed, one slot bit-exact, trace bit-exact, loop worst 233 cycles | 2 ms | 26 min build, 68 s run |
 | `make netlist-stub` | yosys' stub | fails as it must: 49,280 of 49,282 output words and all 98,304 trace values differ, every sample word zero | 2 ms | 18 min build, 50 s run |
 | `make netlist-top` | ours | 5 passed, both slots bit-exact at the output pins, loop worst 228 cycles | 5 ms | 39 min build, 357 s run |
 | `make netlist-top` again, RTL of `5a05d23` | ours | 5 passed, both slots bit-exact at the output pins, loop worst 228 cycles | 5 ms | 30 min build, 312 s run |
