@@ -1,4 +1,4 @@
-# Reset checks: the bound assertions against planted faults
+# Reset checks against planted faults
 
 TB_RESET_PLANTS := skid_ready fifo_space credit_message
 TB_RESET_UNIT := rtl/lib/reset_sync.sv rtl/lib/sync_bits.sv rtl/lib/crc_pkg.sv rtl/lib/dual_clock_ram.sv \
