@@ -23,24 +23,42 @@ line or, where asked, no threshold loop figure.
 | `unit/tb_delay_engine.sv` | one engine with a scripted `noise_select`, or the whole delay domain |
 | `unit/tb_noise_select.sv` | `noise_select` from shuffled `vec` records |
 | `unit/tb_chest_core.sv` | `input.hex` in, `output.hex` and `ls.hex` out |
+| `unit/tb_ingress_lanes.sv` | `link_rx` over every 25 ps of clock phase with no, even and random pair skew |
+| `unit/tb_reset_planted.sv` | a skid, an asynchronous FIFO and a credit receiver through resets, clean and with planted faults |
+| `unit/tb_ls_round.sv`, `unit/host_directed.py` | directed tests of lines that the other runs leave unhit |
+| `sim/reset_assertions.sv` | reset checks bound into every module that owns a port, in every Verilator testbench |
+| `sim/netlist_cells.v`, `sim/netlist_dp16kd.sv`, `sim/MULT18X18D.sv` | ECP5 cell models for the netlist runs |
+| `sim/netlist_dp16kd_check.sv` | the `DP16KD` model against plain arrays |
 | `top/tb_top.sv`, `top/host_script.py` | `proto_top` at its pins, scenario driven |
-| `top/scenarios/*.txt` | our own top-level scenarios |
-| `top/tb_xcheck.sv` | four-state run of `proto_top` in Icarus |
+| `top/scenarios/*.txt`, `cases/link/*.txt` | our own top-level scenarios |
+| `top/tb_xcheck.sv`, `top/xcheck_script.py` | four-state run of `proto_top` in Icarus with both links and the host port, and its register sweep |
 
 ## Targets
 
 | Target | Runs | In CI |
 |---|---|---|
-| `unit-tests` | loopback, three transforms, both engines, delay domain, slowed loop, `noise_select`, `chest_core` twice | yes |
-| `top-short` | basic, credit withheld, bit error, `link_tx_clk` reset, lost input clock | yes |
-| `xcheck` | Icarus, 5,000 core cycles after reset | no |
-| `netlist-smoke` | `chest_core` synthesized with `synth_ecp5`, one slot through `tb_chest_core` | no |
-| `top-scenarios` | every file of `top/scenarios/` and `cases/link/` | no |
+| `unit-tests` | loopback, three transforms, both engines, delay domain, slowed loop, `noise_select`, `chest_core` twice, credit framing | yes |
+| `top-short` | basic, credit withheld, bit error, `link_tx_clk` reset, lost input clock, `clock-centred`, `phase_1250_skew` | yes |
+| `xcheck` | Icarus, 200,000 core cycles after reset with one slot through both links; every output pin, `chest_core` port, unit handshake and enable, and register bus response must stay known | no |
+| `xcheck-planted` | the same with the reset of `chest_core`'s `in_flight` removed, must fail | no |
+| `netlist-dp16kd` | the `DP16KD` model in each mode it covers | no |
+| `netlist-fft` | `chest_fft` synthesized with the flow's options, three transforms | no |
+| `netlist-smoke` | `chest_core` taken from the flow's `proto_top` netlist, one slot through `tb_chest_core` | no |
+| `netlist-stub` | the same with yosys' body-less `DP16KD`, must fail | no |
+| `netlist-top` | the flow's `proto_top` netlist, two slots at the pins | no |
+| `reset-checks` | the reset checks clean and against three planted faults | no |
+| `top-phase` | `clock-centred` and the 15 `cases/link/phase_*` scenarios, with the trained delays | no |
+| `lanes-phase` | `tb_ingress_lanes` at DELAYF steps of 20, 25 and 30 ps | no |
+| `trace-top` | `trace_slot`, `trace_beam`, `trace_threshold`, `trace_sustained`, `loop_register` | no |
+| `top-scenarios` | every file of `top/scenarios/` but `full`, and every file of `cases/link/` | no |
 | `core-full` | 1,000 slots through `chest_core` at full rate | no |
 | `top-full` | 1,000 slots at the pins | no |
+| `coverage`, `coverage-check` | line coverage, see below | no |
 
-`sim-short` is the CI set and `sim-release` adds the rest. The runs of a list
-go side by side (`TB_JOBS`, 8 by default), and logs land in `build/tb/logs/`.
+`sim-short` is the CI set, and `sim-release` adds `sim-long`: the four-state
+run, the netlist runs, every scenario and both 1,000-slot runs. The runs of a
+list go side by side (`TB_JOBS`, 8 by default), and logs land in
+`build/tb/logs/` (`TB` sets another folder).
 
 ## How the checks work
 
@@ -87,6 +105,12 @@ note, with these additions:
 | `at T flip_bit P` | one bit of data pair `P` inverted |
 | `expect all_good` | every slot equals the model |
 | `expect host_after_reset` | a host frame sent in the first RXC cycle after a `rgmii_rx_clk` or `sdram_clk` reset, or one 20 µs later, is answered |
+| `at T reset_first_cycle DOMAIN D` | `core_clk`, `link_rx_clk` or `link_tx_clk` held in reset for `D` µs, then released so that a transfer waits at each of its ports in the first cycle |
+| `expect first_cycle` | every such port was offered a transfer in that cycle, and took or refused it as specified |
+| `at T trace_arm KIND VALUE POST` | trace control and value registers written and the capture armed; `KIND` is slot, beam, threshold or immediate, `VALUE` the trace value register in decimal |
+| `set trace_read_words N` | words of each ring slot read over the host port, half from each end (all 98,304 by default) |
+| `expect trace_capture FIRST TRIGGER` | capture stopped without loss, the trigger in ring slot `TRIGGER - FIRST`, and every ring word in the SDRAM and every word read equals the model's `ls.hex` |
+| `expect loop_register` | register `000D` read over the host port equals the printed loop figure |
 
 A domain reset forces the input of that domain's reset synchronizer, so it
 asserts at once and releases on the domain's own clock. `stop_clock` and
@@ -96,40 +120,45 @@ runs 40 ppm slow unless `+ref_ppm` says otherwise.
 
 ## Results
 
-These runs were made on the RTL of this commit. Speeds are Verilator
-wall-clock figures on one core.
+The RTL last changed in commit `5a05d23` (the link status flags and the clock
+activity reset of the crossing check). Each row names the commit it ran on,
+and the run records have the commands and per-run figures. Speeds are
+Verilator wall-clock figures on one core of a machine shared with other runs.
 
-| Run | Result | Simulated, wall time |
-|---|---|---|
-| `unit-tests` (11 runs) | all pass | 22 s for the list |
-| `core-full`, 1,000 slots at full rate | pass, worst slot 98,306 input cycles, loop worst 226 cycles | 2 s in 1,772 s (2.8 ms/s) |
-| `tb-domain-slow` | pass, the engine stops the run at group 0 | |
-| top `basic`, `credit`, `reset-rgmii` (3 slots) | pass, every slot bit-exact | 6 ms in about 190 s |
-| top `skew`, `reset-core`, `reset-link-tx`, `bit-error` | pass | |
-| `cases/link/` `clock_lost_50us`, `clock_gap_odd`, `frame_stuck_1ms` | pass | 8 slots in about 410 s |
-| top `clock-centred` | fails, see below | |
-| `netlist-smoke` | fails, every trace value and output word is zero | 2 ms in 76 s |
-| `xcheck` | cannot run, Icarus rejects named struct patterns in `freq_filter.sv` | |
+| Run | Commit | Result | Simulated, wall time |
+|---|---|---|---|
+| `sim-short` (CI) | `e8d48a2` | unit 12 of 12, top-level 7 of 7 | about 12 min for all of CI |
+| `top-scenarios` | `e8d48a2` | 45 of 45 pass, the first-cycle, phase and trace scenarios included (run 12) | 34 min with 4 jobs |
+| `top-phase`, `lanes-phase` | `1597cbc` | 16 of 16 at the pins, 3 × 12,480 lane checks (run 08) | 162 to 458 s a scenario |
+| `trace-top` | `31ea415`, RTL of `afd94c3` | 5 of 5, loop register 229 equals the simulation (run 11) | 54 min for the list |
+| `xcheck` | `7de4d1e` | pass, 202,987 cycles checked, 6,973 register responses known (run 09) | 4.1 ms in 1,453 s |
+| `xcheck-planted` | `7de4d1e` | fails as it must | 281 s |
+| `netlist-smoke` | synthesis of RTL `afd94c3` | pass, trace and output bit-exact, loop worst 233 (run 07) | 2 ms in 68 s |
+| `netlist-top` | synthesis of RTL `5a05d23` | pass, two slots bit-exact at the pins (run 07) | 5 ms in 312 s |
+| `netlist-stub` | synthesis of RTL `afd94c3` | fails as it must, 49,280 of 49,282 words differ | 2 ms in 50 s |
+| `reset-checks` | `1dba39a` | clean run passes, three planted faults stopped (run 12) | |
+| `coverage-check` | `f63f328` | 99.0 %, 2,596 of 2,621 line points (run 10) | |
+| `core-full` | `418c24e` | pass, every slot within 98,306 cycles, loop worst 229 | 2 s in 653 s |
+| `top-full` | see run 13 | | |
 
-The other scenarios of `top-scenarios` were not run on this commit. On the
-RTL of commit `418c24e`, with the testbench of `450d919`, every top-level and
-link scenario was run: all pass but `clock-centred`. That includes the
-credit-loss, reset, clock-gap and far-end cases of the link protocol note,
-and `far_end_reset_mid_slot` judged by the output link's cut count and one
-missing slot. `core-full` passed again on that RTL: every slot within 98,306
-cycles, threshold loop worst 229 cycles, 2 s simulated in 653 s.
+`clock-centred` failed on a run-time `#0` in the far-end source, which
+Verilator shows only at the next time step with activity, so data edges
+moved by up to 1 ns. The IDDRX2F model's window check had never run under
+Verilator either. Both are fixed, and the phase sweep passes at every phase
+with and without 1 ns of pair skew (run 08). The far-end source now drives
+zero offsets without a delay.
 
-With the forwarded clock 1 ns after the data edges, the input link trains
-(data lanes at delay setting 73, frame lane at 5), but after about 2.6 µs of
-blocks lanes 2, 9, 14 and 15 deliver bit 3 of each word from the next word,
-so block 5 fails its CRC and every slot is dropped. With the clock 500 ps
-after the data the same run passes. We keep the failing scenario.
+Netlist runs write the flow's `proto_top` netlist as Verilog and simulate it
+against yosys' logic-cell models, our `DP16KD` and `MULT18X18D`, the
+`rtl/sim` models and yosys' `simcells.v` for the tristate SDRAM pins. Yosys
+ships `DP16KD` without a body, which is why every block RAM read zero in
+the earlier netlist run. Under `NETLIST` the loop figure comes from
+`chest_core`'s `loop_worst` port, and the reset checks, which bind to RTL
+module names, are not in the netlist runs.
 
-The top-level testbench runs at about 55 to 70 µs of simulated time a second,
-so a scenario of eight slots takes 4 to 7 minutes and `top-full` about 8
-hours. Most of the time goes into evaluating the design at the many distinct
-time steps of the link cell models (per-pair DELAYF delays and IDDRX2F hold
-samples), which is why `core-full` carries the 1,000-slot rate check.
+The reset checks of `sim/reset_assertions.sv` are live in every Verilator
+testbench. Icarus has no `bind`, so they are not in `xcheck`, which also
+compiles with `SYNTHESIS` and so runs without the design's assertions.
 
 ## Coverage
 
