@@ -386,15 +386,10 @@ the clocks of a crossing have no fixed phase relation.
    * - ``core_clk``
      - ``link_rx_clk``
      - clock-loss hold, core reset and register reset into the link domain
-       resets
+       resets and the reset of the clock activity count
      - ``u_link_rx.u_rx_rst.*``, ``u_link_rx.g_lane*.u_lane_rst.*``,
-       ``u_link_rx.u_store.u_ctrl.u_wr_rst.*``
-     - reset
-     - 1 destination cycle
-   * - ``core_clk``
-     - ``link_rx_clk``
-     - register reset of the clock activity count
-     - ``u_link_rx.activity_count*``
+       ``u_link_rx.u_store.u_ctrl.u_wr_rst.*``,
+       ``u_link_rx.u_activity_rst.*``
      - reset
      - 1 destination cycle
    * - ``rgmii_rx_clk``
@@ -501,20 +496,10 @@ the clocks of a crossing have no fixed phase relation.
      - held
      - 4 source cycles
 
-The clock activity count of the input link is cleared by the register reset
-straight from ``core_clk``, with no synchronizer on ``link_rx_clk``, so its
-row fails the check. Its release can leave the count at any value for one
-cycle, which the clock monitor tolerates, because it looks only for bit 2 to
-toggle. The fix is a ``reset_sync`` on ``link_rx_clk`` for the count.
-
-The training flag of the output link is decoded from the framer's word kind
-(``kind == TRAIN``) and goes into ``u_status_sync`` without a register, so
-its row fails too. A glitch of the decode while the kind changes can be
-sampled as one cycle of training in the status register (``0018`` bit 1).
-The fix is to register the flag on ``link_tx_clk`` in ``egress_framer``.
-The epoch beside it is a binary count of four bits taken as a level, so a
-read of ``0018`` in the cycle after a change can show a mix of the old and
-new epoch.
+The epoch of the output link is a binary count of four bits that crosses
+to ``core_clk`` as a level beside the running and training flags, so a read
+of ``0018`` in the cycle after a change can show a mix of the old and new
+epoch. It is a status field only.
 
 The run record of the crossing check (``runs/14-crossings``) holds the routed
 figures of every row for each routed design that was checked.
