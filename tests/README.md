@@ -214,13 +214,12 @@ lines named by their text, and the check fails if that text is not found.
 
 File names in the table are below `rtl/`.
 
-Measured on commit `f63f328` from a clean export, with the two directed
-tests of `8ce3cf0` and the scenario `cov_core_reset_output` (run 10 has the
-commands and wall times). The RTL changed afterwards in `egress_framer.sv`
-and `link_rx.sv`, so line numbers are those of `f63f328`. All 63 runs passed:
-20 of the CI set, 41 release scenarios and link cases (`clock-centred` and
-`cov_core_reset_output` included) and the 2 directed tests. `make
-coverage-check` gives 99.0 %, 2,596 of 2,621 line points.
+Measured with `make coverage TB_BUILD_JOBS=1 COV_JOBS=3 TB_JOBS=3` in a clean
+export of commit `61c5930`, whose RTL was last changed in `5a05d23`, in
+61 minutes (run 10 has the first measurement and the details). All 63 runs
+passed: 22 of the CI set (`sim-short` now takes `clock-centred` and
+`phase_1250_skew`), 39 release scenarios and link cases and the 2 directed
+tests. The check gives 99.0 %, 2,603 of 2,628 line points.
 
 | File | Line points | Hit | Excluded | Coverage |
 |---|---|---|---|---|
@@ -262,7 +261,7 @@ coverage-check` gives 99.0 %, 2,596 of 2,621 line points.
 | `lib/sync_bits.sv` | 6 | 6 | 0 | 100.0 % |
 | `link/credit_receiver.sv` | 49 | 49 | 0 | 100.0 % |
 | `link/credit_sender.sv` | 78 | 78 | 0 | 100.0 % |
-| `link/egress_framer.sv` | 140 | 134 | 11 | 95.7 % |
+| `link/egress_framer.sv` | 147 | 141 | 11 | 95.9 % |
 | `link/egress_packer.sv` | 13 | 13 | 0 | 100.0 % |
 | `link/egress_store_ram.sv` | 0 | 0 | 0 | no line points |
 | `link/ingress_block_fifo.sv` | 2 | 2 | 0 | 100.0 % |
@@ -275,7 +274,7 @@ coverage-check` gives 99.0 %, 2,596 of 2,621 line points.
 | `link/slot_assembler.sv` | 55 | 55 | 0 | 100.0 % |
 | `top/clock_reset.sv` | 26 | 26 | 0 | 100.0 % |
 | `top/proto_top.sv` | 31 | 31 | 0 | 100.0 % |
-| all | 2621 | 2596 | 41 | 99.0 % |
+| all | 2628 | 2603 | 41 | 99.0 % |
 
 ### Lines left unhit
 
@@ -295,7 +294,7 @@ Each line below has its condition and why no run reaches it.
 ### The check failing
 
 The same data without the top-level runs (`make coverage-check-no-top`,
-17 runs) gives 74.6 % with 665 lines unhit, and the check fails. Without the
+17 runs) gives 74.4 % with 672 lines unhit, and the check fails. Without the
 unit testbenches and the host port testbench (`make
 coverage-check-no-units`, 48 runs) it gives 96.8 %, which still passes,
 because the top-level runs build every file and reach most of the same
