@@ -2,7 +2,7 @@
 
 Line coverage of `rtl/` less `rtl/sim/` over the CI set, the release
 scenarios and the directed tests, merged, is 99.0 % (2,596 of 2,621 line
-points), against the limit of 90 %. The method and the exclusions are
+points on `f63f328`, 2,603 of 2,628 on `61c5930`), against the limit of 90 %. The method and the exclusions are
 described in the Coverage section of the testbench notes. This record keeps
 the run and what it found.
 
@@ -72,6 +72,29 @@ builds no top-level run at all, before every data file of the folder counted
 (then the host, link and top files were reported as having processes but no
 line points).
 
+## Rerun on the latest RTL
+
+The whole measurement was run again as one command in a clean export of
+commit `61c5930`, whose RTL is that of `5a05d23` and has not changed since.
+
+```
+make coverage TB_BUILD_JOBS=1 COV_JOBS=3 TB_JOBS=3      (61 min 3 s)
+make coverage-check-no-top
+make coverage-check-no-units
+```
+
+`sim-short` of that commit also takes `clock-centred` and `phase_1250_skew`,
+so the CI set has 22 runs and the release set 39. Every run passed.
+
+| Run set | `f63f328` | `61c5930` |
+|---|---|---|
+| everything | 99.0 %, 2,596 of 2,621 | 99.0 %, 2,603 of 2,628 |
+| without the unit testbenches and the host port testbench | 96.8 %, 83 unhit | 96.8 %, 83 unhit |
+| without the top-level runs | 74.6 %, 665 unhit, fails | 74.4 %, 672 unhit, fails |
+
+The seven new points are in `egress_framer.sv` and are all hit. The 25
+unhit lines are the same, at the same line numbers.
+
 ## Directed tests
 
 Without the two directed tests the merged figure is 97.9 %. We wrote them
@@ -103,8 +126,7 @@ reset as no overflow. We have not changed the RTL.
 Only line and branch points are counted. Toggle and expression coverage
 were not measured, and the functions of the four packages (the CRC functions
 of `crc_pkg` and `host_pkg` among them) have no points under Verilator, so
-they are outside the figure. The measured RTL is one commit behind the latest
-`egress_framer.sv` and `link_rx.sv`, and the whole set was not run again.
-The directed tests are in `tests/mk/coverage.mk` only and are not yet part
-of `unit-tests`. `top-full`, `core-full`, the netlist and the four-state runs
-are outside the set.
+they are outside the figure. The directed tests are in
+`tests/mk/coverage.mk` only and are not yet part of `unit-tests`.
+`top-full`, `core-full`, the netlist and the four-state runs are outside the
+set.
