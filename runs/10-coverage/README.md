@@ -2,11 +2,11 @@
 
 Line coverage of `rtl/` less `rtl/sim/` over the CI set, the release
 scenarios and the directed tests, merged, is 99.0 % (2,596 of 2,621 line
-points on `f63f328`, 2,603 of 2,628 on `61c5930`), against the limit of 90 %. The method and the exclusions are
-described in the Coverage section of the testbench notes. This record keeps
-the run and what it found.
+points on `f63f328`, 2,603 of 2,628 on `61c5930`), against the limit of
+90 %. The method and the exclusions are described in the Coverage section of
+the testbench notes. This record keeps the runs and what they found.
 
-## Run
+## First measurement
 
 Every run was made in a clean export of commit `f63f328`
 (`git archive f63f328`), in `build/tb-cov`, on a shared machine whose load
