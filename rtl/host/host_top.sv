@@ -270,6 +270,9 @@ module host_top
   );
 
   // trace capture and SDRAM controller
+  logic                    write_valid, write_ready;
+  logic [SDRAM_ADDR_W-1:0] write_addr;
+  logic [31:0]             write_data;
   logic                    trace_valid, trace_ready;
   logic [SDRAM_ADDR_W-1:0] trace_addr;
   logic [31:0]             trace_data;
@@ -281,8 +284,16 @@ module host_top
     .arm(trace_arm), .kind(trace_kind), .post_slots(trace_post), .value(trace_value),
     .status(trace_status), .trigger_info(trace_trigger), .busy(trace_busy),
     .sdram_clk, .sdram_rst_n(trace_rst_n),
-    .write_valid(trace_valid), .write_ready(trace_ready),
-    .write_addr(trace_addr), .write_data(trace_data)
+    .write_valid, .write_ready, .write_addr, .write_data
+  );
+
+  // The controller takes a host request only when no trace word waits, so
+  // the trace valid must come from a flop. Straight from the writer's queue
+  // it crossed the die into the request skid's enables (9.5 ns, seed 2).
+  chest_skid #(.WIDTH(SDRAM_ADDR_W + 32)) u_trace_skid (
+    .clk(sdram_clk), .rst_n(trace_rst_n),
+    .in_valid(write_valid), .in_ready(write_ready), .in_data({write_addr, write_data}),
+    .out_valid(trace_valid), .out_ready(trace_ready), .out_data({trace_addr, trace_data})
   );
 
   // Only one host request is ever in flight, so the answer FIFO has room.

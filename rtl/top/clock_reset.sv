@@ -19,7 +19,6 @@ module clock_reset #(
   output logic       sdram_read_clk,
   output logic       link_tx_eclk,
   output logic       link_tx_clk,
-  input  logic       link_rx_clk,
   input  logic       rgmii_rx_clk,
 
   // host requests on core_clk, in the order core, link_rx, link_tx, rgmii_rx, sdram
@@ -130,9 +129,12 @@ module clock_reset #(
 
   reset_sync u_core_reg_rst (.clk(core_clk), .rst_n_in(clocks_ok), .rst_n(core_reg_rst_n));
   reset_sync u_core_rst (.clk(core_clk), .rst_n_in(clocks_ok && !soft_reset[0]), .rst_n(core_rst_n));
-  reset_sync u_link_rx_rst (
-    .clk(link_rx_clk), .rst_n_in(clocks_ok && !soft_reset[1] && !link_rx_hold), .rst_n(link_rx_rst_n)
-  );
+
+  // The input link releases its reset through a synchronizer in each lane,
+  // placed by the lane, so it takes the reset level here without one. A
+  // synchronizer at the clocks routed 6.4 ns across the die into the lanes'.
+  assign link_rx_rst_n = clocks_ok && !soft_reset[1] && !link_rx_hold;
+
   reset_sync u_link_tx_rst (
     .clk(link_tx_clk), .rst_n_in(clocks_ok && !soft_reset[2]), .rst_n(link_tx_rst_n)
   );

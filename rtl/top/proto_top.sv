@@ -52,7 +52,7 @@ module proto_top (
   clock_reset u_clocks (
     .ref_clk, .sys_rst_n,
     .core_clk, .sdram_clk(sdram_clk_int), .sdram_read_clk, .link_tx_eclk, .link_tx_clk,
-    .link_rx_clk, .rgmii_rx_clk(rgmii_rxc),
+    .rgmii_rx_clk(rgmii_rxc),
     .soft_reset, .link_rx_hold(1'b0),
     .core_reg_rst_n, .core_rst_n, .link_rx_rst_n, .link_tx_rst_n, .rgmii_rx_rst_n, .sdram_rst_n,
     .link_tx_gear_rst, .pll_locked

@@ -146,7 +146,7 @@ module tb_top;
   task automatic reset_domain(string name, realtime duration);
     case (name)
       "core_clk": `TB_HOLD_RESET(dut.u_clocks.u_core_rst.rst_n_in)
-      "link_rx_clk": `TB_HOLD_RESET(dut.u_clocks.u_link_rx_rst.rst_n_in)
+      "link_rx_clk": `TB_HOLD_RESET(dut.link_rx_rst_n)
       "link_tx_clk": `TB_HOLD_RESET(dut.u_clocks.u_link_tx_rst.rst_n_in)
       "rgmii_rx_clk": `TB_HOLD_RESET(dut.u_clocks.u_rgmii_rx_rst.rst_n_in)
       "sdram_clk": `TB_HOLD_RESET(dut.u_clocks.u_sdram_rst.rst_n_in)
@@ -280,9 +280,9 @@ module tb_top;
   // presented when the link side leaves reset.
   task automatic link_rx_first_cycle(realtime duration);
     wait (source.block_word == 0);
-    force dut.u_clocks.u_link_rx_rst.rst_n_in = 0;
+    force dut.link_rx_rst_n = 0;
     #(duration);
-    release dut.u_clocks.u_link_rx_rst.rst_n_in;
+    release dut.link_rx_rst_n;
     first_release = $realtime;
 
     @(posedge dut.u_link_rx.rx_rst_n);
