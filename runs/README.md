@@ -13,4 +13,4 @@ excerpts and the placement picture. The tools' full output stays in
 | 05-release-seeds | committed tree with the split noise product, static seeds 2, 3, 5, 6 | seed 2 misses sdram_clk by 0.04 ns on a reset path, seeds 3, 5, 6 never converged |
 | 11-trace-top | top-level testbench, trace captures read back over RGMII and the loop worst register | every trace scenario and the register check pass, the ring wrap shown in the host testbench |
 | 13-top-full | 1,000 slots at the pins in Verilator, commit `14fe0e2` | still running when recorded, every slot out so far equal to the model, about 4.5 hours at 121 µs/s |
-| 14-crossings | crossing check on the routed design of run 05, static seed 2 | 32 of 34 listed crossings met, the input link's activity count reset and the output link's training flag fail |
+| 14-crossings | crossing check on run 05 seed 2 and on release seeds 1 and 2 | run 05: the activity count reset and the training flag fail; after their fix in 5a05d23 both release seeds pass every row |

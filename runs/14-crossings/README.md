@@ -11,17 +11,29 @@ the speed grade 7 cell delays of the Trellis database.
 
 | Run | Routed design | Netlist | Timing of the run |
 |---|---|---|---|
-| run 05, static seed 2 | `build/flow/pnr-2/d2e50fef5e92f1ce/routed.json` | commit `418c24e` | every clock met but `sdram_clk` (124.41 MHz) |
+| run 05, static seed 2 | `build/flow/pnr-2/d2e50fef5e92f1ce` | RTL of `418c24e` | every clock met but `sdram_clk` (124.41 MHz) |
+| release netlist, HeAP seed 1 | `build/flow/pnr-1/efac91aebf8a93ac` | RTL of `5a05d23`, synthesis `5d0098986df88c60` | `link_rx_clk` 103.58 MHz, fails |
+| release netlist, HeAP seed 2 (committed) | `build/flow/pnr-2/17f063a8653e3c85` | as seed 1 | `link_rx_clk` 100.83 and `sdram_clk` 105.24 MHz, fail |
 
-The check was run with the crossing list of commit `5d6bb43`:
+The release netlist was routed by `make pnr-seeds` (HeAP, started 21:12),
+and seeds 3 and 4 were still routing when this record was written. No seed
+meets timing, so there is no passing seed to check yet. Each check is one
+command, here for seed 1:
 
 ```
-python3 flow/crossings.py build/flow/pnr-2/d2e50fef5e92f1ce
+python3 flow/crossings.py build/flow/pnr-1/efac91aebf8a93ac
 ```
 
-It took about a minute, most of it in nextpnr loading the routed design and
-dumping its 373,234 routed arcs, and exits 1 with 4 failures on 2 of 34
-rows.
+Run 05 was checked with the crossing list of commit `5d6bb43` and the
+release seeds with that of `6b5ef36`, which follows the link fixes of
+`5a05d23`. A check takes about a minute, most of it in nextpnr loading the
+routed design and dumping its routed arcs (373,234 on run 05).
+
+| Run | Rows | Failures | Exit |
+|---|---|---|---|
+| run 05, seed 2 | 34 | 4 on 2 rows | 1 |
+| release, seed 1 | 33 | 0 | 0 |
+| release, seed 2 | 33 | 0 | 0 |
 
 ## Results
 
@@ -30,71 +42,74 @@ arrival times across the bits of one synchronizer or reset chain, for the
 others the worst delay plus setup. The bound shown is that of the worst pair
 of clocks in the row.
 
-| From | To | Signals | Kind | Pins | Run 05 | Bound | Result |
-|---|---|---|---|---|---|---|---|
-| core_clk | link_tx_clk | output store write pointer | skew | 3 | 0.19 | 20.00 | met |
-| core_clk | link_tx_clk | output store words | ram | 2 | | | met |
-| core_clk | link_tx_clk | output block descriptors | held | 10 | 0.94 | 16.00 | met |
-| link_tx_clk | core_clk | output store read pointer | skew | 3 | 0.16 | 8.00 | met |
-| link_tx_clk | core_clk | running, training, epoch | sync | 6 | 1.62 | 20.00 | **failed** |
-| link_tx_clk | core_clk | event toggles | sync | 4 | 1.54 | 20.00 | met |
-| pin lvds_out_credit | link_tx_clk | credit messages | async | 1 | | | met |
-| link_rx_clk | core_clk | input store write pointer | skew | 4 | 0.12 | 8.00 | met |
-| link_rx_clk | core_clk | input block payload | ram | 2 | | | met |
-| link_rx_clk | core_clk | input block descriptors | held | 101 | 8.35 | 40.00 | met |
-| link_rx_clk | core_clk | status levels | sync | 5 | 1.68 | 20.00 | met |
-| link_rx_clk | core_clk | DELAYF taps and word selects | sync | 187 | 1.88 | 20.00 | met |
-| link_rx_clk | core_clk | event toggles | sync | 6 | 1.91 | 20.00 | met |
-| link_rx_clk | core_clk | clock activity | sync | 1 | 1.79 | 20.00 | met |
-| core_clk | link_rx_clk | input store read pointer | skew | 4 | 0.24 | 20.00 | met |
-| core_clk | link_rx_clk | restart token, epoch, open | skew | 6 | 0.65 | 20.00 | met |
-| core_clk | link_rx_clk | retrain request | sync | 1 | 1.31 | 8.00 | met |
-| core_clk | link_rx_clk | link domain resets | reset | 38 | 1.14 | 8.00 | met |
-| core_clk | link_rx_clk | clock activity count reset | reset | 3 | 0.05 | 8.00 | **failed** |
-| rgmii_rx_clk | core_clk | command slot write pointer | skew | 3 | 0.16 | 8.00 | met |
-| rgmii_rx_clk | core_clk | command frame store | ram | 4 | | | met |
-| rgmii_rx_clk | core_clk | frame error toggles | sync | 3 | 1.40 | 20.00 | met |
-| core_clk | rgmii_rx_clk | command slot read pointer | skew | 3 | 0.31 | 20.00 | met |
-| core_clk | sdram_clk | four FIFO pointers | skew | 19 | 0.68 | 20.00 | met |
-| core_clk | sdram_clk | host SDRAM requests | held | 60 | 0.94 | 16.00 | met |
-| core_clk | sdram_clk | trace words, response frames | ram | 5 | | | met |
-| sdram_clk | core_clk | four FIFO pointers | skew | 19 | 0.86 | 8.00 | met |
-| sdram_clk | core_clk | SDRAM answers | held | 36 | 0.94 | 40.00 | met |
-| sdram_clk | core_clk | ready, running, trace done | sync | 3 | 2.07 | 20.00 | met |
-| four domains | core_clk | domain in reset | sync | 4 | 1.78 | 20.00 | met |
-| five domains | five domains | FIFO side resets | reset | 26 | 0.00 | 8.00 | met |
-| pin, PLL lock, ref_clk, core_clk | six domains | domain resets | reset | 48 | 0.50 | 8.00 | met |
-| PLL lock | ref_clk | lock filter | async | 1 | | | met |
-| ref_clk | link_tx_eclk, link_tx_clk | gearbox start | held | 12 | 3.68 | 160.00 | met |
+| From | To | Signals | Kind | Pins | Run 05 | Seed 1 | Seed 2 | Bound |
+|---|---|---|---|---|---|---|---|---|
+| core_clk | link_tx_clk | output store write pointer | skew | 3 | 0.19 | 0.26 | 0.16 | 20.00 |
+| core_clk | link_tx_clk | output store words | ram | 2 | | | | |
+| core_clk | link_tx_clk | output block descriptors | held | 10 | 0.94 | 0.94 | 0.94 | 16.00 |
+| link_tx_clk | core_clk | output store read pointer | skew | 3 | 0.16 | 0.05 | 0.01 | 8.00 |
+| link_tx_clk | core_clk | running, training, epoch | sync | 6 | **failed**, 1.62 | 1.12 | 1.32 | 20.00 |
+| link_tx_clk | core_clk | event toggles | sync | 4 | 1.54 | 1.09 | 1.17 | 20.00 |
+| pin lvds_out_credit | link_tx_clk | credit messages | async | 1 | | | | |
+| link_rx_clk | core_clk | input store write pointer | skew | 4 | 0.12 | 0.14 | 1.23 | 8.00 |
+| link_rx_clk | core_clk | input block payload | ram | 2 | | | | |
+| link_rx_clk | core_clk | input block descriptors | held | 101 | 8.35 | 7.68 | 8.61 | 40.00 |
+| link_rx_clk | core_clk | status levels | sync | 5 | 1.68 | 1.80 | 1.96 | 20.00 |
+| link_rx_clk | core_clk | DELAYF taps and word selects | sync | 187 | 1.88 | 2.08 | 2.63 | 20.00 |
+| link_rx_clk | core_clk | event toggles | sync | 6 | 1.91 | 1.67 | 1.87 | 20.00 |
+| link_rx_clk | core_clk | clock activity | sync | 1 | 1.79 | 1.05 | 0.91 | 20.00 |
+| core_clk | link_rx_clk | input store read pointer | skew | 4 | 0.24 | 0.31 | 0.67 | 20.00 |
+| core_clk | link_rx_clk | restart token, epoch, open | skew | 6 | 0.65 | 0.90 | 1.23 | 20.00 |
+| core_clk | link_rx_clk | retrain request | sync | 1 | 1.31 | 5.50 | 5.50 | 8.00 |
+| core_clk | link_rx_clk | link domain resets | reset | 38, 40 | 1.14 | 0.21 | 0.00 | 8.00 |
+| core_clk | link_rx_clk | clock activity count reset (run 05 only) | reset | 3 | **failed**, 0.05 | | | 8.00 |
+| rgmii_rx_clk | core_clk | command slot write pointer | skew | 3 | 0.16 | 0.27 | 0.37 | 8.00 |
+| rgmii_rx_clk | core_clk | command frame store | ram | 4 | | | | |
+| rgmii_rx_clk | core_clk | frame error toggles | sync | 3 | 1.40 | 1.34 | 1.60 | 20.00 |
+| core_clk | rgmii_rx_clk | command slot read pointer | skew | 3 | 0.31 | 0.50 | 0.28 | 20.00 |
+| core_clk | sdram_clk | four FIFO pointers | skew | 19 | 0.68 | 0.62 | 0.61 | 20.00 |
+| core_clk | sdram_clk | host SDRAM requests | held | 60 | 0.94 | 0.94 | 0.94 | 16.00 |
+| core_clk | sdram_clk | trace words, response frames | ram | 5 | | | | |
+| sdram_clk | core_clk | four FIFO pointers | skew | 19 | 0.86 | 0.50 | 0.53 | 8.00 |
+| sdram_clk | core_clk | SDRAM answers | held | 36 | 0.94 | 0.94 | 0.94 | 40.00 |
+| sdram_clk | core_clk | ready, running, trace done | sync | 3 | 2.07 | 1.52 | 1.35 | 20.00 |
+| four domains | core_clk | domain in reset | sync | 4 | 1.78 | 1.74 | 1.82 | 20.00 |
+| five domains | five domains | FIFO side resets | reset | 26 | 0.00 | 0.20 | 0.02 | 8.00 |
+| pin, PLL lock, ref_clk, core_clk | six domains | domain resets | reset | 48 | 0.50 | 0.00 | 0.00 | 8.00 |
+| PLL lock | ref_clk | lock filter | async | 1 | | | | |
+| ref_clk | link_tx_eclk, link_tx_clk | gearbox start | held | 12 | 3.68 | 2.85 | 3.10 | 160.00 |
 
-## Failures, cause and fix
+The tightest figure against its bound is the retrain request at 5.50 of
+8.00 ns on both release seeds, a single flip-flop of the register file on
+`core_clk` that reaches the input link's synchronizer on the left edge.
 
-The clock activity count of `link_rx` is cleared by `core_reg_rst_n`
+## Failures on run 05, cause and fix
+
+The clock activity count of `link_rx` was cleared by `core_reg_rst_n`
 straight from `core_clk`, with no synchronizer on `link_rx_clk`:
 
 ```
 line 392 (register reset of the clock activity count): u_link_rx.activity_count_TRELLIS_FF_Q.LSR is not the reset of a reset synchronizer
 ```
 
-Its release can leave the 3-bit count at any value for a cycle, which the
-clock monitor tolerates, but it is an unsynchronized reset release. The fix is
-a `reset_sync` on `link_rx_clk` for the count in `link_rx.sv`.
-
-The `training` flag of the output link is the decode `kind == TRAIN` of the
-framer's state and enters `u_status_sync` without a register:
+Its release could leave the 3-bit count at any value for a cycle. The
+`training` flag of the output link was the decode `kind == TRAIN` of the
+framer's state and entered `u_status_sync` without a register:
 
 ```
 line 304 (running, training, epoch (levels)): logic between u_link_tx.u_framer.resync_asked_..._TRELLIS_FF_Q and u_link_tx.u_status_sync.stage_TRELLIS_FF_Q_3.DI
 ```
 
-A glitch of the decode can show as one cycle of training in register `0018`.
-The fix is a flip-flop for the flag on `link_tx_clk` in `egress_framer.sv`.
-Both are RTL changes of the link units and were not made here, so both rows
-stay in the list and fail until then.
+Commit `5a05d23` fixed both in the link RTL: the count now releases through
+`u_activity_rst` on `link_rx_clk`, and running and training leave the framer
+from flip-flops. On the release netlist the first check then reported the new
+synchronizer as an unlisted crossing and the old row as not found, and the
+list of `6b5ef36` moved the count's reset into the row of the link domain
+resets. Both release seeds pass every row.
 
 ## The check on bad input
 
-On the same routed design, with the crossing list changed:
+On the routed design of run 05, with the crossing list of `5d6bb43` changed:
 
 | List change | Result |
 |---|---|
@@ -113,17 +128,19 @@ are missing on one side or the other.
 
 ## Not checked
 
-The release seeds have not been routed yet, so the check has not run on them.
-The release run needs, on the committed tree:
+Seeds 3 and 4 of the release netlist were still routing, so they were not
+checked. No seed of the release netlist meets timing yet, so the check has
+not run on two passing seeds. The release run checks every routed seed with:
 
 ```
 make pnr-seeds
 make crossings-seeds
 ```
 
-`crossings-seeds` checks every seed that has a routed design and fails unless
-the committed seed and at least one other were checked and all passed. The
-top `Makefile` does not call it from `release` yet. Min-corner delays are
-not used, so a skew figure is the spread of slow-corner arrivals, and clock
-insertion delays are left out because the clocks of a crossing are
-unrelated.
+`crossings-seeds` fails unless the committed seed and at least one other
+were checked and all passed, and `make release` calls it after `pnr-seeds`
+(commit `e48bcd7`). Min-corner delays are not used, so a skew figure is the
+spread of slow-corner arrivals, and clock insertion delays are left out
+because the clocks of a crossing are unrelated. The check cannot see whether
+a held word really is held. That rests on the RTL argument given with each
+row in the clock plan and on the testbenches.
