@@ -1,7 +1,7 @@
-# Place-and-route records
+# Run records
 
 Each folder holds the record of one run that decided something, with report
-excerpts and the placement picture. The tools' full output stays in
+excerpts, and for place and route the placement picture. The tools' full output stays in
 `build/flow/` and is rebuilt with the make target named in each record.
 
 | Run | Design | Result |
@@ -11,6 +11,12 @@ excerpts and the placement picture. The tools' full output stays in
 | 03-heap-placer | whole prototype, HeAP placer, seeds 1 and 4 | converged, sdram_clk missed on both and core_clk on one, static placer kept |
 | 04-timing-fixes | whole prototype after the reset, beam search and SDRAM fixes, static seed 2 | every clock met on that seed, sdram_clk by 0.01 ns |
 | 05-release-seeds | committed tree with the split noise product, static seeds 2, 3, 5, 6 | seed 2 misses sdram_clk by 0.04 ns on a reset path, seeds 3, 5, 6 never converged |
+| 06-placer-and-router | netlist of `cbd89ab`, static placer seed 2, HeAP seeds 1 to 4 with router2 | static placer stalls on seed 2 too, router2 stops at about 20,000 overused wires, HeAP places every seed |
+| 07-netlist-smoke | synthesized `chest_core` and `proto_top` in Verilator | the zeros came from yosys' body-less `DP16KD`; with a model of the cell both netlists are bit-exact |
+| 08-clock-phase | input link at forwarded clock phases 0 to 1,750 ps, with and without 1 ns of skew | `clock-centred` failed on a run-time `#0` in the far-end source; the sweep passes 16 of 16 |
+| 09-four-state | `proto_top` in Icarus with traffic on both links and the host port | no unknown control output in 202,987 cycles; the planted fault is caught |
+| 10-coverage | line coverage over the CI, release and directed sets | 99.0 %, and the check fails at 74.4 % without the top-level runs |
 | 11-trace-top | top-level testbench, trace captures read back over RGMII and the loop worst register | every trace scenario and the register check pass, the ring wrap shown in the host testbench |
+| 12-domain-resets | each domain reset with a transfer in its first cycle, reset checks, every top-level scenario | 45 of 45 scenarios pass on `e8d48a2`, planted faults stopped |
 | 13-top-full | 1,000 slots at the pins in Verilator, commit `14fe0e2` | still running when recorded, every slot out so far equal to the model, about 4.5 hours at 121 µs/s |
 | 14-crossings | crossing check on run 05 seed 2 and on release seeds 1 and 2 | run 05: the activity count reset and the training flag fail; after their fix in 5a05d23 both release seeds pass every row |
