@@ -479,10 +479,18 @@ the clocks of a crossing have no fixed phase relation.
      - ``ref_clk``, ``core_clk``, ``link_rx_clk``, ``link_tx_clk``,
        ``rgmii_rx_clk``, ``sdram_clk``
      - board reset, PLL lock, gearbox start done and soft resets into the
-       domain resets
-     - ``u_clocks.u_*_rst.*``
+       domain resets, and into the input link's own synchronizers, which
+       take the reset level without one at the clocks
+     - ``u_clocks.u_*_rst.*``, ``u_link_rx.u_rx_rst.*``,
+       ``u_link_rx.g_lane*.u_lane_rst.*``
      - reset
      - 1 destination cycle
+   * - ``pin sys_rst_n``, ``PLL lock``, ``ref_clk``
+     - ``core_clk``
+     - input link reset level, for the status register
+     - ``u_host.u_domain_sync.*``
+     - async
+     - none
    * - ``PLL lock``
      - ``ref_clk``
      - lock into the lock filter
@@ -495,6 +503,15 @@ the clocks of a crossing have no fixed phase relation.
      - ``u_clocks.u_eclk``, ``u_clocks.u_div``, ``lvds_out_*$tr_io$IOL``
      - held
      - 4 source cycles
+
+Since commit ``544a8dd`` the input link takes its reset as a level from
+``clock_reset``, and the status register's copy of that level is the AND of
+the board reset, the PLL lock, the gearbox start and the soft reset bit,
+formed in a LUT, so its row fails the check for logic before the
+synchronizer. A glitch of the AND can be read as one cycle of the input link
+in reset (``0002`` bit 17), and the bit no longer shows the hold of the
+clock monitor. The fix is to take the status from a flip-flop, for example
+the link domain's own synchronized reset.
 
 The epoch of the output link is a binary count of four bits that crosses
 to ``core_clk`` as a level beside the running and training flags, so a read
