@@ -126,6 +126,29 @@ by design. Their netlists predate the event synchronizers of the output link
 and the retrain request, and have the trace FIFO under other names, so rows
 are missing on one side or the other.
 
+## After commit 544a8dd
+
+Commit `544a8dd` removed the input link's reset synchronizer at the clocks,
+so the lanes take the reset level from `clock_reset` directly. The list of
+commit `04f40e7` adds those crossings. It was checked only for structure, on
+the packed but unplaced netlist of synthesis `da82f8a4ec55625e`
+(`nextpnr-ecp5 --pack-only --write`), with every routed delay set to zero by
+a scratch script, since no seed of that netlist had routed. Every crossing is
+then listed, and one row fails:
+
+```
+line 488 (input link reset level, for the status register): logic between sys_rst_n$tr_io and u_host.u_domain_sync.stage_TRELLIS_FF_Q.DI
+```
+
+The status copy of the input link's reset is now the AND of the board reset,
+the PLL lock, the gearbox start and the soft reset bit, formed in a LUT in
+front of `u_domain_sync`. A glitch can be read as one cycle of the link in
+reset (`0002` bit 17), and the bit no longer shows the clock monitor's hold.
+The fix is to take the status from a flip-flop, for example the link
+domain's own synchronized reset. With that list the routed seeds 1 and 2
+above fail the new row as not found, because their netlist predates the
+change.
+
 ## Not checked
 
 Seeds 3 and 4 of the release netlist were still routing, so they were not
