@@ -4,7 +4,9 @@ Clocks and resets
 One PLL makes every clock of the prototype except the two that arrive with
 their data (the input link's forwarded clock and the RGMII receive clock).
 ``clock_reset`` in ``rtl/top/`` holds the PLL, the bank 3 edge clock and its
-divider, the gearbox start sequence and one reset generator per clock domain.
+divider, the gearbox start sequence and one reset generator per clock domain
+(for ``link_rx_clk`` only the reset level, which the input link synchronizes
+in each lane).
 
 Clock plan
 ----------
