@@ -171,11 +171,16 @@ between the two columns. The phases at 0 and 1,000 ps are the tight ones.
 There the data edge of an unskewed pair sits on the sampling edge, its
 centre lands at tap 0 or a whole bit up, and a pair skewed by a few ps lands
 at the other end of the range and a bit later in the word. Drift after
-training can then not be followed below tap 0. The top-level scenario
-``clock-centred`` runs at 1,000 ps and fails, with four lanes taking bit 3
-from the next word. This table shows that the delay range covers that phase,
-so the cause must be in the lane logic or its cell models, which is where the
-known issue stands.
+training can then not be followed below tap 0. The phase sweep of the
+top-level testbench (run 08) trains and runs bit-exact at every phase of the
+table, with and without 1 ns of pair skew.
+
+When the training scan sees only one edge of the eye, which happens at about
+60 % of the phases, it takes half a bit as 40 taps. At an actual DELAYF step
+of 20 or 30 ps instead of the 25 ps assumed, that puts the centre 200 ps
+from the middle of the eye, against the 40 ps counted for centre placement
+above. This is an open item of the budget while the step at speed grade 7
+stays an assumed figure.
 
 Output link
 -----------
