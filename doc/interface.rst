@@ -632,3 +632,16 @@ gives the outcome, or says that the order is free.
    * - input link retrain
      - a retrain request while one is in progress
      - ignored while status bit 22 is set
+   * - pilot and filter tables
+     - a table write, a ``core_clk`` reset
+     - refused (status ``01``), because ``busy`` is high through the reset
+       and in the first cycle after it
+   * - input block store
+     - an input block, a ``core_clk`` reset during its check
+     - the block is never stored, and the slot it belongs to does not reach
+       the output link at all, so the far end sees it missing rather than
+       dropped with the flag
+   * - credit receiver
+     - a credit message, a ``link_tx_clk`` reset that ends as it starts
+     - the message is decoded when its first bit comes in the first cycle
+       after the reset
