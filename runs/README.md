@@ -18,5 +18,5 @@ excerpts, and for place and route the placement picture. The tools' full output 
 | 10-coverage | line coverage over the CI, release and directed sets | 99.0 %, and the check fails at 74.4 % without the top-level runs |
 | 11-trace-top | top-level testbench, trace captures read back over RGMII and the loop worst register | every trace scenario and the register check pass, the ring wrap shown in the host testbench |
 | 12-domain-resets | each domain reset with a transfer in its first cycle, reset checks, every top-level scenario | 45 of 45 scenarios pass on `e8d48a2`, planted faults stopped |
-| 13-top-full | 1,000 slots at the pins in Verilator, commit `14fe0e2` | still running when recorded, every slot out so far equal to the model, about 4.5 hours at 121 µs/s |
+| 13-top-full | 1,000 slots at the pins in Verilator, commit `14fe0e2` | still running when recorded, 454 slots out by 00:42 and every one equal to the model, about 5 hours at 115 µs/s |
 | 14-crossings | crossing check on run 05 seed 2 and on release seeds 1 and 2 | run 05: the activity count reset and the training flag fail; after their fix in 5a05d23 both release seeds pass every row |

@@ -12,19 +12,19 @@ slot is compared with the model bit for bit, and no slot may take more than
 
 The run started at 22:28 UTC on `14fe0e2` (the simulation itself at 22:31,
 after the two builds and the one-slot profile run) and was still running when
-this record was committed at 23:16 UTC. By then 164 of the 1,000
-slots had come out of the output link, 164 of them equal to the model and
+this record was committed at 00:42 UTC. By then 454 of the 1,000
+slots had come out of the output link, 454 of them equal to the model and
 none dropped, bad or out of order.
 
-| Quantity | At 23:16 UTC |
+| Quantity | At 00:42 UTC |
 |---|---|
 | Commit | `14fe0e2` |
 | Command | `make top-full TB=build/tb-full/full-14fe0e2/tb` in a `git archive` export of the commit |
-| Slots out and equal to the model | 164 of 1,000 |
-| Simulated | 329.1 ms of about 2,003 ms |
+| Slots out and equal to the model | 454 of 1,000 |
+| Simulated | 909.1 ms of about 2,003 ms |
 | Output slot period | 2.00000 ms on average, 1.99994 to 2.00002 ms |
-| Speed | 121 µs of simulated time per second, on a core of its own |
-| Expected end | about 03:06 UTC |
+| Speed | 115 µs of simulated time per second, at 99 % of one core with other simulations beside it |
+| Expected end | about 03:21 UTC |
 
 The worst slot time at the core input, the output rate, the threshold loop
 worst and the closing check count are printed only when the run ends, in
@@ -98,6 +98,7 @@ there and passes here, because the DELAYF, IDDRX2F and source fixes of
 | `full.txt` cut to 3 slots (input link 50 ppm fast) | not run | pass, 99,071 cycles, one slot every 2.0000 ms | `5af67ce` with the changes |
 | `far_end_reset_mid_slot`, `source_reset_alone`, `frame_stuck_1ms`, `credit_lost_35us`, `credit_lost_with_core_resets`, `credit_one_lost`, `clock_gap_even`, `link_rx_reset_alone`, `core_reset_mid_block`, `core_reset_twice`, `credit_lost_5us`, `reset-core`, `reset-rgmii`, `reset-sdram` | pass | pass | `de3f537` |
 | `reset_core_first`, `reset_link_rx_first`, `reset_link_tx_first`, `loop_register` | not in the table | pass | `de3f537` |
+| `trace_slot`, `trace_beam`, `trace_threshold`, `trace_sustained` | not in the table | pass (817, 817, 549 and 53 checks) | `de3f537` |
 | the 15 `phase_*` scenarios (0 to 1,750 ps, with and without skew) | not in the table | pass | `de3f537`, `phase_1250_skew` on `5af67ce` with the changes |
 | `tb-loopback` | 23 checks | 23 checks, same block and message counts | `5af67ce` with the changes |
 | `tb-lanes-step25` | 12,480 checks | 12,480 checks | `8ce3cf0` |
@@ -105,8 +106,9 @@ there and passes here, because the DELAYF, IDDRX2F and source fixes of
 
 The slot budget fails as it should when it is set below the slot time: one
 slot with `+slot_budget=99000` ends with "FAIL core input slot time worst
-99071 cycles over 1 slots". The trace scenarios (`trace_*`) and
-`cov_core_reset_output` were not run with the changes.
+99071 cycles over 1 slots". `cov_core_reset_output`, which came after
+`de3f537`, passed (10 checks) with the profile-guided binary of this run on
+`14fe0e2`.
 
 ## Not done
 
