@@ -52,7 +52,7 @@ line or, where asked, no threshold loop figure.
 | `trace-top` | `trace_slot`, `trace_beam`, `trace_threshold`, `trace_sustained`, `loop_register` | no |
 | `top-scenarios` | every file of `top/scenarios/` but `full`, and every file of `cases/link/` | no |
 | `core-full` | 1,000 slots through `chest_core` at full rate | no |
-| `top-full` | 1,000 slots at the pins | no |
+| `top-full` | 1,000 slots at the pins, each within 100,000 core cycles at the core input, profile-guided build (`mk/full.mk`) | no |
 | `coverage`, `coverage-check` | line coverage, see below | no |
 
 `sim-short` is the CI set, and `sim-release` adds `sim-long`: the four-state
@@ -139,7 +139,7 @@ Verilator wall-clock figures on one core of a machine shared with other runs.
 | `reset-checks` | `1dba39a` | clean run passes, three planted faults stopped (run 12) | |
 | `coverage-check` | `f63f328` | 99.0 %, 2,596 of 2,621 line points (run 10) | |
 | `core-full` | `418c24e` | pass, every slot within 98,306 cycles, loop worst 229 | 2 s in 653 s |
-| `top-full` | see run 13 | | |
+| `top-full` | `14fe0e2`, RTL of `5a05d23` | not finished: 454 of 1,000 slots out after 2 h 10 min, every one bit-exact, one every 2.00000 ms (run 13) | about 115 µs/s, about 5 hours in all |
 
 `clock-centred` failed on a run-time `#0` in the far-end source, which
 Verilator shows only at the next time step with activity, so data edges
@@ -155,6 +155,17 @@ ships `DP16KD` without a body, which is why every block RAM read zero in
 the earlier netlist run. Under `NETLIST` the loop figure comes from
 `chest_core`'s `loop_worst` port, and the reset checks, which bind to RTL
 module names, are not in the netlist runs.
+
+The top-level testbench runs at about 130 µs of simulated time per CPU
+second (one slot at the pins in about 24 s), so a three-slot scenario takes
+about a minute and `top-full` about five hours. The time goes into
+Verilator's scheduler passes, at least three per time step, rather than into
+the logic. The far-end source drives its pins from one process, the IDDRX2F
+model judges each sample at the next ECLK edge and the sink reads each bit
+back at the next clock edge, so none adds time steps of its own. The C++ is
+compiled at `-O2` (`TB_CXX_OPT`), the `top-full` binary with a gcc profile.
+A stopped `top-full` cannot resume, because Verilator does not save a model
+built with `--timing`. Figures are in run 13.
 
 The reset checks of `sim/reset_assertions.sv` are live in every Verilator
 testbench. Icarus has no `bind`, so they are not in `xcheck`, which also
