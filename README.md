@@ -50,72 +50,126 @@ CI stops with a message if one is missing. `make model` needs `rumur`
 
 ## Status
 
-The RTL was last changed in commit `418c24e`, and the simulation figures
-below were run on that RTL unless a row names another commit.
-Place-and-route figures name their run record.
+The RTL last changed in commit `544a8dd`, and every figure below names the
+commit or run it came from. The release run on that RTL (run 16) has not
+finished: the 1,000-slot run at the pins and three of the four place-and-route seeds were still
+running at the end of the session, so release 1.0 is not made yet. Place
+and route is in `runs/15-release-seeds`.
 
 | Target | State | Evidence |
 |---|---|---|
-| Bit-exact model within 0.5 dB of floating point at every noise level | met, 40 of 40 points, worst 0.01 dB | `runs/model-accuracy.md` (commit `42415701`) |
+| Bit-exact model within 0.5 dB of floating point at every noise level | met, 40 of 40 points, worst 0.01 dB | `runs/model-accuracy.md`, `make model` again in run 16 |
 | Floating-point NMSE within its own limit | met at every point | `runs/model-accuracy.md` |
-| Link protocol model-checked, every known-bad variant caught | met, 2 models and 12 bad variants, slowest run 130 s | `make model`, `doc/link_protocol.rst` |
-| RTL bit-exact with the model | met in the unit testbenches and through `chest_core` | `make sim-short` |
-| Full-size slots pin to pin, bit-exact, with stalls, errors, resets and drifting clocks | met in every top-level and link scenario but `clock-centred` | `make top-scenarios`, `tests/README.md` |
-| 1,000 consecutive slots, each within 100,000 core cycles | met through `chest_core` (worst slot 98,306 cycles, threshold loop worst 229 of 2,048 cycles); not run at the pins | `make core-full` |
-| Every clock met on the full device, hold too | not met: the committed tree misses `sdram_clk` by 0.04 ns on seed 2 and three seeds did not place; an earlier netlist met every clock on seed 2; no hold violation in any run | `runs/05-release-seeds`, `runs/04-timing-fixes` |
+| Link protocol model-checked, every known-bad variant caught | met, 2 models and 12 bad variants | `make model`, `doc/link_protocol.rst`, run 16 |
+| RTL bit-exact with the model | met in the unit testbenches, through `chest_core` and at the pins | `make sim-short`, run 16 |
+| Full-size slots pin to pin, bit-exact, with stalls, errors, resets and drifting clocks | met in every top-level and link scenario, 46 of 46 on the final RTL | `make top-scenarios`, runs 12 and 16 |
+| Input link at any forwarded clock phase, with 1 ns of pair skew | met, 0 to 1,750 ps in 250 ps steps, with and without skew | `make top-phase`, run 08 |
+| Each domain reset alone, with a transfer in the first cycle after it | met for every domain; no port takes a transfer in reset (checked in every Verilator run) | run 12 |
+| Trace capture on each trigger kind, read back over the host port | met, every word equal to the model, ten slots at the full stream rate with no lost word; ring wrap shown in the host testbench | run 11 |
+| 1,000 consecutive slots, each within 100,000 core cycles | met through `chest_core` on the final RTL (worst slot 98,306 cycles, loop worst 229); at the pins not finished, 454 of 1,000 slots bit-exact when the session ended | `make core-full`, `make top-full`, runs 13 and 16 |
+| Every clock met on the full device, hold too, on the committed seed and one of three others | not met: the committed seed 2 meets every clock, setup and hold (core_clk 57.90, link_rx_clk 149.45, link_tx_clk 174.00, sdram_clk 156.23, rgmii_rxc 212.13 MHz), but no other seed finished routing | run 15 |
+| Every clock crossing listed, synchronized and bounded in the routed delays | not met: on seed 2, 33 of 34 listed crossings meet their bounds; the status copy of the input link reset level fails | `make crossings`, runs 14 and 15 |
+| Every external interface with a timing budget, assumed figures marked | met, smallest margin 0.69 ns (SDRAM read setup) | `doc/io_budgets.rst` |
 | Every port with its pin and I/O standard | met, 108 pins | `make pins`, `doc/pins.rst` |
-| Bitstream packs | packs by hand from routed seeds; `make bit` stops until the release seeds pass | `runs/02-full-design` |
-| 90 % line coverage, netlist smoke test, four-state run | not met, see known issues | `tests/README.md` |
-| CI (`make test`) | passes in a fresh clone with an empty HOME in about 15 minutes | `.ci/run` |
+| 90 % line coverage | met, 99.0 % of 2,628 line points on the final RTL | `make coverage`, runs 10 and 16 |
+| Netlist smoke test | met, `chest_core` one slot and `proto_top` two slots bit-exact at the pins | `make netlist-smoke netlist-top`, runs 07 and 16 |
+| Four-state run | met, no unknown control output in 202,987 cycles after reset | `make xcheck`, runs 09 and 16 |
+| Bitstream packs | met, packed from seed 2 (1,614,305 bytes), never loaded on a board | `make bit`, run 16 |
+| CI (`make test`) | passes in a fresh clone with an empty HOME in about 14 minutes (commit `c9b2949`) | `.ci/run` |
 
 ## Known issues
 
-Each entry is a missed target, a failing or unrun test, or a part not yet
-built, with its reason.
+Each entry is a missed target, a failing or unrun test, a weakness we found,
+or a part not yet built, with its reason.
 
-1. **Timing is not closed on the release seeds.** On the committed tree
-   (run 05) static seed 2 meets every clock but `sdram_clk`, which misses by
-   0.04 ns (124.41 MHz) on a reset path from the SDRAM domain's synchronizer
-   into the MAC transmitter. The fix is a synchronizer per block, as for the
-   input lanes. The static placer never converged on seeds 3, 5 and 6. Run 04
-   met every clock on seed 2 of an earlier netlist, `sdram_clk` by 0.01 ns.
-   `make bit` and `make release` are therefore not met.
-2. **Out-of-context targets missed** (a third above the clock): the input
-   link's `link_rx_clk` logic reaches 149 to 153 MHz against 167 MHz, and the
-   whole `chest_core` placed as one block is estimated at 42 to 50 MHz
-   against 67 MHz. Every other unit meets its target alone. The static
-   placer does not converge on most seeds of the full design (runs 02 and
-   05), which the flow handles with a time limit only.
-3. **Top-level scenario `clock-centred` fails.** With the forwarded clock 1 ns
-   after the data edges the input link trains, but four lanes then take bit 3
-   of each word from the next word, and every slot is dropped. At 500 ps the
-   same run passes. The cause (the lane logic or the `IDDRX2F` model) is not
-   found.
-4. **The 1,000-slot run at the pins** (`make top-full`) was not run. It takes
-   8 to 10 hours at 55 to 70 µs a second. The 1,000-slot run through
-   `chest_core` passes.
-5. **Release checks not met:** line coverage is not measured, the smoke test
-   on the synthesized netlist gives all-zero outputs (cause not found), and
-   the four-state Icarus run does not elaborate, because Icarus rejects
-   constructs in `freq_filter`, `out_format`, `chest_core` and `proto_top`.
-   The input-link engineering testbench ran a four-state run of `link_rx`
-   alone, which passed.
-6. **Clock crossings** are listed with their synchronizers, but their routed
-   delays are only reported, not checked against a bound.
-7. **The threshold-loop figure** is measured in every simulation, but
-   `chest_core` has no port for it, so its register reads zero on the board.
-8. **Noise estimate bias** rises to +2.4 dB at 30 dB SNR, inside its stated
+1. **Timing on the release seeds is not shown.** On the final RTL the
+   committed seed 2 meets every clock, setup and hold (run 15), but seeds 1,
+   3 and 4 were still routing after about 70 minutes of router1 when the
+   session ended, so the committed seed and one of three others are not
+   both met. Routing took 70 to 100 minutes a seed beside the simulations.
+   On the netlist before (`5a05d23`) seeds 1 and 2 missed `link_rx_clk` and
+   seed 2 `sdram_clk`, on the two paths that `544a8dd` fixed.
+2. **The 1,000-slot run at the pins did not finish.** `make top-full` needs
+   about five hours at 115 µs of simulated time a second, after the far-end
+   models and the build were made about twice as fast (run 13). Started on
+   commit `14fe0e2` (RTL of `5a05d23`), it had put out 454 of 1,000 slots,
+   every one bit-exact and one every 2.00000 ms, when the session ended, and
+   a stopped run cannot resume (Verilator does not save a model built with
+   `--timing`). The worst slot time and the output rate are printed only at
+   the end. The RTL changed afterwards in `544a8dd` (input link reset level,
+   trace write skid), which the run does not exercise. The 1,000-slot run
+   through `chest_core` passes on the final RTL (run 16), and a three-slot
+   cut of the same scenario takes 99,071 of the 100,000 core cycles a slot
+   at the core input.
+3. **Out-of-context targets missed** (a third above the clock): the input
+   link's `link_rx_clk` logic reached 149 to 153 MHz against 167 MHz, and the
+   whole `chest_core` placed as one block was estimated at 42 to 50 MHz
+   against 67 MHz. These figures are from the earlier RTL and were not run
+   again. Every other unit met its target alone.
+4. **Static placer dropped.** It stalled with 17.5 to 18.6 % of the block RAM
+   overlapping on six seeds of seven (runs 05 and 06), and router2 stopped
+   converging at about 20,000 overused wires. The flow uses HeAP with
+   router1. Our reading is that the placer cannot spread the last block RAMs
+   between the few EBR rows, which we did not prove.
+5. **Status copy of the input link reset fails the crossing check.** Since
+   the input link takes its reset as a level without a synchronizer at the
+   clocks (commit `544a8dd`), the copy of that level in register `0002` bit 17
+   reaches its `core_clk` synchronizer through a LUT. A glitch can read as
+   one cycle in reset. The fix is to take the status from the link's own
+   reset synchronizer, a flip-flop that also shows the clock monitor's hold.
+   It was found after the release place and route had started, so the RTL
+   was left as it is. On seed 2 this row fails the crossing check (three pins) and every other
+   row meets its bound.
+6. **Overflow count on a core reset.** A `core_clk` reset while an input block
+   is being checked raises the input link's FIFO overflow counter, although
+   a store held in reset is not an overflow, so the counter also counts such
+   resets (found by the coverage scenario `cov_core_reset_output`, run 10).
+   The RTL was not changed.
+7. **Trace capture across a core reset** is not specified or run: what the
+   ring keeps of a slot cut short by a `core_clk` reset. The other outcomes
+   that the first-cycle reset scenarios showed are now in the interface
+   specification (run 12).
+8. **Where the checks stop short.**
+   - The reset checks bind to RTL module names, so they are not live in the
+     netlist runs, and Icarus has no `bind`, so not in the four-state run
+     either. The four-state run compiles with `SYNTHESIS` (design assertions
+     off) and carries one clean slot, with no resets, link faults, stalls or
+     trace capture.
+   - The netlist runs are zero-delay, before place and route, and run only
+     the plain case. Our `DP16KD` model does not catch a swap of the two 9-bit
+     halves of a word, and GSR and same-cycle port collisions are not
+     modelled.
+   - Line coverage leaves package functions and continuous assignments
+     unmeasured (Verilator gives them no line points), and toggle and
+     expression coverage were not measured. The 1,000-slot runs, the netlist
+     runs and the four-state run are outside the measured sets.
+   - The DELAYF step at speed grade 7 is not in the Trellis database, so the
+     20 to 30 ps step stays assumed. At phases where training sees only one
+     edge, the centre can land 200 ps off at those steps. The Lattice
+     document on the ECP5 high-speed I/O was not available, so the DELAYF and
+     IDDRX2F models cite no section.
+   - The far-end link models use 6-bit signed casts for the credit
+     difference and the overrun count, so differences of 32 or more would be
+     misjudged. The SDRAM model's timing errors are counted only in the trace
+     scenarios, and it keeps a level-sensitive delayed form that is correct
+     only while its 3 ns delay stays under half a clock period.
+   - The crossing check uses slow-corner delays only, so a skew figure is the
+     spread of slow-corner arrivals, and clock insertion delays are left out.
+   - Trace trigger values in the scenarios were picked from the model output
+     by hand. Ring slots past the stop position and the trace FIFO fill level
+     are not checked.
+9. **Noise estimate bias** rises to +2.4 dB at 30 dB SNR, inside its stated
    bound but from leakage through the rectangular band edges, which also
    keeps every tap of a strong beam above the threshold at high SNR. The
    floating-point NMSE limit is loose at low SNR (+1 dB at -5 dB).
-9. **Resources above the requirements' estimates**, not cut: 56,620 LUTs
+10. **Resources above the requirements' estimates**, not cut: 56,700 LUTs
     against 52,000, mostly the delay engines and `noise_select`; the filters
     take 36 multipliers against 32 (see the multiplier map of the
     specification).
-10. **SDRAM row address:** the assumed 256 Mb ×32 part has 12 row bits, so
+11. **SDRAM row address:** the assumed 256 Mb ×32 part has 12 row bits, so
     `sdram_a[12]` is driven low.
-11. **The later release** (per-beam delay spread in the header and a host-set
+12. **The later release** (per-beam delay spread in the header and a host-set
     tap window) is not started.
-12. **Engineering testbenches** of the two links live only under `build/`;
-    the committed tests of the links are the credit-message unit tests, the
-    link loopback and the top-level scenarios.
+13. **Engineering testbenches** of the output link live only under `build/`.
+    The committed tests of the links are the credit-message unit tests, the
+    link loopback, the lane phase testbench and the top-level scenarios.

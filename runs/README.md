@@ -18,5 +18,7 @@ excerpts, and for place and route the placement picture. The tools' full output 
 | 10-coverage | line coverage over the CI, release and directed sets | 99.0 %, and the check fails at 74.4 % without the top-level runs |
 | 11-trace-top | top-level testbench, trace captures read back over RGMII and the loop worst register | every trace scenario and the register check pass, the ring wrap shown in the host testbench |
 | 12-domain-resets | each domain reset with a transfer in its first cycle, reset checks, every top-level scenario | 45 of 45 scenarios pass on `e8d48a2`, planted faults stopped |
-| 13-top-full | 1,000 slots at the pins in Verilator, commit `14fe0e2` | still running when recorded, 454 slots out by 00:42 and every one equal to the model, about 5 hours at 115 µs/s |
-| 14-crossings | crossing check on run 05 seed 2 and on release seeds 1 and 2 | run 05: the activity count reset and the training flag fail; after their fix in 5a05d23 both release seeds pass every row |
+| 13-top-full | 1,000 slots at the pins in Verilator, commit `14fe0e2` | not finished: 454 of 1,000 slots out when the session ended, every one equal to the model; about 5 hours at 115 µs/s |
+| 14-crossings | crossing check on run 05 seed 2, the `5a05d23` seeds 1 and 2, and run 15 seed 2 | run 05: two rows fail, fixed in `5a05d23`; run 15: the status copy of the input link reset level fails, 33 of 34 rows met |
+| 15-release-seeds | final RTL `544a8dd`, HeAP seeds 2, 1, 3, 4 | committed seed 2 meets every clock, setup and hold; seeds 1, 3, 4 did not finish routing |
+| 16-release | release run of the final RTL | every simulation part passes but `top-full` (unfinished); timing and crossings not met for want of a second seed; bitstream packs |

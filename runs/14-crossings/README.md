@@ -167,3 +167,56 @@ spread of slow-corner arrivals, and clock insertion delays are left out
 because the clocks of a crossing are unrelated. The check cannot see whether
 a held word really is held. That rests on the RTL argument given with each
 row in the clock plan and on the testbenches.
+
+## Final RTL, seed 2 (run 15)
+
+On the routed design of run 15 (commit `544a8dd`, committed seed 2, which
+meets every clock), with the crossing list of that commit:
+
+```
+make crossings CROSSINGS_RUN=build/flow/pnr-2/0c9d70819e79a653
+```
+
+It exits 1 with 3 failures, all in one row of 34:
+
+| From | To | Signals | Kind | Pins | Routed ns | Bound ns | Result |
+| core_clk | link_tx_clk | output block store write pointer | skew | 3 | 0.21 skew | 20.00 | met |
+| core_clk | link_tx_clk | output block store words | ram | 2 |  |  | met |
+| core_clk | link_tx_clk | output block descriptors (distributed RAM read by the framer) | held | 10 | 0.94 | 16.00 | met |
+| link_tx_clk | core_clk | output block store read pointer | skew | 3 | 0.39 skew | 8.00 | met |
+| link_tx_clk | core_clk | running, training, epoch (levels) | sync | 6 | 1.54 | 20.00 | met |
+| link_tx_clk | core_clk | cut, error, block and resync events (toggles) | sync | 4 | 1.56 | 20.00 | met |
+| pin lvds_out_credit | link_tx_clk | output link credit messages, oversampled five times a bit | async | 1 |  |  | met |
+| link_rx_clk | core_clk | input block store write pointer | skew | 4 | 0.23 skew | 8.00 | met |
+| link_rx_clk | core_clk | input block payload | ram | 2 |  |  | met |
+| link_rx_clk | core_clk | input block descriptors (distributed RAM read without a clock by the assembler, the credit counter and the store's read side) | held | 101 | 9.09 | 40.00 | met |
+| link_rx_clk | core_clk | aligned, up and the other status levels | sync | 5 | 1.95 | 20.00 | met |
+| link_rx_clk | core_clk | DELAYF tap and word select of each pair (levels, valid while aligned) | sync | 187 | 1.87 | 20.00 | met |
+| link_rx_clk | core_clk | training, resync, overflow, gap, frame and CRC events (toggles) | sync | 6 | 1.57 | 20.00 | met |
+| link_rx_clk | core_clk | clock activity (bit 2 of a free-running count) | sync | 1 | 1.66 | 20.00 | met |
+| core_clk | link_rx_clk | input block store read pointer | skew | 4 | 0.42 skew | 20.00 | met |
+| core_clk | link_rx_clk | restart token with its epoch, and open | skew | 6 | 0.92 skew | 20.00 | met |
+| core_clk | link_rx_clk | retrain request (request and acknowledge) | sync | 1 | 5.88 | 8.00 | met |
+| core_clk | link_rx_clk | clock-loss hold, core reset and register reset into the link domain resets and the reset of the clock activity count | reset | 40 | 4.04 skew | 8.00 | met |
+| rgmii_rx_clk | core_clk | command frame slot write pointer | skew | 3 | 0.16 skew | 8.00 | met |
+| rgmii_rx_clk | core_clk | command frame store | ram | 4 |  |  | met |
+| rgmii_rx_clk | core_clk | FCS, length and lost frame events (toggles) | sync | 3 | 1.82 | 20.00 | met |
+| core_clk | rgmii_rx_clk | command frame slot read pointer | skew | 3 | 0.17 skew | 20.00 | met |
+| core_clk | sdram_clk | write pointers of the request FIFO, trace FIFO and response frame slots, read pointer of the response FIFO | skew | 19 | 0.47 skew | 20.00 | met |
+| core_clk | sdram_clk | host SDRAM requests (distributed RAM) | held | 60 | 0.94 | 16.00 | met |
+| core_clk | sdram_clk | trace words and response frames | ram | 5 |  |  | met |
+| sdram_clk | core_clk | read pointers of the request FIFO, trace FIFO and response frame slots, write pointer of the response FIFO | skew | 19 | 0.79 skew | 8.00 | met |
+| sdram_clk | core_clk | SDRAM answers (distributed RAM) | held | 36 | 0.94 | 40.00 | met |
+| sdram_clk | core_clk | SDRAM ready and trace writer running (levels), trace done (toggle) | sync | 3 | 1.83 | 20.00 | met |
+| link_rx_clk, link_tx_clk, rgmii_rx_clk, sdram_clk | core_clk | domain in reset, for the status register | sync | 3 | 2.48 | 20.00 | met |
+| core_clk, link_rx_clk, link_tx_clk, rgmii_rx_clk, sdram_clk | core_clk, link_rx_clk, link_tx_clk, rgmii_rx_clk, sdram_clk | either side's reset into each side of an asynchronous FIFO | reset | 26 | 0.17 skew | 8.00 | met |
+| pin sys_rst_n, PLL lock, ref_clk, core_clk | ref_clk, core_clk, link_rx_clk, link_tx_clk, rgmii_rx_clk, sdram_clk | board reset, PLL lock, gearbox start done and soft resets into the domain resets, and into the input link's own synchronizers, which take the reset level without one at the clocks | reset | 148 | 0.16 skew | 8.00 | met |
+| pin sys_rst_n, PLL lock, ref_clk | core_clk | input link reset level, for the status register | async | 3 |  |  | FAILED |
+| PLL lock | ref_clk | lock into the lock filter | async | 1 |  |  | met |
+| ref_clk | link_tx_eclk, link_tx_clk | edge clock stop, divider and ODDRX2F resets of the gearbox start | held | 12 | 3.38 | 160.00 | met |
+
+The failing row is the status copy of the input link reset level (register
+`0002` bit 17), which `544a8dd` made a LUT in front of a `core_clk`
+synchronizer. The fix is to take the status from the link's own reset
+synchronizer, a flip-flop. Seeds 1, 3 and 4 of run 15 did not finish
+routing, so `make crossings-seeds` could not check a second seed.
