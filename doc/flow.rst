@@ -46,10 +46,12 @@ Stages
        --out-of-context --placer static --freq 66.7``
      - ``synth-<unit>/``, ``ooc-<unit>/``
    * - ``pnr SEED=n``
-     - ``flow/pnr.sh``: ``nextpnr-ecp5 --placer static --seed n`` with the
-       LPF, routed netlist, textual configuration, report and placement
-       picture, then ``flow/timing.py``
-     - ``pnr-<n>/<hash>/``: ``timing.md``, ``placement.png``
+     - ``flow/pnr.sh``: ``nextpnr-ecp5 --placer heap --parallel-refine
+       --seed n`` with the LPF, routed netlist, textual configuration,
+       report with detailed net timing, placement picture, floorplan and
+       fan-out tables, then ``flow/loop_paths.py`` and ``flow/timing.py``
+     - ``pnr-<n>/<hash>/``: ``timing.md``, ``placement.png``,
+       ``floorplan.md``, ``fanout.md``, ``loop_paths.md``
    * - ``pnr-seeds``
      - ``pnr`` for the committed seed (``flow/seed``) and seeds 2 to 4,
        four at a time
@@ -67,26 +69,35 @@ design easier to route. Each copy of a unit is synthesized as its own module
 (``read_slang`` names them ``ls_sep$proto_top.u_core...``), so the copies are
 counted separately and then added up per module.
 
-The static placer was quicker than the default HeAP placer on a design of
-this size and left less wire, so ``pnr`` uses it. On the full design it
-never spread the RAM cells on two seeds of four (see the second run record),
-so ``flow/pnr.sh`` stops a run after 90 minutes (``PNR_TIMEOUT``) and it
-counts as failed. The committed seed in ``flow/seed`` is one on which it
-converges. nextpnr uses one core, so ``pnr-seeds`` runs the four seeds side
-by side.
+HeAP with parallel refinement places every seed we have given it. The static
+placer was quicker on smaller netlists, but on the full design it stalled
+with 17.5 to 18.6 % of the block RAM overlapping on six seeds of seven, and
+router2 stopped converging at about 20,000 overused wires (run 06), so
+``flow/pnr.sh`` uses HeAP and router1. A run that does not finish within
+``PNR_TIMEOUT`` (9,000 s by default) counts as failed. Placement takes about
+15 minutes and routing 70 to 100 minutes a seed on a loaded machine.
+nextpnr routes on one core, so ``pnr-seeds`` runs the four seeds side by
+side, each placing with two threads.
 
 Timing closure
 --------------
 
-``flow/timing.py`` reads the last Fmax line of each clock in the nextpnr log
-(the one after routing) and fails the run when any of these is true:
+``flow/timing.py`` reads the Fmax of each clock from the report and the
+timing section that nextpnr prints after routing, and fails the run when any
+of these is true:
 
 - a clock misses its target,
 - a clock has the target of 12 MHz, which is what nextpnr checks a clock
   without a constraint against,
 - nextpnr reports a hold (min-delay) violation,
 - nextpnr ended with an error, for example a ``FREQUENCY NET`` on a net that
-  does not exist.
+  does not exist,
+- the log has no timing section after routing, a clock has no figure there,
+  or a line about hold cannot be read.
+
+nextpnr prints its hold section only when there is a violation, so the hold
+count is zero only when the post-route timing section is there in full
+(``tests/flow/test_timing_report.py`` shows each case failing).
 
 We never pass ``--timing-allow-fail`` or ``--lpf-allow-unconstrained``. The
 external clocks have ``FREQUENCY PORT`` lines in the LPF, and nextpnr derives
