@@ -170,6 +170,9 @@ or a part not yet built, with its reason.
     `sdram_a[12]` is driven low.
 12. **The later release** (per-beam delay spread in the header and a host-set
     tap window) is not started.
-13. **Engineering testbenches** of the output link live only under `build/`.
+13. **Repeated code** found by a search for duplicated lines: the `DP16KD`
+    netlist model repeats the parameter list of the `PDPW16KD` model, and
+    the four-state testbench repeats the host testbench's byte sender.
+14. **Engineering testbenches** of the output link live only under `build/`.
     The committed tests of the links are the credit-message unit tests, the
     link loopback, the lane phase testbench and the top-level scenarios.
