@@ -45,7 +45,7 @@ CI stops with a message if one is missing. `make model` needs `rumur`
 | `formal/` | Murphi models of the link protocol |
 | `tests/` | model and host tests, unit and top-level testbenches, planted-bug check |
 | `flow/` | synthesis, place-and-route and report scripts |
-| `doc/` | specification, interface, link protocol, model, flow, pins, review table |
+| `doc/` | specification, interface, link protocol, model, flow, pins, interface budgets, clock plan, floorplan, wrapper map, review table |
 | `runs/` | records of the runs that decided something |
 
 ## Status
