@@ -26,7 +26,7 @@ does not pass yet, and the known issues of the README list it.
      - A 32-bit output packer falls behind, because a group is 6,144 samples plus headers in 6,144 cycles and the filters burst two samples a cycle. Nothing upstream could stall, so a held output link or a reset of ``link_tx_clk`` lost samples without a flag.
      - high
      - 64-bit core output, valid and ready with skid buffers through every unit, each unit stopping on its own enable, back-pressure reaching the input FIFO and its credit.
-     - ``make top-credit`` (output credit withheld 200 µs in mid-group) and ``make top-reset-link-tx``, both in CI; ``make core-full`` (1,000 slots through ``chest_core``); the 1,000-slot run at the pins is open
+     - ``make top-credit`` (output credit withheld 200 µs in mid-group) and ``make top-reset-link-tx``, both in CI; ``make core-full`` (1,000 slots through ``chest_core``, passes on the final RTL); ``make top-full`` (1,000 slots at the pins) is open, unfinished at 454 slots, all bit-exact (run 13)
    * - R3
      - The band edge leaks a strong path into the noise window about 36 dB below its peak, so a plain average reads 11 to 17 dB high at 30 dB SNR, real weak taps are zeroed and the noise class sticks.
      - medium
@@ -51,7 +51,7 @@ does not pass yet, and the known issues of the README list it.
      - A reset of one end alone restarted its credit in the same epoch, so a receiver reset deadlocked the sender and a sender reset could overrun the buffer.
      - high
      - Epoch cleared only at power-on, advanced by the receiver on leaving reset. A sender leaving reset asks for resync and waits for a new epoch.
-     - ``formal/link_credit.m`` bad variant 3; ``make top-reset-core``; the scenarios ``link_rx_reset_alone``, ``source_reset_alone`` and ``core_reset_mid_block`` are open (not run on the final RTL)
+     - ``formal/link_credit.m`` bad variant 3; ``make top-reset-core``; the scenarios ``link_rx_reset_alone``, ``source_reset_alone``, ``core_reset_mid_block`` and the three ``reset_*_first`` scenarios, which pass on the final RTL (runs 12 and 16)
    * - R8
      - With the literal compare ``n < freed + capacity`` the sender holds for good once the sum wraps, near slot 85 of a clean run with 16-bit counts.
      - medium
@@ -66,7 +66,7 @@ does not pass yet, and the known issues of the README list it.
      - The trace was budgeted at 32 bits a value for 18-bit I and Q and four values a cycle, so it could not be compared with the model.
      - medium
      - With comb pilots the least-squares stream is 16-bit I and Q, one value a cycle, exactly what ``beam_xform`` receives.
-     - ``make tb-core`` compares the trace tap of ``chest_core`` with the model's ``ls.hex``; a capture read back over the host port at the top level is open
+     - ``make tb-core`` compares the trace tap of ``chest_core`` with the model's ``ls.hex``; ``make trace-top`` reads captures of each trigger kind back over the host port and compares every word (run 11)
    * - C1
      - Pilots of one layer are 120 kHz apart, so a path at 7.5 µs gives the pilot samples of one at −0.83 µs. Real coefficients treat it as the conjugate case, and midway between pilots the estimate has the wrong sign. Both models share the filter, so the 0.5 dB check passes.
      - high
