@@ -487,12 +487,6 @@ the clocks of a crossing have no fixed phase relation.
        ``u_link_rx.g_lane*.u_lane_rst.*``
      - reset
      - 1 destination cycle
-   * - ``pin sys_rst_n``, ``PLL lock``, ``ref_clk``
-     - ``core_clk``
-     - input link reset level, for the status register
-     - ``u_host.u_domain_sync.*``
-     - async
-     - none
    * - ``PLL lock``
      - ``ref_clk``
      - lock into the lock filter
@@ -507,13 +501,13 @@ the clocks of a crossing have no fixed phase relation.
      - 4 source cycles
 
 Since commit ``544a8dd`` the input link takes its reset as a level from
-``clock_reset``, and the status register's copy of that level is the AND of
-the board reset, the PLL lock, the gearbox start and the soft reset bit,
-formed in a LUT, so its row fails the check for logic before the
-synchronizer. A glitch of the AND can be read as one cycle of the input link
-in reset (``0002`` bit 17), and the bit no longer shows the hold of the
-clock monitor. The fix is to take the status from a flip-flop, for example
-the link domain's own synchronized reset.
+``clock_reset``. The status register's copy of the input link's domain reset
+(``0002`` bit 17) is taken from the link's own reset synchronizer
+(``u_link_rx.u_rx_rst``), a flip-flop in ``link_rx_clk`` that also shows the
+clock monitor's hold, so it crosses to ``core_clk`` like the other domains'
+copies. Before, the copy was the AND of the board reset, the PLL lock, the
+gearbox start and the soft reset bit, formed in a LUT, and its row failed the
+crossing check for logic before the synchronizer.
 
 The epoch of the output link is a binary count of four bits that crosses
 to ``core_clk`` as a level beside the running and training flags, so a read

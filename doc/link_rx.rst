@@ -99,7 +99,7 @@ Ports
    * - ``stat_epoch[3:0]``
      - last announced epoch
    * - ``stat_crc_errors``, ``stat_frame_errors``, ``stat_seq_gaps``, ``stat_overflows``
-     - blocks failing their CRC, frame pattern errors (one per aligned period), sequence gaps, blocks arriving with the store full
+     - blocks failing their CRC, frame pattern errors (one per aligned period), sequence gaps, blocks arriving with the store full (not held in reset)
    * - ``stat_clock_losses``, ``stat_dropped_slots``, ``stat_train_failures``
      - clock losses, slots cut by a drop, training attempts that failed
    * - ``stat_delay[16:0][6:0]``, ``stat_select[16:0][3:0]``
@@ -196,7 +196,10 @@ block of an older epoch is dropped silently. A CRC error, a sequence gap, a
 full store or a frame pattern error closes the link side (blocked) and flips
 that fault's toggle towards the core. Credit should never let a block find
 the store full, so in simulation that case also stops the run with an error
-(``ingress_deframe``), unless the store is held in reset by the core side. An idle word with the resync bit flips the resync
+(``ingress_deframe``), unless the store is held in reset by the core side.
+A block that finds the store held in reset is refused and closes the link
+side like a full store, but flips no toggle, so the overflow count stays a
+count of full stores. An idle word with the resync bit flips the resync
 toggle, at most once per 64 cycles. A frame pattern error also clears the
 aligned state and starts training.
 

@@ -113,6 +113,7 @@ module ingress_deframe
   // what the CRC word cycle registered, because a new header may already
   // replace the old one in that cycle.
   logic        seq_ok, checked, crc_ok, eligible, room_at_check, seq_at_check;
+  logic        ran, ran_at_check;
   logic        accept, commit;
   logic [29:0] desc;
 
@@ -133,6 +134,7 @@ module ingress_deframe
     if (!rst_n) begin
       in_block        <= 1'b0;
       room            <= 1'b0;
+      ran             <= 1'b0;
       count           <= '0;
       crc             <= '1;
       header          <= '0;
@@ -149,6 +151,7 @@ module ingress_deframe
       crc_ok          <= 1'b0;
       eligible        <= 1'b0;
       room_at_check   <= 1'b0;
+      ran_at_check    <= 1'b0;
       seq_at_check    <= 1'b0;
       desc            <= '0;
       resync_holdoff  <= '0;
@@ -174,6 +177,7 @@ module ingress_deframe
       end else if (!in_block && is_header) begin
         in_block <= 1'b1;
         room     <= wr_space;
+        ran      <= wr_run;
         count    <= '0;
         header   <= data[63:10];
         crc      <= crc_next;
@@ -188,6 +192,7 @@ module ingress_deframe
       crc_ok        <= data[31:0] == ~crc && upper_zero && header[63:56] == 8'hB5;
       eligible      <= open && !blocked && !restart && hdr_epoch == epoch;
       room_at_check <= room;
+      ran_at_check  <= ran;
       seq_at_check  <= seq_ok;
       desc          <= {hdr_epoch, hdr_slot, hdr_index};
 
@@ -195,8 +200,10 @@ module ingress_deframe
         crc_toggle <= !crc_toggle;
         blocked    <= 1'b1;
       end else if (accept && !room_at_check) begin
-        overflow_toggle <= !overflow_toggle;
-        blocked         <= 1'b1;
+        // A store held in reset by the core side has no room either, but
+        // that is a reset, not an overflow, so only the block is refused.
+        if (ran_at_check) overflow_toggle <= !overflow_toggle;
+        blocked <= 1'b1;
       end else if (accept && !seq_at_check) begin
         gap_toggle <= !gap_toggle;
         blocked    <= 1'b1;

@@ -21,6 +21,7 @@ module link_rx #(
   output logic                  in_drop,
   output logic [15:0]           in_slot,
 
+  output logic                  stat_rst_n,
   output logic                  stat_aligned,
   output logic                  stat_up,
   output logic [3:0]            stat_epoch,
@@ -48,6 +49,11 @@ module link_rx #(
   logic hold_n, rx_rst_n;
 
   reset_sync u_rx_rst (.clk(link_rx_clk), .rst_n_in(link_rst_n && hold_n), .rst_n(rx_rst_n));
+
+  // The status register's copy of the domain reset comes from this
+  // synchronizer's flip-flop, so it shows the clock monitor's hold too, and
+  // no logic lies between it and the core_clk synchronizer.
+  assign stat_rst_n = rx_rst_n;
 
   // Clock activity runs on the power-on reset so it keeps toggling while the
   // link domain is held, which is what releases the hold.

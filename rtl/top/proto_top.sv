@@ -62,7 +62,7 @@ module proto_top (
   logic        in_valid, in_ready, in_sof, in_drop;
   logic [31:0] in_data;
   logic [15:0] in_slot;
-  logic        rx_aligned, rx_up;
+  logic        rx_domain_rst_n, rx_aligned, rx_up;
   logic [3:0]  rx_epoch;
   logic [15:0] rx_crc_errors, rx_frame_errors, rx_seq_gaps, rx_overflows, rx_clock_losses;
   logic [15:0] rx_dropped_slots, rx_train_failures;
@@ -74,7 +74,7 @@ module proto_top (
     .lvds_in_clk, .lvds_in_frame, .lvds_in_data, .lvds_in_credit,
     .core_clk, .core_rst_n, .por_rst_n(core_reg_rst_n), .link_rst_n(link_rx_rst_n), .link_rx_clk,
     .in_valid, .in_ready, .in_data, .in_sof, .in_drop, .in_slot,
-    .stat_aligned(rx_aligned), .stat_up(rx_up), .stat_epoch(rx_epoch),
+    .stat_rst_n(rx_domain_rst_n), .stat_aligned(rx_aligned), .stat_up(rx_up), .stat_epoch(rx_epoch),
     .stat_crc_errors(rx_crc_errors), .stat_frame_errors(rx_frame_errors),
     .stat_seq_gaps(rx_seq_gaps), .stat_overflows(rx_overflows),
     .stat_clock_losses(rx_clock_losses), .stat_dropped_slots(rx_dropped_slots),
@@ -212,7 +212,7 @@ module proto_top (
     .rgmii_rx_clk(rgmii_rxc), .rgmii_rx_rst_n,
     .sdram_clk(sdram_clk_int), .sdram_rst_n,
     .soft_reset,
-    .domain_rst_n({sdram_rst_n, rgmii_rx_rst_n, link_tx_rst_n, link_rx_rst_n, core_rst_n}),
+    .domain_rst_n({sdram_rst_n, rgmii_rx_rst_n, link_tx_rst_n, rx_domain_rst_n, core_rst_n}),
     .rgmii_rxd, .rgmii_rx_ctl, .rgmii_txc, .rgmii_txd, .rgmii_tx_ctl,
     .sdram_clk_pin(sdram_clk), .sdram_cke, .sdram_cs_n, .sdram_ras_n, .sdram_cas_n, .sdram_we_n,
     .sdram_ba, .sdram_a, .sdram_dqm, .sdram_dq_o, .sdram_dq_oe, .sdram_dq_i,

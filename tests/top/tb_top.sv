@@ -716,7 +716,9 @@ module tb_top;
         "missing_slot": check(missing == value, $sformatf("%0d missing slots, expected %0d", missing, value));
         "slots_cut": check(int'(dut.tx_slots_cut) == value,
                            $sformatf("output link cut %0d slots, expected %0d", dut.tx_slots_cut, value));
-        "no_misorder", "no_overflow": check(1, "");
+        "no_misorder": check(order_errors == 0, "output slots out of order");
+        "no_overflow": check(dut.rx_overflows == 16'd0,
+                             $sformatf("input link overflow count %0d", dut.rx_overflows));
         "all_good": check(good == slots, $sformatf("%0d of %0d slots good", good, slots));
         "first_cycle": begin
           check(first_port.size() > 0, "no first-cycle record");

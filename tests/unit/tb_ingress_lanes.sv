@@ -27,7 +27,7 @@ module tb_ingress_lanes;
     .lvds_in_clk(pin_clock), .lvds_in_frame(pins[FRAME]), .lvds_in_data(pins[FRAME-1:0]), .lvds_in_credit(),
     .core_clk, .core_rst_n(por_rst_n), .por_rst_n, .link_rst_n, .link_rx_clk(),
     .in_valid(), .in_ready(1'b1), .in_data(), .in_sof(), .in_drop(), .in_slot(),
-    .stat_aligned(), .stat_up(), .stat_epoch(), .stat_crc_errors(), .stat_frame_errors(), .stat_seq_gaps(),
+    .stat_rst_n(), .stat_aligned(), .stat_up(), .stat_epoch(), .stat_crc_errors(), .stat_frame_errors(), .stat_seq_gaps(),
     .stat_overflows(), .stat_clock_losses(), .stat_dropped_slots(), .stat_train_failures(),
     .stat_delay(), .stat_select(), .ctl_retrain_req(1'b0), .ctl_retrain_ack()
   );
