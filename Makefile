@@ -110,14 +110,23 @@ test:
 	echo "checks: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# A release is built from committed files only. After CI the long parts run
-# side by side, and every part runs even when another fails.
+# A release is built from committed files only. The 1,000-slot run at the
+# pins is the longest part by hours, so it starts first, beside everything
+# else, and the other parts run at a lower priority so that they do not slow
+# it. Every part runs even when another fails.
 release: clean-tree
-	@failed=""; \
-	$(MAKE) --no-print-directory test || failed="$$failed test"; \
-	$(MAKE) --no-print-directory -k -j4 model sim-long coverage pnr-seeds || failed="$$failed long-parts"; \
-	$(MAKE) --no-print-directory crossings-seeds || failed="$$failed crossings-seeds"; \
-	$(MAKE) --no-print-directory bit || failed="$$failed bit"; \
+	@failed=""; mkdir -p $(TB); \
+	$(MAKE) --no-print-directory tb-vectors || failed="$$failed vectors"; \
+	( $(MAKE) --no-print-directory top-full > $(TB)/release-top-full.log 2>&1; \
+	  echo $$? > $(TB)/release-top-full.rc ) & \
+	nice -n 10 $(MAKE) --no-print-directory test || failed="$$failed test"; \
+	nice -n 10 $(MAKE) --no-print-directory -k -j4 model $(SIM_LONG_REST) coverage pnr-seeds \
+	  || failed="$$failed long-parts"; \
+	nice -n 10 $(MAKE) --no-print-directory crossings-seeds || failed="$$failed crossings-seeds"; \
+	nice -n 10 $(MAKE) --no-print-directory bit || failed="$$failed bit"; \
+	echo "release: waiting for top-full, log $(TB)/release-top-full.log"; wait; \
+	tail -20 $(TB)/release-top-full.log; \
+	test "$$(cat $(TB)/release-top-full.rc 2>/dev/null)" = 0 || failed="$$failed top-full"; \
 	echo "release: failed:$${failed:- none}"; test -z "$$failed"
 
 clean-tree:

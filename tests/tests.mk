@@ -43,7 +43,8 @@ endef
 sim-release: sim-short sim-long
 
 # the release runs that CI leaves out
-sim-long: xcheck netlist-fft netlist-smoke netlist-top top-scenarios core-full top-full
+SIM_LONG_REST := xcheck netlist-fft netlist-smoke netlist-top top-scenarios core-full
+sim-long: $(SIM_LONG_REST) top-full
 
 # vectors from the bit-exact model
 $(TB_CASES)/unit2/vec.txt: $(TB_MODEL)
