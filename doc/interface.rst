@@ -640,7 +640,8 @@ gives the outcome, or says that the order is free.
      - an input block, a ``core_clk`` reset during its check
      - the block is never stored, and the slot it belongs to does not reach
        the output link at all, so the far end sees it missing rather than
-       dropped with the flag
+       dropped with the flag. The input link's overflow count does not
+       change, because a store held in reset is not a full store.
    * - credit receiver
      - a credit message, a ``link_tx_clk`` reset that ends as it starts
      - the message is decoded when its first bit comes in the first cycle
