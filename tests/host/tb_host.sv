@@ -89,19 +89,28 @@ module tb_host;
   // Least-squares stream while run is set: 98,304 values a slot, value
   // {slot, index}. One info event a group, whose threshold has bit 31 set in
   // every third slot and whose beams shift by one each slot.
+  //
+  // The estimator's soft reset cuts the slot in flight as the estimator
+  // would. From the first cycle that soft_reset[0] is high, nothing more of
+  // that slot is sent, and the next slot starts on time with ls_sof.
+  logic slot_cut = 1'b0;
+  logic cut_now;
+
+  assign cut_now = slot_cut || soft_reset[0];
+
   always_ff @(posedge core_clk) begin
     ls_valid   <= 1'b0;
     ls_sof     <= 1'b0;
     info_valid <= 1'b0;
     if (run || slot_cycle != 0) begin
       slot_cycle <= slot_cycle == SLOT_CYCLES - 1 ? 0 : slot_cycle + 1;
-      if (slot_cycle < SAMPLES_PER_SLOT) begin
+      if (slot_cycle < SAMPLES_PER_SLOT && !cut_now) begin
         ls_valid <= 1'b1;
         ls_sof   <= slot_cycle == 0;
         ls_slot  <= slot_number;
         ls_data  <= {slot_number[14:0], 17'(slot_cycle)};
       end
-      if (slot_cycle % 6144 == 6143) begin
+      if (slot_cycle % 6144 == 6143 && !cut_now) begin
         info_valid     <= 1'b1;
         info_threshold <= {slot_number % 3 == 2, slot_number[14:0], 16'(slot_cycle / 6144)};
         for (int layer = 0; layer < 4; layer++)
@@ -109,6 +118,12 @@ module tb_host;
             info_beams[layer][rank] <= 5'(rank * 4 + layer + slot_number);
       end
       if (slot_cycle == SLOT_CYCLES - 1) slot_number <= slot_number + 1'b1;
+
+      // cut slot
+      if (slot_cycle == SLOT_CYCLES - 1) slot_cut <= 1'b0;
+      else if (soft_reset[0])            slot_cut <= 1'b1;
+      if (soft_reset[0] && !slot_cut && slot_cycle < SAMPLES_PER_SLOT)
+        $display("estimator reset cut slot %0d after %0d values", slot_number, slot_cycle);
     end
   end
 

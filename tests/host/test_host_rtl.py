@@ -11,7 +11,8 @@ import hostframes as hf  # noqa: E402
 from test_hostframes import EXAMPLE_COMMAND, EXAMPLE_RESPONSE  # noqa: E402
 
 ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
-OUT = os.path.join(ROOT, "build", "host", "tb")
+OUT = os.path.join(ROOT, os.environ["TB_DIR"], "host") if "TB_DIR" in os.environ else \
+    os.path.join(ROOT, "build", "host", "tb")
 SOURCES = [
     "tests/sim/tb_pkg.sv", "rtl/host/host_pkg.sv",
     "rtl/lib/reset_sync.sv", "rtl/lib/sync_bits.sv", "rtl/lib/dual_clock_ram.sv",

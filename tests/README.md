@@ -50,6 +50,7 @@ line or, where asked, no threshold loop figure.
 | `top-phase` | `clock-centred` and the 15 `cases/link/phase_*` scenarios, with the trained delays | no |
 | `lanes-phase` | `tb_ingress_lanes` at DELAYF steps of 20, 25 and 30 ps | no |
 | `trace-top` | `trace_slot`, `trace_beam`, `trace_threshold`, `trace_sustained`, `loop_register` | no |
+| `trace-core-reset` | the trace ring across an estimator soft reset in mid-slot, in the host port testbench (fails, see below) | no |
 | `top-scenarios` | every file of `top/scenarios/` but `full`, and every file of `cases/link/` | no |
 | `core-full` | 1,000 slots through `chest_core` at full rate | no |
 | `top-full` | 1,000 slots at the pins, each within 100,000 core cycles at the core input, profile-guided build (`mk/full.mk`) | no |
@@ -170,6 +171,52 @@ built with `--timing`. Figures are in run 13.
 The reset checks of `sim/reset_assertions.sv` are live in every Verilator
 testbench. Icarus has no `bind`, so they are not in `xcheck`, which also
 compiles with `SYNTHESIS` and so runs without the design's assertions.
+
+## Trace ring across an estimator reset
+
+The estimator's soft reset (control bit 8) resets the estimator alone, so a
+capture goes on through it. `make trace-core-reset` runs
+`host/trace_core_reset.py`, which checks what the ring keeps of the slot that
+such a reset cuts short. The cut slot's ring slot must hold the values before
+the cut at their own addresses, and every later slot must start at the base
+of its own ring slot (ring slot × 98,304), so no later slot moves. The
+status and trigger fields must read as they would without the reset. The
+target is in no set, and pytest does not collect the script, because the
+current RTL fails it.
+
+In `tb_host` the soft reset cuts the least-squares stream as the estimator
+would. From the first cycle that `soft_reset[0]` is high nothing more of that
+slot is sent, and the next slot starts on time with `ls_sof`. No other run
+of `tb_host` writes bit 8, so the other host tests see the stream as before.
+The scenario arms an immediate capture with three post-trigger slots, so
+slots 101 to 104 go to ring slots 0 to 3, and writes the reset halfway
+through slot 102. Once the capture has stopped, it reads the trace status and
+trigger, the first and last value of ring slots 0, 2 and 3, values 0 to 3 of
+ring slot 1 and 352 values around the cut, whose position the testbench
+prints. It closes with a line `N passed, N failed` and exits non-zero on a
+failure.
+
+On the RTL of commit `cf14b4e` the cut came after 50,122 values of slot 102,
+48,182 short of a whole slot. The status read `00030405` (stopped, not lost,
+4 slots written, stop position 3) and the trigger `80000065` (slot 101 in
+ring slot 0), both as expected, and ring slot 0 and ring slot 1 up to the cut
+were right. The four reads of the later slots failed, so 13 checks passed and
+4 failed.
+
+| Read | Expected | Read back |
+|---|---|---|
+| ring slot 2, value 0 (word 196,608) | slot 103, value 0 | slot 103, value 48,182 |
+| ring slot 2, value 98,303 (word 294,911) | slot 103, value 98,303 | slot 104, value 48,181 |
+| ring slot 3, value 0 (word 294,912) | slot 104, value 0 | slot 104, value 48,182 |
+| ring slot 3, value 98,303 (word 393,215) | slot 104, value 98,303 | `00000000`, never written |
+
+The trace writer on `sdram_clk` puts only the first word of a capture at
+address 0 and every later word at the next address, while the ring slot and
+the status fields count slot starts. Every slot after the cut therefore lands
+48,182 words early, and the last 48,182 words of ring slot 3 are left as they
+were. With the reset write left out of the same script (`ESTIMATOR_RESET`
+set to 0), the eleven checks of the status and the later slots pass and only
+the check that a cut was seen fails.
 
 ## Coverage
 
