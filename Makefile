@@ -111,19 +111,24 @@ test:
 	test $$failed -eq 0
 
 # A release is built from committed files only. The 1,000-slot run at the
-# pins is the longest part by hours, so it starts first, beside everything
-# else, and the other parts run at a lower priority so that they do not slow
-# it. Every part runs even when another fails.
+# pins is the longest part by hours, so it starts first, and the four seeds
+# start as soon as CI has made the netlist. Both run beside the simulations,
+# which take a lower priority so that they slow neither. Every part runs
+# even when another fails.
 release: clean-tree
 	@failed=""; mkdir -p $(TB); \
 	$(MAKE) --no-print-directory tb-vectors || failed="$$failed vectors"; \
 	( $(MAKE) --no-print-directory top-full > $(TB)/release-top-full.log 2>&1; \
 	  echo $$? > $(TB)/release-top-full.rc ) & \
 	nice -n 10 $(MAKE) --no-print-directory test || failed="$$failed test"; \
-	nice -n 10 $(MAKE) --no-print-directory -k -j4 model $(SIM_LONG_REST) coverage pnr-seeds \
-	  || failed="$$failed long-parts"; \
-	nice -n 10 $(MAKE) --no-print-directory crossings-seeds || failed="$$failed crossings-seeds"; \
-	nice -n 10 $(MAKE) --no-print-directory bit || failed="$$failed bit"; \
+	( $(MAKE) --no-print-directory pnr-seeds > $(TB)/release-pnr-seeds.log 2>&1; \
+	  echo $$? > $(TB)/release-pnr-seeds.rc ) & seeds=$$!; \
+	nice -n 10 $(MAKE) --no-print-directory -k -j4 model $(SIM_LONG_REST) coverage \
+	  || failed="$$failed simulations"; \
+	wait $$seeds; tail -12 $(TB)/release-pnr-seeds.log; \
+	test "$$(cat $(TB)/release-pnr-seeds.rc 2>/dev/null)" = 0 || failed="$$failed pnr-seeds"; \
+	$(MAKE) --no-print-directory crossings-seeds || failed="$$failed crossings-seeds"; \
+	$(MAKE) --no-print-directory bit || failed="$$failed bit"; \
 	echo "release: waiting for top-full, log $(TB)/release-top-full.log"; wait; \
 	tail -20 $(TB)/release-top-full.log; \
 	test "$$(cat $(TB)/release-top-full.rc 2>/dev/null)" = 0 || failed="$$failed top-full"; \
