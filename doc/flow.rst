@@ -73,9 +73,13 @@ HeAP with parallel refinement places every seed we have given it. The static
 placer was quicker on smaller netlists, but on the full design it stalled
 with 17.5 to 18.6 % of the block RAM overlapping on six seeds of seven, and
 router2 stopped converging at about 20,000 overused wires (run 06), so
-``flow/pnr.sh`` uses HeAP and router1. A run that does not finish within
-``PNR_TIMEOUT`` (9,000 s by default) counts as failed. Placement takes about
-15 minutes and routing 70 to 100 minutes a seed on a loaded machine.
+``flow/pnr.sh`` uses HeAP and router1. HeAP spreads the cells to a density
+of at most 0.8 instead of its default 0.9, because at 0.9 router1 still had
+82,000 to 100,000 overused wires after 3,000 s of routing on every seed of
+the RTL of ``cf14b4e`` (run 17). A run that does not finish within
+``PNR_TIMEOUT`` (14,400 s by default) counts as failed. Placement takes about
+15 minutes, and routing took 70 minutes on the one seed of run 15 that
+finished.
 nextpnr routes on one core, so ``pnr-seeds`` runs the four seeds side by
 side, each placing with two threads.
 

@@ -7,9 +7,12 @@ netlist=$1 lpf=$2 seed=$3 out=$4
 # placer stalled with 18.6 % of the block RAM overlapping on five seeds of
 # six, and router2 did not bring the overuse below 20,000 wires, so both are
 # left out (run 06). A run that does not finish in PNR_TIMEOUT seconds fails.
-timeout "${PNR_TIMEOUT:-9000}" nextpnr-ecp5 --85k --package CABGA554 --speed 7 \
+# At HeAP's default density limit of 0.9, router1 still had 82,000 to
+# 100,000 overused wires after 3,000 s on every seed of the RTL of cf14b4e,
+# so cells are spread to a density of 0.8 to leave more wires around them.
+timeout "${PNR_TIMEOUT:-14400}" nextpnr-ecp5 --85k --package CABGA554 --speed 7 \
   --json "$netlist" --lpf "$lpf" --seed "$seed" \
-  --placer heap --parallel-refine --threads 2 --detailed-timing-report \
+  --placer heap --placer-heap-beta 0.8 --parallel-refine --threads 2 --detailed-timing-report \
   --textcfg "$out/proto_top.config" --write "$out/routed.json" \
   --report "$out/report.json" -l "$out/nextpnr.log" >/dev/null
 status=$?
