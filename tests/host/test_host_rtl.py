@@ -65,6 +65,20 @@ class Script:
         return total
 
 
+def run_tb_host(label, lines, out):
+    """tb_host on a stimulus, with the paths of the answers and table writes it leaves."""
+    os.makedirs(out, exist_ok=True)
+    stim, tx, tables = (os.path.join(out, name) for name in ("stim.txt", "tx.txt", "tables.txt"))
+    with open(stim, "w") as text:
+        text.write("\n".join(lines) + "\n")
+    for path in (tx, tables):
+        if os.path.exists(path):
+            os.remove(path)
+    command = [sys.executable, "tests/sim/run_tb.py", "--name", label, "--top", "tb_host",
+               "--plusargs", f"+stim={stim} +tx={tx} +tables={tables}", "--timeout", "1200", *SOURCES]
+    return subprocess.run(command, cwd=ROOT, capture_output=True, text=True), tx, tables
+
+
 def statuses(response):
     return [hf.STATUS[r.status] for r in response.results]
 
@@ -314,20 +328,8 @@ def resets_and_limits(s):
 
 @pytest.fixture(scope="module")
 def run():
-    os.makedirs(OUT, exist_ok=True)
     script, checks = build_script()
-    stim = os.path.join(OUT, "stim.txt")
-    with open(stim, "w") as out:
-        out.write("\n".join(script.lines) + "\n")
-    tx = os.path.join(OUT, "tx.txt")
-    tables = os.path.join(OUT, "tables.txt")
-    for path in (tx, tables):
-        if os.path.exists(path):
-            os.remove(path)
-    command = [sys.executable, "tests/sim/run_tb.py", "--name", "host", "--top", "tb_host",
-               "--plusargs", f"+stim={stim} +tx={tx} +tables={tables}", "--timeout", "1200",
-               *SOURCES]
-    result = subprocess.run(command, cwd=ROOT, capture_output=True, text=True)
+    result, tx, tables = run_tb_host("host", script.lines, OUT)
     print(result.stdout)
     assert result.returncode == 0, result.stdout + result.stderr
     with open(tx) as text:

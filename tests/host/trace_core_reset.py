@@ -3,13 +3,12 @@
 
 import os
 import re
-import subprocess
 import sys
 
 ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
 sys.path.insert(0, os.path.join(ROOT, "tests", "host"))
 import hostframes as hf  # noqa: E402
-from test_host_rtl import RX_CYCLES_PER_SLOT, SOURCES, Script, arm, slot_now, statuses  # noqa: E402
+from test_host_rtl import RX_CYCLES_PER_SLOT, Script, arm, run_tb_host, slot_now, statuses  # noqa: E402
 
 BUILD = os.path.join(ROOT, os.environ.get("TB_DIR", os.path.join("build", "tb")))
 LABEL = "trace_core_reset"
@@ -120,17 +119,8 @@ def judge(plan, responses, cut):
 
 
 def main():
-    out = os.path.join(BUILD, LABEL)
-    os.makedirs(out, exist_ok=True)
     script, plan = build()
-    stim, tx, tables = (os.path.join(out, name) for name in ("stim.txt", "tx.txt", "tables.txt"))
-    with open(stim, "w") as text:
-        text.write("\n".join(script.lines) + "\n")
-    if os.path.exists(tx):
-        os.remove(tx)
-    command = [sys.executable, "tests/sim/run_tb.py", "--name", LABEL, "--top", "tb_host",
-               "--plusargs", f"+stim={stim} +tx={tx} +tables={tables}", "--timeout", "1200", *SOURCES]
-    result = subprocess.run(command, cwd=ROOT, capture_output=True, text=True)
+    result, tx, _ = run_tb_host(LABEL, script.lines, os.path.join(BUILD, LABEL))
     print(result.stdout, end="")
 
     if result.returncode != 0 or not os.path.exists(tx):
