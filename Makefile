@@ -114,7 +114,8 @@ test:
 # pins is the longest part by hours, so it starts first, and the four seeds
 # start as soon as CI has made the netlist. Both run beside the simulations,
 # which take a lower priority so that they slow neither. Every part runs
-# even when another fails.
+# even when another fails, but the bitstream is packed only from a seed that
+# finished, because make bit would place and route a failed seed again.
 release: clean-tree
 	@failed=""; mkdir -p $(TB); \
 	$(MAKE) --no-print-directory tb-vectors || failed="$$failed vectors"; \
@@ -128,7 +129,8 @@ release: clean-tree
 	wait $$seeds; tail -12 $(TB)/release-pnr-seeds.log; \
 	test "$$(cat $(TB)/release-pnr-seeds.rc 2>/dev/null)" = 0 || failed="$$failed pnr-seeds"; \
 	$(MAKE) --no-print-directory crossings-seeds || failed="$$failed crossings-seeds"; \
-	$(MAKE) --no-print-directory bit || failed="$$failed bit"; \
+	if [ -f $(FLOW)/pnr-$(SEED)/last/ok ]; then $(MAKE) --no-print-directory bit || failed="$$failed bit"; \
+	else echo "bit: not packed, seed $(SEED) did not finish place and route"; failed="$$failed bit"; fi; \
 	echo "release: waiting for top-full, log $(TB)/release-top-full.log"; wait; \
 	tail -20 $(TB)/release-top-full.log; \
 	test "$$(cat $(TB)/release-top-full.rc 2>/dev/null)" = 0 || failed="$$failed top-full"; \
