@@ -3,13 +3,14 @@ Floorplan
 
 The prototype has no region constraints. HeAP places the whole design from
 the pin plan and the netlist, with parallel refinement and the committed
-seed, and this page describes where the units land in the release run
-(run 15, seed 2). The tables come from ``flow/floorplan.py``,
-``flow/loop_paths.py`` and ``flow/fanout.py``, which every place-and-route
-run writes into its folder (``floorplan.md``, ``loop_paths.md``,
-``fanout.md``), so another seed can be read the same way.
+seed. ``flow/pnr.sh`` has it spread the cells to a density of 0.8
+(``--placer-heap-beta 0.8``), and this page describes where the units land
+in the release run (run 17, seed 3). The tables come from
+``flow/floorplan.py``, ``flow/loop_paths.py`` and ``flow/fanout.py``, which
+every place-and-route run writes into its folder (``floorplan.md``,
+``loop_paths.md``, ``fanout.md``), so another seed can be read the same way.
 
-.. image:: ../runs/15-release-seeds/placement.png
+.. image:: ../runs/17-release/placement.png
 
 The device is 127 tiles wide and 96 high (the Trellis tile grid). X counts from the left (bank 6 and
 the input link) and Y from the top (banks 0 and 1, SDRAM and the RGMII
@@ -31,80 +32,80 @@ Where the units sit
      - Multipliers (columns)
    * - ``ls_sep``
      - 2,520
-     - 3 to 25
-     - 15 to 60
-     - 8 (4 to 15, rows 22 and 46)
-     - 16 (4 to 58)
+     - 3 to 26
+     - 13 to 66
+     - 8 (4 to 17, rows 22 and 46)
+     - 16 (4 to 96)
    * - beam transforms 0 to 3
      - 5,161 each
-     - 4 to 54
-     - 4 to 66
+     - 3 to 50
+     - 3 to 66
      -
-     - 6 each (5 to 63)
+     - 6 each (4 to 50)
    * - input link
-     - 7,152
-     - 3 to 32
-     - 67 to 92
-     - 2 (19 to 22, row 82)
+     - 7,158
+     - 3 to 39
+     - 66 to 92
+     - 2 (22 to 24, row 82)
      -
    * - delay engine 0
      - 18,411
-     - 19 to 92
-     - 23 to 89
-     - 28 (4 to 73, rows 22, 46, 70)
-     - 16 (9 to 114)
-   * - delay engine 1
-     - 18,412
-     - 31 to 95
-     - 7 to 74
-     - 28 (17 to 84, rows 22 and 46)
-     - 16 (8 to 115)
-   * - trace capture
-     - 937
-     - 54 to 104
-     - 2 to 25
-     - 1 (58, row 22)
-     -
+     - 26 to 89
+     - 14 to 88
+     - 28 (4 to 78, rows 22, 46, 70)
+     - 16 (17 to 114)
    * - SDRAM controller
      - 953
-     - 27 to 97
-     - 2 to 4
+     - 35 to 113
+     - 2 to 5
      -
+     -
+   * - delay engine 1
+     - 18,412
+     - 31 to 93
+     - 6 to 72
+     - 28 (19 to 87, rows 22 and 46)
+     - 16 (32 to 115)
+   * - trace capture
+     - 937
+     - 52 to 116
+     - 2 to 32
+     - 1 (60, row 22)
      -
    * - filters 0 to 3
      - 5,606 to 5,638 each
-     - 59 to 115
+     - 58 to 118
      - 47 to 92
-     - 5 each (33 to 87, rows 70 and 82)
-     - 9 each (18 to 119)
+     - 5 each (28 to 84, rows 70 and 82)
+     - 9 each (9 to 119)
+   * - ``noise_select``
+     - 9,892
+     - 80 to 121
+     - 11 to 59
+     -
+     - 5 (101 to 114)
    * - host port
      - 5,048
-     - 71 to 123
-     - 3 to 24
-     - 8 (105 to 120, row 22)
+     - 80 to 123
+     - 3 to 25
+     - 8 (102 to 118, row 22)
      -
-   * - ``noise_select``
-     - 9,893
-     - 82 to 122
-     - 13 to 57
-     -
-     - 5 (100 to 118)
    * - ``out_format``
-     - 1,393
-     - 106 to 123
-     - 47 to 90
+     - 1,396
+     - 103 to 123
+     - 50 to 86
      -
      -
    * - output link
-     - 1,635
-     - 95 to 124
-     - 14 to 93
+     - 1,632
+     - 105 to 124
+     - 13 to 93
      - 2 (116 to 118, row 82)
      -
    * - clocking
      - 85
-     - 111 to 124
-     - 37 to 80
+     - 93 to 124
+     - 39 to 93
      -
      -
 
@@ -127,10 +128,10 @@ The delay engines hold 56 of the 97 block RAMs (corner turn and tap buffers,
 28 each) and take most of the EBR sites of rows 22, 46 and 70 in the left
 and middle columns. The filters hold their coefficient tables and lane FIFOs
 in 20 more, on rows 70 and 82, and the host port and trace capture use row
-22 under the top edge. The multiplier columns are wide for
-every unit: with 113 of 156 multipliers in use, HeAP takes whatever DSP site
-is free near each product, and a unit's multipliers often end up in two
-rows. The worst ``core_clk`` path of the run (17.27 ns of 20 ns) is in the
+22 under the top edge. The multiplier columns are wide for most units:
+with 113 of 156 multipliers in use, HeAP takes whatever DSP site is free
+near each product, and a unit's multipliers often end up in two or three
+rows. The worst ``core_clk`` path of the run (16.93 ns of 20 ns) is in the
 host command path, not in a product, so these long hops stay inside one
 cycle.
 
@@ -153,28 +154,28 @@ units and the worst arrival at them, against the 20 ns of ``core_clk``.
    * - delay engine 0
      - ``noise_select``
      - 109
-     - 3.99 ns
+     - 3.80 ns
    * - delay engine 1
      - ``noise_select``
      - 109
-     - 2.70 ns
+     - 3.17 ns
    * - ``noise_select``
      - delay engine 0
      - 100
-     - 3.21 ns
+     - 3.03 ns
    * - ``noise_select``
      - delay engine 1
      - 100
-     - 2.62 ns
+     - 2.50 ns
 
-``noise_select`` sits on the right of the engines (centre at X 109, Y 33,
-against X 51 and 61 for the engines), where HeAP pulls it towards the
+``noise_select`` sits on the right of the engines (centre at X 102, Y 31,
+against X 53 and 60 for the engines), where HeAP pulls it towards the
 filters that take its beam selection. The longest of these nets still
 arrives in under 4 ns.
 
-The loop itself has 2,048 core cycles, and the worst loop in the
-simulations is 229 cycles, so the placement of ``noise_select`` does not bear
-on the loop deadline, only on single-cycle timing.
+The loop deadline of 2,048 core cycles is counted in cycles, which the
+placement of ``noise_select`` does not change. Its placement bears only on
+the single-cycle timing of these nets.
 
 Heaviest fan-out
 ----------------
@@ -192,22 +193,22 @@ pipeline state, which gives the nets below.
      - Worst arrival
    * - IFFT enable of each engine (``u_de.u_ifft``)
      - 3,450
-     - 8.15 and 9.20 ns
+     - 11.18 and 9.07 ns
    * - FFT back enable of each engine (``u_de.u_fft``)
      - 3,448
-     - 9.32 and 8.76 ns
+     - 11.12 and 9.97 ns
    * - transform enable of each beam transform
      - 2,215
-     - 8.09 to 11.06 ns
+     - 8.05 to 8.81 ns
    * - enable of each filter
      - 1,112 or 1,113
-     - 5.33 to 6.44 ns
+     - 6.28 to 7.14 ns
    * - ``ls_en``
      - 1,009
-     - 7.28 ns
+     - 7.72 ns
    * - ``en_ifft`` of each engine
      - 414
-     - 6.14 and 6.36 ns
+     - 6.05 and 6.79 ns
 
 The arrival is the worst at any endpoint of the net, from the launching
 flop, against the 20 ns of ``core_clk``.
