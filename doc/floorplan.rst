@@ -169,9 +169,9 @@ units and the worst arrival at them, against the 20 ns of ``core_clk``.
      - 2.50 ns
 
 ``noise_select`` sits on the right of the engines (centre at X 102, Y 31,
-against X 53 and 60 for the engines), where HeAP pulls it towards the
-filters that take its beam selection. The longest of these nets still
-arrives in under 4 ns.
+against X 53 and 60 for the engines), beside the host port and to the
+right of the filters that take its beam selection. The longest of these
+nets still arrives in under 4 ns.
 
 The loop deadline of 2,048 core cycles is counted in cycles, which the
 placement of ``noise_select`` does not change. Its placement bears only on

@@ -53,8 +53,8 @@ Stages
      - ``pnr-<n>/<hash>/``: ``timing.md``, ``placement.png``,
        ``floorplan.md``, ``fanout.md``, ``loop_paths.md``
    * - ``pnr-seeds``
-     - ``pnr`` for the committed seed (``flow/seed``) and seeds 2 to 4,
-       four at a time
+     - ``pnr`` for the committed seed (``flow/seed``) and the other three
+       of seeds 1 to 4, four at a time
      - ``seeds.md``
    * - ``bit``
      - ``ecppack --compress`` of the committed seed's configuration
