@@ -26,7 +26,7 @@ does not pass yet, and the known issues of the README list it.
      - A 32-bit output packer falls behind, because a group is 6,144 samples plus headers in 6,144 cycles and the filters burst two samples a cycle. Nothing upstream could stall, so a held output link or a reset of ``link_tx_clk`` lost samples without a flag.
      - high
      - 64-bit core output, valid and ready with skid buffers through every unit, each unit stopping on its own enable, back-pressure reaching the input FIFO and its credit.
-     - ``make top-credit`` (output credit withheld 200 µs in mid-group) and ``make top-reset-link-tx``, both in CI; ``make core-full`` (1,000 slots through ``chest_core``, passes on the final RTL); ``make top-full`` (1,000 slots at the pins) is open, unfinished at 454 slots, all bit-exact (run 13)
+     - ``make top-credit`` (output credit withheld 200 µs in mid-group) and ``make top-reset-link-tx``, both in CI; ``make core-full`` (1,000 slots through ``chest_core``, passes on the final RTL); ``make top-full`` (1,000 slots at the pins) passes on the release RTL, every slot bit-exact, worst slot 99,071 cycles at the core input (run 17)
    * - R3
      - The band edge leaks a strong path into the noise window about 36 dB below its peak, so a plain average reads 11 to 17 dB high at 30 dB SNR, real weak taps are zeroed and the noise class sticks.
      - medium

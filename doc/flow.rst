@@ -78,8 +78,10 @@ of at most 0.8 instead of its default 0.9, because at 0.9 router1 still had
 82,000 to 100,000 overused wires after 3,000 s of routing on every seed of
 the RTL of ``cf14b4e`` (run 17). A run that does not finish within
 ``PNR_TIMEOUT`` (14,400 s by default) counts as failed. Placement takes about
-15 minutes, and routing took 70 minutes on the one seed of run 15 that
-finished.
+10 minutes and routing two to three hours, most of it in the last 30,000
+overused wires, and the spread between seeds is wide (run 17). The density
+limit did not change the wire length or the router's progress by much, so
+it is not the cause of the slow routing, which we did not find.
 nextpnr routes on one core, so ``pnr-seeds`` runs the four seeds side by
 side, each placing with two threads.
 

@@ -50,86 +50,81 @@ CI stops with a message if one is missing. `make model` needs `rumur`
 
 ## Status
 
-The RTL last changed in commit `544a8dd`, and every figure below names the
-commit or run it came from. The release run on that RTL (run 16) has not
-finished: the 1,000-slot run at the pins and three of the four place-and-route seeds were still
-running at the end of the session, so release 1.0 is not made yet. Place
-and route is in `runs/15-release-seeds`.
+Release 1.0 is the commit tagged `release-1.0`, whose RTL last changed in
+commit `cf14b4e`, and every figure below names the run it came from. Its
+release run (run 17) ran `make release` in a clean clone of `07e7473`, which
+has that RTL: CI, the Murphi models, the model accuracy report, every
+top-level scenario, the four-state run, the netlist runs, coverage,
+`core-full` and the 1,000-slot run at the pins all passed. None of the four
+seeds of that run finished routing, so the seeds were run again with the
+flow of `788f869`, and the committed seed is now seed 3, the first of them
+to finish. The release is made with the timing target of a second seed not
+met (known issue 1) and with the trace ring defect of known issue 4.
 
 | Target | State | Evidence |
 |---|---|---|
-| Bit-exact model within 0.5 dB of floating point at every noise level | met, 40 of 40 points, worst 0.01 dB | `runs/model-accuracy.md`, `make model` again in run 16 |
+| Bit-exact model within 0.5 dB of floating point at every noise level | met, 40 of 40 points, worst 0.01 dB | `runs/model-accuracy.md` (from `make model` in run 17) |
 | Floating-point NMSE within its own limit | met at every point | `runs/model-accuracy.md` |
-| Link protocol model-checked, every known-bad variant caught | met, 2 models and 12 bad variants | `make model`, `doc/link_protocol.rst`, run 16 |
-| RTL bit-exact with the model | met in the unit testbenches, through `chest_core` and at the pins | `make sim-short`, run 16 |
-| Full-size slots pin to pin, bit-exact, with stalls, errors, resets and drifting clocks | met in every top-level and link scenario, 46 of 46 on the final RTL | `make top-scenarios`, runs 12 and 16 |
-| Input link at any forwarded clock phase, with 1 ns of pair skew | met, 0 to 1,750 ps in 250 ps steps, with and without skew | `make top-phase`, run 08 |
-| Each domain reset alone, with a transfer in the first cycle after it | met for every domain; no port takes a transfer in reset (checked in every Verilator run) | run 12 |
-| Trace capture on each trigger kind, read back over the host port | met, every word equal to the model, ten slots at the full stream rate with no lost word; ring wrap shown in the host testbench | run 11 |
-| 1,000 consecutive slots, each within 100,000 core cycles | met through `chest_core` on the final RTL (worst slot 98,306 cycles, loop worst 229); at the pins not finished, 454 of 1,000 slots bit-exact when the session ended | `make core-full`, `make top-full`, runs 13 and 16 |
-| Every clock met on the full device, hold too, on the committed seed and one of three others | not met: the committed seed 2 meets every clock, setup and hold (core_clk 57.90, link_rx_clk 149.45, link_tx_clk 174.00, sdram_clk 156.23, rgmii_rxc 212.13 MHz), but no other seed finished routing | run 15 |
-| Every clock crossing listed, synchronized and bounded in the routed delays | not met: on seed 2, 33 of 34 listed crossings meet their bounds; the status copy of the input link reset level fails | `make crossings`, runs 14 and 15 |
+| Link protocol model-checked, every known-bad variant caught | met, 2 models and 12 bad variants | `make model`, `doc/link_protocol.rst`, run 17 |
+| RTL bit-exact with the model | met in the unit testbenches, through `chest_core` and at the pins | `make sim-short`, run 17 |
+| Full-size slots pin to pin, bit-exact, with stalls, errors, resets and drifting clocks | met in every top-level and link scenario, 46 of 46 on the release RTL | `make top-scenarios`, run 17 |
+| Input link at any forwarded clock phase, with 1 ns of pair skew | met, 0 to 1,750 ps in 250 ps steps, with and without skew, on the release RTL | `make top-scenarios` (run 17), `make top-phase` (run 08) |
+| Each domain reset alone, with a transfer in the first cycle after it | met for every domain; no port takes a transfer in reset (checked in every Verilator run) | runs 12 and 17 |
+| Trace capture on each trigger kind, read back over the host port | met, every word equal to the model, ten slots at the full stream rate with no lost word; ring wrap shown in the host testbench | runs 11 and 17 |
+| Trace ring after a slot that an estimator reset cuts short | not met on the release RTL: later slots land early in the ring (known issue 4); fixed on branch `trace-ring` | `make trace-core-reset` |
+| 1,000 consecutive slots, each within 100,000 core cycles | met through `chest_core` (worst slot 98,306 cycles, loop worst 229) and at the pins: 1,000 of 1,000 slots bit-exact, one every 2.0000 ms, worst slot 99,071 cycles at the core input, loop worst 230 | `make core-full`, `make top-full`, run 17 |
+| Every clock met on the full device, hold too, on the committed seed and one of three others | not met: the committed seed 3 meets every clock, setup and hold (core_clk 59.06, link_rx_clk 153.92, link_tx_clk 185.22, sdram_clk 125.93, rgmii_rxc 210.61 MHz), and seeds 1, 2 and 4 had not finished routing when the record was written (known issue 1) | run 17 |
+| Every clock crossing listed, synchronized and bounded in the routed delays | met on the committed seed 3: 33 of 33 listed crossings synchronized as listed and inside their bounds; not checked on a second seed, since none finished | `flow/crossings.py` on seed 3, run 17 |
 | Every external interface with a timing budget, assumed figures marked | met, smallest margin 0.69 ns (SDRAM read setup) | `doc/io_budgets.rst` |
 | Every port with its pin and I/O standard | met, 108 pins | `make pins`, `doc/pins.rst` |
-| 90 % line coverage | met, 99.0 % of 2,628 line points on the final RTL | `make coverage`, runs 10 and 16 |
-| Netlist smoke test | met, `chest_core` one slot and `proto_top` two slots bit-exact at the pins | `make netlist-smoke netlist-top`, runs 07 and 16 |
-| Four-state run | met, no unknown control output in 202,987 cycles after reset | `make xcheck`, runs 09 and 16 |
-| Bitstream packs | met, packed from seed 2 (1,614,305 bytes), never loaded on a board | `make bit`, run 16 |
-| CI (`make test`) | passes in a fresh clone with an empty HOME in about 14 minutes (commit `c9b2949`) | `.ci/run` |
+| 90 % line coverage | met, 99.1 % of 2,632 line points on the release RTL | `make coverage`, run 17 |
+| Netlist smoke test | met, `chest_core` one slot and `proto_top` two slots bit-exact at the pins | `make netlist-smoke netlist-top`, runs 07 and 17 |
+| Four-state run | met, no unknown control output in 202,987 cycles after reset | `make xcheck`, runs 09 and 17 |
+| Bitstream packs | met, packed from seed 3 (1,618,466 bytes), never loaded on a board | `make bit`, run 17 |
+| CI (`make test`) | passes in a clean clone in about 13 minutes (run 17); `.ci/run` with an empty HOME last timed at 15 min 18 s (commit `a9b8a5e`) | `.ci/run` |
 
 ## Known issues
 
 Each entry is a missed target, a failing or unrun test, a weakness we found,
 or a part not yet built, with its reason.
 
-1. **Timing on the release seeds is not shown.** On the final RTL the
-   committed seed 2 meets every clock, setup and hold (run 15), but seeds 1,
-   3 and 4 were still routing after about 70 minutes of router1 when the
-   session ended, so the committed seed and one of three others are not
-   both met. Routing took 70 to 100 minutes a seed beside the simulations.
-   On the netlist before (`5a05d23`) seeds 1 and 2 missed `link_rx_clk` and
-   seed 2 `sdram_clk`, on the two paths that `544a8dd` fixed.
-2. **The 1,000-slot run at the pins did not finish.** `make top-full` needs
-   about five hours at 115 µs of simulated time a second, after the far-end
-   models and the build were made about twice as fast (run 13). Started on
-   commit `14fe0e2` (RTL of `5a05d23`), it had put out 454 of 1,000 slots,
-   every one bit-exact and one every 2.00000 ms, when the session ended, and
-   a stopped run cannot resume (Verilator does not save a model built with
-   `--timing`). The worst slot time and the output rate are printed only at
-   the end. The RTL changed afterwards in `544a8dd` (input link reset level,
-   trace write skid), which the run does not exercise. The 1,000-slot run
-   through `chest_core` passes on the final RTL (run 16), and a three-slot
-   cut of the same scenario takes 99,071 of the 100,000 core cycles a slot
-   at the core input.
-3. **Out-of-context targets missed** (a third above the clock): the input
+1. **Timing on a second seed is not shown.** The committed seed 3 meets
+   every clock, setup and hold, with `sdram_clk` at 125.93 MHz, 0.06 ns of
+   slack on the path from the response FIFO's write pointer to the first
+   skid of the SDRAM controller (run 17). In three attempts no two seeds of
+   one netlist have both finished routing. In run 15 (RTL of `544a8dd`,
+   HeAP at density 0.9) only seed 2 routed, in 4,216 s. The release's own
+   seeds of run 17 (density 0.9, 9,000 s time-out) all failed. With density
+   0.8 and a four-hour time-out, seed 3 routed in 8,258 s, and seeds 1, 2
+   and 4 were still routing after about 10,700 s, with 1,163, 15,282 and
+   1,922 overused wires left. What holds the seeds back is the slow tail of
+   router1 on this design, in which the last 30,000 overused wires take
+   most of the time. The density limit changed neither the wire length nor
+   the router's progress by much, and we did not find why the tail is so
+   slow here.
+2. **Out-of-context targets missed** (a third above the clock): the input
    link's `link_rx_clk` logic reached 149 to 153 MHz against 167 MHz, and the
    whole `chest_core` placed as one block was estimated at 42 to 50 MHz
-   against 67 MHz. These figures are from the earlier RTL and were not run
-   again. Every other unit met its target alone.
-4. **Static placer dropped.** It stalled with 17.5 to 18.6 % of the block RAM
+   against 67 MHz. These figures are from an earlier RTL. On the RTL of `cf14b4e`, `make ooc UNIT=chest_core` with the static placer was stopped after 50 minutes with 19 % of the block RAM overlapping, as on the full device. Every other unit met its target alone.
+3. **Static placer dropped.** It stalled with 17.5 to 18.6 % of the block RAM
    overlapping on six seeds of seven (runs 05 and 06), and router2 stopped
    converging at about 20,000 overused wires. The flow uses HeAP with
    router1. Our reading is that the placer cannot spread the last block RAMs
    between the few EBR rows, which we did not prove.
-5. **Status copy of the input link reset fails the crossing check.** Since
-   the input link takes its reset as a level without a synchronizer at the
-   clocks (commit `544a8dd`), the copy of that level in register `0002` bit 17
-   reaches its `core_clk` synchronizer through a LUT. A glitch can read as
-   one cycle in reset. The fix is to take the status from the link's own
-   reset synchronizer, a flip-flop that also shows the clock monitor's hold.
-   It was found after the release place and route had started, so the RTL
-   was left as it is. On seed 2 this row fails the crossing check (three pins) and every other
-   row meets its bound.
-6. **Overflow count on a core reset.** A `core_clk` reset while an input block
-   is being checked raises the input link's FIFO overflow counter, although
-   a store held in reset is not an overflow, so the counter also counts such
-   resets (found by the coverage scenario `cov_core_reset_output`, run 10).
-   The RTL was not changed.
-7. **Trace capture across a core reset** is not specified or run: what the
-   ring keeps of a slot cut short by a `core_clk` reset. The other outcomes
-   that the first-cycle reset scenarios showed are now in the interface
-   specification (run 12).
-8. **Where the checks stop short.**
+4. **Trace ring after a slot cut short.** An estimator soft reset (control
+   bit 8) in the middle of a captured slot cuts that slot short, and the
+   trace writer, which counts words from the first word of the capture,
+   then writes every later slot early in the ring (48,182 words early in the
+   check), where the interface specification places each slot at the base of
+   its own ring slot. The status fields and the lost flag do not show it.
+   `make trace-core-reset` fails 4 of its 17 checks on the release RTL
+   (`cf14b4e`) and is in no test set for that reason. A fix that marks the
+   first word of each slot and starts it at its own base, with the
+   interface sentence that states the outcome, is on branch `trace-ring`
+   (commits `84a7cdb` and `5790a38`). There the check passes 17 of 17, and
+   the host suite and the four trace scenarios pass, but the fix came after
+   the release run had started, so it is neither on main nor synthesized.
+5. **Where the checks stop short.**
    - The reset checks bind to RTL module names, so they are not live in the
      netlist runs, and Icarus has no `bind`, so not in the four-state run
      either. The four-state run compiles with `SYNTHESIS` (design assertions
@@ -158,21 +153,24 @@ or a part not yet built, with its reason.
    - Trace trigger values in the scenarios were picked from the model output
      by hand. Ring slots past the stop position and the trace FIFO fill level
      are not checked.
-9. **Noise estimate bias** rises to +2.4 dB at 30 dB SNR, inside its stated
+   - The scenario checks `no_overflow` and `no_misorder` passed whatever
+     happened until `cf14b4e`, so the runs before it did not check the
+     overflow count or the order there.
+6. **Noise estimate bias** rises to +2.4 dB at 30 dB SNR, inside its stated
    bound but from leakage through the rectangular band edges, which also
    keeps every tap of a strong beam above the threshold at high SNR. The
    floating-point NMSE limit is loose at low SNR (+1 dB at -5 dB).
-10. **Resources above the requirements' estimates**, not cut: 56,700 LUTs
-    against 52,000, mostly the delay engines and `noise_select`; the filters
-    take 36 multipliers against 32 (see the multiplier map of the
-    specification).
-11. **SDRAM row address:** the assumed 256 Mb ×32 part has 12 row bits, so
-    `sdram_a[12]` is driven low.
-12. **The later release** (per-beam delay spread in the header and a host-set
-    tap window) is not started.
-13. **Repeated code** found by a search for duplicated lines: the `DP16KD`
+7. **Resources above the requirements' estimates**, not cut: 56,718 LUTs
+   against 52,000, mostly the delay engines and `noise_select`; the filters
+   take 36 multipliers against 32 (see the multiplier map of the
+   specification).
+8. **SDRAM row address:** the assumed 256 Mb ×32 part has 12 row bits, so
+   `sdram_a[12]` is driven low.
+9. **The later release** (per-beam delay spread in the header and a
+    host-set tap window) is not started.
+10. **Repeated code** found by a search for duplicated lines: the `DP16KD`
     netlist model repeats the parameter list of the `PDPW16KD` model, and
     the four-state testbench repeats the host testbench's byte sender.
-14. **Engineering testbenches** of the output link live only under `build/`.
+11. **Engineering testbenches** of the output link live only under `build/`.
     The committed tests of the links are the credit-message unit tests, the
     link loopback, the lane phase testbench and the top-level scenarios.

@@ -2,7 +2,7 @@ Written by `python3 -m model.report`. Do not edit by hand.
 
 # Model accuracy
 
-Run at commit 42415701da7f, 3 slots per point, maximum supported path delay 5.00 us, mean input power 15 dB below full scale.
+Run at commit 07e74735041a, 3 slots per point, maximum supported path delay 5.00 us, mean input power 15 dB below full scale.
 
 ## NMSE
 

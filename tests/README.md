@@ -121,26 +121,35 @@ runs 40 ppm slow unless `+ref_ppm` says otherwise.
 
 ## Results
 
-The RTL last changed in commit `5a05d23` (the link status flags and the clock
-activity reset of the crossing check). Each row names the commit it ran on,
-and the run records have the commands and per-run figures. Speeds are
-Verilator wall-clock figures on one core of a machine shared with other runs.
+The RTL last changed in commit `cf14b4e` (the input link's status copy of
+its domain reset and its overflow count). The release run of commit
+`07e7473`, which has that RTL, ran every row marked run 17. Each row names
+the commit it ran on, and the run records have the commands and per-run
+figures. Speeds are Verilator wall-clock figures on one core of a machine
+shared with other runs.
 
 | Run | Commit | Result | Simulated, wall time |
 |---|---|---|---|
-| `sim-short` (CI) | `e8d48a2` | unit 12 of 12, top-level 7 of 7 | about 12 min for all of CI |
-| `top-scenarios` | `e8d48a2` | 45 of 45 pass, the first-cycle, phase and trace scenarios included (run 12) | 34 min with 4 jobs |
-| `top-phase`, `lanes-phase` | `1597cbc` | 16 of 16 at the pins, 3 × 12,480 lane checks (run 08) | 162 to 458 s a scenario |
-| `trace-top` | `31ea415`, RTL of `afd94c3` | 5 of 5, loop register 229 equals the simulation (run 11) | 54 min for the list |
-| `xcheck` | `7de4d1e` | pass, 202,987 cycles checked, 6,973 register responses known (run 09) | 4.1 ms in 1,453 s |
+| `sim-short` (CI) | `07e7473` | unit 12 of 12, top-level 7 of 7 (run 17) | about 15 min for all of CI |
+| `top-scenarios` | `07e7473` | 46 of 46 pass, the first-cycle, phase and trace scenarios included (run 17) | beside the other release parts |
+| `top-phase`, `lanes-phase` | `1597cbc` | 16 of 16 at the pins, 3 × 12,480 lane checks (run 08); the 16 phase cases ran again in `top-scenarios` of run 17 | 162 to 458 s a scenario |
+| `trace-top` | `07e7473` | the four trace scenarios and the loop register, in `top-scenarios` of run 17 | |
+| `trace-core-reset` | `45ef8c7`, RTL of `cf14b4e` | fails, 13 passed, 4 failed: slots after a cut land early in the ring (below) | |
+| `xcheck` | `07e7473` | pass, 202,987 cycles checked, 6,973 register responses known (run 17) | 3,083 s |
 | `xcheck-planted` | `7de4d1e` | fails as it must | 281 s |
-| `netlist-smoke` | synthesis of RTL `afd94c3` | pass, trace and output bit-exact, loop worst 233 (run 07) | 2 ms in 68 s |
-| `netlist-top` | synthesis of RTL `5a05d23` | pass, two slots bit-exact at the pins (run 07) | 5 ms in 312 s |
+| `netlist-smoke` | `07e7473` | pass, trace and output bit-exact, loop worst 233 (run 17) | 2 ms in 65 s |
+| `netlist-top` | `07e7473` | pass, two slots bit-exact at the pins, loop worst 228 (run 17) | 5 ms in 604 s |
 | `netlist-stub` | synthesis of RTL `afd94c3` | fails as it must, 49,280 of 49,282 words differ | 2 ms in 50 s |
 | `reset-checks` | `1dba39a` | clean run passes, three planted faults stopped (run 12) | |
-| `coverage-check` | `f63f328` | 99.0 %, 2,596 of 2,621 line points (run 10) | |
-| `core-full` | `418c24e` | pass, every slot within 98,306 cycles, loop worst 229 | 2 s in 653 s |
-| `top-full` | `14fe0e2`, RTL of `5a05d23` | not finished: 454 of 1,000 slots out after 2 h 10 min, every one bit-exact, one every 2.00000 ms (run 13) | about 115 µs/s, about 5 hours in all |
+| `coverage-check` | `07e7473` | 99.1 %, 2,607 of 2,632 line points (run 17) | |
+| `core-full` | `07e7473` | pass, every slot within 98,306 cycles, loop worst 229 (run 17) | 2 s in 793 s |
+| `top-full` | `07e7473` | pass, 1,000 of 1,000 slots bit-exact at the pins, one every 2.0000 ms, worst slot 99,071 core cycles at the core input, loop worst 230 (run 17) | 2 s in 16,854 s (4 h 41 min, 119 µs/s) |
+
+The scenario checks `no_overflow` and `no_misorder` passed whatever happened
+until commit `cf14b4e`. They now read the input link's overflow count and
+the order of the output slots. `reset-core` and `cov_core_reset_output`
+expect no overflow, and `cov_core_reset_output` fails on the overflow count
+of the RTL before `cf14b4e` (count 2, run 17).
 
 `clock-centred` failed on a run-time `#0` in the far-end source, which
 Verilator shows only at the next time step with activity, so data edges
@@ -165,7 +174,7 @@ the logic. The far-end source drives its pins from one process, the IDDRX2F
 model judges each sample at the next ECLK edge and the sink reads each bit
 back at the next clock edge, so none adds time steps of its own. The C++ is
 compiled at `-O2` (`TB_CXX_OPT`), the `top-full` binary with a gcc profile.
-A stopped `top-full` cannot resume, because Verilator does not save a model
+In run 17 `top-full` took 4 h 41 min. A stopped `top-full` cannot resume, because Verilator does not save a model
 built with `--timing`. Figures are in run 13.
 
 The reset checks of `sim/reset_assertions.sv` are live in every Verilator
@@ -272,12 +281,12 @@ lines named by their text, and the check fails if that text is not found.
 
 File names in the table are below `rtl/`.
 
-Measured with `make coverage TB_BUILD_JOBS=1 COV_JOBS=3 TB_JOBS=3` in a clean
-export of commit `61c5930`, whose RTL was last changed in `5a05d23`, in
-61 minutes (run 10 has the first measurement and the details). All 63 runs
-passed: 22 of the CI set (`sim-short` now takes `clock-centred` and
-`phase_1250_skew`), 39 release scenarios and link cases and the 2 directed
-tests. The check gives 99.0 %, 2,603 of 2,628 line points.
+Measured by `make release` in a clean clone of commit `07e7473`, whose RTL
+was last changed in `cf14b4e` (run 17). All 63 runs passed: 22 of the CI
+set, 39 release scenarios and link cases and the 2 directed tests. The check
+gives 99.1 %, 2,607 of 2,632 line points. The four line points more than before
+are in `link/ingress_deframe.sv`, whose overflow count changed in
+`cf14b4e`.
 
 | File | Line points | Hit | Excluded | Coverage |
 |---|---|---|---|---|
@@ -324,7 +333,7 @@ tests. The check gives 99.0 %, 2,603 of 2,628 line points.
 | `link/egress_store_ram.sv` | 0 | 0 | 0 | no line points |
 | `link/ingress_block_fifo.sv` | 2 | 2 | 0 | 100.0 % |
 | `link/ingress_clock_monitor.sv` | 22 | 22 | 0 | 100.0 % |
-| `link/ingress_deframe.sv` | 109 | 107 | 0 | 98.2 % |
+| `link/ingress_deframe.sv` | 113 | 111 | 0 | 98.2 % |
 | `link/ingress_lane.sv` | 106 | 106 | 0 | 100.0 % |
 | `link/ingress_train.sv` | 96 | 93 | 0 | 96.9 % |
 | `link/link_rx.sv` | 29 | 29 | 0 | 100.0 % |
@@ -332,7 +341,7 @@ tests. The check gives 99.0 %, 2,603 of 2,628 line points.
 | `link/slot_assembler.sv` | 55 | 55 | 0 | 100.0 % |
 | `top/clock_reset.sv` | 26 | 26 | 0 | 100.0 % |
 | `top/proto_top.sv` | 31 | 31 | 0 | 100.0 % |
-| all | 2628 | 2603 | 41 | 99.0 % |
+| all | 2632 | 2607 | 41 | 99.1 % |
 
 ### Lines left unhit
 
@@ -346,7 +355,7 @@ Each line below has its condition and why no run reaches it.
 | `host/host_cmd.sv` | 400-402 | Time-out of an SDRAM answer after its request was taken. The SDRAM reset of `host_directed` lands while a request waits to be taken (lines 375-378), and the window between a request being taken and its answer is a few cycles a word. |
 | `link/egress_framer.sv` | 290-292 | A restart of the output store while a block is on the line. No `core_clk` reset of `reset-core`, `reset_core_first` or `cov_core_reset_output` came during a block. |
 | `link/egress_framer.sv` | 307-309 | The far end names a new epoch while the sender is running between blocks and its own epoch has not expired. No run of the set produces this order, `far_end_reset_mid_slot` and the credit-loss cases included. |
-| `link/ingress_deframe.sv` | 201-202 | A block that passes its CRC with the wrong sequence number. The far-end source model never skips a whole block, and its faults show as CRC or frame pattern errors. |
+| `link/ingress_deframe.sv` | 208-209 | A block that passes its CRC with the wrong sequence number. The far-end source model never skips a whole block, and its faults show as CRC or frame pattern errors. |
 | `link/ingress_train.sv` | 153-155 | Training that found both edges on every lane but fails the final check at the chosen taps. Every run, the 15 phase cases included, passes that check. |
 
 ### The check failing
