@@ -57,9 +57,10 @@ has that RTL: CI, the Murphi models, the model accuracy report, every
 top-level scenario, the four-state run, the netlist runs, coverage,
 `core-full` and the 1,000-slot run at the pins all passed. None of the four
 seeds of that run finished routing, so the seeds were run again with the
-flow of `788f869`, and the committed seed is now seed 3, the first of them
-to finish. The release is made with the timing target of a second seed not
-met (known issue 1) and with the trace ring defect of known issue 4.
+flow of `788f869`. Seeds 3 and 1 finished and meet every clock and every
+crossing, and the committed seed is now seed 3, the first of them to
+finish. The release is made with two seeds that route too slowly (known
+issue 1) and with the trace ring defect of known issue 4.
 
 | Target | State | Evidence |
 |---|---|---|
@@ -73,8 +74,8 @@ met (known issue 1) and with the trace ring defect of known issue 4.
 | Trace capture on each trigger kind, read back over the host port | met, every word equal to the model, ten slots at the full stream rate with no lost word; ring wrap shown in the host testbench | runs 11 and 17 |
 | Trace ring after a slot that an estimator reset cuts short | not met on the release RTL: later slots land early in the ring (known issue 4); fixed on branch `trace-ring` | `make trace-core-reset` |
 | 1,000 consecutive slots, each within 100,000 core cycles | met through `chest_core` (worst slot 98,306 cycles, loop worst 229) and at the pins: 1,000 of 1,000 slots bit-exact, one every 2.0000 ms, worst slot 99,071 cycles at the core input, loop worst 230 | `make core-full`, `make top-full`, run 17 |
-| Every clock met on the full device, hold too, on the committed seed and one of three others | not met: the committed seed 3 meets every clock, setup and hold (core_clk 59.06, link_rx_clk 153.92, link_tx_clk 185.22, sdram_clk 125.93, rgmii_rxc 210.61 MHz), and seeds 1, 2 and 4 had not finished routing when the record was written (known issue 1) | run 17 |
-| Every clock crossing listed, synchronized and bounded in the routed delays | met on the committed seed 3: 33 of 33 listed crossings synchronized as listed and inside their bounds; not checked on a second seed, since none finished | `flow/crossings.py` on seed 3, run 17 |
+| Every clock met on the full device, hold too, on the committed seed and one of three others | met: the committed seed 3 (core_clk 59.06, link_rx_clk 153.92, link_tx_clk 185.22, sdram_clk 125.93, rgmii_rxc 210.61 MHz) and seed 1 (55.15, 149.90, 176.09, 139.31, 206.53 MHz) meet every clock, setup and hold; seeds 2 and 4 did not finish (known issue 1) | `make pnr-seeds`, run 17 |
+| Every clock crossing listed, synchronized and bounded in the routed delays | met on seeds 3 and 1: every crossing listed, synchronized as listed and inside its bound (33 rows) | `make crossings-seeds`, run 17 |
 | Every external interface with a timing budget, assumed figures marked | met, smallest margin 0.69 ns (SDRAM read setup) | `doc/io_budgets.rst` |
 | Every port with its pin and I/O standard | met, 108 pins | `make pins`, `doc/pins.rst` |
 | 90 % line coverage | met, 99.1 % of 2,632 line points on the release RTL | `make coverage`, run 17 |
@@ -88,20 +89,19 @@ met (known issue 1) and with the trace ring defect of known issue 4.
 Each entry is a missed target, a failing or unrun test, a weakness we found,
 or a part not yet built, with its reason.
 
-1. **Timing on a second seed is not shown.** The committed seed 3 meets
-   every clock, setup and hold, with `sdram_clk` at 125.93 MHz, 0.06 ns of
-   slack on the path from the response FIFO's write pointer to the first
-   skid of the SDRAM controller (run 17). In three attempts no two seeds of
-   one netlist have both finished routing. In run 15 (RTL of `544a8dd`,
-   HeAP at density 0.9) only seed 2 routed, in 4,216 s. The release's own
-   seeds of run 17 (density 0.9, 9,000 s time-out) all failed. With density
-   0.8 and a four-hour time-out, seed 3 routed in 8,258 s, and seeds 1, 2
-   and 4 were still routing after about 10,700 s, with 1,163, 15,282 and
-   1,922 overused wires left. What holds the seeds back is the slow tail of
-   router1 on this design, in which the last 30,000 overused wires take
-   most of the time. The density limit changed neither the wire length nor
-   the router's progress by much, and we did not find why the tail is so
-   slow here.
+1. **Two seeds of four route too slowly.** With HeAP at density 0.8 and a
+   four-hour time-out, seeds 3 and 1 routed in 8,258 s and 10,753 s and
+   meet every clock, but seeds 2 and 4 were still routing after about
+   11,000 s, with 10,538 and 2,186 overused wires left (run 17). The
+   release's own seeds at density 0.9 and 9,000 s all failed, and in run 15
+   only one seed of four finished, so a seed costs two to three hours and
+   some seeds more than four. What holds them back is the slow tail of
+   router1 on this design, in which the last 30,000 overused wires take most
+   of the time. The density limit changed neither the wire length nor the
+   router's progress by much, and we did not find why the tail is so slow
+   here. The committed seed 3 keeps only 0.06 ns on `sdram_clk` (response
+   FIFO write pointer to the first skid of the SDRAM controller), where
+   seed 1 keeps 0.82 ns.
 2. **Out-of-context targets missed** (a third above the clock): the input
    link's `link_rx_clk` logic reached 149 to 153 MHz against 167 MHz, and the
    whole `chest_core` placed as one block was estimated at 42 to 50 MHz

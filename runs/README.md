@@ -22,4 +22,4 @@ excerpts, and for place and route the placement picture. The tools' full output 
 | 14-crossings | crossing check on run 05 seed 2, the `5a05d23` seeds 1 and 2, and run 15 seed 2 | run 05: two rows fail, fixed in `5a05d23`; run 15: the status copy of the input link reset level fails, 33 of 34 rows met |
 | 15-release-seeds | final RTL `544a8dd`, HeAP seeds 2, 1, 3, 4 | committed seed 2 meets every clock, setup and hold; seeds 1, 3, 4 did not finish routing |
 | 16-release | release run of the final RTL | every simulation part passes but `top-full` (unfinished); timing and crossings not met for want of a second seed; bitstream packs |
-| 17-release | `make release` on `07e7473` (RTL of `cf14b4e`), then `make pnr-seeds` with HeAP density 0.8 on `788f869` | every simulation part passes, `top-full` 1,000 of 1,000 slots bit-exact; committed seed 3 meets every clock and every crossing, no second seed finished; bitstream packs |
+| 17-release | `make release` on `07e7473` (RTL of `cf14b4e`), then `make pnr-seeds` with HeAP density 0.8 on `788f869` | every simulation part passes, `top-full` 1,000 of 1,000 slots bit-exact; committed seed 3 and seed 1 meet every clock and every crossing, seeds 2 and 4 unfinished after 11,000 s; bitstream packs |

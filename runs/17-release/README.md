@@ -23,8 +23,9 @@ beside CI and then the other parts at a lower priority.
 | netlist runs | `make netlist-fft netlist-smoke netlist-top` | `07e7473`, synthesis stage `44a6f799b84547f6` | all pass: the `DP16KD` model 8 checks, three transforms, `chest_core` one slot bit-exact (8 checks), `proto_top` two slots bit-exact at the pins (5 checks, loop worst 228) | 65 s and 604 s runs |
 | line coverage | `make coverage` | `07e7473` | 99.1 % of 2,632 line points, 25 unhit, 41 excluded, 63 of 63 runs counted, passes the 90 % limit | |
 | four seeds, HeAP at density 0.9 | `make pnr-seeds` | `07e7473` | failed: no seed finished routing (below) | seeds 1 to 3 stopped at 03:01, seed 4 timed out at 9,000 s |
-| four seeds, HeAP at density 0.8 | `make pnr-seeds` in a clean clone with its own `build/` | `788f869` | seed 3 meets every clock, setup and hold; seeds 1, 2 and 4 still routing at about 10,700 s when this record was written | seed 3 in 9,582 s |
-| crossings | `python3 flow/crossings.py <seed 3 run>` | `788f869`, seed 3 | 33 of 33 rows listed, synchronized as listed and inside their bounds, 0 failures; `crossings-seeds` not run, since it needs a second routed seed | about 1 min |
+| four seeds, HeAP at density 0.8 | `make pnr-seeds` in a clean clone with its own `build/` | `788f869` | seeds 3 and 1 meet every clock, setup and hold; seeds 2 and 4 still routing at about 11,000 s | seed 3 in 9,582 s, seed 1 in 11,875 s |
+| seeds table | `python3 flow/timing.py --seeds 3 1 2 4 --committed 3` | `788f869` | seed 3 met (worst setup slack 0.06 ns), seed 1 met (0.82 ns), no hold violation; seeds 2 and 4 counted as not finished | |
+| crossings | `make crossings-seeds SEED=3` | `788f869`, seeds 3 and 1 | both seeds pass: every crossing listed, synchronized as listed and inside its bound, 33 of 33 rows | about 1 min a seed |
 | bitstream | `make bit SEED=3` | `788f869`, seed 3 | packs, 1,618,466 bytes, after `flow/timing.py` passed on the seed | 2 s |
 
 The overflow fix was shown to matter with the scenario check that now reads
@@ -66,10 +67,10 @@ RTL (the same stage key, `44a6f799b84547f6`).
 
 | Seed | HeAP s | Wire length | Overused wires at 3,000 s of routing | End |
 |---|---|---|---|---|
-| 1 | 554 | 713,749 | 83,413 | still routing, 1,163 left at 10,687 s |
-| 2 | 579 | 700,312 | 97,028 | still routing, 15,282 left at 10,651 s |
+| 1 | 554 | 713,749 | 83,413 | routed at 10,753 s, stage done in 11,875 s |
+| 2 | 579 | 700,312 | 97,028 | still routing, 10,538 left at 10,921 s |
 | 3 | 587 | 692,713 | 81,079 | routed at 8,259 s, stage done in 9,582 s |
-| 4 | 425 | 702,083 | 84,524 | still routing, 1,922 left at 10,812 s |
+| 4 | 425 | 702,083 | 84,524 | still routing, 2,186 left at 11,077 s |
 
 The wire lengths are within 1 % of the same seeds at density 0.9 (seed 3
 gave 694,639 there), and the overuse fell at about the same rate, so the
@@ -78,18 +79,18 @@ its time on the last 30,000 overused wires, and the seeds differ by hours
 there. We did not find what makes this design's routing converge so
 slowly.
 
-Seed 3 meets every clock, setup and hold, read by `flow/timing.py` from the
-post-route timing report:
+Seeds 3 and 1 meet every clock, setup and hold, read by `flow/timing.py`
+from the post-route timing report:
 
-| Clock (target MHz) | Run 15 seed 2 | Run 17 seed 3 (committed) |
-|---|---|---|
-| core_clk (50) | 57.90 | 59.06 |
-| link_rx_clk (125) | 149.45 | 153.92 |
-| link_tx_clk (125) | 174.00 | 185.22 |
-| sdram_clk (125) | 156.23 | 125.93 |
-| rgmii_rxc (125) | 212.13 | 210.61 |
-| ref_clk (25) | 264.41 | 290.28 |
-| hold violations | 0 | 0 |
+| Clock (target MHz) | Run 15 seed 2 | Run 17 seed 3 (committed) | Run 17 seed 1 |
+|---|---|---|---|
+| core_clk (50) | 57.90 | 59.06 | 55.15 |
+| link_rx_clk (125) | 149.45 | 153.92 | 149.90 |
+| link_tx_clk (125) | 174.00 | 185.22 | 176.09 |
+| sdram_clk (125) | 156.23 | 125.93 | 139.31 |
+| rgmii_rxc (125) | 212.13 | 210.61 | 206.53 |
+| ref_clk (25) | 264.41 | 290.28 | 278.01 |
+| hold violations | 0 | 0 | 0 |
 
 Worst path of each clock on seed 3:
 
@@ -104,24 +105,28 @@ Worst path of each clock on seed 3:
 `sdram_clk` keeps 0.06 ns. Its worst path is the same kind as in run 15
 (6.40 ns there), from the Gray write pointer of the response FIFO to the
 skid's spare register, and only the placement differs.
-No reset path is among the worst paths of any clock.
+No reset path is among the worst paths of any clock. On seed 1 the worst
+`core_clk` path is the same register read (18.13 ns) and the worst
+`sdram_clk` path starts at the response FIFO's synchronized read pointer
+(7.18 ns).
 
 Since seed 3 finished first and seed 2 was still far from done,
 `flow/seed` now names seed 3 (commit `2472165`). The placement picture
 below and `doc/floorplan.rst` are from this run.
 
-The crossing check passes on seed 3 with the list of `cf14b4e`, in which
+The crossing check passes on seeds 3 and 1 with the list of `cf14b4e`, in which
 the status copy of the input link reset now comes from the link's own reset
 flip-flop and belongs to the row of the domain resets for the status
 register (2.33 ns against 20 ns). The routed figures of every row are in
-the check's output of the run (`crossings.md`), with the retrain request the
-tightest at 5.69 of 8.00 ns.
+the check's output of each run (`crossings.md`), with the retrain request
+the tightest at 5.69 ns on seed 3 and 6.07 ns on seed 1, of 8.00 ns.
 
 ## Not met or not run
 
-- No second seed finished, so the timing target of the committed seed and
-  one other is not met, and `crossings-seeds` did not run. Seeds 1, 2 and 4
-  were still routing when the session's work had to be committed.
+- Seeds 2 and 4 were still routing, after about 11,000 s, when the record
+  was written, so the flow did not route every seed it was given within the
+  time, and they count as not finished. The timing target itself, the
+  committed seed and one other, is met by seeds 3 and 1.
 - The release's own `pnr-seeds`, `crossings-seeds` and `bit` failed for the
   want of a routed seed, and `make release` ended with `failed: long-parts
   crossings-seeds bit`. Every other part passed.
