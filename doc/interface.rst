@@ -37,6 +37,44 @@ then layer, then rank. Each word holds ranks ``2i`` (bits 31:0) and ``2i+1``
 (bits 63:32), so one subcarrier is 16 words. A slot that was dropped ends
 after its last complete group with the drop flag set in its trailer.
 
+In release 2 each layer header has four words. The first two are those
+above, and the third and fourth carry the delay-spread figure of each rank
+and the tap window that the group used. A group is then 16 header words and
+3,072 data words, and a slot fills 387 output link blocks instead of 386.
+The ID register tells the host which header it receives.
+
+.. list-table:: Third and fourth layer header words (release 2)
+   :header-rows: 1
+
+   * - Word
+     - Bits
+     - Field
+   * - third
+     - 63:62
+     - zero
+   * -
+     - 61:56
+     - window start
+   * -
+     - 55:0
+     - figures of ranks 0 to 3, rank ``r`` in bits ``14r+13:14r``
+   * - fourth
+     - 63
+     - data mode
+   * -
+     - 62:56
+     - window length, 1 to 64
+   * -
+     - 55:0
+     - figures of ranks 4 to 7, rank ``r`` in bits ``14(r-4)+13:14(r-4)``
+
+A figure is the RMS delay spread of the beam's kept taps inside the window,
+unsigned with 9 fractional bits, in taps of 130.2 ns, so one LSB is 0.254 ns
+and the largest figure is 16,128 (31.5 taps). ``3FFF`` marks a beam with no
+kept tap inside the window. For example, a figure of ``0072`` (114) is 0.223
+taps or 29.0 ns. The figures are in rank order, so they follow the beam
+indices of the first word.
+
 Input link
 ----------
 
@@ -316,8 +354,9 @@ should read the status or trace status before it resends such a write.
    * - ``00``
      - ok, all n words done
    * - ``01``
-     - refused: a table write while the estimator runs, or an SDRAM command
-       while a trace capture is armed, running or being flushed
+     - refused: a table write while the estimator runs, an SDRAM command
+       while a trace capture is armed, running or being flushed, or a tap
+       window write with a length of 0 or above 64
    * - ``02``
      - address: no such register, a read of a table window, a write of a
        read-only register, or an address past the end of its space
@@ -389,7 +428,7 @@ written value. Counters and status fields change on their own between reads.
    * - ``0000``
      - ID
      - read
-     - ``43480001``
+     - ``43480001``, and ``43480002`` in release 2
    * - ``0001``
      - control
      - read, write
@@ -409,6 +448,11 @@ written value. Counters and status fields change on their own between reads.
      - noise bounds 0 to 2
      - read, write
      - 31:0. Reset values 556, 5,296 and 35,805.
+   * - ``0007``
+     - tap window (release 2)
+     - read, write
+     - 5:0 start, 0 to 63. 14:8 length, 1 to 64. 16 data mode. Reset value
+       ``0000403A`` (start 58, length 64, mode off).
    * - ``0008`` to ``000C``
      - saturation counts
      - read
@@ -502,6 +546,18 @@ bits and wrap. All of them are cleared only by the board reset. The pair
 registers at ``0040`` to ``0050`` hold the settings that training found and
 are valid while bit 0 of ``0010`` (aligned) is set.
 
+The tap window decides which taps count towards the delay-spread figures,
+and with the data mode set also which taps go on to the filters. Tap ``x``
+lies inside the window when ``(x - start) mod 64`` is below the length, so a
+window may wrap past tap 63. The reset window holds every tap and wraps
+between the noise window and the earliest paths, where it splits no path.
+With the data mode clear the output samples are those of release 1.0 for any
+window. A write with a length of 0 or above 64 is refused with status
+``01``, leaves the register unchanged and is not counted. Release 1.x has no
+register at ``0007`` and answers status ``02``. For example, writing
+``0001173C`` sets start 60, length 23 and the data mode, which keeps taps 60
+to 63 and 0 to 18.
+
 A write of control bit 17 raises the retrain request to the input link and
 holds it until the link acknowledges. Status bit 22 is set from that write
 until the acknowledge has fallen again, and a bit 17 written while it is set
@@ -587,6 +643,17 @@ gives the outcome, or says that the order is free.
        old and some new bounds. The threshold and noise class that a group
        used are in its layer header. Write them while stopped for a clean
        change.
+   * - tap window (release 2)
+     - a write while the estimator runs
+     - each group takes the window present at its threshold step in
+       ``noise_select``, so a write applies from the next group whose step
+       follows it. Start, length and mode change in one write, so no group
+       uses half a window, and both delay engines and the layer header of a
+       group use the same one. The header shows the window of each group.
+   * - tap window (release 2)
+     - a write with a length of 0 or above 64
+     - refused (status ``01``). The register and the window in use stay as
+       they were, and a later read returns the old value.
    * - pilot and filter tables
      - a table write, a slot in flight
      - refused (status ``01``) while ``run`` is set or a slot is still in

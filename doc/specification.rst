@@ -697,3 +697,382 @@ block has been placed on its own in the same way, but not yet routed. After
 placement nextpnr estimates 50 MHz, below the 67 MHz aim, although every unit
 meets it alone (``delay_engine`` 96.9 MHz, ``noise_select`` 86.9 MHz). The
 failing paths therefore run between units, and they are not yet identified.
+
+Release 2: tap window and delay spread
+--------------------------------------
+
+Release 2 lets the host set a window on the 64 taps and adds a delay-spread
+figure for every selected beam to the layer header. The engines sum three
+moments of the kept taps inside the window while they read the tap buffer
+for the transform back, and a serial unit in each engine turns them into the
+figure over the following group period, without ever holding the engine.
+``delay_engine``, ``noise_select``, ``out_format``, the register map and the
+layer header change, and every other unit stays as it is. The sections above
+hold for release 2 except where this section says otherwise, and with the
+window's data mode off the output data words are those of release 1.0 bit for
+bit, whatever the window.
+
+Tap window
+~~~~~~~~~~
+
+The host writes the window start (0 to 63), its length (1 to 64) and a data
+mode bit in one register, so a group never sees half a window. The register,
+its reset value and the refused write are in the interface specification.
+The offset of tap ``x`` is ``d(x) = (x - start) mod 64``, and tap ``x`` is
+inside the window when ``d(x) < length``. The window wraps at 64, so it can
+take in the early paths together with the band-edge leakage of a path at
+0 µs, which wraps round to the top taps.
+
+Tap ``x`` is kept when ``pwr(x) >= T``, as in release 1.0. The figure always
+uses the kept taps inside the window. With the data mode off, every kept tap
+goes to the transform back, exactly as in release 1.0. With the data mode on,
+a kept tap goes to the transform back only if it is also inside the window,
+and every other tap is zeroed. The noise estimate and the beam selection do
+not change. The window sums are still taken over the fixed noise window
+before the threshold, and the vector powers over all 64 taps.
+
+The reset window is start 58 (``WINDOW_START_RESET``), the first tap after
+the noise window, and length 64 (``WINDOW_LENGTH_RESET``), with the mode off.
+It holds every tap, and its wrap falls in the gap between the noise window
+and the earliest paths. This matters because a path at 0 µs leaks into taps
+63 and 1 at -10.5 dB and into taps 62 and 2 at -13.4 dB, and these pass the
+threshold at every SNR of the channel set. With start 0 the leakage at tap 63
+would sit at offset 63, and taps 63, 0 and 1 at powers 9, 100 and 9 would read
+16.70 taps for a channel with no spread. With start 58 the same taps sit at
+offsets 5, 6 and 7 and read 0.39 taps. A host that fits a window to its
+channels should start it in a gap, about two taps before the first main lobe,
+and end it about two taps after the last one, because the main lobe of a path
+is 1.33 taps wide on each side.
+
+``noise_select`` takes the window register at the threshold step of each
+group, as it takes ``thr_factor`` and the class bounds, and sends it to both
+engines in the ``thr`` record and to the filters and ``out_format`` in the
+``info`` record (the filters ignore it). Both engines and the layer header of
+a group therefore use one window, and a write applies from the next group
+whose threshold step follows it.
+
+In the engine a 6-bit offset counter runs beside the tap address of the
+transform back. It starts each vector at ``(0 - start) mod 64``, and the
+inside test ``d < length`` is registered one cycle ahead of the threshold
+compare, so the data mode adds one AND gate to the compare.
+
+Cutting taps with the data mode also cuts the band-edge leakage that every
+path spreads over all 64 taps at -10 to -34 dB, because 48 pilots are padded
+to 64. With windows fitted to the channels of the set (two taps either side
+of the delay span), the mode gains 0.1 to 2.6 dB of NMSE at -5 dB SNR and
+loses at 10 dB and above. At 30 dB SNR the float NMSE with the mode on is
+-14.5 dB (``single``) to -19.9 dB (``long``), against -30.0 to -34.9 dB with
+it off, so the release 1.0 float limit does not apply with the mode on. The
+accuracy report gives every point.
+
+Moments
+~~~~~~~
+
+For each selected vector the engine sums, over the kept taps inside the
+window, in the pass that reads the tap buffer for the transform back::
+
+    M0 = sum of pwr(x)
+    M1 = sum of pwr(x) * d(x)
+    M2 = sum of pwr(x) * d(x)^2
+
+The sums are unsigned and exact. ``pwr`` is below 2^32 and there are 64
+taps, so ``M0`` fits ``MOMENT0_W`` = 38 bits. With ``d`` at most 63, and
+63 × 64 and 3,969 × 64 below 2^12 and 2^18, ``M1`` fits ``MOMENT1_W`` = 44
+bits and ``M2`` fits ``MOMENT2_W`` = 50 bits. Note that ``d`` wraps from 63
+to 0 inside a vector whenever the start is not 0, so a running-sum form of
+the products must follow the wrap. The products may be built by running sums
+over the tap order or on free multipliers, whichever the synthesis count
+shows cheaper, because any form that gives the exact sums gives the same
+figure.
+
+Figure
+~~~~~~
+
+The figure is the RMS delay spread of the kept taps inside the window, in
+taps of 1/(64 × 120 kHz) = 130.2 ns::
+
+    figure = sqrt(V)        V = (M2 * M0 - M1^2) / M0^2
+
+It is an unsigned word of ``SPREAD_W`` = 14 bits with ``SPREAD_FRAC`` = 9
+fractional bits, so one LSB is 1/512 tap (0.254 ns). The largest figure is
+31.5 taps (two equal taps at offsets 0 and 63), code 16,128, so the word
+never saturates. Code 16,383 (``SPREAD_NONE``) is reserved for a beam with
+``M0`` = 0, which is a beam with no kept tap of non-zero power inside the
+window.
+
+The bit-exact model and the RTL compute the figure with the integer steps
+below, with ``K`` = ``SPREAD_MEAN_FRAC`` = 12. Every division rounds down,
+every quantity is unsigned, and ``M0`` = 0 gives ``SPREAD_NONE`` without the
+steps::
+
+    Q = floor(M1 * 2^K / M0)            R = M1 * 2^K - Q * M0
+    f = Q mod 2^K
+    if f < 2^(K-1):   c = floor(Q / 2^K),       b = f
+    else:             c = floor(Q / 2^K) + 1,   b = 2^K - f - (1 if R > 0 else 0)
+    S = M2 - 2 * c * M1 + c^2 * M0
+    A = floor(S * 2^(2K) / M0)
+    W = A - b^2
+    s = floor(sqrt(W))
+    F = floor((s + 2^(K - SPREAD_FRAC - 1)) / 2^(K - SPREAD_FRAC))
+
+``Q`` is the mean offset with 12 fractional bits, ``c`` the nearest whole
+offset and ``b`` the distance from ``c`` to the mean, rounded down to 12
+fractional bits. ``S`` is the second moment about ``c``, which is the sum of
+``pwr * (d - c)^2`` and exact. ``W`` is the variance with 24 fractional bits,
+``s`` its root with 12, and ``F`` rounds ``s`` to nearest at 9 fractional
+bits, with a half rounded up.
+
+.. list-table:: Widths of the figure steps
+   :header-rows: 1
+
+   * - Quantity
+     - Range
+     - Bits
+   * - ``Q``
+     - 0 to 63 × 2^12
+     - 18
+   * - ``R``
+     - below ``M0``
+     - 38
+   * - ``c``
+     - 0 to 63
+     - 6
+   * - ``b``
+     - 0 to 2,048
+     - 12
+   * - ``S``
+     - below ``M0`` × 992.5, so below 2^48
+     - 48
+   * - ``A``, ``W``
+     - below 992.5 × 2^24
+     - 34
+   * - ``s``
+     - 0 to 129,024
+     - 17
+   * - ``F``
+     - 0 to 16,128, or 16,383
+     - 14
+
+``W`` is never negative, because ``A`` is above ``(V + (mean - c)^2) × 2^24
+- 1`` and ``b^2`` is at most ``(mean - c)^2 × 2^24``.
+
+We measure about the nearest offset because the plain form
+``floor(M2 × 2^18 / M0) - floor(M1 × 2^9 / M0)^2`` loses up to
+``2 × mean × 2^-9`` taps² through the floor of the mean. Taps 62 and 63 at
+powers 1,096 and 61 then read 0.539 taps for a true 0.223. About the nearest
+offset the floor of ``b`` costs at most ``2 |mean - c| × 2^-12`` taps², and
+taps on whole offsets with that mean have a variance of at least
+``|mean - c| (1 - |mean - c|)``, so the cost stays small against ``V`` even
+when ``V`` is small. From either side the root then errs by less than
+2^-12 tap, the floor of the root by less than 2^-12, and the last rounding by
+at most 2^-10. The figure is therefore within 0.75 LSB of the exact RMS
+spread of the same kept taps, inside the 2 LSB that release 2 asks of it.
+The model's tests and the accuracy report check the 2 LSB limit, and the
+largest distance seen is 0.61 LSB in a random search and 0.57 LSB over the
+channel set.
+
+.. list-table:: Worked figures (window start 0 and length 64 unless given)
+   :header-rows: 1
+
+   * - Kept taps (tap: power)
+     - ``M0``, ``M1``, ``M2``
+     - ``Q``, ``R``, ``c``, ``b``
+     - ``S``, ``A``, ``W``
+     - ``s``, ``F``
+   * - 62: 1,096, 63: 61
+     - 1,157, 71,795, 4,455,133
+     - 254,167, 1,101, 62, 215
+     - 61, 884,537, 838,312
+     - 915, 114 (0.223 taps)
+   * - the same, reset window
+     - 1,157, 4,689, 19,061
+     - 16,599, 1,101, 4, 215
+     - 61, 884,537, 838,312
+     - 915, 114
+   * - 63: 9, 0: 100, 1: 9
+     - 118, 576, 35,730
+     - 19,994, 4, 5, 485
+     - 32,920, 4,680,558,904, 4,680,323,679
+     - 68,412, 8,552 (16.70 taps)
+   * - the same, reset window
+     - 118, 708, 4,266
+     - 24,576, 0, 6, 0
+     - 18, 2,559,236, 2,559,236
+     - 1,599, 200 (0.39 taps)
+   * - 0: 7, 63: 7
+     - 14, 441, 27,783
+     - 129,024, 0, 32, 2,048
+     - 13,895, 16,651,386,880, 16,647,192,576
+     - 129,024, 16,128 (31.5 taps)
+   * - 62: 1,000, 2: 1,000, 10: 5,000, start 60, length 10
+     - 2,000, 8,000, 40,000
+     - 16,384, 0, 4, 0
+     - 8,000, 67,108,864, 67,108,864
+     - 8,192, 1,024 (2.0 taps)
+
+In the last case tap 10 lies outside the window and is left out. A single
+kept tap gives 0 at any offset and any power, and a beam with no kept tap
+inside the window gives 16,383.
+
+Figure unit and timing
+~~~~~~~~~~~~~~~~~~~~~~
+
+When the last tap of a selected vector has passed the compare, the engine
+puts the vector's moments (132 bits) with its layer, rank, group and slot
+(25 bits) into a queue of ``SPREAD_QUEUE`` = 16 entries. One serial divide
+and root unit per engine takes the entries in order and sends one ``spread``
+record per entry to ``out_format``. The unit runs whether or not the engine's
+enable is high and never holds it, because that single enable also stops the
+corner turn and the IFFT, and the input has only 928 cycles of slack a slot.
+Each entry takes ``SPREAD_CYCLES`` = 78 cycles, the reserved case included,
+in the schedule below.
+
+.. list-table:: Cycles of one figure
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+   * - take the entry and test ``M0`` = 0
+     - 1
+   * - ``Q``, restoring division, one quotient bit a cycle
+     - 18
+   * - ``S = M2 - c (M1 + r)`` with ``r = M1 - c M0``, one bit of ``c`` a cycle
+     - 6
+   * - ``A``, restoring division (``b^2`` is formed meanwhile)
+     - 34
+   * - ``W = A - b^2``
+     - 1
+   * - ``s``, restoring square root, one root bit a cycle
+     - 17
+   * - rounding to ``F`` and the ``spread`` record
+     - 1
+   * - total
+     - 78
+
+The remainder after the six integer bits of ``Q`` is ``M1 - floor(M1/M0) M0``,
+which gives ``r`` directly when ``c`` is rounded down and ``r`` minus ``M0``
+when ``c`` is rounded up. A group of 16 selected vectors takes 1,248 cycles of
+the unit, a fifth of the 6,144-cycle group period.
+
+We measure the latency of a group's last figure from the cycle in which the
+moments of its last selected vector enter the queue to the cycle in which
+that vector's ``spread`` record transfers to ``out_format``. The transform
+back pushes an entry every 64 cycles, and the unit takes 78, so once it has
+started on a group it is never idle until the group is done. Its last record
+then comes 16 × 78 - 15 × 64 = 288 cycles after the last push. After an
+output stall the transform back of the next group can follow at once, because
+its bank and threshold are already waiting, but the one after that needs
+another IFFT of 4,096 cycles. At most two passes therefore run back to back,
+and the second group's last record comes 32 × 78 - 31 × 64 = 512 cycles after
+its last push, with at most six entries waiting in the queue. Stalls inside a
+pass only spread the pushes out while the unit keeps running. ``delay_engine``
+asserts in simulation that the latency never exceeds ``SPREAD_LIMIT`` = 640
+cycles (``spread_deadline``) and that a push never finds the queue full
+(``spread_queue_room``), and it keeps the worst latency in ``worst_spread``
+for the testbench. The limit leaves room for a unit of up to 82 cycles a
+figure. ``model/spread_timing.py`` repeats these figures from the package
+values.
+
+Figures in out_format
+~~~~~~~~~~~~~~~~~~~~~
+
+An engine sends the records of a group in the order of its transform back,
+which takes the selected vectors by ascending vector index, so the eight
+ranks of its lower layer come first and then the eight of its upper layer.
+``out_format`` keeps one figure FIFO per engine of ``FIGURE_FIFO`` = 33
+records and fills the third and fourth header words of layers 0 and 1 from
+FIFO 0, and of layers 2 and 3 from FIFO 1, in the order they arrive.
+``out_format`` starts a group only when both FIFOs hold the 16 records of
+that group, beside the info record and the first word of all four filter
+streams, and a group that it discards still takes its 32 records off the
+FIFOs. It asserts in simulation that each record it takes carries the group
+and slot of the info record, and that a record never finds its FIFO full
+(``figure_room``).
+
+The depth holds every record that can be in flight between an engine and
+``out_format`` under an output stall. Say the output is held while
+``out_format`` waits to send group ``g``. The filters hold ``g`` and ``g+1``
+in their two banks, so the engine can finish the transform back of both, and
+it can finish the first vector of ``g+2`` before its ``dd`` FIFO fills,
+because the transform back emits the first vector only while it reads the
+second. That is two groups and a beam, 2 × 16 + 1 = 33 records an engine.
+
+The wait for the figures costs the filters only part of their slack. A filter
+starts a group only with a full bank, so the last figure of a group comes at
+most 288 cycles, or 512 cycles after a stall, after the last push of the
+transform back, and the filters' first words come after that push too. While
+``out_format`` waits, each filter fills its 32-word ``ff_fifo`` and stops, so
+a group of a filter takes at most 4,288 + 512 = 4,800 cycles, inside the
+group period of 6,144 cycles and its slack of 1,856. No engine ever waits on
+the headers of the group it is sending, because the figures of group ``g``
+need only the filter bank that group ``g-2`` frees.
+
+Header, streams and ports
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each layer header grows from two words to four. The first two are those of
+release 1.0, and the third and fourth carry the eight figures in rank order
+(112 bits), the window start, the length and the data mode bit of the group.
+The bit layout is in the interface specification.
+
+A group is then 16 header words and 3,072 data words, 3,088 words of 64 bits
+in a group period of 6,144 cycles and 0.26 % more than release 1.0. A slot is
+1 + 16 × 3,088 + 1 = 49,410 words of 64 bits, or 98,820 words of 32 bits on
+the output link. That fills 387 blocks of 256 payload words, where
+386 blocks hold only 98,816, against 385.02 blocks and thus 386 in release
+1.0. The 387 blocks of 258 words take 798.8 µs of the 2 ms slot on the line.
+
+.. list-table:: Stream changes of release 2
+   :header-rows: 1
+
+   * - Stream
+     - From, to
+     - Payload
+     - Order
+   * - ``thr`` (one per engine)
+     - ``noise_select``, ``delay_engine``
+     - release 1.0 fields and ``window[13:0]``
+     - one per group
+   * - ``info``
+     - ``noise_select``, ``freq_filter`` and ``out_format``
+     - release 1.0 fields and ``window[13:0]``
+     - one per group
+   * - ``spread`` (one per engine)
+     - ``delay_engine``, ``out_format``
+     - ``layer[1:0]``, ``rank[2:0]``, ``group[3:0]``, ``slot[15:0]``, ``figure[13:0]``
+     - ascending vector index, 16 per group
+
+The ``window`` field holds the start in bits 5:0, the length (1 to 64) in
+bits 12:6 and the data mode in bit 13.
+
+.. list-table:: New ports of release 2
+   :header-rows: 1
+
+   * - Unit
+     - Port
+     - Use
+   * - ``chest_core``, ``noise_select``
+     - ``window_start[5:0]``, ``window_length[6:0]``, ``window_mode``
+     - host register, sampled at each group's threshold step, may change while the estimator runs
+   * - ``delay_engine``
+     - ``spread_valid``, ``spread_ready``, ``spread_layer``, ``spread_rank``, ``spread_group``, ``spread_slot``, ``spread_figure``
+     - ``spread`` stream
+   * - ``out_format``
+     - the two ``spread`` streams
+     - figure FIFOs
+
+The figure cannot saturate, so no saturation count is added. The serial unit
+needs no multiplier (``b^2`` may take a free one), and the multiplier map
+changes only if the moment products are put on free multipliers. The ID
+register reads ``43480002`` in release 2, so the host can tell which header
+format it receives.
+
+Release 2 checks
+~~~~~~~~~~~~~~~~
+
+The window, the data mode and the figure are in both models, and the model
+tests and the accuracy report run on them (see the model note). Release 2 RTL
+has not been written, so the figure unit test against the model, the latency
+and queue assertions, the top-level runs with a path at 0 µs and with a
+wrapped non-default window, and the per-unit synthesis against release 1.0
+have not been run.

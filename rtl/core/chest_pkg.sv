@@ -62,4 +62,21 @@ package chest_pkg;
   localparam logic [15:0] TYPE_GROUP_HEAD = 16'h5A02;
   localparam logic [15:0] TYPE_SLOT_TRAIL = 16'h5A03;
 
+  // tap window register at reset (release 2)
+  localparam int WINDOW_START_RESET = 58;
+  localparam int WINDOW_LENGTH_RESET = 64;
+
+  // delay-spread figure (release 2)
+  localparam int MOMENT0_W = 38;
+  localparam int MOMENT1_W = 44;
+  localparam int MOMENT2_W = 50;
+  localparam int SPREAD_MEAN_FRAC = 12;
+  localparam int SPREAD_W = 14;
+  localparam int SPREAD_FRAC = 9;
+  localparam int SPREAD_NONE = 16383;
+  localparam int SPREAD_QUEUE = 16;
+  localparam int SPREAD_CYCLES = 78;
+  localparam int SPREAD_LIMIT = 640;
+  localparam int FIGURE_FIFO = 33;
+
 endpackage
