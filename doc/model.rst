@@ -12,9 +12,10 @@ comes from ``rtl/core/chest_pkg.sv``, which ``model/params.py`` reads. A
 Each step of the bit-exact model is a plain function on int64 arrays
 (``least_squares``, ``transform``, ``beam_transform``, ``delay_taps``,
 ``tap_power``, ``vector_sums``, ``noise_select``, ``clean_taps``,
-``frequency_filter``, ``slot_header``, ``layer_header``, ``data_words``,
-``slot_trailer``), so a unit testbench can feed one step the integers its RTL
-unit sees and compare word for word. ``run_slot`` chains them for a whole slot.
+``spread_moments``, ``spread_figure``, ``frequency_filter``, ``slot_header``,
+``layer_header``, ``data_words``, ``slot_trailer``), so a unit testbench can
+feed one step the integers its RTL unit sees and compare word for word.
+``run_slot`` chains them for a whole slot.
 
 Channel set
 -----------
@@ -250,6 +251,40 @@ The model counts a saturation event for each I or Q value that a ``sat`` or
 filter input clamp to ``TWIN_W`` belongs to the filter stage. The noise and
 threshold clamps belong to no stage and are not counted.
 
+Tap window and delay spread
+---------------------------
+
+Both models carry the tap window and the delay-spread figure of release 2,
+whose integer steps are in the specification. ``bitexact.Window`` holds the
+start, length and data mode of the register. It refuses a length of 0 or
+above 64 with ``WindowRefused``, ``Window.reset(P)`` gives the reset window
+(start 58, length 64, mode off), and ``register`` and ``from_register``
+convert to and from the register word.
+
+``run_slot`` of either model takes ``tap_window``, which is one window for
+the slot or a list of 16, one a group, as a host write between two threshold
+steps gives. The bit-exact ``run_slot`` also takes ``release``, 1 for the
+two-word layer headers of release 1.0 (the default) and 2 for four words.
+The figures are computed in every case, and each group of the result carries
+``tap_window``, ``selected_power`` (layer, rank and tap), ``moments`` and
+``spread`` (layer and rank). The data words change with the window only when
+its data mode is set.
+
+``spread_moments`` gives ``M0``, ``M1`` and ``M2`` of the kept taps inside a
+window, and ``spread_steps`` returns every step of the figure by name
+(``mean``, ``remainder``, ``centre``, ``distance``, ``central``,
+``quotient``, ``variance``, ``root``, ``figure`` for ``Q``, ``R``, ``c``,
+``b``, ``S``, ``A``, ``W``, ``s`` and ``F``), so a testbench of the figure
+unit can compare each register of the RTL. ``floating.spread`` is the float
+figure of float taps, NaN for a beam with no kept tap, and
+``floating.moment_spread`` the exact figure of integer moments, against which
+the bit-exact figure is held to 2 LSB.
+
+``model/spread_timing.py`` repeats the schedule figures of the specification
+from the package values: a last figure 288 cycles after the last push of a
+group, 512 cycles after two transform backs in a row, at most six entries
+waiting in the queue, and 33 records an engine in ``out_format``.
+
 Limits in the report
 --------------------
 
@@ -291,6 +326,16 @@ hold every group of a dropped slot, because the units process them. With
 ``--small`` only ``config.txt``, ``pilots.hex``, ``coef.hex``, ``input.hex``
 and ``output.hex`` are written. Three full slots take about 5 s.
 
+``--release 2`` writes the files of release 2 for the window given by
+``--window START,LENGTH,MODE`` (the reset window by default), and
+``--window`` without it is refused. The layer headers in ``output.hex`` then
+have four words, ``config.txt`` gains the lines ``release``,
+``window_start``, ``window_length``, ``window_mode`` and ``window_register``
+(the register word in decimal, which the host script writes at ``0007``),
+``thr.txt`` gains the columns ``start length mode``, and ``spread.txt`` is
+added. Without ``--release 2`` every file is that of release 1.0, byte for
+byte.
+
 .. list-table:: Files
    :header-rows: 1
 
@@ -314,6 +359,8 @@ and ``output.hex`` are written. Three full slots take about 5 s.
      - ``slot group layer rank pilot I Q``, transform back points 0 to 47
    * - ``ff.txt``
      - ``slot group layer subcarrier rank I Q``
+   * - ``spread.txt`` (release 2)
+     - ``slot group layer rank M0 M1 M2 figure``
    * - ``output.hex``
      - every output word of 16 hex digits, in order
 

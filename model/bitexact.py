@@ -1,5 +1,8 @@
 """Bit-exact model of chest_core, one function per step, complex values as (re, im) int64 pairs."""
 
+import math
+from dataclasses import dataclass
+
 import numpy as np
 
 from . import params as params_module
@@ -175,12 +178,104 @@ def vector_sums(power, P):
     return power.sum(axis=-1), window.sum(axis=-1)
 
 
-def clean_taps(taps, power, threshold, P, counts):
-    """Zero taps below the threshold and transform back, points 0..47."""
+def clean_taps(taps, power, threshold, P, counts, inside=None):
+    """Zero taps below the threshold, and outside the window if given, and transform back."""
     keep = power >= threshold
+    if inside is not None:
+        keep = keep & inside
     cleaned = (np.where(keep, taps[0], 0), np.where(keep, taps[1], 0))
     back = transform(cleaned, P.FFT_SHIFT, False, P, counts, "fft")
     return back[0][..., :P.PILOTS_PER_GROUP], back[1][..., :P.PILOTS_PER_GROUP]
+
+
+# tap window and delay spread (release 2)
+
+_TAPS = params_module.read_package()["N_TAP"]
+
+
+class WindowRefused(ValueError):
+    pass
+
+
+@dataclass(frozen=True)
+class Window:
+    """Host tap window: first tap, number of taps and the data mode bit."""
+    start: int
+    length: int
+    mode: int = 0
+
+    def __post_init__(self):
+        if not 0 <= self.start < _TAPS or self.mode not in (0, 1):
+            raise ValueError(f"no such window {self}")
+        if not 1 <= self.length <= _TAPS:
+            raise WindowRefused(f"window length {self.length} is refused")
+
+    @classmethod
+    def reset(cls, P):
+        return cls(P.WINDOW_START_RESET, P.WINDOW_LENGTH_RESET, 0)
+
+    @classmethod
+    def from_register(cls, word):
+        return cls(word & 0x3F, (word >> 8) & 0x7F, (word >> 16) & 1)
+
+    def register(self):
+        return self.start | (self.length << 8) | (self.mode << 16)
+
+
+def window_offsets(start, P):
+    return (np.arange(P.N_TAP) - start) % P.N_TAP
+
+
+def window_inside(window, P):
+    return window_offsets(window.start, P) < window.length
+
+
+def spread_moments(power, threshold, window, P):
+    """M0, M1 and M2 over the taps at or above the threshold inside the window, per vector."""
+    offset = window_offsets(window.start, P)
+    kept = np.where((power >= threshold) & (offset < window.length), power, 0)
+    return kept.sum(axis=-1), (kept * offset).sum(axis=-1), (kept * offset ** 2).sum(axis=-1)
+
+
+def spread_steps(m0, m1, m2, P):
+    """Every integer step of the figure of one beam, named as in the specification."""
+    m0, m1, m2 = int(m0), int(m1), int(m2)
+    if m0 == 0:
+        return dict(figure=P.SPREAD_NONE)
+    frac = P.SPREAD_MEAN_FRAC
+    half = 1 << (frac - 1)
+
+    # mean with frac fraction bits, then the nearest offset c and |mean - c|
+    mean = (m1 << frac) // m0
+    remainder = (m1 << frac) - mean * m0
+    fraction = mean & ((1 << frac) - 1)
+    if fraction < half:
+        centre, distance = mean >> frac, fraction
+    else:
+        centre = (mean >> frac) + 1
+        distance = (1 << frac) - fraction - (remainder != 0)
+
+    # second moment about c, its quotient by M0, and the variance
+    central = m2 - 2 * centre * m1 + centre * centre * m0
+    quotient = (central << 2 * frac) // m0
+    variance = quotient - distance * distance
+
+    root = math.isqrt(variance)
+    shift = frac - P.SPREAD_FRAC
+    figure = (root + (1 << (shift - 1))) >> shift
+    return dict(mean=mean, remainder=remainder, centre=centre, distance=distance,
+                central=central, quotient=quotient, variance=variance, root=root, figure=figure)
+
+
+def spread_figure(m0, m1, m2, P):
+    return spread_steps(m0, m1, m2, P)["figure"]
+
+
+def spread_figures(moments, P):
+    """Figures of arrays of moments of any shape."""
+    m0, m1, m2 = (np.asarray(m, dtype=np.int64) for m in moments)
+    flat = [spread_figure(a, b, c, P) for a, b, c in zip(m0.ravel(), m1.ravel(), m2.ravel())]
+    return np.array(flat, dtype=np.int64).reshape(m0.shape)
 
 
 # noise estimate, threshold, class and selection
@@ -259,12 +354,21 @@ def slot_header(slot, P):
     return (P.TYPE_SLOT_HEAD << 48) | ((slot & 0xFFFF) << 32)
 
 
-def layer_header(group, layer, noise_class_value, beams, noise, threshold_value, P):
+def layer_header(group, layer, noise_class_value, beams, noise, threshold_value, P,
+                 figures=None, window=None):
+    """Two words, or with the figures and window of release 2 four."""
     indices = sum(int(beam) << (5 * rank) for rank, beam in enumerate(beams))
     first = ((P.TYPE_GROUP_HEAD << 48) | (group << 44) | (layer << 42)
              | (noise_class_value << 40) | indices)
     second = ((noise & 0xFFFFFFFF) << 32) | (threshold_value & 0xFFFFFFFF)
-    return [first, second]
+    if figures is None:
+        return [first, second]
+    half = P.N_SEL // 2
+    low, high = (sum(int(figure) << (P.SPREAD_W * rank) for rank, figure in enumerate(part))
+                 for part in (figures[:half], figures[half:]))
+    third = (window.start << 56) | low
+    fourth = (window.mode << 63) | (window.length << 56) | high
+    return [first, second, third, fourth]
 
 
 def slot_trailer(slot, dropped, groups_sent, P):
@@ -290,8 +394,28 @@ def first_dropped_group(drop_from_sample, P):
     return min(drop_from_sample // samples_per_group, P.N_GROUP)
 
 
-def run_slot(samples, pilots, coef, thr_factor, bounds, P, slot=0, drop_from_sample=None):
-    """One slot of input (re, im) of shape (3072, 32) -> every stage and the output words."""
+def group_windows(tap_window, P):
+    """One window for every group: the reset window, a single window or a list of them."""
+    if tap_window is None:
+        tap_window = Window.reset(P)
+    if isinstance(tap_window, Window):
+        return [tap_window] * P.N_GROUP
+    if len(tap_window) != P.N_GROUP:
+        raise ValueError(f"{len(tap_window)} windows for {P.N_GROUP} groups")
+    return list(tap_window)
+
+
+def run_slot(samples, pilots, coef, thr_factor, bounds, P, slot=0, drop_from_sample=None,
+             tap_window=None, release=1):
+    """One slot of input (re, im) of shape (3072, 32) -> every stage and the output words.
+
+    tap_window is the window in force at each group's threshold step. release 1
+    writes the two-word layer headers of release 1.0, and release 2 the four
+    words with the figures and the window.
+    """
+    if release not in (1, 2):
+        raise ValueError(f"no release {release}")
+    windows = group_windows(tap_window, P)
     counts = new_counts()
     ls = least_squares(samples, pilots, P, counts)
     bx = [beam_transform(ls, layer, P, counts) for layer in range(P.N_LAYER)]
@@ -312,23 +436,32 @@ def run_slot(samples, pilots, coef, thr_factor, bounds, P, slot=0, drop_from_sam
         noise, threshold_value, group_class, beams = noise_select(
             vector_power, window, thr_factor, bounds, P)
 
+        group_window = windows[group]
+        inside = window_inside(group_window, P) if group_window.mode else None
+        selected = np.stack([power[layer, beams[layer]] for layer in range(P.N_LAYER)])
+        moments = spread_moments(selected, threshold_value, group_window, P)
+        figures = spread_figures(moments, P)
+
         cleaned, filtered = [], []
         for layer in range(P.N_LAYER):
             chosen = beams[layer]
             back = clean_taps((taps[0][layer, chosen], taps[1][layer, chosen]),
-                              power[layer, chosen], threshold_value, P, counts)
+                              power[layer, chosen], threshold_value, P, counts, inside)
             cleaned.append(back)
             filtered.append(frequency_filter(back, layer, group_class, coef, P, counts))
 
         groups.append(dict(power=vector_power, window=window, noise=noise,
                            threshold=threshold_value, noise_class=group_class,
                            beams=beams, cleaned=cleaned, filtered=filtered,
-                           tap_peak=int(max(np.abs(taps[0]).max(), np.abs(taps[1]).max()))))
+                           tap_peak=int(max(np.abs(taps[0]).max(), np.abs(taps[1]).max())),
+                           tap_window=group_window, selected_power=selected,
+                           moments=moments, spread=figures))
 
         if group < first_drop:
             for layer in range(P.N_LAYER):
+                header = dict(figures=figures[layer], window=group_window) if release == 2 else {}
                 words += layer_header(group, layer, group_class, beams[layer], noise,
-                                      threshold_value, P)
+                                      threshold_value, P, **header)
             words += data_words(filtered).tolist()
 
     dropped = first_drop < P.N_GROUP

@@ -72,6 +72,19 @@ def channel(paths, gains, layer_sines, P):
     return response
 
 
+def beam_path_power(paths, gains, layer_sines, P):
+    """Power of every path in every beam, (layer, beam, path), before the layer normalization."""
+    antennas = np.arange(P.N_ANT)
+    power = np.zeros((len(layer_sines), P.N_BEAM, len(paths)))
+    for layer, centre in enumerate(layer_sines):
+        if centre is None:
+            continue
+        sines = centre + np.array([path.sine_offset for path in paths])
+        beams = np.fft.fft(np.exp(1j * np.pi * np.outer(sines, antennas)), axis=-1)
+        power[layer] = (np.abs(gains[layer][:, None] * beams) ** 2).T
+    return power
+
+
 @dataclass
 class Slot:
     samples: tuple
@@ -79,6 +92,8 @@ class Slot:
     truth: np.ndarray
     noise_tap_power: float
     clipped: int
+    path_taps: np.ndarray = None
+    beam_path_power: np.ndarray = None
 
 
 def output_gain(P):
@@ -135,7 +150,9 @@ def make_slot(profile, snr_db, seed, P, pilots, paths=None, layer_sines=LAYER_SI
     truth_ls = signal_amplitude * response * (magnitude / 2.0 ** P.LS_SHIFT)[:, None, None]
     truth = np.fft.fft(truth_ls, axis=1) * output_gain(P)
     return Slot(samples=samples, pilots=pilots, truth=np.transpose(truth, (0, 2, 1)),
-                noise_tap_power=noise_tap_power(noise_power, P), clipped=clipped)
+                noise_tap_power=noise_tap_power(noise_power, P), clipped=clipped,
+                path_taps=np.array([path.delay for path in paths]) / TAP_SPACING,
+                beam_path_power=beam_path_power(paths, gains, layer_sines, P))
 
 
 def slot_seed(profile, snr_db, slot, base=2026):

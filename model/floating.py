@@ -1,8 +1,11 @@
 """Floating-point model of chest_core: the bit-exact steps without rounding or saturation."""
 
+import math
+from fractions import Fraction
+
 import numpy as np
 
-from .bitexact import filter_positions, filter_address
+from .bitexact import filter_positions, filter_address, group_windows, window_inside, window_offsets
 
 
 def scale(shift_word, points):
@@ -30,9 +33,30 @@ def vector_sums(power, P):
     return power.sum(axis=-1), power[..., P.NW_START:P.NW_START + P.NW_LEN].sum(axis=-1)
 
 
-def clean_taps(taps, power, threshold, P):
-    back = np.fft.fft(np.where(power >= threshold, taps, 0), axis=-1) * scale(P.FFT_SHIFT, P.N_TAP)
+def clean_taps(taps, power, threshold, P, inside=None):
+    keep = power >= threshold
+    if inside is not None:
+        keep = keep & inside
+    back = np.fft.fft(np.where(keep, taps, 0), axis=-1) * scale(P.FFT_SHIFT, P.N_TAP)
     return back[..., :P.PILOTS_PER_GROUP]
+
+
+def spread(power, threshold, window, P):
+    """RMS delay spread in taps of the kept taps inside the window, NaN where none is kept."""
+    offset = window_offsets(window.start, P)
+    kept = np.where((power >= threshold) & (offset < window.length), power, 0.0)
+    total = kept.sum(axis=-1)
+    with np.errstate(invalid="ignore", divide="ignore"):
+        mean = (kept * offset).sum(axis=-1) / total
+        variance = (kept * (offset - mean[..., None]) ** 2).sum(axis=-1) / total
+    return np.sqrt(variance)
+
+
+def moment_spread(m0, m1, m2):
+    """The same figure from integer moments, exact up to the final square root."""
+    if m0 == 0:
+        return float("nan")
+    return math.sqrt(Fraction(int(m2) * int(m0) - int(m1) ** 2, int(m0) ** 2))
 
 
 def noise_estimate(windows, P):
@@ -62,8 +86,9 @@ def frequency_filter(cleaned, layer, noise_class_value, coef, P):
     return ((weights * picked).sum(axis=-1) * gain).T
 
 
-def run_slot(samples, pilots, coef, thr_factor, bounds, P):
+def run_slot(samples, pilots, coef, thr_factor, bounds, P, tap_window=None):
     """samples complex (3072, 32), pilots complex (3072,), coef complex (1152,)."""
+    windows = group_windows(tap_window, P)
     ls = least_squares(samples, pilots, P)
     bx = [beam_transform(ls, layer, P) for layer in range(P.N_LAYER)]
     groups = []
@@ -79,12 +104,18 @@ def run_slot(samples, pilots, coef, thr_factor, bounds, P):
         group_class = noise_class(noise, bounds)
         beams = np.array([select_beams(vector_power[layer], P) for layer in range(P.N_LAYER)])
 
+        group_window = windows[group]
+        inside = window_inside(group_window, P) if group_window.mode else None
+        selected = np.stack([power[layer, beams[layer]] for layer in range(P.N_LAYER)])
+
         filtered = []
         for layer in range(P.N_LAYER):
             chosen = beams[layer]
-            back = clean_taps(taps[layer, chosen], power[layer, chosen], threshold_value, P)
+            back = clean_taps(taps[layer, chosen], power[layer, chosen], threshold_value, P, inside)
             filtered.append(frequency_filter(back, layer, group_class, coef, P))
         groups.append(dict(power=vector_power, window=window, noise=noise,
                            threshold=threshold_value, noise_class=group_class,
-                           beams=beams, filtered=filtered))
+                           beams=beams, filtered=filtered, tap_window=group_window,
+                           selected_power=selected,
+                           spread=spread(selected, threshold_value, group_window, P)))
     return dict(ls=ls, bx=bx, groups=groups)

@@ -48,22 +48,28 @@ def write(args):
     config = dict(slots=args.slots, profile=args.profile, snr=args.snr, seed=args.seed,
                   thr_factor=thr_factor, bound0=bounds[0], bound1=bounds[1], bound2=bounds[2],
                   drop_slot=args.drop_slot, drop_from_sample=args.drop_from_sample)
+    tap_window = args.window or bitexact.Window.reset(P)
+    if args.release == 2:
+        config.update(release=2, window_start=tap_window.start, window_length=tap_window.length,
+                      window_mode=tap_window.mode, window_register=tap_window.register())
     (out / "config.txt").write_text("".join(f"{name} {value}\n" for name, value in config.items()))
     (out / "pilots.hex").write_text(_hex_lines(_words32(*pilots), 8))
     mask = (1 << P.COEF_W) - 1
     (out / "coef.hex").write_text(_hex_lines(((coef[1] & mask) << P.COEF_W) | (coef[0] & mask), 9))
 
-    files = {name: [] for name in ("input", "ls", "bx", "vec", "thr", "dd", "ff", "output")}
+    files = {name: [] for name in ("input", "ls", "bx", "vec", "thr", "dd", "ff", "spread",
+                                   "output")}
     for slot, samples in enumerate(make_slots(args, P, pilots)):
         drop_from = args.drop_from_sample if slot == args.drop_slot else None
         result = bitexact.run_slot(samples, pilots, coef, thr_factor, bounds, P,
-                                   slot=slot, drop_from_sample=drop_from)
+                                   slot=slot, drop_from_sample=drop_from,
+                                   tap_window=tap_window, release=args.release)
         files["input"].append(_hex_lines(_words32(*samples), 8))
         files["output"].append(_hex_lines(result["words"], 16))
         if args.small:
             continue
         files["ls"].append(_hex_lines(_words32(*result["ls"]), 8))
-        stage_rows(files, slot, result, P)
+        stage_rows(files, slot, result, P, args.release)
 
     for name, parts in files.items():
         suffix = "hex" if name in ("input", "ls", "output") else "txt"
@@ -72,7 +78,7 @@ def write(args):
     return out
 
 
-def stage_rows(files, slot, result, P):
+def stage_rows(files, slot, result, P, release=1):
     pilot, beam = np.meshgrid(np.arange(P.N_SC // P.N_LAYER), np.arange(P.N_BEAM), indexing="ij")
     for layer, (re, im) in enumerate(result["bx"]):
         files["bx"].append(_rows([np.full(pilot.size, slot), np.full(pilot.size, layer),
@@ -83,8 +89,15 @@ def stage_rows(files, slot, result, P):
         files["vec"].append(_rows([np.full(layer.size, slot), np.full(layer.size, group),
                                    layer, beam, info["power"], info["window"]]))
         masks = " ".join(f"{bitexact.beam_mask(beams):08x}" for beams in info["beams"])
+        window = ""
+        if release == 2:
+            tap_window = info["tap_window"]
+            window = f" {tap_window.start} {tap_window.length} {tap_window.mode}"
+            owner, rank = np.meshgrid(np.arange(P.N_LAYER), np.arange(P.N_SEL), indexing="ij")
+            files["spread"].append(_rows([np.full(owner.size, slot), np.full(owner.size, group),
+                                          owner, rank, *info["moments"], info["spread"]]))
         files["thr"].append(f"{slot} {group} {info['noise']} {info['threshold']} "
-                            f"{info['noise_class']} {masks}\n")
+                            f"{info['noise_class']} {masks}{window}\n")
         for layer in range(P.N_LAYER):
             rank, pilot_index = np.meshgrid(np.arange(P.N_SEL), np.arange(P.PILOTS_PER_GROUP),
                                             indexing="ij")
@@ -98,6 +111,15 @@ def stage_rows(files, slot, result, P):
                                       np.full(rank.size, layer), subcarrier, rank, re, im]))
 
 
+def window_option(text):
+    """START,LENGTH,MODE as the host writes them, for example 60,30,0."""
+    try:
+        start, length, mode = (int(part) for part in text.split(","))
+        return bitexact.Window(start, length, mode)
+    except ValueError as error:
+        raise argparse.ArgumentTypeError(f"bad window {text!r}: {error}") from None
+
+
 def main(argv=None):
     parser = argparse.ArgumentParser(prog="python3 -m model.vectors")
     parser.add_argument("--out", required=True)
@@ -109,6 +131,10 @@ def main(argv=None):
     parser.add_argument("--drop-from-sample", type=int, default=-1)
     parser.add_argument("--small", action="store_true",
                         help="write only config, pilots, coef, input and output")
+    parser.add_argument("--release", type=int, choices=(1, 2), default=1,
+                        help="2 writes four-word layer headers, the window and the figures")
+    parser.add_argument("--window", type=window_option, metavar="START,LENGTH,MODE",
+                        help="tap window of release 2, the reset window by default")
     args = parser.parse_args(argv)
 
     P = params.load()
@@ -120,6 +146,8 @@ def main(argv=None):
         parser.error("--drop-slot is beyond the last slot")
     if args.drop_from_sample >= P.SAMPLES_PER_SLOT:
         parser.error(f"--drop-from-sample must be below {P.SAMPLES_PER_SLOT}")
+    if args.window and args.release != 2:
+        parser.error("--window needs --release 2")
     out = write(args)
     print(f"wrote {out}")
     return 0

@@ -1,3 +1,5 @@
+import pytest
+
 from model import vectors
 
 
@@ -33,3 +35,29 @@ def test_dropped_slot_files(tmp_path):
     output = _lines(tmp_path / "output.hex")
     assert len(output) == 2 * 2 + (16 + 2) * 3080
     assert output[-1] == "5a03000188000000"
+
+
+def test_release_2_files(tmp_path):
+    assert vectors.main(["--out", str(tmp_path), "--slots", "1", "--release", "2",
+                         "--window", "60,30,1"]) == 0
+    config = dict(line.split() for line in _lines(tmp_path / "config.txt"))
+    assert (config["release"], config["window_start"], config["window_length"]) == ("2", "60", "30")
+    assert config["window_mode"] == "1" and int(config["window_register"]) == 0x1_1E3C
+    output = _lines(tmp_path / "output.hex")
+    assert len(output) == 2 + 16 * 3088
+    assert [line[:4] for line in output[1:17:4]] == ["5a02"] * 4
+    assert output[3][:2] == "3c" and output[4][:2] == "9e"
+    thr = _lines(tmp_path / "thr.txt")
+    assert len(thr) == 16 and thr[0].split()[-3:] == ["60", "30", "1"]
+    spread = [line.split() for line in _lines(tmp_path / "spread.txt")]
+    assert len(spread) == 16 * 32 and all(len(row) == 8 for row in spread)
+    first = [int(value) for value in spread[0]]
+    assert first[:4] == [0, 0, 0, 0] and int(output[3][-4:], 16) & 0x3FFF == first[7]
+
+
+def test_window_needs_release_2(tmp_path, capsys):
+    with pytest.raises(SystemExit):
+        vectors.main(["--out", str(tmp_path), "--slots", "1", "--window", "60,30,0"])
+    with pytest.raises(SystemExit):
+        vectors.main(["--out", str(tmp_path), "--slots", "1", "--release", "2", "--window", "60,65,0"])
+    assert "refused" in capsys.readouterr().err
