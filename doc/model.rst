@@ -288,10 +288,12 @@ waiting in the queue, and 33 records an engine in ``out_format``.
 Limits in the report
 --------------------
 
-``python3 -m model.report`` runs both models on every point with all cores and
-writes ``runs/model-accuracy.md``. It exits non-zero on any miss, and a point
-that misses stays in its table marked as a miss. A point misses when any of
-the following holds:
+``python3 -m model.report`` runs both models on every point with all cores
+(``--jobs N`` sets the number) and writes ``build/model/model-accuracy.md``,
+so ``make model`` leaves the checkout clean. ``--out runs/model-accuracy.md``
+records a run. It exits non-zero on any miss, and a point that misses stays
+in its table marked as a miss. A point misses when any of the following
+holds:
 
 * the bit-exact NMSE is more than 0.5 dB from the floating-point NMSE
 * the floating-point NMSE is above max(-(SNR + 4 dB), -24 dB)
@@ -313,6 +315,30 @@ with no noise. The output power of layers 1 to 3 must stay below the mean
 error power per output sample of layer 0 for the same channel at 30 dB SNR.
 With comb pilots no step mixes layers, and any leak points to a wrong layer
 index or pilot offset.
+
+Every point also runs with the tap window fitted to its profile's delay span,
+two taps either side of the first and last path (``accuracy.fitted_window``),
+once with the data mode off and once on. The figures of every selected beam
+are taken with the reset window and with the fitted one, from the run with
+the reset window, because the kept taps and so the figures do not depend on
+the data mode. The noiseless spread of a beam is the RMS delay of its paths,
+each weighted by its power in that beam. A path at 0 µs alone runs at every
+SNR for the figures with the reset window and with start 0. The release 2
+misses are:
+
+* with the mode off, output samples that differ from those of the reset
+  window
+* in either mode, a bit-exact NMSE more than 0.5 dB from floating point, a
+  saturation or a value that is not a number
+* a figure more than 2 LSB from the float figure of the same kept taps
+* at 30 dB SNR, a mean error of the strongest beams above 6 taps over the
+  full window
+* for the path at 0 µs, a mean figure above 8 taps with the reset window
+
+The float NMSE with the mode on has no limit, because cutting taps costs
+NMSE at high SNR by design. The limits of 6 and 8 taps sit above the largest
+values the set gives (4.7 and 5.2 taps), and a window that starts at tap 0
+reads about 20 taps and fails (``tests/model/test_report.py``).
 
 Testbench files
 ---------------

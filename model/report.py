@@ -1,4 +1,4 @@
-"""Accuracy report of the models over the channel set, written to runs/model-accuracy.md."""
+"""Accuracy report of the models over the channel set, written to build/model/model-accuracy.md."""
 
 import argparse
 import math
@@ -10,10 +10,10 @@ from pathlib import Path
 
 import numpy as np
 
-from . import accuracy, channels, lmmse, params
+from . import accuracy, bitexact, channels, lmmse, params
 
 ROOT = Path(__file__).resolve().parent.parent
-REPORT = ROOT / "runs" / "model-accuracy.md"
+REPORT = ROOT / "build" / "model" / "model-accuracy.md"
 MAX_DIFF_DB = 0.5
 FLOOR_NMSE_DB = -24.0
 GAIN_DB = 4.0
@@ -22,6 +22,11 @@ BIAS_MARGIN_DB = 0.5
 LEAK_OFFSET_DB = 29.0
 CROSSTALK_PATHS = (channels.Path(2.0e-6, 0.0, 0.0),
                    channels.Path(channels.MAX_DELAY - 0.1e-6, -3.0, 0.05))
+FIGURE_LIMIT_LSB = 2.0
+ZERO_PATH = (channels.Path(0.0, 0.0, 0.0),)
+ZERO_PATH_LIMIT_TAPS = 8.0
+BIAS_SNR_DB = 30
+BIAS_LIMIT_TAPS = 6.0
 
 
 def nmse_limit_db(snr_db):
@@ -39,12 +44,37 @@ def _point(job):
     values, profile, snr_db, slots, input_rms = job
     P = params.Params(values)
     setup = accuracy.Setup.default(P)
-    float_errors, exact_errors, counts, peaks = accuracy.evaluate_point(
-        profile, snr_db, setup, slots=slots, input_rms=input_rms)
+    result = accuracy.evaluate_windows(profile, snr_db, setup, slots=slots, input_rms=input_rms)
+    float_errors, exact_errors, counts, peaks = result["totals"]["reset"]
+    modes = {name: dict(float=result["totals"][name][0].nmse_db(),
+                        exact=result["totals"][name][1].nmse_db(),
+                        counts=result["totals"][name][2])
+             for name in ("off", "on")}
     return dict(profile=profile, snr=snr_db, float=float_errors.nmse_db(),
                 exact=exact_errors.nmse_db(), bias=exact_errors.bias_db(),
                 float_bias=float_errors.bias_db(), counts=counts, peaks=peaks,
-                classes=sorted(set(exact_errors.classes)))
+                classes=sorted(set(exact_errors.classes)), window=result["windows"][0],
+                modes=modes, unchanged=result["unchanged"],
+                figures={name: summary(figures) for name, figures in result["figures"].items()})
+
+
+def summary(figures):
+    """Figure statistics of one window at one point, in taps unless named otherwise."""
+    def mean(values):
+        return float(np.mean(values)) if len(values) else float("nan")
+    return dict(worst_lsb=figures.worst_lsb, model=mean(figures.model_differences),
+                strongest=mean(figures.strongest), rms=math.sqrt(mean(np.square(figures.errors))),
+                empty=figures.empty, beams=len(figures.errors) + figures.empty,
+                strongest_figure=mean(figures.strongest_figures))
+
+
+def _zero_path(job):
+    values, snr_db, slots = job
+    P = params.Params(values)
+    windows = (bitexact.Window.reset(P), bitexact.Window(0, P.N_TAP, 0))
+    figures = accuracy.window_figures(ZERO_PATH, snr_db, accuracy.Setup.default(P), windows,
+                                      slots=slots)
+    return dict(snr=snr_db, reset=summary(figures[0]), start0=summary(figures[1]))
 
 
 def _crosstalk(values):
@@ -68,9 +98,11 @@ def run(P, profiles, snrs, slots, jobs, backoff_db=channels.INPUT_BACKOFF_DB):
     work = [(P.values, profile, snr, slots, input_rms) for profile in profiles for snr in snrs]
     with Pool(jobs) as pool:
         crosstalk_job = pool.apply_async(_crosstalk, (P.values,))
+        zero_job = pool.map_async(_zero_path, [(P.values, snr, slots) for snr in snrs])
         points = pool.map(_point, work)
         crosstalk = crosstalk_job.get()
-    return points, crosstalk
+        zero = zero_job.get()
+    return points, crosstalk, zero
 
 
 def expected_class(snr_db):
@@ -113,11 +145,119 @@ def judge(points, crosstalk, at_target=True):
     return misses
 
 
+def judge_windows(points, zero):
+    """Misses of the tap window and the figure, kept apart from the release 1.0 verdicts."""
+    misses = []
+    for point in points:
+        reasons = []
+        for mode, values in point["modes"].items():
+            if not all(math.isfinite(values[name]) for name in ("float", "exact")):
+                reasons.append(f"mode {mode}: not a number")
+            elif abs(values["exact"] - values["float"]) > MAX_DIFF_DB:
+                reasons.append(f"mode {mode}: bit-exact differs by "
+                               f"{values['exact'] - values['float']:+.2f} dB")
+            if any(values["counts"].values()):
+                reasons.append(f"mode {mode}: saturation")
+        if not point["unchanged"]:
+            reasons.append("mode off changes the data")
+        point["window_reasons"] = reasons
+
+        figure_reasons = []
+        for name, values in point["figures"].items():
+            if not values["worst_lsb"] <= FIGURE_LIMIT_LSB:
+                figure_reasons.append(f"{name} window: {values['worst_lsb']:.2f} LSB from float")
+            if values["empty"] < values["beams"] and not math.isfinite(values["strongest"]):
+                figure_reasons.append(f"{name} window: not a number")
+        bias = point["figures"]["reset"]["strongest"]
+        if point["snr"] == BIAS_SNR_DB and not bias <= BIAS_LIMIT_TAPS:
+            figure_reasons.append(f"bias {bias:.2f} taps above {BIAS_LIMIT_TAPS:g}")
+        point["figure_reasons"] = figure_reasons
+        misses += [f"{point['profile']} {point['snr']} dB: {reason}"
+                   for reason in reasons + figure_reasons]
+
+    for row in zero:
+        reasons = []
+        if not row["reset"]["strongest_figure"] <= ZERO_PATH_LIMIT_TAPS:
+            reasons.append(f"reset window reads {row['reset']['strongest_figure']:.2f} taps")
+        if not row["reset"]["worst_lsb"] <= FIGURE_LIMIT_LSB:
+            reasons.append(f"reset window {row['reset']['worst_lsb']:.2f} LSB from float")
+        row["reasons"] = reasons
+        misses += [f"path at 0 us, {row['snr']} dB: {reason}" for reason in reasons]
+    return misses
+
+
+def _verdict(reasons):
+    return "pass" if not reasons else "MISS: " + "; ".join(reasons)
+
+
+def render_windows(points, zero):
+    lines = ["", "## Tap window", "",
+             "Each channel with the window fitted to its delay span, "
+             f"{accuracy.WINDOW_MARGIN_TAPS} taps either side, in both data modes. "
+             "With the mode off the output samples must equal those of the reset window "
+             "(release 1.0), and in both modes the bit-exact NMSE must be within "
+             f"{MAX_DIFF_DB} dB of floating point. The float NMSE with the mode on has no limit.", "",
+             "| Profile | SNR (dB) | Window (start, length) | Off, float (dB) | Off, bit-exact (dB) "
+             "| On, float (dB) | On, bit-exact (dB) | On, difference (dB) | Off equals 1.0 | Result |",
+             "|---|---|---|---|---|---|---|---|---|---|"]
+    for point in points:
+        off, on = point["modes"]["off"], point["modes"]["on"]
+        window = point["window"]
+        lines.append(f"| {point['profile']} | {point['snr']} | {window.start}, {window.length} | "
+                     f"{off['float']:.2f} | {off['exact']:.2f} | {on['float']:.2f} | "
+                     f"{on['exact']:.2f} | {on['exact'] - on['float']:+.2f} | "
+                     f"{'yes' if point['unchanged'] else 'no'} | "
+                     f"{_verdict(point['window_reasons'])} |")
+
+    lines += ["", "## Delay-spread figure", "",
+              "Figures of every selected beam, with the data mode off. Float, same taps is the "
+              "largest distance of the bit-exact figure from the float figure of the same kept "
+              f"taps, which must be within {FIGURE_LIMIT_LSB:g} LSB (1/512 tap). Float model is "
+              "the mean distance from the floating-point model's own figure, which keeps its own "
+              "taps. Strongest is the mean error, in taps, of the beam of each layer with the "
+              "most noiseless power against the RMS delay spread of that beam's paths, and RMS "
+              "is the RMS error of every beam with a figure. Empty counts the beams with no kept "
+              "tap, which carry the reserved code.", ""]
+    header = ("| Profile | SNR (dB) | Float, same taps (LSB) | Float model (taps) | Strongest (taps) "
+              "| RMS, all beams (taps) | Empty | Result |")
+    for name, title in (("reset", "Reset window (start 58, length 64)"),
+                        ("fitted", "Fitted window (as in the tap window table)")):
+        lines += [f"### {title}", "", header, "|---|---|---|---|---|---|---|---|"]
+        for point in points:
+            values = point["figures"][name]
+            lines.append(f"| {point['profile']} | {point['snr']} | {values['worst_lsb']:.2f} | "
+                         f"{values['model']:.3f} | {values['strongest']:+.2f} | "
+                         f"{values['rms']:.2f} | {values['empty']} of {values['beams']} | "
+                         f"{_verdict(point['figure_reasons'])} |")
+        lines.append("")
+
+    lines += ["## Path at 0 us", "",
+              "One path at 0 us on the beam grid, figure of its beam averaged over the groups, "
+              "with the reset window and with a window that starts at tap 0. The noiseless "
+              f"spread is zero. The reset window must read below {ZERO_PATH_LIMIT_TAPS:g} taps.",
+              "", "| SNR (dB) | Reset window (taps) | Start 0 (taps) | Result |", "|---|---|---|---|"]
+    for row in zero:
+        lines.append(f"| {row['snr']} | {row['reset']['strongest_figure']:.2f} | "
+                     f"{row['start0']['strongest_figure']:.2f} | {_verdict(row['reasons'])} |")
+
+    lines += ["", "## Figure bias at high SNR", "",
+              f"Mean error of the strongest beam at {BIAS_SNR_DB} dB SNR over the full (reset) "
+              "window, where the band-edge leakage of a strong beam stays above the threshold, "
+              f"and with the fitted window. The full-window error must stay below "
+              f"{BIAS_LIMIT_TAPS:g} taps.", "",
+              "| Profile | Full window (taps) | Fitted window (taps) |", "|---|---|---|"]
+    for point in points:
+        if point["snr"] == BIAS_SNR_DB:
+            lines.append(f"| {point['profile']} | {point['figures']['reset']['strongest']:+.2f} | "
+                         f"{point['figures']['fitted']['strongest']:+.2f} |")
+    return lines
+
+
 def _db(value):
     return "none (exactly zero)" if value == 0 else f"{10 * math.log10(value):.1f}"
 
 
-def render(P, points, crosstalk, misses, slots, backoff_db):
+def render(P, points, crosstalk, misses, slots, backoff_db, zero=()):
     lines = ["Written by `python3 -m model.report`. Do not edit by hand.", "",
              "# Model accuracy", "",
              f"Run at commit {commit_id()}, {slots} slots per point, "
@@ -180,6 +320,8 @@ def render(P, points, crosstalk, misses, slots, backoff_db):
         lines.append(f"| {stage} | {strongest['counts'][stage]} | {total} | "
                      f"{strongest['peaks'][stage]} | {(1 << (widths[stage] - 1)) - 1} |")
 
+    lines += render_windows(points, zero)
+
     lines += ["", "## Result", ""]
     if misses:
         lines.append(f"{len(misses)} misses:")
@@ -220,9 +362,10 @@ def main(argv=None):
         raise SystemExit(f"unknown profile {unknown}")
     snrs = [int(snr) for snr in args.snrs.split(",")]
 
-    points, crosstalk = run(P, profiles, snrs, args.slots, args.jobs, args.backoff)
+    points, crosstalk, zero = run(P, profiles, snrs, args.slots, args.jobs, args.backoff)
     misses = judge(points, crosstalk, at_target=args.backoff == channels.INPUT_BACKOFF_DB)
-    text = render(P, points, crosstalk, misses, args.slots, args.backoff)
+    misses += judge_windows(points, zero)
+    text = render(P, points, crosstalk, misses, args.slots, args.backoff, zero)
     args.out.parent.mkdir(parents=True, exist_ok=True)
     args.out.write_text(text)
     print(f"wrote {args.out}: {len(points)} points, {len(misses)} misses")

@@ -1,3 +1,4 @@
+import math
 import subprocess
 import sys
 from pathlib import Path
@@ -5,7 +6,7 @@ from pathlib import Path
 import numpy as np
 import pytest
 
-from model import lmmse, report
+from model import bitexact, lmmse, report
 
 ROOT = Path(__file__).resolve().parents[2]
 
@@ -66,3 +67,37 @@ def test_judge_flags_a_wrong_noise_class():
     assert report.judge([dict(point, classes=[0])], crosstalk) == []
     assert [report.expected_class(snr) for snr in (-5, 0, 5, 10, 15, 20, 25, 30)] == \
         [3, 3, 2, 2, 1, 1, 0, 0]
+
+
+def _misses(tmp_path, *options):
+    status, text = _report(tmp_path, *options)
+    assert status == 1
+    return text
+
+
+def test_report_fails_on_the_plain_variance(tmp_path, monkeypatch):
+    # the form the specification rejects: floor of the mean with 9 fraction bits
+    def plain(m0, m1, m2, P):
+        m0, m1, m2 = int(m0), int(m1), int(m2)
+        if m0 == 0:
+            return P.SPREAD_NONE
+        mean = (m1 << 9) // m0
+        return math.isqrt(max((m2 << 18) // m0 - mean * mean, 0))
+    monkeypatch.setattr(bitexact, "spread_figure", plain)
+    assert "LSB from float" in _misses(tmp_path)
+
+
+def test_report_fails_when_mode_off_cleans_the_data(tmp_path, monkeypatch):
+    windows = bitexact.group_windows
+    monkeypatch.setattr(bitexact, "group_windows", lambda tap_window, P: [
+        bitexact.Window(window.start, window.length, 1) for window in windows(tap_window, P)])
+    assert "mode off changes the data" in _misses(tmp_path)
+
+
+def test_report_fails_on_a_window_that_splits_a_path_at_0_us(tmp_path):
+    text = _misses(tmp_path, "--set", "WINDOW_START_RESET=0")
+    assert "path at 0 us, 30 dB: reset window reads" in text
+
+
+def test_report_goes_to_the_build_folder_by_default():
+    assert report.REPORT == ROOT / "build" / "model" / "model-accuracy.md"
