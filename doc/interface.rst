@@ -676,6 +676,12 @@ gives the outcome, or says that the order is free.
        that are already in the trace FIFO are still written at their own
        addresses, so only the ring slots that ``slots written`` counts
        belong to the new capture.
+   * - trace capture
+     - an estimator soft reset (control bit 8) during a captured slot
+     - the slot is cut short and its ring slot keeps the values written
+       before the reset, with older words above them. The next slot starts
+       at the base of the next ring slot, so every later slot sits at its
+       own base and the slot count and stop position count it as usual.
    * - trace trigger
      - a write of trace control or trace value during a capture
      - the kind and value are compared with every event as they stand, so a

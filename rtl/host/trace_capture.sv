@@ -3,10 +3,10 @@
 // Once armed, capture starts at the next slot start and writes whole slots
 // into a ring of 64 slots, ring slot k at word k * 98,304. The trigger ends
 // the ring after a host-set number of further slots. The words cross to
-// sdram_clk in a FIFO with two marker bits, one that puts the writer back to
-// word 0 and one that closes the capture. The writer answers the closing
-// marker with a toggle, so the stop is reported only after every word has
-// gone to the SDRAM controller.
+// sdram_clk in a FIFO with a two-bit marker that puts the writer at word 0,
+// at the base of the next ring slot, or closes the capture. The writer
+// answers the closing marker with a toggle, so the stop is reported only
+// after every word has gone to the SDRAM controller.
 module trace_capture
   import host_pkg::*;
 (
@@ -51,6 +51,7 @@ module trace_capture
   localparam logic [1:0] WORD = 2'b00;
   localparam logic [1:0] FIRST = 2'b01;
   localparam logic [1:0] LAST = 2'b10;
+  localparam logic [1:0] START = 2'b11;
   localparam int RING_WORDS = TRACE_SLOT_WORDS * TRACE_SLOTS;
 
   localparam logic [1:0] KIND_SLOT = 2'd0;
@@ -108,6 +109,7 @@ module trace_capture
       fifo_data  = {FIRST, ls_data};
     end else if ((state == CAPTURE || state == POST) && ls_valid && !finishing) begin
       fifo_valid = 1'b1;
+      if (new_slot) fifo_data = {START, ls_data};
     end else if (finishing || end_pending) begin
       fifo_valid = 1'b1;
       fifo_data  = {LAST, 32'd0};
@@ -261,16 +263,25 @@ module trace_capture
   );
 
   // SDRAM side writer
-  logic [SDRAM_ADDR_W-1:0] next_addr;
+  // Each slot starts at its own ring base rather than after the last word
+  // written, because an estimator reset can cut a slot short.
+  logic [SDRAM_ADDR_W-1:0] next_addr, next_base;
 
   assign write_valid = out_valid && out_data[33:32] != LAST;
-  assign write_addr  = out_data[33:32] == FIRST ? '0 : next_addr;
+  always_comb begin
+    case (out_data[33:32])
+      FIRST:   write_addr = '0;
+      START:   write_addr = next_base;
+      default: write_addr = next_addr;
+    endcase
+  end
   assign write_data  = out_data[31:0];
   assign out_ready   = write_ready || (out_valid && out_data[33:32] == LAST);
 
   always_ff @(posedge sdram_clk or negedge sdram_rst_n) begin
     if (!sdram_rst_n) begin
       next_addr      <= '0;
+      next_base      <= '0;
       done_toggle    <= 1'b0;
       writer_running <= 1'b0;
     end else begin
@@ -278,8 +289,15 @@ module trace_capture
       // the increment works on the register alone, the marker only picks
       if (write_valid && write_ready) begin
         if (out_data[33:32] == FIRST)                            next_addr <= SDRAM_ADDR_W'(1);
+        else if (out_data[33:32] == START)                       next_addr <= next_base + 1'b1;
         else if (next_addr == SDRAM_ADDR_W'(RING_WORDS - 1))     next_addr <= '0;
         else                                                     next_addr <= next_addr + 1'b1;
+
+        if (out_data[33:32] == FIRST)
+          next_base <= SDRAM_ADDR_W'(TRACE_SLOT_WORDS);
+        else if (out_data[33:32] == START)
+          next_base <= next_base == SDRAM_ADDR_W'(RING_WORDS - TRACE_SLOT_WORDS)
+                       ? '0 : next_base + SDRAM_ADDR_W'(TRACE_SLOT_WORDS);
       end
       if (out_valid && out_data[33:32] == LAST) done_toggle <= !done_toggle;
     end

@@ -15,8 +15,7 @@ trace-top: $(TB_CASES)/top3/ls.hex $(TB)/obj/top/tb
 	$(call tb_parallel,trace,$(TB_TRACE_TOP))
 
 # Trace ring across an estimator soft reset in mid-slot, from the host port
-# testbench. It is in no set, because the trace writer still counts words
-# from the start of the capture and fails it.
+# testbench
 .PHONY: trace-core-reset
 trace-core-reset:
 	$(PYTHON) tests/host/trace_core_reset.py

@@ -50,14 +50,15 @@ line or, where asked, no threshold loop figure.
 | `top-phase` | `clock-centred` and the 15 `cases/link/phase_*` scenarios, with the trained delays | no |
 | `lanes-phase` | `tb_ingress_lanes` at DELAYF steps of 20, 25 and 30 ps | no |
 | `trace-top` | `trace_slot`, `trace_beam`, `trace_threshold`, `trace_sustained`, `loop_register` | no |
-| `trace-core-reset` | the trace ring across an estimator soft reset in mid-slot, in the host port testbench (fails, see below) | no |
+| `trace-core-reset` | the trace ring across an estimator soft reset in mid-slot, in the host port testbench | no |
 | `top-scenarios` | every file of `top/scenarios/` but `full`, and every file of `cases/link/` | no |
 | `core-full` | 1,000 slots through `chest_core` at full rate | no |
 | `top-full` | 1,000 slots at the pins, each within 100,000 core cycles at the core input, profile-guided build (`mk/full.mk`) | no |
 | `coverage`, `coverage-check` | line coverage, see below | no |
 
 `sim-short` is the CI set, and `sim-release` adds `sim-long`: the four-state
-run, the netlist runs, every scenario and both 1,000-slot runs. The runs of a
+run, the netlist runs, every scenario, the trace ring check across an
+estimator reset and both 1,000-slot runs. The runs of a
 list go side by side (`TB_JOBS`, 8 by default), and logs land in
 `build/tb/logs/` (`TB` sets another folder).
 
@@ -190,8 +191,7 @@ such a reset cuts short. The cut slot's ring slot must hold the values before
 the cut at their own addresses, and every later slot must start at the base
 of its own ring slot (ring slot × 98,304), so no later slot moves. The
 status and trigger fields must read as they would without the reset. The
-target is in no set, and pytest does not collect the script, because the
-current RTL fails it.
+target is in `sim-long`. pytest does not collect the script.
 
 In `tb_host` the soft reset cuts the least-squares stream as the estimator
 would. From the first cycle that `soft_reset[0]` is high nothing more of that
@@ -205,7 +205,9 @@ ring slot 1 and 352 values around the cut, whose position the testbench
 prints. It closes with a line `N passed, N failed` and exits non-zero on a
 failure.
 
-On the RTL of commit `cf14b4e` the cut came after 50,122 values of slot 102,
+The check failed on the release 1.0 RTL (commit `cf14b4e`), and the run is
+kept below because it shows what the check catches. The cut came after
+50,122 values of slot 102,
 48,182 short of a whole slot. The status read `00030405` (stopped, not lost,
 4 slots written, stop position 3) and the trigger `80000065` (slot 101 in
 ring slot 0), both as expected, and ring slot 0 and ring slot 1 up to the cut
@@ -226,6 +228,12 @@ the status fields count slot starts. Every slot after the cut therefore lands
 were. With the reset write left out of the same script (`ESTIMATOR_RESET`
 set to 0), the eleven checks of the status and the later slots pass and only
 the check that a cut was seen fails.
+
+The writer now starts every slot at its own base. The trace capture marks
+the first value of each later slot with a marker of its own, next to the
+marker of the first value of a capture, and the writer keeps the base of the
+next ring slot in a register, so a cut slot leaves the slots after it where
+they belong. With that change all 17 checks pass.
 
 ## Coverage
 
