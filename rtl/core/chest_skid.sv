@@ -44,7 +44,9 @@ module chest_skid #(
   always_ff @(posedge clk) begin
     if (load_out)
       out_data <= spare_valid ? spare_data : in_data;
-    if (!load_out && in_valid && in_ready)
+    // The spare loads whenever it is empty, valid or not, which keeps
+    // in_valid out of the enables of the whole word.
+    if (!load_out && in_ready)
       spare_data <= in_data;
   end
 
