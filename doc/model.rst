@@ -400,8 +400,19 @@ NMSE runs from about -7.4 dB (``edge`` at -5 dB) to -34.9 dB (``single`` at
 the edge floor. Crosstalk is exactly zero in both models, and no stage
 saturates.
 
-Run ``python3 -m pytest tests/model`` for the tests (about 30 s) and
-``python3 -m model.report`` for the report (about 15 s on 15 cores).
+With the fitted windows the bit-exact NMSE is within 0.01 dB of floating
+point in both data modes, and with the mode off every output sample equals
+that of the reset window. With the mode on the float NMSE gains 0.1 to 2.6 dB
+at -5 dB SNR, loses from 10 dB up, and stays between -14.5 dB (``single``)
+and -19.9 dB (``long``) at 30 dB. The bit-exact figure is at most 0.57 LSB
+from the float figure of the same kept taps. Against the noiseless spread the
+strongest beam of each layer reads 0.2 to 0.8 taps high with the fitted
+windows and 1.0 to 4.9 taps high over the full window, where the band-edge
+leakage stays above the threshold. A path at 0 µs reads 4.3 to 5.2 taps with
+the reset window and 20.3 taps with a window that starts at tap 0.
+
+Run ``python3 -m pytest tests/model`` for the tests (about 65 s) and
+``python3 -m model.report`` for the report (about 2 min with ``--jobs 4``).
 
 Known weaknesses
 ----------------
@@ -415,6 +426,11 @@ Known weaknesses
   from the weak beams.
 * The extrapolated subcarriers at each group edge limit the NMSE to about
   -31 dB.
+* The delay-spread figure over the full window reads up to about 5 taps high
+  for a strong beam, from band-edge leakage at high SNR and from noise taps
+  at low SNR. Only a fitted window gives a figure within a tap, and then the
+  main lobe of a path alone reads 0.65 taps. Weak selected beams often have
+  no kept tap inside a fitted window and carry the reserved code.
 * The float limit is set from this estimator's own behaviour and the LS
   error. No independent reference estimator has been run.
 * Not modelled: paths before 0 µs (timing error) and Doppler within a slot.

@@ -914,6 +914,16 @@ In the last case tap 10 lies outside the window and is left out. A single
 kept tap gives 0 at any offset and any power, and a beam with no kept tap
 inside the window gives 16,383.
 
+Over the full window the figure reads high, because a strong beam keeps its
+band-edge leakage above a noise-based threshold at high SNR, and noise taps
+pass it at low SNR. At 30 dB SNR the strongest beam of each layer reads 1.6
+taps (``edge``) to 4.7 taps (``single``) above the RMS delay of its paths,
+and a lone path at 0 µs reads 5.1 taps. With a window fitted two taps either
+side of the delay span the error is 0.2 to 0.8 taps at every SNR of the set,
+mostly the main lobe of each path, since a lone path on the tap grid reads
+0.65 taps. A host that wants the figure to track the channel therefore fits
+the window, and can leave the data mode off.
+
 Figure unit and timing
 ~~~~~~~~~~~~~~~~~~~~~~
 
