@@ -63,16 +63,16 @@ pack: synth
 	  --pack-only --report {out}/report.json -l {out}/nextpnr.log
 	$(PYTHON) flow/utilization.py --nextpnr $(FLOW)/pack/last/report.json
 
-# Out-of-context timing of one unit, a third above its clock. The default
-# suits the core_clk units, and a 125 MHz unit needs FREQ=166.7.
+# Out-of-context timing of one unit, a third above its clock, with the
+# placer and router of the full device. The default suits the core_clk
+# units, and a 125 MHz unit needs FREQ=166.7.
 FREQ ?= 66.7
 ooc:
 	@test -n "$(UNIT)" || { echo "ooc: give UNIT=<module>"; exit 1; }
 	@$(STAGE) synth-$(UNIT) --tool yosys --in $(RTL) flow/synth.tcl -- \
 	  env TOP=$(UNIT) RTL="$(RTL)" yosys -q -l {out}/yosys.log -c flow/synth.tcl
-	@$(STAGE) ooc-$(UNIT) --tool nextpnr-ecp5 --in $(FLOW)/synth-$(UNIT)/last/$(UNIT).json -- \
-	  nextpnr-ecp5 $(DEVICE) --json $(FLOW)/synth-$(UNIT)/last/$(UNIT).json --out-of-context \
-	  --freq $(FREQ) --placer static --report {out}/report.json -l {out}/nextpnr.log || true
+	@$(STAGE) ooc-$(UNIT) --tool nextpnr-ecp5 --in $(FLOW)/synth-$(UNIT)/last/$(UNIT).json flow/pnr.sh -- \
+	  env OOC_FREQ=$(FREQ) bash flow/pnr.sh $(FLOW)/synth-$(UNIT)/last/$(UNIT).json - $(SEED) {out} || true
 	$(PYTHON) flow/timing.py $(FLOW)/ooc-$(UNIT)/last
 
 # place and route

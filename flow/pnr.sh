@@ -1,24 +1,32 @@
 #!/usr/bin/env bash
-# Place and route proto_top for one seed: pnr.sh NETLIST LPF SEED OUT
+# Place and route one netlist for one seed: pnr.sh NETLIST LPF SEED OUT
+# An LPF of "-" places the netlist out of context at OOC_FREQ MHz.
 set -uo pipefail
 netlist=$1 lpf=$2 seed=$3 out=$4
 
-# HeAP with parallel refinement places every seed we have tried. The static
-# placer stalled with 18.6 % of the block RAM overlapping on five seeds of
-# six, and router2 did not bring the overuse below 20,000 wires, so both are
-# left out (run 06). A run that does not finish in PNR_TIMEOUT seconds fails.
-# At HeAP's default density limit of 0.9, router1 still had 82,000 to
-# 100,000 overused wires after 3,000 s on every seed of the RTL of cf14b4e,
-# so cells are spread to a density of 0.8 to leave more wires around them.
+if [ "$lpf" = - ]; then
+  constraints=(--out-of-context --freq "${OOC_FREQ:?give OOC_FREQ in MHz}")
+else
+  constraints=(--lpf "$lpf")
+fi
+
+# HeAP with its serial refinement. Parallel refinement made a different
+# placement on every run of one seed, because its threads race, so a seed
+# did not name a result (run 18). The static placer stalled with 18.6 % of
+# the block RAM overlapping (run 06). Cells are spread to a density of 0.8.
+# A run that does not finish in PNR_TIMEOUT seconds fails, and the exit
+# status and the seconds it ran are kept for the timing report.
+start=$(date +%s)
 timeout "${PNR_TIMEOUT:-14400}" nextpnr-ecp5 --85k --package CABGA554 --speed 7 \
-  --json "$netlist" --lpf "$lpf" --seed "$seed" \
-  --placer heap --placer-heap-beta 0.8 --parallel-refine --threads 2 --detailed-timing-report \
+  --json "$netlist" "${constraints[@]}" --seed "$seed" \
+  --placer heap --placer-heap-beta 0.8 --threads 2 --router router1 --detailed-timing-report \
   --textcfg "$out/proto_top.config" --write "$out/routed.json" \
   --report "$out/report.json" -l "$out/nextpnr.log" >/dev/null
 status=$?
+echo "$status $(( $(date +%s) - start ))" > "$out/exit"
 
 # picture and placement tables even when timing fails, for the run record
-if [ -f "$out/routed.json" ]; then
+if [ -f "$out/routed.json" ] && [ "$lpf" != - ]; then
   python3 flow/placement.py "$out/routed.json" "$out/placement.png" || status=1
   python3 flow/floorplan.py "$out" > "$out/floorplan.md" || status=1
   python3 flow/fanout.py "$out" > "$out/fanout.md" || status=1

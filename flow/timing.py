@@ -15,6 +15,9 @@ DEFAULT_TARGET = 12.0
 HOLD = re.compile(r"(\d+) Hold/min time violations")
 FMAX_LINE = re.compile(r"Max frequency for clock\s+'([^']+)'")
 HOLD_CLOCK = re.compile(r"Hold/min time violation for (?:clock|path) '(.+)'")
+ROUTER1_LINE = re.compile(r"^Info:\s+(\d+) \|\s+(\d+)\s+(\d+) \|\s+(-?\d+)\s+(-?\d+) \|\s+(\d+)\|\s+[\d.]+\s+([\d.]+)\|",
+                          re.MULTILINE)
+ROUTER2_LINE = re.compile(r"^Info:\s+iter=(\d+) wires=\d+ overused=(\d+)", re.MULTILINE)
 
 
 def clock_name(net):
@@ -25,11 +28,33 @@ class NoResult(Exception):
     pass
 
 
+def router_progress(log):
+    """The last progress line of either router, as text."""
+    router1 = ROUTER1_LINE.findall(log)
+    if router1:
+        count, _, _, _, _, remaining, total = router1[-1]
+        return f"{int(remaining):,} arcs left in router1's queue after {float(total):,.0f} s of routing"
+    router2 = ROUTER2_LINE.findall(log)
+    if router2:
+        iteration, overused = router2[-1]
+        return f"{int(overused):,} overused wires after router2 iteration {iteration}"
+    return "no routing progress line, so placement did not finish"
+
+
 def read_run(run):
     run = Path(run)
     log_path, report_path = run / "nextpnr.log", run / "report.json"
-    if not log_path.exists() or not report_path.exists():
-        raise NoResult(f"{run} has no nextpnr log or report, the run stopped early")
+    if not log_path.exists():
+        raise NoResult(f"{run} has no nextpnr log, the run never started")
+    if not report_path.exists():
+        progress = router_progress(log_path.read_text(errors="replace"))
+        exit_path = run / "exit"
+        if not exit_path.exists():
+            raise NoResult(f"{run} has no report and no exit status, the run stopped early: {progress}")
+        status, seconds = (int(word) for word in exit_path.read_text().split())
+        if status == 124:
+            raise NoResult(f"{run} timed out after {seconds:,} s with {progress}")
+        raise NoResult(f"{run} ended with status {status} after {seconds:,} s and no report: {progress}")
     log = log_path.read_text(errors="replace")
     report = json.loads(report_path.read_text())
 

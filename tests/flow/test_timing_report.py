@@ -61,3 +61,28 @@ def test_clock_without_final_figure_fails(tmp_path):
 def test_unreadable_hold_line_fails(tmp_path):
     log = CLEAN_LOG.replace("Info: Slack histogram:", "Info: hold slack -0.12 ns\nInfo: Slack histogram:")
     assert timing.report_run(make_run(tmp_path, log)) == 1
+
+
+ROUTER1_PROGRESS = "".join(f"Info: {line}\n" for line in (
+    "%10d | %8d %10d | %4d %5d | %9d| %10.02f %10.02f|" % (1000, 0, 1000, 0, 1000, 183402, 0.25, 0.25),
+    "%10d | %8d %10d | %4d %5d | %9d| %10.02f %10.02f|" % (5432000, 812345, 4619655, 812, 188, 15913, 2.41, 14387.50)))
+
+
+def timed_out_run(tmp_path, exit_line):
+    (tmp_path / "nextpnr.log").write_text("Info: Placed 100 cells\n" + ROUTER1_PROGRESS)
+    (tmp_path / "exit").write_text(exit_line)
+    return tmp_path
+
+
+def test_timed_out_run_names_time_out_and_queue(tmp_path, capsys):
+    assert timing.report_run(timed_out_run(tmp_path, "124 14400\n")) == 1
+    said = capsys.readouterr().out
+    assert "timed out after 14,400 s" in said
+    assert "15,913 arcs left" in said and "14,388 s of routing" in said
+
+
+def test_run_without_exit_status_fails(tmp_path, capsys):
+    run = timed_out_run(tmp_path, "")
+    (run / "exit").unlink()
+    assert timing.report_run(run) == 1
+    assert "no exit status" in capsys.readouterr().out
