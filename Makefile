@@ -18,7 +18,7 @@ ECP5_CELLS := $(shell yosys-config --datdir 2>/dev/null)/ecp5/cells_bb.v
 SEED ?= $(shell cat flow/seed)
 SEEDS := $(SEED) $(wordlist 1,3,$(filter-out $(SEED),1 2 3 4))
 
-.PHONY: all help lint pins model pytest sim-short sim-release synth pack ooc pnr \
+.PHONY: all help lint pins model model-record pytest sim-short sim-release synth pack ooc pnr \
 	pnr-seeds bit release clean-tree mutation test clean
 all: test
 
@@ -36,9 +36,18 @@ pins:
 	$(PYTHON) flow/pinplan.py check $(LPF)
 
 # model
+# The report goes to build/model, and its figures must equal the committed
+# record apart from the commit line. make model-record writes the record.
+MODEL_REPORT := build/model/model-accuracy.md
 model:
 	$(MAKE) -C formal
-	$(PYTHON) -m model.report
+	$(PYTHON) -m model.report --out $(MODEL_REPORT)
+	@diff <(grep -v '^Run at commit' runs/model-accuracy.md) <(grep -v '^Run at commit' $(MODEL_REPORT)) \
+	  && echo "model: figures equal to runs/model-accuracy.md" \
+	  || { echo "model: figures differ from runs/model-accuracy.md"; exit 1; }
+
+model-record:
+	$(PYTHON) -m model.report --out runs/model-accuracy.md
 
 # every pytest suite under tests/, the model first
 PYTEST_DIRS := tests/model $(filter-out tests/model/,$(sort $(dir $(wildcard tests/*/test_*.py))))
