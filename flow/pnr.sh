@@ -7,7 +7,7 @@ netlist=$1 lpf=$2 seed=$3 out=$4
 if [ "$lpf" = - ]; then
   constraints=(--out-of-context --freq "${OOC_FREQ:?give OOC_FREQ in MHz}")
 else
-  constraints=(--lpf "$lpf")
+  constraints=(--lpf "$lpf" --textcfg "$out/proto_top.config")
 fi
 
 # HeAP with its serial refinement. Parallel refinement made a different
@@ -20,7 +20,7 @@ start=$(date +%s)
 timeout "${PNR_TIMEOUT:-14400}" nextpnr-ecp5 --85k --package CABGA554 --speed 7 \
   --json "$netlist" "${constraints[@]}" --seed "$seed" \
   --placer heap --placer-heap-beta 0.8 --threads 2 --router router1 --detailed-timing-report \
-  --textcfg "$out/proto_top.config" --write "$out/routed.json" \
+  --write "$out/routed.json" \
   --report "$out/report.json" -l "$out/nextpnr.log" >/dev/null
 status=$?
 echo "$status $(( $(date +%s) - start ))" > "$out/exit"
