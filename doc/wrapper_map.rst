@@ -93,6 +93,15 @@ the last column covers every copy.
      - 1r1w, 32 × 86
      - 44 DPR16X4
      -
+   * - ``g_beam[0..3].u_bx.u_fft.g_stage[0..1].g_ram_line.u_line``
+     - 1r1w, 16 × 36 and 8 × 36
+     - 9 DPR16X4 each
+     -
+   * - ``g_engine[0..1].u_de.u_ifft.g_stage[0..2].g_ram_line.u_line``, and
+       the same in ``u_fft``
+     - 1r1w, 32 × 36, 16 × 36 and 8 × 36
+     - 18, 9 and 9 DPR16X4
+     -
    * - ``u_ls_gate``
      - clock gate of ``ls_sep``
      - pass-through
@@ -127,15 +136,82 @@ That is 84 EBR in all. The corner turn of an engine holds two banks of
 32 beams × 48 pilots for each of its two layers, and the tap buffer two banks
 of 64 vectors × 64 taps. No unit uses ``chest_ram_1rw`` yet.
 
+Feedback lines
+--------------
+
+Every butterfly stage of ``chest_fft`` keeps a feedback line of DELAY words
+of 36 bits, where DELAY is N/2 in the first stage and halves from stage to
+stage. A line of 8 words or more is a ``chest_ram_1r1w`` cell of DELAY words
+with a pointer that counts from 0 to DELAY − 1, one count per transform step.
+Each step writes the new word at the pointer and reads the next address,
+which holds the oldest word of the line. The read register gives that word to
+the butterfly at the next step, DELAY steps after it was written, exactly as
+the last register of a shift line would. In an 8-word line, for example, the
+step that writes address 3 reads address 4, written seven steps before, and
+the next step takes that word while it writes address 4 again.
+
+Both enables of the cell follow the step, so the read register holds its
+word while the transform is stalled. The two addresses of a step differ
+whenever DELAY is 2 or more, which keeps the cell rule. The RAM words have no
+reset, like the registers they replace. After a reset the pointer starts at 0
+and the first DELAY steps read words that were never written, but the valid
+bits of each line stay in flip-flops with a reset, so those words leave the
+stage marked empty.
+
+The 8-word limit was chosen from ``make synth`` run at each limit, with
+``nextpnr-ecp5 --pack-only`` on every netlist for the LUT sites
+(``TRELLIS_COMB``). Yosys lists distributed RAM apart from the LUTs, but a
+DPR16X4 takes six LUT sites once packed, and the pack figure counts them.
+
+.. list-table:: Feedback lines in cells, by the shortest line placed in a cell
+   :header-rows: 1
+
+   * - Shortest line in a cell
+     - ``delay_engine`` × 2, LUT / FF / LUTRAM
+     - ``beam_xform`` × 4, LUT / FF / LUTRAM
+     - Whole design, LUT sites / FF
+   * - none
+     - 16,227 / 20,356 / 40
+     - 9,544 / 9,240 / 28
+     - 63,898 / 53,162
+   * - 32 words
+     - 16,521 / 15,912 / 112
+     - 9,552 / 9,240 / 28
+     - 64,640 / 48,718
+   * - 16 words
+     - 16,561 / 13,768 / 148
+     - 9,520 / 7,096 / 64
+     - 65,112 / 44,430
+   * - 8 words
+     - 16,537 / 12,772 / 184
+     - 9,680 / 6,100 / 100
+     - 65,664 / 42,438
+   * - 4 words
+     - 16,551 / 12,348 / 220
+     - 9,692 / 5,676 / 136
+     - 66,122 / 41,590
+   * - 2 words
+     - 16,559 / 12,208 / 256
+     - 9,696 / 5,536 / 172
+     - 66,566 / 41,310
+
+Every line from 8 words up frees more flip-flop pairs than it adds LUT sites.
+The 8-word lines free 996 pairs for 552 sites. Below that a line fills only a
+quarter or an eighth of its 16-word DPR16X4, and the 4-word lines would free
+424 pairs for 458 sites, the 2-word lines 140 pairs for 444.
+With the 8-word limit, the step enable of an engine IFFT drives 1,447 loads
+in the netlist instead of 3,450, that of the FFT back 1,445 instead of 3,448,
+and that of a beam transform 1,359 instead of 2,215.
+
 Registers that are not cells
 ----------------------------
 
-The delay lines of ``chest_fft`` are plain registers, 63 words of 36 bits in
-a 64-point transform and 31 words in a 32-point one. A line built on
-``chest_ram_1r1w`` would read and write the same address in every cycle,
-which the cell rule forbids, and lines this short are flip-flops in the ASIC
-too. The boundary FIFOs (``de_fifo``, two or four entries) are registers for
-the same reason.
+The feedback lines of ``chest_fft`` shorter than 8 words (4, 2 and 1 words of
+36 bits in every transform) are plain registers. A one-word line in
+``chest_ram_1r1w`` would read and write the same address in every step,
+which the cell rule forbids. The boundary FIFOs (``de_fifo``, two or four
+entries) are registers too, because they present a pushed word at their head
+in the next cycle, one cycle before a cell with a registered read could.
 
 A few small arrays are plain registers in the RTL, because they are flip-flops
 in the ASIC as well. Yosys maps them onto distributed RAM in the prototype,
@@ -156,6 +232,9 @@ clock with a registered read.
      - 2 entries, one per tap buffer bank
      - distributed RAM
 
-The figures above were taken from the RTL at commit ``afd94c3`` and from the
-routed design of run 05 (``build/flow/pnr-2``, stage ``d2e50fef5e92f1ce``),
-which has the same memories.
+The feedback-line rows of the instance table come from synthesis stage
+``868047fb46b5c879``, and the limit table from one synthesis and one pack at
+each limit, none of them placed and routed. The other figures were taken from
+the RTL at commit ``afd94c3`` and from the routed design of run 05
+(``build/flow/pnr-2``, stage ``d2e50fef5e92f1ce``), which has the same block
+RAM and the same other distributed RAM.

@@ -126,6 +126,11 @@ module chest_fft
       frame_start <= in_position == '1;
     end
 
+  // Feedback lines of this many words and more sit in the two-port RAM cell.
+  // Keep it at 2 or above, because a one-word line would read and write one
+  // address in every step, which the cell forbids.
+  localparam int RAM_DELAY = 8;
+
   for (genvar s = 0; s < STAGES; s++) begin : g_stage
     localparam int DELAY = N >> (s + 1);
     localparam int POSITION_W = $clog2(2 * DELAY);
@@ -134,9 +139,8 @@ module chest_fft
 
     logic [POSITION_W-1:0] position;
     logic [POSITION_W-1:0] out_position;
-    word_t delay_i [DELAY];
-    word_t delay_q [DELAY];
     logic [DELAY-1:0] delay_v;
+    word_t line_i, line_q;
     word_t head_i, head_q;
     logic head_v;
     logic second;
@@ -147,8 +151,6 @@ module chest_fft
     logic bf_v;
     logic [3:0] events;
 
-    assign head_i = delay_i[DELAY-1];
-    assign head_q = delay_q[DELAY-1];
     assign head_v = delay_v[DELAY-1];
     assign second = link_v[s] && position[POSITION_W-1];
 
@@ -179,14 +181,53 @@ module chest_fft
       else if (turn) events = 4'(turn_i[INT_W]) + 4'(turn_q[INT_W]);
     end
 
+    // feedback line
+    assign line_i = second ? word_t'(diff_i[INT_W-1:0]) : link_i[s];
+    assign line_q = second ? word_t'(diff_q[INT_W-1:0]) : link_q[s];
+
+    if (DELAY >= RAM_DELAY) begin : g_ram_line
+      logic [$clog2(DELAY)-1:0] pointer;
+      logic [$clog2(DELAY)-1:0] pointer_next;
+
+      // Each step writes at pointer and reads the next address, the oldest
+      // word of the line, into the read register for the next step. The read
+      // is enabled only on a step, so the head holds while en is low.
+      assign pointer_next = pointer + 1'b1;
+
+      chest_ram_1r1w #(.DEPTH(DELAY), .WIDTH(2 * INT_W)) u_line (
+        .clk,
+        .wen_n(!step),
+        .waddr(pointer),
+        .wdata({line_q, line_i}),
+        .ren_n(!step),
+        .raddr(pointer_next),
+        .rdata({head_q, head_i})
+      );
+
+      always_ff @(posedge clk or negedge rst_n)
+        if (!rst_n) pointer <= '0;
+        else if (step) pointer <= pointer_next;
+    end else begin : g_flop_line
+      word_t delay_i [DELAY];
+      word_t delay_q [DELAY];
+
+      assign head_i = delay_i[DELAY-1];
+      assign head_q = delay_q[DELAY-1];
+
+      always_ff @(posedge clk)
+        if (step) begin
+          delay_i[0] <= line_i;
+          delay_q[0] <= line_q;
+          for (int k = 1; k < DELAY; k++) begin
+            delay_i[k] <= delay_i[k-1];
+            delay_q[k] <= delay_q[k-1];
+          end
+        end
+    end
+
+    // butterfly output
     always_ff @(posedge clk) begin
       if (step) begin
-        delay_i[0] <= second ? word_t'(diff_i[INT_W-1:0]) : link_i[s];
-        delay_q[0] <= second ? word_t'(diff_q[INT_W-1:0]) : link_q[s];
-        for (int k = 1; k < DELAY; k++) begin
-          delay_i[k] <= delay_i[k-1];
-          delay_q[k] <= delay_q[k-1];
-        end
         if (second) begin
           bf_i <= word_t'(sum_i[INT_W-1:0]);
           bf_q <= word_t'(sum_q[INT_W-1:0]);
