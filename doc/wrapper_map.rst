@@ -18,7 +18,8 @@ Cells
      - Prototype form
    * - ``chest_ram_1r1w #(DEPTH, WIDTH)``
      - ``clk``, ``wen_n``, ``waddr``, ``wdata``, ``ren_n``, ``raddr``, ``rdata``
-     - two-port macro, read data registered one cycle after ``ren_n``
+     - two-port macro, read data registered one cycle after ``ren_n`` and
+       held while ``ren_n`` is high, which the transform lines rely on
      - inferred array, EBR (DP16KD) from 64 words up, distributed RAM below
    * - ``chest_ram_1rw #(DEPTH, WIDTH)``
      - ``clk``, ``cen_n``, ``wen_n``, ``addr``, ``wdata``, ``rdata``
