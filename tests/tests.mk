@@ -65,7 +65,7 @@ tb-vectors: $(TB_CASES)/unit2/vec.txt $(TB_CASES)/unit_drop/vec.txt $(TB_CASES)/
 
 # unit testbenches
 TB_UNIT := tb-loopback tb-fft-bx tb-fft-ifft tb-fft-fft tb-engine0 tb-engine1 tb-domain \
-	tb-domain-slow tb-noise-select tb-core tb-core-drop tb-credit
+	tb-domain-slow tb-noise-select tb-core tb-core-drop tb-credit tb-spread
 TB_LOOP_ERROR := delay_engine \d: (no threshold for group \d+ within|threshold loop of group)
 
 unit-tests: tb-vectors
@@ -81,7 +81,7 @@ tb-fft-bx tb-fft-ifft tb-fft-fft: tb-fft-%:
 	$(TB_RUN) --name fft_$* --top tb_chest_fft \
 	  --param TRANSFORM=$(if $(filter bx,$*),0,$(if $(filter ifft,$*),1,2)) \
 	  --plusargs "+cases=$(TB_CASES)/fft_$*" \
-	  rtl/core/chest_pkg.sv tests/sim/tb_pkg.sv rtl/core/chest_fft.sv tests/unit/tb_chest_fft.sv \
+	  rtl/core/chest_pkg.sv tests/sim/tb_pkg.sv rtl/core/chest_fft.sv rtl/fpga/chest_ram_1r1w.sv tests/unit/tb_chest_fft.sv \
 	  $(TB_RESET_CHECKS) $(TB_MARK)
 
 tb-engine0 tb-engine1: tb-engine%:

@@ -25,6 +25,8 @@ line or, where asked, no threshold loop figure.
 | `unit/tb_chest_core.sv` | `input.hex` in, `output.hex` and `ls.hex` out |
 | `unit/tb_ingress_lanes.sv` | `link_rx` over every 25 ps of clock phase with no, even and random pair skew |
 | `unit/tb_reset_planted.sv` | a skid, an asynchronous FIFO and a credit receiver through resets, clean and with planted faults |
+| `unit/tb_spread_unit.sv`, `unit/spread_vectors.py` | the delay-spread figure unit of release 2 against the bit-exact figure and `model/spread_timing.py` |
+| `cases/spread/directed.txt` | its directed figure cases |
 | `unit/tb_ls_round.sv`, `unit/host_directed.py` | directed tests of lines that the other runs leave unhit |
 | `sim/reset_assertions.sv` | reset checks bound into every module that owns a port, in every Verilator testbench |
 | `sim/netlist_cells.v`, `sim/netlist_dp16kd.sv`, `sim/MULT18X18D.sv` | ECP5 cell models for the netlist runs |
@@ -37,7 +39,7 @@ line or, where asked, no threshold loop figure.
 
 | Target | Runs | In CI |
 |---|---|---|
-| `unit-tests` | loopback, three transforms, both engines, delay domain, slowed loop, `noise_select`, `chest_core` twice, credit framing | yes |
+| `unit-tests` | loopback, three transforms, both engines, delay domain, slowed loop, `noise_select`, `chest_core` twice, credit framing, the release 2 figure unit (`tb-spread`) | yes |
 | `top-short` | basic, credit withheld, bit error, `link_tx_clk` reset, lost input clock, `clock-centred`, `phase_1250_skew` | yes |
 | `xcheck` | Icarus, 200,000 core cycles after reset with one slot through both links; every output pin, `chest_core` port, unit handshake and enable, and register bus response must stay known | no |
 | `xcheck-planted` | the same with the reset of `chest_core`'s `in_flight` removed, must fail | no |
@@ -181,6 +183,28 @@ built with `--timing`. Figures are in run 13.
 The reset checks of `sim/reset_assertions.sv` are live in every Verilator
 testbench. Icarus has no `bind`, so they are not in `xcheck`, which also
 compiles with `SYNTHESIS` and so runs without the design's assertions.
+
+## Figure unit of release 2
+
+`tb-spread` drives `spread_unit` from `cases/spread/entries.txt` in the build
+folder, which `unit/spread_vectors.py` writes from the directed cases of
+`cases/spread/directed.txt` and from random groups. The moments of every
+entry are summed by the bit-exact model over real tap powers with a window
+and a threshold, so they always belong to some set of kept taps. The script
+stops if a directed figure differs from the code that the specification
+gives, or if the timing model no longer gives 78, 288 and 512 cycles. Each
+entry carries its push cycle and the model's figure, record cycle and worst
+latency. The testbench checks the figure, tag and cycle of every record, and
+reads `spread_worst` two cycles after each record, because no cycle is
+stated for it. The schedule has the directed cases one at a time, one pass
+at a push every 64 cycles, two passes back to back, fifteen pushes on
+consecutive cycles (deeper than the engine can fill the queue), a reset in
+mid-pass with the next group pushed in the first cycle after it, and 400
+random groups with stalls between pushes. A record in reset, a missing or
+extra record, a latency above `SPREAD_LIMIT` and a `spread_worst` other than
+0 after a reset all fail the run. On commit `71589da` it gives 26,497 passed
+and 0 failed in 1.4 s of simulation. The unit is not yet instantiated in
+`delay_engine`, so nothing above the unit runs it.
 
 ## Trace ring across an estimator reset
 
