@@ -26,7 +26,7 @@ netlist-fft: $(NETLIST_FFT)
 $(NETLIST_FFT): netlist-fft-%: $(TB_CASES)/fft_%/out.hex
 	mkdir -p $(NETLIST)/fft_$*
 	yosys -q -l $(NETLIST)/fft_$*/yosys.log -p "read_slang --best-effort-hierarchy rtl/core/chest_pkg.sv \
-	  rtl/core/chest_fft.sv --top chest_fft -G N=$(word 2,$(NETLIST_FFT_$*)) \
+	  rtl/core/chest_fft.sv rtl/fpga/chest_ram_1r1w.sv --top chest_fft -G N=$(word 2,$(NETLIST_FFT_$*)) \
 	  -G INVERSE=$(word 3,$(NETLIST_FFT_$*)) -G SHIFT=$(word 4,$(NETLIST_FFT_$*)) -G TAG_W=8; \
 	  synth_ecp5 -top chest_fft -noflatten -nowidelut; write_verilog -noattr $(NETLIST)/fft_$*/chest_fft.v"
 	$(TB_RUN) --name netlist_fft_$* --top tb_chest_fft --define NETLIST \
