@@ -163,8 +163,9 @@ Review of the release 2 change
 The plan for the tap window and the delay-spread figure was reviewed by a
 reviewer who had no part in the change and read the requirements, the whole
 plan, this specification and the interface specification. The rows below are
-the faults shown with a failing case. Release 2 RTL is not yet written, so
-every row that needs it says open (not yet run).
+the faults shown with a failing case. Of the release 2 RTL only the figure
+unit is written, tested alone and not yet in ``delay_engine``, so every row
+that needs the rest says open (not yet run).
 
 .. list-table:: Findings on the release 2 change
    :header-rows: 1
@@ -189,7 +190,7 @@ every row that needs it says open (not yet run).
      - The plain form ``floor(M2 × 2^18 / M0) - floor(M1 × 2^9 / M0)^2`` overstates the variance by up to 0.25 taps², so taps 62 and 63 at 1,096 and 61 read 0.539 taps for a true 0.223. An accurate serial form takes about 75 cycles a beam, 1,200 a group, against the 1,024 of the transform back, and holding the back side would stop the corner turn and IFFT on the engine's single enable, up to 2,816 cycles a slot against 928 of input slack.
      - medium
      - Variance about the nearest whole offset of the mean, within 0.75 LSB of the exact figure. The moments queue (16 entries) and one serial unit per engine runs 78 cycles a figure over the whole group period and never stops the engine. The last figure's latency is stated and asserted in simulation.
-     - ``tests/model/test_spread.py`` on the model over the edge cases (taps 62 and 63 at 1,096 and 61, one kept tap, no kept tap, length 1 and 64, wrapped window, largest figure); the unit test of the RTL figure unit against the model over the same cases, the assertion ``spread_deadline`` in every run and the 1,000-slot run are open (not yet run)
+     - ``tests/model/test_spread.py`` on the model over the edge cases (taps 62 and 63 at 1,096 and 61, one kept tap, no kept tap, length 1 and 64, wrapped window, largest figure); ``make tb-spread``: the RTL figure unit ``spread_unit`` against the model over the same cases, two passes back to back and 400 random groups, every figure, tag and record cycle checked (26,497 checks pass on ``71589da``); the assertion ``spread_deadline`` in every run of the engine and the 1,000-slot run are open (not yet run), because the unit is not yet instantiated
    * - D4
      - The growth estimate used logic cells of about 18,000 an engine, where an engine is about 8,300 LUTs, and it left out the products ``pwr·d`` and ``pwr·d²``, a 64-bit keep mask, the figure FIFO and the longer headers in ``out_format``. A plain build comes to 1,200 to 1,400 LUTs an engine on a device at 76 % whose routing converges slowly, and the plan still gave the spread to the multipliers of ``noise_select``.
      - medium

@@ -1081,8 +1081,13 @@ Release 2 checks
 ~~~~~~~~~~~~~~~~
 
 The window, the data mode and the figure are in both models, and the model
-tests and the accuracy report run on them (see the model note). Release 2 RTL
-has not been written, so the figure unit test against the model, the latency
-and queue assertions, the top-level runs with a path at 0 µs and with a
-wrapped non-default window, and the per-unit synthesis against release 1.0
-have not been run.
+tests and the accuracy report run on them (see the model note). Of the
+release 2 RTL only the figure unit (``rtl/core/spread_unit.sv``) is written.
+Its testbench checks it against the model alone (``make tb-spread``), with
+its latency and queue checks, and out of context it takes 997 LUTs, 498
+flip-flops and 44 distributed RAM cells and reaches 128 MHz against
+66.7 MHz. It is not yet in ``delay_engine``, so the engine's moments and
+window, the assertions in every run, the top-level runs with a path at 0 µs
+and with a wrapped non-default window, and the per-unit synthesis of the
+whole change against release 1.0 have not been run. The unit alone is above
+the plan's estimate of about 830 LUTs an engine for the whole change.
