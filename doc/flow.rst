@@ -42,13 +42,15 @@ Stages
        resource is over the device
      - ``pack/<hash>/``: ``report.json``
    * - ``ooc UNIT=name``
-     - Synthesis with the unit as top, then ``nextpnr-ecp5
-       --out-of-context --placer static --freq 66.7``
+     - Synthesis with the unit as top, then ``flow/pnr.sh`` out of context
+       at ``FREQ`` (66.7 MHz by default), with the placer and router of
+       the full device but no regions
      - ``synth-<unit>/``, ``ooc-<unit>/``
    * - ``pnr SEED=n``
-     - ``flow/pnr.sh``: ``nextpnr-ecp5 --placer heap --parallel-refine
-       --seed n`` with the LPF, routed netlist, textual configuration,
-       report with detailed net timing, placement picture, floorplan and
+     - ``flow/pnr.sh``: ``nextpnr-ecp5 --placer heap --placer-heap-beta 0.8
+       --pre-place flow/regions.py --router router1 --seed n`` with the
+       LPF, routed netlist, textual configuration, report with detailed net
+       timing, exit status and run time, placement picture, floorplan and
        fan-out tables, then ``flow/loop_paths.py`` and ``flow/timing.py``
      - ``pnr-<n>/<hash>/``: ``timing.md``, ``placement.png``,
        ``floorplan.md``, ``fanout.md``, ``loop_paths.md``
@@ -69,21 +71,33 @@ design easier to route. Each copy of a unit is synthesized as its own module
 (``read_slang`` names them ``ls_sep$proto_top.u_core...``), so the copies are
 counted separately and then added up per module.
 
-HeAP with parallel refinement places every seed we have given it. The static
-placer was quicker on smaller netlists, but on the full design it stalled
-with 17.5 to 18.6 % of the block RAM overlapping on six seeds of seven, and
-router2 stopped converging at about 20,000 overused wires (run 06), so
-``flow/pnr.sh`` uses HeAP and router1. HeAP spreads the cells to a density
-of at most 0.8 instead of its default 0.9, because at 0.9 router1 still had
-82,000 to 100,000 overused wires after 3,000 s of routing on every seed of
-the RTL of ``cf14b4e`` (run 17). A run that does not finish within
-``PNR_TIMEOUT`` (14,400 s by default) counts as failed. Placement takes about
-10 minutes and routing two to three hours, most of it in the last 30,000
-overused wires, and the spread between seeds is wide (run 17). The density
-limit did not change the wire length or the router's progress by much, so
-it is not the cause of the slow routing, which we did not find.
-nextpnr routes on one core, so ``pnr-seeds`` runs the four seeds side by
-side, each placing with two threads.
+HeAP places every seed, with its serial refinement. Its parallel
+refinement gave a different placement on each run of one seed, because its
+threads race, while the serial one wrote byte-identical placements and a
+3 % shorter wire length for about 8 minutes more (run 18). The static
+placer stalled with 17.5 to 18.6 % of the block RAM overlapping on six seeds
+of seven (runs 05 and 06). HeAP spreads the cells to a density of at most
+0.8 instead of its default 0.9.
+
+``flow/regions.py`` holds each delay engine in its own half of the die
+before placement: engine 1 in rows 2 to 46 with EBR row 22, engine 0 in
+rows 47 to 94 with EBR row 70, both in columns 24 to 97. Left free, HeAP
+interleaved the two engines across the middle of the die, and router2's
+congestion maps put the overuse that it could not clear exactly there
+(run 18). The script fails if an engine has no cells, so a renamed
+hierarchy cannot leave the engines free without notice. Other units may
+still place inside either region.
+
+Router2 cleared most of the overuse with the regions but stalled on every
+seed at 2,000 to 4,000 overused wires and then climbed again (run 18), so
+``flow/pnr.sh`` routes with router1, which is slower but has finished every
+congested design we gave it. A run that does not finish within ``PNR_TIMEOUT``
+(14,400 s by default) counts as failed, and ``flow/timing.py`` then names
+the time-out and the router's last progress figure. ``pnr-seeds`` runs the
+four seeds side by side. To see where a design congests, the same
+nextpnr command with ``--router2-heatmap PREFIX`` writes a heat map per
+router2 iteration, and ``flow/congestion.py`` draws one and sums it over
+blocks of 8 × 8 tiles.
 
 Timing closure
 --------------

@@ -15,15 +15,14 @@ fi
 # placement on every run of one seed, because its threads race, so a seed
 # did not name a result (run 18). The static placer stalled with 18.6 % of
 # the block RAM overlapping (run 06). Cells are spread to a density of 0.8.
-# With the engines in their regions router2 was down to 3,818 overused
-# wires after 14 iterations, where without them it stalled at about 12,000
-# (run 18). A run
-# that does not finish in PNR_TIMEOUT seconds fails, and the exit status and
-# the seconds it ran are kept for the timing report.
+# Router2 stalled on every seed even with the regions, at 2,000 to 4,000
+# overused wires, so router1 routes (run 18). A run that does not finish in
+# PNR_TIMEOUT seconds fails, and the exit status and the seconds it ran are
+# kept for the timing report.
 start=$(date +%s)
 timeout "${PNR_TIMEOUT:-14400}" nextpnr-ecp5 --85k --package CABGA554 --speed 7 \
   --json "$netlist" "${constraints[@]}" --seed "$seed" \
-  --placer heap --placer-heap-beta 0.8 --threads 2 --router router2 --detailed-timing-report \
+  --placer heap --placer-heap-beta 0.8 --threads 2 --router router1 --detailed-timing-report \
   --write "$out/routed.json" \
   --report "$out/report.json" -l "$out/nextpnr.log" >/dev/null
 status=$?
