@@ -50,80 +50,97 @@ CI stops with a message if one is missing. `make model` needs `rumur`
 
 ## Status
 
-Release 1.0 is the commit tagged `release-1.0`, whose RTL last changed in
-commit `cf14b4e`, and every figure below names the run it came from. Its
-release run (run 17) ran `make release` in a clean clone of `07e7473`, which
-has that RTL: CI, the Murphi models, the model accuracy report, every
-top-level scenario, the four-state run, the netlist runs, coverage,
-`core-full` and the 1,000-slot run at the pins all passed. None of the four
-seeds of that run finished routing, so the seeds were run again with the
-flow of `788f869`. Seeds 3 and 1 finished and meet every clock and every
-crossing, and the committed seed is now seed 3, the first of them to
-finish. The release is made with two seeds that route too slowly (known
-issue 1) and with the trace ring defect of known issue 4.
+Every figure below names the run it came from and the commit it ran on.
 
-| Target | State | Evidence |
+**Release 1.0** is commit `f213242`, whose RTL last changed in `cf14b4e`.
+Its release run (run 17) ran `make release` in a clean clone of `07e7473`,
+which has that RTL, and every part passed except place and route. None of
+the four seeds of that run finished routing, so the seeds were run again
+with the flow of `788f869`, and seeds 3 and 1 met every clock and every
+crossing. A tag `release-1.0` was made on `f213242` in the working copy of
+that time, but tags do not travel with the repository, so the release is
+named by its commit.
+
+**Release 1.1** is being prepared on main and is not released yet: its
+release run from a clean checkout has not been made (known issue 1). Against
+release 1.0 it changes:
+
+- the trace writer starts every slot at the base of its own ring slot, so
+  an estimator reset in mid-capture no longer moves the slots after it
+  (`ec6e402`),
+- the SDRAM request path takes the answer FIFO's room from a flop, and the
+  skid's spare word no longer has the input valid in its enables
+  (`0a98663`),
+- the feedback lines of the transforms of 8 words and more sit in the
+  two-port RAM cell, which takes 10,724 flip-flops off the fabric
+  (`be358e5`),
+- place and route: HeAP's serial refinement, so that a seed names one
+  placement, each delay engine held in its own half of the die, and router1
+  (`db48cf7`, `aac2a40`, `c417dda`, run 18),
+- `make model` leaves the checkout clean, and the timing report names a
+  seed that timed out.
+
+The RTL of release 1.1 last changed in `36d8047`, which adds the figure unit
+of release 2 without instantiating it, so its netlist is byte for byte that
+of `be358e5`.
+
+**Release 2** (per-beam delay spread in the group header and a host-set tap
+window) has its specification, interface, review rows, models and accuracy
+report, and its figure unit with a testbench of its own. The rest of its RTL
+is not built (known issue 9).
+
+| Target | Release 1.0 (RTL of `cf14b4e`) | Main (release 1.1 candidate) |
 |---|---|---|
-| Bit-exact model within 0.5 dB of floating point at every noise level | met, 40 of 40 points, worst 0.01 dB | `runs/model-accuracy.md` (from `make model` in run 17) |
-| Floating-point NMSE within its own limit | met at every point | `runs/model-accuracy.md` |
-| Link protocol model-checked, every known-bad variant caught | met, 2 models and 12 bad variants | `make model`, `doc/link_protocol.rst`, run 17 |
-| RTL bit-exact with the model | met in the unit testbenches, through `chest_core` and at the pins | `make sim-short`, run 17 |
-| Full-size slots pin to pin, bit-exact, with stalls, errors, resets and drifting clocks | met in every top-level and link scenario, 46 of 46 on the release RTL | `make top-scenarios`, run 17 |
-| Input link at any forwarded clock phase, with 1 ns of pair skew | met, 0 to 1,750 ps in 250 ps steps, with and without skew, on the release RTL | `make top-scenarios` (run 17), `make top-phase` (run 08) |
-| Each domain reset alone, with a transfer in the first cycle after it | met for every domain; no port takes a transfer in reset (checked in every Verilator run) | runs 12 and 17 |
-| Trace capture on each trigger kind, read back over the host port | met, every word equal to the model, ten slots at the full stream rate with no lost word; ring wrap shown in the host testbench | runs 11 and 17 |
-| Trace ring after a slot that an estimator reset cuts short | not met on the release RTL: later slots land early in the ring (known issue 4); fixed on branch `trace-ring` | `make trace-core-reset` |
-| 1,000 consecutive slots, each within 100,000 core cycles | met through `chest_core` (worst slot 98,306 cycles, loop worst 229) and at the pins: 1,000 of 1,000 slots bit-exact, one every 2.0000 ms, worst slot 99,071 cycles at the core input, loop worst 230 | `make core-full`, `make top-full`, run 17 |
-| Every clock met on the full device, hold too, on the committed seed and one of three others | met: the committed seed 3 (core_clk 59.06, link_rx_clk 153.92, link_tx_clk 185.22, sdram_clk 125.93, rgmii_rxc 210.61 MHz) and seed 1 (55.15, 149.90, 176.09, 139.31, 206.53 MHz) meet every clock, setup and hold; seeds 2 and 4 did not finish (known issue 1) | `make pnr-seeds`, run 17 |
-| Every clock crossing listed, synchronized and bounded in the routed delays | met on seeds 3 and 1: every crossing listed, synchronized as listed and inside its bound (33 rows) | `make crossings-seeds`, run 17 |
-| Every external interface with a timing budget, assumed figures marked | met, smallest margin 0.69 ns (SDRAM read setup) | `doc/io_budgets.rst` |
-| Every port with its pin and I/O standard | met, 108 pins | `make pins`, `doc/pins.rst` |
-| 90 % line coverage | met, 99.1 % of 2,632 line points on the release RTL | `make coverage`, run 17 |
-| Netlist smoke test | met, `chest_core` one slot and `proto_top` two slots bit-exact at the pins | `make netlist-smoke netlist-top`, runs 07 and 17 |
-| Four-state run | met, no unknown control output in 202,987 cycles after reset | `make xcheck`, runs 09 and 17 |
-| Bitstream packs | met, packed from seed 3 (1,618,466 bytes), never loaded on a board | `make bit`, run 17 |
-| CI (`make test`) | passes in a clean clone in about 13 minutes (run 17); `.ci/run` with an empty HOME last timed at 15 min 18 s (commit `a9b8a5e`) | `.ci/run` |
+| Bit-exact model within 0.5 dB of floating point at every noise level | met, 40 of 40 points, worst 0.01 dB (run 17) | met, the same 40 points and 8 points of a path at 0 µs; the release 2 points with fitted windows in both data modes are within 0.5 dB too (`runs/model-accuracy.md` at `c9319de`, and `make model` figures equal to it at `bf6ac0c`) |
+| Floating-point NMSE within its own limit | met at every point (run 17) | met at every release 1.0 point; with the release 2 data mode on the limit does not apply (specification) |
+| Link protocol model-checked, every known-bad variant caught | met, 2 models and 12 bad variants (run 17) | not run again, the link is unchanged |
+| RTL bit-exact with the model | met in the unit testbenches, through `chest_core` and at the pins (run 17) | met in the unit testbenches, through `chest_core` over 1,000 slots and at the pins in every scenario (run 19) |
+| Full-size slots pin to pin, bit-exact, with stalls, errors, resets and drifting clocks | met, 46 of 46 scenarios (run 17) | met, 46 of 46 scenarios (run 19) |
+| Input link at any forwarded clock phase, with 1 ns of pair skew | met, 0 to 1,750 ps in 250 ps steps (runs 08 and 17) | met, the 16 phase cases are among the 46 scenarios (run 19) |
+| Each domain reset alone, with a transfer in the first cycle after it | met for every domain (runs 12 and 17) | met, the reset scenarios are among the 46, and the reset checks are live in every Verilator run (run 19) |
+| Trace capture on each trigger kind, read back over the host port | met (runs 11 and 17) | met, `make trace-top` 5 of 5 on `0a98663` |
+| Trace ring after a slot that an estimator reset cuts short | not met, later slots land early in the ring | met, `make trace-core-reset` 17 of 17 on `ec6e402` |
+| 1,000 consecutive slots, each within 100,000 core cycles | met through `chest_core` (worst slot 98,306 cycles) and at the pins: 1,000 of 1,000 bit-exact, one every 2.0000 ms, worst slot 99,071 cycles (run 17) | met through `chest_core`, 1,000 slots, worst slot 98,306 cycles, loop worst 229 (run 19); not run at the pins (known issue 1) |
+| Every clock met on the full device, hold too, on the committed seed and one of three others | met on seeds 3 and 1 with the flow of `788f869`; seeds 2 and 4 did not finish (run 17) | met on the committed seed 3 (core_clk 58.37, link_rx_clk 153.21, link_tx_clk 174.00, sdram_clk 140.45, rgmii_rxc 202.18 MHz) and on seeds 2 and 4; seed 1 misses sdram_clk by 0.85 ns; every seed places and routes in 41 to 52 minutes (flow of `c417dda`, run 19) |
+| Every clock crossing listed, synchronized and bounded in the routed delays | met on seeds 3 and 1, 33 rows (run 17) | met on all four seeds (run 19) |
+| Every external interface with a timing budget, assumed figures marked | met, smallest margin 0.69 ns (SDRAM read setup), `doc/io_budgets.rst` | unchanged |
+| Every port with its pin and I/O standard | met, 108 pins (`make pins`) | met, 108 pins (CI) |
+| 90 % line coverage | met, 99.1 % of 2,632 line points (run 17) | not run (known issue 1) |
+| Netlist smoke test | met, `chest_core` one slot and `proto_top` two slots bit-exact at the pins (run 17) | met, `chest_core` one slot and `proto_top` two slots at the pins, and the three transforms with the RAM lines (run 19) |
+| Four-state run | met, no unknown control output in 202,987 cycles (run 17) | met, 11 checks, no unknown in 202,987 cycles, on the RTL of `be358e5` (run 19) |
+| Bitstream packs | met, from seed 3 (1,618,466 bytes), never loaded on a board (run 17) | met, from seed 3 (1,555,578 bytes, the same SHA-256 from two runs of the seed), never loaded on a board (run 19) |
+| CI (`make test`) | passed in a clean clone in about 13 minutes (run 17) | `.ci/run` passed in a clean clone with an empty HOME in 19 min 30 s, beside six place-and-route runs (`c417dda`, run 19) |
 
 ## Known issues
 
 Each entry is a missed target, a failing or unrun test, a weakness we found,
 or a part not yet built, with its reason.
 
-1. **Two seeds of four route too slowly.** With HeAP at density 0.8 and a
-   four-hour time-out, seeds 3 and 1 routed in 8,258 s and 10,753 s and
-   meet every clock, but seeds 2 and 4 were still routing after about
-   11,000 s, with 10,538 and 2,186 overused wires left (run 17). The
-   release's own seeds at density 0.9 and 9,000 s all failed, and in run 15
-   only one seed of four finished, so a seed costs two to three hours and
-   some seeds more than four. What holds them back is the slow tail of
-   router1 on this design, in which the last 30,000 overused wires take most
-   of the time. The density limit changed neither the wire length nor the
-   router's progress by much, and we did not find why the tail is so slow
-   here. The committed seed 3 keeps only 0.06 ns on `sdram_clk` (response
-   FIFO write pointer to the first skid of the SDRAM controller), where
-   seed 1 keeps 0.82 ns.
-2. **Out-of-context targets missed** (a third above the clock): the input
-   link's `link_rx_clk` logic reached 149 to 153 MHz against 167 MHz, and the
-   whole `chest_core` placed as one block was estimated at 42 to 50 MHz
-   against 67 MHz. These figures are from an earlier RTL. On the RTL of `cf14b4e`, `make ooc UNIT=chest_core` with the static placer was stopped after 50 minutes with 19 % of the block RAM overlapping, as on the full device. Every other unit met its target alone.
-3. **Static placer dropped.** It stalled with 17.5 to 18.6 % of the block RAM
-   overlapping on six seeds of seven (runs 05 and 06), and router2 stopped
-   converging at about 20,000 overused wires. The flow uses HeAP with
-   router1. Our reading is that the placer cannot spread the last block RAMs
-   between the few EBR rows, which we did not prove.
-4. **Trace ring after a slot cut short.** An estimator soft reset (control
-   bit 8) in the middle of a captured slot cuts that slot short, and the
-   trace writer, which counts words from the first word of the capture,
-   then writes every later slot early in the ring (48,182 words early in the
-   check), where the interface specification places each slot at the base of
-   its own ring slot. The status fields and the lost flag do not show it.
-   `make trace-core-reset` fails 4 of its 17 checks on the release RTL
-   (`cf14b4e`) and is in no test set for that reason. A fix that marks the
-   first word of each slot and starts it at its own base, with the
-   interface sentence that states the outcome, is on branch `trace-ring`
-   (commits `84a7cdb` and `5790a38`). There the check passes 17 of 17, and
-   the host suite and the four trace scenarios pass, but the fix came after
-   the release run had started, so it is neither on main nor synthesized.
+1. **Release 1.1 has no release run.** `make release` from a clean checkout
+   takes six to seven hours, most of it the 1,000-slot run at the pins,
+   which Verilator threads make slower rather than faster (run 19), and the
+   RTL and the flow changed until shortly before these records. The
+   parts that ran on the release 1.1 RTL are in run 19. Not run on it: the
+   1,000-slot run at the pins, coverage and the Murphi models (the link is
+   unchanged).
+2. **`sdram_clk` on seed 1.** With the flow of `c417dda` seed 1 misses
+   `sdram_clk` by 0.85 ns (112.94 MHz). The worst path of every seed is
+   now the SDRAM controller's open-row flag, eight or nine LUTs deep inside
+   a few tiles, so its margin comes from logic depth rather than placement
+   (0.28 to 0.88 ns on the other seeds). The path of release 1.0, from the
+   answer FIFO to the first skid, is gone from the worst paths. Router2
+   stalls on this design at 2,000 to 4,000 overused wires even with the
+   engine regions (run 18), so the flow keeps router1.
+3. **Out-of-context targets.** `delay_engine` meets its target alone
+   (95.15 MHz against 66.7 MHz). The whole `chest_core` reaches 59.64 MHz
+   against 66.7 MHz: its worst path runs from the least-squares skid of a
+   beam through the pilot count of its beam transform into the transform's
+   tag store (16.77 ns, 26 cells), which closes within the 20 ns of
+   `core_clk` on the full device (run 19). The input link's `link_rx_clk`
+   logic reached 149 to 153 MHz against 167 MHz on an earlier RTL and was
+   not run again.
+4. **Static placer dropped.** It stalled with 17.5 to 18.6 % of the block
+   RAM overlapping on six seeds of seven (runs 05 and 06).
 5. **Where the checks stop short.**
    - The reset checks bind to RTL module names, so they are not live in the
      netlist runs, and Icarus has no `bind`, so not in the four-state run
@@ -152,22 +169,34 @@ or a part not yet built, with its reason.
      spread of slow-corner arrivals, and clock insertion delays are left out.
    - Trace trigger values in the scenarios were picked from the model output
      by hand. Ring slots past the stop position and the trace FIFO fill level
-     are not checked.
+     are not checked. A slot start that finds the trace FIFO full loses its
+     ring-base marker, and the slots after it then land one ring slot early;
+     the lost flag reports it, but the ring is not repaired.
    - The scenario checks `no_overflow` and `no_misorder` passed whatever
      happened until `cf14b4e`, so the runs before it did not check the
      overflow count or the order there.
+   - The RAM lines of the transforms rely on the two-port cell holding its
+     read data while it is not read. The wrapper map now states it for the
+     ASIC form, but no memory compiler was checked, nor that 8- to 32-word
+     macros are offered.
 6. **Noise estimate bias** rises to +2.4 dB at 30 dB SNR, inside its stated
    bound but from leakage through the rectangular band edges, which also
    keeps every tap of a strong beam above the threshold at high SNR. The
    floating-point NMSE limit is loose at low SNR (+1 dB at -5 dB).
-7. **Resources above the requirements' estimates**, not cut: 56,718 LUTs
-   against 52,000, mostly the delay engines and `noise_select`; the filters
-   take 36 multipliers against 32 (see the multiplier map of the
-   specification).
+7. **Resources above the requirements' estimates**, not cut: 57,210 LUTs
+   against 52,000 on main (56,718 in release 1.0), mostly the delay engines
+   and `noise_select`; the filters take 36 multipliers against 32 (see the
+   multiplier map of the specification).
 8. **SDRAM row address:** the assumed 256 Mb ×32 part has 12 row bits, so
    `sdram_a[12]` is driven low.
-9. **The later release** (per-beam delay spread in the header and a
-    host-set tap window) is not started.
+9. **Release 2 is not built beyond its figure unit.** The specification,
+   interface, review rows D1 to D4, models and accuracy report are written,
+   and `rtl/core/spread_unit.sv` passes its own testbench (`make tb-spread`),
+   but the engine's window and moments, `noise_select`, `out_format`, the
+   register, the top-level scenarios and the closure are not done. The
+   figure unit alone takes 997 LUTs out of context, more than the plan's
+   estimate of about 830 LUTs an engine for the whole change (D4), and
+   its figure is not checked by any run above the unit.
 10. **Repeated code** found by a search for duplicated lines: the `DP16KD`
     netlist model repeats the parameter list of the `PDPW16KD` model, and
     the four-state testbench repeats the host testbench's byte sender.
