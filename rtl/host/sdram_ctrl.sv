@@ -131,7 +131,7 @@ module sdram_ctrl
   logic [ROW_W+1:0]        other_row;
   logic [1:0]              req_bank;
   logic [ROW_W-1:0]        req_row;
-  logic                    row_open, is_open, write_ok, issue, can_close;
+  logic                    row_open, is_open, write_ok, issue, can_close, close;
   logic [1:0]              slot_ready;
   logic                    ras_ok, write_done, read_done;
 
@@ -165,6 +165,17 @@ module sdram_ctrl
 
   assign issue = is_open && !refresh_due && slot_ready[head];
   assign can_close = ras_ok && write_done && read_done;
+
+  // A close needs a refresh or a head request to another row, and either
+  // keeps issue low, so the two are decided apart rather than in priority.
+  // That keeps issue out of the row state's logic, which on the full device
+  // ran through eight LUTs (8.85 ns on one seed).
+  assign close = (refresh_due || (req_valid && !req_hit)) && can_close;
+
+`ifndef SYNTHESIS
+  issue_or_close: assert property (@(posedge clk) disable iff (!rst_n) !(issue && close))
+    else $error("sdram_ctrl: issue and close in one cycle");
+`endif
 
   function automatic logic [3:0] bump(input logic [3:0] value);
     return value == 4'hF ? value : value + 1'b1;
@@ -328,7 +339,9 @@ module sdram_ctrl
               write_ok   <= 1'b0;
               read_done  <= 1'b0;
             end
-          end else if ((refresh_due || (req_valid && !req_hit)) && can_close) begin
+          end
+
+          if (close) begin
             row_open   <= 1'b0;
             is_open    <= 1'b0;
             slot_hit   <= '0;
