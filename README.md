@@ -20,6 +20,7 @@ strongest beams of each layer to every subcarrier with complex LMMSE filters.
 ```
 make test      # what CI runs: lint, pins, pytest, sim-short, synth, pack, mutation
 make model     # Murphi models of the link protocol and the model accuracy report (outside CI)
+make model-record  # writes the accuracy report to runs/model-accuracy.md
 make release   # from a clean checkout: everything above plus the full-size runs
 ```
 
@@ -27,8 +28,9 @@ make release   # from a clean checkout: everything above plus the full-size runs
 `make test`. Yosys with `read_slang`, nextpnr-ecp5, ecppack, Verilator 5,
 Icarus Verilog 13 and the Trellis database are taken from the machine, and
 CI stops with a message if one is missing. `make model` needs `rumur`
-(`apt-get install rumur`). Full-size targets are listed in `doc/flow.rst` and
-`tests/README.md`.
+(`apt-get install rumur`), and it writes its report under `build/model/`
+and fails unless the figures equal the committed record. Full-size targets
+are listed in `doc/flow.rst` and `tests/README.md`.
 
 ## Layout
 
@@ -70,7 +72,8 @@ release 1.0 it changes:
   (`ec6e402`),
 - the SDRAM request path takes the answer FIFO's room from a flop, and the
   skid's spare word no longer has the input valid in its enables
-  (`0a98663`),
+  (`0a98663`), and the controller decides a row close apart from an issue
+  (`9bcc749`),
 - the feedback lines of the transforms of 8 words and more sit in the
   two-port RAM cell, which takes 10,724 flip-flops off the fabric
   (`be358e5`),
@@ -80,9 +83,12 @@ release 1.0 it changes:
 - `make model` leaves the checkout clean, and the timing report names a
   seed that timed out.
 
-The RTL of release 1.1 last changed in `36d8047`, which adds the figure unit
-of release 2 without instantiating it, so its netlist is byte for byte that
-of `be358e5`.
+The RTL of release 1.1 last changed in `9bcc749`. Most of its parts ran in
+run 19 on the RTL before that change (`be358e5`; the figure unit of
+release 2 that `36d8047` adds is not instantiated and leaves the netlist
+byte for byte the same), and the change itself ran in run 20 through place
+and route, crossings, the bitstream, the host tests, the trace scenarios and
+CI's scenarios.
 
 **Release 2** (per-beam delay spread in the group header and a host-set tap
 window) has its specification, interface, review rows, models and accuracy
@@ -101,14 +107,14 @@ is not built (known issue 9).
 | Trace capture on each trigger kind, read back over the host port | met (runs 11 and 17) | met, `make trace-top` 5 of 5 on `0a98663` |
 | Trace ring after a slot that an estimator reset cuts short | not met, later slots land early in the ring | met, `make trace-core-reset` 17 of 17 on `ec6e402` |
 | 1,000 consecutive slots, each within 100,000 core cycles | met through `chest_core` (worst slot 98,306 cycles) and at the pins: 1,000 of 1,000 bit-exact, one every 2.0000 ms, worst slot 99,071 cycles (run 17) | met through `chest_core`, 1,000 slots, worst slot 98,306 cycles, loop worst 229 (run 19); not run at the pins (known issue 1) |
-| Every clock met on the full device, hold too, on the committed seed and one of three others | met on seeds 3 and 1 with the flow of `788f869`; seeds 2 and 4 did not finish (run 17) | met on the committed seed 3 (core_clk 58.37, link_rx_clk 153.21, link_tx_clk 174.00, sdram_clk 140.45, rgmii_rxc 202.18 MHz) and on seeds 2 and 4; seed 1 misses sdram_clk by 0.85 ns; every seed places and routes in 41 to 52 minutes (flow of `c417dda`, run 19) |
-| Every clock crossing listed, synchronized and bounded in the routed delays | met on seeds 3 and 1, 33 rows (run 17) | met on all four seeds (run 19) |
+| Every clock met on the full device, hold too, on the committed seed and one of three others | met on seeds 3 and 1 with the flow of `788f869`; seeds 2 and 4 did not finish (run 17) | met on all four seeds: the committed seed 3 (core_clk 51.92, link_rx_clk 149.12, link_tx_clk 187.30, sdram_clk 154.99, rgmii_rxc 211.15 MHz) and seeds 1, 2 and 4, setup and hold; every seed places and routes in 44 to 55 minutes, four side by side (`9bcc749`, run 20) |
+| Every clock crossing listed, synchronized and bounded in the routed delays | met on seeds 3 and 1, 33 rows (run 17) | met on all four seeds (runs 19 and 20) |
 | Every external interface with a timing budget, assumed figures marked | met, smallest margin 0.69 ns (SDRAM read setup), `doc/io_budgets.rst` | unchanged |
 | Every port with its pin and I/O standard | met, 108 pins (`make pins`) | met, 108 pins (CI) |
 | 90 % line coverage | met, 99.1 % of 2,632 line points (run 17) | not run (known issue 1) |
 | Netlist smoke test | met, `chest_core` one slot and `proto_top` two slots bit-exact at the pins (run 17) | met, `chest_core` one slot and `proto_top` two slots at the pins, and the three transforms with the RAM lines (run 19) |
 | Four-state run | met, no unknown control output in 202,987 cycles (run 17) | met, 11 checks, no unknown in 202,987 cycles, on the RTL of `be358e5` (run 19) |
-| Bitstream packs | met, from seed 3 (1,618,466 bytes), never loaded on a board (run 17) | met, from seed 3 (1,555,578 bytes, the same SHA-256 from two runs of the seed), never loaded on a board (run 19) |
+| Bitstream packs | met, from seed 3 (1,618,466 bytes), never loaded on a board (run 17) | met, from seed 3 (1,556,448 bytes, run 20), never loaded on a board; two runs of one seed gave the same bitstream (run 19) |
 | CI (`make test`) | passed in a clean clone in about 13 minutes (run 17) | `.ci/run` passed in a clean clone with an empty HOME in 19 min 30 s, beside six place-and-route runs (`c417dda`, run 19) |
 
 ## Known issues
@@ -120,17 +126,19 @@ or a part not yet built, with its reason.
    takes six to seven hours, most of it the 1,000-slot run at the pins,
    which Verilator threads make slower rather than faster (run 19), and the
    RTL and the flow changed until shortly before these records. The
-   parts that ran on the release 1.1 RTL are in run 19. Not run on it: the
-   1,000-slot run at the pins, coverage and the Murphi models (the link is
-   unchanged).
-2. **`sdram_clk` on seed 1.** With the flow of `c417dda` seed 1 misses
-   `sdram_clk` by 0.85 ns (112.94 MHz). The worst path of every seed is
-   now the SDRAM controller's open-row flag, eight or nine LUTs deep inside
-   a few tiles, so its margin comes from logic depth rather than placement
-   (0.28 to 0.88 ns on the other seeds). The path of release 1.0, from the
-   answer FIFO to the first skid, is gone from the worst paths. Router2
-   stalls on this design at 2,000 to 4,000 overused wires even with the
-   engine regions (run 18), so the flow keeps router1.
+   parts that ran are in runs 19 and 20. Not run on the release 1.1 RTL at
+   all: the 1,000-slot run at the pins, coverage and the Murphi models (the
+   link is unchanged). Run only on the RTL before `9bcc749`, whose change
+   is in the SDRAM controller alone: the scenarios beyond CI and the trace
+   set, `core-full`, the netlist runs and the four-state run.
+2. **`sdram_clk` margin still depends on placement.** Every seed meets
+   `sdram_clk`, but seed 4 keeps only 0.10 ns (run 20). The worst path of
+   every seed now runs from the controller's first skid back to the spare
+   word of the host request skid, which HeAP places with the request FIFO
+   up to 60 columns away. The path of release 1.0 (answer FIFO to the first
+   skid) and the open-row flag that replaced it in run 19 are gone from the
+   worst paths. Router2 stalls on this design at 2,000 to 4,000 overused
+   wires even with the engine regions (run 18), so the flow keeps router1.
 3. **Out-of-context targets.** `delay_engine` meets its target alone
    (95.15 MHz against 66.7 MHz). The whole `chest_core` reaches 59.64 MHz
    against 66.7 MHz: its worst path runs from the least-squares skid of a
