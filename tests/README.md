@@ -133,19 +133,19 @@ shared with other runs.
 
 | Run | Commit | Result | Simulated, wall time |
 |---|---|---|---|
-| `sim-short` (CI) | `07e7473` | unit 12 of 12, top-level 7 of 7 (run 17) | about 15 min for all of CI |
-| `top-scenarios` | `07e7473` | 46 of 46 pass, the first-cycle, phase and trace scenarios included (run 17) | beside the other release parts |
+| `sim-short` (CI) | `c417dda` | unit 13 of 13, top-level 7 of 7 (run 19) | 19 min 30 s for all of CI beside six place-and-route runs |
+| `top-scenarios` | `b4b186a`, RTL of `be358e5` | 46 of 46 pass, the first-cycle, phase and trace scenarios included (run 19) | 40 min with 6 jobs |
 | `top-phase`, `lanes-phase` | `1597cbc` | 16 of 16 at the pins, 3 × 12,480 lane checks (run 08); the 16 phase cases ran again in `top-scenarios` of run 17 | 162 to 458 s a scenario |
-| `trace-top` | `07e7473` | the four trace scenarios and the loop register, in `top-scenarios` of run 17 | |
-| `trace-core-reset` | `45ef8c7`, RTL of `cf14b4e` | fails, 13 passed, 4 failed: slots after a cut land early in the ring (below) | |
-| `xcheck` | `07e7473` | pass, 202,987 cycles checked, 6,973 register responses known (run 17) | 3,083 s |
+| `trace-top` | `9bcc749` | the four trace scenarios and the loop register, 5 of 5 (run 20) | |
+| `trace-core-reset` | `ec6e402` | 17 of 17 (below); on the RTL of `cf14b4e` it failed 4 of 17 | about 3 min |
+| `xcheck` | RTL of `be358e5` | pass, 11 checks, 202,987 cycles, no unknown control output (run 19) | 46 min |
 | `xcheck-planted` | `7de4d1e` | fails as it must | 281 s |
-| `netlist-smoke` | `07e7473` | pass, trace and output bit-exact, loop worst 233 (run 17) | 2 ms in 65 s |
-| `netlist-top` | `07e7473` | pass, two slots bit-exact at the pins, loop worst 228 (run 17) | 5 ms in 604 s |
+| `netlist-smoke` | `63c338b` | pass, 8 checks, loop worst 233 (run 19) | 2 ms in 77 s |
+| `netlist-top` | `63c338b` | pass, two slots bit-exact at the pins, 5 checks (run 19) | 5 ms in 553 s |
 | `netlist-stub` | synthesis of RTL `afd94c3` | fails as it must, 49,280 of 49,282 words differ | 2 ms in 50 s |
 | `reset-checks` | `1dba39a` | clean run passes, three planted faults stopped (run 12) | |
 | `coverage-check` | `07e7473` | 99.1 %, 2,607 of 2,632 line points (run 17) | |
-| `core-full` | `07e7473` | pass, every slot within 98,306 cycles, loop worst 229 (run 17) | 2 s in 793 s |
+| `core-full` | `63c338b` | pass, every slot within 98,306 cycles, loop worst 229 (run 19) | 2 s in 970 s |
 | `top-full` | `07e7473` | pass, 1,000 of 1,000 slots bit-exact at the pins, one every 2.0000 ms, worst slot 99,071 core cycles at the core input, loop worst 230 (run 17) | 2 s in 16,854 s (4 h 41 min, 119 µs/s) |
 
 The scenario checks `no_overflow` and `no_misorder` passed whatever happened
