@@ -115,7 +115,7 @@ is not built (known issue 9).
 | Netlist smoke test | met, `chest_core` one slot and `proto_top` two slots bit-exact at the pins (run 17) | met, `chest_core` one slot and `proto_top` two slots at the pins, and the three transforms with the RAM lines (run 19) |
 | Four-state run | met, no unknown control output in 202,987 cycles (run 17) | met, 11 checks, no unknown in 202,987 cycles, on the RTL of `be358e5` (run 19) |
 | Bitstream packs | met, from seed 3 (1,618,466 bytes), never loaded on a board (run 17) | met, from seed 3 (1,556,448 bytes, run 20), never loaded on a board; two runs of one seed gave the same bitstream (run 19) |
-| CI (`make test`) | passed in a clean clone in about 13 minutes (run 17) | `.ci/run` passed in a clean clone with an empty HOME in 19 min 30 s, beside six place-and-route runs (`c417dda`, run 19) |
+| CI (`make test`) | passed in a clean clone in about 13 minutes (run 17) | `.ci/run` passed in a clean clone with an empty HOME, 7 of 7 checks, in 15 min 37 s (`b254631`); 19 min 30 s on `c417dda` beside six place-and-route runs (run 19) |
 
 ## Known issues
 
