@@ -1065,8 +1065,8 @@ bits 12:6 and the data mode in bit 13.
      - ``window_start[5:0]``, ``window_length[6:0]``, ``window_mode``
      - host register, sampled at each group's threshold step, may change while the estimator runs
    * - ``delay_engine``
-     - ``spread_valid``, ``spread_ready``, ``spread_layer``, ``spread_rank``, ``spread_group``, ``spread_slot``, ``spread_figure``
-     - ``spread`` stream
+     - ``spread_valid``, ``spread_layer``, ``spread_rank``, ``spread_group``, ``spread_slot``, ``spread_figure``
+     - ``spread`` stream, without a ready because the figure FIFO never fills
    * - ``out_format``
      - the two ``spread`` streams
      - figure FIFOs
