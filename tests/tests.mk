@@ -48,16 +48,16 @@ sim-long: $(SIM_LONG_REST) top-full
 
 # vectors from the bit-exact model
 $(TB_CASES)/unit2/vec.txt: $(TB_MODEL)
-	$(PYTHON) -m model.vectors --out $(@D) --slots 2
+	$(PYTHON) -m model.vectors --release 2 --window 60,23,1 --out $(@D) --slots 2
 
 $(TB_CASES)/unit_drop/vec.txt: $(TB_MODEL)
-	$(PYTHON) -m model.vectors --out $(@D) --slots 3 --drop-slot 1 --drop-from-sample 50000 --seed 2 --snr 5
+	$(PYTHON) -m model.vectors --release 2 --out $(@D) --slots 3 --drop-slot 1 --drop-from-sample 50000 --seed 2 --snr 5
 
 $(TB_CASES)/fft_%/out.hex: $(TB_MODEL) tests/unit/fft_vectors.py
 	$(PYTHON) tests/unit/fft_vectors.py --out $(@D) --transform $*
 
 $(TB_CASES)/top%/host.txt: $(TB_MODEL) tests/top/host_script.py tests/host/hostframes.py
-	$(PYTHON) -m model.vectors --out $(@D) --slots $* --small
+	$(PYTHON) -m model.vectors --release 2 --out $(@D) --slots $* --small
 	$(PYTHON) tests/top/host_script.py --cases $(@D) --out $@
 
 tb-vectors: $(TB_CASES)/unit2/vec.txt $(TB_CASES)/unit_drop/vec.txt $(TB_CASES)/top3/host.txt \

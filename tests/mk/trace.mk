@@ -6,7 +6,7 @@ TB_TRACE_TOP := $(addprefix top-,$(basename $(notdir $(wildcard tests/top/scenar
 # The trace scenarios compare with the least-squares words, which the small
 # vector set leaves out. Both sets share the slots, so the folder is rewritten.
 $(TB_CASES)/top3/ls.hex: $(TB_CASES)/top3/host.txt
-	$(PYTHON) -m model.vectors --out $(@D) --slots 3
+	$(PYTHON) -m model.vectors --release 2 --out $(@D) --slots 3
 
 $(TB_TRACE_TOP) top-scenarios: $(TB_CASES)/top3/ls.hex
 
