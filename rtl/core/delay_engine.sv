@@ -46,6 +46,7 @@ module delay_engine
   input  logic [3:0]             thr_group,
   input  logic [PWR_W-1:0]       thr_threshold,
   input  logic [1:0][N_BEAM-1:0] thr_mask,
+  input  logic [13:0]            thr_window,
 
   output logic [1:0]             dd_valid,
   input  logic [1:0]             dd_ready,
@@ -440,7 +441,7 @@ module delay_engine
   de_fifo #(.WIDTH($bits(thr_t)), .DEPTH(2)) u_thr_fifo (
     .clk, .rst_n,
     .push(thr_valid && thr_ready && phase_en),
-    .push_data({thr_group, thr_threshold, thr_mask}),
+    .push_data({thr_group, thr_window, thr_threshold, thr_mask}),
     .pop(thr_pop),
     .head_valid(thr_head_valid),
     .head_data(thr_head),

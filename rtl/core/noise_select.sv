@@ -3,9 +3,10 @@
 // We take the 128 vector records of a group from both engines, one a step, and
 // keep two kinds of insertion list: the NOISE_Q smallest window sums with their
 // running sum, and the eight strongest beams of each layer. Once both engines
-// have sent their last record, noise, threshold and class take three steps, a
-// scan over the 32 beams turns the lists into masks and ascending beam lists,
-// and then both thr records and the info record leave together. Everything
+// have sent their last record, noise, threshold and class take three steps
+// (the threshold step also takes the host's tap window), a scan over the 32
+// beams turns the lists into masks and ascending beam lists, and then both
+// thr records and the info record leave together with the window. Everything
 // here steps on the phase enable of chest_clkdiv4, the divided clock in
 // silicon.
 
@@ -21,6 +22,9 @@ module noise_select
 
   input  logic [15:0]                   thr_factor,
   input  logic [2:0][PWR_W-1:0]         class_bound,
+  input  logic [5:0]                    window_start,
+  input  logic [6:0]                    window_length,
+  input  logic                          window_mode,
 
   input  logic [1:0]                    vec_valid,
   output logic [1:0]                    vec_ready,
@@ -38,6 +42,7 @@ module noise_select
   output logic [1:0][3:0]               thr_group,
   output logic [1:0][PWR_W-1:0]         thr_threshold,
   output logic [1:0][1:0][N_BEAM-1:0]   thr_mask,
+  output logic [1:0][13:0]              thr_window,
 
   output logic                          info_valid,
   input  logic                          info_ready,
@@ -47,7 +52,8 @@ module noise_select
   output logic [PWR_W-1:0]              info_noise,
   output logic [PWR_W-1:0]              info_threshold,
   output logic [1:0]                    info_class,
-  output logic [N_LAYER-1:0][N_SEL-1:0][4:0] info_beams
+  output logic [N_LAYER-1:0][N_SEL-1:0][4:0] info_beams,
+  output logic [13:0]                   info_window
 );
 
   localparam int NOISE_SUM_W = SUM_W + $clog2(NOISE_Q);
@@ -61,6 +67,7 @@ module noise_select
     logic [PWR_W-1:0] threshold;
     logic [1:0] noise_class;
     logic [N_LAYER-1:0][N_SEL-1:0][4:0] beams;
+    window_t tap_window;
   } info_t;
 
   typedef enum logic [2:0] {
@@ -233,6 +240,7 @@ module noise_select
   logic [PWR_W-1:0] noise, threshold;
   logic [PWR_W+16:0] threshold_product;
   logic [1:0] noise_class;
+  window_t tap_window;
 
   always_ff @(posedge clk_unit or negedge rst_n)
     if (!rst_n) begin
@@ -307,6 +315,7 @@ module noise_select
                                + $bits(threshold_product)'(1 << (THR_FRAC - 1));
           noise_class <= 2'(noise > class_bound[0]) + 2'(noise > class_bound[1])
                          + 2'(noise > class_bound[2]);
+          tap_window <= {window_mode, window_length, window_start};
           scan_beam <= '0;
         end
         SCAN: begin
@@ -331,10 +340,10 @@ module noise_select
     de_fifo #(.WIDTH($bits(thr_t)), .DEPTH(2)) u_thr_fifo (
       .clk, .rst_n,
       .push(thr_push[e]),
-      .push_data({group, threshold, mask[2*e+1], mask[2*e]}),
+      .push_data({group, tap_window, threshold, mask[2*e+1], mask[2*e]}),
       .pop(thr_ready[e] && phase_en),
       .head_valid(thr_valid[e]),
-      .head_data({thr_group[e], thr_threshold[e], thr_mask[e]}),
+      .head_data({thr_group[e], thr_window[e], thr_threshold[e], thr_mask[e]}),
       .room(),
       .room_next(thr_room[e])
     );
@@ -343,11 +352,11 @@ module noise_select
   de_fifo #(.WIDTH($bits(info_t)), .DEPTH(2)) u_info_fifo (
     .clk, .rst_n,
     .push(info_push),
-    .push_data({group, slot, drop, noise, threshold, noise_class, beams}),
+    .push_data({group, slot, drop, noise, threshold, noise_class, beams, tap_window}),
     .pop(info_ready && phase_en),
     .head_valid(info_valid),
     .head_data({info_group, info_slot, info_drop, info_noise, info_threshold, info_class,
-                info_beams}),
+                info_beams, info_window}),
     .room(),
     .room_next(info_room)
   );
