@@ -513,7 +513,12 @@ module delay_engine
   search_t thr_pick, left_pick;
   logic [3:0] thr_scan_group, thr_pick_group;
   logic [PWR_W-1:0] thr_scan_threshold, thr_pick_threshold;
+  window_t thr_scan_window, thr_pick_window;
   logic [PWR_W-1:0] back_threshold;
+  logic [6:0] back_length;
+  logic back_mode;
+  logic [5:0] back_offset, back_offset1, back_offset2, back_offset3;
+  logic back_cut;
   logic [1:0][2:0] back_rank;
   back_tag_t back_tag0, back_tag1, back_tag2, back_tag3, back_tag4, back_tag5;
   logic back_valid1, back_valid2, back_valid3, back_valid4, back_valid5;
@@ -563,17 +568,27 @@ module delay_engine
         thr_scan <= scan_slices(thr_head.mask);
         thr_scan_group <= thr_head.group;
         thr_scan_threshold <= thr_head.threshold;
+        thr_scan_window <= thr_head.window;
       end
       if (thr_pick_load) begin
         thr_pick <= pick_slice(thr_scan);
         thr_pick_group <= thr_scan_group;
         thr_pick_threshold <= thr_scan_threshold;
+        thr_pick_window <= thr_scan_window;
       end
 
       // back_left changes once a vector, so its search has settled long
       // before the vector ends
       left_scan <= scan_slices(back_left);
       left_pick <= pick_slice(left_scan);
+    end
+
+  // Offset of the tap from the window start. It counts beside back_point and
+  // wraps with it, so every vector starts again at (0 - start) mod 64.
+  always_ff @(posedge clk_back)
+    if (en_back) begin
+      if (back_start) back_offset <= 6'd0 - thr_pick_window.start;
+      else if (back_active) back_offset <= back_offset + 1'b1;
     end
 
   assign back_tag0 = {back_vector[5], back_rank[back_vector[5]],
@@ -619,13 +634,20 @@ module delay_engine
 
   always_ff @(posedge clk_back)
     if (en_back) begin
-      if (back_start) back_threshold <= thr_pick_threshold;
+      if (back_start) begin
+        back_threshold <= thr_pick_threshold;
+        back_length <= thr_pick_window.length;
+        back_mode <= thr_pick_window.mode;
+      end
       back_tag1 <= back_tag0;
+      back_offset1 <= back_offset;
 
       back_tag2 <= back_tag1;
       back_data2 <= tap_rdata;
+      back_offset2 <= back_offset1;
 
       back_tag3 <= back_tag2;
+      back_offset3 <= back_offset2;
       back_data3 <= back_data2;
       back_square_i <= SQUARE_W'($signed(back_data2[INT_W-1:0]) * $signed(back_data2[INT_W-1:0]));
       back_square_q <= SQUARE_W'($signed(back_data2[WORD_W-1:INT_W])
@@ -634,9 +656,10 @@ module delay_engine
       back_tag4 <= back_tag3;
       back_data4 <= back_data3;
       back_power <= back_power_flagged[PWR_W-1:0];
+      back_cut <= back_mode && {1'b0, back_offset3} >= back_length;
 
       back_tag5 <= back_tag4;
-      back_data5 <= below_threshold[PWR_W] ? '0 : back_data4;
+      back_data5 <= (below_threshold[PWR_W] || back_cut) ? '0 : back_data4;
     end
 
   logic out_valid;
