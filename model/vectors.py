@@ -27,7 +27,8 @@ def make_slots(args, P, pilots):
     """Input samples of every slot, with the dropped tail zeroed."""
     slots = []
     for slot in range(args.slots):
-        data = channels.make_slot(args.profile, args.snr, [args.seed, slot], P, pilots)
+        data = channels.make_slot(args.profile, args.snr, [args.seed, slot], P, pilots,
+                                  paths=args.paths)
         re, im = (part.reshape(-1).copy() for part in data.samples)
         if slot == args.drop_slot:
             re[args.drop_from_sample:] = 0
@@ -48,6 +49,9 @@ def write(args):
     config = dict(slots=args.slots, profile=args.profile, snr=args.snr, seed=args.seed,
                   thr_factor=thr_factor, bound0=bounds[0], bound1=bounds[1], bound2=bounds[2],
                   drop_slot=args.drop_slot, drop_from_sample=args.drop_from_sample)
+    if args.paths:
+        config.update(paths=",".join(f"{path.delay * 1e9:g}:{path.power_db:g}:{path.sine_offset:g}"
+                                     for path in args.paths))
     tap_window = args.window or bitexact.Window.reset(P)
     if args.release == 2:
         config.update(release=2, window_start=tap_window.start, window_length=tap_window.length,
@@ -120,11 +124,30 @@ def window_option(text):
         raise argparse.ArgumentTypeError(f"bad window {text!r}: {error}") from None
 
 
+def paths_option(text):
+    """DELAY_NS:POWER_DB[:SINE_OFFSET] for each path, comma separated, for example 0:0."""
+    paths = []
+    try:
+        for part in text.split(","):
+            fields = [float(field) for field in part.split(":")]
+            if len(fields) not in (2, 3):
+                raise ValueError("a path has a delay, a power and an optional sine offset")
+            delay, power = fields[:2]
+            if not 0 <= delay * 1e-9 <= channels.MAX_DELAY:
+                raise ValueError(f"delay {delay:g} ns is outside the delay span")
+            paths.append(channels.Path(delay * 1e-9, power, fields[2] if len(fields) == 3 else 0.0))
+    except ValueError as error:
+        raise argparse.ArgumentTypeError(f"bad paths {text!r}: {error}") from None
+    return tuple(paths)
+
+
 def main(argv=None):
     parser = argparse.ArgumentParser(prog="python3 -m model.vectors")
     parser.add_argument("--out", required=True)
     parser.add_argument("--slots", type=int, required=True)
     parser.add_argument("--profile", default="medium", choices=sorted(channels.PROFILES))
+    parser.add_argument("--paths", type=paths_option, metavar="DELAY_NS:POWER_DB[:SINE],...",
+                        help="paths of every layer in place of the profile's")
     parser.add_argument("--snr", type=int, default=20)
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--drop-slot", type=int, default=-1)

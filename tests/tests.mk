@@ -56,8 +56,17 @@ $(TB_CASES)/unit_drop/vec.txt: $(TB_MODEL)
 $(TB_CASES)/fft_%/out.hex: $(TB_MODEL) tests/unit/fft_vectors.py
 	$(PYTHON) tests/unit/fft_vectors.py --out $(@D) --transform $*
 
-$(TB_CASES)/top%/host.txt: $(TB_MODEL) tests/top/host_script.py tests/host/hostframes.py
-	$(PYTHON) -m model.vectors --release 2 --out $(@D) --slots $* --small
+# Top-level case sets share the input slots of top3 and differ in window or channel.
+TB_TOP_CASES := top3 top3w top3w_off top3_zero top3_len1 top3_len64
+TB_TOP_CASE_OPTIONS_top3w := --window 60,23,1
+TB_TOP_CASE_OPTIONS_top3w_off := --window 60,23,0
+TB_TOP_CASE_OPTIONS_top3_zero := --paths 0:0
+TB_TOP_CASE_OPTIONS_top3_len1 := --window 0,1,1
+TB_TOP_CASE_OPTIONS_top3_len64 := --window 0,64,1
+TB_TOP_HOST := $(addprefix $(TB_CASES)/,$(addsuffix /host.txt,$(TB_TOP_CASES)))
+
+$(TB_TOP_HOST): $(TB_CASES)/%/host.txt: $(TB_MODEL) tests/top/host_script.py tests/host/hostframes.py
+	$(PYTHON) -m model.vectors --release 2 --out $(@D) --slots 3 --small $(TB_TOP_CASE_OPTIONS_$*)
 	$(PYTHON) tests/top/host_script.py --cases $(@D) --out $@
 
 tb-vectors: $(TB_CASES)/unit2/vec.txt $(TB_CASES)/unit_drop/vec.txt $(TB_CASES)/top3/host.txt \
@@ -116,8 +125,17 @@ core-full: $(TB_CASES)/unit2/vec.txt
 	  $(TB_CORE_RTL) $(TB_VECTORS) tests/unit/tb_chest_core.sv $(TB_RESET_CHECKS)
 
 # top level
-TB_TOP_SCENARIOS := $(addprefix top-,$(filter-out full,$(basename $(notdir \
-	$(wildcard tests/top/scenarios/*.txt)))))
+TB_TOP_NAMES := $(basename $(notdir $(wildcard tests/top/scenarios/*.txt)))
+TB_TOP_SCENARIOS := $(addprefix top-,$(filter-out full,$(TB_TOP_NAMES)))
+
+# A scenario runs on the case sets of its "cases" line, top3 without one. The
+# host script of the first set is played, and the others are compared with.
+TB_TOP_CASE_LINES := $(shell grep -H '^cases ' tests/top/scenarios/*.txt | \
+	sed 's|.*/\([^/]*\)\.txt:cases *|\1=|; s| *$$||; s| \+|+|g')
+top_cases = $(or $(subst +, ,$(patsubst $(1)=%,%,$(filter $(1)=%,$(TB_TOP_CASE_LINES)))),top3)
+$(foreach name,$(TB_TOP_NAMES),$(eval \
+	top-$(name): $(addprefix $(TB_CASES)/,$(addsuffix /host.txt,$(call top_cases,$(name))))))
+
 TB_TOP_CI := top-basic top-credit top-bit-error top-reset-link-tx top-link-clock_lost_50us top-clock-centred \
 	top-link-phase_1250_skew
 TB_TOP_LINK := $(addprefix top-link-,$(basename $(notdir $(wildcard tests/cases/link/*.txt))))
@@ -128,12 +146,13 @@ $(TB)/obj/top/tb: $(TB_TOP_SRC)
 top-short: $(TB_CASES)/top3/host.txt $(TB)/obj/top/tb
 	$(call tb_parallel,top,$(TB_TOP_CI))
 
-top-scenarios: $(TB_CASES)/top3/host.txt $(TB)/obj/top/tb
+top-scenarios: $(TB_TOP_HOST) $(TB)/obj/top/tb
 	$(call tb_parallel,scenarios,$(TB_TOP_SCENARIOS) $(TB_TOP_LINK))
 
-$(TB_TOP_SCENARIOS): top-%: $(TB_CASES)/top3/host.txt $(TB)/obj/top/tb
+$(TB_TOP_SCENARIOS): top-%: $(TB)/obj/top/tb
 	$(TB_RUN) --name top --run-only --label top_$* --need-loop --timeout 7200 \
-	  --plusargs "+cases=$(TB_CASES)/top3 +scenario=tests/top/scenarios/$*.txt" $(TB_MARK)
+	  --plusargs "+cases=$(TB_CASES)/$(firstword $(call top_cases,$*)) +scenario=tests/top/scenarios/$*.txt" \
+	  $(TB_MARK)
 
 $(TB_TOP_LINK): top-link-%: $(TB_CASES)/top3/host.txt $(TB)/obj/top/tb
 	$(TB_RUN) --name top --run-only --label link_$* --need-loop --timeout 7200 \

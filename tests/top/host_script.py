@@ -8,6 +8,9 @@ import sys
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "host"))
 import hostframes as hf  # noqa: E402
 
+REG_WINDOW = 0x0007
+WINDOW_RESET = 0x0000403A
+
 
 def read_hex(path):
     with open(path) as text:
@@ -39,9 +42,15 @@ def main():
                for n, commands in enumerate(hf.split_writes(hf.REG_WRITE, hf.PILOT_BASE, pilots))]
     frames += hf.coefficient_frames(entries, first_sequence=len(frames))
     bounds = [int(config[f"bound{b}"]) for b in range(3)]
-    frames.append(hf.command_frame(len(frames), [
-        hf.reg_write(hf.REG_THR_FACTOR, int(config["thr_factor"])),
-        hf.reg_write(hf.REG_NOISE_BOUND, bounds),
+    settings = [hf.reg_write(hf.REG_THR_FACTOR, int(config["thr_factor"])),
+                hf.reg_write(hf.REG_NOISE_BOUND, bounds)]
+
+    # The window register is written only when the case set needs another
+    # window, so the release 2 default stays tested from reset.
+    window = int(config.get("window_register", WINDOW_RESET))
+    if window != WINDOW_RESET:
+        settings.append(hf.reg_write(REG_WINDOW, window))
+    frames.append(hf.command_frame(len(frames), settings + [
         hf.reg_write(hf.REG_CONTROL, 1),
         hf.reg_read(hf.REG_CONTROL)]))
 

@@ -56,29 +56,90 @@ module tb_top;
     end
   end
 
-  // expected output of each model slot
+  // Expected output of each model slot. The case sets of a scenario lie back
+  // to back, so slot k of set s starts at model_first[s * set_slots + k].
   string cases = plusarg_string("cases", "build/tb/cases/top3");
+  string case_names [$];
   logic [63:0] model_words [$];
   int model_first [$];
   int model_length [$];
+  int set_slots = 0;
+  logic [13:0] set_window [$];
 
-  function automatic void split_model();
-    int first = 0;
-    foreach (model_words[i]) begin
+  localparam int GROUPS = 16;
+  localparam int GROUP_SAMPLES = 98304 / GROUPS;
+  localparam int HEADER_WORDS = 16;
+  localparam int GROUP_WORDS = HEADER_WORDS + 3072;
+  localparam logic [13:0] FIGURE_NONE = 14'h3FFF;
+  localparam logic [31:0] ID_VALUE = 32'h43480002;
+
+  function automatic int split_model(string path);
+    int first = model_words.size();
+    int slots_before = model_first.size();
+    read_hex(path, model_words);
+    for (int i = first; i < model_words.size(); i++) begin
       if (model_words[i][63:48] == 16'h5A01) first = i;
       if (model_words[i][63:48] == 16'h5A03) begin
         model_first.push_back(first);
         model_length.push_back(i - first + 1);
       end
     end
-    if (model_first.size() == 0) abort_test("no slot in output.hex");
+    if (model_first.size() == slots_before) abort_test({"no slot in ", path});
+    return model_first.size() - slots_before;
+  endfunction
+
+  // window field of a layer header, laid out as the window word of the core
+  function automatic logic [13:0] header_window(logic [63:0] third, logic [63:0] fourth);
+    return {fourth[63], fourth[62:56], third[61:56]};
+  endfunction
+
+  function automatic logic [13:0] register_window(logic [31:0] value);
+    return {value[16], value[14:8], value[5:0]};
+  endfunction
+
+  // The first set is the one the host script loads. The others sit beside it
+  // and each holds the same input slots under another window.
+  function automatic void read_sets();
+    int cut;
+    string folder;
+    if (case_names.size() == 0) begin
+      for (cut = cases.len(); cut > 0 && cases[cut - 1] != "/"; cut--);
+      case_names.push_back(cases.substr(cut, cases.len() - 1));
+    end
+    cut = cases.len() - case_names[0].len();
+    if (cut < 1 || cases.substr(cut - 1, cases.len() - 1) != {"/", case_names[0]})
+      abort_test({"+cases=", cases, " is not the scenario's first case set ", case_names[0]});
+    folder = cases.substr(0, cut - 1);
+    foreach (case_names[set]) begin
+      int slots_read = split_model({folder, case_names[set], "/output.hex"});
+      int header;
+      if (set == 0) set_slots = slots_read;
+      else if (slots_read != set_slots) abort_test({"case sets ", case_names[0], " and ", case_names[set],
+                                                     " differ in slots"});
+      header = model_first[set * set_slots] + 1;
+      if (model_words[header][63:48] != 16'h5A02)
+        abort_test({"case set ", case_names[set], " does not start with a layer header"});
+      set_window.push_back(header_window(model_words[header + 2], model_words[header + 3]));
+    end
+  endfunction
+
+  function automatic int set_named(string name);
+    foreach (case_names[set]) if (case_names[set] == name) return set;
+    abort_test({"case set ", name, " is not on the scenario's cases line"});
+    return 0;
   endfunction
 
   // Slot n carries model slot n mod K, so only the slot number fields differ.
-  function automatic logic [63:0] expected_word(int number, int index);
-    logic [63:0] word = model_words[model_first[number % model_first.size()] + index];
+  function automatic logic [63:0] expected_word(int set, int number, int index);
+    logic [63:0] word = model_words[model_first[set * set_slots + number % set_slots] + index];
     if (word[63:48] == 16'h5A01 || word[63:48] == 16'h5A03) word[47:32] = 16'(number);
     return word;
+  endfunction
+
+  // Layer header words three and four, which hold the figures and the window
+  function automatic bit figure_word(int index);
+    int position = (index - 1) % GROUP_WORDS;
+    return index >= 1 && position < HEADER_WORDS && position % 4 >= 2;
   endfunction
 
   // scenario
@@ -87,6 +148,7 @@ module tb_top;
   string event_words [$][$];
   string setting_words [$][$];
   string expect_name [$];
+  string expect_text [$];
   int expect_value [$];
   int expect_second [$];
   int slots = plusarg_int("slots", 3);
@@ -113,6 +175,7 @@ module tb_top;
       split(line, words);
       if (words.size() == 0 || words[0][0] == "#") continue;
       if (words[0] == "link" && words.size() == 2) link_name = words[1];
+      else if (words[0] == "cases" && words.size() >= 2) case_names = words[1:$];
       else if (words[0] == "slots" && words.size() == 2) slots = words[1].atoi();
       else if (words[0] == "set" && words.size() >= 3) begin
         words = words[1:$];
@@ -124,6 +187,7 @@ module tb_top;
         event_words.push_back(words);
       end else if (words[0] == "expect" && words.size() >= 2) begin
         expect_name.push_back(words[1]);
+        expect_text.push_back(words.size() > 2 ? words[2] : "");
         expect_value.push_back(words.size() > 2 ? words[2].atoi() : 0);
         expect_second.push_back(words.size() > 3 ? words[3].atoi() : 0);
       end else abort_test({"bad scenario line: ", line});
@@ -168,7 +232,7 @@ module tb_top;
     phy.play({cases, "/probe.txt"}, 0);
     #(200.0 * US);
     host_probes++;
-    if (phy.responses > answered && phy.last_read == 32'h43480001) host_answers++;
+    if (phy.responses > answered && phy.last_read == ID_VALUE) host_answers++;
     $display("%t: host answered %0d of 2 frames after the %s reset", $realtime, phy.responses - answered, domain);
   endtask
 
@@ -270,7 +334,7 @@ module tb_top;
 
     #(200.0 * US);
     host_probes++;
-    if (phy.responses > answered && phy.last_read == 32'h43480001) host_answers++;
+    if (phy.responses > answered && phy.last_read == ID_VALUE) host_answers++;
     $display("%t: host answered %0d frame after the core_clk reset", $realtime, phy.responses - answered);
 `endif
   endtask
@@ -394,9 +458,141 @@ module tb_top;
         trace_read_words = words[1].atoi();
         duration = 0;
       end
+      "window_write": begin
+        if (words.size() != 3) abort_test("window_write needs a register value and a status, both in hex");
+        window_write(words[1].atohex(), words[2].atohex());
+        duration = 0;
+      end
+      "on_figures": begin
+        on_figures(words[1:$]);
+        duration = 0;
+      end
       default: abort_test({"unknown scenario event ", name});
     endcase
     if ($realtime + duration > last_event_end) last_event_end = $realtime + duration;
+  endtask
+
+  // Window register writes in mid-run. Each accepted write must switch the
+  // window once, at a group between two that the write brackets: the last
+  // group whose layer headers had left chest_core before the write was sent,
+  // which took its window earlier, and the first group whose input had not
+  // ended at the core when the answer came, which takes its window later.
+  localparam int REG_WINDOW = 'h0007;
+  logic [31:0] window_register;
+  logic [13:0] write_window [$];
+  int write_after [$];
+  int write_before [$];
+  int refusals_expected = 0;
+  int core_out_slot = 0;
+  int core_out_key = -1;
+  int core_in_slot = 0;
+  int core_in_key = 0;
+
+  task automatic window_write(logic [31:0] value, int status);
+    logic [31:0] words [$];
+    logic [31:0] results [$];
+    int after = core_out_key;
+`ifdef NETLIST
+    abort_test("window_write bounds the switch from chest_core ports, which the netlist run does not watch");
+`endif
+    words = '{32'h0100_0001, REG_WINDOW, value, 32'h0200_0001, REG_WINDOW};
+    phy.run_commands(2, words, results);
+    if (results.size() != 5) abort_test("window write: the answer has no read data");
+    $display("%t: window register write %h, status %h, reads %h", $realtime, value, results[0][23:16],
+             results[4]);
+    check(results[0][23:16] == 8'(status),
+          $sformatf("window write %h: status %h, expected %h", value, results[0][23:16], status));
+    if (status != 0) refusals_expected++;
+    else begin
+      bit known = 0;
+      foreach (set_window[set]) if (set_window[set] == register_window(value)) known = 1;
+      if (!known) abort_test($sformatf("no case set of the scenario has the window of %h", value));
+      window_register = value;
+      allowed_windows.push_back(register_window(value));
+      write_window.push_back(register_window(value));
+      write_after.push_back(after);
+      write_before.push_back(core_in_key);
+    end
+    check(results[4] == window_register,
+          $sformatf("window register reads %h after writing %h, expected %h", results[4], value, window_register));
+  endtask
+
+  function automatic string group_name(int key);
+    return $sformatf("slot %0d group %0d", key / GROUPS, key % GROUPS);
+  endfunction
+
+  // Windows of the received groups in order: each change must be to the
+  // window of the next accepted write, inside that write's bounds.
+  function automatic void check_window_switch();
+    logic [13:0] current = set_window[0];
+    int next = 0;
+    int switches = 0;
+    int expected = 0;
+    foreach (write_window[w]) if (write_window[w] != (w == 0 ? set_window[0] : write_window[w - 1])) expected++;
+    foreach (log_window[k]) begin
+      if (log_window[k] == current) continue;
+      while (next < write_window.size() && write_window[next] == current) next++;
+      if (next >= write_window.size() || log_window[k] != write_window[next]) begin
+        check(0, $sformatf("%s uses window %h after %h, which no write set", group_name(log_key[k]),
+                           log_window[k], current));
+        return;
+      end
+      $display("window %h from %s, the write fell between %s and %s", log_window[k], group_name(log_key[k]),
+               group_name(write_after[next]), group_name(write_before[next]));
+      check(log_key[k] > write_after[next] && log_key[k] <= write_before[next],
+            $sformatf("window %h switched at %s, outside the write's bounds", log_window[k],
+                      group_name(log_key[k])));
+      current = log_window[k];
+      next++;
+      switches++;
+    end
+    check(switches == expected && expected > 0,
+          $sformatf("%0d window switches in the output, expected %0d", switches, expected));
+  endfunction
+
+  task automatic check_window_register();
+    logic [31:0] values [$];
+    phy.read_words(0, REG_WINDOW, 1, values);
+    if (values.size() != 1) abort_test("window register not read");
+    $display("window register %h", values[0]);
+    check(values[0] == window_register, $sformatf("window register %h, expected %h", values[0], window_register));
+  endtask
+
+  // Figure records reaching out_format. The count per group of engine 0
+  // times an event, and the most of either engine that arrived during one
+  // hold of the core output shows that a stall met queued figures.
+  int figure_group_key = -1;
+  int figure_group_count = 0;
+  int stall_figures [2] = '{0, 0};
+  int stall_figures_worst [2] = '{0, 0};
+  localparam int FIGURES_BEFORE_EVENT = 4;
+
+`ifndef NETLIST
+  always @(posedge dut.core_clk) begin
+    if (dut.u_core.u_of.spread_valid[0]) begin
+      int key = int'(dut.u_core.u_of.spread_slot[0]) * GROUPS + int'(dut.u_core.u_of.spread_group[0]);
+      figure_group_count = key == figure_group_key ? figure_group_count + 1 : 1;
+      figure_group_key = key;
+    end
+    for (int e = 0; e < 2; e++)
+      if (dut.out_ready) stall_figures[e] = 0;
+      else if (dut.u_core.u_of.spread_valid[e]) begin
+        stall_figures[e]++;
+        if (stall_figures[e] > stall_figures_worst[e]) stall_figures_worst[e] = stall_figures[e];
+      end
+  end
+`endif
+
+  task automatic on_figures(string words[$]);
+    realtime limit = $realtime + 2.0 * SLOT_PERIOD;
+`ifdef NETLIST
+    abort_test("on_figures watches out_format, which the netlist run does not keep");
+`endif
+    while (figure_group_count != FIGURES_BEFORE_EVENT && $realtime < limit) @(posedge dut.core_clk);
+    if (figure_group_count != FIGURES_BEFORE_EVENT) abort_test("on_figures: no figure records arrived");
+    $display("%t: %0d of 16 figure records of engine 0 for %s are in out_format", $realtime,
+             figure_group_count, group_name(figure_group_key));
+    apply(words);
   endtask
 
   // Trace capture and the loop figure over the host port
@@ -445,7 +641,7 @@ module tb_top;
 
     if (trace_post < 0) abort_test("trace_capture without trace_arm");
     read_hex({cases, "/ls.hex"}, ls_words);
-    if (ls_words.size() != model_first.size() * TRACE_SLOT_WORDS) abort_test("ls.hex and output.hex differ in slots");
+    if (ls_words.size() != set_slots * TRACE_SLOT_WORDS) abort_test("ls.hex and output.hex differ in slots");
 
     do begin
       phy.read_words(0, REG_TRACE_STATUS, 2, values);
@@ -517,6 +713,28 @@ module tb_top;
           $sformatf("loop worst register %0d, simulation %0d cycles", values[0][15:0], loop_worst()));
   endtask
 
+  // The model's own case sets must agree outside the figure words before the
+  // output is compared with the second one.
+  function automatic void compare_sets(int other);
+    int differ = 0;
+    int words = 0;
+    if (other == 0) abort_test("data_as names the case set that the output is compared with anyway");
+    data_as_set = other;
+    for (int k = 0; k < set_slots; k++)
+      if (model_length[other * set_slots + k] != model_length[k])
+        abort_test({"case sets ", case_names[0], " and ", case_names[other], " differ in slot length"});
+    for (int k = 0; k < set_slots; k++)
+      for (int i = 0; i < model_length[k]; i++)
+        if (!figure_word(i)) begin
+          words++;
+          if (expected_word(0, k, i) !== expected_word(other, k, i)) differ++;
+        end
+    $display("model: %0d words of case set %s outside the figure words, %0d differ from case set %s", words,
+             case_names[0], differ, case_names[other]);
+    check(differ == 0, $sformatf("model case sets %s and %s differ in %0d words outside the figure words",
+                                 case_names[0], case_names[other], differ));
+  endfunction
+
   // Output slots as they complete at the sink
   typedef enum {GOOD, DROPPED, BAD} outcome_t;
   outcome_t outcome [int];
@@ -526,12 +744,41 @@ module tb_top;
   int last_number = -1;
   int order_errors = 0;
 
+  // Each group is compared with the case set of the window in its header,
+  // among the windows the host has set so far.
+  logic [13:0] allowed_windows [$];
+  int log_key [$];
+  logic [13:0] log_window [$];
+  int figures_none = 0;
+  int figures_kept = 0;
+  int data_as_set = -1;
+  int data_as_words = 0;
+  int data_as_differ = 0;
+
+  function automatic logic [63:0] received(int first, int index);
+    return {sink.units[first + 2 * index + 1], sink.units[first + 2 * index]};
+  endfunction
+
+  function automatic int set_of_window(logic [13:0] window);
+    foreach (allowed_windows[a])
+      if (allowed_windows[a] == window)
+        foreach (set_window[set]) if (set_window[set] == window) return set;
+    return 0;
+  endfunction
+
+  function automatic void count_figures(logic [63:0] word);
+    for (int rank = 0; rank < 4; rank++)
+      if (word[14 * rank +: 14] == FIGURE_NONE) figures_none++;
+      else figures_kept++;
+  endfunction
+
   function automatic void check_slot(int first, int length);
     logic [63:0] word;
     logic [63:0] trailer;
     int number, words, sent;
+    int set = 0;
     bit dropped;
-    word = {sink.units[first + 1], sink.units[first]};
+    word = received(first, 0);
     words = length / 2;
     number = int'(word[47:32]);
     trailer = {sink.units[first + length - 1], sink.units[first + length - 2]};
@@ -546,18 +793,30 @@ module tb_top;
     last_number = number;
     groups_sent[number] = sent;
     outcome[number] = dropped ? DROPPED : GOOD;
-    if (!dropped && words != model_length[number % model_first.size()]) outcome[number] = BAD;
-    if (dropped && words != 2 + sent * (8 + 3072)) outcome[number] = BAD;
+    if (!dropped && words != model_length[number % set_slots]) outcome[number] = BAD;
+    if (dropped && words != 2 + sent * GROUP_WORDS) outcome[number] = BAD;
     for (int i = 0; i < words - 1; i++) begin
-      word = {sink.units[first + 2 * i + 1], sink.units[first + 2 * i]};
-      if (word !== expected_word(number, i)) begin
+      word = received(first, i);
+      if (i % GROUP_WORDS == 1 && i + 3 < words) begin
+        logic [13:0] window = header_window(received(first, i + 2), received(first, i + 3));
+        set = set_of_window(window);
+        log_key.push_back(number * GROUPS + i / GROUP_WORDS);
+        log_window.push_back(window);
+      end
+      if (word !== expected_word(set, number, i)) begin
         if (word_errors < 10)
-          $display("slot %0d word %0d: %h, expected %h", number, i, word, expected_word(number, i));
+          $display("slot %0d word %0d: %h, expected %h (case set %s)", number, i, word,
+                   expected_word(set, number, i), case_names[set]);
         word_errors++;
         outcome[number] = BAD;
       end
+      if (figure_word(i)) count_figures(word);
+      else if (data_as_set >= 0 && !dropped) begin
+        data_as_words++;
+        if (word !== expected_word(data_as_set, number, i)) data_as_differ++;
+      end
     end
-    if (!dropped && trailer !== expected_word(number, words - 1)) outcome[number] = BAD;
+    if (!dropped && trailer !== expected_word(0, number, words - 1)) outcome[number] = BAD;
     $display("%t: slot %0d %s, %0d groups", $realtime, number, outcome[number].name(), sent);
   endfunction
 
@@ -587,13 +846,22 @@ module tb_top;
       if (dut.in_sof) begin
         slot_samples = 0;
         slot_cycles = 1;
+        core_in_slot = int'(dut.in_slot);
       end
       slot_samples++;
+      core_in_key = core_in_slot * GROUPS + slot_samples / GROUP_SAMPLES;
       if (slot_samples == 98304) begin
         slots_timed++;
         if (slot_cycles > slot_cycles_worst) slot_cycles_worst = slot_cycles;
         slot_samples = 0;
       end
+    end
+
+    // group headers leaving the core
+    if (dut.out_valid && dut.out_ready) begin
+      if (dut.out_data[63:48] == 16'h5A01) core_out_slot = int'(dut.out_data[47:32]);
+      if (dut.out_data[63:48] == 16'h5A02 && dut.out_data[43:42] == 2'd0)
+        core_out_key = core_out_slot * GROUPS + int'(dut.out_data[47:44]);
     end
   end
 `endif
@@ -682,8 +950,9 @@ module tb_top;
     check(bad == 0, $sformatf("%0d output slots differ from the model", bad));
     check(order_errors == 0, "output slots out of order");
     check(sink.overruns == 0, "output link sender overran its credit");
-    check(phy.bad_responses == 0 && phy.failed_results == 0,
-          $sformatf("host: %0d bad responses, %0d failed results", phy.bad_responses, phy.failed_results));
+    check(phy.bad_responses == 0 && phy.failed_results == refusals_expected,
+          $sformatf("host: %0d bad responses, %0d failed results, %0d refusals expected", phy.bad_responses,
+                    phy.failed_results, refusals_expected));
 
     // Every slot that starts after the recovery window must be good.
     for (int n = 0; n < slots && n < source.slot_start_time.size(); n++)
@@ -732,7 +1001,27 @@ module tb_top;
         end
         "host_after_reset": check(host_probes > 0 && host_answers == host_probes,
                                   $sformatf("host answered after %0d of %0d resets", host_answers, host_probes));
-        "trace_capture", "loop_register": ;
+        "window_switch": check_window_switch();
+        "data_as": begin
+          $display("%0d words outside the figure words equal case set %s, %0d differ", data_as_words - data_as_differ,
+                   case_names[data_as_set], data_as_differ);
+          check(data_as_words > 0 && data_as_differ == 0,
+                $sformatf("%0d of %0d words outside the figure words differ from case set %s", data_as_differ,
+                          data_as_words, case_names[data_as_set]));
+        end
+        "figure_none": begin
+          $display("figures received: %0d of no kept tap (%h), %0d others", figures_none, FIGURE_NONE, figures_kept);
+          check(figures_none >= value && figures_kept > 0,
+                $sformatf("%0d figures of no kept tap, expected at least %0d", figures_none, value));
+        end
+        "figures_in_stall": begin
+          $display("figure records during one output hold: %0d from engine 0, %0d from engine 1",
+                   stall_figures_worst[0], stall_figures_worst[1]);
+          check(stall_figures_worst[0] >= value && stall_figures_worst[1] >= value,
+                $sformatf("at most %0d and %0d figure records arrived during one output hold, expected %0d",
+                          stall_figures_worst[0], stall_figures_worst[1], value));
+        end
+        "trace_capture", "loop_register", "window_register": ;
         default: abort_test({"unknown scenario check ", expect_name[i]});
       endcase
     end
@@ -747,10 +1036,13 @@ module tb_top;
 
     if (scenario != "") read_scenario(scenario);
     read_hex({cases, "/input.hex"}, inputs);
-    read_hex({cases, "/output.hex"}, model_words);
-    split_model();
+    read_sets();
     model_slots = inputs.size() / 98304;
-    if (model_slots != model_first.size()) abort_test("input.hex and output.hex differ in slots");
+    if (model_slots != set_slots) abort_test("input.hex and output.hex differ in slots");
+    allowed_windows.push_back(set_window[0]);
+    window_register = {15'd0, set_window[0][13], 1'b0, set_window[0][12:6], 2'd0, set_window[0][5:0]};
+    foreach (expect_name[i])
+      if (expect_name[i] == "data_as") compare_sets(set_named(expect_text[i]));
     for (int n = 0; n < slots; n++) begin
       slot.delete();
       for (int i = 0; i < 98304; i++) slot.push_back(inputs[(n % model_slots) * 98304 + i][31:0]);
@@ -791,6 +1083,7 @@ module tb_top;
     foreach (expect_name[i]) begin
       if (expect_name[i] == "trace_capture") check_trace(expect_value[i], expect_second[i]);
       if (expect_name[i] == "loop_register") check_loop_register();
+      if (expect_name[i] == "window_register") check_window_register();
     end
     judge();
     finish_test();

@@ -9,12 +9,12 @@ sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."
 import hostframes as hf  # noqa: E402
 
 REG_PAIRS = 0x0040
-REG_UNUSED = 0x0007
+REG_UNUSED = 0x000E
 
 # Each run of addresses is one read command. The last two are refused with the
 # address status, so the error response is seen too.
 READS = [
-    (hf.REG_ID, 7),
+    (hf.REG_ID, 8),
     (hf.REG_SAT, 6),
     (hf.REG_LINK_IN, 5),
     (hf.REG_LINK_OUT, 4),
