@@ -40,6 +40,7 @@ package host_pkg;
   localparam logic [15:0] REG_STATUS = 16'h0002;
   localparam logic [15:0] REG_THR_FACTOR = 16'h0003;
   localparam logic [15:0] REG_NOISE_BOUND0 = 16'h0004;
+  localparam logic [15:0] REG_TAP_WINDOW = 16'h0007;
   localparam logic [15:0] REG_SAT_LS = 16'h0008;
   localparam logic [15:0] REG_LOOP_WORST = 16'h000D;
   localparam logic [15:0] REG_LINK_IN = 16'h0010;
@@ -53,7 +54,7 @@ package host_pkg;
   localparam logic [15:0] REG_LANES = 16'h0040;
   localparam logic [15:0] PILOT_BASE = 16'h1000;
   localparam logic [15:0] COEF_BASE = 16'h2000;
-  localparam logic [31:0] ID_VALUE = 32'h4348_0001;
+  localparam logic [31:0] ID_VALUE = 32'h4348_0002;
   localparam int N_ERROR_COUNTERS = 8;
 
   // input link pairs, the frame pair last
@@ -62,6 +63,8 @@ package host_pkg;
   // estimator settings after reset, the model's defaults
   localparam logic [15:0] THR_FACTOR_RESET = 16'd1024;
   localparam logic [95:0] NOISE_BOUND_RESET = {32'd35805, 32'd5296, 32'd556};
+  localparam logic [5:0]  TAP_START_RESET = 6'd58;
+  localparam logic [6:0]  TAP_LENGTH_RESET = 7'd64;
 
   // soft reset bits of the control register, in this order from bit 8
   localparam int N_SOFT_RESETS = 5;

@@ -41,6 +41,9 @@ module host_top
   output logic        run,
   output logic [15:0] thr_factor,
   output logic [31:0] noise_bound [3],
+  output logic [5:0]  window_start,
+  output logic [6:0]  window_length,
+  output logic        window_mode,
   output logic        table_we,
   output logic        table_sel,
   output logic [11:0] table_addr,
@@ -141,6 +144,7 @@ module host_top
   logic                   sdram_ready, sdram_running, trace_busy;
 
   logic                   length_error, opcode_error, write_refused, frame_done, frame_dropped;
+  logic                   window_refused;
   logic [N_ERROR_COUNTERS-1:0] error_event;
 
   logic                   trace_arm;
@@ -160,11 +164,15 @@ module host_top
     .length_error, .opcode_error, .write_refused, .frame_done, .frame_dropped
   );
 
+  // A refused tap window write is answered like a refused table write but
+  // is not counted. window_refused changes only when a write is refused, and
+  // the bus carries one request at a time, so it still describes the refusal
+  // that write_refused reports a cycle after the answer.
   assign error_event = {
     core_table_error,
     frame_dropped,
     frame_done,
-    write_refused,
+    write_refused && !window_refused,
     rx_error_seen[2] ^ rx_error_last[2],
     opcode_error,
     length_error || (rx_error_seen[1] ^ rx_error_last[1]),
@@ -182,12 +190,12 @@ module host_top
   reg_file u_regs (
     .clk(core_clk), .rst_n(core_rst_n),
     .bus_valid, .bus_write, .bus_addr, .bus_wdata, .bus_ack, .bus_rdata, .bus_status,
-    .run, .thr_factor, .noise_bound,
+    .run, .thr_factor, .noise_bound, .window_start, .window_length, .window_mode,
     .table_we, .table_sel, .table_addr, .table_wdata,
     .core_busy, .core_status, .sat_count, .loop_worst,
     .link_in_status, .link_in_count, .link_out_status, .link_out_count,
     .link_train_failures, .lane_delay, .lane_select, .link_retrain_req, .link_retrain_ack,
-    .soft_reset, .domain_status({sdram_running, ~domain_seen_rst_n}),
+    .soft_reset, .domain_status({sdram_running, ~domain_seen_rst_n}), .window_refused,
     .trace_arm, .trace_kind, .trace_post, .trace_value,
     .trace_status, .trace_trigger,
     .error_event

@@ -5,7 +5,8 @@
 // estimator's table port, and they refuse writes while the estimator runs.
 // A coefficient entry takes two words, I at the even address and Q at the
 // odd one, and the odd write commits the entry. A retrain of the input link
-// runs as a four-phase handshake that the host starts with one write.
+// runs as a four-phase handshake that the host starts with one write. A tap
+// window write with a length outside 1 to 64 is refused and changes nothing.
 module reg_file
   import host_pkg::*;
 (
@@ -25,6 +26,9 @@ module reg_file
   output logic        run,
   output logic [15:0] thr_factor,
   output logic [31:0] noise_bound [3],
+  output logic [5:0]  window_start,
+  output logic [6:0]  window_length,
+  output logic        window_mode,
   output logic        table_we,
   output logic        table_sel,
   output logic [11:0] table_addr,
@@ -51,6 +55,9 @@ module reg_file
   output logic [N_SOFT_RESETS-1:0] soft_reset,
   input  logic [N_SOFT_RESETS:0]   domain_status,
 
+  // the last write refused was a tap window write
+  output logic        window_refused,
+
   // trace
   output logic        trace_arm,
   output logic [1:0]  trace_kind,
@@ -69,6 +76,7 @@ module reg_file
   logic [16:0] coef_i;
   logic [11:0] table_offset;
   logic        in_pilots, in_coefs, tables_locked;
+  logic        window_bad;
   logic        retrain_pending;
   logic [15:0] lane;
 
@@ -79,6 +87,7 @@ module reg_file
   assign tables_locked = run || core_busy;
   assign retrain_pending = link_retrain_req || link_retrain_ack;
   assign lane          = bus_addr - REG_LANES;
+  assign window_bad    = bus_wdata[14:8] == '0 || bus_wdata[14:8] > 7'd64;
 
   // error counters wrap and are never cleared
   always_ff @(posedge clk or negedge rst_n) begin
@@ -98,6 +107,10 @@ module reg_file
       run         <= 1'b0;
       thr_factor  <= THR_FACTOR_RESET;
       for (int i = 0; i < 3; i++) noise_bound[i] <= NOISE_BOUND_RESET[32*i +: 32];
+      window_start  <= TAP_START_RESET;
+      window_length <= TAP_LENGTH_RESET;
+      window_mode   <= 1'b0;
+      window_refused <= 1'b0;
       table_we    <= 1'b0;
       table_sel   <= 1'b0;
       table_addr  <= '0;
@@ -127,7 +140,8 @@ module reg_file
       if (bus_valid && bus_write) begin
         if (in_pilots || in_coefs) begin
           if (tables_locked) begin
-            bus_status <= BUS_REFUSED;
+            bus_status     <= BUS_REFUSED;
+            window_refused <= 1'b0;
           end else if (in_pilots) begin
             table_we    <= 1'b1;
             table_sel   <= 1'b0;
@@ -156,6 +170,16 @@ module reg_file
             REG_NOISE_BOUND0:     noise_bound[0] <= bus_wdata;
             REG_NOISE_BOUND0 + 1: noise_bound[1] <= bus_wdata;
             REG_NOISE_BOUND0 + 2: noise_bound[2] <= bus_wdata;
+            REG_TAP_WINDOW: begin
+              if (window_bad) begin
+                bus_status     <= BUS_REFUSED;
+                window_refused <= 1'b1;
+              end else begin
+                window_start  <= bus_wdata[5:0];
+                window_length <= bus_wdata[14:8];
+                window_mode   <= bus_wdata[16];
+              end
+            end
             REG_TRACE_CONTROL: begin
               trace_kind <= bus_wdata[1:0];
               trace_post <= bus_wdata[13:8];
@@ -175,6 +199,7 @@ module reg_file
           REG_NOISE_BOUND0:     bus_rdata <= noise_bound[0];
           REG_NOISE_BOUND0 + 1: bus_rdata <= noise_bound[1];
           REG_NOISE_BOUND0 + 2: bus_rdata <= noise_bound[2];
+          REG_TAP_WINDOW:       bus_rdata <= {15'd0, window_mode, 1'b0, window_length, 2'd0, window_start};
           REG_SAT_LS:           bus_rdata <= {16'd0, sat_count[0]};
           REG_SAT_LS + 1:       bus_rdata <= {16'd0, sat_count[1]};
           REG_SAT_LS + 2:       bus_rdata <= {16'd0, sat_count[2]};
