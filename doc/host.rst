@@ -140,9 +140,16 @@ busy flag once more when the write reaches it, and a write it refuses there
 raises ``tbl_error`` for one cycle, which we count in the last error counter
 because the bus has already answered ok.
 
-The threshold factor and the noise bounds leave reset with the model's
-defaults, so a bit-exact run needs only the tables loaded. Their values are
-in the register map.
+The threshold factor, the noise bounds and the tap window leave reset with
+the model's defaults, so a bit-exact run needs only the tables loaded. Their
+values are in the register map. The tap window register goes to the
+estimator's ``window_start``, ``window_length`` and ``window_mode`` as a
+whole on ``core_clk``, the clock of the estimator, so there is no crossing.
+A window write with a length of 0 or above 64 is answered refused and leaves
+the register as it was. ``host_cmd`` reports every refused write to the
+counter of refused table writes, so ``reg_file`` keeps a flag that says
+whether the last refusal was a window write, and ``host_top`` leaves those
+out of the count.
 
 The retrain bit of the control register starts the four-phase handshake of
 ``link_rx`` (``ctl_retrain_req`` and ``ctl_retrain_ack``, both on
