@@ -4,9 +4,11 @@
 // each of the group's 64 vectors (48 pilots and 16 zeros) goes through the IFFT.
 // Tap powers give every vector's power and noise-window sum for noise_select,
 // while the taps wait in a double-buffered tap buffer. When the group's
-// threshold and beam masks return, the 16 selected vectors are cleaned against
-// the threshold and transformed back, and points 0 to 47 leave on the dd stream
-// of their layer.
+// threshold, beam masks and tap window return, the 16 selected vectors are
+// cleaned and transformed back, and points 0 to 47 leave on the dd stream of
+// their layer. The same pass sums three moments of the kept taps inside the
+// window for each vector, and spread_unit turns them into its delay-spread
+// figure on the spread stream.
 
 // Status outputs that a unit does not need are left open.
 /* verilator lint_off PINCONNECTEMPTY */
@@ -57,6 +59,13 @@ module delay_engine
   output logic [1:0][15:0]       dd_slot,
   output logic [1:0]             dd_drop,
   output logic [1:0]             dd_last,
+
+  output logic                   spread_valid,
+  output logic [1:0]             spread_layer,
+  output logic [2:0]             spread_rank,
+  output logic [3:0]             spread_group,
+  output logic [15:0]            spread_slot,
+  output logic [SPREAD_W-1:0]    spread_figure,
 
   output logic [5:0]             ifft_sat_events,
   output logic [5:0]             back_sat_events,
@@ -121,6 +130,16 @@ module delay_engine
     if (total > (SQUARE_W+2)'({PWR_W{1'b1}})) return {1'b1, {PWR_W{1'b1}}};
     return {1'b0, PWR_W'(total)};
   endfunction
+
+  // Squares of the tap offsets. A table takes half the LUTs of an adder tree,
+  // and a plain product would take a MULT18X18D.
+  function automatic logic [N_TAP*12-1:0] make_squares();
+    logic [N_TAP*12-1:0] table_bits;
+    for (int d = 0; d < N_TAP; d++) table_bits[d*12 +: 12] = 12'(d * d);
+    return table_bits;
+  endfunction
+
+  localparam logic [N_TAP*12-1:0] SQUARES = make_squares();
 
   // Start of a vector in a corner-turn bank. We write 48 as 32 + 16 because
   // yosys would spend a MULT18X18D on the constant product.
@@ -517,8 +536,10 @@ module delay_engine
   logic [PWR_W-1:0] back_threshold;
   logic [6:0] back_length;
   logic back_mode;
-  logic [5:0] back_offset, back_offset1, back_offset2, back_offset3;
-  logic back_cut;
+  logic [5:0] back_offset, back_offset1, back_offset2, back_offset3, back_offset4;
+  logic [11:0] back_offset_square;
+  logic back_end1, back_end2, back_end3, back_end4;
+  logic back_inside, back_cut;
   logic [1:0][2:0] back_rank;
   back_tag_t back_tag0, back_tag1, back_tag2, back_tag3, back_tag4, back_tag5;
   logic back_valid1, back_valid2, back_valid3, back_valid4, back_valid5;
@@ -641,13 +662,16 @@ module delay_engine
       end
       back_tag1 <= back_tag0;
       back_offset1 <= back_offset;
+      back_end1 <= back_point == 6'd63;
 
       back_tag2 <= back_tag1;
       back_data2 <= tap_rdata;
       back_offset2 <= back_offset1;
+      back_end2 <= back_end1;
 
       back_tag3 <= back_tag2;
       back_offset3 <= back_offset2;
+      back_end3 <= back_end2;
       back_data3 <= back_data2;
       back_square_i <= SQUARE_W'($signed(back_data2[INT_W-1:0]) * $signed(back_data2[INT_W-1:0]));
       back_square_q <= SQUARE_W'($signed(back_data2[WORD_W-1:INT_W])
@@ -656,11 +680,105 @@ module delay_engine
       back_tag4 <= back_tag3;
       back_data4 <= back_data3;
       back_power <= back_power_flagged[PWR_W-1:0];
+      back_offset4 <= back_offset3;
+      back_offset_square <= SQUARES[back_offset3*12 +: 12];
+      back_end4 <= back_end3;
+      back_inside <= {1'b0, back_offset3} < back_length;
       back_cut <= back_mode && {1'b0, back_offset3} >= back_length;
 
       back_tag5 <= back_tag4;
       back_data5 <= (below_threshold[PWR_W] || back_cut) ? '0 : back_data4;
     end
+
+  // Moments of the kept taps inside the window
+  //
+  // The products with d and d squared take four MULT18X18D, which came out
+  // cheaper than running sums over the tap order. A tap that is not kept
+  // clears its product registers, and the sums restart after the last tap
+  // of a vector, so both masks sit in the flip-flops' reset. A vector's sums
+  // go into the figure queue in the cycle that adds its last tap, and the
+  // queue has no ready, so the engine never waits on it.
+  logic moment_valid, moment_end, moment_push;
+  logic [PWR_W-1:0] moment_power;
+  logic [PWR_W+5:0] moment_product1;
+  logic [PWR_W+11:0] moment_product2;
+  logic [MOMENT0_W-1:0] moment0, moment0_sum;
+  logic [MOMENT1_W-1:0] moment1, moment1_sum;
+  logic [MOMENT2_W-1:0] moment2, moment2_sum;
+  logic moment_layer;
+  logic [2:0] moment_rank;
+  logic [3:0] moment_group;
+  logic [15:0] moment_slot;
+
+  assign moment0_sum = moment0 + MOMENT0_W'(moment_power);
+  assign moment1_sum = moment1 + MOMENT1_W'(moment_product1);
+  assign moment2_sum = moment2 + MOMENT2_W'(moment_product2);
+  assign moment_push = en_back && moment_valid && moment_end;
+
+  always_ff @(posedge clk_back)
+    if (en_back) begin
+      if (below_threshold[PWR_W] || !back_inside) begin
+        moment_power <= '0;
+        moment_product1 <= '0;
+        moment_product2 <= '0;
+      end else begin
+        moment_power <= back_power;
+        moment_product1 <= $bits(moment_product1)'(back_power)
+                           * $bits(moment_product1)'(back_offset4);
+        moment_product2 <= $bits(moment_product2)'(back_power)
+                           * $bits(moment_product2)'(back_offset_square);
+      end
+
+      if (!moment_valid || moment_end) begin
+        moment0 <= '0;
+        moment1 <= '0;
+        moment2 <= '0;
+      end else begin
+        moment0 <= moment0_sum;
+        moment1 <= moment1_sum;
+        moment2 <= moment2_sum;
+      end
+
+      if (back_valid4 && back_end4) begin
+        moment_layer <= back_tag4.layer;
+        moment_rank <= back_tag4.rank;
+        moment_group <= back_tag4.meta.group;
+        moment_slot <= back_tag4.meta.slot;
+      end
+    end
+
+  always_ff @(posedge clk_back or negedge rst_n)
+    if (!rst_n) begin
+      moment_valid <= 1'b0;
+      moment_end <= 1'b0;
+    end else if (en_back) begin
+      moment_valid <= back_valid4;
+      moment_end <= back_end4;
+    end
+
+  // Figure queue and unit. The worst latency is read by testbenches only.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [15:0] worst_spread;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  spread_unit u_spread (
+    .clk, .rst_n,
+    .push(moment_push),
+    .push_m0(moment0_sum),
+    .push_m1(moment1_sum),
+    .push_m2(moment2_sum),
+    .push_layer({ENGINE, moment_layer}),
+    .push_rank(moment_rank),
+    .push_group(moment_group),
+    .push_slot(moment_slot),
+    .spread_valid,
+    .spread_layer,
+    .spread_rank,
+    .spread_group,
+    .spread_slot,
+    .spread_figure,
+    .spread_worst(worst_spread)
+  );
 
   logic out_valid;
   logic [WORD_W-1:0] out_data;
