@@ -1,7 +1,8 @@
 `timescale 1ns/1ps
 // chest_core from input.hex to output.hex, with input gaps, output stalls,
 // the trace tap against ls.hex and a table write refused while running. With
-// +slots=N the model slots repeat under new slot numbers, for long runs.
+// +slots=N the model slots repeat under new slot numbers, for long runs, and
+// +hold=N holds the output for N cycles after every one to eight groups.
 module tb_chest_core;
   import chest_pkg::*;
   import tb_pkg::*;
@@ -14,6 +15,9 @@ module tb_chest_core;
   logic run = 0;
   logic [15:0] thr_factor;
   logic [2:0][PWR_W-1:0] class_bound;
+  logic [5:0] window_start;
+  logic [6:0] window_length;
+  logic window_mode;
   logic tbl_we = 0;
   logic tbl_select = 0;
   logic [11:0] tbl_addr = '0;
@@ -49,6 +53,8 @@ module tb_chest_core;
   string cases = plusarg_string("cases", "build/tb/cases/unit2");
   int stall = plusarg_int("stall", 20);
   int gap = plusarg_int("gap", 2);
+  int hold = plusarg_int("hold", 0);
+  localparam int GROUP_WORDS = 4 * N_LAYER + SC_PER_GROUP * N_LAYER * N_SEL / 2;
   logic [63:0] inputs [$];
   logic [63:0] expected [$];
   logic [63:0] trace [$];
@@ -103,10 +109,18 @@ module tb_chest_core;
   int received = 0;
   int out_errors = 0;
   int flag_errors = 0;
+  int holds = 0;
   initial begin
+    automatic int next_hold = $urandom_range(8 * GROUP_WORDS, GROUP_WORDS);
     forever begin
       sample_point();
       out_ready = !chance(stall);
+      if (hold > 0 && received >= next_hold) begin
+        out_ready = 0;
+        repeat (hold) sample_point();
+        next_hold = received + $urandom_range(8 * GROUP_WORDS, GROUP_WORDS);
+        holds++;
+      end
       if (out_valid && out_ready) begin
         automatic logic [63:0] want = expected_word(received);
         if (out_data !== want) begin
@@ -143,6 +157,7 @@ module tb_chest_core;
   initial begin
     int limit;
     int loop;
+    int spread [2];
     read_hex({cases, "/input.hex"}, inputs);
     read_hex({cases, "/output.hex"}, expected);
     read_hex({cases, "/ls.hex"}, trace);
@@ -151,6 +166,7 @@ module tb_chest_core;
     for (int b = 0; b < 3; b++)
       class_bound[b] = PWR_W'(config_value({cases, "/config.txt"}, $sformatf("bound%0d", b)));
     thr_factor = 16'(config_value({cases, "/config.txt"}, "thr_factor"));
+    {window_mode, window_length, window_start} = config_window({cases, "/config.txt"});
     drop_slot = int'(config_value({cases, "/config.txt"}, "drop_slot"));
     drop_from = int'(config_value({cases, "/config.txt"}, "drop_from_sample"));
     model_slots = inputs.size() / SAMPLES_PER_SLOT;
@@ -199,7 +215,7 @@ module tb_chest_core;
     in_valid = 0;
     run = 0;
 
-    limit = 300000;
+    limit = 300000 + 4 * hold;
     for (int c = 0; c < limit && (received < total_words() || busy); c++) @(posedge clk);
     repeat (10) @(posedge clk);
 
@@ -208,12 +224,22 @@ module tb_chest_core;
     if (dut.g_engine[1].u_de.worst_loop > loop) loop = dut.g_engine[1].u_de.worst_loop;
     $display("threshold loop worst %0d cycles", loop);
     check(32'(loop_worst) == loop, $sformatf("loop_worst port reads %0d", loop_worst));
+    spread = '{int'(dut.g_engine[0].u_de.worst_spread), int'(dut.g_engine[1].u_de.worst_spread)};
+    foreach (spread[e]) begin
+      $display("spread latency worst %0d cycles in engine %0d", spread[e], e);
+      check(spread[e] > 0 && spread[e] <= SPREAD_LIMIT,
+            $sformatf("spread latency worst %0d cycles in engine %0d", spread[e], e));
+    end
 `else
     $display("threshold loop worst %0d cycles", loop_worst);
 `endif
     $display("%0d slots, %0d output words of %0d, %0d trace values, %0d cycles", slots, received,
              total_words(), traced, cycle);
     $display("slot period worst %0d cycles", worst_period);
+    if (hold > 0) begin
+      $display("output held %0d times for %0d cycles", holds, hold);
+      check(holds > 0, "no output hold");
+    end
     $display("saturations of the last slot: %0d %0d %0d %0d %0d", sat_count[0], sat_count[1],
              sat_count[2], sat_count[3], sat_count[4]);
     check(received == total_words(), "output word count");

@@ -1,7 +1,7 @@
 `timescale 1ns/1ps
-// delay_engine against the model's vec and dd streams. With DOMAIN set, both
-// engines run with the real noise_select and its info record is checked too;
-// otherwise the testbench plays noise_select for one engine.
+// delay_engine against the model's vec, dd and spread streams. With DOMAIN
+// set, both engines run with the real noise_select and its info record is
+// checked too; otherwise the testbench plays noise_select for one engine.
 module tb_delay_engine #(
   parameter bit ENGINE = 1'b0,
   parameter bit DOMAIN = 1'b0
@@ -49,6 +49,7 @@ module tb_delay_engine #(
   logic [1:0][3:0] thr_group;
   logic [1:0][PWR_W-1:0] thr_threshold;
   logic [1:0][1:0][N_BEAM-1:0] thr_mask;
+  logic [1:0][13:0] thr_window;
 
   logic [1:0][1:0] dd_valid, dd_ready, dd_drop, dd_last;
   logic [1:0][1:0][2*INT_W-1:0] dd_data;
@@ -57,8 +58,16 @@ module tb_delay_engine #(
   logic [1:0][1:0][3:0] dd_group;
   logic [1:0][1:0][15:0] dd_slot;
 
+  logic [1:0] spread_valid;
+  logic [1:0][1:0] spread_layer;
+  logic [1:0][2:0] spread_rank;
+  logic [1:0][3:0] spread_group;
+  logic [1:0][15:0] spread_slot;
+  logic [1:0][SPREAD_W-1:0] spread_figure;
+
   logic [1:0][5:0] ifft_sat_events, back_sat_events;
   int unsigned worst_loop [2];
+  logic [15:0] worst_spread [2];
 
   for (genvar e = 0; e < ENGINES; e++) begin : engine
     delay_engine #(.ENGINE(DOMAIN ? e : ENGINE)) dut (
@@ -71,13 +80,16 @@ module tb_delay_engine #(
       .vec_window(vec_window[e]), .vec_slot(vec_slot[e]), .vec_drop(vec_drop[e]),
       .vec_last(vec_last[e]),
       .thr_valid(thr_valid[e]), .thr_ready(thr_ready[e]), .thr_group(thr_group[e]),
-      .thr_threshold(thr_threshold[e]), .thr_mask(thr_mask[e]),
+      .thr_threshold(thr_threshold[e]), .thr_mask(thr_mask[e]), .thr_window(thr_window[e]),
       .dd_valid(dd_valid[e]), .dd_ready(dd_ready[e]), .dd_data(dd_data[e]), .dd_rank(dd_rank[e]),
       .dd_pilot(dd_pilot[e]), .dd_group(dd_group[e]), .dd_slot(dd_slot[e]), .dd_drop(dd_drop[e]),
       .dd_last(dd_last[e]),
+      .spread_valid(spread_valid[e]), .spread_layer(spread_layer[e]), .spread_rank(spread_rank[e]),
+      .spread_group(spread_group[e]), .spread_slot(spread_slot[e]), .spread_figure(spread_figure[e]),
       .ifft_sat_events(ifft_sat_events[e]), .back_sat_events(back_sat_events[e])
     );
     assign worst_loop[e] = dut.worst_loop;
+    assign worst_spread[e] = dut.worst_spread;
   end
 
   logic info_valid, info_ready, info_drop;
@@ -86,10 +98,14 @@ module tb_delay_engine #(
   logic [PWR_W-1:0] info_noise, info_threshold;
   logic [1:0] info_class;
   logic [N_LAYER-1:0][N_SEL-1:0][4:0] info_beams;
+  logic [13:0] info_window;
 
   if (DOMAIN) begin : select
     logic [2:0][PWR_W-1:0] class_bound;
     logic [15:0] thr_factor;
+    logic [5:0] window_start;
+    logic [6:0] window_length;
+    logic window_mode;
     noise_select dut (.*);
   end
 
@@ -102,8 +118,10 @@ module tb_delay_engine #(
   sums_t sums [longint];
   thr_t groups [$];
   logic [35:0] points [longint];
+  spread_t spread_rows [$];
   int slots;
   int dd_expected;
+  int spread_expected;
 
   function automatic int find_group(int slot, int group);
     foreach (groups[i]) if (groups[i].slot == slot && groups[i].group == group) return i;
@@ -205,6 +223,7 @@ module tb_delay_engine #(
           thr_threshold[0] = PWR_W'(groups[row].threshold);
           thr_mask[0][0] = groups[row].mask[2 * ENGINE];
           thr_mask[0][1] = groups[row].mask[2 * ENGINE + 1];
+          thr_window[0] = groups[row].window;
           void'(pending_slot.pop_front());
           void'(pending_group.pop_front());
           void'(pending_time.pop_front());
@@ -217,6 +236,7 @@ module tb_delay_engine #(
       for (int b = 0; b < 3; b++)
         select.class_bound[b] = PWR_W'(config_value({cases, "/config.txt"}, $sformatf("bound%0d", b)));
       select.thr_factor = 16'(config_value({cases, "/config.txt"}, "thr_factor"));
+      {select.window_mode, select.window_length, select.window_start} = config_window({cases, "/config.txt"});
     end
   end
 
@@ -233,7 +253,8 @@ module tb_delay_engine #(
           automatic int row = find_group(info_slot, info_group);
           automatic bit ok = info_noise == PWR_W'(groups[row].noise) &&
                              info_threshold == PWR_W'(groups[row].threshold) &&
-                             info_class == 2'(groups[row].noise_class) && !info_drop;
+                             info_class == 2'(groups[row].noise_class) && !info_drop &&
+                             info_window == groups[row].window;
           for (int l = 0; l < 4; l++) ok &= info_beams[l] == mask_beams(groups[row].mask[l]);
           if (!ok) begin
             if (info_errors < 10)
@@ -242,6 +263,38 @@ module tb_delay_engine #(
             info_errors++;
           end
           info_count++;
+        end
+      end
+    end
+  end
+
+  // Spread records, one a cycle at most and never held. Each engine sends
+  // the ranks of its lower layer and then of its upper layer, group by group,
+  // which is the order of the model's rows.
+  spread_t expected_spread [2][$];
+  int spread_count = 0;
+  int spread_errors = 0;
+  for (genvar e = 0; e < ENGINES; e++) begin : spread_check
+    initial begin
+      forever begin
+        sample_point();
+        if (spread_valid[e]) begin
+          automatic spread_t want;
+          automatic bit ok = expected_spread[e].size() > 0;
+          if (ok) begin
+            want = expected_spread[e].pop_front();
+            ok = spread_layer[e] == 2'(want.layer) && spread_rank[e] == 3'(want.rank) &&
+                 spread_group[e] == 4'(want.group) && spread_slot[e] == 16'(want.slot) &&
+                 spread_figure[e] == want.figure;
+          end
+          if (!ok) begin
+            if (spread_errors < 10)
+              $display("spread of engine %0d: slot %0d group %0d layer %0d rank %0d figure %0d, expected %0d %0d %0d %0d %0d",
+                       FIRST_LAYER / 2 + e, spread_slot[e], spread_group[e], spread_layer[e], spread_rank[e],
+                       spread_figure[e], want.slot, want.group, want.layer, want.rank, want.figure);
+            spread_errors++;
+          end
+          spread_count++;
         end
       end
     end
@@ -285,18 +338,32 @@ module tb_delay_engine #(
     read_vec({cases, "/vec.txt"}, sums);
     read_thr({cases, "/thr.txt"}, groups);
     read_dd({cases, "/dd.txt"}, points);
+    read_spread({cases, "/spread.txt"}, spread_rows);
+    foreach (spread_rows[r])
+      if (spread_rows[r].layer / 2 - FIRST_LAYER / 2 inside {[0:ENGINES - 1]})
+        expected_spread[spread_rows[r].layer / 2 - FIRST_LAYER / 2].push_back(spread_rows[r]);
+    // A wrong expected figure must fail the run; see tb-engine-bad-figure.
+    if (plusarg_int("corrupt_figure", -1) >= 0)
+      expected_spread[0][plusarg_int("corrupt_figure", -1)].figure ^= 1;
     slots = groups.size() / 16;
     dd_expected = slots * 16 * 2 * ENGINES * 384;
+    spread_expected = slots * 16 * 16 * ENGINES;
     limit = plusarg_int("cycles", slots * 140000 * divide / 4);
 
     repeat (4) @(posedge clk);
     rst_n = 1;
-    for (int c = 0; c < limit && dd_count < dd_expected; c++) @(posedge clk);
+    // The last figures of a group come up to SPREAD_LIMIT cycles after its last push.
+    for (int c = 0; c < limit && (dd_count < dd_expected || spread_count < spread_expected); c++) @(posedge clk);
     repeat (20) @(posedge clk);
 
     loop = 0;
     for (int e = 0; e < ENGINES; e++) if (worst_loop[e] > loop) loop = worst_loop[e];
     $display("threshold loop worst %0d cycles", loop);
+    for (int e = 0; e < ENGINES; e++) begin
+      $display("spread latency worst %0d cycles in engine %0d", worst_spread[e], FIRST_LAYER / 2 + e);
+      check(worst_spread[e] > 0 && worst_spread[e] <= SPREAD_LIMIT,
+            $sformatf("spread latency worst %0d cycles in engine %0d", worst_spread[e], FIRST_LAYER / 2 + e));
+    end
     $display("%0d vec records, %0d dd points of %0d, %0d info records, %0d cycles", vec_count[0] + vec_count[1],
              dd_count, dd_expected, info_count, cycle);
     check(vec_count[0] + vec_count[1] == slots * 16 * 64 * ENGINES, "vec record count");
@@ -304,6 +371,11 @@ module tb_delay_engine #(
     check(dd_count == dd_expected, "dd point count");
     check(dd_errors == 0, $sformatf("%0d dd points differ from the model", dd_errors));
     check(last_errors == 0, $sformatf("%0d misplaced last flags", last_errors));
+    $display("%0d spread records of %0d", spread_count, spread_expected);
+    check(spread_count > 0, "no spread record seen");
+    check(spread_count == spread_expected && expected_spread[0].size() == 0 &&
+          expected_spread[1].size() == 0, "spread record count");
+    check(spread_errors == 0, $sformatf("%0d spread records differ from the model", spread_errors));
     if (DOMAIN) begin
       check(info_count == slots * 16, "info record count");
       check(info_errors == 0, $sformatf("%0d info records differ from the model", info_errors));

@@ -1,6 +1,7 @@
 `timescale 1ns/1ps
 // noise_select against the model's thr rows, fed from vec rows in shuffled
-// order with gaps and stalls, checking that every port moves on the phase only
+// order with gaps and stalls, checking that every port moves on the phase only.
+// With +window_walk=N the tap window changes about every N cycles instead.
 module tb_noise_select;
   import chest_pkg::*;
   import tb_pkg::*;
@@ -15,6 +16,9 @@ module tb_noise_select;
 
   logic [15:0] thr_factor;
   logic [2:0][PWR_W-1:0] class_bound;
+  logic [5:0] window_start;
+  logic [6:0] window_length;
+  logic window_mode;
   logic [1:0] vec_valid, vec_ready, vec_drop, vec_last;
   logic [1:0][1:0] vec_layer;
   logic [1:0][4:0] vec_beam;
@@ -25,18 +29,21 @@ module tb_noise_select;
   logic [1:0][3:0] thr_group;
   logic [1:0][PWR_W-1:0] thr_threshold;
   logic [1:0][1:0][N_BEAM-1:0] thr_mask;
+  logic [1:0][13:0] thr_window;
   logic info_valid, info_ready, info_drop;
   logic [3:0] info_group;
   logic [15:0] info_slot;
   logic [PWR_W-1:0] info_noise, info_threshold;
   logic [1:0] info_class;
   logic [N_LAYER-1:0][N_SEL-1:0][4:0] info_beams;
+  logic [13:0] info_window;
 
   noise_select dut (.*);
 
   string cases = plusarg_string("cases", "build/tb/cases/unit2");
   int stall = plusarg_int("stall", 30);
   int gap = plusarg_int("gap", 30);
+  int window_walk = plusarg_int("window_walk", 0);
   sums_t sums [longint];
   thr_t groups [$];
   int slots;
@@ -56,6 +63,7 @@ module tb_noise_select;
   // for the group's thr before it sends the next group, as delay_engine does.
   int thr_seen [2];
   longint last_vec_cycle [2];
+  longint closed [2][int];
   longint cycle = 0;
   int worst_loop = 0;
   always @(posedge clk) cycle <= cycle + 1;
@@ -85,7 +93,10 @@ module tb_noise_select;
           vec_drop[e] = 0;
           vec_last[e] = n == 63;
           while (!(vec_ready[e] && phase_en)) sample_point();
-          if (n == 63) last_vec_cycle[e] = cycle;
+          if (n == 63) begin
+            last_vec_cycle[e] = cycle;
+            closed[e][g] = cycle + 1;
+          end
           sample_point();
         end
         vec_valid[e] = 0;
@@ -93,6 +104,77 @@ module tb_noise_select;
       end
     end
   end
+
+  // Tap window inputs. The history holds each value with the first clock
+  // edge that sees it.
+  logic [13:0] window_set;
+  logic [13:0] window_values [$];
+  longint window_since [$];
+  assign {window_mode, window_length, window_start} = window_set;
+
+  task automatic set_window(logic [13:0] value);
+    window_set = value;
+    window_values.push_back(value);
+    window_since.push_back(cycle + 1);
+  endtask
+
+  initial begin
+    wait (rst_n);
+    if (window_walk > 0)
+      forever begin
+        sample_point();
+        if ($urandom_range(window_walk - 1) == 0)
+          set_window(window_word($urandom_range(63), $urandom_range(64, 1), $urandom_range(1)));
+      end
+  end
+
+  // A group takes its window at its threshold step, which lies between the
+  // edge that takes its last vec record and the first cycle that one of its
+  // records is offered. The model's rows hold one window, so in a walk the
+  // window must be one that the inputs held in that span, and the same in
+  // both thr records and the info record.
+  longint first_offer [int];
+  logic [13:0] group_window [int];
+  int window_errors = 0;
+  int walk_groups = 0;
+  int window_choices = 0;
+
+  function automatic void note_offer(int g);
+    if (!first_offer.exists(g)) first_offer[g] = cycle;
+  endfunction
+
+  function automatic bit window_held(int g, logic [13:0] value);
+    longint from = closed[0][g] > closed[1][g] ? closed[0][g] : closed[1][g];
+    int choices = 0;
+    bit found = 0;
+    foreach (window_values[i]) begin
+      longint last = i + 1 < window_values.size() ? window_since[i + 1] - 1 : first_offer[g];
+      if (window_since[i] <= first_offer[g] && last >= from) begin
+        choices++;
+        found |= window_values[i] == value;
+      end
+    end
+    if (choices > 1) window_choices++;
+    return found;
+  endfunction
+
+  function automatic void check_window(string what, int g, logic [13:0] value);
+    bit ok;
+    if (window_walk == 0) begin
+      int row = find_group(g / 16, g % 16);
+      ok = row >= 0 && value == groups[row].window;
+    end else if (!group_window.exists(g)) begin
+      ok = closed[0].exists(g) && closed[1].exists(g) && first_offer.exists(g) && window_held(g, value);
+      group_window[g] = value;
+      walk_groups++;
+    end else begin
+      ok = value == group_window[g];
+    end
+    if (!ok) begin
+      if (window_errors < 10) $display("%s window of group %0d: %h", what, g, value);
+      window_errors++;
+    end
+  endfunction
 
   // thr of each engine
   int thr_errors = 0;
@@ -102,8 +184,10 @@ module tb_noise_select;
       forever begin
         sample_point();
         thr_ready[e] = !chance(stall);
+        if (thr_valid[e]) note_offer(thr_seen[e]);
         if (thr_valid[e] && thr_ready[e] && phase_en) begin
           automatic int row = find_group(thr_seen[e] / 16, thr_seen[e] % 16);
+          check_window($sformatf("thr %0d", e), thr_seen[e], thr_window[e]);
           if (row < 0 || thr_group[e] != 4'(groups[row].group) ||
               thr_threshold[e] != PWR_W'(groups[row].threshold) ||
               thr_mask[e][0] != groups[row].mask[2 * e] || thr_mask[e][1] != groups[row].mask[2 * e + 1]) begin
@@ -127,6 +211,7 @@ module tb_noise_select;
     forever begin
       sample_point();
       info_ready = !chance(stall);
+      if (info_valid) note_offer(info_count);
       if (info_valid && info_ready && phase_en) begin
         automatic int row = find_group(info_count / 16, info_count % 16);
         automatic bit ok = row >= 0 && info_slot == 16'(groups[row].slot) &&
@@ -135,6 +220,7 @@ module tb_noise_select;
                            info_threshold == PWR_W'(groups[row].threshold) &&
                            info_class == 2'(groups[row].noise_class);
         if (row >= 0) for (int l = 0; l < 4; l++) ok &= info_beams[l] == mask_beams(groups[row].mask[l]);
+        check_window("info", info_count, info_window);
         if (!ok) begin
           if (info_errors < 10)
             $display("info %0d: slot %0d group %0d noise %0d threshold %0d class %0d", info_count,
@@ -152,16 +238,17 @@ module tb_noise_select;
   int phase_errors = 0;
   int checked_steps = 0;
   initial begin
-    automatic logic [$bits(thr_valid) + 2 + $bits(vec_ready) - 1:0] held, now;
+    automatic logic [$bits(thr_valid) + 2 + $bits(vec_ready) + $bits(thr_window) + $bits(info_window) - 1:0]
+      held, now;
     automatic logic was_phase = 0;
     held = '0;
     wait (rst_n);
     @(posedge phase_en);
     sample_point();
-    held = {thr_valid, info_valid, info_group[0], vec_ready};
+    held = {thr_valid, info_valid, info_group[0], vec_ready, thr_window, info_window};
     forever begin
       sample_point();
-      now = {thr_valid, info_valid, info_group[0], vec_ready};
+      now = {thr_valid, info_valid, info_group[0], vec_ready, thr_window, info_window};
       if (now !== held && !was_phase) begin
         if (phase_errors < 10) $display("%t: noise_select output moved off the phase (%b to %b)", $realtime, held, now);
         phase_errors++;
@@ -179,6 +266,7 @@ module tb_noise_select;
     for (int b = 0; b < 3; b++)
       class_bound[b] = PWR_W'(config_value({cases, "/config.txt"}, $sformatf("bound%0d", b)));
     thr_factor = 16'(config_value({cases, "/config.txt"}, "thr_factor"));
+    set_window(config_window({cases, "/config.txt"}));
     limit = groups.size() * 4000;
     repeat (5) @(posedge clk);
     rst_n = 1;
@@ -193,6 +281,12 @@ module tb_noise_select;
     check(thr_errors == 0, $sformatf("%0d thr records differ from the model", thr_errors));
     check(info_count == groups.size(), "info record count");
     check(info_errors == 0, $sformatf("%0d info records differ from the model", info_errors));
+    if (window_walk > 0) begin
+      $display("window walk: %0d windows set, %0d groups checked, %0d of them with a choice",
+               window_values.size(), walk_groups, window_choices);
+      check(walk_groups == groups.size() && window_values.size() > groups.size(), "window walk too short");
+    end
+    check(window_errors == 0, $sformatf("%0d windows differ", window_errors));
     check(phase_errors == 0 && checked_steps > 1000,
           $sformatf("%0d output changes off the phase in %0d steps", phase_errors, checked_steps));
     finish_test();
