@@ -53,6 +53,9 @@ module tb_host;
   logic        run, table_we, table_sel;
   logic [15:0] thr_factor;
   logic [31:0] noise_bound [3];
+  logic [5:0]  window_start;
+  logic [6:0]  window_length;
+  logic        window_mode;
   logic [11:0] table_addr;
   logic [33:0] table_wdata;
   logic [15:0] sat_count [5];
@@ -72,7 +75,8 @@ module tb_host;
     .rgmii_rxd, .rgmii_rx_ctl, .rgmii_txc, .rgmii_txd, .rgmii_tx_ctl,
     .sdram_clk_pin, .sdram_cke, .sdram_cs_n, .sdram_ras_n, .sdram_cas_n, .sdram_we_n,
     .sdram_ba, .sdram_a, .sdram_dqm, .sdram_dq_o, .sdram_dq_oe, .sdram_dq_i(sdram_dq),
-    .run, .thr_factor, .noise_bound, .table_we, .table_sel, .table_addr, .table_wdata,
+    .run, .thr_factor, .noise_bound, .window_start, .window_length, .window_mode,
+    .table_we, .table_sel, .table_addr, .table_wdata,
     .core_busy(1'b0), .core_status(slot_number), .sat_count, .loop_worst(16'd1234),
     .ls_valid, .ls_data, .ls_sof, .ls_slot,
     .info_valid, .info_threshold, .info_beams,
@@ -127,10 +131,18 @@ module tb_host;
     end
   end
 
-  // table writes go to a file for the checker
+  // table writes and every tap window the estimator is given go to files
+  // for the checker
   int table_file;
-  always_ff @(posedge core_clk)
+  int window_file;
+  logic [13:0] window_last = 'x;
+  always_ff @(posedge core_clk) begin
     if (table_we) $fdisplay(table_file, "%0d %03x %09x", table_sel, table_addr, table_wdata);
+    if (core_rst_n && {window_mode, window_length, window_start} !== window_last) begin
+      $fdisplay(window_file, "%0d %0d %0d", window_start, window_length, window_mode);
+      window_last <= {window_mode, window_length, window_start};
+    end
+  end
 
   // RGMII receive: low nibble around the rising edge, high nibble around the falling
   task automatic send_byte(input logic [7:0] value, input logic valid, input logic error);
@@ -175,17 +187,19 @@ module tb_host;
   // stimulus file: D bb byte, E bb byte with RX_ER, W n idle cycles,
   // R n reset of domain n for 40 of its cycles
   initial begin
-    string stim_name, out_name, table_name, line;
+    string stim_name, out_name, table_name, window_name, line;
     int stim, code, value;
     byte kind;
 
     if (!$value$plusargs("stim=%s", stim_name)) abort_test("no +stim");
     if (!$value$plusargs("tx=%s", out_name)) abort_test("no +tx");
     if (!$value$plusargs("tables=%s", table_name)) abort_test("no +tables");
+    if (!$value$plusargs("windows=%s", window_name)) abort_test("no +windows");
     stim = $fopen(stim_name, "r");
     if (stim == 0) abort_test({"cannot open ", stim_name});
     tx_file    = $fopen(out_name, "w");
     table_file = $fopen(table_name, "w");
+    window_file = $fopen(window_name, "w");
 
     #1000 board_rst_n = 0;
     repeat (5) @(posedge core_clk);
@@ -215,6 +229,7 @@ module tb_host;
              tx_frames, u_sdram.reads, u_sdram.writes, u_sdram.refreshes);
     $fclose(tx_file);
     $fclose(table_file);
+    $fclose(window_file);
     finish_test();
   end
 

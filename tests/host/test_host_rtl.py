@@ -1,6 +1,7 @@
 """host_top from the RGMII pins: registers, tables, errors, SDRAM and trace."""
 
 import os
+import struct
 import subprocess
 import sys
 
@@ -25,6 +26,7 @@ SOURCES = [
 ]
 
 RX_CYCLES_PER_SLOT = 250000   # 2 ms at 125 MHz
+EXAMPLE_ID = 0x43480001       # the ID in the example frames, that of release 1
 START_CYCLES = 500            # SDRAM power-up in the testbench, in 8 ns cycles
 
 
@@ -68,19 +70,60 @@ class Script:
 def run_tb_host(label, lines, out):
     """tb_host on a stimulus, with the paths of the answers and table writes it leaves."""
     os.makedirs(out, exist_ok=True)
-    stim, tx, tables = (os.path.join(out, name) for name in ("stim.txt", "tx.txt", "tables.txt"))
+    stim, tx, tables, windows = (os.path.join(out, name)
+                                 for name in ("stim.txt", "tx.txt", "tables.txt", "windows.txt"))
     with open(stim, "w") as text:
         text.write("\n".join(lines) + "\n")
-    for path in (tx, tables):
+    for path in (tx, tables, windows):
         if os.path.exists(path):
             os.remove(path)
     command = [sys.executable, "tests/sim/run_tb.py", "--name", label, "--top", "tb_host",
-               "--plusargs", f"+stim={stim} +tx={tx} +tables={tables}", "--timeout", "1200", *SOURCES]
+               "--plusargs", f"+stim={stim} +tx={tx} +tables={tables} +windows={windows}",
+               "--timeout", "1200", *SOURCES]
     return subprocess.run(command, cwd=ROOT, capture_output=True, text=True), tx, tables
 
 
 def statuses(response):
     return [hf.STATUS[r.status] for r in response.results]
+
+
+def example_response():
+    """The example response of the interface specification, with this release's ID and FCS."""
+    body = EXAMPLE_RESPONSE[:-4].replace(struct.pack(">I", EXAMPLE_ID), struct.pack(">I", hf.ID_VALUE))
+    return body + hf.fcs(body)
+
+
+# tap window words
+TAP_WINDOW_LEGAL = 0x0001_173C                    # start 60, length 23, data mode
+TAP_WINDOW_BITS = 0xFFFE_C03F                     # start 63, length 64, unused bits set
+TAP_WINDOW_SHORT = 0x0000_0100                    # start 0, length 1
+TAP_WINDOW_REFUSED = (0x0000_003C, 0x0000_413C, 0x0000_803F)   # lengths 0, 65 and 0 with bit 15
+
+
+def window_fields(word):
+    return word & 0x3F, (word >> 8) & 0x7F, (word >> 16) & 1
+
+
+def tap_window_commands():
+    w = hf.REG_TAP_WINDOW
+    return [hf.reg_read(w), hf.reg_write(w, TAP_WINDOW_LEGAL), hf.reg_read(w),
+            hf.reg_write(w, TAP_WINDOW_REFUSED[0]), hf.reg_write(w, TAP_WINDOW_REFUSED[1]), hf.reg_read(w),
+            hf.reg_write(w - 1, [19, TAP_WINDOW_REFUSED[2]]), hf.reg_read(w - 1, 2),
+            hf.reg_write(w, TAP_WINDOW_BITS), hf.reg_read(w),
+            hf.reg_write(w, TAP_WINDOW_SHORT), hf.reg_read(w)]
+
+
+def check_tap_window(response):
+    r = response.results
+    assert statuses(response) == ["ok", "ok", "ok", "refused", "refused", "ok", "refused", "ok",
+                                  "ok", "ok", "ok", "ok"], statuses(response)
+    assert r[0].data == [hf.TAP_WINDOW_RESET], f"reset value {r[0].data}"
+    assert r[2].data == [TAP_WINDOW_LEGAL]
+    assert r[3].done == 0 and r[4].done == 0 and r[6].done == 1
+    assert r[5].data == [TAP_WINDOW_LEGAL], f"after refused writes {r[5].data}"
+    assert r[7].data == [19, TAP_WINDOW_LEGAL], f"after a refused second word {r[7].data}"
+    assert r[9].data == [TAP_WINDOW_BITS & 0x1_7F3F]
+    assert r[11].data == [TAP_WINDOW_SHORT]
 
 
 def build_script():
@@ -103,6 +146,11 @@ def build_script():
     s.send([hf.reg_read(hf.REG_ID), hf.reg_write(hf.REG_THR_FACTOR, 0x0180),
             hf.reg_read(hf.REG_THR_FACTOR), hf.reg_write(hf.REG_NOISE_BOUND, [7, 8, 9]),
             hf.reg_read(hf.REG_NOISE_BOUND, 3), hf.reg_read(hf.REG_SAT, 6)], regs)
+
+    # tap window: reset value, refused lengths, unused bits, and a refused
+    # second word of a write. The refused writes are not counted as refused
+    # table writes, which the counter check below shows.
+    s.send(tap_window_commands(), check_tap_window)
 
     # unmapped and write-only addresses
     def address(response):
@@ -348,7 +396,7 @@ def test_every_frame_answered_once(run):
         assert response.destination == hf.HOST_MAC and response.source == hf.BOARD_MAC
         answered.setdefault(response.sequence, []).append(response)
     assert 900 not in answered and 950 not in answered and 990 not in answered
-    assert bytes([0x55] * 7 + [0xD5]) + EXAMPLE_RESPONSE in frames
+    assert bytes([0x55] * 7 + [0xD5]) + example_response() in frames
     assert sorted(answered) == sorted(script.expect)
     for sequence, check in script.expect.items():
         for response in answered[sequence]:
@@ -364,3 +412,11 @@ def test_tables_reach_the_estimator(run):
         assert pilots[k] == (q << 16) | i
     for k, (i, q) in enumerate(checks["coefs"]):
         assert coefs[k] == (q << 17) | i
+
+
+def test_window_reaches_the_estimator(run):
+    """Every window that host_top gives the estimator, in order: only the taken writes."""
+    with open(os.path.join(OUT, "windows.txt")) as text:
+        seen = [tuple(int(field) for field in line.split()) for line in text if line.strip()]
+    words = [hf.TAP_WINDOW_RESET, TAP_WINDOW_LEGAL, TAP_WINDOW_BITS, TAP_WINDOW_SHORT]
+    assert seen == [window_fields(word) for word in words]
