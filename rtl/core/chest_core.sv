@@ -15,6 +15,9 @@ module chest_core
   input  logic                          run,
   input  logic [15:0]                   thr_factor,
   input  logic [2:0][PWR_W-1:0]         class_bound,
+  input  logic [5:0]                    window_start,
+  input  logic [6:0]                    window_length,
+  input  logic                          window_mode,
 
   input  logic                          tbl_we,
   input  logic                          tbl_select,
@@ -249,6 +252,14 @@ module chest_core
   logic [1:0][3:0]               thr_group;
   logic [1:0][PWR_W-1:0]         thr_threshold;
   logic [1:0][1:0][N_BEAM-1:0]   thr_mask;
+  logic [1:0][13:0]              thr_window;
+
+  logic [1:0]                    spread_valid;
+  logic [1:0][1:0]               spread_layer;
+  logic [1:0][2:0]               spread_rank;
+  logic [1:0][3:0]               spread_group;
+  logic [1:0][15:0]              spread_slot;
+  logic [1:0][SPREAD_W-1:0]      spread_figure;
 
   logic [N_LAYER-1:0]                dd_valid, dd_ready;
   logic [N_LAYER-1:0][2*INT_W-1:0]   dd_data;
@@ -289,6 +300,7 @@ module chest_core
       .thr_group(thr_group[e]),
       .thr_threshold(thr_threshold[e]),
       .thr_mask(thr_mask[e]),
+      .thr_window(thr_window[e]),
       .dd_valid(dd_valid[2*e +: 2]),
       .dd_ready(dd_ready[2*e +: 2]),
       .dd_data(dd_data[2*e +: 2]),
@@ -300,7 +312,13 @@ module chest_core
       .dd_last(dd_last[2*e +: 2]),
       .ifft_sat_events(ifft_events[e]),
       .back_sat_events(back_events[e]),
-      .loop_worst(engine_loop_worst[e])
+      .loop_worst(engine_loop_worst[e]),
+      .spread_valid(spread_valid[e]),
+      .spread_layer(spread_layer[e]),
+      .spread_rank(spread_rank[e]),
+      .spread_group(spread_group[e]),
+      .spread_slot(spread_slot[e]),
+      .spread_figure(spread_figure[e])
     );
   end
 
@@ -317,12 +335,16 @@ module chest_core
   logic [PWR_W-1:0]                        info_noise, info_threshold;
   logic [1:0]                              info_class;
   logic [N_LAYER-1:0][N_SEL-1:0][4:0]      info_beams;
+  logic [13:0]                             info_window;
 
   noise_select u_ns (
     .clk, .rst_n,
     .phase_en,
     .thr_factor,
     .class_bound,
+    .window_start,
+    .window_length,
+    .window_mode,
     .vec_valid,
     .vec_ready,
     .vec_layer,
@@ -338,6 +360,7 @@ module chest_core
     .thr_group,
     .thr_threshold,
     .thr_mask,
+    .thr_window,
     .info_valid,
     .info_ready,
     .info_group,
@@ -346,7 +369,8 @@ module chest_core
     .info_noise,
     .info_threshold,
     .info_class,
-    .info_beams
+    .info_beams,
+    .info_window
   );
 
   // The info record goes to all four filters and out_format at once. It
@@ -482,7 +506,7 @@ module chest_core
 
   // out_format
 
-  localparam int OF_INFO_W = 4 + 16 + 1 + 2 * PWR_W + 2 + N_LAYER * N_SEL * 5;
+  localparam int OF_INFO_W = 4 + 16 + 1 + 2 * PWR_W + 2 + N_LAYER * N_SEL * 5 + 14;
 
   logic                                  oi_valid, oi_ready, oi_drop;
   logic [3:0]                            oi_group;
@@ -490,6 +514,7 @@ module chest_core
   logic [PWR_W-1:0]                      oi_noise, oi_threshold;
   logic [1:0]                            oi_class;
   logic [N_LAYER-1:0][N_SEL-1:0][4:0]    oi_beams;
+  logic [13:0]                           oi_window;
   logic                                  of_en, of_clk, of_room;
   logic                                  of_valid, of_sos, of_eos;
   logic [63:0]                           of_data;
@@ -499,15 +524,18 @@ module chest_core
     .clk, .rst_n,
     .in_valid(info_move),
     .in_ready(info_room[N_LAYER]),
-    .in_data({info_group, info_slot, info_drop, info_noise, info_threshold, info_class, info_beams}),
+    .in_data({info_group, info_slot, info_drop, info_noise, info_threshold, info_class, info_beams,
+              info_window}),
     .out_valid(oi_valid),
     .out_ready(oi_ready),
-    .out_data({oi_group, oi_slot, oi_drop, oi_noise, oi_threshold, oi_class, oi_beams})
+    .out_data({oi_group, oi_slot, oi_drop, oi_noise, oi_threshold, oi_class, oi_beams, oi_window})
   );
 
+  // The figure FIFOs take a record whenever one comes, so a record opens the
+  // gate of out_format as well.
   assign of_en = of_room;
 
-  chest_clkgate u_of_gate (.clk, .en(of_en), .test_en(1'b0), .gclk(of_clk));
+  chest_clkgate u_of_gate (.clk, .en(of_en || |spread_valid), .test_en(1'b0), .gclk(of_clk));
 
   out_format u_of (
     .clk(of_clk), .rst_n,
@@ -521,6 +549,7 @@ module chest_core
     .info_threshold(oi_threshold),
     .info_class(oi_class),
     .info_beams(oi_beams),
+    .info_window(oi_window),
     .ff_valid(of_ff_valid),
     .ff_ready(of_ff_ready),
     .ff_data(of_ff_data),
@@ -528,6 +557,12 @@ module chest_core
     .ff_slot(of_ff_slot),
     .ff_drop(of_ff_drop),
     .ff_last(of_ff_last),
+    .spread_valid,
+    .spread_layer,
+    .spread_rank,
+    .spread_group,
+    .spread_slot,
+    .spread_figure,
     .out_valid(of_valid),
     .out_data(of_data),
     .out_sos(of_sos),

@@ -86,6 +86,9 @@ module proto_top (
   logic        run, table_we, table_sel, table_error, core_busy;
   logic [15:0] thr_factor;
   logic [31:0] noise_bound [3];
+  logic [5:0]  window_start;
+  logic [6:0]  window_length;
+  logic        window_mode;
   logic [11:0] table_addr;
   logic [33:0] table_wdata;
   logic        out_valid, out_ready, out_sos, out_eos;
@@ -103,6 +106,7 @@ module proto_top (
   chest_core u_core (
     .clk(core_clk), .rst_n(core_rst_n),
     .run, .thr_factor, .class_bound({noise_bound[2], noise_bound[1], noise_bound[0]}),
+    .window_start, .window_length, .window_mode,
     .tbl_we(table_we), .tbl_select(table_sel), .tbl_addr(table_addr), .tbl_data(table_wdata),
     .tbl_error(table_error), .busy(core_busy),
     .in_valid, .in_ready, .in_data, .in_sof, .in_drop, .in_slot,
@@ -216,7 +220,8 @@ module proto_top (
     .rgmii_rxd, .rgmii_rx_ctl, .rgmii_txc, .rgmii_txd, .rgmii_tx_ctl,
     .sdram_clk_pin(sdram_clk), .sdram_cke, .sdram_cs_n, .sdram_ras_n, .sdram_cas_n, .sdram_we_n,
     .sdram_ba, .sdram_a, .sdram_dqm, .sdram_dq_o, .sdram_dq_oe, .sdram_dq_i,
-    .run, .thr_factor, .noise_bound, .table_we, .table_sel, .table_addr, .table_wdata,
+    .run, .thr_factor, .noise_bound, .window_start, .window_length, .window_mode,
+    .table_we, .table_sel, .table_addr, .table_wdata,
     .core_busy, .core_status({15'd0, core_busy}), .core_table_error(table_error),
     .sat_count, .loop_worst,
     .ls_valid(obs_valid), .ls_data(obs_data), .ls_sof(obs_sof), .ls_slot(obs_slot),
