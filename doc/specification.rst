@@ -783,7 +783,10 @@ to 0 inside a vector whenever the start is not 0, so a running-sum form of
 the products must follow the wrap. The products may be built by running sums
 over the tap order or on free multipliers, whichever the synthesis count
 shows cheaper, because any form that gives the exact sums gives the same
-figure.
+figure. The engine forms them on multipliers, ``pwr × d`` and ``pwr × d^2``
+on two MULT18X18D each, because running sums came out larger (see the
+release 2 checks). An engine therefore takes 20 multipliers in release 2,
+and the design 121 of 156.
 
 Figure
 ~~~~~~
@@ -979,9 +982,10 @@ pass only spread the pushes out while the unit keeps running. ``delay_engine``
 asserts in simulation that the latency never exceeds ``SPREAD_LIMIT`` = 640
 cycles (``spread_deadline``) and that a push never finds the queue full
 (``spread_queue_room``), and it keeps the worst latency in ``worst_spread``
-for the testbench. The limit leaves room for a unit of up to 82 cycles a
-figure. ``model/spread_timing.py`` repeats these figures from the package
-values.
+for the testbench. Both checks and the latency figure sit in ``spread_unit``
+inside the engine, so they run wherever an engine does. The limit leaves
+room for a unit of up to 82 cycles a figure. ``model/spread_timing.py``
+repeats these figures from the package values.
 
 Figures in out_format
 ~~~~~~~~~~~~~~~~~~~~~
@@ -1081,13 +1085,77 @@ Release 2 checks
 ~~~~~~~~~~~~~~~~
 
 The window, the data mode and the figure are in both models, and the model
-tests and the accuracy report run on them (see the model note). Of the
-release 2 RTL only the figure unit (``rtl/core/spread_unit.sv``) is written.
-Its testbench checks it against the model alone (``make tb-spread``), with
-its latency and queue checks, and out of context it takes 997 LUTs, 498
-flip-flops and 44 distributed RAM cells and reaches 128 MHz against
-66.7 MHz. It is not yet in ``delay_engine``, so the engine's moments and
-window, the assertions in every run, the top-level runs with a path at 0 µs
-and with a wrapped non-default window, and the per-unit synthesis of the
-whole change against release 1.0 have not been run. The unit alone is above
-the plan's estimate of about 830 LUTs an engine for the whole change.
+tests and the accuracy report run on them (see the model note). The figure
+unit (``rtl/core/spread_unit.sv``) was first checked alone against the model
+(``make tb-spread``), with its latency and queue checks, and out of context
+it takes 997 LUTs, 498 flip-flops and 44 distributed RAM cells and reaches
+128 MHz against 66.7 MHz.
+
+``noise_select`` carries the window to both engines and the info record, and
+``delay_engine`` carries the window, the data mode, the moments and the
+figure unit. Their unit testbenches ran on the unit case set, whose window
+(start 60, length 23, data mode on) wraps past tap 63. Each engine alone, and
+both engines with ``noise_select``, matched the model in every ``dd`` point
+and in all 512 spread records of an engine, and the worst figure latency was
+282 cycles. ``noise_select`` also took the right window for every group
+with its window inputs changed about every 300 cycles. Before the moments
+were added, each engine also ran with the same window and the data mode off
+and matched the model's data words of the reset window.
+
+Each unit was synthesized alone, before and after release 2 (``read_slang``
+and ``synth_ecp5``, with LUT counted as LUT4 plus two per CCU2C, so these
+are not the nextpnr counts of the unit figures). ``out_format`` is not in
+these counts. With the products on multipliers an engine grows by 1,229
+LUTs, of which 1,002 are the figure unit and 239 the window and the moments.
+The transforms inside the engine, whose code is unchanged, move by up to
+26 LUTs from one synthesis to the next. The growth is above the plan's
+estimate of about 830 LUTs an engine for the whole change, mostly because of
+the figure unit. The running-sum form of the products matched the model in
+the same engine testbench before it was dropped.
+
+.. list-table:: Per-unit synthesis of release 2
+   :header-rows: 1
+
+   * - Unit
+     - LUT
+     - FF
+     - LUTRAM
+     - EBR
+     - MULT18X18D
+   * - ``delay_engine`` before release 2
+     - 8,274
+     - 6,386
+     - 92
+     - 28
+     - 16
+   * - ``delay_engine``, products on multipliers
+     - 9,503
+     - 7,265
+     - 136
+     - 28
+     - 20
+   * - ``delay_engine``, products by running sums
+     - 10,601
+     - 7,585
+     - 136
+     - 28
+     - 16
+   * - ``noise_select`` before release 2
+     - 5,797
+     - 4,102
+     - 0
+     - 0
+     - 5
+   * - ``noise_select``
+     - 5,828
+     - 4,200
+     - 0
+     - 0
+     - 5
+
+Placed and routed out of context like the unit figures (seed 1), the engine
+reaches 100.9 MHz against 107.9 MHz before release 2, with 10,953
+``TRELLIS_COMB`` against 9,340. Its worst path is now the product with
+``d^2`` into its register (9.91 ns). ``noise_select`` was not placed. The
+top-level runs with a path at 0 µs and with a wrapped non-default window, and
+the closure of the whole design, have not been run on this RTL.
