@@ -17,6 +17,7 @@ EXAMPLE_RESPONSE = bytes.fromhex(
     "02000000aa01" "025143484501" "88b5" "00015202"
     "02000001" "00000000" "43480001" "01000001" "00000003"
     + "00" * 22 + "e015b298")
+EXAMPLE_ID = 0x43480001       # the example answers with the ID of release 1
 
 
 def test_example_command_frame():
@@ -33,7 +34,7 @@ def test_example_response_frame():
     assert response.sequence == 1
     assert response.source == hf.BOARD_MAC and response.destination == hf.HOST_MAC
     assert [(r.opcode, r.status, r.done, r.address, r.data) for r in response.results] == [
-        (hf.REG_READ, 0, 1, 0, [hf.ID_VALUE]), (hf.REG_WRITE, 0, 1, 3, [])]
+        (hf.REG_READ, 0, 1, 0, [EXAMPLE_ID]), (hf.REG_WRITE, 0, 1, 3, [])]
 
 
 def test_round_trip_of_every_opcode():
