@@ -127,6 +127,25 @@ def rtl_files():
     return sorted(files)
 
 
+def changed_lines(commit):
+    """Lines of rtl/ added or changed since a commit, by file, or an error."""
+    result = subprocess.run(["git", "-C", ROOT, "diff", "--unified=0", "--no-color", commit, "--", "rtl"],
+                            capture_output=True, text=True)
+    if result.returncode != 0:
+        return None, f"git diff against {commit} failed: {result.stderr.strip()}"
+    changed, current = {}, None
+    for line in result.stdout.splitlines():
+        if line.startswith("+++ "):
+            current = None if line == "+++ /dev/null" else line[6:]
+        elif line.startswith("@@") and current:
+            match = re.match(r"@@ -\S+ \+(\d+)(?:,(\d+))? @@", line)
+            if not match:
+                return None, f"unparsed hunk header {line}"
+            first, count = int(match.group(1)), int(match.group(2) or 1)
+            changed.setdefault(current, set()).update(range(first, first + count))
+    return changed, None
+
+
 def source_line(path, number):
     with open(os.path.join(ROOT, path), errors="replace") as text:
         source = text.read().splitlines()
@@ -141,6 +160,8 @@ def main():
     parser.add_argument("--known-failure", default="", help="labels of runs that fail on a known issue")
     parser.add_argument("--out", required=True)
     parser.add_argument("--limit", type=float, default=90.0)
+    parser.add_argument("--new-since", metavar="COMMIT",
+                        help="also judge the lines of rtl/ changed since this commit against the limit")
     parser.add_argument("--exclusions", default=os.path.join(ROOT, "tests", "coverage", "exclusions.txt"))
     args = parser.parse_args()
 
@@ -168,6 +189,11 @@ def main():
     exclusions, exclusion_problems = read_exclusions(args.exclusions)
     problems += exclusion_problems
     table, unhit, excluded_lines, total_points, total_hit = [], [], [], 0, 0
+    changed, new_points, new_hit, new_unhit = None, 0, 0, []
+    if args.new_since:
+        changed, error = changed_lines(args.new_since)
+        if error:
+            problems.append(error)
     if info:
         points, info_problems = read_info(info)
         problems += info_problems
@@ -191,6 +217,12 @@ def main():
                 table.append(f"| `{path}` | 0 | 0 | {excluded} | no line points |")
                 continue
             hit = sum(1 for count in counts.values() if count > 0)
+            for line, count in sorted(counts.items()):
+                if changed and line in changed.get(path, ()):
+                    new_points += 1
+                    new_hit += count > 0
+                    if count == 0:
+                        new_unhit.append(f"{path}:{line}: {source_line(path, line)}")
             total_points += len(counts)
             total_hit += hit
             table.append(f"| `{path}` | {len(counts)} | {hit} | {excluded} | "
@@ -208,6 +240,16 @@ def main():
     with open(os.path.join(args.out, "excluded.txt"), "w") as out:
         out.write("\n".join(excluded_lines) + ("\n" if excluded_lines else ""))
 
+    new_figure = 100.0 * new_hit / new_points if new_points else 0.0
+    if args.new_since:
+        with open(os.path.join(args.out, "report.md"), "a") as out:
+            out.write(f"\nLines changed since {args.new_since}: {new_points} line points, "
+                      f"{new_hit} hit, {new_figure:.1f} %\n")
+        with open(os.path.join(args.out, "unhit-new.txt"), "w") as out:
+            out.write("\n".join(new_unhit) + ("\n" if new_unhit else ""))
+        if changed is not None and new_points == 0:
+            problems.append(f"no line point among the lines changed since {args.new_since}")
+
     print("\n".join(table))
     print(f"runs counted: {len(data)} of {len(runs)}")
     for miss in misses:
@@ -216,7 +258,10 @@ def main():
         print(f"FAIL {problem}")
     print(f"coverage: {figure:.1f} % of {total_points} line points in rtl/ less rtl/sim, "
           f"{len(unhit)} unhit, {len(excluded_lines)} excluded, limit {args.limit:g} %")
-    if problems or total_points == 0 or figure < args.limit:
+    if args.new_since:
+        print(f"coverage of the lines changed since {args.new_since}: {new_figure:.1f} % of "
+              f"{new_points} line points, {len(new_unhit)} unhit, limit {args.limit:g} %")
+    if problems or total_points == 0 or figure < args.limit or (args.new_since and new_figure < args.limit):
         print("coverage: FAILED")
         return 1
     print("coverage: passed")
