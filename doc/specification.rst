@@ -993,15 +993,19 @@ Figures in out_format
 An engine sends the records of a group in the order of its transform back,
 which takes the selected vectors by ascending vector index, so the eight
 ranks of its lower layer come first and then the eight of its upper layer.
-``out_format`` keeps one figure FIFO per engine of ``FIGURE_FIFO`` = 33
+``out_format`` keeps one figure FIFO per engine for ``FIGURE_FIFO`` = 33
 records and fills the third and fourth header words of layers 0 and 1 from
-FIFO 0, and of layers 2 and 3 from FIFO 1, in the order they arrive.
+FIFO 0, and of layers 2 and 3 from FIFO 1, in the order they arrive. The
+FIFO packs four figures into a 56-bit word, which is the figure field of one
+header word, so a header word takes one read. It holds eight words in a
+two-port cell and three more figures in the packing register, 35 figures in
+all.
 ``out_format`` starts a group only when both FIFOs hold the 16 records of
 that group, beside the info record and the first word of all four filter
 streams, and a group that it discards still takes its 32 records off the
 FIFOs. It asserts in simulation that each record it takes carries the group
-and slot of the info record, and that a record never finds its FIFO full
-(``figure_room``).
+and slot of the info record, and that a record never finds 33 figures
+already held (``figure_room``).
 
 The depth holds every record that can be in flight between an engine and
 ``out_format`` under an output stall. Say the output is held while

@@ -103,6 +103,14 @@ the last column covers every copy.
      - 1r1w, 32 × 36, 16 × 36 and 8 × 36
      - 18, 9 and 9 DPR16X4
      -
+   * - ``g_engine[0..1].u_de.u_spread.u_queue``
+     - 1r1w, 16 × 157
+     - 44 DPR16X4
+     -
+   * - ``u_of.g_figure[0..1].u_store``
+     - 1r1w, 8 × 56
+     - 14 DPR16X4 each
+     -
    * - ``u_ls_gate``
      - clock gate of ``ls_sep``
      - pass-through
@@ -125,7 +133,8 @@ the last column covers every copy.
      - pass-through
      -
    * - ``u_of_gate``
-     - clock gate of ``out_format``
+     - clock gate of ``out_format``, also enabled by a figure record so that
+       the figure FIFOs take records while the output is held
      - pass-through
      -
    * - ``u_div``
