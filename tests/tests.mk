@@ -137,7 +137,7 @@ $(foreach name,$(TB_TOP_NAMES),$(eval \
 	top-$(name): $(addprefix $(TB_CASES)/,$(addsuffix /host.txt,$(call top_cases,$(name))))))
 
 TB_TOP_CI := top-basic top-credit top-bit-error top-reset-link-tx top-link-clock_lost_50us top-clock-centred \
-	top-link-phase_1250_skew
+	top-link-phase_1250_skew top-window_switch
 TB_TOP_LINK := $(addprefix top-link-,$(basename $(notdir $(wildcard tests/cases/link/*.txt))))
 
 $(TB)/obj/top/tb: $(TB_TOP_SRC)

@@ -97,6 +97,10 @@ module tb_top;
     return {value[16], value[14:8], value[5:0]};
   endfunction
 
+  function automatic logic [31:0] window_value(logic [13:0] window);
+    return {15'd0, window[13], 1'b0, window[12:6], 2'd0, window[5:0]};
+  endfunction
+
   // The first set is the one the host script loads. The others sit beside it
   // and each holds the same input slots under another window.
   function automatic void read_sets();
@@ -153,6 +157,7 @@ module tb_top;
   int expect_second [$];
   int slots = plusarg_int("slots", 3);
   realtime last_event_end = 0;
+  int events_done = 0;
 
   function automatic void split(string line, ref string words[$]);
     string word = "";
@@ -446,6 +451,12 @@ module tb_top;
         duration = 0;
       end
       "withhold_credit": sink.withhold_until = $realtime + duration;
+      "slow_sink": begin
+        sink.drain_ps = words[1].atoreal() * US;
+        #(duration);
+        sink.drain_ps = 0;
+        duration = 0;
+      end
       "flip_bit": source.flip_pair = words[1].atoi();
       "skew": foreach (source.skew_ps[d]) source.skew_ps[d] = d * words[1].atoi() / 15;
       "clock_phase": source.clock_offset_ps = words[1].atoi();
@@ -534,13 +545,13 @@ module tb_top;
       while (next < write_window.size() && write_window[next] == current) next++;
       if (next >= write_window.size() || log_window[k] != write_window[next]) begin
         check(0, $sformatf("%s uses window %h after %h, which no write set", group_name(log_key[k]),
-                           log_window[k], current));
+                           window_value(log_window[k]), window_value(current)));
         return;
       end
-      $display("window %h from %s, the write fell between %s and %s", log_window[k], group_name(log_key[k]),
-               group_name(write_after[next]), group_name(write_before[next]));
+      $display("window %h from %s, the write fell between %s and %s", window_value(log_window[k]),
+               group_name(log_key[k]), group_name(write_after[next]), group_name(write_before[next]));
       check(log_key[k] > write_after[next] && log_key[k] <= write_before[next],
-            $sformatf("window %h switched at %s, outside the write's bounds", log_window[k],
+            $sformatf("window %h switched at %s, outside the write's bounds", window_value(log_window[k]),
                       group_name(log_key[k])));
       current = log_window[k];
       next++;
@@ -559,27 +570,27 @@ module tb_top;
   endtask
 
   // Figure records reaching out_format. The count per group of engine 0
-  // times an event, and the most of either engine that arrived during one
-  // hold of the core output shows that a stall met queued figures.
+  // times an event, and the most that out_format holds while the core
+  // output is held shows that a stall met queued figures.
   int figure_group_key = -1;
   int figure_group_count = 0;
-  int stall_figures [2] = '{0, 0};
   int stall_figures_worst [2] = '{0, 0};
   localparam int FIGURES_BEFORE_EVENT = 4;
 
 `ifndef NETLIST
   always @(posedge dut.core_clk) begin
+    int key;
     if (dut.u_core.u_of.spread_valid[0]) begin
-      int key = int'(dut.u_core.u_of.spread_slot[0]) * GROUPS + int'(dut.u_core.u_of.spread_group[0]);
+      key = int'(dut.u_core.u_of.spread_slot[0]) * GROUPS + int'(dut.u_core.u_of.spread_group[0]);
       figure_group_count = key == figure_group_key ? figure_group_count + 1 : 1;
       figure_group_key = key;
     end
-    for (int e = 0; e < 2; e++)
-      if (dut.out_ready) stall_figures[e] = 0;
-      else if (dut.u_core.u_of.spread_valid[e]) begin
-        stall_figures[e]++;
-        if (stall_figures[e] > stall_figures_worst[e]) stall_figures_worst[e] = stall_figures[e];
-      end
+    if (!dut.out_ready) begin
+      if (dut.u_core.u_of.g_figure[0].held > stall_figures_worst[0])
+        stall_figures_worst[0] = dut.u_core.u_of.g_figure[0].held;
+      if (dut.u_core.u_of.g_figure[1].held > stall_figures_worst[1])
+        stall_figures_worst[1] = dut.u_core.u_of.g_figure[1].held;
+    end
   end
 `endif
 
@@ -942,12 +953,18 @@ module tb_top;
       else bad++;
     end
     $display("threshold loop worst %0d cycles", loop_worst());
+`ifndef NETLIST
+    $display("figure latency worst %0d and %0d cycles", dut.u_core.g_engine[0].u_de.worst_spread,
+             dut.u_core.g_engine[1].u_de.worst_spread);
+`endif
     report_rates();
     $display("slots sent %0d: %0d good, %0d dropped, %0d missing, %0d bad; input link CRC %0d, frame %0d",
              slots, good, dropped, missing, bad, dut.rx_crc_errors, dut.rx_frame_errors);
     $display("sink: %0d blocks, %0d faults, %0d overruns; source: %0d trainings, %0d resyncs",
              sink.blocks, sink.faults, sink.overruns, source.trainings, source.resyncs);
     check(bad == 0, $sformatf("%0d output slots differ from the model", bad));
+    check(events_done == event_time.size(), $sformatf("%0d of %0d scenario events ran", events_done,
+                                                        event_time.size()));
     check(order_errors == 0, "output slots out of order");
     check(sink.overruns == 0, "output link sender overran its credit");
     check(phy.bad_responses == 0 && phy.failed_results == refusals_expected,
@@ -1015,10 +1032,10 @@ module tb_top;
                 $sformatf("%0d figures of no kept tap, expected at least %0d", figures_none, value));
         end
         "figures_in_stall": begin
-          $display("figure records during one output hold: %0d from engine 0, %0d from engine 1",
+          $display("figure records held in out_format while the core output was held: %0d of engine 0, %0d of engine 1",
                    stall_figures_worst[0], stall_figures_worst[1]);
           check(stall_figures_worst[0] >= value && stall_figures_worst[1] >= value,
-                $sformatf("at most %0d and %0d figure records arrived during one output hold, expected %0d",
+                $sformatf("at most %0d and %0d figure records held while the core output was held, expected %0d",
                           stall_figures_worst[0], stall_figures_worst[1], value));
         end
         "trace_capture", "loop_register", "window_register": ;
@@ -1040,7 +1057,7 @@ module tb_top;
     model_slots = inputs.size() / 98304;
     if (model_slots != set_slots) abort_test("input.hex and output.hex differ in slots");
     allowed_windows.push_back(set_window[0]);
-    window_register = {15'd0, set_window[0][13], 1'b0, set_window[0][12:6], 2'd0, set_window[0][5:0]};
+    window_register = window_value(set_window[0]);
     foreach (expect_name[i])
       if (expect_name[i] == "data_as") compare_sets(set_named(expect_text[i]));
     for (int n = 0; n < slots; n++) begin
@@ -1067,6 +1084,7 @@ module tb_top;
         begin
           #(start + event_time[index] - $realtime);
           apply(event_words[index]);
+          events_done++;
         end
       join_none
     end
