@@ -92,11 +92,13 @@ def kind_of(path):
     return "lpf" if path.endswith(".lpf") else "sv"
 
 
-def candidates(path):
+def candidates(path, only=None):
     lines = (ROOT / path).read_text().splitlines()
     table = OPERATORS[kind_of(path)]
     for number, line in enumerate(lines, 1):
         if not line.strip() or line.lstrip().startswith(("//", "#")):
+            continue
+        if only is not None and number not in only:
             continue
         applicable = [name for name, operator in table.items() if operator(line) is not None]
         if applicable:
@@ -148,6 +150,7 @@ def main():
     parser.add_argument("--count", type=int, default=1)
     parser.add_argument("--check", help="make target that must fail on each mutant")
     parser.add_argument("--prune", action="store_true", help="drop rows whose line is gone")
+    parser.add_argument("--new-since", metavar="COMMIT", help="draw only from lines changed since this commit")
     parser.add_argument("files", nargs="*")
     args = parser.parse_args()
     rows = read_table()
@@ -163,8 +166,15 @@ def main():
     if args.seed is None or not args.check or not args.files:
         parser.error("give --seed, --check and the files to draw from")
     rng = random.Random(args.seed)
+    changed = None
+    if args.new_since:
+        sys.path.insert(0, str(ROOT / "tests" / "coverage"))
+        from report import changed_lines
+        changed, error = changed_lines(args.new_since)
+        if error:
+            sys.exit(f"draw: {error}")
     pool = [(path, number, line, applicable) for path in args.files
-            for number, line, applicable in candidates(path)]
+            for number, line, applicable in candidates(path, None if changed is None else changed.get(path, set()))]
     if not pool:
         sys.exit("draw: no line in these files takes any operator")
     taken = {(row["file"], row["line"], row["operator"]) for row in rows}
