@@ -512,7 +512,7 @@ module tb_top;
     $display("%t: window register write %h, status %h, reads %h", $realtime, value, results[0][23:16],
              results[4]);
     check(results[0][23:16] == 8'(status),
-          $sformatf("window write %h: status %h, expected %h", value, results[0][23:16], status));
+          $sformatf("window write %h: status %h, expected %h", value, results[0][23:16], 8'(status)));
     if (status != 0) refusals_expected++;
     else begin
       bit known = 0;
