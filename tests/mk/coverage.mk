@@ -11,7 +11,7 @@ COV_JOBS ?= 3
 # run labels of each set, as run_tb.py names their data files
 label_of = $(patsubst top_link-%,link_%,$(patsubst top-%,top_%,$(1)))
 COV_RUNS_UNIT := loopback fft_bx fft_ifft fft_fft engine0 engine1 domain noise_select core core_drop \
-	credit_framing credit_framing_2 credit_framing_3 credit_sender host
+	credit_framing credit_framing_2 credit_framing_3 credit_sender host spread noise_select_walk core_hold
 COV_TOP_RELEASE := $(filter-out $(TB_TOP_CI),$(TB_TOP_SCENARIOS) $(TB_TOP_LINK))
 COV_RUNS_CI := $(COV_RUNS_UNIT) $(call label_of,$(TB_TOP_CI))
 COV_RUNS_RELEASE := $(call label_of,$(COV_TOP_RELEASE))
@@ -48,8 +48,11 @@ coverage-directed:
 	rm -f $(addprefix $(COV_DATA)/,$(addsuffix .dat,$(COV_RUNS_DIRECTED)))
 	-$(COV_ENV) $(MAKE) --no-print-directory -k -j$(COV_JOBS) $(COV_DIRECTED) TB=$(COV_TB)
 
+# The RTL of release 1.0; every line changed since must be covered to the limit too.
+COV_NEW_SINCE ?= cf14b4e
+
 COV_REPORT = $(PYTHON) tests/coverage/report.py --data $(COV_DATA) --logs $(COV_TB)/logs \
-	--known-failure "$(COV_KNOWN_FAILURES)"
+	--known-failure "$(COV_KNOWN_FAILURES)" --new-since $(COV_NEW_SINCE)
 
 COV_RUNS := $(COV_RUNS_CI) $(COV_RUNS_RELEASE) $(COV_RUNS_DIRECTED)
 
