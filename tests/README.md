@@ -14,7 +14,7 @@ line or, where asked, no threshold loop figure.
 |---|---|
 | `sim/run_tb.py` | builds a testbench with Verilator (or runs an Icarus image) and judges the run |
 | `sim/tb_pkg.sv` | check counting, plusargs, link CRC-32 and CRC-4, hex file reader |
-| `sim/tb_vectors.sv` | readers of the model's `bx`, `vec`, `thr`, `dd` and `config` files |
+| `sim/tb_vectors.sv` | readers of the model's `bx`, `vec`, `thr`, `dd`, `spread` and `config` files |
 | `sim/lvds_source.sv` | far-end sender of a link: blocks, credit, training, resync, skew, drift, faults |
 | `sim/lvds_sink.sv` | far-end receiver of a link: deserializer, block checks, epochs, credit messages |
 | `sim/rgmii_phy.sv` | host side of the RGMII port: plays a frame script, checks the responses |
@@ -39,8 +39,8 @@ line or, where asked, no threshold loop figure.
 
 | Target | Runs | In CI |
 |---|---|---|
-| `unit-tests` | loopback, three transforms, both engines, delay domain, slowed loop, `noise_select`, `chest_core` twice, credit framing, the release 2 figure unit (`tb-spread`) | yes |
-| `top-short` | basic, credit withheld, bit error, `link_tx_clk` reset, lost input clock, `clock-centred`, `phase_1250_skew` | yes |
+| `unit-tests` | loopback, three transforms, both engines, delay domain, slowed loop, `noise_select`, `chest_core` twice, credit framing, the figure unit (`tb-spread`), an engine run with one expected figure off by an LSB that must fail, `noise_select` with the window inputs changing every 300 cycles, `chest_core` with its output held for 20,000 cycles at a time (`mk/unit2.mk`) | yes |
+| `top-short` | basic, credit withheld, bit error, `link_tx_clk` reset, lost input clock, `clock-centred`, `phase_1250_skew`, `window_switch` | yes |
 | `xcheck` | Icarus, 200,000 core cycles after reset with one slot through both links; every output pin, `chest_core` port, unit handshake and enable, and register bus response must stay known | no |
 | `xcheck-planted` | the same with the reset of `chest_core`'s `in_flight` removed, must fail | no |
 | `netlist-dp16kd` | the `DP16KD` model in each mode it covers | no |
@@ -115,6 +115,15 @@ note, with these additions:
 | `set trace_read_words N` | words of each ring slot read over the host port, half from each end (all 98,304 by default) |
 | `expect trace_capture FIRST TRIGGER` | capture stopped without loss, the trigger in ring slot `TRIGGER - FIRST`, and every ring word in the SDRAM and every word read equals the model's `ls.hex` |
 | `expect loop_register` | register `000D` read over the host port equals the printed loop figure |
+| `cases SET ...` | case sets of the scenario, the first being the one the run is given (`+cases`); each output group is compared with the set of the window in its own header |
+| `at T window_write VALUE STATUS` | register `0007` written with `VALUE` in mid-run, answered with `STATUS` (both hex) |
+| `at T on_figures EVENT` | `EVENT` runs when engine 0 has sent 4 of the 16 figure records of a group after `T` µs |
+| `at T slow_sink INTERVAL DURATION` | the output sink frees one block every `INTERVAL` µs for `DURATION` µs |
+| `expect window_switch` | the window of the output groups changes exactly once, to the written window, between the groups that bound the write |
+| `expect data_as SET` | the two model sets equal word for word outside the third and fourth layer header words, and so does the output |
+| `expect figure_none N` | at least `N` figures read `3FFF` |
+| `expect figures_in_stall N` | `N` figure records of an engine waited in `out_format` at once while the output was held |
+| `expect window_register` | register `0007` reads the window last written, or the reset value |
 
 A domain reset forces the input of that domain's reset synchronizer, so it
 asserts at once and releases on the domain's own clock. `stop_clock` and
