@@ -163,9 +163,9 @@ Review of the release 2 change
 The plan for the tap window and the delay-spread figure was reviewed by a
 reviewer who had no part in the change and read the requirements, the whole
 plan, this specification and the interface specification. The rows below are
-the faults shown with a failing case. Of the release 2 RTL only the figure
-unit is written, tested alone and not yet in ``delay_engine``, so every row
-that needs the rest says open (not yet run).
+the faults shown with a failing case. The release 2 RTL is built, and each
+row names the runs that cover it. The release run of release 2 has not been
+made, so a row that needs it says so.
 
 .. list-table:: Findings on the release 2 change
    :header-rows: 1
@@ -180,19 +180,19 @@ that needs the rest says open (not yet run).
      - With the window at start 0 and length 64, a path at 0 µs leaks into tap 63 at -10.5 dB, which passes the threshold at every SNR of the set. Taps 63, 0 and 1 at powers 0.09, 1 and 0.09 then sit at offsets 63, 0 and 1 and read 16.7 taps (2.2 µs) for a channel with no spread, and four of the five profiles have a path at 0 µs.
      - high
      - Reset window start 58, the first tap after the noise window, and length 64, so every tap is kept and the wrap falls in the gap beyond the longest delay. A host window starts in a gap before the first main lobe.
-     - path at 0 µs with the reset window and with start 0 at every SNR, side by side in ``runs/model-accuracy.md`` (about 5 against 20 taps); ``tests/model/test_spread.py::test_wrapped_window``; ``tests/model/test_report.py::test_report_fails_on_a_window_that_splits_a_path_at_0_us``; top-level case with a path at 0 µs and the reset window, bit-exact, is open (not yet run)
+     - path at 0 µs with the reset window and with start 0 at every SNR, side by side in ``runs/model-accuracy.md`` (about 5 against 20 taps); ``tests/model/test_spread.py::test_wrapped_window``; ``tests/model/test_report.py::test_report_fails_on_a_window_that_splits_a_path_at_0_us``; ``top-window_zero_path``: a path at 0 µs on every layer with the reset window, bit-exact at the pins (run 22's RTL, 54 of 54 scenarios)
    * - D2
      - A window that also cleans the data cuts the band-edge leakage of every path, which spreads over all 64 taps at -10 to -34 dB. Windows fitted to the profiles' spans give a float NMSE of -12 to -18 dB against the float limits of -19 to -24 dB from 15 dB SNR up, and the 0.5 dB bit-exact check cannot see it, because both models cut the same taps.
      - high
      - The window always bounds the figure, and cleans the data only when its data mode bit is set, which is off at reset. With the mode off the data words equal release 1.0 for any window. The model reports the NMSE in both modes and the specification states the figures.
-     - tap window table of ``runs/model-accuracy.md`` (fitted windows, both modes, 0.5 dB check at every level, float NMSE given); ``tests/model/test_spread.py::test_mode_off_keeps_the_release_1_words``; top-level run with a wrapped non-default window and the mode off (``model.vectors --release 2 --window 60,30,0``), data words equal to release 1.0, is open (not yet run)
+     - tap window table of ``runs/model-accuracy.md`` (fitted windows, both modes, 0.5 dB check at every level, float NMSE given); ``tests/model/test_spread.py::test_mode_off_keeps_the_release_1_words``; ``top-window_off``: window 60,23 with the mode off, whose data words equal the reset window's in both model sets and at the pins; ``top-window_on`` and ``top-window_length64`` with the mode on; the engine testbenches with window 60,23 in either mode
    * - D3
      - The plain form ``floor(M2 × 2^18 / M0) - floor(M1 × 2^9 / M0)^2`` overstates the variance by up to 0.25 taps², so taps 62 and 63 at 1,096 and 61 read 0.539 taps for a true 0.223. An accurate serial form takes about 75 cycles a beam, 1,200 a group, against the 1,024 of the transform back, and holding the back side would stop the corner turn and IFFT on the engine's single enable, up to 2,816 cycles a slot against 928 of input slack.
      - medium
      - Variance about the nearest whole offset of the mean, within 0.75 LSB of the exact figure. The moments queue (16 entries) and one serial unit per engine runs 78 cycles a figure over the whole group period and never stops the engine. The last figure's latency is stated and asserted in simulation.
-     - ``tests/model/test_spread.py`` on the model over the edge cases (taps 62 and 63 at 1,096 and 61, one kept tap, no kept tap, length 1 and 64, wrapped window, largest figure); ``make tb-spread``: the RTL figure unit ``spread_unit`` against the model over the same cases, two passes back to back and 400 random groups, every figure, tag and record cycle checked (26,497 checks pass on ``71589da``); the assertion ``spread_deadline`` in every run of the engine and the 1,000-slot run are open (not yet run), because the unit is not yet instantiated
+     - ``tests/model/test_spread.py`` on the model over the edge cases (taps 62 and 63 at 1,096 and 61, one kept tap, no kept tap, length 1 and 64, wrapped window, largest figure); ``make tb-spread``: the RTL figure unit ``spread_unit`` against the model over the same cases, two passes back to back and 400 random groups, every figure, tag and record cycle checked (26,497 checks pass on ``71589da``); the unit's ``spread_deadline`` and ``spread_queue_room`` checks are live in every engine, ``chest_core`` and top-level run (worst latency 282 to 288 cycles, against 640); ``tb-engine-bad-figure`` must fail on one figure off by an LSB; the 1,000-slot run at the pins with the mode on is not yet run (release run)
    * - D4
      - The growth estimate used logic cells of about 18,000 an engine, where an engine is about 8,300 LUTs, and it left out the products ``pwr·d`` and ``pwr·d²``, a 64-bit keep mask, the figure FIFO and the longer headers in ``out_format``. A plain build comes to 1,200 to 1,400 LUTs an engine on a device at 76 % whose routing converges slowly, and the plan still gave the spread to the multipliers of ``noise_select``.
      - medium
      - Growth counted in LUTs from per-unit synthesis against release 1.0, ``out_format`` included. Products by running sums or free multipliers, whichever is cheaper, and the inside test from a 6-bit offset counter registered ahead of the compare. The ``noise_select`` sentence corrected.
-     - per-unit utilization against release 1.0 in the run record and closure of every clock on the committed seed and one other are open (not yet run)
+     - per-unit utilization against releases 1.0 and 1.1 in run 22 (engines and selection logic +2,490 LUTs, 11.2 %, above the estimate of a tenth); every clock and crossing met on seeds 3 and 1 (run 22); seeds 2 and 4 and the release run are not yet run

@@ -1008,7 +1008,10 @@ and slot of the info record, and that a record never finds 33 figures
 already held (``figure_room``).
 
 The depth holds every record that can be in flight between an engine and
-``out_format`` under an output stall. Say the output is held while
+``out_format`` under an output stall. The derivation below is an upper
+bound. A filter's ``dd_ready`` carries its own enable, so under a held
+output the engine stops sooner than it assumes, and no run held more than
+16 records in a FIFO. Say the output is held while
 ``out_format`` waits to send group ``g``. The filters hold ``g`` and ``g+1``
 in their two banks, so the engine can finish the transform back of both, and
 it can finish the first vector of ``g+2`` before its ``dd`` FIFO fills,
@@ -1108,8 +1111,8 @@ and matched the model's data words of the reset window.
 
 Each unit was synthesized alone, before and after release 2 (``read_slang``
 and ``synth_ecp5``, with LUT counted as LUT4 plus two per CCU2C, so these
-are not the nextpnr counts of the unit figures). ``out_format`` is not in
-these counts. With the products on multipliers an engine grows by 1,229
+are not the nextpnr counts of the unit figures). ``out_format`` and the
+whole design against releases 1.0 and 1.1 are in run 22. With the products on multipliers an engine grows by 1,229
 LUTs, of which 1,002 are the figure unit and 239 the window and the moments.
 The transforms inside the engine, whose code is unchanged, move by up to
 26 LUTs from one synthesis to the next. The growth is above the plan's
@@ -1160,6 +1163,15 @@ the same engine testbench before it was dropped.
 Placed and routed out of context like the unit figures (seed 1), the engine
 reaches 100.9 MHz against 107.9 MHz before release 2, with 10,953
 ``TRELLIS_COMB`` against 9,340. Its worst path is now the product with
-``d^2`` into its register (9.91 ns). ``noise_select`` was not placed. The
-top-level runs with a path at 0 µs and with a wrapped non-default window, and
-the closure of the whole design, have not been run on this RTL.
+``d^2`` into its register (9.91 ns). ``noise_select`` was not placed.
+
+At the pins, every scenario of release 1.0 and eight of release 2 pass on
+this RTL, 54 of 54, each group compared with the model set of the window in
+its own header: windows written before ``run`` in either data mode, a window
+written in mid-slot with two refused writes, a path at 0 µs with the reset
+window, windows of length 1 and 64, and an estimator reset and an output
+hold while figures of a group are queued. Every run kept the latency of a
+group's last figure at 288 cycles or less, so the 512-cycle case of two
+passes back to back was not reached. The whole design meets every clock and
+crossing on seeds 3 and 1 (run 22). The release run, with the 1,000 slots at
+the pins and coverage, has not been made on this RTL.
