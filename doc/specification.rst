@@ -360,9 +360,9 @@ with the data-side sum at 18 bits (see the transforms).
      - 24
    * - ``delay_engine``
      - 2
-     - 16
-     - 6 in the IFFT, 6 in the transform back, 2 for tap power at the IFFT output, 2 for the threshold compare
-     - 32
+     - 20
+     - 6 in the IFFT, 6 in the transform back, 2 for tap power at the IFFT output, 2 for the threshold compare, 4 for the moment products ``pwr·d`` and ``pwr·d²`` (release 2)
+     - 40
    * - ``noise_select``
      - 1
      - 5
@@ -377,12 +377,12 @@ with the data-side sum at 18 bits (see the transforms).
      -
      -
      -
-     - 113 of 156
+     - 121 of 156 (113 in release 1)
 
 The filter takes 9 multipliers where the requirements' table gives 8 per
 copy. Two three-product lanes would need 6,272 cycles a group, more than the
 6,144-cycle group period, so the third lane is needed, and 113 of the
-device's 156 multipliers leave room for it.
+device's 156 multipliers left room for it in release 1.
 
 Sizes and margins
 -----------------
@@ -1083,8 +1083,8 @@ bits 12:6 and the data mode in bit 13.
      - figure FIFOs
 
 The figure cannot saturate, so no saturation count is added. The serial unit
-needs no multiplier (``b^2`` may take a free one), and the multiplier map
-changes only if the moment products are put on free multipliers. The ID
+needs no multiplier, and the moment products take four free multipliers an
+engine (see the multiplier map). The ID
 register reads ``43480002`` in release 2, so the host can tell which header
 format it receives.
 

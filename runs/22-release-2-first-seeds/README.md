@@ -24,8 +24,8 @@ The engines and the selection logic grow by 2,490 LUTs against release
 1.1 (11.2 %) and 2,800 against release 1.0 (12.7 %), so the estimate of
 under a tenth is missed. An engine grows by 1,245 LUTs, of which the
 figure unit is about 1,000 (`spread_unit` alone: 617 LUT4 and 189
-CCU2C, 995 LUTs with a CCU2C counted as two, 496 flip-flops, 44 DPR16X4). The moment products sit on two free
-multipliers an engine, because running sums over the tap order came out
+CCU2C, 995 LUTs with a CCU2C counted as two, 496 flip-flops, 44 DPR16X4). The moment products sit on four free
+multipliers an engine, two a product, because running sums over the tap order came out
 1,098 LUTs larger in a synthesis of the engine alone. The pack puts the
 design at 69,186 of 83,640 logic cells (82.7 %) and 121 of 156
 multipliers.
