@@ -63,8 +63,9 @@ crossing. A tag `release-1.0` was made on `f213242` in the working copy of
 that time, but tags do not travel with the repository, so the release is
 named by its commit.
 
-**Release 1.1** is being prepared on main and is not released yet: its
-release run from a clean checkout has not been made (known issue 1). Against
+**Release 1.1** is commit `4e8fe18`, whose RTL last changed in `9bcc749`.
+Its release run (run 21) ran `make release` once in a clean clone of that
+commit with an empty `build/`, and every part passed in that one run. Against
 release 1.0 it changes:
 
 - the trace writer starts every slot at the base of its own ring slot, so
@@ -83,64 +84,63 @@ release 1.0 it changes:
 - `make model` leaves the checkout clean, and the timing report names a
   seed that timed out.
 
-The RTL of release 1.1 last changed in `9bcc749`. Most of its parts ran in
-run 19 on the RTL before that change (`be358e5`; the figure unit of
-release 2 that `36d8047` adds is not instantiated and leaves the netlist
-byte for byte the same), and the change itself ran in run 20 through place
-and route, crossings, the bitstream, the host tests, the trace scenarios and
-CI's scenarios.
+**Release 2** (per-beam delay spread in the layer header and a host-set tap
+window) is built on main and not released. The window register, the window
+and moments in both engines, the figure unit, the figure FIFOs and
+four-word headers in `out_format` match the model in the unit testbenches
+and at the pins in 54 of 54 scenarios (run 23), and the design meets every
+clock and crossing on seeds 3 and 1 (run 22). Its release run has not been made
+(known issue 1).
 
-**Release 2** (per-beam delay spread in the group header and a host-set tap
-window) has its specification, interface, review rows, models and accuracy
-report, and its figure unit with a testbench of its own. The rest of its RTL
-is not built (known issue 9).
-
-| Target | Release 1.0 (RTL of `cf14b4e`) | Main (release 1.1 candidate) |
-|---|---|---|
-| Bit-exact model within 0.5 dB of floating point at every noise level | met, 40 of 40 points, worst 0.01 dB (run 17) | met, the same 40 points and 8 points of a path at 0 µs; the release 2 points with fitted windows in both data modes are within 0.5 dB too (`runs/model-accuracy.md` at `c9319de`, and `make model` figures equal to it at `bf6ac0c`) |
-| Floating-point NMSE within its own limit | met at every point (run 17) | met at every release 1.0 point; with the release 2 data mode on the limit does not apply (specification) |
-| Link protocol model-checked, every known-bad variant caught | met, 2 models and 12 bad variants (run 17) | not run again, the link is unchanged |
-| RTL bit-exact with the model | met in the unit testbenches, through `chest_core` and at the pins (run 17) | met in the unit testbenches, through `chest_core` over 1,000 slots and at the pins in every scenario (run 19) |
-| Full-size slots pin to pin, bit-exact, with stalls, errors, resets and drifting clocks | met, 46 of 46 scenarios (run 17) | met, 46 of 46 scenarios (run 19) |
-| Input link at any forwarded clock phase, with 1 ns of pair skew | met, 0 to 1,750 ps in 250 ps steps (runs 08 and 17) | met, the 16 phase cases are among the 46 scenarios (run 19) |
-| Each domain reset alone, with a transfer in the first cycle after it | met for every domain (runs 12 and 17) | met, the reset scenarios are among the 46, and the reset checks are live in every Verilator run (run 19) |
-| Trace capture on each trigger kind, read back over the host port | met (runs 11 and 17) | met, `make trace-top` 5 of 5 on `0a98663` |
-| Trace ring after a slot that an estimator reset cuts short | not met, later slots land early in the ring | met, `make trace-core-reset` 17 of 17 on `ec6e402` |
-| 1,000 consecutive slots, each within 100,000 core cycles | met through `chest_core` (worst slot 98,306 cycles) and at the pins: 1,000 of 1,000 bit-exact, one every 2.0000 ms, worst slot 99,071 cycles (run 17) | met through `chest_core`, 1,000 slots, worst slot 98,306 cycles, loop worst 229 (run 19); not run at the pins (known issue 1) |
-| Every clock met on the full device, hold too, on the committed seed and one of three others | met on seeds 3 and 1 with the flow of `788f869`; seeds 2 and 4 did not finish (run 17) | met on all four seeds: the committed seed 3 (core_clk 51.92, link_rx_clk 149.12, link_tx_clk 187.30, sdram_clk 154.99, rgmii_rxc 211.15 MHz) and seeds 1, 2 and 4, setup and hold; every seed places and routes in 44 to 55 minutes, four side by side (`9bcc749`, run 20) |
-| Every clock crossing listed, synchronized and bounded in the routed delays | met on seeds 3 and 1, 33 rows (run 17) | met on all four seeds (runs 19 and 20) |
-| Every external interface with a timing budget, assumed figures marked | met, smallest margin 0.69 ns (SDRAM read setup), `doc/io_budgets.rst` | unchanged |
-| Every port with its pin and I/O standard | met, 108 pins (`make pins`) | met, 108 pins (CI) |
-| 90 % line coverage | met, 99.1 % of 2,632 line points (run 17) | not run (known issue 1) |
-| Netlist smoke test | met, `chest_core` one slot and `proto_top` two slots bit-exact at the pins (run 17) | met, `chest_core` one slot and `proto_top` two slots at the pins, and the three transforms with the RAM lines (run 19) |
-| Four-state run | met, no unknown control output in 202,987 cycles (run 17) | met, 11 checks, no unknown in 202,987 cycles, on the RTL of `be358e5` (run 19) |
-| Bitstream packs | met, from seed 3 (1,618,466 bytes), never loaded on a board (run 17) | met, from seed 3 (1,556,448 bytes, run 20), never loaded on a board; two runs of one seed gave the same bitstream (run 19) |
-| CI (`make test`) | passed in a clean clone in about 13 minutes (run 17) | `.ci/run` passed in a clean clone with an empty HOME, 7 of 7 checks, in 15 min 37 s (`b254631`); 19 min 30 s on `c417dda` beside six place-and-route runs (run 19) |
+| Target | Release 1.0 (RTL of `cf14b4e`) | Release 1.1 (`4e8fe18`, run 21) | Main (release 2, RTL of `d19e0ec`) |
+|---|---|---|---|
+| Bit-exact model within 0.5 dB of floating point at every noise level | met, 40 of 40 points, worst 0.01 dB (run 17) | met, 40 points, figures equal to `runs/model-accuracy.md` (run 21) | met at the same points and at the release 2 points with fitted windows in both data modes (`runs/model-accuracy.md` at `c9319de`); figure within 2 LSB of floating point over the channel set (worst 0.57 LSB) |
+| Floating-point NMSE within its own limit | met at every point (run 17) | met (run 21) | met at every release 1.0 point; with the data mode on the limit does not apply (specification) |
+| Link protocol model-checked, every known-bad variant caught | met, 2 models and 12 bad variants (run 17) | met, the same (run 21) | not run again, the link is unchanged |
+| RTL bit-exact with the model | met in the unit testbenches, through `chest_core` and at the pins (run 17) | met, unit tests 13 of 13, `core-full` and every scenario (run 21) | met in the unit testbenches (16 of 16, window 60,23 with the data mode on), through `chest_core` over 1,000 slots and at the pins in every scenario (run 23) |
+| Full-size slots pin to pin, bit-exact, with stalls, errors, resets and drifting clocks | met, 46 of 46 scenarios (run 17) | met, 46 of 46 (run 21) | met, 54 of 54 with 8 of release 2 (run 23) |
+| Input link at any forwarded clock phase, with 1 ns of pair skew | met, 0 to 1,750 ps in 250 ps steps (runs 08 and 17) | met, the 16 phase cases (run 21) | met, among the 54 (run 23) |
+| Each domain reset alone, with a transfer in the first cycle after it | met for every domain (runs 12 and 17) | met, among the 46 (run 21) | met, among the 54 (run 23) |
+| Trace capture on each trigger kind, read back over the host port | met (runs 11 and 17) | met (run 21) | met, among the 54 (run 23) |
+| Trace ring after a slot that an estimator reset cuts short | not met, later slots land early in the ring | met, `make trace-core-reset` 17 of 17 (run 21) | not run again, the host port is unchanged |
+| 1,000 consecutive slots, each within 100,000 core cycles | met through `chest_core` (worst slot 98,306 cycles) and at the pins: 1,000 of 1,000 bit-exact, one every 2.0000 ms, worst slot 99,071 cycles (run 17) | met through `chest_core` (worst slot 98,306 cycles) and at the pins: 1,000 of 1,000 bit-exact, one every 2.0000 ms, worst slot 99,071 cycles, loop worst 230 (run 21) | met through `chest_core` with the window and data mode on, worst slot 98,306 cycles, figure latency 288 (run 23); not run at the pins (known issue 1) |
+| Every clock met on the full device, hold too, on the committed seed and one of three others | met on seeds 3 and 1 with the flow of `788f869`; seeds 2 and 4 did not finish (run 17) | met on all four seeds: the committed seed 3 (core_clk 51.92, link_rx_clk 149.12, link_tx_clk 187.30, sdram_clk 154.99, rgmii_rxc 211.15 MHz), seeds 1, 2 and 4 (run 21, identical to run 20) | met on seeds 3 (core_clk 54.44, sdram_clk 136.33 MHz, slack 0.67 ns) and 1 (slack 0.61 ns); seeds 2 and 4 not run (run 22) |
+| Every clock crossing listed, synchronized and bounded in the routed delays | met on seeds 3 and 1, 33 rows (run 17) | met on all four seeds (run 21) | met on seeds 3 and 1 (run 22) |
+| Every external interface with a timing budget, assumed figures marked | met, smallest margin 0.69 ns (SDRAM read setup), `doc/io_budgets.rst` | unchanged | unchanged |
+| Every port with its pin and I/O standard | met, 108 pins (`make pins`) | met, 108 pins (run 21) | met, 108 pins (CI) |
+| 90 % line coverage | met, 99.1 % of 2,632 line points (run 17) | met, 95.3 % of 2,758 line points (run 21) | CI set only: 98.3 % of 2,866 line points, and 98.4 % of the 250 in lines changed since the release 1.0 RTL, which the check now also judges (run 23); the release set not run |
+| Netlist smoke test | met, `chest_core` one slot and `proto_top` two slots bit-exact at the pins (run 17) | met, `chest_core` one slot, `proto_top` two slots and the three transforms (run 21) | met, the same (run 23) |
+| Four-state run | met, no unknown control output in 202,987 cycles (run 17) | met, 11 checks, no unknown in 202,987 cycles (run 21) | met, 11 checks, no unknown in 203,167 cycles, with the window register in the sweep (run 23) |
+| Bitstream packs | met, from seed 3 (1,618,466 bytes), never loaded on a board (run 17) | met, from seed 3 (1,556,448 bytes, SHA-256 `42032d27…`, the same as run 20), never loaded on a board (run 21) | not packed |
+| Growth of the engines and selection logic under a tenth | | | missed: +2,490 LUTs, 11.2 % over release 1.1, an engine +1,245 LUTs (run 22) |
+| CI (`make test`) | passed in a clean clone in about 13 minutes (run 17) | passed in run 21, and `.ci/run` with an empty HOME in 15 min 37 s (`b254631`) | `.ci/run` passed in a clean clone with an empty HOME, 7 of 7 checks, in 10 min (`8e5f796`, run 23) |
 
 ## Known issues
 
 Each entry is a missed target, a failing or unrun test, a weakness we found,
 or a part not yet built, with its reason.
 
-1. **Release 1.1 has no release run.** `make release` from a clean checkout
-   takes six to seven hours, most of it the 1,000-slot run at the pins,
-   which Verilator threads make slower rather than faster (run 19), and the
-   RTL and the flow changed until shortly before these records. The
-   parts that ran are in runs 19 and 20. Not run on the release 1.1 RTL at
-   all: the 1,000-slot run at the pins, coverage and the Murphi models (the
-   link is unchanged). Run only on the RTL before `9bcc749`, whose change
-   is in the SDRAM controller alone: the scenarios beyond CI and the trace
-   set, `core-full`, the netlist runs and the four-state run.
+1. **Release 2 has no release run.** The release 2 RTL was finished in
+   the same session as release 1.1's release run, which takes six to seven
+   hours, most of it the 1,000-slot run at the pins. Not run on the release 2
+   RTL: the 1,000 slots at the pins with a wrapped window and the data mode
+   on (`top-full` now uses window 60,23 with the mode on), the release
+   coverage set, seeds 2 and 4, the bitstream and the Murphi models (the
+   link is unchanged). The other parts ran once each, outside a release run
+   (runs 22 and 23). The
+   floorplan page still describes release 1.1 (run 20).
 2. **`sdram_clk` margin still depends on placement.** Every seed meets
    `sdram_clk`, but seed 4 keeps only 0.10 ns (run 20). The worst path of
    every seed now runs from the controller's first skid back to the spare
    word of the host request skid, which HeAP places with the request FIFO
-   up to 60 columns away. The path of release 1.0 (answer FIFO to the first
+   up to 60 columns away. Release 2 keeps 0.67 and 1.15 ns on seeds 3 and 1
+   (run 22). The path of release 1.0 (answer FIFO to the first
    skid) and the open-row flag that replaced it in run 19 are gone from the
    worst paths. Router2 stalls on this design at 2,000 to 4,000 overused
    wires even with the engine regions (run 18), so the flow keeps router1.
 3. **Out-of-context targets.** `delay_engine` meets its target alone
-   (95.15 MHz against 66.7 MHz). The whole `chest_core` reaches 59.64 MHz
+   (95.15 MHz against 66.7 MHz, and 100.9 MHz with release 2 on the ooc
+   flow's seed 1). The whole `chest_core` reaches 59.64 MHz
    against 66.7 MHz: its worst path runs from the least-squares skid of a
    beam through the pilot count of its beam transform into the transform's
    tag store (16.77 ns, 26 cells), which closes within the 20 ns of
@@ -191,20 +191,25 @@ or a part not yet built, with its reason.
    bound but from leakage through the rectangular band edges, which also
    keeps every tap of a strong beam above the threshold at high SNR. The
    floating-point NMSE limit is loose at low SNR (+1 dB at -5 dB).
-7. **Resources above the requirements' estimates**, not cut: 57,210 LUTs
-   against 52,000 on main (56,718 in release 1.0), mostly the delay engines
-   and `noise_select`; the filters take 36 multipliers against 32 (see the
-   multiplier map of the specification).
+7. **Resources above the requirements' estimates**, not cut: 59,776 LUTs
+   against 52,000 in release 2 (57,215 in release 1.1 and 56,718 in
+   release 1.0), mostly the delay engines and `noise_select`; the filters
+   take 36 multipliers against 32 (see the multiplier map of the
+   specification), and release 2 adds 8 for the moment products, 121 of 156
+   in all. The engines and selection logic grow by 11.2 % in release 2,
+   above the estimate of a tenth (run 22).
 8. **SDRAM row address:** the assumed 256 Mb ×32 part has 12 row bits, so
    `sdram_a[12]` is driven low.
-9. **Release 2 is not built beyond its figure unit.** The specification,
-   interface, review rows D1 to D4, models and accuracy report are written,
-   and `rtl/core/spread_unit.sv` passes its own testbench (`make tb-spread`),
-   but the engine's window and moments, `noise_select`, `out_format`, the
-   register, the top-level scenarios and the closure are not done. The
-   figure unit alone takes 997 LUTs out of context, more than the plan's
-   estimate of about 830 LUTs an engine for the whole change (D4), and
-   its figure is not checked by any run above the unit.
+9. **Where the release 2 checks stop short.**
+   - Every run kept the latency of a group's last figure at 288 cycles or
+     less, so the 512-cycle case of two transform-back passes back to back
+     after a stall was never reached. A plain credit hold queues only one
+     figure record an engine, so `window_stall` throttles the sink instead.
+   - `expect figures_in_stall` reads a simulation-only count inside
+     `out_format`, and `expect window_switch` bounds the switch from
+     `chest_core` ports, so neither can run in the netlist runs.
+   - Only the standalone engineering testbench of `out_format` (kept under
+     `build/`) filled a figure FIFO to its 33-record bound.
 10. **Repeated code** found by a search for duplicated lines: the `DP16KD`
     netlist model repeats the parameter list of the `PDPW16KD` model, and
     the four-state testbench repeats the host testbench's byte sender.

@@ -133,29 +133,32 @@ runs 40 ppm slow unless `+ref_ppm` says otherwise.
 
 ## Results
 
-The RTL last changed in commit `cf14b4e` (the input link's status copy of
-its domain reset and its overflow count). The release run of commit
-`07e7473`, which has that RTL, ran every row marked run 17. Each row names
-the commit it ran on, and the run records have the commands and per-run
-figures. Speeds are Verilator wall-clock figures on one core of a machine
-shared with other runs.
+Release 1.1 is commit `4e8fe18`, and its release run (run 21) ran every
+target below once, in a clean clone. The release 2 RTL last changed in
+`d19e0ec`, and run 23 ran most of them on it, one at a time and outside a
+release run. Speeds are Verilator wall-clock figures on one core of a
+machine shared with other runs, and the run records have the commands and
+per-run figures.
 
-| Run | Commit | Result | Simulated, wall time |
-|---|---|---|---|
-| `sim-short` (CI) | `c417dda` | unit 13 of 13, top-level 7 of 7 (run 19) | 19 min 30 s for all of CI beside six place-and-route runs |
-| `top-scenarios` | `b4b186a`, RTL of `be358e5` | 46 of 46 pass, the first-cycle, phase and trace scenarios included (run 19) | 40 min with 6 jobs |
-| `top-phase`, `lanes-phase` | `1597cbc` | 16 of 16 at the pins, 3 × 12,480 lane checks (run 08); the 16 phase cases ran again in `top-scenarios` of run 17 | 162 to 458 s a scenario |
-| `trace-top` | `9bcc749` | the four trace scenarios and the loop register, 5 of 5 (run 20) | |
-| `trace-core-reset` | `ec6e402` | 17 of 17 (below); on the RTL of `cf14b4e` it failed 4 of 17 | about 3 min |
-| `xcheck` | RTL of `be358e5` | pass, 11 checks, 202,987 cycles, no unknown control output (run 19) | 46 min |
-| `xcheck-planted` | `7de4d1e` | fails as it must | 281 s |
-| `netlist-smoke` | `63c338b` | pass, 8 checks, loop worst 233 (run 19) | 2 ms in 77 s |
-| `netlist-top` | `63c338b` | pass, two slots bit-exact at the pins, 5 checks (run 19) | 5 ms in 553 s |
-| `netlist-stub` | synthesis of RTL `afd94c3` | fails as it must, 49,280 of 49,282 words differ | 2 ms in 50 s |
-| `reset-checks` | `1dba39a` | clean run passes, three planted faults stopped (run 12) | |
-| `coverage-check` | `07e7473` | 99.1 %, 2,607 of 2,632 line points (run 17) | |
-| `core-full` | `63c338b` | pass, every slot within 98,306 cycles, loop worst 229 (run 19) | 2 s in 970 s |
-| `top-full` | `07e7473` | pass, 1,000 of 1,000 slots bit-exact at the pins, one every 2.0000 ms, worst slot 99,071 core cycles at the core input, loop worst 230 (run 17) | 2 s in 16,854 s (4 h 41 min, 119 µs/s) |
+| Run | Release 1.1, run 21 | Release 2, run 23 |
+|---|---|---|
+| `sim-short` (CI) | unit 13 of 13, top-level 7 of 7 | unit 16 of 16, top-level 8 of 8 |
+| `top-scenarios` | 46 of 46, the first-cycle, phase and trace scenarios included | 54 of 54, with the 8 window scenarios |
+| `trace-core-reset` | 17 of 17, about 3 min | not run, the host port is unchanged |
+| `xcheck` | 11 checks, 202,987 cycles, no unknown control output, 3,725 s | 11 checks, 203,167 cycles, no unknown control output, 1,177 s |
+| `netlist-fft`, `netlist-dp16kd` | pass | pass |
+| `netlist-smoke` | 8 checks, 78 s | 8 checks, 67 s |
+| `netlist-top` | two slots bit-exact at the pins, 5 checks, 395 s | two slots bit-exact at the pins, 6 checks, 299 s |
+| `coverage-check` | 95.3 % of 2,758 line points | CI set only: 98.3 % of 2,866, and 98.4 % of the 250 in lines changed since `cf14b4e` |
+| `core-full` | every slot within 98,306 cycles, loop worst 229, 1,702 s | the same with window 60,23 and the data mode on, figure latency 288, 937 s |
+| `top-full` | 1,000 of 1,000 slots bit-exact at the pins, one every 2.0000 ms, worst slot 99,071 core cycles, loop worst 230, 2 s in 17,729 s (113.6 µs/s) | not run |
+
+Older runs that were not repeated: `top-phase` and `lanes-phase` on
+`1597cbc` (16 of 16 at the pins, 3 × 12,480 lane checks, run 08; the 16
+phase cases run in `top-scenarios`), `xcheck-planted` on `7de4d1e` (fails as
+it must, 281 s), `netlist-stub` on a synthesis of `afd94c3` (fails as it
+must, 49,280 of 49,282 words differ) and `reset-checks` on `1dba39a` (the
+clean run passes, three planted faults stopped, run 12).
 
 The scenario checks `no_overflow` and `no_misorder` passed whatever happened
 until commit `cf14b4e`. They now read the input link's overflow count and
