@@ -7,13 +7,14 @@ engine 0 in rows 47 to 94 with EBR row 70, both in columns 24 to 97. HeAP
 places everything else freely from the pin plan and the netlist, with its
 serial refinement, the committed seed and a density limit of 0.8
 (``flow/pnr.sh``). This page describes where the units land for the
-committed seed 3 of run 20, on the RTL and flow of ``9bcc749``. The tables
+committed seed 3 of the release run of release 2.0 (run 24, commit
+``ac049d1``). The tables
 come from ``flow/floorplan.py``, ``flow/loop_paths.py`` and
 ``flow/fanout.py``, which every place-and-route run writes into its folder
 (``floorplan.md``, ``loop_paths.md``, ``fanout.md``), so another seed can be
 read the same way.
 
-.. image:: ../runs/20-release-1.1-seeds/placement.png
+.. image:: ../runs/24-release-2.0/placement.png
 
 The device is 127 tiles wide and 96 high (the Trellis tile grid). X counts
 from the left (bank 6 and the input link) and Y from the top (banks 0 and 1,
@@ -34,7 +35,10 @@ in four hours (run 17). Each engine already kept most of its block
 RAMs in one EBR row, engine 1 in row 22 and engine 0 in row 70, so each
 region is the half of the die around that row. With the regions the wire
 length after placement fell by 18 % and every seed routes in 27 to 37
-minutes (run 20). The regions bound only the engines. The filters,
+minutes (run 20). Release 2 adds the moments, the figure unit and the
+figure queue to each engine inside the same regions; the wire length after
+placement of seed 3 rose by 4 % (569,193 against 546,176) and the seed
+still routes in under an hour (runs 22 and 24). The regions bound only the engines. The filters,
 ``noise_select`` and the beam transforms still place where HeAP puts them,
 inside a region or not.
 
@@ -52,128 +56,128 @@ Where the units sit
      - Multipliers (columns)
    * - ``ls_sep``
      - 2,520
-     - 5 to 26
-     - 23 to 64
-     - 8 (8 to 19, rows 22, 46, 70)
-     - 16 (4 to 36)
-   * - input link
-     - 7,158
-     - 3 to 36
-     - 60 to 92
-     - 2 (8 to 10, row 82)
-     -
+     - 3 to 18
+     - 17 to 59
+     - 8 (4 to 17, rows 22, 46)
+     - 16 (4 to 31)
    * - beam transform 1
-     - 4,518
-     - 3 to 28
-     - 31 to 66
+     - 4,503
+     - 3 to 22
+     - 6 to 63
      -
-     - 6 (13 to 44)
+     - 6 (9 to 22)
+   * - input link
+     - 7,154
+     - 3 to 31
+     - 62 to 92
+     - 2 (10 to 10, rows 70, 82)
+     -
    * - beam transform 0
-     - 4,518
-     - 8 to 33
-     - 15 to 59
+     - 4,503
+     - 4 to 31
+     - 15 to 61
      -
-     - 6 (8 to 41)
+     - 6 (4 to 40)
    * - beam transform 2
-     - 4,518
-     - 3 to 42
-     - 5 to 48
+     - 4,503
+     - 11 to 44
+     - 4 to 48
      -
-     - 6 (4 to 36)
+     - 6 (23 to 44)
    * - beam transform 3
-     - 4,518
-     - 14 to 48
-     - 2 to 38
+     - 4,503
+     - 19 to 51
+     - 2 to 47
      -
-     - 6 (17 to 58)
+     - 6 (32 to 53)
    * - delay engine 0
-     - 15,206
-     - 30 to 86
-     - 50 to 90
-     - 28 (19 to 96, rows 70, 82)
-     - 16 (31 to 70)
+     - 17,594
+     - 26 to 85
+     - 49 to 90
+     - 28 (24 to 71, rows 70, 82)
+     - 20 (26 to 70)
    * - SDRAM controller
-     - 958
-     - 43 to 106
-     - 2 to 5
+     - 956
+     - 33 to 111
+     - 2 to 6
+     -
+     -
+   * - top
+     - 4,801
+     - 6 to 118
+     - 5 to 91
      -
      -
    * - delay engine 1
-     - 15,207
-     - 37 to 87
-     - 6 to 43
-     - 28 (24 to 82, rows 22, 46)
-     - 16 (40 to 97)
-   * - top
-     - 4,541
-     - 6 to 121
-     - 6 to 90
-     -
-     -
+     - 17,594
+     - 36 to 88
+     - 7 to 43
+     - 28 (26 to 91, rows 22, 46)
+     - 20 (36 to 97)
+   * - filter 1
+     - 5,637
+     - 65 to 110
+     - 59 to 92
+     - 5 (69 to 96, rows 70, 82)
+     - 9 (70 to 88)
+   * - filter 2
+     - 5,631
+     - 66 to 121
+     - 42 to 73
+     - 5 (62 to 91, rows 22, 46, 70)
+     - 9 (59 to 97)
    * - trace capture
-     - 990
-     - 57 to 122
-     - 2 to 24
-     - 1 (62 to 62, row 22)
+     - 999
+     - 58 to 110
+     - 3 to 21
+     - 1 (64 to 64, row 22)
      -
    * - filter 0
      - 5,606
-     - 63 to 114
-     - 28 to 73
-     - 5 (22 to 64, rows 22, 46)
-     - 9 (69 to 91)
+     - 69 to 111
+     - 59 to 88
+     - 5 (80 to 100, row 70)
+     - 9 (83 to 115)
    * - filter 3
-     - 5,636
-     - 64 to 107
-     - 47 to 89
-     - 5 (60 to 82, rows 70, 82)
-     - 9 (63 to 96)
-   * - filter 1
-     - 5,638
-     - 66 to 111
-     - 53 to 76
-     - 5 (58 to 78, row 70)
-     - 9 (69 to 106)
-   * - filter 2
-     - 5,635
-     - 78 to 114
-     - 45 to 92
-     - 5 (69 to 87, rows 70, 82)
-     - 9 (96 to 118)
-   * - host port
-     - 5,051
-     - 81 to 123
-     - 2 to 26
-     - 8 (102 to 118, row 22)
-     -
-   * - ``noise_select``
-     - 9,892
-     - 81 to 122
-     - 16 to 54
-     -
-     - 5 (105 to 115)
+     - 5,639
+     - 68 to 120
+     - 43 to 73
+     - 5 (64 to 93, rows 46, 70)
+     - 9 (74 to 118)
    * - chest_core other
      - 2,884
-     - 15 to 124
-     - 17 to 83
+     - 12 to 123
+     - 11 to 92
      -
+     -
+   * - ``noise_select``
+     - 9,991
+     - 74 to 122
+     - 7 to 52
+     -
+     - 5 (105 to 114)
+   * - host port
+     - 5,014
+     - 77 to 123
+     - 3 to 26
+     - 8 (105 to 120, row 22)
      -
    * - ``out_format``
-     - 1,396
-     - 104 to 123
-     - 59 to 88
+     - 1,989
+     - 108 to 123
+     - 52 to 84
      -
      -
    * - output link
-     - 1,632
-     - 101 to 123
-     - 16 to 93
+     - 1,638
+     - 106 to 124
+     - 19 to 93
      - 2 (114 to 116, row 82)
      -
    * - clocking
      - 85
-     - 95 to 124
-     - 41 to 86
+     - 65 to 124
+     - 35 to 93
      -
      -
 
@@ -189,6 +193,8 @@ host port the top edge. The estimator follows its data from left to right:
 least squares and the beam transforms next to the input link, the two delay
 engines one above the other in the middle, and the filters,
 ``noise_select``, ``out_format`` and the output link on the right.
+``out_format`` holds the figure FIFOs of release 2 and grew from 1,396 to
+1,989 logic cells; it still sits beside the output link.
 
 Block RAM and multipliers
 -------------------------
@@ -198,12 +204,14 @@ buffers, 28 each). Engine 1 takes the EBR sites of rows 22 and 46 and engine
 0 those of rows 70 and 82, in the middle columns. The filters hold their
 coefficient tables and lane FIFOs in 20 more, and the host port and trace
 capture use row 22 under the top edge. The feedback lines of the transforms
-of 8 words and more are distributed RAM inside the logic of their unit. The
-multiplier columns are wide for most units: with 113 of 156 multipliers in
-use, HeAP takes whatever DSP site is free near each product, and a unit's
-multipliers often end up in two or three rows. The worst ``core_clk`` path
-of the run (19.26 ns of 20 ns) is in the host command path, not in a
-product, so these long hops stay inside one cycle.
+of 8 words and more, the figure queue of each engine and the figure FIFOs
+of ``out_format`` are distributed RAM inside the logic of their unit. Each
+engine uses 20 multipliers: the 16 of release 1 and the four of its moment
+products. The multiplier columns are wide for most units: with 121 of 156
+multipliers in use, HeAP takes whatever DSP site is free near each product,
+and a unit's multipliers often end up in two or three rows. The worst
+``core_clk`` path of the run (18.37 ns of 20 ns) is in the host register
+read, not in a product, so these long hops stay inside one cycle.
 
 Threshold feedback
 ------------------
@@ -224,24 +232,26 @@ units and the worst arrival at them, against the 20 ns of ``core_clk``.
    * - delay engine 0
      - ``noise_select``
      - 109
-     - 4.06 ns
+     - 4.21 ns
    * - delay engine 1
      - ``noise_select``
      - 109
-     - 3.35 ns
+     - 2.96 ns
    * - ``noise_select``
      - delay engine 0
-     - 100
-     - 4.18 ns
+     - 114
+     - 4.10 ns
    * - ``noise_select``
      - delay engine 1
-     - 100
-     - 2.48 ns
+     - 114
+     - 2.62 ns
 
-``noise_select`` sits to the right of the engines (centre at X 109, Y 33,
-against X 48 and 59 for the engines), beside the host port. Engine 0 in the
+``noise_select`` sits to the right of the engines (centre at X 105, Y 30,
+against X 45 and 63 for the engines), beside the host port. Engine 0 in the
 bottom half is the farther of the two, and its nets still arrive in under
-4.2 ns.
+4.3 ns. The 14 endpoints that ``noise_select`` drives into each engine
+beyond the 100 of release 1 are the window of release 2 (start, length and
+data mode), which travels in the ``thr`` record.
 
 The loop deadline of 2,048 core cycles is counted in cycles, which the
 placement of ``noise_select`` does not change. Its placement bears only on
@@ -265,19 +275,19 @@ words and more in distributed RAM, the transform enables drive 1,359 to
      - Worst arrival
    * - IFFT enable of each engine (``u_de.u_ifft``)
      - 1,447
-     - 6.97 and 6.22 ns
+     - 6.49 and 5.82 ns
    * - FFT back enable of each engine (``u_de.u_fft``)
      - 1,445
-     - 7.48 and 6.95 ns
+     - 6.05 and 6.35 ns
    * - transform enable of each beam transform
      - 1,359
-     - 5.37 to 7.64 ns
+     - 6.13 to 8.89 ns
    * - enable of each filter
      - 1,112 or 1,113
-     - 4.74 to 6.48 ns
+     - 4.81 to 6.12 ns
    * - ``ls_en``
      - 1,009
-     - 7.85 ns
+     - 6.55 ns
 
 The arrival is the worst at any endpoint of the net, from the launching
 flop, against the 20 ns of ``core_clk``.

@@ -118,6 +118,10 @@ the store pointer and the next descriptor settle), which is 2.08 µs. The
 packer needs 128 ``core_clk`` cycles a block at one word a cycle, which is
 2.56 µs. So the link drains a block faster than the core can fill one, and a
 slot needs 386 x 2.08 µs = 0.80 ms of the 2 ms slot period.
+In release 2 a group carries 16 header words (four a layer), so a slot is
+49,410 core words, 98,820 link words or 387 blocks, the last one holding
+4 words, and needs 387 x 2.08 µs = 0.80 ms (specification,
+"Header, streams and ports"). The store depth below is unchanged by it.
 
 Two block slots would keep the core running while credit is there, one
 being filled and one being sent. We use four, so that the core can run three

@@ -411,7 +411,8 @@ pipelines), so credit never holds the source in steady state.
 
 On the output link a slot is 49,282 words of 64 bits, 98,564 words of
 32 bits or 386 blocks of 258 words, which take 796.7 µs of the 2 ms slot on
-the line and carry 1.573 Gb/s of estimates. The core bursts at 3.2 Gb/s
+the line and carry 1.573 Gb/s of estimates (release 1.0; release 2 makes it
+387 blocks and 798.8 µs, below). The core bursts at 3.2 Gb/s
 against the line's 4.0 Gb/s, and the far end's 16 blocks of capacity cover
 33 µs against the same 2.5 µs round trip.
 
