@@ -19,6 +19,11 @@ end to the margin that is left. Figures come from three places:
 Nothing here has been measured on a board, and nextpnr does not time the
 paths through the I/O cells, so these sums are the only check of them.
 
+The budgets hold for releases 1.1 and 2.0 alike. Release 2 changes no pin,
+I/O cell, LPF setting or interface clock (``constraints/`` and the link,
+SDRAM and RGMII RTL are those of release 1.1), and its output link carries
+387 blocks a slot instead of 386 at the same line rate.
+
 Input link
 ----------
 

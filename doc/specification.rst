@@ -1164,7 +1164,9 @@ the same engine testbench before it was dropped.
 Placed and routed out of context like the unit figures (seed 1), the engine
 reaches 100.9 MHz against 107.9 MHz before release 2, with 10,953
 ``TRELLIS_COMB`` against 9,340. Its worst path is now the product with
-``d^2`` into its register (9.91 ns). ``noise_select`` was not placed.
+``d^2`` into its register (9.91 ns). On the committed seed 3 and the
+RTL of release 2.0, ``noise_select`` reaches 87.44 MHz, ``out_format``
+151.52 MHz and ``spread_unit`` 128.22 MHz out of context (run 25).
 
 At the pins, every scenario of release 1.0 and eight of release 2 pass on
 this RTL, 54 of 54, each group compared with the model set of the window in
