@@ -1,8 +1,8 @@
 Design review
 =============
 
-The plan was reviewed before any design work by reviewers who had no part in
-it and were given only the requirements and the plan. Each finding below was
+The plan was reviewed before any design work, apart from its writing and
+against only the requirements and the plan. Each finding below was
 shown with a failing case, and the plan was fixed before the RTL was written.
 A second reading of the plan found cases C1 to C5. The last column names the
 test or run that shows the fix. A test marked open does not exist yet or
@@ -98,7 +98,7 @@ Review of the changed plan
 
 The link rules settled by the models, the noise window, the complex filter
 and the arithmetic changed the plan, so the changed plan was reviewed the
-same way by a reviewer who had no part in it and read only the requirements,
+same way, apart from its writing, against only the requirements,
 the specification, the interface specification, the link protocol note, the
 model note and the package constants.
 
@@ -160,12 +160,12 @@ model note and the package constants.
 Review of the release 2 change
 ------------------------------
 
-The plan for the tap window and the delay-spread figure was reviewed by a
-reviewer who had no part in the change and read the requirements, the whole
-plan, this specification and the interface specification. The rows below are
-the faults shown with a failing case. The release 2 RTL is built, and each
-row names the runs that cover it. The release run of release 2 has not been
-made, so a row that needs it says so.
+The plan for the tap window and the delay-spread figure was reviewed apart
+from its writing, against the requirements, the whole plan, this
+specification and the interface specification. The rows below are
+the faults shown with a failing case. Release 2.0 is built, and each
+row names the runs that cover it; release 2.0's release run (run 24) ran
+every one of them.
 
 .. list-table:: Findings on the release 2 change
    :header-rows: 1
@@ -180,7 +180,7 @@ made, so a row that needs it says so.
      - With the window at start 0 and length 64, a path at 0 µs leaks into tap 63 at -10.5 dB, which passes the threshold at every SNR of the set. Taps 63, 0 and 1 at powers 0.09, 1 and 0.09 then sit at offsets 63, 0 and 1 and read 16.7 taps (2.2 µs) for a channel with no spread, and four of the five profiles have a path at 0 µs.
      - high
      - Reset window start 58, the first tap after the noise window, and length 64, so every tap is kept and the wrap falls in the gap beyond the longest delay. A host window starts in a gap before the first main lobe.
-     - path at 0 µs with the reset window and with start 0 at every SNR, side by side in ``runs/model-accuracy.md`` (about 5 against 20 taps); ``tests/model/test_spread.py::test_wrapped_window``; ``tests/model/test_report.py::test_report_fails_on_a_window_that_splits_a_path_at_0_us``; ``top-window_zero_path``: a path at 0 µs on every layer with the reset window, bit-exact at the pins (run 22's RTL, 54 of 54 scenarios)
+     - path at 0 µs with the reset window and with start 0 at every SNR, side by side in ``runs/model-accuracy.md`` (about 5 against 20 taps); ``tests/model/test_spread.py::test_wrapped_window``; ``tests/model/test_report.py::test_report_fails_on_a_window_that_splits_a_path_at_0_us``; ``top-window_zero_path``: a path at 0 µs on every layer with the reset window, bit-exact at the pins (54 of 54 scenarios in runs 23 and 24)
    * - D2
      - A window that also cleans the data cuts the band-edge leakage of every path, which spreads over all 64 taps at -10 to -34 dB. Windows fitted to the profiles' spans give a float NMSE of -12 to -18 dB against the float limits of -19 to -24 dB from 15 dB SNR up, and the 0.5 dB bit-exact check cannot see it, because both models cut the same taps.
      - high
@@ -190,9 +190,9 @@ made, so a row that needs it says so.
      - The plain form ``floor(M2 × 2^18 / M0) - floor(M1 × 2^9 / M0)^2`` overstates the variance by up to 0.25 taps², so taps 62 and 63 at 1,096 and 61 read 0.539 taps for a true 0.223. An accurate serial form takes about 75 cycles a beam, 1,200 a group, against the 1,024 of the transform back, and holding the back side would stop the corner turn and IFFT on the engine's single enable, up to 2,816 cycles a slot against 928 of input slack.
      - medium
      - Variance about the nearest whole offset of the mean, within 0.75 LSB of the exact figure. The moments queue (16 entries) and one serial unit per engine runs 78 cycles a figure over the whole group period and never stops the engine. The last figure's latency is stated and asserted in simulation.
-     - ``tests/model/test_spread.py`` on the model over the edge cases (taps 62 and 63 at 1,096 and 61, one kept tap, no kept tap, length 1 and 64, wrapped window, largest figure); ``make tb-spread``: the RTL figure unit ``spread_unit`` against the model over the same cases, two passes back to back and 400 random groups, every figure, tag and record cycle checked (26,497 checks pass on ``71589da``); the unit's ``spread_deadline`` and ``spread_queue_room`` checks are live in every engine, ``chest_core`` and top-level run (worst latency 282 to 288 cycles, against 640); ``tb-engine-bad-figure`` must fail on one figure off by an LSB; the 1,000-slot run at the pins with the mode on is not yet run (release run)
+     - ``tests/model/test_spread.py`` on the model over the edge cases (taps 62 and 63 at 1,096 and 61, one kept tap, no kept tap, length 1 and 64, wrapped window, largest figure); ``make tb-spread``: the RTL figure unit ``spread_unit`` against the model over the same cases, two passes back to back and 400 random groups, every figure, tag and record cycle checked (26,497 checks pass on ``71589da``); the unit's ``spread_deadline`` and ``spread_queue_room`` checks are live in every engine, ``chest_core`` and top-level run (worst latency 282 to 288 cycles, against 640); ``tb-engine-bad-figure`` must fail on one figure off by an LSB; the 1,000-slot runs through ``chest_core`` and at the pins with window 60,23 and the data mode on pass, figure latency 288 in both engines (run 24)
    * - D4
      - The growth estimate used logic cells of about 18,000 an engine, where an engine is about 8,300 LUTs, and it left out the products ``pwr·d`` and ``pwr·d²``, a 64-bit keep mask, the figure FIFO and the longer headers in ``out_format``. A plain build comes to 1,200 to 1,400 LUTs an engine on a device at 76 % whose routing converges slowly, and the plan still gave the spread to the multipliers of ``noise_select``.
      - medium
      - Growth counted in LUTs from per-unit synthesis against release 1.0, ``out_format`` included. Products by running sums or free multipliers, whichever is cheaper, and the inside test from a 6-bit offset counter registered ahead of the compare. The ``noise_select`` sentence corrected.
-     - per-unit utilization against releases 1.0 and 1.1 in run 22 (engines and selection logic +2,490 LUTs, 11.2 %, above the estimate of a tenth); every clock and crossing met on seeds 3 and 1 (run 22); seeds 2 and 4 and the release run are not yet run
+     - per-unit utilization against releases 1.0 and 1.1 in run 22 (engines and selection logic +2,490 LUTs, 11.2 %, above the estimate of a tenth); every clock and crossing met on seeds 3 and 1 (run 22); in the release run every crossing is met on all four seeds and every clock on seeds 3, 1 and 4, while seed 2 misses ``sdram_clk`` by 0.27 ns on a host path that release 2 did not change (run 24)

@@ -1176,5 +1176,8 @@ window, windows of length 1 and 64, and an estimator reset and an output
 hold while figures of a group are queued. Every run kept the latency of a
 group's last figure at 288 cycles or less, so the 512-cycle case of two
 passes back to back was not reached. The whole design meets every clock and
-crossing on seeds 3 and 1 (run 22). The release run, with the 1,000 slots at
-the pins and coverage, has not been made on this RTL.
+crossing on seeds 3 and 1 (run 22). Release 2.0's release run (run 24) passed
+every part, the 1,000 slots at the pins with window 60,23 and the data mode
+on (bit-exact, figure latency 288) and coverage of 99.0 % included, with
+every clock met on seeds 3, 1 and 4 and seed 2 missing ``sdram_clk`` by
+0.27 ns on a host path that release 2 did not change.

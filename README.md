@@ -84,72 +84,89 @@ release 1.0 it changes:
 - `make model` leaves the checkout clean, and the timing report names a
   seed that timed out.
 
-**Release 2** (per-beam delay spread in the layer header and a host-set tap
-window) is built on main and not released. The window register, the window
-and moments in both engines, the figure unit, the figure FIFOs and
-four-word headers in `out_format` match the model in the unit testbenches
-and at the pins in 54 of 54 scenarios (run 23), and the design meets every
-clock and crossing on seeds 3 and 1 (run 22). Its release run has not been made
-(known issue 1).
+**Release 2.0** is commit `ac049d1`, whose RTL last changed in `d19e0ec`.
+Its release run (run 24) ran `make release` once in a clean clone of that
+commit with an empty `build/`, and every part passed in that one run, with
+seed 2 of the four missing `sdram_clk` by 0.27 ns (known issue 1). Against
+release 1.1 it adds, as the specification's release 2 sections give them:
 
-| Target | Release 1.0 (RTL of `cf14b4e`) | Release 1.1 (`4e8fe18`, run 21) | Main (release 2, RTL of `d19e0ec`) |
-|---|---|---|---|
-| Bit-exact model within 0.5 dB of floating point at every noise level | met, 40 of 40 points, worst 0.01 dB (run 17) | met, 40 points, figures equal to `runs/model-accuracy.md` (run 21) | met at the same points and at the release 2 points with fitted windows in both data modes (`runs/model-accuracy.md` at `c9319de`); figure within 2 LSB of floating point over the channel set (worst 0.57 LSB) |
-| Floating-point NMSE within its own limit | met at every point (run 17) | met (run 21) | met at every release 1.0 point; with the data mode on the limit does not apply (specification) |
-| Link protocol model-checked, every known-bad variant caught | met, 2 models and 12 bad variants (run 17) | met, the same (run 21) | not run again, the link is unchanged |
-| RTL bit-exact with the model | met in the unit testbenches, through `chest_core` and at the pins (run 17) | met, unit tests 13 of 13, `core-full` and every scenario (run 21) | met in the unit testbenches (16 of 16, window 60,23 with the data mode on), through `chest_core` over 1,000 slots and at the pins in every scenario (run 23) |
-| Full-size slots pin to pin, bit-exact, with stalls, errors, resets and drifting clocks | met, 46 of 46 scenarios (run 17) | met, 46 of 46 (run 21) | met, 54 of 54 with 8 of release 2 (run 23) |
-| Input link at any forwarded clock phase, with 1 ns of pair skew | met, 0 to 1,750 ps in 250 ps steps (runs 08 and 17) | met, the 16 phase cases (run 21) | met, among the 54 (run 23) |
-| Each domain reset alone, with a transfer in the first cycle after it | met for every domain (runs 12 and 17) | met, among the 46 (run 21) | met, among the 54 (run 23) |
-| Trace capture on each trigger kind, read back over the host port | met (runs 11 and 17) | met (run 21) | met, among the 54 (run 23) |
-| Trace ring after a slot that an estimator reset cuts short | not met, later slots land early in the ring | met, `make trace-core-reset` 17 of 17 (run 21) | not run again, the host port is unchanged |
-| 1,000 consecutive slots, each within 100,000 core cycles | met through `chest_core` (worst slot 98,306 cycles) and at the pins: 1,000 of 1,000 bit-exact, one every 2.0000 ms, worst slot 99,071 cycles (run 17) | met through `chest_core` (worst slot 98,306 cycles) and at the pins: 1,000 of 1,000 bit-exact, one every 2.0000 ms, worst slot 99,071 cycles, loop worst 230 (run 21) | met through `chest_core` with the window and data mode on, worst slot 98,306 cycles, figure latency 288 (run 23); not run at the pins (known issue 1) |
-| Every clock met on the full device, hold too, on the committed seed and one of three others | met on seeds 3 and 1 with the flow of `788f869`; seeds 2 and 4 did not finish (run 17) | met on all four seeds: the committed seed 3 (core_clk 51.92, link_rx_clk 149.12, link_tx_clk 187.30, sdram_clk 154.99, rgmii_rxc 211.15 MHz), seeds 1, 2 and 4 (run 21, identical to run 20) | met on seeds 3 (core_clk 54.44, sdram_clk 136.33 MHz, slack 0.67 ns) and 1 (slack 0.61 ns); seeds 2 and 4 not run (run 22) |
-| Every clock crossing listed, synchronized and bounded in the routed delays | met on seeds 3 and 1, 33 rows (run 17) | met on all four seeds (run 21) | met on seeds 3 and 1 (run 22) |
-| Every external interface with a timing budget, assumed figures marked | met, smallest margin 0.69 ns (SDRAM read setup), `doc/io_budgets.rst` | unchanged | unchanged |
-| Every port with its pin and I/O standard | met, 108 pins (`make pins`) | met, 108 pins (run 21) | met, 108 pins (CI) |
-| 90 % line coverage | met, 99.1 % of 2,632 line points (run 17) | met, 95.3 % of 2,758 line points (run 21) | CI set only: 98.3 % of 2,866 line points, and 98.4 % of the 250 in lines changed since the release 1.0 RTL, which the check now also judges (run 23); the release set not run |
-| Netlist smoke test | met, `chest_core` one slot and `proto_top` two slots bit-exact at the pins (run 17) | met, `chest_core` one slot, `proto_top` two slots and the three transforms (run 21) | met, the same (run 23) |
-| Four-state run | met, no unknown control output in 202,987 cycles (run 17) | met, 11 checks, no unknown in 202,987 cycles (run 21) | met, 11 checks, no unknown in 203,167 cycles, with the window register in the sweep (run 23) |
-| Bitstream packs | met, from seed 3 (1,618,466 bytes), never loaded on a board (run 17) | met, from seed 3 (1,556,448 bytes, SHA-256 `42032d27…`, the same as run 20), never loaded on a board (run 21) | not packed |
-| Growth of the engines and selection logic under a tenth | | | missed: +2,490 LUTs, 11.2 % over release 1.1, an engine +1,245 LUTs (run 22) |
-| CI (`make test`) | passed in a clean clone in about 13 minutes (run 17) | passed in run 21, and `.ci/run` with an empty HOME in 15 min 37 s (`b254631`) | `.ci/run` passed in a clean clone with an empty HOME, 7 of 7 checks, in 10 min (`8e5f796`, run 23) |
+- a host-set tap window, register 0007: start 0 to 63, length 1 to 64 and a
+  data mode bit, reset start 58, length 64, mode off; a length of 0 or above
+  64 is refused and changes nothing, and a write applies from the next group
+  whose threshold step follows it,
+- in each delay engine an offset counter, the inside test ahead of the
+  threshold compare, the moments of the kept taps inside the window on four
+  free multipliers, a 16-entry moment queue and a serial figure unit, which
+  gives each selected beam's RMS delay spread as a 14-bit word (5 integer
+  and 9 fractional bits, in taps of 130.2 ns) without ever holding the engine,
+- with the data mode on, only the taps inside the window go into the
+  transform back; with it off the data words are those of release 1.0,
+- layer headers of four words, the third and fourth carrying the eight
+  figures in rank order and the window of the group, and figure FIFOs in
+  `out_format`, which sends a group's headers once its 32 figures are there
+  (387 output link blocks a slot instead of 386).
+
+Figures in the third column come from run 24 unless they name another run.
+
+| Target | Release 1.1 (`4e8fe18`, run 21) | Release 2.0 (`ac049d1`, run 24) |
+|---|---|---|
+| Bit-exact model within 0.5 dB of floating point at every noise level | met, 40 points, figures equal to `runs/model-accuracy.md` | met at the 40 points and at the release 2 points with windows fitted to each channel, in both data modes; the figure is within 2 LSB of floating point over the channel set (worst 0.57 LSB); report figures equal to `runs/model-accuracy.md` (made at `c9319de`) |
+| Floating-point NMSE within its own limit | met | met at every release 1.0 point; with the data mode on the limit does not apply (specification) |
+| Link protocol model-checked, every known-bad variant caught | met, 2 models and 12 bad variants | met, the same |
+| RTL bit-exact with the model | met, unit tests 13 of 13, `core-full` and every scenario | met, unit tests 16 of 16 (window 60,23 with the data mode on), `core-full` and every scenario |
+| Full-size slots pin to pin, bit-exact, with stalls, errors, resets and drifting clocks | met, 46 of 46 scenarios | met, 54 of 54 with the 8 window scenarios |
+| Input link at any forwarded clock phase, with 1 ns of pair skew | met, the 16 phase cases | met, the 16 phase cases among the 54 |
+| Each domain reset alone, with a transfer in the first cycle after it | met, among the 46 | met, among the 54 |
+| Trace capture on each trigger kind, read back over the host port | met | met, among the 54, and `trace-core-reset` 17 of 17 |
+| 1,000 consecutive slots, each within 100,000 core cycles | met through `chest_core` (worst slot 98,306 cycles) and at the pins: 1,000 of 1,000 bit-exact, one every 2.0000 ms, worst slot 99,071 cycles, loop worst 230 | met through `chest_core` with window 60,23 and the data mode on (worst slot 98,306 cycles, figure latency 288) and at the pins with the same window: 1,000 of 1,000 bit-exact, one every 2.0000 ms, worst slot 99,071 cycles, loop worst 230, figure latency 288, 387,000 output blocks without a fault |
+| Every clock met on the full device, hold too, on the committed seed and one of three others | met on all four seeds: the committed seed 3 (core_clk 51.92, link_rx_clk 149.12, link_tx_clk 187.30, sdram_clk 154.99, rgmii_rxc 211.15 MHz), seeds 1, 2 and 4 | met on the committed seed 3 (core_clk 54.44, link_rx_clk 149.79, link_tx_clk 172.83, sdram_clk 136.33, rgmii_rxc 231.64 MHz, worst slack 0.67 ns) and on seeds 1 and 4 (0.61 and 0.22 ns); seed 2 misses `sdram_clk` by 0.27 ns (120.90 MHz, known issue 1); no hold violation on any seed |
+| Every clock crossing listed, synchronized and bounded in the routed delays | met on all four seeds | met on all four seeds, 33 rows |
+| Every external interface with a timing budget, assumed figures marked | met, smallest margin 0.69 ns (SDRAM read setup), `doc/io_budgets.rst` | unchanged: release 2 changes no pin, I/O cell or interface clock |
+| Every port with its pin and I/O standard | met, 108 pins | met, 108 pins |
+| 90 % line coverage | met, 95.3 % of 2,758 line points | met, 99.0 % of 2,866 line points, and 98.4 % of the 250 in lines changed since the release 1.0 RTL, which the check also judges |
+| Netlist smoke test | met, `chest_core` one slot, `proto_top` two slots and the three transforms | met, the same (`proto_top` 6 checks) |
+| Four-state run | met, 11 checks, no unknown in 202,987 cycles | met, 11 checks, no unknown control output in 203,167 cycles, with the window register in the sweep |
+| Bitstream packs | met, from seed 3 (1,556,448 bytes, SHA-256 `42032d27…`), never loaded on a board | met, from seed 3 (1,601,407 bytes, SHA-256 `5358a108…`), never loaded on a board |
+| Growth of the engines and selection logic under a tenth | | missed: +2,490 LUTs, 11.2 % over release 1.1, an engine +1,245 LUTs (run 22, the same synthesis stage as run 24) |
+| CI (`make test`) | passed in run 21, and `.ci/run` with an empty HOME in 15 min 37 s (`b254631`) | passed in run 24 (7 of 7, about 9 minutes), and `.ci/run` with an empty HOME CI_FINAL |
+
+Release 1.0's figures are in run 17 and its paragraph above. Against
+release 1.1 it missed one more target: after a slot that an estimator reset
+cut short, the later trace slots landed early in the ring.
 
 ## Known issues
 
 Each entry is a missed target, a failing or unrun test, a weakness we found,
 or a part not yet built, with its reason.
 
-1. **Release 2 has no release run.** The release 2 RTL was finished in
-   the same session as release 1.1's release run, which takes six to seven
-   hours, most of it the 1,000-slot run at the pins. Not run on the release 2
-   RTL: the 1,000 slots at the pins with a wrapped window and the data mode
-   on (`top-full` now uses window 60,23 with the mode on), the release
-   coverage set, seeds 2 and 4, the bitstream and the Murphi models (the
-   link is unchanged). The other parts ran once each, outside a release run
-   (runs 22 and 23). The
-   floorplan page still describes release 1.1 (run 20).
-2. **`sdram_clk` margin still depends on placement.** Every seed meets
-   `sdram_clk`, but seed 4 keeps only 0.10 ns (run 20). The worst path of
-   every seed now runs from the controller's first skid back to the spare
-   word of the host request skid, which HeAP places with the request FIFO
-   up to 60 columns away. Release 2 keeps 0.67 and 1.15 ns on seeds 3 and 1
-   (run 22). The path of release 1.0 (answer FIFO to the first
-   skid) and the open-row flag that replaced it in run 19 are gone from the
-   worst paths. Router2 stalls on this design at 2,000 to 4,000 overused
-   wires even with the engine regions (run 18), so the flow keeps router1.
-3. **Out-of-context targets.** `delay_engine` meets its target alone
-   (95.15 MHz against 66.7 MHz, and 100.9 MHz with release 2 on the ooc
-   flow's seed 1). The whole `chest_core` reaches 59.64 MHz
-   against 66.7 MHz: its worst path runs from the least-squares skid of a
-   beam through the pilot count of its beam transform into the transform's
-   tag store (16.77 ns, 26 cells), which closes within the 20 ns of
-   `core_clk` on the full device (run 19). The input link's `link_rx_clk`
-   logic reached 149 to 153 MHz against 167 MHz on an earlier RTL and was
-   not run again.
-4. **Static placer dropped.** It stalled with 17.5 to 18.6 % of the block
+1. **`sdram_clk` misses on one seed of four and depends on placement.**
+   In release 2.0's release run seed 2 misses `sdram_clk` by 0.27 ns
+   (120.90 MHz against 125 MHz) and seeds 4 and 3 keep 0.22 and 0.67 ns
+   (run 24). The release target, the committed seed and one of three others,
+   is met. The worst `sdram_clk` path of seeds 2, 3 and 4 runs from the flop
+   behind the controller's first skid through five LUTs to the enable of
+   the request skid's spare word; its logic is 1.50 ns and the rest is
+   routing, because HeAP spreads the path along the top edge (columns 69,
+   102 and back to 73 on seed 2 of run 24). Release 2
+   changed nothing on the path; the larger engines move the placement. A
+   ready from one flop beside the request skid would end the long hop at a
+   flop or a single LUT. It is an RTL change, which needs a release run of
+   its own, so release 2.0 goes without it. Router2 stalls on this design
+   at 2,000 to 4,000 overused wires even with the engine regions (run 18),
+   so the flow keeps router1.
+2. **Out-of-context targets.** `delay_engine` meets its target alone
+   (100.9 MHz against 66.7 MHz with release 2, run 22), and so do
+   `noise_select` (87.44 MHz), `out_format` (151.52 MHz) and the figure unit
+   `spread_unit` (128.22 MHz) (run 25). The whole `chest_core` reaches
+   60.29 MHz against 66.7 MHz (59.64 MHz in release 1.1, run 19): its worst
+   path runs from the least-squares skid of a beam through the pilot count
+   of its beam transform into the transform's tag store (16.59 ns), which
+   closes within the 20 ns of `core_clk` on the full device (run 24). The
+   input link's `link_rx_clk` logic reached 149 to 153 MHz against 167 MHz
+   on an earlier RTL and was not run again.
+3. **Static placer dropped.** It stalled with 17.5 to 18.6 % of the block
    RAM overlapping on six seeds of seven (runs 05 and 06).
-5. **Where the checks stop short.**
+4. **Where the checks stop short.**
    - The reset checks bind to RTL module names, so they are not live in the
      netlist runs, and Icarus has no `bind`, so not in the four-state run
      either. The four-state run compiles with `SYNTHESIS` (design assertions
@@ -187,22 +204,22 @@ or a part not yet built, with its reason.
      read data while it is not read. The wrapper map now states it for the
      ASIC form, but no memory compiler was checked, nor that 8- to 32-word
      macros are offered.
-6. **Noise estimate bias** rises to +2.4 dB at 30 dB SNR, inside its stated
+5. **Noise estimate bias** rises to +2.4 dB at 30 dB SNR, inside its stated
    bound but from leakage through the rectangular band edges, which also
    keeps every tap of a strong beam above the threshold at high SNR. The
    floating-point NMSE limit is loose at low SNR (+1 dB at -5 dB).
-7. **Resources above the requirements' estimates**, not cut: 59,776 LUTs
+6. **Resources above the requirements' estimates**, not cut: 59,776 LUTs
    against 52,000 in release 2 (57,215 in release 1.1 and 56,718 in
    release 1.0), mostly the delay engines and `noise_select`; the filters
    take 36 multipliers against 32 (see the multiplier map of the
    specification), and release 2 adds 8 for the moment products, 121 of 156
    in all. The engines and selection logic grow by 11.2 % in release 2,
    above the estimate of a tenth (run 22).
-8. **SDRAM row address:** the assumed 256 Mb ×32 part has 12 row bits, so
+7. **SDRAM row address:** the assumed 256 Mb ×32 part has 12 row bits, so
    `sdram_a[12]` is driven low.
-9. **Where the release 2 checks stop short.**
+8. **Where the release 2 checks stop short.**
    - Every run kept the latency of a group's last figure at 288 cycles or
-     less, so the 512-cycle case of two transform-back passes back to back
+     less (the 1,000-slot runs of run 24 included), so the 512-cycle case of two transform-back passes back to back
      after a stall was never reached. A plain credit hold queues only one
      figure record an engine, so `window_stall` throttles the sink instead.
    - `expect figures_in_stall` reads a simulation-only count inside
@@ -210,9 +227,9 @@ or a part not yet built, with its reason.
      `chest_core` ports, so neither can run in the netlist runs.
    - Only the standalone engineering testbench of `out_format` (kept under
      `build/`) filled a figure FIFO to its 33-record bound.
-10. **Repeated code** found by a search for duplicated lines: the `DP16KD`
+9. **Repeated code** found by a search for duplicated lines: the `DP16KD`
     netlist model repeats the parameter list of the `PDPW16KD` model, and
     the four-state testbench repeats the host testbench's byte sender.
-11. **Engineering testbenches** of the output link live only under `build/`.
+10. **Engineering testbenches** of the output link live only under `build/`.
     The committed tests of the links are the credit-message unit tests, the
     link loopback, the lane phase testbench and the top-level scenarios.

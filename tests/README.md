@@ -133,25 +133,23 @@ runs 40 ppm slow unless `+ref_ppm` says otherwise.
 
 ## Results
 
-Release 1.1 is commit `4e8fe18`, and its release run (run 21) ran every
-target below once, in a clean clone. The release 2 RTL last changed in
-`d19e0ec`, and run 23 ran most of them on it, one at a time and outside a
-release run. Speeds are Verilator wall-clock figures on one core of a
-machine shared with other runs, and the run records have the commands and
-per-run figures.
+Release 1.1 is commit `4e8fe18` and release 2.0 is commit `ac049d1`. Each
+release run (runs 21 and 24) ran every target below once, in a clean clone.
+Speeds are Verilator wall-clock figures on one core of a machine shared
+with other runs, and the run records have the commands and per-run figures.
 
-| Run | Release 1.1, run 21 | Release 2, run 23 |
+| Run | Release 1.1, run 21 | Release 2.0, run 24 |
 |---|---|---|
 | `sim-short` (CI) | unit 13 of 13, top-level 7 of 7 | unit 16 of 16, top-level 8 of 8 |
 | `top-scenarios` | 46 of 46, the first-cycle, phase and trace scenarios included | 54 of 54, with the 8 window scenarios |
-| `trace-core-reset` | 17 of 17, about 3 min | not run, the host port is unchanged |
-| `xcheck` | 11 checks, 202,987 cycles, no unknown control output, 3,725 s | 11 checks, 203,167 cycles, no unknown control output, 1,177 s |
+| `trace-core-reset` | 17 of 17, about 3 min | 17 of 17 |
+| `xcheck` | 11 checks, 202,987 cycles, no unknown control output, 3,725 s | 11 checks, 203,167 cycles, no unknown control output, 1,446 s |
 | `netlist-fft`, `netlist-dp16kd` | pass | pass |
 | `netlist-smoke` | 8 checks, 78 s | 8 checks, 67 s |
-| `netlist-top` | two slots bit-exact at the pins, 5 checks, 395 s | two slots bit-exact at the pins, 6 checks, 299 s |
-| `coverage-check` | 95.3 % of 2,758 line points | CI set only: 98.3 % of 2,866, and 98.4 % of the 250 in lines changed since `cf14b4e` |
-| `core-full` | every slot within 98,306 cycles, loop worst 229, 1,702 s | the same with window 60,23 and the data mode on, figure latency 288, 937 s |
-| `top-full` | 1,000 of 1,000 slots bit-exact at the pins, one every 2.0000 ms, worst slot 99,071 core cycles, loop worst 230, 2 s in 17,729 s (113.6 µs/s) | not run |
+| `netlist-top` | two slots bit-exact at the pins, 5 checks, 395 s | two slots bit-exact at the pins, 6 checks, 294 s |
+| `coverage-check` | 95.3 % of 2,758 line points | 99.0 % of 2,866, and 98.4 % of the 250 in lines changed since `cf14b4e` |
+| `core-full` | every slot within 98,306 cycles, loop worst 229, 1,702 s | the same with window 60,23 and the data mode on, figure latency 288, 644 s |
+| `top-full` | 1,000 of 1,000 slots bit-exact at the pins, one every 2.0000 ms, worst slot 99,071 core cycles, loop worst 230, 2 s in 17,729 s (113.6 µs/s) | window 60,23 with the data mode on: 1,000 of 1,000 slots bit-exact at the pins, one every 2.0000 ms, worst slot 99,071 core cycles, loop worst 230, figure latency 288, 2 s in 14,340 s (139.9 µs/s) |
 
 Older runs that were not repeated: `top-phase` and `lanes-phase` on
 `1597cbc` (16 of 16 at the pins, 3 × 12,480 lane checks, run 08; the 16
@@ -183,7 +181,7 @@ module names, are not in the netlist runs.
 
 The top-level testbench runs at about 130 µs of simulated time per CPU
 second (one slot at the pins in about 24 s), so a three-slot scenario takes
-about a minute and `top-full` about five hours. The time goes into
+about a minute and `top-full` four to five hours. The time goes into
 Verilator's scheduler passes, at least three per time step, rather than into
 the logic. The far-end source drives its pins from one process, the IDDRX2F
 model judges each sample at the next ECLK edge and the sink reads each bit
