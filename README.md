@@ -128,7 +128,7 @@ Figures in the third column come from run 24 unless they name another run.
 | Four-state run | met, 11 checks, no unknown in 202,987 cycles | met, 11 checks, no unknown control output in 203,167 cycles, with the window register in the sweep |
 | Bitstream packs | met, from seed 3 (1,556,448 bytes, SHA-256 `42032d27…`), never loaded on a board | met, from seed 3 (1,601,407 bytes, SHA-256 `5358a108…`), never loaded on a board |
 | Growth of the engines and selection logic under a tenth | | missed: +2,490 LUTs, 11.2 % over release 1.1, an engine +1,245 LUTs (run 22, the same synthesis stage as run 24) |
-| CI (`make test`) | passed in run 21, and `.ci/run` with an empty HOME in 15 min 37 s (`b254631`) | passed in run 24 (7 of 7, about 9 minutes), and `.ci/run` with an empty HOME CI_FINAL |
+| CI (`make test`) | passed in run 21, and `.ci/run` with an empty HOME in 15 min 37 s (`b254631`) | passed in run 24 (7 of 7, about 9 minutes), and `.ci/run` in a clean clone with an empty HOME, 7 of 7 in 10 min 8 s (`239ba3c`) |
 
 Release 1.0's figures are in run 17 and its paragraph above. Against
 release 1.1 it missed one more target: after a slot that an estimator reset
