@@ -10,7 +10,7 @@ that one run, with one seed of four missing `sdram_clk` (below).
 
 | Part | Result |
 |---|---|
-| CI (`make test`) | 7 of 7 in about 9 minutes: lint, pins (108), pytest (104), sim-short (unit 16 of 16, top-level 8 of 8), synth, pack, planted bugs (8 of 8: 6 caught, 2 equivalent with their reasons) |
+| CI (`make test`) | 7 of 7 in about 9 minutes: lint, pins (108), pytest (104), sim-short (unit 16 of 16, top-level 8 of 8), synth, pack, planted bugs (10 rows: 8 caught, 2 equivalent with their reasons) |
 | Murphi models | `link_credit` (4,853,988 states) and `link_rx_pipe` (40,434 states) pass, and all 12 bad variants are caught |
 | model report | 40 points and the release 2 tables (tap window in both data modes, delay-spread figure with the reset and the fitted window, path at 0 µs, figure bias), no miss, figures equal to `runs/model-accuracy.md` |
 | `top-scenarios` | 54 of 54, the 8 window scenarios included |
