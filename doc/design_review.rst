@@ -196,3 +196,41 @@ every one of them.
      - medium
      - Growth counted in LUTs from per-unit synthesis against release 1.0, ``out_format`` included. Products by running sums or free multipliers, whichever is cheaper, and the inside test from a 6-bit offset counter registered ahead of the compare. The ``noise_select`` sentence corrected.
      - per-unit utilization against releases 1.0 and 1.1 in run 22 (engines and selection logic +2,490 LUTs, 11.2 %, above the estimate of a tenth); every clock and crossing met on seeds 3 and 1 (run 22); in the release run every crossing is met on all four seeds and every clock on seeds 3, 1 and 4, while seed 2 misses ``sdram_clk`` by 0.27 ns on a host path that release 2 did not change (run 24)
+
+Findings on release 2.0
+-----------------------
+
+Release 2.0 met its release target, and a reading of its release run as a
+base for later changes found the faults below, each with a failing case.
+Release 2.1 fixes them; each row names the runs that cover it, and release
+2.1's release run (run 28) ran every one of them.
+
+.. list-table:: Findings on release 2.0
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - E1
+     - Seed 2 of release 2.0's release run misses ``sdram_clk`` by 0.27 ns on the SDRAM request path: from the flop behind the controller's first skid through five LUTs to the enable of the request skid's spare word, 1.50 ns of logic and 6.77 ns of routing along the top edge, and seeds 4 and 3 keep only 0.22 and 0.67 ns on it.
+     - high
+     - ``host_request``, a skid and a request register beside the controller: it loads only while empty and offers its word only while the controller has room, so the long hop ends at a flop. A simulation scoreboard counts every request in and out.
+     - ``tb-host-request`` (every request once and in order under random stalls, 0.500 requests a cycle) and ``tb-host-request-planted``, whose seven planted faults (a lost, doubled or reordered request among them) must each fail; the SDRAM and trace scenarios and ``trace-core-reset``; the request path's slack on all four seeds in runs 26 and 28
+   * - E2
+     - ``core_clk`` keeps 0.61 to 1.79 ns across the four seeds (51.56 to 54.92 MHz), so a few percent of placement can lose it: the worst paths are the host register read (18.37 ns of 20 ns on seed 3) and, out of context, the pilot count of a beam transform (16.59 ns, ``chest_core`` at 60.29 MHz against 66.7 MHz).
+     - medium
+     - The ten worst endpoints of each seed listed by unit and cause (run 26), then: the register read in three cycles, which the host does not see; each beam transform's pilot group and block from a 48-entry table ahead of the least-squares skids; the threshold product of ``noise_select`` as two registered products; the filters' saturation count a cycle later. Every change keeps the estimator bit-exact and moves no cycle of it.
+     - every unit, core and top-level run bit-exact; ``flow/endpoints.py`` listings in runs 26 and 28; slack per clock and seed before and after in run 28; ``chest_core`` out of context in run 27, which did not finish routing within the flow's limit
+   * - E3
+     - A slot start that finds the trace FIFO full loses its ring-base marker, and every later slot of the capture lands one ring slot early, so the ring read back after any loss is wrong in every later slot.
+     - high
+     - Every trace value carries its own SDRAM address through the FIFO, so no word that a full FIFO drops can move another; trace status bits 29:24 give the ring slot of the first loss, and the interface specification states what the host reads after a lost word or slot start.
+     - ``top-trace_fifo_full``: the request ready held low for 100 µs across a slot start, and every ring word checked against the model at its own position, the gap bounded and the words past the stop untouched; it fails on the trace capture before the fix; a release set
+   * - E4
+     - Four results rested on files under ``build/`` or on a model that could not see the fault: the figure FIFO's 33-record bound, the output link's engineering testbenches, the 512-cycle figure latency, which no engine or core run reached, the far-end link models' 6-bit signed casts, which misjudge a difference of 32 or more, and the ``DP16KD`` model, which passed a swap of the two 9-bit halves of a word.
+     - medium
+     - The ``out_format`` testbench committed with a run at 33 records and one at 34 that must fail; the output link testbenches checked nothing the committed tests do not, so their mention is gone; the specification derives 288 cycles as the worst figure latency inside an engine and keeps the assertion at its bound; the link models read an unsigned 6-bit difference and count overruns from whole counts; the ``DP16KD`` check places every bit by the cell's byte layout.
+     - ``tb-format`` and ``tb-format-overfill`` (must fail on ``figure_room``); ``tb-engine-figure-worst`` reaches 288; ``tb-link-overrun`` (48 outstanding against 16) and ``link-overrun-planted`` (must fail); ``netlist-dp16kd`` and ``netlist-dp16kd-swap`` (must fail); all in the release run (run 28)

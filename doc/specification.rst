@@ -1260,3 +1260,12 @@ every part, the 1,000 slots at the pins with window 60,23 and the data mode
 on (bit-exact, figure latency 288) and coverage of 99.0 % included, with
 every clock met on seeds 3, 1 and 4 and seed 2 missing ``sdram_clk`` by
 0.27 ns on a host path that release 2 did not change.
+
+Release 2.1 changes no figure and no cycle of the estimator. Its release run
+(run 28, ``231fe59``) passed every part but the 1,000 slots at the pins,
+which had not finished when it was recorded: 55 of 55 scenarios, the
+1,000 slots through ``chest_core`` (figure latency 288), and every clock,
+setup and hold, on all four seeds, with ``core_clk`` at 69.42 to 72.66 MHz.
+Its per-unit synthesis puts the engines and the selection logic 8.4 % above
+release 1.1. Out of context on seed 3 (run 27), ``spread_unit`` reaches
+111.69 MHz, ``noise_select`` 92.39 MHz and ``delay_engine`` 97.47 MHz.

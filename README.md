@@ -87,7 +87,7 @@ release 1.0 it changes:
 **Release 2.0** is commit `ac049d1`, whose RTL last changed in `d19e0ec`.
 Its release run (run 24) ran `make release` once in a clean clone of that
 commit with an empty `build/`, and every part passed in that one run, with
-seed 2 of the four missing `sdram_clk` by 0.27 ns (known issue 1). Against
+seed 2 of the four missing `sdram_clk` by 0.27 ns, which release 2.1 fixes. Against
 release 1.1 it adds, as the specification's release 2 sections give them:
 
 - a host-set tap window, register 0007: start 0 to 63, length 1 to 64 and a
@@ -106,29 +106,61 @@ release 1.1 it adds, as the specification's release 2 sections give them:
   `out_format`, which sends a group's headers once its 32 figures are there
   (387 output link blocks a slot instead of 386).
 
-Figures in the third column come from run 24 unless they name another run.
+**Release 2.1** is commit `231fe59`, whose RTL last changed in `8e0c7c7`.
+Its release run (run 28) ran `make release` in a clean clone of that commit
+with an empty `build/`, and every part passed except the 1,000-slot run at
+the pins, which needs about 7.4 hours on the machine of that run and had not
+finished when the release was recorded (known issue 1). Against release 2.0
+it changes:
 
-| Target | Release 1.1 (`4e8fe18`, run 21) | Release 2.0 (`ac049d1`, run 24) |
-|---|---|---|
-| Bit-exact model within 0.5 dB of floating point at every noise level | met, 40 points, figures equal to `runs/model-accuracy.md` | met at the 40 points and at the release 2 points with windows fitted to each channel, in both data modes; the figure is within 2 LSB of floating point over the channel set (worst 0.57 LSB); report figures equal to `runs/model-accuracy.md` (made at `c9319de`) |
-| Floating-point NMSE within its own limit | met | met at every release 1.0 point; with the data mode on the limit does not apply (specification) |
-| Link protocol model-checked, every known-bad variant caught | met, 2 models and 12 bad variants | met, the same |
-| RTL bit-exact with the model | met, unit tests 13 of 13, `core-full` and every scenario | met, unit tests 16 of 16 (window 60,23 with the data mode on), `core-full` and every scenario |
-| Full-size slots pin to pin, bit-exact, with stalls, errors, resets and drifting clocks | met, 46 of 46 scenarios | met, 54 of 54 with the 8 window scenarios |
-| Input link at any forwarded clock phase, with 1 ns of pair skew | met, the 16 phase cases | met, the 16 phase cases among the 54 |
-| Each domain reset alone, with a transfer in the first cycle after it | met, among the 46 | met, among the 54 |
-| Trace capture on each trigger kind, read back over the host port | met | met, among the 54, and `trace-core-reset` 17 of 17 |
-| 1,000 consecutive slots, each within 100,000 core cycles | met through `chest_core` (worst slot 98,306 cycles) and at the pins: 1,000 of 1,000 bit-exact, one every 2.0000 ms, worst slot 99,071 cycles, loop worst 230 | met through `chest_core` with window 60,23 and the data mode on (worst slot 98,306 cycles, figure latency 288) and at the pins with the same window: 1,000 of 1,000 bit-exact, one every 2.0000 ms, worst slot 99,071 cycles, loop worst 230, figure latency 288, 387,000 output blocks without a fault |
-| Every clock met on the full device, hold too, on the committed seed and one of three others | met on all four seeds: the committed seed 3 (core_clk 51.92, link_rx_clk 149.12, link_tx_clk 187.30, sdram_clk 154.99, rgmii_rxc 211.15 MHz), seeds 1, 2 and 4 | met on the committed seed 3 (core_clk 54.44, link_rx_clk 149.79, link_tx_clk 172.83, sdram_clk 136.33, rgmii_rxc 231.64 MHz, worst slack 0.67 ns) and on seeds 1 and 4 (0.61 and 0.22 ns); seed 2 misses `sdram_clk` by 0.27 ns (120.90 MHz, known issue 1); no hold violation on any seed |
-| Every clock crossing listed, synchronized and bounded in the routed delays | met on all four seeds | met on all four seeds, 33 rows |
-| Every external interface with a timing budget, assumed figures marked | met, smallest margin 0.69 ns (SDRAM read setup), `doc/io_budgets.rst` | unchanged: release 2 changes no pin, I/O cell or interface clock |
-| Every port with its pin and I/O standard | met, 108 pins | met, 108 pins |
-| 90 % line coverage | met, 95.3 % of 2,758 line points | met, 99.0 % of 2,866 line points, and 98.4 % of the 250 in lines changed since the release 1.0 RTL, which the check also judges |
-| Netlist smoke test | met, `chest_core` one slot, `proto_top` two slots and the three transforms | met, the same (`proto_top` 6 checks) |
-| Four-state run | met, 11 checks, no unknown in 202,987 cycles | met, 11 checks, no unknown control output in 203,167 cycles, with the window register in the sweep |
-| Bitstream packs | met, from seed 3 (1,556,448 bytes, SHA-256 `42032d27…`), never loaded on a board | met, from seed 3 (1,601,407 bytes, SHA-256 `5358a108…`), never loaded on a board |
-| Growth of the engines and selection logic under a tenth | | missed: +2,490 LUTs, 11.2 % over release 1.1, an engine +1,245 LUTs (run 22, the same synthesis stage as run 24) |
-| CI (`make test`) | passed in run 21, and `.ci/run` with an empty HOME in 15 min 37 s (`b254631`) | passed in run 24 (7 of 7, about 9 minutes), and `.ci/run` in a clean clone with an empty HOME, 7 of 7 in 10 min 8 s (`239ba3c`) |
+- SDRAM requests wait in `host_request`, a skid and a request register beside
+  the controller that offers its word only while the controller has room,
+  so the long hop of the request path ends at a flop (`17b1de3`,
+  `0e57156`); a scoreboard and seven planted faults check it,
+- register reads take three cycles on the register bus, which the host does
+  not see (`77497d4`), each beam transform's pilot group and block come from
+  a table of the 48 pilot blocks instead of a division (`e657f9a`), the
+  threshold product of `noise_select` is two registered products, and the
+  filters count a saturation a cycle later (`8e0c7c7`); no cycle of the
+  estimator moves and every run stays bit-exact,
+- every trace value carries its own SDRAM address through the trace FIFO, so
+  a value that a full FIFO drops moves no other word, and trace status bits
+  29:24 give the ring slot of the first loss (`5191dc8`, interface
+  specification, trace capture),
+- the figure unit `spread_unit` shares one subtractor and one shift register
+  among its steps: 738 LUTs instead of 997, every figure and the 78 cycles
+  unchanged (`1828f2e`),
+- new checks: the `trace_fifo_full` scenario, the figure FIFO at its
+  33-record bound and one that must fail at 34, an engine run that reaches
+  the worst figure latency of 288 cycles, the link models at 32 and more
+  outstanding blocks, and a `DP16KD` check by the cell's byte layout that
+  catches a swap of the two 9-bit halves of a word (`a3f1a5c`, `e7ce035`,
+  `8c7d611`, `05ebdba`).
+
+Figures in the third column come from run 24 and those in the fourth from
+run 28, unless they name another run.
+
+| Target | Release 1.1 (`4e8fe18`, run 21) | Release 2.0 (`ac049d1`, run 24) | Release 2.1 (`231fe59`, run 28) |
+|---|---|---|---|
+| Bit-exact model within 0.5 dB of floating point at every noise level | met, 40 points, figures equal to `runs/model-accuracy.md` | met at the 40 points and at the release 2 points with windows fitted to each channel, in both data modes; the figure is within 2 LSB of floating point over the channel set (worst 0.57 LSB); report figures equal to `runs/model-accuracy.md` (made at `c9319de`) | met, the same report, figures equal to `runs/model-accuracy.md` |
+| Floating-point NMSE within its own limit | met | met at every release 1.0 point; with the data mode on the limit does not apply (specification) | met, the same |
+| Link protocol model-checked, every known-bad variant caught | met, 2 models and 12 bad variants | met, the same | met, the same |
+| RTL bit-exact with the model | met, unit tests 13 of 13, `core-full` and every scenario | met, unit tests 16 of 16 (window 60,23 with the data mode on), `core-full` and every scenario | met, unit runs 22 of 22 (the `host_request`, figure FIFO, worst figure latency and link overrun runs added), `core-full` and every scenario |
+| Full-size slots pin to pin, bit-exact, with stalls, errors, resets and drifting clocks | met, 46 of 46 scenarios | met, 54 of 54 with the 8 window scenarios | met, 55 of 55 with `trace_fifo_full` |
+| Input link at any forwarded clock phase, with 1 ns of pair skew | met, the 16 phase cases | met, the 16 phase cases among the 54 | met, the 16 phase cases among the 55 |
+| Each domain reset alone, with a transfer in the first cycle after it | met, among the 46 | met, among the 54 | met, among the 55 |
+| Trace capture on each trigger kind, read back over the host port | met | met, among the 54, and `trace-core-reset` 17 of 17 | met, among the 55, `trace-core-reset` 17 of 17, and after a full trace FIFO across a slot start (`trace_fifo_full`, 116 checks) |
+| 1,000 consecutive slots, each within 100,000 core cycles | met through `chest_core` (worst slot 98,306 cycles) and at the pins: 1,000 of 1,000 bit-exact, one every 2.0000 ms, worst slot 99,071 cycles, loop worst 230 | met through `chest_core` with window 60,23 and the data mode on (worst slot 98,306 cycles, figure latency 288) and at the pins with the same window: 1,000 of 1,000 bit-exact, one every 2.0000 ms, worst slot 99,071 cycles, loop worst 230, figure latency 288, 387,000 output blocks without a fault | met through `chest_core` with window 60,23 and the data mode on (worst slot 98,306 cycles, figure latency 288); at the pins not finished (known issue 1) |
+| Every clock met on the full device, hold too, on the committed seed and one of three others | met on all four seeds: the committed seed 3 (core_clk 51.92, link_rx_clk 149.12, link_tx_clk 187.30, sdram_clk 154.99, rgmii_rxc 211.15 MHz), seeds 1, 2 and 4 | met on the committed seed 3 (core_clk 54.44, link_rx_clk 149.79, link_tx_clk 172.83, sdram_clk 136.33, rgmii_rxc 231.64 MHz, worst slack 0.67 ns) and on seeds 1 and 4 (0.61 and 0.22 ns); seed 2 misses `sdram_clk` by 0.27 ns (120.90 MHz, fixed in release 2.1); no hold violation on any seed | met on all four seeds, setup and hold: the committed seed 3 (core_clk 70.23, link_rx_clk 154.44, link_tx_clk 167.64, sdram_clk 155.16, rgmii_rxc 221.78 MHz, worst slack 1.53 ns) and seeds 1, 2 and 4 (worst slack 1.32, 1.39 and 1.23 ns); `core_clk` slack 5.60 to 6.24 ns |
+| Every clock crossing listed, synchronized and bounded in the routed delays | met on all four seeds | met on all four seeds, 33 rows | met on all four seeds, 33 rows |
+| Every external interface with a timing budget, assumed figures marked | met, smallest margin 0.69 ns (SDRAM read setup), `doc/io_budgets.rst` | unchanged: release 2 changes no pin, I/O cell or interface clock | unchanged: release 2.1 changes no pin, I/O cell or interface clock |
+| Every port with its pin and I/O standard | met, 108 pins | met, 108 pins | met, 108 pins |
+| 90 % line coverage | met, 95.3 % of 2,758 line points | met, 99.0 % of 2,866 line points, and 98.4 % of the 250 in lines changed since the release 1.0 RTL, which the check also judges | met, 99.0 % of 2,909 line points, and 98.8 % of the 346 in lines changed since the release 1.0 RTL |
+| Netlist smoke test | met, `chest_core` one slot, `proto_top` two slots and the three transforms | met, the same (`proto_top` 6 checks) | met, the same, and the `DP16KD` model by byte layout (14 checks) with its planted half swap failing |
+| Four-state run | met, 11 checks, no unknown in 202,987 cycles | met, 11 checks, no unknown control output in 203,167 cycles, with the window register in the sweep | met, 11 checks, no unknown control output in 200,780 cycles |
+| Bitstream packs | met, from seed 3 (1,556,448 bytes, SHA-256 `42032d27…`), never loaded on a board | met, from seed 3 (1,601,407 bytes, SHA-256 `5358a108…`), never loaded on a board | met, from seed 3 (1,593,109 bytes, SHA-256 `605105b0…`), never loaded on a board |
+| Growth of the engines and selection logic under a tenth | | missed: +2,490 LUTs, 11.2 % over release 1.1, an engine +1,245 LUTs (run 22, the same synthesis stage as run 24) | met: +1,878 LUTs, 8.4 % over release 1.1, an engine 289 LUTs smaller than in release 2.0 |
+| CI (`make test`) | passed in run 21, and `.ci/run` with an empty HOME in 15 min 37 s (`b254631`) | passed in run 24 (7 of 7, about 9 minutes), and `.ci/run` in a clean clone with an empty HOME, 7 of 7 in 10 min 8 s (`239ba3c`) | passed in run 28 (7 of 7), and `.ci/run` in a clean clone with an empty HOME, 7 of 7 in 28 min 18 s on `231fe59`, the code of this release, beside two long runs (known issue 10) |
 
 Release 1.0's figures are in run 17 and its paragraph above. Against
 release 1.1 it missed one more target: after a slot that an estimator reset
@@ -139,33 +171,38 @@ cut short, the later trace slots landed early in the ring.
 Each entry is a missed target, a failing or unrun test, a weakness we found,
 or a part not yet built, with its reason.
 
-1. **`sdram_clk` misses on one seed of four and depends on placement.**
-   In release 2.0's release run seed 2 misses `sdram_clk` by 0.27 ns
-   (120.90 MHz against 125 MHz) and seeds 4 and 3 keep 0.22 and 0.67 ns
-   (run 24). The release target, the committed seed and one of three others,
-   is met. The worst `sdram_clk` path of seeds 2, 3 and 4 runs from the flop
-   behind the controller's first skid through five LUTs to the enable of
-   the request skid's spare word; its logic is 1.50 ns and the rest is
-   routing, because HeAP spreads the path along the top edge (columns 69,
-   102 and back to 73 on seed 2 of run 24). Release 2
-   changed nothing on the path; the larger engines move the placement. A
-   ready from one flop beside the request skid would end the long hop at a
-   flop or a single LUT. It is an RTL change, which needs a release run of
-   its own, so release 2.0 goes without it. Router2 stalls on this design
-   at 2,000 to 4,000 overused wires even with the engine regions (run 18),
-   so the flow keeps router1.
-2. **Out-of-context targets.** `delay_engine` meets its target alone
-   (100.9 MHz against 66.7 MHz with release 2, run 22), and so do
-   `noise_select` (87.44 MHz), `out_format` (151.52 MHz) and the figure unit
-   `spread_unit` (128.22 MHz) (run 25). The whole `chest_core` reaches
-   60.29 MHz against 66.7 MHz (59.64 MHz in release 1.1, run 19): its worst
-   path runs from the least-squares skid of a beam through the pilot count
-   of its beam transform into the transform's tag store (16.59 ns), which
-   closes within the 20 ns of `core_clk` on the full device (run 24). The
-   input link's `link_rx_clk` logic reached 149 to 153 MHz against 167 MHz
-   on an earlier RTL and was not run again.
-3. **Static placer dropped.** It stalled with 17.5 to 18.6 % of the block
-   RAM overlapping on six seeds of seven (runs 05 and 06).
+1. **The 1,000-slot run at the pins of release 2.1 did not finish.** In
+   release 2.1's release run every other part passed, and `top-full` had
+   reported 586 of its 1,000 slots good at the sink and no fault at
+   17:55 UTC on 2026-12-22, when the release was recorded (run 28). On the machine of that run it keeps
+   135 slots an hour, so it needs about 7.4 hours, longer than the time in
+   which the release could be recorded; release 2.0's took 3 h 59 min
+   (run 24). The 1,000 slots through `chest_core` pass on release 2.1
+   (`core-full`, run 28), and every scenario at the pins passes, so the
+   target is met through the core and open at the pins for this commit.
+   Release 2.1 changes neither the link nor the slot timing at the pins,
+   but that is an argument, not a run.
+2. **Out-of-context targets and the smallest margins.** Out of context on
+   release 2.1 (run 27), `spread_unit` reaches 111.69 MHz, `out_format`
+   151.52 MHz, `beam_xform` 122.73 MHz, `noise_select` 92.39 MHz and
+   `delay_engine` 97.47 MHz, all above 66.7 MHz. `chest_core` out of
+   context did not finish routing within the flow's 4-hour limit (16,504
+   arcs left in router1's queue after 12,669 s of routing, run 27), so the
+   aim of 66.7 MHz is not shown for release 2.1; release 2.0's reached
+   60.29 MHz (run 25) on the pilot count that release 2.1 replaces by a
+   table. Why routing alone takes so much longer than for release 2.0 was
+   not found; on the full device with the engine regions every seed
+   routes and keeps 5.60 to 6.24 ns of `core_clk` slack (run 28). The
+   smallest margin of the full device is `link_rx_clk`, 1.23 to 1.53 ns
+   across the four seeds (run 28), on a lane's carry chain from
+   `edge_found` to `delay_step_in`, which release 2.1 did not change; the
+   input link's logic reached 149 to 153 MHz out of context against
+   167 MHz on an earlier RTL and was not run again.
+3. **Static placer and router2 dropped.** The static placer stalled with
+   17.5 to 18.6 % of the block RAM overlapping on six seeds of seven
+   (runs 05 and 06), and router2 stalls on this design at 2,000 to 4,000
+   overused wires even with the engine regions (run 18), so the flow keeps
+   HeAP and router1.
 4. **Where the checks stop short.**
    - The reset checks bind to RTL module names, so they are not live in the
      netlist runs, and Icarus has no `bind`, so not in the four-state run
@@ -173,9 +210,10 @@ or a part not yet built, with its reason.
      off) and carries one clean slot, with no resets, link faults, stalls or
      trace capture.
    - The netlist runs are zero-delay, before place and route, and run only
-     the plain case. Our `DP16KD` model does not catch a swap of the two 9-bit
-     halves of a word, and GSR and same-cycle port collisions are not
-     modelled.
+     the plain case. The `DP16KD` model now places every bit by the cell's
+     byte layout and catches a swap of the two 9-bit halves of a word, but
+     GSR and same-cycle port collisions are not modelled, and the `DP16KD`
+     netlist model repeats the parameter list of the `PDPW16KD` model.
    - Line coverage leaves package functions and continuous assignments
      unmeasured (Verilator gives them no line points), and toggle and
      expression coverage were not measured. The 1,000-slot runs, the netlist
@@ -185,18 +223,21 @@ or a part not yet built, with its reason.
      edge, the centre can land 200 ps off at those steps. The Lattice
      document on the ECP5 high-speed I/O was not available, so the DELAYF and
      IDDRX2F models cite no section.
-   - The far-end link models use 6-bit signed casts for the credit
-     difference and the overrun count, so differences of 32 or more would be
-     misjudged. The SDRAM model's timing errors are counted only in the trace
+   - The SDRAM model's timing errors are counted only in the trace
      scenarios, and it keeps a level-sensitive delayed form that is correct
      only while its 3 ns delay stays under half a clock period.
    - The crossing check uses slow-corner delays only, so a skew figure is the
      spread of slow-corner arrivals, and clock insertion delays are left out.
    - Trace trigger values in the scenarios were picked from the model output
-     by hand. Ring slots past the stop position and the trace FIFO fill level
-     are not checked. A slot start that finds the trace FIFO full loses its
-     ring-base marker, and the slots after it then land one ring slot early;
-     the lost flag reports it, but the ring is not repaired.
+     by hand, and the trace FIFO fill level is not checked. `trace_fifo_full`
+     fills the trace FIFO by forcing the ready of the SDRAM controller's
+     first skid low for 100 µs, so it runs on the RTL only, and it allows
+     unwritten words only within 64 words after the stall, not at an exact
+     position. No test reads the first lost ring slot (trace status 29:24)
+     back over the host port.
+   - The filters' saturation counts, which release 2.1 counts a cycle later,
+     are checked for the last slot of `core-full` (all zero) but never
+     compared with a model count in a slot that saturates.
    - The scenario checks `no_overflow` and `no_misorder` passed whatever
      happened until `cf14b4e`, so the runs before it did not check the
      overflow count or the order there.
@@ -208,28 +249,33 @@ or a part not yet built, with its reason.
    bound but from leakage through the rectangular band edges, which also
    keeps every tap of a strong beam above the threshold at high SNR. The
    floating-point NMSE limit is loose at low SNR (+1 dB at -5 dB).
-6. **Resources above the requirements' estimates**, not cut: 59,776 LUTs
-   against 52,000 in release 2 (57,215 in release 1.1 and 56,718 in
-   release 1.0), mostly the delay engines and `noise_select`; the filters
-   take 36 multipliers against 32 (see the multiplier map of the
-   specification), and release 2 adds 8 for the moment products, 121 of 156
-   in all. The engines and selection logic grow by 11.2 % in release 2,
-   above the estimate of a tenth (run 22).
+6. **Resources above the requirements' estimates**, not cut: 58,917 LUTs
+   against 52,000 in release 2.1 (run 28; 59,776 in release 2.0, 57,215 in
+   release 1.1 and 56,718 in release 1.0), mostly the delay engines and
+   `noise_select`; the filters take 36 multipliers against 32 (see the
+   multiplier map of the specification), and release 2 adds 8 for the
+   moment products, 121 of 156 in all. The engines and selection logic
+   grow by 8.4 % over release 1.1 in release 2.1, under the estimate of a
+   tenth (11.2 % in release 2.0, run 22).
 7. **SDRAM row address:** the assumed 256 Mb ×32 part has 12 row bits, so
    `sdram_a[12]` is driven low.
 8. **Where the release 2 checks stop short.**
-   - Every run kept the latency of a group's last figure at 288 cycles or
-     less (the 1,000-slot runs of run 24 included), so the 512-cycle case of two transform-back passes back to back
-     after a stall was never reached. A plain credit hold queues only one
-     figure record an engine, so `window_stall` throttles the sink instead.
+   - The specification derives 288 cycles as the worst latency of a
+     group's last figure inside an engine, and `tb-engine-figure-worst`
+     reaches it; the 512 cycles and six queued entries of the figure unit
+     alone are reached only by `tb-spread`, which drives the unit on its
+     own.
    - `expect figures_in_stall` reads a simulation-only count inside
      `out_format`, and `expect window_switch` bounds the switch from
      `chest_core` ports, so neither can run in the netlist runs.
-   - Only the standalone engineering testbench of `out_format` (kept under
-     `build/`) filled a figure FIFO to its 33-record bound.
-9. **Repeated code** found by a search for duplicated lines: the `DP16KD`
-    netlist model repeats the parameter list of the `PDPW16KD` model, and
-    the four-state testbench repeats the host testbench's byte sender.
-10. **Engineering testbenches** of the output link live only under `build/`.
-    The committed tests of the links are the credit-message unit tests, the
-    link loopback, the lane phase testbench and the top-level scenarios.
+   - `tb-format` fills a figure FIFO to its 33-record bound with figure
+     records that the testbench offers, not from the delay engines.
+9. **Repeated code** found by a search for duplicated lines: the four-state
+   testbench repeats the host testbench's byte sender, and the `DP16KD`
+   netlist model repeats the parameter list of the `PDPW16KD` model.
+10. **CI time.** `.ci/run` took 28 min 18 s in a clean clone of `231fe59`
+    with an empty HOME, against the aim of 20 minutes, while the 1,000-slot
+    run and an out-of-context run took two cores of the same machine; the
+    same machine ran `core-full` in 3,065 s against 644 s in run 24, so it
+    is slower than the machine of earlier runs. `make test` itself is
+    unchanged since run 24, where it took about 9 minutes.
