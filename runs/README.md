@@ -23,3 +23,14 @@ excerpts, and for place and route the placement picture. The tools' full output 
 | 15-release-seeds | final RTL `544a8dd`, HeAP seeds 2, 1, 3, 4 | committed seed 2 meets every clock, setup and hold; seeds 1, 3, 4 did not finish routing |
 | 16-release | release run of the final RTL | every simulation part passes but `top-full` (unfinished); timing and crossings not met for want of a second seed; bitstream packs |
 | 17-release | `make release` on `07e7473` (RTL of `cf14b4e`), then `make pnr-seeds` with HeAP density 0.8 on `788f869` | every simulation part passes, `top-full` 1,000 of 1,000 slots bit-exact; committed seed 3 and seed 1 meet every clock and every crossing, seeds 2 and 4 unfinished after 11,000 s; bitstream packs |
+| 18-determinism-and-routing | one placement per seed, and where the router got stuck | see the record |
+| 19-release-1.1-parts | the release 1.1 RTL through every part but the long runs | see the record |
+| 20-release-1.1-seeds | four seeds of release 1.1 after the SDRAM row-state change | see the record |
+| 21-release-1.1 | release run of release 1.1, `4e8fe18` | every part passed in one run |
+| 22-release-2-first-seeds | release 2 RTL on the full device, seeds 3 and 1, and growth by unit | every clock met on both seeds; engines and selection logic +11.2 % over release 1.1 |
+| 23-release-2-checks | the release 2 RTL through the checks short of a release run | see the record |
+| 24-release-2.0 | release run of release 2.0, `ac049d1` | every part passed; seed 2 missed `sdram_clk` by 0.27 ns |
+| 25-release-2.0-ooc | release 2.0 units out of context, seed 3 | `chest_core` 60.29 MHz against 66.7 MHz; the other units meet it |
+| 26-core-clk-endpoints | `core_clk` endpoints of release 2.0 by unit, and a place and route of `17b1de3` | every clock met on all four seeds of `17b1de3` |
+| 27-release-2.1-ooc | release 2.1 units out of context, seed 3 | five units meet 66.7 MHz; `chest_core` did not finish routing within 4 hours |
+| 28-release-2.1 | release run of release 2.1, `231fe59` | every clock, setup and hold, on all four seeds; every part passed but `top-full`, unfinished at 586 of 1,000 slots |
