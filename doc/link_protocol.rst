@@ -54,8 +54,10 @@ new epoch in four steps:
    training pattern.
 2. A restart request (a toggle with the epoch value beside it) goes to the
    link side, which aborts any block in progress, closes, clears its expected
-   sequence number and acknowledges. The core never toggles again while a
-   request is unacknowledged, so two quick restarts cannot cancel each other.
+   sequence number and acknowledges. The rest of the aborted block is skipped
+   up to the next header, idle or training word, so it is no frame pattern
+   error. The core never toggles again while a request is unacknowledged, so
+   two quick restarts cannot cancel each other.
 3. When the link side has acknowledged, the link is aligned and the FIFO holds
    no block of the older epoch, the core side opens the epoch and the link
    side acknowledges the opening.
@@ -73,6 +75,11 @@ steps.
 The epoch register and the last announced epoch survive a reset of the core
 domain and are cleared only at power-on. An announced epoch is held for at
 least one whole credit message before the next epoch change.
+
+The training pattern may cut a block anywhere. The receiver ends that block
+without a check and without an error and keeps its expected sequence
+number, so the sender may send the block again after training. A CRC error,
+a sequence gap or a resync request therefore needs no retraining.
 
 A frame pattern error clears the aligned state, so the receiver asks for
 training before it announces the new epoch. This catches a forwarded clock
@@ -143,9 +150,12 @@ each rule, which must fail.
        (liveness, which also rules out deadlock)
    * - ``formal/link_rx_pipe.m``
      - cycle level: the receiver's link-side pipeline (header check, payload,
-       CRC commit) with two-flop synchronizers for the restart request and
-       its acknowledge, and any word sequence at the input
-     - no block committed under one restart delivered after the next
+       CRC commit, the skip after a restart, training words) with two-flop
+       synchronizers for the restart request and its acknowledge, and any
+       word sequence at the input
+     - no block committed under one restart delivered after the next, and no
+       frame pattern error unless the line broke the block framing since the
+       receiver last aligned
 
 The message model uses 2 blocks a slot, a capacity of 2, counts modulo 4,
 three epochs, two blocks and one credit message in flight. Its three epochs
@@ -192,6 +202,10 @@ messages. The pipeline model leaves out the core's credit accounting.
      - in-order assertion
    * - pipeline 2: core opens with blocks of the old epoch still queued
      - in-order assertion
+   * - pipeline 3: a restart aborts the block but does not skip its rest
+     - frame pattern assertion
+   * - pipeline 4: a training word inside a block is a frame pattern error
+     - frame pattern assertion
 
 .. list-table:: Model runs (``make model``, 2 threads each, fourteen runs side by side on 15 cores)
    :header-rows: 1
@@ -206,8 +220,8 @@ messages. The pipeline model leaves out the core's credit accounting.
      - 11,538,336
      - 130 s
    * - pipeline model, design
-     - 40,434
-     - under 1 s
+     - 90,864
+     - 3 s
 
 Counterexamples found while the models were written, and the rule each one
 added:

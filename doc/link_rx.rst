@@ -114,9 +114,10 @@ Training
 --------
 
 The receiver asks for training by setting the training request bit in its
-credit messages. It does so while the link is not aligned and while a new
-epoch is pending. The far end then sends ``1000`` on every pair in every word,
-so each pair carries its own word marker. Training runs in three steps.
+credit messages. It does so while the link is not aligned, while a new epoch
+is pending and while a host retrain waits for the training pattern. The far
+end then sends ``1000`` on every pair in every word, so each pair carries its
+own word marker. Training runs in three steps.
 
 1. Scan. All 17 DELAYF cells are loaded to tap 0 and stepped together through
    their 128 taps. At each tap, after 8 cycles to settle, each lane checks 16
@@ -140,6 +141,21 @@ one cycle low, and we assume that meets the cell's pulse rules (assumed).
 Any failure waits 256 cycles and scans again. A tap takes 32 cycles (settling,
 the check, and the lane results passing through two register stages), so a
 full training takes about 4,650 ``link_rx_clk`` cycles (37 µs).
+
+A frame pattern error clears the aligned state and starts training at once.
+A host retrain (``ctl_retrain_req``) leaves the link aligned and only sets the
+training request bit, because the far end keeps sending blocks until a credit
+message brings it the request, and those blocks would be lost. The link keeps
+taking blocks, and the scan starts at the first training word. The far end
+cuts its block in progress with the training pattern and can send that block
+again after training, so the link goes on in the same epoch with no counter
+moving. The request reaches the far end within two message periods (1.92 µs),
+one waiting for the next message to start and one sending it. If no training
+word arrives within 480 ``link_rx_clk`` cycles (3.84 µs, four message
+periods), the scan starts anyway, so a far end that ignores the request
+cannot hold the retrain. The training request of a host retrain stays set
+until the scan starts, 256 cycles after the aligned state has cleared, so the
+core side never sees it drop while the link still reads as aligned.
 
 For example, with the frame pair at slip 3 and a data pair at slip 0, the
 difference is 1 modulo 4, so the data pair is one bit late and reads its word
@@ -203,6 +219,17 @@ count of full stores. An idle word with the resync bit flips the resync
 toggle, at most once per 64 cycles. A frame pattern error also clears the
 aligned state and starts training.
 
+A restart from the core side aborts the block in progress, and its payload
+words still on the line are skipped up to the next word that is not payload,
+which is then taken as usual. A restart in the CRC word cycle aborts the
+block too, so it is neither committed nor counted as a CRC error. A training
+word ends a block in progress without a check and without a commit, and the
+expected sequence number stays, because the far end may send that block
+again from its header after training. A frame pattern error is any other pattern
+out of place: payload outside a block and its skip, a header or idle word
+inside a block, or an undefined pattern. A CRC error, a sequence gap or a
+resync request therefore costs no retraining.
+
 ``credit_sender`` follows Link flow control and recovery. A fault, a resync, a
 drop of the link domain's running flag or leaving ``core_clk`` reset moves to
 the next epoch, or restarts the current one if it was never announced, and
@@ -260,8 +287,10 @@ any block while an epoch is pending, are popped without credit.
 A fault, a block out of place, or the store's read side dropping into reset
 ends the good part of the slot. The rest of the slot goes out as zero samples
 with ``in_drop`` set, up to 98,304 samples, and the next slot starts at the
-next block of index 0. A slot takes 129 cycles a block (one cycle to reach
-the next block), 99,072 of the 100,000 cycles of a slot.
+next block of index 0. A slot whose block 0 never reaches the store is not
+started, so it is neither sent to the core nor counted at register ``0013``.
+A slot takes 129 cycles a block (one cycle to reach the next block), 99,072
+of the 100,000 cycles of a slot.
 
 Clock loss and resets
 ---------------------
@@ -316,7 +345,7 @@ Clock crossings
      - block payload and descriptors
      - eight-block store, Gray block pointers through ``sync_bits``. A descriptor is written in the cycle of its push and read without a clock after the pointer has crossed.
    * - ``link_rx_clk`` to ``core_clk``
-     - aligned, running, restart and open acknowledges, retrain acknowledge
+     - aligned, running, restart and open acknowledges, retrain acknowledge, training request of a host retrain
      - ``sync_bits``, two stages. Running falls at a link domain reset and stays low until the first restart after it.
    * - ``link_rx_clk`` to ``core_clk``
      - CRC, frame, gap, overflow, resync and training-failure toggles
@@ -360,9 +389,10 @@ left per bit is 840 ps, with the IDDRX2F window of 420 ps taken from the
 Trellis timing database.
 
 The DELAYF step is uncompensated, so a large temperature change shifts the
-centre. A host retrain recentres the pairs. No slot is lost if the far end
-sends again the block that the training pattern cut, otherwise the sequence
-gap drops the slot.
+centre. A host retrain recentres the pairs. Training starts only at the far
+end's training pattern, so no slot is lost if the far end sends again the
+block that the training pattern cut, otherwise the sequence gap drops the
+slot.
 
 Simulation models
 -----------------

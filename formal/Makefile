@@ -1,7 +1,7 @@
 # Murphi models of the link protocol, run outside CI
 
 PYTHON ?= python3
-LIMIT ?= 300
+LIMIT ?= 1200
 
 .PHONY: all
 all:

@@ -30,6 +30,8 @@ RUNS = [
     ("link_rx_pipe", 0, "No error found."),
     ("link_rx_pipe", 1, "block out of order after a restart"),
     ("link_rx_pipe", 2, "block out of order after a restart"),
+    ("link_rx_pipe", 3, "frame pattern error on a well-formed line"),
+    ("link_rx_pipe", 4, "frame pattern error on a well-formed line"),
 ]
 
 
@@ -77,7 +79,7 @@ def run_one(model, variant, expect, build, limit, threads):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--build", default=str(HERE.parent / "build" / "formal"))
-    parser.add_argument("--limit", type=int, default=300)
+    parser.add_argument("--limit", type=int, default=1200)
     parser.add_argument("--threads", type=int, default=2)
     parser.add_argument("--jobs", type=int, default=6)
     args = parser.parse_args()

@@ -4,8 +4,11 @@
 // only when its CRC word matches, the link side is open, the block belongs
 // to the epoch of the last restart and its sequence number is the next one
 // expected. A restart from the core side aborts any block in progress and
-// closes the link side until the core opens it again. A fault closes it too,
-// and each kind of fault flips its own toggle towards the core.
+// closes the link side until the core opens it again, and the rest of the
+// aborted block is skipped up to the next word that is not payload. A training
+// word ends a block without a check, because the far end sends that block
+// again after training. A fault closes the link side too, and each kind of
+// fault flips its own toggle towards the core.
 module ingress_deframe
   import crc_pkg::*;
 (
@@ -16,6 +19,7 @@ module ingress_deframe
   input  logic [63:0] data_in,
   input  logic [3:0]  frame_in,
   output logic        frame_error,
+  output logic        train_word,
 
   input  logic        token_sync,
   input  logic [3:0]  epoch_sync,
@@ -48,6 +52,7 @@ module ingress_deframe
   logic        aligned;
   logic [63:0] data;
   logic        is_header, is_payload, is_idle, is_train, upper_zero;
+  logic        legal_in_block, legal_between, legal_skipping;
   logic [31:0] data_part;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -60,6 +65,10 @@ module ingress_deframe
       is_train   <= 1'b0;
       upper_zero <= 1'b0;
       data_part  <= '0;
+
+      legal_in_block <= 1'b0;
+      legal_between  <= 1'b0;
+      legal_skipping <= 1'b0;
     end else begin
       aligned    <= aligned_in;
       data       <= data_in;
@@ -69,11 +78,15 @@ module ingress_deframe
       is_train   <= frame_in == PAT_TRAIN;
       upper_zero <= data_in[63:32] == '0;
       data_part  <= crc32_data_part(data_in);
+
+      legal_in_block <= frame_in inside {PAT_PAYLOAD, PAT_TRAIN};
+      legal_between  <= frame_in inside {PAT_HEADER, PAT_IDLE, PAT_TRAIN};
+      legal_skipping <= frame_in inside {PAT_HEADER, PAT_PAYLOAD, PAT_IDLE, PAT_TRAIN};
     end
   end
 
   // block state and header fields
-  logic         in_block, room;
+  logic         in_block, skipping, room;
   logic [6:0]   count;
   logic [31:0]  crc, crc_next;
   logic [63:10] header;
@@ -94,7 +107,7 @@ module ingress_deframe
   logic crc_word, pattern_bad;
 
   assign crc_word    = in_block && count == 7'd64;
-  assign pattern_bad = aligned && (in_block ? !is_payload : !(is_header || is_idle || is_train));
+  assign pattern_bad = aligned && !(in_block ? legal_in_block : skipping ? legal_skipping : legal_between);
   assign frame_error = pattern_bad;
 
   // Restart and open from the core side. The epoch is taken two cycles after
@@ -103,11 +116,14 @@ module ingress_deframe
   // lag the token that cancels it by a cycle. Out of our own reset we take
   // no restart until the core has withdrawn its opening, because our reset
   // token can match the core's by chance while an old opening still stands.
-  logic       need_learn, restart, open_now;
+  logic       need_learn, restart, open_now, abort;
   logic [1:0] learn_wait;
 
   assign restart  = (need_learn ? !open_sync : token_sync != token_ack) && learn_wait == 2'd2;
   assign open_now = open_sync && !open && !need_learn && token_sync == token_ack && learn_wait == 2'd0;
+
+  // a restart that leaves payload words of a block still to come
+  assign abort = restart && aligned && (in_block ? is_payload && !crc_word : is_header);
 
   // The commit decision is taken in the cycle after the CRC word, from
   // what the CRC word cycle registered, because a new header may already
@@ -133,6 +149,8 @@ module ingress_deframe
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       in_block        <= 1'b0;
+      skipping        <= 1'b0;
+      train_word      <= 1'b0;
       room            <= 1'b0;
       ran             <= 1'b0;
       count           <= '0;
@@ -181,6 +199,8 @@ module ingress_deframe
         count    <= '0;
         header   <= data[63:10];
         crc      <= crc_next;
+      end else if (in_block && is_train) begin
+        in_block <= 1'b0;
       end else if (in_block && !crc_word) begin
         count <= count + 1'b1;
         crc   <= crc_next;
@@ -188,7 +208,15 @@ module ingress_deframe
         in_block <= 1'b0;
       end
 
-      checked       <= crc_word && aligned && !pattern_bad;
+      // rest of an aborted block
+      if (!aligned || !is_payload) skipping <= 1'b0;
+      if (abort)                   skipping <= 1'b1;
+
+      train_word <= aligned && is_train;
+
+      // A restart in the CRC word cycle aborts the block as at any other
+      // word, so the block is neither committed nor counted as a CRC error.
+      checked       <= crc_word && aligned && is_payload && !restart;
       crc_ok        <= data[31:0] == ~crc && upper_zero && header[63:56] == 8'hB5;
       eligible      <= open && !blocked && !restart && hdr_epoch == epoch;
       room_at_check <= room;

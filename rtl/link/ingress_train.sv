@@ -4,16 +4,23 @@
 // through the 128 taps, with an eye check of CHECK_WORDS words at each tap.
 // Each lane then steps alone to its own centre, the centres are checked once
 // more, and each lane's word select is set from its marker against the frame
-// pair's. Any failure waits a little and scans again.
+// pair's. Any failure waits a little and scans again. A frame pattern error
+// retrains at once, while a host retrain first asks the far end for training
+// and scans at the first training word, or after TRAIN_WAIT cycles without one.
 module ingress_train #(
   parameter int LANES = 17,
   parameter int CHECK_WORDS = 16,
   parameter int SETTLE = 8,
-  parameter int PAUSE = 256
+  parameter int PAUSE = 256,
+  // Four credit message periods of 120 cycles, twice the time that a request
+  // takes to reach the far end.
+  parameter int TRAIN_WAIT = 480
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
   input  logic                  retrain,
+  input  logic                  retrain_host,
+  input  logic                  train_word,
 
   input  logic [LANES-1:0]      lane_good,
   input  logic [LANES-1:0][1:0] lane_slip,
@@ -29,6 +36,7 @@ module ingress_train #(
   output logic                  scan_done,
   output logic [LANES-1:0][3:0] select,
   output logic                  aligned,
+  output logic                  train_request,
   output logic                  failed
 );
 
@@ -86,6 +94,21 @@ module ingress_train #(
   assign check_sample = state == S_CHECK && count != 0;
   assign check_done   = state == S_CHECK && count == 9'(CHECK_WORDS - 1);
   assign aligned      = state == S_ALIGNED;
+
+  // Host retrain. The request is held until the scan starts, long after
+  // aligned has fallen, so the core never sees it drop while aligned is high.
+  logic wait_over;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      train_request <= 1'b0;
+      wait_over     <= 1'b0;
+    end else begin
+      if (state == S_ALIGNED && retrain_host) train_request <= 1'b1;
+      else if (state == S_LOAD)               train_request <= 1'b0;
+      wait_over <= train_request && (train_word || count == 9'(TRAIN_WAIT));
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -166,9 +189,13 @@ module ingress_train #(
             delay_step <= !count[0];
           end
 
+        // the count times the wait for training words
         S_ALIGNED: begin
-          count <= '0;
-          if (retrain) state <= S_PAUSE;
+          if (!train_request) count <= '0;
+          if (retrain || wait_over) begin
+            state <= S_PAUSE;
+            count <= '0;
+          end
         end
 
         S_PAUSE:

@@ -99,8 +99,8 @@ module link_rx #(
   end
 
   // training
-  logic aligned, aligned_words, aligned_settle, frame_error, retrain, train_failed;
-  logic retrain_req_rx, retrain_ack_rx, train_toggle;
+  logic aligned, aligned_words, aligned_settle, frame_error, retrain_host, train_failed;
+  logic retrain_req_rx, retrain_ack_rx, train_toggle, train_word, train_request;
 
   sync_bits u_retrain_req (.clk(link_rx_clk), .rst_n(rx_rst_n), .d(ctl_retrain_req), .q(retrain_req_rx));
 
@@ -108,13 +108,15 @@ module link_rx #(
     if (!rx_rst_n) retrain_ack_rx <= 1'b0;
     else           retrain_ack_rx <= retrain_req_rx;
 
-  assign retrain = frame_error || (retrain_req_rx && !retrain_ack_rx);
+  assign retrain_host = retrain_req_rx && !retrain_ack_rx;
 
+  // A host retrain waits for the far end's training pattern, because the
+  // blocks it sends before the request reaches it would be lost otherwise.
   ingress_train #(.LANES(LANES)) u_train (
-    .clk(link_rx_clk), .rst_n(rx_rst_n), .retrain,
+    .clk(link_rx_clk), .rst_n(rx_rst_n), .retrain(frame_error), .retrain_host, .train_word,
     .lane_good, .lane_slip, .lane_edge_found,
     .delay_load, .delay_step, .to_target, .check_clear, .check_sample, .check_done,
-    .scanning, .scan_done, .select, .aligned, .failed(train_failed)
+    .scanning, .scan_done, .select, .aligned, .train_request, .failed(train_failed)
   );
 
   // the lane words follow a new select two cycles later
@@ -149,6 +151,7 @@ module link_rx #(
   ingress_deframe u_deframe (
     .clk(link_rx_clk), .rst_n(rx_rst_n),
     .aligned_in(aligned_words), .data_in(lane_word[LANES-2:0]), .frame_in(lane_word[LANES-1]), .frame_error,
+    .train_word,
     .token_sync(token_rx), .epoch_sync(epoch_rx), .open_sync(open_rx), .token_ack, .open(open_ack),
     .running,
     .wr_space, .wr_run, .wr_word_en, .wr_word_addr, .wr_word_data, .wr_commit, .wr_desc,
@@ -169,13 +172,13 @@ module link_rx #(
   );
 
   // link to core: status levels
-  logic aligned_core, running_core, ack_core, open_ack_core, retrain_ack_core;
+  logic aligned_core, running_core, ack_core, open_ack_core, retrain_ack_core, train_request_core;
   logic activity_core;
 
-  sync_bits #(.WIDTH(5)) u_status_core (
+  sync_bits #(.WIDTH(6)) u_status_core (
     .clk(core_clk), .rst_n(core_rst_n),
-    .d({aligned, running, token_ack, open_ack, retrain_ack_rx}),
-    .q({aligned_core, running_core, ack_core, open_ack_core, retrain_ack_core})
+    .d({train_request, aligned, running, token_ack, open_ack, retrain_ack_rx}),
+    .q({train_request_core, aligned_core, running_core, ack_core, open_ack_core, retrain_ack_core})
   );
 
   sync_bits u_activity_core (.clk(core_clk), .rst_n(por_rst_n), .d(activity_count[2]), .q(activity_core));
@@ -212,14 +215,17 @@ module link_rx #(
 
   // epoch and credit, a resync request from the far end counts as a fault
   logic [3:0] announced;
-  logic       pending, freed, fault, link_ready;
+  logic       pending, freed, fault, link_ready, trained;
 
   assign fault      = |toggled[4:0] || (running_last && !running_core);
   assign link_ready = running_core && aligned_core && !rd_avail;
 
+  // the credit messages ask for training during a host retrain's wait too
+  assign trained = aligned_core && !train_request_core;
+
   credit_sender u_credit (
     .clk(core_clk), .rst_n(core_rst_n), .por_rst_n,
-    .fault, .link_ready, .aligned(aligned_core), .token_ack(ack_core), .open_ack(open_ack_core), .freed,
+    .fault, .link_ready, .aligned(trained), .token_ack(ack_core), .open_ack(open_ack_core), .freed,
     .token, .epoch, .open, .announced, .pending, .credit(lvds_in_credit)
   );
 
