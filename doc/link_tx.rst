@@ -227,9 +227,13 @@ decisions taken in the RTL.
 - A message of another epoch that does not request training is taken in
   resync only if it is younger than 360 cycles, and the new epoch starts with
   the age of that message.
-- Credit, freshness and the epoch compare act one cycle after the message
-  that changed them, which is the same as the message arriving a cycle
-  later. A block in flight when the far end changes its epoch arrives stale
+- Credit, freshness and the epoch compare are registered, so in the cycle
+  after a message they would still describe the message before it. They are
+  held low in that cycle, so no block starts, no new epoch is taken and no
+  resync request goes out in it, which is the same as the message arriving a
+  cycle later. In the cycle after an epoch is taken, the expiry and new-epoch
+  flags are low too, because they were computed against the old epoch. A
+  block in flight when the far end changes its epoch arrives stale
   there, so if it was the last block of its slot, only the far end knows that
   the slot is incomplete.
 - While the last message requests training, every word is a training word,
@@ -353,9 +357,6 @@ which side is wrong. The netlist simulation was not run here.
 Known issues
 ------------
 
-- The lock-loss step of the development testbench loses three slots with
-  seeds 2 and 4, one more than its limit, with the RTL before and after the
-  credit framing change.
 - The interface budget rests on assumed far-end figures.
 - The status counters ``tx_slots_cut`` and ``tx_credit_errors`` are 8 bits
   wide at the port, because ``proto_top`` packs them into status words.

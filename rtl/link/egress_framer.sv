@@ -107,14 +107,15 @@ module egress_framer #(
   end
 
   // Only a message that names our epoch keeps it alive. A newly taken epoch
-  // starts from the age of the message that named it.
+  // starts from the age of the message that named it, and the take comes
+  // first, so a message of the old epoch in that cycle cannot refresh it.
   logic             taken;
   logic [AGE_W-1:0] epoch_age;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)                                      epoch_age <= AGE_STALE;
-    else if (message_valid && message_epoch == epoch) epoch_age <= '0;
     else if (taken)                                  epoch_age <= age;
+    else if (message_valid && message_epoch == epoch) epoch_age <= '0;
     else if (epoch_age != AGE_STALE)                 epoch_age <= epoch_age + 1'b1;
   end
 
@@ -141,11 +142,14 @@ module egress_framer #(
   assign outstanding = block_count[5:0] - latest_freed;
 
   // Credit, freshness and the epoch compare are registered to keep them off
-  // the word path, so each acts a cycle after the message that changed it.
-  // That is the same as the message arriving a cycle later. A block never
-  // starts in the cycle after the count moves (the CRC word), so has_credit
-  // is never older than the count it compares, and new_epoch is cleared in
-  // the cycle an epoch is taken.
+  // the word path. In the cycle after a message they would still describe
+  // the message before it, next to that message's own bits, so they are held
+  // low for that cycle and nothing that reads them is decided in it. That is
+  // the same as every message arriving a cycle later. expired and new_epoch
+  // are also low in the cycle after an epoch is taken, because they were
+  // computed against the old epoch. A block never starts in the cycle after
+  // the count moves (the CRC word), so has_credit is never older than the
+  // count it compares.
   logic message_seen;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -156,13 +160,14 @@ module egress_framer #(
       new_epoch    <= 1'b0;
       message_seen <= 1'b0;
     end else begin
-      has_credit   <= latest_epoch == epoch && outstanding < 6'(CAPACITY);
+      has_credit   <= latest_epoch == epoch && outstanding < 6'(CAPACITY) && !message_valid;
       stale        <= age == AGE_STALE;
-      expired      <= epoch_age == AGE_STALE;
-      new_epoch    <= have_message && latest_epoch != epoch && !latest_train && !taken;
+      expired      <= epoch_age == AGE_STALE && !taken && !message_valid;
+      new_epoch    <= have_message && latest_epoch != epoch && !latest_train && !taken && !message_valid;
       message_seen <= message_valid;
     end
   end
+
   // Pops are registered on their way to the store, and the head descriptor
   // and fill flag on their way back, so they are stale for two cycles after
   // a pop is decided. Nothing is decided in those cycles (settled low).
@@ -345,9 +350,9 @@ module egress_framer #(
           tx_word <= TRAINING_WORD;
         end else begin
           // The request is held back once the far end asks for training or
-          // names a new epoch, and in the cycle after any message, because
-          // the far end has then taken the request, and one more seen after
-          // that would cost it a second epoch.
+          // names a new epoch, because the far end has then taken it, and
+          // one more seen after that would cost it a second epoch. new_epoch
+          // is low in the cycle after a message, so that cycle is left out.
           kind    <= IDLE;
           tx_word <= {IDLE_TAG, 23'd0, mode == RESYNC && !latest_train && !new_epoch && !message_seen};
         end
