@@ -174,11 +174,12 @@ which is reset only with the board.
      - Effect
    * - ``core_clk``
      - ``chest_core`` restarts and its slot in progress is lost. The input
-       link counts this as a fault: the slot is dropped and a new epoch is
-       announced after the reset. The output packer restarts at the start of
-       its current block, complete blocks in the store are still sent, and
-       the framer reports the lost slot if part of it was already in the
-       store. Registers keep their values.
+       link treats this as a fault, so the slot is dropped and a new epoch
+       is announced after the reset, and ``0013`` does not count it. The
+       output packer restarts at the start of its current block, complete
+       blocks in the store are still sent, and the framer reports the lost
+       slot if part of it was already in the store. Registers keep their
+       values.
    * - ``link_rx_clk``
      - the input link's deserializer, alignment and block check restart, and
        its block store empties. The slot in progress is dropped with the drop
@@ -192,11 +193,15 @@ which is reset only with the board.
        its first block.
    * - ``rgmii_rx_clk``
      - a frame in mid-reception is lost and the command frame store empties.
-       The host sends the command again.
+       A frame that is being run, such as the one that asked for the reset,
+       stops before its next command word and gets no response. The words
+       it has done stay done. The host sends the command again.
    * - ``sdram_clk``
      - SDRAM commands in progress end ``not_ready``, unsent responses are
        dropped, a capture is aborted with its lost flag, and the SDRAM
-       power-up sequence runs again.
+       power-up sequence runs again. A frame that is being run, such as the
+       one that asked for the reset, runs to its end but gets no response. A
+       frame that starts during the reset waits for a response slot.
 
 A loss of PLL lock resets every domain, the output link's block store too.
 
@@ -345,7 +350,8 @@ the clocks of a crossing have no fixed phase relation.
      - 2 destination cycles
    * - ``link_rx_clk``
      - ``core_clk``
-     - aligned, up and the other status levels
+     - aligned, up, the training request of a host retrain and the other
+       status levels
      - ``u_link_rx.u_status_core.*``
      - sync
      - 1 destination cycle

@@ -105,17 +105,30 @@ these:
 
 * A reset of ``rgmii_rx_clk`` in mid-frame loses that frame. ``mac_rx`` then
   waits for a gap before it looks for a preamble, so the tail of the frame is
-  never taken for a new one.
+  never taken for a new one. The reset also moves the command store's read
+  index back to slot 0 under ``host_cmd``, which therefore watches the
+  store's ``rd_run`` and abandons the frame it is running when that falls.
+  It stops before its next command word, sends no response and pops nothing,
+  because the restarted store may already hold a frame that came after the
+  reset.
 * A reset of ``sdram_clk`` ends any SDRAM command in progress with status
   ``not_ready`` (``host_cmd`` waits 1,023 cycles), drops the response frames
   that were not yet sent, aborts a capture (the trace goes back to idle with
   its lost flag) and restarts the SDRAM power-up sequence. Commands that
-  arrive before the SDRAM is ready again are answered ``not_ready``.
+  arrive before the SDRAM is ready again are answered ``not_ready``. The
+  response store's write index goes back to slot 0 as well, so once
+  ``host_cmd`` has taken its response slot it watches the store's ``wr_run``.
+  If that falls, the frame still runs to its end and is popped, but its
+  response is not pushed, because part of it went to the old slot and the
+  rest under the header of an older response. It counts as a dropped
+  response. A frame that reaches the second pass during the reset waits for
+  a free slot as usual.
 * The host logic on ``core_clk`` is reset only with the board. The soft reset
   bits of the control register hold the chosen domain in reset for 16
   ``core_clk`` cycles. The response path runs on ``sdram_clk``, so a frame
-  that resets the SDRAM domain normally loses its own response, together
-  with any response not yet sent. The host reads the status register
+  that resets the SDRAM domain loses its own response, together with any
+  response not yet sent. A frame that resets the RGMII receive domain is
+  abandoned after that write. The host reads the status register
   afterwards to see the domain back.
 
 RGMII pin timing
@@ -274,8 +287,9 @@ edge and ``sdram_clk`` fell to 84 to 97 MHz. We therefore put one fabric flop
 per pin (``pin_cmd``, ``pin_addr``, ``pin_dq`` and the rest) between the
 command registers and the I/O cells. Only these flops have to reach along the
 edge, and every pin moves by the same cycle, so the command spacing that the
-SDRAM model checks is unchanged. The DQ output enable comes from a fabric
-flop one cycle behind the pin stage, in step with the cells. The clock leaves through an ODDRX1F
+SDRAM model checks is unchanged. The DQ output enable comes from one fabric
+flop and rises a cycle before the cells present the first word of a write,
+so that its slow route to the 32 pins never delays a word. The clock leaves through an ODDRX1F
 with D0 = 0 and D1 = 1, so the SDRAM sees its rising edge 4 ns after our
 launching edge and samples commands, addresses and write data in the middle
 of their 8 ns window. Read data is captured by an IDDRX1F on the rising edge

@@ -100,8 +100,9 @@ each word that says what the word is.
 Every pattern changes level within the word and no rotation of one pattern
 equals another, so a stuck frame pair or a shifted word boundary shows as a
 frame pattern error at the next header at the latest. A block is a header
-word, 64 payload words (128 samples, the earlier sample in bits 31:0) and a
-CRC word, so a slot is 768 blocks.
+word, 64 payload words (128 samples, the earlier sample in bits 31:0, each
+sample with I in bits 15:0 and Q in bits 31:16) and a CRC word, so a slot is
+768 blocks.
 
 .. list-table:: Input block header word
    :header-rows: 1
@@ -164,8 +165,9 @@ The sender keeps block ``n`` of an epoch back until
 link and 16 blocks on the output link. The capacity is below half the count
 range, so the difference never wraps. A block counts as freed once its last
 word has left the receiver's block FIFO. The training request is set while the
-receiver is not aligned and also from a fault until the new epoch is
-announced, and the sender then sends only the training pattern. The rules of
+receiver is not aligned, from a fault until the new epoch is announced, and
+on the input link from a host retrain until training starts. The sender then
+sends only the training pattern. The rules of
 both ends for epochs, faults and resync are in the link protocol note.
 
 Output link
@@ -439,7 +441,7 @@ written value. Counters and status fields change on their own between reads.
      - status
      - read
      - 0 estimator busy. 16 to 20 the domain of soft reset bit 8 to 12 is
-       in reset. 21 SDRAM ready. 22 input link retrain in progress.
+       in reset. 21 SDRAM ready. 22 input link retrain requested.
    * - ``0003``
      - ``thr_factor``
      - read, write
@@ -497,7 +499,7 @@ written value. Counters and status fields change on their own between reads.
    * - ``0022``
      - trace status
      - read
-     - 2:0 state. 3 lost. 14:8 slots written, 0 to 64. 21:16 stop position.
+     - 2:0 state. 3 lost. 14:8 slots written whole, 0 to 64. 21:16 stop position.
        29:24 first lost ring slot, 0 while 3 is clear.
    * - ``0023``
      - trace trigger
@@ -524,16 +526,23 @@ written value. Counters and status fields change on their own between reads.
      - entry ``(a - 2000) / 2``: I in 16:0 at even addresses, Q in 16:0 at odd
        addresses. The odd write stores the entry with the last I written.
 
-Error counters are 32 bits, wrap, and are cleared only by the board reset.
+Error counters are 32 bits, wrap, and are cleared only by the board reset or
+a loss of PLL lock.
 A response is dropped, and counted, when no response slot frees within
-65,535 ``core_clk`` cycles, and then the command frame has not run.
+65,535 ``core_clk`` cycles, and then the command frame has not run. It is
+also dropped and counted when a reset of the SDRAM domain empties the
+response store after the frame has taken its response slot, and then every
+command of the frame has run.
 
 The soft reset bits hold their domain in reset for 16 ``core_clk`` cycles.
 The estimator's reset leaves the registers as they are. A reset of the SDRAM
 domain empties the response store, so the frame that asks for it gets no
-response unless its later commands outlast the reset. A write of the table
-windows is refused with status ``01`` while ``run`` is set or the estimator
-is busy, and nothing reaches the table.
+response. Its later commands still run. A reset of the RGMII receive domain
+empties the command store, so the frame that asks for it is abandoned after
+that write. Its later commands do not run, and it gets no response and no
+count at ``0035``. A write of the table windows is refused with status
+``01`` while ``run`` is set or the estimator is busy, and nothing reaches the
+table.
 
 ``chest_core`` checks its own busy flag again when the write arrives, one
 cycle after the register file did. A write refused there has already been
@@ -543,9 +552,9 @@ zero, and the host can read it after loading the tables to make sure.
 The input link counters at ``0011`` to ``0014`` are 16 bits and stop at
 their maximum, and the 8-bit fields of ``0010`` are the low bits of the same
 kind of counter. The output link counters at ``0019`` and ``001B`` are 32
-bits and wrap. All of them are cleared only by the board reset. The pair
-registers at ``0040`` to ``0050`` hold the settings that training found and
-are valid while bit 0 of ``0010`` (aligned) is set.
+bits and wrap. All of them are cleared only by the board reset or a loss of
+PLL lock. The pair registers at ``0040`` to ``0050`` hold the settings that
+training found and are valid while bit 0 of ``0010`` (aligned) is set.
 
 The tap window decides which taps count towards the delay-spread figures,
 and with the data mode set also which taps go on to the filters. Tap ``x``
@@ -565,7 +574,11 @@ until the acknowledge has fallen again, and a bit 17 written while it is set
 is ignored. While the input link clock is missing the request waits, and the
 retrain runs once the clock is back. For example, writing ``00020001``
 retrains the link and keeps ``run`` set, and bit 22 reads 1 until the
-handshake is over.
+handshake is over. The link then asks the far end for training and keeps
+taking blocks until the first training word, or for at most 3.84 µs, so
+bit 0 of ``0010`` (aligned) may still read 1 after bit 22 has fallen. Bit 0
+falls when training starts and shows the link aligned again when it rises,
+about 37 µs later.
 
 Trace capture
 ~~~~~~~~~~~~~

@@ -5,7 +5,9 @@
 // whole frame on any fault. The second pass runs the commands one word at a
 // time, with one request in flight, on the register bus or the SDRAM access
 // FIFOs. It builds the response in a slot of the transmit frame store that
-// is reserved before the first command runs.
+// is reserved before the first command runs. A restart of the command store
+// abandons the frame, and a restart of the response store while the response
+// is built drops that response.
 module host_cmd
   import host_pkg::*;
 #(
@@ -17,6 +19,7 @@ module host_cmd
   input  logic                   rst_n,
 
   // receive frame store
+  input  logic                   rx_run,
   input  logic                   rx_avail,
   output logic                   rx_pop,
   output logic                   rx_re,
@@ -24,6 +27,7 @@ module host_cmd
   input  logic [31:0]            rx_data,
 
   // transmit frame store
+  input  logic                   tx_run,
   input  logic                   tx_ready,
   output logic                   tx_push,
   output logic                   tx_we,
@@ -98,6 +102,7 @@ module host_cmd
   logic [3:0]  tag;
   logic [15:0] timer;
   logic [3:0]  finish_step;
+  logic        rx_restarted, tx_restarted;
 
   logic        is_write, is_sdram, valid_opcode;
   logic [16:0] command_words, response_need;
@@ -115,8 +120,8 @@ module host_cmd
   assign word_address  = address + {16'd0, words_done};
   assign payload_limit = 9'((frame_len - 11'd14) >> 2);
 
-  assign rx_pop  = state == DROP;
-  assign tx_push = state == PUSH;
+  assign rx_pop  = state == DROP && !rx_restarted;
+  assign tx_push = state == PUSH && !rx_restarted && !tx_restarted;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -153,6 +158,8 @@ module host_cmd
       tag             <= '0;
       timer           <= '0;
       finish_step     <= '0;
+      rx_restarted    <= 1'b0;
+      tx_restarted    <= 1'b0;
       length_error    <= 1'b0;
       opcode_error    <= 1'b0;
       write_refused   <= 1'b0;
@@ -169,6 +176,13 @@ module host_cmd
       frame_done      <= 1'b0;
       frame_dropped   <= 1'b0;
 
+      // A reset of either side of a frame store moves its slot index back to
+      // 0. We note it from the first edge at which a read or write could have
+      // used the wrong slot until the frame ends, or for the response store
+      // until a slot is taken.
+      rx_restarted <= !rx_run || (rx_restarted && state != IDLE);
+      tx_restarted <= !tx_run || (tx_restarted && !(state == GET_SLOT && tx_ready));
+
       case (state)
         IDLE: if (rx_avail) begin
           rx_re       <= 1'b1;
@@ -182,7 +196,7 @@ module host_cmd
         FETCH:      state <= FETCH_WAIT;
         FETCH_WAIT: begin
           fetched <= rx_data;
-          state   <= after_fetch;
+          state   <= rx_restarted ? IDLE : after_fetch;
         end
 
         // first pass: frame header and command list
@@ -253,7 +267,9 @@ module host_cmd
         // second pass, only once a response slot is ours
         GET_SLOT: begin
           timer <= timer + 1'b1;
-          if (tx_ready) begin
+          if (rx_restarted) begin
+            state <= IDLE;
+          end else if (tx_ready) begin
             tx_we         <= 1'b1;
             tx_addr       <= 9'd4;
             tx_data       <= {sequence_number, KIND_RESPONSE, command_count};
@@ -267,8 +283,11 @@ module host_cmd
           end
         end
 
+        // a frame whose command store restarted is abandoned between words
         CMD_FETCH: begin
-          if (command_index == command_count) begin
+          if (rx_restarted) begin
+            state <= IDLE;
+          end else if (command_index == command_count) begin
             finish_step <= '0;
             state       <= FINISH;
           end else begin
@@ -308,7 +327,9 @@ module host_cmd
         end
 
         WORD: begin
-          if (words_done == word_count) begin
+          if (rx_restarted) begin
+            state <= IDLE;
+          end else if (words_done == word_count) begin
             state <= CMD_END;
           end else if (is_write) begin
             rx_re       <= 1'b1;
@@ -444,9 +465,13 @@ module host_cmd
           endcase
         end
 
+        // An abandoned frame ends without a push or a pop. A frame whose
+        // response store restarted is popped without its response, which
+        // counts as dropped.
         PUSH: begin
-          frame_done <= 1'b1;
-          state      <= DROP;
+          frame_done    <= !rx_restarted;
+          frame_dropped <= !rx_restarted && tx_restarted;
+          state         <= rx_restarted ? IDLE : DROP;
         end
 
         DROP:    state <= IDLE;

@@ -83,7 +83,7 @@ module host_top
   logic [SLOT_WORD_W-1:0] rx_store_addr, rx_read_addr;
   logic [31:0]            rx_store_data, rx_read_data;
   logic [2:0]             rx_error_toggle, rx_error_seen, rx_error_last;
-  logic                   rx_avail, rx_pop, rx_re;
+  logic                   rx_run, rx_avail, rx_pop, rx_re;
 
   rgmii_rx u_rgmii_rx (
     .clk(rgmii_rx_clk), .rgmii_rxd, .rgmii_rx_ctl,
@@ -106,7 +106,7 @@ module host_top
     .wr_clk(rgmii_rx_clk), .wr_rst_n(rgmii_rx_rst_n), .wr_push(rx_slot_push),
     .wr_ready(rx_slot_ready), .wr_index(rx_write_slot), .wr_run(),
     .rd_clk(core_clk), .rd_rst_n(core_rst_n), .rd_pop(rx_pop),
-    .rd_avail(rx_avail), .rd_index(rx_read_slot), .rd_run()
+    .rd_avail(rx_avail), .rd_index(rx_read_slot), .rd_run(rx_run)
   );
   /* verilator lint_on PINCONNECTEMPTY */
 
@@ -128,7 +128,7 @@ module host_top
     else             rx_error_last <= rx_error_seen;
 
   // command interpreter and registers on core_clk
-  logic                   tx_ready, tx_push, tx_we;
+  logic                   tx_run, tx_ready, tx_push, tx_we;
   logic [SLOT_ADDR_W-1:0] tx_write_slot, tx_read_slot;
   logic [SLOT_WORD_W-1:0] tx_addr, tx_read_addr;
   logic [31:0]            tx_data, tx_read_data;
@@ -155,8 +155,8 @@ module host_top
 
   host_cmd #(.MAC_ADDRESS(MAC_ADDRESS)) u_cmd (
     .clk(core_clk), .rst_n(core_rst_n),
-    .rx_avail, .rx_pop, .rx_re, .rx_addr(rx_read_addr), .rx_data(rx_read_data),
-    .tx_ready, .tx_push, .tx_we, .tx_addr, .tx_data,
+    .rx_run, .rx_avail, .rx_pop, .rx_re, .rx_addr(rx_read_addr), .rx_data(rx_read_data),
+    .tx_run, .tx_ready, .tx_push, .tx_we, .tx_addr, .tx_data,
     .bus_valid, .bus_write, .bus_addr, .bus_wdata, .bus_ack, .bus_rdata, .bus_status,
     .sdram_req_valid(req_valid), .sdram_req_ready(req_ready), .sdram_req_data(req_data),
     .sdram_rsp_valid(rsp_valid), .sdram_rsp_ready(rsp_ready), .sdram_rsp_data(rsp_data),
@@ -215,7 +215,7 @@ module host_top
   /* verilator lint_off PINCONNECTEMPTY */
   async_fifo_ctrl #(.ADDR_W(SLOT_ADDR_W)) u_tx_slots (
     .wr_clk(core_clk), .wr_rst_n(core_rst_n), .wr_push(tx_push),
-    .wr_ready(tx_ready), .wr_index(tx_write_slot), .wr_run(),
+    .wr_ready(tx_ready), .wr_index(tx_write_slot), .wr_run(tx_run),
     .rd_clk(sdram_clk), .rd_rst_n(mac_rst_n), .rd_pop(tx_pop),
     .rd_avail(tx_avail), .rd_index(tx_read_slot), .rd_run()
   );
