@@ -138,6 +138,7 @@ release: clean-tree
 	wait $$seeds; tail -12 $(TB)/release-pnr-seeds.log; \
 	test "$$(cat $(TB)/release-pnr-seeds.rc 2>/dev/null)" = 0 || failed="$$failed pnr-seeds"; \
 	$(MAKE) --no-print-directory crossings-seeds || failed="$$failed crossings-seeds"; \
+	$(MAKE) --no-print-directory -k dq-enable-seeds dq-enable-planted || failed="$$failed dq-enable"; \
 	if [ -f $(FLOW)/pnr-$(SEED)/last/ok ]; then $(MAKE) --no-print-directory bit || failed="$$failed bit"; \
 	else echo "bit: not packed, seed $(SEED) did not finish place and route"; failed="$$failed bit"; fi; \
 	echo "release: waiting for top-full, log $(TB)/release-top-full.log"; wait; \

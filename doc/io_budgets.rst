@@ -22,7 +22,9 @@ paths through the I/O cells, so these sums are the only check of them.
 The budgets hold for releases 1.1 and 2.0 alike. Release 2 changes no pin,
 I/O cell, LPF setting or interface clock (``constraints/`` and the link,
 SDRAM and RGMII RTL are those of release 1.1), and its output link carries
-387 blocks a slot instead of 386 at the same line rate.
+387 blocks a slot instead of 386 at the same line rate. Release 2.2 raises
+the SDRAM DQ output enable a cycle before the write data, as the SDRAM
+budget describes.
 
 Input link
 ----------
@@ -112,6 +114,14 @@ late, with taps at the nominal step.
      - 0 bits
      - 2,210
      - 330
+   * - just below 210
+     - 2,210
+     - 1,210 (48)
+     - 1,210
+     - 210 (8)
+     - 0 bits
+     - 2,420
+     - 120
    * - 250
      - 250
      - 1,250 (50)
@@ -144,6 +154,14 @@ late, with taps at the nominal step.
      - 1 bit
      - 2,210
      - 330
+   * - just below 1,210
+     - 1,210
+     - 210 (8)
+     - 2,210
+     - 1,210 (48)
+     - 1 bit
+     - 2,420
+     - 120
    * - 1,250
      - 1,250
      - 250 (10)
@@ -169,16 +187,30 @@ late, with taps at the nominal step.
      - 1,960
      - 580
 
-The scan never needs more than 2,210 ps, so at least 330 ps of the range is
-left at every phase, and two pairs never differ by more than one bit, which
-the modulo-4 word marker covers. Pairs with skew between 0 and 1 ns fall
-between the two columns. The phases at 0 and 1,000 ps are the tight ones.
-There the data edge of an unskewed pair sits on the sampling edge, its
-centre lands at tap 0 or a whole bit up, and a pair skewed by a few ps lands
-at the other end of the range and a bit later in the word. Drift after
-training can then not be followed below tap 0. The phase sweep of the
-top-level testbench (run 08) trains and runs bit-exact at every phase of the
-table, with and without 1 ns of pair skew.
+The worst phases lie just below 210 and 1,210 ps, where one pair's edge is
+cut at tap 0 by a few ps. Its scan then runs to the end of the next edge,
+one bit plus a whole window above tap 0 (2,000 + 420 = 2,420 ps), which
+leaves 120 ps of the range at 20 ps steps. Two pairs never differ by more
+than one bit, which the modulo-4 word marker covers. Pairs with skew between
+0 and 1 ns fall between the two columns. At 0 and 1,000 ps the data edge of
+an unskewed pair sits on the sampling edge, its centre lands at tap 0 or a
+whole bit up, and a pair skewed by a few ps lands at the other end of the
+range and a bit later in the word. Drift after training can then not be
+followed below tap 0. The phase sweep of the
+top-level testbench (run 08) trains and runs bit-exact at the eight phases
+in 250 ps steps, with and without 1 ns of pair skew.
+
+The 420 ps window is that of the cell alone. Jitter that the 16-word eye
+check sees widens every edge by its peak-to-peak value, so at the worst
+phases the scan has to reach 2,420 ps plus that jitter. At 20 ps steps the
+range absorbs only 120 ps of it, less than the 400 ps of data jitter and the
+500 ps of data and clock jitter in the budget above, so the range does not
+cover the budget's own jitter at the smallest assumed step. At those phases
+a pair whose check sees more than 120 ps finds no complete edge within the
+128 taps, and training fails and repeats until a scan finds one. The
+nominal 25 ps step leaves 3,175 − 2,420 = 755 ps, and every step of 23 ps or
+more (127 × 23 = 2,921 ps) covers the whole 500 ps. The phase sweeps drive
+the pairs without jitter, so they do not show this.
 
 When the training scan sees only one edge of the eye, which happens at about
 60 % of the phases, it takes half a bit as 40 taps. At an actual DELAYF step
@@ -326,17 +358,20 @@ SDRAM
        ``sdram_clk`` with both inputs equal, fed by one fabric flip-flop per
        pin
    * - ``sdram_dq[31:0]`` out
-     - as the commands, output enable from a fabric flip-flop
+     - as the commands. The output enable comes from one fabric flip-flop
+       (``dq_enable``) through a LUT and PADDT of each pin, and rises a
+       cycle before the first word of a write.
    * - ``sdram_dq[31:0]`` in
      - IDDRX1F on the rising edge of ``sdram_clk`` (Q0), taken
        ``READ_LATENCY`` = 6 cycles after the READ enters the pin stage. The
        phase-shifted ``sdram_read_clk`` is not used.
 
 We assume a 256 Mb ×32 part at CAS latency 3 (see the host note) with an
-access time tAC of 5.4 ns, an output hold tOH of 2.5 ns and an input setup and
-hold of 1.5 and 0.8 ns (a). Let d be the time from our clock edge to the SDRAM
-clock pin: ODDRX1F 0.861 to 0.865 ns and LVCMOS33 output 1.903 to 2.433 ns
-(db), and 0.3 to 0.5 ns of trace (a), so d lies between 3.06 and 3.80 ns. The
+access time tAC of 5.4 ns, an output hold tOH of 2.5 ns, a turn-off time tHZ
+of 5.4 ns and an input setup and hold of 1.5 and 0.8 ns (a). Let d be the
+time from our clock edge to the SDRAM clock pin: ODDRX1F 0.861 to 0.865 ns
+and LVCMOS33 output 1.903 to 2.433 ns (db), and 0.3 to 0.5 ns of trace (a),
+so d lies between 3.06 and 3.80 ns. The
 clock insertion at the capture cell and at the clock output cell is taken as
 equal within 0.2 ns (a), because both are I/O cells of the top edge on the
 same global clock.
@@ -375,9 +410,52 @@ same global clock.
        less tIH
      - 4 − 0.4 − 0.8 = 2.8
      - a
+   * - Bound on the DQ output enable, from the edge a cycle before the first
+       write word to the last pad: 8 + 4 + d − tIS − 0.5 of trace − 0.2 of
+       insertion difference at d = 3.06
+     - 12.86
+     - db, a
+   * - Output enable margin: the bound less the worst pin of the routed
+       design, as ``make dq-enable-seeds`` prints it for each seed
+     - from the release run
+     - SDF, db
 
 The read setup margin is the smallest figure of the four budgets. It falls
 by one nanosecond for every nanosecond of extra clock trace, and it goes
 negative beyond 0.69 ns more than assumed. The PLL already provides
 ``sdram_read_clk`` (CLKOS3, 180° after ``sdram_clk``, in steps of 250 ps),
 which would move the capture if a board needs it.
+
+The DQ output enable has no I/O-cell register. One flip-flop drives the
+tristate control of all 32 pins through the routing along banks 0 and 1 and
+a LUT that nextpnr puts in front of each T input, and PADDT to PAD of the
+LVCMOS33 buffer alone takes 2.16 to 2.78 ns (db). A write word that waited
+for the enable would have to meet the same SDRAM edge as one from its
+ODDRX1F, so the enable would have to reach the pads within
+4 + 3.06 − 1.5 − 0.5 − 0.2 = 4.86 ns of its launching edge. We allow 0.2 ns
+for the clock insertion difference between the fabric flip-flop and the I/O
+cells (a), as between the capture and clock output cells, because the SDF
+gives every global clock load a wire of zero delay. That bound is out of
+reach, so the controller raises the enable in the cycle before the first
+word of a write and lowers it at the edge after the last word. Every word
+then leaves through its ODDRX1F with the buffer already enabled, and the
+enable gets a whole cycle more, 12.86 ns.
+
+nextpnr does not time paths to pads, so ``flow/dq_enable.py`` adds the
+figure up from the routed SDF of each seed: clock to out of the flip-flop,
+the wires and the LUT to each T input, and PADDT to PAD from the database
+for the pin's I/O type, all at the slow corner. The worst of the 32 pins is
+checked against the bound. The release runs it on every routed seed
+(``make dq-enable-seeds``), and ``make dq-enable-planted`` must see the
+committed seed miss the 4.86 ns bound of an enable that rose with the data.
+
+Raising the enable a cycle early does not meet read data on the bus. A
+WRITE is issued six cycles or more after a READ, so the enable rises at
+least 40 ns after the edge that launches the READ. The SDRAM has let go of
+the bus by 4 + d + 24 + tHZ + 0.5 of flight = 37.70 ns at d = 3.80, and our
+capture edge is at 32 ns. At the other end the enable falls at the edge that
+launches the next command, and read data of a READ issued right after the
+write cannot appear within 4 + 3.06 + 16 = 23.06 ns of that edge, well
+beyond the enable's bound. ``sdram_ctrl`` asserts in simulation that the enable is
+never on from the third to the sixth cycle after a READ leaves its command
+register.

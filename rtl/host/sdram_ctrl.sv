@@ -4,9 +4,10 @@
 // every cycle while its row is open, and one row stays open until another row
 // or a refresh needs the bank. The trace port has priority over the host port.
 // All pins leave through I/O-cell registers and the clock leaves inverted, so
-// the SDRAM samples in the middle of each command. Read data is taken from
-// the input register READ_LATENCY cycles after the READ is loaded into the
-// pin stage, one cycle after the command register.
+// the SDRAM samples in the middle of each command. The DQ output enable rises
+// a cycle before the first write word, so no word waits for it. Read data is
+// taken from the input register READ_LATENCY cycles after the READ is loaded
+// into the pin stage, one cycle after the command register.
 module sdram_ctrl
   import host_pkg::*;
 #(
@@ -96,7 +97,7 @@ module sdram_ctrl
   logic [1:0]       ba;
   logic [12:0]      addr;
   logic [31:0]      dq_out, dq_capture, dq_unused;
-  logic             dq_drive, dq_drive_late;
+  logic             dq_drive, dq_enable;
   logic             cke;
 
   logic [3:0]       pin_cmd;
@@ -229,8 +230,9 @@ module sdram_ctrl
       addr   <= 13'(req_addr[COL_W-1:0]);
       dq_out <= slot_data[head];
 
-      // A write waits one spare cycle after the read data has gone, because
-      // the SDRAM keeps driving for tOH and the board delays its data further.
+      // A write command follows a read command by six cycles or more. The
+      // read data has then left the bus (tHZ after the SDRAM's third edge)
+      // before the output enable turns on, a cycle ahead of the write data.
       write_ok <= since_read >= 4'(CAS_LATENCY + 1);
 
       // the precharge limits, one cycle ahead of the counters
@@ -425,11 +427,30 @@ module sdram_ctrl
 
   assign sdram_dqm = 4'b0000;
 
-  // the enable follows the output cells one cycle late like the data
+  // The enable comes from one fabric flop and has no I/O-cell register, so we
+  // turn it on in the cycle before the data cells present a write word and
+  // off with them. Its route to the 32 pins then has a whole cycle more than
+  // the data.
   always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) dq_drive_late <= 1'b0;
-    else        dq_drive_late <= pin_drive;
+    if (!rst_n) dq_enable <= 1'b0;
+    else        dq_enable <= dq_drive || pin_drive;
 
-  assign sdram_dq_oe = dq_drive_late;
+  assign sdram_dq_oe = dq_enable;
+
+`ifndef SYNTHESIS
+  // read commands of the last cycles
+  logic [5:0] read_history;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) read_history <= '0;
+    else        read_history <= {read_history[4:0], cmd == CMD_READ};
+
+  // Read data is on the bus in the fifth and sixth cycles after the READ
+  // leaves the command register. The cycle before them is kept free as well,
+  // because our enable takes most of a cycle to turn off.
+  dq_contention: assert property (@(posedge clk) disable iff (!rst_n)
+                                  !(sdram_dq_oe && |read_history[5:2]))
+    else $error("sdram_ctrl: DQ enable while read data can be on the bus");
+`endif
 
 endmodule
