@@ -26,6 +26,9 @@ module lvds_sink #(
   int trainings = 0;
   int sample_delay_ps = -1;
   bit verbose = 1;
+  bit aligned_restart = 0;
+  realtime silent_until = 0;
+  bit watch_epochs = 0;
 
   // received slots, 32-bit units in wire order
   logic [31:0] units[$];
@@ -42,6 +45,10 @@ module lvds_sink #(
   int lost_slots = 0;
   int blocks = 0;
   int resyncs = 0;
+  int slot_blocks = 0;
+  int watched_epochs = 0;
+  int late_resyncs = 0;
+  int late_old_blocks = 0;
   realtime last_fault_time = 0;
   string last_fault = "";
 
@@ -53,6 +60,16 @@ module lvds_sink #(
   int freed = 0;
   int buffered = 0;
   int expected_sequence = 0;
+  int training_messages = 0;
+  bit skip_payload = 0;
+
+  // The sender asks for resync until it has taken the message that names the
+  // new epoch, so a request is a fault only from 400 ns after that message.
+  localparam realtime SENDER_LATENCY = 400000;
+  bit epoch_named = 0;
+  bit epoch_watched = 0;
+  bit sender_left_epoch = 0;
+  realtime resync_fault_from = 0;
 
   // block in progress
   bit in_block = 0;
@@ -83,11 +100,17 @@ module lvds_sink #(
     end
     training_request = 1;
     training_count = 0;
+    training_messages = 0;
   endfunction
 
   function automatic void new_epoch(logic [3:0] value);
+    if (verbose) $display("%t link epoch %0d", $realtime, value);
     epoch = value;
     pending_epoch = value + 1;
+    epoch_named = 0;
+    epoch_watched = watch_epochs;
+    if (watch_epochs) watched_epochs++;
+    sender_left_epoch = 0;
     freed = 0;
     buffered = 0;
     expected_sequence = 0;
@@ -129,6 +152,7 @@ module lvds_sink #(
       slot_units.delete();
       in_slot = 1;
     end
+    slot_blocks = first ? 1 : slot_blocks + 1;
     for (int i = 0; i < used; i++)
       for (int u = 0; u < UNITS; u++) slot_units.push_back(payload[i][32*u +: 32]);
     if (last) begin
@@ -150,6 +174,10 @@ module lvds_sink #(
     block_word = 0;
     crc = crc32_word(32'hFFFFFFFF, 64'(word), W / 8);
     block_stale = word_epoch != epoch || (INPUT_FORMAT && wide[63:56] != 8'hB5);
+    if (word_epoch != epoch && sender_left_epoch) begin
+      late_old_blocks++;
+      if (verbose) $display("%t link block of epoch %0d in epoch %0d", $realtime, word_epoch, epoch);
+    end
     if (block_stale) return;
     if (number != expected_sequence % (1 << SEQ_BITS)) begin
       sequence_errors++;
@@ -167,7 +195,9 @@ module lvds_sink #(
   // While training is requested only training words count, and nothing
   // else is a fault, because the far end answers a request about 1 us late.
   function automatic void take_word(logic [W-1:0] word, logic [3:0] frame);
+    bit resync = frame == FRAME_IDLE && word[W-1 -: 8] == 8'h1D && word[0];
     if (in_reset) return;
+    if (resync && epoch_watched && epoch_named && $realtime >= resync_fault_from) late_resyncs++;
     if (training_request) begin
       in_block = 0;
       if (frame == FRAME_TRAINING && word == {PAIRS{4'b1000}}) training_count++;
@@ -178,12 +208,18 @@ module lvds_sink #(
       end
       return;
     end
+
+    // rest of a block cut by the restart
+    if (skip_payload && frame == FRAME_PAYLOAD) return;
+    skip_payload = 0;
+
+    if (frame == FRAME_TRAINING || resync) sender_left_epoch = 1;
     case (frame)
       FRAME_TRAINING: if (in_block) fault("training inside a block");
       FRAME_IDLE: begin
         if (in_block) fault("idle inside a block");
         else if (word[W-1 -: 8] != 8'h1D) fault("idle word");
-        else if (word[0]) begin
+        else if (resync && epoch_named && $realtime >= resync_fault_from) begin
           resyncs++;
           fault("resync request");
         end
@@ -311,7 +347,9 @@ module lvds_sink #(
   end
 
   // Credit messages back to back, 40 ns a bit: four zeros, then the data and
-  // CRC bits in groups of three, each group closed by a one
+  // CRC bits in groups of three, each group closed by a one. A receiver that
+  // stays aligned through a fault requests training in one message and names
+  // the new epoch in the next. After a silence it names it at once.
   initial begin
     logic [10:0] data;
     logic [14:0] body;
@@ -319,6 +357,20 @@ module lvds_sink #(
     #1000000;
     forever begin
       while (in_reset) #40000;
+      if ($realtime < silent_until) begin
+        #(silent_until - $realtime);
+        if (training_request) training_messages++;
+      end
+      if (aligned_restart && training_request && training_messages > 0) begin
+        training_request = 0;
+        skip_payload = 1;
+        new_epoch(pending_epoch);
+      end
+      if (training_request) training_messages++;
+      else if (!epoch_named) begin
+        epoch_named = 1;
+        resync_fault_from = $realtime + 960000 + SENDER_LATENCY;
+      end
       data = {training_request, epoch, 6'(freed)};
       body = {crc4(data), data};
       credit_pin = 0;

@@ -29,6 +29,22 @@ module lvds_source #(
   bit frame_stuck = 0;
   bit frame_stuck_value = 0;
 
+  // fault carried by block 0 of the next slot, and when it reached the line
+  localparam int FAULT_CRC = 1;
+  localparam int FAULT_GAP = 2;
+  localparam int FAULT_RESYNC = 3;
+  int slot_fault = 0;
+  int block_fault = 0;
+  bit resync_next = 0;
+  realtime fault_time = -1;
+  logic [3:0] fault_epoch;
+  realtime announce_time = -1;
+
+  // a block cut by the training pattern goes again from its header
+  bit resend_cut = 0;
+  int block_first_unit = 0;
+  int blocks_resent = 0;
+
   // slots queued for sending, 32-bit units in wire order
   logic [31:0] units[$];
   int slot_first[$];
@@ -82,6 +98,15 @@ module lvds_source #(
   endtask
 `endif
 
+  function automatic void fault_next_slot(string kind);
+    case (kind)
+      "crc": slot_fault = FAULT_CRC;
+      "gap": slot_fault = FAULT_GAP;
+      "resync": slot_fault = FAULT_RESYNC;
+      default: abort_test({"lvds_source: unknown slot fault ", kind});
+    endcase
+  endfunction
+
   function automatic int slots_done();
     return slot_index;
   endfunction
@@ -100,7 +125,7 @@ module lvds_source #(
 
   function automatic void abandon_slot();
     block_word = -1;
-    if (unit_index != 0) begin
+    if (slot_start_time.size() > slot_index) begin
       slot_abandoned[slot_index] = 1;
       slot_index++;
       unit_index = 0;
@@ -150,6 +175,11 @@ module lvds_source #(
     end
 
     if (training_request) begin
+      if (block_word >= 0 && resend_cut) begin
+        unit_index = block_first_unit;
+        block_count--;
+        blocks_resent++;
+      end
       word = {PAIRS{4'b1000}};
       frame = FRAME_TRAINING;
       training_words++;
@@ -167,7 +197,9 @@ module lvds_source #(
       epoch = far_epoch;
       block_count = 0;
       abandon_slot();
-    end else if (far_epoch != epoch) begin
+    end else if (far_epoch != epoch && block_word < 0) begin
+      // A block on the line goes out whole, because an idle word inside it
+      // is a frame pattern error. The receiver drops it for its old epoch.
       epoch = far_epoch;
       block_count = 0;
       abandon_slot();
@@ -188,6 +220,19 @@ module lvds_source #(
         slot_index++;
         unit_index = 0;
       end
+      if (block_fault != 0) begin
+        fault_time = $realtime;
+        fault_epoch = epoch;
+        if (block_fault == FAULT_CRC) word[0] = !word[0];
+        resync_next = block_fault == FAULT_RESYNC;
+        block_fault = 0;
+      end
+    end else if (resync_next) begin
+      // one resync request between the faulty slot's first two blocks
+      word = idle | 1;
+      resync_words++;
+      resync_next = 0;
+      fault_time = $realtime;
     end else if ($realtime - message_time > 2880000.0) begin
       // Three message periods without a message naming our epoch: it has
       // expired, whether or not a block is due, so the slot is dropped and a
@@ -200,11 +245,18 @@ module lvds_source #(
       word = idle | 1;
       return;
     end else if (block_allowed()) begin
-      if (unit_index == 0) begin
+      block_fault = 0;
+      if (slot_start_time.size() == slot_index) begin
         if (slot_index == 0) first_slot_time = $realtime;
         slot_start_time.push_back($realtime);
         slot_abandoned.push_back(0);
+        block_fault = slot_fault;
+        slot_fault = 0;
       end
+
+      // A sequence gap skips one number, as if a whole block had been lost.
+      if (block_fault == FAULT_GAP) block_count++;
+      block_first_unit = unit_index;
       word = header_word();
       crc = crc32_word(32'hFFFFFFFF, 64'(word), W / 8);
       frame = FRAME_HEADER;
@@ -303,6 +355,8 @@ module lvds_source #(
       training_request = bits[10];
       message_seen = 1;
       if (bits[9:6] == epoch || waiting_epoch) message_time = $realtime;
+      if (fault_time >= 0 && announce_time < 0 && !bits[10] && bits[9:6] != fault_epoch)
+        announce_time = $realtime;
       messages++;
     end else if (ok) begin
       message_errors++;

@@ -451,6 +451,19 @@ module tb_top;
         duration = 0;
       end
       "withhold_credit": sink.withhold_until = $realtime + duration;
+      "far_end_aligned": sink.aligned_restart = words[1].atoi() != 0;
+      "far_end_fault": sink.fault("far end fault");
+      "far_end_silent": begin
+        sink.silent_until = $realtime + duration;
+        cut_out_credit = 1;
+        #(duration);
+        cut_out_credit = 0;
+        duration = 0;
+      end
+      "on_output_block": begin
+        on_output_block(words[1].atoi(), words[2:$]);
+        duration = 0;
+      end
       "slow_sink": begin
         sink.drain_ps = words[1].atoreal() * US;
         #(duration);
@@ -458,6 +471,22 @@ module tb_top;
         duration = 0;
       end
       "flip_bit": source.flip_pair = words[1].atoi();
+      "slot_fault": begin
+        source.fault_next_slot(words[1]);
+        duration = 0;
+      end
+      "resend_cut_block": begin
+        source.resend_cut = words[1].atoi() != 0;
+        duration = 0;
+      end
+      "next_slot": begin
+        next_slot(words[1:$]);
+        duration = 0;
+      end
+      "control_write": begin
+        control_write(words[1].atohex());
+        duration = 0;
+      end
       "skew": foreach (source.skew_ps[d]) source.skew_ps[d] = d * words[1].atoi() / 15;
       "clock_phase": source.clock_offset_ps = words[1].atoi();
       "link_ppm": source.bit_ps = 2000.0 * (1.0 + words[1].atoreal() * 1.0e-6);
@@ -610,6 +639,63 @@ module tb_top;
     apply(words);
   endtask
 
+  // An event at the first block of the source's next slot
+  task automatic next_slot(string words[$]);
+    int started = source.slot_start_time.size();
+    wait (source.slot_start_time.size() > started);
+    $display("%t: source starts slot %0d", $realtime, started);
+    apply(words);
+  endtask
+
+  // Input link status and counters, 0010 to 0014, read over the host port
+  // before the source starts and at the end
+  localparam int REG_INPUT_LINK = 'h0010;
+  logic [31:0] link_before [$];
+  logic [31:0] link_after [$];
+
+  task automatic read_input_link(output logic [31:0] values[$]);
+    phy.read_words(0, REG_INPUT_LINK, 5, values);
+    if (values.size() != 5) abort_test("input link registers not read");
+    $display("%t: input link registers %h %h %h %h %h", $realtime, values[0], values[1], values[2], values[3],
+             values[4]);
+  endtask
+
+  function automatic void check_input_link(string name, int delta);
+    int index, low, width, moved;
+    case (name)
+      "epoch": begin index = 0; low = 4; width = 4; end
+      "gaps": begin index = 0; low = 8; width = 8; end
+      "overflows": begin index = 0; low = 16; width = 8; end
+      "clock_losses": begin index = 0; low = 24; width = 8; end
+      "crc": begin index = 1; low = 0; width = 16; end
+      "frame": begin index = 2; low = 0; width = 16; end
+      "dropped": begin index = 3; low = 0; width = 16; end
+      "training_failures": begin index = 4; low = 0; width = 16; end
+      default: abort_test({"unknown input link field ", name});
+    endcase
+    moved = int'(((link_after[index] >> low) - (link_before[index] >> low)) & ((32'd1 << width) - 1));
+    check(moved == delta, $sformatf("input link %s moved by %0d (%h to %h), expected %0d", name, moved,
+                                    link_before[index], link_after[index], delta));
+  endfunction
+
+  // falls of the input link's aligned status while the source runs
+  int alignment_losses = 0;
+
+`ifndef NETLIST
+  always @(negedge dut.rx_aligned) if (source.enabled) alignment_losses++;
+`endif
+
+  // An event when the output sink has taken a given count of blocks of a slot
+  task automatic on_output_block(int count, string words[$]);
+    realtime limit = $realtime + 2.0 * SLOT_PERIOD;
+    while (sink.slot_blocks == count && $realtime < limit) @(posedge lvds_out_clk);
+    while (sink.slot_blocks != count && $realtime < limit) @(posedge lvds_out_clk);
+    if (sink.slot_blocks != count) abort_test($sformatf("on_output_block: no slot reached block %0d", count));
+    $display("%t: output sink has %0d blocks of the slot, epoch %0d", $realtime, count, sink.epoch);
+    sink.watch_epochs = 1;
+    apply(words);
+  endtask
+
   // Trace capture and the loop figure over the host port
   localparam int REG_CONTROL = 'h0001;
   localparam int REG_LOOP_WORST = 'h000D;
@@ -621,6 +707,11 @@ module tb_top;
   int trace_post = -1;
   int trace_read_words = TRACE_SLOT_WORDS;
   logic [63:0] ls_words [$];
+
+  task automatic control_write(logic [31:0] value);
+    $display("%t: control register write %h", $realtime, value);
+    phy.write_registers(REG_CONTROL, {value});
+  endtask
 
   task automatic trace_arm(string words[$]);
     int kind;
@@ -1136,6 +1227,15 @@ module tb_top;
         "slots_cut": check(int'(dut.tx_slots_cut) == value,
                            $sformatf("output link cut %0d slots, expected %0d", dut.tx_slots_cut, value));
         "no_misorder": check(order_errors == 0, "output slots out of order");
+        "far_end_epochs": check(sink.watched_epochs == value,
+                                $sformatf("output sink announced %0d epochs after the event, expected %0d",
+                                          sink.watched_epochs, value));
+        "resyncs_after_epoch": check(sink.late_resyncs == value,
+                                     $sformatf("%0d resync requests after the sender had the new epoch, expected %0d",
+                                               sink.late_resyncs, value));
+        "old_epoch_blocks": check(sink.late_old_blocks == value,
+                                  $sformatf("%0d blocks of an old epoch after the new one was named, expected %0d",
+                                            sink.late_old_blocks, value));
         "no_overflow": check(dut.rx_overflows == 16'd0,
                              $sformatf("input link overflow count %0d", dut.rx_overflows));
         "all_good": check(good == slots, $sformatf("%0d of %0d slots good", good, slots));
@@ -1171,6 +1271,26 @@ module tb_top;
                 $sformatf("at most %0d and %0d figure records held while the core output was held, expected %0d",
                           stall_figures_worst[0], stall_figures_worst[1], value));
         end
+        "input_link": check_input_link(expect_text[i], expect_second[i]);
+        "alignment_lost": begin
+`ifdef NETLIST
+          abort_test("alignment_lost watches the aligned status inside proto_top");
+`endif
+          check(alignment_losses == value, $sformatf("input link lost its alignment %0d times, expected %0d",
+                                                     alignment_losses, value));
+        end
+        "epoch_within": begin
+          realtime taken = source.announce_time - source.fault_time;
+          if (source.fault_time >= 0)
+            $display("new epoch announced %.3f us after the fault", source.announce_time >= 0 ? taken / US : -1.0);
+          check(source.fault_time >= 0, "the source sent no slot fault");
+          check(source.announce_time >= 0 && taken <= value * US,
+                $sformatf("new epoch announced %.3f us after the fault, expected within %0d us",
+                          source.announce_time >= 0 ? taken / US : -1.0, value));
+        end
+        "blocks_resent": check(source.blocks_resent == value,
+                               $sformatf("source sent %0d cut blocks again, expected %0d", source.blocks_resent,
+                                         value));
         "trace_capture", "trace_after_loss", "loop_register", "window_register": ;
         default: abort_test({"unknown scenario check ", expect_name[i]});
       endcase
@@ -1211,6 +1331,9 @@ module tb_top;
     phy.play({cases, "/host.txt"}, 2000.0 * US);
     $display("%t: host set-up done, %0d responses", $realtime, phy.responses);
 
+    foreach (expect_name[i])
+      if (expect_name[i] == "input_link" && link_before.size() == 0) read_input_link(link_before);
+
     start = $realtime;
     source.enabled = 1;
     foreach (event_time[i]) begin
@@ -1238,6 +1361,7 @@ module tb_top;
       if (expect_name[i] == "trace_after_loss") check_trace(expect_value[i], expect_second[i], 1);
       if (expect_name[i] == "loop_register") check_loop_register();
       if (expect_name[i] == "window_register") check_window_register();
+      if (expect_name[i] == "input_link" && link_after.size() == 0) read_input_link(link_after);
     end
     judge();
     finish_test();

@@ -18,6 +18,7 @@ line or, where asked, no threshold loop figure.
 | `sim/lvds_source.sv` | far-end sender of a link: blocks, credit, training, resync, skew, drift, faults |
 | `sim/lvds_sink.sv` | far-end receiver of a link: deserializer, block checks, epochs, credit messages |
 | `sim/rgmii_phy.sv` | host side of the RGMII port: plays a frame script, checks the responses |
+| `host/test_host_frame_slots.py` | host frames across a soft reset of the RGMII receive or SDRAM domain, in `tb_host` |
 | `sim/tb_link_overrun.sv` | the link models with 48 blocks outstanding against a sink of 16 |
 | `sim/tb_link_loopback.sv` | the link models against each other, both formats |
 | `unit/tb_chest_fft.sv`, `unit/fft_vectors.py` | the shared transform against `model.bitexact.transform` |
@@ -27,6 +28,8 @@ line or, where asked, no threshold loop figure.
 | `unit/tb_ingress_lanes.sv` | `link_rx` over every 25 ps of clock phase with no, even and random pair skew |
 | `unit/tb_reset_planted.sv` | a skid, an asynchronous FIFO and a credit receiver through resets, clean and with planted faults |
 | `unit/tb_host_request.sv` | the SDRAM host request path against its own reference queue, through long stalls, room stretches and resets in mid-traffic |
+| `unit/tb_sdram_ctrl.sv` | `sdram_ctrl` against the SDRAM model and a reference memory, writes as close after reads as the controller allows, and both ends never driving DQ at once |
+| `flow/test_dq_enable.py`, `cases/dq_enable/routed.sdf` | the DQ enable check on a small SDF of our own and on broken copies of it |
 | `unit/tb_out_format.sv` | `out_format` alone, both figure FIFOs filled to `FIGURE_FIFO` records under a held output |
 | `unit/tb_spread_unit.sv`, `unit/spread_vectors.py` | the delay-spread figure unit of release 2 against the bit-exact figure and `model/spread_timing.py` |
 | `cases/spread/directed.txt` | its directed figure cases |
@@ -42,7 +45,7 @@ line or, where asked, no threshold loop figure.
 
 | Target | Runs | In CI |
 |---|---|---|
-| `unit-tests` | loopback, three transforms, both engines, delay domain, slowed loop, `noise_select`, `chest_core` twice, credit framing, the figure unit (`tb-spread`), an engine run with one expected figure off by an LSB that must fail, `noise_select` with the window inputs changing every 300 cycles, `chest_core` with its output held for 20,000 cycles at a time (`mk/unit2.mk`), `out_format` with both figure FIFOs at 33 records under a held output and with a 34th record that must stop on `figure_room`, engine 0 with late thresholds and held filters, whose worst figure latency must equal the one-pass figure of `model/spread_timing.py` (`mk/out_format.mk`), `host_request` for 100,000 cycles of random traffic with 17 resets and a rate of at least one request every two cycles, and seven planted copies of it that must each fail their named check (`mk/host_request.mk`), the link models past 32 outstanding blocks (`tb-link-overrun`, `mk/links.mk`) | yes |
+| `unit-tests` | loopback, three transforms, both engines, delay domain, slowed loop, `noise_select`, `chest_core` twice, credit framing, the figure unit (`tb-spread`), an engine run with one expected figure off by an LSB that must fail, `noise_select` with the window inputs changing every 300 cycles, `chest_core` with its output held for 20,000 cycles at a time (`mk/unit2.mk`), `out_format` with both figure FIFOs at 33 records under a held output and with a 34th record that must stop on `figure_room`, engine 0 with late thresholds and held filters, whose worst figure latency must equal the one-pass figure of `model/spread_timing.py` (`mk/out_format.mk`), `host_request` for 100,000 cycles of random traffic with 17 resets and a rate of at least one request every two cycles, and seven planted copies of it that must each fail their named check (`mk/host_request.mk`), the link models past 32 outstanding blocks (`tb-link-overrun`, `mk/links.mk`), `sdram_ctrl` for 20,000 requests and a copy that writes a cycle sooner after a read, which must stop on the DQ enable check (`mk/dq_enable.mk`) | yes |
 | `top-short` | basic, credit withheld, bit error, `link_tx_clk` reset, lost input clock, `clock-centred`, `phase_1250_skew`, `window_switch` | yes |
 | `xcheck` | Icarus, 200,000 core cycles after reset with one slot through both links; every output pin, `chest_core` port, unit handshake and enable, and register bus response must stay known | no |
 | `xcheck-planted` | the same with the reset of `chest_core`'s `in_flight` removed, must fail | no |
@@ -60,6 +63,7 @@ line or, where asked, no threshold loop figure.
 | `trace-core-reset` | the trace ring across an estimator soft reset in mid-slot, in the host port testbench | no |
 | `top-scenarios` | every file of `top/scenarios/` but `full`, and every file of `cases/link/` | no |
 | `core-full` | 1,000 slots through `chest_core` at full rate | no |
+| `dq-enable-seeds`, `dq-enable-planted` | the SDRAM DQ enable of every routed seed against its bound, and the committed seed against the bound of an enable that rose with the data, which must fail (release, after place and route) | no |
 | `top-full` | 1,000 slots at the pins, each within 100,000 core cycles at the core input, profile-guided build (`mk/full.mk`) | no |
 | `coverage`, `coverage-check` | line coverage, see below | no |
 
@@ -92,13 +96,19 @@ the model's words with those fields replaced.
 ## Top-level testbench
 
 The source sends the input blocks as fast as credit allows, but a slot starts
-no earlier than one slot period (2 ms) after the previous one. The forwarded
-clock leads the data edges by 500 ps unless a scenario sets `clock_phase`.
+no earlier than one slot period (2 ms) after the previous one. When a credit
+message names a new epoch, the source finishes the block on the line and then
+drops the rest of its slot. The forwarded clock leads the data edges by
+500 ps unless a scenario sets `clock_phase`.
 The sink samples half a bit after the last data transition it saw, frees
-blocks as they arrive and withholds credit on request. The host script loads
-both tables, sets the threshold factor and the bounds and then sets `run`,
-waiting for each response before the next frame. Scenario times count from
-the moment the source starts sending blocks, which is after the host script.
+blocks as they arrive and withholds credit on request. It takes a resync
+request as a fault only from 400 ns after the end of the first credit message
+that names its epoch, because the sender keeps asking until it has decoded
+that message and the words already in its pipeline have gone out. The host
+script loads both tables, sets the threshold factor and the bounds and then
+sets `run`, waiting for each response before the next frame. Scenario times
+count from the moment the source starts sending blocks, which is after the
+host script.
 
 A received slot passes when it equals the model. A slot whose trailer has the
 drop flag passes when its groups before the drop equal the model, so nothing
@@ -113,6 +123,14 @@ note, with these additions:
 | `set link_ppm X` | source bit clock off by `X` ppm |
 | `at T withhold_credit D` | the output sink frees nothing for `D` µs |
 | `at T flip_bit P` | one bit of data pair `P` inverted |
+| `at T slot_fault KIND` | block 0 of the source's next slot carries a fault, and blocks 1, 2, ... follow as credit allows. `crc` is a wrong CRC word, `gap` a sequence number one too high, and `resync` a good block followed by one idle word with the resync request. |
+| `set resend_cut_block 1` | the source sends a block that the training pattern cut again from its header, under its own sequence number |
+| `at T next_slot EVENT` | `EVENT` runs when the source sends the header of block 0 of its next slot |
+| `at T control_write VALUE` | control register `0001` written with `VALUE` (hex), for example `00020001` to retrain the input link and keep `run` |
+| `expect input_link FIELD N` | a field of the input link registers `0010` to `0014`, read over the host port before the source starts and at the end, moved by exactly `N`. The fields are `epoch`, `gaps`, `overflows` and `clock_losses` of `0010`, and `crc`, `frame`, `dropped` and `training_failures`. |
+| `expect alignment_lost N` | the input link's aligned status (bit 0 of `0010`) fell exactly `N` times while the source ran |
+| `expect epoch_within T` | the source decoded a credit message that names an epoch other than the one of its `slot_fault`, without the training request, within `T` µs of the fault's word |
+| `expect blocks_resent N` | the source sent exactly `N` cut blocks again |
 | `expect all_good` | every slot equals the model |
 | `expect host_after_reset` | a host frame sent in the first RXC cycle after a `rgmii_rx_clk` or `sdram_clk` reset, or one 20 µs later, is answered |
 | `at T reset_first_cycle DOMAIN D` | `core_clk`, `link_rx_clk` or `link_tx_clk` held in reset for `D` µs, then released so that a transfer waits at each of its ports in the first cycle |
@@ -132,6 +150,13 @@ note, with these additions:
 | `expect figure_none N` | at least `N` figures read `3FFF` |
 | `expect figures_in_stall N` | `N` figure records of an engine waited in `out_format` at once while the output was held |
 | `expect window_register` | register `0007` reads the window last written, or the reset value |
+| `at T on_output_block N EVENT` | `EVENT` runs when the output sink has taken `N` blocks of a slot after `T` µs |
+| `set far_end_aligned 1` | the output sink stays aligned through a fault, so it requests training in one credit message and names the new epoch in the next, with no training words |
+| `at T far_end_fault` | the output sink finds a fault, as at a bad block |
+| `at T far_end_silent D` | the output sink sends no credit message for `D` µs, the one under way included, and starts its next message when the time is up. An aligned sink names a new epoch of that time in that message. |
+| `expect far_end_epochs N` | the output sink announced exactly `N` new epochs after an `on_output_block` event ran |
+| `expect resyncs_after_epoch N` | exactly `N` resync requests reached the output sink after the sender had the first credit message naming one of those epochs |
+| `expect old_epoch_blocks N` | exactly `N` blocks of an older epoch reached the output sink after a training word or a resync request had shown that the sender had left that epoch |
 
 A domain reset forces the input of that domain's reset synchronizer, so it
 asserts at once and releases on the domain's own clock. `stop_clock` and
@@ -277,6 +302,33 @@ a cut where they belong. That marker could itself be lost at a full trace
 FIFO, so now every value carries its own SDRAM address through the FIFO,
 counted on the core side from the stream, and the writer keeps no position
 of its own. All 17 checks pass on both forms.
+
+## Host frames across a domain reset
+
+`host/test_host_frame_slots.py` runs `tb_host` once per case, each from the
+board reset, and checks every response frame against the command frame whose
+header it carries: the sequence number, the command count, the opcode,
+address, status and word count of each result, the read data wherever the
+test knows the register or SDRAM word, and the frame length. A response
+under a sequence number that was never sent, a second response to a frame, a
+response to a frame that must get none and a frame left unanswered all fail.
+The test keeps its own copy of `thr_factor`, the noise bounds, the trace
+value and the SDRAM words written, in frame order. A frame that writes
+control bit 11 stops after that command and must get no response. A frame
+that writes control bit 12 runs to its end, must get no response, and
+forgets the SDRAM words. `make pytest` runs it, and each case takes under a
+second of simulation.
+
+| Test | Case |
+|---|---|
+| `test_rgmii_reset_old_write` | After an RGMII receive reset, frame 2 lands in slot 0 of the command store with three register reads and a write of `thr_factor` = 1509 at payload word 7, and is answered. Frame 3 in slot 1 writes 27952, writes control bit 11 and reads `thr_factor` at payload word 7. Two later frames must read 27952. |
+| `test_rgmii_reset_old_bounds` | As above with the three noise bounds, and with a write of the trace value at the end of frames 2 and 3 |
+| `test_rgmii_reset_old_data` | Slot 0 holds SDRAM write data, which at frame 3's later payload words reads as a write of register `0005` and a read of `0021` |
+| `test_rgmii_reset_new_frame_in_tail` | Frame 3 goes on with a trace value write and twelve 6-word reads (about 600 `core_clk` cycles). Frame 4 starts 3.3 µs after frame 3, once the reset is over, and is whole in slot 0 before those reads could end. Frame 4 must be answered and its write of `thr_factor` taken, and the trace value must keep its old value. |
+| `test_sdram_reset_eight_reads[5]` to `[8]` | After 5 to 8 answered frames of one to three commands, so that the response store has gone round, a frame writes control bit 12 and then reads register `0000` eight times (about 64 `core_clk` cycles against the 16-cycle reset) |
+| `test_sdram_reset_later_commands_run` | The same frame ends in a write of `thr_factor`, and two frames sent right behind it wait in the command store. The first of them must read the new value. |
+| `test_sdram_reset_alone` | A frame whose only command writes control bit 12, with a frame right behind it |
+| `test_checker_flags_bad_responses` | The checker on made-up responses, one for each kind of failure above |
 
 ## Coverage
 
