@@ -60,6 +60,54 @@ arithmetically by ``s`` (nothing when ``s`` is 0). ``sat(x, w)`` clamps to the
 range of a ``w``-bit signed word and counts one saturation event for its stage
 when it clamps. Complex operations apply them to I and Q separately.
 
+.. list-table:: Widths, fractions and shifts
+   :header-rows: 1
+
+   * - Constant
+     - Value
+     - Use
+   * - ``LS_SHIFT``
+     - 15
+     - shift of the least-squares product
+   * - ``LS_W``
+     - 16
+     - least-squares value, I and Q
+   * - ``INT_W``
+     - 18
+     - transform words, I and Q
+   * - ``TWIN_W``
+     - 17
+     - data word into a twiddle or filter product
+   * - ``TW_FRAC``
+     - 15
+     - fractional bits of a twiddle
+   * - ``PWR_W``
+     - 32
+     - tap power, noise estimate and threshold, unsigned
+   * - ``SUM_W``
+     - 40
+     - vector power and window sum, unsigned
+   * - ``NOISE_SHIFT``
+     - 22
+     - shift of the noise product
+   * - ``THR_FRAC``
+     - 8
+     - fractional bits of ``thr_factor``
+   * - ``COEF_W``
+     - 17
+     - filter coefficient, I and Q
+   * - ``COEF_FRAC``
+     - 15
+     - fractional bits of a filter coefficient
+   * - ``OUT_W``
+     - 16
+     - output sample, I and Q
+
+The butterfly shifts, ``PWR_SHIFT`` and ``FF_SHIFT`` are set with their
+headroom in the model note (Fixed-point settings), and the noise window,
+``NOISE_Q`` and ``NOISE_CORR`` in its sections on the noise window and the
+noise estimate.
+
 Least squares
 ~~~~~~~~~~~~~
 
@@ -310,8 +358,8 @@ Memories, clock gates and the divider
 -------------------------------------
 
 ``chest_core`` reaches memory only through two wrappers with the ports of the
-ASIC macros. Both read one cycle after the address is registered, and enables
-are active low.
+ASIC macros. Both give the read data after the edge that takes the address,
+and enables are active low.
 
 .. list-table:: Memory wrappers
    :header-rows: 1

@@ -23,7 +23,9 @@ Cells
      - inferred array, EBR (DP16KD) from 64 words up, distributed RAM below
    * - ``chest_ram_1rw #(DEPTH, WIDTH)``
      - ``clk``, ``cen_n``, ``wen_n``, ``addr``, ``wdata``, ``rdata``
-     - single-port macro, ``rdata`` unchanged in a write cycle
+     - single-port macro, ``rdata`` takes the word at the edge that takes a
+       read (``cen_n`` low, ``wen_n`` high) and holds in write and idle
+       cycles
      - as above, one port
    * - ``chest_clkgate``
      - ``clk``, ``en``, ``test_en``, ``gclk``

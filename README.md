@@ -279,3 +279,21 @@ or a part not yet built, with its reason.
     same machine ran `core-full` in 3,065 s against 644 s in run 24, so it
     is slower than the machine of earlier runs. `make test` itself is
     unchanged since run 24, where it took about 9 minutes.
+11. **Deskew range against jitter.** At the worst clock phases of the input
+    link (just below 210 and 1,210 ps in the interface timing budgets) the
+    training scan must reach 2,420 ps plus the jitter that its 16-word eye
+    check sees. With the smallest assumed DELAYF step of 20 ps the range of
+    2,540 ps absorbs 120 ps of that jitter, less than the 400 ps of data
+    jitter and 500 ps of data and clock jitter that the budget assumes, and
+    a pair that sees more finds no complete edge, so training fails and
+    repeats. A step of 23 ps or more covers the budget. The step at speed
+    grade 7 is assumed, the phase sweeps run without jitter and nothing was
+    measured on a board, so the item stays open until the step and the
+    jitter are known.
+12. **Output link after a stop of the reference clock.** A development
+    testbench of `clock_reset` and `link_tx` (not in the repository) lost
+    three slots at the far end with seeds 2 and 4 after a 5 µs stop of the
+    reference clock, where its check allows two, and passed with seeds 1
+    and 3. The RTL from before the 24-bit credit messages fails seed 4 the
+    same way. The cause was not looked into, and no committed test stops
+    the reference clock, so no later run shows whether it still holds.
