@@ -79,9 +79,10 @@ module ingress_deframe
       upper_zero <= data_in[63:32] == '0;
       data_part  <= crc32_data_part(data_in);
 
-      legal_in_block <= frame_in inside {PAT_PAYLOAD, PAT_TRAIN};
-      legal_between  <= frame_in inside {PAT_HEADER, PAT_IDLE, PAT_TRAIN};
-      legal_skipping <= frame_in inside {PAT_HEADER, PAT_PAYLOAD, PAT_IDLE, PAT_TRAIN};
+      legal_in_block <= frame_in == PAT_PAYLOAD || frame_in == PAT_TRAIN;
+      legal_between  <= frame_in == PAT_HEADER || frame_in == PAT_IDLE || frame_in == PAT_TRAIN;
+      legal_skipping <= frame_in == PAT_HEADER || frame_in == PAT_PAYLOAD || frame_in == PAT_IDLE ||
+                        frame_in == PAT_TRAIN;
     end
   end
 
