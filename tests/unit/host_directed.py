@@ -94,23 +94,23 @@ def build():
                     f"length and opcode counters {r.results[0].data}"))
 
     # An SDRAM domain reset held past 1,023 core cycles in the middle of a
-    # long read ends it with not_ready. Its response may be lost with the
-    # response store, so it is checked only if it arrives.
+    # long read ends it with not_ready. The reset empties the response store
+    # after the frame has taken its slot, so the response is dropped and
+    # counted, and one that arrives fails.
     lines.extend(wire(hf.command_frame(7, [hf.sdram_read(0x700000, 300)])) + ["W 9c4"])
     lines += ["R 4"] * 80 + ["W 1000"]
-    expect[7] = lambda r: (statuses(r) == ["not_ready"] and r.results[0].done < 300,
-                           f"read cut by the SDRAM reset {statuses(r)} {r.results[0].done}")
+    expect[7] = lambda r: (False, f"answered after the SDRAM reset emptied the response store {statuses(r)}")
     optional = {7}
 
     # With the SDRAM domain in reset for longer than 65,535 core cycles no
-    # response slot frees, so the frame is dropped unrun and counted. The
-    # reset starts two idle cycles after the frame, before the command
-    # interpreter can take a slot.
+    # response slot frees, so the frame is dropped unrun and counted, the
+    # second drop after frame 7's. The reset starts two idle cycles after the
+    # frame, before the command interpreter can take a slot.
     lines.extend(wire(hf.command_frame(8, [hf.reg_write(hf.REG_THR_FACTOR, 0x0123)]))[:-1] + ["W 2"])
     lines += ["R 4"] * 4300 + ["W 1000"]
     send(9, [hf.reg_read(hf.REG_THR_FACTOR), hf.reg_read(REG_RESPONSES_DROPPED)],
          lambda r: (statuses(r) == ["ok", "ok"] and r.results[0].data == [THR_FACTOR_RESET]
-                    and r.results[1].data == [1], f"after the dropped frame {[x.data for x in r.results]}"))
+                    and r.results[1].data == [2], f"after the dropped frames {[x.data for x in r.results]}"))
     return lines, expect, optional
 
 
