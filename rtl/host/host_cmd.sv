@@ -196,7 +196,8 @@ module host_cmd
         FETCH:      state <= FETCH_WAIT;
         FETCH_WAIT: begin
           fetched <= rx_data;
-          state   <= rx_restarted ? IDLE : after_fetch;
+          if (rx_restarted) state <= IDLE;
+          else              state <= after_fetch;
         end
 
         // first pass: frame header and command list
@@ -471,7 +472,8 @@ module host_cmd
         PUSH: begin
           frame_done    <= !rx_restarted;
           frame_dropped <= !rx_restarted && tx_restarted;
-          state         <= rx_restarted ? IDLE : DROP;
+          if (rx_restarted) state <= IDLE;
+          else              state <= DROP;
         end
 
         DROP:    state <= IDLE;
