@@ -233,3 +233,46 @@ Release 2.1 fixes them; each row names the runs that cover it, and release
      - medium
      - The ``out_format`` testbench committed with a run at 33 records and one at 34 that must fail; the output link testbenches checked nothing the committed tests do not, so their mention is gone; the specification derives 288 cycles as the worst figure latency inside an engine and keeps the assertion at its bound; the link models read an unsigned 6-bit difference and count overruns from whole counts; the ``DP16KD`` check places every bit by the cell's byte layout.
      - ``tb-format`` and ``tb-format-overfill`` (must fail on ``figure_room``); ``tb-engine-figure-worst`` reaches 288; ``tb-link-overrun`` (48 outstanding against 16) and ``link-overrun-planted`` (must fail); ``netlist-dp16kd`` and ``netlist-dp16kd-swap`` (must fail); all in the release run (run 28)
+
+Findings on release 2.1
+-----------------------
+
+Release 2.1 was run at its pins against the interface specification and the
+link protocol note, and the faults below turned up, each with a failing
+case. Release 2.2 fixes them. Every new test failed on release 2.1 (run 29)
+and passes in release 2.2's release run (run 30).
+
+.. list-table:: Findings on release 2.1
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - F1
+     - A restart after a CRC error, a sequence gap or a resync request, with the far end still sending the block, leaves the rest of that block as payload outside a block: a frame pattern error, a retraining and the new epoch about 39 µs after the fault instead of a few message periods. A training word that cuts a block is a frame pattern error too.
+     - high
+     - The deframer skips the rest of an aborted block up to the next word that is not payload, and a training word ends a block with no check, no commit and no error.
+     - ``top-link-fault_crc_slot_start``, ``top-link-fault_gap_slot_start``, ``top-link-fault_resync_slot_start``; ``link_rx_pipe`` with its bad variants 3 and 4
+   * - F2
+     - In the cycle after a credit message the output link framer mixes the new message's bits with flags registered from the one before, so a block of epoch E starts after the far end named E+1, and a stale expiry sends the sender back to resync after it took E+1. The far end has to announce E+2.
+     - high
+     - No flag acts in the cycle after a message, and the expiry is cleared in the cycle an epoch is taken.
+     - ``top-link-far_end_fault_10``, ``_57``, ``_110`` and ``top-link-far_end_silent_3500ns``, ``_5us``, ``_6500ns``
+   * - F3
+     - A host retrain stops the deframer at once, so the blocks that the far end sends before the training request reaches it are lost, the block sent again after training is a sequence gap, and the slot is dropped.
+     - high
+     - The receiver stays aligned and asks for training, and starts the scan at the first training word or after 3.84 µs without one.
+     - ``top-link-host_retrain_mid_slot``
+   * - F4
+     - An RGMII receive or SDRAM reset alone moves the command or response store's slot index back to 0 under the frame being run, so the frame runs another frame's commands or is answered under another frame's header.
+     - high
+     - ``host_cmd`` watches both stores' run levels: a frame whose command store restarts is abandoned with no response and no pop, and a frame whose response store restarts runs to its end without a response.
+     - ``tests/host/test_host_frame_slots.py`` (12 tests, CI)
+   * - F5
+     - The SDRAM DQ output enable leaves one fabric flop with the first write word and reaches the 32 pads through a route that nextpnr does not time: 9.21 ns on release 2.1's seed 3 against 4.86 ns.
+     - medium
+     - The enable rises a cycle before the first write word, so its bound is 12.86 ns, and ``flow/dq_enable.py`` checks the routed figure on every seed.
+     - ``dq-enable-seeds`` and ``dq-enable-planted`` (must miss 4.86 ns); ``tb-sdram-ctrl`` and ``tb-sdram-ctrl-planted`` (must stop on the contention assertion)

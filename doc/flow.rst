@@ -130,7 +130,11 @@ routed delay of the worst path of every crossing beside the period of the
 faster clock, which bounds a Gray-coded pointer. ``make crossings``
 (``flow/crossings.py``) then checks every crossing of the routed design
 against the crossing list of the clock plan, with its synchronizer and
-bound.
+bound. Paths to pads are not timed by nextpnr either, so ``make dq-enable``
+(``flow/dq_enable.py``) adds up the SDRAM DQ output enable from the routed
+SDF and the database's PADDT to PAD, and checks it against the bound of the
+interface timing budgets (SDRAM section); ``make dq-enable-seeds`` runs it on
+every seed of a release.
 
 nextpnr gives one path a clock, so ``flow/endpoints.py`` times the SDF that
 nextpnr writes again, from the global buffer of a clock to every setup check

@@ -353,10 +353,3 @@ far-end copies, the top-level scenarios ``reset-link-tx`` passed and
 ``far_end_reset_mid_slot`` failed its check of one dropped slot, because the
 far end counted the cut slot as missing instead. We have not found out yet
 which side is wrong. The netlist simulation was not run here.
-
-Known issues
-------------
-
-- The interface budget rests on assumed far-end figures.
-- The status counters ``tx_slots_cut`` and ``tx_credit_errors`` are 8 bits
-  wide at the port, because ``proto_top`` packs them into status words.
