@@ -137,30 +137,61 @@ it changes:
   catches a swap of the two 9-bit halves of a word (`a3f1a5c`, `e7ce035`,
   `8c7d611`, `05ebdba`).
 
-Figures in the third column come from run 24 and those in the fourth from
-run 28, unless they name another run.
+**Release 2.2** is commit `d2ed965`, which is also the commit whose RTL
+last changed. Its release run (run 30) ran `make release` once in a clean
+clone of that commit with an empty `build/`, and every part passed except
+the 1,000-slot run at the pins, which had not finished when the release was
+recorded (known issue 1). Against release 2.1 it mends five defects that a
+run at the pins against the interface specification and the link protocol
+note showed, and bounds one interface path:
 
-| Target | Release 1.1 (`4e8fe18`, run 21) | Release 2.0 (`ac049d1`, run 24) | Release 2.1 (`231fe59`, run 28) |
-|---|---|---|---|
-| Bit-exact model within 0.5 dB of floating point at every noise level | met, 40 points, figures equal to `runs/model-accuracy.md` | met at the 40 points and at the release 2 points with windows fitted to each channel, in both data modes; the figure is within 2 LSB of floating point over the channel set (worst 0.57 LSB); report figures equal to `runs/model-accuracy.md` (made at `c9319de`) | met, the same report, figures equal to `runs/model-accuracy.md` |
-| Floating-point NMSE within its own limit | met | met at every release 1.0 point; with the data mode on the limit does not apply (specification) | met, the same |
-| Link protocol model-checked, every known-bad variant caught | met, 2 models and 12 bad variants | met, the same | met, the same |
-| RTL bit-exact with the model | met, unit tests 13 of 13, `core-full` and every scenario | met, unit tests 16 of 16 (window 60,23 with the data mode on), `core-full` and every scenario | met, unit runs 22 of 22 (the `host_request`, figure FIFO, worst figure latency and link overrun runs added), `core-full` and every scenario |
-| Full-size slots pin to pin, bit-exact, with stalls, errors, resets and drifting clocks | met, 46 of 46 scenarios | met, 54 of 54 with the 8 window scenarios | met, 55 of 55 with `trace_fifo_full` |
-| Input link at any forwarded clock phase, with 1 ns of pair skew | met, the 16 phase cases | met, the 16 phase cases among the 54 | met, the 16 phase cases among the 55 |
-| Each domain reset alone, with a transfer in the first cycle after it | met, among the 46 | met, among the 54 | met, among the 55 |
-| Trace capture on each trigger kind, read back over the host port | met | met, among the 54, and `trace-core-reset` 17 of 17 | met, among the 55, `trace-core-reset` 17 of 17, and after a full trace FIFO across a slot start (`trace_fifo_full`, 116 checks) |
-| 1,000 consecutive slots, each within 100,000 core cycles | met through `chest_core` (worst slot 98,306 cycles) and at the pins: 1,000 of 1,000 bit-exact, one every 2.0000 ms, worst slot 99,071 cycles, loop worst 230 | met through `chest_core` with window 60,23 and the data mode on (worst slot 98,306 cycles, figure latency 288) and at the pins with the same window: 1,000 of 1,000 bit-exact, one every 2.0000 ms, worst slot 99,071 cycles, loop worst 230, figure latency 288, 387,000 output blocks without a fault | met through `chest_core` with window 60,23 and the data mode on (worst slot 98,306 cycles, figure latency 288); at the pins not finished (known issue 1) |
-| Every clock met on the full device, hold too, on the committed seed and one of three others | met on all four seeds: the committed seed 3 (core_clk 51.92, link_rx_clk 149.12, link_tx_clk 187.30, sdram_clk 154.99, rgmii_rxc 211.15 MHz), seeds 1, 2 and 4 | met on the committed seed 3 (core_clk 54.44, link_rx_clk 149.79, link_tx_clk 172.83, sdram_clk 136.33, rgmii_rxc 231.64 MHz, worst slack 0.67 ns) and on seeds 1 and 4 (0.61 and 0.22 ns); seed 2 misses `sdram_clk` by 0.27 ns (120.90 MHz, fixed in release 2.1); no hold violation on any seed | met on all four seeds, setup and hold: the committed seed 3 (core_clk 70.23, link_rx_clk 154.44, link_tx_clk 167.64, sdram_clk 155.16, rgmii_rxc 221.78 MHz, worst slack 1.53 ns) and seeds 1, 2 and 4 (worst slack 1.32, 1.39 and 1.23 ns); `core_clk` slack 5.60 to 6.24 ns |
-| Every clock crossing listed, synchronized and bounded in the routed delays | met on all four seeds | met on all four seeds, 33 rows | met on all four seeds, 33 rows |
-| Every external interface with a timing budget, assumed figures marked | met, smallest margin 0.69 ns (SDRAM read setup), `doc/io_budgets.rst` | unchanged: release 2 changes no pin, I/O cell or interface clock | unchanged: release 2.1 changes no pin, I/O cell or interface clock |
+- a restart of the input link after a CRC error, a sequence gap or a resync
+  request skips the rest of the block on the line, and a training word ends
+  a block without an error, so neither costs a frame pattern error, a
+  retraining and an epoch (`651f379`, `a7e834a`),
+- the output link framer takes no decision in the cycle after a credit
+  message, when its registered flags still describe the message before, and
+  clears its expiry in the cycle it takes an epoch, so it no longer asks for
+  resync after taking a new epoch (`eba0dd2`),
+- a host retrain keeps the input link aligned and asks the far end for
+  training, and the scan starts at the first training word or after
+  3.84 µs, so no block that the far end sent before it knew of the retrain
+  is lost (`651f379`),
+- an RGMII receive or SDRAM reset alone no longer moves the frame slot under
+  the frame being run: a frame whose command store restarts is abandoned
+  without a response, and a frame whose response store restarts runs to its
+  end without one (`8f2602d`, `d2ed965`),
+- the SDRAM DQ output enable rises a cycle before the first write word, and
+  its routed delay to the 32 pads is checked against the bound of the
+  interface timing budgets on every seed (`c504b46`).
+
+Each mend has a test that fails on release 2.1 (run 29) and passes here.
+
+Figures in the second column come from run 24, those in the third from run
+28 and those in the fourth from run 30, unless they name another run.
+Release 1.1's figures are in run 21.
+
+| Target | Release 2.0 (`ac049d1`, run 24) | Release 2.1 (`231fe59`, run 28) | Release 2.2 (`d2ed965`, run 30) |
+| --- | --- | --- | --- |
+| Bit-exact model within 0.5 dB of floating point at every noise level | met at the 40 points and at the release 2 points with windows fitted to each channel, in both data modes; the figure is within 2 LSB of floating point over the channel set (worst 0.57 LSB); report figures equal to `runs/model-accuracy.md` (made at `c9319de`) | met, the same report, figures equal to `runs/model-accuracy.md` | met, the same report, figures equal to `runs/model-accuracy.md` |
+| Floating-point NMSE within its own limit | met at every release 1.0 point; with the data mode on the limit does not apply (specification) | met, the same | met, the same |
+| Link protocol model-checked, every known-bad variant caught | met, 2 models and 12 bad variants | met, the same | met, 2 models and 14 bad variants, two of them added for the deframer's restart and training word |
+| RTL bit-exact with the model | met, unit tests 16 of 16 (window 60,23 with the data mode on), `core-full` and every scenario | met, unit runs 22 of 22 (the `host_request`, figure FIFO, worst figure latency and link overrun runs added), `core-full` and every scenario | met, unit runs 24 of 24, `core-full` and every scenario |
+| Full-size slots pin to pin, bit-exact, with stalls, errors, resets and drifting clocks | met, 54 of 54 with the 8 window scenarios | met, 55 of 55 with `trace_fifo_full` | met, 65 of 65 with the ten scenarios of the link faults, host retrain and far-end faults that release 2.1 failed (run 29) |
+| Input link at any forwarded clock phase, with 1 ns of pair skew | met, the 16 phase cases among the 54 | met, the 16 phase cases among the 55 | met, the 16 phase cases among the 65 |
+| Each domain reset alone, with a transfer in the first cycle after it | met, among the 54 | met, among the 55 | met, among the 65, and an RGMII receive or SDRAM reset in mid-frame in the host port testbench (12 tests) |
+| Trace capture on each trigger kind, read back over the host port | met, among the 54, and `trace-core-reset` 17 of 17 | met, among the 55, `trace-core-reset` 17 of 17, and after a full trace FIFO across a slot start (`trace_fifo_full`, 116 checks) | met, among the 65, and `trace-core-reset` 17 of 17 |
+| 1,000 consecutive slots, each within 100,000 core cycles | met through `chest_core` with window 60,23 and the data mode on (worst slot 98,306 cycles, figure latency 288) and at the pins with the same window: 1,000 of 1,000 bit-exact, one every 2.0000 ms, worst slot 99,071 cycles, loop worst 230, figure latency 288, 387,000 output blocks without a fault | met through `chest_core` with window 60,23 and the data mode on (worst slot 98,306 cycles, figure latency 288); at the pins not finished (known issue 1) | met through `chest_core` with window 60,23 and the data mode on (worst slot 98,306 cycles, figure latency 288); at the pins not finished, 453 of 1,000 slots good when recorded (known issue 1) |
+| Every clock met on the full device, hold too, on the committed seed and one of three others | met on the committed seed 3 (core_clk 54.44, link_rx_clk 149.79, link_tx_clk 172.83, sdram_clk 136.33, rgmii_rxc 231.64 MHz, worst slack 0.67 ns) and on seeds 1 and 4 (0.61 and 0.22 ns); seed 2 misses `sdram_clk` by 0.27 ns (120.90 MHz, fixed in release 2.1); no hold violation on any seed | met on all four seeds, setup and hold: the committed seed 3 (core_clk 70.23, link_rx_clk 154.44, link_tx_clk 167.64, sdram_clk 155.16, rgmii_rxc 221.78 MHz, worst slack 1.53 ns) and seeds 1, 2 and 4 (worst slack 1.32, 1.39 and 1.23 ns); `core_clk` slack 5.60 to 6.24 ns | met on all four seeds, setup and hold: the committed seed 3 (core_clk 69.62, link_rx_clk 151.56, link_tx_clk 190.29, sdram_clk 139.65, rgmii_rxc 219.93 MHz, worst slack 0.84 ns) and seeds 1, 2 and 4 (worst slack 0.42, 1.05 and 0.93 ns); `core_clk` slack 3.61 to 6.51 ns, `sdram_clk` 0.42 to 1.05 ns (known issue 2) |
+| Every clock crossing listed, synchronized and bounded in the routed delays | met on all four seeds, 33 rows | met on all four seeds, 33 rows | met on all four seeds, 33 rows |
+| Every external interface with a timing budget, assumed figures marked | met, smallest margin 0.69 ns (SDRAM read setup), `doc/io_budgets.rst`; release 2 changes no pin, I/O cell or interface clock | unchanged: release 2.1 changes no pin, I/O cell or interface clock | met; the SDRAM DQ output enable, which had no bound, now rises a cycle before the data and keeps 3.18 ns or more of its 12.86 ns bound on all four seeds (worst 9.68 ns); smallest margin still 0.69 ns (SDRAM read setup) |
 | Every port with its pin and I/O standard | met, 108 pins | met, 108 pins | met, 108 pins |
-| 90 % line coverage | met, 95.3 % of 2,758 line points | met, 99.0 % of 2,866 line points, and 98.4 % of the 250 in lines changed since the release 1.0 RTL, which the check also judges | met, 99.0 % of 2,909 line points, and 98.8 % of the 346 in lines changed since the release 1.0 RTL |
-| Netlist smoke test | met, `chest_core` one slot, `proto_top` two slots and the three transforms | met, the same (`proto_top` 6 checks) | met, the same, and the `DP16KD` model by byte layout (14 checks) with its planted half swap failing |
-| Four-state run | met, 11 checks, no unknown in 202,987 cycles | met, 11 checks, no unknown control output in 203,167 cycles, with the window register in the sweep | met, 11 checks, no unknown control output in 200,780 cycles |
-| Bitstream packs | met, from seed 3 (1,556,448 bytes, SHA-256 `42032d27…`), never loaded on a board | met, from seed 3 (1,601,407 bytes, SHA-256 `5358a108…`), never loaded on a board | met, from seed 3 (1,593,109 bytes, SHA-256 `605105b0…`), never loaded on a board |
-| Growth of the engines and selection logic under a tenth | | missed: +2,490 LUTs, 11.2 % over release 1.1, an engine +1,245 LUTs (run 22, the same synthesis stage as run 24) | met: +1,878 LUTs, 8.4 % over release 1.1, an engine 289 LUTs smaller than in release 2.0 |
-| CI (`make test`) | passed in run 21, and `.ci/run` with an empty HOME in 15 min 37 s (`b254631`) | passed in run 24 (7 of 7, about 9 minutes), and `.ci/run` in a clean clone with an empty HOME, 7 of 7 in 10 min 8 s (`239ba3c`) | passed in run 28 (7 of 7), and `.ci/run` in a clean clone with an empty HOME, 7 of 7 in 28 min 18 s on `231fe59`, the code of this release, beside two long runs (known issue 10) |
+| 90 % line coverage | met, 99.0 % of 2,866 line points, and 98.4 % of the 250 in lines changed since the release 1.0 RTL, which the check also judges | met, 99.0 % of 2,909 line points, and 98.8 % of the 346 in lines changed since the release 1.0 RTL | met, 99.0 % of 2,948 line points, and 97.5 % of the 400 in lines changed since the release 1.0 RTL |
+| Netlist smoke test | met, `chest_core` one slot, `proto_top` two slots (6 checks) and the three transforms | met, the same, and the `DP16KD` model by byte layout (14 checks) with its planted half swap failing | met, the same |
+| Four-state run | met, 11 checks, no unknown control output in 203,167 cycles, with the window register in the sweep | met, 11 checks, no unknown control output in 200,780 cycles | met, 11 checks, no unknown control output in 200,780 cycles |
+| Bitstream packs | met, from seed 3 (1,601,407 bytes, SHA-256 `5358a108…`), never loaded on a board | met, from seed 3 (1,593,109 bytes, SHA-256 `605105b0…`), never loaded on a board | met, from seed 3 (1,598,194 bytes, SHA-256 `7da4e8ab…`), never loaded on a board |
+| Growth of the engines and selection logic under a tenth | missed: +2,490 LUTs, 11.2 % over release 1.1, an engine +1,245 LUTs (run 22, the same synthesis stage as run 24) | met: +1,878 LUTs, 8.4 % over release 1.1, an engine 289 LUTs smaller than in release 2.0 | met: +1,882 LUTs, 8.4 % over release 1.1 |
+| CI (`make test`) | passed in run 24 (7 of 7, about 9 minutes), and `.ci/run` in a clean clone with an empty HOME, 7 of 7 in 10 min 8 s (`239ba3c`) | passed in run 28 (7 of 7), and `.ci/run` in a clean clone with an empty HOME, 7 of 7 in 28 min 18 s on `231fe59`, the code of this release, beside two long runs (known issue 10) | passed in run 30 (7 of 7), and `.ci/run` in a clean clone with an empty HOME, 7 of 7 in 22 min 14 s on `92fd259`, which has this RTL, beside the 1,000-slot run (known issue 10) |
 
 Release 1.0's figures are in run 17 and its paragraph above. Against
 release 1.1 it missed one more target: after a slot that an estimator reset
@@ -171,33 +202,41 @@ cut short, the later trace slots landed early in the ring.
 Each entry is a missed target, a failing or unrun test, a weakness we found,
 or a part not yet built, with its reason.
 
-1. **The 1,000-slot run at the pins of release 2.1 did not finish.** In
-   release 2.1's release run every other part passed, and `top-full` had
-   reported 586 of its 1,000 slots good at the sink and no fault at
-   17:55 UTC on 2026-12-22, when the release was recorded (run 28). On the machine of that run it keeps
-   135 slots an hour, so it needs about 7.4 hours, longer than the time in
-   which the release could be recorded; release 2.0's took 3 h 59 min
-   (run 24). The 1,000 slots through `chest_core` pass on release 2.1
-   (`core-full`, run 28), and every scenario at the pins passes, so the
-   target is met through the core and open at the pins for this commit.
-   Release 2.1 changes neither the link nor the slot timing at the pins,
-   but that is an argument, not a run.
+1. **The 1,000-slot run at the pins of release 2.2 did not finish.** In
+   release 2.2's release run every other part passed, and `top-full` had
+   reported 453 of its 1,000 slots good at the sink and no fault at
+   13:39 UTC on 2026-12-23, when the release was recorded (run 30). On the
+   machine of that run it kept about 150 slots an hour, so it needs about
+   6.7 hours, longer than the time in which the release could be recorded;
+   release 2.1's stopped at 586 slots in the same way (run 28), and release
+   2.0's finished in 3 h 59 min on another machine (run 24). The 1,000
+   slots through `chest_core` pass on release 2.2 (`core-full`, run 30),
+   and every scenario at the pins passes, so the target is met through the
+   core and open at the pins for releases 2.1 and 2.2. That the remaining slots
+   would be good as well is an argument, not a run.
 2. **Out-of-context targets and the smallest margins.** Out of context on
    release 2.1 (run 27), `spread_unit` reaches 111.69 MHz, `out_format`
    151.52 MHz, `beam_xform` 122.73 MHz, `noise_select` 92.39 MHz and
    `delay_engine` 97.47 MHz, all above 66.7 MHz. `chest_core` out of
    context did not finish routing within the flow's 4-hour limit (16,504
    arcs left in router1's queue after 12,669 s of routing, run 27), so the
-   aim of 66.7 MHz is not shown for release 2.1; release 2.0's reached
-   60.29 MHz (run 25) on the pilot count that release 2.1 replaces by a
-   table. Why routing alone takes so much longer than for release 2.0 was
-   not found; on the full device with the engine regions every seed
-   routes and keeps 5.60 to 6.24 ns of `core_clk` slack (run 28). The
-   smallest margin of the full device is `link_rx_clk`, 1.23 to 1.53 ns
-   across the four seeds (run 28), on a lane's carry chain from
-   `edge_found` to `delay_step_in`, which release 2.1 did not change; the
-   input link's logic reached 149 to 153 MHz out of context against
-   167 MHz on an earlier RTL and was not run again.
+   aim of 66.7 MHz is not shown for release 2.1 or 2.2; release 2.0's
+   reached 60.29 MHz (run 25). Why routing alone takes so much longer than
+   for release 2.0 was not found. Of the units that release 2.2 mends,
+   `ingress_deframe` reaches 205.51 MHz, `ingress_train` 197.63 MHz and
+   `egress_framer` 178.89 MHz against 166.7 MHz, and `host_cmd`
+   85.70 MHz against 66.7 MHz (seed 3, run 30; `egress_framer` 176.40 to
+   178.92 MHz on seeds 1 to 4 in run 29); `link_rx` as a whole
+   cannot be placed out of context, because its DELAYF cells must connect
+   to top-level pins. On the full device (run 30) the smallest margin is
+   now `sdram_clk`, 0.42 to 1.05 ns across the four seeds against 1.23 to
+   1.96 ns in release 2.1, on paths that release 2.2 did not change (the
+   controller's first skid, the trace FIFO's read pointer and the request
+   skid); the cause is taken to be a placement that moved, and was not
+   traced. `link_rx_clk` keeps 1.23 to 1.62 ns, on a lane's carry chain
+   from `edge_found` to `delay_step_in`, and `core_clk` 3.61 to 6.51 ns,
+   so on seeds 2 and 4 the core clock's full-device figure (61.01 and
+   65.57 MHz) is under the 66.7 MHz that a unit alone aims for.
 3. **Static placer and router2 dropped.** The static placer stalled with
    17.5 to 18.6 % of the block RAM overlapping on six seeds of seven
    (runs 05 and 06), and router2 stalls on this design at 2,000 to 4,000
@@ -245,18 +284,50 @@ or a part not yet built, with its reason.
      read data while it is not read. The wrapper map now states it for the
      ASIC form, but no memory compiler was checked, nor that 8- to 32-word
      macros are offered.
+   - The host-port tests of a domain reset in mid-frame run in the host
+     port testbench, whose reset synchronizers are models, not at the pins
+     through `clock_reset`. An RGMII receive reset between the words of a
+     multi-word command leaves that command half done, as the interface
+     specification says, and no test reads what it left. The new abandon
+     branches of `host_cmd` are reached only by those tests, which line
+     coverage does not measure.
+   - The output link scenarios of a far-end fault or silence count resync
+     requests only from 400 ns after the far end's first message of its
+     new epoch, a figure chosen for the sink model, and count blocks of an
+     old epoch only after a training word or resync request, so a stale
+     block that starts at the message boundary itself is not seen. In
+     `far_end_silent_3500ns` the first resync request comes 0.27 µs before
+     the silence ends, and no check shows that the scenario keeps that
+     order if the output timing moves.
+   - The output link framer does not count a message that names a new epoch
+     and arrives in the very cycle that epoch is taken as a refresh, so if
+     the next message is lost the epoch can expire one message early. Whether
+     our own input link receiver, which holds a new epoch for one message,
+     would take a resync request seen meanwhile as a second fault was not
+     checked.
+   - A far end that ignores the training request of a host retrain still
+     loses the blocks it sends after the receiver's 3.84 µs wait, and one
+     that does not send the cut block again loses the slot through the
+     sequence gap. `TRAIN_WAIT` is counted in the 9-bit state counter of
+     `ingress_train`, so a value of 512 or more would not fit.
+   - The bound on the SDRAM DQ output enable rests on assumed figures (tIS,
+     tHZ, trace and 0.2 ns of clock insertion difference), and the SDRAM
+     model's contention check ends the model's drive at tOH, not tHZ, so it
+     is up to 2.9 ns optimistic; the RTL assertion keeps the conservative
+     window. The check would still pass if the enable went back to rising
+     with the data, and only `dq-enable-planted` reflects that timing.
 5. **Noise estimate bias** rises to +2.4 dB at 30 dB SNR, inside its stated
    bound but from leakage through the rectangular band edges, which also
    keeps every tap of a strong beam above the threshold at high SNR. The
    floating-point NMSE limit is loose at low SNR (+1 dB at -5 dB).
-6. **Resources above the requirements' estimates**, not cut: 58,917 LUTs
-   against 52,000 in release 2.1 (run 28; 59,776 in release 2.0, 57,215 in
-   release 1.1 and 56,718 in release 1.0), mostly the delay engines and
-   `noise_select`; the filters take 36 multipliers against 32 (see the
-   multiplier map of the specification), and release 2 adds 8 for the
-   moment products, 121 of 156 in all. The engines and selection logic
-   grow by 8.4 % over release 1.1 in release 2.1, under the estimate of a
-   tenth (11.2 % in release 2.0, run 22).
+6. **Resources above the requirements' estimates**, not cut: 58,968 LUTs
+   against 52,000 in release 2.2 (run 30; 58,917 in release 2.1, 59,776 in
+   release 2.0, 57,215 in release 1.1 and 56,718 in release 1.0), mostly
+   the delay engines and `noise_select`; the filters take 36 multipliers
+   against 32 (see the multiplier map of the specification), and release
+   2 adds 8 for the moment products, 121 of 156 in all. The engines and
+   selection logic grow by 8.4 % over release 1.1 in release 2.2, under
+   the estimate of a tenth (11.2 % in release 2.0, run 22).
 7. **SDRAM row address:** the assumed 256 Mb ×32 part has 12 row bits, so
    `sdram_a[12]` is driven low.
 8. **Where the release 2 checks stop short.**
@@ -271,14 +342,19 @@ or a part not yet built, with its reason.
    - `tb-format` fills a figure FIFO to its 33-record bound with figure
      records that the testbench offers, not from the delay engines.
 9. **Repeated code** found by a search for duplicated lines: the four-state
-   testbench repeats the host testbench's byte sender, and the `DP16KD`
-   netlist model repeats the parameter list of the `PDPW16KD` model.
-10. **CI time.** `.ci/run` took 28 min 18 s in a clean clone of `231fe59`
-    with an empty HOME, against the aim of 20 minutes, while the 1,000-slot
-    run and an out-of-context run took two cores of the same machine; the
-    same machine ran `core-full` in 3,065 s against 644 s in run 24, so it
-    is slower than the machine of earlier runs. `make test` itself is
-    unchanged since run 24, where it took about 9 minutes.
+   testbench repeats the host testbench's byte sender, the `DP16KD`
+   netlist model repeats the parameter list of the `PDPW16KD` model, the
+   `sdram_ctrl` testbench repeats the clock and reset lines of the host
+   testbench and has the opening shape (imports, clock and reset) of the
+   `noise_select` testbench, and the tests of the output enable check and of the host
+   frame slots each repeat a block of their own.
+10. **CI time.** `.ci/run` took 22 min 14 s in a clean clone of `92fd259`,
+    which has the RTL of release 2.2, with an empty HOME, against the aim
+    of 20 minutes, while the release run's 1,000-slot run and its coverage
+    simulations ran on the same machine (run 30). In
+    release 2.1's record it took 28 min 18 s beside two long runs, and in
+    run 24, alone on another machine, `make test` took about 9 minutes; CI
+    has not been timed on an idle machine since.
 11. **Deskew range against jitter.** At the worst clock phases of the input
     link (just below 210 and 1,210 ps in the interface timing budgets) the
     training scan must reach 2,420 ps plus the jitter that its 16-word eye
@@ -297,3 +373,7 @@ or a part not yet built, with its reason.
     and 3. The RTL from before the 24-bit credit messages fails seed 4 the
     same way. The cause was not looked into, and no committed test stops
     the reference clock, so no later run shows whether it still holds.
+13. **Output link figures.** The output link's interface budget rests on
+    assumed far-end figures, and the status counters `tx_slots_cut` and
+    `tx_credit_errors` are 8 bits wide at the port, because `proto_top`
+    packs them into status words, so a host reads each count modulo 256.

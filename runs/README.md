@@ -34,3 +34,5 @@ excerpts, and for place and route the placement picture. The tools' full output 
 | 26-core-clk-endpoints | `core_clk` endpoints of release 2.0 by unit, and a place and route of `17b1de3` | every clock met on all four seeds of `17b1de3` |
 | 27-release-2.1-ooc | release 2.1 units out of context, seed 3 | five units meet 66.7 MHz; `chest_core` did not finish routing within 4 hours |
 | 28-release-2.1 | release run of release 2.1, `231fe59` | every clock, setup and hold, on all four seeds; every part passed but `top-full`, unfinished at 586 of 1,000 slots |
+| 29-release-2.2-defects | the release 2.2 tests on release 2.1 (`231fe59`), its DQ enable routed, and the mended link and host units out of context | every new test fails on release 2.1; its DQ enable misses the bound by 4.35 ns; the mended units meet their aims |
+| 30-release-2.2 | release run of release 2.2, `d2ed965` | see the record |
