@@ -351,5 +351,7 @@ never overrun. The credit framing itself is checked at every bit phase by
 ``tests/unit/run_credit.sh`` (see the input link note). With the same
 far-end copies, the top-level scenarios ``reset-link-tx`` passed and
 ``far_end_reset_mid_slot`` failed its check of one dropped slot, because the
-far end counted the cut slot as missing instead. We have not found out yet
-which side is wrong. The netlist simulation was not run here.
+far-end copy counted the cut slot as missing instead; with the far-end model
+of the top-level testbench that scenario passes. The README's known issues
+keep both findings of this testbench. The netlist simulation was not run
+here.

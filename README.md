@@ -366,13 +366,18 @@ or a part not yet built, with its reason.
     grade 7 is assumed, the phase sweeps run without jitter and nothing was
     measured on a board, so the item stays open until the step and the
     jitter are known.
-12. **Output link after a stop of the reference clock.** A development
+12. **Output link in a development testbench.** A development
     testbench of `clock_reset` and `link_tx` (not in the repository) lost
     three slots at the far end with seeds 2 and 4 after a 5 µs stop of the
     reference clock, where its check allows two, and passed with seeds 1
     and 3. The RTL from before the 24-bit credit messages fails seed 4 the
     same way. The cause was not looked into, and no committed test stops
-    the reference clock, so no later run shows whether it still holds.
+    the reference clock, so no later run shows whether it still holds. With
+    the same testbench's copies of the far end, `far_end_reset_mid_slot`
+    failed its check of one dropped slot, because the copy counted the cut
+    slot as missing; with the top-level testbench's own far-end model the
+    scenario passes (13 checks, run 30), and which side the copies had
+    wrong was not found.
 13. **Output link figures.** The output link's interface budget rests on
     assumed far-end figures, and the status counters `tx_slots_cut` and
     `tx_credit_errors` are 8 bits wide at the port, because `proto_top`
