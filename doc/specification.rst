@@ -1317,3 +1317,11 @@ setup and hold, on all four seeds, with ``core_clk`` at 69.42 to 72.66 MHz.
 Its per-unit synthesis puts the engines and the selection logic 8.4 % above
 release 1.1. Out of context on seed 3 (run 27), ``spread_unit`` reaches
 111.69 MHz, ``noise_select`` 92.39 MHz and ``delay_engine`` 97.47 MHz.
+
+Release 2.2 changes no figure and no cycle of the estimator either; it
+mends the links and the host port. Its release run (run 30, ``d2ed965``)
+passed every part but the 1,000 slots at the pins, which had not finished
+when it was recorded: 65 of 65 scenarios, the 1,000 slots through
+``chest_core`` (figure latency 288), and every clock, setup and hold, on all
+four seeds, with ``core_clk`` at 61.01 to 74.11 MHz. The engines and the
+selection logic stay 8.4 % above release 1.1.
