@@ -181,7 +181,7 @@ Release 1.1's figures are in run 21.
 | Input link at any forwarded clock phase, with 1 ns of pair skew | met, the 16 phase cases among the 54 | met, the 16 phase cases among the 55 | met, the 16 phase cases among the 65 |
 | Each domain reset alone, with a transfer in the first cycle after it | met, among the 54 | met, among the 55 | met, among the 65, and an RGMII receive or SDRAM reset in mid-frame in the host port testbench (12 tests) |
 | Trace capture on each trigger kind, read back over the host port | met, among the 54, and `trace-core-reset` 17 of 17 | met, among the 55, `trace-core-reset` 17 of 17, and after a full trace FIFO across a slot start (`trace_fifo_full`, 116 checks) | met, among the 65, and `trace-core-reset` 17 of 17 |
-| 1,000 consecutive slots, each within 100,000 core cycles | met through `chest_core` with window 60,23 and the data mode on (worst slot 98,306 cycles, figure latency 288) and at the pins with the same window: 1,000 of 1,000 bit-exact, one every 2.0000 ms, worst slot 99,071 cycles, loop worst 230, figure latency 288, 387,000 output blocks without a fault | met through `chest_core` with window 60,23 and the data mode on (worst slot 98,306 cycles, figure latency 288); at the pins not finished (known issue 1) | met through `chest_core` with window 60,23 and the data mode on (worst slot 98,306 cycles, figure latency 288); at the pins not finished, 453 of 1,000 slots good when recorded (known issue 1) |
+| 1,000 consecutive slots, each within 100,000 core cycles | met through `chest_core` with window 60,23 and the data mode on (worst slot 98,306 cycles, figure latency 288) and at the pins with the same window: 1,000 of 1,000 bit-exact, one every 2.0000 ms, worst slot 99,071 cycles, loop worst 230, figure latency 288, 387,000 output blocks without a fault | met through `chest_core` with window 60,23 and the data mode on (worst slot 98,306 cycles, figure latency 288); at the pins not finished (known issue 1) | met through `chest_core` with window 60,23 and the data mode on (worst slot 98,306 cycles, figure latency 288); at the pins not finished, 729 of 1,000 slots good when recorded (known issue 1) |
 | Every clock met on the full device, hold too, on the committed seed and one of three others | met on the committed seed 3 (core_clk 54.44, link_rx_clk 149.79, link_tx_clk 172.83, sdram_clk 136.33, rgmii_rxc 231.64 MHz, worst slack 0.67 ns) and on seeds 1 and 4 (0.61 and 0.22 ns); seed 2 misses `sdram_clk` by 0.27 ns (120.90 MHz, fixed in release 2.1); no hold violation on any seed | met on all four seeds, setup and hold: the committed seed 3 (core_clk 70.23, link_rx_clk 154.44, link_tx_clk 167.64, sdram_clk 155.16, rgmii_rxc 221.78 MHz, worst slack 1.53 ns) and seeds 1, 2 and 4 (worst slack 1.32, 1.39 and 1.23 ns); `core_clk` slack 5.60 to 6.24 ns | met on all four seeds, setup and hold: the committed seed 3 (core_clk 69.62, link_rx_clk 151.56, link_tx_clk 190.29, sdram_clk 139.65, rgmii_rxc 219.93 MHz, worst slack 0.84 ns) and seeds 1, 2 and 4 (worst slack 0.42, 1.05 and 0.93 ns); `core_clk` slack 3.61 to 6.51 ns, `sdram_clk` 0.42 to 1.05 ns (known issue 2) |
 | Every clock crossing listed, synchronized and bounded in the routed delays | met on all four seeds, 33 rows | met on all four seeds, 33 rows | met on all four seeds, 33 rows |
 | Every external interface with a timing budget, assumed figures marked | met, smallest margin 0.69 ns (SDRAM read setup), `doc/io_budgets.rst`; release 2 changes no pin, I/O cell or interface clock | unchanged: release 2.1 changes no pin, I/O cell or interface clock | met; the SDRAM DQ output enable, which had no bound, now rises a cycle before the data and keeps 3.18 ns or more of its 12.86 ns bound on all four seeds (worst 9.68 ns); smallest margin still 0.69 ns (SDRAM read setup) |
@@ -204,10 +204,10 @@ or a part not yet built, with its reason.
 
 1. **The 1,000-slot run at the pins of release 2.2 did not finish.** In
    release 2.2's release run every other part passed, and `top-full` had
-   reported 453 of its 1,000 slots good at the sink and no fault at
-   13:39 UTC on 2026-12-23, when the release was recorded (run 30). On the
-   machine of that run it kept about 150 slots an hour, so it needs about
-   6.7 hours, longer than the time in which the release could be recorded;
+   reported 729 of its 1,000 slots good at the sink and no fault at
+   15:38 UTC on 2026-12-23, when the release was recorded (run 30). On the
+   machine of that run it kept about 146 slots an hour, so it needs about
+   7 hours, longer than the time in which the release could be recorded;
    release 2.1's stopped at 586 slots in the same way (run 28), and release
    2.0's finished in 3 h 59 min on another machine (run 24). The 1,000
    slots through `chest_core` pass on release 2.2 (`core-full`, run 30),

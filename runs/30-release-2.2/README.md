@@ -15,11 +15,12 @@ read an SDRAM reset cuts (`f030f78`). Both are mended in the RTL and tests
 run here.
 
 Every part but the 1,000-slot run at the pins passed. That run was still
-going when this record was written, at 13:39 UTC, with 453 of its 1,000
-slots reported good at the sink and no fault. It kept about 150 slots an
-hour (from 438 at 13:33 to 450 at 13:38, with nothing else running, and
-about 155 an hour beside the simulations), so it needs about 6.7 hours in
-all and ends after the hours in which this release could be recorded. The
+going when this record was written, at 15:38 UTC, with 729 of its 1,000
+slots reported good at the sink and no fault. It kept 110 to 155 slots an
+hour (about 155 beside the simulations, 150 from 438 at 13:33 to 450 at
+13:38 with nothing else running, 110 from 670 at 15:06 to 728 at 15:38),
+about 146 an hour on average, so it needs about 7 hours in all and ends
+after the hours in which this release could be recorded. The
 release run has therefore not printed its summary line, and `top-full` is
 an unfinished test of release 2.2 (README, known issues).
 
@@ -40,7 +41,7 @@ an unfinished test of release 2.2 (README, known issues).
 | `dq-enable-seeds` | the DQ output enable within its 12.86 ns bound on all four seeds, worst 9.68 ns (below) |
 | `dq-enable-planted` | seed 3 misses the 4.86 ns bound of an enable that rises with the data by 4.31 ns, as it must |
 | `bit` | packs from seed 3, 1,598,194 bytes, SHA-256 `7da4e8ab012833a2…` |
-| `top-full` | not finished, 453 of 1,000 slots good at 13:39 UTC (above) |
+| `top-full` | not finished, 729 of 1,000 slots good at 15:38 UTC (above) |
 
 The ten scenarios and the host tests that release 2.2 adds failed on
 release 2.1 (run 29): `fault_crc_slot_start`, `fault_gap_slot_start`,
