@@ -499,7 +499,8 @@ written value. Counters and status fields change on their own between reads.
    * - ``0022``
      - trace status
      - read
-     - 2:0 state. 3 lost. 14:8 slots written whole, 0 to 64. 21:16 stop position.
+     - 2:0 state. 3 lost. 14:8 slots written, each counted at the start of the next
+       slot, 0 to 64. 21:16 stop position.
        29:24 first lost ring slot, 0 while 3 is clear.
    * - ``0023``
      - trace trigger
