@@ -226,7 +226,8 @@ decisions taken in the RTL.
   not keep the current epoch alive.
 - A message of another epoch that does not request training is taken in
   resync only if it is younger than 360 cycles, and the new epoch starts with
-  the age of that message.
+  the age of the last message that named it. A message that names the epoch
+  in the very cycle it is taken counts, so the epoch then starts at age 0.
 - Credit, freshness and the epoch compare are registered, so in the cycle
   after a message they would still describe the message before it. They are
   held low in that cycle, so no block starts, no new epoch is taken and no

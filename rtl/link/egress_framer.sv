@@ -107,14 +107,19 @@ module egress_framer #(
   end
 
   // Only a message that names our epoch keeps it alive. A newly taken epoch
-  // starts from the age of the message that named it, and the take comes
-  // first, so a message of the old epoch in that cycle cannot refresh it.
+  // starts from the age of the last message that named it. In the take
+  // cycle age still describes the message before any that arrives then, so
+  // a message naming the epoch being taken starts it from zero instead, and
+  // a message of the old epoch in that cycle cannot refresh it.
   logic             taken;
+  logic             names_taken;
   logic [AGE_W-1:0] epoch_age;
+
+  assign names_taken = message_valid && message_epoch == latest_epoch;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)                                      epoch_age <= AGE_STALE;
-    else if (taken)                                  epoch_age <= age;
+    else if (taken)                                  epoch_age <= names_taken ? '0 : age;
     else if (message_valid && message_epoch == epoch) epoch_age <= '0;
     else if (epoch_age != AGE_STALE)                 epoch_age <= epoch_age + 1'b1;
   end
