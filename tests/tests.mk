@@ -77,7 +77,7 @@ tb-vectors: $(TB_CASES)/unit2/vec.txt $(TB_CASES)/unit_drop/vec.txt $(TB_CASES)/
 TB_UNIT := tb-loopback tb-fft-bx tb-fft-ifft tb-fft-fft tb-engine0 tb-engine1 tb-domain \
 	tb-domain-slow tb-noise-select tb-core tb-core-drop tb-credit tb-spread \
 	tb-engine-bad-figure tb-noise-select-walk tb-core-hold tb-format tb-format-overfill tb-engine-figure-worst \
-	tb-host-request tb-host-request-planted
+	tb-host-request tb-host-request-planted tb-egress-framer
 TB_LOOP_ERROR := delay_engine \d: (no threshold for group \d+ within|threshold loop of group)
 
 unit-tests: tb-vectors
@@ -85,6 +85,11 @@ unit-tests: tb-vectors
 
 tb-credit:
 	sh tests/unit/run_credit.sh $(TB_MARK)
+
+# Epoch expiry around a take of a new epoch at the end of a block
+tb-egress-framer:
+	$(TB_RUN) --name egress_framer --top tb_egress_framer tests/sim/tb_pkg.sv rtl/lib/crc_pkg.sv \
+	  rtl/link/egress_framer.sv tests/unit/tb_egress_framer.sv $(TB_RESET_CHECKS) $(TB_MARK)
 
 tb-loopback:
 	$(TB_RUN) --name loopback --top tb_link_loopback $(TB_LINK) tests/sim/tb_link_loopback.sv $(TB_MARK)

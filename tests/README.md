@@ -29,6 +29,7 @@ line or, where asked, no threshold loop figure.
 | `unit/tb_reset_planted.sv` | a skid, an asynchronous FIFO and a credit receiver through resets, clean and with planted faults |
 | `unit/tb_host_request.sv` | the SDRAM host request path against its own reference queue, through long stalls, room stretches and resets in mid-traffic |
 | `unit/tb_sdram_ctrl.sv` | `sdram_ctrl` against the SDRAM model and a reference memory, writes as close after reads as the controller allows, and both ends never driving DQ at once |
+| `unit/tb_egress_framer.sv` | `egress_framer` on a modelled block store, taking a new epoch on the CRC word of a block with one or two credit messages lost after it, and with a silent far end whose epoch must expire |
 | `flow/test_dq_enable.py`, `cases/dq_enable/routed.sdf` | the DQ enable check on a small SDF of our own and on broken copies of it |
 | `unit/tb_out_format.sv` | `out_format` alone, both figure FIFOs filled to `FIGURE_FIFO` records under a held output |
 | `unit/tb_spread_unit.sv`, `unit/spread_vectors.py` | the delay-spread figure unit of release 2 against the bit-exact figure and `model/spread_timing.py` |
@@ -45,7 +46,7 @@ line or, where asked, no threshold loop figure.
 
 | Target | Runs | In CI |
 |---|---|---|
-| `unit-tests` | loopback, three transforms, both engines, delay domain, slowed loop, `noise_select`, `chest_core` twice, credit framing, the figure unit (`tb-spread`), an engine run with one expected figure off by an LSB that must fail, `noise_select` with the window inputs changing every 300 cycles, `chest_core` with its output held for 20,000 cycles at a time (`mk/unit2.mk`), `out_format` with both figure FIFOs at 33 records under a held output and with a 34th record that must stop on `figure_room`, engine 0 with late thresholds and held filters, whose worst figure latency must equal the one-pass figure of `model/spread_timing.py` (`mk/out_format.mk`), `host_request` for 100,000 cycles of random traffic with 17 resets and a rate of at least one request every two cycles, and seven planted copies of it that must each fail their named check (`mk/host_request.mk`), the link models past 32 outstanding blocks (`tb-link-overrun`, `mk/links.mk`), `sdram_ctrl` for 20,000 requests and a copy that writes a cycle sooner after a read, which must stop on the DQ enable check (`mk/dq_enable.mk`) | yes |
+| `unit-tests` | loopback, three transforms, both engines, delay domain, slowed loop, `noise_select`, `chest_core` twice, credit framing, the figure unit (`tb-spread`), an engine run with one expected figure off by an LSB that must fail, `noise_select` with the window inputs changing every 300 cycles, `chest_core` with its output held for 20,000 cycles at a time (`mk/unit2.mk`), `out_format` with both figure FIFOs at 33 records under a held output and with a 34th record that must stop on `figure_room`, engine 0 with late thresholds and held filters, whose worst figure latency must equal the one-pass figure of `model/spread_timing.py` (`mk/out_format.mk`), `host_request` for 100,000 cycles of random traffic with 17 resets and a rate of at least one request every two cycles, and seven planted copies of it that must each fail their named check (`mk/host_request.mk`), `egress_framer` through an epoch taken on a block's CRC word with credit messages lost after it, where no resync request may come within 360 cycles of the message that named the epoch, and a silent far end, where one must (`tb-egress-framer`), the link models past 32 outstanding blocks (`tb-link-overrun`, `mk/links.mk`), `sdram_ctrl` for 20,000 requests and a copy that writes a cycle sooner after a read, which must stop on the DQ enable check (`mk/dq_enable.mk`) | yes |
 | `top-short` | basic, credit withheld, bit error, `link_tx_clk` reset, lost input clock, `clock-centred`, `phase_1250_skew`, `window_switch` | yes |
 | `xcheck` | Icarus, 200,000 core cycles after reset with one slot through both links; every output pin, `chest_core` port, unit handshake and enable, and register bus response must stay known | no |
 | `xcheck-planted` | the same with the reset of `chest_core`'s `in_flight` removed, must fail | no |
