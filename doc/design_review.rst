@@ -134,7 +134,7 @@ model note and the package constants.
      - A freshness limit of two message periods is met exactly by one lost message, so a single bit error on the credit pair could cut a slot.
      - low
      - Three message periods (2.88 µs).
-     - scenario ``credit_one_lost``, which passes in runs 12, 16, 17, 21, 24 and 28
+     - scenario ``credit_one_lost``, which passes in runs 12, 16, 17, 21, 24, 28, 30 and 31, and ``tb-egress-framer`` for a message lost after a new epoch is taken (F6)
    * - V6
      - The recovery figure left out the wait for the next message and had no training time, so the claim of two slot periods was not shown.
      - low
@@ -276,3 +276,22 @@ and passes in release 2.2's release run (run 30).
      - medium
      - The enable rises a cycle before the first write word, so its bound is 12.86 ns, and ``flow/dq_enable.py`` checks the routed figure on every seed.
      - ``dq-enable-seeds`` and ``dq-enable-planted`` (must miss 4.86 ns); ``tb-sdram-ctrl`` and ``tb-sdram-ctrl-planted`` (must stop on the contention assertion)
+
+Release 2.2 was run at its pins in the same way, and one case of F2's cause
+was left in the output link framer. Release 2.3 fixes it. Its test fails on
+release 2.2 and passes in release 2.3's release run (both in run 31).
+
+.. list-table:: Findings on release 2.2
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - F6
+     - An epoch taken in the cycle that a credit message names it starts from the age of the message before, because the framer's age still describes that message in the take cycle. With the next message lost, the epoch lives only if the one after it arrives within 240 cycles of the message that named the epoch. If it comes a cycle later, the sender asks for resync about 240 cycles after the message that named the epoch, the slot is cut and the far end announces another epoch, so one lost message costs a slot (V5).
+     - medium
+     - A message that names the epoch being taken, in the take cycle, starts the epoch at age 0.
+     - ``tb-egress-framer`` (CI)

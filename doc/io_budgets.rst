@@ -417,7 +417,7 @@ same global clock.
      - db, a
    * - Output enable margin: the bound less the worst pin of the routed
        design, as ``make dq-enable-seeds`` prints it for each seed
-     - 3.18 (release 2.2, run 30: worst 9.68 ns over four seeds)
+     - 3.13 (release 2.3, run 31: worst 9.73 ns over four seeds)
      - SDF, db
 
 The read setup margin is the smallest figure of the four budgets. It falls

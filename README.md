@@ -167,31 +167,44 @@ note showed, and bounds one interface path:
 
 Each mend has a test that fails on release 2.1 (run 29) and passes here.
 
-Figures in the second column come from run 24, those in the third from run
-28 and those in the fourth from run 30, unless they name another run.
-Release 1.1's figures are in run 21.
+**Release 2.3** is commit `484434c`, whose RTL last changed in `47181db`.
+Its release run (run 31) ran `make release` once in a clean clone of that
+commit with an empty `build/`, and every part passed except the 1,000-slot
+run at the pins, which had not finished when the release was recorded
+(known issue 1). Against release 2.2 it mends one case left of the framer
+defect in the second item of release 2.2:
 
-| Target | Release 2.0 (`ac049d1`, run 24) | Release 2.1 (`231fe59`, run 28) | Release 2.2 (`d2ed965`, run 30) |
+- an epoch that the output link framer takes in the cycle in which a credit
+  message names it starts at age 0, not at the age of the message before,
+  so with the next message lost the epoch no longer expires about 240
+  cycles after the message that named it (`47181db`); `tb-egress-framer`
+  fails on release 2.2 and passes here (run 31).
+
+Figures in the second column come from run 28, those in the third from run
+30 and those in the fourth from run 31, unless they name another run.
+Release 2.0's figures are in run 24 and release 1.1's in run 21.
+
+| Target | Release 2.1 (`231fe59`, run 28) | Release 2.2 (`d2ed965`, run 30) | Release 2.3 (`484434c`, run 31) |
 | --- | --- | --- | --- |
-| Bit-exact model within 0.5 dB of floating point at every noise level | met at the 40 points and at the release 2 points with windows fitted to each channel, in both data modes; the figure is within 2 LSB of floating point over the channel set (worst 0.57 LSB); report figures equal to `runs/model-accuracy.md` (made at `c9319de`) | met, the same report, figures equal to `runs/model-accuracy.md` | met, the same report, figures equal to `runs/model-accuracy.md` |
-| Floating-point NMSE within its own limit | met at every release 1.0 point; with the data mode on the limit does not apply (specification) | met, the same | met, the same |
-| Link protocol model-checked, every known-bad variant caught | met, 2 models and 12 bad variants | met, the same | met, 2 models and 14 bad variants, two of them added for the deframer's restart and training word |
-| RTL bit-exact with the model | met, unit tests 16 of 16 (window 60,23 with the data mode on), `core-full` and every scenario | met, unit runs 22 of 22 (the `host_request`, figure FIFO, worst figure latency and link overrun runs added), `core-full` and every scenario | met, unit runs 24 of 24, `core-full` and every scenario |
-| Full-size slots pin to pin, bit-exact, with stalls, errors, resets and drifting clocks | met, 54 of 54 with the 8 window scenarios | met, 55 of 55 with `trace_fifo_full` | met, 65 of 65 with the ten scenarios of the link faults, host retrain and far-end faults that release 2.1 failed (run 29) |
-| Input link at any forwarded clock phase, with 1 ns of pair skew | met, the 16 phase cases among the 54 | met, the 16 phase cases among the 55 | met, the 16 phase cases among the 65 |
-| Each domain reset alone, with a transfer in the first cycle after it | met, among the 54 | met, among the 55 | met, among the 65, and an RGMII receive or SDRAM reset in mid-frame in the host port testbench (12 tests) |
-| Trace capture on each trigger kind, read back over the host port | met, among the 54, and `trace-core-reset` 17 of 17 | met, among the 55, `trace-core-reset` 17 of 17, and after a full trace FIFO across a slot start (`trace_fifo_full`, 116 checks) | met, among the 65, and `trace-core-reset` 17 of 17 |
-| 1,000 consecutive slots, each within 100,000 core cycles | met through `chest_core` with window 60,23 and the data mode on (worst slot 98,306 cycles, figure latency 288) and at the pins with the same window: 1,000 of 1,000 bit-exact, one every 2.0000 ms, worst slot 99,071 cycles, loop worst 230, figure latency 288, 387,000 output blocks without a fault | met through `chest_core` with window 60,23 and the data mode on (worst slot 98,306 cycles, figure latency 288); at the pins not finished (known issue 1) | met through `chest_core` with window 60,23 and the data mode on (worst slot 98,306 cycles, figure latency 288); at the pins not finished, 729 of 1,000 slots good when recorded (known issue 1) |
-| Every clock met on the full device, hold too, on the committed seed and one of three others | met on the committed seed 3 (core_clk 54.44, link_rx_clk 149.79, link_tx_clk 172.83, sdram_clk 136.33, rgmii_rxc 231.64 MHz, worst slack 0.67 ns) and on seeds 1 and 4 (0.61 and 0.22 ns); seed 2 misses `sdram_clk` by 0.27 ns (120.90 MHz, fixed in release 2.1); no hold violation on any seed | met on all four seeds, setup and hold: the committed seed 3 (core_clk 70.23, link_rx_clk 154.44, link_tx_clk 167.64, sdram_clk 155.16, rgmii_rxc 221.78 MHz, worst slack 1.53 ns) and seeds 1, 2 and 4 (worst slack 1.32, 1.39 and 1.23 ns); `core_clk` slack 5.60 to 6.24 ns | met on all four seeds, setup and hold: the committed seed 3 (core_clk 69.62, link_rx_clk 151.56, link_tx_clk 190.29, sdram_clk 139.65, rgmii_rxc 219.93 MHz, worst slack 0.84 ns) and seeds 1, 2 and 4 (worst slack 0.42, 1.05 and 0.93 ns); `core_clk` slack 3.61 to 6.51 ns, `sdram_clk` 0.42 to 1.05 ns (known issue 2) |
+| Bit-exact model within 0.5 dB of floating point at every noise level | met, the same report, figures equal to `runs/model-accuracy.md` | met, the same report, figures equal to `runs/model-accuracy.md` | met, the same report, figures equal to `runs/model-accuracy.md` |
+| Floating-point NMSE within its own limit | met, the same | met, the same | met, the same |
+| Link protocol model-checked, every known-bad variant caught | met, the same | met, 2 models and 14 bad variants, two of them added for the deframer's restart and training word | met, 2 models and 14 bad variants |
+| RTL bit-exact with the model | met, unit runs 22 of 22 (the `host_request`, figure FIFO, worst figure latency and link overrun runs added), `core-full` and every scenario | met, unit runs 24 of 24, `core-full` and every scenario | met, unit runs 25 of 25 with `tb-egress-framer`, `core-full` and every scenario |
+| Full-size slots pin to pin, bit-exact, with stalls, errors, resets and drifting clocks | met, 55 of 55 with `trace_fifo_full` | met, 65 of 65 with the ten scenarios of the link faults, host retrain and far-end faults that release 2.1 failed (run 29) | met, 65 of 65 |
+| Input link at any forwarded clock phase, with 1 ns of pair skew | met, the 16 phase cases among the 55 | met, the 16 phase cases among the 65 | met, the 16 phase cases among the 65 |
+| Each domain reset alone, with a transfer in the first cycle after it | met, among the 55 | met, among the 65, and an RGMII receive or SDRAM reset in mid-frame in the host port testbench (12 tests) | met, among the 65, and the 12 host port tests of a reset in mid-frame |
+| Trace capture on each trigger kind, read back over the host port | met, among the 55, `trace-core-reset` 17 of 17, and after a full trace FIFO across a slot start (`trace_fifo_full`, 116 checks) | met, among the 65, and `trace-core-reset` 17 of 17 | met, among the 65, and `trace-core-reset` 17 of 17 |
+| 1,000 consecutive slots, each within 100,000 core cycles | met through `chest_core` with window 60,23 and the data mode on (worst slot 98,306 cycles, figure latency 288); at the pins not finished (known issue 1) | met through `chest_core` with window 60,23 and the data mode on (worst slot 98,306 cycles, figure latency 288); at the pins not finished, 729 of 1,000 slots good when recorded (known issue 1) | met through `chest_core` with window 60,23 and the data mode on (worst slot 98,306 cycles, figure latency 288); at the pins not finished, 563 of 1,000 slots good when recorded (known issue 1) |
+| Every clock met on the full device, hold too, on the committed seed and one of three others | met on all four seeds, setup and hold: the committed seed 3 (core_clk 70.23, link_rx_clk 154.44, link_tx_clk 167.64, sdram_clk 155.16, rgmii_rxc 221.78 MHz, worst slack 1.53 ns) and seeds 1, 2 and 4 (worst slack 1.32, 1.39 and 1.23 ns); `core_clk` slack 5.60 to 6.24 ns | met on all four seeds, setup and hold: the committed seed 3 (core_clk 69.62, link_rx_clk 151.56, link_tx_clk 190.29, sdram_clk 139.65, rgmii_rxc 219.93 MHz, worst slack 0.84 ns) and seeds 1, 2 and 4 (worst slack 0.42, 1.05 and 0.93 ns); `core_clk` slack 3.61 to 6.51 ns, `sdram_clk` 0.42 to 1.05 ns (known issue 2) | met on all four seeds, setup and hold: the committed seed 3 (core_clk 62.32, link_rx_clk 149.45, link_tx_clk 179.47, sdram_clk 143.66, rgmii_rxc 228.47 MHz, worst slack 1.04 ns) and seeds 1, 2 and 4 (worst slack 0.73, 1.42 and 0.91 ns); `core_clk` slack 3.95 to 5.01 ns, `sdram_clk` 0.73 to 1.42 ns (known issue 2) |
 | Every clock crossing listed, synchronized and bounded in the routed delays | met on all four seeds, 33 rows | met on all four seeds, 33 rows | met on all four seeds, 33 rows |
-| Every external interface with a timing budget, assumed figures marked | met, smallest margin 0.69 ns (SDRAM read setup), `doc/io_budgets.rst`; release 2 changes no pin, I/O cell or interface clock | unchanged: release 2.1 changes no pin, I/O cell or interface clock | met; the SDRAM DQ output enable, which had no bound, now rises a cycle before the data and keeps 3.18 ns or more of its 12.86 ns bound on all four seeds (worst 9.68 ns); smallest margin still 0.69 ns (SDRAM read setup) |
+| Every external interface with a timing budget, assumed figures marked | unchanged: release 2.1 changes no pin, I/O cell or interface clock | met; the SDRAM DQ output enable, which had no bound, now rises a cycle before the data and keeps 3.18 ns or more of its 12.86 ns bound on all four seeds (worst 9.68 ns); smallest margin still 0.69 ns (SDRAM read setup) | met; the SDRAM DQ output enable keeps 3.13 ns or more of its 12.86 ns bound on all four seeds (worst 9.73 ns); smallest margin still 0.69 ns (SDRAM read setup) |
 | Every port with its pin and I/O standard | met, 108 pins | met, 108 pins | met, 108 pins |
-| 90 % line coverage | met, 99.0 % of 2,866 line points, and 98.4 % of the 250 in lines changed since the release 1.0 RTL, which the check also judges | met, 99.0 % of 2,909 line points, and 98.8 % of the 346 in lines changed since the release 1.0 RTL | met, 99.0 % of 2,948 line points, and 97.5 % of the 400 in lines changed since the release 1.0 RTL |
-| Netlist smoke test | met, `chest_core` one slot, `proto_top` two slots (6 checks) and the three transforms | met, the same, and the `DP16KD` model by byte layout (14 checks) with its planted half swap failing | met, the same |
-| Four-state run | met, 11 checks, no unknown control output in 203,167 cycles, with the window register in the sweep | met, 11 checks, no unknown control output in 200,780 cycles | met, 11 checks, no unknown control output in 200,780 cycles |
-| Bitstream packs | met, from seed 3 (1,601,407 bytes, SHA-256 `5358a108…`), never loaded on a board | met, from seed 3 (1,593,109 bytes, SHA-256 `605105b0…`), never loaded on a board | met, from seed 3 (1,598,194 bytes, SHA-256 `7da4e8ab…`), never loaded on a board |
-| Growth of the engines and selection logic under a tenth | missed: +2,490 LUTs, 11.2 % over release 1.1, an engine +1,245 LUTs (run 22, the same synthesis stage as run 24) | met: +1,878 LUTs, 8.4 % over release 1.1, an engine 289 LUTs smaller than in release 2.0 | met: +1,882 LUTs, 8.4 % over release 1.1 |
-| CI (`make test`) | passed in run 24 (7 of 7, about 9 minutes), and `.ci/run` in a clean clone with an empty HOME, 7 of 7 in 10 min 8 s (`239ba3c`) | passed in run 28 (7 of 7), and `.ci/run` in a clean clone with an empty HOME, 7 of 7 in 28 min 18 s on `231fe59`, the code of this release, beside two long runs (known issue 10) | passed in run 30 (7 of 7), and `.ci/run` in a clean clone with an empty HOME, 7 of 7 in 22 min 14 s on `92fd259`, which has this RTL, beside the 1,000-slot run (known issue 10) |
+| 90 % line coverage | met, 99.0 % of 2,909 line points, and 98.8 % of the 346 in lines changed since the release 1.0 RTL | met, 99.0 % of 2,948 line points, and 97.5 % of the 400 in lines changed since the release 1.0 RTL | met, 99.0 % of 2,948 line points, and 97.5 % of the 400 in lines changed since the release 1.0 RTL |
+| Netlist smoke test | met, the same, and the `DP16KD` model by byte layout (14 checks) with its planted half swap failing | met, the same | met, the same |
+| Four-state run | met, 11 checks, no unknown control output in 200,780 cycles | met, 11 checks, no unknown control output in 200,780 cycles | met, 11 checks, no unknown control output in 200,780 cycles |
+| Bitstream packs | met, from seed 3 (1,593,109 bytes, SHA-256 `605105b0…`), never loaded on a board | met, from seed 3 (1,598,194 bytes, SHA-256 `7da4e8ab…`), never loaded on a board | met, from seed 3 (1,599,777 bytes, SHA-256 `f604896a…`), never loaded on a board |
+| Growth of the engines and selection logic under a tenth | met: +1,878 LUTs, 8.4 % over release 1.1, an engine 289 LUTs smaller than in release 2.0 | met: +1,882 LUTs, 8.4 % over release 1.1 | met: +1,882 LUTs, 8.4 % over release 1.1, the engines and selection logic unchanged |
+| CI (`make test`) | passed in run 28 (7 of 7), and `.ci/run` in a clean clone with an empty HOME, 7 of 7 in 28 min 18 s on `231fe59`, the code of this release, beside two long runs (known issue 10) | passed in run 30 (7 of 7), and `.ci/run` in a clean clone with an empty HOME, 7 of 7 in 22 min 14 s on `92fd259`, which has this RTL, beside the 1,000-slot run (known issue 10) | passed in run 31 (7 of 7), and `.ci/run` in a clean clone with an empty HOME, 7 of 7 in 14 min 15 s on `484434c`, beside two 1,000-slot runs |
 
 Release 1.0's figures are in run 17 and its paragraph above. Against
 release 1.1 it missed one more target: after a slot that an estimator reset
@@ -202,41 +215,44 @@ cut short, the later trace slots landed early in the ring.
 Each entry is a missed target, a failing or unrun test, a weakness we found,
 or a part not yet built, with its reason.
 
-1. **The 1,000-slot run at the pins of release 2.2 did not finish.** In
-   release 2.2's release run every other part passed, and `top-full` had
-   reported 729 of its 1,000 slots good at the sink and no fault at
-   15:38 UTC on 2026-12-23, when the release was recorded (run 30). On the
-   machine of that run it kept about 146 slots an hour, so it needs about
-   7 hours, longer than the time in which the release could be recorded;
-   release 2.1's stopped at 586 slots in the same way (run 28), and release
-   2.0's finished in 3 h 59 min on another machine (run 24). The 1,000
-   slots through `chest_core` pass on release 2.2 (`core-full`, run 30),
-   and every scenario at the pins passes, so the target is met through the
-   core and open at the pins for releases 2.1 and 2.2. That the remaining slots
-   would be good as well is an argument, not a run.
+1. **The 1,000-slot run at the pins of release 2.3 did not finish.** In
+   release 2.3's release run every other part passed. A `top-full` in a
+   clean clone of `47181db`, started 14 minutes before the release run's
+   own, had reported 563 of its 1,000 slots good at the sink and no fault
+   at 21:26 UTC on 2026-12-23, when the release was recorded, and the
+   release run's own had 531 (run 31). Both kept about 200 slots an hour
+   on the machine of that run, so each needs about 5 hours, longer than the
+   time in which the release could be recorded. Release 2.2's stopped at
+   729 slots (run 30) and release 2.1's at 586 (run 28) in the same way, and
+   release 2.0's finished in 3 h 59 min on another machine (run 24). The
+   1,000 slots through `chest_core` pass on release 2.3 (`core-full`,
+   run 31), and every scenario at the pins passes, so the target is met
+   through the core and open at the pins for releases 2.1 to 2.3. That the
+   remaining slots would be good as well is an argument, not a run.
 2. **Out-of-context targets and the smallest margins.** Out of context on
    release 2.1 (run 27), `spread_unit` reaches 111.69 MHz, `out_format`
    151.52 MHz, `beam_xform` 122.73 MHz, `noise_select` 92.39 MHz and
    `delay_engine` 97.47 MHz, all above 66.7 MHz. `chest_core` out of
    context did not finish routing within the flow's 4-hour limit (16,504
    arcs left in router1's queue after 12,669 s of routing, run 27), so the
-   aim of 66.7 MHz is not shown for release 2.1 or 2.2; release 2.0's
+   aim of 66.7 MHz is not shown for releases 2.1 to 2.3; release 2.0's
    reached 60.29 MHz (run 25). Why routing alone takes so much longer than
    for release 2.0 was not found. Of the units that release 2.2 mends,
-   `ingress_deframe` reaches 205.51 MHz, `ingress_train` 197.63 MHz and
-   `egress_framer` 178.89 MHz against 166.7 MHz, and `host_cmd`
-   85.70 MHz against 66.7 MHz (seed 3, run 30; `egress_framer` 176.40 to
-   178.92 MHz on seeds 1 to 4 in run 29); `link_rx` as a whole
-   cannot be placed out of context, because its DELAYF cells must connect
-   to top-level pins. On the full device (run 30) the smallest margin is
-   now `sdram_clk`, 0.42 to 1.05 ns across the four seeds against 1.23 to
-   1.96 ns in release 2.1, on paths that release 2.2 did not change (the
-   controller's first skid, the trace FIFO's read pointer and the request
-   skid); the cause is taken to be a placement that moved, and was not
-   traced. `link_rx_clk` keeps 1.23 to 1.62 ns, on a lane's carry chain
-   from `edge_found` to `delay_step_in`, and `core_clk` 3.61 to 6.51 ns,
-   so on seeds 2 and 4 the core clock's full-device figure (61.01 and
-   65.57 MHz) is under the 66.7 MHz that a unit alone aims for.
+   `ingress_deframe` reaches 205.51 MHz and `ingress_train` 197.63 MHz
+   against 166.7 MHz, and `host_cmd` 85.70 MHz against 66.7 MHz (seed 3,
+   run 30). `egress_framer`, which release 2.3 changes again, reaches
+   182.22 to 189.39 MHz on seeds 1 to 4 against 166.7 MHz (run 31).
+   `link_rx` as a whole cannot be placed out of context, because its
+   DELAYF cells must connect to top-level pins. On the full device
+   (run 31) the smallest margin is `sdram_clk`, 0.73 to 1.42 ns across the
+   four seeds (0.42 to 1.05 ns in release 2.2, 1.23 to 1.96 ns in release
+   2.1), on the controller's first skid and the request skid, paths that
+   neither release 2.2 nor 2.3 changed; the cause is taken to be placement,
+   and was not traced. `link_rx_clk` keeps 1.31 to 1.50 ns, on a lane's
+   carry chain from `edge_found` on three seeds, and `core_clk` 3.95 to
+   5.01 ns, so on seeds 3, 1 and 4 the core clock's full-device figure
+   (62.32, 64.55 and 64.10 MHz) is under the 66.7 MHz that a unit alone
+   aims for, and seed 2 (66.70 MHz) is at it.
 3. **Static placer and router2 dropped.** The static placer stalled with
    17.5 to 18.6 % of the block RAM overlapping on six seeds of seven
    (runs 05 and 06), and router2 stalls on this design at 2,000 to 4,000
@@ -299,12 +315,6 @@ or a part not yet built, with its reason.
      `far_end_silent_3500ns` the first resync request comes 0.27 µs before
      the silence ends, and no check shows that the scenario keeps that
      order if the output timing moves.
-   - The output link framer does not count a message that names a new epoch
-     and arrives in the very cycle that epoch is taken as a refresh, so if
-     the next message is lost the epoch can expire one message early. Whether
-     our own input link receiver, which holds a new epoch for one message,
-     would take a resync request seen meanwhile as a second fault was not
-     checked.
    - A far end that ignores the training request of a host retrain still
      loses the blocks it sends after the receiver's 3.84 µs wait, and one
      that does not send the cut block again loses the slot through the
@@ -320,13 +330,14 @@ or a part not yet built, with its reason.
    bound but from leakage through the rectangular band edges, which also
    keeps every tap of a strong beam above the threshold at high SNR. The
    floating-point NMSE limit is loose at low SNR (+1 dB at -5 dB).
-6. **Resources above the requirements' estimates**, not cut: 58,968 LUTs
-   against 52,000 in release 2.2 (run 30; 58,917 in release 2.1, 59,776 in
-   release 2.0, 57,215 in release 1.1 and 56,718 in release 1.0), mostly
+6. **Resources above the requirements' estimates**, not cut: 58,986 LUTs
+   against 52,000 in release 2.3 (run 31; 58,968 in release 2.2, 58,917
+   in release 2.1, 59,776 in release 2.0, 57,215 in release 1.1 and 56,718
+   in release 1.0), mostly
    the delay engines and `noise_select`; the filters take 36 multipliers
    against 32 (see the multiplier map of the specification), and release
    2 adds 8 for the moment products, 121 of 156 in all. The engines and
-   selection logic grow by 8.4 % over release 1.1 in release 2.2, under
+   selection logic grow by 8.4 % over release 1.1 in releases 2.2 and 2.3, under
    the estimate of a tenth (11.2 % in release 2.0, run 22).
 7. **SDRAM row address:** the assumed 256 Mb ×32 part has 12 row bits, so
    `sdram_a[12]` is driven low.
@@ -348,13 +359,12 @@ or a part not yet built, with its reason.
    testbench and has the opening shape (imports, clock and reset) of the
    `noise_select` testbench, and the tests of the output enable check and of the host
    frame slots each repeat a block of their own.
-10. **CI time.** `.ci/run` took 22 min 14 s in a clean clone of `92fd259`,
-    which has the RTL of release 2.2, with an empty HOME, against the aim
-    of 20 minutes, while the release run's 1,000-slot run and its coverage
-    simulations ran on the same machine (run 30). In
-    release 2.1's record it took 28 min 18 s beside two long runs, and in
-    run 24, alone on another machine, `make test` took about 9 minutes; CI
-    has not been timed on an idle machine since.
+10. **CI time.** `.ci/run` took 14 min 15 s in a clean clone of `484434c`,
+    the code of release 2.3, with an empty HOME, beside two 1,000-slot runs
+    (run 31), inside the aim of 20 minutes. Beside heavier loads it took
+    22 min 14 s (run 30) and 28 min 18 s (run 28), so the aim holds only
+    while the machine has cores to spare, and CI has not been timed on an
+    idle machine since run 24.
 11. **Deskew range against jitter.** At the worst clock phases of the input
     link (just below 210 and 1,210 ps in the interface timing budgets) the
     training scan must reach 2,420 ps plus the jitter that its 16-word eye
