@@ -315,6 +315,14 @@ or a part not yet built, with its reason.
      `far_end_silent_3500ns` the first resync request comes 0.27 µs before
      the silence ends, and no check shows that the scenario keeps that
      order if the output timing moves.
+   - The framer's case of an epoch taken on a block's CRC word with a
+     message in that cycle runs only in `tb-egress-framer`, on a modelled
+     store with messages driven straight into the framer, not at the pins,
+     because the far-end model's messages cannot be placed on the take
+     cycle there. A message arriving exactly 360 cycles after the last one
+     that named the epoch comes in the cycle the expiry acts and does not
+     save the epoch. The output link note's "when 360 cycles pass" allows
+     that reading, and it was left as it is.
    - A far end that ignores the training request of a host retrain still
      loses the blocks it sends after the receiver's 3.84 µs wait, and one
      that does not send the cut block again loses the slot through the
