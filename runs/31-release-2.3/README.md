@@ -72,9 +72,27 @@ a scenario command that steers it.
 | `dq-enable-seeds` | the DQ output enable within its 12.86 ns bound on all four seeds, worst 9.73 ns (below) |
 | `dq-enable-planted` | seed 3 misses the 4.86 ns bound of an enable that rises with the data by 3.71 ns, as it must |
 | `bit` | packs from seed 3, 1,599,777 bytes, SHA-256 `f604896add5e6094…` |
-| `top-full` | not finished: 531 of 1,000 slots good at 21:26 UTC, no fault; the run in a clean clone of `47181db` from 18:31 had 563 (below) |
+| `top-full` | 1,000 of 1,000 slots bit-exact at the pins, 7 checks, 17,639 s (below) |
 
 Every part but `top-full` had finished by 20:45 UTC.
+
+## 1,000 slots at the pins
+
+The release run's `top-full` finished at 23:41 UTC, and the release run
+printed `release: failed: none`:
+
+```
+core input slot time worst 99071 cycles over 1000 slots
+output 1000 slots, one every 2.0000 ms, longest gap 2.0000 ms, 1581.12 Mb/s
+slots sent 1000: 1000 good, 0 dropped, 0 missing, 0 bad; input link CRC 0, frame 0
+sink: 387000 blocks, 0 faults, 0 overruns; source: 0 trainings, 0 resyncs
+top_full: 7 passed, 0 failed, 17638.9 s
+```
+
+The threshold loop worst is 230 cycles and the figure latency worst 288 in
+both engines. It kept about 200 slots an hour, against about 146 in run 30
+on the machine of that run. The second `top-full`, in a clean clone of
+`47181db` from 18:31, printed the same five lines in 17,951 s.
 
 ## Seeds
 
@@ -142,7 +160,6 @@ in 855 s (14 min 15 s), from 20:58 UTC, while both 1,000-slot runs went on.
 
 ## Not run
 
-- `top-full` did not finish before this release was recorded: 563 of 1,000 slots good at the sink and no fault at 21:26 UTC in the clean clone of `47181db`, and 531 in the release run's own. Both kept about 200 slots an hour, so they need about 5 hours; the release run has therefore not printed its summary line.
 - The case was not run at the pins (above), and nothing here was loaded on
   a board.
 - `top-phase` and `lanes-phase` are not part of the release target; the
