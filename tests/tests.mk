@@ -145,12 +145,14 @@ $(foreach name,$(TB_TOP_NAMES),$(eval \
 	top-$(name): $(addprefix $(TB_CASES)/,$(addsuffix /host.txt,$(call top_cases,$(name))))))
 
 TB_TOP_CI := top-basic top-credit top-bit-error top-reset-link-tx top-link-clock_lost_50us top-clock-centred \
-	top-link-phase_1250_skew top-window_switch
+	top-link-phase_1250_skew top-window_switch top-link-frame_error_link_rx_core_reset
 TB_TOP_LINK := $(addprefix top-link-,$(basename $(notdir $(wildcard tests/cases/link/*.txt))))
 
 $(TB)/obj/top/tb: $(TB_TOP_SRC)
 	$(TB_RUN) --build-only --name top --top tb_top --vflags=-Wno-PINMISSING $(TB_TOP_SRC)
 
+# The CI scenarios all go side by side unless TB_JOBS is given on the command line.
+top-short: TB_JOBS = $(words $(TB_TOP_CI))
 top-short: $(TB_CASES)/top3/host.txt $(TB)/obj/top/tb
 	$(call tb_parallel,top,$(TB_TOP_CI))
 

@@ -47,7 +47,7 @@ line or, where asked, no threshold loop figure.
 | Target | Runs | In CI |
 |---|---|---|
 | `unit-tests` | loopback, three transforms, both engines, delay domain, slowed loop, `noise_select`, `chest_core` twice, credit framing, the figure unit (`tb-spread`), an engine run with one expected figure off by an LSB that must fail, `noise_select` with the window inputs changing every 300 cycles, `chest_core` with its output held for 20,000 cycles at a time (`mk/unit2.mk`), `out_format` with both figure FIFOs at 33 records under a held output and with a 34th record that must stop on `figure_room`, engine 0 with late thresholds and held filters, whose worst figure latency must equal the one-pass figure of `model/spread_timing.py` (`mk/out_format.mk`), `host_request` for 100,000 cycles of random traffic with 17 resets and a rate of at least one request every two cycles, and seven planted copies of it that must each fail their named check (`mk/host_request.mk`), `egress_framer` through an epoch taken on a block's CRC word with credit messages lost after it, where no resync request may come within 360 cycles of the message that named the epoch, and a silent far end, where one must (`tb-egress-framer`), the link models past 32 outstanding blocks (`tb-link-overrun`, `mk/links.mk`), `sdram_ctrl` for 20,000 requests and a copy that writes a cycle sooner after a read, which must stop on the DQ enable check (`mk/dq_enable.mk`) | yes |
-| `top-short` | basic, credit withheld, bit error, `link_tx_clk` reset, lost input clock, `clock-centred`, `phase_1250_skew`, `window_switch` | yes |
+| `top-short` | basic, credit withheld, bit error, `link_tx_clk` reset, lost input clock, `clock-centred`, `phase_1250_skew`, `window_switch`, and a frame pattern error followed by soft resets of the input link and then the estimator over the host port, where the frame error count must move by exactly one (`frame_error_link_rx_core_reset`); all side by side | yes |
 | `xcheck` | Icarus, 200,000 core cycles after reset with one slot through both links; every output pin, `chest_core` port, unit handshake and enable, and register bus response must stay known | no |
 | `xcheck-planted` | the same with the reset of `chest_core`'s `in_flight` removed, must fail | no |
 | `netlist-dp16kd` | the `DP16KD` model in each mode it covers and six mixed-width pairs, INITVAL contents included, against the cell's byte layout | no |
@@ -62,7 +62,7 @@ line or, where asked, no threshold loop figure.
 | `lanes-phase` | `tb_ingress_lanes` at DELAYF steps of 20, 25 and 30 ps | no |
 | `trace-top` | `trace_slot`, `trace_beam`, `trace_threshold`, `trace_sustained`, `trace_fifo_full`, `loop_register` | no |
 | `trace-core-reset` | the trace ring across an estimator soft reset in mid-slot, in the host port testbench | no |
-| `top-scenarios` | every file of `top/scenarios/` but `full`, and every file of `cases/link/` | no |
+| `top-scenarios` | every file of `top/scenarios/` but `full`, and every file of `cases/link/`; `frame_error_core_reset`, a frame pattern error followed by an estimator soft reset alone, fails on a known issue (the count moves by two) | no |
 | `core-full` | 1,000 slots through `chest_core` at full rate | no |
 | `dq-enable-seeds`, `dq-enable-planted` | the SDRAM DQ enable of every routed seed against its bound, and the committed seed against the bound of an enable that rose with the data, which must fail (release, after place and route) | no |
 | `top-full` | 1,000 slots at the pins, each within 100,000 core cycles at the core input, profile-guided build (`mk/full.mk`) | no |
