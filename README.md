@@ -191,7 +191,7 @@ Release 2.0's figures are in run 24 and release 1.1's in run 21.
 | RTL bit-exact with the model | met, unit runs 22 of 22 (the `host_request`, figure FIFO, worst figure latency and link overrun runs added), `core-full` and every scenario | met, unit runs 24 of 24, `core-full` and every scenario | met, unit runs 25 of 25 with `tb-egress-framer`, `core-full` and every scenario |
 | Full-size slots pin to pin, bit-exact, with stalls, errors, resets and drifting clocks | met, 55 of 55 with `trace_fifo_full` | met, 65 of 65 with the ten scenarios of the link faults, host retrain and far-end faults that release 2.1 failed (run 29) | met, 65 of 65 |
 | Input link at any forwarded clock phase, with 1 ns of pair skew | met, the 16 phase cases among the 55 | met, the 16 phase cases among the 65 | met, the 16 phase cases among the 65 |
-| Each domain reset alone, with a transfer in the first cycle after it | met, among the 55 | met, among the 65, and an RGMII receive or SDRAM reset in mid-frame in the host port testbench (12 tests) | met, among the 65, and the 12 host port tests of a reset in mid-frame |
+| Each domain reset alone, with a transfer in the first cycle after it | met, among the 55 | met, among the 65, and an RGMII receive or SDRAM reset in mid-frame in the host port testbench (12 tests) | met, among the 65, and the 12 host port tests of a reset in mid-frame, except that an estimator reset alone counts a frame pattern error of the input link again (known issue 14, run 32) |
 | Trace capture on each trigger kind, read back over the host port | met, among the 55, `trace-core-reset` 17 of 17, and after a full trace FIFO across a slot start (`trace_fifo_full`, 116 checks) | met, among the 65, and `trace-core-reset` 17 of 17 | met, among the 65, and `trace-core-reset` 17 of 17 |
 | 1,000 consecutive slots, each within 100,000 core cycles | met through `chest_core` with window 60,23 and the data mode on (worst slot 98,306 cycles, figure latency 288); at the pins not finished (known issue 1) | met through `chest_core` with window 60,23 and the data mode on (worst slot 98,306 cycles, figure latency 288); at the pins not finished, 729 of 1,000 slots good when recorded (known issue 1) | met through `chest_core` with window 60,23 and the data mode on (worst slot 98,306 cycles, figure latency 288); at the pins 1,000 of 1,000 bit-exact, one every 2.0000 ms, worst slot 99,071 cycles, loop worst 230, figure latency 288, 387,000 output blocks without a fault |
 | Every clock met on the full device, hold too, on the committed seed and one of three others | met on all four seeds, setup and hold: the committed seed 3 (core_clk 70.23, link_rx_clk 154.44, link_tx_clk 167.64, sdram_clk 155.16, rgmii_rxc 221.78 MHz, worst slack 1.53 ns) and seeds 1, 2 and 4 (worst slack 1.32, 1.39 and 1.23 ns); `core_clk` slack 5.60 to 6.24 ns | met on all four seeds, setup and hold: the committed seed 3 (core_clk 69.62, link_rx_clk 151.56, link_tx_clk 190.29, sdram_clk 139.65, rgmii_rxc 219.93 MHz, worst slack 0.84 ns) and seeds 1, 2 and 4 (worst slack 0.42, 1.05 and 0.93 ns); `core_clk` slack 3.61 to 6.51 ns, `sdram_clk` 0.42 to 1.05 ns (known issue 2) | met on all four seeds, setup and hold: the committed seed 3 (core_clk 62.32, link_rx_clk 149.45, link_tx_clk 179.47, sdram_clk 143.66, rgmii_rxc 228.47 MHz, worst slack 1.04 ns) and seeds 1, 2 and 4 (worst slack 0.73, 1.42 and 0.91 ns); `core_clk` slack 3.95 to 5.01 ns, `sdram_clk` 0.73 to 1.42 ns (known issue 2) |
@@ -394,3 +394,16 @@ or a part not yet built, with its reason.
     assumed far-end figures, and the status counters `tx_slots_cut` and
     `tx_credit_errors` are 8 bits wide at the port, because `proto_top`
     packs them into status words, so a host reads each count modulo 256.
+14. **An estimator soft reset counts input link events again.** After an
+    estimator soft reset (control bit 8) alone, the core side's copy of the
+    input link's event toggles starts at 0, and the running flag, which
+    crosses with one synchronizer stage fewer, is already high when the
+    toggles arrive. Every toggle that stands at 1 is then counted as a new
+    event. In `frame_error_core_reset`, one frame pattern error followed by
+    that reset moves the frame error count at 0012 by two, not one (run 32),
+    so the scenario fails in the release set and the coverage check lists it
+    as a known failure. The CRC error, sequence gap, overflow and training
+    failure counts take the same path and were not run. A reset of the input
+    link clears the toggles, and `frame_error_link_rx_core_reset`, which
+    resets the input link before the estimator, passes in CI (run 32). The
+    RTL is unchanged.

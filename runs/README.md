@@ -37,3 +37,4 @@ excerpts, and for place and route the placement picture. The tools' full output 
 | 29-release-2.2-defects | the release 2.2 tests on release 2.1 (`231fe59`), its DQ enable routed, and the mended link and host units out of context | every new test fails on release 2.1; its DQ enable misses the bound by 4.35 ns; the mended units meet their aims |
 | 30-release-2.2 | release run of release 2.2, `d2ed965` | see the record |
 | 31-release-2.3 | the framer's epoch-take case on release 2.2, and the release run of release 2.3, `484434c` | the case fails on release 2.2 and passes on release 2.3; every clock, setup and hold, on all four seeds; every part passed in one run, `top-full` 1,000 of 1,000 at the pins |
+| 32-frame-toggle-reset | the input link's frame toggle across an input link and an estimator soft reset, on `c072fa0` and on a copy without the toggle's reset | the CI scenario passes and fails on the copy; an estimator reset alone counts the frame error again on the unchanged RTL |
