@@ -317,6 +317,12 @@ or a part not yet built, with its reason.
      that named the epoch comes in the cycle the expiry acts and does not
      save the epoch. The output link note's "when 360 cycles pass" allows
      that reading, and it was left as it is.
+   - `frame_error_link_rx_core_reset` sees a frame toggle that the input
+     link's reset leaves alone only because the toggle starts at 0, as in
+     Verilator and in the device after configuration, and it has one frame
+     error, so a toggle that started at 1 would pass it. Whether a test
+     sees the reset of each other event toggle of the input link was not
+     checked.
    - A far end that ignores the training request of a host retrain still
      loses the blocks it sends after the receiver's 3.84 µs wait, and one
      that does not send the cut block again loses the slot through the
