@@ -367,12 +367,18 @@ or a part not yet built, with its reason.
    testbench and has the opening shape (imports, clock and reset) of the
    `noise_select` testbench, and the tests of the output enable check and of the host
    frame slots each repeat a block of their own.
-10. **CI time.** `.ci/run` took 14 min 15 s in a clean clone of `484434c`,
-    the code of release 2.3, with an empty HOME, beside two 1,000-slot runs
-    (run 31), inside the aim of 20 minutes. Beside heavier loads it took
-    22 min 14 s (run 30) and 28 min 18 s (run 28), so the aim holds only
-    while the machine has cores to spare, and CI has not been timed on an
-    idle machine since run 24.
+10. **CI time over its aim.** `.ci/run` took 20 min 57 s in a clean clone
+    of `e3b5caa` with an empty HOME on an otherwise idle machine (run 32),
+    over the aim of 20 minutes. The machine is not the one of run 31, where
+    the code of release 2.3 took 14 min 15 s beside two 1,000-slot runs,
+    and on this machine `make test` of `342ffd9`, which lacks the scenario
+    that run 32 adds, took 20 min 31 s beside other runs. The nine short
+    scenarios run side by side and the added one was not the last to end,
+    so it does not lengthen CI. Why this machine takes longer than the one
+    of run 31 was not traced. Roughly 7 minutes go to pytest and the unit
+    testbenches, 6.5 to the short scenarios, 4.7 to synthesis, 1 to the
+    mutation check and 1.5 to the packages, lint and pins. Beside heavier
+    loads CI took 22 min 14 s (run 30) and 28 min 18 s (run 28).
 11. **Deskew range against jitter.** At the worst clock phases of the input
     link (just below 210 and 1,210 ps in the interface timing budgets) the
     training scan must reach 2,420 ps plus the jitter that its 16-word eye

@@ -75,6 +75,12 @@ starts it here and as the device's flip-flops are after configuration. A
 toggle that started at 1 would be back at 0 when the input link's reset
 came, and the scenario would pass.
 
+`.ci/run` passed 7 of 7 in clean clones of `d9cf1c4` (20 min 33 s, beside
+the four-state run for its first 14 minutes) and of `e3b5caa` (20 min
+57 s, on an otherwise idle machine, from 15:49 UTC). In the second, the
+short scenarios ended at 16:03:55 with `top_reset-link-tx`, and the new
+scenario had ended at 16:03:40.
+
 Not run: the CRC error, sequence gap, overflow and training failure
 counts across an estimator reset, which take the same path, the resets of
 the other event toggles, and the coverage measurement with
