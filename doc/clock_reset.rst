@@ -366,8 +366,9 @@ the clocks of a crossing have no fixed phase relation.
      - 1 destination cycle
    * - ``link_rx_clk``
      - ``core_clk``
-     - training, resync, overflow, gap, frame and CRC events (toggles)
-     - ``u_link_rx.u_events_core.*``
+     - training, resync, overflow, gap, frame and CRC events (toggles), and
+       the running flag that gates their count (a level)
+     - ``u_link_rx.u_events_core.*``, ``u_link_rx.u_running_events.*``
      - sync
      - 1 destination cycle
    * - ``link_rx_clk``

@@ -185,26 +185,30 @@ module link_rx #(
 
   // Event toggles take one stage more than the running flag, so a reset of
   // the link domain is always seen as not running before its toggles clear.
+  // The copy of the toggles and the running flag that gates it take only the
+  // board and lock reset, as the counters do, so an estimator reset leaves
+  // the copy equal to the toggles and an event while the estimator is held
+  // is counted once.
   logic [5:0] toggles_core, toggles_last, toggled;
-  logic       running_last;
+  logic       running_events, running_last;
+
+  sync_bits u_running_events (.clk(core_clk), .rst_n(por_rst_n), .d(running), .q(running_events));
 
   sync_bits #(.WIDTH(6), .STAGES(3)) u_events_core (
-    .clk(core_clk), .rst_n(core_rst_n),
+    .clk(core_clk), .rst_n(por_rst_n),
     .d({train_toggle, resync_toggle, overflow_toggle, gap_toggle, frame_toggle, crc_toggle}),
     .q(toggles_core)
   );
 
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
-      toggles_last <= '0;
-      running_last <= 1'b0;
-    end else begin
-      toggles_last <= toggles_core;
-      running_last <= running_core;
-    end
-  end
+  always_ff @(posedge core_clk or negedge por_rst_n)
+    if (!por_rst_n) toggles_last <= '0;
+    else            toggles_last <= toggles_core;
 
-  assign toggled = running_core ? toggles_core ^ toggles_last : '0;
+  always_ff @(posedge core_clk or negedge core_rst_n)
+    if (!core_rst_n) running_last <= 1'b0;
+    else             running_last <= running_core;
+
+  assign toggled = running_events ? toggles_core ^ toggles_last : '0;
 
   // clock monitor
   logic clock_lost;
