@@ -175,14 +175,11 @@ which is reset only with the board.
    * - ``core_clk``
      - ``chest_core`` restarts and its slot in progress is lost. The input
        link treats this as a fault, so the slot is dropped and a new epoch
-       is announced after the reset, and ``0013`` does not count it. Each
-       of the CRC error, frame pattern error, sequence gap, overflow and
-       training failure counts whose events since the input link's last
-       reset are odd in number moves by one while the input link runs,
-       which is a known issue. The output packer restarts at the start of
-       its current block, complete blocks in the store are still sent, and
-       the framer reports the lost slot if part of it was already in the
-       store. Registers keep their values.
+       is announced after the reset, and ``0013`` does not count it. The
+       output packer restarts at the start of its current block, complete
+       blocks in the store are still sent, and the framer reports the lost
+       slot if part of it was already in the store. Registers keep their
+       values.
    * - ``link_rx_clk``
      - the input link's deserializer, alignment and block check restart, and
        its block store empties. The slot in progress is dropped with the drop

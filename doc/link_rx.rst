@@ -349,7 +349,7 @@ Clock crossings
      - ``sync_bits``, two stages. Running falls at a link domain reset and stays low until the first restart after it.
    * - ``link_rx_clk`` to ``core_clk``
      - CRC, frame, gap, overflow, resync and training-failure toggles
-     - ``sync_bits``, three stages, so a link reset shows as not running before its toggles clear. Each toggle changes at most once per block (528 ns). A ``core_clk`` reset alone restarts this side's copy at 0 while running arrives a stage sooner, so a toggle that stands at 1 is counted again (a known issue).
+     - ``sync_bits``, three stages, so a link reset shows as not running before its toggles clear. Each toggle changes at most once per block (528 ns). The copy of the toggles and a two-stage copy of running that gates their count take the board and lock reset, as the counters do, so an estimator reset alone counts nothing and an event while the estimator is held is counted once.
    * - ``link_rx_clk`` to ``core_clk``
      - per-pair tap and select
      - ``sync_bits``, static while aligned

@@ -20,9 +20,8 @@ COV_RUNS_DIRECTED := ls_round host_directed
 
 # A failing testbench ends in $fatal, after which Verilator writes no data.
 # Runs named here fail on a known issue, so the report lists them and counts
-# none of their lines. Any other failed run fails the check. An estimator
-# soft reset counts a frame error of the input link again.
-COV_KNOWN_FAILURES ?= link_frame_error_core_reset
+# none of their lines. Any other failed run fails the check.
+COV_KNOWN_FAILURES ?=
 
 # Each set first removes its own data, so a run that never started cannot
 # pass on an older file. Test failures are judged by the report.

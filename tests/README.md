@@ -62,7 +62,7 @@ line or, where asked, no threshold loop figure.
 | `lanes-phase` | `tb_ingress_lanes` at DELAYF steps of 20, 25 and 30 ps | no |
 | `trace-top` | `trace_slot`, `trace_beam`, `trace_threshold`, `trace_sustained`, `trace_fifo_full`, `loop_register` | no |
 | `trace-core-reset` | the trace ring across an estimator soft reset in mid-slot, in the host port testbench | no |
-| `top-scenarios` | every file of `top/scenarios/` but `full`, and every file of `cases/link/`; `frame_error_core_reset`, a frame pattern error followed by an estimator soft reset alone, fails on a known issue (the count moves by two) | no |
+| `top-scenarios` | every file of `top/scenarios/` but `full`, and every file of `cases/link/` | no |
 | `core-full` | 1,000 slots through `chest_core` at full rate | no |
 | `dq-enable-seeds`, `dq-enable-planted` | the SDRAM DQ enable of every routed seed against its bound, and the committed seed against the bound of an enable that rose with the data, which must fail (release, after place and route) | no |
 | `top-full` | 1,000 slots at the pins, each within 100,000 core cycles at the core input, profile-guided build (`mk/full.mk`) | no |
