@@ -179,31 +179,46 @@ left of the framer defect in the second item of release 2.2:
   cycles after the message that named it (`47181db`); `tb-egress-framer`
   fails on release 2.2 and passes here (run 31).
 
-Figures in the second column come from run 28, those in the third from run
-30 and those in the fourth from run 31, unless they name another run.
-Release 2.0's figures are in run 24 and release 1.1's in run 21.
+**Release 2.4** is commit `e4afb8e`, whose RTL last changed in `30948fb`.
+Its release run (run 33) ran `make release` once in a clean clone of that
+commit with an empty `build/`, and every part passed except the 1,000-slot
+run at the pins, which had not finished when the release was recorded
+(known issue 1). Against release 2.3 it mends one defect of the input
+link's status counts:
 
-| Target | Release 2.1 (`231fe59`, run 28) | Release 2.2 (`d2ed965`, run 30) | Release 2.3 (`484434c`, run 31) |
+- the core side's copy of the input link's event toggles, and the running
+  flag that gates its count, take the board and lock reset as the counters
+  do, so an estimator soft reset alone no longer counts a CRC error, frame
+  pattern error, sequence gap, overflow or training failure again, and an
+  event while the estimator is held is counted once (`30948fb`); four
+  scenarios that fail on release 2.3 pass here (run 33).
+
+Figures in the second column come from run 30, those in the third from run
+31 and those in the fourth from run 33, unless they name another run.
+Release 2.1's figures are in run 28, release 2.0's in run 24 and release
+1.1's in run 21.
+
+| Target | Release 2.2 (`d2ed965`, run 30) | Release 2.3 (`484434c`, run 31) | Release 2.4 (`e4afb8e`, run 33) |
 | --- | --- | --- | --- |
 | Bit-exact model within 0.5 dB of floating point at every noise level | met, the same report, figures equal to `runs/model-accuracy.md` | met, the same report, figures equal to `runs/model-accuracy.md` | met, the same report, figures equal to `runs/model-accuracy.md` |
 | Floating-point NMSE within its own limit | met, the same | met, the same | met, the same |
-| Link protocol model-checked, every known-bad variant caught | met, the same | met, 2 models and 14 bad variants, two of them added for the deframer's restart and training word | met, 2 models and 14 bad variants |
-| RTL bit-exact with the model | met, unit runs 22 of 22 (the `host_request`, figure FIFO, worst figure latency and link overrun runs added), `core-full` and every scenario | met, unit runs 24 of 24, `core-full` and every scenario | met, unit runs 25 of 25 with `tb-egress-framer`, `core-full` and every scenario |
-| Full-size slots pin to pin, bit-exact, with stalls, errors, resets and drifting clocks | met, 55 of 55 with `trace_fifo_full` | met, 65 of 65 with the ten scenarios of the link faults, host retrain and far-end faults that release 2.1 failed (run 29) | met, 65 of 65 |
-| Input link at any forwarded clock phase, with 1 ns of pair skew | met, the 16 phase cases among the 55 | met, the 16 phase cases among the 65 | met, the 16 phase cases among the 65 |
-| Each domain reset alone, with a transfer in the first cycle after it | met, among the 55 | met, among the 65, and an RGMII receive or SDRAM reset in mid-frame in the host port testbench (12 tests) | met, among the 65, and the 12 host port tests of a reset in mid-frame, except that an estimator reset alone counts a frame pattern error of the input link again (known issue 14, run 32) |
-| Trace capture on each trigger kind, read back over the host port | met, among the 55, `trace-core-reset` 17 of 17, and after a full trace FIFO across a slot start (`trace_fifo_full`, 116 checks) | met, among the 65, and `trace-core-reset` 17 of 17 | met, among the 65, and `trace-core-reset` 17 of 17 |
-| 1,000 consecutive slots, each within 100,000 core cycles | met through `chest_core` with window 60,23 and the data mode on (worst slot 98,306 cycles, figure latency 288); at the pins not finished (known issue 1) | met through `chest_core` with window 60,23 and the data mode on (worst slot 98,306 cycles, figure latency 288); at the pins not finished, 729 of 1,000 slots good when recorded (known issue 1) | met through `chest_core` with window 60,23 and the data mode on (worst slot 98,306 cycles, figure latency 288); at the pins 1,000 of 1,000 bit-exact, one every 2.0000 ms, worst slot 99,071 cycles, loop worst 230, figure latency 288, 387,000 output blocks without a fault |
-| Every clock met on the full device, hold too, on the committed seed and one of three others | met on all four seeds, setup and hold: the committed seed 3 (core_clk 70.23, link_rx_clk 154.44, link_tx_clk 167.64, sdram_clk 155.16, rgmii_rxc 221.78 MHz, worst slack 1.53 ns) and seeds 1, 2 and 4 (worst slack 1.32, 1.39 and 1.23 ns); `core_clk` slack 5.60 to 6.24 ns | met on all four seeds, setup and hold: the committed seed 3 (core_clk 69.62, link_rx_clk 151.56, link_tx_clk 190.29, sdram_clk 139.65, rgmii_rxc 219.93 MHz, worst slack 0.84 ns) and seeds 1, 2 and 4 (worst slack 0.42, 1.05 and 0.93 ns); `core_clk` slack 3.61 to 6.51 ns, `sdram_clk` 0.42 to 1.05 ns (known issue 2) | met on all four seeds, setup and hold: the committed seed 3 (core_clk 62.32, link_rx_clk 149.45, link_tx_clk 179.47, sdram_clk 143.66, rgmii_rxc 228.47 MHz, worst slack 1.04 ns) and seeds 1, 2 and 4 (worst slack 0.73, 1.42 and 0.91 ns); `core_clk` slack 3.95 to 5.01 ns, `sdram_clk` 0.73 to 1.42 ns (known issue 2) |
-| Every clock crossing listed, synchronized and bounded in the routed delays | met on all four seeds, 33 rows | met on all four seeds, 33 rows | met on all four seeds, 33 rows |
-| Every external interface with a timing budget, assumed figures marked | unchanged: release 2.1 changes no pin, I/O cell or interface clock | met; the SDRAM DQ output enable, which had no bound, now rises a cycle before the data and keeps 3.18 ns or more of its 12.86 ns bound on all four seeds (worst 9.68 ns); smallest margin still 0.69 ns (SDRAM read setup) | met; the SDRAM DQ output enable keeps 3.13 ns or more of its 12.86 ns bound on all four seeds (worst 9.73 ns); smallest margin still 0.69 ns (SDRAM read setup) |
+| Link protocol model-checked, every known-bad variant caught | met, 2 models and 14 bad variants, two of them added for the deframer's restart and training word | met, 2 models and 14 bad variants | met, 2 models and 14 bad variants |
+| RTL bit-exact with the model | met, unit runs 24 of 24, `core-full` and every scenario | met, unit runs 25 of 25 with `tb-egress-framer`, `core-full` and every scenario | met, unit runs 25 of 25, `core-full` and every scenario |
+| Full-size slots pin to pin, bit-exact, with stalls, errors, resets and drifting clocks | met, 65 of 65 with the ten scenarios of the link faults, host retrain and far-end faults that release 2.1 failed (run 29) | met, 65 of 65 | met, 71 of 71 with the two scenarios of the frame toggle (run 32) and the four of an input link event across an estimator reset |
+| Input link at any forwarded clock phase, with 1 ns of pair skew | met, the 16 phase cases among the 65 | met, the 16 phase cases among the 65 | met, the 16 phase cases among the 71 |
+| Each domain reset alone, with a transfer in the first cycle after it | met, among the 65, and an RGMII receive or SDRAM reset in mid-frame in the host port testbench (12 tests) | not met: an estimator reset alone counts input link events again (run 32 and run 33); otherwise met among the 65 and the 12 host port tests of a reset in mid-frame | met, among the 71, and the 12 host port tests of a reset in mid-frame; no input link count moves at an estimator reset, and a frame pattern error while the estimator is held is counted once |
+| Trace capture on each trigger kind, read back over the host port | met, among the 65, and `trace-core-reset` 17 of 17 | met, among the 65, and `trace-core-reset` 17 of 17 | met, among the 71, and `trace-core-reset` 17 of 17 |
+| 1,000 consecutive slots, each within 100,000 core cycles | met through `chest_core` with window 60,23 and the data mode on (worst slot 98,306 cycles, figure latency 288); at the pins not finished, 729 of 1,000 slots good when recorded (known issue 1) | met through `chest_core` with window 60,23 and the data mode on (worst slot 98,306 cycles, figure latency 288); at the pins 1,000 of 1,000 bit-exact, one every 2.0000 ms, worst slot 99,071 cycles, loop worst 230, figure latency 288, 387,000 output blocks without a fault | met through `chest_core` with window 60,23 and the data mode on (worst slot 98,306 cycles, figure latency 288); at the pins not finished, 534 of 1,000 slots good when recorded (known issue 1) |
+| Every clock met on the full device, hold too, on the committed seed and one of three others | met on all four seeds, setup and hold: the committed seed 3 (core_clk 69.62, link_rx_clk 151.56, link_tx_clk 190.29, sdram_clk 139.65, rgmii_rxc 219.93 MHz, worst slack 0.84 ns) and seeds 1, 2 and 4 (worst slack 0.42, 1.05 and 0.93 ns); `core_clk` slack 3.61 to 6.51 ns, `sdram_clk` 0.42 to 1.05 ns (known issue 2) | met on all four seeds, setup and hold: the committed seed 3 (core_clk 62.32, link_rx_clk 149.45, link_tx_clk 179.47, sdram_clk 143.66, rgmii_rxc 228.47 MHz, worst slack 1.04 ns) and seeds 1, 2 and 4 (worst slack 0.73, 1.42 and 0.91 ns); `core_clk` slack 3.95 to 5.01 ns, `sdram_clk` 0.73 to 1.42 ns (known issue 2) | met on all four seeds, setup and hold: the committed seed 3 (core_clk 61.76, link_rx_clk 153.28, link_tx_clk 178.60, sdram_clk 153.96, rgmii_rxc 210.08 MHz, worst slack 1.48 ns) and seeds 1, 2 and 4 (worst slack 1.17, 1.58 and 1.47 ns); `core_clk` slack 3.81 to 5.81 ns, `sdram_clk` 1.17 to 2.14 ns (known issue 2) |
+| Every clock crossing listed, synchronized and bounded in the routed delays | met on all four seeds, 33 rows | met on all four seeds, 33 rows | met on all four seeds, 33 rows, the new running flag copy in the row of the event toggles |
+| Every external interface with a timing budget, assumed figures marked | met; the SDRAM DQ output enable, which had no bound, now rises a cycle before the data and keeps 3.18 ns or more of its 12.86 ns bound on all four seeds (worst 9.68 ns); smallest margin still 0.69 ns (SDRAM read setup) | met; the SDRAM DQ output enable keeps 3.13 ns or more of its 12.86 ns bound on all four seeds (worst 9.73 ns); smallest margin still 0.69 ns (SDRAM read setup) | met; the SDRAM DQ output enable keeps 3.90 ns or more of its 12.86 ns bound on all four seeds (worst 8.96 ns); smallest margin still 0.69 ns (SDRAM read setup) |
 | Every port with its pin and I/O standard | met, 108 pins | met, 108 pins | met, 108 pins |
-| 90 % line coverage | met, 99.0 % of 2,909 line points, and 98.8 % of the 346 in lines changed since the release 1.0 RTL | met, 99.0 % of 2,948 line points, and 97.5 % of the 400 in lines changed since the release 1.0 RTL | met, 99.0 % of 2,948 line points, and 97.5 % of the 400 in lines changed since the release 1.0 RTL |
-| Netlist smoke test | met, the same, and the `DP16KD` model by byte layout (14 checks) with its planted half swap failing | met, the same | met, the same |
+| 90 % line coverage | met, 99.0 % of 2,948 line points, and 97.5 % of the 400 in lines changed since the release 1.0 RTL | met, 99.0 % of 2,948 line points, and 97.5 % of the 400 in lines changed since the release 1.0 RTL | met, 99.0 % of 2,947 line points, and 97.5 % of the 407 in lines changed since the release 1.0 RTL |
+| Netlist smoke test | met, the same | met, the same | met, the same |
 | Four-state run | met, 11 checks, no unknown control output in 200,780 cycles | met, 11 checks, no unknown control output in 200,780 cycles | met, 11 checks, no unknown control output in 200,780 cycles |
-| Bitstream packs | met, from seed 3 (1,593,109 bytes, SHA-256 `605105b0…`), never loaded on a board | met, from seed 3 (1,598,194 bytes, SHA-256 `7da4e8ab…`), never loaded on a board | met, from seed 3 (1,599,777 bytes, SHA-256 `f604896a…`), never loaded on a board |
-| Growth of the engines and selection logic under a tenth | met: +1,878 LUTs, 8.4 % over release 1.1, an engine 289 LUTs smaller than in release 2.0 | met: +1,882 LUTs, 8.4 % over release 1.1 | met: +1,882 LUTs, 8.4 % over release 1.1, the engines and selection logic unchanged |
-| CI (`make test`) | passed in run 28 (7 of 7), and `.ci/run` in a clean clone with an empty HOME, 7 of 7 in 28 min 18 s on `231fe59`, the code of this release, beside two long runs (known issue 10) | passed in run 30 (7 of 7), and `.ci/run` in a clean clone with an empty HOME, 7 of 7 in 22 min 14 s on `92fd259`, which has this RTL, beside the 1,000-slot run (known issue 10) | passed in run 31 (7 of 7), and `.ci/run` in a clean clone with an empty HOME, 7 of 7 in 14 min 15 s on `484434c`, beside two 1,000-slot runs |
+| Bitstream packs | met, from seed 3 (1,598,194 bytes, SHA-256 `7da4e8ab…`), never loaded on a board | met, from seed 3 (1,599,777 bytes, SHA-256 `f604896a…`), never loaded on a board | met, from seed 3 (1,600,189 bytes, SHA-256 `cdbcf098…`), never loaded on a board |
+| Growth of the engines and selection logic under a tenth | met: +1,882 LUTs, 8.4 % over release 1.1 | met: +1,882 LUTs, 8.4 % over release 1.1, the engines and selection logic unchanged | met: +1,864 LUTs, 8.3 % over release 1.1, the engines and selection logic unchanged (18 LUTs fewer from synthesis) |
+| CI (`make test`) | passed in run 30 (7 of 7), and `.ci/run` in a clean clone with an empty HOME, 7 of 7 in 22 min 14 s on `92fd259`, which has this RTL, beside the 1,000-slot run (known issue 10) | passed in run 31 (7 of 7), and `.ci/run` in a clean clone with an empty HOME, 7 of 7 in 14 min 15 s on `484434c`, beside two 1,000-slot runs | passed in run 33 (7 of 7), and `.ci/run` in a clean clone with an empty HOME, 7 of 7 in 22 min 21 s on `e4afb8e`, beside the 1,000-slot run (known issue 10) |
 
 Release 1.0's figures are in run 17 and its paragraph above. Against
 release 1.1 it missed one more target: after a slot that an estimator reset
@@ -214,15 +229,20 @@ cut short, the later trace slots landed early in the ring.
 Each entry is a missed target, a failing or unrun test, a weakness we found,
 or a part not yet built, with its reason.
 
-1. **The 1,000-slot runs at the pins of releases 2.1 and 2.2 did not
-   finish.** Each kept under 150 slots an hour on the machine of its
-   release run and had not finished when the release was recorded:
-   release 2.1's stopped at 586 slots (run 28) and release 2.2's at 729
-   (run 30), both with no fault. Release 2.3, whose RTL differs from
-   release 2.2's only in the framer's epoch age, passes the run, 1,000 of
-   1,000 slots bit-exact in 4 h 54 min (run 31), and so did release 2.0
-   (run 24). For releases 2.1 and 2.2 the target is met through the core
-   (`core-full`) and open at the pins.
+1. **The 1,000-slot runs at the pins of releases 2.1, 2.2 and 2.4 did not
+   finish.** Each had not finished when its release was recorded: release
+   2.1's stopped at 586 slots (run 28) and release 2.2's at 729 (run 30),
+   both with no fault, each keeping under 150 slots an hour on the machine
+   of its release run. Release 2.4's, in a clean clone of `30948fb`, kept
+   about 125 slots an hour beside the release run and had 534 of
+   1,000 slots good, with no fault, when the release was recorded (run 33).
+   At that rate the whole run needs about 8 hours. The run of
+   the release itself was stopped after 66 slots, so that the two did not
+   share the machine. Release 2.3, whose RTL differs from release 2.4's
+   only in the crossing of the input link's event toggles, passes the run,
+   1,000 of 1,000 slots bit-exact in 4 h 54 min on the faster machine of
+   run 31, and so did release 2.0 (run 24). For releases 2.1, 2.2 and 2.4
+   the target is met through the core (`core-full`) and open at the pins.
 2. **Out-of-context targets and the smallest margins.** Out of context on
    release 2.1 (run 27), `spread_unit` reaches 111.69 MHz, `out_format`
    151.52 MHz, `beam_xform` 122.73 MHz, `noise_select` 92.39 MHz and
@@ -237,16 +257,17 @@ or a part not yet built, with its reason.
    run 30). `egress_framer`, which release 2.3 changes again, reaches
    182.22 to 189.39 MHz on seeds 1 to 4 against 166.7 MHz (run 31).
    `link_rx` as a whole cannot be placed out of context, because its
-   DELAYF cells must connect to top-level pins. On the full device
-   (run 31) the smallest margin is `sdram_clk`, 0.73 to 1.42 ns across the
-   four seeds (0.42 to 1.05 ns in release 2.2, 1.23 to 1.96 ns in release
-   2.1), on the controller's first skid and the request skid, paths that
-   neither release 2.2 nor 2.3 changed; the cause is taken to be placement,
-   and was not traced. `link_rx_clk` keeps 1.31 to 1.50 ns, on a lane's
-   carry chain from `edge_found` on three seeds, and `core_clk` 3.95 to
-   5.01 ns, so on seeds 3, 1 and 4 the core clock's full-device figure
-   (62.32, 64.55 and 64.10 MHz) is under the 66.7 MHz that a unit alone
-   aims for, and seed 2 (66.70 MHz) is at it.
+   DELAYF cells must connect to top-level pins, so the synchronizer that
+   release 2.4 adds there was timed only on the full device. On the full
+   device (run 33) the smallest margins are `sdram_clk`, 1.17 to 2.14 ns
+   across the four seeds (0.73 to 1.42 ns in release 2.3), and
+   `link_rx_clk`, 1.34 to 1.58 ns, on a lane's carry chain from
+   `edge_found` on three seeds. `core_clk` keeps 3.81 to 5.81 ns, so on
+   seed 3 the core clock's full-device figure (61.76 MHz) is under the
+   66.7 MHz that a unit alone aims for, and seeds 1, 2 and 4 (69.98, 69.18
+   and 70.47 MHz) are above it. Its worst path on seed 3 runs from a beam
+   skid's ready into the trace FIFO's block RAM, which release 2.4 does not
+   change, so the move is that of a placement that changed.
 3. **Static placer and router2 dropped.** The static placer stalled with
    17.5 to 18.6 % of the block RAM overlapping on six seeds of seven
    (runs 05 and 06), and router2 stalls on this design at 2,000 to 4,000
@@ -323,6 +344,18 @@ or a part not yet built, with its reason.
      error, so a toggle that started at 1 would pass it. Whether a test
      sees the reset of each other event toggle of the input link was not
      checked.
+   - The scenarios of an input link event across an estimator reset run in
+     the release set only, and CI keeps only the one with the input link's
+     reset first. They cover the CRC error, frame pattern error and
+     sequence gap counts, and the overflow and training failure counts,
+     which take the same path, were not run. A single event while the
+     estimator is held (`frame_error_core_held`) passes on release 2.3 too,
+     so only `frame_error_twice_core_held` tells the held case apart.
+   - The core side's copies of the input link's aligned status and of the
+     retrain acknowledge still take the estimator's reset, so the aligned
+     status reads low for the length of an estimator reset while the link
+     stays aligned. The estimator reset scenarios therefore do not check
+     `alignment_lost`, and no test reads that status during the reset.
    - A far end that ignores the training request of a host retrain still
      loses the blocks it sends after the receiver's 3.84 µs wait, and one
      that does not send the cut block again loses the slot through the
@@ -339,7 +372,8 @@ or a part not yet built, with its reason.
    keeps every tap of a strong beam above the threshold at high SNR. The
    floating-point NMSE limit is loose at low SNR (+1 dB at -5 dB).
 6. **Resources above the requirements' estimates**, not cut: 58,986 LUTs
-   against 52,000 in release 2.3 (run 31; 58,968 in release 2.2, 58,917
+   against 52,000 in release 2.3 (run 31; 58,967 in release 2.4, run 33;
+   58,968 in release 2.2, 58,917
    in release 2.1, 59,776 in release 2.0, 57,215 in release 1.1 and 56,718
    in release 1.0), mostly
    the delay engines and `noise_select`; the filters take 36 multipliers
@@ -367,18 +401,16 @@ or a part not yet built, with its reason.
    testbench and has the opening shape (imports, clock and reset) of the
    `noise_select` testbench, and the tests of the output enable check and of the host
    frame slots each repeat a block of their own.
-10. **CI time over its aim.** `.ci/run` took 20 min 57 s in a clean clone
-    of `e3b5caa` with an empty HOME on an otherwise idle machine (run 32),
-    over the aim of 20 minutes. The machine is not the one of run 31, where
-    the code of release 2.3 took 14 min 15 s beside two 1,000-slot runs,
-    and on this machine `make test` of `342ffd9`, which lacks the scenario
-    that run 32 adds, took 20 min 31 s beside other runs. The nine short
-    scenarios run side by side and the added one was not the last to end,
-    so it does not lengthen CI. Why this machine takes longer than the one
-    of run 31 was not traced. Roughly 7 minutes go to pytest and the unit
-    testbenches, 6.5 to the short scenarios, 4.7 to synthesis, 1 to the
-    mutation check and 1.5 to the packages, lint and pins. Beside heavier
-    loads CI took 22 min 14 s (run 30) and 28 min 18 s (run 28).
+10. **CI time over its aim.** `.ci/run` took 22 min 21 s in a clean clone
+    of `e4afb8e` with an empty HOME beside the 1,000-slot run (run 33), and
+    20 min 57 s on `e3b5caa` on an otherwise idle machine (run 32), over the
+    aim of 20 minutes. The machine is not the one of run 31, where the code
+    of release 2.3 took 14 min 15 s beside two 1,000-slot runs, and why this
+    one takes longer was not traced. Roughly 7 minutes go to pytest and the
+    unit testbenches, 6.5 to the nine short scenarios, which run side by
+    side, 4.7 to synthesis, 1 to the mutation check and 1.5 to the packages,
+    lint and pins. Release 2.4 adds no CI test. Beside heavier loads CI
+    took 22 min 14 s (run 30) and 28 min 18 s (run 28).
 11. **Deskew range against jitter.** At the worst clock phases of the input
     link (just below 210 and 1,210 ps in the interface timing budgets) the
     training scan must reach 2,420 ps plus the jitter that its 16-word eye
@@ -406,16 +438,3 @@ or a part not yet built, with its reason.
     assumed far-end figures, and the status counters `tx_slots_cut` and
     `tx_credit_errors` are 8 bits wide at the port, because `proto_top`
     packs them into status words, so a host reads each count modulo 256.
-14. **An estimator soft reset counts input link events again.** After an
-    estimator soft reset (control bit 8) alone, the core side's copy of the
-    input link's event toggles starts at 0, and the running flag, which
-    crosses with one synchronizer stage fewer, is already high when the
-    toggles arrive. Every toggle that stands at 1 is then counted as a new
-    event. In `frame_error_core_reset`, one frame pattern error followed by
-    that reset moves the frame error count at 0012 by two, not one (run 32),
-    so the scenario fails in the release set and the coverage check lists it
-    as a known failure. The CRC error, sequence gap, overflow and training
-    failure counts take the same path and were not run. A reset of the input
-    link clears the toggles, and `frame_error_link_rx_core_reset`, which
-    resets the input link before the estimator, passes in CI (run 32). The
-    RTL is unchanged.
