@@ -28,16 +28,20 @@ clone of `30948fb`.
 
 ## Seen to fail before the mend
 
-Each scenario ran on `50b01d0` (the RTL of release 2.3) and on the mended
-RTL, in clean clones, with the scenario files of `e4afb8e`.
-`frame_error_core_reset` failed in run 32 on the same RTL.
+Each new scenario ran on `50b01d0` (the RTL of release 2.3) in a clean
+clone with the scenario files of `e4afb8e`, and on the mended RTL in the
+working tree of `30948fb` and again in the release run. The two runs of
+run 32 were on `c072fa0`, whose RTL is that of release 2.3. The held cases
+force the estimator's reset input for 20 µs from the testbench
+(`reset_domain core_clk`), because a soft reset over the host port lasts
+only 16 cycles.
 
 | Scenario | What it does | 50b01d0 | 30948fb |
 |---|---|---|---|
 | `frame_error_core_reset` | a frame pattern error, then an estimator soft reset alone | frame 0 to 2, 12 passed, 1 failed (run 32) | 13 passed |
 | `crc_error_core_reset` | three CRC errors, each in block 0 of a slot, then an estimator soft reset alone | CRC 0 to 4, 18 passed, 1 failed | 19 passed |
 | `gap_core_reset` | three sequence gaps the same way, the reset in mid-slot | gaps 0 to 4, 15 passed, 1 failed | 16 passed |
-| `frame_error_twice_core_held` | a frame pattern error, then a second one 10 µs into a 20 µs hold of the estimator's reset | frame 0 to 1, 13 passed, 1 failed | 14 passed |
+| `frame_error_twice_core_held` | a frame pattern error, then a second one 10 µs into a 20 µs hold of the estimator's reset input | frame 0 to 1, 13 passed, 1 failed | 14 passed |
 | `frame_error_core_held` | one frame pattern error inside such a hold | 15 passed | 15 passed |
 | `frame_error_link_rx_core_reset` | the input link reset before the estimator's (CI) | 13 passed (run 32) | 13 passed |
 
@@ -48,8 +52,8 @@ FAIL input link frame moved by 1 (00000000 to 00000001), expected 2
 ```
 
 The gap check prints the whole of `0010`, whose gap field is bits 15:8.
-One gap event moves that field by one: the same three gaps without the
-reset read `00000333` at the end. A single error inside the hold passes on
+One gap event moves that field by one: a copy of the scenario without the
+reset, not committed, read `00000333` at the end. A single error inside the hold passes on
 the old RTL too, because the toggle goes from 0 to 1 while the copy is
 held at 0 and is seen once after the release. The second error in
 `frame_error_twice_core_held` turns a toggle at 1 back to 0 inside the
