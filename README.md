@@ -208,7 +208,7 @@ Release 2.1's figures are in run 28, release 2.0's in run 24 and release
 | Input link at any forwarded clock phase, with 1 ns of pair skew | met, the 16 phase cases among the 65 | met, the 16 phase cases among the 65 | met, the 16 phase cases among the 71 |
 | Each domain reset alone, with a transfer in the first cycle after it | met, among the 65, and an RGMII receive or SDRAM reset in mid-frame in the host port testbench (12 tests) | not met: an estimator reset alone counts input link events again (run 32 and run 33); otherwise met among the 65 and the 12 host port tests of a reset in mid-frame | met, among the 71, and the 12 host port tests of a reset in mid-frame; no input link count moves at an estimator reset, and a frame pattern error while the estimator is held is counted once |
 | Trace capture on each trigger kind, read back over the host port | met, among the 65, and `trace-core-reset` 17 of 17 | met, among the 65, and `trace-core-reset` 17 of 17 | met, among the 71, and `trace-core-reset` 17 of 17 |
-| 1,000 consecutive slots, each within 100,000 core cycles | met through `chest_core` with window 60,23 and the data mode on (worst slot 98,306 cycles, figure latency 288); at the pins not finished, 729 of 1,000 slots good when recorded (known issue 1) | met through `chest_core` with window 60,23 and the data mode on (worst slot 98,306 cycles, figure latency 288); at the pins 1,000 of 1,000 bit-exact, one every 2.0000 ms, worst slot 99,071 cycles, loop worst 230, figure latency 288, 387,000 output blocks without a fault | met through `chest_core` with window 60,23 and the data mode on (worst slot 98,306 cycles, figure latency 288); at the pins not finished, 534 of 1,000 slots good when recorded (known issue 1) |
+| 1,000 consecutive slots, each within 100,000 core cycles | met through `chest_core` with window 60,23 and the data mode on (worst slot 98,306 cycles, figure latency 288); at the pins not finished, 729 of 1,000 slots good when recorded (known issue 1) | met through `chest_core` with window 60,23 and the data mode on (worst slot 98,306 cycles, figure latency 288); at the pins 1,000 of 1,000 bit-exact, one every 2.0000 ms, worst slot 99,071 cycles, loop worst 230, figure latency 288, 387,000 output blocks without a fault | met through `chest_core` with window 60,23 and the data mode on (worst slot 98,306 cycles, figure latency 288); at the pins not finished, 661 of 1,000 slots good when recorded (known issue 1) |
 | Every clock met on the full device, hold too, on the committed seed and one of three others | met on all four seeds, setup and hold: the committed seed 3 (core_clk 69.62, link_rx_clk 151.56, link_tx_clk 190.29, sdram_clk 139.65, rgmii_rxc 219.93 MHz, worst slack 0.84 ns) and seeds 1, 2 and 4 (worst slack 0.42, 1.05 and 0.93 ns); `core_clk` slack 3.61 to 6.51 ns, `sdram_clk` 0.42 to 1.05 ns (known issue 2) | met on all four seeds, setup and hold: the committed seed 3 (core_clk 62.32, link_rx_clk 149.45, link_tx_clk 179.47, sdram_clk 143.66, rgmii_rxc 228.47 MHz, worst slack 1.04 ns) and seeds 1, 2 and 4 (worst slack 0.73, 1.42 and 0.91 ns); `core_clk` slack 3.95 to 5.01 ns, `sdram_clk` 0.73 to 1.42 ns (known issue 2) | met on all four seeds, setup and hold: the committed seed 3 (core_clk 61.76, link_rx_clk 153.28, link_tx_clk 178.60, sdram_clk 153.96, rgmii_rxc 210.08 MHz, worst slack 1.48 ns) and seeds 1, 2 and 4 (worst slack 1.17, 1.58 and 1.47 ns); `core_clk` slack 3.81 to 5.81 ns, `sdram_clk` 1.17 to 2.14 ns (known issue 2) |
 | Every clock crossing listed, synchronized and bounded in the routed delays | met on all four seeds, 33 rows | met on all four seeds, 33 rows | met on all four seeds, 33 rows, the new running flag copy in the row of the event toggles |
 | Every external interface with a timing budget, assumed figures marked | met; the SDRAM DQ output enable, which had no bound, now rises a cycle before the data and keeps 3.18 ns or more of its 12.86 ns bound on all four seeds (worst 9.68 ns); smallest margin still 0.69 ns (SDRAM read setup) | met; the SDRAM DQ output enable keeps 3.13 ns or more of its 12.86 ns bound on all four seeds (worst 9.73 ns); smallest margin still 0.69 ns (SDRAM read setup) | met; the SDRAM DQ output enable keeps 3.90 ns or more of its 12.86 ns bound on all four seeds (worst 8.96 ns); smallest margin still 0.69 ns (SDRAM read setup) |
@@ -234,9 +234,9 @@ or a part not yet built, with its reason.
    2.1's stopped at 586 slots (run 28) and release 2.2's at 729 (run 30),
    both with no fault, each keeping under 150 slots an hour on the machine
    of its release run. Release 2.4's, in a clean clone of `30948fb`, kept
-   about 125 slots an hour beside the release run and had 534 of
-   1,000 slots good, with no fault, when the release was recorded (run 33).
-   At that rate the whole run needs about 8 hours. The run of
+   about 125 slots an hour, 126 with the machine otherwise idle, and had
+   661 of 1,000 slots good, with no fault, when the release was recorded
+   (run 33). At that rate the whole run needs about 8 hours. The run of
    the release itself was stopped after 66 slots, so that the two did not
    share the machine. Release 2.3, whose RTL differs from release 2.4's
    only in the crossing of the input link's event toggles, passes the run,

@@ -38,4 +38,4 @@ excerpts, and for place and route the placement picture. The tools' full output 
 | 30-release-2.2 | release run of release 2.2, `d2ed965` | see the record |
 | 31-release-2.3 | the framer's epoch-take case on release 2.2, and the release run of release 2.3, `484434c` | the case fails on release 2.2 and passes on release 2.3; every clock, setup and hold, on all four seeds; every part passed in one run, `top-full` 1,000 of 1,000 at the pins |
 | 32-frame-toggle-reset | the input link's frame toggle across an input link and an estimator soft reset, on `c072fa0` and on a copy without the toggle's reset | the CI scenario passes and fails on the copy; an estimator reset alone counts the frame error again on the unchanged RTL |
-| 33-release-2.4 | four scenarios of an input link event across an estimator reset on `50b01d0` and `30948fb`, and the release run of release 2.4, `e4afb8e` | three of the four fail on release 2.3 and all pass on release 2.4; every clock, setup and hold, on all four seeds; every part passed but `top-full`, unfinished at 534 of 1,000 slots |
+| 33-release-2.4 | four scenarios of an input link event across an estimator reset on `50b01d0` and `30948fb`, and the release run of release 2.4, `e4afb8e` | three of the four fail on release 2.3 and all pass on release 2.4; every clock, setup and hold, on all four seeds; every part passed but `top-full`, unfinished at 661 of 1,000 slots |

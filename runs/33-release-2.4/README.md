@@ -94,8 +94,10 @@ The release run's `top-full` was stopped at 18:27 UTC after 66 good slots,
 so that it would not share the machine with the run in the clone of
 `30948fb`, which had started 34 minutes sooner on the same RTL, testbench
 and scenario. That run kept about 120 slots an hour while the release run's
-simulations and seeds ran beside it. When this record was written it had
-534 of 1,000 slots good and no fault. Release 2.3's run took 4 h 54 min
+simulations and seeds ran beside it, and 126 an hour from 21:37 to 22:07
+UTC with the machine otherwise idle, so the whole run needs about 8 hours
+here. At 22:37 UTC it had 661 of 1,000 slots good and no fault
+(`slot 660 GOOD`, the last line of its log then). Release 2.3's run took 4 h 54 min
 on the machine of run 31, where CI also ran about 1.5 times faster than on
 this one (README, known issue 10).
 
